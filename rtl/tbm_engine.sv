@@ -1,0 +1,141 @@
+// Spill and refill engine
+
+module tbm_engine #(
+  parameter int NUM_BANKS = 8,
+  parameter int FRAME_BITS = 6
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic cfg_cg_enable,
+
+  // Configuration
+  input  logic [3:0] cfg_axi_cache,
+  input  logic [2:0] cfg_axi_prot,
+  input  logic [3:0] cfg_axi_qos,
+  input  logic [2:0] cfg_spill_limit,
+  input  logic [2:0] cfg_refill_limit,
+
+  // Attachment slots
+  input  logic [4:0] slot_valid,
+  input  logic [9:0] slot_log2_samples,
+  input  logic [14:0] slot_priority,
+  input  logic [4:0] slot_load,
+  input  logic [4:0] slot_store,
+  input  logic [154:0] slot_base,
+
+  // Page assignments and pass end from the allocator
+  input  logic assign_valid,
+  output logic assign_ready,
+  input  logic [2:0] assign_attach,
+  input  logic [4:0] assign_page,
+  input  logic assign_has_frame,
+  input  logic [FRAME_BITS-1:0] assign_frame,
+  input  logic assign_last,
+  input  logic end_request,
+  output logic end_done,
+
+  // Faults and held pages from the four ports
+  input  logic [3:0] fault_valid,
+  input  logic [11:0] fault_attach,
+  input  logic [19:0] fault_page,
+  input  logic [11:0] hold_valid,
+  input  logic [35:0] hold_attach,
+  input  logic [59:0] hold_page,
+
+  // Page table port
+  output logic pt_valid,
+  output logic pt_write,
+  output logic [2:0] pt_attach,
+  output logic [4:0] pt_page,
+  output logic [4:0] pt_mask,
+  output logic [1:0] pt_write_state,
+  output logic [FRAME_BITS-1:0] pt_write_frame,
+  output logic pt_write_dirty,
+  output logic pt_write_in_memory,
+  output logic pt_write_referenced,
+  input  logic [1:0] pt_read_state,
+  input  logic [FRAME_BITS-1:0] pt_read_frame,
+  input  logic pt_read_dirty,
+  input  logic pt_read_in_memory,
+  input  logic pt_read_referenced,
+  output logic pt_clear_all,
+  input  logic [319:0] pt_all_state,
+  input  logic [159:0] pt_all_dirty,
+  input  logic [159:0] pt_all_in_memory,
+  input  logic [159:0] pt_all_referenced,
+
+  // Bank requests: one staging entry is two words in two banks
+  output logic [NUM_BANKS-1:0] bank_valid,
+  output logic [NUM_BANKS-1:0] bank_half,
+  output logic bank_write,
+  output logic [7:0] bank_word_low,
+  output logic [7:0] bank_word_high,
+  output logic [127:0] bank_wdata_low,
+  output logic [127:0] bank_wdata_high,
+  input  logic [NUM_BANKS-1:0] bank_grant,
+  input  logic return_low_valid,
+  input  logic [127:0] return_low_data,
+  input  logic return_high_valid,
+  input  logic [127:0] return_high_data,
+
+  // Spill buffer and refill buffer
+  output logic spill_ce,
+  output logic spill_we,
+  output logic [5:0] spill_addr,
+  output logic [255:0] spill_wdata,
+  input  logic [255:0] spill_rdata,
+  output logic refill_ce,
+  output logic refill_we,
+  output logic [5:0] refill_addr,
+  output logic [255:0] refill_wdata,
+  input  logic [255:0] refill_rdata,
+
+  // AXI4 master
+  output logic [1:0] m_axi_awid,
+  output logic [39:0] m_axi_awaddr,
+  output logic [7:0] m_axi_awlen,
+  output logic [2:0] m_axi_awsize,
+  output logic [1:0] m_axi_awburst,
+  output logic [3:0] m_axi_awcache,
+  output logic [2:0] m_axi_awprot,
+  output logic [3:0] m_axi_awqos,
+  output logic m_axi_awvalid,
+  input  logic m_axi_awready,
+  output logic [255:0] m_axi_wdata,
+  output logic m_axi_wlast,
+  output logic m_axi_wvalid,
+  input  logic m_axi_wready,
+  input  logic [1:0] m_axi_bid,
+  input  logic [1:0] m_axi_bresp,
+  input  logic m_axi_bvalid,
+  output logic m_axi_bready,
+  output logic [1:0] m_axi_arid,
+  output logic [39:0] m_axi_araddr,
+  output logic [7:0] m_axi_arlen,
+  output logic [2:0] m_axi_arsize,
+  output logic [1:0] m_axi_arburst,
+  output logic [3:0] m_axi_arcache,
+  output logic [2:0] m_axi_arprot,
+  output logic [3:0] m_axi_arqos,
+  output logic m_axi_arvalid,
+  input  logic m_axi_arready,
+  input  logic [1:0] m_axi_rid,
+  input  logic [255:0] m_axi_rdata,
+  input  logic [1:0] m_axi_rresp,
+  input  logic m_axi_rlast,
+  input  logic m_axi_rvalid,
+  output logic m_axi_rready,
+
+  // Events
+  output logic spill_event,
+  output logic refill_event,
+  output logic axi_error_event,
+  output logic [2:0] axi_error_attach,
+  output logic [4:0] axi_error_page,
+  output logic axi_error_read,
+  output logic [1:0] axi_error_resp,
+  output logic stray_response_event
+);
+
+endmodule
