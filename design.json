@@ -1,0 +1,53 @@
+{
+  "top": "tbm",
+  "files": [
+    "rtl/tbm_pkg.sv",
+    "rtl/tbm_sync.sv",
+    "rtl/tbm_reset_sync.sv",
+    "rtl/tbm_clock_gate.sv",
+    "rtl/tbm_pool_sram.sv",
+    "rtl/tbm_staging_sram.sv",
+    "rtl/tbm_page_table.sv",
+    "rtl/tbm_port.sv",
+    "rtl/tbm_bank.sv",
+    "rtl/tbm_allocator.sv",
+    "rtl/tbm_engine.sv",
+    "rtl/tbm_ring.sv",
+    "rtl/tbm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tbm_tb",
+    "files": ["tb/tbm_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=evict_hold",
+      "+test=engine_wait",
+      "+test=pass_end",
+      "+test=fault_storm",
+      "+test=descriptors",
+      "+test=return_order",
+      "+test=axi_errors",
+      "+test=reset_main",
+      "+test=reset_ring",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/tbm_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_pixel_accesses_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["IEEE Std 1149.1-2013, clause 9, capture-update data-register cell"]}
+}
