@@ -1,0 +1,18 @@
+# Tool command lines
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Synthesis script, followed by its folder, platform, bank count, SDC and RTL files
+SYNTH_CMD = $(GATESYN) tools/synth.tcl
+
+# Layout session running one stage script, eight threads pinned
+PNR_CMD = $(LAYPNR) -threads 8 -no_splash -exit
+
+# Equivalence check on a job file
+EQUIV_CMD = $(EQCHECK) --config
+
+# Versions recorded with each stage, so that a tool update reruns it
+TOOL_VERSIONS = $(shell $(GATESYN) --version 2>/dev/null | head -1; $(LAYPNR) --version 2>/dev/null | head -1)
