@@ -43,4 +43,99 @@ module tbm_page_table #(
   output logic [159:0] all_referenced
 );
 
+  import tbm_pkg::*;
+
+  localparam int ENTRIES = NUM_ATTACH * PAGES;
+
+  logic [1:0] state [ENTRIES];
+  logic [FRAME_BITS-1:0] frame [ENTRIES];
+  logic [ENTRIES-1:0] dirty;
+  logic [ENTRIES-1:0] in_memory;
+  logic [ENTRIES-1:0] referenced;
+
+  // Entries
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
+    localparam logic [2:0] ATTACH = 3'(entry / PAGES);
+    localparam logic [4:0] PAGE = 5'(entry % PAGES);
+
+    logic write_hit;
+    logic [NUM_PORTS-1:0] set_hit;
+    logic [NUM_PORTS-1:0] dirty_hit;
+
+    assign write_hit = access_valid & access_write & (access_attach == ATTACH) & (access_page == PAGE);
+
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_set
+      assign set_hit[port] = set_valid[port] & (set_attach[3*port +: 3] == ATTACH) & (set_page[5*port +: 5] == PAGE);
+      assign dirty_hit[port] = set_hit[port] & set_dirty[port];
+    end
+
+    // Apply the engine's write, then the ports' sets, so a set is never lost
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear_all) begin
+        state[entry] <= PAGE_ABSENT;
+        dirty[entry] <= 1'b0;
+        in_memory[entry] <= 1'b0;
+        referenced[entry] <= 1'b0;
+      end else begin
+        if (write_hit && access_mask[FIELD_STATE]) begin
+          state[entry] <= write_state;
+        end
+        if (write_hit && access_mask[FIELD_IN_MEMORY]) begin
+          in_memory[entry] <= write_in_memory;
+        end
+        if (|dirty_hit) begin
+          dirty[entry] <= 1'b1;
+        end else if (write_hit && access_mask[FIELD_DIRTY]) begin
+          dirty[entry] <= write_dirty;
+        end
+        if (|set_hit) begin
+          referenced[entry] <= 1'b1;
+        end else if (write_hit && access_mask[FIELD_REFERENCED]) begin
+          referenced[entry] <= write_referenced;
+        end
+      end
+    end
+
+    // Frame number, meaningful only while the page holds a frame
+    always_ff @(posedge clk) begin
+      if (write_hit && access_mask[FIELD_FRAME]) begin
+        frame[entry] <= write_frame;
+      end
+    end
+
+    assign all_state[2*entry +: 2] = state[entry];
+  end
+
+  assign all_dirty = dirty;
+  assign all_in_memory = in_memory;
+  assign all_referenced = referenced;
+
+  // Port lookups
+  // Attachments 5 to 7 read as absent; only illegal accesses name them, and those ignore the result.
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_lookup
+    logic [2:0] attach;
+    logic [4:0] page;
+    logic [7:0] index;
+
+    assign attach = lookup_attach[3*port +: 3];
+    assign page = lookup_page[5*port +: 5];
+    assign index = {attach, page};
+
+    assign lookup_state[2*port +: 2] = (attach < 3'(NUM_ATTACH)) ? state[index] : PAGE_ABSENT;
+    assign lookup_frame[FRAME_BITS*port +: FRAME_BITS] = (attach < 3'(NUM_ATTACH)) ? frame[index] : '0;
+  end
+
+  // Engine read
+  logic [7:0] access_index;
+  logic access_in_range;
+
+  assign access_index = {access_attach, access_page};
+  assign access_in_range = access_attach < 3'(NUM_ATTACH);
+
+  assign read_state = access_in_range ? state[access_index] : PAGE_ABSENT;
+  assign read_frame = access_in_range ? frame[access_index] : '0;
+  assign read_dirty = access_in_range & dirty[access_index];
+  assign read_in_memory = access_in_range & in_memory[access_index];
+  assign read_referenced = access_in_range & referenced[access_index];
+
 endmodule
