@@ -1,0 +1,61 @@
+// Bank arbiter
+
+module tbm_arbiter (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [1:0] cfg_engine_weight,
+
+  // Ports 0 to 3, then the engine
+  input  logic [4:0] request,
+  output logic [4:0] grant
+);
+
+  localparam int REQUESTERS = 5;
+  localparam int ENGINE = 4;
+
+  logic [REQUESTERS-1:0] last_winner;
+  logic [2:0] engine_wait;
+  logic engine_urgent;
+  logic [REQUESTERS-1:0] rotating_grant;
+
+  // Search round robin from the requester after the last winner
+  always_comb begin
+    rotating_grant = '0;
+    for (int last = 0; last < REQUESTERS; last++) begin
+      if (last_winner[last]) begin
+        for (int step = REQUESTERS; step >= 1; step--) begin
+          if (request[(last + step) % REQUESTERS]) begin
+            rotating_grant = '0;
+            rotating_grant[(last + step) % REQUESTERS] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Let the engine win at once after waiting 4 - weight cycles
+  assign engine_urgent = request[ENGINE] && ({1'b0, engine_wait} >= 4'd4 - 4'(cfg_engine_weight));
+  assign grant = engine_urgent ? REQUESTERS'(1) << ENGINE : rotating_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_winner <= REQUESTERS'(1) << ENGINE;
+      engine_wait <= '0;
+    end else begin
+      if (|request) begin
+        last_winner <= grant;
+      end
+      if (request[ENGINE] && !grant[ENGINE]) begin
+        engine_wait <= engine_wait + ((&engine_wait) ? 3'd0 : 3'd1);
+      end else begin
+        engine_wait <= '0;
+      end
+    end
+  end
+
+  // Check the engine's bound wait
+  assert property (@(posedge clk) disable iff (!rst_n) engine_wait <= 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (!rst_n) (grant & ~request) == '0);
+
+endmodule
