@@ -1,0 +1,309 @@
+Interfaces
+==========
+
+The tile buffer has four pixel ports for the blend units, a descriptor port for the render-pass setup, a 256-bit AXI4 master toward memory and a segment of the configuration ring. Everything except the ring segment runs on ``clk``. A signal is sampled at the rising edge of its clock, and a transfer on a valid/ready pair happens at an edge where both are high.
+
+===================  ====================  ===============  ===============  =======
+Interface            Prefix                Clock            Reset            Edge
+===================  ====================  ===============  ===============  =======
+Pixel ports 0 to 3   ``px0_`` to ``px3_``  ``clk``          ``rst_n``        north
+Descriptor port      ``desc_``             ``clk``          ``rst_n``        west
+AXI4 master          ``m_axi_``            ``clk``          ``rst_n``        south
+Configuration ring   ``ring_``             ``ring_clk``     ``ring_rst_n``   west
+Test                 ``scan_``             both             none             west
+===================  ====================  ===============  ===============  =======
+
+Clocks, resets and test
+-----------------------
+
+==============  =========  =====  ==================================================================
+Signal          Direction  Width  Description
+==============  =========  =====  ==================================================================
+``clk``         in         1      main clock, 938 ps, pin at the south-west corner
+``rst_n``       in         1      main reset, active low, asserted asynchronously
+``ring_clk``    in         1      ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``  in         1      ring reset, active low, asserted asynchronously
+``scan_en``     in         1      scan shift enable, 0 in functional operation
+``scan_mode``   in         1      test mode, bypasses the reset synchronizers, 0 in functional operation
+``scan_in``     in         8      chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``
+``scan_out``    out        8      chain outputs
+==============  =========  =====  ==================================================================
+
+Hold ``rst_n`` low for at least four ``clk`` cycles and ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the clock running, because the registers behind the synchronizers reset at clock edges. Every ready, valid and done output falls in the cycle in which its domain's reset is asserted and stays low until the reset has been released through the synchronizer. Registered data outputs and ``desc_error`` clear at the first edge in reset.
+
+Pixel ports
+-----------
+
+Each blend unit has one port. The table lists port 0. Ports 1 to 3 are the same with ``px1_`` to ``px3_``.
+
+===================  =========  =====  ==================================================================
+Signal               Direction  Width  Description
+===================  =========  =====  ==================================================================
+``px0_req_valid``    in         1      request present
+``px0_req_ready``    out        1      port takes a request at this edge
+``px0_req_write``    in         1      1 for a write, 0 for a read
+``px0_req_attach``   in         3      attachment: 0 color, 1 depth, 2 to 4 G-buffer planes
+``px0_req_sample``   in         2      sample index
+``px0_req_quad``     in         8      quad within the tile, ``{y[3:0], x[3:0]}``
+``px0_req_wdata``    in         128    write data, one whole quad
+``px0_rsp_valid``    out        1      read response present, for one cycle
+``px0_rsp_rdata``    out        128    read data, valid while ``px0_rsp_valid`` is high
+===================  =========  =====  ==================================================================
+
+A quad word holds four 32-bit pixels. The tile buffer stores the word whole and gives the bits no meaning, and in memory bit 0 of the word is bit 0 of the quad's lowest byte.
+
+Handshake
+~~~~~~~~~
+
+You present a request with ``pxN_req_valid`` and its fields. The port takes it at the first edge at which ``pxN_req_ready`` is also high, and samples the fields only at that edge, so you may change or withdraw a request that has not been taken. ``pxN_req_ready`` does not depend on ``pxN_req_valid`` in the same cycle. It is high in a cycle when the port is open, ``rst_n`` is released and the port's skid buffer held at most one request after the previous edge. Without stalls or bank conflicts it therefore stays high, and the port takes one request a cycle.
+
+Writes get no response. Every read gets exactly one response, in the order in which the port took the reads. The response has no ready, because the blend pipeline takes every response.
+
+Read timing
+~~~~~~~~~~~
+
+====  ====================================================================
+Edge  Event at the port
+====  ====================================================================
+0     read taken (``pxN_req_valid`` and ``pxN_req_ready`` high)
+1     request translated
+2     request granted and sampled by the bank's SRAM
+3     read data in the bank's read register
+4     ``pxN_rsp_valid`` rises with ``pxN_rsp_rdata``
+5     you sample the response
+====  ====================================================================
+
+The read latency is five cycles when the page is resident and the bank is free. Each cycle in which the request waits in translate for a page state, or waits for a grant, adds one. Later requests of the same port queue behind it. The latency target is at most seven cycles without contention.
+
+Legal and illegal accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access is legal when its attachment belongs to the current pass and its sample is below the attachment's sample count. An illegal access raises no fault and takes the normal latency. A read returns zero, a write is dropped, and the flag for illegal pixel accesses is set in ``error_status``. Pixel traffic writes no memory outside the page arrays of the pass.
+
+Opening and closing
+~~~~~~~~~~~~~~~~~~~
+
+The ports are closed, with ``pxN_req_ready`` low, from reset until the first pass opens. A pass opens in the cycle after the allocator has assigned its last page to the engine.
+
+``op`` 2 closes the ports. Requests taken at or before the edge that takes ``op`` 2 belong to the closing pass. Their reads get responses and their writes reach memory when the attachment has ``store`` set. ``pxN_req_ready`` is low from the cycle after that edge. A request you present later waits at the port until the next pass opens, and then belongs to that pass.
+
+Reset
+~~~~~
+
+``pxN_req_ready`` and ``pxN_rsp_valid`` fall in the cycle in which ``rst_n`` is asserted. At an edge less than one ``clk`` period after the assertion a request may still be taken, and it is lost with everything else in the port. Reads outstanding at the assertion get no response. After release the ports stay closed until a pass opens.
+
+Descriptor port
+---------------
+
+===============  =========  =====  ==================================================================
+Signal           Direction  Width  Description
+===============  =========  =====  ==================================================================
+``desc_valid``   in         1      descriptor present
+``desc_ready``   out        1      port takes a descriptor at this edge
+``desc_data``    in         64     descriptor
+``desc_done``    out        1      one-cycle pulse when a pass has ended and its data is in memory
+``desc_error``   out        1      high while any error flag of ``error_status`` is set
+===============  =========  =====  ==================================================================
+
+The handshake follows the same rules as a pixel request, with the data sampled only at the taking edge.
+
+=======  =================  ==============================================================
+Bits     Field              Values
+=======  =================  ==============================================================
+1:0      ``op``             0 attach, 1 attach and begin the pass, 2 end the pass
+4:2      ``attach``         0 color, 1 depth, 2 to 4 G-buffer planes
+6:5      ``log2_samples``   0, 1 or 2, for 1, 2 or 4 samples (8, 16 or 32 pages)
+9:7      ``priority``       0 highest
+10       ``load``           fill pages from memory at pass begin
+11       ``store``          write pages to memory at pass end
+42:12    ``base``           bits 39 to 9 of the address of the attachment's page array
+63:43    reserved           zero
+=======  =================  ==============================================================
+
+For ``op`` 2 only bits 1:0 are used, and the other bits are ignored. Page ``p`` of an attachment lies at address ``(base + p) * 512``, and the array takes 4, 8 or 16 KB.
+
+You send up to four ``op`` 0 descriptors and then ``op`` 1, one per attachment of the pass. A pass is open from the edge that takes its ``op`` 1 until its ``desc_done``. ``desc_ready`` is low:
+
+* while ``rst_n`` is asserted, and until the third ``clk`` edge after its release at the latest,
+* from the edge that takes ``op`` 1 until the ports open, while the allocator assigns pages,
+* from the edge that takes ``op`` 2 up to and including the cycle in which ``desc_done`` is high.
+
+At all other times ``desc_ready`` is high, and one descriptor is taken a cycle.
+
+A descriptor that breaks the rules is taken, dropped without any other effect and recorded with a code. When several codes apply, the lowest is recorded. The code of the first error is kept until it is cleared.
+
+====  ================================================================================
+Code  Cause
+====  ================================================================================
+1     malformed: ``op`` 3, ``attach`` above 4, ``log2_samples`` 3, or a reserved bit set
+2     the attachment already has a slot
+3     ``op`` 0 or 1 while a pass is open
+4     ``op`` 2 with no pass open
+====  ================================================================================
+
+A dropped ``op`` 1 does not begin the pass. Its slots stay as they were, so you can send a corrected ``op`` 1.
+
+AXI4 master
+-----------
+
+The master writes pages out (spills during the pass and stores at pass end) and reads them back (refills). Every burst moves one 512-byte page in 16 beats of 32 bytes.
+
+=====================  =========  =====  ====================================================================
+Signal                 Direction  Width  Value or use
+=====================  =========  =====  ====================================================================
+``m_axi_awid``         out        2      spill-buffer slot, 0 to 3
+``m_axi_awaddr``       out        40     ``(base + p) * 512``, bits 8:0 zero
+``m_axi_awlen``        out        8      15 (16 beats)
+``m_axi_awsize``       out        3      5 (32 bytes)
+``m_axi_awburst``      out        2      1 (INCR)
+``m_axi_awcache``      out        4      ring field ``axi_cache``
+``m_axi_awprot``       out        3      ring field ``axi_prot``
+``m_axi_awqos``        out        4      ring field ``axi_qos``
+``m_axi_awvalid``      out        1
+``m_axi_awready``      in         1
+``m_axi_wdata``        out        256    beat ``k``: quad ``2k`` in bits 127:0, quad ``2k + 1`` in bits 255:128
+``m_axi_wlast``        out        1      high on beat 15
+``m_axi_wvalid``       out        1
+``m_axi_wready``       in         1
+``m_axi_bid``          in         2
+``m_axi_bresp``        in         2      SLVERR and DECERR are recorded
+``m_axi_bvalid``       in         1
+``m_axi_bready``       out        1      high whenever ``rst_n`` is released
+``m_axi_arid``         out        2      refill-buffer slot, 0 to 3
+``m_axi_araddr``       out        40     as ``awaddr``
+``m_axi_arlen``        out        8      15
+``m_axi_arsize``       out        3      5
+``m_axi_arburst``      out        2      1 (INCR)
+``m_axi_arcache``      out        4      ring field ``axi_cache``
+``m_axi_arprot``       out        3      ring field ``axi_prot``
+``m_axi_arqos``        out        4      ring field ``axi_qos``
+``m_axi_arvalid``      out        1
+``m_axi_arready``      in         1
+``m_axi_rid``          in         2
+``m_axi_rdata``        in         256    beat ``k`` as for ``wdata``
+``m_axi_rresp``        in         2      SLVERR and DECERR are recorded
+``m_axi_rlast``        in         1      not used
+``m_axi_rvalid``       in         1
+``m_axi_rready``       out        1      may be low in any cycle
+=====================  =========  =====  ====================================================================
+
+The port has no ``wstrb``, ``lock``, ``region`` or user signals. Every byte of a write is written. A burst is 512 bytes on a 512-byte boundary, so it never crosses a 4 KB boundary.
+
+Transfers and ordering
+~~~~~~~~~~~~~~~~~~~~~~
+
+The master keeps the AXI4 handshake rules. A valid stays high with its payload unchanged until the transfer. The W beats of a burst follow its AW, never before it, and bursts send their beats in the order of their AW transfers.
+
+* At most ``spill_limit`` write bursts and ``refill_limit`` read bursts are outstanding (each 1 to 4). An ID is reused only after its response.
+* At most one write to a page address is outstanding. A read of a page address is issued only after the write response of every earlier write to it.
+* Write responses with different IDs may arrive in any order. R beats of different IDs may arrive in any order and may interleave. Each read burst ends on its 16th beat, and ``rlast`` is not checked.
+
+Responses
+~~~~~~~~~
+
+An ``SLVERR`` or ``DECERR`` response is recorded in ``error_status`` with its channel, response, attachment and page, and raises ``desc_error``. The first such error is kept until cleared. The transfer then completes as if it had succeeded: a page whose write failed counts as being in memory, and the data of a failed read is written into the page as it came. ``OKAY`` and ``EXOKAY`` are both taken as success.
+
+A B response or R beat whose ID has no transfer outstanding is accepted, ignored and recorded with the stray-response flag.
+
+Reset
+~~~~~
+
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready`` and ``m_axi_rready`` fall in the cycle in which ``rst_n`` is asserted. All transfers outstanding at that moment are forgotten. The slave must be reset with ``rst_n``, as the integration notes require.
+
+Configuration ring
+------------------
+
+=================  =========  ===================================================================
+Signal             Direction  Description
+=================  =========  ===================================================================
+``ring_capture``   in         load every shift stage from its capture value at this edge
+``ring_shift``     in         shift the chain by one bit toward ``ring_so`` at this edge
+``ring_update``    in         load the update stages from the shift stages at this edge
+``ring_si``        in         serial input, into bit 102
+``ring_so``        out        serial output, the shift stage of bit 0
+=================  =========  ===================================================================
+
+The segment is 103 bits long. At each rising edge of ``ring_clk`` a shift stage loads its capture value when ``ring_capture`` is high, else its neighbour toward ``ring_si`` when ``ring_shift`` is high, and otherwise holds. A configuration field captures its own update stage, and a status field captures the snapshot described below. Shift stages have no reset, so you can shift at any time. To program the segment, you shift in 103 bits, bit 0 first, and then update.
+
+=======  ==================  ======  ========  ==================================================
+Bits     Field               Kind    Reset     Use
+=======  ==================  ======  ========  ==================================================
+0        ``cg_enable``       cfg     1         clock gates follow their enables
+2:1      ``engine_weight``   cfg     0         engine wins a bank after ``4 - weight`` cycles of waiting
+5:3      ``spill_limit``     cfg     4         outstanding write bursts, 1 to 4 (0 acts as 1)
+8:6      ``refill_limit``    cfg     4         outstanding read bursts, 1 to 4 (0 acts as 1)
+12:9     ``axi_cache``       cfg     0011      ``awcache`` and ``arcache``
+15:13    ``axi_prot``        cfg     000       ``awprot`` and ``arprot``
+19:16    ``axi_qos``         cfg     0000      ``awqos`` and ``arqos``
+20       ``error_clear``     cfg     0         an update with 1 clears the error flags
+38:21    ``error_status``    status  0         see the next table
+54:39    ``spill_count``     status  0         write bursts issued since ``rst_n``, pass-end stores included
+70:55    ``refill_count``    status  0         read bursts issued since ``rst_n``
+102:71   ``stall_count``     status  0         cycles in which any port stalled on a page state
+=======  ==================  ======  ========  ==================================================
+
+A burst counts as issued at its address transfer. The counters saturate and are cleared only by ``rst_n``.
+
+=========  =====  ===================================================
+Ring bits  Width  ``error_status`` field
+=========  =====  ===================================================
+21         1      descriptor error flag
+24:22      3      descriptor error code
+25         1      illegal pixel access flag
+26         1      AXI error flag
+27         1      AXI error channel, 1 read, 0 write
+29:28      2      AXI response
+32:30      3      attachment of the AXI error
+37:33      5      page of the AXI error
+38         1      stray response flag
+=========  =====  ===================================================
+
+Updates and status
+~~~~~~~~~~~~~~~~~~
+
+An update flips a toggle in the ring domain. The ``clk`` side synchronizes it and, within four ``clk`` cycles of the ``ring_clk`` edge that performed the update, loads every configuration field at one edge, applies ``error_clear`` and takes a snapshot of the status fields. The configuration in force on ``clk`` is this copy, not the update stages themselves.
+
+To read status, you update first and capture afterwards. The capture edge must come no sooner than the second ``ring_clk`` edge after the update edge, so that the snapshot is stable. The ordinary sequence of a ring controller (update, then capture on the next scan) leaves that gap.
+
+Ring resets
+~~~~~~~~~~~
+
+``ring_rst_n`` alone returns the update stages to their reset values. The configuration in force on ``clk`` and all traffic are unchanged. An update while ``ring_rst_n`` is asserted is ignored, and you must allow three ``ring_clk`` cycles after ``ring_rst_n`` rises before the first update.
+
+``rst_n`` alone returns the configuration in force on ``clk`` to the reset values and clears the status. The ring segment keeps its contents. When the ring side sees ``rst_n`` released, it flips the toggle once more, so the ``clk`` side reloads the update stages. The programmed values are back in force at most three ``ring_clk`` cycles and four ``clk`` cycles (about 34 ns) after ``rst_n`` rises, and an update made while ``rst_n`` was asserted takes effect then.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource. Where it says the order is free, a reference model must accept every outcome listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two ports on one quad, taken at the same edge
+     - Both are served at the quad's bank in the arbiter's round-robin order, so the order is free. Two writes leave one of the two words, whole. A read returns the old word or the new one, whole. Two reads return the same word.
+   * - Two ports on one quad, taken at different edges
+     - The order is free, because either request can wait in translate or for a grant. A write of port A is visible to every port once port A has received the response to any read that it took after the write.
+   * - Read after write, write after read, and two writes, within one port
+     - In order. A read returns the last word that the port wrote before it, a write after a read does not change the read's data, and the later of two writes stays. This holds across any spill and refill of the page in between.
+   * - A port and the engine on one page
+     - They never meet at the frame. Accesses stall in translate while the page is filling or spilling. An access that left translate before the engine marked the page for eviction is granted first, and its write goes out with the page. An access still in front of translate looks the page up again, and faults if the page has gone.
+   * - A port and the engine at one bank
+     - Round robin over the four ports and the engine. The engine wins at once when it has waited ``4 - engine_weight`` cycles. Only latency changes.
+   * - Several ports faulting on one page
+     - The page is filled once, and each access proceeds when the page is resident.
+   * - Descriptors against an open pass
+     - ``op`` 0 or 1 while a pass is open is dropped with code 3. ``op`` 2 with no pass open is dropped with code 4. During allocation and pass end ``desc_ready`` is low, so descriptors wait.
+   * - Pixel requests against ``op`` 2
+     - Requests taken at or before the edge that takes ``op`` 2 belong to the closing pass. Later requests wait until the next pass opens.
+   * - A ring update against traffic
+     - All configuration fields change at one ``clk`` edge. An AXI address already presented keeps its fields, and bursts presented after the load edge use the new values. A lower outstanding limit delays further bursts and cancels none. A new weight applies from the next arbitration, and ``cg_enable`` changes no function.
+   * - An error event in the cycle of ``error_clear``
+     - The new error is kept.
+   * - A ring update against ``rst_n`` or ``ring_rst_n``
+     - An update during ``rst_n`` takes effect after release. An update during ``ring_rst_n`` is ignored. An update within three ``ring_clk`` cycles after ``ring_rst_n`` rises is not allowed.
+   * - A transfer against the assertion of a reset
+     - From one clock period after the assertion no transfer completes. A request taken earlier is dropped, and its read gets no response.
