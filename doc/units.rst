@@ -1,14 +1,14 @@
 Unit interfaces
 ===============
 
-This chapter fixes the signals between the units of ``tbm`` and the cycle in which each is valid. The port lists are in the RTL (one module per file under ``rtl/``). All units run on ``clk`` except the ring segment. Every ``clk`` register takes a synchronous reset from the output of the main reset synchronizer (``rst_n`` inside a unit), because ASAP7 scan flops have no asynchronous reset. That output asserts asynchronously, so a ready or valid output that is ANDed with it falls in the cycle in which ``rst_n`` is asserted at the pin.
+The units of ``tbm`` exchange the signals below, each valid in the cycle given. The port lists are in the RTL, one module per file under ``rtl/``. All units run on ``clk`` except the ring segment. Every ``clk`` register takes a synchronous reset from the output of the main reset synchronizer (``rst_n`` inside a unit), because ASAP7 scan flops have no asynchronous reset. That output asserts asynchronously, so a ready or valid output that is ANDed with it falls in the cycle in which ``rst_n`` is asserted at the pin.
 
 Wide registers that load on an enable (request write data, read registers, response data, holding registers) are clocked through ``tbm_clock_gate`` with ``enable = load | ~cfg_cg_enable`` and ``test_enable = scan_en``.
 
 Attachments, pages and banks
 ----------------------------
 
-A pixel request names attachment ``a`` (0 to 4), ``sample`` and ``quad = {y[3:0], x[3:0]}``. Its page is ``p = {sample[1:0], y[3:1]}`` and its quad within the page is ``{y[0], x[3:0]}``. With eight banks the quad lives in bank ``(x + 2y + 2 sample + a) mod 8`` at word ``frame * 4 + {y[0], x[3]}``. The functions for six and ten banks are given with the bank map in the specification. An access is legal when a pass is open, ``slot_valid[a]`` is set and ``sample < 2**slot_log2_samples[a]``.
+A pixel request names attachment ``a`` (0 to 4), ``sample`` and ``quad = {y[3:0], x[3:0]}``. Its page is ``p = {sample[1:0], y[3:1]}`` and its quad within the page is ``{y[0], x[3:0]}``. With eight banks the quad lives in bank ``(x + 2y + 2 sample + a) mod 8`` at word ``frame * 4 + {y[0], x[3]}``. The maps for six and ten banks are given in `Bank maps <bank_map.rst>`_. An access is legal when a pass is open, ``slot_valid[a]`` is set and ``sample < 2**slot_log2_samples[a]``.
 
 Page table entries hold ``state`` (``PAGE_ABSENT``, ``PAGE_FILLING``, ``PAGE_RESIDENT``, ``PAGE_SPILLING``), ``frame``, ``dirty``, ``in_memory`` and ``referenced``. ``dirty`` means the pool copy was written since the page was filled. ``in_memory`` means memory at ``base + p * 512`` holds the page's contents as of its last fill or spill. All entries reset to ``PAGE_ABSENT`` with every bit clear.
 
@@ -73,34 +73,4 @@ The segment is a chain of capture-update cells on ``ring_clk``, with ``ring_si``
 
 An update flips a toggle in the ring domain. The main side synchronizes it and, on a change, loads every configuration field from the update stage, takes the status snapshot and applies ``error_clear``. While either reset is asserted, and for the synchronizer delay after it, the main side follows the toggle without loading. The ring side also flips the toggle once after it sees the main reset released (synchronized into ``ring_clk``), so that the main copy always returns to the update stage's values after ``rst_n`` and an update made during ``rst_n`` is not lost.
 
-Ring fields, from ``ring_so`` (shifted out first) towards ``ring_si``:
-
-=======  ==================  =====  ========  ==============================================
-Bits     Field               Kind   Reset     Use
-=======  ==================  =====  ========  ==============================================
-0        ``cg_enable``       cfg    1         clock gates follow their enables
-2:1      ``engine_weight``   cfg    0         bank arbiter weight of the engine
-5:3      ``spill_limit``     cfg    4         outstanding spills, 1 to 4 (0 acts as 1)
-8:6      ``refill_limit``    cfg    4         outstanding refills, 1 to 4 (0 acts as 1)
-12:9     ``axi_cache``       cfg    0011      ``awcache`` and ``arcache``
-15:13    ``axi_prot``        cfg    000       ``awprot`` and ``arprot``
-19:16    ``axi_qos``         cfg    0000      ``awqos`` and ``arqos``
-20       ``error_clear``     cfg    0         an update with 1 clears the error status
-38:21    ``error_status``    status 0         see below
-54:39    ``spill_count``     status 0         spills issued since ``rst_n``
-70:55    ``refill_count``    status 0         refills issued since ``rst_n``
-102:71   ``stall_count``     status 0         cycles with any port stalled by a page state
-=======  ==================  =====  ========  ==============================================
-
-``error_status`` holds, from bit 0: descriptor error flag, descriptor error code (3 bits), illegal pixel access flag, AXI error flag, AXI error channel (1 read, 0 write), AXI response (2 bits), attachment (3 bits), page (5 bits), stray response flag. The first AXI error is kept until cleared. ``desc_error`` is high while any flag is set. Counters saturate.
-
-Descriptor error codes, as recorded in ``error_status``:
-
-====  ===================================================================
-Code  Cause
-====  ===================================================================
-1     malformed: ``op`` 3, attachment above 4, ``log2_samples`` 3, or a reserved bit set
-2     attachment already in a slot
-3     ``op`` 0 or 1 while a pass is open
-4     ``op`` 2 with no pass open
-====  ===================================================================
+The fields, their bits and reset values, the layout of ``error_status`` and the descriptor error codes are listed in `Interfaces <interface.rst>`_.
