@@ -268,7 +268,7 @@ To read status, you update first and capture afterwards. The capture edge must c
 Ring resets
 ~~~~~~~~~~~
 
-``ring_rst_n`` alone returns the update stages to their reset values. The configuration in force on ``clk`` and all traffic are unchanged. An update while ``ring_rst_n`` is asserted is ignored, and you must allow three ``ring_clk`` cycles after ``ring_rst_n`` rises before the first update.
+``ring_rst_n`` alone returns the update stages to their reset values. The configuration in force on ``clk`` and all traffic are unchanged. An update while ``ring_rst_n`` is asserted is ignored, and the ring master must wait after ``ring_rst_n`` rises before its first update, as the integration notes require.
 
 ``rst_n`` alone returns the configuration in force on ``clk`` to the reset values and clears the status. The ring segment keeps its contents. When the ring side sees ``rst_n`` released, it flips the toggle once more, so the ``clk`` side reloads the update stages. The programmed values are back in force at most three ``ring_clk`` cycles and four ``clk`` cycles (about 34 ns) after ``rst_n`` rises, and an update made while ``rst_n`` was asserted takes effect then.
 
@@ -304,6 +304,6 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - An error event in the cycle of ``error_clear``
      - The new error is kept.
    * - A ring update against ``rst_n`` or ``ring_rst_n``
-     - An update during ``rst_n`` takes effect after release. An update during ``ring_rst_n`` is ignored. An update within three ``ring_clk`` cycles after ``ring_rst_n`` rises is not allowed.
+     - An update during ``rst_n`` takes effect after release. An update during ``ring_rst_n`` is ignored. An update in the wait after ``ring_rst_n`` rises is not allowed.
    * - A transfer against the assertion of a reset
      - From one clock period after the assertion no transfer completes. A request taken earlier is dropped, and its read gets no response.
