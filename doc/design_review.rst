@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before any design work, with only the requirements and the plan in hand, by reviewers who had no part in writing it. They worked concrete cases through it and reported faults that they could show. Findings DR-1 to DR-13 come from that review and were fixed in the plan. Later changes to the architecture were reviewed in the same way, and DR-14 to DR-17 are the cases found then. Each of those held for the plan as it stood and is fixed in the current specification.
+
+The table gives each failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and the message and pipeline models are described in `Protocol models <protocol.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 33 30 16 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR-1
+     - high
+     - A clean page V is chosen as victim and dropped at once while port 2's write to V waits in its request register after losing arbitration. The write lands in V's old frame, which now holds page A, so the write is lost and A is corrupted. Four ports writing four pages in one cycle could also set only one ``dirty`` bit.
+     - Every victim goes to ``PAGE_SPILLING`` first, and the engine reads ``dirty`` only once no granted access to it can follow (narrowed by DR-14). The page table has a ``dirty`` set port for each pixel port.
+     - pipeline model, drop path included; ``+test=evict_hold``
+     - fixed
+   * - DR-2
+     - high
+     - Ports 0 and 1 stream to bank 2 and ports 2 and 3 to bank 3. Both arbiters cycle port, port, engine, but out of step, so the engine never holds both grants that a 256-bit staging entry needs. The fault never completes and port 0 hangs.
+     - Each half of an engine beat completes on its own bank's grant through a 128-bit holding register. The arbiter bounds the engine's wait at one bank.
+     - ``+test=engine_wait`` with a progress watchdog on each port; an assertion on the engine's wait
+     - fixed
+   * - DR-3
+     - high
+     - ``op`` 2 arrives while 32 load pages are still being refilled. The frames are freed, the next pass reuses the refill slots and frames, and the old bursts land in the new pass's pages. Zero fills in progress overwrite reassigned frames in the same way.
+     - ``op`` 2 cancels fills not yet issued and frees frames only when no read is outstanding and no page is filling or spilling.
+     - message model, pass end with refills outstanding; ``+test=pass_end``
+     - fixed
+   * - DR-4
+     - high
+     - Plane 2 has eight absent pages and the pool is full of higher-priority pages. Port 0 faults on page A, which is refilled. Port 1 then faults on B, and A, the only resident page of the lowest-priority attachment, is dropped before port 0's access translates again. The two ports evict each other's pages without progress.
+     - A page filled for a fault is not a victim until the faulting access is granted. Pages held in a port are never victims. Victims are chosen round robin with a second chance on ``referenced``.
+     - message and pipeline models; ``+test=fault_storm`` with a progress watchdog on each port
+     - fixed
+   * - DR-5
+     - high
+     - After one update the ring's toggle is 1. ``ring_rst_n`` alone clears it, and the main side takes the change for an update and loads reset values in mid-traffic. ``rst_n`` alone clears the main side's copy of the toggle, so whether the programmed values come back depends on the parity of earlier updates.
+     - While either reset is asserted, and for the synchronizer delay after it, the main side follows the toggle without loading (completed by DR-17).
+     - ``+test=reset_main`` and ``+test=reset_ring`` after odd and even numbers of updates; sign-off crossings check
+     - fixed
+   * - DR-6
+     - high
+     - ``rst_n`` falls in mid-cycle while ``px0_req_valid`` and a registered ``px0_req_ready`` are high. The handshake completes at the next edge while that edge clears the skid buffer, so the request is lost, and ``m_axi_awvalid`` stays high in reset. When the ring leaves reset, its synchronizer ignores the first shifts and every field lands two bits off.
+     - Every ready and AXI valid output is gated by its domain's reset, which asserts asynchronously. The ring's shift stages have no reset, and the ring master waits three ``ring_clk`` cycles after release before an update.
+     - ``+test=reset_main`` and ``+test=reset_ring``, with the reset asserted in mid-cycle and an access in the first cycle after release; AXI assertions that valids are low in reset; sign-off crossings check
+     - fixed
+   * - DR-7
+     - medium
+     - Attach descriptors for attachments 0, 1, 2, 3 and 3 are followed by ``op`` 1 for 4. Attachment 3 is allocated twice and the sixth descriptor has no slot, so the pass never begins. An attach for the next pass sent during ``op`` 2 redirects the remaining store bursts to the new base.
+     - One slot per attachment number. A repeated attachment, ``op`` 0 or 1 in an open pass and ``op`` 2 with no pass are dropped as errors. ``desc_ready`` is low from ``op`` 2 until ``desc_done``.
+     - ``+test=descriptors``
+     - fixed
+   * - DR-8
+     - medium
+     - With the bank taken from ``x[2:0]``, four ports on a 2x2 group hit banks b, b+1, b and b+1, and the four samples of one quad hit one bank, so the peak rate falls to two or one access a cycle.
+     - Bank ``(x + 2y + 2 sample + a) mod 8`` and word ``f * 4 + {y[0], x[3]}``, one-to-one within a frame. Six and ten banks get maps with the same properties.
+     - ``make bank-map-test`` (exhaustive at 6, 8 and 10 banks); ``+test=workload`` and its throughput figure
+     - fixed
+   * - DR-9
+     - medium
+     - A retiming register placed midway along port 0's return chain delays only the far banks. Reads of bank 6 and then bank 1 in consecutive cycles reach the response register at one edge, the words are ORed and a response is lost.
+     - Every bank-to-port path has the same number of registers.
+     - ``+test=return_order``, repeated after any change to the return network
+     - fixed
+   * - DR-10
+     - medium
+     - Turned ``S`` or ``FS``, the pool macro has its address and control pins at the bottom, 80 µm from the north band. That adds about 80 µm to the grant path and routes every request wire through the channel's read-register zone. The grant budget also left out the hold buffers at the SRAM inputs.
+     - West bank ``FN``, east bank ``N``, with arbiters and muxes at the top of the channel and read registers at the bottom. The grant budget now includes the hold buffers.
+     - floorplan check script (orientation, pin sides); placed timing of the grant and grant-back paths at the slow corner in the run records
+     - fixed
+   * - DR-11
+     - medium
+     - The north-east registers are about 460 µm from the clock pin at the south-west corner. A trunk to the middle followed by a stock balanced tree needs about nine buffer stages and 400 ps, above the 350 ps limit.
+     - Fishbone clock: a repeated double-width M6 spine, M7 ribs and at most two fan-out levels, with a budget at the slow corner.
+     - insertion and skew script on the clock-tree database at the slow and fast corners, which comes with the clock-tree stage
+     - fixed, coverage open until the clock-tree stage
+   * - DR-12
+     - low
+     - A pixel access to attachment 5, to an attachment outside the pass or to a sample beyond its count faults, and its page can later be written to memory outside the attachment's array.
+     - Translate checks legality. An illegal read returns zero, an illegal write is dropped and the error is recorded, with no fault.
+     - ``+test=return_order``, checking memory outside every attachment for writes
+     - fixed
+   * - DR-13
+     - low
+     - If the AXI slave is not reset with ``rst_n``, a late write response with a reused ID can free a frame whose spill is still pending.
+     - The integration notes require the slave in the reset domain of ``rst_n``. A response with no transfer outstanding is accepted, ignored and recorded.
+     - ``+test=axi_errors``, with stray write and read responses after a main reset
+     - fixed
+   * - DR-14
+     - high
+     - Evicting a page deadlocks when a port already holds an access to it in its skid buffer or translate stage. The engine waits for the access, and the access stalls on the page that the engine has marked.
+     - After writing ``PAGE_SPILLING`` the engine waits only for accesses in the ports' request registers, from the next cycle on. Accesses in front of translate stay stalled and look the page up again. Pages held anywhere in a port are still never chosen as victims.
+     - pipeline model; ``+test=evict_hold``
+     - held for the plan, fixed
+   * - DR-15
+     - high
+     - Pages of a cleared attachment that no pixel writes are never stored, so memory keeps the previous frame's data there, and the result depends on pool pressure.
+     - At pass end every page of a ``store`` attachment that is ``dirty`` or has ``in_memory`` clear is written, and a page without a frame is written as zeros.
+     - message model; ``+test=pass_end``
+     - held for the plan, fixed
+   * - DR-16
+     - high
+     - Pixel ports stay open after ``op`` 2 until they drain, so accesses of the next pass can land in the old one, and ports that keep receiving requests may never drain.
+     - The ports close at the edge that takes ``op`` 2. Requests taken at or before that edge belong to the closing pass, and requests of the next pass are taken once its allocation ends.
+     - ``+test=pass_end``
+     - held for the plan, fixed
+   * - DR-17
+     - medium
+     - A ring update made during ``rst_n``, or in the synchronizer delay after it, is silently lost.
+     - The ring side flips its update toggle once more when it sees ``rst_n`` released, so the main copy reloads the update stages.
+     - ``+test=reset_main``
+     - held for the plan, fixed
+
+The review also noted a fact that needed no finding. The kit's simulation model of the pool macro ORs a write into the old word, and the staging macro ships no model, so the project simulates both macros with models of its own.
