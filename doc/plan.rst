@@ -57,9 +57,9 @@ Pool, pages and memories
 
 A page is 512 bytes and holds 32 quads. A quad is one 128-bit word with its four pixels at 32 bits each. Quads of attachment ``a`` are numbered ``i = sample * 256 + quad``, where ``quad = {y[3:0], x[3:0]}``. Page ``p = i / 32`` covers two quad rows of one sample, and the quad within the page is ``{y[0], x[3:0]}``. An attachment has 8, 16 or 32 pages for 1, 2 or 4 samples.
 
-A frame of the pool holds one page. With eight banks, quad ``(x, y)`` of a page in frame ``f`` lives in bank ``(x + 2y + 2 sample + a) mod 8`` at word ``f * 4 + {y[0], x[3]}``. The skew places the four quads of a 2x2 group, a column of four quads, the four samples of a quad and most planes of one quad in different banks, and the map is one-to-one within each frame. The maps for six and ten banks, which keep these properties, are given in `Bank maps <bank_map.rst>`_ together with the test that enumerates them.
+A frame of the pool holds one page. With eight banks, quad ``(x, y)`` of a page in frame ``f`` lives in bank ``(x + 2y + 2 sample + a) mod 8`` at word ``f * 4 + {y[0], x[3]}``. The skew places the four quads of a 2x2 group, a column of four quads, the four samples of a quad and the five planes of a quad in different banks, and the map is one-to-one within each frame. The maps for six and ten banks keep these properties for all but two quads of each page. They are given in `Bank maps <bank_map.rst>`_ together with the test that enumerates them.
 
-In memory an attachment is a linear array of quads: quad ``i`` lies at byte address ``base * 512 + i * 16``, so page ``p`` starts at ``(base + p) * 512``.
+In memory an attachment is a linear array of quads, with quad ``i`` at byte address ``base * 512 + i * 16``, so page ``p`` starts at ``(base + p) * 512``.
 
 =========================  ===================  =====  ============  ================================================
 Memory                     Macro                Count  Size (µm)     Use
@@ -110,7 +110,7 @@ State or bit         Meaning
 
 A pixel access leaves translate only for a ``PAGE_RESIDENT`` page. It stalls in translate on ``PAGE_FILLING`` and ``PAGE_SPILLING``, and on ``PAGE_ABSENT`` it stalls and raises a fault. A write sets ``dirty`` as it leaves translate. The page table has a set port for each pixel port, so four writes to four pages in one cycle set four bits.
 
-The engine queues faults and serves them in order. For each it takes a frame, from the free list while frames remain and otherwise from a victim, writes ``PAGE_FILLING`` and fills the frame: a refill from memory when ``in_memory`` is set, a zero fill when it is clear. The page becomes ``PAGE_RESIDENT`` when the last word is written.
+The engine queues faults and serves them in order. For each it takes a frame, from the free list while frames remain and otherwise from a victim, writes ``PAGE_FILLING`` and fills the frame, by a refill from memory when ``in_memory`` is set and by a zero fill otherwise. The page becomes ``PAGE_RESIDENT`` when the last word is written.
 
 The engine keeps these rules:
 
@@ -138,7 +138,7 @@ The allocator keeps one slot per attachment number and collects attach descripto
 4. For every attachment with ``store`` set, the engine writes each page that is ``dirty`` or has ``in_memory`` clear. A page without a frame and with ``in_memory`` clear is written as zeros. With ``load`` clear and ``store`` set, every page of the attachment is therefore written.
 5. The engine waits for every write response, clears the page table and frees all frames, and the allocator clears its slots and pulses ``desc_done``.
 
-Step 4 makes the memory image independent of pool pressure: pages that no pixel wrote still reach memory as the zeros or loaded data that the pass began with. Note that spills during the pass write memory for every attachment, whether ``store`` is set or not.
+Step 4 makes the memory image independent of pool pressure, because pages that no pixel wrote still reach memory as the zeros or loaded data that the pass began with. Note that spills during the pass write memory for every attachment, whether ``store`` is set or not.
 
 Resets
 ------
@@ -232,7 +232,9 @@ A channel holds about 390 µm² of cells for two banks (read registers, muxes, m
 Routing across the cuts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The return network has six chains of 129 wires (valid and 128 bits): one per port and the engine's low and high halves. Port ``p``'s chain runs from bank 0 east to bank ``2p + 1`` and from bank 7 west to bank ``2p + 2``, so at any cut each port contributes at most one chain. The engine's chains end at the centre region from both sides. Each chain end climbs about 85 µm to its port over a bank (banks ``2p + 1`` and ``2p + 2``) on M5 and M7, not in a channel, which would otherwise carry up to 258 more wires.
+The return network has six chains of 129 wires (valid and 128 bits), one per port and one for each half of the engine's beat. Each chain is split at a bank as described in `Bank maps <bank_map.rst>`_. Port ``p``'s chain runs from bank 0 east to bank ``2p + 1`` and from bank 7 west to bank ``2p + 2``, so at any cut each port contributes at most one chain. The engine's chains split at bank 3, and their east parts cross the centre region and join the west parts inside bank 3. The engine takes the result into its holding register in the south strip below channel 1. Each port's chain ends climb about 85 µm to the port over banks ``2p + 1`` and ``2p + 2`` on M5 and M7. In a channel they would add up to 258 wires to the 535 it already carries.
+
+In the table a vertical cut is crossed by horizontal wires, and a horizontal cut by vertical ones.
 
 =========================================  ===========================  ============================  =====
 Cut                                        Wires                        Tracks available              Use
@@ -271,19 +273,19 @@ The budgets are for the slow corner before placement, so the cell and wire figur
 
 The common figures are: flop clock-to-output 55 ps and setup 25 ps, clock-gate enable setup 35 ps plus 30 ps by which the gate's clock leads its flops, and a repeated wire on M4 to M7 at 0.55 ps/µm. The SRAM's clock-to-output is 218 ps plus 10% for its single typical view, and its setup is 50 ps.
 
-===========  ========================================================  =========  ==========  =======  ======  =====
-Path         Delay                                                     Derated    Setup       Skew     Total   Slack
-===========  ========================================================  =========  ==========  =======  ======  =====
-Grant        55 + 165 (300 µm) + 90 (decode, arbiter) + 45 (select     546        50 + 28     80       704     234
+===========  ========================================================  =======  ===================  ====  =====  =====
+Path         Delay                                                     Derated  Setup, uncertainty   Skew  Total  Slack
+===========  ========================================================  =======  ===================  ====  =====  =====
+Grant        55 + 165 (300 µm) + 90 (decode, arbiter) + 45 (select     546      50 + 28              80    704    234
              fan-out) + 45 (mux) + 120 (hold buffers) = 520
-Grant back   55 + 165 + 90 + 165 (300 µm back) + 30 (grant OR) + 25    614        65 + 28     80       787     151
+Grant back   55 + 165 + 90 + 165 (300 µm back) + 30 (grant OR) + 25    614      65 + 28              80    787    151
              (load enable) + 55 (skid advance) = 585
-Translate    55 + 30 (head select) + 72 (130 µm) + 60 (decode) + 150   503        65 + 28     80       676     262
+Translate    55 + 30 (head select) + 72 (130 µm) + 60 (decode) + 150   503      65 + 28              80    676    262
              (160-entry read) + 72 (back) + 40 (state check) = 479
-Memory       218 (SRAM) + 15 (wire) = 233, SRAM derated by 10%         256        25 + 28     10       319     619
-Return       55 + 20 (destination) + 120 (four merges) + 132 (240 µm)  419        25 + 28     80       552     386
+Memory       218 (SRAM) + 15 (wire) = 233, SRAM derated by 10%         256      25 + 28              10    319    619
+Return       55 + 20 (destination) + 120 (four merges) + 132 (240 µm)  419      25 + 28              80    552    386
              + 47 (85 µm climb) + 25 (end OR) = 399
-===========  ========================================================  =========  ==========  =======  ======  =====
+===========  ========================================================  =======  ===================  ====  =====  =====
 
 All figures are in picoseconds against the 938 ps period. The grant-back path is the tightest, because it crosses the block twice and ends at the enable of the request register's clock gate. The grant path must also meet the SRAM's 50 ps hold at every corner, which is why it carries about 120 ps of hold buffers at the slow corner. The memory path has the most slack, which covers the uncertainty of the SRAM's typical-only view.
 
@@ -345,7 +347,7 @@ M1 rails between via stacks                          1.9 mV
 Total                                                11.6 mV (1.7%)
 ===================================================  =========
 
-The strap figure comes from a resistive model of the two strap layers with the loads above. If the bumps sit half a pitch off the assumed points, the strap drop rises to about 16 mV and the total to about 19 mV, still within 21 mV. Sign-off's IR analysis, with the workload run's activity, gives the figure that counts.
+The strap figure comes from a resistive mesh of the two strap layers, with a node at each crossing of a VDD strap on M6 and one on M7, each node carrying the load of the area around it and each feed point held at the supply. If the bumps sit half a pitch off the assumed points, the strap drop rises to about 16 mV and the total to about 19 mV, still within 21 mV. Sign-off's IR analysis, with the workload run's activity, gives the figure that counts.
 
 Test
 ----
