@@ -69,7 +69,7 @@ Edge  Event at the port
 1     request translated
 2     request granted and sampled by the bank's SRAM
 3     read data in the bank's read register
-4     ``pxN_rsp_valid`` rises with ``pxN_rsp_rdata``
+4     ``pxN_rsp_valid`` high with ``pxN_rsp_rdata`` for one cycle
 5     you sample the response
 ====  ====================================================================
 
@@ -161,7 +161,7 @@ Signal                 Direction  Width  Value or use
 ``m_axi_awqos``        out        4      ring field ``axi_qos``
 ``m_axi_awvalid``      out        1
 ``m_axi_awready``      in         1
-``m_axi_wdata``        out        256    beat ``k``: quad ``2k`` in bits 127:0, quad ``2k + 1`` in bits 255:128
+``m_axi_wdata``        out        256    beat ``k`` holds quads ``2k`` (bits 127:0) and ``2k + 1`` of the page
 ``m_axi_wlast``        out        1      high on beat 15
 ``m_axi_wvalid``       out        1
 ``m_axi_wready``       in         1
