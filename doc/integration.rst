@@ -57,16 +57,7 @@ Memory
 
 Each attachment needs a page array at ``base * 512`` of 4, 8 or 16 KB for 1, 2 or 4 samples. Spills write into the array during the pass even when ``store`` is clear, so the array must be writable memory in every case. An array must not run past the top of the 40-bit address space.
 
-The master drives these AXI fields with constant values, and the sign-off configuration lists them as constant outputs for that reason:
-
-============================  ==========  ==========================================
-Field                         Value       Reason
-============================  ==========  ==========================================
-``awlen``, ``arlen``          15          every burst is one page of 16 beats
-``awsize``, ``arsize``        5           32 bytes, the full 256-bit bus
-``awburst``, ``arburst``      1 (INCR)    pages are contiguous
-address bits 8:0              0           pages lie on 512-byte boundaries
-============================  ==========  ==========================================
+The master drives ``awlen``, ``arlen``, ``awsize``, ``arsize``, ``awburst``, ``arburst`` and address bits 8:0 with the constant values given in the interface document, because every burst is one page of 16 full-width beats on a page boundary. The sign-off configuration lists these outputs as constants for that reason.
 
 The port has no ``wstrb``, ``lock``, ``region`` or user signals. Tie ``wstrb`` to all ones and ``lock`` and ``region`` to zero at the interconnect. The block accepts write responses in any order and read data of different IDs interleaved, with up to four writes and four reads outstanding (IDs 0 to 3 on each).
 
