@@ -181,7 +181,7 @@ The core is sized at 48% utilization, counting cells and macros over the core ar
 =============================================  ===============
 Quantity                                       Value
 =============================================  ===============
-Cells from trial synthesis (estimate)          about 8,000 µm²
+Cells (estimate until trial synthesis)         about 8,000 µm²
 Macros (8 x 16.72 x 84.0 + 2 x 33.25 x 46.8)   14,348 µm²
 Core area ((8,000 + 14,348) / 0.48)            46,560 µm²
 Height (square root of half the area)          152.6 µm
@@ -312,7 +312,7 @@ The clock pin is at the south-west corner, where the GPU's clock spine ends besi
 ========================================  =========  =======
 Part                                      Length     Budget
 ========================================  =========  =======
-Spine, three driven stages of 150 µm      341 µm     165 ps
+Spine, three stages about 150 µm apart    341 µm     165 ps
 Rib to the north edge                     89 µm      40 ps
 Fan-out, two buffer levels and leaf wire  ≤ 30 µm    100 ps
 Margin                                               40 ps
