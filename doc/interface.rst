@@ -130,7 +130,7 @@ You send up to four ``op`` 0 descriptors and then ``op`` 1, one per attachment o
 
 At all other times ``desc_ready`` is high, and one descriptor is taken a cycle.
 
-A descriptor that breaks the rules is taken, dropped without any other effect and recorded with a code. When several codes apply, the lowest is recorded. The code of the first error is kept until it is cleared.
+A descriptor that breaks the rules is taken, dropped without any other effect and recorded with a code. A malformed descriptor gets code 1 whatever else applies, and an attach sent while a pass is open gets code 3 even when its attachment already has a slot. The code of the first error is kept until it is cleared.
 
 ====  ================================================================================
 Code  Cause
@@ -203,7 +203,7 @@ Responses
 
 An ``SLVERR`` or ``DECERR`` response is recorded in ``error_status`` with its channel, response, attachment and page, and raises ``desc_error``. The first such error is kept until cleared. The transfer then completes as if it had succeeded: a page whose write failed counts as being in memory, and the data of a failed read is written into the page as it came. ``OKAY`` and ``EXOKAY`` are both taken as success.
 
-A B response or R beat whose ID has no transfer outstanding is accepted, ignored and recorded with the stray-response flag.
+A B response or R beat whose ID has no transfer outstanding is accepted and ignored. It sets the stray-response flag and leaves the AXI error fields as they are.
 
 Reset
 ~~~~~
