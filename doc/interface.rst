@@ -120,7 +120,7 @@ Bits     Field              Values
 63:43    reserved           zero
 =======  =================  ==============================================================
 
-For ``op`` 2 only bits 1:0 are used, and the other bits are ignored. Page ``p`` of an attachment lies at address ``(base + p) * 512``, and the array takes 4, 8 or 16 KB.
+For ``op`` 2 the fields after ``op`` carry no meaning, but the format check of code 1 below applies to them as to any descriptor. Page ``p`` of an attachment lies at address ``(base + p) * 512``, and the array takes 4, 8 or 16 KB.
 
 You send up to four ``op`` 0 descriptors and then ``op`` 1, one per attachment of the pass. A pass is open from the edge that takes its ``op`` 1 until its ``desc_done``. ``desc_ready`` is low:
 
