@@ -230,8 +230,8 @@ module tbm #(
   assign px3_rsp_rdata = port_rsp_rdata[3];
 
   // Page table ports
-  logic [11:0] lookup_attach;
-  logic [19:0] lookup_page;
+  logic [19:0] lookup_attach_select;
+  logic [127:0] lookup_page_select;
   logic [7:0] lookup_state;
   logic [4*FRAME_BITS-1:0] lookup_frame;
   logic [3:0] set_valid;
@@ -360,8 +360,8 @@ module tbm #(
       .slot_valid(slot_valid),
       .slot_log2_samples(slot_log2_samples),
       .idle(),
-      .lookup_attach(lookup_attach[3*port +: 3]),
-      .lookup_page(lookup_page[5*port +: 5]),
+      .lookup_attach_select(lookup_attach_select[5*port +: 5]),
+      .lookup_page_select(lookup_page_select[32*port +: 32]),
       .lookup_state(lookup_state[2*port +: 2]),
       .lookup_frame(lookup_frame[FRAME_BITS*port +: FRAME_BITS]),
       .set_valid(set_valid[port]),
@@ -401,8 +401,8 @@ module tbm #(
   ) u_page_table (
     .clk(clk),
     .rst_n(main_rst_n),
-    .lookup_attach(lookup_attach),
-    .lookup_page(lookup_page),
+    .lookup_attach_select(lookup_attach_select),
+    .lookup_page_select(lookup_page_select),
     .lookup_state(lookup_state),
     .lookup_frame(lookup_frame),
     .set_valid(set_valid),

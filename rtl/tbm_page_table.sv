@@ -6,9 +6,9 @@ module tbm_page_table #(
   input  logic clk,
   input  logic rst_n,
 
-  // Four lookup ports
-  input  logic [11:0] lookup_attach,
-  input  logic [19:0] lookup_page,
+  // Four lookup ports, selected one-hot by attachment and page
+  input  logic [19:0] lookup_attach_select,
+  input  logic [127:0] lookup_page_select,
   output logic [7:0] lookup_state,
   output logic [4*FRAME_BITS-1:0] lookup_frame,
 
@@ -111,18 +111,36 @@ module tbm_page_table #(
   assign all_referenced = referenced;
 
   // Port lookups
-  // Attachments 5 to 7 read as absent; only illegal accesses name them, and those ignore the result.
+  // The ports decode attachment and page when a request enters the skid buffer, so a lookup is a
+  // flat AND-OR over the table. Attachments 5 to 7 select nothing and read as absent.
   for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_lookup
-    logic [2:0] attach;
-    logic [4:0] page;
-    logic [7:0] index;
+    logic [NUM_ATTACH-1:0] attach_select;
+    logic [PAGES-1:0] page_select;
+    logic [1:0] row_state [NUM_ATTACH];
+    logic [FRAME_BITS-1:0] row_frame [NUM_ATTACH];
+    logic [1:0] found_state;
+    logic [FRAME_BITS-1:0] found_frame;
 
-    assign attach = lookup_attach[3*port +: 3];
-    assign page = lookup_page[5*port +: 5];
-    assign index = {attach, page};
+    assign attach_select = lookup_attach_select[NUM_ATTACH*port +: NUM_ATTACH];
+    assign page_select = lookup_page_select[PAGES*port +: PAGES];
 
-    assign lookup_state[2*port +: 2] = (attach < 3'(NUM_ATTACH)) ? state[index] : PAGE_ABSENT;
-    assign lookup_frame[FRAME_BITS*port +: FRAME_BITS] = (attach < 3'(NUM_ATTACH)) ? frame[index] : '0;
+    always_comb begin
+      found_state = '0;
+      found_frame = '0;
+      for (int attach = 0; attach < NUM_ATTACH; attach++) begin
+        row_state[attach] = '0;
+        row_frame[attach] = '0;
+        for (int page = 0; page < PAGES; page++) begin
+          row_state[attach] = row_state[attach] | ({2{page_select[page]}} & state[attach*PAGES+page]);
+          row_frame[attach] = row_frame[attach] | ({FRAME_BITS{page_select[page]}} & frame[attach*PAGES+page]);
+        end
+        found_state = found_state | ({2{attach_select[attach]}} & row_state[attach]);
+        found_frame = found_frame | ({FRAME_BITS{attach_select[attach]}} & row_frame[attach]);
+      end
+    end
+
+    assign lookup_state[2*port +: 2] = found_state;
+    assign lookup_frame[FRAME_BITS*port +: FRAME_BITS] = found_frame;
   end
 
   // Engine read

@@ -26,9 +26,9 @@ module tbm_port #(
   input  logic [9:0] slot_log2_samples,
   output logic idle,
 
-  // Page table lookup and bit-set port
-  output logic [2:0] lookup_attach,
-  output logic [4:0] lookup_page,
+  // Page table lookup, one-hot, and bit-set port
+  output logic [4:0] lookup_attach_select,
+  output logic [31:0] lookup_page_select,
   input  logic [1:0] lookup_state,
   input  logic [FRAME_BITS-1:0] lookup_frame,
   output logic set_valid,
@@ -75,18 +75,26 @@ module tbm_port #(
 
   localparam int SLOTS = 3;
 
-  // Hold the skid entries; the head is the translate stage
+  // Hold the skid entries; the entry at the read pointer is the translate stage
+  logic [1:0] entry_write;
+  logic [2:0] entry_attach [2];
+  logic [1:0] entry_sample [2];
+  logic [7:0] entry_quad [2];
+  logic [4:0] entry_attach_select [2];
+  logic [31:0] entry_page_select [2];
+  logic [1:0] occupancy;
+  logic write_pointer;
+  logic read_pointer;
+  logic ready;
+
   logic head_valid;
   logic head_write;
   logic [2:0] head_attach;
   logic [1:0] head_sample;
   logic [7:0] head_quad;
   logic spare_valid;
-  logic spare_write;
   logic [2:0] spare_attach;
-  logic [1:0] spare_sample;
-  logic [7:0] spare_quad;
-  logic ready;
+  logic [4:0] spare_page;
 
   // Keep write data from acceptance to grant
   logic [127:0] slot_wdata [SLOTS];
@@ -95,6 +103,7 @@ module tbm_port #(
 
   // Hold the translated request
   logic request_pending;
+  logic request_new;
   logic request_illegal;
   logic [NUM_BANKS-1:0] request_select;
   logic request_write;
@@ -135,6 +144,16 @@ module tbm_port #(
   assign advance = head_ready & request_free;
   assign release_slot = granted | request_illegal;
 
+  // Read the head and the spare entry
+  assign head_valid = |occupancy;
+  assign head_write = entry_write[read_pointer];
+  assign head_attach = entry_attach[read_pointer];
+  assign head_sample = entry_sample[read_pointer];
+  assign head_quad = entry_quad[read_pointer];
+  assign spare_valid = occupancy[1];
+  assign spare_attach = entry_attach[~read_pointer];
+  assign spare_page = {entry_sample[~read_pointer], entry_quad[~read_pointer][7:5]};
+
   // Check the access against the open pass
   assign head_page = {head_sample, head_quad[7:5]};
 
@@ -153,8 +172,8 @@ module tbm_port #(
   assign head_legal = head_slot_valid & head_sample_fits;
 
   // Look the page up
-  assign lookup_attach = head_attach;
-  assign lookup_page = head_page;
+  assign lookup_attach_select = entry_attach_select[read_pointer];
+  assign lookup_page_select = entry_page_select[read_pointer];
   assign head_resident = lookup_state == PAGE_RESIDENT;
   assign head_ready = head_valid & (~head_legal | head_resident);
 
@@ -174,49 +193,48 @@ module tbm_port #(
     end
   end
 
-  // Mark the page referenced, and dirty for a write, as the access leaves translate
-  assign set_valid = advance & head_legal;
-  assign set_dirty = head_write;
-  assign set_attach = head_attach;
-  assign set_page = head_page;
+  // Mark the page referenced, and dirty for a write, from the request register
+  // The set lands one edge after the access leaves translate, when the access is still held in the
+  // request register, so the engine never reads dirty before it. This keeps the page table's set
+  // logic off the translate path.
+  assign set_valid = request_new;
+  assign set_dirty = request_write;
+  assign set_attach = request_attach;
+  assign set_page = request_page;
 
   // Advance the skid buffer
+  // The translate result moves only the pointer and the occupancy, never the entry fields.
+  logic [1:0] occupancy_next;
+
+  assign occupancy_next = occupancy + 2'(accept) - 2'(advance);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      occupancy <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       ready <= 1'b1;
     end else begin
-      if (advance || !head_valid) begin
-        head_valid <= spare_valid | accept;
-        spare_valid <= 1'b0;
-        ready <= 1'b1;
-      end else begin
-        spare_valid <= spare_valid | accept;
-        ready <= ~(spare_valid | accept);
+      occupancy <= occupancy_next;
+      ready <= ~occupancy_next[1];
+      if (accept) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (advance) begin
+        read_pointer <= ~read_pointer;
       end
     end
   end
 
+  // Fill an entry, decoding its page and attachment for the lookup
   always_ff @(posedge clk) begin
-    if (advance || !head_valid) begin
-      if (spare_valid) begin
-        head_write <= spare_write;
-        head_attach <= spare_attach;
-        head_sample <= spare_sample;
-        head_quad <= spare_quad;
-      end else begin
-        head_write <= req_write;
-        head_attach <= req_attach;
-        head_sample <= req_sample;
-        head_quad <= req_quad;
-      end
-    end
     if (accept) begin
-      spare_write <= req_write;
-      spare_attach <= req_attach;
-      spare_sample <= req_sample;
-      spare_quad <= req_quad;
+      entry_write[write_pointer] <= req_write;
+      entry_attach[write_pointer] <= req_attach;
+      entry_sample[write_pointer] <= req_sample;
+      entry_quad[write_pointer] <= req_quad;
+      entry_attach_select[write_pointer] <= 5'(6'd1 << req_attach);
+      entry_page_select[write_pointer] <= 32'd1 << {req_sample, req_quad[7:5]};
     end
   end
 
@@ -224,7 +242,8 @@ module tbm_port #(
 
   // Rotate the write data slots
   // A slot is taken at acceptance and freed when its access leaves the request register. With two
-  // skid entries and the request register, three slots never overflow.
+  // skid entries and the request register, three slots never overflow, and while the port is ready
+  // the fill slot is free.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_slot <= SLOTS'(1);
@@ -239,22 +258,24 @@ module tbm_port #(
     end
   end
 
+  // The free slot captures the input whenever the port is ready, so only the clock gate waits
+  // for req_valid. Its 128 hold muxes then switch on registers, off the 330 ps input path.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
-    logic load;
+    logic capture;
     logic gated_clk;
     logic [127:0] wdata;
 
-    assign load = accept & fill_slot[slot];
+    assign capture = ready & fill_slot[slot];
 
     tbm_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(load | ~cfg_cg_enable),
+      .enable((capture & req_valid) | ~cfg_cg_enable),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      if (load) begin
+      if (capture) begin
         wdata <= req_wdata;
       end
     end
@@ -276,9 +297,11 @@ module tbm_port #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
+      request_new <= 1'b0;
       request_illegal <= 1'b0;
       request_select <= '0;
     end else begin
+      request_new <= request_free & head_valid & head_legal & head_resident;
       request_illegal <= request_free & head_valid & ~head_legal;
       if (request_free) begin
         request_pending <= head_valid & head_legal & head_resident;
@@ -304,7 +327,7 @@ module tbm_port #(
   // Report held pages: head, spare, request register
   assign hold_valid = {request_pending, spare_valid, head_valid};
   assign hold_attach = {request_attach, spare_attach, head_attach};
-  assign hold_page = {request_page, spare_sample, spare_quad[7:5], head_page};
+  assign hold_page = {request_page, spare_page, head_page};
 
   // Time reads in flight and illegal reads alike
   always_ff @(posedge clk) begin
@@ -343,7 +366,7 @@ module tbm_port #(
   assign rsp_rdata = response_data;
 
   // Report events and status
-  assign idle = ~head_valid & ~spare_valid & ~request_pending & ~request_illegal & ~|reads_in_flight & ~|illegal_reads;
+  assign idle = ~head_valid & ~request_pending & ~request_illegal & ~|reads_in_flight & ~|illegal_reads;
   assign illegal_access = request_illegal;
 
   // Chain the status along the ports
