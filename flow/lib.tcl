@@ -1,0 +1,120 @@
+# Flow library for tbm
+
+# Read the technology, cells and macros at the slow corner
+proc load_libraries {} {
+    global platform_dir lib_dir vt_flavours lef_flavours sram_masters
+    read_lef [glob $platform_dir/lef/asap7_tech_*.lef]
+    foreach flavour $lef_flavours {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach master $sram_masters {
+        read_lef $platform_dir/lef/$master.lef
+    }
+    foreach vt $vt_flavours {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+        }
+    }
+    foreach master $sram_masters {
+        read_liberty $lib_dir/$master.lib
+    }
+}
+
+# Read the constraints and stop on any object that they name but do not find
+proc read_constraints {} {
+    global sdc_file
+    utl::teeStringBegin
+    read_sdc $sdc_file
+    set log [utl::teeStringEnd]
+    set misses [regexp -all -inline -line {^\[WARNING STA-\d+\].*not found.*$} $log]
+    if {[llength $misses]} {
+        error "constraints name objects that do not exist:\n[join $misses \n]"
+    }
+    puts "flow: constraints read from $sdc_file"
+}
+
+# Set the wire model and the routing layers
+proc set_layer_settings {} {
+    global platform_dir signal_layers clock_layers
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Restart from a saved stage
+proc load_stage {name} {
+    global results_dir design_name
+    load_libraries
+    read_db $results_dir/${design_name}_$name.odb
+    read_constraints
+    set_layer_settings
+    puts "flow: restarted from $name"
+}
+
+# Save a stage as a database and a DEF
+proc save_stage {name} {
+    global results_dir design_name
+    write_db $results_dir/${design_name}_$name.odb
+    write_def $results_dir/${design_name}_$name.def
+    puts "flow: saved $name"
+}
+
+# Stop on an endpoint that no constraint reaches
+proc check_constrained {} {
+    if {![check_setup -verbose]} {
+        error "timing setup is not clean: unconstrained endpoints or missing port delays"
+    }
+    puts "flow: every endpoint is constrained"
+}
+
+# Stop on a macro outside the core, off the grid, unfixed or overlapping another
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign $corners x0 y0 x1 y1
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed"
+        }
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        if {$x0 % $grid || $y0 % $grid} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                error "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name {*}$corners
+    }
+    puts "flow: [expr {[llength $boxes] / 5}] macros are legal"
+}
+
+# Stop on a supply pin without a net or a supply net that the grid does not reach
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "flow: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are unconnected"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    puts "flow: every supply pin is connected"
+}
