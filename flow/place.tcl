@@ -23,24 +23,25 @@ save_stage place
 
 # Report timing at the slow corner
 set report $reports_dir/place_timing.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay max -from [all_registers] -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay max -group_path_count 3 -digits 1 >> $report
 report_wns -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_checks -path_delay min -digits 1 >> $report
-puts "flow: worst slack [format %.1f [sta::worst_slack_cmd max]] ps"
+puts "flow: worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 report_wns -digits 1
 report_tns -digits 1
 
 # Report the grant paths into the pool SRAMs and back to the ports
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "direction == input"]
-report_checks -path_delay max -to $sram_inputs -group_path_count 5 -digits 1 > $reports_dir/place_grant.rpt
+report_checks -path_delay max -from [all_registers] -to $sram_inputs -group_path_count 5 -digits 1 > $reports_dir/place_grant.rpt
 set grant_back_ends [get_pins -quiet $grant_back_pins]
 if {[llength $grant_back_ends]} {
-    report_checks -path_delay max -to $grant_back_ends -group_path_count 5 -digits 1 > $reports_dir/place_grant_back.rpt
+    report_checks -path_delay max -from [all_registers] -to $grant_back_ends -group_path_count 5 -digits 1 > $reports_dir/place_grant_back.rpt
 } else {
     puts "flow: no pin matches $grant_back_pins, grant-back paths not reported"
 }
 
 # Estimate congestion with a global route
-global_route -allow_congestion -congestion_report_file $reports_dir/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports_dir/place_congestion.rpt
 puts "flow: placement done"

@@ -4,7 +4,9 @@ FLOW_BUILD := $(BUILD)/flow
 PLATFORM_KIT ?= $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR := $(BUILD)/platform/asap7
 NUM_BANKS ?= 8
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Take the sources that design.json lists, then any tracked RTL file that it does not list yet
+RTL_LISTED := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(RTL_LISTED) $(filter-out $(RTL_LISTED),$(shell git ls-files 'rtl/*.sv'))
 FLOW_SCRIPTS := flow/setup.tcl flow/lib.tcl
 HASHES := $(FLOW_BUILD)/hash
 RESULTS := $(FLOW_BUILD)/results
