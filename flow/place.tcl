@@ -35,11 +35,12 @@ report_tns -digits 1
 # Report the grant paths into the pool SRAMs and back to the ports
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "direction == input"]
 report_checks -path_delay max -from [all_registers] -to $sram_inputs -group_path_count 5 -digits 1 > $reports_dir/place_grant.rpt
-set grant_back_ends [get_pins -quiet $grant_back_pins]
-if {[llength $grant_back_ends]} {
-    report_checks -path_delay max -from [all_registers] -to $grant_back_ends -group_path_count 5 -digits 1 > $reports_dir/place_grant_back.rpt
+set grant_starts [get_cells -quiet $grant_back_starts]
+if {[llength $grant_starts]} {
+    report_checks -path_delay max -from $grant_starts -to [get_pins $grant_back_pins] -group_path_count 5 -digits 1 \
+        > $reports_dir/place_grant_back.rpt
 } else {
-    puts "flow: no pin matches $grant_back_pins, grant-back paths not reported"
+    puts "flow: no register matches $grant_back_starts, grant-back paths not reported"
 }
 
 # Estimate congestion with a global route

@@ -48,4 +48,5 @@ set strap_cut_pitch 0.078
 # Placement and repair
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*}
+set grant_back_starts {gen_port*u_port.request_pending* gen_port*u_port.request_select* gen_bank*u_arbiter.last_winner*}
 set grant_back_pins {gen_port*u_port*request*/D}
