@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and
+28 ps of setup uncertainty. Slack is in ps at 938 ps, with ideal clocks before the clock tree.
+Figures that rest on the SRAMs' typical-only views are estimates.
+
+=================================  ================  ========  ===  =====  =========  ===  =============  =====================================
+Record                             Stage reached     WNS       TNS  Hold   Overflow   DRC  Area (um2)     Note
+=================================  ================  ========  ===  =====  =========  ===  =============  =====================================
+`platform_stack`_                  platform          n/a       n/a  n/a    n/a        n/a  n/a            check fails on a bad copy as it must
+`grid_m6_stacks`_                  floorplan         n/a       n/a  n/a    n/a        n/a  n/a            grid rebuilt after two failed tries
+`synth_bank_count`_                synthesis         -70 est.  n/a  n/a    n/a        n/a  13,698         engine, allocator, ring still empty
+`place_crossbar_trial`_            placement         +230      0    +17.6  0          n/a  13,698 synth   partial RTL, core not at 48%
+`floorplan_check`_                 placement         n/a       n/a  n/a    n/a        n/a  n/a            check fails on a bad orientation
+=================================  ================  ========  ===  =====  =========  ===  =============  =====================================
+
+.. _platform_stack: platform_stack.rst
+.. _grid_m6_stacks: grid_m6_stacks.rst
+.. _synth_bank_count: synth_bank_count.rst
+.. _place_crossbar_trial: place_crossbar_trial.rst
+.. _floorplan_check: floorplan_check.rst
