@@ -96,6 +96,16 @@ foreach inst [concat $banks $staging] {
 puts [format "flow: %d bank pairs, engine channel %.1f um" $pairs $engine_channel]
 check_macros
 
+# Fence each pair's own registers into its channel
+# Only the pair's arbiters, muxes and read registers may sit between the banks. The ports are
+# not guided into their quarters, because that cost 780 ps on the grant paths in trial placement.
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set west_box [[lindex $banks [expr {2 * $pair}]] getBBox]
+    set east_box [[lindex $banks [expr {2 * $pair + 1}]] getBBox]
+    set box [list [ord::dbu_to_microns [$west_box xMax]] $band_y0 [ord::dbu_to_microns [$east_box xMin]] [expr {$band_y0 + $bank_height}]]
+    guide_region channel_$pair EXCLUSIVE $box [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {^gen_bank\\?\[(\d+)\\?\]\.}
+}
+
 # Cut rows around the halos and place taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

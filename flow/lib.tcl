@@ -118,3 +118,30 @@ proc check_supplies {} {
     }
     puts "flow: every supply pin is connected"
 }
+
+# Fence or guide the cells whose names match a pattern (and, where the pattern captures an index,
+# whose index is listed) into a box given in microns
+proc guide_region {name type box indexes pattern} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp $pattern [$inst getName] -> index]} {
+            continue
+        }
+        if {[llength $indexes] && $index ni $indexes} {
+            continue
+        }
+        $group addInst $inst
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        incr count
+    }
+    set box_area [expr {([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+    puts [format "flow: region %s holds %d cells, %.0f of %.0f um2" $name $count $area $box_area]
+}

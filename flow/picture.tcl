@@ -16,5 +16,5 @@ read_def $def_file
 
 # Draw the whole die
 
-save_image -resolution 0.25 $image_file
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image_file
 puts "picture: $image_file"
