@@ -13,6 +13,7 @@ Record                             Stage reached     WNS       TNS  Hold   Overf
 `synth_bank_count`_                synthesis         -70 est.  n/a  n/a    n/a        n/a  13,698         engine, allocator, ring still empty
 `place_crossbar_trial`_            placement         +230      0    +17.6  0          n/a  13,698 synth   partial RTL, core not at 48%
 `floorplan_check`_                 placement         n/a       n/a  n/a    n/a        n/a  n/a            check fails on a bad orientation
+`early_signoff`_                   placement         n/a       n/a  n/a    n/a        n/a  n/a            exceptions wait for the ring
 `place_region_guides`_             placement         +267      0    +21.7  0          n/a  13,698 synth   channel fences kept, port guides not
 =================================  ================  ========  ===  =====  =========  ===  =============  =====================================
 
@@ -22,3 +23,4 @@ Record                             Stage reached     WNS       TNS  Hold   Overf
 .. _place_crossbar_trial: place_crossbar_trial.rst
 .. _floorplan_check: floorplan_check.rst
 .. _place_region_guides: place_region_guides.rst
+.. _early_signoff: early_signoff.rst
