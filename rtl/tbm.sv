@@ -113,7 +113,7 @@ module tbm #(
   localparam int CHAINS = NUM_PORTS + 2;
   localparam int ENGINE_SPLIT = return_split(NUM_BANKS, NUM_PORTS);
 
-  // Resets
+  // Synchronize both resets
   logic main_rst_n;
   logic ring_reset_n;
 
@@ -131,7 +131,7 @@ module tbm #(
     .rst_n(ring_reset_n)
   );
 
-  // Scan chains are stitched in the layout
+  // Tie off scan_out until the layout stitches the chains
   assign scan_out = '0;
 
   // Configuration in force
@@ -314,7 +314,7 @@ module tbm #(
   assign any_stalled = any_stalled_chain[NUM_PORTS];
   assign any_illegal = any_illegal_chain[NUM_PORTS];
 
-  // Pixel ports
+  // Instantiate the pixel ports
   for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_port
     localparam int SPLIT = return_split(NUM_BANKS, port);
 
@@ -395,7 +395,7 @@ module tbm #(
     );
   end
 
-  // Page table
+  // Instantiate the page table
   tbm_page_table #(
     .FRAME_BITS(FRAME_BITS)
   ) u_page_table (
@@ -431,7 +431,7 @@ module tbm #(
     .all_referenced(pt_all_referenced)
   );
 
-  // Bank channels
+  // Instantiate the bank channels
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
     logic [3:0] port_valid;
     logic [3:0] port_write;
@@ -504,7 +504,7 @@ module tbm #(
     );
   end
 
-  // Allocator
+  // Instantiate the allocator
   tbm_allocator #(
     .NUM_BANKS(NUM_BANKS),
     .FRAME_BITS(FRAME_BITS)
@@ -536,7 +536,7 @@ module tbm #(
     .desc_error_code(desc_error_code)
   );
 
-  // Engine
+  // Instantiate the engine
   tbm_engine #(
     .NUM_BANKS(NUM_BANKS),
     .FRAME_BITS(FRAME_BITS)
@@ -657,7 +657,7 @@ module tbm #(
     .stray_response_event(stray_response_event)
   );
 
-  // Staging buffers
+  // Instantiate the staging buffers
   tbm_staging_sram u_spill_buffer (
     .clk(clk),
     .ce(spill_ce),
@@ -676,7 +676,7 @@ module tbm #(
     .rdata(refill_rdata)
   );
 
-  // Configuration ring
+  // Instantiate the configuration ring
   tbm_ring u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_reset_n),

@@ -53,7 +53,7 @@ module tbm_page_table #(
   logic [ENTRIES-1:0] in_memory;
   logic [ENTRIES-1:0] referenced;
 
-  // Entries
+  // Hold the entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
     localparam logic [2:0] ATTACH = 3'(entry / PAGES);
     localparam logic [4:0] PAGE = 5'(entry % PAGES);
@@ -96,7 +96,7 @@ module tbm_page_table #(
       end
     end
 
-    // Frame number, meaningful only while the page holds a frame
+    // Keep the frame number, meaningful only while the page holds a frame
     always_ff @(posedge clk) begin
       if (write_hit && access_mask[FIELD_FRAME]) begin
         frame[entry] <= write_frame;
@@ -110,7 +110,7 @@ module tbm_page_table #(
   assign all_in_memory = in_memory;
   assign all_referenced = referenced;
 
-  // Port lookups
+  // Look up for the ports
   // The ports decode attachment and page when a request enters the skid buffer, so a lookup is a
   // flat AND-OR over the table. Attachments 5 to 7 select nothing and read as absent.
   for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_lookup
@@ -143,7 +143,7 @@ module tbm_page_table #(
     assign lookup_frame[FRAME_BITS*port +: FRAME_BITS] = found_frame;
   end
 
-  // Engine read
+  // Read for the engine
   logic [7:0] access_index;
   logic access_in_range;
 
