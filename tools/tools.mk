@@ -16,3 +16,6 @@ EQUIV_CMD = $(EQCHECK) --config
 
 # Versions recorded with each stage, so that a tool update reruns it
 TOOL_VERSIONS = $(shell $(GATESYN) --version 2>/dev/null | head -1; $(LAYPNR) --version 2>/dev/null | head -1)
+
+# Four-state simulation of one top module and its files, two threads
+SIM_RUN = $(POPPY) sim --threads 2 --build-threads 2 --top $(1) $(2)
