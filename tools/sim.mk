@@ -1,0 +1,10 @@
+# Simulator command lines for the testbench
+
+# Two-state build of the bench, as the sign-off check builds it, four threads
+VERILATOR ?= verilator
+BENCH_VERILATE = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-ZERODLY --x-initial unique --x-assign unique -j 4 -O1
+
+# Four-state compile and run in one step, four threads
+POPPY ?= poppy
+BENCH_POPPY = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top tbm_tb
