@@ -183,7 +183,6 @@ module tbm_axi_slave
         model.write_address(m_axi_awaddr);
         axi_control.aw_count++;
         axi_control.writes_outstanding++;
-        if (model.state == PASS_OPEN) axi_control.aw_open_count++;
         if (axi_control.writes_outstanding > axi_control.max_writes_seen) axi_control.max_writes_seen = axi_control.writes_outstanding;
         if (axi_control.writes_outstanding > axi_control.spill_limit)
           fail($sformatf("%0d write bursts outstanding, above the spill limit of %0d", axi_control.writes_outstanding,

@@ -195,7 +195,6 @@ package tbm_model_pkg;
     longint unsigned aw_count = 0;
     longint unsigned ar_count = 0;
     longint unsigned b_count = 0;
-    longint unsigned aw_open_count = 0;
     int spill_limit = 4;
     int refill_limit = 4;
     int max_writes_seen = 0;

@@ -313,7 +313,6 @@ module tbm_tb;
   bit watchdog_fired;
   longint unsigned ar_at_reset;
   longint unsigned aw_at_reset;
-  longint unsigned aw_open_at_reset;
 
   function automatic void bench_start();
     rst_n = 0;
@@ -361,7 +360,6 @@ module tbm_tb;
     watchdog_fired = 0;
     ar_at_reset = 0;
     aw_at_reset = 0;
-    aw_open_at_reset = 0;
     update_stage_value = CONFIG_RESET;
     config_now = CONFIG_RESET;
     config_before = CONFIG_RESET;
@@ -523,7 +521,10 @@ module tbm_tb;
       // Descriptor acceptance
       if (desc_valid && desc_ready) begin
         desc_last_code = model.descriptor_accept(desc_current);
-        if (model.state == PASS_OPEN && desc_current[1:0] == OP_BEGIN && desc_last_code == 0) ports_opened = 0;
+        if (model.state == PASS_OPEN && desc_current[1:0] == OP_BEGIN && desc_last_code == 0) begin
+          ports_opened = 0;
+          for (int p = 0; p < PORTS; p++) port_since[p] = cycle;
+        end
         if (desc_current[1:0] == OP_END && desc_last_code == 0) op2_cycle = cycle;
         desc_accepted++;
         desc_presenting = 0;
@@ -619,7 +620,6 @@ module tbm_tb;
     release_cycle = cycle;
     ar_at_reset = axi_control.ar_count;
     aw_at_reset = axi_control.aw_count;
-    aw_open_at_reset = axi_control.aw_open_count;
     expect_config(update_stage_value, int'((30.0 + 5.0 * period_ns) / period_ns) + 1);
     note("rst_n released");
   endtask
@@ -713,7 +713,7 @@ module tbm_tb;
 
   longint unsigned snapshot_ar_low;
   longint unsigned snapshot_ar_high;
-  longint unsigned snapshot_aw_open_low;
+  longint unsigned snapshot_aw_low;
   longint unsigned snapshot_aw_high;
 
   // Request a status snapshot, capture it and shift it out, leaving the
@@ -726,7 +726,7 @@ module tbm_tb;
     keep.error_clear = 0;
     u_ring_master.shift(ring_word_of(keep), unused);
     snapshot_ar_low = axi_control.ar_count - ar_at_reset;
-    snapshot_aw_open_low = axi_control.aw_open_count - aw_open_at_reset;
+    snapshot_aw_low = axi_control.aw_count - aw_at_reset;
     ring_update_now(keep);
     snapshot_ar_high = axi_control.ar_count - ar_at_reset;
     snapshot_aw_high = axi_control.aw_count - aw_at_reset;
@@ -745,8 +745,8 @@ module tbm_tb;
     model.check_error_status(word.error_status);
     if (64'(word.refill_count) < snapshot_ar_low || 64'(word.refill_count) > snapshot_ar_high)
       fail($sformatf("refill count %0d, expected %0d to %0d", word.refill_count, snapshot_ar_low, snapshot_ar_high));
-    if (64'(word.spill_count) < snapshot_aw_open_low || 64'(word.spill_count) > snapshot_aw_high)
-      fail($sformatf("spill count %0d, expected %0d to %0d", word.spill_count, snapshot_aw_open_low, snapshot_aw_high));
+    if (64'(word.spill_count) < snapshot_aw_low || 64'(word.spill_count) > snapshot_aw_high)
+      fail($sformatf("spill count %0d, expected %0d to %0d", word.spill_count, snapshot_aw_low, snapshot_aw_high));
     if (64'(word.stall_count) < 64'(stall_low) || 64'(word.stall_count) > cycle - release_cycle)
       fail($sformatf("stall count %0d, expected %0d to %0d", word.stall_count, stall_low, cycle - release_cycle));
     note($sformatf("ring status %h: spills %0d, refills %0d, stall cycles %0d", word.error_status, word.spill_count,
@@ -1442,7 +1442,8 @@ module tbm_tb;
     if (word.error_status != 0 || word.spill_count != 0 || word.refill_count != 0 || word.stall_count != 0)
       fail($sformatf("status after reset %h, expected zeros", captured[RING_BITS-1:21]));
     if (word.config_bits !== CONFIG_RESET)
-      note($sformatf("capture after reset shows configuration %h", word.config_bits));
+      fail($sformatf("capture after reset shows configuration %h, expected the reset values %h", word.config_bits,
+                     CONFIG_RESET));
 
     // Reset values in force: attributes and limits on a loading pass
     axi_timing(20, 40, 100, 100);

@@ -1,0 +1,131 @@
+Verification plan
+=================
+
+The top-level testbench ``tbm_tb`` places the tile buffer once, as ``dut``, with ``NUM_BANKS`` at its default of 8. It drives the four pixel ports, the descriptor port and the configuration ring, and it answers the AXI4 master with a memory slave model. Every response, burst and register field that the block produces is checked against a transaction-level reference model written from `Interfaces <interface.rst>`_ and `Lionrock-TBM tile buffer <plan.rst>`_. The bench uses no hierarchical reference into ``dut``, no DPI and no file output, and it holds the scan inputs at 0.
+
+Running the bench
+-----------------
+
+You run every entry of the sign-off list with ``make bench``. It builds the bench once under ``build/bench/``, runs each entry from the project's root with ``+period_ns=0.938`` added last, prints the result and CPU time of each run with its figures, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-poppy`` runs the workload in the four-state simulator. The simulator command lines are in ``tools/sim.mk``.
+
+To repeat one run by hand, you start the built program with the run's plusargs, for example ``build/bench/obj/bench +test=random +seed=1 +period_ns=0.938``. The ``clk`` period comes from ``+period_ns``. ``ring_clk`` runs at 10 ns with a 3.71 ns offset, so its edges drift against ``clk``.
+
+A run passes when its last line is ``BENCH PASS``. Each failed check prints a ``BENCH ERROR`` line with the ``clk`` cycle, and the run then ends with ``BENCH FAIL``. A watchdog ends every run after 400,000 cycles, and the progress watchdogs below end it earlier when something hangs.
+
+Bench files
+-----------
+
+=========================  ==================================================================================
+File                       Content
+=========================  ==================================================================================
+``tb/tbm_model.sv``        package ``tbm_model_pkg``: reference model, memory contents, ring layout, random source
+``tb/tbm_axi_slave.sv``    AXI4 memory slave model with reordering, back-pressure, error and stray responses
+``tb/tbm_axi_checker.sv``  protocol checks on the AXI4 master
+``tb/tbm_ring_master.sv``  ring master that shifts, captures and updates the segment
+``tb/tbm_tb.sv``           top module ``tbm_tb``: clocks, resets, port drivers, checks and the twelve runs
+=========================  ==================================================================================
+
+The models of the pool macro, the staging macro and the clock-gate cell come from ``sim/``.
+
+Reference model
+---------------
+
+The model follows the descriptors into slots and, at ``op`` 1, allocates frames in priority order with ties by attachment number, 64 frames at eight banks. It keeps the contents of every quad of the open pass and every value that each quad has held. A loaded attachment starts from memory as it stood when ``op`` 1 was taken, and any other attachment starts at zero.
+
+Each request that a port takes updates the model at the taking edge, and each read pushes its expected word onto the port's queue. Requests taken at or before the edge that takes ``op`` 2 belong to the closing pass. The model then checks the following.
+
+* Every read response, in order per port, has the last word that the port wrote to the quad, or zero for an illegal access.
+* Every write burst goes to ``(base + p) * 512`` for a page of an attachment of the pass, and every quad in it holds a value that the quad had in the pass.
+* A read burst fetches only a page of a loaded attachment or one that was written out earlier in the pass, and never while a write of that page waits for its response.
+* At ``desc_done`` the memory of every ``store`` attachment holds exactly the pass's contents, zeros included for pages that were never written. A page of any other attachment holds its old contents or values that it had in the pass, because spills write into its array.
+* The ring's error status matches the model's flags, the first descriptor error code and the first AXI error with its channel, response, attachment and page.
+
+Unwritten memory returns a value that differs at every address, so a refill from the wrong page or beat cannot match the model.
+
+Checks
+------
+
+========================================  ==================================================================================
+Check                                     Rule
+========================================  ==================================================================================
+Read data and order                       every read gets one response, in order, with the model's word
+Illegal access                            zero data with the uncontended latency, writes dropped, flag set
+Ports closed                              ``pxN_req_ready`` low with no pass open and from the edge after ``op`` 2
+Descriptor port                           ``desc_ready`` low from ``op`` 2 to ``desc_done``, high when idle and when the ports are open
+Pass end                                  ``desc_done`` for one cycle, with no AXI transfer outstanding, memory as above
+Reset                                     readies, valids, ``desc_done`` and responses low at every edge while ``rst_n`` is asserted
+Error output                              ``desc_error`` follows the model's flags within 40 cycles, and clears in reset
+AXI bursts                                len 15, size 5, INCR, 512-byte aligned, ``wlast`` on beat 16, W never ahead of AW
+AXI handshake                             valid held with a stable payload until ready, ``bready`` high out of reset
+AXI attributes                            cache, prot and qos equal the configuration in force
+AXI limits and IDs                        outstanding bursts within ``spill_limit`` and ``refill_limit``, no ID reused early
+Page ordering                             one write per page outstanding, a read only after the page's write response
+Ring capture                              configuration fields capture their update stages
+Ring counters                             spill and refill counts equal the bursts issued since ``rst_n`` at the snapshot
+Progress watchdogs                        no port waits 4000 cycles for acceptance or for a read response in an open pass
+========================================  ==================================================================================
+
+The configuration in force is tracked from the ring traffic. After an update, the old values stay acceptable until four ``clk`` cycles after the ``ring_clk`` edge of the update. After ``rst_n`` the reset values and the reloaded update stages are both acceptable for 30 ns plus five ``clk`` cycles, and only the reloaded values after that.
+
+The stall counter is held only between a lower bound and the cycles since ``rst_n``, because the bench cannot see the translate stage. In the ring run, the lower bound comes from faults that a single port takes one at a time.
+
+Outcomes left open
+------------------
+
+Where the specification allows more than one outcome, the bench accepts every one of them.
+
+* Two ports never touch one quad while either may still be in flight. Each port owns its quads (``{y[0], x[0]}`` names the owner in shared traffic), and a port reads another port's quad only after a fence, a read by the writing port that has returned. The order of such accesses is free, so the bench does not race them.
+* Spills of attachments without ``store`` may leave any value that a page had in the pass, so those arrays are checked per quad against the old contents and the quad's history.
+* When the bench cannot see which page the engine evicts, it sweeps the timing instead. The eviction race of DR-1 and DR-14 is repeated 64 times with the victim's write offset by 0 to 12 cycles from the fault.
+* The AXI slave stores the data of a write that it answers with an error, and it returns real data with an error response on a read. The block must treat both transfers as successful, so the data checks still hold.
+
+Runs
+----
+
+Each run is one plusargs entry of the sign-off list. Further cases from the protocol models can be added to the run that covers the same finding.
+
+=============================  ====================================================================  ================
+Run                            Content                                                               Findings
+=============================  ====================================================================  ================
+``+test=workload``             one pass of four attachments, all resident, loads and stores; four    DR-8
+                               ports in lockstep on aligned 2x2 groups, half reads; the figures are
+                               taken over 2400 cycles of the steady part
+``+test=random +seed=1``       three passes of 72 to 88 pages on 64 frames, random traffic around    DR-1, DR-4
+                               hot pages, reordered and interleaved AXI responses with back-pressure
+                               and EXOKAY, new ring settings before each pass, no error responses
+``+test=evict_hold``           pool full, a clean loaded page evicted by a fault on another page     DR-1, DR-14
+                               while its write waits behind two ports on the same bank, 64 offsets
+``+test=engine_wait``          two ports on bank 2 and two on bank 3 while other ports fault and     DR-2
+                               the engine spills and refills, at engine weights 0 and 3
+``+test=pass_end``             ``op`` 2 right after ``op`` 1 on 48 loaded pages with 150 to 300     DR-3, DR-15,
+                               cycles of AXI latency; never-written pages stored as zeros, absent    DR-16
+                               ones included; requests offered after ``op`` 2 taken by the next pass
+``+test=fault_storm``          pool full, four ports faulting together on four absent pages of the  DR-4
+                               lowest-priority plane, 16 rounds
+``+test=descriptors``          op 2 with no pass, five malformed descriptors, a repeated attachment, DR-7
+                               op 0 and op 1 in an open pass, an attach offered during op 2, a
+                               repeated op 1; each error code read through the ring, then traffic
+``+test=return_order``         far and near banks in turn on every port with no conflicts, the same  DR-9, DR-12
+                               with illegal accesses mixed in, then reads with conflicts
+``+test=axi_errors``           SLVERR and DECERR on refills and on stores, first error kept, stray   DR-13
+                               B and R responses after ``rst_n`` in mid-transfer
+``+test=reset_main``           ``rst_n`` in mid-cycle in mid-traffic with every valid high, after    DR-5, DR-6,
+                               odd and even update counts; a pass offered from the first cycle after DR-17
+                               release; an update made during ``rst_n``
+``+test=reset_ring``           ``ring_rst_n`` in mid-traffic; a word shifted in during reset and      DR-5, DR-6
+                               updated three ``ring_clk`` cycles after release; shifting from the
+                               first cycle after release; ``rst_n`` later reloads reset values
+``+test=ring``                 status after reset, reset values in force, programmed attributes and  DR-5
+                               limits, counters, the snapshot, ``error_clear``, limits of 0 and clock
+                               gates off
+=============================  ====================================================================  ================
+
+Figures
+-------
+
+The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the requests taken in 2400 steady cycles and scales them to 1000 cycles, and the run fails below 3980. ``read_latency_cycles`` is the largest read latency in that window, from the taking edge to the edge at which ``pxN_rsp_valid`` is sampled. The run fails above seven cycles, and the return-order run requires every uncontended read, legal or not, to take the same number of cycles.
+
+Not covered
+-----------
+
+The bench does not drive two ports onto one quad at once, and it checks the stall counter only within bounds. The six-bank and ten-bank maps are covered by the bank map test alone, because the bench keeps ``NUM_BANKS`` at 8. Scan is held off in every run.
