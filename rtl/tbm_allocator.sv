@@ -43,4 +43,217 @@ module tbm_allocator #(
   output logic [2:0] desc_error_code
 );
 
+  import tbm_pkg::*;
+
+  localparam int NUM_FRAMES = 8 * NUM_BANKS;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_PICK,
+    STATE_ISSUE,
+    STATE_OPEN,
+    STATE_DRAIN,
+    STATE_END
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+  logic ready_reg;
+  logic [4:0] served;
+  logic [2:0] current_attach;
+  logic [4:0] current_page;
+  logic [4:0] current_last_page;
+  logic [FRAME_BITS:0] frame_count;
+
+  // Descriptor fields
+  logic desc_accept;
+  logic [1:0] desc_op;
+  logic [2:0] desc_attach;
+  logic [1:0] desc_log2_samples;
+  logic [2:0] desc_priority;
+  logic desc_load;
+  logic desc_store;
+  logic [30:0] desc_base;
+  logic desc_malformed;
+  logic desc_repeated;
+  logic [2:0] error_code;
+  logic slot_write;
+
+  assign desc_ready = ready_reg & rst_n;
+  assign desc_accept = desc_valid & desc_ready;
+
+  assign desc_op = desc_data[1:0];
+  assign desc_attach = desc_data[4:2];
+  assign desc_log2_samples = desc_data[6:5];
+  assign desc_priority = desc_data[9:7];
+  assign desc_load = desc_data[10];
+  assign desc_store = desc_data[11];
+  assign desc_base = desc_data[42:12];
+
+  // Check the descriptor
+  assign desc_malformed = (desc_op == 2'd3) | (desc_attach > 3'd4) | (desc_log2_samples == 2'd3) | (|desc_data[63:43]);
+  assign desc_repeated = (desc_op != OP_END) & slot_valid[desc_attach];
+
+  always_comb begin
+    error_code = 3'd0;
+    if (desc_malformed) begin
+      error_code = 3'd1;
+    end else if (state == STATE_OPEN && desc_op != OP_END) begin
+      error_code = 3'd3;
+    end else if (state == STATE_IDLE && desc_op == OP_END) begin
+      error_code = 3'd4;
+    end else if (desc_repeated) begin
+      error_code = 3'd2;
+    end
+  end
+
+  assign slot_write = desc_accept & (error_code == 3'd0) & (state == STATE_IDLE);
+
+  // Choose the next attachment to allocate
+  logic [4:0] waiting;
+  logic [2:0] pick_attach;
+
+  assign waiting = slot_valid & ~served;
+
+  always_comb begin
+    pick_attach = 3'd0;
+    for (int level = 7; level >= 0; level--) begin
+      for (int a = NUM_ATTACH - 1; a >= 0; a--) begin
+        if (waiting[a] && slot_priority[3*a +: 3] == 3'(level)) begin
+          pick_attach = 3'(a);
+        end
+      end
+    end
+  end
+
+  // Assignment outputs
+  assign assign_valid = (state == STATE_ISSUE);
+  assign assign_attach = current_attach;
+  assign assign_page = current_page;
+  assign assign_has_frame = (frame_count < (FRAME_BITS+1)'(NUM_FRAMES));
+  assign assign_frame = frame_count[FRAME_BITS-1:0];
+  assign assign_last = (current_page == current_last_page) & ~(|waiting);
+
+  // Next state
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_IDLE: begin
+        if (slot_write && desc_op == OP_BEGIN) begin
+          state_next = STATE_PICK;
+        end
+      end
+      STATE_PICK: begin
+        state_next = STATE_ISSUE;
+      end
+      STATE_ISSUE: begin
+        if (assign_ready && current_page == current_last_page) begin
+          state_next = (|waiting) ? STATE_PICK : STATE_OPEN;
+        end
+      end
+      STATE_OPEN: begin
+        if (desc_accept && error_code == 3'd0) begin
+          state_next = STATE_DRAIN;
+        end
+      end
+      STATE_DRAIN: begin
+        if (ports_idle) begin
+          state_next = STATE_END;
+        end
+      end
+      STATE_END: begin
+        if (end_done) begin
+          state_next = STATE_IDLE;
+        end
+      end
+      default: begin
+        state_next = STATE_IDLE;
+      end
+    endcase
+  end
+
+  // Pass control registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      ready_reg <= 1'b0;
+      ports_open <= 1'b0;
+      end_request <= 1'b0;
+      desc_done <= 1'b0;
+    end else begin
+      state <= state_next;
+      ready_reg <= (state_next == STATE_IDLE) | (state_next == STATE_OPEN);
+      ports_open <= (state_next == STATE_OPEN);
+      end_request <= (state_next == STATE_END);
+      desc_done <= (state == STATE_END) & end_done;
+    end
+  end
+
+  // Walk the pages of each attachment
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      served <= '0;
+      current_attach <= 3'd0;
+      current_page <= 5'd0;
+      current_last_page <= 5'd0;
+      frame_count <= '0;
+    end else begin
+      if (state == STATE_PICK) begin
+        served[pick_attach] <= 1'b1;
+        current_attach <= pick_attach;
+        current_page <= 5'd0;
+        current_last_page <= 5'((8 << slot_log2_samples[2*pick_attach +: 2]) - 1);
+      end
+
+      if (state == STATE_ISSUE && assign_ready) begin
+        current_page <= current_page + 5'd1;
+        if (assign_has_frame) begin
+          frame_count <= frame_count + 1'b1;
+        end
+      end
+
+      if (state == STATE_END && end_done) begin
+        served <= '0;
+        frame_count <= '0;
+      end
+    end
+  end
+
+  // Attachment slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_log2_samples <= '0;
+      slot_priority <= '0;
+      slot_load <= '0;
+      slot_store <= '0;
+      slot_base <= '0;
+    end else if (state == STATE_END && end_done) begin
+      slot_valid <= '0;
+      slot_log2_samples <= '0;
+      slot_priority <= '0;
+      slot_load <= '0;
+      slot_store <= '0;
+      slot_base <= '0;
+    end else if (slot_write) begin
+      slot_valid[desc_attach] <= 1'b1;
+      slot_log2_samples[2*desc_attach +: 2] <= desc_log2_samples;
+      slot_priority[3*desc_attach +: 3] <= desc_priority;
+      slot_load[desc_attach] <= desc_load;
+      slot_store[desc_attach] <= desc_store;
+      slot_base[31*desc_attach +: 31] <= desc_base;
+    end
+  end
+
+  // Report a dropped descriptor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_error_event <= 1'b0;
+      desc_error_code <= 3'd0;
+    end else begin
+      desc_error_event <= desc_accept & (error_code != 3'd0);
+      desc_error_code <= error_code;
+    end
+  end
+
 endmodule
