@@ -40,4 +40,208 @@ module tbm_ring (
   output logic desc_error
 );
 
+  localparam int CFG_BITS = 21;
+  localparam int STATUS_BITS = 82;
+  localparam int RING_BITS = CFG_BITS + STATUS_BITS;
+  localparam int ERROR_CLEAR_BIT = 20;
+
+  // Field reset values, bit 0 nearest ring_so
+  localparam logic [CFG_BITS-1:0] CFG_RESET = {
+    1'b0,     // error_clear
+    4'b0000,  // axi_qos
+    3'b000,   // axi_prot
+    4'b0011,  // axi_cache
+    3'd4,     // refill_limit
+    3'd4,     // spill_limit
+    2'd0,     // engine_weight
+    1'b1      // cg_enable
+  };
+
+  // The reset synchronizers in the top are bypassed in scan mode, so the
+  // ring needs no test control of its own.
+  logic unused_scan_mode;
+  assign unused_scan_mode = scan_mode;
+
+  // Ring clock domain
+
+  logic [RING_BITS-1:0] shift_stage;
+  logic [CFG_BITS-1:0] update_stage;
+  logic [RING_BITS-1:0] capture_value;
+  logic [STATUS_BITS-1:0] snapshot;
+  logic update_toggle;
+  logic main_released;
+  logic main_released_last;
+  logic main_release_edge;
+  logic [5:0] release_count;
+  logic main_up;
+
+  // Status bits are read from the main-domain snapshot without a
+  // synchronizer. The snapshot is held from the update that requested it
+  // until the next update, and it is taken about five clk cycles after the
+  // update edge, well inside one ring_clk period.
+  assign capture_value = {snapshot, update_stage};
+
+  // Capture, shift or hold
+  // The shift stage has no reset, so no shift is lost while the reset
+  // synchronizer releases. It loads its capture value only while the ring
+  // reset is asserted and the ring is idle, which leaves ring_so defined.
+  always_ff @(posedge ring_clk) begin
+    if (ring_capture) begin
+      shift_stage <= capture_value;
+    end else if (ring_shift) begin
+      shift_stage <= {ring_si, shift_stage[RING_BITS-1:1]};
+    end else if (!ring_rst_n) begin
+      shift_stage <= capture_value;
+    end
+  end
+
+  assign ring_so = shift_stage[0];
+
+  // See the main reset released
+  tbm_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_main_release_sync (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .d(main_up),
+    .q(main_released)
+  );
+
+  assign main_release_edge = main_released & ~main_released_last;
+
+  // Update stage and toggle
+  // A main reset release flips the toggle once more, so that the main copy
+  // reloads the programmed values. That reload must not repeat an error
+  // clear, so error_clear is dropped unless the master updates in the same
+  // cycle.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      update_stage <= CFG_RESET;
+      update_toggle <= 1'b0;
+      main_released_last <= 1'b1;
+    end else begin
+      main_released_last <= main_released;
+      if (ring_update) begin
+        update_stage <= shift_stage[CFG_BITS-1:0];
+      end else if (main_release_edge) begin
+        update_stage[ERROR_CLEAR_BIT] <= 1'b0;
+      end
+      if (ring_update || main_release_edge) begin
+        update_toggle <= ~update_toggle;
+      end
+    end
+  end
+
+  // Main clock domain
+
+  logic toggle_sync;
+  logic toggle_delay;
+  logic toggle_seen;
+  logic ring_released;
+  logic [3:0] settle;
+  logic load;
+  logic error_clear;
+  logic [ERROR_CLEAR_BIT-1:0] cfg_copy;
+  logic [17:0] error_status;
+  logic [15:0] spill_count;
+  logic [15:0] refill_count;
+  logic [31:0] stall_count;
+
+  // Stretch the main reset release
+  // A main reset can be shorter than one ring_clk period and would then be
+  // missed by the ring side. Holding main_up low for 32 clk cycles after
+  // the release makes every main reset visible in ring_clk.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_count <= 6'd0;
+    end else if (!release_count[5]) begin
+      release_count <= release_count + 6'd1;
+    end
+  end
+
+  assign main_up = release_count[5];
+
+  // Synchronize the toggle and the ring reset
+  tbm_sync u_toggle_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(update_toggle),
+    .q(toggle_sync)
+  );
+
+  tbm_sync u_ring_release_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(ring_rst_n),
+    .q(ring_released)
+  );
+
+  // Follow the toggle without loading during and after either reset
+  // The toggle takes one extra stage, so that a toggle cleared by the ring
+  // reset is never seen before the synchronized ring reset itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      toggle_delay <= 1'b0;
+      toggle_seen <= 1'b0;
+      settle <= 4'd0;
+    end else begin
+      toggle_delay <= toggle_sync;
+      toggle_seen <= toggle_delay;
+      if (!ring_released) begin
+        settle <= 4'd0;
+      end else begin
+        settle <= {settle[2:0], 1'b1};
+      end
+    end
+  end
+
+  assign load = (toggle_delay ^ toggle_seen) & settle[3] & ring_released;
+
+  // Load the configuration and take the snapshot
+  // The update stage is held data here. It changes only at an update or a
+  // ring reset, and the load is qualified by the synchronized toggle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_copy <= CFG_RESET[ERROR_CLEAR_BIT-1:0];
+      snapshot <= '0;
+    end else if (load) begin
+      cfg_copy <= update_stage[ERROR_CLEAR_BIT-1:0];
+      snapshot <= {stall_count, refill_count, spill_count, error_status};
+    end
+  end
+
+  assign error_clear = load & update_stage[ERROR_CLEAR_BIT];
+
+  assign cfg_cg_enable = cfg_copy[0];
+  assign cfg_engine_weight = cfg_copy[2:1];
+  assign cfg_spill_limit = cfg_copy[5:3];
+  assign cfg_refill_limit = cfg_copy[8:6];
+  assign cfg_axi_cache = cfg_copy[12:9];
+  assign cfg_axi_prot = cfg_copy[15:13];
+  assign cfg_axi_qos = cfg_copy[19:16];
+
+  // Error status and counters
+  tbm_status u_status (
+    .clk(clk),
+    .rst_n(rst_n),
+    .error_clear(error_clear),
+    .desc_error_event(desc_error_event),
+    .desc_error_code(desc_error_code),
+    .illegal_access_event(illegal_access_event),
+    .axi_error_event(axi_error_event),
+    .axi_error_attach(axi_error_attach),
+    .axi_error_page(axi_error_page),
+    .axi_error_read(axi_error_read),
+    .axi_error_resp(axi_error_resp),
+    .stray_response_event(stray_response_event),
+    .spill_event(spill_event),
+    .refill_event(refill_event),
+    .stall_event(stall_event),
+    .error_status(error_status),
+    .spill_count(spill_count),
+    .refill_count(refill_count),
+    .stall_count(stall_count),
+    .desc_error(desc_error)
+  );
+
 endmodule
