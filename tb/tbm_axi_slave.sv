@@ -250,6 +250,7 @@ module tbm_axi_slave
           void'(read_responses[r_id].pop_front());
           read_beat[r_id] = 0;
           if (!head.stray) begin
+            model.read_done(head.address);
             read_busy[r_id] = 0;
             axi_control.reads_outstanding--;
           end

@@ -227,6 +227,7 @@ package tbm_model_pkg;
     bit written [ATTACHMENTS][32];
     bit copied_out [ATTACHMENTS][32];
     int writes_in_flight [ATTACHMENTS][32];
+    int reads_in_flight [ATTACHMENTS][32];
 
     // Expected error status
     bit desc_flag;
@@ -251,7 +252,10 @@ package tbm_model_pkg;
       for (int a = 0; a < ATTACHMENTS; a++) slot[a].valid = 0;
       state = PASS_IDLE;
       for (int a = 0; a < ATTACHMENTS; a++)
-        for (int p = 0; p < 32; p++) writes_in_flight[a][p] = 0;
+        for (int p = 0; p < 32; p++) begin
+          writes_in_flight[a][p] = 0;
+          reads_in_flight[a][p] = 0;
+        end
       clear_errors();
     endfunction
 
@@ -424,6 +428,8 @@ package tbm_model_pkg;
           fail($sformatf("refill of attachment %0d page %0d, which has no copy in memory", a, p));
         if (writes_in_flight[a][p] != 0)
           fail($sformatf("refill of attachment %0d page %0d issued before its write response", a, p));
+        if (reads_in_flight[a][p] != 0) fail($sformatf("second refill of attachment %0d page %0d outstanding", a, p));
+        reads_in_flight[a][p]++;
       end
     endfunction
 
@@ -432,6 +438,11 @@ package tbm_model_pkg;
       if (!resp[1]) return;
       void'(find_page(address, a, p));
       record_axi_error(1, resp, a, p);
+    endfunction
+
+    function void read_done(logic [39:0] address);
+      int a, p;
+      if (state != PASS_IDLE && find_page(address, a, p) && reads_in_flight[a][p] > 0) reads_in_flight[a][p]--;
     endfunction
 
     function void record_axi_error(bit read, logic [1:0] resp, int attach, int page);

@@ -1073,7 +1073,8 @@ module tbm_tb;
     begin_pass(plan);
     for (int p = 0; p < PORTS; p++)
       for (int k = 0; k < 400; k++) push_request(p, k % 3 != 2, k % 2, 0, owned_quad(p, k % 8, k / 8), random.word());
-    wait_cycles(150);
+    while (!ports_opened) @(posedge clk);
+    wait_cycles(100);
     end_pass();
     note($sformatf("%0d requests still queued at pass end", port_queue[0].size()));
     begin_pass(plan);
@@ -1100,6 +1101,15 @@ module tbm_tb;
         push_write(p, 4, 0, owned_quad(p, page, round % 8));
         push_read(p, 4, 0, owned_quad(p, page, round % 8));
         push_read(p, 4, 0, owned_quad(p, page, (round + 3) % 8));
+      end
+      wait_ports_idle();
+    end
+
+    // All four ports fault together on one page, which is filled once
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        push_write(p, 4, 0, owned_quad(p, (round * 3) % 8, 7 - round));
+        push_read(p, 4, 0, owned_quad(p, (round * 3) % 8, 7 - round));
       end
       wait_ports_idle();
     end
