@@ -182,7 +182,7 @@ module tbm_allocator #(
       desc_done <= 1'b0;
     end else begin
       state <= state_next;
-      ready_reg <= (state_next == STATE_IDLE) | (state_next == STATE_OPEN);
+      ready_reg <= ((state_next == STATE_IDLE) & (state != STATE_END)) | (state_next == STATE_OPEN);
       ports_open <= (state_next == STATE_OPEN);
       end_request <= (state_next == STATE_END);
       desc_done <= (state == STATE_END) & end_done;
