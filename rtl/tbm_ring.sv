@@ -2,6 +2,8 @@
 
 module tbm_ring (
   // Ring clock domain
+  // Each reset also clears the other domain's reset synchronizer here.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic ring_clk,
   input  logic ring_rst_n,
   input  logic ring_capture,
@@ -13,6 +15,7 @@ module tbm_ring (
   // Main clock domain
   input  logic clk,
   input  logic rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic scan_mode,
 
   // Configuration in force
@@ -57,11 +60,6 @@ module tbm_ring (
     1'b1      // cg_enable
   };
 
-  // The reset synchronizers in the top are bypassed in scan mode, so the
-  // ring needs no test control of its own.
-  logic unused_scan_mode;
-  assign unused_scan_mode = scan_mode;
-
   // Ring clock domain
 
   logic [RING_BITS-1:0] shift_stage;
@@ -72,12 +70,10 @@ module tbm_ring (
   logic main_released;
   logic main_released_last;
   logic main_release_edge;
-  logic [5:0] release_count;
-  logic main_up;
 
   // Status bits are read from the main-domain snapshot without a
   // synchronizer. The snapshot is held from the update that requested it
-  // until the next update, and it is taken about five clk cycles after the
+  // until the next update, and it is taken within four clk cycles of the
   // update edge, well inside one ring_clk period.
   assign capture_value = {snapshot, update_stage};
 
@@ -98,13 +94,13 @@ module tbm_ring (
   assign ring_so = shift_stage[0];
 
   // See the main reset released
-  tbm_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_main_release_sync (
+  // A reset synchronizer clears at once, so even a main reset shorter than
+  // one ring_clk period is seen here.
+  tbm_reset_sync u_main_release_sync (
     .clk(ring_clk),
-    .rst_n(ring_rst_n),
-    .d(main_up),
-    .q(main_released)
+    .arst_n(rst_n),
+    .scan_mode(scan_mode),
+    .rst_n(main_released)
   );
 
   assign main_release_edge = main_released & ~main_released_last;
@@ -135,10 +131,9 @@ module tbm_ring (
   // Main clock domain
 
   logic toggle_sync;
-  logic toggle_delay;
   logic toggle_seen;
   logic ring_released;
-  logic [3:0] settle;
+  logic [2:0] settle;
   logic load;
   logic error_clear;
   logic [ERROR_CLEAR_BIT-1:0] cfg_copy;
@@ -146,20 +141,6 @@ module tbm_ring (
   logic [15:0] spill_count;
   logic [15:0] refill_count;
   logic [31:0] stall_count;
-
-  // Stretch the main reset release
-  // A main reset can be shorter than one ring_clk period and would then be
-  // missed by the ring side. Holding main_up low for 32 clk cycles after
-  // the release makes every main reset visible in ring_clk.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      release_count <= 6'd0;
-    end else if (!release_count[5]) begin
-      release_count <= release_count + 6'd1;
-    end
-  end
-
-  assign main_up = release_count[5];
 
   // Synchronize the toggle and the ring reset
   tbm_sync u_toggle_sync (
@@ -169,33 +150,31 @@ module tbm_ring (
     .q(toggle_sync)
   );
 
-  tbm_sync u_ring_release_sync (
+  // The ring reset indication asserts at once, before the toggle that the
+  // ring reset clears can reach toggle_sync.
+  tbm_reset_sync u_ring_release_sync (
     .clk(clk),
-    .rst_n(rst_n),
-    .d(ring_rst_n),
-    .q(ring_released)
+    .arst_n(ring_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n(ring_released)
   );
 
   // Follow the toggle without loading during and after either reset
-  // The toggle takes one extra stage, so that a toggle cleared by the ring
-  // reset is never seen before the synchronized ring reset itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      toggle_delay <= 1'b0;
       toggle_seen <= 1'b0;
-      settle <= 4'd0;
+      settle <= 3'd0;
     end else begin
-      toggle_delay <= toggle_sync;
-      toggle_seen <= toggle_delay;
+      toggle_seen <= toggle_sync;
       if (!ring_released) begin
-        settle <= 4'd0;
+        settle <= 3'd0;
       end else begin
-        settle <= {settle[2:0], 1'b1};
+        settle <= {settle[1:0], 1'b1};
       end
     end
   end
 
-  assign load = (toggle_delay ^ toggle_seen) & settle[3] & ring_released;
+  assign load = (toggle_sync ^ toggle_seen) & settle[2] & ring_released;
 
   // Load the configuration and take the snapshot
   // The update stage is held data here. It changes only at an update or a
