@@ -59,7 +59,7 @@ AXI bursts                                len 15, size 5, INCR, 512-byte aligned
 AXI handshake                             valid held with a stable payload until ready, ``bready`` high out of reset
 AXI attributes                            cache, prot and qos equal the configuration in force
 AXI limits and IDs                        outstanding bursts within ``spill_limit`` and ``refill_limit``, no ID reused early
-Page ordering                             one write per page outstanding, a read only after the page's write response
+Page ordering                             one write and one read per page outstanding, a read only after the page's write response
 Ring capture                              configuration fields capture their update stages
 Ring counters                             spill and refill counts equal the bursts issued since ``rst_n`` at the snapshot
 Progress watchdogs                        no port waits 4000 cycles for acceptance or for a read response in an open pass
@@ -101,7 +101,7 @@ Run                            Content                                          
                                cycles of AXI latency; never-written pages stored as zeros, absent    DR-16
                                ones included; requests offered after ``op`` 2 taken by the next pass
 ``+test=fault_storm``          pool full, four ports faulting together on four absent pages of the  DR-4
-                               lowest-priority plane, 16 rounds
+                               lowest-priority plane for 16 rounds, then on one page for 8 rounds
 ``+test=descriptors``          op 2 with no pass, five malformed descriptors, a repeated attachment, DR-7
                                op 0 and op 1 in an open pass, an attach offered during op 2, a
                                repeated op 1; each error code read through the ring, then traffic

@@ -92,9 +92,21 @@ package tbm_model_pkg;
   longint unsigned cycle = 0;
   int error_count = 0;
 
+  int message_count [string];
+  int lines_printed = 0;
+
+  // Print the first few of each kind of error, so that one flood does not
+  // hide the others
   function automatic void fail(string message);
+    string kind;
     error_count++;
-    if (error_count <= 40) $display("BENCH ERROR cycle %0d: %s", cycle, message);
+    kind = message.len() > 24 ? message.substr(0, 23) : message;
+    if (!message_count.exists(kind)) message_count[kind] = 0;
+    message_count[kind]++;
+    if (message_count[kind] <= 3 && lines_printed < 100) begin
+      $display("BENCH ERROR cycle %0d: %s", cycle, message);
+      lines_printed++;
+    end
   endfunction
 
   function automatic void note(string message);
