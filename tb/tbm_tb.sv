@@ -284,6 +284,7 @@ module tbm_tb;
   longint unsigned port_since [PORTS];
   int port_delay [PORTS];
   int gap_percent;
+  int withdraw_percent;
   bit ports_opened;
   int edges_in_reset;
   longint unsigned accepted_total;
@@ -345,6 +346,7 @@ module tbm_tb;
     desc_done_seen = 0;
     op2_cycle = 0;
     gap_percent = 0;
+    withdraw_percent = 0;
     ports_opened = 0;
     edges_in_reset = 0;
     accepted_total = 0;
@@ -550,8 +552,17 @@ module tbm_tb;
     end
     if (cycle > cycle_limit) stop_on_watchdog($sformatf("run exceeds %0d cycles", cycle_limit));
 
-    // Present the next pixel requests
+    // Present the next pixel requests; a request not yet taken may be
+    // withdrawn and offered again later, behind the next one
     for (int p = 0; p < PORTS; p++) begin
+      if (port_presenting[p] && random.chance(withdraw_percent)) begin
+        pixel_request_t held;
+        held = port_current[p];
+        if (port_queue[p].size() > 0) port_queue[p].insert(1, held);
+        else port_queue[p].push_back(held);
+        port_presenting[p] = 0;
+        port_delay[p] = 1;
+      end
       if (!port_presenting[p]) begin
         if (port_delay[p] > 0) port_delay[p]--;
         else if (port_queue[p].size() > 0 && !random.chance(gap_percent)) begin
@@ -912,6 +923,7 @@ module tbm_tb;
     axi_control.interleave = 1;
     axi_control.exokay_percent = 10;
     gap_percent = 10;
+    withdraw_percent = 5;
     plans[0] = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 1, 0), plan_entry(2, 1, 2, 0, 1), plan_entry(3, 0, 3, 1, 1),
                  plan_entry(4, 0, 4, 0, 0)};
     plans[1] = '{plan_entry(0, 1, 3, 1, 1), plan_entry(1, 2, 0, 0, 0), plan_entry(2, 0, 5, 1, 0), plan_entry(3, 1, 1, 0, 1),
@@ -1394,6 +1406,7 @@ module tbm_tb;
     ring_config_t second;
     ring_config_t third;
     logic [RING_BITS-1:0] unused;
+    ring_word_t captured;
 
     axi_timing(30, 60, 90, 90);
     plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, 1, 1, 0, 1), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 1, 0)};
@@ -1425,6 +1438,13 @@ module tbm_tb;
     // A ring reset leaves the main copy in force; rst_n then reloads the
     // update stage, which holds its reset values
     ring_reset_pulse(3);
+    u_ring_master.idle(3);
+    u_ring_master.capture();
+    u_ring_master.shift(ring_word_of(CONFIG_RESET), unused);
+    captured = unused;
+    if (captured.config_bits !== CONFIG_RESET)
+      fail($sformatf("update stages hold %h after ring_rst_n, expected the reset values %h", captured.config_bits,
+                     CONFIG_RESET));
     wait_ports_idle();
     end_pass();
     assert_main_reset(0);
