@@ -1195,6 +1195,16 @@ module tbm_tb;
     ring_check_status(0);
   endtask
 
+  // Far and near banks in turn, a different bank for every port in a cycle
+  function automatic int far_near_bank(int step, int port);
+    case (step % 4)
+      0: return 7 - port;
+      1: return port;
+      2: return 6 - port;
+      default: return port + 1;
+    endcase
+  endfunction
+
   task automatic test_return_order();
     attachment_plan_t plan [$];
     logic [7:0] bank_quads [BANKS][4][$];
@@ -1215,9 +1225,7 @@ module tbm_tb;
     latency_max = 0;
     for (int k = 0; k < 400; k++)
       for (int p = 0; p < PORTS; p++) begin
-        int bank;
-        bank = k % 2 == 0 ? 7 - p : p;
-        push_read(p, 0, k % 4, bank_quads[bank][k % 4][random.below(32)]);
+        push_read(p, 0, k % 4, bank_quads[far_near_bank(k, p)][k % 4][random.below(32)]);
       end
     wait_ports_idle();
     latency_window = 0;
@@ -1231,7 +1239,7 @@ module tbm_tb;
     for (int k = 0; k < 200; k++)
       for (int p = 0; p < PORTS; p++) begin
         int bank;
-        bank = k % 2 == 0 ? 7 - p : p;
+        bank = far_near_bank(k, p);
         case (k % 6)
           1: push_read(p, 4, 0, owned_quad(p, k % 8, k % 8));
           3: push_write(p, 2, 1 + k % 3, owned_quad(p, k % 8, k % 8));
