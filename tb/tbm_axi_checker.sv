@@ -92,10 +92,10 @@ module tbm_axi_checker
         if (was_running && w_waiting && (m_axi_wvalid !== 1'b1 || w_payload !== w_held))
           fail("write data changed or withdrawn before wready");
 
-        // Burst shape
-        if (m_axi_awvalid) check_request("write burst", m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst,
+        // Burst shape, and attributes when an address is first presented
+        if (m_axi_awvalid && !aw_waiting) check_request("write burst", m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst,
                                          {m_axi_awqos, m_axi_awprot, m_axi_awcache});
-        if (m_axi_arvalid) check_request("read burst", m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
+        if (m_axi_arvalid && !ar_waiting) check_request("read burst", m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
                                          {m_axi_arqos, m_axi_arprot, m_axi_arcache});
         if (m_axi_wvalid && m_axi_wready) begin
           if (m_axi_wlast !== (w_beat == 15)) fail($sformatf("wlast %0d on write beat %0d", m_axi_wlast, w_beat + 1));

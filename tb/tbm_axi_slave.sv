@@ -60,6 +60,12 @@ module tbm_axi_slave
   bit r_showing;
   int r_id;
 
+  // Address channels as last seen
+  bit aw_waiting;
+  bit ar_waiting;
+  int aw_limit;
+  int ar_limit;
+
   // Registered outputs, changed only after the edge
   logic awready_q;
   logic wready_q;
@@ -93,6 +99,10 @@ module tbm_axi_slave
     b_showing = 0;
     r_showing = 0;
     r_id = 0;
+    aw_waiting = 0;
+    ar_waiting = 0;
+    aw_limit = 4;
+    ar_limit = 4;
     for (int id = 0; id < 4; id++) begin
       read_beat[id] = 0;
       write_busy[id] = 0;
@@ -166,6 +176,8 @@ module tbm_axi_slave
       end
       b_showing = 0;
       r_showing = 0;
+      aw_waiting = 0;
+      ar_waiting = 0;
       axi_control.writes_outstanding = 0;
       axi_control.reads_outstanding = 0;
       awready_q <= 0;
@@ -175,6 +187,44 @@ module tbm_axi_slave
       rvalid_q <= 0;
       rlast_q <= 0;
     end else begin
+      // Note the limit in force when each address is first presented, which
+      // binds it even if the limit drops before the transfer
+      if (m_axi_awvalid && !aw_waiting) aw_limit = axi_control.spill_limit;
+      if (m_axi_arvalid && !ar_waiting) ar_limit = axi_control.refill_limit;
+      aw_waiting = m_axi_awvalid && !m_axi_awready;
+      ar_waiting = m_axi_arvalid && !m_axi_arready;
+
+      // Retire responses ahead of new addresses
+      if (m_axi_bvalid && m_axi_bready) begin
+        if (b_current.stray) model.stray_response();
+        else begin
+          model.write_response(b_current.address, b_current.resp);
+          write_busy[b_current.id] = 0;
+          axi_control.writes_outstanding--;
+          axi_control.b_count++;
+        end
+        b_showing = 0;
+      end
+
+      // Retire the read beat shown in this cycle
+      if (m_axi_rvalid && m_axi_rready) begin
+        response_t head;
+        head = read_responses[r_id][0];
+        if (head.stray) model.stray_response();
+        else if (read_beat[r_id] == 0) model.read_response(head.address, head.resp);
+        r_showing = 0;
+        read_beat[r_id]++;
+        if (read_beat[r_id] == 16) begin
+          void'(read_responses[r_id].pop_front());
+          read_beat[r_id] = 0;
+          if (!head.stray) begin
+            model.read_done(head.address);
+            read_busy[r_id] = 0;
+            axi_control.reads_outstanding--;
+          end
+        end
+      end
+
       // Take write addresses
       if (m_axi_awvalid && m_axi_awready) begin
         if (write_busy[m_axi_awid]) fail($sformatf("write ID %0d reused before its response", m_axi_awid));
@@ -184,9 +234,8 @@ module tbm_axi_slave
         axi_control.aw_count++;
         axi_control.writes_outstanding++;
         if (axi_control.writes_outstanding > axi_control.max_writes_seen) axi_control.max_writes_seen = axi_control.writes_outstanding;
-        if (axi_control.writes_outstanding > axi_control.spill_limit)
-          fail($sformatf("%0d write bursts outstanding, above the spill limit of %0d", axi_control.writes_outstanding,
-                         axi_control.spill_limit));
+        if (axi_control.writes_outstanding > aw_limit)
+          fail($sformatf("%0d write bursts outstanding, above the spill limit of %0d", axi_control.writes_outstanding, aw_limit));
       end
 
       // Take write data, which never runs ahead of its address
@@ -217,44 +266,12 @@ module tbm_axi_slave
         axi_control.ar_count++;
         axi_control.reads_outstanding++;
         if (axi_control.reads_outstanding > axi_control.max_reads_seen) axi_control.max_reads_seen = axi_control.reads_outstanding;
-        if (axi_control.reads_outstanding > axi_control.refill_limit)
-          fail($sformatf("%0d read bursts outstanding, above the refill limit of %0d", axi_control.reads_outstanding,
-                         axi_control.refill_limit));
+        if (axi_control.reads_outstanding > ar_limit)
+          fail($sformatf("%0d read bursts outstanding, above the refill limit of %0d", axi_control.reads_outstanding, ar_limit));
         read_responses[m_axi_arid].push_back('{id: m_axi_arid, address: m_axi_araddr,
                                                resp: response_code(0, m_axi_araddr),
                                                due: due_time(read_responses[m_axi_arid]), order: next_order, stray: 0});
         next_order++;
-      end
-
-      // Retire the write response shown in this cycle
-      if (m_axi_bvalid && m_axi_bready) begin
-        if (b_current.stray) model.stray_response();
-        else begin
-          model.write_response(b_current.address, b_current.resp);
-          write_busy[b_current.id] = 0;
-          axi_control.writes_outstanding--;
-          axi_control.b_count++;
-        end
-        b_showing = 0;
-      end
-
-      // Retire the read beat shown in this cycle
-      if (m_axi_rvalid && m_axi_rready) begin
-        response_t head;
-        head = read_responses[r_id][0];
-        if (head.stray) model.stray_response();
-        else if (read_beat[r_id] == 0) model.read_response(head.address, head.resp);
-        r_showing = 0;
-        read_beat[r_id]++;
-        if (read_beat[r_id] == 16) begin
-          void'(read_responses[r_id].pop_front());
-          read_beat[r_id] = 0;
-          if (!head.stray) begin
-            model.read_done(head.address);
-            read_busy[r_id] = 0;
-            axi_control.reads_outstanding--;
-          end
-        end
       end
 
       // Queue stray responses on IDs with nothing outstanding
