@@ -790,10 +790,13 @@ module tbm_tb;
   endfunction
 
   // Quads of one attachment and sample that live in one bank
-  function automatic void quads_in_bank(int attach, int sample, int bank, ref logic [7:0] list [$]);
-    list.delete();
+  typedef logic [7:0] quad_list_t [$];
+
+  function automatic quad_list_t quads_in_bank(int attach, int sample, int bank);
+    quad_list_t list;
     for (int q = 0; q < 256; q++)
       if (bank_of(attach, sample, 8'(q)) == bank) list.push_back(8'(q));
+    return list;
   endfunction
 
   function automatic attachment_plan_t plan_entry(int attach, int log2_samples, int priority_level, bit load, bit store);
@@ -958,8 +961,8 @@ module tbm_tb;
     wait_ports_idle();
 
     bank = 5;
-    quads_in_bank(0, 0, bank, port1_quads);
-    quads_in_bank(1, 1, bank, port3_quads);
+    port1_quads = quads_in_bank(0, 0, bank);
+    port3_quads = quads_in_bank(1, 1, bank);
     for (int iteration = 0; iteration < 64; iteration++) begin
       int victim;
       int faulting;
@@ -971,7 +974,7 @@ module tbm_tb;
       faulting = (victim + 1 + iteration / 8) % 8;
       if (faulting == victim) faulting = (faulting + 1) % 8;
       offset = iteration % 13;
-      quads_in_bank(2, 0, bank, victim_quads);
+      victim_quads = quads_in_bank(2, 0, bank);
       victim_quads = victim_quads.find(q) with (int'(q[7:5]) == victim);
       victim_quad = victim_quads[(iteration / 8) % victim_quads.size()];
 
@@ -1013,8 +1016,8 @@ module tbm_tb;
     sweep_attachment(2, 1);
     wait_ports_idle();
 
-    quads_in_bank(0, 0, 2, bank2_quads);
-    quads_in_bank(0, 0, 3, bank3_quads);
+    bank2_quads = quads_in_bank(0, 0, 2);
+    bank3_quads = quads_in_bank(0, 0, 3);
     for (int weight = 0; weight < 4; weight += 3) begin
       ring_program(config_of(3, 0, 0, 4, 4, weight, 1));
       for (int k = 0; k < 600; k++) begin
@@ -1217,7 +1220,7 @@ module tbm_tb;
     wait_ports_idle();
     fence_ports();
     for (int bank = 0; bank < BANKS; bank++)
-      for (int sample = 0; sample < 4; sample++) quads_in_bank(0, sample, bank, bank_quads[bank][sample]);
+      for (int sample = 0; sample < 4; sample++) bank_quads[bank][sample] = quads_in_bank(0, sample, bank);
 
     // Far and near banks in turn on every port, never two ports on a bank
     latency_window = 1;
