@@ -8,8 +8,8 @@ EQCHECK ?= eqcheck
 # Synthesis script, followed by its folder, platform, bank count, SDC and RTL files
 SYNTH_CMD = $(GATESYN) tools/synth.tcl
 
-# Layout session running one stage script, eight threads pinned
-PNR_CMD = $(LAYPNR) -threads 8 -no_splash -exit
+# Layout session running one stage script with the hooks, eight threads pinned
+PNR_CMD = FLOW_HOOKS=tools/pnr_hooks.tcl $(LAYPNR) -threads 8 -no_splash -exit
 
 # Equivalence check on a job file
 EQUIV_CMD = $(EQCHECK) --config
@@ -19,3 +19,6 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version 2>/dev/null | head -1; $(LAYPNR) --
 
 # Four-state simulation of one top module and its files, two threads
 SIM_RUN = $(POPPY) sim --threads 2 --build-threads 2 --top $(1) $(2)
+
+# Four-state gate-level run of the scan shift bench, timing checks and paths off
+SCAN_SIM = $(POPPY) sim --threads 4 --build-threads 4 -nospecify --timescale 1ns/1ps --top scan_shift_tb
