@@ -6,8 +6,14 @@ load_stage scan
 check_constrained
 set_dont_use $dont_use_cells
 
-# Place globally with timing, then repair slew, load and setup on the estimate
+# Place globally with timing
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch the scan chains by location and place again from there
+source flow/stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# Repair slew, load and setup on the estimate
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
