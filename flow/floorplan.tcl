@@ -53,23 +53,58 @@ foreach inst [$block getInsts] {
     }
 }
 set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
-if {[llength $banks] % 2 || [llength $staging] != 2} {
+if {[llength $banks] % 2 || [llength $staging] ni {0 2}} {
     error "expected an even number of pool banks and two staging SRAMs"
+}
+if {![llength $staging]} {
+    puts "flow: no staging SRAM in the netlist, the centre region is left to logic"
 }
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 
-# Place the bank pairs, west half from the west strip and east half flush with the east edge
-# The west bank of a pair is mirrored (FN) so that both pin edges face the shared channel.
+# Size the centre region for each arrangement of the staging SRAMs
+# Upright, they stand side by side with the engine between their pin edges. Turned, they are
+# stacked with their pin edges facing a horizontal engine channel at mid-height of the band.
 set pairs [expr {[llength $banks] / 2}]
 set west_pairs [expr {($pairs + 1) / 2}]
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set pair_step [expr {$pair_width + 2 * $macro_halo}]
+set staging_width 0.0
+set staging_height 0.0
+if {[llength $staging]} {
+    set staging_width [ord::dbu_to_microns [[[lindex $staging 0] getMaster] getWidth]]
+    set staging_height [ord::dbu_to_microns [[[lindex $staging 0] getMaster] getHeight]]
+}
+set upright_centre [expr {2 * $staging_width + 4 * $macro_halo + $centre_channel_min}]
+set turned_centre [expr {$staging_height + 2 * $macro_halo + $centre_channel_min}]
+set turned_channel [expr {$bank_height - 2 * $staging_width}]
+
+# Narrow the west strip first, then turn the staging SRAMs
+set row_width [expr {$pairs * $pair_step}]
+set arrangement ""
+foreach strip [list $west_strip $west_strip_min] {
+    set centre [expr {$core_width - $strip - $macro_halo - $row_width}]
+    if {$centre >= $upright_centre} {
+        set arrangement upright
+    } elseif {$centre >= $turned_centre && $turned_channel >= $centre_channel_min} {
+        set arrangement turned
+    }
+    if {$arrangement ne ""} {
+        break
+    }
+}
+if {$arrangement eq ""} {
+    error [format "core of %.1f um leaves %.1f um for the centre region, %.1f um needed" $core_width $centre $turned_centre]
+}
+puts [format "flow: west strip %.1f um, centre region %.1f um, staging SRAMs %s" $strip $centre $arrangement]
+
+# Place the bank pairs, west half from the west strip and east half flush with the east edge
+# The west bank of a pair is mirrored (FN) so that both pin edges face the shared channel.
 set band_y0 [expr {$core_y0 + $south_strip}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
     if {$pair < $west_pairs} {
-        set x [expr {$core_x0 + $west_strip + $macro_halo + $pair * $pair_step}]
+        set x [expr {$core_x0 + $strip + $macro_halo + $pair * $pair_step}]
     } else {
         set x [expr {$core_x1 - $pair_width - ($pairs - 1 - $pair) * $pair_step}]
     }
@@ -79,17 +114,22 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     place_macro -macro_name [$east_bank getName] -location [list [expr {$x + $bank_width + $bank_channel}] $band_y0] -orientation R0
 }
 
-# Place the staging SRAMs at the sides of the centre region, pins facing the engine
-set centre_x0 [expr {$core_x0 + $west_strip + $macro_halo + $west_pairs * $pair_step - $macro_halo}]
+# Place the staging SRAMs in the centre region, pins facing the engine
+# The spill buffer is the west or lower one, so that its data runs from the banks to the AXI side.
+set centre_x0 [expr {$core_x0 + $strip + $west_pairs * $pair_step}]
 set centre_x1 [expr {$core_x1 - ($pairs - $west_pairs) * $pair_step + $macro_halo}]
 set staging [lsort -command {apply {{a b} {expr {[string match *spill* [$b getName]] - [string match *spill* [$a getName]]}}}} $staging]
-set staging_width [ord::dbu_to_microns [[[lindex $staging 0] getMaster] getWidth]]
-set engine_channel [expr {$centre_x1 - $centre_x0 - 2 * $staging_width - 4 * $macro_halo}]
-if {$engine_channel < $centre_channel_min} {
-    error [format "centre region of %.1f um leaves %.1f um for the engine" [expr {$centre_x1 - $centre_x0}] $engine_channel]
+set engine_channel 0.0
+if {$arrangement eq "upright" && [llength $staging]} {
+    set engine_channel [expr {$centre_x1 - $centre_x0 - 2 * $staging_width - 4 * $macro_halo}]
+    place_macro -macro_name [[lindex $staging 0] getName] -location [list [expr {$centre_x0 + 2 * $macro_halo}] $band_y0] -orientation MY
+    place_macro -macro_name [[lindex $staging 1] getName] -location [list [expr {$centre_x1 - 2 * $macro_halo - $staging_width}] $band_y0] -orientation R0
+} elseif {[llength $staging]} {
+    set engine_channel $turned_channel
+    set x [expr {($centre_x0 + $centre_x1 - $staging_height) / 2}]
+    place_macro -macro_name [[lindex $staging 0] getName] -location [list $x $band_y0] -orientation R270
+    place_macro -macro_name [[lindex $staging 1] getName] -location [list $x [expr {$band_y0 + $bank_height - $staging_width}]] -orientation R90
 }
-place_macro -macro_name [[lindex $staging 0] getName] -location [list [expr {$centre_x0 + 2 * $macro_halo}] $band_y0] -orientation MY
-place_macro -macro_name [[lindex $staging 1] getName] -location [list [expr {$centre_x1 - 2 * $macro_halo - $staging_width}] $band_y0] -orientation R0
 foreach inst [concat $banks $staging] {
     $inst setPlacementStatus FIRM
 }
@@ -169,13 +209,53 @@ add_pdn_stripe -grid lateral -layer M6 -width $m6_strap_width -spacing $m6_spaci
     -offset $m6_vdd_offset -starts_with POWER
 add_pdn_stripe -grid lateral -layer M7 -width $m7_strap_width -spacing $m7_spacing -pitch $m7_pitch \
     -offset $m7_offset -starts_with POWER
-add_pdn_connect -grid lateral -layers {M6 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_pitch]
+add_pdn_connect -grid lateral -layers {M6 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_rows]
 
 # Tie the SRAMs' M4 supply pins up to the M7 straps
 define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid srams -layers {M4 M7}
 pdngen
+
+# Run each M6 strap that stops inside an M7 strap on to that strap's far edge
+# pdngen cuts the M6 straps at the SRAM halos, and where the cut falls inside an M7 strap the
+# strap end and the pad of the last rail stack make a shape that is not a rectangle.
+set extended 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set m7_spans {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                lappend m7_spans [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getWireShapeType] ne "STRIPE"} {
+                continue
+            }
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            foreach span $m7_spans {
+                lassign $span low high
+                if {$x1 > $low && $x1 < $high} {
+                    set x1 $high
+                }
+                if {$x0 > $low && $x0 < $high} {
+                    set x0 $low
+                }
+            }
+            if {$x0 != [$box xMin] || $x1 != [$box xMax]} {
+                odb::dbSBox_create $swire [$box getTechLayer] $x0 [$box yMin] $x1 [$box yMax] STRIPE
+                odb::dbSBox_destroy $box
+                incr extended
+            }
+        }
+    }
+}
+puts "flow: $extended M6 strap ends run on to their M7 strap"
 
 # Check and save
 check_macros
