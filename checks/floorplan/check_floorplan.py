@@ -130,9 +130,19 @@ def check(args):
     for index, bank in sorted(banks):
         wanted = "FN" if index % 2 == 0 else "N"
         expect(bank["orient"] == wanted, f"bank {index} is {bank['orient']}, wants {wanted}")
-    staging = sorted((macro for macro in macros if macro["master"] == "fakeram7_64x256"), key=lambda macro: macro["x"])
-    for macro, wanted in zip(staging, ("FN", "N")):
-        expect(macro["orient"] == wanted, f"staging SRAM {macro['name']} is {macro['orient']}, wants {wanted}")
+    # Staging SRAMs stand upright side by side (FN, N) or are turned and stacked with their pin
+    # edges facing each other (E below, W above)
+    staging = sorted((macro for macro in macros if macro["master"] == "fakeram7_64x256"),
+                     key=lambda macro: (macro["x"], macro["y"]))
+    if len(staging) == 2:
+        upright = staging[0]["y"] == staging[1]["y"]
+        wanted = ("FN", "N") if upright else ("E", "W")
+        if not upright:
+            staging = sorted(staging, key=lambda macro: macro["y"])
+        for macro, orient in zip(staging, wanted):
+            expect(macro["orient"] == orient, f"staging SRAM {macro['name']} is {macro['orient']}, wants {orient}")
+    else:
+        expect(not staging, f"{len(staging)} staging SRAMs found, wants 2")
     bank_order = [bank["x"] for _, bank in sorted(banks)]
     expect(bank_order == sorted(bank_order), "banks run west to east in bank order")
     for pair in range(len(banks) // 2):
@@ -209,6 +219,26 @@ def check(args):
     scan = [component for component in placed["components"] if component["master"].startswith("SDFH")]
     expect(not plain, f"no flop without scan is left ({len(plain)} found)")
     expect(len(scan) > 0, f"{len(scan)} scan flops placed")
+
+    # Scan chains from the stitch report
+    chains = {}
+    for line in Path(args.chains).read_text().splitlines():
+        fields = line.split()
+        chains[int(fields[1])] = {"clock": fields[3], "flops": [flop.strip("{}") for flop in fields[7:]]}
+    expect(sorted(chains) == list(range(8)), f"{len(chains)} chains stitched, wants 8")
+    main_lengths = [len(chains[index]["flops"]) for index in range(7) if index in chains]
+    expect(all(chains[index]["clock"] == "clk" for index in range(7) if index in chains), "chains 0 to 6 hold clk registers")
+    expect(chains.get(7, {}).get("clock") == "ring_clk", "chain 7 holds the ring_clk registers")
+    expect(main_lengths and max(main_lengths) - min(main_lengths) <= 1,
+           f"chains 0 to 6 are balanced ({min(main_lengths, default=0)} to {max(main_lengths, default=0)} flops)")
+    chained = [flop for chain in chains.values() for flop in chain["flops"]]
+    expect(sorted(name.replace("\\", "") for name in chained) == sorted(component["name"].replace("\\", "") for component in scan),
+           f"every scan flop is on exactly one chain ({len(chained)} chained)")
+    endings = [chain["flops"][-1] for chain in chains.values() if chain["flops"]]
+    expect(not [flop for flop in endings if ".stage1$" in flop], "no chain ends on a synchronizer's first stage")
+    pin_names = {pin["name"] for pin in pins}
+    expect(all(f"scan_in[{index}]" in pin_names and f"scan_out[{index}]" in pin_names for index in range(8)),
+           "scan_in and scan_out ports for every chain")
     return faults
 
 
@@ -218,8 +248,9 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--chains", required=True, help="stitch report")
     args = parser.parse_args()
-    for path in (args.settings, args.floorplan, args.placed):
+    for path in (args.settings, args.floorplan, args.placed, args.chains):
         if not Path(path).is_file():
             print(f"check_floorplan: FAIL {path} is missing")
             return 1
