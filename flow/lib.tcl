@@ -1,7 +1,7 @@
 # Flow library for tbm
 
-# Read the technology, cells and macros at the slow corner
-proc load_libraries {} {
+# Read the technology, cells and macros at the slow corner, and at the fast one for hold
+proc load_libraries {{corners slow}} {
     global platform_dir lib_dir vt_flavours lef_flavours sram_masters
     read_lef [glob $platform_dir/lef/asap7_tech_*.lef]
     foreach flavour $lef_flavours {
@@ -10,17 +10,29 @@ proc load_libraries {} {
     foreach master $sram_masters {
         read_lef $platform_dir/lef/$master.lef
     }
-    foreach vt $vt_flavours {
-        foreach group {INVBUF SIMPLE AO OA SEQ} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-        }
+    set corner_option {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach master $sram_masters {
-        read_liberty $lib_dir/$master.lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set corner_option [list -corner $corner]
+        }
+        set tag [dict get {slow SS fast FF} $corner]
+        foreach vt $vt_flavours {
+            foreach group {INVBUF SIMPLE AO OA SEQ} {
+                read_liberty {*}$corner_option [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+            }
+        }
+        # The SRAMs have one view, which serves both corners
+        foreach master $sram_masters {
+            read_liberty {*}$corner_option $lib_dir/$master.lib
+        }
     }
 }
 
 # Read the constraints and stop on any object that they name but do not find
+# Scan enable is freed from its case analysis, so that hold repair also covers the shift paths.
 proc read_constraints {} {
     global sdc_file
     utl::teeStringBegin
@@ -30,6 +42,11 @@ proc read_constraints {} {
     if {[llength $misses]} {
         error "constraints name objects that do not exist:\n[join $misses \n]"
     }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock clk 0 [get_ports scan_en]
     puts "flow: constraints read from $sdc_file"
 }
 
@@ -41,9 +58,9 @@ proc set_layer_settings {} {
 }
 
 # Restart from a saved stage
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
     global results_dir design_name
-    load_libraries
+    load_libraries $corners
     read_db $results_dir/${design_name}_$name.odb
     read_constraints
     set_layer_settings
@@ -55,6 +72,7 @@ proc save_stage {name} {
     global results_dir design_name
     write_db $results_dir/${design_name}_$name.odb
     write_def $results_dir/${design_name}_$name.def
+    write_verilog $results_dir/${design_name}_$name.v
     puts "flow: saved $name"
 }
 

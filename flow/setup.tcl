@@ -6,7 +6,7 @@ set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set sdc_file constraints/func.sdc
 
-# Libraries, slow corner only
+# Libraries
 set lib_dir $platform_dir/lib/NLDM
 set vt_flavours {LVT SLVT}
 set lef_flavours {L SL}
@@ -18,12 +18,17 @@ set clock_layers M4-M7
 
 # Floorplan
 set target_utilization 0.48
+# A trial on partial RTL may start emptier, so that the bank row fits
+if {[info exists ::env(FLOW_UTILIZATION)]} {
+    set target_utilization $::env(FLOW_UTILIZATION)
+}
 set aspect_ratio 2.0
 set core_margin 2.16
 set site_name asap7sc7p5t
 set row_height 0.27
 set macro_halo 2.0
 set west_strip 12.0
+set west_strip_min 4.0
 set south_strip 20.0
 set bank_channel 14.0
 set centre_channel_min 10.0
@@ -44,9 +49,31 @@ set m7_strap_width 0.544
 set m7_pitch 8.1
 set m7_offset 2.7
 set strap_cut_pitch 0.078
+set strap_cut_rows 0.234
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 60
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set hold_margin 10
+set route_hold_margin 30
 
 # Placement and repair
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*}
 set grant_back_starts {gen_port*u_port.request_pending* gen_port*u_port.request_select* gen_bank*u_arbiter.last_winner*}
 set grant_back_pins {gen_port*u_port*request*/D}
+
+# Routing
+set route_adjustment 0.25
+set route_iterations 100
+set antenna_margin 10
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

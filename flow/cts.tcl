@@ -1,0 +1,43 @@
+# Clock tree of tbm
+
+source flow/setup.tcl
+source flow/lib.tcl
+load_stage place {slow fast}
+set_dont_use $dont_use_cells
+
+# Build the tree with clock wires on M5, within the skew bound
+# The SRAM clock pins stay on the clock as sinks of the tree. Taking them off and hanging each on
+# the nearest register's leaf afterwards gave 92 ps of skew, since a pin loads 25 fF and a bank's
+# registers sit up to 67 um below it, against 27 ps with the tree builder balancing them.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# Read the constraints again behind the tree, so that port budgets follow it
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# Repair setup, then hold at both corners
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Check and save
+check_macros
+check_supplies
+check_constrained
+save_stage cts
+
+# Report timing at each corner
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -digits 1 > $reports_dir/cts_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > $reports_dir/cts_hold_$corner.rpt
+}
+puts "flow: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+ worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+report_tns -digits 1
+puts "flow: clock tree done"

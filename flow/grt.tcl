@@ -1,0 +1,43 @@
+# Global route of tbm
+
+source flow/setup.tcl
+source flow/lib.tcl
+set ::clock_tree_built 1
+load_stage cts {slow fast}
+set_dont_use $dont_use_cells
+
+# Route globally, with no overflow allowed
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations $route_iterations -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
+
+# Repair setup and hold on the routed estimate
+# Hold is repaired with a wider margin here, because extraction after detailed routing reads
+# the fast corner's hold about 25 ps worse than the global routes do.
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair antennas on the global routes
+repair_antennas -ratio_margin $antenna_margin
+check_antennas -report_file $reports_dir/grt_antennas.rpt
+
+# Check and save
+check_macros
+check_supplies
+check_constrained
+save_stage grt
+
+# Report timing at each corner
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -path_group clk -group_path_count 5 -digits 1 > $reports_dir/grt_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > $reports_dir/grt_hold_$corner.rpt
+}
+puts "flow: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+ worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+report_tns -digits 1
+puts "flow: global route done"
