@@ -1,4 +1,4 @@
-# Platform, synthesis and layout through placement
+# Platform, synthesis, layout to GDS and the layout checks
 
 FLOW_BUILD := $(BUILD)/flow
 PLATFORM_KIT ?= $(FLOW_HOME)/platforms/asap7
@@ -15,7 +15,7 @@ LOGS := $(FLOW_BUILD)/logs
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
 	SYNTH_NETLIST_FILES=$(FLOW_BUILD)/synth/tbm_synth.v
 
-.PHONY: platform synth floorplan scan place floorplan-check flow-hash-force
+.PHONY: platform synth floorplan scan place cts grt route final gds layout floorplan-check flow-hash-force
 
 # Rewrite a stage's input hash only when the content of its inputs or settings changes,
 # so that make reruns a stage on new content and never on a new date alone
@@ -53,19 +53,45 @@ $(FLOW_BUILD)/synth/tbm_synth.v: $(HASHES)/synth.sha
 floorplan: $(RESULTS)/tbm_floorplan.odb
 scan: $(RESULTS)/tbm_scan.odb
 place: $(RESULTS)/tbm_place.odb $(REPORTS)/place.png
+cts: $(RESULTS)/tbm_cts.odb
+grt: $(RESULTS)/tbm_grt.odb
+route: $(RESULTS)/tbm_route.odb
+final: $(RESULTS)/tbm_final.odb
+gds: $(RESULTS)/tbm_final.gds
 
 $(HASHES)/floorplan.sha: $(FLOW_BUILD)/synth/tbm_synth.v flow-hash-force
-	$(call input_hash,$(PNR_CMD) $(TOOL_VERSIONS),flow/floorplan.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW_BUILD)/synth/tbm_synth.v)
+	$(call input_hash,$(PNR_CMD) $(TOOL_VERSIONS) $(FLOW_UTILIZATION),flow/floorplan.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW_BUILD)/synth/tbm_synth.v)
 
 $(HASHES)/scan.sha: $(RESULTS)/tbm_floorplan.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/scan.tcl $(FLOW_SCRIPTS) $(RESULTS)/tbm_floorplan.odb)
 
 $(HASHES)/place.sha: $(RESULTS)/tbm_scan.odb flow-hash-force
-	$(call input_hash,$(PNR_CMD),flow/place.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_scan.odb)
+	$(call input_hash,$(PNR_CMD),flow/place.tcl flow/stitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_scan.odb)
+
+$(HASHES)/cts.sha: $(RESULTS)/tbm_place.odb flow-hash-force
+	$(call input_hash,$(PNR_CMD),flow/cts.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_place.odb)
+
+$(HASHES)/grt.sha: $(RESULTS)/tbm_cts.odb flow-hash-force
+	$(call input_hash,$(PNR_CMD),flow/grt.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_cts.odb)
+
+$(HASHES)/route.sha: $(RESULTS)/tbm_grt.odb flow-hash-force
+	$(call input_hash,$(PNR_CMD),flow/route.tcl $(FLOW_SCRIPTS) $(RESULTS)/tbm_grt.odb)
+
+$(HASHES)/final.sha: $(RESULTS)/tbm_route.odb flow-hash-force
+	$(call input_hash,$(PNR_CMD),flow/final.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_route.odb)
 
 $(RESULTS)/tbm_%.odb: $(HASHES)/%.sha
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(PNR_CMD) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log
+
+# Stream the routed design with the cells' layouts
+$(RESULTS)/tbm_final.gds: $(RESULTS)/tbm_final.odb flow/merge_gds.py
+	set -o pipefail; python3 flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(RESULTS)/tbm_final.def --out $@ \
+		2>&1 | grep -v "^Warning" | tee $(LOGS)/gds.log
+
+$(REPORTS)/final.png: $(RESULTS)/tbm_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/tbm_final.def \
+		PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl
 
 $(REPORTS)/place.png: $(RESULTS)/tbm_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/tbm_place.def \
@@ -74,4 +100,64 @@ $(REPORTS)/place.png: $(RESULTS)/tbm_place.odb flow/picture.tcl
 # Placed design against the floorplan and scan targets
 floorplan-check: $(RESULTS)/tbm_place.odb
 	python3 checks/floorplan/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow/setup.tcl \
-		--floorplan $(RESULTS)/tbm_floorplan.def --placed $(RESULTS)/tbm_place.def
+		--floorplan $(RESULTS)/tbm_floorplan.def --placed $(RESULTS)/tbm_place.def --chains $(REPORTS)/scan_chains.txt
+
+# Scan shift of the routed netlist through every chain
+# The kit's cell models are written for the RVT cells, so a copy is renamed for each flavour used.
+SCAN_DIR := $(FLOW_BUILD)/scan_shift
+SCAN_NETLIST ?= $(RESULTS)/tbm_final.v
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt checks/scan_shift/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-shift: renaming the cell models for the L and SL flavours"
+	@for flavour in L SL; do \
+	  cat $(CELL_MODELS) | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" > $(SCAN_DIR)/cells_$$flavour.v; \
+	done
+	@echo "scan-shift: shifting through the chains of $(SCAN_NETLIST)"
+	cd $(SCAN_DIR) && $(SCAN_SIM) $(CURDIR)/checks/scan_shift/scan_shift_tb.sv $(abspath $(SCAN_NETLIST)) \
+	  cells_L.v cells_SL.v $(CURDIR)/sim/fakeram_256x128.sv $(CURDIR)/sim/fakeram7_64x256.sv \
+	  $$(awk '{print "+length" $$2 "=" $$6}' $(CURDIR)/$(REPORTS)/scan_chains.txt) > run.log 2>&1; \
+	  status=$$?; grep "scan_shift:" run.log | tail -20; \
+	  test $$status -eq 0 && grep -q "^scan_shift: PASS" run.log
+
+# Layout checks of the routed design
+.PHONY: layout-checks check-top-layers check-grid-share check-slvt check-clock-tree power-feeds
+
+check-top-layers: $(RESULTS)/tbm_final.gds
+	python3 checks/gds_layers/check_top_layers.py --kit-lyt $(PLATFORM_KIT)/KLayout/asap7.lyt $<
+
+check-grid-share: $(RESULTS)/tbm_final.odb
+	python3 checks/grid_share/check_grid_share.py --lef $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(RESULTS)/tbm_final.def
+
+check-slvt: $(RESULTS)/tbm_final.odb
+	python3 checks/vt_share/check_slvt.py $(RESULTS)/tbm_final.def
+
+check-clock-tree: $(RESULTS)/tbm_final.odb
+	set -o pipefail; CHECK_STAGE=final $(FLOW_ENV) $(PNR_CMD) checks/clock/check_clock_tree.tcl 2>&1 \
+		| grep "check_clock_tree" | tee $(LOGS)/clock_tree.log
+
+layout-checks: check-top-layers check-grid-share check-slvt check-clock-tree scan-shift
+
+# Feed points for the static drop, from the grid of the floorplan
+power-feeds: $(RESULTS)/tbm_floorplan.odb flow/power_feeds.py
+	python3 flow/power_feeds.py --out signoff/power.toml $(RESULTS)/tbm_floorplan.def
+
+# Whole layout to GDS and its own checks
+layout: $(RESULTS)/tbm_final.gds $(REPORTS)/final.png layout-checks
+
+# Early sign-off on the placed DEF, which must stop at PARTIAL
+.PHONY: early-signoff ci-flow signoff-run
+early-signoff: $(RESULTS)/tbm_place.odb
+	set -o pipefail; $(SIGNOFF) run signoff/tbm.toml -j 8 --early $(RESULTS)/tbm_place.def --out $(BUILD)/signoff/early \
+		2>&1 | tee $(LOGS)/early_signoff.log
+	grep -q "^SIGNOFF PARTIAL" $(LOGS)/early_signoff.log
+
+# Flow through global placement with its checks, as continuous integration runs it
+ci-flow:
+	@bash checks/run_steps.sh platform synth floorplan scan place floorplan-check early-signoff equiv
+
+# Whole sign-off run on the routed design
+signoff-run: layout
+	$(SIGNOFF) run signoff/tbm.toml -j 8
