@@ -74,7 +74,7 @@ Outcomes left open
 
 Where the specification allows more than one outcome, the bench accepts every one of them.
 
-* Two ports never touch one quad while either may still be in flight. Each port owns its quads (``{y[0], x[0]}`` names the owner in shared traffic), and a port reads another port's quad only after a fence, a read by the writing port that has returned. The order of such accesses is free, so the bench does not race them.
+* In shared traffic each port owns its quads (``{y[0], x[0]}`` names the owner), and a port reads another port's quad only after a fence, a read by the writing port that has returned. The return-order run ends with 16 races of two ports on one quad. There a read accepts the old word or the new one, two writes may leave either word, and after a fence every port must read the same written word.
 * Spills of attachments without ``store`` may leave any value that a page had in the pass, so those arrays are checked per quad against the old contents and the quad's history.
 * When the bench cannot see which page the engine evicts, it sweeps the timing instead. The eviction race of DR-1 and DR-14 is repeated 64 times with the victim's write offset by 0 to 12 cycles from the fault.
 * The AXI slave stores the data of a write that it answers with an error, and it returns real data with an error response on a read. The block must treat both transfers as successful, so the data checks still hold.
@@ -90,9 +90,10 @@ Run                            Content                                          
 ``+test=workload``             one pass of four attachments, all resident, loads and stores; four    DR-8
                                ports in lockstep on aligned 2x2 groups, half reads; the figures are
                                taken over 2400 cycles of the steady part
-``+test=random +seed=1``       three passes of 72 to 88 pages on 64 frames, random traffic around    DR-1, DR-4
-                               hot pages, reordered and interleaved AXI responses with back-pressure
-                               and EXOKAY, new ring settings before each pass, no error responses
+``+test=random +seed=1``       three passes of 80 to 88 pages on 64 frames, random traffic around    DR-1, DR-4
+                               hot pages with requests withdrawn and offered again, reordered and
+                               interleaved AXI responses with back-pressure and EXOKAY, new ring
+                               settings before each pass, no error responses
 ``+test=evict_hold``           pool full, a clean loaded page evicted by a fault on another page     DR-1, DR-14
                                while its write waits behind two ports on the same bank, 64 offsets
 ``+test=engine_wait``          two ports on bank 2 and two on bank 3 while other ports fault and     DR-2
@@ -106,7 +107,8 @@ Run                            Content                                          
                                op 0 and op 1 in an open pass, an attach offered during op 2, a
                                repeated op 1; each error code read through the ring, then traffic
 ``+test=return_order``         far and near banks in turn on every port with no conflicts, the same  DR-9, DR-12
-                               with illegal accesses mixed in, then reads with conflicts
+                               with illegal accesses mixed in, reads with conflicts, then two ports
+                               racing on one quad
 ``+test=axi_errors``           SLVERR and DECERR on refills and on stores, first error kept, stray   DR-13
                                B and R responses after ``rst_n`` in mid-transfer
 ``+test=reset_main``           ``rst_n`` in mid-cycle in mid-traffic with every valid high, after    DR-5, DR-6,
@@ -128,4 +130,4 @@ The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the re
 Not covered
 -----------
 
-The bench does not drive two ports onto one quad at once, and it checks the stall counter only within bounds. The six-bank and ten-bank maps are covered by the bank map test alone, because the bench keeps ``NUM_BANKS`` at 8. Scan is held off in every run.
+The bench races two ports on one quad only in the return-order run, and it checks the stall counter only within bounds. The six-bank and ten-bank maps are covered by the bank map test alone, because the bench keeps ``NUM_BANKS`` at 8. Scan is held off in every run.

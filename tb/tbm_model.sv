@@ -379,6 +379,12 @@ package tbm_model_pkg;
       return value[attach * QUADS + i];
     endfunction
 
+    // Take the word that won a race between two ports
+    function void settle_value(int attach, int i, logic [127:0] data);
+      value[attach * QUADS + i] = data;
+      if (!in_history(attach, i, data)) fail($sformatf("attachment %0d quad %0d settled on %h, which no port wrote", attach, i, data));
+    endfunction
+
     function bit find_page(logic [39:0] address, output int attach, output int page);
       for (int a = 0; a < ATTACHMENTS; a++)
         if (slot[a].valid && address >= slot[a].base && address < slot[a].base + 40'(pages(a) * 512)) begin

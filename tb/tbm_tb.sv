@@ -269,18 +269,24 @@ module tbm_tb;
     int sample;
     logic [7:0] quad;
     logic [127:0] wdata;
+    bit either;
+    logic [127:0] other;
   } pixel_request_t;
 
+  // A read that races another port may also return the other word
   typedef struct {
     logic [127:0] data;
     longint unsigned accepted;
     bit illegal;
+    bit either;
+    logic [127:0] other;
   } expected_read_t;
 
   pixel_request_t port_queue [PORTS][$];
   pixel_request_t port_current [PORTS];
   expected_read_t expected [PORTS][$];
   bit port_presenting [PORTS];
+  logic [127:0] last_rdata [PORTS];
   longint unsigned port_since [PORTS];
   int port_delay [PORTS];
   int gap_percent;
@@ -408,7 +414,8 @@ module tbm_tb;
 
   // Queue pixel requests
   function automatic void push_request(int port, bit write, int attach, int sample, logic [7:0] quad, logic [127:0] data);
-    port_queue[port].push_back('{delay: 0, write: write, attach: attach, sample: sample, quad: quad, wdata: data});
+    port_queue[port].push_back('{delay: 0, write: write, attach: attach, sample: sample, quad: quad, wdata: data, either: 0,
+                                 other: '0});
   endfunction
 
   function automatic void push_write(int port, int attach, int sample, logic [7:0] quad);
@@ -420,7 +427,8 @@ module tbm_tb;
   endfunction
 
   function automatic void push_delay(int port, int cycles);
-    if (cycles > 0) port_queue[port].push_back('{delay: cycles, write: 0, attach: 0, sample: 0, quad: 0, wdata: 0});
+    if (cycles > 0)
+      port_queue[port].push_back('{delay: cycles, write: 0, attach: 0, sample: 0, quad: 0, wdata: 0, either: 0, other: '0});
   endfunction
 
   // Drop everything queued or in flight, for a main reset
@@ -468,7 +476,9 @@ module tbm_tb;
           data = model.pixel_accept(p, port_current[p].write, port_current[p].attach, port_current[p].sample,
                                     port_current[p].quad, port_current[p].wdata);
           if (!port_current[p].write) begin
-            expected[p].push_back('{data: data, accepted: cycle, illegal: !legal});
+            if (port_current[p].either) data = port_current[p].wdata;
+            expected[p].push_back('{data: data, accepted: cycle, illegal: !legal, either: port_current[p].either,
+                                    other: port_current[p].other});
             accepted_reads++;
           end
           accepted_total++;
@@ -488,7 +498,8 @@ module tbm_tb;
             int latency;
             entry = expected[p].pop_front();
             latency = int'(cycle - entry.accepted);
-            if (rsp_rdata[p] !== entry.data)
+            last_rdata[p] = rsp_rdata[p];
+            if (rsp_rdata[p] !== entry.data && !(entry.either && rsp_rdata[p] === entry.other))
               fail($sformatf("port %0d read accepted at cycle %0d returned %h, expected %h", p, entry.accepted,
                              rsp_rdata[p], entry.data));
             if (latency_window) begin
@@ -1263,8 +1274,53 @@ module tbm_tb;
     for (int k = 0; k < 600; k++)
       for (int p = 0; p < PORTS; p++) push_read(p, random.below(4), 0, 8'(random.below(256)));
     wait_ports_idle();
+    race_on_one_quad();
     check_and_clear_errors();
     end_pass();
+  endtask
+
+  // Read of a quad that another port may write at the same time, which may
+  // return either word
+  function automatic void push_read_either(int port, int attach, int sample, logic [7:0] quad, logic [127:0] one,
+                                           logic [127:0] other);
+    port_queue[port].push_back('{delay: 0, write: 0, attach: attach, sample: sample, quad: quad, wdata: one, either: 1,
+                                 other: other});
+  endfunction
+
+  // Two ports on one quad at one edge: either order, whole words, and every
+  // port sees the same word once the writers have fenced
+  task automatic race_on_one_quad();
+    for (int k = 0; k < 16; k++) begin
+      logic [7:0] quad;
+      logic [127:0] first;
+      logic [127:0] second;
+      logic [127:0] third;
+      logic [127:0] winner;
+      quad = 8'(random.below(256));
+      first = random.word();
+      second = random.word();
+      third = random.word();
+
+      // Two writes
+      push_request(0, 1, 0, 0, quad, first);
+      push_request(1, 1, 0, 0, quad, second);
+      wait_ports_idle();
+      fence_ports();
+      for (int p = 0; p < PORTS; p++) push_read_either(p, 0, 0, quad, first, second);
+      wait_ports_idle();
+      winner = last_rdata[0];
+      for (int p = 1; p < PORTS; p++)
+        if (last_rdata[p] !== winner) fail($sformatf("ports disagree on quad %h after two writes", quad));
+      model.settle_value(0, int'(quad), winner);
+
+      // A read against a write
+      push_read_either(2, 0, 0, quad, winner, third);
+      push_request(3, 1, 0, 0, quad, third);
+      wait_ports_idle();
+      fence_ports();
+      for (int p = 0; p < PORTS; p++) push_read(p, 0, 0, quad);
+      wait_ports_idle();
+    end
   endtask
 
   task automatic test_axi_errors();
