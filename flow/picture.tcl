@@ -14,7 +14,14 @@ foreach master {fakeram_256x128 fakeram7_64x256} {
 }
 read_def $def_file
 
-# Draw the whole die
-
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image_file
+# Draw the whole die, the signal wires too where asked
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $image_file
 puts "picture: $image_file"
