@@ -3,6 +3,8 @@ Runs
 
 Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and
 28 ps of setup uncertainty. Slack is in ps at 938 ps, with ideal clocks before the clock tree.
+Hold is the worst of the slow and fast corners from the clock tree on, and the final stage
+reads extracted wires.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 =================================  ================  ========  ===  =====  =========  ===  =============  =====================================
@@ -15,6 +17,13 @@ Record                             Stage reached     WNS       TNS  Hold   Overf
 `floorplan_check`_                 placement         n/a       n/a  n/a    n/a        n/a  n/a            check fails on a bad orientation
 `early_signoff`_                   placement         n/a       n/a  n/a    n/a        n/a  n/a            exceptions wait for the ring
 `place_region_guides`_             placement         +267      0    +21.7  0          n/a  13,698 synth   channel fences kept, port guides not
+`grid_v6_cuts`_                    placement         n/a       n/a  n/a    n/a        0    n/a            grid markers from 6,440 to 0
+`clock_tree_srams`_                clock tree        +10.0     0    +10.0  n/a        n/a  14,212 synth   SRAMs stay sinks of the tree
+`flow_to_gds`_                     final             +2.5      0    +18.7  0          0    14,212 synth   engine still empty
+`hold_after_route`_                final             +2.5      0    +18.7  0          0    14,212 synth   repair on extracted wires
+`layout_checks`_                   final             n/a       n/a  n/a    n/a        n/a  n/a            each check fails on a bad copy
+`equiv_placed`_                    placement         n/a       n/a  n/a    n/a        n/a  n/a            equivalent, fails on a changed gate
+`early_signoff_scan_ports`_        placement         n/a       n/a  n/a    n/a        n/a  n/a            scan ports lack a func limit
 =================================  ================  ========  ===  =====  =========  ===  =============  =====================================
 
 .. _platform_stack: platform_stack.rst
@@ -24,3 +33,10 @@ Record                             Stage reached     WNS       TNS  Hold   Overf
 .. _floorplan_check: floorplan_check.rst
 .. _place_region_guides: place_region_guides.rst
 .. _early_signoff: early_signoff.rst
+.. _grid_v6_cuts: grid_v6_cuts.rst
+.. _clock_tree_srams: clock_tree_srams.rst
+.. _flow_to_gds: flow_to_gds.rst
+.. _hold_after_route: hold_after_route.rst
+.. _layout_checks: layout_checks.rst
+.. _equiv_placed: equiv_placed.rst
+.. _early_signoff_scan_ports: early_signoff_scan_ports.rst

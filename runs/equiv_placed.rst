@@ -1,0 +1,32 @@
+Equivalence of the placed netlist
+=================================
+
+``make equiv`` compared the placed netlist of the crossbar, allocator and ring, with the
+scan flops swapped, the chains stitched, the scan enable tree built and placement's repairs
+in, against the RTL::
+
+    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
+    replace, with registers free (not paired one to one), assuming inputs held at constants:
+    scan_en=0; ... golden_x: dont_care ...; control_rule: off ...; boxes, compared at their pins
+    alone: 8; instances dropped: 0 in the golden, 4932 in the candidate
+
+It took 13 s in the clean ``ci-flow`` run. The checker dropped 4,932 instances of the netlist
+and says no more of them.
+
+To see it fail, one ``AND2x2`` of a copy of the job's netlist (``_35452_``) was made an
+``OR2x2``. The check then ended with exit status 1 after 81 s::
+
+    [eqcheck] Found difference for PO: px0_rsp_rdata[0] (index 0)
+    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+
+Three settings let something off, and each has a reason. ``scan_en`` is held at 0, because the
+RTL has no scan. ``control_rule`` is off, as two clocks need, so glitches on clocks and
+resets and the crossings are left to the crossing check. ``golden_x`` is ``dont_care``,
+because the RTL reads past the end of the 160-entry page table and of the allocator's slot
+vector (the x findings of the reference), which the netlist fills with any value.
+
+Not checked
+-----------
+
+The engine is still empty, so its logic has not been through the check. The synthesized
+netlist is not compared separately, since the placed one is built from it.
