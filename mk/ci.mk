@@ -2,7 +2,7 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/tbm.toml
-CI_STEPS ?= signoff-function
+CI_STEPS ?= signoff-function bank-map-test reset-x-check platform synth floorplan scan place floorplan-check early-signoff equiv
 
 .PHONY: ci signoff-function lock
 

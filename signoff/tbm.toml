@@ -1,13 +1,13 @@
 # Lionrock-TBM sign-off configuration
 
-include = "signoff/tbm.limits.toml"
+include = ["signoff/tbm.limits.toml", "signoff/power.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/flow/synth/tbm_synth.v"
-def = "build/flow/final/tbm_final.def"
-gds = "build/flow/final/tbm_final.gds"
+def = "build/flow/results/tbm_final.def"
+gds = "build/flow/results/tbm_final.gds"
 
 [[mode]]
 name = "func"
