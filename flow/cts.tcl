@@ -9,9 +9,12 @@ set_dont_use $dont_use_cells
 # The SRAM clock pins stay on the clock as sinks of the tree. Taking them off and hanging each on
 # the nearest register's leaf afterwards gave 92 ps of skew, since a pin loads 25 fF and a bank's
 # registers sit up to 67 um below it, against 27 ps with the tree builder balancing them.
+# The tree's nets get no non-default rule, because a rule written for seven layers stops the
+# sign-off reader, whose technology still has M8 and M9.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -apply_ndr none
 
 # Read the constraints again behind the tree, so that port budgets follow it
 set ::clock_tree_built 1
