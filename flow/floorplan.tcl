@@ -129,6 +129,19 @@ if {$arrangement eq "upright" && [llength $staging]} {
     set x [expr {($centre_x0 + $centre_x1 - $staging_height) / 2}]
     place_macro -macro_name [[lindex $staging 0] getName] -location [list $x $band_y0] -orientation R270
     place_macro -macro_name [[lindex $staging 1] getName] -location [list $x [expr {$band_y0 + $bank_height - $staging_width}]] -orientation R90
+
+    # Shift each turned SRAM so that its M4 pins, now on a horizontal edge, sit on M5 tracks
+    set m5_x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+    set m5_offset [lindex $m5_x 0]
+    set m5_pitch [expr {[lindex $m5_x 1] - [lindex $m5_x 0]}]
+    foreach inst $staging {
+        lassign [[$inst findITerm {wd_in[0]}] getAvgXY] found pin_x pin_y
+        set shift [expr {($pin_x - $m5_offset) % $m5_pitch}]
+        lassign [$inst getLocation] inst_x inst_y
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -orientation [$inst getOrient] -exact \
+            -location [list [ord::dbu_to_microns [expr {$inst_x - $shift}]] [ord::dbu_to_microns $inst_y]]
+    }
 }
 foreach inst [concat $banks $staging] {
     $inst setPlacementStatus FIRM
@@ -211,10 +224,24 @@ add_pdn_stripe -grid lateral -layer M7 -width $m7_strap_width -spacing $m7_spaci
     -offset $m7_offset -starts_with POWER
 add_pdn_connect -grid lateral -layers {M6 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_rows]
 
-# Tie the SRAMs' M4 supply pins up to the M7 straps
-define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE \
+# Tie the upright SRAMs' M4 supply pins up to the M7 straps
+set upright_masters fakeram_256x128
+if {$arrangement eq "upright"} {
+    set upright_masters $sram_masters
+}
+define_pdn_grid -name srams -macro -cells $upright_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid srams -layers {M4 M7}
+
+# Cross the turned SRAMs' M4 supply pins, which then run upright like M7, with M6 straps
+if {$arrangement eq "turned" && [llength $staging]} {
+    define_pdn_grid -name staging -macro -cells fakeram7_64x256 -voltage_domains CORE \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_stripe -grid staging -layer M6 -width $m6_strap_width -spacing $staging_m6_spacing \
+        -pitch $staging_m6_pitch -starts_with POWER
+    add_pdn_connect -grid staging -layers {M4 M6}
+    add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_rows]
+}
 pdngen
 
 # Run each M6 strap that stops inside an M7 strap on to that strap's far edge

@@ -50,6 +50,8 @@ set m7_pitch 8.1
 set m7_offset 2.7
 set strap_cut_pitch 0.078
 set strap_cut_rows 0.234
+set staging_m6_pitch 5.4
+set staging_m6_spacing 2.412
 
 # Clock tree
 set clock_wire_layer M5
