@@ -24,6 +24,7 @@ Record                             Stage reached     WNS       TNS  Hold   Overf
 `layout_checks`_                   final             n/a       n/a  n/a    n/a        n/a  n/a            each check fails on a bad copy
 `equiv_placed`_                    placement         n/a       n/a  n/a    n/a        n/a  n/a            equivalent, fails on a changed gate
 `early_signoff_scan_ports`_        placement         n/a       n/a  n/a    n/a        n/a  n/a            scan ports lack a func limit
+`clock_ndr`_                       final             +30.8     0    +19.2  0          0    14,212 synth   clock rule stopped the reader
 =================================  ================  ========  ===  =====  =========  ===  =============  =====================================
 
 .. _platform_stack: platform_stack.rst
@@ -40,3 +41,4 @@ Record                             Stage reached     WNS       TNS  Hold   Overf
 .. _layout_checks: layout_checks.rst
 .. _equiv_placed: equiv_placed.rst
 .. _early_signoff_scan_ports: early_signoff_scan_ports.rst
+.. _clock_ndr: clock_ndr.rst
