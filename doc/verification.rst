@@ -35,7 +35,7 @@ The model follows the descriptors into slots and, at ``op`` 1, allocates frames 
 Each request that a port takes updates the model at the taking edge, and each read pushes its expected word onto the port's queue. Requests taken at or before the edge that takes ``op`` 2 belong to the closing pass. The model then checks the following.
 
 * Every read response, in order per port, has the last word that the port wrote to the quad, or zero for an illegal access.
-* Every write burst goes to ``(base + p) * 512`` for a page of an attachment of the pass, and every quad in it holds a value that the quad had in the pass.
+* Every write burst goes to ``(base + p) * 512`` for a page of an attachment of the pass, and every quad in it holds a value that the quad had in the pass. A loaded page that no port wrote is never written out, and an unwritten zero-filled page at most once.
 * A read burst fetches only a page of a loaded attachment or one that was written out earlier in the pass, and never while a write of that page waits for its response.
 * At ``desc_done`` the memory of every ``store`` attachment holds exactly the pass's contents, zeros included for pages that were never written. A page of any other attachment holds its old contents or values that it had in the pass, because spills write into its array.
 * The ring's error status matches the model's flags, the first descriptor error code and the first AXI error with its channel, response, attachment and page.
@@ -121,6 +121,28 @@ Run                            Content                                          
                                limits, counters, the snapshot, ``error_clear``, limits of 0 and clock
                                gates off
 =============================  ====================================================================  ================
+
+Protocol model cases
+--------------------
+
+Each counterexample in `Protocol models <protocol.rst>`_, section Counterexamples, is a case in one run.
+
+=========================================  ===================================================================  ==========================
+Broken rule                                Case                                                                 Run
+=========================================  ===================================================================  ==========================
+Frame freed when the spill is captured     fault while the victim's write response is held 200 cycles; the      ``+test=evict_hold``
+                                           faulting read must answer after that response
+W bursts in slot order                     the first store's address is held 80 cycles at pass end              ``+test=pass_end``
+Refill without the spill check             a dirty page evicted and read again 20 cycles later, with the       ``+test=evict_hold``
+                                           write response held
+Issued refills cancelled at ``op`` 2       ``op`` 2 right after ``op`` 1, every loaded page read in the pass     ``+test=pass_end``
+                                           that follows at once
+Pending fills not cancelled at ``op`` 2    48 loaded pages, ``op`` 2 before the fills finish; ``desc_done``     ``+test=pass_end``
+                                           must follow and no clean loaded page may be written
+No wait for the request register           a write to the victim behind two ports on its bank                   ``+test=evict_hold``
+``RESIDENT`` before the fill's last write  four ports read one zero-filled page as it turns resident            ``+test=fault_storm``
+Fills left pending at pass end             as the fifth case                                                    ``+test=pass_end``
+=========================================  ===================================================================  ==========================
 
 Figures
 -------

@@ -65,6 +65,7 @@ module tbm_axi_slave
   bit ar_waiting;
   int aw_limit;
   int ar_limit;
+  int aw_hold;
 
   // Registered outputs, changed only after the edge
   logic awready_q;
@@ -103,6 +104,7 @@ module tbm_axi_slave
     ar_waiting = 0;
     aw_limit = 4;
     ar_limit = 4;
+    aw_hold = 0;
     for (int id = 0; id < 4; id++) begin
       read_beat[id] = 0;
       write_busy[id] = 0;
@@ -121,9 +123,10 @@ module tbm_axi_slave
     rlast_q = 0;
   end
 
-  function automatic longint unsigned due_time(response_t queue [$]);
+  function automatic longint unsigned due_time(response_t queue [$], bit write);
     longint unsigned due;
     due = cycle + longint'(random.range(axi_control.latency_min, axi_control.latency_max));
+    if (write) due += longint'(axi_control.write_delay);
     if (queue.size() > 0 && queue[$].due > due) due = queue[$].due;
     return due;
   endfunction
@@ -189,7 +192,14 @@ module tbm_axi_slave
     end else begin
       // Note the limit in force when each address is first presented, which
       // binds it even if the limit drops before the transfer
-      if (m_axi_awvalid && !aw_waiting) aw_limit = axi_control.spill_limit;
+      if (m_axi_awvalid && !aw_waiting) begin
+        aw_limit = axi_control.spill_limit;
+        if (axi_control.aw_hold_next > 0) begin
+          aw_hold = axi_control.aw_hold_next;
+          axi_control.aw_hold_next = 0;
+        end
+      end
+      if (aw_hold > 0) aw_hold--;
       if (m_axi_arvalid && !ar_waiting) ar_limit = axi_control.refill_limit;
       aw_waiting = m_axi_awvalid && !m_axi_awready;
       ar_waiting = m_axi_arvalid && !m_axi_arready;
@@ -200,6 +210,7 @@ module tbm_axi_slave
         else begin
           model.write_response(b_current.address, b_current.resp);
           write_busy[b_current.id] = 0;
+          axi_control.last_b_cycle = cycle;
           axi_control.writes_outstanding--;
           axi_control.b_count++;
         end
@@ -254,7 +265,7 @@ module tbm_axi_slave
         for (int beat = 0; beat < 16; beat++) memory[35'((request.address >> 5) + 40'(beat))] = beats[beat];
         write_responses[request.id].push_back('{id: request.id, address: request.address,
                                                 resp: response_code(1, request.address),
-                                                due: due_time(write_responses[request.id]), order: next_order, stray: 0});
+                                                due: due_time(write_responses[request.id], 1), order: next_order, stray: 0});
         next_order++;
       end
 
@@ -270,7 +281,7 @@ module tbm_axi_slave
           fail($sformatf("%0d read bursts outstanding, above the refill limit of %0d", axi_control.reads_outstanding, ar_limit));
         read_responses[m_axi_arid].push_back('{id: m_axi_arid, address: m_axi_araddr,
                                                resp: response_code(0, m_axi_araddr),
-                                               due: due_time(read_responses[m_axi_arid]), order: next_order, stray: 0});
+                                               due: due_time(read_responses[m_axi_arid], 0), order: next_order, stray: 0});
         next_order++;
       end
 
@@ -326,7 +337,7 @@ module tbm_axi_slave
         rdata_q <= head.stray ? {random.word(), random.word()}
                               : memory_read(35'((head.address >> 5) + 40'(read_beat[r_id])));
       end
-      awready_q <= random.chance(axi_control.ready_percent);
+      awready_q <= aw_hold == 0 && random.chance(axi_control.ready_percent);
       wready_q <= random.chance(axi_control.ready_percent);
       arready_q <= random.chance(axi_control.ready_percent);
     end

@@ -192,6 +192,9 @@ package tbm_model_pkg;
     bit reorder = 1;
     bit interleave = 0;
     int exokay_percent = 0;
+    int write_delay = 0;
+    int aw_hold_next = 0;
+    longint unsigned last_b_cycle = 0;
     logic [1:0] write_error_resp = RESP_OKAY;
     int write_error_skip = 0;
     logic [1:0] read_error_resp = RESP_OKAY;
@@ -238,6 +241,7 @@ package tbm_model_pkg;
     bit has_frame [ATTACHMENTS][32];
     bit written [ATTACHMENTS][32];
     bit copied_out [ATTACHMENTS][32];
+    int write_bursts [ATTACHMENTS][32];
     int writes_in_flight [ATTACHMENTS][32];
     int reads_in_flight [ATTACHMENTS][32];
 
@@ -339,6 +343,7 @@ package tbm_model_pkg;
         for (int p = 0; p < 32; p++) begin
           written[a][p] = 0;
           copied_out[a][p] = 0;
+          write_bursts[a][p] = 0;
           if (!slot[a].valid) has_frame[a][p] = 0;
         end
         for (int i = 0; i < QUADS; i++) begin
@@ -411,6 +416,13 @@ package tbm_model_pkg;
       else begin
         if (writes_in_flight[a][p] != 0) fail($sformatf("second write of attachment %0d page %0d outstanding", a, p));
         writes_in_flight[a][p]++;
+
+        // A page that no port wrote is clean: a loaded one always has its
+        // memory copy, and a zero-filled one needs at most one copy
+        if (!written[a][p] && slot[a].load) fail($sformatf("clean loaded page %0d of attachment %0d written out", p, a));
+        if (!written[a][p] && !slot[a].load && write_bursts[a][p] != 0)
+          fail($sformatf("unwritten page %0d of attachment %0d written out twice", p, a));
+        write_bursts[a][p]++;
       end
     endfunction
 

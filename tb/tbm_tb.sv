@@ -287,6 +287,7 @@ module tbm_tb;
   expected_read_t expected [PORTS][$];
   bit port_presenting [PORTS];
   logic [127:0] last_rdata [PORTS];
+  longint unsigned last_response_cycle [PORTS];
   longint unsigned port_since [PORTS];
   int port_delay [PORTS];
   int gap_percent;
@@ -499,6 +500,7 @@ module tbm_tb;
             entry = expected[p].pop_front();
             latency = int'(cycle - entry.accepted);
             last_rdata[p] = rsp_rdata[p];
+            last_response_cycle[p] = cycle;
             if (rsp_rdata[p] !== entry.data && !(entry.either && rsp_rdata[p] === entry.other))
               fail($sformatf("port %0d read accepted at cycle %0d returned %h, expected %h", p, entry.accepted,
                              rsp_rdata[p], entry.data));
@@ -962,6 +964,7 @@ module tbm_tb;
     logic [7:0] port1_quads [$];
     logic [7:0] port3_quads [$];
     int bank;
+    longint unsigned start;
 
     // Fill the pool with two planes; plane 2 is lowest and starts absent
     progress_limit = 3000;
@@ -970,6 +973,27 @@ module tbm_tb;
     begin_pass(plan);
     sweep_attachment(1, 1);
     wait_ports_idle();
+
+    // A fault waits for its dirty victim's write response, held 200 cycles
+    axi_control.write_delay = 200;
+    start = cycle;
+    push_read(0, 2, 0, quad_xy(3, 0));
+    wait_ports_idle();
+    if (axi_control.last_b_cycle <= start) fail("the first fault wrote no victim out");
+    else if (last_response_cycle[0] <= axi_control.last_b_cycle)
+      fail($sformatf("faulting read answered at cycle %0d, before its victim's write response at cycle %0d",
+                     last_response_cycle[0], axi_control.last_b_cycle));
+
+    // Evict a dirty page and fault on it again at once; its refill must
+    // follow the held write response and bring back the last write
+    push_write(0, 2, 0, quad_xy(3, 0));
+    push_read(0, 2, 0, quad_xy(3, 0));
+    wait_ports_idle();
+    push_write(2, 2, 0, quad_xy(4, 2));
+    push_delay(0, 20);
+    push_read(0, 2, 0, quad_xy(3, 0));
+    wait_ports_idle();
+    axi_control.write_delay = 0;
 
     bank = 5;
     port1_quads = quads_in_bank(0, 0, bank);
@@ -1067,8 +1091,8 @@ module tbm_tb;
     plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, 1, 1, 1, 0), plan_entry(2, 1, 2, 0, 1)};
     foreach (offsets[k]) begin
       begin_pass(plan);
-      for (int p = 0; p < PORTS; p++)
-        for (int j = 0; j < 6; j++) push_read(p, j % 3, 0, owned_quad(p, (j + k) % 8, j));
+      for (int page = 0; page < 32; page++) push_read(page % 4, 0, page / 8, owned_quad(page % 4, page % 8, k));
+      for (int page = 0; page < 16; page++) push_read(page % 4, 1, page / 8, owned_quad(page % 4, page % 8, k + 1));
       wait_cycles(offsets[k]);
       end_pass();
       note($sformatf("op 2 %0d cycles after op 1 done", offsets[k]));
@@ -1092,6 +1116,9 @@ module tbm_tb;
       push_write(p, 0, 1, owned_quad(p, 2, 3));
     end
     wait_ports_idle();
+
+    // The first store's address is taken late
+    axi_control.aw_hold_next = 80;
     end_pass();
 
     // Requests offered after op 2 wait for the next pass
@@ -1111,10 +1138,10 @@ module tbm_tb;
   task automatic test_fault_storm();
     attachment_plan_t plan [$];
 
-    // Pool full of higher planes, plane 4 lowest and absent
+    // Pool full of higher planes, planes 3 and 4 lowest and absent
     progress_limit = 3000;
     axi_timing(10, 40, 80, 80);
-    plan = '{plan_entry(0, 2, 0, 0, 1), plan_entry(1, 2, 1, 0, 0), plan_entry(4, 0, 7, 1, 1)};
+    plan = '{plan_entry(0, 2, 0, 0, 1), plan_entry(1, 2, 1, 0, 0), plan_entry(3, 0, 6, 0, 0), plan_entry(4, 0, 7, 1, 1)};
     begin_pass(plan);
     sweep_attachment(1, 1);
     wait_ports_idle();
@@ -1137,6 +1164,13 @@ module tbm_tb;
         push_write(p, 4, 0, owned_quad(p, (round * 3) % 8, 7 - round));
         push_read(p, 4, 0, owned_quad(p, (round * 3) % 8, 7 - round));
       end
+      wait_ports_idle();
+    end
+
+    // Every port reads one zero-filled page, so that the others read it in
+    // the first cycle after it turns resident
+    for (int page = 0; page < 8; page++) begin
+      for (int p = 0; p < PORTS; p++) push_read(p, 3, 0, owned_quad(p, page, p + page));
       wait_ports_idle();
     end
     note($sformatf("%0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
