@@ -13,6 +13,21 @@ global_placement -timing_driven -routability_driven -density $place_density
 source flow/stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# Buffer the ports, scan_mode too, which case analysis hides from buffer_ports
+buffer_ports
+insert_buffer -buffer_cell $port_buffer -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
+# Delay each reset into its synchronizer by two buffers
+# In shift mode the reset is timed as data from the mean clock arrival, and the synchronizers sit
+# on a leaf later than the mean, which missed removal by 5 ps at the fast corner. Functional
+# mode has no hold check on the resets, so repair cannot see this.
+foreach inst [get_cells -filter "ref_name =~ DFFASRHQN*" *] {
+    set pin [get_pins -of_objects $inst -filter "name == RESETN"]
+    foreach stage {1 2} {
+        set_dont_touch [insert_buffer -buffer_cell $port_buffer -load_pins $pin -buffer_name reset_delay -net_name reset_delay]
+    }
+}
+
 # Repair slew, load and setup on the estimate
 estimate_parasitics -placement
 repair_design

@@ -65,6 +65,7 @@ set route_hold_margin 30
 
 # Placement and repair
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*}
 set grant_back_starts {gen_port*u_port.request_pending* gen_port*u_port.request_select* gen_bank*u_arbiter.last_winner*}
 set grant_back_pins {gen_port*u_port*request*/D}
