@@ -1,0 +1,777 @@
+// Engine page control
+
+module tbm_engine_pages #(
+  parameter int NUM_BANKS = 8,
+  parameter int FRAME_BITS = 6
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // Attachment slots
+  input  logic [4:0] slot_valid,
+  input  logic [9:0] slot_log2_samples,
+  input  logic [14:0] slot_priority,
+  input  logic [4:0] slot_load,
+  input  logic [4:0] slot_store,
+  input  logic [154:0] slot_base,
+
+  // Page assignments and pass end from the allocator
+  input  logic assign_valid,
+  output logic assign_ready,
+  input  logic [2:0] assign_attach,
+  input  logic [4:0] assign_page,
+  input  logic assign_has_frame,
+  input  logic [FRAME_BITS-1:0] assign_frame,
+  input  logic end_request,
+  output logic end_done,
+
+  // Faults and held pages from the four ports
+  input  logic [3:0] fault_valid,
+  input  logic [11:0] fault_attach,
+  input  logic [19:0] fault_page,
+  input  logic [11:0] hold_valid,
+  input  logic [35:0] hold_attach,
+  input  logic [59:0] hold_page,
+
+  // Page table port
+  output logic pt_valid,
+  output logic pt_write,
+  output logic [2:0] pt_attach,
+  output logic [4:0] pt_page,
+  output logic [4:0] pt_mask,
+  output logic [1:0] pt_write_state,
+  output logic [FRAME_BITS-1:0] pt_write_frame,
+  output logic pt_write_dirty,
+  output logic pt_write_in_memory,
+  output logic pt_write_referenced,
+  input  logic [FRAME_BITS-1:0] pt_read_frame,
+  output logic pt_clear_all,
+  input  logic [319:0] pt_all_state,
+  input  logic [159:0] pt_all_dirty,
+  input  logic [159:0] pt_all_in_memory,
+  input  logic [159:0] pt_all_referenced,
+
+  // Bank mover
+  output logic mover_start,
+  output logic [1:0] mover_kind,
+  output logic [2:0] mover_attach,
+  output logic [4:0] mover_page,
+  output logic [FRAME_BITS-1:0] mover_frame,
+  output logic [1:0] mover_slot,
+  input  logic mover_idle,
+  input  logic mover_fill_done,
+
+  // Refill bursts
+  output logic refill_request_valid,
+  input  logic refill_request_ready,
+  output logic [2:0] refill_request_attach,
+  output logic [4:0] refill_request_page,
+  output logic [30:0] refill_request_address,
+  input  logic refill_full_valid,
+  input  logic [1:0] refill_full_slot,
+  input  logic [2:0] refill_full_attach,
+  input  logic [4:0] refill_full_page,
+  output logic refill_release_valid,
+  output logic [1:0] refill_release_slot,
+  input  logic refill_busy,
+
+  // Spill bursts
+  output logic spill_request_valid,
+  input  logic spill_request_ready,
+  input  logic [1:0] spill_request_slot,
+  output logic spill_request_zero,
+  output logic spill_request_evict,
+  output logic [2:0] spill_request_attach,
+  output logic [4:0] spill_request_page,
+  output logic [30:0] spill_request_address,
+  input  logic spill_done_valid,
+  input  logic spill_done_evict,
+  input  logic [2:0] spill_done_attach,
+  input  logic [4:0] spill_done_page,
+  output logic spill_done_ack,
+  input  logic spill_busy
+);
+
+  import tbm_pkg::*;
+
+  localparam int ENTRIES = NUM_ATTACH * PAGES;
+  localparam int NUM_FRAMES = 8 * NUM_BANKS;
+  localparam int QUEUE = NUM_PORTS;
+
+  localparam logic [1:0] KIND_ZERO = 2'd0;
+  localparam logic [1:0] KIND_REFILL = 2'd1;
+  localparam logic [1:0] KIND_COPY = 2'd2;
+
+  localparam logic [2:0] PASS_RUN = 3'd0;
+  localparam logic [2:0] PASS_CANCEL = 3'd1;
+  localparam logic [2:0] PASS_DRAIN = 3'd2;
+  localparam logic [2:0] PASS_STORE = 3'd3;
+  localparam logic [2:0] PASS_STORE_WAIT = 3'd4;
+  localparam logic [2:0] PASS_CLEAR = 3'd5;
+
+  typedef enum logic [3:0] {
+    ACTION_NONE,
+    ACTION_SPILL_DONE,
+    ACTION_RESIDENT,
+    ACTION_ASSIGN,
+    ACTION_REFILL_COPY,
+    ACTION_DECIDE,
+    ACTION_CONFIRM,
+    ACTION_FAULT,
+    ACTION_ZERO,
+    ACTION_CANCEL,
+    ACTION_STORE
+  } action_t;
+
+  localparam logic [4:0] MASK_STATE = 5'(1) << FIELD_STATE;
+  localparam logic [4:0] MASK_FRAME = 5'(1) << FIELD_FRAME;
+  localparam logic [4:0] MASK_DIRTY = 5'(1) << FIELD_DIRTY;
+  localparam logic [4:0] MASK_IN_MEMORY = 5'(1) << FIELD_IN_MEMORY;
+  localparam logic [4:0] MASK_REFERENCED = 5'(1) << FIELD_REFERENCED;
+
+  logic [2:0] pass;
+  action_t action;
+
+  // Whole-table views
+  logic [ENTRIES-1:0] resident;
+  logic [ENTRIES-1:0] absent;
+  logic [ENTRIES-1:0] held;
+  logic any_moving;
+
+  // Memory address bits 39:9 of a page
+  function automatic logic [30:0] page_address(input logic [154:0] bases, input logic [2:0] attach, input logic [4:0] page);
+    return bases[31*attach +: 31] + 31'(page);
+  endfunction
+
+  // First set bit at or after start, going round
+  function automatic logic [5:0] first_from(input logic [31:0] vector, input logic [4:0] start);
+    logic [63:0] doubled;
+    logic [5:0] result;
+    doubled = {vector, vector} >> start;
+    result = '0;
+    for (int step = 31; step >= 0; step--) begin
+      if (doubled[step]) begin
+        result = {1'b1, 5'(start + 5'(step))};
+      end
+    end
+    return result;
+  endfunction
+
+  // First set bit of an entry map
+  function automatic logic [8:0] first_entry(input logic [ENTRIES-1:0] map);
+    logic [8:0] result;
+    result = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (map[entry]) begin
+        result = {1'b1, 8'(entry)};
+      end
+    end
+    return result;
+  endfunction
+
+  // First set bit at or after start, going round
+  function automatic logic [8:0] first_entry_from(input logic [ENTRIES-1:0] map, input logic [7:0] start);
+    logic [ENTRIES-1:0] upper;
+    logic [8:0] result;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      upper[entry] = map[entry] & (8'(entry) >= start);
+    end
+    result = first_entry(upper);
+    if (!result[8]) begin
+      result = first_entry(map);
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    any_moving = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      resident[entry] = pt_all_state[2*entry +: 2] == PAGE_RESIDENT;
+      absent[entry] = pt_all_state[2*entry +: 2] == PAGE_ABSENT;
+      any_moving = any_moving | (pt_all_state[2*entry +: 2] == PAGE_FILLING) | (pt_all_state[2*entry +: 2] == PAGE_SPILLING);
+    end
+  end
+
+  // Mark every page held in a skid buffer, translate stage or request register
+  always_comb begin
+    held = '0;
+    for (int hold = 0; hold < 3 * NUM_PORTS; hold++) begin
+      if (hold_valid[hold] && hold_attach[3*hold +: 3] < 3'(NUM_ATTACH)) begin
+        held[{hold_attach[3*hold +: 3], hold_page[5*hold +: 5]}] = 1'b1;
+      end
+    end
+  end
+
+  // Fault queue
+  logic [2:0] queue_count;
+  logic [2:0] queue_attach [QUEUE];
+  logic [4:0] queue_page [QUEUE];
+  logic [1:0] fault_turn;
+  logic capture;
+  logic [1:0] capture_port;
+  logic pop;
+  logic [7:0] head_entry;
+
+  // Free frames and frames in eviction
+  logic [NUM_FRAMES-1:0] free_map;
+  logic [NUM_FRAMES-1:0] frame_owned;
+  logic free_any;
+  logic [FRAME_BITS-1:0] free_first;
+  logic [FRAME_BITS:0] free_count;
+  logic [FRAME_BITS:0] evicting;
+
+  // Fills waiting to be issued; fault fills and pages that a port waits on go first
+  logic [ENTRIES-1:0] fill_pending;
+  logic [ENTRIES-1:0] fill_urgent;
+  logic [ENTRIES-1:0] zero_pending;
+  logic [ENTRIES-1:0] refill_pending;
+  logic zero_next_valid;
+  logic [7:0] zero_next;
+  logic refill_next_valid;
+  logic [7:0] refill_next;
+  logic cancel_next_valid;
+  logic [7:0] cancel_next;
+  logic zero_ready;
+  logic refill_ready;
+  logic cancel_ready;
+  logic refill_issue;
+  logic [7:0] zero_turn;
+  logic [7:0] refill_turn;
+
+  // Victim search, candidate and victim
+  logic search_start;
+  logic search_valid;
+  logic [NUM_ATTACH-1:0] search_found;
+  logic [4:0] search_page [NUM_ATTACH];
+  logic [4:0] pointer [NUM_ATTACH];
+  logic candidate_valid;
+  logic [7:0] candidate;
+  logic victim_valid;
+  logic [7:0] victim;
+  logic victim_in_request;
+  logic victim_clean;
+  logic [4:0] chances;
+
+  // Fill job in the mover, and its completion
+  logic job_refill;
+  logic [1:0] job_slot;
+  logic [7:0] job_entry;
+  logic resident_pending;
+  logic resident_refill;
+  logic [1:0] resident_slot;
+  logic [7:0] resident_entry;
+  logic mover_ready;
+
+  // Pass-end store walk
+  logic [7:0] store_entry;
+  logic store_done;
+  logic store_in_pass;
+  logic store_needed;
+  logic store_resident;
+
+  // Choose the next fault to capture, round robin over the ports
+  always_comb begin
+    capture = 1'b0;
+    capture_port = fault_turn;
+    for (int step = NUM_PORTS - 1; step >= 0; step--) begin
+      logic [1:0] port;
+      logic queued;
+      port = 2'(fault_turn + 2'(step));
+      queued = 1'b0;
+      for (int entry = 0; entry < QUEUE; entry++) begin
+        queued = queued | ((3'(entry) < queue_count) & (queue_attach[entry] == fault_attach[3*port +: 3])
+                           & (queue_page[entry] == fault_page[5*port +: 5]));
+      end
+      if (fault_valid[port] && !queued) begin
+        capture = pass == PASS_RUN;
+        capture_port = port;
+      end
+    end
+  end
+
+  assign head_entry = {queue_attach[0], queue_page[0]};
+
+  // Pick a free frame
+  always_comb begin
+    free_any = 1'b0;
+    free_first = '0;
+    for (int frame = NUM_FRAMES - 1; frame >= 0; frame--) begin
+      if (free_map[frame]) begin
+        free_any = 1'b1;
+        free_first = FRAME_BITS'(frame);
+      end
+    end
+  end
+
+  // Check the victim against the request registers only
+  always_comb begin
+    victim_in_request = 1'b0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      victim_in_request = victim_in_request | (hold_valid[3*port+2] & ({hold_attach[9*port+6 +: 3], hold_page[15*port+10 +: 5]} == victim));
+    end
+  end
+
+  assign victim_clean = ~pt_all_dirty[victim] & pt_all_in_memory[victim];
+  assign mover_ready = mover_idle;
+  assign zero_ready = zero_next_valid & fill_pending[zero_next];
+  assign refill_ready = refill_next_valid & fill_pending[refill_next];
+  assign cancel_ready = cancel_next_valid & fill_pending[cancel_next];
+
+  // Walk the entries of store attachments at pass end
+  assign store_done = store_entry == 8'(ENTRIES);
+  assign store_in_pass = ~store_done & slot_valid[store_entry[7:5]] & slot_store[store_entry[7:5]]
+                       & ({1'b0, store_entry[4:0]} < (6'd8 << slot_log2_samples[2*store_entry[7:5] +: 2]));
+  assign store_needed = store_in_pass & (pt_all_dirty[store_entry] | ~pt_all_in_memory[store_entry]);
+  assign store_resident = resident[store_entry];
+
+  // Give the page table port to one step a cycle, in fixed priority
+  always_comb begin
+    action = ACTION_NONE;
+    if (spill_done_valid && spill_done_evict) begin
+      action = ACTION_SPILL_DONE;
+    end else if (resident_pending) begin
+      action = ACTION_RESIDENT;
+    end else if (assign_valid) begin
+      action = ACTION_ASSIGN;
+    end else if (refill_full_valid && mover_ready) begin
+      action = ACTION_REFILL_COPY;
+    end else if (victim_valid && !victim_in_request && (victim_clean || (mover_ready && spill_request_ready))) begin
+      action = ACTION_DECIDE;
+    end else if (candidate_valid) begin
+      action = ACTION_CONFIRM;
+    end else if (queue_count != 3'd0 && free_any && pass == PASS_RUN) begin
+      action = ACTION_FAULT;
+    end else if (zero_ready && mover_ready && pass == PASS_RUN) begin
+      action = ACTION_ZERO;
+    end else if (cancel_ready && pass == PASS_CANCEL) begin
+      action = ACTION_CANCEL;
+    end else if (pass == PASS_STORE && !store_done
+                 && (!store_needed || (store_resident ? (mover_ready && spill_request_ready) : spill_request_ready))) begin
+      action = ACTION_STORE;
+    end
+  end
+
+  // Drive the page table port
+  always_comb begin
+    pt_valid = action != ACTION_NONE;
+    pt_write = 1'b0;
+    pt_attach = '0;
+    pt_page = '0;
+    pt_mask = '0;
+    pt_write_state = PAGE_ABSENT;
+    pt_write_frame = '0;
+    pt_write_dirty = 1'b0;
+    pt_write_in_memory = 1'b0;
+    pt_write_referenced = 1'b0;
+    case (action)
+      ACTION_SPILL_DONE: begin
+        {pt_attach, pt_page} = {spill_done_attach, spill_done_page};
+        pt_write = 1'b1;
+        pt_mask = MASK_STATE | MASK_DIRTY | MASK_IN_MEMORY;
+        pt_write_in_memory = 1'b1;
+      end
+      ACTION_RESIDENT: begin
+        {pt_attach, pt_page} = resident_entry;
+        pt_write = 1'b1;
+        pt_mask = MASK_STATE;
+        pt_write_state = PAGE_RESIDENT;
+      end
+      ACTION_ASSIGN: begin
+        {pt_attach, pt_page} = {assign_attach, assign_page};
+        pt_write = 1'b1;
+        pt_mask = MASK_STATE | MASK_FRAME | MASK_DIRTY | MASK_IN_MEMORY | MASK_REFERENCED;
+        pt_write_state = assign_has_frame ? PAGE_FILLING : PAGE_ABSENT;
+        pt_write_frame = assign_frame;
+        pt_write_in_memory = slot_load[assign_attach];
+      end
+      ACTION_REFILL_COPY: begin
+        {pt_attach, pt_page} = {refill_full_attach, refill_full_page};
+      end
+      ACTION_DECIDE: begin
+        {pt_attach, pt_page} = victim;
+        pt_write = victim_clean;
+        pt_mask = MASK_STATE;
+      end
+      ACTION_CONFIRM: begin
+        {pt_attach, pt_page} = candidate;
+        pt_write = resident[candidate];
+        if (pt_all_referenced[candidate] && chances != 5'd31) begin
+          pt_mask = MASK_REFERENCED;
+        end else begin
+          pt_mask = MASK_STATE;
+          pt_write_state = PAGE_SPILLING;
+        end
+      end
+      ACTION_FAULT: begin
+        {pt_attach, pt_page} = head_entry;
+        pt_write = absent[head_entry];
+        pt_mask = MASK_STATE | MASK_FRAME | MASK_DIRTY | MASK_REFERENCED;
+        pt_write_state = PAGE_FILLING;
+        pt_write_frame = free_first;
+      end
+      ACTION_ZERO: begin
+        {pt_attach, pt_page} = zero_next;
+      end
+      ACTION_CANCEL: begin
+        {pt_attach, pt_page} = cancel_next;
+        pt_write = 1'b1;
+        pt_mask = MASK_STATE;
+      end
+      ACTION_STORE: begin
+        {pt_attach, pt_page} = store_entry;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign assign_ready = action == ACTION_ASSIGN;
+  assign spill_done_ack = spill_done_valid & (~spill_done_evict | (action == ACTION_SPILL_DONE));
+  assign refill_release_valid = (action == ACTION_RESIDENT) & resident_refill;
+  assign refill_release_slot = resident_slot;
+
+  // Start mover jobs with the frame read from the page table
+  always_comb begin
+    mover_start = 1'b0;
+    mover_kind = KIND_ZERO;
+    mover_slot = spill_request_slot;
+    case (action)
+      ACTION_REFILL_COPY: begin
+        mover_start = 1'b1;
+        mover_kind = KIND_REFILL;
+        mover_slot = refill_full_slot;
+      end
+      ACTION_DECIDE: begin
+        mover_start = ~victim_clean;
+        mover_kind = KIND_COPY;
+      end
+      ACTION_ZERO: begin
+        mover_start = 1'b1;
+        mover_kind = KIND_ZERO;
+      end
+      ACTION_STORE: begin
+        mover_start = store_needed & store_resident;
+        mover_kind = KIND_COPY;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign mover_attach = pt_attach;
+  assign mover_page = pt_page;
+  assign mover_frame = pt_read_frame;
+
+  // Request spill bursts: a victim copy, or a pass-end store of a frame or of zeros
+  assign spill_request_valid = ((action == ACTION_DECIDE) & ~victim_clean) | ((action == ACTION_STORE) & store_needed);
+  assign spill_request_zero = (action == ACTION_STORE) & ~store_resident;
+  assign spill_request_evict = action == ACTION_DECIDE;
+  assign spill_request_attach = pt_attach;
+  assign spill_request_page = pt_page;
+  assign spill_request_address = page_address(slot_base, pt_attach, pt_page);
+
+  // Issue refills without the page table port
+  assign refill_issue = refill_ready & (pass == PASS_RUN) & refill_request_ready;
+  assign refill_request_valid = refill_issue;
+  assign {refill_request_attach, refill_request_page} = refill_next;
+  assign refill_request_address = page_address(slot_base, refill_next[7:5], refill_next[4:0]);
+
+  // Start a victim search when the queued faults outnumber the frames on their way
+  assign search_start = (pass == PASS_RUN) & ~search_valid & ~candidate_valid & ~victim_valid
+                      & (8'(queue_count) > 8'(free_count) + 8'(evicting));
+
+  // Search stage 1: first eligible page of every attachment from its pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass == PASS_CLEAR) begin
+      search_valid <= 1'b0;
+      search_found <= '0;
+      for (int attach = 0; attach < NUM_ATTACH; attach++) begin
+        search_page[attach] <= '0;
+      end
+    end else begin
+      search_valid <= search_start;
+      for (int attach = 0; attach < NUM_ATTACH; attach++) begin
+        logic [5:0] first;
+        first = first_from(resident[PAGES*attach +: PAGES] & ~held[PAGES*attach +: PAGES], pointer[attach]);
+        search_found[attach] <= first[5] & slot_valid[attach];
+        search_page[attach] <= first[4:0];
+      end
+    end
+  end
+
+  // Search stage 2: the lowest-priority attachment, the higher number on a tie
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass == PASS_CLEAR) begin
+      candidate_valid <= 1'b0;
+      candidate <= '0;
+    end else if (search_valid) begin
+      logic chosen;
+      logic [2:0] best_attach;
+      logic [2:0] best_priority;
+      chosen = 1'b0;
+      best_attach = '0;
+      best_priority = '0;
+      for (int attach = 0; attach < NUM_ATTACH; attach++) begin
+        if (search_found[attach] && (!chosen || slot_priority[3*attach +: 3] >= best_priority)) begin
+          chosen = 1'b1;
+          best_attach = 3'(attach);
+          best_priority = slot_priority[3*attach +: 3];
+        end
+      end
+      candidate_valid <= chosen & (pass == PASS_RUN);
+      candidate <= {best_attach, search_page[best_attach]};
+    end else if (action == ACTION_CONFIRM || pass != PASS_RUN) begin
+      candidate_valid <= 1'b0;
+    end
+  end
+
+  // Confirm the candidate on its state alone, then wait for the request registers
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass == PASS_CLEAR) begin
+      victim_valid <= 1'b0;
+      victim <= '0;
+      chances <= '0;
+      for (int attach = 0; attach < NUM_ATTACH; attach++) begin
+        pointer[attach] <= '0;
+      end
+    end else begin
+      if (action == ACTION_CONFIRM && resident[candidate]) begin
+        pointer[candidate[7:5]] <= candidate[4:0] + 5'd1;
+        if (pt_all_referenced[candidate] && chances != 5'd31) begin
+          chances <= chances + 5'd1;
+        end else begin
+          chances <= '0;
+          victim_valid <= 1'b1;
+          victim <= candidate;
+        end
+      end
+      if (action == ACTION_DECIDE) begin
+        victim_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Keep the fault queue in arrival order
+  assign pop = action == ACTION_FAULT;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass == PASS_CLEAR) begin
+      queue_count <= '0;
+      fault_turn <= '0;
+      for (int entry = 0; entry < QUEUE; entry++) begin
+        queue_attach[entry] <= '0;
+        queue_page[entry] <= '0;
+      end
+    end else begin
+      if (pop) begin
+        for (int entry = 0; entry < QUEUE - 1; entry++) begin
+          queue_attach[entry] <= queue_attach[entry+1];
+          queue_page[entry] <= queue_page[entry+1];
+        end
+      end
+      if (capture) begin
+        queue_attach[2'(queue_count - 3'(pop))] <= fault_attach[3*capture_port +: 3];
+        queue_page[2'(queue_count - 3'(pop))] <= fault_page[5*capture_port +: 5];
+        fault_turn <= capture_port + 2'd1;
+      end
+      queue_count <= queue_count + 3'(capture) - 3'(pop);
+    end
+  end
+
+  // Track free frames, frames in eviction and fills
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass == PASS_CLEAR) begin
+      free_map <= '0;
+      frame_owned <= '0;
+      free_count <= '0;
+      evicting <= '0;
+      fill_pending <= '0;
+      fill_urgent <= '0;
+    end else begin
+      case (action)
+        ACTION_SPILL_DONE: begin
+          free_map[pt_read_frame] <= 1'b1;
+          frame_owned[pt_read_frame] <= 1'b0;
+          free_count <= free_count + 1'b1;
+          evicting <= evicting - 1'b1;
+        end
+        ACTION_ASSIGN: begin
+          if (assign_has_frame) begin
+            frame_owned[assign_frame] <= 1'b1;
+            fill_pending[{assign_attach, assign_page}] <= 1'b1;
+          end
+        end
+        ACTION_DECIDE: begin
+          if (victim_clean) begin
+            free_map[pt_read_frame] <= 1'b1;
+            frame_owned[pt_read_frame] <= 1'b0;
+            free_count <= free_count + 1'b1;
+            evicting <= evicting - 1'b1;
+          end
+        end
+        ACTION_CONFIRM: begin
+          if (resident[candidate] && !(pt_all_referenced[candidate] && chances != 5'd31)) begin
+            evicting <= evicting + 1'b1;
+          end
+        end
+        ACTION_FAULT: begin
+          if (absent[head_entry]) begin
+            free_map[free_first] <= 1'b0;
+            frame_owned[free_first] <= 1'b1;
+            free_count <= free_count - 1'b1;
+            fill_pending[head_entry] <= 1'b1;
+            fill_urgent[head_entry] <= 1'b1;
+          end
+        end
+        ACTION_ZERO: begin
+          fill_pending[zero_next] <= 1'b0;
+          fill_urgent[zero_next] <= 1'b0;
+        end
+        ACTION_CANCEL: begin
+          fill_pending[cancel_next] <= 1'b0;
+          fill_urgent[cancel_next] <= 1'b0;
+        end
+        default: begin
+        end
+      endcase
+      if (refill_issue) begin
+        fill_pending[refill_next] <= 1'b0;
+        fill_urgent[refill_next] <= 1'b0;
+      end
+    end
+  end
+
+  // Take waited-for fills in turn, so that no port starves behind lower page numbers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_turn <= '0;
+      refill_turn <= '0;
+    end else begin
+      if (action == ACTION_ZERO) begin
+        zero_turn <= zero_next + 8'd1;
+      end
+      if (refill_issue) begin
+        refill_turn <= refill_next + 8'd1;
+      end
+    end
+  end
+
+  // Pick the next zero fill, refill and cancellation a cycle ahead
+  assign zero_pending = fill_pending & ~pt_all_in_memory;
+  assign refill_pending = fill_pending & pt_all_in_memory;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_next_valid <= 1'b0;
+      zero_next <= '0;
+      refill_next_valid <= 1'b0;
+      refill_next <= '0;
+      cancel_next_valid <= 1'b0;
+      cancel_next <= '0;
+    end else begin
+      logic [8:0] zero_urgent;
+      logic [8:0] zero_first;
+      logic [8:0] refill_urgent;
+      logic [8:0] refill_first;
+      logic [8:0] cancel_first;
+      zero_urgent = first_entry_from(zero_pending & (fill_urgent | held), zero_turn);
+      zero_first = first_entry(zero_pending);
+      refill_urgent = first_entry_from(refill_pending & (fill_urgent | held), refill_turn);
+      refill_first = first_entry(refill_pending);
+      cancel_first = first_entry(fill_pending);
+      zero_next_valid <= zero_first[8];
+      zero_next <= zero_urgent[8] ? zero_urgent[7:0] : zero_first[7:0];
+      refill_next_valid <= refill_first[8];
+      refill_next <= refill_urgent[8] ? refill_urgent[7:0] : refill_first[7:0];
+      cancel_next_valid <= cancel_first[8];
+      cancel_next <= cancel_first[7:0];
+    end
+  end
+
+  // Remember the fill job in the mover until its page turns resident
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_refill <= 1'b0;
+      job_slot <= '0;
+      job_entry <= '0;
+      resident_pending <= 1'b0;
+      resident_refill <= 1'b0;
+      resident_slot <= '0;
+      resident_entry <= '0;
+    end else begin
+      if (mover_start) begin
+        job_refill <= mover_kind == KIND_REFILL;
+        job_slot <= mover_slot;
+        job_entry <= {pt_attach, pt_page};
+      end
+      if (mover_fill_done) begin
+        resident_pending <= 1'b1;
+        resident_refill <= job_refill;
+        resident_slot <= job_slot;
+        resident_entry <= job_entry;
+      end else if (action == ACTION_RESIDENT) begin
+        resident_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Step through the pass end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass <= PASS_RUN;
+      store_entry <= '0;
+      end_done <= 1'b0;
+    end else begin
+      end_done <= 1'b0;
+      case (pass)
+        PASS_RUN: begin
+          if (end_request) begin
+            pass <= PASS_CANCEL;
+          end
+        end
+        PASS_CANCEL: begin
+          if (fill_pending == '0) begin
+            pass <= PASS_DRAIN;
+          end
+        end
+        PASS_DRAIN: begin
+          if (!refill_busy && mover_idle && !resident_pending && !any_moving
+              && !search_valid && !candidate_valid && !victim_valid) begin
+            pass <= PASS_STORE;
+            store_entry <= '0;
+          end
+        end
+        PASS_STORE: begin
+          if (action == ACTION_STORE) begin
+            store_entry <= store_entry + 8'd1;
+          end
+          if (store_done) begin
+            pass <= PASS_STORE_WAIT;
+          end
+        end
+        PASS_STORE_WAIT: begin
+          if (!spill_busy && mover_idle) begin
+            pass <= PASS_CLEAR;
+            end_done <= 1'b1;
+          end
+        end
+        default: begin
+          pass <= PASS_RUN;
+        end
+      endcase
+    end
+  end
+
+  assign pt_clear_all = pass == PASS_CLEAR;
+
+  // Frames return only through a drop or a write response
+  assert property (@(posedge clk) disable iff (!rst_n) (free_map & frame_owned) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_FAULT && absent[head_entry] |-> !frame_owned[free_first]);
+  assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_ASSIGN && assign_has_frame |-> !frame_owned[assign_frame]);
+  assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_SPILL_DONE |-> pt_all_state[2*{spill_done_attach, spill_done_page} +: 2] == PAGE_SPILLING);
+  assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_DECIDE |-> pt_all_state[2*victim +: 2] == PAGE_SPILLING);
+  assert property (@(posedge clk) disable iff (!rst_n) refill_issue |-> pt_all_state[2*refill_next +: 2] == PAGE_FILLING);
+  assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'(QUEUE));
+  assert property (@(posedge clk) disable iff (!rst_n) mover_fill_done |-> !resident_pending);
+
+endmodule
