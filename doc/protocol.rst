@@ -17,7 +17,7 @@ Model              Size                                    States     Run time
 =================  ======================================  =========  ========
 ``tbm_messages``   3 pages, 2 frames, 2 ports, 2 spill     617,854    43 s
                    and 2 refill slots, 2 attachments
-``tbm_pipeline``   3 pages, 2 frames, 1 port in full and   564,887    73 s
+``tbm_pipeline``   3 pages, 2 frames, 1 port in full and   675,395    101 s
                    1 port by its faults, 1 bank
 =================  ======================================  =========  ========
 
@@ -66,7 +66,7 @@ One rule firing is one clock edge, and every decision reads the state before the
 #. fault service: ``FILLING`` with a free frame
 #. cancellation of a fill not yet issued, at pass end
 
-The victim search runs in parallel with these. It picks any ``RESIDENT`` page that no skid entry, translate stage or request register holds in that cycle, and registers it as the candidate. The bank mover takes the single engine grant for a whole page, so a pixel write can land before or after it but never inside it. Read bursts and write responses arrive between edges at any time.
+The victim search runs in parallel with these, over two stages as in the RTL. In its first cycle it picks any ``RESIDENT`` page that no skid entry, translate stage or request register holds in that cycle, and the pick becomes the candidate two edges later. A write sets ``dirty`` from the port's request register, one edge after it leaves translate, as the port does. The bank mover takes the single engine grant for a whole page, so a pixel write can land before or after it but never inside it. Read bursts and write responses arrive between edges at any time.
 
 Left out of the pipeline model:
 
@@ -93,17 +93,20 @@ P3     A fill cancelled at pass end loses its frame and becomes ``ABSENT``. With
        page that was never loaded is then written as zeros, and a loaded page is left in memory.
 P4     Pass end waits for issued refills to complete into their frames. Only fills not yet
        issued are cancelled.
-P5     The victim search uses the hold bits of its own cycle. The candidate is confirmed one
-       cycle later on its page state alone, and from the cycle after the ``SPILLING`` write the
-       engine waits until no request register holds the victim. An access accepted in the cycle
-       of the search can reach a request register, and the wait catches it.
-P6     The drop-or-copy decision reads ``dirty`` only after that wait, when every write to the
-       victim has left translate and set its bit.
+P5     The victim search uses the hold bits of its first cycle. The candidate is confirmed
+       two cycles later on its page state alone, and from the cycle after the ``SPILLING`` write
+       the engine waits until no request register holds the victim. An access accepted after
+       the search can reach a request register before the write, and the wait catches it.
+P6     The drop-or-copy decision reads ``dirty`` only after that wait. The port sets ``dirty``
+       one edge after a write enters its request register, and the register is not empty
+       before that edge, so every write to the victim has set its bit by then.
 P7     A fill writes ``RESIDENT`` only after its last bank write has been granted.
 P8     Evictions start only while queued faults outnumber the free frames plus the pages already
        spilling, so a burst of faults does not empty the pool.
 P9     The fault queue keeps each page once. A port's fault stays raised until its page leaves
        ``ABSENT``, and the queue entry is removed in the same edge as the ``FILLING`` write.
+P10    The message model lets a W burst lead its AW. The RTL sends W beats only after their
+       AW transfer, as the interface requires, which is a subset of the modelled behaviour.
 =====  =============================================================================================
 
 Counterexamples

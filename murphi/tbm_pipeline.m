@@ -57,7 +57,10 @@ var
   -- Engine
   queued: array [Page] of boolean;
   free_frame: array [Frame] of boolean;
+  searched: PageOrNone;
   candidate: PageOrNone;
+  set_page: PageOrNone;
+  set_write: boolean;
   victim: PageOrNone;
   fill: array [Page] of FillState;
   fill_current: array [Page] of boolean;
@@ -156,7 +159,7 @@ function needs_victim(): boolean;
 begin
   return (phase = OPEN | phase = CLOSING)
        & queued_count() > spilling_count() & !free_exists()
-       & candidate = NONE & victim = NONE;
+       & searched = NONE & candidate = NONE & victim = NONE;
 end;
 
 function port_idle(): boolean;
@@ -176,6 +179,7 @@ var
   action_done: boolean;
   next_table: array [Page] of Entry;
   next_queued: array [Page] of boolean;
+  candidate_next: PageOrNone;
   f: Frame;
   p: Page;
 begin
@@ -281,10 +285,16 @@ begin
     end;
   endif;
 
-  -- Victim search, using this cycle's hold bits
-  if search then
-    candidate := pick;
+  -- Victim search over two stages, using the hold bits of its first cycle
+  candidate_next := candidate;
+  if searched != NONE then
+    candidate_next := searched;
   endif;
+  searched := NONE;
+  if search then
+    searched := pick;
+  endif;
+  candidate := candidate_next;
 
   -- Bank: the granted request reaches the SRAM at this edge
   if grant = GRANT_PORT then
@@ -314,9 +324,16 @@ begin
     endif;
   endif;
 
-  -- Bit sets from the translate stage act after the engine write
-  if head_moves & head.write then
-    next_table[head.page].dirty := true;
+  -- The port sets dirty from its request register one edge after the move, after the engine write
+  if set_page != NONE & set_write then
+    next_table[set_page].dirty := true;
+  endif;
+  if head_moves then
+    set_page := head.page;
+    set_write := head.write;
+  else
+    set_page := NONE;
+    set_write := false;
   endif;
 
   -- Port registers
@@ -409,8 +426,11 @@ startstate "allocation done"
     for q: Page do
       queued[q] := false;
     end;
+    searched := NONE;
     candidate := NONE;
     victim := NONE;
+    set_page := NONE;
+    set_write := false;
   end;
 
 -- Inputs of a cycle: a new request (2*PAGES is none), the bank grant and the victim pick
