@@ -77,11 +77,33 @@ proc save_stage {name} {
 }
 
 # Stop on an endpoint that no constraint reaches
+# An input port that drives nothing shows as an endpoint once the tree is built. It is named
+# here and left to the sign-off structure check, which judges unread inputs.
 proc check_constrained {} {
-    if {![check_setup -verbose]} {
+    utl::teeStringBegin
+    set clean [check_setup -verbose]
+    set log [utl::teeStringEnd]
+    if {$clean} {
+        puts "flow: every endpoint is constrained"
+        return
+    }
+    set faults {}
+    foreach line [split $log \n] {
+        if {![regexp {^  (\S+)$} $line -> name]} {
+            continue
+        }
+        set port [get_ports -quiet $name]
+        if {[llength $port] && [get_property $port direction] eq "input" &&
+            ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+            puts "flow: input $name drives nothing"
+            continue
+        }
+        lappend faults $name
+    }
+    if {[llength $faults] || ![regexp {unconstrained endpoint} $log]} {
         error "timing setup is not clean: unconstrained endpoints or missing port delays"
     }
-    puts "flow: every endpoint is constrained"
+    puts "flow: every endpoint is constrained but for inputs that drive nothing"
 }
 
 # Stop on a macro outside the core, off the grid, unfixed or overlapping another
