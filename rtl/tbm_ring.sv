@@ -79,15 +79,12 @@ module tbm_ring (
 
   // Capture, shift or hold
   // The shift stage has no reset, so no shift is lost while the reset
-  // synchronizer releases. It loads its capture value only while the ring
-  // reset is asserted and the ring is idle, which leaves ring_so defined.
+  // synchronizer releases, and a word shifted in during a ring reset is kept.
   always_ff @(posedge ring_clk) begin
     if (ring_capture) begin
       shift_stage <= capture_value;
     end else if (ring_shift) begin
       shift_stage <= {ring_si, shift_stage[RING_BITS-1:1]};
-    end else if (!ring_rst_n) begin
-      shift_stage <= capture_value;
     end
   end
 

@@ -171,7 +171,9 @@ module tbm_reset_x_tb;
   always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
 
   // Control outputs by name
-  localparam int NUM_CONTROLS = 26;
+  // ring_so is left out: it is serial data from shift stages that have no
+  // reset, and it is defined from the first capture on.
+  localparam int NUM_CONTROLS = 25;
 
   string control_name [NUM_CONTROLS];
   logic control_value [NUM_CONTROLS];
@@ -189,15 +191,14 @@ module tbm_reset_x_tb;
     control_name[8] = "desc_ready";
     control_name[9] = "desc_done";
     control_name[10] = "desc_error";
-    control_name[11] = "ring_so";
-    control_name[12] = "m_axi_awvalid";
-    control_name[13] = "m_axi_wvalid";
-    control_name[14] = "m_axi_wlast";
-    control_name[15] = "m_axi_bready";
-    control_name[16] = "m_axi_arvalid";
-    control_name[17] = "m_axi_rready";
+    control_name[11] = "m_axi_awvalid";
+    control_name[12] = "m_axi_wvalid";
+    control_name[13] = "m_axi_wlast";
+    control_name[14] = "m_axi_bready";
+    control_name[15] = "m_axi_arvalid";
+    control_name[16] = "m_axi_rready";
     for (int i = 0; i < 8; i++) begin
-      control_name[18 + i] = $sformatf("scan_out[%0d]", i);
+      control_name[17 + i] = $sformatf("scan_out[%0d]", i);
     end
   end
 
@@ -209,15 +210,14 @@ module tbm_reset_x_tb;
     control_value[8] = desc_ready;
     control_value[9] = desc_done;
     control_value[10] = desc_error;
-    control_value[11] = ring_so;
-    control_value[12] = m_axi_awvalid;
-    control_value[13] = m_axi_wvalid;
-    control_value[14] = m_axi_wlast;
-    control_value[15] = m_axi_bready;
-    control_value[16] = m_axi_arvalid;
-    control_value[17] = m_axi_rready;
+    control_value[11] = m_axi_awvalid;
+    control_value[12] = m_axi_wvalid;
+    control_value[13] = m_axi_wlast;
+    control_value[14] = m_axi_bready;
+    control_value[15] = m_axi_arvalid;
+    control_value[16] = m_axi_rready;
     for (int i = 0; i < 8; i++) begin
-      control_value[18 + i] = scan_out[i];
+      control_value[17 + i] = scan_out[i];
     end
   end
 
