@@ -1264,6 +1264,11 @@ module tbm_tb;
     sweep_attachment(2, 1);
     wait_ports_idle();
     fence_ports();
+
+    // Touch the other pages, so that no fill is left to contend for a bank
+    for (int page = 0; page < 16; page++) push_read(page % 4, 1, page / 8, owned_quad(page % 4, page % 8, 0));
+    for (int page = 0; page < 8; page++) push_read(page % 4, 3, 0, owned_quad(page % 4, page, 0));
+    wait_ports_idle();
     for (int bank = 0; bank < BANKS; bank++)
       for (int sample = 0; sample < 4; sample++) bank_quads[bank][sample] = quads_in_bank(0, sample, bank);
 
@@ -1517,7 +1522,7 @@ module tbm_tb;
     wait_cycles(300);
 
     // Ring reset alone in mid-traffic; a word shifted in during reset is
-    // updated three ring cycles after release
+    // updated at the first edge that is three ring cycles after release
     second = config_of(4'b0010, 3'b110, 4'b1100, 4, 4, 0, 1);
     fork
       ring_reset_pulse(110);
@@ -1526,7 +1531,7 @@ module tbm_tb;
         u_ring_master.shift(ring_word_of(second), unused);
       end
     join
-    u_ring_master.idle(2);
+    u_ring_master.idle(3);
     ring_update_now(second);
 
     // Shift from the first cycle after release, then update
