@@ -12,6 +12,10 @@
     "rtl/tbm_arbiter.sv",
     "rtl/tbm_bank.sv",
     "rtl/tbm_allocator.sv",
+    "rtl/tbm_engine_pages.sv",
+    "rtl/tbm_engine_mover.sv",
+    "rtl/tbm_axi_write.sv",
+    "rtl/tbm_axi_read.sv",
     "rtl/tbm_engine.sv",
     "rtl/tbm_status.sv",
     "rtl/tbm_ring.sv",
