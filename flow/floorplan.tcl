@@ -80,15 +80,18 @@ set upright_centre [expr {2 * $staging_width + 4 * $macro_halo + $centre_channel
 set turned_centre [expr {$staging_height + 2 * $macro_halo + $centre_channel_min}]
 set turned_channel [expr {$bank_height - 2 * $staging_width}]
 
-# Narrow the west strip first, then turn the staging SRAMs
+# Narrow the west strip first, and turn the staging SRAMs only when upright ones do not fit
+# Turned, their M4 pins lie along a horizontal edge and off the M4 tracks, and the router found
+# no access point for 521 of them.
 set row_width [expr {$pairs * $pair_step}]
 set arrangement ""
-foreach strip [list $west_strip $west_strip_min] {
-    set centre [expr {$core_width - $strip - $macro_halo - $row_width}]
-    if {$centre >= $upright_centre} {
-        set arrangement upright
-    } elseif {$centre >= $turned_centre && $turned_channel >= $centre_channel_min} {
-        set arrangement turned
+foreach {wanted needed} [list upright $upright_centre turned $turned_centre] {
+    foreach strip [list $west_strip $west_strip_min] {
+        set centre [expr {$core_width - $strip - $macro_halo - $row_width}]
+        if {$centre >= $needed && ($wanted eq "upright" || $turned_channel >= $centre_channel_min)} {
+            set arrangement $wanted
+            break
+        }
     }
     if {$arrangement ne ""} {
         break
@@ -207,11 +210,13 @@ set m6_spacing [expr {$m6_pitch / 2 - $m6_strap_width}]
 set m7_spacing [expr {$m7_pitch / 2 - $m7_strap_width}]
 
 # Stack the rails up to the M7 straps
+# Every via array of the grid is spread to a 78 nm cut pitch, because the rule deck wants 45 nm
+# between V6 cuts where the technology LEF allows 34.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing -pitch $m7_pitch \
     -offset $m7_offset -starts_with POWER
-add_pdn_connect -grid core -layers {M1 M7}
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_pitch]
 
 # Cross-connect the M7 straps with M6 straps
 # The M6 straps form a grid of their own. In the rail grid, pdngen refuses every stack that
@@ -231,7 +236,7 @@ if {$arrangement eq "upright"} {
 }
 define_pdn_grid -name srams -macro -cells $upright_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid srams -layers {M4 M7}
+add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_pitch]
 
 # Cross the turned SRAMs' M4 supply pins, which then run upright like M7, with M6 straps
 if {$arrangement eq "turned" && [llength $staging]} {
@@ -239,7 +244,7 @@ if {$arrangement eq "turned" && [llength $staging]} {
         -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
     add_pdn_stripe -grid staging -layer M6 -width $m6_strap_width -spacing $staging_m6_spacing \
         -pitch $staging_m6_pitch -starts_with POWER
-    add_pdn_connect -grid staging -layers {M4 M6}
+    add_pdn_connect -grid staging -layers {M4 M6} -cut_pitch [list $strap_cut_pitch $strap_cut_pitch]
     add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_rows]
 }
 pdngen
