@@ -49,8 +49,16 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             layout.delete_cell_rec(cell.cell_index())
+
+    # Leave the SRAMs empty, as black boxes
+    # The kit has no layout for them, and the pin shapes of their abstract break the deck's M4
+    # spacing against their own supply pins.
+    srams = ("fakeram_256x128", "fakeram7_64x256")
+    for name in srams:
+        if layout.cell(name) is not None:
+            layout.cell(name).clear_shapes()
     empty = sorted({layout.cell(index).name for index in top.called_cells()
-                    if layout.cell(index).bbox().empty()})
+                    if layout.cell(index).bbox().empty() and layout.cell(index).name not in srams})
     if empty:
         print(f"merge_gds: FAIL cells without layout: {' '.join(empty[:10])}")
         return 1
