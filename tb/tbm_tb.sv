@@ -1293,11 +1293,13 @@ module tbm_tb;
       for (int p = 0; p < PORTS; p++) begin
         int bank;
         bank = far_near_bank(k, p);
-        case (k % 6)
+        case (k % 8)
           1: push_read(p, 4, 0, owned_quad(p, k % 8, k % 8));
-          3: push_write(p, 2, 1 + k % 3, owned_quad(p, k % 8, k % 8));
-          4: push_read(p, 5 + p % 3, 0, owned_quad(p, k % 8, 1));
-          5: push_write(p, 1, 2 + p % 2, owned_quad(p, k % 8, 2));
+          2: push_write(p, 2, 1 + k % 3, owned_quad(p, k % 8, k % 8));
+          3: push_read(p, 2, 1 + (k - 1) % 3, owned_quad(p, (k - 1) % 8, (k - 1) % 8));
+          5: push_read(p, 5 + p % 3, 0, owned_quad(p, k % 8, 1));
+          6: push_write(p, 1, 2 + p % 2, owned_quad(p, k % 8, 2));
+          7: push_read(p, 1, 2 + p % 2, owned_quad(p, (k - 1) % 8, 2));
           default: push_read(p, 0, k % 4, bank_quads[bank][k % 4][random.below(32)]);
         endcase
       end
@@ -1340,11 +1342,13 @@ module tbm_tb;
       second = random.word();
       third = random.word();
 
-      // Two writes
+      // Two writes, then a fence read by each writer, which may see either
       push_request(0, 1, 0, 0, quad, first);
       push_request(1, 1, 0, 0, quad, second);
       wait_ports_idle();
-      fence_ports();
+      push_read_either(0, 0, 0, quad, first, second);
+      push_read_either(1, 0, 0, quad, first, second);
+      wait_ports_idle();
       for (int p = 0; p < PORTS; p++) push_read_either(p, 0, 0, quad, first, second);
       wait_ports_idle();
       winner = last_rdata[0];
@@ -1352,11 +1356,13 @@ module tbm_tb;
         if (last_rdata[p] !== winner) fail($sformatf("ports disagree on quad %h after two writes", quad));
       model.settle_value(0, int'(quad), winner);
 
-      // A read against a write
+      // A read against a write; after the writer's own fence every port
+      // sees the new word
       push_read_either(2, 0, 0, quad, winner, third);
       push_request(3, 1, 0, 0, quad, third);
       wait_ports_idle();
-      fence_ports();
+      push_read(3, 0, 0, quad);
+      wait_ports_idle();
       for (int p = 0; p < PORTS; p++) push_read(p, 0, 0, quad);
       wait_ports_idle();
     end
