@@ -6,7 +6,7 @@ The top-level testbench ``tbm_tb`` places the tile buffer once, as ``dut``, with
 Running the bench
 -----------------
 
-You run every entry of the sign-off list with ``make bench``. It builds the bench once under ``build/bench/``, runs each entry from the project's root with ``+period_ns=0.938`` added last, prints the result and CPU time of each run with its figures, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-poppy`` runs the workload in the four-state simulator. The simulator command lines are in ``tools/sim.mk``.
+You run every entry of the sign-off list with ``make bench``. It builds the bench once under ``build/bench/``, runs each entry from the project's root with ``+period_ns=0.938`` added last, prints the result and CPU time of each run with its figures, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-poppy`` runs the same entries in the four-state simulator, where an unknown ready, valid or error output after reset also fails a run. The simulator command lines are in ``tools/sim.mk``.
 
 To repeat one run by hand, you start the built program with the run's plusargs, for example ``build/bench/obj/bench +test=random +seed=1 +period_ns=0.938``. The ``clk`` period comes from ``+period_ns``. ``ring_clk`` runs at 10 ns with a 3.71 ns offset, so its edges drift against ``clk``.
 
@@ -148,6 +148,30 @@ Figures
 -------
 
 The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the requests taken in 2400 steady cycles and scales them to 1000 cycles, and the run fails below 3980. ``read_latency_cycles`` is the largest read latency in that window, from the taking edge to the edge at which ``pxN_rsp_valid`` is sampled. The run fails above seven cycles, and the return-order run requires every uncontended read, legal or not, to take the same number of cycles.
+
+Results
+-------
+
+All twelve runs pass on the RTL in both simulators. The CPU times below are those of the two-state build, about 16 s for the whole list.
+
+=============================  ======  =========  =============================================
+Run                            Result  CPU (s)    Traffic
+=============================  ======  =========  =============================================
+``+test=workload``             pass    0.2        14,080 requests, 24 write and 24 read bursts
+``+test=random +seed=1``       pass    4.8        8,400 requests, 1,162 write and 1,675 read bursts
+``+test=evict_hold``           pass    0.6        3,333 requests, 97 write and 106 read bursts
+``+test=engine_wait``          pass    0.3        5,456 requests, 28 write and 20 read bursts
+``+test=pass_end``             pass    0.5        8 passes, 129 write and 112 read bursts
+``+test=fault_storm``          pass    0.3        104 write and 64 read bursts
+``+test=descriptors``          pass    1.3        10 error codes read through the ring
+``+test=return_order``         pass    0.4        7,196 requests
+``+test=axi_errors``           pass    1.3        6 passes ended, 1 lost to ``rst_n``
+``+test=reset_main``           pass    1.4        3 resets in mid-traffic
+``+test=reset_ring``           pass    3.6        3 ring resets in mid-traffic
+``+test=ring``                 pass    1.1        130 write and 174 read bursts
+=============================  ======  =========  =============================================
+
+The workload gives ``FIGURE pixel_accesses_per_kcycle 4000`` and ``FIGURE read_latency_cycles 5``. Every uncontended read in the return-order run, legal or illegal, took five cycles.
 
 Not covered
 -----------

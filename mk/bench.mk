@@ -11,7 +11,7 @@ BENCH_TIMEOUT_S := 300
 # One word per run, plusargs joined by commas
 BENCH_RUNS := test=workload test=random,seed=1 test=evict_hold test=engine_wait test=pass_end test=fault_storm \
 	test=descriptors test=return_order test=axi_errors test=reset_main test=reset_ring test=ring
-BENCH_POPPY_RUNS := test=workload
+BENCH_POPPY_RUNS := $(BENCH_RUNS)
 
 .PHONY: bench bench-build bench-poppy
 
