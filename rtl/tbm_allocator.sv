@@ -236,12 +236,19 @@ module tbm_allocator #(
       slot_store <= '0;
       slot_base <= '0;
     end else if (slot_write) begin
-      slot_valid[desc_attach] <= 1'b1;
-      slot_log2_samples[2*desc_attach +: 2] <= desc_log2_samples;
-      slot_priority[3*desc_attach +: 3] <= desc_priority;
-      slot_load[desc_attach] <= desc_load;
-      slot_store[desc_attach] <= desc_store;
-      slot_base[31*desc_attach +: 31] <= desc_base;
+      // Write each slot's fields at constant offsets. A part-select at a
+      // variable offset here was read by the word-level synthesis front end
+      // as a write to slot 0 only.
+      for (int attach = 0; attach < NUM_ATTACH; attach++) begin
+        if (desc_attach == 3'(attach)) begin
+          slot_valid[attach] <= 1'b1;
+          slot_log2_samples[2*attach +: 2] <= desc_log2_samples;
+          slot_priority[3*attach +: 3] <= desc_priority;
+          slot_load[attach] <= desc_load;
+          slot_store[attach] <= desc_store;
+          slot_base[31*attach +: 31] <= desc_base;
+        end
+      end
     end
   end
 
