@@ -1,5 +1,10 @@
 # Layout hooks for laypnr
 
+# Close the ends within reach when the worst one cannot meet the clock
+proc repair_settings {} {
+    set_opt_config -close_reachable 1
+}
+
 # Repair timing on extracted wires, routing and extracting again after each round
 proc repair_routed {} {
     global platform_dir hold_margin signal_layers
