@@ -11,11 +11,9 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations $route_iterations -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
 
 # Repair setup and hold on the routed estimate
-# Hold is repaired with a wider margin here, because extraction after detailed routing reads
-# the fast corner's hold about 25 ps worse than the global routes do.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -64,6 +64,14 @@ proc load_stage {name {corners slow}} {
     read_db $results_dir/${design_name}_$name.odb
     read_constraints
     set_layer_settings
+
+    # Load the tool set's hooks and their repair settings
+    if {[info exists ::env(FLOW_HOOKS)]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)]
+    }
+    if {[llength [info procs repair_settings]]} {
+        repair_settings
+    }
     puts "flow: restarted from $name"
 }
 

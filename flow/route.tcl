@@ -13,9 +13,6 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Repair timing on the extracted wires where the tools give a step for it
 # Global routes read hold at the fast corner up to 25 ps better than extraction does.
-if {[info exists ::env(FLOW_HOOKS)]} {
-    source $::env(FLOW_HOOKS)
-}
 if {[llength [info procs repair_routed]]} {
     repair_routed
 }

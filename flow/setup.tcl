@@ -61,7 +61,6 @@ set clock_max_skew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set hold_margin 10
-set route_hold_margin 30
 
 # Placement and repair
 set place_density 0.60
