@@ -7,25 +7,27 @@ Hold is the worst of the slow and fast corners from the clock tree on, and the f
 reads extracted wires.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-=================================  ================  ========  ===  =====  =========  ===  =============  =====================================
-Record                             Stage reached     WNS       TNS  Hold   Overflow   DRC  Area (um2)     Note
-=================================  ================  ========  ===  =====  =========  ===  =============  =====================================
-`platform_stack`_                  platform          n/a       n/a  n/a    n/a        n/a  n/a            check fails on a bad copy as it must
-`grid_m6_stacks`_                  floorplan         n/a       n/a  n/a    n/a        n/a  n/a            grid rebuilt after two failed tries
-`synth_bank_count`_                synthesis         -70 est.  n/a  n/a    n/a        n/a  13,698         engine, allocator, ring still empty
-`place_crossbar_trial`_            placement         +230      0    +17.6  0          n/a  13,698 synth   partial RTL, core not at 48%
-`floorplan_check`_                 placement         n/a       n/a  n/a    n/a        n/a  n/a            check fails on a bad orientation
-`early_signoff`_                   placement         n/a       n/a  n/a    n/a        n/a  n/a            exceptions wait for the ring
-`place_region_guides`_             placement         +267      0    +21.7  0          n/a  13,698 synth   channel fences kept, port guides not
-`grid_v6_cuts`_                    placement         n/a       n/a  n/a    n/a        0    n/a            grid markers from 6,440 to 0
-`clock_tree_srams`_                clock tree        +10.0     0    +10.0  n/a        n/a  14,212 synth   SRAMs stay sinks of the tree
-`flow_to_gds`_                     final             +2.5      0    +18.7  0          0    14,212 synth   engine still empty
-`hold_after_route`_                final             +2.5      0    +18.7  0          0    14,212 synth   repair on extracted wires
-`layout_checks`_                   final             n/a       n/a  n/a    n/a        n/a  n/a            each check fails on a bad copy
-`equiv_placed`_                    placement         n/a       n/a  n/a    n/a        n/a  n/a            equivalent, fails on a changed gate
-`early_signoff_scan_ports`_        placement         n/a       n/a  n/a    n/a        n/a  n/a            scan ports lack a func limit
-`clock_ndr`_                       final             +30.8     0    +19.2  0          0    14,212 synth   clock rule stopped the reader
-=================================  ================  ========  ===  =====  =========  ===  =============  =====================================
+===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
+Record                       Stage reached  WNS        TNS      Hold   Overflow  DRC  Area (um2)    Note
+===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
+`platform_stack`_            platform       n/a        n/a      n/a    n/a       n/a  n/a           check fails on a bad copy as it must
+`grid_m6_stacks`_            floorplan      n/a        n/a      n/a    n/a       n/a  n/a           grid rebuilt after two failed tries
+`synth_bank_count`_          synthesis      -70 est.   n/a      n/a    n/a       n/a  13,698        engine, allocator, ring still empty
+`place_crossbar_trial`_      placement      +230       0        +17.6  0         n/a  13,698 synth  partial RTL, core not at 48%
+`floorplan_check`_           placement      n/a        n/a      n/a    n/a       n/a  n/a           check fails on a bad orientation
+`early_signoff`_             placement      n/a        n/a      n/a    n/a       n/a  n/a           exceptions wait for the ring
+`place_region_guides`_       placement      +267       0        +21.7  0         n/a  13,698 synth  channel fences kept, port guides not
+`grid_v6_cuts`_              placement      n/a        n/a      n/a    n/a       0    n/a           grid markers from 6,440 to 0
+`clock_tree_srams`_          clock tree     +10.0      0        +10.0  n/a       n/a  14,212 synth  SRAMs stay sinks of the tree
+`flow_to_gds`_               final          +2.5       0        +18.7  0         0    14,212 synth  engine still empty
+`hold_after_route`_          final          +2.5       0        +18.7  0         0    14,212 synth  repair on extracted wires
+`layout_checks`_             final          n/a        n/a      n/a    n/a       n/a  n/a           each check fails on a bad copy
+`equiv_placed`_              placement      n/a        n/a      n/a    n/a       n/a  n/a           equivalent, fails on a changed gate
+`early_signoff_scan_ports`_  placement      n/a        n/a      n/a    n/a       n/a  n/a           scan ports lack a func limit
+`clock_ndr`_                 final          +30.8      0        +19.2  0         0    14,212 synth  clock rule stopped the reader
+`synth_bank_count_full`_     synthesis      -817 est.  n/a      n/a    n/a       n/a  21,024        six banks nearest 50,000 cells
+`full_design_route`_         final          -446.4     -31,580  +9.9   0 (a)     0    21,024 synth  engine's next-page ripple
+===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
 
 .. _platform_stack: platform_stack.rst
 .. _grid_m6_stacks: grid_m6_stacks.rst
@@ -42,3 +44,8 @@ Record                             Stage reached     WNS       TNS  Hold   Overf
 .. _equiv_placed: equiv_placed.rst
 .. _early_signoff_scan_ports: early_signoff_scan_ports.rst
 .. _clock_ndr: clock_ndr.rst
+.. _synth_bank_count_full: synth_bank_count_full.rst
+.. _full_design_route: full_design_route.rst
+
+(a) No overflow against the full track capacity. Against the capacity less the 25% layer
+adjustment, 1,007 gcell edges were 1,023 tracks over, all with free tracks.

@@ -47,3 +47,10 @@ Router violations                      0                 0
 The SRAM clock arrangement changed between the two runs as well (see the clock tree record),
 so the setup figures are not a like-for-like comparison. The sign-off timing run, with its
 own extraction, has not been run yet.
+
+Later
+-----
+
+On the full design the 30 ps margin at global routing put 11,498 hold buffers in, against
+2,866 at the clock tree. Since the repair after detailed routing works on extracted wires, the
+margin at global routing went back to 10 ps.

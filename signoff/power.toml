@@ -3,62 +3,70 @@
 
 [power]
 sources.VDD = [
-  ["M7", 4.860, 3.315],
-  ["M7", 4.860, 43.315],
-  ["M7", 4.860, 83.315],
-  ["M7", 4.860, 123.315],
-  ["M7", 45.360, 3.315],
-  ["M7", 45.360, 43.315],
-  ["M7", 45.360, 83.315],
-  ["M7", 45.360, 123.315],
-  ["M7", 85.860, 3.315],
-  ["M7", 85.860, 43.315],
-  ["M7", 85.860, 83.315],
-  ["M7", 85.860, 123.315],
-  ["M7", 126.360, 3.315],
-  ["M7", 126.360, 43.315],
-  ["M7", 126.360, 83.315],
-  ["M7", 126.360, 123.315],
-  ["M7", 166.860, 3.315],
-  ["M7", 166.860, 43.315],
-  ["M7", 166.860, 83.315],
-  ["M7", 166.860, 123.315],
-  ["M7", 207.360, 3.315],
-  ["M7", 207.360, 43.315],
-  ["M7", 207.360, 83.315],
-  ["M7", 207.360, 123.315],
-  ["M7", 239.760, 3.315],
-  ["M7", 239.760, 43.315],
-  ["M7", 239.760, 83.315],
-  ["M7", 239.760, 123.315],
+  ["M7", 12.960, 16.545],
+  ["M7", 12.960, 56.545],
+  ["M7", 12.960, 96.545],
+  ["M7", 12.960, 136.545],
+  ["M7", 53.460, 16.545],
+  ["M7", 53.460, 56.545],
+  ["M7", 53.460, 96.545],
+  ["M7", 53.460, 136.545],
+  ["M7", 93.960, 16.545],
+  ["M7", 93.960, 56.545],
+  ["M7", 93.960, 96.545],
+  ["M7", 93.960, 136.545],
+  ["M7", 134.460, 16.545],
+  ["M7", 134.460, 56.545],
+  ["M7", 134.460, 96.545],
+  ["M7", 134.460, 136.545],
+  ["M7", 174.960, 16.545],
+  ["M7", 174.960, 56.545],
+  ["M7", 174.960, 96.545],
+  ["M7", 174.960, 136.545],
+  ["M7", 207.360, 16.545],
+  ["M7", 207.360, 56.545],
+  ["M7", 207.360, 96.545],
+  ["M7", 207.360, 136.545],
+  ["M7", 247.860, 16.545],
+  ["M7", 247.860, 56.545],
+  ["M7", 247.860, 96.545],
+  ["M7", 247.860, 136.545],
+  ["M7", 288.360, 16.545],
+  ["M7", 288.360, 56.545],
+  ["M7", 288.360, 96.545],
+  ["M7", 288.360, 136.545],
 ]
 sources.VSS = [
-  ["M7", 8.910, 3.315],
-  ["M7", 8.910, 43.315],
-  ["M7", 8.910, 83.315],
-  ["M7", 8.910, 123.315],
-  ["M7", 41.310, 3.315],
-  ["M7", 41.310, 43.315],
-  ["M7", 41.310, 83.315],
-  ["M7", 41.310, 123.315],
-  ["M7", 81.810, 3.315],
-  ["M7", 81.810, 43.315],
-  ["M7", 81.810, 83.315],
-  ["M7", 81.810, 123.315],
-  ["M7", 122.310, 3.315],
-  ["M7", 122.310, 43.315],
-  ["M7", 122.310, 83.315],
-  ["M7", 122.310, 123.315],
-  ["M7", 162.810, 3.315],
-  ["M7", 162.810, 43.315],
-  ["M7", 162.810, 83.315],
-  ["M7", 162.810, 123.315],
-  ["M7", 203.310, 3.315],
-  ["M7", 203.310, 43.315],
-  ["M7", 203.310, 83.315],
-  ["M7", 203.310, 123.315],
-  ["M7", 243.810, 3.315],
-  ["M7", 243.810, 43.315],
-  ["M7", 243.810, 83.315],
-  ["M7", 243.810, 123.315],
+  ["M7", 8.910, 16.545],
+  ["M7", 8.910, 56.545],
+  ["M7", 8.910, 96.545],
+  ["M7", 8.910, 136.545],
+  ["M7", 49.410, 16.545],
+  ["M7", 49.410, 56.545],
+  ["M7", 49.410, 96.545],
+  ["M7", 49.410, 136.545],
+  ["M7", 89.910, 16.545],
+  ["M7", 89.910, 56.545],
+  ["M7", 89.910, 96.545],
+  ["M7", 89.910, 136.545],
+  ["M7", 130.410, 16.545],
+  ["M7", 130.410, 56.545],
+  ["M7", 130.410, 96.545],
+  ["M7", 130.410, 136.545],
+  ["M7", 170.910, 16.545],
+  ["M7", 170.910, 56.545],
+  ["M7", 170.910, 96.545],
+  ["M7", 170.910, 136.545],
+  ["M7", 211.410, 16.545],
+  ["M7", 211.410, 56.545],
+  ["M7", 211.410, 96.545],
+  ["M7", 211.410, 136.545],
+  ["M7", 251.910, 16.545],
+  ["M7", 251.910, 56.545],
+  ["M7", 251.910, 96.545],
+  ["M7", 251.910, 136.545],
+  ["M7", 292.410, 16.545],
+  ["M7", 292.410, 56.545],
+  ["M7", 292.410, 96.545],
+  ["M7", 292.410, 136.545],
 ]
