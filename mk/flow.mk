@@ -111,7 +111,7 @@ floorplan-check: $(RESULTS)/tbm_place.odb
 # The kit's cell models are written for the RVT cells, so a copy is renamed for each flavour used.
 SCAN_DIR := $(FLOW_BUILD)/scan_shift
 SCAN_NETLIST ?= $(RESULTS)/tbm_final.v
-CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 .PHONY: scan-shift
 scan-shift: $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt checks/scan_shift/scan_shift_tb.sv
