@@ -256,6 +256,7 @@ package tbm_model_pkg;
     int axi_page;
     bit stray_flag;
     longint unsigned error_change_cycle = 0;
+    bit errors_since_reset;
 
     function new();
       value = new[ATTACHMENTS * QUADS];
@@ -267,6 +268,7 @@ package tbm_model_pkg;
     function void reset();
       for (int a = 0; a < ATTACHMENTS; a++) slot[a].valid = 0;
       state = PASS_IDLE;
+      errors_since_reset = 0;
       for (int a = 0; a < ATTACHMENTS; a++)
         for (int p = 0; p < 32; p++) begin
           writes_in_flight[a][p] = 0;
@@ -285,6 +287,11 @@ package tbm_model_pkg;
       axi_attach = 0;
       axi_page = 0;
       stray_flag = 0;
+      error_change_cycle = cycle;
+    endfunction
+
+    function void error_event();
+      errors_since_reset = 1;
       error_change_cycle = cycle;
     endfunction
 
@@ -311,7 +318,7 @@ package tbm_model_pkg;
       if (code != 0) begin
         if (!desc_flag) desc_code = code;
         desc_flag = 1;
-        error_change_cycle = cycle;
+        error_event();
         return code;
       end
       if (op == OP_END) begin
@@ -371,7 +378,7 @@ package tbm_model_pkg;
       end
       if (!legal(attach, sample)) begin
         illegal_flag = 1;
-        error_change_cycle = cycle;
+        error_event();
         return '0;
       end
       i = sample * 256 + int'(quad);
@@ -426,10 +433,17 @@ package tbm_model_pkg;
       end
     endfunction
 
-    // AXI write data: every quad holds a value that it had in this pass
+    // AXI write data: every quad holds a value that it had in this pass, and
+    // a page whose memory copy is current is never written out again
     function void write_data(logic [39:0] address, logic [255:0] beats [16]);
       int a, p;
+      bit same;
       if (state == PASS_IDLE || !find_page(address, a, p)) return;
+      same = 1;
+      for (int beat = 0; beat < 16; beat++)
+        if (beats[beat] != memory_read(35'((address >> 5) + 40'(beat)))) same = 0;
+      if (same && (slot[a].load || copied_out[a][p]))
+        fail($sformatf("page %0d of attachment %0d written out unchanged over its memory copy", p, a));
       for (int beat = 0; beat < 16; beat++)
         for (int half = 0; half < 2; half++) begin
           int i;
@@ -483,12 +497,12 @@ package tbm_model_pkg;
         axi_attach = attach;
         axi_page = page;
       end
-      error_change_cycle = cycle;
+      error_event();
     endfunction
 
     function void stray_response();
       stray_flag = 1;
-      error_change_cycle = cycle;
+      error_event();
     endfunction
 
     // Pass end: memory against the pass's contents
@@ -519,6 +533,7 @@ package tbm_model_pkg;
 
     // Error status read through the ring
     function void check_error_status(error_status_t status);
+      if (!errors_since_reset && status != 0) fail($sformatf("error status %h with no error since rst_n", status));
       if (status.desc_flag != desc_flag) fail($sformatf("error status descriptor flag %0d, expected %0d", status.desc_flag, desc_flag));
       if (desc_flag && int'(status.desc_code) != desc_code)
         fail($sformatf("error status descriptor code %0d, expected %0d", status.desc_code, desc_code));

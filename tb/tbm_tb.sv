@@ -1576,6 +1576,7 @@ module tbm_tb;
     longint unsigned refills_low;
     longint unsigned refills_high;
     int stall_low;
+    logic [31:0] stall_before;
 
     // Status after reset, captured without an update
     u_ring_master.capture();
@@ -1592,8 +1593,20 @@ module tbm_tb;
     plan = '{plan_entry(0, 1, 0, 1, 0), plan_entry(1, 2, 1, 0, 0), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 1, 0)};
     begin_pass(plan);
     sweep_attachment(2, 1);
+    sweep_attachment(0, 0);
+    for (int page = 0; page < 32; page++) push_read(page % 4, 1, page / 8, owned_quad(page % 4, page % 8, 0));
     wait_ports_idle();
     wait_axi_idle();
+
+    // Traffic on resident pages adds no stall cycles
+    ring_read(word);
+    stall_before = word.stall_count;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 300; k++) push_request(p, k % 2, k % 3, 0, owned_quad(p, k % 8, k / 8), random.word());
+    wait_ports_idle();
+    ring_read(word);
+    if (word.stall_count != stall_before)
+      fail($sformatf("stall count rose from %0d to %0d on resident pages", stall_before, word.stall_count));
 
     // Programmed attributes and limits
     ring_program(config_of(4'b1010, 3'b101, 4'b0110, 2, 3, 2, 1));
