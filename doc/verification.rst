@@ -35,7 +35,7 @@ The model follows the descriptors into slots and, at ``op`` 1, allocates frames 
 Each request that a port takes updates the model at the taking edge, and each read pushes its expected word onto the port's queue. Requests taken at or before the edge that takes ``op`` 2 belong to the closing pass. The model then checks the following.
 
 * Every read response, in order per port, has the last word that the port wrote to the quad, or zero for an illegal access.
-* Every write burst goes to ``(base + p) * 512`` for a page of an attachment of the pass, and every quad in it holds a value that the quad had in the pass. A loaded page that no port wrote is never written out, and an unwritten zero-filled page at most once.
+* Every write burst goes to ``(base + p) * 512`` for a page of an attachment of the pass, and every quad in it holds a value that the quad had in the pass. A page whose memory copy is current is never written out again, so a burst equal to that copy fails, and so does any burst of a loaded page that no port wrote.
 * A read burst fetches only a page of a loaded attachment or one that was written out earlier in the pass, and never while a write of that page waits for its response.
 * At ``desc_done`` the memory of every ``store`` attachment holds exactly the pass's contents, zeros included for pages that were never written. A page of any other attachment holds its old contents or values that it had in the pass, because spills write into its array.
 * The ring's error status matches the model's flags, the first descriptor error code and the first AXI error with its channel, response, attachment and page.
@@ -67,7 +67,7 @@ Progress watchdogs                        no port waits 4000 cycles for acceptan
 
 The configuration in force is tracked from the ring traffic. After an update, the old values stay acceptable until four ``clk`` cycles after the ``ring_clk`` edge of the update. After ``rst_n`` the reset values and the reloaded update stages are both acceptable for 30 ns plus five ``clk`` cycles, and only the reloaded values after that.
 
-The stall counter is held only between a lower bound and the cycles since ``rst_n``, because the bench cannot see the translate stage. In the ring run, the lower bound comes from faults that a single port takes one at a time.
+The stall counter is held between a lower bound and the cycles since ``rst_n``, because the bench cannot see the translate stage. In the ring run, the lower bound comes from faults that a single port takes one at a time, and the counter must not change over 1200 requests to resident pages. The error status must read all zero until the first error after ``rst_n``.
 
 Outcomes left open
 ------------------
