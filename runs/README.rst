@@ -27,6 +27,8 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `clock_ndr`_                 final          +30.8      0        +19.2  0         0    14,212 synth  clock rule stopped the reader
 `synth_bank_count_full`_     synthesis      -817 est.  n/a      n/a    n/a       n/a  21,024        six banks nearest 50,000 cells
 `full_design_route`_         final          -446.4     -31,580  +9.9   0 (a)     0    21,024 synth  engine's next-page ripple
+`signoff_runs`_              final          -434.6     n/a      n/a    0         n/a  21,024 synth  whole sign-off, twice
+`ir_drop_banks`_             final          n/a        n/a      n/a    n/a       n/a  n/a           7.8% and 9.4% at banks 2, 6
 ===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -46,6 +48,8 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _clock_ndr: clock_ndr.rst
 .. _synth_bank_count_full: synth_bank_count_full.rst
 .. _full_design_route: full_design_route.rst
+.. _signoff_runs: signoff_runs.rst
+.. _ir_drop_banks: ir_drop_banks.rst
 
 (a) No overflow against the full track capacity. Against the capacity less the 25% layer
 adjustment, 1,007 gcell edges were 1,023 tracks over, all with free tracks.
