@@ -15,9 +15,9 @@ Each model is translated to C, compiled with ``-O2 -mcx16`` and run on four thre
 =================  ======================================  =========  ========
 Model              Size                                    States     Run time
 =================  ======================================  =========  ========
-``tbm_messages``   3 pages, 2 frames, 2 ports, 2 spill     617,854    43 s
+``tbm_messages``   3 pages, 2 frames, 2 ports, 2 spill     617,854    50 s
                    and 2 refill slots, 2 attachments
-``tbm_pipeline``   3 pages, 2 frames, 1 port in full and   675,395    101 s
+``tbm_pipeline``   3 pages, 2 frames, 1 port in full and   1,075,503  180 s
                    1 port by its faults, 1 bank
 =================  ======================================  =========  ========
 
@@ -66,7 +66,7 @@ One rule firing is one clock edge, and every decision reads the state before the
 #. fault service: ``FILLING`` with a free frame
 #. cancellation of a fill not yet issued, at pass end
 
-The victim search runs in parallel with these, over two stages as in the RTL. In its first cycle it picks any ``RESIDENT`` page that no skid entry, translate stage or request register holds in that cycle, and the pick becomes the candidate two edges later. A write sets ``dirty`` from the port's request register, one edge after it leaves translate, as the port does. The bank mover takes the single engine grant for a whole page, so a pixel write can land before or after it but never inside it. Read bursts and write responses arrive between edges at any time.
+The victim search runs in parallel with these, over two stages as in the RTL. In its first cycle it picks any ``RESIDENT`` page that no skid entry, translate stage or request register held in the cycle before, because the engine registers the hold bits as the ports hand them over. The pick becomes the candidate two edges later. A write sets ``dirty`` from the port's request register, one edge after it leaves translate, as the port does. The bank mover takes the single engine grant for a whole page, so a pixel write can land before or after it but never inside it. Read bursts and write responses arrive between edges at any time.
 
 Left out of the pipeline model:
 
@@ -93,10 +93,12 @@ P3     A fill cancelled at pass end loses its frame and becomes ``ABSENT``. With
        page that was never loaded is then written as zeros, and a loaded page is left in memory.
 P4     Pass end waits for issued refills to complete into their frames. Only fills not yet
        issued are cancelled.
-P5     The victim search uses the hold bits of its first cycle. The candidate is confirmed
-       two cycles later on its page state alone, and from the cycle after the ``SPILLING`` write
-       the engine waits until no request register holds the victim. An access accepted after
-       the search can reach a request register before the write, and the wait catches it.
+P5     The victim search uses the hold bits of the cycle before its first cycle, registered
+       in the engine. The candidate is confirmed two cycles later on its page state alone, and
+       from the cycle after the ``SPILLING`` write the engine waits until no request register
+       holds the victim. An access that the registered bits miss can reach a request register
+       before the write, and the wait catches it. Any later access translates the page as
+       ``SPILLING`` and stalls.
 P6     The drop-or-copy decision reads ``dirty`` only after that wait. The port sets ``dirty``
        one edge after a write enters its request register, and the register is not empty
        before that edge, so every write to the victim has set its bit by then.

@@ -54,7 +54,8 @@ var
   -- Another port, seen only by the page it stalls on
   other: PageOrNone;
 
-  -- Engine
+  -- Engine, with the hold bits registered as the ports hand them over
+  held_last: array [Page] of boolean;
   queued: array [Page] of boolean;
   free_frame: array [Frame] of boolean;
   searched: PageOrNone;
@@ -118,7 +119,7 @@ end;
 
 function eligible(p: Page): boolean;
 begin
-  return table[p].state = RESIDENT & !held(p);
+  return table[p].state = RESIDENT & !held_last[p];
 end;
 
 function queued_count(): 0..PAGES;
@@ -179,6 +180,7 @@ var
   action_done: boolean;
   next_table: array [Page] of Entry;
   next_queued: array [Page] of boolean;
+  next_held: array [Page] of boolean;
   candidate_next: PageOrNone;
   f: Frame;
   p: Page;
@@ -188,6 +190,9 @@ begin
   accept := phase = OPEN & skid_count < 2 & incoming != 2*PAGES;
   search := needs_victim() & eligible(pick);
   job := bank_job();
+  for q: Page do
+    next_held[q] := held(q);
+  end;
 
   -- Translate: the head moves when its page is resident and the request register frees up
   head_moves := false;
@@ -285,7 +290,7 @@ begin
     end;
   endif;
 
-  -- Victim search over two stages, using the hold bits of its first cycle
+  -- Victim search over two stages, using the hold bits of the cycle before its first
   candidate_next := candidate;
   if searched != NONE then
     candidate_next := searched;
@@ -363,6 +368,7 @@ begin
 
   table := next_table;
   queued := next_queued;
+  held_last := next_held;
 
   -- Ask the engine to end the pass once the ports have drained
   if phase = CLOSING & port_idle() then
@@ -425,6 +431,7 @@ startstate "allocation done"
     other := NONE;
     for q: Page do
       queued[q] := false;
+      held_last[q] := false;
     end;
     searched := NONE;
     candidate := NONE;

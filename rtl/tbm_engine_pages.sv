@@ -132,73 +132,112 @@ module tbm_engine_pages #(
   logic [2:0] pass;
   action_t action;
 
-  // Whole-table views
-  logic [ENTRIES-1:0] resident;
-  logic [ENTRIES-1:0] absent;
-  logic [ENTRIES-1:0] held;
+  // Whole-table views, padded to 256 entries so that every entry number reads in range
+  logic [255:0] resident;
+  logic [255:0] absent;
+  logic [255:0] spilling;
+  logic [255:0] filling;
+  logic [255:0] dirty_map;
+  logic [255:0] in_memory_map;
+  logic [255:0] referenced_map;
+  logic [255:0] pending_map;
+  logic [255:0] holding;
+  logic [255:0] held;
   logic any_moving;
 
+  // Slot fields, padded to eight attachments
+  logic [7:0] valid_map;
+  logic [7:0] load_map;
+  logic [7:0] store_map;
+  logic [15:0] samples_map;
+  logic [247:0] base_map;
+
   // Memory address bits 39:9 of a page
-  function automatic logic [30:0] page_address(input logic [154:0] bases, input logic [2:0] attach, input logic [4:0] page);
+  function automatic logic [30:0] page_address(input logic [247:0] bases, input logic [2:0] attach, input logic [4:0] page);
     return bases[31*attach +: 31] + 31'(page);
   endfunction
 
-  // First set bit at or after start, going round
-  function automatic logic [5:0] first_from(input logic [31:0] vector, input logic [4:0] start);
-    logic [63:0] doubled;
-    logic [5:0] result;
-    doubled = {vector, vector} >> start;
-    result = '0;
-    for (int step = 31; step >= 0; step--) begin
-      if (doubled[step]) begin
-        result = {1'b1, 5'(start + 5'(step))};
+  // First set bit of an entry map, as a balanced tree of 2:1 choices
+  function automatic logic [8:0] first_entry(input logic [255:0] map);
+    logic [255:0] found;
+    logic [255:0][7:0] index;
+    found = map;
+    index = '0;
+    for (int level = 0; level < 8; level++) begin
+      for (int node = 0; node < (128 >> level); node++) begin
+        index[node] = found[2*node] ? index[2*node] : (index[2*node+1] | 8'(1 << level));
+        found[node] = found[2*node] | found[2*node+1];
       end
     end
-    return result;
-  endfunction
-
-  // First set bit of an entry map
-  function automatic logic [8:0] first_entry(input logic [ENTRIES-1:0] map);
-    logic [8:0] result;
-    result = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (map[entry]) begin
-        result = {1'b1, 8'(entry)};
-      end
-    end
-    return result;
+    return {found[0], index[0]};
   endfunction
 
   // First set bit at or after start, going round
-  function automatic logic [8:0] first_entry_from(input logic [ENTRIES-1:0] map, input logic [7:0] start);
-    logic [ENTRIES-1:0] upper;
-    logic [8:0] result;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+  function automatic logic [8:0] first_entry_from(input logic [255:0] map, input logic [7:0] start);
+    logic [255:0] upper;
+    logic [8:0] upper_first;
+    logic [8:0] any_first;
+    for (int entry = 0; entry < 256; entry++) begin
       upper[entry] = map[entry] & (8'(entry) >= start);
     end
-    result = first_entry(upper);
-    if (!result[8]) begin
-      result = first_entry(map);
-    end
-    return result;
+    upper_first = first_entry(upper);
+    any_first = first_entry(map);
+    return upper_first[8] ? upper_first : any_first;
   endfunction
 
+  // First set page of an attachment at or after start, going round
+  function automatic logic [5:0] first_page_from(input logic [PAGES-1:0] map, input logic [4:0] start);
+    logic [8:0] first;
+    first = first_entry_from(256'(map), 8'(start));
+    return {first[8], 5'(first[7:0])};
+  endfunction
+
+  // Decode the page states
   always_comb begin
-    any_moving = 1'b0;
+    resident = '0;
+    absent = '0;
+    spilling = '0;
+    filling = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       resident[entry] = pt_all_state[2*entry +: 2] == PAGE_RESIDENT;
       absent[entry] = pt_all_state[2*entry +: 2] == PAGE_ABSENT;
-      any_moving = any_moving | (pt_all_state[2*entry +: 2] == PAGE_FILLING) | (pt_all_state[2*entry +: 2] == PAGE_SPILLING);
+      spilling[entry] = pt_all_state[2*entry +: 2] == PAGE_SPILLING;
+      filling[entry] = pt_all_state[2*entry +: 2] == PAGE_FILLING;
     end
   end
 
+  assign any_moving = |{spilling, filling};
+  assign dirty_map = 256'(pt_all_dirty);
+  assign in_memory_map = 256'(pt_all_in_memory);
+  assign referenced_map = 256'(pt_all_referenced);
+  assign valid_map = 8'(slot_valid);
+  assign load_map = 8'(slot_load);
+  assign store_map = 8'(slot_store);
+  assign samples_map = 16'(slot_log2_samples);
+  assign base_map = 248'(slot_base);
+
   // Mark every page held in a skid buffer, translate stage or request register
   always_comb begin
-    held = '0;
-    for (int hold = 0; hold < 3 * NUM_PORTS; hold++) begin
-      if (hold_valid[hold] && hold_attach[3*hold +: 3] < 3'(NUM_ATTACH)) begin
-        held[{hold_attach[3*hold +: 3], hold_page[5*hold +: 5]}] = 1'b1;
+    holding = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int hold = 0; hold < 3 * NUM_PORTS; hold++) begin
+        holding[entry] = holding[entry] | (hold_valid[hold] & (hold_attach[3*hold +: 3] == 3'(entry / PAGES))
+                                           & (hold_page[5*hold +: 5] == 5'(entry % PAGES)));
       end
+    end
+  end
+
+  // Register the held pages as the ports hand them over.
+  // The victim search and the fill order see them one cycle late. The search stays safe because
+  // the SPILLING write is followed by the wait on the request registers: an access that enters a
+  // port after the sampled cycle either reaches its request register before that write, where the
+  // wait finds it, or translates the page as SPILLING and stalls. A page filled for a fault stays
+  // held from before its fill until its access is granted, so it is still never a victim.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      held <= holding;
     end
   end
 
@@ -223,8 +262,8 @@ module tbm_engine_pages #(
   // Fills waiting to be issued; fault fills and pages that a port waits on go first
   logic [ENTRIES-1:0] fill_pending;
   logic [ENTRIES-1:0] fill_urgent;
-  logic [ENTRIES-1:0] zero_pending;
-  logic [ENTRIES-1:0] refill_pending;
+  logic [255:0] zero_pending;
+  logic [255:0] refill_pending;
   logic zero_next_valid;
   logic [7:0] zero_next;
   logic refill_next_valid;
@@ -293,14 +332,10 @@ module tbm_engine_pages #(
 
   // Pick a free frame
   always_comb begin
-    free_any = 1'b0;
-    free_first = '0;
-    for (int frame = NUM_FRAMES - 1; frame >= 0; frame--) begin
-      if (free_map[frame]) begin
-        free_any = 1'b1;
-        free_first = FRAME_BITS'(frame);
-      end
-    end
+    logic [8:0] first;
+    first = first_entry(256'(free_map));
+    free_any = first[8];
+    free_first = FRAME_BITS'(first[7:0]);
   end
 
   // Check the victim against the request registers only
@@ -311,17 +346,18 @@ module tbm_engine_pages #(
     end
   end
 
-  assign victim_clean = ~pt_all_dirty[victim] & pt_all_in_memory[victim];
+  assign victim_clean = ~dirty_map[victim] & in_memory_map[victim];
   assign mover_ready = mover_idle;
-  assign zero_ready = zero_next_valid & fill_pending[zero_next];
-  assign refill_ready = refill_next_valid & fill_pending[refill_next];
-  assign cancel_ready = cancel_next_valid & fill_pending[cancel_next];
+  assign pending_map = 256'(fill_pending);
+  assign zero_ready = zero_next_valid & pending_map[zero_next];
+  assign refill_ready = refill_next_valid & pending_map[refill_next];
+  assign cancel_ready = cancel_next_valid & pending_map[cancel_next];
 
   // Walk the entries of store attachments at pass end
   assign store_done = store_entry == 8'(ENTRIES);
-  assign store_in_pass = ~store_done & slot_valid[store_entry[7:5]] & slot_store[store_entry[7:5]]
-                       & ({1'b0, store_entry[4:0]} < (6'd8 << slot_log2_samples[2*store_entry[7:5] +: 2]));
-  assign store_needed = store_in_pass & (pt_all_dirty[store_entry] | ~pt_all_in_memory[store_entry]);
+  assign store_in_pass = ~store_done & valid_map[store_entry[7:5]] & store_map[store_entry[7:5]]
+                       & ({1'b0, store_entry[4:0]} < (6'd8 << samples_map[2*store_entry[7:5] +: 2]));
+  assign store_needed = store_in_pass & (dirty_map[store_entry] | ~in_memory_map[store_entry]);
   assign store_resident = resident[store_entry];
 
   // Give the page table port to one step a cycle, in fixed priority
@@ -382,7 +418,7 @@ module tbm_engine_pages #(
         pt_mask = MASK_STATE | MASK_FRAME | MASK_DIRTY | MASK_IN_MEMORY | MASK_REFERENCED;
         pt_write_state = assign_has_frame ? PAGE_FILLING : PAGE_ABSENT;
         pt_write_frame = assign_frame;
-        pt_write_in_memory = slot_load[assign_attach];
+        pt_write_in_memory = load_map[assign_attach];
       end
       ACTION_REFILL_COPY: begin
         {pt_attach, pt_page} = {refill_full_attach, refill_full_page};
@@ -395,7 +431,7 @@ module tbm_engine_pages #(
       ACTION_CONFIRM: begin
         {pt_attach, pt_page} = candidate;
         pt_write = resident[candidate];
-        if (pt_all_referenced[candidate] && chances != 5'd31) begin
+        if (referenced_map[candidate] && chances != 5'd31) begin
           pt_mask = MASK_REFERENCED;
         end else begin
           pt_mask = MASK_STATE;
@@ -468,13 +504,13 @@ module tbm_engine_pages #(
   assign spill_request_evict = action == ACTION_DECIDE;
   assign spill_request_attach = pt_attach;
   assign spill_request_page = pt_page;
-  assign spill_request_address = page_address(slot_base, pt_attach, pt_page);
+  assign spill_request_address = page_address(base_map, pt_attach, pt_page);
 
   // Issue refills without the page table port
   assign refill_issue = refill_ready & (pass == PASS_RUN) & refill_request_ready;
   assign refill_request_valid = refill_issue;
   assign {refill_request_attach, refill_request_page} = refill_next;
-  assign refill_request_address = page_address(slot_base, refill_next[7:5], refill_next[4:0]);
+  assign refill_request_address = page_address(base_map, refill_next[7:5], refill_next[4:0]);
 
   // Start a victim search when the queued faults outnumber the frames on their way
   assign search_start = (pass == PASS_RUN) & ~search_valid & ~candidate_valid & ~victim_valid
@@ -492,7 +528,7 @@ module tbm_engine_pages #(
       search_valid <= search_start;
       for (int attach = 0; attach < NUM_ATTACH; attach++) begin
         logic [5:0] first;
-        first = first_from(resident[PAGES*attach +: PAGES] & ~held[PAGES*attach +: PAGES], pointer[attach]);
+        first = first_page_from(resident[PAGES*attach +: PAGES] & ~held[PAGES*attach +: PAGES], pointer[attach]);
         search_found[attach] <= first[5] & slot_valid[attach];
         search_page[attach] <= first[4:0];
       end
@@ -537,7 +573,7 @@ module tbm_engine_pages #(
     end else begin
       if (action == ACTION_CONFIRM && resident[candidate]) begin
         pointer[candidate[7:5]] <= candidate[4:0] + 5'd1;
-        if (pt_all_referenced[candidate] && chances != 5'd31) begin
+        if (referenced_map[candidate] && chances != 5'd31) begin
           chances <= chances + 5'd1;
         end else begin
           chances <= '0;
@@ -610,7 +646,7 @@ module tbm_engine_pages #(
           end
         end
         ACTION_CONFIRM: begin
-          if (resident[candidate] && !(pt_all_referenced[candidate] && chances != 5'd31)) begin
+          if (resident[candidate] && !(referenced_map[candidate] && chances != 5'd31)) begin
             evicting <= evicting + 1'b1;
           end
         end
@@ -657,8 +693,8 @@ module tbm_engine_pages #(
   end
 
   // Pick the next zero fill, refill and cancellation a cycle ahead
-  assign zero_pending = fill_pending & ~pt_all_in_memory;
-  assign refill_pending = fill_pending & pt_all_in_memory;
+  assign zero_pending = pending_map & ~in_memory_map;
+  assign refill_pending = pending_map & in_memory_map;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -674,11 +710,11 @@ module tbm_engine_pages #(
       logic [8:0] refill_urgent;
       logic [8:0] refill_first;
       logic [8:0] cancel_first;
-      zero_urgent = first_entry_from(zero_pending & (fill_urgent | held), zero_turn);
+      zero_urgent = first_entry_from(zero_pending & (256'(fill_urgent) | held), zero_turn);
       zero_first = first_entry(zero_pending);
-      refill_urgent = first_entry_from(refill_pending & (fill_urgent | held), refill_turn);
+      refill_urgent = first_entry_from(refill_pending & (256'(fill_urgent) | held), refill_turn);
       refill_first = first_entry(refill_pending);
-      cancel_first = first_entry(fill_pending);
+      cancel_first = first_entry(pending_map);
       zero_next_valid <= zero_first[8];
       zero_next <= zero_urgent[8] ? zero_urgent[7:0] : zero_first[7:0];
       refill_next_valid <= refill_first[8];
@@ -768,9 +804,9 @@ module tbm_engine_pages #(
   assert property (@(posedge clk) disable iff (!rst_n) (free_map & frame_owned) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_FAULT && absent[head_entry] |-> !frame_owned[free_first]);
   assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_ASSIGN && assign_has_frame |-> !frame_owned[assign_frame]);
-  assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_SPILL_DONE |-> pt_all_state[2*{spill_done_attach, spill_done_page} +: 2] == PAGE_SPILLING);
-  assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_DECIDE |-> pt_all_state[2*victim +: 2] == PAGE_SPILLING);
-  assert property (@(posedge clk) disable iff (!rst_n) refill_issue |-> pt_all_state[2*refill_next +: 2] == PAGE_FILLING);
+  assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_SPILL_DONE |-> spilling[{spill_done_attach, spill_done_page}]);
+  assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_DECIDE |-> spilling[victim]);
+  assert property (@(posedge clk) disable iff (!rst_n) refill_issue |-> filling[refill_next]);
   assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'(QUEUE));
   assert property (@(posedge clk) disable iff (!rst_n) mover_fill_done |-> !resident_pending);
 
