@@ -276,6 +276,7 @@ module tbm_engine #(
     .spill_request_page(spill_request_page),
     .spill_request_address(spill_request_address),
     .spill_done_valid(spill_done_valid),
+    .spill_done_slot(spill_done_slot),
     .spill_done_evict(spill_done_evict),
     .spill_done_attach(spill_done_attach),
     .spill_done_page(spill_done_page),
@@ -451,6 +452,6 @@ module tbm_engine #(
   // whole-table view, the last-assignment flag and rlast, which the bursts replace by counting
   logic unused;
   assign unused = ^{pt_read_state, pt_read_dirty, pt_read_in_memory, pt_read_referenced,
-                    assign_last, m_axi_rlast, spill_done_slot};
+                    assign_last, m_axi_rlast};
 
 endmodule

@@ -85,6 +85,7 @@ module tbm_engine_pages #(
   output logic [4:0] spill_request_page,
   output logic [30:0] spill_request_address,
   input  logic spill_done_valid,
+  input  logic [1:0] spill_done_slot,
   input  logic spill_done_evict,
   input  logic [2:0] spill_done_attach,
   input  logic [4:0] spill_done_page,
@@ -287,6 +288,9 @@ module tbm_engine_pages #(
   logic [7:0] candidate;
   logic victim_valid;
   logic [7:0] victim;
+  logic [FRAME_BITS-1:0] victim_frame;
+  logic [FRAME_BITS-1:0] evict_frame [4];
+  logic [FRAME_BITS-1:0] release_frame;
   logic victim_in_request;
   logic victim_clean;
   logic [4:0] chances;
@@ -566,6 +570,7 @@ module tbm_engine_pages #(
     if (!rst_n || pass == PASS_CLEAR) begin
       victim_valid <= 1'b0;
       victim <= '0;
+      victim_frame <= '0;
       chances <= '0;
       for (int attach = 0; attach < NUM_ATTACH; attach++) begin
         pointer[attach] <= '0;
@@ -579,6 +584,7 @@ module tbm_engine_pages #(
           chances <= '0;
           victim_valid <= 1'b1;
           victim <= candidate;
+          victim_frame <= pt_read_frame;
         end
       end
       if (action == ACTION_DECIDE) begin
@@ -586,6 +592,21 @@ module tbm_engine_pages #(
       end
     end
   end
+
+  // Keep the frame of every eviction in its spill slot.
+  // A drop or a write response frees the frame kept here rather than one read from the page table,
+  // which takes the table read out of the response and decision paths.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        evict_frame[slot] <= '0;
+      end
+    end else if (action == ACTION_DECIDE && !victim_clean) begin
+      evict_frame[spill_request_slot] <= victim_frame;
+    end
+  end
+
+  assign release_frame = (action == ACTION_SPILL_DONE) ? evict_frame[spill_done_slot] : victim_frame;
 
   // Keep the fault queue in arrival order
   assign pop = action == ACTION_FAULT;
@@ -626,8 +647,8 @@ module tbm_engine_pages #(
     end else begin
       case (action)
         ACTION_SPILL_DONE: begin
-          free_map[pt_read_frame] <= 1'b1;
-          frame_owned[pt_read_frame] <= 1'b0;
+          free_map[release_frame] <= 1'b1;
+          frame_owned[release_frame] <= 1'b0;
           free_count <= free_count + 1'b1;
           evicting <= evicting - 1'b1;
         end
@@ -639,8 +660,8 @@ module tbm_engine_pages #(
         end
         ACTION_DECIDE: begin
           if (victim_clean) begin
-            free_map[pt_read_frame] <= 1'b1;
-            frame_owned[pt_read_frame] <= 1'b0;
+            free_map[release_frame] <= 1'b1;
+            frame_owned[release_frame] <= 1'b0;
             free_count <= free_count + 1'b1;
             evicting <= evicting - 1'b1;
           end
@@ -806,6 +827,7 @@ module tbm_engine_pages #(
   assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_ASSIGN && assign_has_frame |-> !frame_owned[assign_frame]);
   assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_SPILL_DONE |-> spilling[{spill_done_attach, spill_done_page}]);
   assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_DECIDE |-> spilling[victim]);
+  assert property (@(posedge clk) disable iff (!rst_n) action == ACTION_SPILL_DONE || action == ACTION_DECIDE |-> release_frame == pt_read_frame);
   assert property (@(posedge clk) disable iff (!rst_n) refill_issue |-> filling[refill_next]);
   assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'(QUEUE));
   assert property (@(posedge clk) disable iff (!rst_n) mover_fill_done |-> !resident_pending);
