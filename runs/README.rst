@@ -29,6 +29,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `full_design_route`_         final          -446.4     -31,580  +9.9   0 (a)     0    21,024 synth  engine's next-page ripple
 `signoff_runs`_              final          -434.6     n/a      n/a    0         n/a  21,024 synth  whole sign-off, twice
 `ir_drop_banks`_             final          n/a        n/a      n/a    n/a       n/a  n/a           7.8% and 9.4% at banks 2, 6
+`close_reachable`_           final          -504.2     -11,876  +4.6   0 (a)     0    21,017 synth  ends within reach at -0.1 ps
 ===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -50,6 +51,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _full_design_route: full_design_route.rst
 .. _signoff_runs: signoff_runs.rst
 .. _ir_drop_banks: ir_drop_banks.rst
+.. _close_reachable: close_reachable.rst
 
 (a) No overflow against the full track capacity. Against the capacity less the 25% layer
 adjustment, 1,007 gcell edges were 1,023 tracks over, all with free tracks.
