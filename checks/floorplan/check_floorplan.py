@@ -134,6 +134,7 @@ def check(args):
     # edges facing each other (E below, W above)
     staging = sorted((macro for macro in macros if macro["master"] == "fakeram7_64x256"),
                      key=lambda macro: (macro["x"], macro["y"]))
+    expect(len(staging) == 2, f"{len(staging)} staging SRAMs found, wants 2")
     if len(staging) == 2:
         upright = staging[0]["y"] == staging[1]["y"]
         wanted = ("FN", "N") if upright else ("E", "W")
@@ -141,8 +142,6 @@ def check(args):
             staging = sorted(staging, key=lambda macro: macro["y"])
         for macro, orient in zip(staging, wanted):
             expect(macro["orient"] == orient, f"staging SRAM {macro['name']} is {macro['orient']}, wants {orient}")
-    else:
-        expect(not staging, f"{len(staging)} staging SRAMs found, wants 2")
     bank_order = [bank["x"] for _, bank in sorted(banks)]
     expect(bank_order == sorted(bank_order), "banks run west to east in bank order")
     for pair in range(len(banks) // 2):
