@@ -92,7 +92,11 @@ module tbm_allocator #(
 
   // Check the descriptor
   assign desc_malformed = (desc_op == 2'd3) | (desc_attach > 3'd4) | (desc_log2_samples == 2'd3) | (|desc_data[63:43]);
-  assign desc_repeated = (desc_op != OP_END) & slot_valid[desc_attach];
+  // Attachment numbers above 4 read a cleared slot
+  logic [7:0] slot_valid_view;
+
+  assign slot_valid_view = {3'b000, slot_valid};
+  assign desc_repeated = (desc_op != OP_END) & slot_valid_view[desc_attach];
 
   always_comb begin
     error_code = 3'd0;

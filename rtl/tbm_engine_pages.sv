@@ -175,22 +175,35 @@ module tbm_engine_pages #(
 
   // First set bit at or after start, going round
   function automatic logic [8:0] first_entry_from(input logic [255:0] map, input logic [7:0] start);
-    logic [255:0] upper;
     logic [8:0] upper_first;
     logic [8:0] any_first;
-    for (int entry = 0; entry < 256; entry++) begin
-      upper[entry] = map[entry] & (8'(entry) >= start);
-    end
-    upper_first = first_entry(upper);
+    upper_first = first_entry(map & ({256{1'b1}} << start));
     any_first = first_entry(map);
     return upper_first[8] ? upper_first : any_first;
   endfunction
 
+  // First set page of a map, as a balanced tree of 2:1 choices
+  function automatic logic [5:0] first_page(input logic [PAGES-1:0] map);
+    logic [PAGES-1:0] found;
+    logic [PAGES-1:0][4:0] index;
+    found = map;
+    index = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int node = 0; node < (16 >> level); node++) begin
+        index[node] = found[2*node] ? index[2*node] : (index[2*node+1] | 5'(1 << level));
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
   // First set page of an attachment at or after start, going round
   function automatic logic [5:0] first_page_from(input logic [PAGES-1:0] map, input logic [4:0] start);
-    logic [8:0] first;
-    first = first_entry_from(256'(map), 8'(start));
-    return {first[8], 5'(first[7:0])};
+    logic [5:0] upper_first;
+    logic [5:0] any_first;
+    upper_first = first_page(map & ({PAGES{1'b1}} << start));
+    any_first = first_page(map);
+    return upper_first[5] ? upper_first : any_first;
   endfunction
 
   // Decode the page states

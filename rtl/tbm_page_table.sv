@@ -144,16 +144,23 @@ module tbm_page_table #(
   end
 
   // Read for the engine
-  logic [7:0] access_index;
-  logic access_in_range;
-
-  assign access_index = {access_attach, access_page};
-  assign access_in_range = access_attach < 3'(NUM_ATTACH);
-
-  assign read_state = access_in_range ? state[access_index] : PAGE_ABSENT;
-  assign read_frame = access_in_range ? frame[access_index] : '0;
-  assign read_dirty = access_in_range & dirty[access_index];
-  assign read_in_memory = access_in_range & in_memory[access_index];
-  assign read_referenced = access_in_range & referenced[access_index];
+  // Each attachment's row is read at a constant offset, so that every index
+  // lies inside the table; attachment numbers 5 to 7 read an absent page.
+  always_comb begin
+    read_state = PAGE_ABSENT;
+    read_frame = '0;
+    read_dirty = 1'b0;
+    read_in_memory = 1'b0;
+    read_referenced = 1'b0;
+    for (int attach = 0; attach < NUM_ATTACH; attach++) begin
+      if (access_attach == 3'(attach)) begin
+        read_state = state[attach * PAGES + int'(access_page)];
+        read_frame = frame[attach * PAGES + int'(access_page)];
+        read_dirty = dirty[attach * PAGES + int'(access_page)];
+        read_in_memory = in_memory[attach * PAGES + int'(access_page)];
+        read_referenced = referenced[attach * PAGES + int'(access_page)];
+      end
+    end
+  end
 
 endmodule
