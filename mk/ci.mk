@@ -2,17 +2,27 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/tbm.toml
-CI_STEPS ?= signoff-function bank-map-test reset-x-check platform synth floorplan scan place floorplan-check early-signoff equiv
+CI_FUNCTION_STEPS ?= signoff-function bank-map-test reset-x-check
+CI_FLOW_STEPS ?= platform synth floorplan scan place floorplan-check early-signoff equiv
 
 .PHONY: ci signoff-function lock
 
+# Run the function checks beside the flow, which takes eight threads, and
+# count both
 ci:
-	@bash checks/run_steps.sh $(CI_STEPS)
+	@mkdir -p $(BUILD)
+	@bash checks/run_steps.sh $(CI_FUNCTION_STEPS) > $(BUILD)/ci_function.log 2>&1 & \
+	function_pid=$$!; \
+	bash checks/run_steps.sh $(CI_FLOW_STEPS) | tee $(BUILD)/ci_flow.log; \
+	wait $$function_pid; \
+	echo "=== function checks"; \
+	cat $(BUILD)/ci_function.log; \
+	python3 checks/sum_steps.py $(BUILD)/ci_function.log $(BUILD)/ci_flow.log
 
 # Check the copies of the locked limits
 lock:
 	$(SIGNOFF) lock
 
-# Run the bench and its design checks through the sign-off command
+# Run the bench, its coverage and mutants through the sign-off command
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function
