@@ -8,36 +8,53 @@ Wide registers that load on an enable (request write data, read registers, respo
 Attachments, pages and banks
 ----------------------------
 
-A pixel request names attachment ``a`` (0 to 4), ``sample`` and ``quad = {y[3:0], x[3:0]}``. Its page is ``p = {sample[1:0], y[3:1]}`` and its quad within the page is ``{y[0], x[3:0]}``. With eight banks the quad lives in bank ``(x + 2y + 2 sample + a) mod 8`` at word ``frame * 4 + {y[0], x[3]}``. The maps for six and ten banks are given in `Bank maps <bank_map.rst>`_. An access is legal when a pass is open, ``slot_valid[a]`` is set and ``sample < 2**slot_log2_samples[a]``.
+A pixel request names attachment ``a`` (0 to 4), ``sample`` and ``quad = {y[3:0], x[3:0]}``. Its page is ``p = {sample[1:0], y[3:1]}`` and its quad within the page is ``{y[0], x[3:0]}``. With eight banks the quad lives in bank ``(x + 2y + 2 sample + a) mod 8`` at word ``frame * 4 + {y[0], x[3]}``. The maps for six and ten banks are given in `Bank maps <bank_map.rst>`_. An access is legal when ``slot_valid[a]`` is set and ``sample < 2**slot_log2_samples[a]``. The allocator sets the slots before the ports open and clears them at ``desc_done``.
 
 Page table entries hold ``state`` (``PAGE_ABSENT``, ``PAGE_FILLING``, ``PAGE_RESIDENT``, ``PAGE_SPILLING``), ``frame``, ``dirty``, ``in_memory`` and ``referenced``. ``dirty`` means the pool copy was written since the page was filled. ``in_memory`` means memory at ``base + p * 512`` holds the page's contents as of its last fill or spill. All entries reset to ``PAGE_ABSENT`` with every bit clear.
 
 Pixel port and page table
 -------------------------
 
-The port has a two-entry skid buffer whose head is the translate stage, a request register and a response register. ``req_ready`` is a register output ANDed with ``ports_open`` (itself a register) and with ``rst_n``.
+The port has a two-entry skid buffer whose head is the translate stage, a request register and a response register. ``req_ready`` is a register output ANDed with ``ports_open`` (itself a register) and with ``rst_n``, and ``rsp_valid`` is the response register's valid bit ANDed with ``rst_n``.
 
-In the translate cycle the port drives ``lookup_attach`` and ``lookup_page`` from the head entry and reads ``lookup_state`` and ``lookup_frame`` in the same cycle (the page table read is combinational from flops). The head moves into the request register at the next edge when the request register is empty or is granted in this cycle, and when:
+A request's attachment and page are decoded when it enters the skid buffer. In the translate cycle the port drives the head entry's one-hot ``lookup_attach_select[4:0]`` and ``lookup_page_select[31:0]``, and reads ``lookup_state`` and ``lookup_frame`` in the same cycle. The page table read is an AND-OR over its flops, and attachments 5 to 7 select no row, so they read as ``PAGE_ABSENT``. The head moves into the request register at the next edge when the request register is empty or is granted in this cycle, and when:
 
-* the access is illegal (it then carries no bank select, a read returns zero with the normal latency and a write is dropped; ``illegal_access`` pulses), or
+* the access is illegal (it then carries no bank select, a read returns zero with the normal latency and a write is dropped), or
 * the page is ``PAGE_RESIDENT``.
 
 A page in ``PAGE_FILLING`` or ``PAGE_SPILLING`` stalls the head. A page in ``PAGE_ABSENT`` stalls the head and holds ``fault_valid`` with ``fault_attach`` and ``fault_page`` until the page is no longer absent. ``stalled`` is high in every cycle in which the head is held by a page state.
 
-When the head moves, ``set_valid`` pulses with ``set_attach`` and ``set_page``. The page table sets ``referenced`` and, when ``set_dirty`` (a write) is high, ``dirty``. The four set ports act after any write from the engine port in the same cycle, so a set is never lost.
+The page-table bits are set from the request register, one edge after the access leaves translate. In the first cycle of an access in the request register, ``set_valid`` is high with ``set_attach``, ``set_page`` and ``set_dirty`` (a write), and the page table sets ``referenced`` and, for a write, ``dirty`` at the next edge. The access is still held in the request register in that cycle, so the engine's wait after ``PAGE_SPILLING`` covers it. The four set ports act after any write from the engine port in the same cycle, so a set is never lost. Setting the bits one edge late keeps the page table's set logic off the translate path.
 
-``hold_valid[2:0]``, ``hold_attach`` and ``hold_page`` list the skid entries (bits 0 and 1, bit 0 the head) and the request register (bit 2). The engine never chooses a held page as a victim, and after writing ``PAGE_SPILLING`` it waits only for the request registers (bit 2 of every port), starting in the next cycle.
+``illegal_access`` is high for the one cycle in which an illegal access sits in the request register. That access then enters a two-stage delay to the response register instead of waiting for a grant.
 
-The request register drives ``bank_req_valid``, a one-hot ``bank_req_select``, ``bank_req_write``, ``bank_req_word`` and ``bank_req_wdata`` to every bank. ``bank_grant[b]`` from bank ``b`` means that the bank's SRAM samples the request at the next edge. The request register then empties or reloads. An illegal access empties the request register without a grant and enters a two-stage delay to the response register.
+``hold_valid[2:0]``, ``hold_attach`` and ``hold_page`` list the skid entries (bits 0 and 1, bit 0 the head) and the request register (bit 2). The engine registers all twelve hold flags, so the victim search and the fill order see them one cycle late, and a page is not eligible as a victim when a port held it in the cycle before the search. After writing ``PAGE_SPILLING`` the engine waits only for the request registers (bit 2 of every port, taken directly), starting in the next cycle. Decision P5 of `Spill and refill protocol models <protocol.rst>`_ gives the argument why the one-cycle lag is safe.
+
+The request register drives ``bank_req_valid``, a one-hot ``bank_req_select``, ``bank_req_write``, ``bank_req_word`` and ``bank_req_wdata`` to every bank. ``bank_grant[b]`` from bank ``b`` means that the bank's SRAM samples the request at the next edge. The request register then empties or reloads.
 
 ``idle`` is high when the skid buffer, the request register, the delay stages and all reads in flight are empty.
+
+Port status chain
+~~~~~~~~~~~~~~~~~
+
+The four ports pass their status along the row of ports, port 0 first, with the inputs of port 0 tied to the neutral values.
+
+=============================  =========================================================  ==================================
+Chain                          Port term                                                  Port 3 output drives
+=============================  =========================================================  ==================================
+``all_idle_in``, ``_out``      AND with ``idle``                                          allocator ``ports_idle``
+``any_stalled_in``, ``_out``   OR with ``stalled`` delayed by one register                ring ``stall_event``
+``any_illegal_in``, ``_out``   OR with the illegal access in the request register         ring ``illegal_access_event``
+=============================  =========================================================  ==================================
+
+The stall term is registered because ``stalled`` comes at the end of the translate path, so ``stall_count`` counts every stalled cycle one cycle late.
 
 Bank channel
 ------------
 
 The bank's arbiter grants one of five requesters each cycle: ports 0 to 3 and the engine, round robin, starting after the last winner. ``cfg_engine_weight`` (0 to 3) lets the engine win at once when it has waited ``4 - cfg_engine_weight`` cycles or more. The winner's request drives the SRAM pins in the grant cycle (``ce``, ``we``, ``addr``, ``wdata``). A read loads the bank's read register at the edge after the SRAM access, together with its destination (one of six return chains). Every bank has one read register and no other stage on the return side, so every bank-to-port path has the same latency.
 
-The return network has six chains of ``valid`` and 128 bits: one per port and the engine's low and high halves. A bank ORs its read register into the chain of its destination. For port ``p`` the chain runs from bank 0 east to bank ``2p + 1`` (``return_west``) and from the last bank west to bank ``2p + 2`` (``return_east``). The engine's two chains end at the middle of the row in the same way. The port ORs its two ends into the response register.
+The return network has six chains of ``valid`` and 128 bits: one per port and the engine's low and high halves. A bank ORs its read register into the chain of its destination. For port ``p`` the chain runs from bank 0 east to bank ``2p + 1`` (``return_west``) and from the last bank west to bank ``2p + 2`` (``return_east``), and the port ORs its two ends into the response register. The engine has one input for each half, so its two chains are joined inside the bank. They split at bank ``NUM_BANKS / 2 - 1``, and that bank receives the east parts on ``engine_join_valid[1:0]`` and ``engine_join_data[255:0]`` (low half in bits 127:0) and ORs them into its own outputs. Every other bank has these inputs tied to zero. The split banks for every bank count are listed in `Bank maps <bank_map.rst>`_.
 
 Read timing, from the acceptance edge 0:
 
@@ -71,6 +88,15 @@ Ring segment and main copy
 
 The segment is a chain of capture-update cells on ``ring_clk``, with ``ring_si`` at the cell farthest from ``ring_so``. At every rising edge of ``ring_clk`` the shift stage loads its capture value when ``ring_capture`` is high, else its neighbour's shift stage when ``ring_shift`` is high, else holds. The update stage of a configuration field loads the shift stage when ``ring_update`` is high and takes its reset value while ``ring_rst_n`` is low. Status fields have no update stage and capture a main-domain snapshot.
 
-An update flips a toggle in the ring domain. The main side synchronizes it and, on a change, loads every configuration field from the update stage, takes the status snapshot and applies ``error_clear``. While either reset is asserted, and for the synchronizer delay after it, the main side follows the toggle without loading. The ring side also flips the toggle once after it sees the main reset released (synchronized into ``ring_clk``), so that the main copy always returns to the update stage's values after ``rst_n`` and an update made during ``rst_n`` is not lost.
+An update flips a toggle in the ring domain. The main side synchronizes it (``u_toggle_sync``) and, on a change, loads every configuration field from the update stage, takes the status snapshot and applies ``error_clear``. While either reset is asserted, and for the synchronizer delay after it, the main side follows the toggle without loading. The ring side also flips the toggle once after it sees the main reset released, so that the main copy returns to the update stage's values after ``rst_n`` and an update made during ``rst_n`` is not lost. That extra flip clears the update stage's ``error_clear`` bit, unless an update comes in the same cycle, so the reload does not clear the error status again.
+
+Each domain sees the other's reset through a reset synchronizer, because a plain two-stage synchronizer would miss an ``rst_n`` pulse shorter than one ``ring_clk`` period.
+
+==============================  ============  ==============  =================================================
+Instance                        Clock         Cleared by      Output
+==============================  ============  ==============  =================================================
+``u_ring.u_main_release_sync``  ``ring_clk``  ``rst_n``       main reset released, starts the extra toggle flip
+``u_ring.u_ring_release_sync``  ``clk``       ``ring_rst_n``  ring reset released, holds off the main-side load
+==============================  ============  ==============  =================================================
 
 The fields, their bits and reset values, the layout of ``error_status`` and the descriptor error codes are listed in `Interfaces <interface.rst>`_.
