@@ -29,7 +29,7 @@ Signal          Direction  Width  Description
 ``scan_out``    out        8      chain outputs
 ==============  =========  =====  ==================================================================
 
-Hold ``rst_n`` low for at least four ``clk`` cycles and ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the clock running, because the registers behind the synchronizers reset at clock edges. Every ready, valid and done output falls in the cycle in which its domain's reset is asserted and stays low until the reset has been released through the synchronizer. Registered data outputs and ``desc_error`` clear at the first edge in reset.
+Hold ``rst_n`` low for at least four ``clk`` cycles and ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the clock running, because the registers behind the synchronizers reset at clock edges. Every ready and valid output falls in the cycle in which its domain's reset is asserted and stays low until the reset has been released through the synchronizer. ``desc_done``, ``desc_error`` and the registered data outputs clear at the first ``clk`` edge in reset.
 
 Pixel ports
 -----------
@@ -184,7 +184,7 @@ Signal                 Direction  Width  Value or use
 ``m_axi_rresp``        in         2      SLVERR and DECERR are recorded
 ``m_axi_rlast``        in         1      not used
 ``m_axi_rvalid``       in         1
-``m_axi_rready``       out        1      may be low in any cycle
+``m_axi_rready``       out        1      high whenever ``rst_n`` is released
 =====================  =========  =====  ====================================================================
 
 The port has no ``wstrb``, ``lock``, ``region`` or user signals. Every byte of a write is written. A burst is 512 bytes on a 512-byte boundary, so it never crosses a 4 KB boundary.
@@ -223,7 +223,7 @@ Signal             Direction  Description
 ``ring_so``        out        serial output, the shift stage of bit 0
 =================  =========  ===================================================================
 
-The segment is 103 bits long. At each rising edge of ``ring_clk`` a shift stage loads its capture value when ``ring_capture`` is high, else its neighbour toward ``ring_si`` when ``ring_shift`` is high, and otherwise holds. A configuration field captures its own update stage, and a status field captures the snapshot described below. Shift stages have no reset, so you can shift at any time. To program the segment, you shift in 103 bits, bit 0 first, and then update.
+The segment is 103 bits long. At each rising edge of ``ring_clk`` a shift stage loads its capture value when ``ring_capture`` is high, else its neighbour toward ``ring_si`` when ``ring_shift`` is high, and otherwise holds. A configuration field captures its own update stage, and a status field captures the snapshot described below. Shift stages have no reset, so you can shift at any time, and a word shifted in while ``ring_rst_n`` is asserted is kept. For the same reason ``ring_so`` is unknown after power-up until the first capture, or until a bit shifted in at ``ring_si`` reaches it. To program the segment, you shift in 103 bits, bit 0 first, and then update.
 
 =======  ==================  ======  ========  ==================================================
 Bits     Field               Kind    Reset     Use
@@ -235,11 +235,11 @@ Bits     Field               Kind    Reset     Use
 12:9     ``axi_cache``       cfg     0011      ``awcache`` and ``arcache``
 15:13    ``axi_prot``        cfg     000       ``awprot`` and ``arprot``
 19:16    ``axi_qos``         cfg     0000      ``awqos`` and ``arqos``
-20       ``error_clear``     cfg     0         an update with 1 clears the error flags
+20       ``error_clear``     cfg     0         an update with 1 clears every field of ``error_status``
 38:21    ``error_status``    status  0         see the next table
 54:39    ``spill_count``     status  0         write bursts issued since ``rst_n``, pass-end stores included
 70:55    ``refill_count``    status  0         read bursts issued since ``rst_n``
-102:71   ``stall_count``     status  0         cycles in which any port stalled on a page state
+102:71   ``stall_count``     status  0         cycles in which any port stalled on a page state, counted one cycle late
 =======  ==================  ======  ========  ==================================================
 
 A burst counts as issued at its address transfer. The counters saturate and are cleared only by ``rst_n``.
@@ -270,7 +270,7 @@ Ring resets
 
 ``ring_rst_n`` alone returns the update stages to their reset values. The configuration in force on ``clk`` and all traffic are unchanged. An update while ``ring_rst_n`` is asserted is ignored, and the ring master must wait after ``ring_rst_n`` rises before its first update, as the integration notes require.
 
-``rst_n`` alone returns the configuration in force on ``clk`` to the reset values and clears the status. The ring segment keeps its contents. When the ring side sees ``rst_n`` released, it flips the toggle once more, so the ``clk`` side reloads the update stages. The programmed values are back in force at most three ``ring_clk`` cycles and four ``clk`` cycles (about 34 ns) after ``rst_n`` rises, and an update made while ``rst_n`` was asserted takes effect then.
+``rst_n`` alone returns the configuration in force on ``clk`` to the reset values and clears the status. The ring segment keeps its contents. When the ring side sees ``rst_n`` released, it flips the toggle once more, so the ``clk`` side reloads the update stages. The ring side sees even an ``rst_n`` pulse shorter than one ``ring_clk`` period, because it takes ``rst_n`` through a reset synchronizer. The programmed values are back in force at most three ``ring_clk`` cycles plus five ``clk`` cycles (about 34.7 ns) after ``rst_n`` rises, and an update made while ``rst_n`` was asserted takes effect then. The extra toggle flip also clears ``error_clear`` in the update stage, so the reload clears no error, and a later capture reads bit 20 as 0.
 
 Where requests meet
 -------------------
