@@ -50,7 +50,7 @@ Instance                              Module                  Job
 ``u_main_reset``, ``u_ring_reset``    ``tbm_reset_sync``      reset synchronizers of the two domains
 ====================================  ======================  ======================================================
 
-The pool macro of bank N is ``gen_bank[N].u_bank.u_sram.u_macro``, and the staging macros are ``u_spill_buffer.u_macro`` and ``u_refill_buffer.u_macro``. The top module ``tbm`` holds instances and wiring only.
+Inside them, each bank holds its arbiter (``tbm_arbiter``) and pool SRAM wrapper (``tbm_pool_sram``), the engine holds ``tbm_engine_pages``, ``tbm_engine_mover``, ``tbm_axi_write`` and ``tbm_axi_read``, and the ring holds ``tbm_status``, the toggle synchronizer (``tbm_sync``) and two reset synchronizers. The pool macro of bank N is ``gen_bank[N].u_bank.u_sram.u_macro``, and the staging macros are ``u_spill_buffer.u_macro`` and ``u_refill_buffer.u_macro``. The top module ``tbm`` holds instances and wiring only.
 
 Pool, pages and memories
 ------------------------
@@ -68,7 +68,20 @@ Pool bank                  ``fakeram_256x128``  8      16.72 x 84.0  256 words o
 Spill and refill buffers   ``fakeram7_64x256``  2      33.25 x 46.8  64 entries of 256 bits, four slots of 16 beats
 =========================  ===================  =====  ============  ================================================
 
-You can build the block with ``NUM_BANKS`` from 6 to 10. The pool then has ``8 * NUM_BANKS`` frames, 4 KB a bank. Everything below is drawn for eight banks.
+You can build the block with ``NUM_BANKS`` from 6 to 10. The pool then has ``8 * NUM_BANKS`` frames, 4 KB a bank. The block is built with eight banks, and everything below is drawn for eight.
+
+=====  ======================  ======
+Banks  Engine                  Cells
+=====  ======================  ======
+6      first version           50,301
+8      first version           51,641
+10     first version           55,455
+8      timing reworked         49,999
+=====  ======================  ======
+
+The first three counts are recorded in `Cell count by bank count, full RTL <../runs/synth_bank_count_full.rst>`_. The last is the synthesis of the current RTL, in which the engine registers the ports' hold flags and chooses pages by balanced trees.
+
+Eight banks are kept for three reasons. Their count is within the estimate's accuracy of the 50,000 cells in the requirements. Ten banks do not fit the 48% outline, because the centre region would be only 54.8 µm wide, less than either arrangement of the staging SRAMs needs. Eight banks also give the ten macros and 32 KB that the requirements call for, where six would cost a quarter of the pool and break the skew properties for two quads of every page.
 
 The pool macro writes at the clock edge when ``ce_in`` and ``we_in`` are high, and its read data is valid only in the cycle after an access. The kit's simulation model ORs a write into the old word, and the staging macro ships no model, so simulations use models of the project's own under ``sim/``. The staging macro has no write mask, so a staging entry is always written whole.
 
@@ -108,7 +121,7 @@ State or bit         Meaning
 ``referenced``       a pixel access left translate since the engine last cleared the bit
 ===================  ==================================================================
 
-A pixel access leaves translate only for a ``PAGE_RESIDENT`` page. It stalls in translate on ``PAGE_FILLING`` and ``PAGE_SPILLING``, and on ``PAGE_ABSENT`` it stalls and raises a fault. A write sets ``dirty`` as it leaves translate. The page table has a set port for each pixel port, so four writes to four pages in one cycle set four bits.
+A pixel access leaves translate only for a ``PAGE_RESIDENT`` page. It stalls in translate on ``PAGE_FILLING`` and ``PAGE_SPILLING``, and on ``PAGE_ABSENT`` it stalls and raises a fault. A write sets ``dirty`` from the port's request register, one edge after it leaves translate, while it is still held there. The page table has a set port for each pixel port, so four writes to four pages in one cycle set four bits.
 
 The engine queues faults and serves them in order. For each it takes a frame, from the free list while frames remain and otherwise from a victim, writes ``PAGE_FILLING`` and fills the frame, by a refill from memory when ``in_memory`` is set and by a zero fill otherwise. The page becomes ``PAGE_RESIDENT`` when the last word is written.
 
@@ -118,7 +131,7 @@ The engine keeps these rules:
 2. A refill of a page is issued only after every earlier spill of that page has its write response. Rule 1 already gives this, because a spilling page cannot fault.
 3. Pixel accesses to a page in ``PAGE_FILLING`` or ``PAGE_SPILLING`` stall.
 4. Every victim, clean or dirty, first goes to ``PAGE_SPILLING``. From the next cycle on, the engine waits only for accesses to the victim that have already left translate, which are those in the ports' request registers. Accesses in a skid buffer or translate stage stay stalled and look the page up again later. When no request register holds the victim, the engine reads ``dirty`` and ``in_memory``. It drops the page when it is clean and has a current memory copy, and copies it out otherwise.
-5. A victim is a ``PAGE_RESIDENT`` page of the lowest-priority attachment that has an eligible one, chosen round robin within the attachment with a second chance for pages whose ``referenced`` bit is set. A page held anywhere in a port (skid buffer, translate stage or request register) is not eligible. Neither is a page of a pending fault, or a page that the engine filled for a fault whose access has not yet been granted.
+5. A victim is a ``PAGE_RESIDENT`` page of the lowest-priority attachment that has an eligible one, the higher attachment number on a tie, chosen round robin within the attachment with a second chance for pages whose ``referenced`` bit is set. A page that a port held (in a skid buffer, translate stage or request register) in the cycle before the search is not eligible, because the engine registers the ports' hold flags. Neither is a page of a pending fault, or a page that the engine filled for a fault whose access has not yet been granted, which its port holds until the grant. Decision P5 in `Spill and refill protocol models <protocol.rst>`_ shows why the one-cycle lag is safe: the wait of rule 4 catches an access that the registered flags miss.
 6. An ``SLVERR`` or ``DECERR`` response is recorded in the error status and raises ``desc_error``. The transfer then completes as if it had succeeded, so no page waits forever. A response whose ID has no transfer outstanding is accepted, ignored and recorded in the same way.
 
 Rule 4 closes two hazards. A write that has left translate is granted and lands in the frame before the engine reads it, so it is never lost, and every such write has set ``dirty`` before the engine looks. An access still in front of translate cannot deadlock with the engine, because the engine does not wait for it.
@@ -130,7 +143,7 @@ Pass begin and end
 
 The allocator keeps one slot per attachment number and collects attach descriptors (``op`` 0) until ``op`` 1, which attaches one more and begins the pass. It then walks the attachments in priority order, ties broken by attachment number, and assigns every page of the pass. Frames are handed out from frame 0 upward while they last. Pages that get a frame start in ``PAGE_FILLING`` and are zero-filled, or refilled when the attachment's ``load`` bit is set. The rest stay ``PAGE_ABSENT`` and count as spilled. Each page's ``in_memory`` bit starts equal to ``load``. The pixel ports open in the cycle after the last assignment.
 
-``op`` 2 closes the ports at the edge that accepts it. The end of the pass then runs in this order:
+``op`` 2 closes the ports at the edge that accepts it. Requests taken at or before that edge belong to the closing pass, and ``pxN_req_ready`` is low from the next cycle until the next pass opens. The end of the pass then runs in this order:
 
 1. The allocator waits until every port is idle, with no request held and no read in flight.
 2. The engine cancels fills and refills not yet issued. A page whose fill is cancelled returns to ``PAGE_ABSENT`` with its frame released and ``in_memory`` unchanged.
@@ -143,7 +156,7 @@ Step 4 makes the memory image independent of pool pressure, because pages that n
 Resets
 ------
 
-Each clock domain has its own reset, asserted asynchronously and released through a reset synchronizer. ASAP7 scan flops have no asynchronous reset, so every register takes a synchronous reset from its domain's synchronizer output. That output asserts at once, and every ready, valid and done output is ANDed with it, so these outputs fall in the cycle in which the reset is asserted. No port accepts a transfer while the logic behind it is in reset.
+Each clock domain has its own reset, asserted asynchronously and released through a reset synchronizer. ASAP7 scan flops have no asynchronous reset, so every register takes a synchronous reset from its domain's synchronizer output. That output asserts at once, and every ready and valid output is ANDed with it, so these outputs fall in the cycle in which the reset is asserted. ``desc_done`` and ``desc_error`` are plain registers and clear at the first edge in reset. No port accepts a transfer while the logic behind it is in reset.
 
 ====================  ===========================================================  ==========================================================
 Reset                 What is reset                                                What continues
@@ -163,7 +176,7 @@ Configuration arrives on a daisy-chained register ring. The segment in this bloc
 
 The ``clk`` domain keeps a copy of the update stages and uses only that copy. An update flips a toggle in the ring domain. The main side synchronizes the toggle and, on a change, loads every field at once, applies ``error_clear`` and takes a snapshot of the status fields, which the next capture shifts out. The ring never samples changing data, because the snapshot changes only on an update.
 
-Resets must not look like updates. While either reset is asserted, and for the synchronizer delay after it, the main side follows the toggle without loading. To bring programmed values back after ``rst_n`` alone, the ring side flips the toggle once more when it sees ``rst_n`` released (synchronized into ``ring_clk``). The main copy then reloads the update stages, so an update made during ``rst_n`` takes effect and is not lost.
+Resets must not look like updates. While either reset is asserted, and for the synchronizer delay after it, the main side follows the toggle without loading. To bring programmed values back after ``rst_n`` alone, the ring side flips the toggle once more when it sees ``rst_n`` released. It takes ``rst_n`` through a reset synchronizer on ``ring_clk``, so that even a pulse shorter than one ``ring_clk`` period is seen, and the main side takes ``ring_rst_n`` through one on ``clk`` in the same way. The main copy then reloads the update stages, so an update made during ``rst_n`` takes effect and is not lost.
 
 Protocol models
 ---------------
@@ -176,118 +189,148 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The core is sized at 48% utilization, counting cells and macros over the core area, in a 2:1 outline.
+The core is sized at 48% utilization, counting cells and macros over the core area, in a 2:1 outline. The figures below are those of the full design's first route, recorded in `Full design to GDS <../runs/full_design_route.rst>`_. Coordinates in this section are from the die's lower-left corner, and the core starts 2.16 µm in from each die edge.
 
-=============================================  ===============
-Quantity                                       Value
-=============================================  ===============
-Cells (estimate until trial synthesis)         about 8,000 µm²
-Macros (8 x 16.72 x 84.0 + 2 x 33.25 x 46.8)   14,348 µm²
-Core area ((8,000 + 14,348) / 0.48)            46,560 µm²
-Height (square root of half the area)          152.6 µm
-Core, rounded to sites and rows                305.10 x 152.55 µm (5,650 sites, 565 rows)
-=============================================  ===============
+================================================  ====================================================
+Quantity                                          Value
+================================================  ====================================================
+Cells, from synthesis at eight banks              6,981.7 µm²
+Macros (8 x 16.72 x 84.0 + 2 x 33.25 x 46.8)      14,348.0 µm²
+Core area ((6,981.7 + 14,348.0) / 0.48)           44,437 µm²
+Height (square root of half the area, in rows)    552 rows of 0.27 µm, 149.04 µm
+Core                                              298.08 x 149.04 µm
+Die (core and a 2.16 µm margin)                   302.40 x 153.36 µm
+================================================  ====================================================
 
-The outline is fixed at RTL freeze from the synthesis of that time. The bank row needs 292 µm of width, so the floorplan holds as drawn while synthesis gives at least about 6,100 µm² of cells. At that size the west strip is gone and the north band is about 38 µm high. A larger synthesis widens the west strip and raises the north band.
+Across the width, the bank row takes a 4 µm west strip, a 2 µm margin and four bank pairs of 51.44 µm each with their halos, 211.76 µm in all. That leaves a centre region of 86.32 µm. Upright, the two staging SRAMs need 2 x 33.25 µm, four 2 µm halos and at least 10 µm of engine channel, 84.5 µm in all. The outline therefore holds as built while the core is at least 296.3 µm wide, which at 48% means at least about 6,720 µm² of cells. Below that the flow turns and stacks the staging SRAMs, which the router cannot reach (see below), so the outline fixed at RTL freeze must not come out narrower.
+
+Changes from the first floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first floorplan was drawn from an estimate of 8,000 µm² of cells, before any synthesis.
+
+======================  ============================  ============================  ==============================================================
+Item                    First floorplan               As built                      Reason
+======================  ============================  ============================  ==============================================================
+Core                    305.10 x 152.55 µm            298.08 x 149.04 µm            sized from the synthesized cell area
+West strip              13.1 µm                       4 µm                          its pins sit on the die edge, so the width went to the centre region
+Centre region           70.24 µm                      86.32 µm                      room for upright staging SRAMs
+Staging SRAMs           turned ``W``, stacked         upright, side by side         turned, 521 SRAM pins had no router access
+Ports                   above their quarter           placed freely                 guiding them cost 780 ps on the grant paths in trial placement
+======================  ============================  ============================  ==============================================================
+
+The turned arrangement put the staging SRAMs' M4 pins on a horizontal edge, off the M4 tracks, and a trial route found no access point for 521 of them (`Full design to GDS <../runs/full_design_route.rst>`_). The port guides were tried on the crossbar, where they pulled each port's select away from the far banks' muxes (`Region guides at placement <../runs/place_region_guides.rst>`_).
 
 Bands
 ~~~~~
 
-=============  ================  ==========  ===============================================================
-Band           y (µm)            Height      Contents
-=============  ================  ==========  ===============================================================
-South strip    0 to 20.0         20.0 µm     AXI4 registers, the engine's bank-side data path
-Bank band      20.0 to 108.0     88.0 µm     pool banks and staging SRAMs (84 µm) with 2 µm halos
-North band     108.0 to 152.55   44.55 µm    ports above their quarter of the bank row, page table in the
-                                             middle, allocator at the west end
-West strip     x 0 to 13.1       full        clock entry, descriptor, ring and scan pins, ring segment
-=============  ================  ==========  ===============================================================
+=============  ======================  ==========  ===============================================================
+Band           Extent (µm)             Size        Contents
+=============  ======================  ==========  ===============================================================
+South strip    y 2.16 to 22.16         20.0 µm     AXI4 registers, the engine's bank-side data path
+Bank band      y 22.16 to 106.16       84.0 µm     pool banks and staging SRAMs, their 2 µm halos reaching into the
+                                                   bands beside
+North band     y 106.16 to 151.20      45.04 µm    ports, page table, allocator
+West strip     x 2.16 to 6.16          4.0 µm      west pins on the die edge
+=============  ======================  ==========  ===============================================================
 
-The bank band is the macro height plus halos. The south strip's height comes from its wiring, because the engine's 277-wire bus to the four channels takes 41% of its M4 and M6 tracks. Its cells (about 660 AXI flops and the engine's bank-side path, roughly 800 µm²) fill only a small part of it. The north band takes the rest of the height.
+Only the bank channels are fenced, each to its own pair's arbiters, muxes and read registers. The ports, page table, allocator, engine and ring are placed freely, and the placer puts them by their connections. The south strip's height comes from its wiring, because the engine's 277-wire bus to the four channels needs its M4 and M6 tracks.
 
 Bank row
 ~~~~~~~~
 
-Banks come in mirrored pairs, each facing a shared channel of 14 µm that holds both banks' arbiters, muxes and read registers. The west bank of a pair is turned ``FN`` and the east one ``N``, so both pin edges face the channel, with address and control at the top next to the north band and ``rd_out`` at the bottom. Arbiters and muxes sit at the top of the channel, read registers and merge gates at the bottom. Two pairs lie west and two east of a centre region of 70.24 µm.
+Banks come in mirrored pairs, each facing a shared channel of 14 µm that holds both banks' arbiters, muxes and read registers. The west bank of a pair is turned ``FN`` and the east one ``N``, so both pin edges face the channel, with address and control at the top next to the north band and ``rd_out`` at the bottom. Arbiters and muxes sit at the top of the channel, read registers and merge gates at the bottom. Two pairs lie west and two east of the centre region, and the east bank of pair 3 ends on the core's east edge. Every macro's lower edge is at y 22.16.
 
-=========  ===========================  ==================  ==============================
-Pair       West bank (``FN``)           Channel (x, µm)     East bank (``N``)
-=========  ===========================  ==================  ==============================
-0          bank 0 at x 15.10            33.82 to 47.82      bank 1 at x 49.82
-1          bank 2 at x 70.54            89.26 to 103.26     bank 3 at x 105.26
-centre     x 123.98 to 194.22           none                staging SRAMs and engine
-2          bank 4 at x 196.22           214.94 to 228.94    bank 5 at x 230.94
-3          bank 6 at x 251.66           270.38 to 284.38    bank 7 at x 286.38
-=========  ===========================  ==================  ==============================
+=========  ===========================  ===================  ==============================
+Pair       West bank (``FN``)           Channel (x, µm)      East bank (``N``)
+=========  ===========================  ===================  ==============================
+0          bank 0 at x 8.16             24.88 to 38.88       bank 1 at x 38.88
+1          bank 2 at x 59.60            76.32 to 90.32       bank 3 at x 90.32
+centre     x 111.04 to 197.36           146.29 to 162.11     staging SRAMs and engine
+2          bank 4 at x 201.36           218.08 to 232.08     bank 5 at x 232.08
+3          bank 6 at x 252.80           269.52 to 283.52     bank 7 at x 283.52
+=========  ===========================  ===================  ==============================
 
-Each bank's lower-left corner is at y 22.0. The row width is eight macros of 16.72 µm (133.76 µm), sixteen 2 µm halos (32 µm), four channels (56 µm) and the centre region (70.24 µm), 292 µm in all.
-
-Upright and side by side, the staging SRAMs would need 74.5 µm with halos and leave no room for the engine. They are therefore turned ``W`` (a quarter turn), 46.8 µm wide and 33.25 µm high, and stacked at x 125.98. The spill buffer sits at y 22.0 with its pins on its south edge, facing the south strip where the AXI write-data registers are. The refill buffer sits at y 72.75 with its pins facing the 17.5 µm gap above the spill buffer, through which its wires run east. In orientation ``W`` the ``rd_out`` pins lie at the east end of the pin edge, next to the engine column, which takes the remaining 19.4 µm of the centre region.
+The staging SRAMs stand upright side by side in the centre region. The spill buffer is turned ``FN`` at x 113.04 and the refill buffer stands ``N`` at x 162.11, so their pin edges face a 15.82 µm engine channel between them. The flow chooses this arrangement whenever the centre region is wide enough, and it turns and stacks them only when it is not.
 
 Channel width
 ~~~~~~~~~~~~~
 
-A channel holds about 390 µm² of cells for two banks (read registers, muxes, merge gates and hold buffers), which is 33% of 14 x 84 µm. Its width is set by the wires that run along it. Across a horizontal cut just below the muxes, the channel carries the muxes' write data down to both banks' ``wd_in`` pins (256 wires), the engine's write data, words and controls up from the south strip (277) and two grants, about 535 wires. The vertical tracks in 14 µm are 388 on M3, 291 on M5 and 179 on M7 after the grid's straps, about 850 in all after the via stacks under the straps, so the channel is about 63% full.
+A channel holds about 390 µm² of cells for two banks (read registers, muxes, merge gates and hold buffers), an estimate that is 33% of 14 x 84 µm. Its width is set by the wires that run along it. Across a horizontal cut just below the muxes, the channel carries the muxes' write data down to both banks' ``wd_in`` pins (256 wires), the engine's write data, words and controls up from the south strip (277) and two grants, about 535 wires. The vertical tracks in 14 µm are 388 on M3, 291 on M5 and 179 on M7 after the grid's straps, about 850 in all after the via stacks under the straps, so the channel is about 63% full.
 
 Routing across the cuts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The return network has six chains of 129 wires (valid and 128 bits), one per port and one for each half of the engine's beat. Each chain is split at a bank as described in `Bank maps <bank_map.rst>`_. Port ``p``'s chain runs from bank 0 east to bank ``2p + 1`` and from bank 7 west to bank ``2p + 2``, so at any cut each port contributes at most one chain. The engine's chains split at bank 3, and their east parts cross the centre region and join the west parts inside bank 3. The engine takes the result into its holding register in the south strip below channel 1. Each port's chain ends climb about 85 µm to the port over banks ``2p + 1`` and ``2p + 2`` on M5 and M7. In a channel they would add up to 258 wires to the 535 it already carries.
+The return network has six chains of 129 wires (valid and 128 bits), one per port and one for each half of the engine's beat. Each chain is split at a bank as described in `Bank maps <bank_map.rst>`_. Port ``p``'s chain runs from bank 0 east to bank ``2p + 1`` and from bank 7 west to bank ``2p + 2``, so at any cut each port contributes at most one chain. The engine's chains split at bank 3, and their east parts cross the centre region and join the west parts inside bank 3. Each port's chain ends climb about 85 µm to the north band over banks ``2p + 1`` and ``2p + 2`` on M5 and M7. In a channel they would add up to 258 wires to the 535 it already carries.
 
-In the table a vertical cut is crossed by horizontal wires, and a horizontal cut by vertical ones.
+The table gives the estimate. A vertical cut is crossed by horizontal wires, and a horizontal cut by vertical ones. No M6 strap crosses an SRAM, so the cut over a bank has every M6 track.
 
 =========================================  ===========================  ============================  =====
 Cut                                        Wires                        Tracks available              Use
 =========================================  ===========================  ============================  =====
-Vertical, over a bank (M6 only)            5 chains, 645                1,077 on M6 after straps      60%
+Vertical, over a bank (M6 only)            5 chains, 645                1,312 on M6                   49%
 Vertical, inside a channel                 6 chains, 774                M2, M4 and M6, over 3,000     low
 Horizontal, in a channel below the muxes   about 535                    about 850 on M3, M5, M7       63%
 Horizontal, over a bank (return climbs)    129                          562 on M5 and M7              23%
-Vertical, north band at the centre         about 700 (requests,         1,499 on M4 and M6            47%
+Vertical, north band at the centre         about 700 (requests,         1,545 on M4 and M6            45%
                                            grants, lookups)
-Vertical, south strip                      277 (engine bus)             672 on M4 and M6              41%
+Vertical, south strip                      277 (engine bus)             718 on M4 and M6              39%
 =========================================  ===========================  ============================  =====
 
-Requests from the four ports run along the bottom of the north band. Each is 146 wires (valid, write, word, eight bank selects and 128 bits of data), and all four cross the middle of the band.
+Requests from the four ports cross the north band. Each is 146 wires (valid, write, word, eight bank selects and 128 bits of data).
+
+The global route of the full design used 29.7% of the routing resources and had no overflow. Its tightest area lay at the mouth of the engine channel on the south strip, where the AXI data, both staging SRAMs' buses and the engine's bank words meet, and the detailed route closed there without violation (`Full design to GDS <../runs/full_design_route.rst>`_).
 
 Pins
 ~~~~
 
+North and south pins are on M5, west pins on M4.
+
 =====================  =========  =====  ==================================================================
 Interface              Edge       Pins   Placement
 =====================  =========  =====  ==================================================================
-Pixel port N           north      273    above pair N, port 0 westmost, on M5 every fourth track (0.192 µm)
-AXI4 master            south      664    middle 200 µm (x 52.5 to 252.5), on M5 every sixth track (0.288 µm)
-Descriptor             west       68     on M4 and M6
-Ring                   west       7      on M4 and M6
-Reset and scan         west       19     on M4 and M6
-``clk``                west       1      within 5 µm of the south-west corner
+Pixel port N           north      273    quarter N of the edge, 74.52 µm each, port 0 westmost
+AXI4 master            south      664    middle 200 µm (x 51.2 to 251.2)
+``clk``                west       1      y 2.16 to 4.16, at the south-west corner
+Reset and scan         west       19     lower third of the edge
+Ring                   west       7      middle third
+Descriptor             west       68     upper third
 =====================  =========  =====  ==================================================================
-
-A pair is 55.44 µm wide, which leaves 288 places for a port's 273 pins at four tracks.
 
 Timing budgets
 --------------
 
 The budgets are for the slow corner before placement, so the cell and wire figures are estimates. Each path's delay gets the 5% late derate, then setup, the 28 ps uncertainty and an allowance for clock skew are added. Paths between the west and east ends get the full 80 ps skew limit, because their capture clock may arrive earlier than their launch clock.
 
-The common figures are: flop clock-to-output 55 ps and setup 25 ps, clock-gate enable setup 35 ps plus 30 ps by which the gate's clock leads its flops, and a repeated wire on M4 to M7 at 0.55 ps/µm. The SRAM's clock-to-output is 218 ps plus 10% for its single typical view, and its setup is 50 ps.
+The common figures are: flop clock-to-output 55 ps and setup 25 ps, and a repeated wire on M4 to M7 at 0.55 ps/µm. The SRAM's clock-to-output is 218 ps plus 10% for its single typical view, and its setup is 50 ps.
 
 ===========  ========================================================  =======  ===================  ====  =====  =====
 Path         Delay                                                     Derated  Setup, uncertainty   Skew  Total  Slack
 ===========  ========================================================  =======  ===================  ====  =====  =====
 Grant        55 + 165 (300 µm) + 90 (decode, arbiter) + 45 (select     546      50 + 28              80    704    234
              fan-out) + 45 (mux) + 120 (hold buffers) = 520
-Grant back   55 + 165 + 90 + 165 (300 µm back) + 30 (grant OR) + 25    614      65 + 28              80    787    151
+Grant back   55 + 165 + 90 + 165 (300 µm back) + 30 (grant OR) + 25    614      25 + 28              80    747    191
              (load enable) + 55 (skid advance) = 585
-Translate    55 + 30 (head select) + 72 (130 µm) + 60 (decode) + 150   503      65 + 28              80    676    262
+Translate    55 + 30 (head select) + 72 (130 µm) + 60 (decode) + 150   503      25 + 28              80    636    302
              (160-entry read) + 72 (back) + 40 (state check) = 479
 Memory       218 (SRAM) + 15 (wire) = 233, SRAM derated by 10%         256      25 + 28              10    319    619
 Return       55 + 20 (destination) + 120 (four merges) + 132 (240 µm)  419      25 + 28              80    552    386
              + 47 (85 µm climb) + 25 (end OR) = 399
 ===========  ========================================================  =======  ===================  ====  =====  =====
 
-All figures are in picoseconds against the 938 ps period. The grant-back path is the tightest, because it crosses the block twice and ends at the enable of the request register's clock gate. The grant path must also meet the SRAM's 50 ps hold at every corner, which is why it carries about 120 ps of hold buffers at the slow corner. The memory path has the most slack, which covers the uncertainty of the SRAM's typical-only view.
+All figures are in picoseconds against the 938 ps period. The grant-back path is the tightest estimate, because it crosses the block twice and ends at the request register's load enable. The grant path must also meet the SRAM's 50 ps hold at every corner, which is why it carries about 120 ps of hold buffers at the slow corner. The memory path has the most slack, which covers the uncertainty of the SRAM's typical-only view.
+
+The placed design has since measured these paths at the slow corner with an ideal clock. The trial placement of the crossbar had the planned core width, but not yet the engine, allocator or ring (`Trial placement of the crossbar <../runs/place_crossbar_trial.rst>`_).
+
+===========  ================  ===================
+Path         Estimated slack   Slack in the trial
+===========  ================  ===================
+Grant        234               +277.1
+Grant back   191               +282.0
+Translate    302               +230.0
+===========  ================  ===================
+
+In the first route of the full design every failing path ended in the engine's choice of the next page to fill, a ripple over all 160 pages with the ports' hold flags in it, which missed the clock by 446.4 ps (`Full design to GDS <../runs/full_design_route.rst>`_). With repair set to close the ends within reach, every other end came to -0.1 ps on extracted wires (`Closing the ends within reach <../runs/close_reachable.rst>`_). The engine now registers the hold flags and chooses pages by balanced trees, and no route of that RTL has been recorded yet.
 
 Port budgets are measured from the mean clock arrival at the block's registers. Registers at ports stay within 5% of the period (47 ps) of that mean, and every input lands in a register and every output leaves one.
 
@@ -303,56 +346,66 @@ Ring            4 ns of 10 ns      about 6 ns
 Clock tree
 ----------
 
-The clock pin is at the south-west corner, where the GPU's clock spine ends beside the memory fabric. The farthest registers, at the north-east corner, are about 460 µm away (64 µm up the west strip, 277 µm along the bank band, 89 µm up a rib and 28 µm of fan-out). A trunk followed by a stock balanced tree would need about nine buffer stages and exceed 350 ps, so the tree is a fishbone.
+The clock pin is at the south-west corner, where the GPU's clock spine ends beside the memory fabric, and the farthest registers at the north-east corner are about 450 µm away in Manhattan distance. The tree is built by the clock-tree builder with settings chosen for this floorplan:
 
-* A spine of double-width M6 runs west to east at mid-height of the bank band (y 64), driven by large buffers about every 150 µm, SLVT where the budget needs it.
-* M7 ribs leave the spine in each bank pair's channel and in the centre region, and run to the north and south edges.
-* Under each rib there are at most two levels of fan-out. The SRAM clock pins hang on the same tree as the registers.
+* clock wires on M5, with SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``) and a ``BUFx24`` root,
+* clusters of at most 24 sinks within 40 µm, and a skew target of 60 ps,
+* the SRAM clock pins as sinks of the same tree, so that they are balanced with the registers,
+* no non-default rules, because the sign-off reader rejects a rule that has no entry for M8 and M9.
 
-========================================  =========  =======
-Part                                      Length     Budget
-========================================  =========  =======
-Spine, three stages about 150 µm apart    341 µm     165 ps
-Rib to the north edge                     89 µm      40 ps
-Fan-out, two buffer levels and leaf wire  ≤ 30 µm    100 ps
-Margin                                               40 ps
-Total                                                345 ps
-========================================  =========  =======
+A ``fakeram_256x128`` clock pin loads 25 fF, about as much as 50 register clock pins. Hanging the SRAMs on the leaf of the nearest register, or on leaf buffers of their own, gave worse skew and more hold buffers than leaving them to the tree builder (`Clock tree and the SRAM clock pins <../runs/clock_tree_srams.rst>`_). The non-default rule is left out for the reason given in `Clock nets without a non-default rule <../runs/clock_ndr.rst>`_.
 
-Unpadded, the westmost rib's registers are clocked at about 180 ps and the eastmost at about 305 ps. The western ribs are padded only as far as the 80 ps skew limit needs, to about 225 ps, which puts the mean arrival near 265 ps and every port register within 47 ps of it. Padding beyond that would add power and buy nothing.
+=======================================  ==========  ==========  ===============================================
+Run, extracted                           Insertion   Skew        Record
+=======================================  ==========  ==========  ===============================================
+Full design, first route, slow corner    318.8 ps    72.6 ps     `Full design to GDS`_
+Full design, first route, fast corner    217.4 ps    53.2 ps     `Full design to GDS`_
+Full design, repair of reachable ends    310.4 ps    65.5 ps     `Closing the ends within reach`_
+Limit                                    350 ps      80 ps
+=======================================  ==========  ==========  ===============================================
+
+.. _Full design to GDS: ../runs/full_design_route.rst
+.. _Closing the ends within reach: ../runs/close_reachable.rst
+
+The first floorplan planned a fishbone instead (a repeated double-width M6 spine at mid-height of the bank band with M7 ribs), because a trunk followed by a stock balanced tree was estimated at about 400 ps. The builder's tree with the settings above stays within both limits, so the fishbone was not built. It remains the fallback if a later layout misses 350 ps.
 
 Power grid
 ----------
 
-The grid uses M1 rails and straps on M6 (horizontal) and M7 (vertical), with via stacks from M7 to the M1 rails and to the macros' M4 power pins. Supply enters at feed points on the M7 straps at a 40 µm pitch in both directions, where the chip's bumps land. For analysis, the VDD feed points are at (20 + 40i, 20 + 40j) µm from the core's south-west corner and the VSS feed points 5 µm east of them.
+The grid uses M1 rails and straps on M6 (horizontal) and M7 (vertical). Via stacks run from the M7 straps down to the M1 rails and to the SRAMs' M4 supply pins. Every via array of the grid uses a 78 nm cut pitch, because the rule deck wants 45 nm between V6 cuts where the technology LEF allows 34 nm.
 
-======  ==========  =======================================  ===========  ===================
-Layer   Direction   Straps                                   Pitch        Tracks taken
-======  ==========  =======================================  ===========  ===================
-M7      vertical    VDD at x = 10k, VSS at x = 10k + 5 µm    10 µm a net  28 of 156 (17.9%)
-M6      horizontal  VDD at y = 10k, VSS at y = 10k + 5 µm    10 µm a net  28 of 156 (17.9%)
-M1      horizontal  cell rails, 18 nm wide                   0.27 µm      not counted
-======  ==========  =======================================  ===========  ===================
+======  ==========  ====================================================  ======================
+Layer   Direction   Straps                                                Tracks taken (measured)
+======  ==========  ====================================================  ======================
+M7      vertical    0.544 µm, 8.1 µm pitch for each net, VSS half a       17.9%
+                    pitch from VDD
+M6      horizontal  0.288 µm, each centred on a rail of its own net,      3.7%
+                    pitch of 42 rows (11.34 µm), none across an SRAM
+M1      horizontal  cell rails, 18 nm wide                                not counted
+======  ==========  ====================================================  ======================
 
-Each strap is 0.768 µm wide and blocks 14 tracks of 64 nm with its spacing, so the grid takes 17.9% of M6 and M7 against the 25% limit. M8 and M9 do not exist in this stack, and no shape of any kind is placed on them or their vias.
+The track shares are those of the full design's first route (`Full design to GDS`_), against the 25% limit. The M7 pitch puts a strap of each net in every bank channel. The M6 straps form a grid of their own with their own M6 to M7 cuts, because in the rail grid the stacks under an M6 strap could not reach the rail of either net (`Power grid with M6 straps under M7 <../runs/grid_m6_stacks.rst>`_). M8 and M9 do not exist in this stack, and no shape of any kind is placed on them or their vias.
 
-The static drop budget is 3% of 0.7 V, 21 mV on each of VDD and VSS. The bumps land directly on the block's M7, so the block takes the whole 3%. The load is 4 mW per pool bank and 3 mW per staging SRAM, as the requirements set, and about 40 mW of logic (an estimate from about 8,000 flops and four 128-bit accesses a cycle), 111 mA in all.
+Supply enters at feed points on the M7 straps, where the chip's bumps land. The flow places them on a 40 µm grid centred on the core, each moved to the nearest M7 strap of its net, 32 for each net, and writes them into the sign-off configuration.
 
-===================================================  =========
-Part of the drop                                     Estimate
-===================================================  =========
-M7 and M6 straps from the feed points                8.2 mV
-Via stacks from M7 to M1 (every 10 µm on a rail)     1.5 mV
-M1 rails between via stacks                          1.9 mV
-Total                                                11.6 mV (1.7%)
-===================================================  =========
+The static drop limit is 3% of 0.7 V, 21 mV on each of VDD and VSS. The bumps land directly on the block's M7, so the block takes the whole 3%. The load is 4 mW per pool bank and 3 mW per staging SRAM, as the requirements set, and about 40 mW of logic (an estimate from about 8,000 flops and four 128-bit accesses a cycle), 111 mA in all.
 
-The strap figure comes from a resistive mesh of the two strap layers, with a node at each crossing of a VDD strap on M6 and one on M7, each node carrying the load of the area around it and each feed point held at the supply. If the bumps sit half a pitch off the assumed points, the strap drop rises to about 16 mV and the total to about 19 mV, still within 21 mV. Sign-off's IR analysis, with the workload run's activity, gives the figure that counts.
+Sign-off's static analysis of the full design's first route fails the limit at two banks (`Static drop at the west banks of the inner pairs <../runs/ir_drop_banks.rst>`_).
+
+=====================  ==================  ==================
+SRAMs                  VDD drop            VSS drop
+=====================  ==================  ==================
+banks 2 and 6          7.8% (54.6 mV)      9.4% (66 mV)
+other pool banks       1.3% to 1.7%        not reported
+staging SRAMs          1.9%                not reported
+=====================  ==================  ==================
+
+The feed grid puts a fed M7 strap over six of the banks, but banks 2 and 6 lie between two fed straps. Their current runs along their own M7 straps to the edges of the bank band before M6 can carry it sideways, because no M6 strap crosses an SRAM. No shift of the 40 µm grid puts a fed strap over all eight banks. This miss is open, and the ways out (M5 straps over each SRAM, wider M7 straps within the 25% share, or a bank row on the 40 µm pitch) are listed in that record.
 
 Test
 ----
 
-The block has full scan with eight chains. Chains 0 to 6 hold the ``clk`` registers, balanced by placement, and chain 7 holds the ``ring_clk`` registers, so no chain mixes clocks. ASAP7 scan flops have only an inverted output and no asynchronous reset, so the RTL uses synchronous resets after the reset synchronizers, whose outputs ``scan_mode`` bypasses. Clock gates are ICG cells with their test enable on ``scan_en``.
+The block has full scan with eight chains. Chains 0 to 6 hold the ``clk`` registers, balanced by placement, and chain 7 holds the ``ring_clk`` registers, so no chain mixes clocks. ASAP7 scan flops have only an inverted output and no asynchronous reset, so the RTL uses synchronous resets after the reset synchronizers, whose outputs ``scan_mode`` bypasses. Clock gates are ICG cells with their test enable on ``scan_en``. The chains are stitched by location after the first global placement. In the full design's first route they held 8,715 flops, 1,227 in each ``clk`` chain and 126 in chain 7, and all eight flushed in the scan shift simulation of the routed netlist (`Full design to GDS`_).
 
 =========  ===========  =============  ===================================
 Mode       ``scan_en``  ``scan_mode``  Clocks
@@ -364,4 +417,4 @@ Mode       ``scan_en``  ``scan_mode``  Clocks
 Flow and sign-off
 -----------------
 
-The seven-layer platform is built by script at build time from the installed ASAP7 platform. The script removes M8, M9 and their vias and changes nothing else, so the stock decks still apply. The flow is a small Tcl library with setup, floorplan, clock and ECO files for the block, driven by make. Sign-off uses the installed ``signoff`` command with the locked limits. The project's own short scripts cover what that command does not measure: utilization, pin sides, macro orientation, scan chains, clock skew and insertion, the SLVT share, the M6 and M7 track share, the absence of shapes above M7, the IR figures, a scan shift simulation and a four-state simulation of the reset. The test plan is in `Verification plan <verification.rst>`_.
+The seven-layer platform is built by script at build time from the installed ASAP7 platform. The script removes M8, M9 and their vias and changes nothing else, so the stock decks still apply. The flow is a small Tcl library with setup, floorplan, clock and ECO files for the block, driven by make. Sign-off uses the installed ``signoff`` command with the locked limits. The project's own short scripts cover what that command does not measure: utilization, pin sides, macro orientation, scan chains, clock skew and insertion, the SLVT share, the M6 and M7 track share, the absence of shapes above M7, the IR figures, a scan shift simulation and a four-state simulation of the reset. The test plan is in `Verification plan <verification.rst>`_, and every run of the flow that decided something is listed in `Runs <../runs/README.rst>`_.
