@@ -36,7 +36,7 @@ The table gives each failing case, its severity, the fix and the test or run tha
    * - DR-4
      - high
      - Plane 2 has eight absent pages and the pool is full of higher-priority pages. Port 0 faults on page A, which is refilled. Port 1 then faults on B, and A, the only resident page of the lowest-priority attachment, is dropped before port 0's access translates again. The two ports evict each other's pages without progress.
-     - A page filled for a fault is not a victim until the faulting access is granted. Pages held in a port are never victims. Victims are chosen round robin with a second chance on ``referenced``.
+     - A page filled for a fault is not a victim until the faulting access is granted. A page that a port held in the cycle before the victim search is not a victim. Victims are chosen round robin with a second chance on ``referenced``.
      - message and pipeline models; ``+test=fault_storm`` with a progress watchdog on each port
      - fixed
    * - DR-5
@@ -60,9 +60,9 @@ The table gives each failing case, its severity, the fix and the test or run tha
    * - DR-8
      - medium
      - With the bank taken from ``x[2:0]``, four ports on a 2x2 group hit banks b, b+1, b and b+1, and the four samples of one quad hit one bank, so the peak rate falls to two or one access a cycle.
-     - Bank ``(x + 2y + 2 sample + a) mod 8`` and word ``f * 4 + {y[0], x[3]}``, one-to-one within a frame. Six and ten banks get maps with the same properties.
+     - Bank ``(x + 2y + 2 sample + a) mod 8`` and word ``f * 4 + {y[0], x[3]}``, one-to-one within a frame. Six and ten banks get maps that keep the properties for all but two quads of each page (``x`` 0 and 1 of the odd row). Those two cannot keep them, because six and ten do not divide the 32 quads of a page, and `Bank maps <bank_map.rst>`_ shows a counter-case.
      - ``make bank-map-test`` (exhaustive at 6, 8 and 10 banks); ``+test=workload`` and its throughput figure
-     - fixed
+     - fixed at eight banks, two quads of each page excepted at six and ten
    * - DR-9
      - medium
      - A retiming register placed midway along port 0's return chain delays only the far banks. Reads of bank 6 and then bank 1 in consecutive cycles reach the response register at one edge, the words are ORed and a response is lost.
@@ -78,9 +78,9 @@ The table gives each failing case, its severity, the fix and the test or run tha
    * - DR-11
      - medium
      - The north-east registers are about 460 µm from the clock pin at the south-west corner. A trunk to the middle followed by a stock balanced tree needs about nine buffer stages and 400 ps, above the 350 ps limit.
-     - Fishbone clock: a repeated double-width M6 spine, M7 ribs and at most two fan-out levels, with a budget at the slow corner.
-     - insertion and skew script on the clock-tree database at the slow and fast corners, which comes with the clock-tree stage
-     - fixed, coverage open until the clock-tree stage
+     - Fishbone clock: a repeated double-width M6 spine, M7 ribs and at most two fan-out levels, with a budget at the slow corner. The clock-tree builder's own tree, set up for the floorplan, met both limits in the layout, so the fishbone is kept as the fallback.
+     - insertion and skew script on the routed design at the slow and fast corners; 318.8 ps and 72.6 ps at the slow corner in `Full design to GDS <../runs/full_design_route.rst>`_
+     - fixed, fishbone not needed
    * - DR-12
      - low
      - A pixel access to attachment 5, to an attachment outside the pass or to a sample beyond its count faults, and its page can later be written to memory outside the attachment's array.
@@ -96,7 +96,7 @@ The table gives each failing case, its severity, the fix and the test or run tha
    * - DR-14
      - high
      - Evicting a page deadlocks when a port already holds an access to it in its skid buffer or translate stage. The engine waits for the access, and the access stalls on the page that the engine has marked.
-     - After writing ``PAGE_SPILLING`` the engine waits only for accesses in the ports' request registers, from the next cycle on. Accesses in front of translate stay stalled and look the page up again. Pages held anywhere in a port are still never chosen as victims.
+     - After writing ``PAGE_SPILLING`` the engine waits only for accesses in the ports' request registers, from the next cycle on. Accesses in front of translate stay stalled and look the page up again. A page that a port held anywhere in the cycle before the search is still not chosen as a victim.
      - pipeline model; ``+test=evict_hold``
      - held for the plan, fixed
    * - DR-15
@@ -114,7 +114,7 @@ The table gives each failing case, its severity, the fix and the test or run tha
    * - DR-17
      - medium
      - A ring update made during ``rst_n``, or in the synchronizer delay after it, is silently lost.
-     - The ring side flips its update toggle once more when it sees ``rst_n`` released, so the main copy reloads the update stages.
+     - The ring side flips its update toggle once more when it sees ``rst_n`` released, so the main copy reloads the update stages. It takes ``rst_n`` through a reset synchronizer, so that a pulse shorter than one ``ring_clk`` period is also seen.
      - ``+test=reset_main``
      - held for the plan, fixed
 
