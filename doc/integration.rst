@@ -37,8 +37,8 @@ The segment is 103 bits long and sits between ``ring_si`` and ``ring_so`` in the
 
 * Allow three ``ring_clk`` cycles after ``ring_rst_n`` rises before the first update. The update stages leave reset through a two-stage synchronizer, and an earlier update could be lost or land in only some fields. Shifting needs no wait, because the shift stages have no reset.
 * An update made while ``ring_rst_n`` is asserted is ignored. Repeat it after the wait above.
-* An update made while ``rst_n`` is asserted is kept in the ring domain and takes effect shortly after ``rst_n`` is released. You need not repeat it. After ``rst_n`` alone, the values last updated come back in force without any ring traffic.
-* To read status, update first and capture afterwards, leaving the gap that the interface document gives, so that the snapshot is stable.
+* An update made while ``rst_n`` is asserted is kept in the ring domain and takes effect after ``rst_n`` is released. You need not repeat it. After ``rst_n`` alone, the values last updated come back in force without any ring traffic, at most three ``ring_clk`` cycles plus five ``clk`` cycles (about 34.7 ns) after release.
+* To read status, update first and capture on the second ``ring_clk`` edge after the update or later, so that the snapshot is stable.
 
 Pass control
 ------------
@@ -68,7 +68,7 @@ The block is a 2:1 rectangle with pixel ports on the north edge (port 0 westmost
 
 The stack has no M8 or M9, and the block holds no shape on them or their vias. Its abstract blocks M1 to M7 over the whole outline, so route around the block.
 
-VDD and VSS enter at feed points on the block's M7 straps at a 40 µm pitch in both directions, where the chip's bumps land. Place the block so that the bumps fall on its feed points, VDD at (20 + 40i, 20 + 40j) µm from the core's south-west corner and VSS 5 µm east of each. The block's static IR budget of 3% per rail is measured from these points and is the whole of the allowance below the bumps, because no chip-level grid lies between a bump and the block.
+VDD and VSS enter at feed points on the block's M7 straps, where the chip's bumps land. The feed points lie on a 40 µm grid centred on the core, each moved to the nearest M7 strap of its net, 32 for each net. The flow writes their positions into the sign-off configuration from the floorplan, and they are final once the outline is fixed at RTL freeze. Place the block so that the bumps fall on these points. The block's static IR budget of 3% per rail is measured from these points and is the whole of the allowance below the bumps, because no chip-level grid lies between a bump and the block.
 
 Scan
 ----
