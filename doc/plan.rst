@@ -104,8 +104,8 @@ The blend unit samples ``pxN_rsp_valid`` at edge 5, so the read latency without 
 
 A request that loses arbitration waits in its request register, and each lost cycle adds one cycle of latency. A port issues in order, so its responses return in order. When the four ports address four different banks, the crossbar serves four accesses a cycle.
 
-Page states and ordering
-------------------------
+Page states
+-----------
 
 Each page of an attachment has a state, a frame and three bits.
 
@@ -122,6 +122,9 @@ State or bit         Meaning
 ===================  ==================================================================
 
 A pixel access leaves translate only for a ``PAGE_RESIDENT`` page. It stalls in translate on ``PAGE_FILLING`` and ``PAGE_SPILLING``, and on ``PAGE_ABSENT`` it stalls and raises a fault. A write sets ``dirty`` from the port's request register, one edge after it leaves translate, while it is still held there. The page table has a set port for each pixel port, so four writes to four pages in one cycle set four bits.
+
+Engine and ordering rules
+-------------------------
 
 The engine queues faults and serves them in order. For each it takes a frame, from the free list while frames remain and otherwise from a victim, writes ``PAGE_FILLING`` and fills the frame, by a refill from memory when ``in_memory`` is set and by a zero fill otherwise. The page becomes ``PAGE_RESIDENT`` when the last word is written.
 
@@ -167,7 +170,7 @@ Reset                 What is reset                                             
 both                  everything                                                   nothing
 ====================  ===========================================================  ==========================================================
 
-After ``rst_n`` alone the reset values are in force until the ring side reloads the main copy, a few ``ring_clk`` cycles after release, as described under Configuration. The AXI slave must be in the reset domain of ``rst_n``, so that no transfer spans a reset.
+After ``rst_n`` alone the reset values are in force until the ring side reloads the main copy, a few ``ring_clk`` cycles after release, within the bound that `Interfaces <interface.rst>`_ gives. The AXI slave must be in the reset domain of ``rst_n``, so that no transfer spans a reset.
 
 Configuration
 -------------
@@ -181,7 +184,7 @@ Resets must not look like updates. While either reset is asserted, and for the s
 Protocol models
 ---------------
 
-The spill and refill ordering is a main job of the block, so both of its protocol levels are model-checked in Murphi at the smallest size at which requests collide. The message model covers the engine, the page states and AXI responses in any order. The pipeline model covers translate, grant and the engine's state writes cycle by cycle, with the stalls and bypasses stated above. Both check ownership, data, order and deadlock, and ``make model`` runs them. Their scope, what they leave out and their results are described in `Protocol models <protocol.rst>`_. Rules 4 and 5 and the pass-end steps above are the behaviour that the models check.
+The spill and refill ordering is a main job of the block, so both of its protocol levels are model-checked in Murphi at the smallest size at which requests collide. The message model covers the engine, the page states and AXI responses in any order. The pipeline model covers translate, grant and the engine's state writes cycle by cycle, with the stalls and bypasses stated above. Both check ownership, data, order and deadlock, and ``make model`` runs them. Their scope, what they leave out and their results are described in `Spill and refill protocol models <protocol.rst>`_. Rules 4 and 5 and the pass-end steps above are the behaviour that the models check.
 
 Floorplan
 ---------
