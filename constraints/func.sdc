@@ -81,7 +81,9 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
 # Both resets assert at any time and are released through reset synchronizers, so the ports
 # are bounded by a delay from their pins and get no hold check. Assertion of rst_n must reach
 # the gated ready and valid outputs and every register within one clk cycle.
-set_input_delay {*}$main_clock 0 [get_ports rst_n]
+# The reset's delay counts from the clock edge, not from the mean arrival, because the bound
+# ignores clock latency. Counted from the mean arrival it lost 337 ps to the tree.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # The ring reset keeps the ring ports' budget and one ring_clk period.
