@@ -44,3 +44,22 @@ or the held-page flags need to be registered where the ports hand them over.
 The counts include about 5% of registers that ``set_keep_registers`` keeps. The RTL also reads
 past the ends of several 160-entry and 5-entry vectors in the engine's page unit (SV-276),
 which the equivalence job covers with ``golden_x: dont_care``.
+
+Counts at the engine's timing fix
+---------------------------------
+
+The engine's page choice was registered and rebuilt as balanced trees (``e08032c``, with the
+table indexes kept in range in ``8f47722``). At ``2f65a9f`` every bank count meets the clock by
+synthesis's estimate, and the counts move:
+
+=========  ======  =========  ===============  =========  ==============================
+NUM_BANKS  Cells   Registers  Area with SRAMs  Cell area  Estimate at 938 ps
+=========  ======  =========  ===============  =========  ==============================
+6          48,125  8,594      17,858.5 um2     6,568.1    met, 7 ps to spare
+8          49,938  8,913      20,903.8 um2     6,861.5    met, 2 ps to spare
+10         54,214  9,404      24,230.3 um2     7,436.1    met, 2 ps to spare
+=========  ======  =========  ===============  =========  ==============================
+
+Eight banks now come nearest 50,000 cells (0.1% under), six are 3.8% under and ten 8.4% over,
+and ten still do not fit the 48% outline. The recommendation is therefore eight banks, the
+planned value, which the flow already builds.
