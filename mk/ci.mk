@@ -26,3 +26,9 @@ lock:
 # Run the bench, its coverage and mutants through the sign-off command
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function
+
+# Rebuild the layout from a clean checkout, run the whole sign-off and the
+# project's own checks
+.PHONY: signoff
+signoff:
+	@bash checks/run_steps.sh signoff-run bank-map-test reset-x-check
