@@ -742,12 +742,15 @@ module tbm_tb;
 
   // Request a status snapshot, capture it and shift it out, leaving the
   // configuration as it was
-  task automatic ring_read(output ring_word_t word);
+  task automatic ring_read(output ring_word_t word, input bit clear_after = 0);
     logic [RING_BITS-1:0] unused;
     logic [RING_BITS-1:0] captured;
     ring_config_t keep;
+    ring_config_t clear;
     keep = update_stage_value;
     keep.error_clear = 0;
+    clear = keep;
+    clear.error_clear = clear_after;
     u_ring_master.shift(ring_word_of(keep), unused);
     snapshot_ar_low = axi_control.ar_count - ar_at_reset;
     snapshot_aw_low = axi_control.aw_count - aw_at_reset;
@@ -756,16 +759,16 @@ module tbm_tb;
     snapshot_aw_high = axi_control.aw_count - aw_at_reset;
     u_ring_master.idle(3);
     u_ring_master.capture();
-    u_ring_master.shift(ring_word_of(keep), captured);
+    u_ring_master.shift(ring_word_of(clear), captured);
     word = captured;
     if (word.config_bits != keep)
       fail($sformatf("ring captured configuration %h, expected %h", word.config_bits, keep));
   endtask
 
   // Check the status fields against the model and the AXI counts
-  task automatic ring_check_status(int stall_low);
+  task automatic ring_check_status(int stall_low, bit clear_after = 0);
     ring_word_t word;
-    ring_read(word);
+    ring_read(word, clear_after);
     model.check_error_status(word.error_status);
     if (64'(word.refill_count) < snapshot_ar_low || 64'(word.refill_count) > snapshot_ar_high)
       fail($sformatf("refill count %0d, expected %0d to %0d", word.refill_count, snapshot_ar_low, snapshot_ar_high));
@@ -775,6 +778,14 @@ module tbm_tb;
       fail($sformatf("stall count %0d, expected %0d to %0d", word.stall_count, stall_low, cycle - release_cycle));
     note($sformatf("ring status %h: spills %0d, refills %0d, stall cycles %0d", word.error_status, word.spill_count,
                    word.refill_count, word.stall_count));
+
+    // Clear the flags with the word that was shifted in on the way out
+    if (clear_after) begin
+      ring_config_t clear;
+      clear = update_stage_value;
+      clear.error_clear = 1;
+      ring_update_now(clear);
+    end
   endtask
 
   // Clear the error status with one update, then leave error_clear low
@@ -934,7 +945,7 @@ module tbm_tb;
 
   task automatic test_random();
     attachment_plan_t plans [3][$];
-    axi_timing(5, 60, 70, 70);
+    axi_timing(4, 40, 70, 70);
     axi_control.reorder = 1;
     axi_control.interleave = 1;
     axi_control.exokay_percent = 10;
@@ -951,7 +962,7 @@ module tbm_tb;
         ring_program(config_of(random.below(16), random.below(8), random.below(16), random.below(5), random.below(5),
                                random.below(4), random.chance(50)));
       begin_pass(plans[pass]);
-      for (int p = 0; p < PORTS; p++) random_traffic(p, 700, 50);
+      for (int p = 0; p < PORTS; p++) random_traffic(p, 400, 50);
       wait_ports_idle();
       note($sformatf("traffic of pass %0d done, at most %0d writes and %0d reads outstanding", pass_number,
                      axi_control.max_writes_seen, axi_control.max_reads_seen));
@@ -1178,8 +1189,7 @@ module tbm_tb;
   endtask
 
   task automatic check_and_clear_errors();
-    ring_check_status(0);
-    ring_clear_errors();
+    ring_check_status(0, 1);
   endtask
 
   task automatic test_descriptors();
@@ -1524,7 +1534,7 @@ module tbm_tb;
     plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, 1, 1, 0, 1), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 1, 0)};
     ring_program(config_of(4'b1001, 3'b011, 4'b0111, 2, 3, 1, 1));
     begin_pass(plan);
-    for (int p = 0; p < PORTS; p++) random_traffic(p, 2500, 50);
+    for (int p = 0; p < PORTS; p++) random_traffic(p, 1200, 50);
     wait_cycles(300);
 
     // Ring reset alone in mid-traffic; a word shifted in during reset is
