@@ -152,26 +152,28 @@ The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the re
 Results
 -------
 
-All twelve runs pass on the RTL in both simulators. The CPU times below are those of the two-state build, about 16 s for the whole list.
+All twelve runs pass on the RTL in both simulators. The CPU times below are those of the two-state build, about 29 s for the whole list on a loaded machine.
 
 =============================  ======  =========  =============================================
 Run                            Result  CPU (s)    Traffic
 =============================  ======  =========  =============================================
-``+test=workload``             pass    0.2        14,080 requests, 24 write and 24 read bursts
-``+test=random +seed=1``       pass    4.8        8,400 requests, 1,162 write and 1,675 read bursts
-``+test=evict_hold``           pass    0.6        3,333 requests, 97 write and 106 read bursts
-``+test=engine_wait``          pass    0.3        5,456 requests, 28 write and 20 read bursts
-``+test=pass_end``             pass    0.5        8 passes, 129 write and 112 read bursts
-``+test=fault_storm``          pass    0.3        104 write and 64 read bursts
-``+test=descriptors``          pass    1.3        10 error codes read through the ring
-``+test=return_order``         pass    0.4        7,196 requests
-``+test=axi_errors``           pass    1.3        6 passes ended, 1 lost to ``rst_n``
-``+test=reset_main``           pass    1.4        3 resets in mid-traffic
-``+test=reset_ring``           pass    3.6        3 ring resets in mid-traffic
-``+test=ring``                 pass    1.1        130 write and 174 read bursts
+``+test=workload``             pass    0.4        14,080 requests, 24 write and 24 read bursts
+``+test=random +seed=1``       pass    6.3        4,800 requests, 655 write and 914 read bursts
+``+test=evict_hold``           pass    1.2        3,333 requests, 97 write and 106 read bursts
+``+test=engine_wait``          pass    0.5        5,456 requests, 28 write and 20 read bursts
+``+test=pass_end``             pass    1.1        8 passes, 129 write and 112 read bursts
+``+test=fault_storm``          pass    0.8        104 write and 64 read bursts
+``+test=descriptors``          pass    1.7        10 error codes read through the ring
+``+test=return_order``         pass    0.5        7,116 requests
+``+test=axi_errors``           pass    1.6        6 passes ended, 1 lost to ``rst_n``
+``+test=reset_main``           pass    3.9        3 resets in mid-traffic
+``+test=reset_ring``           pass    5.2        3 ring resets in mid-traffic
+``+test=ring``                 pass    3.0        145 write and 199 read bursts
 =============================  ======  =========  =============================================
 
 The workload gives ``FIGURE pixel_accesses_per_kcycle 4000`` and ``FIGURE read_latency_cycles 5``. Every uncontended read in the return-order run, legal or illegal, took five cycles.
+
+To see that the checks bite, 24 single-operator changes were drawn at random from the RTL and each was run through the whole list. The bench failed on 18 of them. Of the six that passed, two changed only an assertion, two changed values that no output can show (the reset value of a bit that every fill overwrites, and a table read for attachment numbers 5 to 7), and two changed when the engine prefetches or reports itself busy, where the page states already order the work.
 
 Not covered
 -----------
