@@ -173,7 +173,7 @@ Run                            Result  CPU (s)    Traffic
 
 The workload gives ``FIGURE pixel_accesses_per_kcycle 4000`` and ``FIGURE read_latency_cycles 5``. Every uncontended read in the return-order run, legal or illegal, took five cycles.
 
-To see that the checks bite, 24 single-operator changes were drawn at random from the RTL and each was run through the whole list. The bench failed on 18 of them. Of the six that passed, two changed only an assertion, two changed values that no output can show (the reset value of a bit that every fill overwrites, and a table read for attachment numbers 5 to 7), and two changed when the engine prefetches or reports itself busy, where the page states already order the work.
+To see that the checks bite, 24 single-operator changes were drawn at random from the RTL and each was run through the whole list. The bench failed on 18 of them. Of the six that passed, one changed only an assertion, and two changed values that no output can show (the reset value of a dirty bit that every fill overwrites, and the default of a table read for attachment numbers 5 to 7). Three are open: a prefetch condition of the engine, its read-busy flag, and an in-memory read on a page-table line that the RTL has since rewritten. The signoff mutant check gives the figure that counts.
 
 Not covered
 -----------
