@@ -78,6 +78,7 @@ Where the specification allows more than one outcome, the bench accepts every on
 * Spills of attachments without ``store`` may leave any value that a page had in the pass, so those arrays are checked per quad against the old contents and the quad's history.
 * When the bench cannot see which page the engine evicts, it sweeps the timing instead. The eviction race of DR-1 and DR-14 is repeated 64 times with the victim's write offset by 0 to 12 cycles from the fault.
 * The AXI slave stores the data of a write that it answers with an error, and it returns real data with an error response on a read. The block must treat both transfers as successful, so the data checks still hold.
+* The interface lets a port take a request at an edge less than one period after ``rst_n`` is asserted, which a reset arriving just before an edge can give in silicon. The bench asserts ``rst_n`` 0.37 of a period after an edge, and in simulation without delays the readies, which fall in the cycle of the assertion, are already low at the next edge. It therefore checks them from that first edge, and a failure there points at a ready that is not gated by the reset.
 
 Runs
 ----
