@@ -46,3 +46,67 @@ name = ["scan_in[7]", "scan_out[7]"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Constant AXI fields: every burst is 16 beats of 32 bytes, INCR, on a page
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_awaddr[0]", "m_axi_araddr[0]", "m_axi_awaddr[1]", "m_axi_araddr[1]", "m_axi_awaddr[2]", "m_axi_araddr[2]", "m_axi_awaddr[3]", "m_axi_araddr[3]", "m_axi_awaddr[4]", "m_axi_araddr[4]", "m_axi_awaddr[5]", "m_axi_araddr[5]", "m_axi_awaddr[6]", "m_axi_araddr[6]", "m_axi_awaddr[7]", "m_axi_araddr[7]", "m_axi_awaddr[8]", "m_axi_araddr[8]"]
+reason = "len 15, size 5 and INCR are fixed, and bursts start on 512-byte pages, so address bits 8:0 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "the engine counts the 16 beats of each read burst by its ID, so rlast adds nothing"
+
+# Resets: each raw reset reaches only its synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.stage1", "u_main_reset.stage2", "u_ring.u_main_release_sync.stage1", "u_ring.u_main_release_sync.stage2"]
+modes = ["func"]
+reason = "the main reset is synchronized into clk, and its release is also seen in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2", "u_ring.u_ring_release_sync.stage1", "u_ring.u_ring_release_sync.stage2"]
+modes = ["func"]
+reason = "the ring reset is synchronized into ring_clk, and its release is also seen in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_main_reset.stage2", "u_ring_reset.stage2"]
+modes = ["func"]
+reason = "synchronized resets, asserted at once and released on their own clock"
+
+# Assertion through the synchronizers' clears into every register's
+# synchronous reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "a reset asserts at once through its synchronizer's asynchronous clear into the synchronous resets of its own domain, and releases only through the synchronizer"
+
+# Scan mode hands both resets to the tester
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets still while it shifts"
+
+# Ring update into the main copy
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_toggle"]
+reason = "the update toggle, one change per update"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.update_stage"]
+reason = "held configuration, loaded into the main copy only when the synchronized update toggle changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.snapshot"]
+to = ["u_ring.shift_stage"]
+reason = "status snapshot, taken within four clk cycles of an update and held until the next one; the ring master captures it at the second ring_clk edge after the update or later"
