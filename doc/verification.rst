@@ -174,7 +174,7 @@ Run                            Result  CPU (s)    Traffic
 
 The workload gives ``FIGURE pixel_accesses_per_kcycle 4000`` and ``FIGURE read_latency_cycles 5``. Every uncontended read in the return-order run, legal or illegal, took five cycles.
 
-To see that the checks bite, 24 single-operator changes were drawn at random from the RTL and each was run through the whole list. The bench failed on 18 of them. Of the six that passed, one changed only an assertion, and two changed values that no output can show (the reset value of a dirty bit that every fill overwrites, and the default of a table read for attachment numbers 5 to 7). Three are open: a prefetch condition of the engine, its read-busy flag, and an in-memory read on a page-table line that the RTL has since rewritten. The signoff mutant check gives the figure that counts.
+To see that the checks bite, single-operator changes were drawn at random from the RTL, 24 in a first draw and 16 in a second on the current RTL, and each was run through the whole list. The bench failed on 33 of the 40. Of the seven that passed, one changed only an assertion, and two changed values that no output can show (the reset value of a dirty bit that every fill overwrites, and the default of a table read for attachment numbers 5 to 7). Four are open: a prefetch condition of the engine, its read-busy flag, an in-memory read on a page-table line that the RTL has since rewritten, and the engine's clear of its page records, which then happened only in reset and pass-end clear together. The signoff mutant check gives the figure that counts.
 
 Not covered
 -----------
