@@ -77,6 +77,7 @@ Where the specification allows more than one outcome, the bench accepts every on
 * In shared traffic each port owns its quads (``{y[0], x[0]}`` names the owner), and a port reads another port's quad only after a fence, a read by the writing port that has returned. The return-order run ends with 16 races of two ports on one quad. There a read accepts the old word or the new one, two writes may leave either word, and after a fence every port must read the same written word.
 * Spills of attachments without ``store`` may leave any value that a page had in the pass, so those arrays are checked per quad against the old contents and the quad's history.
 * When the bench cannot see which page the engine evicts, it sweeps the timing instead. The eviction race of DR-1 and DR-14 is repeated 64 times with the victim's write offset by 0 to 12 cycles from the fault.
+* Limits of 5 to 7 have no meaning in the ring table. The random and ring runs program them, and the bench then allows as many bursts as the field says, which four IDs cap at four anyway.
 * The AXI slave stores the data of a write that it answers with an error, and it returns real data with an error response on a read. The block must treat both transfers as successful, so the data checks still hold.
 * The interface lets a port take a request at an edge less than one period after ``rst_n`` is asserted, which a reset arriving just before an edge can give in silicon. The bench asserts ``rst_n`` 0.37 of a period after an edge, and in simulation without delays the readies, which fall in the cycle of the assertion, are already low at the next edge. It therefore checks them from that first edge, and a failure there points at a ready that is not gated by the reset.
 
@@ -119,8 +120,8 @@ Run                            Content                                          
                                updated three ``ring_clk`` cycles after release; shifting from the
                                first cycle after release; ``rst_n`` later reloads reset values
 ``+test=ring``                 status after reset, reset values in force, programmed attributes and  DR-5
-                               limits, counters, the snapshot, ``error_clear``, limits of 0 and clock
-                               gates off
+                               limits, counters, the snapshot, ``error_clear``, limits of 0 with clock
+                               gates off, limits of 7 and 5 at pass end
 =============================  ====================================================================  ================
 
 Protocol model cases

@@ -959,7 +959,7 @@ module tbm_tb;
     for (int pass = 0; pass < 3; pass++) begin
       // Vary the ring settings between passes
       if (pass > 0)
-        ring_program(config_of(random.below(16), random.below(8), random.below(16), random.below(5), random.below(5),
+        ring_program(config_of(random.below(16), random.below(8), random.below(16), random.below(8), random.below(8),
                                random.below(4), random.chance(50)));
       begin_pass(plans[pass]);
       for (int p = 0; p < PORTS; p++) random_traffic(p, 400, 50);
@@ -1663,7 +1663,7 @@ module tbm_tb;
     wait_ports_idle();
     note($sformatf("with limits of 0, at most %0d writes and %0d reads outstanding", axi_control.max_writes_seen,
                    axi_control.max_reads_seen));
-    ring_program(config_of(4'b0011, 3'b000, 4'b0000, 4, 4, 0, 1));
+    ring_program(config_of(4'b0011, 3'b000, 4'b0000, 7, 5, 0, 1));
     end_pass();
     ring_check_status(0);
   endtask
