@@ -8,8 +8,11 @@ EQCHECK ?= eqcheck
 # Synthesis script, followed by its folder, platform, bank count, SDC and RTL files
 SYNTH_CMD = $(GATESYN) tools/synth.tcl
 
-# Layout session running one stage script with the hooks, eight threads pinned
-PNR_CMD = FLOW_HOOKS=tools/pnr_hooks.tcl $(LAYPNR) -threads 8 -no_splash -exit
+# Layout session running one script with the hooks, on the number of threads given
+PNR_RUN = FLOW_HOOKS=tools/pnr_hooks.tcl $(LAYPNR) -threads $(1) -no_splash -exit
+
+# Layout session of the flow's stages, eight threads pinned
+PNR_CMD = $(call PNR_RUN,8)
 
 # Equivalence check on a job file
 EQUIV_CMD = $(EQCHECK) --config
