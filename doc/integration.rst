@@ -78,18 +78,40 @@ In functional operation tie ``scan_en`` and ``scan_mode`` low. In scan shift bot
 Hand-off views
 --------------
 
-The top Makefile builds these views from the routed database. Figures that rest on the SRAM macros are estimates, because each macro has a single typical timing view.
+``make views`` writes the views for the GPU top into ``build/views/`` from the routed database, in about 40 seconds. It runs again only when the content of the routed database, its parasitics, the constraints or the view script changes. Each layout session keeps its log in ``build/views_run/``.
 
-=====================  ============================================================================
-View                   Content
-=====================  ============================================================================
-GDS                    routed layout on M1 to M7, merged with the cell and macro layouts
-LEF                    abstract: outline, pins with layers and positions, M1 to M7 blocked, power
-                       pins on the M7 straps
-Liberty                timing model of the ports at the slow and fast corners, functional mode
-Netlist                routed Verilog netlist with the macros as instances
-SPEF                   parasitics extracted from the routed layout, one file per corner
-SDC                    constraints of the ``func`` and ``shift`` modes with the port budgets
-=====================  ============================================================================
+=================  ==================  ===================  ================================================================
+View               File                Corner or mode       How it is made
+=================  ==================  ===================  ================================================================
+GDS                ``tbm.gds``         all                  copy of the routed layout, merged with the cell and macro layouts
+LEF                ``tbm.lef``         all                  ``write_abstract_lef -bloat_occupied_layers``, with M1 to M7
+                                                            blocked over the whole outline, signal pins on M4 and M5 and
+                                                            power pins on the M7 straps
+Liberty            ``tbm_slow.lib``    SS, 0.63 V, 100 C    ``write_timing_model`` in a session that loads the slow
+                                                            libraries alone, with the extracted parasitics
+Liberty            ``tbm_fast.lib``    FF, 0.77 V, 0 C      the same in a session that loads the fast libraries alone
+Netlist            ``tbm.v``           all                  ``write_verilog`` of the routed design without fill, decap and
+                                                            tap cells and without supply connections
+SPEF               ``tbm.spef``        both corners         copy of the flow's extraction of the routed design
+SDC                ``tbm.sdc``         ``func``             ``write_sdc`` after reading the functional constraints behind
+                                                            the clock tree, on the extracted parasitics
+SDC                ``tbm_shift.sdc``   ``shift``            the same for the scan shift constraints
+=================  ==================  ===================  ================================================================
+
+The kit's extraction rules hold a single model, so one SPEF file serves both corners.
+
+The timing models describe the functional mode, with ``scan_en`` and ``scan_mode`` held low. They are written from a copy of the functional constraints without ``set_driving_cell``, because a model can count the clock port's driving cell into every arc. Each model has setup and hold arcs for the pixel, descriptor, AXI4, ring and scan inputs, clock-to-output arcs for the outputs, and the clock tree's insertion delay at ``clk`` and ``ring_clk``. The constant AXI4 outputs, ``m_axi_rlast``, ``scan_en`` and ``scan_mode`` have no arcs.
+
+The two SDC files state the port budgets against one register's clock pin (``-reference_pin``) near the mean clock arrival, as resolved at the routed layout, so they need no helper script. They keep the block's own boundary conditions (a ``BUFx4_ASAP7_75t_L`` driver on every input and 10 fF on every output), which you can replace with the top's.
+
+Each layout session stops on a missing input or an empty view. The abstract session also checks that the LEF has the die's size and shapes on M1 to M7 alone. The abstract as written also blocks the cells' threshold-voltage implant layers, and those obstructions are left out of ``tbm.lef``.
+
+These points are not checked:
+
+* The timing models rest on the SRAM macros' single typical view, so their figures are estimates.
+* The models leave out the exceptions that name an end point, which are the bounds on the crossings between ``clk`` and ``ring_clk``. Arcs that cross between the clocks, such as those from ``rst_n`` and ``ring_rst_n`` to both clocks, can therefore be tighter than the block's own bounds.
+* No model has been compared with timing of the block's netlist and parasitics inside a top, and the scan shift mode has no model.
+* The netlist without fill and tap cells is not proven equal to the RTL or simulated. The equivalence check covers the placed netlist, and the scan shift simulation covers the flow's routed netlist.
+* The abstract is not checked against the GDS beyond its size and layers, and no top has been routed against it.
 
 With them go the script that builds the seven-layer stack from the installed kit, and the static IR figures of both rails.
