@@ -208,6 +208,7 @@ package tbm_model_pkg;
     int writes_outstanding = 0;
     int reads_outstanding = 0;
     longint unsigned aw_count = 0;
+    logic [39:0] last_aw_address = 0;
     longint unsigned ar_count = 0;
     longint unsigned b_count = 0;
     int spill_limit = 4;
@@ -244,6 +245,10 @@ package tbm_model_pkg;
     int write_bursts [ATTACHMENTS][32];
     int writes_in_flight [ATTACHMENTS][32];
     int reads_in_flight [ATTACHMENTS][32];
+
+    // Refills issued at op 1, before the first pixel request of the pass
+    bit fetched_at_begin [ATTACHMENTS][32];
+    bit pixels_taken;
 
     // Expected error status
     bit desc_flag;
@@ -351,6 +356,7 @@ package tbm_model_pkg;
           written[a][p] = 0;
           copied_out[a][p] = 0;
           write_bursts[a][p] = 0;
+          fetched_at_begin[a][p] = 0;
           if (!slot[a].valid) has_frame[a][p] = 0;
         end
         for (int i = 0; i < QUADS; i++) begin
@@ -362,7 +368,21 @@ package tbm_model_pkg;
           history[a * QUADS + i].push_back(value[a * QUADS + i]);
         end
       end
+      pixels_taken = 0;
       state = PASS_OPEN;
+    endfunction
+
+    // Every loaded page that got a frame at op 1 has been fetched once
+    function void check_begin_fills();
+      int missing;
+      missing = 0;
+      for (int a = 0; a < ATTACHMENTS; a++)
+        for (int p = 0; p < 32; p++)
+          if (slot[a].valid && slot[a].load && has_frame[a][p] && !fetched_at_begin[a][p]) begin
+            missing++;
+            if (missing <= 4) fail($sformatf("attachment %0d page %0d got a frame at op 1 but was not refilled", a, p));
+          end
+      if (missing > 4) fail($sformatf("%0d pages with a frame at op 1 were not refilled", missing));
     endfunction
 
     function bit legal(int attach, int sample);
@@ -376,6 +396,7 @@ package tbm_model_pkg;
         fail($sformatf("port %0d accepted a request while no pass was open", port));
         return '0;
       end
+      pixels_taken = 1;
       if (!legal(attach, sample)) begin
         illegal_flag = 1;
         error_event();
@@ -474,6 +495,13 @@ package tbm_model_pkg;
           fail($sformatf("refill of attachment %0d page %0d issued before its write response", a, p));
         if (reads_in_flight[a][p] != 0) fail($sformatf("second refill of attachment %0d page %0d outstanding", a, p));
         reads_in_flight[a][p]++;
+
+        // Before any pixel request only the pages given a frame at op 1 fill
+        if (!pixels_taken) begin
+          if (!has_frame[a][p])
+            fail($sformatf("refill of attachment %0d page %0d before any pixel request, but op 1 gave it no frame", a, p));
+          fetched_at_begin[a][p] = 1;
+        end
       end
     endfunction
 

@@ -297,6 +297,8 @@ module tbm_tb;
   longint unsigned accepted_total;
   longint unsigned accepted_reads;
   longint unsigned responses_total;
+  logic [127:0] rdata_before [PORTS];
+  bit rst_n_before;
 
   // Read latency record
   bit latency_window;
@@ -359,6 +361,7 @@ module tbm_tb;
     accepted_total = 0;
     accepted_reads = 0;
     responses_total = 0;
+    rst_n_before = 0;
     latency_window = 0;
     latency_max = 0;
     latency_min = 1000;
@@ -514,6 +517,14 @@ module tbm_tb;
         end
       end
 
+      // With clock gating on, the response register is clocked only to load a
+      // response, so the read data holds between responses
+      if (rst_n_before && config_now.cg_enable && (cycle >= settle_until || config_before.cg_enable))
+        for (int p = 0; p < PORTS; p++)
+          if (!rsp_valid[p] && rsp_rdata[p] !== rdata_before[p])
+            fail($sformatf("port %0d read data changed from %h to %h with no response and clock gating on", p,
+                           rdata_before[p], rsp_rdata[p]));
+
       // Descriptor port closed from op 2 to desc_done, open when idle and once
       // the ports have opened
       if (model.state == PASS_CLOSING && desc_ready) fail("desc_ready high between op 2 and desc_done");
@@ -564,6 +575,8 @@ module tbm_tb;
         stop_on_watchdog($sformatf("no desc_done since op 2 at cycle %0d", op2_cycle));
     end
     if (cycle > cycle_limit) stop_on_watchdog($sformatf("run exceeds %0d cycles", cycle_limit));
+    rst_n_before = rst_n;
+    for (int p = 0; p < PORTS; p++) rdata_before[p] = rsp_rdata[p];
 
     // Present the next pixel requests; a request not yet taken may be
     // withdrawn and offered again later, behind the next one
@@ -665,6 +678,16 @@ module tbm_tb;
 
   task automatic wait_axi_idle();
     while (axi_control.reads_outstanding != 0 || axi_control.writes_outstanding != 0) @(posedge clk);
+  endtask
+
+  // Wait until the read bursts reach a count, failing after a bound
+  task automatic wait_refills(longint unsigned count, int cycles);
+    longint unsigned start;
+    start = cycle;
+    while (axi_control.ar_count < count && cycle < start + longint'(cycles)) @(posedge clk);
+    if (axi_control.ar_count < count)
+      fail($sformatf("%0d read bursts after %0d cycles, expected %0d", axi_control.ar_count, cycles, count));
+    wait_axi_idle();
   endtask
 
   // Descriptors
@@ -1046,6 +1069,212 @@ module tbm_tb;
     end
     note($sformatf("%0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
     end_pass();
+    victim_choice();
+  endtask
+
+  // Victim choice in the lowest plane
+  // Attachment 1 holds pages 0 to 7 at op 1 and faults in the rest one at a
+  // time. Its pages are zero-filled and none is faulted twice, so every
+  // victim is written out and the write address names it.
+  bit victim_resident [32];
+  bit victim_referenced [32];
+  int victim_fresh;
+
+  function automatic logic [7:0] victim_quad(int page, int index);
+    return quad_xy(index % 16, 2 * (page % 8) + (index / 16) % 2);
+  endfunction
+
+  function automatic int victim_page();
+    return int'((axi_control.last_aw_address - base_of(pass_number, 1)) >> 9);
+  endfunction
+
+  task automatic wait_ports_in(bit [PORTS-1:0] mask);
+    bit busy;
+    do begin
+      busy = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p] && (port_queue[p].size() != 0 || port_presenting[p] || port_delay[p] != 0 || expected[p].size() != 0))
+          busy = 1;
+      if (busy) @(posedge clk);
+    end while (busy);
+  endtask
+
+  task automatic wait_writes(longint unsigned count);
+    longint unsigned start;
+    start = cycle;
+    while (axi_control.aw_count < count && cycle < start + 2000) @(posedge clk);
+    if (axi_control.aw_count < count) fail($sformatf("no write burst %0d within 2000 cycles", count));
+  endtask
+
+  // Read every resident page but two, through the given ports
+  task automatic victim_touch(int skip_one, int skip_two, bit [PORTS-1:0] mask);
+    int p;
+    p = 0;
+    for (int page = 0; page < 32; page++)
+      if (victim_resident[page] && page != skip_one && page != skip_two) begin
+        while (!mask[p % PORTS]) p++;
+        push_read(p % PORTS, 1, page / 8, victim_quad(page, 0));
+        victim_referenced[page] = 1;
+        p++;
+      end
+    wait_ports_in(mask);
+  endtask
+
+  // Take the next page that has never been resident
+  function automatic int next_fresh();
+    int page;
+    page = victim_fresh;
+    victim_fresh = victim_fresh == 9 ? 30 : victim_fresh == 30 ? 10 : victim_fresh + 1;
+    return page;
+  endfunction
+
+  function automatic int unreferenced_page(int start, int skip);
+    for (int k = 0; k < 32; k++) begin
+      int page;
+      page = (start + k) % 32;
+      if (victim_resident[page] && !victim_referenced[page] && page != skip) return page;
+    end
+    return -1;
+  endfunction
+
+  // Note a victim; a lap of the second chance over every page clears them all
+  task automatic victim_evicted(int page, bit full_lap);
+    if (!victim_resident[page]) fail($sformatf("page %0d of the lowest plane written out while not resident", page));
+    victim_resident[page] = 0;
+    if (full_lap) victim_referenced = '{default: 0};
+  endtask
+
+  task automatic victim_filled(int page);
+    victim_resident[page] = 1;
+    victim_referenced[page] = 1;
+  endtask
+
+  // Every page referenced, so one fault clears them all and evicts one
+  task automatic victim_clear_round(int port);
+    longint unsigned writes_before;
+    int fresh;
+    victim_touch(-1, -1, '1);
+    writes_before = axi_control.aw_count;
+    fresh = next_fresh();
+    push_read(port, 1, fresh / 8, victim_quad(fresh, 1));
+    wait_ports_idle();
+    wait_axi_idle();
+    if (axi_control.aw_count != writes_before + 1)
+      fail($sformatf("%0d pages written out for one fault", axi_control.aw_count - writes_before));
+    note($sformatf("fault on page %0d with every page referenced evicted page %0d", fresh, victim_page()));
+    victim_evicted(victim_page(), 1);
+    victim_filled(fresh);
+  endtask
+
+  // One page unreferenced, so the second chance passes over all the others
+  task automatic victim_keep_round(int port, int start);
+    longint unsigned writes_before;
+    int fresh;
+    int target;
+    target = unreferenced_page(start, -1);
+    if (target < 0) begin
+      fail("no unreferenced page left in the lowest plane");
+      return;
+    end
+    victim_touch(target, -1, '1);
+    writes_before = axi_control.aw_count;
+    fresh = next_fresh();
+    push_read(port, 1, fresh / 8, victim_quad(fresh, 1));
+    wait_ports_idle();
+    wait_axi_idle();
+    if (axi_control.aw_count != writes_before + 1)
+      fail($sformatf("%0d pages written out for one fault", axi_control.aw_count - writes_before));
+    else if (victim_page() != target)
+      fail($sformatf("victim page %0d, but page %0d was the only one not referenced", victim_page(), target));
+    note($sformatf("fault on page %0d with only page %0d unreferenced evicted page %0d", fresh, target, victim_page()));
+    victim_evicted(victim_page(), 0);
+    victim_filled(fresh);
+  endtask
+
+  // An unreferenced page waits in the second skid entry of a port whose head
+  // stalls on a fault, and a later fault must pass over it
+  task automatic victim_held_round(int port, int wanted);
+    longint unsigned writes_before;
+    int first;
+    int second;
+    int held;
+    int first_victim;
+    int second_victim;
+    bit [PORTS-1:0] touchers;
+
+    // Clear every bit with a first fault, whose write response waits
+    victim_touch(-1, -1, '1);
+    axi_control.write_delay = 150;
+    writes_before = axi_control.aw_count;
+    first = next_fresh();
+    push_read((port + 1) % PORTS, 1, first / 8, victim_quad(first, 1));
+    wait_writes(writes_before + 1);
+    first_victim = victim_page();
+    victim_evicted(first_victim, 1);
+
+    // Stall the port on the same fault with a resident page behind it
+    held = victim_resident[wanted] ? wanted : unreferenced_page(wanted, -1);
+    if (held < 0) begin
+      fail("no resident page left in the lowest plane");
+      return;
+    end
+    push_read(port, 1, first / 8, victim_quad(first, 2));
+    push_read(port, 1, held / 8, victim_quad(held, 3));
+    wait_cycles(4);
+
+    // Reference every other page, then fault from a third port
+    touchers = '0;
+    touchers[(port + 2) % PORTS] = 1;
+    touchers[(port + 3) % PORTS] = 1;
+    victim_touch(held, -1, touchers);
+    second = next_fresh();
+    push_read((port + 3) % PORTS, 1, second / 8, victim_quad(second, 1));
+    wait_writes(writes_before + 2);
+    second_victim = victim_page();
+    if (second_victim == held)
+      fail($sformatf("page %0d evicted while it waited in the skid buffer of port %0d", held, port));
+    wait_ports_idle();
+    wait_axi_idle();
+    axi_control.write_delay = 0;
+    if (axi_control.aw_count != writes_before + 2)
+      fail($sformatf("%0d pages written out for two faults", axi_control.aw_count - writes_before));
+    note($sformatf("port %0d held page %0d while faults on pages %0d and %0d evicted pages %0d and %0d", port, held,
+                   first, second, first_victim, second_victim));
+    victim_evicted(second_victim, 1);
+    victim_filled(first);
+    victim_filled(second);
+    victim_filled(held);
+  endtask
+
+  task automatic victim_choice();
+    attachment_plan_t plan [$];
+
+    axi_timing(6, 12, 100, 100);
+    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(3, 1, 1, 0, 0), plan_entry(2, 0, 2, 0, 0), plan_entry(1, 2, 7, 0, 0)};
+    begin_pass(plan);
+    for (int page = 0; page < 32; page++) begin
+      victim_resident[page] = page < 8;
+      victim_referenced[page] = 0;
+    end
+    victim_fresh = 8;
+
+    // Faulting ports two apart in turn, so that one port's queued fault is
+    // looked up again after the other's capture
+    victim_clear_round(0);
+    victim_keep_round(2, 3);
+    victim_clear_round(0);
+    victim_held_round(2, 30);
+    victim_keep_round(1, 6);
+    victim_clear_round(3);
+    victim_held_round(0, 1);
+    victim_keep_round(2, 0);
+    victim_clear_round(0);
+    victim_held_round(1, 4);
+    victim_keep_round(3, 2);
+    victim_clear_round(1);
+    victim_held_round(3, 5);
+    victim_keep_round(1, 7);
+    end_pass();
   endtask
 
   task automatic test_engine_wait();
@@ -1090,6 +1319,98 @@ module tbm_tb;
     for (int page = 0; page < 8; page++)
       for (int x = 0; x < 16; x++) push_read(owner_of(quad_xy(x, 2 * page)), 3, 0, quad_xy(x, 2 * page));
     wait_ports_idle();
+    end_pass();
+    engine_turns(0);
+    engine_turns(3);
+  endtask
+
+  // Record the grants of one bank from the read responses of four ports
+  // A read answers three cycles after its grant, and while all four ports
+  // wait, a cycle without a port grant belongs to the engine.
+  bit turn_watch = 0;
+  int turn_clock;
+  int turn_winner [int];
+
+  always @(posedge clk) begin
+    if (turn_watch) begin
+      turn_clock++;
+      for (int p = 0; p < PORTS; p++)
+        if (rsp_valid[p]) begin
+          if (turn_winner.exists(turn_clock - 3)) fail($sformatf("two ports granted at one bank in one cycle"));
+          turn_winner[turn_clock - 3] = p;
+        end
+    end
+  end
+
+  // Check the bank arbiter against four ports and the engine
+  // Round robin runs over ports 0 to 3 and then the engine, and the engine
+  // wins at once after waiting 4 - weight cycles. With four ports always
+  // waiting, its own turn comes after port 3 within three cycles, so at
+  // weight 0 it never wins out of turn. At weight 3 it must, whenever it
+  // arrives early in the ports' round.
+  task automatic engine_turns(int weight);
+    attachment_plan_t plan [$];
+    logic [7:0] quads [$];
+
+    ring_program(config_of(3, 0, 0, 4, 4, weight, 1));
+    plan = '{plan_entry(0, 0, 0, 0, 0), plan_entry(1, 2, 1, 0, 0), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 0, 0)};
+    begin_pass(plan);
+    wait_cycles(300);
+
+    // Read one bank of attachment 0 from four ports during the zero fills
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int first;
+      int last;
+      int engine_grants;
+      int out_of_turn;
+      quads = quads_in_bank(0, 0, bank);
+      turn_winner.delete();
+      turn_clock = 0;
+      turn_watch = 1;
+      for (int k = 0; k < 24; k++)
+        for (int p = 0; p < PORTS; p++) push_read(p, 0, 0, quads[(4 * k + p) % quads.size()]);
+      while (port_queue[0].size() > 2 && port_queue[1].size() > 2 && port_queue[2].size() > 2 && port_queue[3].size() > 2)
+        @(posedge clk);
+      turn_watch = 0;
+      wait_ports_idle();
+
+      // Judge only cycles with a grant of every port within eight cycles on
+      // either side, where all four kept a request waiting
+      first = 0;
+      last = 0;
+      void'(turn_winner.first(first));
+      void'(turn_winner.last(last));
+      engine_grants = 0;
+      out_of_turn = 0;
+      for (int t = first + 1; t <= last; t++) begin
+        int previous;
+        bit [PORTS-1:0] seen_before;
+        bit [PORTS-1:0] seen_after;
+        seen_before = '0;
+        seen_after = '0;
+        for (int d = 1; d <= 8; d++) begin
+          if (turn_winner.exists(t - 1 - d)) seen_before[turn_winner[t - 1 - d]] = 1;
+          if (turn_winner.exists(t + d)) seen_after[turn_winner[t + d]] = 1;
+        end
+        if (seen_before != '1 || seen_after != '1) continue;
+        previous = turn_winner.exists(t - 1) ? turn_winner[t - 1] : PORTS;
+        if (!turn_winner.exists(t)) begin
+          engine_grants++;
+          if (previous == PORTS) fail($sformatf("bank %0d granted the engine twice in a row", bank));
+          else if (previous != PORTS - 1) out_of_turn++;
+        end else if (turn_winner[t] != (previous == PORTS ? 0 : (previous + 1) % PORTS))
+          fail($sformatf("bank %0d granted port %0d after %s, out of round-robin order", bank, turn_winner[t],
+                         previous == PORTS ? "the engine" : $sformatf("port %0d", previous)));
+      end
+      note($sformatf("engine weight %0d, bank %0d: %0d engine grants among four ports, %0d out of turn", weight, bank,
+                     engine_grants, out_of_turn));
+      if (engine_grants == 0) fail($sformatf("no engine grant seen at bank %0d under four ports", bank));
+      if (weight == 0 && out_of_turn != 0)
+        fail($sformatf("engine won bank %0d out of turn %0d times at weight 0", bank, out_of_turn));
+      if (weight == 3 && out_of_turn == 0)
+        fail($sformatf("engine never won bank %0d out of turn at weight 3", bank));
+    end
+    wait_axi_idle();
     end_pass();
   endtask
 
@@ -1157,8 +1478,14 @@ module tbm_tb;
     sweep_attachment(1, 1);
     wait_ports_idle();
 
-    // All four ports fault together on four different pages
+    // All four ports fault together on four different pages. Every fault
+    // refills a loaded page and every victim is dirty, so each round must
+    // write out as many pages as it reads in.
     for (int round = 0; round < 16; round++) begin
+      longint unsigned writes_before;
+      longint unsigned reads_before;
+      writes_before = axi_control.aw_count;
+      reads_before = axi_control.ar_count;
       for (int p = 0; p < PORTS; p++) begin
         int page;
         page = (round * 4 + p + round / 2) % 8;
@@ -1167,15 +1494,21 @@ module tbm_tb;
         push_read(p, 4, 0, owned_quad(p, page, (round + 3) % 8));
       end
       wait_ports_idle();
+      check_one_victim_per_fault(writes_before, reads_before);
     end
 
     // All four ports fault together on one page, which is filled once
     for (int round = 0; round < 8; round++) begin
+      longint unsigned writes_before;
+      longint unsigned reads_before;
+      writes_before = axi_control.aw_count;
+      reads_before = axi_control.ar_count;
       for (int p = 0; p < PORTS; p++) begin
         push_write(p, 4, 0, owned_quad(p, (round * 3) % 8, 7 - round));
         push_read(p, 4, 0, owned_quad(p, (round * 3) % 8, 7 - round));
       end
       wait_ports_idle();
+      check_one_victim_per_fault(writes_before, reads_before);
     end
 
     // Every port reads one zero-filled page, so that the others read it in
@@ -1186,6 +1519,38 @@ module tbm_tb;
     end
     note($sformatf("%0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
     end_pass();
+    fault_sweep();
+  endtask
+
+  task automatic check_one_victim_per_fault(longint unsigned writes_before, longint unsigned reads_before);
+    wait_cycles(20);
+    wait_axi_idle();
+    if (axi_control.aw_count - writes_before != axi_control.ar_count - reads_before)
+      fail($sformatf("%0d pages written out for %0d faults on a full pool", axi_control.aw_count - writes_before,
+                     axi_control.ar_count - reads_before));
+  endtask
+
+  // Fault every page of a plane that starts without frames, one at a time in
+  // page order, so that each fill is the only one waiting. Every victim is a
+  // zero-filled page that memory does not hold, so each fault writes one out.
+  task automatic fault_sweep();
+    attachment_plan_t plan [$];
+    longint unsigned writes_before;
+
+    axi_timing(6, 12, 100, 100);
+    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(2, 2, 1, 0, 0), plan_entry(1, 2, 7, 0, 0)};
+    begin_pass(plan);
+    wait_cycles(1500);
+    writes_before = axi_control.aw_count;
+    for (int page = 0; page < 32; page++) begin
+      push_read((2 * page + page / 2) % PORTS, 1, page / 8, quad_xy(page % 16, 2 * (page % 8) + page % 2));
+      wait_ports_idle();
+    end
+    wait_axi_idle();
+    if (axi_control.aw_count - writes_before != 32)
+      fail($sformatf("%0d pages written out for 32 faults in page order", axi_control.aw_count - writes_before));
+    note("32 faults in page order served");
+    end_pass();
   endtask
 
   task automatic check_and_clear_errors();
@@ -1195,6 +1560,7 @@ module tbm_tb;
   task automatic test_descriptors();
     attachment_plan_t plan [$];
     logic [63:0] word;
+    longint unsigned refills_before;
 
     // Op 2 with no pass open
     send_descriptor(descriptor(OP_END, 0, 0, 0, 0, 0, '0), 4);
@@ -1251,6 +1617,22 @@ module tbm_tb;
     wait_ports_idle();
     end_pass();
     ring_check_status(0);
+
+    // Allocate more pages than frames, with priorities out of attachment
+    // order and a tie. Before any pixel request, exactly the loaded pages
+    // that got a frame are refilled.
+    axi_timing(10, 30, 100, 100);
+    plan = '{plan_entry(0, 0, 6, 1, 0), plan_entry(1, 2, 2, 1, 0), plan_entry(2, 2, 2, 1, 0), plan_entry(3, 1, 0, 1, 0),
+             plan_entry(4, 0, 5, 1, 0)};
+    refills_before = axi_control.ar_count;
+    begin_pass(plan);
+    wait_refills(refills_before + 64, 20000);
+    wait_cycles(100);
+    if (axi_control.ar_count != refills_before + 64)
+      fail($sformatf("%0d refills at op 1 for 64 frames", axi_control.ar_count - refills_before));
+    model.check_begin_fills();
+    note($sformatf("%0d pages refilled at op 1", axi_control.ar_count - refills_before));
+    end_pass();
   endtask
 
   // Far and near banks in turn, a different bank for every port in a cycle
