@@ -242,6 +242,7 @@ module tbm_axi_slave
         write_busy[m_axi_awid] = 1;
         write_requests.push_back('{id: m_axi_awid, address: m_axi_awaddr});
         model.write_address(m_axi_awaddr);
+        axi_control.last_aw_address = m_axi_awaddr;
         axi_control.aw_count++;
         axi_control.writes_outstanding++;
         if (axi_control.writes_outstanding > axi_control.max_writes_seen) axi_control.max_writes_seen = axi_control.writes_outstanding;
