@@ -1069,13 +1069,15 @@ module tbm_tb;
     end
     note($sformatf("%0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
     end_pass();
-    victim_choice();
+    victim_choice(1, 0);
+    victim_choice(2, 12);
   endtask
 
   // Victim choice in the lowest plane
-  // Attachment 1 holds pages 0 to 7 at op 1 and faults in the rest one at a
+  // The plane holds pages 0 to 7 at op 1 and faults in the rest one at a
   // time. Its pages are zero-filled and none is faulted twice, so every
   // victim is written out and the write address names it.
+  int victim_attach;
   bit victim_resident [32];
   bit victim_referenced [32];
   int victim_fresh;
@@ -1085,7 +1087,7 @@ module tbm_tb;
   endfunction
 
   function automatic int victim_page();
-    return int'((axi_control.last_aw_address - base_of(pass_number, 1)) >> 9);
+    return int'((axi_control.last_aw_address - base_of(pass_number, victim_attach)) >> 9);
   endfunction
 
   task automatic wait_ports_in(bit [PORTS-1:0] mask);
@@ -1113,7 +1115,7 @@ module tbm_tb;
     for (int page = 0; page < 32; page++)
       if (victim_resident[page] && page != skip_one && page != skip_two) begin
         while (!mask[p % PORTS]) p++;
-        push_read(p % PORTS, 1, page / 8, victim_quad(page, 0));
+        push_read(p % PORTS, victim_attach, page / 8, victim_quad(page, 0));
         victim_referenced[page] = 1;
         p++;
       end
@@ -1156,7 +1158,7 @@ module tbm_tb;
     victim_touch(-1, -1, '1);
     writes_before = axi_control.aw_count;
     fresh = next_fresh();
-    push_read(port, 1, fresh / 8, victim_quad(fresh, 1));
+    push_read(port, victim_attach, fresh / 8, victim_quad(fresh, 1));
     wait_ports_idle();
     wait_axi_idle();
     if (axi_control.aw_count != writes_before + 1)
@@ -1179,7 +1181,7 @@ module tbm_tb;
     victim_touch(target, -1, '1);
     writes_before = axi_control.aw_count;
     fresh = next_fresh();
-    push_read(port, 1, fresh / 8, victim_quad(fresh, 1));
+    push_read(port, victim_attach, fresh / 8, victim_quad(fresh, 1));
     wait_ports_idle();
     wait_axi_idle();
     if (axi_control.aw_count != writes_before + 1)
@@ -1207,7 +1209,7 @@ module tbm_tb;
     axi_control.write_delay = 150;
     writes_before = axi_control.aw_count;
     first = next_fresh();
-    push_read((port + 1) % PORTS, 1, first / 8, victim_quad(first, 1));
+    push_read((port + 1) % PORTS, victim_attach, first / 8, victim_quad(first, 1));
     wait_writes(writes_before + 1);
     first_victim = victim_page();
     victim_evicted(first_victim, 1);
@@ -1218,8 +1220,8 @@ module tbm_tb;
       fail("no resident page left in the lowest plane");
       return;
     end
-    push_read(port, 1, first / 8, victim_quad(first, 2));
-    push_read(port, 1, held / 8, victim_quad(held, 3));
+    push_read(port, victim_attach, first / 8, victim_quad(first, 2));
+    push_read(port, victim_attach, held / 8, victim_quad(held, 3));
     wait_cycles(4);
 
     // Reference every other page, then fault from a third port
@@ -1228,7 +1230,7 @@ module tbm_tb;
     touchers[(port + 3) % PORTS] = 1;
     victim_touch(held, -1, touchers);
     second = next_fresh();
-    push_read((port + 3) % PORTS, 1, second / 8, victim_quad(second, 1));
+    push_read((port + 3) % PORTS, victim_attach, second / 8, victim_quad(second, 1));
     wait_writes(writes_before + 2);
     second_victim = victim_page();
     if (second_victim == held)
@@ -1246,12 +1248,17 @@ module tbm_tb;
     victim_filled(held);
   endtask
 
-  task automatic victim_choice();
+  // Run the rounds on one plane, the others taking the first 56 frames
+  task automatic victim_choice(int plane, int keep_start);
     attachment_plan_t plan [$];
+    int others [$];
 
     axi_timing(6, 12, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(3, 1, 1, 0, 0), plan_entry(2, 0, 2, 0, 0), plan_entry(1, 2, 7, 0, 0)};
+    for (int a = 0; a < 4; a++) if (a != plane) others.push_back(a);
+    plan = '{plan_entry(others[0], 2, 0, 0, 0), plan_entry(others[1], 1, 1, 0, 0), plan_entry(others[2], 0, 2, 0, 0),
+             plan_entry(plane, 2, 7, 0, 0)};
     begin_pass(plan);
+    victim_attach = plane;
     for (int page = 0; page < 32; page++) begin
       victim_resident[page] = page < 8;
       victim_referenced[page] = 0;
@@ -1267,7 +1274,7 @@ module tbm_tb;
     victim_keep_round(1, 6);
     victim_clear_round(3);
     victim_held_round(0, 1);
-    victim_keep_round(2, 0);
+    victim_keep_round(2, keep_start);
     victim_clear_round(0);
     victim_held_round(1, 4);
     victim_keep_round(3, 2);
@@ -1619,20 +1626,27 @@ module tbm_tb;
     ring_check_status(0);
 
     // Allocate more pages than frames, with priorities out of attachment
-    // order and a tie. Before any pixel request, exactly the loaded pages
-    // that got a frame are refilled.
+    // order and ties, once with the lowest levels in use and once with
+    // none below 3. Before any pixel request, exactly the loaded pages that
+    // got a frame are refilled.
     axi_timing(10, 30, 100, 100);
-    plan = '{plan_entry(0, 0, 6, 1, 0), plan_entry(1, 2, 2, 1, 0), plan_entry(2, 2, 2, 1, 0), plan_entry(3, 1, 0, 1, 0),
-             plan_entry(4, 0, 5, 1, 0)};
-    refills_before = axi_control.ar_count;
-    begin_pass(plan);
-    wait_refills(refills_before + 64, 20000);
-    wait_cycles(100);
-    if (axi_control.ar_count != refills_before + 64)
-      fail($sformatf("%0d refills at op 1 for 64 frames", axi_control.ar_count - refills_before));
-    model.check_begin_fills();
-    note($sformatf("%0d pages refilled at op 1", axi_control.ar_count - refills_before));
-    end_pass();
+    for (int order = 0; order < 2; order++) begin
+      if (order == 0)
+        plan = '{plan_entry(0, 0, 6, 1, 0), plan_entry(1, 2, 2, 1, 0), plan_entry(2, 2, 2, 1, 0), plan_entry(3, 1, 0, 1, 0),
+                 plan_entry(4, 0, 5, 1, 0)};
+      else
+        plan = '{plan_entry(0, 1, 6, 1, 0), plan_entry(1, 2, 3, 1, 0), plan_entry(2, 1, 4, 1, 0), plan_entry(3, 0, 3, 1, 0),
+                 plan_entry(4, 0, 5, 1, 0)};
+      refills_before = axi_control.ar_count;
+      begin_pass(plan);
+      wait_refills(refills_before + 64, 20000);
+      wait_cycles(100);
+      if (axi_control.ar_count != refills_before + 64)
+        fail($sformatf("%0d refills at op 1 for 64 frames", axi_control.ar_count - refills_before));
+      model.check_begin_fills();
+      note($sformatf("%0d pages refilled at op 1", axi_control.ar_count - refills_before));
+      end_pass();
+    end
   endtask
 
   // Far and near banks in turn, a different bank for every port in a cycle
