@@ -97,31 +97,41 @@ Run                            Content                                          
                                interleaved AXI responses with back-pressure and EXOKAY, new ring
                                settings before each pass, no error responses
 ``+test=evict_hold``           pool full, a clean loaded page evicted by a fault on another page     DR-1, DR-14
-                               while its write waits behind two ports on the same bank, 64 offsets
+                               while its write waits behind two ports on the same bank, 64 offsets;
+                               then 14 rounds of faults in the lowest plane, where the only
+                               unreferenced page must be the victim, a page waiting in a port's
+                               second skid entry must not be, and each fault evicts one page
 ``+test=engine_wait``          two ports on bank 2 and two on bank 3 while other ports fault and     DR-2
-                               the engine spills and refills, at engine weights 0 and 3
-``+test=pass_end``             ``op`` 2 right after ``op`` 1 on 48 loaded pages with 150 to 300     DR-3, DR-15,
+                               the engine spills and refills, at engine weights 0 and 3; then four
+                               ports reading each bank in turn during zero fills, with the bank's
+                               round-robin order read from the responses at weights 0 and 3
+``+test=pass_end``             ``op`` 2 right after ``op`` 1 on 48 loaded pages with 150 to 300      DR-3, DR-15,
                                cycles of AXI latency; never-written pages stored as zeros, absent    DR-16
-                               ones included; requests offered after ``op`` 2 taken by the next pass
-``+test=fault_storm``          pool full, four ports faulting together on four absent pages of the  DR-4
-                               lowest-priority plane for 16 rounds, then on one page for 8 rounds
-``+test=descriptors``          op 2 with no pass, five malformed descriptors, a repeated attachment, DR-7
-                               op 0 and op 1 in an open pass, an attach offered during op 2, a
-                               repeated op 1; each error code read through the ring, then traffic
+                               ones included; requests offered after ``op`` 2 taken by the next
+                               pass
+``+test=fault_storm``          pool full, four ports faulting together on four absent pages of the   DR-4
+                               lowest-priority plane for 16 rounds, then on one page for 8 rounds,
+                               one page written out for each fault; then all 32 pages of an absent
+                               plane faulted one at a time in page order
+``+test=descriptors``          op 2 with no pass, five malformed descriptors, a repeated             DR-7
+                               attachment, op 0 and op 1 in an open pass, an attach offered during
+                               op 2, a repeated op 1; each error code read through the ring, then
+                               traffic; then 96 loaded pages on 64 frames, with priorities out of
+                               attachment order and a tie, refilled at ``op`` 1
 ``+test=return_order``         far and near banks in turn on every port with no conflicts, the same  DR-9, DR-12
                                with illegal accesses mixed in, reads with conflicts, then two ports
                                racing on one quad
 ``+test=axi_errors``           SLVERR and DECERR on refills and on stores, first error kept, stray   DR-13
                                B and R responses after ``rst_n`` in mid-transfer
 ``+test=reset_main``           ``rst_n`` in mid-cycle in mid-traffic with every valid high, after    DR-5, DR-6,
-                               odd and even update counts; a pass offered from the first cycle after DR-17
-                               release; an update made during ``rst_n``
-``+test=reset_ring``           ``ring_rst_n`` in mid-traffic; a word shifted in during reset and      DR-5, DR-6
+                               odd and even update counts; a pass offered from the first cycle       DR-17
+                               after release; an update made during ``rst_n``
+``+test=reset_ring``           ``ring_rst_n`` in mid-traffic; a word shifted in during reset and     DR-5, DR-6
                                updated three ``ring_clk`` cycles after release; shifting from the
                                first cycle after release; ``rst_n`` later reloads reset values
 ``+test=ring``                 status after reset, reset values in force, programmed attributes and  DR-5
-                               limits, counters, the snapshot, ``error_clear``, limits of 0 with clock
-                               gates off, limits of 7 and 5 at pass end
+                               limits, counters, the snapshot, ``error_clear``, limits of 0 with
+                               clock gates off, limits of 7 and 5 at pass end
 =============================  ====================================================================  ================
 
 Protocol model cases
@@ -135,12 +145,12 @@ Broken rule                                Case                                 
 Frame freed when the spill is captured     fault while the victim's write response is held 200 cycles; the      ``+test=evict_hold``
                                            faulting read must answer after that response
 W bursts in slot order                     the first store's address is held 80 cycles at pass end              ``+test=pass_end``
-Refill without the spill check             a dirty page evicted and read again 20 cycles later, with the       ``+test=evict_hold``
+Refill without the spill check             a dirty page evicted and read again 20 cycles later, with the        ``+test=evict_hold``
                                            write response held
-Issued refills cancelled at ``op`` 2       ``op`` 2 right after ``op`` 1, every loaded page read in the pass     ``+test=pass_end``
-                                           that follows at once
-Pending fills not cancelled at ``op`` 2    48 loaded pages, ``op`` 2 before the fills finish; ``desc_done``     ``+test=pass_end``
-                                           must follow and no clean loaded page may be written
+Issued refills cancelled at ``op`` 2       ``op`` 2 right after ``op`` 1, every loaded page read in the         ``+test=pass_end``
+                                           pass that follows at once
+Pending fills not cancelled at ``op`` 2    48 loaded pages, ``op`` 2 before the fills finish;                   ``+test=pass_end``
+                                           ``desc_done`` must follow and no clean loaded page may be written
 No wait for the request register           a write to the victim behind two ports on its bank                   ``+test=evict_hold``
 ``RESIDENT`` before the fill's last write  four ports read one zero-filled page as it turns resident            ``+test=fault_storm``
 Fills left pending at pass end             as the fifth case                                                    ``+test=pass_end``
@@ -154,30 +164,63 @@ The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the re
 Results
 -------
 
-All twelve runs pass on the RTL in both simulators. The CPU times below are those of the two-state build, about 29 s for the whole list on a loaded machine.
+All twelve runs pass on the RTL in both simulators. The CPU times below are those of the sign-off check's own two-state build, 29.4 s for the whole list on a shared machine, against its limit of 40 s.
 
 =============================  ======  =========  =============================================
 Run                            Result  CPU (s)    Traffic
 =============================  ======  =========  =============================================
-``+test=workload``             pass    0.4        14,080 requests, 24 write and 24 read bursts
-``+test=random +seed=1``       pass    6.3        4,800 requests, 655 write and 914 read bursts
-``+test=evict_hold``           pass    1.2        3,333 requests, 97 write and 106 read bursts
-``+test=engine_wait``          pass    0.5        5,456 requests, 28 write and 20 read bursts
-``+test=pass_end``             pass    1.1        8 passes, 129 write and 112 read bursts
-``+test=fault_storm``          pass    0.8        104 write and 64 read bursts
-``+test=descriptors``          pass    1.7        10 error codes read through the ring
-``+test=return_order``         pass    0.5        7,116 requests
+``+test=workload``             pass    0.5        14,080 requests, 24 write and 24 read bursts
+``+test=random +seed=1``       pass    6.6        4,800 requests, 622 write and 882 read bursts
+``+test=evict_hold``           pass    2.1        3,647 requests, 133 write and 106 read bursts
+``+test=engine_wait``          pass    1.0        6,992 requests, 28 write and 20 read bursts
+``+test=pass_end``             pass    1.4        8 passes, 129 write and 112 read bursts
+``+test=fault_storm``          pass    1.3        136 write and 64 read bursts
+``+test=descriptors``          pass    3.4        10 error codes read through the ring, 128 pages refilled at ``op`` 1
+``+test=return_order``         pass    0.4        7,116 requests
 ``+test=axi_errors``           pass    1.6        6 passes ended, 1 lost to ``rst_n``
 ``+test=reset_main``           pass    3.9        3 resets in mid-traffic
-``+test=reset_ring``           pass    5.2        3 ring resets in mid-traffic
-``+test=ring``                 pass    3.0        145 write and 199 read bursts
+``+test=reset_ring``           pass    3.8        3 ring resets in mid-traffic
+``+test=ring``                 pass    3.5        145 write and 199 read bursts
 =============================  ======  =========  =============================================
 
 The workload gives ``FIGURE pixel_accesses_per_kcycle 4000`` and ``FIGURE read_latency_cycles 5``. Every uncontended read in the return-order run, legal or illegal, took five cycles.
 
-To see that the checks bite, single-operator changes were drawn at random from the RTL, 24 in a first draw and 16 in a second on the current RTL, and each was run through the whole list. The bench failed on 33 of the 40. Of the seven that passed, one changed only an assertion, and two changed values that no output can show (the reset value of a dirty bit that every fill overwrites, and the default of a table read for attachment numbers 5 to 7). Four are open: a prefetch condition of the engine, its read-busy flag, an in-memory read on a page-table line that the RTL has since rewritten, and the engine's clear of its page records, which then happened only in reset and pass-end clear together. The signoff mutant check gives the figure that counts.
+Changed RTL operators
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check draws 30 changes over all modules and 20 more in control logic, and a change counts as caught when some run fails. Before the checks in this section were added, the bench caught 22 of the 30 and 16 of the 20. It now catches 27 of the 30 (90%, bar 85%) and 18 of the 20 (90%, bar 70%).
+
+==================================================================  ===========================================================
+Change that the bench used to pass                                  Check that now fails on it, and its run
+==================================================================  ===========================================================
+Priority compare of the allocator inverted for one attachment        refills at ``op`` 1 only for pages given a frame in
+and level                                                           priority order (``+test=descriptors``)
+Engine urgency at one bank's arbiter held off                       engine grants out of the ports' turn at weight 3, read
+                                                                    from the responses of four ports (``+test=engine_wait``)
+Referenced bit of one page held at 1                                the only unreferenced page is the victim (``+test=evict_hold``)
+Hold flag of port 2's second skid entry lost for one page           a page waiting in a skid entry is not the victim
+                                                                    (``+test=evict_hold``)
+Fill-order search returns the wrong page of a pair                  32 faults in page order are all served
+                                                                    (``+test=fault_storm``, which hangs on the change)
+A queued fault captured again after another port's capture          one page written out for each fault on a full pool
+                                                                    (``+test=fault_storm``, ``+test=evict_hold``)
+Response register of a port clocked in every cycle                  read data holds between responses while clock gating
+                                                                    is on (every run)
+==================================================================  ===========================================================
+
+The same checks, applied by hand to a copy of the RTL, also fail when the ring's ``cg_enable`` is held at 0. The five changes that still pass are listed under Not covered.
 
 Not covered
 -----------
 
 The bench races two ports on one quad only in the return-order run, and it checks the stall counter only within bounds. The six-bank and ten-bank maps are covered by the bank map test alone, because the bench keeps ``NUM_BANKS`` at 8. Scan is held off in every run.
+
+Five changed operators of the sign-off draw still pass every run, because the bench cannot see them at the ports:
+
+* The clock gate of a port's write-data slot held open. The slot only loads more often, and it is read only with its own request, so no output changes. Only a reference into ``dut`` could show it, which the sign-off check forbids.
+* The victim pointer of attachment 4 not reset. The specification leaves free the page at which the round robin of an attachment starts.
+* The hold flag of port 1's head entry compared with the wrong page of attachment 4. A resident page waits in a head entry only while the request register waits for a grant, a few cycles, and the bench cannot line a victim search up with that window from the ports.
+* The reset of port 1's two-stage read timer lost. The timer empties itself within two cycles of any reset, before a port can open.
+* The counter that keeps the rest of a stray read burst stray held at 0. It only keeps the ID at rest, and the interface treats a beat whose ID has a transfer outstanding as part of that transfer, so no legal slave behaviour shows the difference.
+
+A refill can wait long after its data has arrived. With 60 loaded pages refilled at ``op`` 1 from a memory of six cycles' latency, refill slots 2 and 3 stayed full for 3,230 cycles, because the engine moves complete bursts in slot order and slots 0 and 1 kept filling again. Four ports waiting on one of those pages stalled for that time. The specification sets no bound here and the stall stays under the 4000-cycle watchdog, so no run checks it, and the engine-turn passes of ``+test=engine_wait`` use zero fills instead.
