@@ -126,7 +126,7 @@ A pixel access leaves translate only for a ``PAGE_RESIDENT`` page. It stalls in 
 Engine and ordering rules
 -------------------------
 
-The engine queues faults and serves them in order. For each it takes a frame, from the free list while frames remain and otherwise from a victim, writes ``PAGE_FILLING`` and fills the frame, by a refill from memory when ``in_memory`` is set and by a zero fill otherwise. The page becomes ``PAGE_RESIDENT`` when the last word is written.
+The engine queues faults and serves them in order. For each it takes a frame, from the free list while frames remain and otherwise from a victim, writes ``PAGE_FILLING`` and fills the frame, by a refill from memory when ``in_memory`` is set and by a zero fill otherwise. The page becomes ``PAGE_RESIDENT`` when the last word is written. Complete refill bursts wait in their refill-buffer slots and are written into their frames round robin over the four slots, starting after the slot last written, so a complete burst waits for at most three others.
 
 The engine keeps these rules:
 

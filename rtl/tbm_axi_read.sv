@@ -73,6 +73,7 @@ module tbm_axi_read (
   logic [2:0] limit;
   logic [2:0] active_count;
   logic [1:0] next_slot;
+  logic [1:0] full_first;
   logic [1:0] free_slot;
   logic free_found;
 
@@ -231,14 +232,24 @@ module tbm_axi_read (
     end
   end
 
-  // Offer the first complete burst
+  // Offer the complete bursts round robin
+  // A fixed order let slots 0 and 1 refill again and again while slots 2 and 3 stayed full for
+  // thousands of cycles, so the search starts after the slot last released.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_first <= '0;
+    end else if (release_valid) begin
+      full_first <= release_slot + 2'd1;
+    end
+  end
+
   always_comb begin
     full_valid = 1'b0;
-    full_slot = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_state[slot] == SLOT_FULL) begin
+    full_slot = full_first;
+    for (int step = SLOTS - 1; step >= 0; step--) begin
+      if (slot_state[2'(full_first + 2'(step))] == SLOT_FULL) begin
         full_valid = 1'b1;
-        full_slot = 2'(slot);
+        full_slot = 2'(full_first + 2'(step));
       end
     end
   end
