@@ -162,6 +162,52 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     guide_region channel_$pair EXCLUSIVE $box [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {^gen_bank\\?\[(\d+)\\?\]\.}
 }
 
+# Remove the rows in narrow gaps between neighbouring SRAM halos
+# A gap of a few microns beside the staging SRAMs holds short rows that no M7 strap of one net
+# crosses, so cells there hang on the rails alone and showed the worst static drop.
+set band_macros [lsort -integer -index 0 [lmap inst [concat $banks $staging] {
+    set box [$inst getBBox]
+    list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]]
+set halo [ord::microns_to_dbu $macro_halo]
+set cut_rows 0
+for {set i 1} {$i < [llength $band_macros]} {incr i} {
+    lassign [lindex $band_macros [expr {$i - 1}]] - west_x1 west_y0 west_y1
+    lassign [lindex $band_macros $i] east_x0 - east_y0 east_y1
+    set gap_x0 [expr {$west_x1 + $halo}]
+    set gap_x1 [expr {$east_x0 - $halo}]
+    set band_low [expr {max($west_y0, $east_y0) - $halo}]
+    set band_high [expr {min($west_y1, $east_y1) + $halo}]
+    if {$gap_x1 <= $gap_x0 || $gap_x1 - $gap_x0 >= [ord::microns_to_dbu $narrow_gap]} {
+        continue
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $band_low || [$box yMin] >= $band_high || [$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} {
+            continue
+        }
+        set step [$row getSpacing]
+        lassign [$row getOrigin] row_x row_y
+        set sites [$row getSiteCount]
+        set left_sites [expr {($gap_x0 - $row_x) / $step}]
+        set right_start [expr {$row_x + (($gap_x1 - $row_x + $step - 1) / $step) * $step}]
+        set right_sites [expr {$sites - ($right_start - $row_x) / $step}]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set name [$row getName]
+        odb::dbRow_destroy $row
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $step
+        }
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $right_start $row_y $orient HORIZONTAL $right_sites $step
+        }
+        incr cut_rows
+    }
+}
+puts "flow: $cut_rows rows cut at narrow gaps between SRAM halos"
+set bank_y0 [ord::dbu_to_microns [[[lindex $banks 0] getBBox] yMin]]
+
 # Cut rows around the halos and place taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -229,14 +275,33 @@ add_pdn_stripe -grid lateral -layer M7 -width $m7_strap_width -spacing $m7_spaci
     -offset $m7_offset -starts_with POWER
 add_pdn_connect -grid lateral -layers {M6 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_rows]
 
-# Tie the upright SRAMs' M4 supply pins up to the M7 straps
+# Tie the upright SRAMs' M4 supply pins to M5 straps, and run M6 straps across them
+# Stacks from the M4 pins straight up to M7 would stand at every pin under each M7 strap and
+# block the other net's M6 straps, which left a bank between two fed M7 straps with no sideways
+# path and 7.8% of drop. The pins rise through M5 instead. Over each SRAM, M6 straps of the core's
+# width lie in line with the core's, so that they join across the halos, and wider ones lie half
+# way between them. Each kind keeps one width, since M6 shapes must stay rectangles.
 set upright_masters fakeram_256x128
 if {$arrangement eq "upright"} {
     set upright_masters $sram_masters
 }
+set sram_m6_offset [expr {fmod($core_y0 + $m6_vdd_offset - $bank_y0, $m6_pitch)}]
+if {$sram_m6_offset < 0} {
+    set sram_m6_offset [expr {$sram_m6_offset + $m6_pitch}]
+}
+set sram_m5_spacing [expr {$sram_m5_pitch / 2 - $sram_m5_width}]
 define_pdn_grid -name srams -macro -cells $upright_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_pitch]
+add_pdn_stripe -grid srams -layer M5 -width $sram_m5_width -spacing $sram_m5_spacing -pitch $sram_m5_pitch \
+    -offset $sram_m5_offset -starts_with POWER
+add_pdn_stripe -grid srams -layer M6 -width $m6_strap_width -spacing $m6_spacing -pitch $m6_pitch \
+    -offset $sram_m6_offset -starts_with POWER -extend_to_boundary
+set sram_m6_spacing [expr {$m6_pitch / 2 - $sram_m6_width}]
+add_pdn_stripe -grid srams -layer M6 -width $sram_m6_width -spacing $sram_m6_spacing -pitch $m6_pitch \
+    -offset [expr {fmod($sram_m6_offset + $m6_pitch / 4, $m6_pitch)}] -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_rows]
 
 # Cross the turned SRAMs' M4 supply pins, which then run upright like M7, with M6 straps
 if {$arrangement eq "turned" && [llength $staging]} {
@@ -247,7 +312,76 @@ if {$arrangement eq "turned" && [llength $staging]} {
     add_pdn_connect -grid staging -layers {M4 M6} -cut_pitch [list $strap_cut_pitch $strap_cut_pitch]
     add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_rows]
 }
-pdngen
+# Add an M7 strap of a net where a row of the bank band ends far from that net's straps
+# Rows in the bank channels are about 10 um long, and the regular pitch leaves up to 8 um of rail
+# past the last strap of one net. A clock buffer at such an end dropped more than 3% on the rail.
+set m7_half [expr {$m7_pitch / 2}]
+set strap_clearance [expr {$m7_strap_width + 0.4}]
+set band_rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [ord::dbu_to_microns [$box yMin]]
+    if {$y >= $bank_y0 && $y < $bank_y0 + $bank_height} {
+        dict set band_rows [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]] 1
+    }
+}
+set strap_x [dict create VDD {} VSS {}]
+for {set x [expr {$core_x0 + $m7_offset}]} {$x < $core_x1} {set x [expr {$x + $m7_pitch}]} {
+    dict lappend strap_x VDD $x
+    dict lappend strap_x VSS [expr {$x + $m7_half}]
+}
+set added 0
+foreach span [dict keys $band_rows] {
+    lassign $span row_x0 row_x1
+    foreach net {VDD VSS} {
+        set inside [lsort -real [lmap x [dict get $strap_x $net] {expr {$x > $row_x0 && $x < $row_x1 ? $x : [continue]}}]]
+        set ends {}
+        if {![llength $inside]} {
+            lappend ends [expr {($row_x0 + $row_x1) / 2}]
+        } else {
+            if {[lindex $inside 0] - $row_x0 > $rail_reach} {
+                lappend ends [expr {$row_x0 + ([lindex $inside 0] - $row_x0) / 2}]
+            }
+            if {$row_x1 - [lindex $inside end] > $rail_reach} {
+                lappend ends [expr {[lindex $inside end] + ($row_x1 - [lindex $inside end]) / 2}]
+            }
+        }
+        foreach wanted $ends {
+            # Move the strap the least distance that keeps it clear of every strap of both nets
+            set x ""
+            foreach shift {0 0.3 -0.3 0.6 -0.6 0.9 -0.9 1.2 -1.2 1.5 -1.5} {
+                set candidate [expr {$wanted + $shift}]
+                set clear 1
+                foreach other [concat [dict get $strap_x VDD] [dict get $strap_x VSS]] {
+                    if {abs($candidate - $other) < $strap_clearance} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear && $candidate > $row_x0 && $candidate < $row_x1} {
+                    set x $candidate
+                    break
+                }
+            }
+            if {$x eq ""} {
+                continue
+            }
+            incr added
+            puts [format "flow: %s strap at %.3f um for the rows from %.3f to %.3f um" $net $x $row_x0 $row_x1]
+            foreach grid {core lateral} {
+                add_pdn_stripe -grid $grid -layer M7 -width $m7_strap_width -nets $net \
+                    -offset [expr {$x - $core_x0}] -pitch $core_width -number_of_straps 1
+            }
+            dict lappend strap_x $net $x
+        }
+    }
+}
+puts "flow: $added M7 straps added at row ends in the bank band"
+
+# Build the grids without trimming
+# Trimming drops an M6 strap that crosses only one M7 strap of its net, which removed every M6
+# strap from the bank channels.
+pdngen -skip_trim
 
 # Run each M6 strap that stops inside an M7 strap on to that strap's far edge
 # pdngen cuts the M6 straps at the SRAM halos, and where the cut falls inside an M7 strap the
@@ -288,6 +422,65 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "flow: $extended M6 strap ends run on to their M7 strap"
+
+# Bridge the M6 straps across the SRAM halos
+# The SRAMs' M6 straps end at the macro edge and the core's at the halo edge, so each strap of
+# the bank band is joined across the halo gap where no shape of the other net lies.
+set m6_layer [[ord::get_db_tech] findLayer M6]
+set bridge_gap [ord::microns_to_dbu [expr {2 * $macro_halo + 0.5}]]
+set bridged 0
+foreach net_name {VDD VSS} other_name {VSS VDD} {
+    set others {}
+    foreach swire [[$block findNet $other_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set on_m6 [expr {[$via getBottomLayer] eq $m6_layer || [$via getTopLayer] eq $m6_layer}]
+            } else {
+                set on_m6 [expr {[$box getTechLayer] eq $m6_layer}]
+            }
+            if {$on_m6} {
+                lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set lines [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m6_layer && [$box getWireShapeType] eq "STRIPE"} {
+                dict lappend lines [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax] $swire [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    dict for {centre segments} $lines {
+        set segments [lsort -integer -index 0 $segments]
+        for {set i 1} {$i < [llength $segments]} {incr i} {
+            lassign [lindex $segments [expr {$i - 1}]] - left_end swire left_y0 left_y1
+            lassign [lindex $segments $i] right_start - - right_y0 right_y1
+            set y0 [expr {min($left_y0, $right_y0)}]
+            set y1 [expr {max($left_y1, $right_y1)}]
+            if {$right_start <= $left_end || $right_start - $left_end > $bridge_gap} {
+                continue
+            }
+            set blocked 0
+            foreach other $others {
+                lassign $other ox0 oy0 ox1 oy1
+                if {$ox0 < $right_start && $ox1 > $left_end && $oy0 < $y1 && $oy1 > $y0} {
+                    set blocked 1
+                    break
+                }
+            }
+            if {!$blocked} {
+                odb::dbSBox_create $swire $m6_layer $left_end $y0 $right_start $y1 STRIPE
+                incr bridged
+            }
+        }
+    }
+}
+puts "flow: $bridged M6 straps bridged across the SRAM halos"
 
 # Check and save
 check_macros

@@ -27,6 +27,7 @@ set core_margin 2.16
 set site_name asap7sc7p5t
 set row_height 0.27
 set macro_halo 2.0
+set narrow_gap 5.0
 set west_strip 12.0
 set west_strip_min 4.0
 set south_strip 20.0
@@ -43,15 +44,20 @@ set axi_pin_span 200.0
 # Power grid
 set rail_width 0.018
 set m6_strap_width 0.288
-set m6_pitch_rows 42
+set m6_pitch_rows 22
 set m6_offset_rows 9
 set m7_strap_width 0.544
 set m7_pitch 8.1
-set m7_offset 2.7
+set m7_offset 3.456
+set rail_reach 3.0
 set strap_cut_pitch 0.078
 set strap_cut_rows 0.234
 set staging_m6_pitch 5.4
 set staging_m6_spacing 2.412
+set sram_m5_width 0.12
+set sram_m5_pitch 4.0
+set sram_m5_offset 1.0
+set sram_m6_width 0.576
 
 # Clock tree
 set clock_wire_layer M5
