@@ -3,70 +3,70 @@
 
 [power]
 sources.VDD = [
-  ["M7", 12.960, 16.410],
-  ["M7", 12.960, 56.410],
-  ["M7", 12.960, 96.410],
-  ["M7", 12.960, 136.410],
-  ["M7", 53.460, 16.410],
-  ["M7", 53.460, 56.410],
-  ["M7", 53.460, 96.410],
-  ["M7", 53.460, 136.410],
-  ["M7", 93.960, 16.410],
-  ["M7", 93.960, 56.410],
-  ["M7", 93.960, 96.410],
-  ["M7", 93.960, 136.410],
-  ["M7", 134.460, 16.410],
-  ["M7", 134.460, 56.410],
-  ["M7", 134.460, 96.410],
-  ["M7", 134.460, 136.410],
-  ["M7", 166.860, 16.410],
-  ["M7", 166.860, 56.410],
-  ["M7", 166.860, 96.410],
-  ["M7", 166.860, 136.410],
-  ["M7", 207.360, 16.410],
-  ["M7", 207.360, 56.410],
-  ["M7", 207.360, 96.410],
-  ["M7", 207.360, 136.410],
-  ["M7", 247.860, 16.410],
-  ["M7", 247.860, 56.410],
-  ["M7", 247.860, 96.410],
-  ["M7", 247.860, 136.410],
-  ["M7", 288.360, 16.410],
-  ["M7", 288.360, 56.410],
-  ["M7", 288.360, 96.410],
-  ["M7", 288.360, 136.410],
+  ["M7", 13.716, 16.275],
+  ["M7", 13.716, 56.275],
+  ["M7", 13.716, 96.275],
+  ["M7", 13.716, 136.275],
+  ["M7", 54.216, 16.275],
+  ["M7", 54.216, 56.275],
+  ["M7", 54.216, 96.275],
+  ["M7", 54.216, 136.275],
+  ["M7", 86.616, 16.275],
+  ["M7", 86.616, 56.275],
+  ["M7", 86.616, 96.275],
+  ["M7", 86.616, 136.275],
+  ["M7", 127.116, 16.275],
+  ["M7", 127.116, 56.275],
+  ["M7", 127.116, 96.275],
+  ["M7", 127.116, 136.275],
+  ["M7", 167.616, 16.275],
+  ["M7", 167.616, 56.275],
+  ["M7", 167.616, 96.275],
+  ["M7", 167.616, 136.275],
+  ["M7", 208.116, 16.275],
+  ["M7", 208.116, 56.275],
+  ["M7", 208.116, 96.275],
+  ["M7", 208.116, 136.275],
+  ["M7", 248.616, 16.275],
+  ["M7", 248.616, 56.275],
+  ["M7", 248.616, 96.275],
+  ["M7", 248.616, 136.275],
+  ["M7", 289.116, 16.275],
+  ["M7", 289.116, 56.275],
+  ["M7", 289.116, 96.275],
+  ["M7", 289.116, 136.275],
 ]
 sources.VSS = [
-  ["M7", 8.910, 16.410],
-  ["M7", 8.910, 56.410],
-  ["M7", 8.910, 96.410],
-  ["M7", 8.910, 136.410],
-  ["M7", 49.410, 16.410],
-  ["M7", 49.410, 56.410],
-  ["M7", 49.410, 96.410],
-  ["M7", 49.410, 136.410],
-  ["M7", 89.910, 16.410],
-  ["M7", 89.910, 56.410],
-  ["M7", 89.910, 96.410],
-  ["M7", 89.910, 136.410],
-  ["M7", 130.410, 16.410],
-  ["M7", 130.410, 56.410],
-  ["M7", 130.410, 96.410],
-  ["M7", 130.410, 136.410],
-  ["M7", 170.910, 16.410],
-  ["M7", 170.910, 56.410],
-  ["M7", 170.910, 96.410],
-  ["M7", 170.910, 136.410],
-  ["M7", 211.410, 16.410],
-  ["M7", 211.410, 56.410],
-  ["M7", 211.410, 96.410],
-  ["M7", 211.410, 136.410],
-  ["M7", 251.910, 16.410],
-  ["M7", 251.910, 56.410],
-  ["M7", 251.910, 96.410],
-  ["M7", 251.910, 136.410],
-  ["M7", 292.410, 16.410],
-  ["M7", 292.410, 56.410],
-  ["M7", 292.410, 96.410],
-  ["M7", 292.410, 136.410],
+  ["M7", 9.666, 16.275],
+  ["M7", 9.666, 56.275],
+  ["M7", 9.666, 96.275],
+  ["M7", 9.666, 136.275],
+  ["M7", 50.166, 16.275],
+  ["M7", 50.166, 56.275],
+  ["M7", 50.166, 96.275],
+  ["M7", 50.166, 136.275],
+  ["M7", 90.666, 16.275],
+  ["M7", 90.666, 56.275],
+  ["M7", 90.666, 96.275],
+  ["M7", 90.666, 136.275],
+  ["M7", 131.166, 16.275],
+  ["M7", 131.166, 56.275],
+  ["M7", 131.166, 96.275],
+  ["M7", 131.166, 136.275],
+  ["M7", 171.666, 16.275],
+  ["M7", 171.666, 56.275],
+  ["M7", 171.666, 96.275],
+  ["M7", 171.666, 136.275],
+  ["M7", 212.166, 16.275],
+  ["M7", 212.166, 56.275],
+  ["M7", 212.166, 96.275],
+  ["M7", 212.166, 136.275],
+  ["M7", 252.666, 16.275],
+  ["M7", 252.666, 56.275],
+  ["M7", 252.666, 96.275],
+  ["M7", 252.666, 136.275],
+  ["M7", 293.166, 16.275],
+  ["M7", 293.166, 56.275],
+  ["M7", 293.166, 96.275],
+  ["M7", 293.166, 136.275],
 ]
