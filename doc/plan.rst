@@ -266,12 +266,12 @@ Routing across the cuts
 
 The return network has six chains of 129 wires (valid and 128 bits), one per port and one for each half of the engine's beat. Each chain is split at a bank as described in `Bank maps <bank_map.rst>`_. Port ``p``'s chain runs from bank 0 east to bank ``2p + 1`` and from bank 7 west to bank ``2p + 2``, so at any cut each port contributes at most one chain. The engine's chains split at bank 3, and their east parts cross the centre region and join the west parts inside bank 3. Each port's chain ends climb about 85 µm to the north band over banks ``2p + 1`` and ``2p + 2`` on M5 and M7. In a channel they would add up to 258 wires to the 535 it already carries.
 
-The table gives the estimate. A vertical cut is crossed by horizontal wires, and a horizontal cut by vertical ones. No M6 strap crosses an SRAM, so the cut over a bank has every M6 track.
+The table gives the estimate. A vertical cut is crossed by horizontal wires, and a horizontal cut by vertical ones. Over a bank the grid's M6 straps take about a fifth of the M6 tracks.
 
 =========================================  ===========================  ============================  =====
 Cut                                        Wires                        Tracks available              Use
 =========================================  ===========================  ============================  =====
-Vertical, over a bank (M6 only)            5 chains, 645                1,312 on M6                   49%
+Vertical, over a bank (M6 only)            5 chains, 645                1,070 on M6                   60%
 Vertical, inside a channel                 6 chains, 774                M2, M4 and M6, over 3,000     low
 Horizontal, in a channel below the muxes   about 535                    about 850 on M3, M5, M7       63%
 Horizontal, over a bank (return climbs)    129                          562 on M5 and M7              23%
@@ -375,35 +375,29 @@ The first floorplan planned a fishbone instead (a repeated double-width M6 spine
 Power grid
 ----------
 
-The grid uses M1 rails and straps on M6 (horizontal) and M7 (vertical). Via stacks run from the M7 straps down to the M1 rails and to the SRAMs' M4 supply pins. Every via array of the grid uses a 78 nm cut pitch, because the rule deck wants 45 nm between V6 cuts where the technology LEF allows 34 nm.
+The grid uses M1 rails and straps on M6 (horizontal) and M7 (vertical). Via stacks run from the M7 straps down to the M1 rails. Each SRAM's M4 supply pins rise through short M5 straps over the SRAM to M6 straps over it, which join the core's M6 straps across the halos, so that the bank band has a sideways path on M6 between the fed M7 straps. Every via array from M6 to M7 uses a 78 nm cut pitch, because the rule deck wants 45 nm between V6 cuts where the technology LEF allows 34 nm.
 
 ======  ==========  ====================================================  ======================
 Layer   Direction   Straps                                                Tracks taken (measured)
 ======  ==========  ====================================================  ======================
-M7      vertical    0.544 µm, 8.1 µm pitch for each net, VSS half a       17.9%
-                    pitch from VDD
-M6      horizontal  0.288 µm, each centred on a rail of its own net,      3.7%
-                    pitch of 42 rows (11.34 µm), none across an SRAM
+M7      vertical    0.544 µm, 8.1 µm pitch for each net, VSS half a       22.2%
+                    pitch from VDD, offset 3.456 µm, and one more
+                    strap of a net where a row of the bank band ends
+                    more than 3 µm from that net's straps
+M6      horizontal  0.288 µm, each centred on a rail of its own net,      24.1%
+                    pitch of 22 rows (5.94 µm), continued across the
+                    SRAMs, and over each SRAM a 0.576 µm strap of each
+                    net half way between them
+M5      vertical    over the SRAMs only, 0.12 µm, 4 µm pitch, tied to     not counted
+                    the M4 supply pins
 M1      horizontal  cell rails, 18 nm wide                                not counted
 ======  ==========  ====================================================  ======================
 
-The track shares are those of the full design's first route (`Full design to GDS`_), against the 25% limit. The M7 pitch puts a strap of each net in every bank channel. The M6 straps form a grid of their own with their own M6 to M7 cuts, because in the rail grid the stacks under an M6 strap could not reach the rail of either net (`Power grid with M6 straps under M7 <../runs/grid_m6_stacks.rst>`_). M8 and M9 do not exist in this stack, and no shape of any kind is placed on them or their vias.
+The track shares are those of the layout at ``76a3b0f``, against the 25% limit. Each M6 strap keeps one width from end to end, because M6 shapes must be rectangles. The M6 straps form a grid of their own with their own M6 to M7 cuts, because in the rail grid the stacks under an M6 strap could not reach the rail of either net (`Power grid with M6 straps under M7 <../runs/grid_m6_stacks.rst>`_). The rows in the 2 µm gaps between the staging SRAMs' halos and their neighbouring banks are removed, since no strap of one net crossed them. M8 and M9 do not exist in this stack, and no shape of any kind is placed on them or their vias.
 
-Supply enters at feed points on the M7 straps, where the chip's bumps land. The flow places them on a 40 µm grid centred on the core, each moved to the nearest M7 strap of its net, 32 for each net, and writes them into the sign-off configuration.
+Supply enters at feed points on the M7 straps, where the chip's bumps land. The flow places them on a 40 µm grid centred on the core, each moved to the nearest M7 strap of its net, 32 for each net, and writes them into the sign-off configuration. With the 3.456 µm offset, the VDD points fall over five pool banks and the VSS points over six. No offset puts points of both nets over all eight banks, because the banks of a pair are 30.7 µm apart and the pairs 51.4 µm.
 
-The static drop limit is 3% of 0.7 V, 21 mV on each of VDD and VSS. The bumps land directly on the block's M7, so the block takes the whole 3%. The load is 4 mW per pool bank and 3 mW per staging SRAM, as the requirements set, and about 40 mW of logic (an estimate from about 8,000 flops and four 128-bit accesses a cycle), 111 mA in all.
-
-Sign-off's static analysis of the full design's first route fails the limit at two banks (`Static drop at the west banks of the inner pairs <../runs/ir_drop_banks.rst>`_).
-
-=====================  ==================  ==================
-SRAMs                  VDD drop            VSS drop
-=====================  ==================  ==================
-banks 2 and 6          7.8% (54.6 mV)      9.4% (66 mV)
-other pool banks       1.3% to 1.7%        not reported
-staging SRAMs          1.9%                not reported
-=====================  ==================  ==================
-
-The feed grid puts a fed M7 strap over six of the banks, but banks 2 and 6 lie between two fed straps. Their current runs along their own M7 straps to the edges of the bank band before M6 can carry it sideways, because no M6 strap crosses an SRAM. No shift of the 40 µm grid puts a fed strap over all eight banks. This miss is open, and the ways out (M5 straps over each SRAM, wider M7 straps within the 25% share, or a bank row on the 40 µm pitch) are listed in that record.
+The static drop limit is 3% of 0.7 V, 21 mV on each of VDD and VSS. The bumps land directly on the block's M7, so the block takes the whole 3%. The requirements set 4 mW per pool bank and 3 mW per staging SRAM. The sign-off analysis adds these figures to each SRAM's own Liberty power of about 3.1 mW, so it counts the ten SRAMs at about 69 mW where the requirements give 38 mW, and the logic at about 49 mW on the workload run, 87 mW in all. Its results on the layout are in `Runs <../runs/README.rst>`_ (`Supply grid across the bank band <../runs/grid_bank_band.rst>`_).
 
 Test
 ----

@@ -31,6 +31,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `ir_drop_banks`_             final          n/a        n/a      n/a    n/a       n/a  n/a           7.8% and 9.4% at banks 2, 6
 `close_reachable`_           final          -504.2     -11,876  +4.6   0 (a)     0    21,017 synth  ends within reach at -0.1 ps
 `reset_output_budget`_       final          +8.4       0        +10.6  0 (a)     0    20,904 synth  setup met on extracted wires
+`grid_bank_band`_            final          n/a        n/a      n/a    n/a       0    n/a           drop 7.8% and 9.4% to 2.5% and 3.0%
 ===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -54,6 +55,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _ir_drop_banks: ir_drop_banks.rst
 .. _close_reachable: close_reachable.rst
 .. _reset_output_budget: reset_output_budget.rst
+.. _grid_bank_band: grid_bank_band.rst
 
 (a) No overflow against the full track capacity. Against the capacity less the 25% layer
 adjustment, 700 to 1,200 gcell edges were over, all with free tracks (see each record).
