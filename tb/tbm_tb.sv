@@ -280,6 +280,7 @@ module tbm_tb;
     bit illegal;
     bit either;
     logic [127:0] other;
+    int page_key;
   } expected_read_t;
 
   pixel_request_t port_queue [PORTS][$];
@@ -299,6 +300,17 @@ module tbm_tb;
   longint unsigned responses_total;
   logic [127:0] rdata_before [PORTS];
   bit rst_n_before;
+
+  // Refill wait record
+  // Four page moves of 32 bank writes, each granted within five cycles, and 16 cycles of buffer, lookup and port grant
+  localparam int REFILL_WAIT_LIMIT = 4 * 32 * 5 + 16;
+  bit refill_watch;
+  int refill_slot_key [4];
+  longint unsigned refill_complete [int];
+  bit refill_late [int];
+  int refill_bursts;
+  int refill_measured;
+  int refill_wait_max;
 
   // Read latency record
   bit latency_window;
@@ -362,6 +374,9 @@ module tbm_tb;
     accepted_reads = 0;
     responses_total = 0;
     rst_n_before = 0;
+    refill_watch = 0;
+    refill_complete.delete();
+    refill_late.delete();
     latency_window = 0;
     latency_max = 0;
     latency_min = 1000;
@@ -447,6 +462,65 @@ module tbm_tb;
     if (!keep_presented) desc_presenting = 0;
   endfunction
 
+  // Note the page of each read ID, and the edge of each burst's last beat
+  function automatic void refill_watch_axi();
+    if (m_axi_arvalid && m_axi_arready) begin
+      int attach;
+      int page;
+      if (model.find_page(m_axi_araddr, attach, page)) refill_slot_key[m_axi_arid] = attach * 32 + page;
+      else refill_slot_key[m_axi_arid] = -1;
+      refill_bursts++;
+    end
+    if (m_axi_rvalid && m_axi_rready && m_axi_rlast && refill_slot_key[m_axi_rid] >= 0)
+      refill_complete[refill_slot_key[m_axi_rid]] = cycle;
+  endfunction
+
+  // A read waits on a complete refill from the last beat, or from when it
+  // was taken or the previous read of its port was granted, if later. Its
+  // own grant is three cycles before its response. The watched pass issues
+  // reads only, so no write can hold a port.
+  function automatic longint unsigned refill_wait_start(expected_read_t entry, longint unsigned previous_response);
+    longint unsigned start;
+    start = refill_complete[entry.page_key];
+    if (entry.accepted > start) start = entry.accepted;
+    if (previous_response > start + 3) start = previous_response - 3;
+    return start;
+  endfunction
+
+  // Fail as soon as a waiting read can no longer be granted in time
+  function automatic void refill_watch_ports();
+    for (int p = 0; p < PORTS; p++)
+      if (expected[p].size() != 0 && !expected[p][0].illegal && refill_complete.exists(expected[p][0].page_key)) begin
+        int key;
+        longint unsigned start;
+        key = expected[p][0].page_key;
+        start = refill_wait_start(expected[p][0], last_response_cycle[p]);
+        if (!refill_late.exists(key) && cycle > start + 2 + longint'(REFILL_WAIT_LIMIT)) begin
+          refill_late[key] = 1;
+          fail($sformatf("refill of attachment %0d page %0d done at cycle %0d, port %0d not granted %0d cycles from %0d",
+                         key / 32, key % 32, refill_complete[key], p, REFILL_WAIT_LIMIT, start));
+        end
+      end
+  endfunction
+
+  // Measure the wait through the first read to answer
+  function automatic void refill_wait_response(int port, expected_read_t entry, longint unsigned previous_response);
+    longint unsigned start;
+    int wait_cycles;
+    if (entry.illegal || !refill_complete.exists(entry.page_key)) return;
+    start = refill_wait_start(entry, previous_response);
+    wait_cycles = int'(cycle - 3 - start);
+    refill_complete.delete(entry.page_key);
+    refill_measured++;
+    if (wait_cycles > refill_wait_max) refill_wait_max = wait_cycles;
+    if (wait_cycles > REFILL_WAIT_LIMIT)
+      note($sformatf("refill of attachment %0d page %0d granted to port %0d after %0d cycles", entry.page_key / 32,
+                     entry.page_key % 32, port, wait_cycles));
+    if (wait_cycles > REFILL_WAIT_LIMIT && !refill_late.exists(entry.page_key))
+      fail($sformatf("refill of attachment %0d page %0d waited %0d cycles, above %0d", entry.page_key / 32,
+                     entry.page_key % 32, wait_cycles, REFILL_WAIT_LIMIT));
+  endfunction
+
   // Cycle monitor and drivers
   always @(posedge clk) begin
     cycle++;
@@ -482,7 +556,9 @@ module tbm_tb;
           if (!port_current[p].write) begin
             if (port_current[p].either) data = port_current[p].wdata;
             expected[p].push_back('{data: data, accepted: cycle, illegal: !legal, either: port_current[p].either,
-                                    other: port_current[p].other});
+                                    other: port_current[p].other,
+                                    page_key: port_current[p].attach * 32 + page_of(port_current[p].sample,
+                                                                                     port_current[p].quad)});
             accepted_reads++;
           end
           accepted_total++;
@@ -493,6 +569,9 @@ module tbm_tb;
         if (model.state == PASS_OPEN && req_ready[p]) ports_opened = 1;
       end
 
+      // Refill bursts, ahead of the responses that they release
+      if (refill_watch) refill_watch_axi();
+
       // Read responses in order
       for (int p = 0; p < PORTS; p++) begin
         if (rsp_valid[p]) begin
@@ -502,6 +581,7 @@ module tbm_tb;
             int latency;
             entry = expected[p].pop_front();
             latency = int'(cycle - entry.accepted);
+            if (refill_watch) refill_wait_response(p, entry, last_response_cycle[p]);
             last_rdata[p] = rsp_rdata[p];
             last_response_cycle[p] = cycle;
             if (rsp_rdata[p] !== entry.data && !(entry.either && rsp_rdata[p] === entry.other))
@@ -516,6 +596,8 @@ module tbm_tb;
           end
         end
       end
+
+      if (refill_watch) refill_watch_ports();
 
       // With clock gating on, the response register is clocked only to load a
       // response, so the read data holds between responses
@@ -1329,6 +1411,43 @@ module tbm_tb;
     end_pass();
     engine_turns(0);
     engine_turns(3);
+    refill_turns();
+  endtask
+
+  // Refill 64 loaded pages at op 1 from a fast memory while the ports wait
+  // on them in allocation order, and bound each complete burst's wait
+  task automatic refill_turns();
+    attachment_plan_t plan [$];
+    int next_port;
+
+    ring_program(config_of(3, 0, 0, 4, 4, 0, 1));
+    axi_timing(6, 6, 100, 100);
+    plan = '{plan_entry(0, 2, 0, 1, 0), plan_entry(1, 1, 1, 1, 0), plan_entry(2, 0, 2, 1, 0), plan_entry(3, 0, 3, 1, 0)};
+    refill_slot_key = '{default: -1};
+    refill_complete.delete();
+    refill_late.delete();
+    refill_bursts = 0;
+    refill_measured = 0;
+    refill_wait_max = 0;
+    refill_watch = 1;
+    begin_pass(plan);
+
+    // Read every page once, the ports taking pages in turn
+    next_port = 0;
+    for (int a = 0; a < 4; a++)
+      for (int page = 0; page < model.pages(a); page++) begin
+        push_read(next_port, a, page / 8, owned_quad(next_port, page % 8, page % 8));
+        next_port = (next_port + 1) % PORTS;
+      end
+    wait_ports_idle();
+    wait_axi_idle();
+    refill_watch = 0;
+    note($sformatf("%0d refill bursts, %0d waits measured, longest %0d cycles (limit %0d)", refill_bursts,
+                   refill_measured, refill_wait_max, REFILL_WAIT_LIMIT));
+    if (refill_bursts != 64) fail($sformatf("%0d refill bursts for 64 loaded pages", refill_bursts));
+    if (refill_measured != refill_bursts)
+      fail($sformatf("%0d of %0d refill waits measured", refill_measured, refill_bursts));
+    end_pass();
   endtask
 
   // Record the grants of one bank from the read responses of four ports
