@@ -63,11 +63,14 @@ Page ordering                             one write and one read per page outsta
 Ring capture                              configuration fields capture their update stages
 Ring counters                             spill and refill counts equal the bursts issued since ``rst_n`` at the snapshot
 Progress watchdogs                        no port waits 4000 cycles for acceptance or for a read response in an open pass
+Refill wait                               a waiting read is granted within 656 cycles of its refill's last R beat
 ========================================  ==================================================================================
 
 The configuration in force is tracked from the ring traffic. After an update, the old values stay acceptable until four ``clk`` cycles after the ``ring_clk`` edge of the update. After ``rst_n`` the reset values and the reloaded update stages are both acceptable for 30 ns plus five ``clk`` cycles, and only the reloaded values after that.
 
 The stall counter is held between a lower bound and the cycles since ``rst_n``, because the bench cannot see the translate stage. In the ring run, the lower bound comes from faults that a single port takes one at a time, and the counter must not change over 1200 requests to resident pages. The error status must read all zero until the first error after ``rst_n``.
+
+The refill-wait bound comes from section Engine and ordering rules of `Lionrock-TBM tile buffer <plan.rst>`_. A complete burst waits for at most three others, and each of the four page moves is 32 bank writes, each granted within five cycles at engine weight 0, which gives 640 cycles. Another 16 cycles cover the refill buffer, the port's lookup and the port's own grant. The bench identifies the page of each burst by its ID and read address, and it takes the grant of a read to be three cycles before its response. A read's wait is counted from the last beat, or from when the port took the read or the port's previous read was granted, if that is later. The check fails as soon as a waiting read passes the bound, before the progress watchdog can end the run.
 
 Outcomes left open
 ------------------
@@ -104,7 +107,10 @@ Run                            Content                                          
 ``+test=engine_wait``          two ports on bank 2 and two on bank 3 while other ports fault and     DR-2
                                the engine spills and refills, at engine weights 0 and 3; then four
                                ports reading each bank in turn during zero fills, with the bank's
-                               round-robin order read from the responses at weights 0 and 3
+                               round-robin order read from the responses at weights 0 and 3; then
+                               64 loaded pages refilled at ``op`` 1 from a memory of six cycles'
+                               latency while the ports read them in allocation order, with the
+                               refill-wait check on every burst
 ``+test=pass_end``             ``op`` 2 right after ``op`` 1 on 48 loaded pages with 150 to 300      DR-3, DR-15,
                                cycles of AXI latency; never-written pages stored as zeros, absent    DR-16
                                ones included; requests offered after ``op`` 2 taken by the next
@@ -172,7 +178,7 @@ Run                            Result  CPU (s)    Traffic
 ``+test=workload``             pass    0.5        14,080 requests, 24 write and 24 read bursts
 ``+test=random +seed=1``       pass    6.6        4,800 requests, 622 write and 882 read bursts
 ``+test=evict_hold``           pass    2.1        3,647 requests, 133 write and 106 read bursts
-``+test=engine_wait``          pass    1.0        6,992 requests, 28 write and 20 read bursts
+``+test=engine_wait``          pass    1.0        7,056 requests, 28 write and 84 read bursts
 ``+test=pass_end``             pass    1.4        8 passes, 129 write and 112 read bursts
 ``+test=fault_storm``          pass    1.3        136 write and 64 read bursts
 ``+test=descriptors``          pass    3.4        10 error codes read through the ring, 128 pages refilled at ``op`` 1
@@ -184,6 +190,22 @@ Run                            Result  CPU (s)    Traffic
 =============================  ======  =========  =============================================
 
 The workload gives ``FIGURE pixel_accesses_per_kcycle 4000`` and ``FIGURE read_latency_cycles 5``. Every uncontended read in the return-order run, legal or illegal, took five cycles.
+
+The refill pass was added to ``+test=engine_wait`` after the CPU times above were taken. It adds about 4,600 cycles and 64 read bursts to the run, which took 0.9 s in ``make bench``, where the whole list took 18.7 s.
+
+Refill wait
+~~~~~~~~~~~
+
+The refill pass measures the wait of all 64 bursts. The table compares the RTL with a copy in which the engine takes complete bursts in fixed slot order, lowest slot first, as it did before the round robin.
+
+==================================  ==================  =====================  ===============================
+Order of complete bursts            ``engine_wait``     Longest wait (cycles)  Other eleven runs
+==================================  ==================  =====================  ===============================
+round robin (RTL)                   pass                194                    pass
+fixed slot order (copy)             fail                3,266                  pass
+==================================  ==================  =====================  ===============================
+
+With the fixed order, the pages in slots 2 and 3 waited 3,236 and 3,266 cycles while slots 0 and 1 kept refilling. The check failed on both at 656 cycles, and the progress watchdog ended the run 2500 cycles after the port took the read of slot 2's page. The full waits were read with that watchdog raised in the copy.
 
 Changed RTL operators
 ~~~~~~~~~~~~~~~~~~~~~
@@ -222,5 +244,3 @@ Five changed operators of the sign-off draw still pass every run, because the be
 * The hold flag of port 1's head entry compared with the wrong page of attachment 4. A resident page waits in a head entry only while the request register waits for a grant, a few cycles, and the bench cannot line a victim search up with that window from the ports.
 * The reset of port 1's two-stage read timer lost. The timer empties itself within two cycles of any reset, before a port can open.
 * The counter that keeps the rest of a stray read burst stray held at 0. It only keeps the ID at rest, and the interface treats a beat whose ID has a transfer outstanding as part of that transfer, so no legal slave behaviour shows the difference.
-
-A refill can wait long after its data has arrived. With 60 loaded pages refilled at ``op`` 1 from a memory of six cycles' latency, refill slots 2 and 3 stayed full for 3,230 cycles, because the engine moves complete bursts in slot order and slots 0 and 1 kept filling again. Four ports waiting on one of those pages stalled for that time. The specification sets no bound here and the stall stays under the 4000-cycle watchdog, so no run checks it, and the engine-turn passes of ``+test=engine_wait`` use zero fills instead.
