@@ -3,7 +3,7 @@
 source flow/setup.tcl
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage route {slow fast}
+load_stage eco {slow fast}
 
 # Fill the rows and connect the fill to the rails
 filler_placement $fill_cells

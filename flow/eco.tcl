@@ -1,0 +1,143 @@
+# Routing ECO of tbm
+
+source flow/setup.tcl
+source flow/lib.tcl
+set ::clock_tree_built 1
+load_stage route {slow fast}
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set v1_layer [$tech findLayer V1]
+set corner_space [ord::microns_to_dbu $v1_corner_spacing]
+
+# Return the V1 cut boxes of a via at a point
+proc v1_cuts {via x y} {
+    global v1_layer
+    set cuts {}
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $v1_layer} {
+            lappend cuts [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+    return $cuts
+}
+
+# Collect the outer edges of the grid's V1 cut rows, in 1 um bins
+# The M2 pad of a rail stack ends 2 nm past its outermost cuts, so only those two edges of each
+# row lack the M2 end cap that the rule deck asks of a V1 cut near another.
+proc grid_edges {} {
+    global block
+    set bins [dict create]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                lassign [$box getViaXY] x y
+                set cuts [lsort -integer -index 0 [v1_cuts $via $x $y]]
+                if {![llength $cuts]} {
+                    continue
+                }
+                lassign [lindex $cuts 0] left y0 - y1
+                lassign [lindex $cuts end] - - right -
+                foreach edge [list [list $left $y0 $y1 -1] [list $right $y0 $y1 1]] {
+                    dict lappend bins [list [expr {[lindex $edge 0] / 1000}] [expr {$y0 / 1000}]] $edge
+                }
+            }
+        }
+    }
+    return $bins
+}
+
+# Find the signal vias whose V1 cut lies closer than the deck allows to an uncapped grid cut edge
+# The technology LEF gives the router no such rule for V1, and the rule deck wants 30 nm
+# between cuts without an M2 end cap, so a pin access beside a rail stack can break it.
+proc corner_conflicts {bins} {
+    global block corner_space
+    set found {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op != $odb::dbWireDecoder_TECH_VIA} {
+                continue
+            }
+            lassign [$decoder getPoint] x y
+            foreach cut [v1_cuts [$decoder getTechVia] $x $y] {
+                lassign $cut sx0 sy0 sx1 sy1
+                set hit 0
+                for {set bx [expr {$sx0 / 1000 - 1}]} {$bx <= $sx0 / 1000 + 1 && !$hit} {incr bx} {
+                    for {set by [expr {$sy0 / 1000 - 1}]} {$by <= $sy0 / 1000 + 1 && !$hit} {incr by} {
+                        if {![dict exists $bins [list $bx $by]]} {
+                            continue
+                        }
+                        foreach edge [dict get $bins [list $bx $by]] {
+                            lassign $edge ex ey0 ey1 side
+                            set dx [expr {$side < 0 ? $ex - $sx1 : $sx0 - $ex}]
+                            set dy [expr {max(0, $sy0 - $ey1, $ey0 - $sy1)}]
+                            if {$dx >= 0 && $dx * $dx + $dy * $dy < $corner_space * $corner_space} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+                if {$hit} {
+                    lappend found [list $net $cut]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Reroute each net with such a via, with a V1 blockage over the via's place
+set bins [grid_edges]
+set margin [ord::microns_to_dbu 0.03]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set conflicts [corner_conflicts $bins]
+    puts "flow: ECO round $round, [llength $conflicts] signal V1 cuts within $v1_corner_spacing um of a rail stack's uncapped cut edge"
+    if {![llength $conflicts]} {
+        break
+    }
+    set nets [dict create]
+    set blockages {}
+    foreach conflict $conflicts {
+        lassign $conflict net cut
+        lassign $cut x0 y0 x1 y1
+        dict set nets [$net getName] $net
+        lappend blockages [odb::dbObstruction_create $block $v1_layer \
+            [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+        odb::dbWire_destroy [$net getWire]
+        puts "flow: rerouting $name"
+    }
+    global_route -end_incremental
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports_dir/eco_drc_$round.rpt -verbose 0
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+}
+set conflicts [corner_conflicts $bins]
+if {[llength $conflicts]} {
+    error "[llength $conflicts] signal V1 cuts still meet a rail stack's cut corner after $eco_rounds rounds"
+}
+
+# Check and save
+check_antennas -report_file $reports_dir/eco_antennas.rpt
+check_placement -verbose
+save_stage eco
+puts "flow: ECO done"
