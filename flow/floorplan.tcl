@@ -24,9 +24,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+if {$core_rows ne ""} {
+    set rows $core_rows
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$aspect_ratio * $core_height}]
-puts [format "flow: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "flow: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, %.1f%% utilization" $cell_area $macro_area \
+    $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the die, rows and tracks
 set core_x0 $core_margin

@@ -23,6 +23,8 @@ if {[info exists ::env(FLOW_UTILIZATION)]} {
     set target_utilization $::env(FLOW_UTILIZATION)
 }
 set aspect_ratio 2.0
+# Outline fixed at RTL freeze, 550 rows of 0.27 um, where synthesis gave 48%
+set core_rows 550
 set core_margin 2.16
 set site_name asap7sc7p5t
 set row_height 0.27
@@ -79,6 +81,8 @@ set grant_back_pins {gen_port*u_port*request*/D}
 set route_adjustment 0.25
 set route_iterations 100
 set antenna_margin 10
+set v1_corner_spacing 0.030
+set eco_rounds 3
 set fill_cells {}
 foreach flavour {L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
