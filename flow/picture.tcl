@@ -19,6 +19,13 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
 if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
     lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
 }
+# Show only the supply grid and the SRAMs where asked, with M1 to M4 and their vias hidden
+if {[info exists ::env(PICTURE_GRID)] && $::env(PICTURE_GRID)} {
+    set options [list -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+    foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 V5 V6} {
+        lappend options -display_option "Layers/$layer false"
+    }
+}
 set resolution 0.25
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)
