@@ -52,7 +52,7 @@ on a layout whose router check left the 648 M6 markers, and was dropped. The sha
 project's grid check on the same layouts. ``n/a`` marks trials whose share was not measured.
 
 The grid of the last row with the moved M7 grid (step 5) and a 3 um reach was built on the
-closed RTL (``76a3b0f``). Its whole sign-off run is recorded in ``signoff_close.rst``.
+closed RTL (``76a3b0f``). Its whole sign-off runs are recorded under "Whole sign-off on the frozen RTL".
 
 What it costs
 -------------
@@ -61,6 +61,12 @@ The M6 straps over the banks take about a fifth of the M6 tracks there, where th
 network runs (645 wires over a bank against about 1,070 free tracks, 60%). The router's closing
 check on the trial layouts ended with no marker, and setup met at the slow corner in the
 flow's own timing. The M5 straps lie over the SRAMs only, where no standard cell sits.
+
+The floorplan check in CI counted an M6 track as taken wherever a strap lay on it, over any
+length, and read 29.9% on this grid, because the straps over the SRAMs cover their tracks for
+17 um only. It now counts the covered length, as the grid check on the routed design does, and
+reads 24.1% on the placed design, the same as that check. On a copy of the placed DEF with every
+M6 strap four times as wide, it reads 62.8% and fails.
 
 The analysis counts each pool bank at its Liberty power (about 3.1 mW) plus the 4 mW that the
 limits add, and each staging SRAM at about 3.1 mW plus 3 mW, so the SRAMs count about 40 mW more

@@ -194,22 +194,36 @@ def check(args):
     tech_layers = set(re.findall(r"^LAYER\s+(\S+)", tech_lef.read_text(), re.M))
     expect(not tech_layers & {"M8", "M9", "V8", "V9"}, "platform has no M8, M9, V8 or V9")
 
-    # Grid share of the M6 and M7 tracks
+    # Grid share of the M6 and M7 track length
+    # A strap over an SRAM blocks its tracks there only, so each track counts the length that
+    # straps within a wire's reach cover, over the track's length across the core.
     spacing = 0.072
     wire = 0.032
     for layer, pitch, offset, low, high, axis in (("M6", 0.064, 0.016, core[1], core[3], 1),
                                                   ("M7", 0.064, 0.016, core[0], core[2], 0)):
-        centres = {}
+        along_low, along_high = (core[0], core[2]) if axis == 1 else (core[1], core[3])
+        spans = []
         for strap in placed["straps"]:
             if strap[0] == layer:
                 centre = strap[3] if axis == 1 else strap[2]
-                centres[round(centre, 3)] = strap[1]
+                start, end = sorted((strap[2], strap[4]) if axis == 1 else (strap[3], strap[5]))
+                spans.append((centre, strap[1], max(start, along_low), min(end, along_high)))
         first = int((low - offset) / pitch) + 1
         tracks = [offset + index * pitch for index in range(first, int((high - offset) / pitch) + 1)]
-        used = sum(1 for track in tracks
-                   if any(abs(track - centre) < width / 2 + spacing + wire / 2 for centre, width in centres.items()))
-        share = used / len(tracks)
-        expect(share <= 0.25, f"grid takes {100 * share:.1f}% of the {layer} tracks")
+        blocked = 0.0
+        for track in tracks:
+            covered = sorted((start, end) for centre, width, start, end in spans
+                             if end > start and abs(track - centre) < width / 2 + spacing + wire / 2)
+            reach = None
+            for start, end in covered:
+                if reach is None or start > reach:
+                    blocked += end - start
+                    reach = end
+                elif end > reach:
+                    blocked += end - reach
+                    reach = end
+        share = blocked / (len(tracks) * (along_high - along_low))
+        expect(share <= 0.25, f"grid takes {100 * share:.1f}% of the {layer} track length")
 
     # Placement and scan
     unplaced = [component["name"] for component in placed["components"] if component["status"] == "UNPLACED"]
