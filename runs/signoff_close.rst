@@ -80,6 +80,14 @@ compares a run's main figures with ``runs/signoff.csv``, which only a run with `
 writes, so the verdict was FAIL on that item alone. A third run with ``--record`` on the same
 build writes the row (see below).
 
+Third run
+---------
+
+``signoff run signoff/tbm.toml -j 8 --record`` ran on the build of the second run, in
+73 minutes, and wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS tbm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 RTL freeze
 ----------
 
