@@ -88,3 +88,9 @@ min = 3980
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 2:1 core at 48% utilization, 297.00 x 148.50 um in a 301.32 x 152.82 um die
+[[goal]]
+figure = "die_area_um2"
+min = 46047
+max = 46049
