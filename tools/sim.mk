@@ -7,4 +7,4 @@ BENCH_VERILATE = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -
 
 # Four-state compile and run in one step, four threads
 POPPY ?= poppy
-BENCH_POPPY = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top tbm_tb
+BENCH_FOUR_STATE = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top tbm_tb
