@@ -6,7 +6,7 @@ The top-level testbench ``tbm_tb`` places the tile buffer once, as ``dut``, with
 Running the bench
 -----------------
 
-You run every entry of the sign-off list with ``make bench``. It builds the bench once under ``build/bench/``, runs each entry from the project's root with ``+period_ns=0.938`` added last, prints the result and CPU time of each run with its figures, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-poppy`` runs the same entries in the four-state simulator, where an unknown ready, valid or error output after reset also fails a run. The simulator command lines are in ``tools/sim.mk``.
+You run every entry of the sign-off list with ``make bench``. It builds the bench once under ``build/bench/``, runs each entry from the project's root with ``+period_ns=0.938`` added last, prints the result and CPU time of each run with its figures, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-four-state`` runs the same entries in the four-state simulator, where an unknown ready, valid or error output after reset also fails a run. The simulator command lines are in ``tools/sim.mk``.
 
 To repeat one run by hand, you start the built program with the run's plusargs, for example ``build/bench/obj/bench +test=random +seed=1 +period_ns=0.938``. The ``clk`` period comes from ``+period_ns``. ``ring_clk`` runs at 10 ns with a 3.71 ns offset, so its edges drift against ``clk``.
 

@@ -11,9 +11,9 @@ BENCH_TIMEOUT_S := 300
 # One word per run, plusargs joined by commas
 BENCH_RUNS := test=workload test=random,seed=1 test=evict_hold test=engine_wait test=pass_end test=fault_storm \
 	test=descriptors test=return_order test=axi_errors test=reset_main test=reset_ring test=ring
-BENCH_POPPY_RUNS := $(BENCH_RUNS)
+BENCH_FOUR_STATE_RUNS := $(BENCH_RUNS)
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 bench-build: $(BENCH_DIR)/obj/bench
 
@@ -44,20 +44,20 @@ bench: $(BENCH_DIR)/obj/bench
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Four-state runs in the team's simulator
-bench-poppy: $(BENCH_SOURCES)
-	@mkdir -p $(BENCH_DIR)/poppy
+# Four-state runs
+bench-four-state: $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)/four_state
 	@passed=0; failed=0; \
-	for run in $(BENCH_POPPY_RUNS); do \
-		log=$(BENCH_DIR)/poppy.$$run.log; \
-		timeout $(BENCH_TIMEOUT_S) $(BENCH_POPPY) $(addprefix $(CURDIR)/,$(BENCH_SOURCES)) +$${run//,/ +} \
+	for run in $(BENCH_FOUR_STATE_RUNS); do \
+		log=$(BENCH_DIR)/four_state/$$run.log; \
+		timeout $(BENCH_TIMEOUT_S) $(BENCH_FOUR_STATE) $(addprefix $(CURDIR)/,$(BENCH_SOURCES)) +$${run//,/ +} \
 			+period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 		code=$$?; \
 		last=$$(grep -v '^FIGURE ' $$log | tail -n 1); \
 		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-			passed=$$((passed + 1)); echo "bench-poppy: $$run PASS"; \
+			passed=$$((passed + 1)); echo "bench-four-state: $$run PASS"; \
 		else \
-			failed=$$((failed + 1)); echo "bench-poppy: $$run FAIL, see $$log"; \
+			failed=$$((failed + 1)); echo "bench-four-state: $$run FAIL, see $$log"; \
 			grep -m 3 'BENCH ERROR' $$log | sed 's/^/  /'; \
 		fi; \
 		grep '^FIGURE ' $$log | sed 's/^/  /'; \
