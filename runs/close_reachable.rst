@@ -2,16 +2,15 @@ Closing the ends within reach
 =============================
 
 After the first full-design route, every setup repair stopped at the engine's next-page
-ripple, which misses by about 500 ps whatever the layout does, and left ends that could close::
-
-    [INFO RSZ-9945] The repair goes by the worst end, so some of the 288 ends that miss may be
-    within reach. set_opt_config -close_reachable 1 (PNR_CLOSE_REACHABLE) closes those
+ripple, which misses by about 500 ps whatever the layout does, and left ends that could close. The repair works on the worst end first, so some of the 288
+ends that missed could still be within reach, and the layout tool has a setting that closes
+those as well (see the log excerpts and hooks under ``tools/``).
 
 The whole sign-off run on that layout showed one such end outside the engine, the reset's path
 to ``m_axi_bready`` (-190.8 ps at the slow corner), which runs from the synchronizer through the
 reset's whole fan-out tree to the gate at the south edge.
 
-The hook file now sets ``-close_reachable`` on every restarted stage, and global routing
+The hook file now turns that setting on for every restarted stage, and global routing
 repairs hold with 10 ps of margin instead of 30. The run below is on ``866c3d9``, with the
 newer ring and engine.
 
@@ -30,10 +29,7 @@ Router violations                      0              0
 =====================================  =============  =============
 
 The repair after detailed routing reports both figures. On extracted wires the ends within
-reach came to -0.1 ps after two kept rounds::
-
-    [INFO RCX-0910] Routed: setup slack -21.263, total -160.931, hold slack 6.918, pins at or over limits 0.
-    [INFO RCX-0911] Round 2 kept: setup slack -0.092, total -0.092, hold slack 4.515, pins at or over limits 0.
-
-so what is left is the engine's ripple, which grew by 58 ps with the newer engine. The SLVT
+reach came to -0.1 ps after two kept rounds. The routed design had -21.263 ps of setup (total
+-160.931 ps) and +6.918 ps of hold, and after the second kept round -0.092 ps of setup
+(total -0.092 ps) and +4.515 ps of hold. So what is left is the engine's ripple, which grew by 58 ps with the newer engine. The SLVT
 share rose because repair now sizes the paths within reach as well.

@@ -12,10 +12,8 @@ The 6,981.7 um2 of cells and 14,348.0 um2 of macros give a 298.08 x 149.04 um co
 was 78.3 um, too narrow for the upright staging SRAMs (84.5 um with halos and a 10 um engine
 channel). The first try turned them and stacked them around a 17.5 um horizontal channel. Their
 M4 pins then lay along the horizontal edges, off the M4 tracks even after each SRAM was
-shifted onto the M5 tracks, and a trial route found no access point for 521 of them::
-
-    [ERROR DRT-0073] No access point for u_spill_buffer.u_macro/rd_out[0] (fakeram7_64x256).
-    521 pins have none ... 521 pins of blocks lie on no track of their layer
+shifted onto the M5 tracks, and a trial route found no access point for 521 of them (``u_spill_buffer.u_macro/rd_out[0]``
+among them), because they lay on no track of their layer.
 
 The west strip was narrowed to 4 um instead, which gives an 86.3 um centre region. The staging
 SRAMs stand upright side by side there, the spill buffer west (FN) and the refill buffer east
@@ -45,13 +43,10 @@ Scan shift                          all eight chains flushed on the routed netli
 ==================================  ============================================================
 
 The global route ended with no overflow against the full track capacity. Against the
-capacity less the 25% adjustment it left this::
-
-    [INFO GRT-9010] 1007 gcell edges exceed the adjusted capacity by 1023 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (156.2, 21.7) (158.5, 23.9) um: 106% of what detailed routing can fill
-
-most of it on M6 (624) and M4 (171), at the mouth of the engine channel on the south strip,
-where the AXI data, both staging SRAMs' 256-bit buses and the engine's bank words meet. The
+capacity less the 25% adjustment, 1,007 gcell edges were over by 1,023 tracks in all, each
+with free tracks left, and the tightest area, (156.2, 21.7) to (158.5, 23.9) um, asked for
+106% of what detailed routing can fill. Most of it lay on M6 (624) and M4 (171), at the
+mouth of the engine channel on the south strip, where the AXI data, both staging SRAMs' 256-bit buses and the engine's bank words meet. The
 detailed route closed there without violation.
 
 Timing

@@ -2,10 +2,9 @@ Power grid with M6 straps under M7
 ==================================
 
 The first grid put M1 rails, M6 straps of 0.544 um and M7 straps of 0.544 um in one pdngen
-grid, with stacks from M7 down to the rails. pdngen stopped::
-
-    [WARNING PDN-0178] Remaining channel (2.1600, 3.7710) - (308.3400, 5.1390) on M1 for nets: VDD, VSS
-    [ERROR PDN-0179] Unable to repair all channels.
+grid, with stacks from M7 down to the rails. pdngen stopped with an error, because the M1
+channel from (2.16, 3.771) to (308.34, 5.139) um, and others like it, could not be connected
+for VDD and VSS.
 
 Cause
 -----
@@ -30,7 +29,7 @@ Item                  First try                      Now
 ====================  =============================  =============================
 M6 straps             0.544 um, one grid with rails  0.288 um on own rail, own grid
 M7 straps             0.544 um, 10.8 um pitch        0.544 um, 8.1 um pitch
-pdngen                stops (PDN-0179)               builds, supplies connected
+pdngen                stops, channels unrepaired     builds, supplies connected
 M6 track share        n/a                            6.6%
 M7 track share        n/a                            18.1%
 ====================  =============================  =============================

@@ -28,10 +28,10 @@ Fix
 The final stage and the clock check write SPEF and read it for both corners before they
 report. Global routing repairs hold with a 30 ps margin in place of 10. After detailed
 routing, the hook of the tool set repairs setup and hold on extracted wires and routes each
-round again, keeping a round only where it gains::
-
-    [INFO RCX-0910] Routed: setup slack 2.616, total 0.000, hold slack 5.852, pins at or over limits 0.
-    [INFO RCX-0911] Round 1 kept: setup slack 2.614, total 0.000, hold slack 18.469, pins at or over limits 0.
+round again, keeping a round only where it gains. On this run the routed design had +2.616 ps
+of setup and +5.852 ps of hold on extracted wires, and the one kept round left +2.614 ps of
+setup and +18.469 ps of hold, with no pin at or over its slew or capacitance limit. The
+repair's own lines are kept in the log excerpts under ``tools/``.
 
 =====================================  ================  ================
 Item                                   Before            After
