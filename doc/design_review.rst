@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, with only the requirements and the plan in hand, by reviewers who had no part in writing it. They worked concrete cases through it and reported faults that they could show. Findings DR-1 to DR-13 come from that review and were fixed in the plan. Later changes to the architecture were reviewed in the same way, and DR-14 to DR-17 are the cases found then. Each of those held for the plan as it stood and is fixed in the current specification.
+The plan was reviewed before any design work, with only the requirements and the plan in hand, by reviewers who had no part in writing it. They worked concrete cases through it and reported faults that they could show. Findings DR-1 to DR-13 come from that review and were fixed in the plan. DR-14 to DR-17 come from a second review of the same plan, again by reading only, as their failing cases show: each is worked through the plan's own rules, with no change to the architecture behind it. Each of those held for the plan as it stood and is fixed in the current specification.
 
 The table gives each failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and the message and pipeline models are described in `Spill and refill protocol models <protocol.rst>`_.
 
