@@ -75,7 +75,19 @@ audits        PASS: clocks, constrained, exceptions, sdc
 record        ERROR: the project had no recorded figures yet
 ============  ======================================================================
 
-The bank-map test and the four-state reset check of ``make signoff`` passed. The record check
+The project's own checks in the same ``make signoff`` passed. A line or two of each, from the
+run on ``f55d6b9``::
+
+    check_clock_tree: clk slow: 8795 pins, insertion 310.0 ps (gen_bank[2].u_bank.read_data[18]$_DFF_P_/CLK), earliest 251.4 ps (u_spill_buffer.u_macro/clk), skew 58.6 ps
+    check_clock_tree: clk fast: 8795 pins, insertion 211.9 ps (gen_bank[2].u_bank.read_data[18]$_DFF_P_/CLK), earliest 171.0 ps (u_refill_buffer.u_macro/clk), skew 40.9 ps
+    check_slvt: SLVT share 13.3%, limit 28%
+    check_grid_share: M6 1172 supply stripes, 2320 tracks, 24.1% of the track length taken, limit 25%
+    check_grid_share: M7 91 supply stripes, 4640 tracks, 22.2% of the track length taken, limit 25%
+    check_top_layers: no shape on V7, M8, V8, M9, V9
+    scan_shift: chain 7 compared 2448 bits
+    scan_shift: PASS
+
+The bank-map test and the four-state reset check passed as well. The record check
 compares a run's main figures with ``runs/signoff.csv``, which only a run with ``--record``
 writes, so the verdict was FAIL on that item alone. A third run with ``--record`` on the same
 build writes the row (see below).
