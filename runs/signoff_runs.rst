@@ -69,7 +69,13 @@ design, and the bench's ring-reset case checks the newer ring's behaviour. The r
 ripple (see the full design record). The reset's path to ``m_axi_bready`` runs from the
 synchronizer through the reset's whole fan-out tree to the gate at the south edge, with 468 ps
 of budget, and repair did not reach it while the engine's path held the worst slack. The hook
-now sets ``-close_reachable``, so that repair closes such ends as well.
+now turns on the repair setting that closes such ends as well.
 
 The static drop is recorded on its own (see the drop record). The DRC check of the second run
 had not reported when the run was stopped for the next layout.
+
+Both runs were of the sign-off command alone, on layouts that ``make layout`` had built, so the
+project's own checks ran with the layout and not with these runs. For the full design they
+gave 318.8 ps of insertion and 72.6 ps of skew at the slow corner, an SLVT share of 11.6%, a
+grid share of 3.7% of M6 and 17.9% of M7, no shape above M7 in 22.7 million, and all eight
+chains flushed (run record "Full design to GDS"). No lines of their logs were kept.
