@@ -79,9 +79,9 @@ The sign-off command's static analysis fed each rail at its 32 feed points as id
 Item                        VDD                                    VSS
 ==========================  =====================================  =====================================
 Worst static drop           2.96% (20.7 mV), limit 3%              2.39% (16.7 mV), limit 3%
-Where it lies               clock buffer at (158.4, 41.9) um,      clock buffer at (109.7, 99.9) um,
-                            beside the staging SRAMs in the        at the top of the bank band between
-                            centre of the bank band                the western bank pairs
+Where it lies               clock buffer at (158.4, 41.9) um, in   clock buffer at (109.7, 99.9) um, at
+                            the engine channel between the two     the top of the bank band, between
+                            staging SRAMs                          bank 3 and the spill buffer
 Feed points                 32, columns at x = 13.7 to 289.1 um    32, columns at x = 9.7 to 293.2 um
 Feed point rows             y = 16.3, 56.3, 96.3 and 136.3 um      the same rows
 ==========================  =====================================  =====================================
