@@ -167,6 +167,7 @@ early-signoff: $(RESULTS)/tbm_place.odb
 ci-flow:
 	@bash checks/run_steps.sh platform synth floorplan scan place floorplan-check early-signoff equiv
 
-# Whole sign-off run on the routed design
+# Whole sign-off run on the routed design, with --record or --release given in SIGNOFF_ARGS
+SIGNOFF_ARGS ?=
 signoff-run: layout
-	$(SIGNOFF) run signoff/tbm.toml -j 8
+	$(SIGNOFF) run signoff/tbm.toml -j 8 $(SIGNOFF_ARGS)
