@@ -333,7 +333,7 @@ Grant back   191               +282.0
 Translate    302               +230.0
 ===========  ================  ===================
 
-In the first route of the full design every failing path ended in the engine's choice of the next page to fill, a ripple over all 160 pages with the ports' hold flags in it, which missed the clock by 446.4 ps (`Full design to GDS <../runs/full_design_route.rst>`_). With repair set to close the ends within reach, every other end came to -0.1 ps on extracted wires (`Closing the ends within reach <../runs/close_reachable.rst>`_). The engine now registers the hold flags and chooses pages by balanced trees, and no route of that RTL has been recorded yet.
+In the first route of the full design every failing path ended in the engine's choice of the next page to fill, a ripple over all 160 pages with the ports' hold flags in it, which missed the clock by 446.4 ps (`Full design to GDS <../runs/full_design_route.rst>`_). With repair set to close the ends within reach, every other end came to -0.1 ps on extracted wires (`Closing the ends within reach <../runs/close_reachable.rst>`_). The engine now registers the hold flags and chooses pages by balanced trees. The frozen RTL meets the clock with +7.3 ps of setup at the slow corner and +4.9 ps of hold on extracted wires (`Whole sign-off on the frozen RTL <../runs/signoff_close.rst>`_).
 
 Port budgets are measured from the mean clock arrival at the block's registers. Registers at ports stay within 5% of the period (47 ps) of that mean, and every input lands in a register and every output leaves one.
 
