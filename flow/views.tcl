@@ -27,21 +27,25 @@ puts "views: writing the $view view of $final_db"
 
 switch $view {
     slow -
-    fast {
+    fast -
+    shift_slow -
+    shift_fast {
         # Load one corner alone
         # A model written with both corners loaded can give the fast corner the slow
         # clock-to-output, which would hide hold misses at the top.
-        set sdc_file $::env(VIEW_SDC)
-        load_stage final $view
+        set corner [regsub {^shift_} $view {}]
+        set scan_enable [string match shift_* $view]
+        set sdc_file [expr {$scan_enable ? $::env(VIEW_SHIFT_SDC) : $::env(VIEW_SDC)}]
+        load_stage final $corner
         read_spef $final_spef
 
-        # Tie scan enable low again
-        # The flow frees it so that hold repair covers the shift paths. The model is of the
-        # functional mode, where the chip holds it low.
-        set_case_analysis 0 [get_ports scan_en]
+        # Hold scan enable again
+        # The flow frees it so that hold repair covers the shift paths. The chip holds it low
+        # in functional operation and the tester holds it high while it shifts.
+        set_case_analysis $scan_enable [get_ports scan_en]
 
         # Report the corner's slack on the extracted wires
-        puts [format "views: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" $view \
+        puts [format "views: %s view, worst setup slack %.1f ps, worst hold slack %.1f ps" $view \
             [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
         # Write the timing model
@@ -129,7 +133,7 @@ switch $view {
         check_written $sdc_out
     }
     default {
-        error "views: VIEW must be slow, fast, abstract, func or shift, not $view"
+        error "views: VIEW must be slow, fast, shift_slow, shift_fast, abstract, func or shift, not $view"
     }
 }
 puts "views: $view done"

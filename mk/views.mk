@@ -3,11 +3,13 @@
 VIEWS := $(BUILD)/views
 VIEWS_RUN := $(BUILD)/views_run
 VIEW_THREADS ?= 4
-VIEW_FILES := $(addprefix $(VIEWS)/,tbm.gds tbm.v tbm.lef tbm_slow.lib tbm_fast.lib tbm.spef tbm.sdc tbm_shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/,tbm.gds tbm.v tbm.lef tbm_slow.lib tbm_fast.lib tbm_shift_slow.lib tbm_shift_fast.lib \
+	tbm.spef tbm.sdc tbm_shift.sdc)
 VIEW_INPUTS := $(RESULTS)/tbm_final.odb $(RESULTS)/tbm_final.spef
 
 # Layout session writing one view, with its log
 VIEW_SESSION = set -o pipefail; VIEW=$(1) VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEWS_RUN)/func_timing.sdc \
+	VIEW_SHIFT_SDC=$(VIEWS_RUN)/shift_timing.sdc \
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(VIEWS_RUN) \
 	$(call PNR_RUN,$(VIEW_THREADS)) flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/$(1).log
 
@@ -28,9 +30,9 @@ $(VIEWS_RUN)/views.sha: $(RESULTS)/tbm_final.odb flow-hash-force
 	done
 	$(call input_hash,$(PNR_CMD) $(TOOL_VERSIONS),flow/views.tcl $(FLOW_SCRIPTS) constraints/func.sdc constraints/shift.sdc $(VIEW_INPUTS))
 
-# Functional constraints for the timing models
+# Constraints of each mode for the timing models
 # A timing model can count the clock port's driving cell into every arc, so the models read a copy without set_driving_cell.
-$(VIEWS_RUN)/func_timing.sdc: constraints/func.sdc
+$(VIEWS_RUN)/%_timing.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	@echo "views: removing set_driving_cell from $<"
 	sed '/^\s*set_driving_cell\b/d' $< > $@
@@ -44,6 +46,15 @@ $(VIEWS)/tbm_slow.lib: $(VIEWS_RUN)/views.sha $(VIEWS_RUN)/func_timing.sdc
 
 $(VIEWS)/tbm_fast.lib: $(VIEWS_RUN)/views.sha $(VIEWS_RUN)/func_timing.sdc
 	$(call VIEW_SESSION,fast)
+	$(call view_written,$@)
+
+# Scan shift timing models, one session for each corner
+$(VIEWS)/tbm_shift_slow.lib: $(VIEWS_RUN)/views.sha $(VIEWS_RUN)/shift_timing.sdc
+	$(call VIEW_SESSION,shift_slow)
+	$(call view_written,$@)
+
+$(VIEWS)/tbm_shift_fast.lib: $(VIEWS_RUN)/views.sha $(VIEWS_RUN)/shift_timing.sdc
+	$(call VIEW_SESSION,shift_fast)
 	$(call view_written,$@)
 
 # Abstract and netlist
@@ -74,3 +85,4 @@ $(VIEWS)/tbm.gds: $(RESULTS)/tbm_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 	$(call view_written,$@)
+
