@@ -86,3 +86,34 @@ $(VIEWS)/tbm.gds: $(RESULTS)/tbm_final.gds
 	cp $< $@
 	$(call view_written,$@)
 
+# Timing models against the netlist's own timing, each mode and corner in a flat and a model session
+VIEWS_CHECK := $(BUILD)/views_check
+VIEW_CHECKS := func_slow func_fast shift_slow shift_fast
+VIEW_CHECK_FILES := $(addprefix checks/views_timing/,model_timing.tcl func_boundary.sdc shift_boundary.sdc)
+
+# Layout session of the model check: step, mode and corner
+VIEW_CHECK_SESSION = CHECK_STEP=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) VIEWS_DIR=$(VIEWS) \
+	CHECK_DIR=$(VIEWS_CHECK) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(VIEWS_CHECK) \
+	$(call PNR_RUN,$(VIEW_THREADS)) checks/views_timing/model_timing.tcl > $(VIEWS_CHECK)/$(2)_$(3)_$(1).log 2>&1
+
+.PHONY: views-check
+views-check: $(VIEW_FILES) $(VIEW_CHECK_FILES)
+	@mkdir -p $(VIEWS_CHECK)
+	@rm -f $(VIEWS_CHECK)/*.log $(VIEWS_CHECK)/*.txt $(VIEWS_CHECK)/results
+	@for check in $(VIEW_CHECKS); do \
+	  mode=$${check%_*}; corner=$${check#*_}; \
+	  echo "views-check: timing the netlist, $$mode mode at the $$corner corner"; \
+	  if ! $(call VIEW_CHECK_SESSION,flat,$${mode},$${corner}); then \
+	    grep "^views-check\|rror" $(VIEWS_CHECK)/$${check}_flat.log | tail -5; \
+	    echo "views-check $$check: FAIL the netlist was not timed" >> $(VIEWS_CHECK)/results; \
+	    continue; \
+	  fi; \
+	  echo "views-check: timing the model, $$mode mode at the $$corner corner"; \
+	  $(call VIEW_CHECK_SESSION,model,$${mode},$${corner}); \
+	  grep "^views-check" $(VIEWS_CHECK)/$${check}_model.log | grep -v "^views-check $$check: \(PASS\|FAIL\)"; \
+	  grep "^views-check $$check: \(PASS\|FAIL\)" $(VIEWS_CHECK)/$${check}_model.log >> $(VIEWS_CHECK)/results \
+	    || echo "views-check $$check: FAIL the model session ended without a result" >> $(VIEWS_CHECK)/results; \
+	done
+	@echo "views-check: results"
+	@cat $(VIEWS_CHECK)/results
+	@test $$(grep -c ": PASS" $(VIEWS_CHECK)/results) -eq $(words $(VIEW_CHECKS))
