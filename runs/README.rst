@@ -33,6 +33,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `reset_output_budget`_       final          +8.4       0        +10.6  0 (a)     0    20,904 synth  setup met on extracted wires
 `grid_bank_band`_            final          n/a        n/a      n/a    n/a       0    n/a           drop 7.8% and 9.4% to 2.5% and 3.0%
 `signoff_close`_             sign-off       +7.3       0        +4.9   0         0    20,858 synth  V1 corner rule, then ECO
+`views_timing`_              hand-off       n/a        n/a      n/a    n/a       n/a  n/a           models fail on 8 descriptor holds
 ===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -58,6 +59,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _reset_output_budget: reset_output_budget.rst
 .. _grid_bank_band: grid_bank_band.rst
 .. _signoff_close: signoff_close.rst
+.. _views_timing: views_timing.rst
 
 (a) No overflow against the full track capacity. Against the capacity less the 25% layer
 adjustment, 700 to 1,200 gcell edges were over, all with free tracks (see each record).
