@@ -98,29 +98,31 @@ In functional operation tie ``scan_en`` and ``scan_mode`` low. In scan shift bot
 Hand-off views
 --------------
 
-``make views`` writes the views for the GPU top into ``build/views/`` from the routed database, in about 40 seconds. It runs again only when the content of the routed database, its parasitics, the constraints or the view script changes. Each layout session keeps its log in ``build/views_run/``.
+``make views`` writes the views for the GPU top into ``build/views/`` from the routed database, in about a minute and a half. It runs again only when the content of the routed database, its parasitics, the constraints or the view script changes. Each layout session keeps its log in ``build/views_run/``.
 
-=================  ==================  ===================  ================================================================
-View               File                Corner or mode       How it is made
-=================  ==================  ===================  ================================================================
-GDS                ``tbm.gds``         all                  copy of the routed layout, merged with the cell and macro layouts
-LEF                ``tbm.lef``         all                  ``write_abstract_lef -bloat_occupied_layers``, with M1 to M7
-                                                            blocked over the whole outline, signal pins on M4 and M5 and
-                                                            power pins on the M7 straps
-Liberty            ``tbm_slow.lib``    SS, 0.63 V, 100 C    ``write_timing_model`` in a session that loads the slow
-                                                            libraries alone, with the extracted parasitics
-Liberty            ``tbm_fast.lib``    FF, 0.77 V, 0 C      the same in a session that loads the fast libraries alone
-Netlist            ``tbm.v``           all                  ``write_verilog`` of the routed design without fill, decap and
-                                                            tap cells and without supply connections
-SPEF               ``tbm.spef``        both corners         copy of the flow's extraction of the routed design
-SDC                ``tbm.sdc``         ``func``             ``write_sdc`` after reading the functional constraints behind
-                                                            the clock tree, on the extracted parasitics
-SDC                ``tbm_shift.sdc``   ``shift``            the same for the scan shift constraints
-=================  ==================  ===================  ================================================================
+=================  ======================  ===================  ================================================================
+View               File                    Corner or mode       How it is made
+=================  ======================  ===================  ================================================================
+GDS                ``tbm.gds``             all                  copy of the routed layout, merged with the cell and macro layouts
+LEF                ``tbm.lef``             all                  ``write_abstract_lef -bloat_occupied_layers``, with M1 to M7
+                                                                blocked over the whole outline, signal pins on M4 and M5 and
+                                                                power pins on the M7 straps
+Liberty            ``tbm_slow.lib``        SS, 0.63 V, 100 C    ``write_timing_model`` in a session that loads the slow
+                                                                libraries alone, with the extracted parasitics
+Liberty            ``tbm_fast.lib``        FF, 0.77 V, 0 C      the same in a session that loads the fast libraries alone
+Liberty            ``tbm_shift_slow.lib``  ``shift``, SS        the same as ``tbm_slow.lib`` with the scan shift constraints
+Liberty            ``tbm_shift_fast.lib``  ``shift``, FF        the same as ``tbm_fast.lib`` with the scan shift constraints
+Netlist            ``tbm.v``               all                  ``write_verilog`` of the routed design without fill, decap and
+                                                                tap cells and without supply connections
+SPEF               ``tbm.spef``            both corners         copy of the flow's extraction of the routed design
+SDC                ``tbm.sdc``             ``func``             ``write_sdc`` after reading the functional constraints behind
+                                                                the clock tree, on the extracted parasitics
+SDC                ``tbm_shift.sdc``       ``shift``            the same for the scan shift constraints
+=================  ======================  ===================  ================================================================
 
 The kit's extraction rules hold a single model, so one SPEF file serves both corners.
 
-The timing models describe the functional mode, with ``scan_en`` and ``scan_mode`` held low. They are written from a copy of the functional constraints without ``set_driving_cell``, because a model can count the clock port's driving cell into every arc. Each model has setup and hold arcs for the pixel, descriptor, AXI4, ring and scan inputs, clock-to-output arcs for the outputs, and the clock tree's insertion delay at ``clk`` and ``ring_clk``. The constant AXI4 outputs, ``m_axi_rlast``, ``scan_en`` and ``scan_mode`` have no arcs.
+``tbm_slow.lib`` and ``tbm_fast.lib`` describe the functional mode, with ``scan_en`` and ``scan_mode`` held low. ``tbm_shift_slow.lib`` and ``tbm_shift_fast.lib`` describe scan shift, with both held high and both clocks at 10 ns, so that you can time the tester's shift with the block as a model. Each model is written from a copy of its mode's constraints without ``set_driving_cell``, because a model can count the clock port's driving cell into every arc. Each model has setup and hold arcs for the pixel, descriptor, AXI4, ring and scan inputs, clock-to-output arcs for the outputs, and the clock tree's insertion delay at ``clk`` and ``ring_clk``. The constant AXI4 outputs, ``m_axi_rlast``, ``scan_en`` and ``scan_mode`` have no arcs. The shift models also have hold arcs from ``rst_n`` and ``ring_rst_n``, which are data in that mode.
 
 The two SDC files state the port budgets against one register's clock pin (``-reference_pin``) near the mean clock arrival, as resolved at the routed layout, so they need no helper script. They keep the block's own boundary conditions (a ``BUFx4_ASAP7_75t_L`` driver on every input and 10 fF on every output), which you can replace with the top's.
 
@@ -129,9 +131,60 @@ Each layout session stops on a missing input or an empty view. The abstract sess
 These points are not checked:
 
 * The timing models rest on the SRAM macros' single typical view, so their figures are estimates.
-* The models leave out the exceptions that name an end point, which are the bounds on the crossings between ``clk`` and ``ring_clk``. Arcs that cross between the clocks, such as those from ``rst_n`` and ``ring_rst_n`` to both clocks, can therefore be tighter than the block's own bounds.
-* No model has been compared with timing of the block's netlist and parasitics inside a top, and the scan shift mode has no model.
+* The model check compares each table at one point, the boundary's driver and load, and takes the worse of rise and fall at each port. The rest of the tables, the pins' capacitance as a number, their ``max_transition`` and ``max_capacitance`` limits, the area and the layout tool's own pin attributes (``same_signal``, ``ways_through``, ``behind_joint_inputs``) are not compared.
+* In the shift models the hold arcs from ``ring_rst_n`` into ``clk`` and from ``rst_n`` into ``ring_clk`` are false at the boundary, as in the block's own constraints, and are listed by the check rather than compared.
+* No top has timed the block as a model or as a netlist.
 * The netlist without fill and tap cells is not proven equal to the RTL or simulated. The equivalence check covers the placed netlist, and the scan shift simulation covers the flow's routed netlist.
 * The abstract is not checked against the GDS beyond its size and layers, and no top has been routed against it.
 
 With them go the script that builds the seven-layer stack from the installed kit, and the static IR figures of both rails.
+
+Timing models against the netlist
+---------------------------------
+
+``make views-check`` times every model against the hand-off netlist (``tbm.v``) with its parasitics (``tbm.spef``), in both modes at both corners, and ``make signoff`` runs it after the sign-off command. For each mode and corner one layout session times the netlist flat and a second times the model alone, as the only instance of a wrapper written from the netlist's ports. Both sessions read the same boundary constraints, ``checks/views_timing/func_boundary.sdc`` or ``shift_boundary.sdc``. They put the clocks on the block's pins, count the port budgets of the limits from the clock edge at the pin, drive every input with a ``BUFx4_ASAP7_75t_L`` (clocks included) and load every output with 10 fF. The check takes about 40 seconds, on four threads a session, and prints one result line for each mode and corner. The full tables are in ``build/views_check/``.
+
+==================  ==============================  ===========================================================
+Figure              Ports                           Measure
+==================  ==============================  ===========================================================
+Setup, hold         every input, each clock that    latest and earliest arrival at the input's driving cell that
+                    captures it                     meets the worst check, so that the pin's load counts
+Clock to output     every output, each launching    latest and earliest arrival at the port
+                    clock
+Through             ``rst_n`` to its 14 gated       latest and earliest delay from pin to port
+                    outputs
+Output slew         every output                    worst transition at the port
+Insertion           ``clk``, ``ring_clk``           earliest and latest arrival at the registers, rise and
+                                                    fall, without derates
+Least period        ``clk``, ``ring_clk``           the model's ``minimum_period`` against the netlist's own
+                                                    register paths
+Pulse width         ``clk``, ``ring_clk``           worst slack
+==================  ==============================  ===========================================================
+
+A figure fails when the model is looser than the netlist by more than 5 ps, so that it would pass a path that is slower, or a hold that is shorter, than the netlist allows. The tolerance stays below the 8 ps hold uncertainty that every check keeps, so a model within it cannot hide a violation larger than the margin that the top holds anyway. It lies well above the interpolation error of the tables, which is under 1 ps on every port without a long pin wire. Where the model is tighter by more than 5 ps, the check names the figure and the amount and does not fail, because that costs you margin but hides nothing. Insertion must agree within 5 ps both ways, because you balance your clocks against it. The check also fails when the ports of the model and the netlist differ, when a model arc has no figure on the netlist or the reverse, and on a timing type it does not know.
+
+The block bounds ``rst_n``, ``ring_rst_n`` and the crossings between ``clk`` and ``ring_clk`` with ``set_max_delay -ignore_clock_latency``. A Liberty setup arc counts from the model's clock pin with the block's own insertion already taken out, so under such a bound the model gains that insertion. At the slow corner it was 268 ps looser than the netlist into ``clk`` and 95 ps into ``ring_clk``. When you time the block as a model, you must therefore take the model's insertion of the capturing clock off each bound that ignores clock latency into the block, as ``report_clock_latency -include_internal_latency`` gives it at your clock's slew (312 ps for ``clk`` and 106 ps for ``ring_clk`` at the slow corner behind a ``BUFx4_ASAP7_75t_L``). Keep the full bound from ``rst_n`` to the outputs. The check applies the same rule, and the model is then tighter than the block's own bounds by the amounts below.
+
+The figures come from the run of commit 67fd393 described in `Timing models against the netlist <../runs/views_timing.rst>`_, on the signed-off routed database. Each mode compares 4,526 (``func``) or 4,528 (``shift``) figures.
+
+==========  =============================  =============================  ================================  ======
+Mode and    Worst looser                   Worst tighter                  Resets and crossings tighter      Result
+corner                                                                    by (ps)
+==========  =============================  =============================  ================================  ======
+func slow   hold ``desc_data[27]``         pulse width ``clk`` 28.3 ps,   ``rst_n`` 43.7 into ``clk``,      FAIL
+            9.8 ps, all other figures      setup ``desc_data[27]``        11.5 into ``ring_clk``,
+            0.3 ps or less                 11.0 ps                        ``ring_rst_n`` 45.1 and 10.1
+func fast   hold ``desc_data[35]``         pulse width ``clk`` 23.1 ps,   ``rst_n`` 30.4 and 7.9,           FAIL
+            6.4 ps, all other figures      setup ``desc_data[35]``        ``ring_rst_n`` 35.8 and 6.9
+            0.3 ps or less                 7.3 ps
+shift slow  hold ``desc_data[27]``         pulse width ``clk`` 28.3 ps,   ``ring_rst_n`` 42.4 into          FAIL
+            9.7 ps, all other figures      setup ``desc_data[27]``        ``clk``, ``rst_n`` 11.9 into
+            0.3 ps or less                 11.0 ps                        ``ring_clk``
+shift fast  hold ``desc_data[35]``         pulse width ``clk`` 23.1 ps,   ``ring_rst_n`` 29.0,              FAIL
+            6.4 ps, all other figures      setup ``desc_data[35]``        ``rst_n`` 9.0
+            0.3 ps or less                 7.3 ps
+==========  =============================  =============================  ================================  ======
+
+Clock-to-output figures agree within 0.9 ps, the through arcs from ``rst_n`` within 0.5 ps, insertion within 0.3 ps and the least period exactly. The model's pulse width is tighter because it cannot carry the reconvergence credit that the netlist's timer gives each register.
+
+Every mode and corner fails on the hold of the descriptor inputs with the longest pin wires (``desc_data`` bits 23, 25, 27, 31, 33, 35 and 40, and ``desc_valid``), whose pins carry 16.5 to 25 fF of wire before their first cell. ``desc_data[27]`` runs about 110 µm from its pin to a hold buffer. A Liberty pin has one lumped capacitance, which your driver sees in full, while the netlist's timer reduces the wire to a smaller effective load and adds the wire's own delay. The model therefore lets data arrive up to 9.8 ps earlier than the netlist does, and asks for up to 11 ps more setup. The cure is a buffer beside each of these pins in the layout. Until then, give these eight inputs 10 ps of extra hold margin when you time the block as a model, or time them against the netlist.
