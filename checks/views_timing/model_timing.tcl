@@ -296,6 +296,7 @@ set pin ""
 set related ""
 set timing_type ""
 set early 0
+set listed 1
 set in_cell 0
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell_name]} {
@@ -311,8 +312,9 @@ while {[gets $channel line] >= 0} {
     }
     if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
         set related ""
-        set timing_type ""
+        set timing_type combinational
         set early 0
+        set listed 0
         continue
     }
     if {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
@@ -325,7 +327,7 @@ while {[gets $channel line] >= 0} {
     if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> timing_type]} {
         continue
     }
-    if {[regexp {^\s*(cell_rise|rise_constraint)\s*\(} $line] && $timing_type ne ""} {
+    if {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(} $line] && !$listed} {
         switch $timing_type {
             setup_rising {set key "setup $pin $related"}
             hold_rising {set key "hold $pin $related"}
@@ -338,7 +340,7 @@ while {[gets $channel line] >= 0} {
             default {fail "$model_file: arc $timing_type at $pin has no flat figure to match"}
         }
         dict incr arcs $key
-        set timing_type ""
+        set listed 1
         continue
     }
     if {[regexp {^\s*(area|max_transition|max_capacitance|capacitance|same_signal|ways_through|behind_joint_inputs)\s*:} $line -> attribute]} {
