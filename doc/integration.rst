@@ -165,7 +165,7 @@ A figure fails when the model is looser than the netlist by more than 5 ps, so t
 
 The block bounds ``rst_n``, ``ring_rst_n`` and the crossings between ``clk`` and ``ring_clk`` with ``set_max_delay -ignore_clock_latency``. A Liberty setup arc counts from the model's clock pin with the block's own insertion already taken out, so under such a bound the model gains that insertion. At the slow corner it was 268 ps looser than the netlist into ``clk`` and 95 ps into ``ring_clk``. When you time the block as a model, you must therefore take the model's insertion of the capturing clock off each bound that ignores clock latency into the block, as ``report_clock_latency -include_internal_latency`` gives it at your clock's slew (312 ps for ``clk`` and 106 ps for ``ring_clk`` at the slow corner behind a ``BUFx4_ASAP7_75t_L``). Keep the full bound from ``rst_n`` to the outputs. The check applies the same rule, and the model is then tighter than the block's own bounds by the amounts below.
 
-The figures come from the run of commit 67fd393 described in `Timing models against the netlist <../runs/views_timing.rst>`_, on the signed-off routed database. Each mode compares 4,526 (``func``) or 4,528 (``shift``) figures.
+The figures come from the run of commit 408b80e described in `Timing models against the netlist <../runs/views_timing.rst>`_, on the signed-off routed database. Each mode compares 4,526 (``func``) or 4,528 (``shift``) figures.
 
 ==========  =============================  =============================  ================================  ======
 Mode and    Worst looser                   Worst tighter                  Resets and crossings tighter      Result

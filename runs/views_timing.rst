@@ -1,7 +1,7 @@
 Timing models against the netlist
 =================================
 
-``make views-check`` compared the four hand-off timing models (``func`` and ``shift``, each at the slow and the fast corner) with the hand-off netlist and its SPEF, both timed by the layout tool under the same boundary constraints. The views were written at commit c8f66f0 from the signed-off routed database, in a build folder of their own, and the check ran at commit 67fd393. Every figure is in ps.
+``make views-check`` compared the four hand-off timing models (``func`` and ``shift``, each at the slow and the fast corner) with the hand-off netlist and its SPEF, both timed by the layout tool under the same boundary constraints. The views were written at commit c8f66f0 from the signed-off routed database, in a build folder of their own, and the check ran at commit 408b80e, with the same figures as at 67fd393. Every figure is in ps.
 
 The tolerance is 5 ps in the direction where the model is looser than the netlist, as given in `Integration notes <../doc/integration.rst>`_, section Timing models against the netlist. A tighter model is named with its amount but passes.
 
@@ -71,7 +71,7 @@ A second copy without the hold arc of ``px0_req_valid`` failed with ``hold px0_r
 Run time
 --------
 
-``make views`` wrote all ten views in 97 s. ``make views-check`` took 37 s on four threads a session, about 8 s for each netlist session and 2 s for each model session.
+``make views`` wrote all ten views in 97 s. ``make views-check`` took 36 s on four threads a session, about 8 s for each netlist session and 2 s for each model session.
 
 Not checked
 -----------
