@@ -1153,6 +1153,7 @@ module tbm_tb;
     end_pass();
     victim_choice(1, 0);
     victim_choice(2, 12);
+    hold_window();
   endtask
 
   // Victim choice in the lowest plane
@@ -1363,6 +1364,82 @@ module tbm_tb;
     victim_clear_round(1);
     victim_held_round(3, 5);
     victim_keep_round(1, 7);
+    end_pass();
+  endtask
+
+  // Victim search while a page waits in a translate stage
+  // Port 1 alternates reads of page 7 of plane 4 with reads on a bank that
+  // three other ports keep busy, so the page waits in its translate stage
+  // while the request register ahead of it waits for a grant. The plane has
+  // no other resident page, so every victim must come from plane 3.
+  bit held_watch = 0;
+  logic [39:0] held_address;
+
+  // A clean victim is dropped without a write, so its refill shows it too
+  always @(posedge clk)
+    if (held_watch && rst_n) begin
+      if (m_axi_awvalid && m_axi_awready && m_axi_awaddr == held_address)
+        fail("page 7 of plane 4 written out while port 1 held it");
+      if (m_axi_arvalid && m_axi_arready && m_axi_araddr == held_address)
+        fail("page 7 of plane 4 refilled while port 1 held it");
+    end
+
+  task automatic check_hold_victim(longint unsigned writes_before, string label);
+    int attach;
+    int page;
+    if (axi_control.aw_count != writes_before + 1)
+      fail($sformatf("%0d pages written out for one fault (%s)", axi_control.aw_count - writes_before, label));
+    else if (!model.find_page(axi_control.last_aw_address, attach, page) || attach != 3)
+      fail($sformatf("victim of the fault (%s) at address %h, not in plane 3", label, axi_control.last_aw_address));
+    else note($sformatf("%s: victim page %0d of plane 3", label, page));
+  endtask
+
+  task automatic hold_window();
+    attachment_plan_t plan [$];
+    logic [7:0] hot_quads [$];
+    logic [7:0] held_quads [$];
+    longint unsigned writes_before;
+
+    // Fill the pool; plane 3 gets pages 0 to 7 and plane 4 none
+    axi_timing(6, 12, 100, 100);
+    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 0, 0), plan_entry(2, 0, 2, 0, 0), plan_entry(3, 1, 6, 0, 0),
+             plan_entry(4, 0, 7, 0, 0)};
+    begin_pass(plan);
+    wait_cycles(1500);
+    hot_quads = quads_in_bank(0, 0, 2);
+    held_quads = quads_in_bank(4, 0, 5);
+    held_quads = held_quads.find(q) with (q[7:5] == 3'd7);
+    held_address = base_of(pass_number, 4) + 40'(7 * 512);
+
+    // Fault page 7 of plane 4 in
+    writes_before = axi_control.aw_count;
+    push_write(1, 4, 0, held_quads[0]);
+    push_read(1, 4, 0, held_quads[0]);
+    wait_ports_idle();
+    wait_axi_idle();
+    check_hold_victim(writes_before, "fault on page 7 of plane 4");
+
+    // Fault the absent half of plane 3 from port 3 while port 1 holds the page
+    held_watch = 1;
+    for (int round = 0; round < 8; round++) begin
+      writes_before = axi_control.aw_count;
+      for (int k = 0; k < 100; k++) begin
+        push_read(1, 0, 0, hot_quads[(4 * k + 1) % hot_quads.size()]);
+        push_read(1, 4, 0, held_quads[k % held_quads.size()]);
+      end
+      for (int k = 0; k < 200; k++) begin
+        push_read(0, 0, 0, hot_quads[(4 * k) % hot_quads.size()]);
+        push_read(2, 0, 0, hot_quads[(4 * k + 2) % hot_quads.size()]);
+      end
+      push_delay(3, 20);
+      push_write(3, 3, 1, quad_xy(round, 2 * round));
+      push_read(3, 3, 1, quad_xy(round, 2 * round));
+      for (int k = 0; k < 150; k++) push_read(3, 0, 0, hot_quads[(4 * k + 3) % hot_quads.size()]);
+      wait_ports_idle();
+      wait_axi_idle();
+      check_hold_victim(writes_before, $sformatf("fault on page %0d of plane 3", 8 + round));
+    end
+    held_watch = 0;
     end_pass();
   endtask
 
@@ -2210,7 +2287,7 @@ module tbm_tb;
     $display("[cycle 0] run %s seed %0d clock period %0.3f ns", test_name, seed, period_ns);
     power_on_reset();
     bench_ready = 1;
-    if (!(test_name inside {"workload", "random", "evict_hold", "engine_wait", "pass_end", "fault_storm", "descriptors", "return_order", "axi_errors", "reset_main", "reset_ring", "ring"})) begin
+    if (!(test_name inside {"workload", "random", "evict_hold", "engine_wait", "pass_end", "fault_storm", "descriptors", "return_order", "axi_errors", "reset_main", "reset_ring", "ring", "hold_window"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2237,6 +2314,14 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "evict_hold") begin
       test_evict_hold();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "hold_window") begin
+      hold_window();
       finish_run();
     end
   end
