@@ -149,6 +149,23 @@ check-clock-tree: $(RESULTS)/tbm_final.odb
 
 layout-checks: check-top-layers check-grid-share check-slvt check-clock-tree scan-shift
 
+# Hold buffers of the routed design by path class, with scan_en free as the flow repairs and in each mode
+# HOLD_RESULTS can point at the results of another build.
+HOLD_RESULTS ?= $(RESULTS)
+HOLD_DIR := $(FLOW_BUILD)/hold_buffers
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	@for mode in flow func shift; do \
+	  echo "hold-buffers: timing $(HOLD_RESULTS)/tbm_final.odb in mode $$mode"; \
+	  HOLD_MODE=$$mode HOLD_DATABASE=$(HOLD_RESULTS)/tbm_final.odb HOLD_PARASITICS=$(HOLD_RESULTS)/tbm_final.spef \
+	    HOLD_STAGES="cts $(HOLD_RESULTS)/tbm_cts.v grt $(HOLD_RESULTS)/tbm_grt.v route $(HOLD_RESULTS)/tbm_route.v" \
+	    HOLD_OUT=$(HOLD_DIR) $(FLOW_ENV) $(call PNR_RUN,4) checks/hold_buffers/hold_buffers.tcl > $(HOLD_DIR)/$$mode.log 2>&1 \
+	    || { tail -5 $(HOLD_DIR)/$$mode.log; exit 1; }; \
+	done
+	@cat $(HOLD_DIR)/hold_buffers.rpt
+
 # Feed points for the static drop, from the grid of the floorplan
 power-feeds: $(RESULTS)/tbm_floorplan.odb flow/power_feeds.py
 	python3 flow/power_feeds.py --out signoff/power.toml $(RESULTS)/tbm_floorplan.def
