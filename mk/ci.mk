@@ -31,4 +31,4 @@ signoff-function:
 # project's own checks
 .PHONY: signoff
 signoff:
-	@bash checks/run_steps.sh signoff-run bank-map-test reset-x-check views-check
+	@bash checks/run_steps.sh signoff-run bank-map-test reset-x-check views-check views-equiv views-abstract
