@@ -34,6 +34,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `grid_bank_band`_            final          n/a        n/a      n/a    n/a       0    n/a           drop 7.8% and 9.4% to 2.5% and 3.0%
 `signoff_close`_             sign-off       +7.3       0        +4.9   0         0    20,858 synth  V1 corner rule, then ECO
 `views_timing`_              hand-off       n/a        n/a      n/a    n/a       n/a  n/a           models fail on 8 descriptor holds
+`views_handoff`_             hand-off       n/a        n/a      n/a    n/a       n/a  n/a           netlist equal, abstract matches
 ===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -60,6 +61,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _grid_bank_band: grid_bank_band.rst
 .. _signoff_close: signoff_close.rst
 .. _views_timing: views_timing.rst
+.. _views_handoff: views_handoff.rst
 
 (a) No overflow against the full track capacity. Against the capacity less the 25% layer
 adjustment, 700 to 1,200 gcell edges were over, all with free tracks (see each record).
