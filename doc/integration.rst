@@ -134,10 +134,41 @@ These points are not checked:
 * The model check compares each table at one point, the boundary's driver and load, and takes the worse of rise and fall at each port. The rest of the tables, the pins' capacitance as a number, their ``max_transition`` and ``max_capacitance`` limits, the area and the layout tool's own pin attributes (``same_signal``, ``ways_through``, ``behind_joint_inputs``) are not compared.
 * In the shift models the hold arcs from ``ring_rst_n`` into ``clk`` and from ``rst_n`` into ``ring_clk`` are false at the boundary, as in the block's own constraints, and are listed by the check rather than compared.
 * No top has timed the block as a model or as a netlist.
-* The netlist without fill and tap cells is not proven equal to the RTL or simulated. The equivalence check covers the placed netlist, and the scan shift simulation covers the flow's routed netlist.
-* The abstract is not checked against the GDS beyond its size and layers, and no top has been routed against it.
+* The netlist is proven equal to the RTL only with ``scan_en`` held low, and it is not simulated. Its shift path is covered by the scan shift simulation of the flow's routed netlist, which is written from the same database with the fill, decap and tap cells kept.
+* The abstract is compared with the routed database, not with the GDS. No top has been routed against it, so access to its pins from a top's tracks is untried. It holds no antenna figures for its pins.
 
 With them go the script that builds the seven-layer stack from the installed kit, and the static IR figures of both rails.
+
+Netlist and abstract checks
+---------------------------
+
+``make views-equiv`` proves the hand-off netlist equal to the RTL with the job that proves the placed netlist in continuous integration. The reference is the RTL without ``scan_out``, the same port is taken off a copy of the netlist because the layout rewires it, ``scan_en`` is held low, and both clocks are listed. Registers are matched freely, and the SRAM macros are compared at their pins. The clock tree, hold buffers, stitched chains and the router's repairs need nothing more in the job. Only a proof passes, so a difference or a run that ends undecided at its wall budget of 20 minutes fails.
+
+``make views-abstract`` reads ``tbm.lef`` beside the routed database in a layout session and fails on any of these:
+
+* a pin of either side that the other lacks, or a pin whose use or direction differ,
+* a pin rectangle of either side with no partner on the same layer within 1 nm, which is the rounding of the LEF's three decimals,
+* a size other than the die's,
+* a part of the outline on M1 to M7 that no obstruction covers, unless a pin of that layer lies there, or an obstruction outside the outline,
+* a shape on any other layer, or a rectangle of the text that the LEF reader did not take.
+
+A gap in the obstructions under a pin is accepted because the top connects there. The abstract as written leaves none. Both targets run in ``make signoff`` after the sign-off command and the model check, and keep their logs in ``build/handoff/``.
+
+The results below come from commit 16fe9d5, described in `Hand-off netlist and abstract checks <../runs/views_handoff.rst>`_, on the routed database that the checkout builds.
+
+==================  ==========================================================  ======
+Check               Figures                                                     Result
+==================  ==========================================================  ======
+Netlist             64,779 instances, 918 outputs and 1,642 SRAM pins           PASS
+                    compared, 8,946 registers matched against 9,045 of the
+                    RTL, 40 s
+Abstract            1,853 pins (1,851 signal, ``VDD``, ``VSS``), 1,942          PASS
+                    rectangles paired with a largest difference of 0 nm,
+                    301.320 by 152.820 µm, M1 to M7 each blocked over the
+                    whole outline
+==================  ==========================================================  ======
+
+Each target failed as it must on a copy changed outside the repository: the netlist with one gate in front of ``px0_req_ready`` changed, and the abstract with the ``clk`` pin moved 48 nm.
 
 Timing models against the netlist
 ---------------------------------
