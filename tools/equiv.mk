@@ -7,25 +7,28 @@ EQUIV_LIST = $(subst $(eval) ,$(comma) ,$(foreach lib,$(filter-out %DFFHQN%,$(EQ
 comma := ,
 
 # Prove a netlist, scan stitched and scan_en held at 0, against the RTL
-# Arguments: netlist, job folder, name for the progress lines. The checker refuses paths through
-# symbolic links and inputs in its working folder, so the folder must be resolved and the inputs
-# go one folder below it.
+# Arguments: netlist, job folder inside the build folder, name for the progress lines. The
+# checker refuses paths through symbolic links and inputs in its working folder, so the build
+# folder is resolved and the inputs go one folder below the job folder.
+EQUIV_JOB_DIR = $(realpath $(BUILD))/$(1)
+
 define EQUIV_PROVE
 	@test -s $(1) || { echo "$(3): $(1) is missing or empty"; exit 1; }
-	@rm -rf $(2) && mkdir -p $(2)/in
+	@test -d "$(realpath $(BUILD))" || { echo "$(3): no build folder $(BUILD)"; exit 1; }
+	@rm -rf $(call EQUIV_JOB_DIR,$(2)) && mkdir -p $(call EQUIV_JOB_DIR,$(2))/in
 	@echo "$(3): writing the reference"
-	set -o pipefail; $(GATESYN) tools/equiv_ref.tcl $(2)/in/tbm_ref.v $(PLATFORM_DIR) $(NUM_BANKS) $(RTL_FILES) \
+	set -o pipefail; $(GATESYN) tools/equiv_ref.tcl $(call EQUIV_JOB_DIR,$(2))/in/tbm_ref.v $(PLATFORM_DIR) $(NUM_BANKS) $(RTL_FILES) \
 		2>&1 | tail -3
 	@echo "$(3): taking scan_out off a copy of $(1)"
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 		text = re.sub(r",\s*scan_out(?=\s*\))|\bscan_out,\s*", "", text, count=1); \
 		text = text.replace("output [7:0] scan_out;", "wire [7:0] scan_out;"); \
-		open(sys.argv[2], "w").write(text)' $(1) $(2)/in/tbm_netlist.v
-	@! grep -q "output \[7:0\] scan_out" $(2)/in/tbm_netlist.v || { echo "$(3): scan_out is still a port"; exit 1; }
-	cp -r $(FLOW_BUILD)/synth/stages $(2)/in/stages
-	sed "s|@LIBERTY@|$(EQUIV_LIST)|" tools/equiv.yaml.in > $(2)/job.yaml
+		open(sys.argv[2], "w").write(text)' $(1) $(call EQUIV_JOB_DIR,$(2))/in/tbm_netlist.v
+	@! grep -q "output \[7:0\] scan_out" $(call EQUIV_JOB_DIR,$(2))/in/tbm_netlist.v || { echo "$(3): scan_out is still a port"; exit 1; }
+	cp -r $(FLOW_BUILD)/synth/stages $(call EQUIV_JOB_DIR,$(2))/in/stages
+	sed "s|@LIBERTY@|$(EQUIV_LIST)|" tools/equiv.yaml.in > $(call EQUIV_JOB_DIR,$(2))/job.yaml
 	@echo "$(3): running the check, only exit 0 with an equivalent verdict passes"
-	cd $(2) && $(EQUIV_CMD) job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; \
+	cd $(call EQUIV_JOB_DIR,$(2)) && $(EQUIV_CMD) job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; \
 		echo "$(3): exit $$status"; test $$status -eq 0 && grep -q "Verdict: EQUIVALENT (exit 0)" run.log
 endef
 
@@ -33,4 +36,4 @@ endef
 
 # Prove the placed netlist against the RTL
 equiv: $(BUILD)/flow/results/tbm_place.odb
-	$(call EQUIV_PROVE,$(FLOW_BUILD)/results/tbm_place.v,$(realpath $(BUILD))/flow/equiv,equiv)
+	$(call EQUIV_PROVE,$(FLOW_BUILD)/results/tbm_place.v,flow/equiv,equiv)
