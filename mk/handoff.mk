@@ -11,7 +11,7 @@ HANDOFF_THREADS ?= 4
 # The netlist adds the clock tree, hold buffers and the router's repairs to the placed one, and
 # the same job proves it, with scan_en held at 0 and scan_out taken off both sides.
 views-equiv: $(HANDOFF_NETLIST) $(FLOW_BUILD)/synth/tbm_synth.v
-	$(call EQUIV_PROVE,$(HANDOFF_NETLIST),$(realpath $(BUILD))/handoff/equiv,views-equiv)
+	$(call EQUIV_PROVE,$(HANDOFF_NETLIST),handoff/equiv,views-equiv)
 
 # Compare the abstract with the routed database
 views-abstract: $(HANDOFF_ABSTRACT) $(RESULTS)/tbm_final.odb checks/abstract/check_abstract.tcl
