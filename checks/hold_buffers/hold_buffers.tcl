@@ -171,7 +171,7 @@ foreach inst $buffers {
 close $table
 puts "hold_buffers: wrote $out_dir/hold_buffers_$mode.tsv"
 
-# Follow each scan input back through buffers and inverters to the register that drives it
+# Follow each scan input back through buffers, inverters and delay cells to the register that drives it
 # A hop whose two registers hang on different clock leaves sees the skew between the leaves.
 set hops 0
 set leaf_changes 0
@@ -199,7 +199,7 @@ foreach inst [$block getInsts] {
         if {[regexp {^hold[0-9]+$} [$source_inst getName]]} {
             set buffered 1
         }
-        if {[regexp {^(BUF|INV)} [[$source_inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB)} [[$source_inst getMaster] getName]]} {
             set net [[$source_inst findITerm A] getNet]
         } else {
             set driver $source_inst
