@@ -17,6 +17,38 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 buffer_ports
 insert_buffer -buffer_cell $port_buffer -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# Hold each input's buffer beside its pin
+# Setup repair otherwise replaced some input buffers by one near the loads, up to 110 um from
+# the pin, and the hand-off timing model then lumps that wire into the pin's capacitance, which
+# makes its hold arcs up to 10 ps optimistic. The pin's net is kept from repair, so that the
+# buffer stays the pin's only load.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 1.0]
+set held 0
+foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+        continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set load_inst [[sta::sta_to_db_pin $loads] getInst]
+    if {![string match BUF* [[$load_inst getMaster] getName]]} {
+        continue
+    }
+    set box [[$block findBTerm [get_full_name $port]] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $load_inst setLocation $x $y
+    $load_inst setPlacementStatus PLACED
+    set_dont_touch $net
+    incr held
+}
+puts "flow: $held input buffers held beside their pins"
+
 # Delay each reset into its synchronizer by two buffers
 # In shift mode the reset is timed as data from the mean clock arrival, and the synchronizers sit
 # on a leaf later than the mean, which missed removal by 5 ps at the fast corner. Functional
