@@ -216,6 +216,69 @@ set bank_y0 [ord::dbu_to_microns [[[lindex $banks 0] getBBox] yMin]]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Keep the row ends out from under the M7 straps
+# A rail that ends inside an M7 strap gets a clipped stack, whose M5 pad can come out an even
+# multiple of the minimum width, which the rule deck forbids (M5.W.3). Such a row is shortened
+# to the strap's far edge, and its end cap moves with it.
+set strap_half [ord::microns_to_dbu [expr {$m7_strap_width / 2}]]
+set strap_centres {}
+for {set x [expr {$core_x0 + $m7_offset}]} {$x < $core_x1} {set x [expr {$x + $m7_pitch / 2}]} {
+    lappend strap_centres [ord::microns_to_dbu $x]
+}
+set shortened 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set old_x0 [$box xMin]
+    set old_x1 [$box xMax]
+    set step [$row getSpacing]
+    set x0 $old_x0
+    set x1 $old_x1
+    foreach centre $strap_centres {
+        if {$x0 > $centre - $strap_half && $x0 < $centre + $strap_half} {
+            set x0 [expr {$x0 + (($centre + $strap_half - $x0 + $step - 1) / $step) * $step}]
+        }
+        if {$x1 > $centre - $strap_half && $x1 < $centre + $strap_half} {
+            set x1 [expr {$x1 - (($x1 - $centre + $strap_half + $step - 1) / $step) * $step}]
+        }
+    }
+    if {$x0 == $old_x0 && $x1 == $old_x1} {
+        continue
+    }
+
+    # Move the end caps to the new ends
+    set row_y [$box yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tap_master} {
+            continue
+        }
+        set cap [$inst getBBox]
+        if {[$cap yMin] != $row_y || [$cap xMax] <= $old_x0 || [$cap xMin] >= $old_x1} {
+            continue
+        }
+        set status [$inst getPlacementStatus]
+        if {[$cap xMin] == $old_x0 && $x0 != $old_x0} {
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x0 $row_y
+            $inst setPlacementStatus $status
+        } elseif {[$cap xMax] == $old_x1 && $x1 != $old_x1} {
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$x1 - [$cap dx]}] $row_y
+            $inst setPlacementStatus $status
+        } elseif {[$cap xMin] < $x0 || [$cap xMax] > $x1} {
+            error "tap [$inst getName] lies in the part of a row under an M7 strap"
+        }
+    }
+
+    # Replace the row by its shortened copy
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set name [$row getName]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x0 $row_y $orient HORIZONTAL [expr {($x1 - $x0) / $step}] $step
+    incr shortened
+}
+puts "flow: $shortened rows shortened to end clear of the M7 straps"
+
 # Pixel ports on the north edge, each above its quarter of the row, port 0 westmost
 set quarter [expr {$core_width / 4}]
 for {set port 0} {$port < 4} {incr port} {
@@ -362,7 +425,7 @@ foreach span [dict keys $band_rows] {
                         break
                     }
                 }
-                if {$clear && $candidate > $row_x0 && $candidate < $row_x1} {
+                if {$clear && $candidate - $m7_strap_width / 2 > $row_x0 && $candidate + $m7_strap_width / 2 < $row_x1} {
                     set x $candidate
                     break
                 }
@@ -381,6 +444,19 @@ foreach span [dict keys $band_rows] {
     }
 }
 puts "flow: $added M7 straps added at row ends in the bank band"
+
+# Check that no row ends under an M7 strap
+set all_straps [concat [dict get $strap_x VDD] [dict get $strap_x VSS]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach end [list [$box xMin] [$box xMax]] {
+        foreach x $all_straps {
+            if {abs($end - [ord::microns_to_dbu $x]) < $strap_half} {
+                error [format "row [$row getName] ends at %.3f um under the M7 strap at %.3f um" [ord::dbu_to_microns $end] $x]
+            }
+        }
+    }
+}
 
 # Build the grids without trimming
 # Trimming drops an M6 strap that crosses only one M7 strap of its net, which removed every M6
