@@ -393,7 +393,7 @@ M5      vertical    over the SRAMs only, 0.12 µm, 4 µm pitch, tied to     not 
 M1      horizontal  cell rails, 18 nm wide                                not counted
 ======  ==========  ====================================================  ======================
 
-The track shares are those of the layout at ``76a3b0f``, against the 25% limit. Each M6 strap keeps one width from end to end, because M6 shapes must be rectangles. The M6 straps form a grid of their own with their own M6 to M7 cuts, because in the rail grid the stacks under an M6 strap could not reach the rail of either net (`Power grid with M6 straps under M7 <../runs/grid_m6_stacks.rst>`_). The rows in the 2 µm gaps between the staging SRAMs' halos and their neighbouring banks are removed, since no strap of one net crossed them. M8 and M9 do not exist in this stack, and no shape of any kind is placed on them or their vias.
+The track shares are those of the layout at ``76a3b0f``, against the 25% limit. Each M6 strap keeps one width from end to end, because M6 shapes must be rectangles. The M6 straps form a grid of their own with their own M6 to M7 cuts, because in the rail grid the stacks under an M6 strap could not reach the rail of either net (`Power grid with M6 straps under M7 <../runs/grid_m6_stacks.rst>`_). The rows in the 2 µm gaps between the staging SRAMs' halos and their neighbouring banks are removed, since no strap of one net crossed them. A row that would end under an M7 strap is shortened to the strap's far edge, because a rail stack clipped by the row's end gave an M5 pad of a width that the rule deck forbids (`Second and third DRC draws <../runs/drc_second_draws.rst>`_). M8 and M9 do not exist in this stack, and no shape of any kind is placed on them or their vias.
 
 Supply enters at feed points on the M7 straps, where the chip's bumps land. The flow places them on a 40 µm grid centred on the core, each moved to the nearest M7 strap of its net, 32 for each net, and writes them into the sign-off configuration. With the 3.456 µm offset, the VDD points fall over five pool banks and the VSS points over six. No offset puts points of both nets over all eight banks, because the banks of a pair are 30.7 µm apart and the pairs 51.4 µm.
 
