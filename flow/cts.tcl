@@ -16,6 +16,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -apply_ndr none
 
+# Reorder the scan chains by clock leaf now that the leaves are known
+source flow/restitch.tcl
+
 # Read the constraints again behind the tree, so that port budgets follow it
 set ::clock_tree_built 1
 read_constraints
