@@ -33,6 +33,8 @@ proc load_libraries {{corners slow}} {
 
 # Read the constraints and stop on any object that they name but do not find
 # Scan enable is freed from its case analysis, so that hold repair also covers the shift paths.
+# Its delay counts from the mean clock arrival, as in the shift constraints. Counted from the
+# clock port, its hold check asked for the whole insertion delay in buffers.
 proc read_constraints {} {
     global sdc_file
     utl::teeStringBegin
@@ -46,7 +48,7 @@ proc read_constraints {} {
         set_propagated_clock [all_clocks]
     }
     unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock clk 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
     puts "flow: constraints read from $sdc_file"
 }
 
