@@ -27,7 +27,9 @@ report_clock_skew -digits 1
 
 # Repair setup, then hold at both corners
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -13,7 +13,9 @@ global_route -congestion_iterations $route_iterations -congestion_report_file $r
 # Repair setup and hold on the routed estimate
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

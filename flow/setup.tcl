@@ -69,6 +69,9 @@ set clock_max_skew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set hold_margin 10
+# The platform bars the HB delay cells with the other fractional drives. Hold repair gets the
+# LVT ones back, because they give about twice the delay of a BUFx2 for the same area.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Placement and repair
 set place_density 0.60
