@@ -14,7 +14,7 @@ global_route -congestion_iterations $route_iterations -congestion_report_file $r
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $global_route_hold_margin
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose

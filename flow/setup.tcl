@@ -69,6 +69,10 @@ set clock_max_skew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set hold_margin 10
+# Global routing repairs hold only where it fails and leaves the margin to the repair on
+# extracted wires after detailed routing. A margin just under 0 ends the padding of ends that
+# meet hold, which at 0 or more still took over 2,000 cells that the final wires did not need.
+set global_route_hold_margin -1
 # The platform bars the HB delay cells with the other fractional drives. Hold repair gets the
 # LVT ones back, because they give about twice the delay of a BUFx2 for the same area.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
