@@ -127,7 +127,7 @@ scan-shift: $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt checks/scan_shift/scan_sh
 	@echo "scan-shift: shifting through the chains of $(SCAN_NETLIST)"
 	cd $(SCAN_DIR) && $(SCAN_SIM) $(CURDIR)/checks/scan_shift/scan_shift_tb.sv $(abspath $(SCAN_NETLIST)) \
 	  cells_L.v cells_SL.v $(CURDIR)/sim/fakeram_256x128.sv $(CURDIR)/sim/fakeram7_64x256.sv \
-	  $$(awk '{print "+length" $$2 "=" $$6}' $(CURDIR)/$(REPORTS)/scan_chains.txt) > run.log 2>&1; \
+	  $$(awk '{print "+length" $$2 "=" $$6}' $(abspath $(REPORTS))/scan_chains.txt) > run.log 2>&1; \
 	  status=$$?; grep "scan_shift:" run.log | tail -20; \
 	  test $$status -eq 0 && grep -q "^scan_shift: PASS" run.log
 
