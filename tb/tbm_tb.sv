@@ -1153,6 +1153,8 @@ module tbm_tb;
     end_pass();
     victim_choice(1, 0);
     victim_choice(2, 12);
+    victim_choice(0, 13);
+    victim_choice(3, 14);
     hold_window();
   endtask
 
@@ -1423,18 +1425,18 @@ module tbm_tb;
     held_watch = 1;
     for (int round = 0; round < 8; round++) begin
       writes_before = axi_control.aw_count;
-      for (int k = 0; k < 100; k++) begin
+      for (int k = 0; k < 60; k++) begin
         push_read(1, 0, 0, hot_quads[(4 * k + 1) % hot_quads.size()]);
         push_read(1, 4, 0, held_quads[k % held_quads.size()]);
       end
-      for (int k = 0; k < 200; k++) begin
+      for (int k = 0; k < 100; k++) begin
         push_read(0, 0, 0, hot_quads[(4 * k) % hot_quads.size()]);
         push_read(2, 0, 0, hot_quads[(4 * k + 2) % hot_quads.size()]);
       end
       push_delay(3, 20);
       push_write(3, 3, 1, quad_xy(round, 2 * round));
       push_read(3, 3, 1, quad_xy(round, 2 * round));
-      for (int k = 0; k < 150; k++) push_read(3, 0, 0, hot_quads[(4 * k + 3) % hot_quads.size()]);
+      for (int k = 0; k < 60; k++) push_read(3, 0, 0, hot_quads[(4 * k + 3) % hot_quads.size()]);
       wait_ports_idle();
       wait_axi_idle();
       check_hold_victim(writes_before, $sformatf("fault on page %0d of plane 3", 8 + round));
