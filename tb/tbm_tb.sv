@@ -1156,6 +1156,7 @@ module tbm_tb;
     victim_choice(0, 13);
     victim_choice(3, 14);
     hold_window();
+    spill_readback();
   endtask
 
   // Victim choice in the lowest plane
@@ -1442,6 +1443,60 @@ module tbm_tb;
       check_hold_victim(writes_before, $sformatf("fault on page %0d of plane 3", 8 + round));
     end
     held_watch = 0;
+    end_pass();
+  endtask
+
+  // Read a dirty victim back while its write response is held
+  // Plane 1 is loaded and lowest, and gets no frame at op 1. Each round
+  // brings one page in and writes it, faults a second page so that the
+  // written page is the only victim, reads the written page during its
+  // write-out and then faults a third page, which takes a frame from a clean
+  // page of plane 4 at once. The read must wait for the write response and
+  // return the written word.
+  task automatic spill_readback();
+    attachment_plan_t plan [$];
+
+    axi_timing(6, 12, 100, 100);
+    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(2, 1, 1, 0, 0), plan_entry(3, 0, 2, 0, 0), plan_entry(4, 0, 3, 1, 0),
+             plan_entry(1, 1, 7, 1, 0)};
+    begin_pass(plan);
+    for (int page = 0; page < 16; page++) begin
+      int second;
+      int third;
+      logic [7:0] quad;
+      longint unsigned writes_before;
+      second = (page + 5) % 16;
+      third = (page + 10) % 16;
+      quad = owned_quad(0, page % 8, page % 8);
+
+      // Bring the page in and write it; port 0's read is the fence
+      push_write(0, 1, page / 8, quad);
+      push_read(0, 1, page / 8, quad);
+      wait_ports_idle();
+
+      // Evict it with a held write response and read it back meanwhile
+      axi_control.write_delay = 40;
+      writes_before = axi_control.aw_count;
+      push_read(0, 1, second / 8, owned_quad(0, second % 8, 0));
+      wait_writes(writes_before + 1);
+      if (axi_control.last_aw_address != base_of(pass_number, 1) + 40'(page * 512))
+        fail($sformatf("write-out at %h while page %0d of plane 1 was the only victim", axi_control.last_aw_address, page));
+      push_read(1, 1, page / 8, quad);
+      push_delay(2, 8);
+      push_read(2, 1, third / 8, owned_quad(2, third % 8, 0));
+      wait_ports_idle();
+      wait_axi_idle();
+      axi_control.write_delay = 0;
+      if (axi_control.aw_count != writes_before + 1)
+        fail($sformatf("%0d pages written out in the read-back of page %0d", axi_control.aw_count - writes_before, page));
+
+      // Bring plane 4 back, which evicts the clean pages of plane 1
+      for (int k = 0; k < 8; k++) push_read(k % PORTS, 4, 0, owned_quad(k % PORTS, k, 0));
+      wait_ports_idle();
+      wait_axi_idle();
+    end
+    note($sformatf("16 written pages of plane 1 read back during their write-out, %0d write and %0d read bursts",
+                   axi_control.aw_count, axi_control.ar_count));
     end_pass();
   endtask
 
