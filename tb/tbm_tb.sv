@@ -1780,6 +1780,7 @@ module tbm_tb;
     note($sformatf("%0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
     end_pass();
     fault_sweep();
+    for (int plane = 0; plane < ATTACHMENTS; plane++) frame_shuffle(plane);
   endtask
 
   task automatic check_one_victim_per_fault(longint unsigned writes_before, longint unsigned reads_before);
@@ -1810,6 +1811,57 @@ module tbm_tb;
     if (axi_control.aw_count - writes_before != 32)
       fail($sformatf("%0d pages written out for 32 faults in page order", axi_control.aw_count - writes_before));
     note("32 faults in page order served");
+    end_pass();
+  endtask
+
+  // Move pages into frames whose low bits differ from their own
+  // At op 1 every page gets frame base + page with base a multiple of 8, so
+  // a fault in the low three bits of a lookup shows only in recycled frames.
+  // The lowest plane holds pages 0 to 7, and faults on pages 8 to 15 evict
+  // pages 7 to 0 in turn, which puts page 8 + j into the frame of page 7 - j.
+  // Each port then reads a quad that the next port wrote in every moved page.
+  task automatic frame_shuffle(int plane);
+    attachment_plan_t plan [$];
+    int others [$];
+
+    axi_timing(6, 12, 100, 100);
+    for (int a = 0; a < ATTACHMENTS; a++) if (a != plane) others.push_back(a);
+    plan = '{plan_entry(others[0], 2, 0, 0, 0), plan_entry(others[1], 1, 1, 0, 0), plan_entry(others[2], 0, 2, 0, 0),
+             plan_entry(plane, 1, 7, 0, 0)};
+    begin_pass(plan);
+    victim_attach = plane;
+    for (int page = 0; page < 32; page++) begin
+      victim_resident[page] = page < 8;
+      victim_referenced[page] = 0;
+    end
+
+    // Let the zero fills of op 1 finish, so that the untouched page is resident
+    wait_cycles(1500);
+
+    // Evict pages 7 to 0 in that order, each the only unreferenced page
+    for (int j = 0; j < 8; j++) begin
+      longint unsigned writes_before;
+      victim_touch(7 - j, -1, '1);
+      writes_before = axi_control.aw_count;
+      push_read(j % PORTS, plane, 1, victim_quad(8 + j, 1));
+      wait_ports_idle();
+      wait_axi_idle();
+      if (axi_control.aw_count != writes_before + 1)
+        fail($sformatf("%0d pages written out for the fault on page %0d", axi_control.aw_count - writes_before, 8 + j));
+      else if (victim_page() != 7 - j)
+        fail($sformatf("victim page %0d, but page %0d was the only one not referenced", victim_page(), 7 - j));
+      victim_evicted(7 - j, 0);
+      victim_filled(8 + j);
+    end
+
+    // Write a quad of every moved page from each port, fence, read across
+    for (int page = 8; page < 16; page++)
+      for (int p = 0; p < PORTS; p++) push_write(p, plane, 1, owned_quad(p, page % 8, 5));
+    fence_ports();
+    for (int page = 8; page < 16; page++)
+      for (int p = 0; p < PORTS; p++) push_read(p, plane, 1, owned_quad((p + 1) % PORTS, page % 8, 5));
+    wait_ports_idle();
+    note($sformatf("pages 8 to 15 of plane %0d moved into the frames of pages 7 to 0 and read across the ports", plane));
     end_pass();
   endtask
 
