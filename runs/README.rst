@@ -35,6 +35,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `signoff_close`_             sign-off       +7.3       0        +4.9   0         0    20,858 synth  V1 corner rule, then ECO
 `views_timing`_              hand-off       n/a        n/a      n/a    n/a       n/a  n/a           models fail on 8 descriptor holds
 `views_handoff`_             hand-off       n/a        n/a      n/a    n/a       n/a  n/a           netlist equal, abstract matches
+`hold_buffers`_              sign-off       +21.8      0        +12.0  0 (a)     0    8,466 cells   hold cells 8,942 to 3,070
 ===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -62,6 +63,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _signoff_close: signoff_close.rst
 .. _views_timing: views_timing.rst
 .. _views_handoff: views_handoff.rst
+.. _hold_buffers: hold_buffers.rst
 
 (a) No overflow against the full track capacity. Against the capacity less the 25% layer
 adjustment, 700 to 1,200 gcell edges were over, all with free tracks (see each record).
