@@ -402,7 +402,7 @@ The static drop limit is 3% of 0.7 V, 21 mV on each of VDD and VSS. The bumps la
 Test
 ----
 
-The block has full scan with eight chains. Chains 0 to 6 hold the ``clk`` registers, balanced by placement, and chain 7 holds the ``ring_clk`` registers, so no chain mixes clocks. ASAP7 scan flops have only an inverted output and no asynchronous reset, so the RTL uses synchronous resets after the reset synchronizers, whose outputs ``scan_mode`` bypasses. Clock gates are ICG cells with their test enable on ``scan_en``. The chains are stitched by location after the first global placement. In the full design's first route they held 8,715 flops, 1,227 in each ``clk`` chain and 126 in chain 7, and all eight flushed in the scan shift simulation of the routed netlist (`Full design to GDS`_).
+The block has full scan with eight chains. Chains 0 to 6 hold the ``clk`` registers, balanced by placement, and chain 7 holds the ``ring_clk`` registers, so no chain mixes clocks. ASAP7 scan flops have only an inverted output and no asynchronous reset, so the RTL uses synchronous resets after the reset synchronizers, whose outputs ``scan_mode`` bypasses. Clock gates are ICG cells with their test enable on ``scan_en``. The chains are stitched by location after the first global placement, and each chain is reordered by clock leaf once the clock tree is built, keeping its length and its last register, so that few hops from one flop's output to the next one's scan input cross leaves and need hold delay (`Hold buffers of the routed design <../runs/hold_buffers.rst>`_). In the full design's first route they held 8,715 flops, 1,227 in each ``clk`` chain and 126 in chain 7, and all eight flushed in the scan shift simulation of the routed netlist (`Full design to GDS`_).
 
 =========  ===========  =============  ===================================
 Mode       ``scan_en``  ``scan_mode``  Clocks
