@@ -1456,7 +1456,7 @@ module tbm_tb;
   task automatic spill_readback();
     attachment_plan_t plan [$];
 
-    axi_timing(6, 12, 100, 100);
+    axi_timing(2, 4, 100, 100);
     plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(2, 1, 1, 0, 0), plan_entry(3, 0, 2, 0, 0), plan_entry(4, 0, 3, 1, 0),
              plan_entry(1, 1, 7, 1, 0)};
     begin_pass(plan);
@@ -1475,7 +1475,7 @@ module tbm_tb;
       wait_ports_idle();
 
       // Evict it with a held write response and read it back meanwhile
-      axi_control.write_delay = 40;
+      axi_control.write_delay = 24;
       writes_before = axi_control.aw_count;
       push_read(0, 1, second / 8, owned_quad(0, second % 8, 0));
       wait_writes(writes_before + 1);
@@ -1817,17 +1817,21 @@ module tbm_tb;
   // Move pages into frames whose low bits differ from their own
   // At op 1 every page gets frame base + page with base a multiple of 8, so
   // a fault in the low three bits of a lookup shows only in recycled frames.
-  // The lowest plane holds pages 0 to 7, and faults on pages 8 to 15 evict
-  // pages 7 to 0 in turn, which puts page 8 + j into the frame of page 7 - j.
-  // Each port then reads a quad that the next port wrote in every moved page.
+  // The lowest plane holds pages 0 to 7. A first fault on page 16 evicts one
+  // of them, and faults on pages 8 to 15 then evict the holders of the frames
+  // of pages 7 to 0 in turn, which puts page 8 + j into the frame of page
+  // 7 - j. Each port then reads a quad that the next port wrote in every
+  // moved page.
   task automatic frame_shuffle(int plane);
     attachment_plan_t plan [$];
     int others [$];
+    longint unsigned writes_before;
+    int first;
 
     axi_timing(6, 12, 100, 100);
     for (int a = 0; a < ATTACHMENTS; a++) if (a != plane) others.push_back(a);
     plan = '{plan_entry(others[0], 2, 0, 0, 0), plan_entry(others[1], 1, 1, 0, 0), plan_entry(others[2], 0, 2, 0, 0),
-             plan_entry(plane, 1, 7, 0, 0)};
+             plan_entry(plane, 2, 7, 0, 0)};
     begin_pass(plan);
     victim_attach = plane;
     for (int page = 0; page < 32; page++) begin
@@ -1835,22 +1839,32 @@ module tbm_tb;
       victim_referenced[page] = 0;
     end
 
-    // Let the zero fills of op 1 finish, so that the untouched page is resident
-    wait_cycles(1500);
+    // Reference every page, so that the fault on page 16 evicts one of them
+    victim_touch(-1, -1, '1);
+    writes_before = axi_control.aw_count;
+    push_read(0, plane, 2, victim_quad(16, 1));
+    wait_ports_idle();
+    wait_axi_idle();
+    if (axi_control.aw_count != writes_before + 1)
+      fail($sformatf("%0d pages written out for the fault on page 16", axi_control.aw_count - writes_before));
+    first = victim_page();
+    victim_evicted(first, 1);
+    victim_filled(16);
 
-    // Evict pages 7 to 0 in that order, each the only unreferenced page
+    // Evict each frame's holder as the only unreferenced page
     for (int j = 0; j < 8; j++) begin
-      longint unsigned writes_before;
-      victim_touch(7 - j, -1, '1);
+      int target;
+      target = 7 - j == first ? 16 : 7 - j;
+      victim_touch(target, -1, '1);
       writes_before = axi_control.aw_count;
       push_read(j % PORTS, plane, 1, victim_quad(8 + j, 1));
       wait_ports_idle();
       wait_axi_idle();
       if (axi_control.aw_count != writes_before + 1)
         fail($sformatf("%0d pages written out for the fault on page %0d", axi_control.aw_count - writes_before, 8 + j));
-      else if (victim_page() != 7 - j)
-        fail($sformatf("victim page %0d, but page %0d was the only one not referenced", victim_page(), 7 - j));
-      victim_evicted(7 - j, 0);
+      else if (victim_page() != target)
+        fail($sformatf("victim page %0d, but page %0d was the only one not referenced", victim_page(), target));
+      victim_evicted(target, 0);
       victim_filled(8 + j);
     end
 
