@@ -10,6 +10,8 @@ You run every entry of the sign-off list with ``make bench``. It builds the benc
 
 To repeat one run by hand, you start the built program with the run's plusargs, for example ``build/bench/obj/bench +test=random +seed=1 +period_ns=0.938``. The ``clk`` period comes from ``+period_ns``. ``ring_clk`` runs at 10 ns with a 3.71 ns offset, so its edges drift against ``clk``.
 
+The hold-window case at the end of ``+test=evict_hold`` also runs alone with ``+test=hold_window``. It has no entry of its own in the sign-off list, because the sign-off command takes twelve runs at most.
+
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a ``BENCH ERROR`` line with the ``clk`` cycle, and the run then ends with ``BENCH FAIL``. A watchdog ends every run after 400,000 cycles, and the progress watchdogs below end it earlier when something hangs.
 
 Bench files
@@ -64,6 +66,9 @@ Ring capture                              configuration fields capture their upd
 Ring counters                             spill and refill counts equal the bursts issued since ``rst_n`` at the snapshot
 Progress watchdogs                        no port waits 4000 cycles for acceptance or for a read response in an open pass
 Refill wait                               a waiting read is granted within 656 cycles of its refill's last R beat
+Victim choice                             the only unreferenced page of the lowest plane is the victim, a page that a port
+                                          holds is never written out or refilled, and with no eligible page in the lowest
+                                          plane the victim comes from the next one up
 ========================================  ==================================================================================
 
 The configuration in force is tracked from the ring traffic. After an update, the old values stay acceptable until four ``clk`` cycles after the ``ring_clk`` edge of the update. After ``rst_n`` the reset values and the reloaded update stages are both acceptable for 30 ns plus five ``clk`` cycles, and only the reloaded values after that.
@@ -101,9 +106,12 @@ Run                            Content                                          
                                settings before each pass, no error responses
 ``+test=evict_hold``           pool full, a clean loaded page evicted by a fault on another page     DR-1, DR-14
                                while its write waits behind two ports on the same bank, 64 offsets;
-                               then 14 rounds of faults in the lowest plane, where the only
-                               unreferenced page must be the victim, a page waiting in a port's
-                               second skid entry must not be, and each fault evicts one page
+                               then 14 rounds of faults in the lowest plane, on planes 1, 2, 0 and
+                               3, where the only unreferenced page must be the victim, a page
+                               waiting in a port's second skid entry must not be, and each fault
+                               evicts one page; then eight faults while port 1 holds a page in its
+                               translate stage (the hold window); then 16 dirty victims read back
+                               while their write responses are held
 ``+test=engine_wait``          two ports on bank 2 and two on bank 3 while other ports fault and     DR-2
                                the engine spills and refills, at engine weights 0 and 3; then four
                                ports reading each bank in turn during zero fills, with the bank's
@@ -118,7 +126,9 @@ Run                            Content                                          
 ``+test=fault_storm``          pool full, four ports faulting together on four absent pages of the   DR-4
                                lowest-priority plane for 16 rounds, then on one page for 8 rounds,
                                one page written out for each fault; then all 32 pages of an absent
-                               plane faulted one at a time in page order
+                               plane faulted one at a time in page order; then, on each plane,
+                               pages 8 to 15 moved into the frames of pages 7 to 0 and read across
+                               the ports
 ``+test=descriptors``          op 2 with no pass, five malformed descriptors, a repeated             DR-7
                                attachment, op 0 and op 1 in an open pass, an attach offered during
                                op 2, a repeated op 1; each error code read through the ring, then
@@ -170,28 +180,30 @@ The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the re
 Results
 -------
 
-All twelve runs pass on the RTL in both simulators. The CPU times below are those of the sign-off check's own two-state build, 29.4 s for the whole list on a shared machine, against its limit of 40 s.
+All twelve runs pass on the RTL. The CPU times below come from one sign-off bench check on a shared machine, 35.4 s for the whole list against its limit of 40 s. The last full sign-off run before the hold window measured 31.1 s. The check ran before the frame moves were shortened, which cut ``+test=fault_storm`` from 29,882 to 25,095 cycles.
 
 =============================  ======  =========  =============================================
 Run                            Result  CPU (s)    Traffic
 =============================  ======  =========  =============================================
-``+test=workload``             pass    0.5        14,080 requests, 24 write and 24 read bursts
-``+test=random +seed=1``       pass    6.6        4,800 requests, 622 write and 882 read bursts
-``+test=evict_hold``           pass    2.1        3,647 requests, 133 write and 106 read bursts
-``+test=engine_wait``          pass    1.0        7,056 requests, 28 write and 84 read bursts
-``+test=pass_end``             pass    1.4        8 passes, 129 write and 112 read bursts
-``+test=fault_storm``          pass    1.3        136 write and 64 read bursts
-``+test=descriptors``          pass    3.4        10 error codes read through the ring, 128 pages refilled at ``op`` 1
-``+test=return_order``         pass    0.4        7,116 requests
-``+test=axi_errors``           pass    1.6        6 passes ended, 1 lost to ``rst_n``
-``+test=reset_main``           pass    3.9        3 resets in mid-traffic
-``+test=reset_ring``           pass    3.8        3 ring resets in mid-traffic
-``+test=ring``                 pass    3.5        145 write and 199 read bursts
+``+test=workload``             pass    0.6        14,080 requests, 24 write and 24 read bursts
+``+test=random +seed=1``       pass    6.2        4,800 requests, 577 write and 780 read bursts
+``+test=evict_hold``           pass    3.6        7,227 requests, 195 write and 210 read bursts
+``+test=engine_wait``          pass    1.8        7,056 requests, 28 write and 84 read bursts
+``+test=pass_end``             pass    1.7        8 passes, 129 write and 112 read bursts
+``+test=fault_storm``          pass    2.4        181 write and 64 read bursts
+``+test=descriptors``          pass    3.7        10 error codes read through the ring, 128 pages refilled at ``op`` 1
+``+test=return_order``         pass    0.6        7,116 requests
+``+test=axi_errors``           pass    1.5        6 passes ended, 1 lost to ``rst_n``
+``+test=reset_main``           pass    5.2        3 resets in mid-traffic
+``+test=reset_ring``           pass    5.2        3 ring resets in mid-traffic
+``+test=ring``                 pass    3.0        145 write and 199 read bursts
 =============================  ======  =========  =============================================
+
+The CPU times of one run vary by up to a third between repeats on this machine. Against the bench before the hold window, the best of five repeats in ``make bench`` rose from 1.05 to 1.95 s for ``+test=evict_hold`` (24,060 to 42,765 cycles) and from 0.73 to 1.08 s for ``+test=fault_storm`` (16,309 to 25,095 cycles). The other runs are unchanged.
 
 The workload gives ``FIGURE pixel_accesses_per_kcycle 4000`` and ``FIGURE read_latency_cycles 5``. Every uncontended read in the return-order run, legal or illegal, took five cycles.
 
-The refill pass was added to ``+test=engine_wait`` after the CPU times above were taken. It adds about 4,600 cycles and 64 read bursts to the run, which took 0.9 s in ``make bench``, where the whole list took 18.7 s.
+After the checks of the second mutant draw were added, the four-state simulator was run again on ``+test=evict_hold`` and ``+test=fault_storm`` only, and both passed. The other ten runs last passed there with the bench before the hold window.
 
 Refill wait
 ~~~~~~~~~~~
@@ -207,10 +219,36 @@ fixed slot order (copy)             fail                3,266                  p
 
 With the fixed order, the pages in slots 2 and 3 waited 3,236 and 3,266 cycles while slots 0 and 1 kept refilling. The check failed on both at 656 cycles, and the progress watchdog ended the run 2500 cycles after the port took the read of slot 2's page. The full waits were read with that watchdog raised in the copy.
 
+Hold window
+~~~~~~~~~~~
+
+A resident page waits in a port's translate stage only while the request register ahead of it waits for a grant, and the specification makes such a page ineligible as a victim. The hold-window case keeps that wait going. Ports 0, 2 and 3 read bank 2, and port 1 alternates reads on bank 2 with reads of page 7 of plane 4 on bank 5. With four ports waiting at bank 2, port 1 is granted there about one cycle in four, so page 7 sits in the translate stage for about three cycles of every four and in the request register for the fourth. Plane 4 has the lowest priority and no other resident page, so every victim search looks at page 7 first, one step every three cycles, with hold flags one cycle old. Port 3 faults eight absent pages of plane 3 on a full pool inside that stream, and every victim must come from plane 3.
+
+The table compares the RTL with a copy in which the hold flag of port 1's translate stage is compared with page 6 instead of page 7 of plane 4, the change that the first mutant draw left.
+
+==============================  ===================  ===============================================================
+RTL                             ``evict_hold``       Page 7 of plane 4 during the eight faults
+==============================  ===================  ===============================================================
+as written                      pass                 never written out or refilled, every victim in plane 3
+hold flag compared with page 6  fail                 written out at the first fault, refilled after each of the
+                                                     first three
+==============================  ===================  ===============================================================
+
 Changed RTL operators
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off mutant check draws 30 changes over all modules and 20 more in control logic, and a change counts as caught when some run fails. Before the checks in this section were added, the bench caught 22 of the 30 and 16 of the 20. It now catches 27 of the 30 (90%, bar 85%) and 18 of the 20 (90%, bar 70%).
+The sign-off mutant check draws 30 changes over all modules and 20 more in control logic, and a change counts as caught when some run fails. The bars are 85% of the 30 and 70% of the 20. Two draws have been measured, both on the bench as it stood before the hold window.
+
+=====================  =====================  =====================
+Draw                   All modules            Control logic
+=====================  =====================  =====================
+default seed           27 of 30 (90%)         18 of 20 (90%)
+``--seed 1``           22 of 30 (73%)         18 of 20 (90%)
+=====================  =====================  =====================
+
+The second draw misses the bar for all modules, and its figures stand as measured. The checks added after the draws were each shown to fail on their change by applying the change by hand to a copy of the RTL without its assertions, which the sign-off check also leaves out, and running all twelve runs.
+
+For the first draw, before the checks of its table were added, the bench caught 22 of the 30 and 16 of the 20.
 
 ==================================================================  ===========================================================
 Change that the bench used to pass                                  Check that now fails on it, and its run
@@ -230,17 +268,42 @@ Response register of a port clocked in every cycle                  read data ho
                                                                     is on (every run)
 ==================================================================  ===========================================================
 
-The same checks, applied by hand to a copy of the RTL, also fail when the ring's ``cg_enable`` is held at 0. The five changes that still pass are listed under Not covered.
+The same checks, applied by hand to a copy of the RTL, also fail when the ring's ``cg_enable`` is held at 0. The hold window (above) also fails on the first draw's hold flag of port 1's translate stage compared with the wrong page. The four changes of that draw that still pass are listed under Not covered.
+
+The second draw left eight changes of the 30 and two of the 20. Four of them now fail a run when applied by hand.
+
+==================================================================  ===========================================================
+Change of the second draw                                           Check that now fails on it, and its run
+==================================================================  ===========================================================
+Port 1's lookup of page 11 of plane 2 loses bit 2 of the frame      pages moved into frames with other low bits and read
+                                                                    across the ports (``+test=fault_storm``)
+Referenced bit of page 14 of plane 3 kept for one cycle only        the only unreferenced page is the victim, on plane 3
+                                                                    (``+test=evict_hold``, ``+test=fault_storm``)
+Victim search of plane 0 blind to pages 12 to 15 at or after its    the only unreferenced page is the victim, on plane 0
+pointer                                                             (``+test=evict_hold``)
+Page-table entry of page 11 of plane 1 written on every engine      a dirty victim read back during its write-out waits for
+access to it, reads included (control)                              the write response (``+test=evict_hold``)
+==================================================================  ===========================================================
+
+With these, at most 25 of the 30 and 19 of the 20 changes of the second draw can fail a run, because the other six have no effect at the ports. That draw therefore stays below the bar for all modules whatever the bench does.
 
 Not covered
 -----------
 
 The bench races two ports on one quad only in the return-order run, and it checks the stall counter only within bounds. The six-bank and ten-bank maps are covered by the bank map test alone, because the bench keeps ``NUM_BANKS`` at 8. Scan is held off in every run.
 
-Five changed operators of the sign-off draw still pass every run, because the bench cannot see them at the ports:
+Four changed operators of the first draw still pass every run, because they have no effect at the ports:
 
 * The clock gate of a port's write-data slot held open. The slot only loads more often, and it is read only with its own request, so no output changes. Only a reference into ``dut`` could show it, which the sign-off check forbids.
 * The victim pointer of attachment 4 not reset. The specification leaves free the page at which the round robin of an attachment starts.
-* The hold flag of port 1's head entry compared with the wrong page of attachment 4. A resident page waits in a head entry only while the request register waits for a grant, a few cycles, and the bench cannot line a victim search up with that window from the ports.
 * The reset of port 1's two-stage read timer lost. The timer empties itself within two cycles of any reset, before a port can open.
 * The counter that keeps the rest of a stray read burst stray held at 0. It only keeps the ID at rest, and the interface treats a beat whose ID has a transfer outstanding as part of that transfer, so no legal slave behaviour shows the difference.
+
+Six changes of the second draw still pass every run. Each was applied by hand to a copy of the RTL, and all twelve runs passed on it.
+
+* The first stage of the ring reset synchronizer held at 1. The ring domain then leaves reset at the first ``ring_clk`` edge after ``ring_rst_n`` rises instead of the second. Only an update at that second edge could show it, and the interface allows no update in the three ``ring_clk`` cycles after the release. The toggle that the ring reset clears changes at the first edge in reset, at least two ``ring_clk`` cycles before the main side can load again, so the shorter release changes no load.
+* Bit 22 of the base of attachment 3 set by ``rst_n``. A slot's base is written by its attach descriptor before the slot is valid, no address is formed for a slot that is not valid, and pass end clears the bases, so the reset value never reaches the AXI port.
+* The second stage of the update-toggle synchronizer reset to 1. The wrong value is gone from that stage and from the main side's copy of the toggle two ``clk`` edges after ``rst_n`` is released, and the main side takes no load at the first three edges after the release.
+* The refill ID search started at the ID just used instead of the next one. A read burst then reuses the previous burst's ID when that burst has already completed. The interface leaves the choice among free IDs open and only forbids reuse before the response, which the bench checks.
+* The urgency bit of a fault fill set for the wrong pages. The faulting access waits in its port's translate stage until the page is resident, so the engine's registered hold flag for the page is set at least one cycle before the fill is queued and stays set until the fill is issued. The fill order already takes held pages first, so the bit only repeats the hold flag.
+* The reset of the page of each refill slot lost (control). The page is written when the slot takes a burst and is read only while the slot is busy, so its value after ``rst_n`` is never used.
