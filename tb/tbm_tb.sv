@@ -1403,7 +1403,7 @@ module tbm_tb;
     logic [7:0] held_quads [$];
     longint unsigned writes_before;
 
-    // Fill the pool; plane 3 gets pages 0 to 7 and plane 4 none
+    // Fill the pool, with pages 0 to 7 of plane 3 and none of plane 4
     axi_timing(6, 12, 100, 100);
     plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 0, 0), plan_entry(2, 0, 2, 0, 0), plan_entry(3, 1, 6, 0, 0),
              plan_entry(4, 0, 7, 0, 0)};
@@ -1469,7 +1469,7 @@ module tbm_tb;
       third = (page + 10) % 16;
       quad = owned_quad(0, page % 8, page % 8);
 
-      // Bring the page in and write it; port 0's read is the fence
+      // Bring the page in and write it, with port 0's read as the fence
       push_write(0, 1, page / 8, quad);
       push_read(0, 1, page / 8, quad);
       wait_ports_idle();
