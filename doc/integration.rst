@@ -21,7 +21,7 @@ Ring            4 ns of 10 ns
 
 Every input of the block lands in a register and every output leaves one, with at most one gate for the reset in between.
 
-The first cell behind every input pin is a buffer placed beside the pin, and the pin's net carries nothing else, so the pin capacitance that the timing model gives is that buffer's input and a short wire.
+The first cell behind every input pin other than the clocks and the unread ``m_axi_rlast`` is a buffer placed beside the pin, and the pin's net carries nothing else, so the pin capacitance that the timing model gives is that buffer's input and a short wire.
 
 Resets
 ------
