@@ -133,7 +133,7 @@ Each layout session stops on a missing input or an empty view. The abstract sess
 These points are not checked:
 
 * The timing models rest on the SRAM macros' single typical view, so their figures are estimates.
-* The model check compares each table at one point, the boundary's driver and load, and takes the worse of rise and fall at each port. The rest of the tables, the pins' capacitance as a number, their ``max_transition`` and ``max_capacitance`` limits, the area and the layout tool's own pin attributes (``same_signal``, ``ways_through``, ``behind_joint_inputs``) are not compared.
+* The model check compares each table at one point, the boundary's driver and load, and takes the worse of rise and fall at each port. The rest of the tables, the pins' capacitance as a number, their ``max_transition`` and ``max_capacitance`` limits, the area and the layout tool's own pin attributes are not compared.
 * In the shift models the hold arcs from ``ring_rst_n`` into ``clk`` and from ``rst_n`` into ``ring_clk`` are false at the boundary, as in the block's own constraints, and are listed by the check rather than compared.
 * No top has timed the block as a model or as a netlist.
 * The netlist is proven equal to the RTL only with ``scan_en`` held low, and it is not simulated. Its shift path is covered by the scan shift simulation of the flow's routed netlist, which is written from the same database with the fill, decap and tap cells kept.
@@ -170,7 +170,7 @@ Abstract            1,853 pins (1,851 signal, ``VDD``, ``VSS``), 1,942          
                     whole outline
 ==================  ==========================================================  ======
 
-Each target failed as it must on a copy changed outside the repository: the netlist with one gate in front of ``px0_req_ready`` changed, and the abstract with the ``clk`` pin moved 48 nm.
+Each target failed as it must on a copy changed outside the repository: the netlist with one gate in front of ``px0_req_ready`` changed, and the abstract with the ``clk`` pin moved 48 nm. Both passed again in the whole ``make signoff`` run on commit ce9dd66, the closing build of release 1.0, where the netlist was proven in 37 s and the abstract paired 1,943 rectangles of its 1,853 pins with a largest difference of 0 nm.
 
 Timing models against the netlist
 ---------------------------------
@@ -198,26 +198,22 @@ A figure fails when the model is looser than the netlist by more than 5 ps, so t
 
 The block bounds ``rst_n``, ``ring_rst_n`` and the crossings between ``clk`` and ``ring_clk`` with ``set_max_delay -ignore_clock_latency``. A Liberty setup arc counts from the model's clock pin with the block's own insertion already taken out, so under such a bound the model gains that insertion. At the slow corner it was 268 ps looser than the netlist into ``clk`` and 95 ps into ``ring_clk``. When you time the block as a model, you must therefore take the model's insertion of the capturing clock off each bound that ignores clock latency into the block, as ``report_clock_latency -include_internal_latency`` gives it at your clock's slew (312 ps for ``clk`` and 106 ps for ``ring_clk`` at the slow corner behind a ``BUFx4_ASAP7_75t_L``). Keep the full bound from ``rst_n`` to the outputs. The check applies the same rule, and the model is then tighter than the block's own bounds by the amounts below.
 
-The figures come from the run of commit 408b80e described in `Timing models against the netlist <../runs/views_timing.rst>`_, on the signed-off routed database. Each mode compares 4,526 (``func``) or 4,528 (``shift``) figures.
+The figures come from the whole ``make signoff`` run on commit ce9dd66, the closing build of release 1.0 (run record "Closing sign-off and release 1.0"). Each mode compares 4,526 (``func``) or 4,528 (``shift``) figures, and every one lies within the tolerance.
 
-==========  =============================  =============================  ================================  ======
-Mode and    Worst looser                   Worst tighter                  Resets and crossings tighter      Result
-corner                                                                    by (ps)
-==========  =============================  =============================  ================================  ======
-func slow   hold ``desc_data[27]``         pulse width ``clk`` 28.3 ps,   ``rst_n`` 43.7 into ``clk``,      FAIL
-            9.8 ps, all other figures      setup ``desc_data[27]``        11.5 into ``ring_clk``,
-            0.3 ps or less                 11.0 ps                        ``ring_rst_n`` 45.1 and 10.1
-func fast   hold ``desc_data[35]``         pulse width ``clk`` 23.1 ps,   ``rst_n`` 30.4 and 7.9,           FAIL
-            6.4 ps, all other figures      setup ``desc_data[35]``        ``ring_rst_n`` 35.8 and 6.9
-            0.3 ps or less                 7.3 ps
-shift slow  hold ``desc_data[27]``         pulse width ``clk`` 28.3 ps,   ``ring_rst_n`` 42.4 into          FAIL
-            9.7 ps, all other figures      setup ``desc_data[27]``        ``clk``, ``rst_n`` 11.9 into
-            0.3 ps or less                 11.0 ps                        ``ring_clk``
-shift fast  hold ``desc_data[35]``         pulse width ``clk`` 23.1 ps,   ``ring_rst_n`` 29.0,              FAIL
-            6.4 ps, all other figures      setup ``desc_data[35]``        ``rst_n`` 9.0
-            0.3 ps or less                 7.3 ps
-==========  =============================  =============================  ================================  ======
+==========  ===============================  ==============================  ===================================  ======
+Mode and    Worst looser                     Worst tighter                   Resets and crossings, most tighter   Result
+corner                                                                       (ps)
+==========  ===============================  ==============================  ===================================  ======
+func slow   0.13 ps, setup of                pulse width ``clk`` 30.3 ps     ``rst_n`` into ``clk`` 53.0,          PASS
+            ``px3_req_wdata[28]``                                            ``ring_rst_n`` into ``clk`` 48.8
+func fast   0.09 ps, setup of                pulse width ``clk`` 43.2 ps     ``rst_n`` into ``clk`` 43.6,          PASS
+            ``px3_req_quad[4]``                                              ``ring_rst_n`` into ``clk`` 38.4
+shift slow  0.31 ps, hold of ``rst_n``       pulse width ``clk`` 30.6 ps     ``ring_rst_n`` into ``clk`` 44.9      PASS
+            into ``clk``
+shift fast  0.23 ps, hold of ``rst_n``       pulse width ``clk`` 43.5 ps     ``ring_rst_n`` into ``clk`` 42.4      PASS
+            into ``clk``
+==========  ===============================  ==============================  ===================================  ======
 
-Clock-to-output figures agree within 0.9 ps, the through arcs from ``rst_n`` within 0.5 ps, insertion within 0.3 ps and the least period exactly. The model's pulse width is tighter because it cannot carry the reconvergence credit that the netlist's timer gives each register.
+Clock-to-output figures agree within 0.8 ps, insertion within 0.3 ps and the least period exactly. The model's pulse width is tighter because it cannot carry the reconvergence credit that the netlist's timer gives each register. In ``shift`` the resets are timed as data, so only the crossing arcs count there.
 
-Every mode and corner fails on the hold of the descriptor inputs with the longest pin wires (``desc_data`` bits 23, 25, 27, 31, 33, 35 and 40, and ``desc_valid``), whose pins carry 16.5 to 25 fF of wire before their first cell. ``desc_data[27]`` runs about 110 µm from its pin to a hold buffer. A Liberty pin has one lumped capacitance, which your driver sees in full, while the netlist's timer reduces the wire to a smaller effective load and adds the wire's own delay. The model therefore lets data arrive up to 9.8 ps earlier than the netlist does, and asks for up to 11 ps more setup. The cure is a buffer beside each of these pins in the layout. Until then, give these eight inputs 10 ps of extra hold margin when you time the block as a model, or time them against the netlist.
+The first run of this check, on the layout of ``f55d6b9``, failed in every mode and corner on the hold of eight descriptor inputs (``desc_data`` bits 23, 25, 27, 31, 33, 35 and 40, and ``desc_valid``), by up to 9.8 ps. Setup repair had replaced their input buffers by buffers near the loads, so that up to 110 µm of wire hung on the pin, and a Liberty pin gives that wire as one lumped capacitance. The flow now holds each input's buffer beside its pin and keeps the pin's net from repair (section Physical), and the hold of every input agrees within 0.03 ps.
