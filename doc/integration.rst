@@ -75,22 +75,22 @@ VDD and VSS enter at feed points on the block's M7 straps, where the chip's bump
 Static IR figures
 -----------------
 
-The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from the whole sign-off run on ``f55d6b9`` (run record "Whole sign-off on the frozen RTL").
+The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from the whole sign-off run on ``ce9dd66``, the closing build of release 1.0 (run record "Closing sign-off and release 1.0").
 
 ==========================  =====================================  =====================================
 Item                        VDD                                    VSS
 ==========================  =====================================  =====================================
-Worst static drop           2.96% (20.7 mV), limit 3%              2.39% (16.7 mV), limit 3%
-Where it lies               clock buffer at (158.4, 41.9) um, in   clock buffer at (109.7, 99.9) um, at
-                            the engine channel between the two     the top of the bank band, between
-                            staging SRAMs                          bank 3 and the spill buffer
+Worst static drop           2.89% (20.2 mV), limit 3%              2.15% (15.0 mV), limit 3%
+Where it lies               supply pins of bank 6's SRAM at        a cell at (183.5, 106.9) um, at the
+                            (260.1, 64.1) um, in the east half of  foot of the north band above the
+                            the bank band                          refill buffer
 Feed points                 32, columns at x = 13.7 to 289.1 um    32, columns at x = 9.7 to 293.2 um
 Feed point rows             y = 16.3, 56.3, 96.3 and 136.3 um      the same rows
 ==========================  =====================================  =====================================
 
-The feed points stand on a 40 um grid centred on the core, in eight columns and four rows, and each is moved along its row to the nearest M7 strap of its net, so the columns of VDD lie up to 4 um off the grid and those of VSS under 1 um off. The power grid takes 24.1% of the M6 tracks and 22.2% of the M7 tracks by covered track length, against the specification's limit of 25% (own grid check in the same run).
+The feed points stand on a 40 um grid centred on the core, in eight columns and four rows, and each is moved along its row to the nearest M7 strap of its net, so the columns of VDD lie up to 4 um off the grid and those of VSS under 1 um off. The power grid takes 24.1% of the M6 tracks and 22.4% of the M7 tracks by covered track length, against the specification's limit of 25% (own grid check in the same run).
 
-The load is heavier than the specification's. The analysis takes each SRAM's own Liberty power, about 3.1 mW, and adds the specification's 4 mW for each pool bank and 3 mW for each staging SRAM on top, so it loads a pool bank with about 7.1 mW and a staging SRAM with about 6.1 mW. The whole block drew 87.4 mW on the workload run, 68.9 mW of it in the ten SRAMs. The SRAMs have typical-only views, so these figures are estimates. The drop at the specification's load alone was not run.
+The load is heavier than the specification's. The analysis takes each SRAM's own Liberty power, about 3.1 mW, and adds the specification's 4 mW for each pool bank and 3 mW for each staging SRAM on top, so it loads a pool bank with about 7.1 mW and a staging SRAM with about 6.1 mW. The whole block drew 86.9 mW on the workload run, 68.8 mW of it in the ten SRAMs. The SRAMs have typical-only views, so these figures are estimates. The drop at the specification's load alone was not run.
 
 Scan
 ----
