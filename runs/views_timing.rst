@@ -55,6 +55,31 @@ shift fast     4,528               hold ``desc_data[35]`` 6.36     pulse width `
 
 Beyond the descriptor inputs, no figure is looser than 0.3 ps. Clock to output agrees within 0.91 ps, insertion within 0.26 ps and the least period exactly.
 
+Input buffers beside the pins
+-----------------------------
+
+The flow now places each input's buffer beside its pin and keeps the pin's net from repair, so
+the repair can no longer replace the buffer by one near the loads. On a scratch build of the
+same checkout with only that change, all four runs passed, with the worst hold of any input
+0.03 ps looser than the netlist. The closing build of release 1.0 (``ce9dd66``), which also
+carries the row-end and hold changes, gave the same result in its ``make signoff`` run.
+
+=============  ==============================  ==============================  ======
+Mode, corner   Worst looser, closing build     Worst tighter, closing build    Result
+=============  ==============================  ==============================  ======
+func slow      setup ``px3_req_wdata[28]``     pulse width ``clk`` 30.33       PASS
+               0.13
+func fast      setup ``px3_req_quad[4]`` 0.09  pulse width ``clk`` 43.23       PASS
+shift slow     hold ``rst_n`` into ``clk``     pulse width ``clk`` 30.57       PASS
+               0.31
+shift fast     hold ``rst_n`` into ``clk``     pulse width ``clk`` 43.51       PASS
+               0.23
+=============  ==============================  ==============================  ======
+
+The change costs hold delay behind the pins instead: the layout without the hold changes had
+8,942 hold cells against 8,155, most of the difference on input paths (run record "Hold
+buffers of the routed design").
+
 Failing on a changed model
 --------------------------
 
