@@ -76,9 +76,10 @@ shift fast     hold ``rst_n`` into ``clk``     pulse width ``clk`` 43.51       P
                0.23
 =============  ==============================  ==============================  ======
 
-The change costs hold delay behind the pins instead: the layout without the hold changes had
-8,942 hold cells against 8,155, most of the difference on input paths (run record "Hold
-buffers of the routed design").
+The layout with this change and the row-end change but without the hold changes had 8,942
+hold cells against 8,155, with 3,809 on input paths against 3,199 and 1,014 at the SRAM pins
+against 112 (run record "Hold buffers of the routed design"). Which of the two changes moved
+the SRAM class was not separated.
 
 Failing on a changed model
 --------------------------
