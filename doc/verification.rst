@@ -246,7 +246,7 @@ default seed           27 of 30 (90%)         18 of 20 (90%)
 ``--seed 1``           22 of 30 (73%)         18 of 20 (90%)
 =====================  =====================  =====================
 
-The second draw misses the bar for all modules, and its figures stand as measured. The checks added after the draws were each shown to fail on their change by applying the change by hand to a copy of the RTL without its assertions, which the sign-off check also leaves out, and running all twelve runs.
+The whole sign-off run on ``ce9dd66``, whose bench has the hold window, drew the default seed again and caught 28 of the 30 (93%) and 18 of the 20 (90%). The hold flag of port 1's translate stage is the one change it gained, and the second draw was not run again. The second draw misses the bar for all modules, and its figures stand as measured. The checks added after the draws were each shown to fail on their change by applying the change by hand to a copy of the RTL without its assertions, which the sign-off check also leaves out, and running all twelve runs.
 
 For the first draw, before the checks of its table were added, the bench caught 22 of the 30 and 16 of the 20.
 
