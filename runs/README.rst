@@ -33,9 +33,11 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `reset_output_budget`_       final          +8.4       0        +10.6  0 (a)     0    20,904 synth  setup met on extracted wires
 `grid_bank_band`_            final          n/a        n/a      n/a    n/a       0    n/a           drop 7.8% and 9.4% to 2.5% and 3.0%
 `signoff_close`_             sign-off       +7.3       0        +4.9   0         0    20,858 synth  V1 corner rule, then ECO
-`views_timing`_              hand-off       n/a        n/a      n/a    n/a       n/a  n/a           models fail on 8 descriptor holds
+`views_timing`_              hand-off       n/a        n/a      n/a    n/a       n/a  n/a           8 descriptor holds, then pass
 `views_handoff`_             hand-off       n/a        n/a      n/a    n/a       n/a  n/a           netlist equal, abstract matches
 `hold_buffers`_              sign-off       +21.8      0        +12.0  0 (a)     0    8,466 cells   hold cells 8,942 to 3,070
+`drc_second_draws`_          sign-off       +7.3       0        +4.9   0         10   8,904 cells   M5.W.3 at clipped rail stacks
+`signoff_release`_           sign-off       +21.8      0        +12.0  0         0    8,466 cells   closing run and release 1.0
 ===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -64,6 +66,8 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _views_timing: views_timing.rst
 .. _views_handoff: views_handoff.rst
 .. _hold_buffers: hold_buffers.rst
+.. _drc_second_draws: drc_second_draws.rst
+.. _signoff_release: signoff_release.rst
 
 (a) No overflow against the full track capacity. Against the capacity less the 25% layer
 adjustment, 700 to 1,200 gcell edges were over, all with free tracks (see each record).
