@@ -130,7 +130,7 @@ The two SDC files state the port budgets against one register's clock pin (``-re
 
 Each layout session stops on a missing input or an empty view. The abstract session also checks that the LEF has the die's size and shapes on M1 to M7 alone. The abstract as written also blocks the cells' threshold-voltage implant layers, and those obstructions are left out of ``tbm.lef``.
 
-These points are not checked:
+Three checks of the project's own now cover the views, and each runs in ``make signoff``: the timing models of both modes are compared with the routed netlist at both corners, the hand-off netlist is proven equal to the RTL, and the abstract is compared pin by pin with the routed database (sections below). These points are still not checked:
 
 * The timing models rest on the SRAM macros' single typical view, so their figures are estimates.
 * The model check compares each table at one point, the boundary's driver and load, and takes the worse of rise and fall at each port. The rest of the tables, the pins' capacitance as a number, their ``max_transition`` and ``max_capacitance`` limits, the area and the layout tool's own pin attributes are not compared.
