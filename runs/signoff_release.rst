@@ -75,8 +75,23 @@ Timing models against the netlist    FAIL (8 inputs)     PASS
 Release run
 -----------
 
-The figures were committed, and ``signoff run signoff/tbm.toml -j 8 --release`` ran on the same
-build from a clone at the commit that holds them.
+The figures were committed (``5d5a28e``), and ``signoff run signoff/tbm.toml -j 8 --release``
+ran on the same build from a clone at that commit. Between ``ce9dd66`` and ``5d5a28e`` only the
+bench, the documents and the run records changed, so the build's inputs are the same, while the
+bench and mutant checks ran on the later bench. The run took 105 minutes on a quiet machine, of
+which the constraint audits took the last 64::
+
+    PASS  bench        16 of 16 items passed, 672 s
+    PASS  slack        45 of 45 items passed, 834 s
+    PASS  mutants      2 of 2 items passed, 2470 s
+    PASS  sdc          21 of 21 items passed, 6283 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tbm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow nothing open, and ``signoff/pending`` is empty. The figures equal those of
+the closing run, the record check passed against them, and the default mutant draw again caught
+28 of 30 and 18 of 20, with 31.5 s of bench simulation.
 
 Not checked
 -----------
