@@ -5,16 +5,21 @@ source flow/lib.tcl
 load_stage place {slow fast}
 set_dont_use $dont_use_cells
 
-# Build the tree with clock wires on M5, within the skew bound
-# The SRAM clock pins stay on the clock as sinks of the tree. Taking them off and hanging each on
-# the nearest register's leaf afterwards gave 92 ps of skew, since a pin loads 25 fF and a bank's
-# registers sit up to 67 um below it, against 27 ps with the tree builder balancing them.
-# The tree's nets get no non-default rule, because a rule written for seven layers stops the
-# sign-off reader, whose technology still has M8 and M9.
+# Build the trunk, hub, spines and taps, and copy the wide clock gates beside their registers
+source flow/clock_structure.tcl
+detailed_placement
+
+# Build the trees under the taps with clock wires on M5
+# The SRAM clock pins stay sinks of the taps, so that the tree builder balances them with the
+# registers around them. The tree's nets get no non-default rule, because a rule written for
+# seven layers stops the sign-off reader, whose technology still has M8 and M9.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+clock_tree_synthesis -clk_nets [concat $tap_nets ring_clk] -buf_list $clock_buffers -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -apply_ndr none
+
+# Pad the early taps
+source flow/clock_balance.tcl
 
 # Reorder the scan chains by clock leaf now that the leaves are known
 source flow/restitch.tcl

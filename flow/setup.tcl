@@ -61,9 +61,17 @@ set sram_m5_pitch 4.0
 set sram_m5_offset 1.0
 set sram_m6_width 0.576
 
-# Clock tree
+# Clock structure
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+set clock_upper_layers M6-M7
+set clock_gate_group 24
+set clock_gate_span 30
+set clock_pad_buffer BUFx2_ASAP7_75t_SL
+set clock_pad_delay 16
+
+# Trees under the taps
 set clock_wire_layer M5
-set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 60
 set clock_cluster_size 24

@@ -1,0 +1,104 @@
+# Balance of the clock taps
+
+# Collect the register and macro clock pins behind a clock net, through buffers and gates
+proc clock_sinks_behind {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|ICG)} $master]} {
+                set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+                lappend pending [[$inst findITerm $output] getNet]
+            } else {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+
+# Return a tap's mean sink arrival and its earliest and latest, in ps, at the slow corner
+proc tap_arrivals {net} {
+    set times {}
+    foreach name [clock_sinks_behind $net] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend times [expr {($early + $late) / 2}]
+        }
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+# Add pad cells ahead of a tap
+proc add_clock_pads {inst count} {
+    global block clock_pad_buffer
+    set input [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    unset_dont_touch [get_cells [$inst getName]]
+    for {set pad 0} {$pad < $count} {incr pad} {
+        set feed [$input getNet]
+        set index 0
+        while {[$block findInst [$inst getName]_pad$index] ne "NULL"} {
+            incr index
+        }
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pad_buffer] [$inst getName]_pad$index]
+        set net [odb::dbNet_create $block [$inst getName]_pad${index}_out]
+        $net setSigType CLOCK
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $feed
+        $input disconnect
+        $input connect $net
+        [$cell findITerm Y] connect $net
+        set_dont_touch [get_cells [$cell getName]]
+    }
+    set_dont_touch [get_cells [$inst getName]]
+}
+
+# Pad the taps whose trees are shallower than the latest one
+# The tree builder balances each tap's own tree, but a tap over few or close sinks gets fewer
+# levels and reaches its registers early. Pad cells ahead of such a tap bring its mean arrival
+# to that of the latest tap. The first round rounds down, and the second adds what is still
+# missing once the pads are placed and measured.
+set block [ord::get_db_block]
+set target ""
+foreach round {1 2} {
+    estimate_parasitics -placement
+    set means {}
+    foreach name $tap_nets {
+        set arrivals [tap_arrivals [$block findNet $name]]
+        if {[llength $arrivals]} {
+            dict set means $name $arrivals
+        }
+    }
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[lmap {name arrivals} $means {lindex $arrivals 0}]]
+    }
+    foreach {name arrivals} $means {
+        lassign $arrivals mean earliest latest count
+        set deficit [expr {$target - $mean}]
+        set share [expr {$round == 1 ? 0.25 : 0.4}]
+        set pads [expr {max(0, int($deficit / $clock_pad_delay + $share))}]
+        puts [format "clock balance: round %d, %-26s %4d sinks, mean %.1f ps (%.1f to %.1f), %.1f ps early, %d pads" \
+            $round $name $count $mean $earliest $latest $deficit $pads]
+        add_clock_pads [$block findInst [string range $name 0 end-4]] $pads
+    }
+    global_connect
+    detailed_placement
+}
+
+global_connect
