@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/tbm.toml
 CI_FUNCTION_STEPS ?= signoff-function bank-map-test reset-x-check
-CI_FLOW_STEPS ?= platform synth floorplan scan place floorplan-check early-signoff equiv
+CI_FLOW_STEPS ?= platform synth floorplan scan place check-clock-gates check-clock-gates-bad floorplan-check early-signoff equiv
 
 .PHONY: ci signoff-function lock
 
@@ -31,4 +31,4 @@ signoff-function:
 # project's own checks
 .PHONY: signoff
 signoff:
-	@bash checks/run_steps.sh signoff-run bank-map-test reset-x-check views-check views-equiv views-abstract
+	@bash checks/run_steps.sh signoff-run check-clock-gates-routed bank-map-test reset-x-check views-check views-equiv views-abstract

@@ -111,6 +111,42 @@ floorplan-check: $(RESULTS)/tbm_place.odb
 	python3 checks/floorplan/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow/setup.tcl \
 		--floorplan $(RESULTS)/tbm_floorplan.def --placed $(RESULTS)/tbm_place.def --chains $(REPORTS)/scan_chains.txt
 
+# Clock gates of a netlist, the placed one unless CLOCK_GATE_NETLIST names another
+CLOCK_GATE_NETLIST ?= $(RESULTS)/tbm_place.v
+CLOCK_GATE_LIBERTY = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+CHECK_CLOCK_GATES = python3 checks/clock_gates/check_clock_gates.py
+CLOCK_GATE_BAD := $(FLOW_BUILD)/clock_gates
+
+.PHONY: check-clock-gates check-clock-gates-routed check-clock-gates-bad
+check-clock-gates: $(CLOCK_GATE_NETLIST)
+	$(CHECK_CLOCK_GATES) $(CLOCK_GATE_NETLIST) $(CLOCK_GATE_LIBERTY)
+
+check-clock-gates-routed: $(RESULTS)/tbm_final.odb
+	@$(MAKE) --no-print-directory check-clock-gates CLOCK_GATE_NETLIST=$(RESULTS)/tbm_final.v
+
+# Each faulty copy must fail on its own gate and on nothing else
+# $(1) case, $(2) gate, $(3) change, $(4) start of the expected failure
+define clock_gate_case
+	@echo "check-clock-gates-bad: $(1), $(2) with $(3)"
+	@python3 tests/cases/clock_gates/break_gate.py --instance '$(2)' $(3) $(CLOCK_GATE_NETLIST) $(CLOCK_GATE_BAD)/$(1).v
+	@$(CHECK_CLOCK_GATES) $(CLOCK_GATE_BAD)/$(1).v $(CLOCK_GATE_LIBERTY) > $(CLOCK_GATE_BAD)/$(1).log; \
+	  status=$$?; grep -E "FAIL|failures" $(CLOCK_GATE_BAD)/$(1).log; \
+	  if [ $$status -eq 1 ] && grep -qF "FAIL $(2): $(4)" $(CLOCK_GATE_BAD)/$(1).log \
+	    && grep -q " 1 failures$$" $(CLOCK_GATE_BAD)/$(1).log; then \
+	    echo "check-clock-gates-bad: $(1) fails as it must"; \
+	  else \
+	    echo "check-clock-gates-bad: FAIL $(1) was not caught"; exit 1; \
+	  fi
+endef
+
+check-clock-gates-bad: $(CLOCK_GATE_NETLIST)
+	@mkdir -p $(CLOCK_GATE_BAD)
+	$(call clock_gate_case,se_low,gen_port[0].u_port.u_response_gate.u_icg,--tie SE=0,SE is tied to 1'b0)
+	$(call clock_gate_case,enable_cut,u_engine.u_axi_read.u_beat_gate.u_icg,--connect ENA=m_axi_rvalid,ENA cone does not reach)
+	$(call clock_gate_case,enable_inverted,gen_bank[3].u_bank.u_read_gate.u_icg,--invert ENA,ENA can be 0 while cg_enable is 0)
+	@echo "check-clock-gates-bad: PASS"
+
 # Scan shift of the routed netlist through every chain
 # The kit's cell models are written for the RVT cells, so a copy is renamed for each flavour used.
 SCAN_DIR := $(FLOW_BUILD)/scan_shift
@@ -182,7 +218,7 @@ early-signoff: $(RESULTS)/tbm_place.odb
 
 # Flow through global placement with its checks, as continuous integration runs it
 ci-flow:
-	@bash checks/run_steps.sh platform synth floorplan scan place floorplan-check early-signoff equiv
+	@bash checks/run_steps.sh platform synth floorplan scan place check-clock-gates check-clock-gates-bad floorplan-check early-signoff equiv
 
 # Whole sign-off run on the routed design, with --record or --release given in SIGNOFF_ARGS
 SIGNOFF_ARGS ?=
