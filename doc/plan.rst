@@ -402,7 +402,7 @@ The static drop limit is 3% of 0.7 V, 21 mV on each of VDD and VSS. The bumps la
 Test
 ----
 
-The block has full scan with eight chains. Chains 0 to 6 hold the ``clk`` registers, balanced by placement, and chain 7 holds the ``ring_clk`` registers, so no chain mixes clocks. ASAP7 scan flops have only an inverted output and no asynchronous reset, so the RTL uses synchronous resets after the reset synchronizers, whose outputs ``scan_mode`` bypasses. Clock gates are ICG cells with their test enable on ``scan_en``. The chains are stitched by location after the first global placement, and each chain is reordered by clock leaf once the clock tree is built, keeping its length and its last register, so that few hops from one flop's output to the next one's scan input cross leaves and need hold delay (`Hold buffers of the routed design <../runs/hold_buffers.rst>`_). In the full design's first route they held 8,715 flops, 1,227 in each ``clk`` chain and 126 in chain 7, and all eight flushed in the scan shift simulation of the routed netlist (`Full design to GDS`_).
+The block has full scan with eight chains. Chains 0 to 6 hold the ``clk`` registers, balanced by placement, and chain 7 holds the ``ring_clk`` registers, so no chain mixes clocks. ASAP7 scan flops have only an inverted output and no asynchronous reset, so the RTL uses synchronous resets after the reset synchronizers, whose outputs ``scan_mode`` bypasses. Clock gates are ICG cells with their test enable on ``scan_en``. Every gate's enable is its load condition ORed with the inverse of the ring's ``cg_enable`` field, so that clearing the field lets the clock through every gate. ``make check-clock-gates`` holds the placed netlist in CI and the routed one in ``make signoff`` to both rules: the test pin must come from ``scan_en`` through buffers and an even number of inverters, and the enable must be 1 for every value of its other inputs while the ``cg_enable`` register holds 0. The chains are stitched by location after the first global placement, and each chain is reordered by clock leaf once the clock tree is built, keeping its length and its last register, so that few hops from one flop's output to the next one's scan input cross leaves and need hold delay (`Hold buffers of the routed design <../runs/hold_buffers.rst>`_). In the full design's first route they held 8,715 flops, 1,227 in each ``clk`` chain and 126 in chain 7, and all eight flushed in the scan shift simulation of the routed netlist (`Full design to GDS`_).
 
 =========  ===========  =============  ===================================
 Mode       ``scan_en``  ``scan_mode``  Clocks
@@ -414,4 +414,4 @@ Mode       ``scan_en``  ``scan_mode``  Clocks
 Flow and sign-off
 -----------------
 
-The seven-layer platform is built by script at build time from the installed ASAP7 platform. The script removes M8, M9 and their vias and changes nothing else, so the stock decks still apply. The flow is a small Tcl library with setup, floorplan, clock and ECO files for the block, driven by make. Sign-off uses the installed ``signoff`` command with the locked limits. The project's own short scripts cover what that command does not measure: utilization, pin sides, macro orientation, scan chains, clock skew and insertion, the SLVT share, the M6 and M7 track share, the absence of shapes above M7, the IR figures, a scan shift simulation and a four-state simulation of the reset. The test plan is in `Verification plan <verification.rst>`_, and every run of the flow that decided something is listed in `Runs <../runs/README.rst>`_.
+The seven-layer platform is built by script at build time from the installed ASAP7 platform. The script removes M8, M9 and their vias and changes nothing else, so the stock decks still apply. The flow is a small Tcl library with setup, floorplan, clock and ECO files for the block, driven by make. Sign-off uses the installed ``signoff`` command with the locked limits. The project's own short scripts cover what that command does not measure: utilization, pin sides, macro orientation, scan chains, clock skew and insertion, the SLVT share, the M6 and M7 track share, the absence of shapes above M7, the IR figures, the clock gates' test and enable pins, a scan shift simulation and a four-state simulation of the reset. The test plan is in `Verification plan <verification.rst>`_, and every run of the flow that decided something is listed in `Runs <../runs/README.rst>`_.
