@@ -224,3 +224,10 @@ ci-flow:
 SIGNOFF_ARGS ?=
 signoff-run: layout
 	$(SIGNOFF) run signoff/tbm.toml -j 8 $(SIGNOFF_ARGS)
+
+# Worst paths of a sign-off run by interface, with the fixed paths, as tables for a run record
+WORST_PATHS_TIMING ?= $(BUILD)/signoff/tbm/timing
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(BUILD)/signoff
+	python3 checks/worst_paths/worst_paths.py --out $(BUILD)/signoff/worst_paths.rst $(WORST_PATHS_TIMING)
