@@ -370,6 +370,11 @@ Limit                                    350 ps      80 ps
 .. _Full design to GDS: ../runs/full_design_route.rst
 .. _Closing the ends within reach: ../runs/close_reachable.rst
 
+.. image:: clock.png
+   :alt: Routed clk tree of release 1.0: clock nets in cyan, branch buffers marked with a yellow plus, the 31 clock gates marked G in red, other cells in grey
+
+The picture shows the routed ``clk`` tree of release 1.0, drawn with ``make doc/clock.png``. Its 603 nets are in cyan, the 110 buffers that drive further tree cells are marked with a yellow +, and the 31 clock gates are marked G in red, over the other cells in grey. The tree has 571 buffers and inverters in all and ends at 8,795 clock pins.
+
 The first floorplan planned a fishbone instead (a repeated double-width M6 spine at mid-height of the bank band with M7 ribs), because a trunk followed by a stock balanced tree was estimated at about 400 ps. The builder's tree with the settings above stays within both limits, so the fishbone was not built. It remains the fallback if a later layout misses 350 ps.
 
 Power grid
