@@ -7,38 +7,38 @@ Hold is the worst of the slow and fast corners from the clock tree on, and the f
 reads extracted wires.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
-Record                       Stage reached  WNS        TNS      Hold   Overflow  DRC  Area (um2)    Note
-===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
-`platform_stack`_            platform       n/a        n/a      n/a    n/a       n/a  n/a           check fails on a bad copy as it must
-`grid_m6_stacks`_            floorplan      n/a        n/a      n/a    n/a       n/a  n/a           grid rebuilt after two failed tries
-`synth_bank_count`_          synthesis      -70 est.   n/a      n/a    n/a       n/a  13,698        engine, allocator, ring still empty
-`place_crossbar_trial`_      placement      +230       0        +17.6  0         n/a  13,698 synth  partial RTL, core not at 48%
-`floorplan_check`_           placement      n/a        n/a      n/a    n/a       n/a  n/a           check fails on a bad orientation
-`early_signoff`_             placement      n/a        n/a      n/a    n/a       n/a  n/a           exceptions wait for the ring
-`place_region_guides`_       placement      +267       0        +21.7  0         n/a  13,698 synth  channel fences kept, port guides not
-`grid_v6_cuts`_              placement      n/a        n/a      n/a    n/a       0    n/a           grid markers from 6,440 to 0
-`clock_tree_srams`_          clock tree     +10.0      0        +10.0  n/a       n/a  14,212 synth  SRAMs stay sinks of the tree
-`flow_to_gds`_               final          +2.5       0        +18.7  0         0    14,212 synth  engine still empty
-`hold_after_route`_          final          +2.5       0        +18.7  0         0    14,212 synth  repair on extracted wires
-`layout_checks`_             final          n/a        n/a      n/a    n/a       n/a  n/a           each check fails on a bad copy
-`equiv_placed`_              placement      n/a        n/a      n/a    n/a       n/a  n/a           equivalent, fails on a changed gate
-`early_signoff_scan_ports`_  placement      n/a        n/a      n/a    n/a       n/a  n/a           scan ports lack a func limit
-`clock_ndr`_                 final          +30.8      0        +19.2  0         0    14,212 synth  clock rule stopped the reader
-`synth_bank_count_full`_     synthesis      -817 est.  n/a      n/a    n/a       n/a  21,024        six banks nearest 50,000 cells
-`full_design_route`_         final          -446.4     -31,580  +9.9   0 (a)     0    21,024 synth  engine's next-page ripple
-`signoff_runs`_              final          -434.6     n/a      n/a    0         n/a  21,024 synth  whole sign-off, twice
-`ir_drop_banks`_             final          n/a        n/a      n/a    n/a       n/a  n/a           7.8% and 9.4% at banks 2, 6
-`close_reachable`_           final          -504.2     -11,876  +4.6   0 (a)     0    21,017 synth  ends within reach at -0.1 ps
-`reset_output_budget`_       final          +8.4       0        +10.6  0 (a)     0    20,904 synth  setup met on extracted wires
-`grid_bank_band`_            final          n/a        n/a      n/a    n/a       0    n/a           drop 7.8% and 9.4% to 2.5% and 3.0%
-`signoff_close`_             sign-off       +7.3       0        +4.9   0         0    20,858 synth  V1 corner rule, then ECO
-`views_timing`_              hand-off       n/a        n/a      n/a    n/a       n/a  n/a           8 descriptor holds, then pass
-`views_handoff`_             hand-off       n/a        n/a      n/a    n/a       n/a  n/a           netlist equal, abstract matches
-`hold_buffers`_              sign-off       +21.8      0        +12.0  0 (a)     0    8,466 cells   hold cells 8,942 to 3,070
-`drc_second_draws`_          sign-off       +7.3       0        +4.9   0         10   8,904 cells   M5.W.3 at clipped rail stacks
-`signoff_release`_           sign-off       +21.8      0        +12.0  0         0    8,466 cells   closing run and release 1.0
-===========================  =============  =========  =======  =====  ========  ===  ============  ====================================
+===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
+Record                       Stage reached  WNS        TNS      Hold   Overflow  DRC  Synth area (um2)  Cell area (um2)  Note
+===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
+`platform_stack`_            platform       n/a        n/a      n/a    n/a       n/a                                     check fails on a bad copy as it must
+`grid_m6_stacks`_            floorplan      n/a        n/a      n/a    n/a       n/a                                     grid rebuilt after two failed tries
+`synth_bank_count`_          synthesis      -70 est.   n/a      n/a    n/a       n/a  13,698                             engine, allocator, ring still empty
+`place_crossbar_trial`_      placement      +230       0        +17.6  0         n/a  13,698                             partial RTL, core not at 48%
+`floorplan_check`_           placement      n/a        n/a      n/a    n/a       n/a                                     check fails on a bad orientation
+`early_signoff`_             placement      n/a        n/a      n/a    n/a       n/a                                     exceptions wait for the ring
+`place_region_guides`_       placement      +267       0        +21.7  0         n/a  13,698                             channel fences kept, port guides not
+`grid_v6_cuts`_              placement      n/a        n/a      n/a    n/a       0                                       grid markers from 6,440 to 0
+`clock_tree_srams`_          clock tree     +10.0      0        +10.0  n/a       n/a  14,212                             SRAMs stay sinks of the tree
+`flow_to_gds`_               final          +2.5       0        +18.7  0         0    14,212                             engine still empty
+`hold_after_route`_          final          +2.5       0        +18.7  0         0    14,212                             repair on extracted wires
+`layout_checks`_             final          n/a        n/a      n/a    n/a       n/a                                     each check fails on a bad copy
+`equiv_placed`_              placement      n/a        n/a      n/a    n/a       n/a                                     equivalent, fails on a changed gate
+`early_signoff_scan_ports`_  placement      n/a        n/a      n/a    n/a       n/a                                     scan ports lack a func limit
+`clock_ndr`_                 final          +30.8      0        +19.2  0         0    14,212                             clock rule stopped the reader
+`synth_bank_count_full`_     synthesis      -817 est.  n/a      n/a    n/a       n/a  21,024                             six banks nearest 50,000 cells
+`full_design_route`_         final          -446.4     -31,580  +9.9   0 (a)     0    21,024                             engine's next-page ripple
+`signoff_runs`_              final          -434.6     n/a      n/a    0         n/a  21,024                             whole sign-off, twice
+`ir_drop_banks`_             final          n/a        n/a      n/a    n/a       n/a                                     7.8% and 9.4% at banks 2, 6
+`close_reachable`_           final          -504.2     -11,876  +4.6   0 (a)     0    21,017                             ends within reach at -0.1 ps
+`reset_output_budget`_       final          +8.4       0        +10.6  0 (a)     0    20,904                             setup met on extracted wires
+`grid_bank_band`_            final          n/a        n/a      n/a    n/a       0                                       drop 7.8% and 9.4% to 2.5% and 3.0%
+`signoff_close`_             sign-off       +7.3       0        +4.9   0         0    20,858            8,904            V1 corner rule, then ECO
+`views_timing`_              hand-off       n/a        n/a      n/a    n/a       n/a                                     8 descriptor holds, then pass
+`views_handoff`_             hand-off       n/a        n/a      n/a    n/a       n/a                                     netlist equal, abstract matches
+`hold_buffers`_              sign-off       +21.8      0        +12.0  0 (a)     0                      8,466            hold cells 8,942 to 3,070
+`drc_second_draws`_          sign-off       +7.3       0        +4.9   0         10                                      M5.W.3 at clipped rail stacks
+`signoff_release`_           sign-off       +21.8      0        +12.0  0         0                      8,466            closing run and release 1.0
+===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
 .. _grid_m6_stacks: grid_m6_stacks.rst
@@ -68,6 +68,10 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _hold_buffers: hold_buffers.rst
 .. _drc_second_draws: drc_second_draws.rst
 .. _signoff_release: signoff_release.rst
+
+Synth area is the area that synthesis reports, with the SRAMs. Cell area is the standard-cell
+area of the layout, without the SRAMs, as the sign-off run or the hold-cell report gives it. A
+field is left empty where the run did not measure that figure.
 
 (a) No overflow against the full track capacity. Against the capacity less the 25% layer
 adjustment, 700 to 1,200 gcell edges were over, all with free tracks (see each record).
