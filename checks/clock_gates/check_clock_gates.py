@@ -71,27 +71,28 @@ def parse_function(text):
         position += 1
         return tokens[position - 1]
 
+    # Liberty binds ^ tighter than AND, and AND tighter than OR
     def parse_or():
-        terms = [parse_xor()]
+        terms = [parse_and()]
         while peek() in ("+", "|"):
             take()
-            terms.append(parse_xor())
+            terms.append(parse_and())
         return terms[0] if len(terms) == 1 else ("or", *terms)
 
-    def parse_xor():
-        terms = [parse_and()]
-        while peek() == "^":
-            take()
-            terms.append(parse_and())
-        return terms[0] if len(terms) == 1 else ("xor", *terms)
-
     def parse_and():
-        terms = [parse_unary()]
+        terms = [parse_xor()]
         while peek() in ("*", "&") or (peek() not in (None, "+", "|", "^", ")", "'")):
             if peek() in ("*", "&"):
                 take()
-            terms.append(parse_unary())
+            terms.append(parse_xor())
         return terms[0] if len(terms) == 1 else ("and", *terms)
+
+    def parse_xor():
+        terms = [parse_unary()]
+        while peek() == "^":
+            take()
+            terms.append(parse_unary())
+        return terms[0] if len(terms) == 1 else ("xor", *terms)
 
     def parse_unary():
         token = take() if peek() is not None else None
