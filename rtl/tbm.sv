@@ -401,6 +401,8 @@ module tbm #(
   ) u_page_table (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
+    .cfg_cg_enable(cfg_cg_enable),
     .lookup_attach_select(lookup_attach_select),
     .lookup_page_select(lookup_page_select),
     .lookup_state(lookup_state),

@@ -5,6 +5,8 @@ module tbm_page_table #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic cfg_cg_enable,
 
   // Four lookup ports, selected one-hot by attachment and page
   input  logic [19:0] lookup_attach_select,
@@ -46,64 +48,98 @@ module tbm_page_table #(
   import tbm_pkg::*;
 
   localparam int ENTRIES = NUM_ATTACH * PAGES;
+  localparam int GROUP_ENTRIES = 4;
+  localparam int GROUPS = ENTRIES / GROUP_ENTRIES;
 
-  logic [1:0] state [ENTRIES];
-  logic [FRAME_BITS-1:0] frame [ENTRIES];
+  logic [ENTRIES-1:0][1:0] state;
+  logic [ENTRIES-1:0][FRAME_BITS-1:0] frame;
   logic [ENTRIES-1:0] dirty;
   logic [ENTRIES-1:0] in_memory;
   logic [ENTRIES-1:0] referenced;
+  logic table_clear;
 
-  // Hold the entries
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
-    localparam logic [2:0] ATTACH = 3'(entry / PAGES);
-    localparam logic [4:0] PAGE = 5'(entry % PAGES);
+  assign table_clear = ~rst_n | clear_all;
 
-    logic write_hit;
-    logic [NUM_PORTS-1:0] set_hit;
-    logic [NUM_PORTS-1:0] dirty_hit;
+  // Hold the entries, four pages of an attachment behind each pair of gates
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+    logic [GROUP_ENTRIES-1:0] frame_load;
+    logic [GROUP_ENTRIES-1:0] bits_load;
+    logic frame_clk;
+    logic bits_clk;
 
-    assign write_hit = access_valid & access_write & (access_attach == ATTACH) & (access_page == PAGE);
+    tbm_clock_gate u_frame_gate (
+      .clk(clk),
+      .enable((|frame_load) | ~cfg_cg_enable),
+      .test_enable(scan_en),
+      .gated_clk(frame_clk)
+    );
 
-    for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_set
-      assign set_hit[port] = set_valid[port] & (set_attach[3*port +: 3] == ATTACH) & (set_page[5*port +: 5] == PAGE);
-      assign dirty_hit[port] = set_hit[port] & set_dirty[port];
-    end
+    tbm_clock_gate u_bits_gate (
+      .clk(clk),
+      .enable(table_clear | (|bits_load) | ~cfg_cg_enable),
+      .test_enable(scan_en),
+      .gated_clk(bits_clk)
+    );
 
-    // Apply the engine's write, then the ports' sets, so a set is never lost
-    always_ff @(posedge clk) begin
-      if (!rst_n || clear_all) begin
-        state[entry] <= PAGE_ABSENT;
-        dirty[entry] <= 1'b0;
-        in_memory[entry] <= 1'b0;
-        referenced[entry] <= 1'b0;
-      end else begin
-        if (write_hit && access_mask[FIELD_STATE]) begin
-          state[entry] <= write_state;
-        end
-        if (write_hit && access_mask[FIELD_IN_MEMORY]) begin
-          in_memory[entry] <= write_in_memory;
-        end
-        if (|dirty_hit) begin
-          dirty[entry] <= 1'b1;
-        end else if (write_hit && access_mask[FIELD_DIRTY]) begin
-          dirty[entry] <= write_dirty;
-        end
-        if (|set_hit) begin
-          referenced[entry] <= 1'b1;
-        end else if (write_hit && access_mask[FIELD_REFERENCED]) begin
-          referenced[entry] <= write_referenced;
+    for (genvar member = 0; member < GROUP_ENTRIES; member++) begin : gen_entry
+      localparam int ENTRY = GROUP_ENTRIES * group + member;
+      localparam logic [2:0] ATTACH = 3'(ENTRY / PAGES);
+      localparam logic [4:0] PAGE = 5'(ENTRY % PAGES);
+
+      logic write_hit;
+      logic [NUM_PORTS-1:0] set_hit;
+      logic [NUM_PORTS-1:0] dirty_hit;
+      logic state_load;
+      logic in_memory_load;
+      logic dirty_load;
+      logic referenced_load;
+
+      assign write_hit = access_valid & access_write & (access_attach == ATTACH) & (access_page == PAGE);
+
+      for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_set
+        assign set_hit[port] = set_valid[port] & (set_attach[3*port +: 3] == ATTACH) & (set_page[5*port +: 5] == PAGE);
+        assign dirty_hit[port] = set_hit[port] & set_dirty[port];
+      end
+
+      assign state_load = write_hit & access_mask[FIELD_STATE];
+      assign in_memory_load = write_hit & access_mask[FIELD_IN_MEMORY];
+      assign dirty_load = (|dirty_hit) | (write_hit & access_mask[FIELD_DIRTY]);
+      assign referenced_load = (|set_hit) | (write_hit & access_mask[FIELD_REFERENCED]);
+      assign bits_load[member] = state_load | in_memory_load | dirty_load | referenced_load;
+      assign frame_load[member] = write_hit & access_mask[FIELD_FRAME];
+
+      // Apply the engine's write, then the ports' sets, so a set is never lost
+      always_ff @(posedge bits_clk) begin
+        if (table_clear) begin
+          state[ENTRY] <= PAGE_ABSENT;
+          dirty[ENTRY] <= 1'b0;
+          in_memory[ENTRY] <= 1'b0;
+          referenced[ENTRY] <= 1'b0;
+        end else begin
+          if (state_load) begin
+            state[ENTRY] <= write_state;
+          end
+          if (in_memory_load) begin
+            in_memory[ENTRY] <= write_in_memory;
+          end
+          if (dirty_load) begin
+            dirty[ENTRY] <= (|dirty_hit) | write_dirty;
+          end
+          if (referenced_load) begin
+            referenced[ENTRY] <= (|set_hit) | write_referenced;
+          end
         end
       end
-    end
 
-    // Keep the frame number, meaningful only while the page holds a frame
-    always_ff @(posedge clk) begin
-      if (write_hit && access_mask[FIELD_FRAME]) begin
-        frame[entry] <= write_frame;
+      // Keep the frame number, meaningful only while the page holds a frame
+      always_ff @(posedge frame_clk) begin
+        if (frame_load[member]) begin
+          frame[ENTRY] <= write_frame;
+        end
       end
-    end
 
-    assign all_state[2*entry +: 2] = state[entry];
+      assign all_state[2*ENTRY +: 2] = state[ENTRY];
+    end
   end
 
   assign all_dirty = dirty;
