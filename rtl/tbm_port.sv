@@ -77,11 +77,12 @@ module tbm_port #(
 
   // Hold the skid entries; the entry at the read pointer is the translate stage
   logic [1:0] entry_write;
-  logic [2:0] entry_attach [2];
-  logic [1:0] entry_sample [2];
-  logic [7:0] entry_quad [2];
-  logic [4:0] entry_attach_select [2];
-  logic [31:0] entry_page_select [2];
+  logic [1:0][2:0] entry_attach;
+  logic [1:0][1:0] entry_sample;
+  logic [1:0][7:0] entry_quad;
+  logic [1:0][4:0] entry_attach_select;
+  logic [1:0][31:0] entry_page_select;
+  logic [1:0] entry_load;
   logic [1:0] occupancy;
   logic write_pointer;
   logic read_pointer;
@@ -227,14 +228,41 @@ module tbm_port #(
   end
 
   // Fill an entry, decoding its page and attachment for the lookup
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry_write[write_pointer] <= req_write;
-      entry_attach[write_pointer] <= req_attach;
-      entry_sample[write_pointer] <= req_sample;
-      entry_quad[write_pointer] <= req_quad;
-      entry_attach_select[write_pointer] <= 5'(6'd1 << req_attach);
-      entry_page_select[write_pointer] <= 32'd1 << {req_sample, req_quad[7:5]};
+  // Each entry has two gates, one for the page select and one for the other fields.
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
+    logic select_clk;
+    logic fields_clk;
+
+    assign entry_load[entry] = accept & (write_pointer == 1'(entry));
+
+    tbm_clock_gate u_select_gate (
+      .clk(clk),
+      .enable(entry_load[entry] | ~cfg_cg_enable),
+      .test_enable(scan_en),
+      .gated_clk(select_clk)
+    );
+
+    tbm_clock_gate u_fields_gate (
+      .clk(clk),
+      .enable(entry_load[entry] | ~cfg_cg_enable),
+      .test_enable(scan_en),
+      .gated_clk(fields_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      if (entry_load[entry]) begin
+        entry_page_select[entry] <= 32'd1 << {req_sample, req_quad[7:5]};
+      end
+    end
+
+    always_ff @(posedge fields_clk) begin
+      if (entry_load[entry]) begin
+        entry_write[entry] <= req_write;
+        entry_attach[entry] <= req_attach;
+        entry_sample[entry] <= req_sample;
+        entry_quad[entry] <= req_quad;
+        entry_attach_select[entry] <= 5'(6'd1 << req_attach);
+      end
     end
   end
 
