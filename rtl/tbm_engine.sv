@@ -211,6 +211,8 @@ module tbm_engine #(
   ) u_pages (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .cfg_cg_enable(cfg_cg_enable),
     .slot_valid(slot_valid),
     .slot_log2_samples(slot_log2_samples),
     .slot_priority(slot_priority),

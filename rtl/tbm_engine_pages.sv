@@ -6,6 +6,8 @@ module tbm_engine_pages #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic cfg_cg_enable,
 
   // Attachment slots
   input  logic [4:0] slot_valid,
@@ -98,6 +100,7 @@ module tbm_engine_pages #(
   localparam int ENTRIES = NUM_ATTACH * PAGES;
   localparam int NUM_FRAMES = 8 * NUM_BANKS;
   localparam int QUEUE = NUM_PORTS;
+  localparam int FILL_GROUP = 16;
 
   localparam logic [1:0] KIND_ZERO = 2'd0;
   localparam logic [1:0] KIND_REFILL = 2'd1;
@@ -131,6 +134,7 @@ module tbm_engine_pages #(
   localparam logic [4:0] MASK_REFERENCED = 5'(1) << FIELD_REFERENCED;
 
   logic [2:0] pass;
+  logic pass_reset;
   action_t action;
 
   // Whole-table views, padded to 256 entries so that every entry number reads in range
@@ -535,7 +539,7 @@ module tbm_engine_pages #(
 
   // Search stage 1: first eligible page of every attachment from its pointer
   always_ff @(posedge clk) begin
-    if (!rst_n || pass == PASS_CLEAR) begin
+    if (pass_reset) begin
       search_valid <= 1'b0;
       search_found <= '0;
       for (int attach = 0; attach < NUM_ATTACH; attach++) begin
@@ -553,68 +557,138 @@ module tbm_engine_pages #(
   end
 
   // Search stage 2: the lowest-priority attachment, the higher number on a tie
-  always_ff @(posedge clk) begin
-    if (!rst_n || pass == PASS_CLEAR) begin
-      candidate_valid <= 1'b0;
-      candidate <= '0;
-    end else if (search_valid) begin
-      logic chosen;
-      logic [2:0] best_attach;
-      logic [2:0] best_priority;
-      chosen = 1'b0;
-      best_attach = '0;
-      best_priority = '0;
-      for (int attach = 0; attach < NUM_ATTACH; attach++) begin
-        if (search_found[attach] && (!chosen || slot_priority[3*attach +: 3] >= best_priority)) begin
-          chosen = 1'b1;
-          best_attach = 3'(attach);
-          best_priority = slot_priority[3*attach +: 3];
-        end
+  logic search_chosen;
+  logic [2:0] search_attach;
+  logic candidate_load;
+  logic candidate_clk;
+
+  always_comb begin
+    logic [2:0] best_priority;
+    search_chosen = 1'b0;
+    search_attach = '0;
+    best_priority = '0;
+    for (int attach = 0; attach < NUM_ATTACH; attach++) begin
+      if (search_found[attach] && (!search_chosen || slot_priority[3*attach +: 3] >= best_priority)) begin
+        search_chosen = 1'b1;
+        search_attach = 3'(attach);
+        best_priority = slot_priority[3*attach +: 3];
       end
-      candidate_valid <= chosen & (pass == PASS_RUN);
-      candidate <= {best_attach, search_page[best_attach]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_reset) begin
+      candidate_valid <= 1'b0;
+    end else if (search_valid) begin
+      candidate_valid <= search_chosen & (pass == PASS_RUN);
     end else if (action == ACTION_CONFIRM || pass != PASS_RUN) begin
       candidate_valid <= 1'b0;
     end
   end
 
+  assign candidate_load = pass_reset | search_valid;
+
+  tbm_clock_gate u_candidate_gate (
+    .clk(clk),
+    .enable(candidate_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    if (pass_reset) begin
+      candidate <= '0;
+    end else if (search_valid) begin
+      candidate <= {search_attach, search_page[search_attach]};
+    end
+  end
+
   // Confirm the candidate on its state alone, then wait for the request registers
+  logic confirm_hit;
+  logic second_chance;
+  logic victim_take;
+  logic pointer_load;
+  logic pointer_clk;
+  logic victim_load;
+  logic victim_clk;
+
+  assign confirm_hit = (action == ACTION_CONFIRM) & resident[candidate];
+  assign second_chance = referenced_map[candidate] & (chances != 5'd31);
+  assign victim_take = confirm_hit & ~second_chance;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || pass == PASS_CLEAR) begin
+    if (pass_reset) begin
       victim_valid <= 1'b0;
-      victim <= '0;
-      victim_frame <= '0;
+    end else if (victim_take) begin
+      victim_valid <= 1'b1;
+    end else if (action == ACTION_DECIDE) begin
+      victim_valid <= 1'b0;
+    end
+  end
+
+  // Gate the round-robin pointers with the chance count, and the victim with its frame
+  assign pointer_load = pass_reset | confirm_hit;
+  assign victim_load = pass_reset | victim_take;
+
+  tbm_clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(pointer_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clk)
+  );
+
+  tbm_clock_gate u_victim_gate (
+    .clk(clk),
+    .enable(victim_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(victim_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (pass_reset) begin
       chances <= '0;
       for (int attach = 0; attach < NUM_ATTACH; attach++) begin
         pointer[attach] <= '0;
       end
-    end else begin
-      if (action == ACTION_CONFIRM && resident[candidate]) begin
-        pointer[candidate[7:5]] <= candidate[4:0] + 5'd1;
-        if (referenced_map[candidate] && chances != 5'd31) begin
-          chances <= chances + 5'd1;
-        end else begin
-          chances <= '0;
-          victim_valid <= 1'b1;
-          victim <= candidate;
-          victim_frame <= pt_read_frame;
-        end
-      end
-      if (action == ACTION_DECIDE) begin
-        victim_valid <= 1'b0;
-      end
+    end else if (confirm_hit) begin
+      pointer[candidate[7:5]] <= candidate[4:0] + 5'd1;
+      chances <= second_chance ? chances + 5'd1 : '0;
+    end
+  end
+
+  always_ff @(posedge victim_clk) begin
+    if (pass_reset) begin
+      victim <= '0;
+      victim_frame <= '0;
+    end else if (victim_take) begin
+      victim <= candidate;
+      victim_frame <= pt_read_frame;
     end
   end
 
   // Keep the frame of every eviction in its spill slot.
   // A drop or a write response frees the frame kept here rather than one read from the page table,
   // which takes the table read out of the response and decision paths.
-  always_ff @(posedge clk) begin
+  logic evict_store;
+  logic evict_load;
+  logic evict_clk;
+
+  assign evict_store = (action == ACTION_DECIDE) & ~victim_clean;
+  assign evict_load = ~rst_n | evict_store;
+
+  tbm_clock_gate u_evict_gate (
+    .clk(clk),
+    .enable(evict_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(evict_clk)
+  );
+
+  always_ff @(posedge evict_clk) begin
     if (!rst_n) begin
       for (int slot = 0; slot < 4; slot++) begin
         evict_frame[slot] <= '0;
       end
-    end else if (action == ACTION_DECIDE && !victim_clean) begin
+    end else if (evict_store) begin
       evict_frame[spill_request_slot] <= victim_frame;
     end
   end
@@ -625,7 +699,7 @@ module tbm_engine_pages #(
   assign pop = action == ACTION_FAULT;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || pass == PASS_CLEAR) begin
+    if (pass_reset) begin
       queue_count <= '0;
       fault_turn <= '0;
       for (int entry = 0; entry < QUEUE; entry++) begin
@@ -649,75 +723,154 @@ module tbm_engine_pages #(
   end
 
   // Track free frames, frames in eviction and fills
+  logic frame_release;
+  logic fault_take;
+  logic assign_fill;
+  logic [7:0] assign_entry;
+  logic zero_step;
+  logic cancel_step;
+
+  assign frame_release = (action == ACTION_SPILL_DONE) | ((action == ACTION_DECIDE) & victim_clean);
+  assign fault_take = (action == ACTION_FAULT) & absent[head_entry];
+  assign assign_fill = (action == ACTION_ASSIGN) & assign_has_frame;
+  assign assign_entry = {assign_attach, assign_page};
+  assign zero_step = action == ACTION_ZERO;
+  assign cancel_step = action == ACTION_CANCEL;
+
+  // Keep the owned frames for the checks below
   always_ff @(posedge clk) begin
-    if (!rst_n || pass == PASS_CLEAR) begin
-      free_map <= '0;
+    if (pass_reset) begin
       frame_owned <= '0;
+    end else if (frame_release) begin
+      frame_owned[release_frame] <= 1'b0;
+    end else if (assign_fill) begin
+      frame_owned[assign_frame] <= 1'b1;
+    end else if (fault_take) begin
+      frame_owned[free_first] <= 1'b1;
+    end
+  end
+
+  // Free map, 32 frames behind each gate
+  logic [NUM_FRAMES-1:0] free_load;
+
+  for (genvar frame = 0; frame < NUM_FRAMES; frame++) begin : gen_free
+    assign free_load[frame] = (frame_release & (release_frame == FRAME_BITS'(frame)))
+                            | (fault_take & (free_first == FRAME_BITS'(frame)));
+  end
+
+  for (genvar group = 0; group < NUM_FRAMES / 32; group++) begin : gen_free_group
+    logic free_clk;
+
+    tbm_clock_gate u_free_gate (
+      .clk(clk),
+      .enable(pass_reset | (|free_load[32*group +: 32]) | ~cfg_cg_enable),
+      .test_enable(scan_en),
+      .gated_clk(free_clk)
+    );
+
+    always_ff @(posedge free_clk) begin
+      for (int frame = 32 * group; frame < 32 * (group + 1); frame++) begin
+        if (pass_reset) begin
+          free_map[frame] <= 1'b0;
+        end else if (free_load[frame]) begin
+          free_map[frame] <= frame_release;
+        end
+      end
+    end
+  end
+
+  // Count free frames and frames in eviction
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = pass_reset | frame_release | victim_take | fault_take;
+
+  tbm_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (pass_reset) begin
       free_count <= '0;
       evicting <= '0;
-      fill_pending <= '0;
-      fill_urgent <= '0;
-    end else begin
-      case (action)
-        ACTION_SPILL_DONE: begin
-          free_map[release_frame] <= 1'b1;
-          frame_owned[release_frame] <= 1'b0;
-          free_count <= free_count + 1'b1;
-          evicting <= evicting - 1'b1;
-        end
-        ACTION_ASSIGN: begin
-          if (assign_has_frame) begin
-            frame_owned[assign_frame] <= 1'b1;
-            fill_pending[{assign_attach, assign_page}] <= 1'b1;
+    end else if (frame_release) begin
+      free_count <= free_count + 1'b1;
+      evicting <= evicting - 1'b1;
+    end else if (victim_take) begin
+      evicting <= evicting + 1'b1;
+    end else if (fault_take) begin
+      free_count <= free_count - 1'b1;
+    end
+  end
+
+  // Set and clear the fill flags, 16 entries behind each gate
+  // An urgent flag loads only together with its pending flag, so the pending loads open the gate.
+  logic [ENTRIES-1:0] fault_fill;
+  logic [ENTRIES-1:0] fill_set;
+  logic [ENTRIES-1:0] fill_clear;
+  logic [ENTRIES-1:0] pending_load;
+  logic [ENTRIES-1:0] urgent_load;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_fill
+    localparam logic [7:0] ENTRY = 8'(entry);
+
+    assign fault_fill[entry] = fault_take & (head_entry == ENTRY);
+    assign fill_set[entry] = (assign_fill & (assign_entry == ENTRY)) | fault_fill[entry];
+    assign fill_clear[entry] = (zero_step & (zero_next == ENTRY)) | (cancel_step & (cancel_next == ENTRY))
+                             | (refill_issue & (refill_next == ENTRY));
+    assign pending_load[entry] = fill_set[entry] | fill_clear[entry];
+    assign urgent_load[entry] = fault_fill[entry] | fill_clear[entry];
+  end
+
+  for (genvar group = 0; group < ENTRIES / FILL_GROUP; group++) begin : gen_fill_group
+    logic fill_clk;
+
+    tbm_clock_gate u_fill_gate (
+      .clk(clk),
+      .enable(pass_reset | (|pending_load[FILL_GROUP*group +: FILL_GROUP]) | ~cfg_cg_enable),
+      .test_enable(scan_en),
+      .gated_clk(fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      for (int entry = FILL_GROUP * group; entry < FILL_GROUP * (group + 1); entry++) begin
+        if (pass_reset) begin
+          fill_pending[entry] <= 1'b0;
+          fill_urgent[entry] <= 1'b0;
+        end else begin
+          if (pending_load[entry]) begin
+            fill_pending[entry] <= ~fill_clear[entry];
+          end
+          if (urgent_load[entry]) begin
+            fill_urgent[entry] <= ~fill_clear[entry];
           end
         end
-        ACTION_DECIDE: begin
-          if (victim_clean) begin
-            free_map[release_frame] <= 1'b1;
-            frame_owned[release_frame] <= 1'b0;
-            free_count <= free_count + 1'b1;
-            evicting <= evicting - 1'b1;
-          end
-        end
-        ACTION_CONFIRM: begin
-          if (resident[candidate] && !(referenced_map[candidate] && chances != 5'd31)) begin
-            evicting <= evicting + 1'b1;
-          end
-        end
-        ACTION_FAULT: begin
-          if (absent[head_entry]) begin
-            free_map[free_first] <= 1'b0;
-            frame_owned[free_first] <= 1'b1;
-            free_count <= free_count - 1'b1;
-            fill_pending[head_entry] <= 1'b1;
-            fill_urgent[head_entry] <= 1'b1;
-          end
-        end
-        ACTION_ZERO: begin
-          fill_pending[zero_next] <= 1'b0;
-          fill_urgent[zero_next] <= 1'b0;
-        end
-        ACTION_CANCEL: begin
-          fill_pending[cancel_next] <= 1'b0;
-          fill_urgent[cancel_next] <= 1'b0;
-        end
-        default: begin
-        end
-      endcase
-      if (refill_issue) begin
-        fill_pending[refill_next] <= 1'b0;
-        fill_urgent[refill_next] <= 1'b0;
       end
     end
   end
 
   // Take waited-for fills in turn, so that no port starves behind lower page numbers
-  always_ff @(posedge clk) begin
+  logic turn_load;
+  logic turn_clk;
+
+  assign turn_load = ~rst_n | zero_step | refill_issue;
+
+  tbm_clock_gate u_turn_gate (
+    .clk(clk),
+    .enable(turn_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(turn_clk)
+  );
+
+  always_ff @(posedge turn_clk) begin
     if (!rst_n) begin
       zero_turn <= '0;
       refill_turn <= '0;
     end else begin
-      if (action == ACTION_ZERO) begin
+      if (zero_step) begin
         zero_turn <= zero_next + 8'd1;
       end
       if (refill_issue) begin
@@ -759,12 +912,33 @@ module tbm_engine_pages #(
   end
 
   // Remember the fill job in the mover until its page turns resident
+  logic job_load;
+  logic job_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resident_pending <= 1'b0;
+    end else if (mover_fill_done) begin
+      resident_pending <= 1'b1;
+    end else if (action == ACTION_RESIDENT) begin
+      resident_pending <= 1'b0;
+    end
+  end
+
+  assign job_load = ~rst_n | mover_start | mover_fill_done;
+
+  tbm_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(job_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (!rst_n) begin
       job_refill <= 1'b0;
       job_slot <= '0;
       job_entry <= '0;
-      resident_pending <= 1'b0;
       resident_refill <= 1'b0;
       resident_slot <= '0;
       resident_entry <= '0;
@@ -775,21 +949,44 @@ module tbm_engine_pages #(
         job_entry <= {pt_attach, pt_page};
       end
       if (mover_fill_done) begin
-        resident_pending <= 1'b1;
         resident_refill <= job_refill;
         resident_slot <= job_slot;
         resident_entry <= job_entry;
-      end else if (action == ACTION_RESIDENT) begin
-        resident_pending <= 1'b0;
       end
     end
   end
 
   // Step through the pass end
+  logic drained;
+  logic store_restart;
+  logic store_step;
+  logic store_load;
+  logic store_clk;
+
+  assign drained = ~refill_busy & mover_idle & ~resident_pending & ~any_moving
+                 & ~search_valid & ~candidate_valid & ~victim_valid;
+  assign store_restart = (pass == PASS_DRAIN) & drained;
+  assign store_step = (pass == PASS_STORE) & (action == ACTION_STORE);
+  assign store_load = ~rst_n | store_restart | store_step;
+
+  tbm_clock_gate u_store_gate (
+    .clk(clk),
+    .enable(store_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    if (!rst_n || store_restart) begin
+      store_entry <= '0;
+    end else if (store_step) begin
+      store_entry <= store_entry + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass <= PASS_RUN;
-      store_entry <= '0;
       end_done <= 1'b0;
     end else begin
       end_done <= 1'b0;
@@ -805,16 +1002,11 @@ module tbm_engine_pages #(
           end
         end
         PASS_DRAIN: begin
-          if (!refill_busy && mover_idle && !resident_pending && !any_moving
-              && !search_valid && !candidate_valid && !victim_valid) begin
+          if (drained) begin
             pass <= PASS_STORE;
-            store_entry <= '0;
           end
         end
         PASS_STORE: begin
-          if (action == ACTION_STORE) begin
-            store_entry <= store_entry + 8'd1;
-          end
           if (store_done) begin
             pass <= PASS_STORE_WAIT;
           end
@@ -833,6 +1025,7 @@ module tbm_engine_pages #(
   end
 
   assign pt_clear_all = pass == PASS_CLEAR;
+  assign pass_reset = ~rst_n | (pass == PASS_CLEAR);
 
   // Frames return only through a drop or a write response
   assert property (@(posedge clk) disable iff (!rst_n) (free_map & frame_owned) == '0);
