@@ -142,15 +142,41 @@ module tbm_engine_mover #(
   // Go straight on to the next beat when its data is at hand
   assign continue_issue = (kind != KIND_REFILL) | prefetch_valid | prefetch_arriving;
 
-  // Step through the beats
-  always_ff @(posedge clk) begin
+  // Take a job
+  logic job_start;
+  logic job_load;
+  logic job_clk;
+
+  assign job_start = (state == MOVE_IDLE) & start;
+  assign job_load = ~rst_n | job_start;
+
+  tbm_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(job_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (!rst_n) begin
-      state <= MOVE_IDLE;
       kind <= KIND_ZERO;
       job_attach <= '0;
       job_page <= '0;
       job_frame <= '0;
       job_slot <= '0;
+    end else if (job_start) begin
+      kind <= start_kind;
+      job_attach <= start_attach;
+      job_page <= start_page;
+      job_frame <= MAX_FRAME_BITS'(start_frame);
+      job_slot <= start_slot;
+    end
+  end
+
+  // Step through the beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= MOVE_IDLE;
       beat <= '0;
       pending_low <= 1'b0;
       pending_high <= 1'b0;
@@ -165,11 +191,6 @@ module tbm_engine_mover #(
         MOVE_IDLE: begin
           if (start) begin
             state <= MOVE_PREPARE;
-            kind <= start_kind;
-            job_attach <= start_attach;
-            job_page <= start_page;
-            job_frame <= MAX_FRAME_BITS'(start_frame);
-            job_slot <= start_slot;
             beat <= '0;
           end
         end
