@@ -80,9 +80,10 @@ module tbm_axi_write (
   logic [2:0] slot_state [SLOTS];
   logic [SLOTS-1:0] slot_zero;
   logic [SLOTS-1:0] slot_evict;
-  logic [2:0] slot_attach [SLOTS];
-  logic [4:0] slot_page [SLOTS];
-  logic [30:0] slot_address [SLOTS];
+  logic [SLOTS-1:0][2:0] slot_attach;
+  logic [SLOTS-1:0][4:0] slot_page;
+  logic [SLOTS-1:0][30:0] slot_address;
+  logic [SLOTS-1:0] slot_take;
 
   logic [2:0] limit;
   logic [2:0] active_count;
@@ -159,29 +160,62 @@ module tbm_axi_write (
   assign request_slot = free_slot;
 
   // Present the write address
+  logic aw_start;
+  logic aw_load;
+  logic aw_address_clk;
+  logic aw_fields_clk;
+
   assign aw_taken = aw_valid & m_axi_awready;
+  assign aw_start = ~aw_valid & queued_found;
+  assign aw_load = ~rst_n | aw_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_valid <= 1'b0;
-      aw_id <= '0;
-      aw_page_address <= '0;
-      aw_cache <= '0;
-      aw_prot <= '0;
-      aw_qos <= '0;
       spill_event <= 1'b0;
     end else begin
       spill_event <= aw_taken;
-      if (!aw_valid && queued_found) begin
+      if (aw_start) begin
         aw_valid <= 1'b1;
-        aw_id <= queued_slot;
-        aw_page_address <= slot_address[queued_slot];
-        aw_cache <= cfg_axi_cache;
-        aw_prot <= cfg_axi_prot;
-        aw_qos <= cfg_axi_qos;
       end else if (aw_taken) begin
         aw_valid <= 1'b0;
       end
+    end
+  end
+
+  tbm_clock_gate u_aw_address_gate (
+    .clk(clk),
+    .enable(aw_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(aw_address_clk)
+  );
+
+  tbm_clock_gate u_aw_fields_gate (
+    .clk(clk),
+    .enable(aw_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(aw_fields_clk)
+  );
+
+  always_ff @(posedge aw_address_clk) begin
+    if (!rst_n) begin
+      aw_page_address <= '0;
+    end else if (aw_start) begin
+      aw_page_address <= slot_address[queued_slot];
+    end
+  end
+
+  always_ff @(posedge aw_fields_clk) begin
+    if (!rst_n) begin
+      aw_id <= '0;
+      aw_cache <= '0;
+      aw_prot <= '0;
+      aw_qos <= '0;
+    end else if (aw_start) begin
+      aw_id <= queued_slot;
+      aw_cache <= cfg_axi_cache;
+      aw_prot <= cfg_axi_prot;
+      aw_qos <= cfg_axi_qos;
     end
   end
 
@@ -331,26 +365,22 @@ module tbm_axi_write (
   assign b_expected = b_valid & (slot_state[b_id] == SLOT_RESPONSE);
 
   // Track the slots
+  // The state follows the AXI handshakes and stays on the free clock; the burst's fields are gated.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+    logic tag_clk;
+    logic address_clk;
+
+    assign slot_take[slot] = request_valid & request_ready & (free_slot == 2'(slot));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_state[slot] <= SLOT_IDLE;
-        slot_zero[slot] <= 1'b0;
-        slot_evict[slot] <= 1'b0;
-        slot_attach[slot] <= '0;
-        slot_page[slot] <= '0;
-        slot_address[slot] <= '0;
       end else begin
-        if (request_valid && request_ready && free_slot == 2'(slot)) begin
+        if (slot_take[slot]) begin
           slot_state[slot] <= request_zero ? SLOT_QUEUED : SLOT_COPY;
-          slot_zero[slot] <= request_zero;
-          slot_evict[slot] <= request_evict;
-          slot_attach[slot] <= request_attach;
-          slot_page[slot] <= request_page;
-          slot_address[slot] <= request_address;
         end else if (copy_done && copy_slot == 2'(slot)) begin
           slot_state[slot] <= SLOT_QUEUED;
-        end else if (!aw_valid && queued_found && queued_slot == 2'(slot)) begin
+        end else if (aw_start && queued_slot == 2'(slot)) begin
           slot_state[slot] <= SLOT_DATA;
         end else if (last_taken && head_slot == 2'(slot)) begin
           slot_state[slot] <= SLOT_RESPONSE;
@@ -359,6 +389,42 @@ module tbm_axi_write (
         end else if (done_ack && done_slot == 2'(slot)) begin
           slot_state[slot] <= SLOT_IDLE;
         end
+      end
+    end
+
+    tbm_clock_gate u_tag_gate (
+      .clk(clk),
+      .enable(~rst_n | slot_take[slot] | ~cfg_cg_enable),
+      .test_enable(scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    tbm_clock_gate u_address_gate (
+      .clk(clk),
+      .enable(~rst_n | slot_take[slot] | ~cfg_cg_enable),
+      .test_enable(scan_en),
+      .gated_clk(address_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      if (!rst_n) begin
+        slot_zero[slot] <= 1'b0;
+        slot_evict[slot] <= 1'b0;
+        slot_attach[slot] <= '0;
+        slot_page[slot] <= '0;
+      end else if (slot_take[slot]) begin
+        slot_zero[slot] <= request_zero;
+        slot_evict[slot] <= request_evict;
+        slot_attach[slot] <= request_attach;
+        slot_page[slot] <= request_page;
+      end
+    end
+
+    always_ff @(posedge address_clk) begin
+      if (!rst_n) begin
+        slot_address[slot] <= '0;
+      end else if (slot_take[slot]) begin
+        slot_address[slot] <= request_address;
       end
     end
   end
