@@ -65,10 +65,13 @@ module tbm_axi_read (
   localparam logic [1:0] SLOT_FULL = 2'd3;
 
   logic [1:0] slot_state [SLOTS];
-  logic [2:0] slot_attach [SLOTS];
-  logic [4:0] slot_page [SLOTS];
-  logic [3:0] slot_beat [SLOTS];
-  logic [3:0] stray_beats [SLOTS];
+  logic [SLOTS-1:0][2:0] slot_attach;
+  logic [SLOTS-1:0][4:0] slot_page;
+  logic [SLOTS-1:0][3:0] slot_beat;
+  logic [SLOTS-1:0][3:0] stray_beats;
+  logic [SLOTS-1:0] slot_take;
+  logic [SLOTS-1:0] beat_count;
+  logic [SLOTS-1:0] stray_count;
 
   logic [2:0] limit;
   logic [2:0] active_count;
@@ -126,31 +129,64 @@ module tbm_axi_read (
   assign request_ready = free_found & ~ar_valid & (active_count < limit);
 
   // Present the read address
+  logic request_take;
+  logic ar_load;
+  logic ar_address_clk;
+  logic ar_fields_clk;
+
   assign ar_taken = ar_valid & m_axi_arready;
+  assign request_take = request_valid & request_ready;
+  assign ar_load = ~rst_n | request_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_valid <= 1'b0;
-      ar_id <= '0;
+      refill_event <= 1'b0;
+    end else begin
+      refill_event <= ar_taken;
+      if (request_take) begin
+        ar_valid <= 1'b1;
+      end else if (ar_taken) begin
+        ar_valid <= 1'b0;
+      end
+    end
+  end
+
+  tbm_clock_gate u_ar_address_gate (
+    .clk(clk),
+    .enable(ar_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(ar_address_clk)
+  );
+
+  tbm_clock_gate u_ar_fields_gate (
+    .clk(clk),
+    .enable(ar_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(ar_fields_clk)
+  );
+
+  always_ff @(posedge ar_address_clk) begin
+    if (!rst_n) begin
       ar_page_address <= '0;
+    end else if (request_take) begin
+      ar_page_address <= request_address;
+    end
+  end
+
+  always_ff @(posedge ar_fields_clk) begin
+    if (!rst_n) begin
+      ar_id <= '0;
       ar_cache <= '0;
       ar_prot <= '0;
       ar_qos <= '0;
       next_slot <= '0;
-      refill_event <= 1'b0;
-    end else begin
-      refill_event <= ar_taken;
-      if (request_valid && request_ready) begin
-        ar_valid <= 1'b1;
-        ar_id <= free_slot;
-        ar_page_address <= request_address;
-        ar_cache <= cfg_axi_cache;
-        ar_prot <= cfg_axi_prot;
-        ar_qos <= cfg_axi_qos;
-        next_slot <= free_slot + 2'd1;
-      end else if (ar_taken) begin
-        ar_valid <= 1'b0;
-      end
+    end else if (request_take) begin
+      ar_id <= free_slot;
+      ar_cache <= cfg_axi_cache;
+      ar_prot <= cfg_axi_prot;
+      ar_qos <= cfg_axi_qos;
+      next_slot <= free_slot + 2'd1;
     end
   end
 
@@ -199,38 +235,75 @@ module tbm_axi_read (
   assign buffer_data = beat_data;
 
   // Track the slots
+  // The state follows the AXI handshakes and stays on the free clock. The burst's attachment and
+  // page of all four slots share one gate, and so do the beat counters.
+  logic tag_clk;
+  logic counter_clk;
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+    assign slot_take[slot] = request_take & (free_slot == 2'(slot));
+    assign beat_count[slot] = beat_expected & (beat_id == 2'(slot));
+    assign stray_count[slot] = beat_valid & ~beat_expected & (beat_id == 2'(slot));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_state[slot] <= SLOT_IDLE;
-        slot_attach[slot] <= '0;
-        slot_page[slot] <= '0;
-        slot_beat[slot] <= '0;
-        stray_beats[slot] <= '0;
       end else begin
-        if (request_valid && request_ready && free_slot == 2'(slot)) begin
+        if (slot_take[slot]) begin
           slot_state[slot] <= SLOT_ADDRESS;
-          slot_attach[slot] <= request_attach;
-          slot_page[slot] <= request_page;
-          slot_beat[slot] <= '0;
         end else if (ar_taken && ar_id == 2'(slot)) begin
           slot_state[slot] <= SLOT_DATA;
-        end else if (beat_expected && beat_id == 2'(slot)) begin
-          slot_beat[slot] <= slot_beat[slot] + 4'd1;
+        end else if (beat_count[slot]) begin
           if (slot_beat[slot] == 4'd15) begin
             slot_state[slot] <= SLOT_FULL;
           end
         end else if (release_valid && release_slot == 2'(slot)) begin
           slot_state[slot] <= SLOT_IDLE;
         end
+      end
+    end
 
-        // Count the beats of a stray burst, which also has 16
-        if (beat_valid && !beat_expected && beat_id == 2'(slot)) begin
+    always_ff @(posedge tag_clk) begin
+      if (!rst_n) begin
+        slot_attach[slot] <= '0;
+        slot_page[slot] <= '0;
+      end else if (slot_take[slot]) begin
+        slot_attach[slot] <= request_attach;
+        slot_page[slot] <= request_page;
+      end
+    end
+
+    // Count the beats of a stray burst, which also has 16
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n) begin
+        slot_beat[slot] <= '0;
+        stray_beats[slot] <= '0;
+      end else begin
+        if (slot_take[slot]) begin
+          slot_beat[slot] <= '0;
+        end else if (beat_count[slot]) begin
+          slot_beat[slot] <= slot_beat[slot] + 4'd1;
+        end
+        if (stray_count[slot]) begin
           stray_beats[slot] <= stray_beats[slot] + 4'd1;
         end
       end
     end
   end
+
+  tbm_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(~rst_n | (|slot_take) | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(tag_clk)
+  );
+
+  tbm_clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(~rst_n | (|slot_take) | (|beat_count) | (|stray_count) | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(counter_clk)
+  );
 
   // Offer the complete bursts round robin
   // A fixed order let slots 0 and 1 refill again and again while slots 2 and 3 stayed full for
