@@ -513,6 +513,8 @@ module tbm #(
   ) u_allocator (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
+    .cfg_cg_enable(cfg_cg_enable),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_data(desc_data),

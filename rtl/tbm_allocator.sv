@@ -6,6 +6,8 @@ module tbm_allocator #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic cfg_cg_enable,
 
   // Descriptor port
   input  logic desc_valid,
@@ -194,7 +196,25 @@ module tbm_allocator #(
   end
 
   // Walk the pages of each attachment
-  always_ff @(posedge clk) begin
+  logic pick_step;
+  logic issue_step;
+  logic pass_done;
+  logic walk_load;
+  logic walk_clk;
+
+  assign pick_step = state == STATE_PICK;
+  assign issue_step = (state == STATE_ISSUE) & assign_ready;
+  assign pass_done = (state == STATE_END) & end_done;
+  assign walk_load = ~rst_n | pick_step | issue_step | pass_done;
+
+  tbm_clock_gate u_walk_gate (
+    .clk(clk),
+    .enable(walk_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (!rst_n) begin
       served <= '0;
       current_attach <= 3'd0;
@@ -202,21 +222,21 @@ module tbm_allocator #(
       current_last_page <= 5'd0;
       frame_count <= '0;
     end else begin
-      if (state == STATE_PICK) begin
+      if (pick_step) begin
         served[pick_attach] <= 1'b1;
         current_attach <= pick_attach;
         current_page <= 5'd0;
         current_last_page <= 5'((8 << slot_log2_samples[2*pick_attach +: 2]) - 1);
       end
 
-      if (state == STATE_ISSUE && assign_ready) begin
+      if (issue_step) begin
         current_page <= current_page + 5'd1;
         if (assign_has_frame) begin
           frame_count <= frame_count + 1'b1;
         end
       end
 
-      if (state == STATE_END && end_done) begin
+      if (pass_done) begin
         served <= '0;
         frame_count <= '0;
       end
@@ -224,34 +244,73 @@ module tbm_allocator #(
   end
 
   // Attachment slots
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-      slot_log2_samples <= '0;
-      slot_priority <= '0;
-      slot_load <= '0;
-      slot_store <= '0;
-      slot_base <= '0;
-    end else if (state == STATE_END && end_done) begin
-      slot_valid <= '0;
-      slot_log2_samples <= '0;
-      slot_priority <= '0;
-      slot_load <= '0;
-      slot_store <= '0;
-      slot_base <= '0;
-    end else if (slot_write) begin
-      // Write each slot's fields at constant offsets. A part-select at a
-      // variable offset here was read by the word-level synthesis front end
-      // as a write to slot 0 only.
-      for (int attach = 0; attach < NUM_ATTACH; attach++) begin
-        if (desc_attach == 3'(attach)) begin
-          slot_valid[attach] <= 1'b1;
-          slot_log2_samples[2*attach +: 2] <= desc_log2_samples;
-          slot_priority[3*attach +: 3] <= desc_priority;
-          slot_load[attach] <= desc_load;
-          slot_store[attach] <= desc_store;
-          slot_base[31*attach +: 31] <= desc_base;
-        end
+  // Each slot's base has a gate of its own, and the other fields of all slots share two.
+  logic slot_clear;
+  logic [NUM_ATTACH-1:0] slot_update;
+  logic flags_clk;
+  logic modes_clk;
+
+  assign slot_clear = ~rst_n | pass_done;
+
+  for (genvar attach = 0; attach < NUM_ATTACH; attach++) begin : gen_slot
+    logic base_clk;
+
+    assign slot_update[attach] = slot_clear | (slot_write & (desc_attach == 3'(attach)));
+
+    tbm_clock_gate u_base_gate (
+      .clk(clk),
+      .enable(slot_update[attach] | ~cfg_cg_enable),
+      .test_enable(scan_en),
+      .gated_clk(base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      if (slot_clear) begin
+        slot_base[31*attach +: 31] <= '0;
+      end else if (slot_update[attach]) begin
+        slot_base[31*attach +: 31] <= desc_base;
+      end
+    end
+  end
+
+  tbm_clock_gate u_flags_gate (
+    .clk(clk),
+    .enable((|slot_update) | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(flags_clk)
+  );
+
+  tbm_clock_gate u_modes_gate (
+    .clk(clk),
+    .enable((|slot_update) | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(modes_clk)
+  );
+
+  // Write each slot's fields at constant offsets. A part-select at a variable offset here was
+  // read by the word-level synthesis front end as a write to slot 0 only.
+  always_ff @(posedge flags_clk) begin
+    for (int attach = 0; attach < NUM_ATTACH; attach++) begin
+      if (slot_clear) begin
+        slot_valid[attach] <= 1'b0;
+        slot_log2_samples[2*attach +: 2] <= '0;
+        slot_priority[3*attach +: 3] <= '0;
+      end else if (slot_update[attach]) begin
+        slot_valid[attach] <= 1'b1;
+        slot_log2_samples[2*attach +: 2] <= desc_log2_samples;
+        slot_priority[3*attach +: 3] <= desc_priority;
+      end
+    end
+  end
+
+  always_ff @(posedge modes_clk) begin
+    for (int attach = 0; attach < NUM_ATTACH; attach++) begin
+      if (slot_clear) begin
+        slot_load[attach] <= 1'b0;
+        slot_store[attach] <= 1'b0;
+      end else if (slot_update[attach]) begin
+        slot_load[attach] <= desc_load;
+        slot_store[attach] <= desc_store;
       end
     end
   end
