@@ -692,6 +692,7 @@ module tbm #(
     .clk(clk),
     .rst_n(main_rst_n),
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .cfg_axi_cache(cfg_axi_cache),
     .cfg_axi_prot(cfg_axi_prot),
     .cfg_axi_qos(cfg_axi_qos),

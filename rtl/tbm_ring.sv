@@ -17,6 +17,7 @@ module tbm_ring (
   input  logic rst_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic scan_mode,
+  input  logic scan_en,
 
   // Configuration in force
   output logic [3:0] cfg_axi_cache,
@@ -175,14 +176,51 @@ module tbm_ring (
 
   // Load the configuration and take the snapshot
   // The update stage is held data here. It changes only at an update or a
-  // ring reset, and the load is qualified by the synchronized toggle.
-  always_ff @(posedge clk) begin
+  // ring reset, and the load is qualified by the synchronized toggle. The
+  // copy's own cg_enable bit opens these gates too, and the reset opens them
+  // to load the reset values.
+  logic copy_load;
+  logic [STATUS_BITS-1:0] snapshot_value;
+  logic copy_clk;
+
+  assign copy_load = ~rst_n | load;
+  assign snapshot_value = {stall_count, refill_count, spill_count, error_status};
+
+  tbm_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(copy_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (!rst_n) begin
       cfg_copy <= CFG_RESET[ERROR_CLEAR_BIT-1:0];
-      snapshot <= '0;
     end else if (load) begin
       cfg_copy <= update_stage[ERROR_CLEAR_BIT-1:0];
-      snapshot <= {stall_count, refill_count, spill_count, error_status};
+    end
+  end
+
+  // Three gates for the snapshot: the stall count, the burst counts, the error status
+  for (genvar part = 0; part < 3; part++) begin : gen_snapshot
+    localparam int LOW = (part == 0) ? 0 : ((part == 1) ? 18 : 50);
+    localparam int WIDTH = (part == 0) ? 18 : 32;
+
+    logic snapshot_clk;
+
+    tbm_clock_gate u_snapshot_gate (
+      .clk(clk),
+      .enable(copy_load | ~cfg_cg_enable),
+      .test_enable(scan_en),
+      .gated_clk(snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk) begin
+      if (!rst_n) begin
+        snapshot[LOW +: WIDTH] <= '0;
+      end else if (load) begin
+        snapshot[LOW +: WIDTH] <= snapshot_value[LOW +: WIDTH];
+      end
     end
   end
 
@@ -200,6 +238,8 @@ module tbm_ring (
   tbm_status u_status (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .cfg_cg_enable(cfg_cg_enable),
     .error_clear(error_clear),
     .desc_error_event(desc_error_event),
     .desc_error_code(desc_error_code),

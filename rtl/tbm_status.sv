@@ -3,6 +3,8 @@
 module tbm_status (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic cfg_cg_enable,
   input  logic error_clear,
 
   // Events
@@ -66,7 +68,23 @@ module tbm_status (
   end
 
   // Keep the first error of each kind
-  always_ff @(posedge clk) begin
+  logic desc_keep;
+  logic axi_keep;
+  logic first_load;
+  logic first_clk;
+
+  assign desc_keep = desc_error_event & (~desc_flag | error_clear);
+  assign axi_keep = axi_error_event & (~axi_flag | error_clear);
+  assign first_load = ~rst_n | error_clear | desc_keep | axi_keep;
+
+  tbm_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_load | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (!rst_n) begin
       desc_code <= 3'd0;
       axi_read <= 1'b0;
@@ -77,7 +95,7 @@ module tbm_status (
       if (error_clear) begin
         desc_code <= 3'd0;
       end
-      if (desc_error_event && (!desc_flag || error_clear)) begin
+      if (desc_keep) begin
         desc_code <= desc_error_code;
       end
 
@@ -87,7 +105,7 @@ module tbm_status (
         axi_attach <= 3'd0;
         axi_page <= 5'd0;
       end
-      if (axi_error_event && (!axi_flag || error_clear)) begin
+      if (axi_keep) begin
         axi_read <= axi_error_read;
         axi_resp <= axi_error_resp;
         axi_attach <= axi_error_attach;
@@ -98,22 +116,60 @@ module tbm_status (
 
   assign error_status = {stray_flag, axi_page, axi_attach, axi_resp, axi_read, axi_flag, illegal_flag, desc_code, desc_flag};
 
-  // Saturating counters
-  always_ff @(posedge clk) begin
+  // Saturating counters, one gate each
+  logic spill_step;
+  logic refill_step;
+  logic stall_step;
+  logic spill_clk;
+  logic refill_clk;
+  logic stall_clk;
+
+  assign spill_step = spill_event & ~(&spill_count);
+  assign refill_step = refill_event & ~(&refill_count);
+  assign stall_step = stall_event & ~(&stall_count);
+
+  tbm_clock_gate u_spill_gate (
+    .clk(clk),
+    .enable(~rst_n | spill_step | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(spill_clk)
+  );
+
+  tbm_clock_gate u_refill_gate (
+    .clk(clk),
+    .enable(~rst_n | refill_step | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(refill_clk)
+  );
+
+  tbm_clock_gate u_stall_gate (
+    .clk(clk),
+    .enable(~rst_n | stall_step | ~cfg_cg_enable),
+    .test_enable(scan_en),
+    .gated_clk(stall_clk)
+  );
+
+  always_ff @(posedge spill_clk) begin
     if (!rst_n) begin
       spill_count <= '0;
+    end else if (spill_step) begin
+      spill_count <= spill_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge refill_clk) begin
+    if (!rst_n) begin
       refill_count <= '0;
+    end else if (refill_step) begin
+      refill_count <= refill_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge stall_clk) begin
+    if (!rst_n) begin
       stall_count <= '0;
-    end else begin
-      if (spill_event && !(&spill_count)) begin
-        spill_count <= spill_count + 1'b1;
-      end
-      if (refill_event && !(&refill_count)) begin
-        refill_count <= refill_count + 1'b1;
-      end
-      if (stall_event && !(&stall_count)) begin
-        stall_count <= stall_count + 1'b1;
-      end
+    end else if (stall_step) begin
+      stall_count <= stall_count + 1'b1;
     end
   end
 
