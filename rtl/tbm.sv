@@ -401,6 +401,8 @@ module tbm #(
   ) u_page_table (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
+    .cfg_cg_enable(cfg_cg_enable),
     .lookup_attach_select(lookup_attach_select),
     .lookup_page_select(lookup_page_select),
     .lookup_state(lookup_state),
@@ -511,6 +513,8 @@ module tbm #(
   ) u_allocator (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
+    .cfg_cg_enable(cfg_cg_enable),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_data(desc_data),
@@ -688,6 +692,7 @@ module tbm #(
     .clk(clk),
     .rst_n(main_rst_n),
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .cfg_axi_cache(cfg_axi_cache),
     .cfg_axi_prot(cfg_axi_prot),
     .cfg_axi_qos(cfg_axi_qos),
