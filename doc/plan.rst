@@ -372,6 +372,96 @@ Limit                                    350 ps      80 ps
 
 The first floorplan planned a fishbone instead (a repeated double-width M6 spine at mid-height of the bank band with M7 ribs), because a trunk followed by a stock balanced tree was estimated at about 400 ps. The builder's tree with the settings above stays within both limits, so the fishbone was not built. It remains the fallback if a later layout misses 350 ps.
 
+Clock gating
+------------
+
+Registers that hold their value through an enable are clocked through clock gates wherever their enable allows it. Each gate is an instance of the wrapper ``tbm_clock_gate`` (an ``ICGx2`` cell) with ``enable = load | ~cfg_cg_enable`` and ``test_enable = scan_en``. Here ``load`` is the condition on which the gate's registers load, computed once in a named signal. Where several registers share a gate, it is the OR of their load conditions, and a reset or clear that loads them is part of it, so the reset reaches them through the gate. Every register behind a gate keeps its own load enable in its ``always_ff`` block, so a gate that is open changes no function. A gate is open while the ring's ``cg_enable`` field is 0 and in scan shift. You can therefore turn all gating off through the ring, and the chains shift through every gated register.
+
+The gates are written in the RTL rather than inferred by synthesis. An inferred gate replaces the register's enable multiplexer, so the register loads its data at every gated edge, and it ties the gate's test pin low. Such a gate could not be held open by ``cg_enable`` without changing the function, and in scan shift it would drop shift edges.
+
+A gate drives at least 8 and at most 32 register bits. Below four bits the gate costs more than it saves, because its area is about that of one register and its own clock pin draws power in every cycle. Above about 32 bits the gate could no longer take the place of a leaf buffer of the clock tree and drive its registers directly. A larger set of registers that shares one enable therefore gets several gates on the same enable, for example one for each skid entry of a port, and the page table gets two gates for each group of four pages of an attachment.
+
+============  ===========================================  =====  =====  =========================================================
+Unit          Registers                                    Bits   Gates  Enable
+============  ===========================================  =====  =====  =========================================================
+Port (4)      write-data slots                             1,536  12     slot free, port ready and ``req_valid``
+Port (4)      response data                                512    4      a return or an illegal read reaches the response register
+Bank (8)      read register                                1,024  8      the SRAM access of the cycle before has a destination
+Mover         beat data, prefetched entry                  512    2      beat data loaded, prefetched entry arriving
+Mover         holding registers of both halves             256    2      data on the engine's return chain
+AXI read      beat data                                    256    1      ``m_axi_rvalid``
+AXI write     W FIFO head and tail                         512    2      FIFO entry loaded
+Page table    ``frame``                                    960    40     engine write of the frame of one of the gate's four pages
+Page table    ``state``, ``dirty``, ``in_memory``,         800    40     table clear, engine write to one of the four pages, or a
+              ``referenced``                                             port's set of ``dirty`` or ``referenced`` on one of them
+Port (4)      skid entry page select                       256    8      request taken into the entry
+Port (4)      skid entry write, attachment, sample, quad,  152    8      request taken into the entry
+              attachment select
+Page control  ``fill_pending``, ``fill_urgent``            320    10     pass reset, or a fill queued, issued or cancelled for one
+                                                                         of the gate's 16 entries
+Page control  ``free_map``                                 64     2      pass reset, or one of the gate's 32 frames freed or taken
+Page control  ``free_count``, ``evicting``                 14     1      pass reset, frame freed or taken, victim chosen
+Page control  victim search pointers, ``chances``          30     1      pass reset, candidate confirmed as resident
+Page control  ``victim``, ``victim_frame``                 14     1      pass reset, victim chosen
+Page control  ``candidate``                                8      1      pass reset, search result
+Page control  ``evict_frame``                              24     1      reset, dirty victim sent to a spill slot
+Page control  ``zero_turn``, ``refill_turn``               16     1      reset, zero fill or refill issued
+Page control  fill job and resident page                   22     1      reset, mover started, fill done
+Page control  ``store_entry``                              8      1      reset, store walk started or stepped
+Mover         job kind, attachment, page, frame, slot      16     1      reset, job taken
+Allocator     ``slot_base``                                155    5      slot clear, or the slot's attach descriptor
+Allocator     other slot fields                            40     2      slot clear, or any slot written
+Allocator     page walk                                    25     1      reset, pick, assignment issued, pass end
+AXI write     ``slot_address``                             124    4      reset, or the slot takes a burst
+AXI write     slot zero, evict, attachment, page           40     4      reset, or the slot takes a burst
+AXI write     write address, ID, cache, prot, qos          44     2      reset, or an address presented
+AXI read      read address, ID, cache, prot, qos, next ID  46     2      reset, or a refill request taken
+AXI read      slot attachment and page                     32     1      reset, or a refill request taken
+AXI read      beat and stray-beat counters                 32     1      reset, refill request taken, beat registered
+Ring          configuration copy                           20     1      reset or load
+Ring          status snapshot                              82     3      reset or load
+Status        spill, refill and stall counters             64     3      reset or counting step
+Status        first-error fields                           14     1      reset, error clear or first error kept
+============  ===========================================  =====  =====  =========================================================
+
+The first seven rows are the wide data registers, gated since the first release. A gate's enable must settle before the gate's own clock pin, which leads its registers' clock by the gate's delay. On the placed design, with ideal clocks at the slow corner, the smallest slack at a gate's enable is +74.6 ps, at the allocator's slot-field gates, whose enable starts at ``desc_data``. The page table's gates follow at +79.5 ps and the fill-flag gates at +84.2 ps. These figures include the gate's setup but not yet its clock lead, which the cell's tables put at about 40 ps, so the clock-tree build gives the final margin. Enables that already end late, or that depend on an AXI4 input, stay on the free clock, and so do groups under four bits:
+
+============  ============================================  ====  =========================================================
+Unit          Registers with an enable                      Bits  Reason
+============  ============================================  ====  =========================================================
+Port (4)      request register (``request_word``,           104   its load enable is the grant-back path, the tightest path
+              ``request_page``, ``request_attach``,               of the block
+              ``request_write``, ``request_select``,
+              ``request_pending``)
+Several       port ``issue_slot``, arbiters'                80    they load on the bank grants
+              ``last_winner``, mover's bank, word and beat
+              registers
+Page control  fault queue (``queue_attach``,                34    it loads on a fault captured from the ports' translate
+              ``queue_page``, ``fault_turn``)                     stages, at the end of the translate path
+AXI write     slot states, beat counter, order list, FIFO   28    their loads depend on ``m_axi_awready`` or
+              flags, address valid                                ``m_axi_wready``
+AXI read      slot states, address valid                    9     their loads depend on ``m_axi_arready``
+Mover         ``written``                                   5     it is cleared in every idle cycle, so its gate would be
+                                                                  open nearly always
+Several       state registers, valid flags, pointers        36    under four bits a group
+Ring          ``ring_clk`` registers (shift and update      130   ``ring_clk`` runs at 10 ns and the ring is idle between
+              stages, toggle)                                     updates, so they draw almost no power
+============  ============================================  ====  =========================================================
+
+The other 459 ``clk`` registers, the arbiters' ``engine_wait`` among them, load in every cycle, so a gate cannot save anything there.
+
+The power check of release 1.0 (typical corner, activity of the workload run) is the written reason for gating beyond the wide data registers. It gave 18.1 mW for the standard cells, 5.2 mW of it in the ungated registers that held their value through an enable multiplexer and took every clock edge, against 0.27 µW for each register behind a gate. Release 1.1 aims at 15.0 mW or less for the standard cells on the same behaviour.
+
+=========================  ==========  =================  ========================
+Synthesized netlist        Gates       Registers behind   Share of 8,915 registers
+                                       a gate
+=========================  ==========  =================  ========================
+Release 1.0                31          4,608              52%
+Release 1.1                178         8,030              90%
+=========================  ==========  =================  ========================
+
+With the figures of that check, about 1.35 µW for an ungated enable register (5.2 mW over about 3,850 of them) and 0.27 µW behind a gate, the 3,422 registers moved behind a gate save about 3.7 mW, less the power of the 147 new gates. This is an estimate, and the power check of the routed layout of release 1.1 gives the measured figure.
+
 Power grid
 ----------
 
