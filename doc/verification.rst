@@ -205,6 +205,8 @@ The workload gives ``FIGURE pixel_accesses_per_kcycle 4000`` and ``FIGURE read_l
 
 After the checks of the second mutant draw were added, the four-state simulator was run again on ``+test=evict_hold`` and ``+test=fault_storm`` only, and both passed. The other ten runs last passed there with the bench before the hold window.
 
+On the RTL with the clock gates of release 1.1, all twelve runs pass in both simulators, with the same two figures. The sign-off bench check took 32.6 s of CPU for the whole list.
+
 Refill wait
 ~~~~~~~~~~~
 
@@ -286,6 +288,29 @@ access to it, reads included (control)                              the write re
 ==================================================================  ===========================================================
 
 With these, at most 25 of the 30 and 19 of the 20 changes of the second draw can fail a run, because the other six have no effect at the ports. That draw therefore stays below the bar for all modules whatever the bench does.
+
+The clock gates of release 1.1 rewrote the load conditions of about 3,400 registers as named signals. The default draw follows the text of each expression, so it changed with them. On that RTL the sign-off check caught 26 of the 30 (87%) and 15 of the 20 (75%), against 28 and 18 before. Three further changes were proved to change no output and were replaced: the ``~cfg_cg_enable`` term of a page-table frame gate held at 0, the same term of a snapshot gate inverted, and the test pin of a page-table gate held at 1. The one change that closed a gate (the frame gate of four pages held shut) failed ``+test=return_order``. No change that survived lies on a gate's enable. The nine that passed every run are these.
+
+======================================================================  ===========================================================
+Change that passes every run                                            Why no run fails
+======================================================================  ===========================================================
+Stray-beat count of a refill ID read with bit 3 at 0 in the ID search   it only keeps an ID at rest, as the stray counter change of
+                                                                        the first draw
+Reset of one attachment's victim pointer written to another attachment  the specification leaves free the page at which the round
+                                                                        robin of an attachment starts
+Urgent flag of page 0 of plane 1 never set                              the hold flag already orders that fill, as the urgency
+                                                                        change of the second draw
+Frame 15 not returned to the free map when it is freed                  the free count still counts it, so a fault with no other
+                                                                        frame free would hang, and no run frees frame 15 and then
+                                                                        faults with no other frame free
+Stray-beat count of one refill ID held at 0 (control)                   as the stray counter change of the first draw
+``referenced`` of page 31 of plane 1 kept for one cycle only (control)  no victim choice of the runs depends on that bit
+Engine never writes ``in_memory`` of page 18 of plane 3 (control)       no run reaches a case that the bit decides (a refill, or a
+                                                                        store of the clean page)
+Stray-beat count of one refill ID reset to 2 (control)                  that ID stays at rest, and the interface leaves the choice
+                                                                        among free IDs open
+Reset of port 1's two-stage read timer lost (control)                   as in the first draw
+======================================================================  ===========================================================
 
 Not covered
 -----------
