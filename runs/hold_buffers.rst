@@ -237,3 +237,175 @@ examined here.
 Scan hops across leaves. 322 of the 621 hops that still join two leaves carry hold cells (522,
 37 µm²). Ordering the leaves of a chain so that each hop runs from a later leaf to an earlier
 one would remove most of them, at the cost of longer hops.
+
+Where the SRAM class grew
+-------------------------
+
+The current flow differs from the signed-off layout by two changes that came before the hold
+trials: each input's buffer is held beside its pin (``45b8416``), and every row ends clear of
+the M7 straps (``361dbb8``). With both, the SRAM class grew from 112 to 1,014 cells (H). Each
+change was picked alone onto ``f55d6b9``, where both applied cleanly, built with ``make final``
+on four layout threads in a build folder of its own, and counted with ``make hold-buffers``.
+The thread count does not move the layout, because the current flow on four threads gave a
+placed DEF equal to that of E, which was built on eight. ``f55d6b9`` itself was therefore not
+built again, and its figures are those above.
+
+=======================  ==========  =============  =============  ===========
+Class                    f55d6b9     Input buffers  Row ends       Both (H)
+=======================  ==========  =============  =============  ===========
+Scan shift hop (SI)      4,162       3,748          2,852          3,478
+Scan enable (SE)         177         140            187            217
+SRAM pins                112         366            709            1,014
+Input port to register   3,199       2,470          3,428          3,809
+Output port              0           33             0              0
+Register to register     505         45             246            424
+All                      8,155       6,802          7,422          8,942
+Area (µm²)               676.7       569.5          601.5          739.5
+SRAM, CTS / GRT / Route  24/30/58    166/156/44     407/17/285     331/679/4
+Flow's final setup/hold  1.9 / 11.5  5.6 / 12.2     20.7 / 10.1    17.1 / 11.2
+=======================  ==========  =============  =============  ===========
+
+Each change moves the SRAM class by itself, the row ends by more. In every build nearly all of
+the growth sits on the ``wd_in`` pins of the two staging SRAMs (286 of the 366 cells at the spill
+buffer with the input buffers, 582 of the 709 with the row ends, against 85 in ``f55d6b9``). The
+pool banks keep 16 to 29 cells in every build. The data path from the launching register's clock
+pin to a staging SRAM pin, without hold cells, takes 58 to 65 ps on average at the fast corner in
+every build, so neither change moved the registers away from the SRAMs.
+
+Cause
+~~~~~
+
+The class follows the clock tree. The refill buffer is written from
+``u_engine.u_axi_read.beat_data`` and the spill buffer from ``u_engine.u_mover.hold_low`` and
+``hold_high``, all behind clock gates that the tree builder feeds from one leaf net, early enough
+to balance the stages behind the gates. The SRAM clock pins are plain sinks of the tree. In
+``f55d6b9`` both SRAMs hang on leaves below that same net, so a hold check at ``wd_in`` shares
+134 ps of clock path with its launch and gets 18.7 ps of reconvergence credit (the late less the
+early arrival at the last shared cell). In the other builds the tree builder split the SRAM clock
+from the gates higher up, and the credit fell to between 8.3 and 15.3 ps, and to about 8.5 ps
+wherever the split lies near the root. The SRAM needs 50 ps of hold and a bus has 256 bits of
+slightly different delay, so losing 10 ps of credit puts most bits of a bus under the 10 ps margin
+of the repair after the clock tree. The row ends moved the split of the spill buffer up to
+61.5 ps, seven clock cells above its SRAM, whose late arrival then comes 9.8 ps after the
+registers' early one.
+
+The figures come from ``checks/hold_buffers/sram_clocks.tcl`` on the final SPEF at the fast
+corner, as means over the 256 ``wd_in`` paths of each SRAM. The last column gives the SRAM's late
+clock arrival less the register's early one, as the hold check takes them before the credit. The
+cells are the SRAM class's cells at those pins.
+
+=============  =======  ==================================  ===========  ============  =====
+Build          Buffer   Last clock cell shared, early (ps)  Credit (ps)  SRAM - reg.   Cells
+=============  =======  ==================================  ===========  ============  =====
+f55d6b9        refill   ``clkbuf_leaf_6_clk`` 134.0         18.7         -7.3          1
+f55d6b9        spill    ``clkbuf_leaf_6_clk`` 134.0         18.7         -6.9          85
+Input buffers  refill   ``clkbuf_4_1__f_clk`` 108.6         14.7         -6.5          47
+Input buffers  spill    ``clkbuf_leaf_0_clk`` 59.9          8.3          -12.8         286
+Row ends       refill   ``clkbuf_4_1_0_clk`` 112.1          15.3         +1.4          82
+Row ends       spill    ``clkbuf_2_0__f_clk`` 61.5          8.4          +9.8          582
+Both (H)       refill   ``clkbuf_leaf_0_clk`` 64.2          8.8          -1.8          493
+Both (H)       spill    ``clkbuf_leaf_0_clk`` 64.2          8.8          -3.6          450
+E              refill   ``clkbuf_leaf_0_clk`` 63.9          8.7          -2.1          250
+E              spill    ``clkbuf_leaf_0_clk`` 63.9          8.7          -4.6          196
+=============  =======  ==================================  ===========  ============  =====
+
+One bit of the spill buffer at the fast corner, in ``f55d6b9`` and with the row ends alone, where
+it carries four hold cells of which the last is shown (ps)::
+
+    f55d6b9
+      13.4  134.0 ^ clkbuf_leaf_6_clk/Y (BUFx12f_ASAP7_75t_SL)
+      13.9  147.8 ^ u_engine.u_mover.u_hold_low_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+       1.2  187.0 ^ u_engine.u_mover.hold_low[5]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+      11.4  229.4 ^ hold21132/Y (BUFx2_ASAP7_75t_L)
+       2.1  249.2 v u_spill_buffer.u_macro/wd_in[5] (fakeram7_64x256)
+      27.0  179.7 ^ clkbuf_leaf_12_clk/Y (BUFx12f_ASAP7_75t_SL)
+       2.9  182.6 ^ u_spill_buffer.u_macro/clk (fakeram7_64x256)
+     -18.7  171.9   clock reconvergence pessimism
+              27.3   slack (MET)
+
+    Row ends alone
+      23.7   61.5 ^ clkbuf_2_0__f_clk/Y (BUFx12f_ASAP7_75t_SL)
+      19.1  155.5 ^ u_engine.u_mover.u_hold_low_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+       1.0  195.9 ^ u_engine.u_mover.hold_low[5]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+       9.3  267.6 ^ hold23057/Y (BUFx2_ASAP7_75t_L)
+       2.7  288.7 v u_spill_buffer.u_macro/wd_in[5] (fakeram7_64x256)
+      16.1  203.2 ^ clkbuf_leaf_112_clk/Y (BUFx12f_ASAP7_75t_SL)
+       3.7  206.9 ^ u_spill_buffer.u_macro/clk (fakeram7_64x256)
+      -8.4  206.4   clock reconvergence pessimism
+              32.3   slack (MET)
+
+Neither change aims at the clock. The tree builder clusters sinks by place, so any change of
+placement can move the split. The row ends change every row and so the whole global placement,
+while the input buffers move the port buffers and the repair after them.
+
+Fix tried
+~~~~~~~~~
+
+The fix belongs in the clock tree stage, where it leaves both changes as they are. Right after
+the tree is built, each staging SRAM's clock pin gets a ``BUFx8`` beside the pin, fed from the
+net that feeds the gates of the registers that drive its ``wd_in`` pins, which the stage finds by
+walking back from those pins (``clknet_leaf_5_clk`` for both SRAMs here). This was built on the
+current flow as F, with the change to ``flow/cts.tcl`` kept out of the repository. Its sign-off
+figures come from ``signoff run --only slack,electrical``, in ps.
+
+======================================  ==============  =============
+Item                                    E               F
+======================================  ==============  =============
+Scan shift hop (SI)                     424             428
+Scan enable (SE)                        4               4
+SRAM pins, CTS / GRT / Route            475, 409/18/48  195, 177/0/18
+Input port to register                  2,072           2,124
+Register to register                    95              130
+All hold cells                          3,070           2,881
+Hold cell area (µm²)                    232.9           226.2
+Credit at ``wd_in``, refill / spill     8.7 / 8.7       17.7 / 17.7
+Flow's final setup / hold               12.9 / 12.1     14.6 / 12.1
+Clock insertion / skew, slow corner     309.2 / 56.0    319.3 / 63.3
+Skew, fast corner                       42.3            42.5
+Sign-off setup, func SS                 +21.8           +13.7
+Sign-off hold, worst                    +12.0           +12.4
+Electrical limits                       pass            pass
+======================================  ==============  =============
+
+The credit is back and the SRAM class falls by 280 cells, but each buffer hangs a branch of 50 to
+60 µm on the gates' net. That delays the gated engine registers by 2 to 6 ps, so insertion and
+skew grow, within the specification's 350 and 80 ps, and the input port class grows by 52 cells.
+Sign-off setup falls by 8.1 ps. Its worst path is now the enable from ``m_axi_rvalid`` into
+``u_engine.u_axi_read.beat_data[248]``, with six hold cells on it. F is therefore not taken into
+the flow as it stands.
+
+The cell and its place set the trade. Each variant below was timed on the estimate after the
+clock tree, on the placement of E. The gated register is ``u_engine.u_axi_read.beat_data[248]``,
+and the skew is taken as the clock tree check takes it.
+
+==========================================  ===============  =============  ==============  =========
+Variant                                     SRAM clock,      ``wd_in``      Gated reg.,     Skew,
+                                            early fast (ps)  bits < 10 ps   late slow (ps)  slow (ps)
+==========================================  ===============  =============  ==============  =========
+Tree as built (E)                           156.5            163            308.5           57.5
+BUFx4 beside the pin                        166.0            159            312.2           40.1
+BUFx8 beside the pin (F)                    160.1            29             312.5           53.9
+BUFx12f beside the pin                      155.9            0              313.7           64.0
+BUFx8 beside the pin, fed one level up      145.1            0              315.6           80.7
+BUFx4 beside the gates' driver, then BUFx8  174.5            390            309.6           25.8
+==========================================  ===============  =============  ==============  =========
+
+A buffer with no branch on the gates' net leaves the gated registers alone but clocks the SRAM too
+late, and one that clocks the SRAM early enough to clear the margin loads the gates' net or
+widens the skew. A cure that was not tried is to place the gates of ``beat_data``, ``hold_low``
+and ``hold_high`` beside the SRAM clock pins, so that a short branch serves both.
+
+The BUFx4 variant was built as well. Its routing ECO left one V1 cut of net ``_009812_`` at
+(94.45, 19.12) µm beside a rail stack after three rounds and stopped the build. Fill and
+extraction were then run on its routed database for the count alone, which gave 424 SRAM cells
+and 3,346 in all.
+
+Not checked
+~~~~~~~~~~~
+
+The two single-change builds ran no sign-off check, and F ran slack and electrical limits only.
+The scan shift simulation, DRC, LVS, antennas, IR drop and equivalence were run on none of them.
+The staging and pool SRAMs have a typical view only, so every figure at their pins is an
+estimate. ``sram_clocks.tcl`` runs in a layout session as the hold buffer count does, with
+``SRAM_DATABASE``, ``SRAM_PARASITICS`` and ``SRAM_OUT`` in place of the ``HOLD_`` variables, and
+it stops on a file that it cannot read, which was tried with a missing SPEF.
