@@ -384,7 +384,7 @@ Registers that hold their value through an enable are clocked through clock gate
 
 The gates are written in the RTL rather than inferred by synthesis. An inferred gate replaces the register's enable multiplexer, so the register loads its data at every gated edge, and it ties the gate's test pin low. Such a gate could not be held open by ``cg_enable`` without changing the function, and in scan shift it would drop shift edges.
 
-A gate drives at least 8 and at most 32 register bits. Below four bits the gate costs more than it saves, because its area is about that of one register and its own clock pin draws power in every cycle. Above about 32 bits the gate could no longer take the place of a leaf buffer of the clock tree and drive its registers directly. A larger set of registers that shares one enable therefore gets several gates on the same enable, for example one for each skid entry of a port, and the page table gets two gates for each group of four pages of an attachment.
+A gate drives at least 8 and at most 32 register bits in the RTL. Below four bits a gate costs more than it saves, because its area is about that of one register and its own clock pin draws power in every cycle. Above about 32 bits the gate could no longer take the place of a leaf buffer of the clock tree and drive its registers directly. A larger set of registers that shares one enable therefore gets several gates on the same enable, for example one for each skid entry of a port, and the page table gets two gates for each group of four pages of an attachment.
 
 ============  ===========================================  =====  =====  =========================================================
 Unit          Registers                                    Bits   Gates  Enable
@@ -414,8 +414,6 @@ Page control  ``zero_turn``, ``refill_turn``               16     1      reset, 
 Page control  fill job and resident page                   22     1      reset, mover started, fill done
 Page control  ``store_entry``                              8      1      reset, store walk started or stepped
 Mover         job kind, attachment, page, frame, slot      16     1      reset, job taken
-Allocator     ``slot_base``                                155    5      slot clear, or the slot's attach descriptor
-Allocator     other slot fields                            40     2      slot clear, or any slot written
 Allocator     page walk                                    25     1      reset, pick, assignment issued, pass end
 AXI write     ``slot_address``                             124    4      reset, or the slot takes a burst
 AXI write     slot zero, evict, attachment, page           40     4      reset, or the slot takes a burst
@@ -429,7 +427,7 @@ Status        spill, refill and stall counters             64     3      reset o
 Status        first-error fields                           14     1      reset, error clear or first error kept
 ============  ===========================================  =====  =====  =========================================================
 
-The first seven rows are the wide data registers, gated since the first release. A gate's enable must settle before the gate's own clock pin, which leads its registers' clock by the gate's delay. On the placed design, with ideal clocks at the slow corner, the smallest slack at a gate's enable is +74.6 ps, at the allocator's slot-field gates, whose enable starts at ``desc_data``. The page table's gates follow at +79.5 ps and the fill-flag gates at +84.2 ps. These figures include the gate's setup but not yet its clock lead, which the cell's tables put at about 40 ps, so the clock-tree build gives the final margin. Enables that already end late, or that depend on an AXI4 input, stay on the free clock, and so do groups under four bits:
+The first seven rows are the wide data registers, gated since the first release. A gate's enable must settle before the gate's own clock pin, which leads its registers' clock by the gate's delay. On the placed design, with ideal clocks at the slow corner, the page table's gates had +79.5 ps at their enables and the fill-flag gates +84.2 ps. These figures include the gate's setup but not its clock lead. The allocator's slot gates had +74.6 ps there, but their enable passes the descriptor's decode after the port's 420 ps budget, and with the clock tree built they missed by 18.6 ps at global routing even with each gate at the leaves (`Clock structure of release 1.1 <../runs/clock_structure.rst>`_), so the slots went back to the free clock. Enables that end late, or that depend on an AXI4 input, stay on the free clock, and so do groups under four bits:
 
 ============  ============================================  ====  =========================================================
 Unit          Registers with an enable                      Bits  Reason
@@ -443,6 +441,8 @@ Several       port ``issue_slot``, arbiters'                80    they load on t
               registers
 Page control  fault queue (``queue_attach``,                34    it loads on a fault captured from the ports' translate
               ``queue_page``, ``fault_turn``)                     stages, at the end of the translate path
+Allocator     slot base, valid, samples, priority, load,    195   their load comes from the descriptor's decode, which
+              store                                               missed a gate's enable by 18.6 ps at global routing
 AXI write     slot states, beat counter, order list, FIFO   28    their loads depend on ``m_axi_awready`` or
               flags, address valid                                ``m_axi_wready``
 AXI read      slot states, address valid                    9     their loads depend on ``m_axi_arready``
@@ -462,10 +462,10 @@ Synthesized netlist        Gates       Registers behind   Share of 8,915 registe
                                        a gate
 =========================  ==========  =================  ========================
 Release 1.0                31          4,608              52%
-Release 1.1                178         8,030              90%
+Release 1.1                171         7,835              88%
 =========================  ==========  =================  ========================
 
-With the figures of that check, about 1.35 µW for an ungated enable register (5.2 mW over about 3,850 of them) and 0.27 µW behind a gate, the 3,422 registers moved behind a gate save about 3.7 mW, less the power of the 147 new gates. This is an estimate, and the power check of the routed layout of release 1.1 gives the measured figure.
+With the figures of that check, about 1.35 µW for an ungated enable register (5.2 mW over about 3,850 of them) and 0.27 µW behind a gate, the 3,227 registers moved behind a gate save about 3.5 mW, less the power of the 140 new gates. The power check of the routed layout gives the measured figure (`Clock structure of release 1.1 <../runs/clock_structure.rst>`_).
 
 Power grid
 ----------

@@ -244,27 +244,17 @@ module tbm_allocator #(
   end
 
   // Attachment slots
-  // Each slot's base has a gate of its own, and the other fields of all slots share two.
+  // The slots stay on the free clock. Their load comes from the descriptor's decode, which ends
+  // too late for a clock gate's enable.
   logic slot_clear;
   logic [NUM_ATTACH-1:0] slot_update;
-  logic flags_clk;
-  logic modes_clk;
 
   assign slot_clear = ~rst_n | pass_done;
 
   for (genvar attach = 0; attach < NUM_ATTACH; attach++) begin : gen_slot
-    logic base_clk;
-
     assign slot_update[attach] = slot_clear | (slot_write & (desc_attach == 3'(attach)));
 
-    tbm_clock_gate u_base_gate (
-      .clk(clk),
-      .enable(slot_update[attach] | ~cfg_cg_enable),
-      .test_enable(scan_en),
-      .gated_clk(base_clk)
-    );
-
-    always_ff @(posedge base_clk) begin
+    always_ff @(posedge clk) begin
       if (slot_clear) begin
         slot_base[31*attach +: 31] <= '0;
       end else if (slot_update[attach]) begin
@@ -273,23 +263,9 @@ module tbm_allocator #(
     end
   end
 
-  tbm_clock_gate u_flags_gate (
-    .clk(clk),
-    .enable((|slot_update) | ~cfg_cg_enable),
-    .test_enable(scan_en),
-    .gated_clk(flags_clk)
-  );
-
-  tbm_clock_gate u_modes_gate (
-    .clk(clk),
-    .enable((|slot_update) | ~cfg_cg_enable),
-    .test_enable(scan_en),
-    .gated_clk(modes_clk)
-  );
-
   // Write each slot's fields at constant offsets. A part-select at a variable offset here was
   // read by the word-level synthesis front end as a write to slot 0 only.
-  always_ff @(posedge flags_clk) begin
+  always_ff @(posedge clk) begin
     for (int attach = 0; attach < NUM_ATTACH; attach++) begin
       if (slot_clear) begin
         slot_valid[attach] <= 1'b0;
@@ -303,7 +279,7 @@ module tbm_allocator #(
     end
   end
 
-  always_ff @(posedge modes_clk) begin
+  always_ff @(posedge clk) begin
     for (int attach = 0; attach < NUM_ATTACH; attach++) begin
       if (slot_clear) begin
         slot_load[attach] <= 1'b0;
