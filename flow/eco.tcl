@@ -101,8 +101,11 @@ proc corner_conflicts {bins} {
 }
 
 # Reroute each net with such a via, with a V1 blockage over the via's place
+# The blockages of earlier rounds stay until the last round, because a net rerouted with only
+# the new ones in place can return to a place that an earlier round blocked.
 set bins [grid_edges]
 set margin [ord::microns_to_dbu 0.03]
+set blockages {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set conflicts [corner_conflicts $bins]
     puts "flow: ECO round $round, [llength $conflicts] signal V1 cuts within $v1_corner_spacing um of a rail stack's uncapped cut edge"
@@ -110,7 +113,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         break
     }
     set nets [dict create]
-    set blockages {}
     foreach conflict $conflicts {
         lassign $conflict net cut
         lassign $cut x0 y0 x1 y1
@@ -127,9 +129,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $reports_dir/eco_drc_$round.rpt -verbose 0
-    foreach blockage $blockages {
-        odb::dbObstruction_destroy $blockage
-    }
+}
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
 }
 set conflicts [corner_conflicts $bins]
 if {[llength $conflicts]} {
