@@ -45,7 +45,8 @@ proc tap_arrivals {net} {
 
 # Add pad cells ahead of a tap
 proc add_clock_pads {inst count} {
-    global block clock_pad_buffer
+    global clock_pad_buffer
+    set block [ord::get_db_block]
     set input [$inst findITerm A]
     lassign [$inst getLocation] x y
     unset_dont_touch [get_cells [$inst getName]]
@@ -72,33 +73,31 @@ proc add_clock_pads {inst count} {
 # Pad the taps whose trees are shallower than the latest one
 # The tree builder balances each tap's own tree, but a tap over few or close sinks gets fewer
 # levels and reaches its registers early. Pad cells ahead of such a tap bring its mean arrival
-# to that of the latest tap. The first round rounds down, and the second adds what is still
-# missing once the pads are placed and measured.
-set block [ord::get_db_block]
-set target ""
-foreach round {1 2} {
-    estimate_parasitics -placement
+# to that of the latest tap, less the lead for a lead tap. A round adds a pad only where a share
+# of one is missing, so that the estimate's error does not leave a tap late.
+proc balance_taps {stage share} {
+    global clock_pad_delay clock_port_lead
+    set block [ord::get_db_block]
     set means {}
-    foreach name $tap_nets {
-        set arrivals [tap_arrivals [$block findNet $name]]
-        if {[llength $arrivals]} {
-            dict set means $name $arrivals
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[regexp {^clock_(tap|lead)_[a-z]+_[0-9]+_out$} $name -> kind]} {
+            set arrivals [tap_arrivals $net]
+            if {[llength $arrivals]} {
+                dict set means $name [list {*}$arrivals [expr {$kind eq "lead" ? $clock_port_lead : 0}]]
+            }
         }
     }
-    if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}[lmap {name arrivals} $means {lindex $arrivals 0}]]
-    }
+    set target [tcl::mathfunc::max {*}[lmap {name arrivals} $means {
+        expr {[lindex $arrivals 0] + [lindex $arrivals 4]}
+    }]]
     foreach {name arrivals} $means {
-        lassign $arrivals mean earliest latest count
-        set deficit [expr {$target - $mean}]
-        set share [expr {$round == 1 ? 0.25 : 0.4}]
+        lassign $arrivals mean earliest latest count lead
+        set deficit [expr {$target - $lead - $mean}]
         set pads [expr {max(0, int($deficit / $clock_pad_delay + $share))}]
-        puts [format "clock balance: round %d, %-26s %4d sinks, mean %.1f ps (%.1f to %.1f), %.1f ps early, %d pads" \
-            $round $name $count $mean $earliest $latest $deficit $pads]
+        puts [format "clock balance: %s, %-27s %4d sinks, mean %.1f ps (%.1f to %.1f), %.1f ps early, %d pads" \
+            $stage $name $count $mean $earliest $latest $deficit $pads]
         add_clock_pads [$block findInst [string range $name 0 end-4]] $pads
     }
     global_connect
-    detailed_placement
 }
-
-global_connect

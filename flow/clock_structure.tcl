@@ -64,6 +64,56 @@ proc add_clock_buffer {name master x y input_net} {
     return $output
 }
 
+# Mark the registers that capture an input port through at most a few cells
+# These registers and the SRAM clock pins hang on lead taps, which reach them earlier than the
+# other registers. An input's data can change at the mean clock arrival (a minimum input delay
+# of 0), and an SRAM input needs 50 ps of hold, so a clock that comes early there takes the
+# place of hold cells. Their setup paths are short, or start at registers of the same clock.
+proc captures_input {iterm depth ports} {
+    set front [list [$iterm getNet]]
+    set seen {}
+    for {set level 0} {$level <= $depth} {incr level} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL" || [dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT" && [regexp $ports [$bterm getName]]} {
+                    return 1
+                }
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set master [[$driver getInst] getMaster]
+                if {[$master isBlock] || [$master isSequential]} {
+                    continue
+                }
+                foreach input [[$driver getInst] getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
+
+proc leads_clock {iterm} {
+    global clock_lead_depth clock_lead_ports
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return 1
+    }
+    set data [$inst findITerm D]
+    return [expr {$data ne "NULL" && [captures_input $data $clock_lead_depth $clock_lead_ports]}]
+}
+
 # Split a list of sinks {iterm x y} into groups of at most a given count and half-perimeter,
 # halving the longer side
 proc split_sinks {sinks size span} {
@@ -84,23 +134,41 @@ proc split_sinks {sinks size span} {
 # Copy each wide clock gate beside every group of its registers
 # A gate that drives a wide spread of registers would need a deep tree of its own behind it,
 # which the tree builder does not balance against the free branches. Each copy has the gate's
-# enable and test enable and drives one compact group, so every gate stands where a leaf buffer
-# would, at the same depth as the free registers' leaves.
+# enable and test enable and drives one compact group, through at most one level of leaf
+# buffers, so that the tree behind it stays quiet while the gate is closed and the gate stands
+# one level above the leaves. A gate with leaf buffers behind it gets the stronger cell.
 set gated_nets {}
+set gate_trees {}
+set lead_gates {}
 set copies 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
     set gated [[$inst findITerm GCLK] getNet]
-    set loads {}
+    set loads {0 {} 1 {}}
     foreach iterm [$gated getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
-            lappend loads [list $iterm $x $y]
+            dict lappend loads [leads_clock $iterm] [list $iterm $x $y]
         }
     }
-    set groups [split_sinks $loads $clock_gate_group [dbu $clock_gate_span]]
+    # Put a gate whose enable is decoded from the descriptor at the leaves, off the lead taps
+    # Its enable passes the op and attachment decode after the port's 420 ps budget. A gate with
+    # leaf buffers behind it leads its registers' clock by one more level, which that path
+    # lacks, so its copies drive their registers directly.
+    set group_size $clock_gate_group
+    if {[captures_input [$inst findITerm ENA] $clock_gate_input_depth $clock_gate_late_ports]} {
+        dict set loads 0 [concat [dict get $loads 0] [dict get $loads 1]]
+        dict set loads 1 {}
+        set group_size $clock_cluster_size
+    }
+    set groups {}
+    foreach lead {0 1} {
+        if {[llength [dict get $loads $lead]]} {
+            set groups [concat $groups [split_sinks [dict get $loads $lead] $group_size [dbu $clock_gate_span]]]
+        }
+    }
     set name [$inst getName]
     set part 0
     foreach group $groups {
@@ -121,6 +189,13 @@ foreach inst [$block getInsts] {
             }
             incr copies
         }
+        if {[llength $group] > $clock_cluster_size} {
+            $gate swapMaster [[ord::get_db] findMaster $clock_gate_driver]
+            lappend gate_trees [$net getName]
+        }
+        if {[llength [dict get $loads 1]] && [lindex $group 0] in [dict get $loads 1]} {
+            lappend lead_gates [$gate getName]
+        }
         set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
         $gate setLocation $x $y
@@ -129,7 +204,7 @@ foreach inst [$block getInsts] {
         incr part
     }
 }
-puts "clock structure: [llength $gated_nets] gated clocks, $copies of them on copied gates"
+puts "clock structure: [llength $gated_nets] gated clocks, $copies of them on copied gates, [llength $gate_trees] with leaf buffers"
 
 # Connect the new cells' supply pins
 global_connect
@@ -157,27 +232,43 @@ set north_spine [add_clock_buffer clock_north $clock_trunk_buffer $centre_x $nor
 set south_spine [add_clock_buffer clock_south $clock_trunk_buffer $centre_x $south_y $hub]
 set centre_feed [add_clock_buffer clock_centre $clock_trunk_buffer $centre_x [expr {$middle_y + [dbu 2.0]}] $hub]
 
-# Place the taps above and below each channel and in the centre
-set taps {}
+# Place a tap and a lead tap above and below each channel and in the centre
+set places {}
 foreach x [concat $channels [list $centre_x]] {
-    set index [llength $taps]
-    lappend taps [list [add_clock_buffer clock_tap_north_$index $clock_tap_buffer $x $north_y $north_spine] $x $north_y]
-    lappend taps [list [add_clock_buffer clock_tap_south_$index $clock_tap_buffer $x $south_y $south_spine] $x $south_y]
+    lappend places north [list $x $north_y $north_spine] south [list $x $south_y $south_spine]
 }
 foreach fraction {0.3 0.7} {
     set y [expr {round($band_bottom + $fraction * ($band_top - $band_bottom))}]
-    set index [llength $taps]
-    lappend taps [list [add_clock_buffer clock_tap_centre_$index $clock_tap_buffer $centre_x $y $centre_feed] $centre_x $y]
+    lappend places centre [list $centre_x $y $centre_feed]
+}
+set taps {}
+set index 0
+foreach {band place} $places {
+    lassign $place x y feed
+    foreach lead {0 1} {
+        set name [expr {$lead ? "clock_lead" : "clock_tap"}]_${band}_$index
+        lappend taps [list [add_clock_buffer $name $clock_tap_buffer $x $y $feed] $x $y $lead]
+    }
+    incr index
 }
 
-# Hang every sink on its nearest tap
+# Hang every sink on its nearest tap of its kind
 array set tap_loads {}
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set lead [expr {[$inst getName] in $lead_gates}]
+    } else {
+        set lead [leads_clock $iterm]
+    }
     set best ""
     set best_distance 0
     foreach tap $taps {
-        lassign $tap net tap_x tap_y
+        lassign $tap net tap_x tap_y tap_lead
+        if {$tap_lead != $lead} {
+            continue
+        }
         set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
@@ -188,6 +279,7 @@ foreach iterm $sinks {
     $iterm connect $best
     incr tap_loads([$best getName])
 }
+
 # Remove the taps that no sink is near
 set kept {}
 foreach tap $taps {
@@ -203,10 +295,16 @@ foreach tap $taps {
         continue
     }
     lappend kept $tap
-    puts [format "clock structure: %-26s at (%.1f, %.1f) um drives %d sinks" $name \
+    puts [format "clock structure: %-27s at (%.1f, %.1f) um drives %d sinks" $name \
         [um [lindex $tap 1]] [um [lindex $tap 2]] $tap_loads($name)]
 }
 set taps $kept
+set lead_nets {}
+foreach tap $taps {
+    if {[lindex $tap 3]} {
+        lappend lead_nets [[lindex $tap 0] getName]
+    }
+}
 
 global_connect
 

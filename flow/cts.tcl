@@ -9,17 +9,26 @@ set_dont_use $dont_use_cells
 source flow/clock_structure.tcl
 detailed_placement
 
-# Build the trees under the taps with clock wires on M5
-# The SRAM clock pins stay sinks of the taps, so that the tree builder balances them with the
-# registers around them. The tree's nets get no non-default rule, because a rule written for
-# seven layers stops the sign-off reader, whose technology still has M8 and M9.
+# Build the leaf buffers behind the wide gates, then the trees under the taps
+# The trees under the taps come second, so that the tree builder balances each gate by the time
+# behind it. The SRAM clock pins stay sinks of the taps, balanced with the registers around
+# them. The tree's nets get no non-default rule, because a rule written for seven layers stops
+# the sign-off reader, whose technology still has M8 and M9.
 set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -clk_nets $gate_trees -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -apply_ndr none
 clock_tree_synthesis -clk_nets [concat $tap_nets ring_clk] -buf_list $clock_buffers -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -apply_ndr none
 
-# Pad the early taps
+# Pad the early taps, twice from the placement estimate, a third time after global routing
 source flow/clock_balance.tcl
+foreach round {1 2} {
+    estimate_parasitics -placement
+    balance_taps "tree round $round" $clock_pad_share
+    detailed_placement
+}
 
 # Reorder the scan chains by clock leaf now that the leaves are known
 source flow/restitch.tcl

@@ -10,6 +10,14 @@ set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations $route_iterations -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
 
+# Pad the taps that the routed estimate still finds early
+estimate_parasitics -global_routing
+source flow/clock_balance.tcl
+balance_taps "global route" $clock_pad_share
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion.rpt
+
 # Repair setup and hold on the routed estimate
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap

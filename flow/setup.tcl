@@ -65,10 +65,17 @@ set sram_m6_width 0.576
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_upper_layers M6-M7
-set clock_gate_group 24
-set clock_gate_span 30
+set clock_gate_group 96
+set clock_gate_span 50
+set clock_gate_driver ICGx4_ASAP7_75t_L
 set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set clock_pad_delay 16
+set clock_pad_share 0.3
+set clock_port_lead 30
+set clock_lead_depth 3
+set clock_gate_input_depth 8
+set clock_gate_late_ports {^desc_}
+set clock_lead_ports {^(px[0-3]_req_|desc_|m_axi_)}
 
 # Trees under the taps
 set clock_wire_layer M5

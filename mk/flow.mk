@@ -73,7 +73,7 @@ $(HASHES)/cts.sha: $(RESULTS)/tbm_place.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/restitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_place.odb)
 
 $(HASHES)/grt.sha: $(RESULTS)/tbm_cts.odb flow-hash-force
-	$(call input_hash,$(PNR_CMD),flow/grt.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_cts.odb)
+	$(call input_hash,$(PNR_CMD),flow/grt.tcl flow/clock_balance.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_cts.odb)
 
 $(HASHES)/route.sha: $(RESULTS)/tbm_grt.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/route.tcl $(FLOW_SCRIPTS) $(RESULTS)/tbm_grt.odb)
