@@ -32,6 +32,29 @@ define EQUIV_PROVE
 		echo "$(3): exit $$status"; test $$status -eq 0 && grep -q "Verdict: EQUIVALENT (exit 0)" run.log
 endef
 
+# Prove a routed netlist against a placed one that is proven against the RTL
+# Arguments: placed netlist, routed netlist, job folder, name for the progress lines. The
+# registers pair by name, and the layout's copies of a clock gate count as copies of it, which
+# the proof against the RTL cannot take. The SRAMs are compared at their pins, as boxes.
+define EQUIV_MATCH
+	@test -s $(1) || { echo "$(4): $(1) is missing or empty"; exit 1; }
+	@test -s $(2) || { echo "$(4): $(2) is missing or empty"; exit 1; }
+	@rm -rf $(call EQUIV_JOB_DIR,$(3)) && mkdir -p $(call EQUIV_JOB_DIR,$(3))/in
+	@echo "$(4): taking scan_out off copies of $(1) and $(2)"
+	for pair in "$(1) tbm_golden.v" "$(2) tbm_netlist.v"; do set -- $$pair; \
+	  python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		text = re.sub(r",\s*scan_out(?=\s*\))|\bscan_out,\s*", "", text, count=1); \
+		text = text.replace("output [7:0] scan_out;", "wire [7:0] scan_out;"); \
+		open(sys.argv[2], "w").write(text)' $$1 $(call EQUIV_JOB_DIR,$(3))/in/$$2 || exit 1; \
+	  ! grep -q "output \[7:0\] scan_out" $(call EQUIV_JOB_DIR,$(3))/in/$$2 || { echo "$(4): scan_out is still a port"; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/synth/tbm_ref.v.boxes $(call EQUIV_JOB_DIR,$(3))/in/tbm_ref.v.boxes
+	sed "s|@LIBERTY@|$(EQUIV_LIST)|" tools/equiv_pair.yaml.in > $(call EQUIV_JOB_DIR,$(3))/job.yaml
+	@echo "$(4): running the check, only exit 0 with an equivalent verdict passes"
+	cd $(call EQUIV_JOB_DIR,$(3)) && $(EQUIV_CMD) job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; \
+		echo "$(4): exit $$status"; test $$status -eq 0 && grep -q "Verdict: EQUIVALENT (exit 0)" run.log
+endef
+
 .PHONY: equiv
 
 # Prove the placed netlist against the RTL
