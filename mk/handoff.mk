@@ -7,11 +7,15 @@ HANDOFF_THREADS ?= 4
 
 .PHONY: views-equiv views-abstract
 
-# Prove the hand-off netlist against the RTL, as the placed one
-# The netlist adds the clock tree, hold buffers and the router's repairs to the placed one, and
-# the same job proves it, with scan_en held at 0 and scan_out taken off both sides.
-views-equiv: $(HANDOFF_NETLIST) $(FLOW_BUILD)/synth/tbm_synth.v
-	$(call EQUIV_PROVE,$(HANDOFF_NETLIST),handoff/equiv,views-equiv)
+# Prove the hand-off netlist against the RTL in two steps
+# The placed netlist is proven against the RTL, and the hand-off netlist against the placed
+# one, register by register. The hand-off netlist adds the clock tree, the layout's copies of
+# the wide clock gates, hold buffers and the router's repairs, and a proof straight against the
+# RTL found no relation for the registers behind the copies. Both steps hold scan_en at 0 and
+# take scan_out off.
+views-equiv: $(HANDOFF_NETLIST) $(RESULTS)/tbm_place.odb $(FLOW_BUILD)/synth/tbm_synth.v
+	$(call EQUIV_PROVE,$(RESULTS)/tbm_place.v,handoff/equiv_placed,views-equiv)
+	$(call EQUIV_MATCH,$(RESULTS)/tbm_place.v,$(HANDOFF_NETLIST),handoff/equiv,views-equiv)
 
 # Compare the abstract with the routed database
 views-abstract: $(HANDOFF_ABSTRACT) $(RESULTS)/tbm_final.odb checks/abstract/check_abstract.tcl
