@@ -89,3 +89,12 @@ The netlist is proven with ``scan_en`` held at 0, so its shift path is covered o
 shift simulation of the flow's routed netlist. The abstract is compared with the database that
 wrote it, not with the GDS, and no top has been routed against it. It holds no antenna figures
 for its pins.
+
+Release 1.1: the netlist proof in two steps
+-------------------------------------------
+
+The layout of release 1.1 copies each wide clock gate beside its groups of registers (plan, "Clock tree"). On a routed netlist of the release 1.1 flow, the job of release 1.0 ended undecided at its 20-minute budget (exit 2) with about 1,800 registers without a partner, with ``cloned_gates: allow`` added, and also with ``clock_gates: as_enables`` added. The candidate held about 320 more storage elements than the reference, the latches of the gate copies.
+
+``make views-equiv`` now proves the netlist in two steps. The first is the release 1.0 job on the placed netlist, which has no copies. The second proves the hand-off netlist against the placed netlist register by register, with ``cloned_gates: allow``, ``scan_en`` held at 0 and ``scan_out`` taken off both. On the same routed netlist both steps passed (EQUIVALENT, exit 0), the second in about four minutes. On a copy with one ``AND2`` of the logic turned into an ``OR2`` (instance ``_051077_``), the second step ended undecided (exit 2, registers without a partner behind the copied gates) and the target failed, as only exit 0 passes.
+
+Not checked: whether the second step names a difference when the change lies away from the gates' enables, and whether the copies' enables stay equal under ``scan_en`` at 1, which only the scan shift simulation covers.
