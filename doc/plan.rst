@@ -349,33 +349,104 @@ Ring            4 ns of 10 ns      about 6 ns
 Clock tree
 ----------
 
-The clock pin is at the south-west corner, where the GPU's clock spine ends beside the memory fabric, and the farthest registers at the north-east corner are about 450 µm away in Manhattan distance. The tree is built by the clock-tree builder with settings chosen for this floorplan:
+The clock pin is at the south-west corner, where the GPU's clock spine ends beside the memory fabric. The ``clk`` distribution is a structure of its own, built by ``flow/clock_structure.tcl`` before the clock-tree builder runs, and the builder only makes the short trees under its taps. The script finds the bank pairs, the staging SRAMs and the bands from the placed macros, so it follows the floorplan if that moves.
 
-* clock wires on M5, with SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``) and a ``BUFx24`` root,
-* clusters of at most 24 sinks within 40 µm, and a skew target of 60 ps,
-* the SRAM clock pins as sinks of the same tree, so that they are balanced with the registers,
-* no non-default rules, because the sign-off reader rejects a rule that has no entry for M8 and M9.
+Where the clock goes
+~~~~~~~~~~~~~~~~~~~~
 
-A ``fakeram_256x128`` clock pin loads 25 fF, about as much as 50 register clock pins. Hanging the SRAMs on the leaf of the nearest register, or on leaf buffers of their own, gave worse skew and more hold buffers than leaving them to the tree builder (`Clock tree and the SRAM clock pins <../runs/clock_tree_srams.rst>`_). The non-default rule is left out for the reason given in `Clock nets without a non-default rule <../runs/clock_ndr.rst>`_.
+In the placed design almost no clock pins lie in the bank band outside its centre region. Each bank channel holds its two SRAM clock pins and a handful of registers, because the read registers and the return merge are placed near the ports that they feed. The pins split as follows (placed design of the release 1.1 RTL, before the tree):
 
-=======================================  ==========  ==========  ===============================================
-Run, extracted                           Insertion   Skew        Record
-=======================================  ==========  ==========  ===============================================
-Full design, first route, slow corner    318.8 ps    72.6 ps     `Full design to GDS`_
-Full design, first route, fast corner    217.4 ps    53.2 ps     `Full design to GDS`_
-Full design, repair of reachable ends    310.4 ps    65.5 ps     `Closing the ends within reach`_
-Limit                                    350 ps      80 ps
-=======================================  ==========  ==========  ===============================================
+========================================  ===========  =========================================
+Region                                    Clock pins   Contents
+========================================  ===========  =========================================
+North band                                4,874        ports, page table, allocator, most read registers
+Centre region of the bank band            1,898        engine, staging SRAMs, mover data
+South strip                               1,953        AXI4 registers, the engine's bank-side data
+Bank channels and the rest of the band    70           eight pool SRAM clock pins and a few registers
+========================================  ===========  =========================================
 
-.. _Full design to GDS: ../runs/full_design_route.rst
-.. _Closing the ends within reach: ../runs/close_reachable.rst
+The first floorplan's fishbone, a repeated spine at mid-height of the bank band with ribs up and down each channel, would carry the clock over the macros to channels that have almost nothing to clock, and it could only place its repeaters in those channels. Fed from its west end, it would also reach the east ribs one to two repeaters after the west ones, and the west ribs would then need padding of about that delay. The structure below is fed at its middle instead. The floorplan is symmetric about the engine channel, with the inner channels 71 µm and the outer ones 122 µm away on both sides, so every tap is the same number of stages from the pin and no branch needs padding for its distance alone.
+
+Levels
+~~~~~~
+
+The delays are those of the late clock path at the slow corner on the closing layout, with extracted wires and the 5% derate.
+
+==========================  ===========================  ==========================================  ==========  ===========
+Level                       Cells                        Place and wire                              Length      Delay
+==========================  ===========================  ==========================================  ==========  ===========
+Pin route and root          ``BUFx24``                   beside the pin, south-west corner           5 µm        26 to 29 ps
+Trunk                       one ``BUFx24`` repeater      east along the south strip, M6 and M7       75 µm       31 to 35 ps
+Hub                         ``BUFx24``                   centre channel at mid-height, riser on M7   150 µm      48 to 54 ps
+Spines                      three ``BUFx24``             north band and south strip, both ways       2 x 122 µm  29 to 45 ps
+                                                         from the centre, M6; centre region
+Pads                        0 to 4 ``BUFx2``             ahead of a tap                              up to 122   14 to 26 ps
+                                                                                                     µm          each
+Taps                        ``BUFx16f``                  above and below each bank pair and the      0           20 to 25 ps
+                                                         centre, two in the centre region
+Tree under a tap            ``BUFx4`` to ``BUFx12f``,    built by the tree builder, clock wires on   40 µm       20 to 32 ps
+                            one or two levels            M5, clusters of 24 within 40 µm                         a level
+Gate or leaf                ``ICGx2``, ``ICGx4``         a gate copy stands where a leaf buffer      30 µm       20 to 51 ps
+                            or a leaf buffer             would, with at most one level behind it
+==========================  ===========================  ==========================================  ==========  ===========
+
+The levels above the pads take 160 to 165 ps on every branch. The plan gave the rest 30 ps for the tap, 60 ps for the tree and 35 ps for the gate or leaf, 285 ps before any pad, and left 45 ps of pads within the 330 ps aim. On the closing layout the pads took up to 90 ps: the deepest lead tap, behind the pixel ports' write-data gates, set the target that the other taps were padded to (`Clock structure of release 1.1 <../runs/clock_structure.rst>`_). The first pad of a tap carries the spine's wire to the tap, which is why it is the slowest.
+
+The upper levels use ``BUFx24`` cells on M6 and M7, where a long wire costs least, and the taps use ``BUFx16f``. Every tap has a twin, a lead tap at the same place, described below. The trunk, hub and spine buffers stand where the supply grid is strong: on the layout of trial A their static drop was 5 to 12 mV of VDD and 4 to 12 mV of VSS, against 20.4 mV at the worst point of the block, which lies at bank 6's SRAM. None of the upper nets gets a non-default rule, because the sign-off reader stops on a rule without entries for M8 and M9 (`Clock nets without a non-default rule <../runs/clock_ndr.rst>`_). They are kept to M6 and M7 by a layer range.
+
+What the tree builder does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder gets a list of nets and builds a tree on each, with SLVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``), clock wires estimated on M5 and clusters of at most 24 sinks within 40 µm. It is called twice:
+
+#. on every gated net that drives more than 24 registers, for the one level of leaf buffers behind the gate,
+#. on every tap net, and on ``ring_clk``, whose 130 registers keep the builder's own tree.
+
+The gated nets are built first, so that the builder sees the delay behind each gate when it balances a tap's tree, and hangs a gate one level above the registers beside it. Gated and free registers under a tap therefore end on the same number of stages. The SRAM clock pins are sinks of the taps like the registers, as in release 1.0, because a ``fakeram_256x128`` clock pin loads 25 fF and the builder balances it against the registers around it (`Clock tree and the SRAM clock pins <../runs/clock_tree_srams.rst>`_).
+
+Clock gates
+~~~~~~~~~~~
+
+The RTL's gates (see `Clock gating`_) sit in wrappers, one for each group of registers that share an enable. Before the trees are built, the flow copies every gate whose registers are spread wider than a leaf group beside each group of its registers: at most 96 registers within a half-perimeter of 50 µm, or 24 where the gate's enable is decoded from the descriptor. Each copy has the gate's enable and test enable, drives its group through at most one level of leaf buffers, and takes an ``ICGx4`` where it has such a level. The tree behind a copy is quiet while the gate is closed, and the copy's own clock pin replaces a leaf buffer of the tap's tree. The hand-off netlist is proven equal to the RTL with the copies allowed as copies of one gate (see the integration notes). Every gated net, copies included, goes to the tree builder by name, because it does not balance a gated branch that it is not given.
+
+A gate must have its enable before its own clock pin, which leads its registers' clock by the gate's delay. The gates whose enable comes from the descriptor's decode missed that by up to 18.6 ps at global routing even at the leaves, so those registers stay on the free clock (see `Clock gating`_).
+
+Balance and lead
+~~~~~~~~~~~~~~~~
+
+The taps are balanced in three rounds. After the trees are built, the flow measures the mean clock arrival of every tap's registers at the slow corner, and adds ``BUFx2`` pads ahead of each tap that is early against the latest one, two rounds on the placement estimate and a third on the global routes. A round adds a pad only where a fair share of one (16 ps) is missing, because the routed wires move a tap by up to about 10 ps from the estimate and a tap that ends late cannot be taken back.
+
+Two kinds of sinks hang on the lead taps, which are balanced to 20 ps before the others:
+
+* registers that capture an input port of the pixel ports, the descriptor port or AXI4 through at most three cells, and the gates of such registers, and
+* the SRAM clock pins.
+
+An input's data may change at the mean clock arrival, because the minimum input delay is 0, and an SRAM input needs 50 ps of hold. A clock that comes early at these registers and pins takes the place of hold cells there. Their setup paths are short or start at other registers: an input into a capturing register passes at most three cells, and the grant reaches the SRAM pins with about 100 ps to spare. The lead is kept within the 30 ps that the sign-off check allows registers on port paths around the mean arrival. A gate whose enable is decoded from the descriptor stays on the plain taps, since the lead would come off its enable's setup.
+
+Results
+~~~~~~~
+
+======================================  ==========  ==========  ==========  ==========  =========================================
+Run, extracted                          Insertion   Skew        Insertion   Skew        Record
+                                        slow        slow        fast        fast
+======================================  ==========  ==========  ==========  ==========  =========================================
+Release 1.0, builder's tree             309.2 ps    56.0 ps     214.4 ps    42.3 ps     `Closing sign-off and release 1.0`_
+Release 1.1, designed structure         339.0 ps    60.1 ps     233.4 ps    44.8 ps     `Clock structure of release 1.1`_
+Release 1.1, plain taps only                        36.0 ps                 31.6 ps
+Release 1.1, lead taps only                         23.4 ps                 22.6 ps
+Aim for release 1.1                     330 ps      45 ps
+Limit                                   350 ps      80 ps
+======================================  ==========  ==========  ==========  ==========  =========================================
+
+The skew of the whole tree includes the 30 ps lead on purpose: the means of the plain and the lead sinks are 321.9 ps and 291.9 ps at the slow corner. Both aims are missed. A lead of 20 ps met the insertion aim (326.8 ps) and came within 1.4 ps of the skew aim, but left 3,256 hold cells against 1,482 with the lead of 30 ps, so the release takes the larger lead (`Clock structure of release 1.1`_).
 
 .. image:: clock.png
-   :alt: Routed clk tree of release 1.0: clock nets in cyan, branch buffers marked with a yellow plus, the 31 clock gates marked G in red, other cells in grey
+   :alt: Routed clk tree of release 1.1: clock nets in cyan, buffers that drive the tree below marked with a yellow plus, the 502 clock gates and gate copies marked G in red, other cells in grey
 
-The picture shows the routed ``clk`` tree of release 1.0, drawn with ``make doc/clock.png``. Its 603 nets are in cyan, the 110 buffers that drive further tree cells are marked with a yellow +, and the 31 clock gates are marked G in red, over the other cells in grey. The tree has 571 buffers and inverters in all and ends at 8,795 clock pins.
+The picture shows the routed ``clk`` tree of the closing layout, drawn with ``make doc/clock.png``: 1,206 nets, 703 buffers and inverters (351 of them drive the tree below, the trunk, hub, spines, pads and taps among them) and 502 gates and gate copies, over 8,795 clock pins. The trunk runs along the south strip from the south-west corner to the engine channel, and the spines along the north band and the south strip.
 
-The first floorplan planned a fishbone instead (a repeated double-width M6 spine at mid-height of the bank band with M7 ribs), because a trunk followed by a stock balanced tree was estimated at about 400 ps. The builder's tree with the settings above stays within both limits, so the fishbone was not built. It remains the fallback if a later layout misses 350 ps.
+.. _Closing sign-off and release 1.0: ../runs/signoff_release.rst
+.. _Clock structure of release 1.1: ../runs/clock_structure.rst
 
 Clock gating
 ------------
