@@ -122,30 +122,30 @@ The table gives each failing case, its severity, the fix and the test or run tha
      - Gating every register that has a load enable puts a second gate under an existing one, because the mover's ``hold_low`` registers behind ``u_hold_low_gate`` keep their own load enable. That adds a stage to the latest clock sink, and the power baseline then counts registers that are already gated as ungated. The clock-gate check counts 4,608 registers behind the 31 gates of release 1.0.
      - Only the 3,843 enable registers without a gate are gated, and no gate is placed behind another. The power baseline is 5.2 mW for those registers and 1.8 mW for the registers that are already gated.
      - ``make check-clock-gates``, its count of gates and of the registers behind them, and its failure on a gate behind a gate; insertion from the clock-tree check
-     - fixed in the plan, open
+     - fixed: 171 gates in the RTL, none behind another, 7,835 registers behind them; the layout's copies of a gate stand beside it, never behind it
    * - DR-19
      - high
      - An enable that is already tight, such as the load of a port's request register or an enable from an AXI4 input with 15 ps of setup slack, drives a gate whose clock arrives ahead of its registers' clocks, so setup fails at sign-off.
      - A register group is gated only where 10 ps remain after the gate's clock lead and the ICG's setup time. The tight enables stay ungated or get gates at the leaves, and the plan lists them.
      - worst setup slack of the gate enables in each mode and corner in the closing run record (``make worst-paths``); sign-off slack
-     - fixed in the plan, open
+     - fixed: the allocator's slot gates missed by 18.6 ps at global routing even at the leaves and were taken out; worst gate enable at sign-off +24.8 ps (func, slow)
    * - DR-20
      - high
      - A gate that synthesis inserts has its test pin tied low. In shift its enable follows the data moving through the chain, so its registers miss shift edges and the chain breaks. The equivalence check and the gate-level simulation hold ``scan_en`` at 0 and cannot see this. Such gates also ignore the ring's ``cg_enable``.
      - Every gate takes ``scan_en`` on its test pin and ``cg_enable`` in its enable. A project check holds the placed and the routed netlists to both rules and is seen to fail on a tied test pin. The scan shift simulation runs after every change to the gating.
      - ``make check-clock-gates`` in CI on the placed netlist with its faulty copies, and on the routed netlist in ``make signoff``; ``make scan-shift``
-     - check in place, passes on release 1.0, open for release 1.1
+     - fixed: every gate and gate copy passes the check; the scan shift simulation passed on the placed netlist once the RTL gates were added, and on the closing layout after the last change to the gating
    * - DR-21
      - medium
      - The fishbone's budget of 300 ps before any gate stage, with the western ribs padded, meets neither an insertion aim of 309 ps nor a skew aim of 40 ps once gates sit in the branches, and the clock-tree builder leaves gated branches unbalanced.
      - The plan budgets every level of the tree, the gate stage included, and gated and free branches get the same number of stages. The aims are 45 ps of skew and 330 ps of insertion.
      - own clock-tree check at the slow and fast corners, recorded for every trial
-     - fixed in the plan, open
+     - fixed in the structure; the aims are missed with the 30 ps lead taken on purpose (339.0 ps, 60.1 ps), see the clock-structure record
    * - DR-22
      - medium
      - Power and static drop were to be judged only in the closing run, which takes about two hours, so there is no time for three attempts. Spine buffers in the bank band can push the drop past 3% where no grid can be added.
      - Power and drop are judged on every routed trial with a sign-off run limited to power and IR. Trunk buffers are placed where the grid is strong, and the closing and release runs are planned with time for both.
      - power and IR figures of every trial in its run record
-     - fixed in the plan, open
+     - fixed for the trials that decided the structure (A, B, F) and the closing run; the release run was not made in the session of the closing run
 
 The review also noted a fact that needed no finding. The kit's simulation model of the pool macro ORs a write into the old word, and the staging macro ships no model, so the project simulates both macros with models of its own.
