@@ -409,3 +409,29 @@ The staging and pool SRAMs have a typical view only, so every figure at their pi
 estimate. ``sram_clocks.tcl`` runs in a layout session as the hold buffer count does, with
 ``SRAM_DATABASE``, ``SRAM_PARASITICS`` and ``SRAM_OUT`` in place of the ``HOLD_`` variables, and
 it stops on a file that it cannot read, which was tried with a missing SPEF.
+
+Release 1.1
+-----------
+
+Release 1.1 built the clock from a designed structure and hung the registers that capture an input through at most three cells, their gates and the SRAM clock pins on lead taps 30 ps before the others (plan, "Clock tree"; `Clock structure of release 1.1 <clock_structure.rst>`_). The classes of the closing layout (commit ``35a4fd6``, ``make hold-buffers``, fast corner):
+
+============  ==================  ==================  ==================================================
+Class         Release 1.0 (cells)  Release 1.1 (cells)  Cause that moved it
+============  ==================  ==================  ==================================================
+Input port    2,072               584                 the lead taps clock the capturing registers 30 ps
+                                                      early, so an input that changes at the mean
+                                                      arrival no longer needs delay in most paths
+SRAM          475                 626                 616 of the 626 sit at the staging SRAMs' ``wd_in``;
+                                                      see below
+Scan shift    424                 267                 chains reordered by leaf as before, with a
+                                                      smaller spread of the leaves under each tap
+Register      95                  5                   taps balanced to each other in three rounds
+Scan enable   4                   0
+All           3,070               1,482
+============  ==================  ==================  ==================================================
+
+The hold cells took 107 µm² on the closing layout, against about 233 µm² in release 1.0.
+
+The SRAM class did not fall. Its cells sit at the refill buffer's write data (385 cells, from the AXI read unit's ``beat_data``) and the spill buffer's (231, from the mover's holding registers). Both the SRAMs and ``beat_data`` hang on lead taps, so the lead moves launch and capture together, and their clock paths part at the taps' trees, where the common path credit is small against the SRAMs' 50 ps hold. The change proposed in "Where the SRAM class grew" above, hanging each staging SRAM's clock on the net that feeds the gates of its write-data registers, is the next step at this cause. It was not tried on the release 1.1 structure.
+
+The sign-off hold slack of the closing run is +2.6 ps at the fast corner, on the AXI4 response inputs (``m_axi_rresp[0]`` into ``beat_resp[0]``), against the flow's +10.1 ps after its last repair. The flow's own timing of the input paths came out about 7 ps better than sign-off's on these paths, and the cause of that difference was not found in this release.
