@@ -22,6 +22,8 @@ G. As F with a lead of 30 ps. Insertion 339.0 ps, skew 60.1 ps slow and 44.8 ps 
 
 H. As G with the lead registers' gates copied in groups of 24 that drive their registers directly, to make the lead taps shallower. Insertion 344.6 ps, skew 55.7 ps slow and 41.3 ps fast, hold cells 2,588 (SRAM 1,172). It was worse in every figure and was not kept.
 
+I. After the closing run, as G with the descriptor's ports taken off the lead, the trees under the taps built without ``BUFx12f`` (for clock power) and the last hold repair on routed wires at a 15 ps margin (for the sign-off hold of +2.6 ps). Insertion 340.8 ps, skew 60.3 ps slow and 38.6 ps fast, hold cells 1,708, and the flow's final setup slack fell from +4.9 to +2.0 ps, still at ``desc_data`` into the allocator: on the plain taps the descriptor's inputs needed hold cells, and those sit on the same paths as their setup. It was not kept, and its power was not measured.
+
 G is the layout of the release. The skew of trials C, F and G contains the lead on purpose, and the choice between F and G is one between the skew and insertion aims and the hold-cell aim: every 10 ps of lead took about 1,800 hold cells away and added about 14 ps of skew.
 
 Results
