@@ -324,6 +324,16 @@ Four changed operators of the first draw still pass every run, because they have
 * The reset of port 1's two-stage read timer lost. The timer empties itself within two cycles of any reset, before a port can open.
 * The counter that keeps the rest of a stray read burst stray held at 0. It only keeps the ID at rest, and the interface treats a beat whose ID has a transfer outstanding as part of that transfer, so no legal slave behaviour shows the difference.
 
+On the RTL of release 1.1 and the locked bench, the second draw ran once more on the closing build (``signoff run signoff/tbm.toml --only mutants --seed 1`` into its own output folder). It caught 24 of the 30 (80%), below the bar, and 18 of the 20 (90%). Its draw changed with the RTL's rewritten load conditions, as the default draw did. Eight changes passed every run:
+
+* the first stage of the ring reset synchronizer held at 1, and the reset value of the update-toggle synchronizer's second stage inverted, both as in the draw on release 1.0 below,
+* ``|dirty_hit`` inverted in the ``dirty`` load of page-table entry 3 of group 38, and ``dirty_hit[1]`` of entry 2 of group 6 held at 0,
+* the ``referenced`` load of entry 1 of group 36 held at 1, and of entry 1 of group 4 (control),
+* the merge of two nodes held at 0 in the engine's page search tree (``found[2*node] | found[2*node+1]``),
+* bit 3 of the second-chance count after a pass reset held at 0 (control).
+
+The page-table, search-tree and second-chance changes were not applied by hand, so whether a run could show them is not established. The bench is locked in this release, and a check for them would have to go into a new bench file.
+
 Six changes of the second draw still pass every run. Each was applied by hand to a copy of the RTL, and all twelve runs passed on it.
 
 * The first stage of the ring reset synchronizer held at 1. The ring domain then leaves reset at the first ``ring_clk`` edge after ``ring_rst_n`` rises instead of the second. Only an update at that second edge could show it, and the interface allows no update in the three ``ring_clk`` cycles after the release. The toggle that the ring reset clears changes at the first edge in reset, at least two ``ring_clk`` cycles before the main side can load again, so the shorter release changes no load.
