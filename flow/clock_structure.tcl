@@ -169,6 +169,17 @@ foreach inst [$block getInsts] {
             set groups [concat $groups [split_sinks [dict get $loads $lead] $group_size [dbu $clock_gate_span]]]
         }
     }
+    # A group that its gate drives directly keeps the synthesized gate and at most
+    # clock_gate_direct_size registers, so that its clock pins stay within the slew limit
+    set direct {}
+    foreach group $groups {
+        if {[llength $group] > $clock_cluster_size || [llength $group] <= $clock_gate_direct_size} {
+            lappend direct $group
+        } else {
+            lappend direct {*}[split_sinks $group $clock_gate_direct_size [dbu $clock_gate_span]]
+        }
+    }
+    set groups $direct
     set name [$inst getName]
     set part 0
     foreach group $groups {

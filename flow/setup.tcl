@@ -68,6 +68,12 @@ set clock_upper_layers M6-M7
 set clock_gate_group 96
 set clock_gate_span 50
 set clock_gate_driver ICGx4_ASAP7_75t_L
+# A gate that drives its registers directly gets a copy for every group of at most this many.
+# Sign-off holds clock pins to 60 ps of slew at the typical corner, where the synthesized ICGx2
+# reached 50.3 ps with up to 7 registers, 57.7 ps with 8 to 11 and 76.4 ps with 24 (run record
+# "Closing sign-off and release 1.1"). Larger gates in their place met the slew too, but moved
+# the tree's arrivals and doubled the hold cells.
+set clock_gate_direct_size 7
 set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set clock_pad_delay 16
 set clock_pad_share 0.3
