@@ -38,6 +38,8 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `hold_buffers`_              sign-off       +21.8      0        +12.0  0 (a)     0                      8,466            hold cells 8,942 to 3,070
 `drc_second_draws`_          sign-off       +7.3       0        +4.9   0         10                                      M5.W.3 at clipped rail stacks
 `signoff_release`_           sign-off       +21.8      0        +12.0  0         0                      8,466            closing run and release 1.0
+`clock_structure`_           final          -0.1       n/a      +10.0  0         n/a  20,907                             designed tree, flow figures of K
+`signoff_release_1_1`_       sign-off       +14.5      0        +2.7   0         0    20,907            8,624            closing run and release 1.1
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -68,6 +70,8 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _hold_buffers: hold_buffers.rst
 .. _drc_second_draws: drc_second_draws.rst
 .. _signoff_release: signoff_release.rst
+.. _clock_structure: clock_structure.rst
+.. _signoff_release_1_1: signoff_release_1_1.rst
 
 Synth area is the area that synthesis reports, with the SRAMs. Cell area is the standard-cell
 area of the layout, without the SRAMs, as the sign-off run or the hold-cell report gives it. A

@@ -1,16 +1,16 @@
 name,figure,value
 tbm,bench_pixel_accesses_per_kcycle,4000
 tbm,bench_read_latency_cycles,5
-tbm,cell_area_um2,8465.69
+tbm,cell_area_um2,8623.84
 tbm,core_area_um2,44104.5
 tbm,die_area_um2,46047.7
-tbm,excepted_endpoints,7070
+tbm,excepted_endpoints,7850
 tbm,exceptions,16
-tbm,hold_slack_ns,0.01199
+tbm,hold_slack_ns,0.002728
 tbm,max_delays_ns,16.938
 tbm,period_ns,0.938
-tbm,power_mw,86.9035
-tbm,setup_slack_ns,0.021794
-tbm,synth_cells,49126
-tbm,timed_endpoints,40747
-tbm,wire_length_um,908457
+tbm,power_mw,84.4879
+tbm,setup_slack_ns,0.01449
+tbm,synth_cells,49650
+tbm,timed_endpoints,42391
+tbm,wire_length_um,941205
