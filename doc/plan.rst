@@ -370,7 +370,7 @@ The first floorplan's fishbone, a repeated spine at mid-height of the bank band 
 Levels
 ~~~~~~
 
-The delays are those of the late clock path at the slow corner on the closing layout, with extracted wires and the 5% derate.
+The delays are those of the late clock path at the slow corner on the layout of trial G, with extracted wires and the 5% derate. The closing layout (trial K) has the same structure and differs below the taps, where the gates drive smaller groups.
 
 ==========================  ===========================  ==========================================  ==========  ===========
 Level                       Cells                        Place and wire                              Length      Delay
@@ -390,7 +390,7 @@ Gate or leaf                ``ICGx2``, ``ICGx4``         a gate copy stands wher
                             or a leaf buffer             would, with at most one level behind it
 ==========================  ===========================  ==========================================  ==========  ===========
 
-The levels above the pads take 160 to 165 ps on every branch. The plan gave the rest 30 ps for the tap, 60 ps for the tree and 35 ps for the gate or leaf, 285 ps before any pad, and left 45 ps of pads within the 330 ps aim. On the closing layout the pads took up to 90 ps: the deepest lead tap, behind the pixel ports' write-data gates, set the target that the other taps were padded to (`Clock structure of release 1.1 <../runs/clock_structure.rst>`_). The first pad of a tap carries the spine's wire to the tap, which is why it is the slowest.
+The levels above the pads take 160 to 165 ps on every branch. The plan gave the rest 30 ps for the tap, 60 ps for the tree and 35 ps for the gate or leaf, 285 ps before any pad, and left 45 ps of pads within the 330 ps aim. On the layout of trial G the pads took up to 90 ps: the deepest lead tap, behind the pixel ports' write-data gates, set the target that the other taps were padded to (`Clock structure of release 1.1 <../runs/clock_structure.rst>`_). The first pad of a tap carries the spine's wire to the tap, which is why it is the slowest.
 
 The upper levels use ``BUFx24`` cells on M6 and M7, where a long wire costs least, and the taps use ``BUFx16f``. Every tap has a twin, a lead tap at the same place, described below. The trunk, hub and spine buffers stand where the supply grid is strong: on the layout of trial A their static drop was 5 to 12 mV of VDD and 4 to 12 mV of VSS, against 20.4 mV at the worst point of the block, which lies at bank 6's SRAM. None of the upper nets gets a non-default rule, because the sign-off reader stops on a rule without entries for M8 and M9 (`Clock nets without a non-default rule <../runs/clock_ndr.rst>`_). They are kept to M6 and M7 by a layer range.
 
@@ -407,7 +407,7 @@ The gated nets are built first, so that the builder sees the delay behind each g
 Clock gates
 ~~~~~~~~~~~
 
-The RTL's gates (see `Clock gating`_) sit in wrappers, one for each group of registers that share an enable. Before the trees are built, the flow copies every gate whose registers are spread wider than a leaf group beside each group of its registers: at most 96 registers within a half-perimeter of 50 µm, or 24 where the gate's enable is decoded from the descriptor. Each copy has the gate's enable and test enable, drives its group through at most one level of leaf buffers, and takes an ``ICGx4`` where it has such a level. The tree behind a copy is quiet while the gate is closed, and the copy's own clock pin replaces a leaf buffer of the tap's tree. The hand-off netlist is proven equal to the RTL with the copies allowed as copies of one gate (see the integration notes). Every gated net, copies included, goes to the tree builder by name, because it does not balance a gated branch that it is not given.
+The RTL's gates (see `Clock gating`_) sit in wrappers, one for each group of registers that share an enable. Before the trees are built, the flow copies every gate whose registers are spread wider than a leaf group beside each group of its registers: at most 96 registers within a half-perimeter of 50 µm, or 24 where the gate's enable is decoded from the descriptor. Each copy has the gate's enable and test enable, drives its group through at most one level of leaf buffers, and takes an ``ICGx4`` where it has such a level. A gate or copy without that level drives at most 7 registers, and a larger group is split into copies of that size: the synthesized ``ICGx2`` reached 76.4 ps of slew at the typical corner with 24 registers, against the 60 ps that sign-off allows a clock pin, and 50.3 ps with up to 7. An ``ICGx4`` in its place met the slew as well, but moved its registers' arrivals and doubled the hold cells (`Clock structure of release 1.1`_, trials J and K). The closing layout has 853 gated clocks: the 171 gates of the RTL and 682 copies. The tree behind a copy is quiet while the gate is closed, and the copy's own clock pin replaces a leaf buffer of the tap's tree. The hand-off netlist is proven equal to the RTL with the copies allowed as copies of one gate (see the integration notes). Every gated net, copies included, goes to the tree builder by name, because it does not balance a gated branch that it is not given.
 
 A gate must have its enable before its own clock pin, which leads its registers' clock by the gate's delay. The gates whose enable comes from the descriptor's decode missed that by up to 18.6 ps at global routing even at the leaves, so those registers stay on the free clock (see `Clock gating`_).
 
@@ -416,7 +416,7 @@ Balance and lead
 
 The taps are balanced in three rounds. After the trees are built, the flow measures the mean clock arrival of every tap's registers at the slow corner, and adds ``BUFx2`` pads ahead of each tap that is early against the latest one, two rounds on the placement estimate and a third on the global routes. A round adds a pad only where a fair share of one (16 ps) is missing, because the routed wires move a tap by up to about 10 ps from the estimate and a tap that ends late cannot be taken back.
 
-Two kinds of sinks hang on the lead taps, which are balanced to 20 ps before the others:
+Two kinds of sinks hang on the lead taps, which are balanced to 30 ps before the others:
 
 * registers that capture an input port of the pixel ports, the descriptor port or AXI4 through at most three cells, and the gates of such registers, and
 * the SRAM clock pins.
@@ -431,21 +431,22 @@ Run, extracted                          Insertion   Skew        Insertion   Skew
                                         slow        slow        fast        fast
 ======================================  ==========  ==========  ==========  ==========  =========================================
 Release 1.0, builder's tree             309.2 ps    56.0 ps     214.4 ps    42.3 ps     `Closing sign-off and release 1.0`_
-Release 1.1, designed structure         339.0 ps    60.1 ps     233.4 ps    44.8 ps     `Clock structure of release 1.1`_
-Release 1.1, plain taps only                        36.0 ps                 31.6 ps
-Release 1.1, lead taps only                         23.4 ps                 22.6 ps
+Release 1.1, designed structure         332.8 ps    54.3 ps     222.9 ps    32.4 ps     `Closing sign-off and release 1.1`_
+Release 1.1, plain taps only                        34.0 ps                 19.7 ps
+Release 1.1, lead taps only                         22.1 ps                 18.6 ps
 Aim for release 1.1                     330 ps      45 ps
 Limit                                   350 ps      80 ps
 ======================================  ==========  ==========  ==========  ==========  =========================================
 
-The skew of the whole tree includes the 30 ps lead on purpose: the means of the plain and the lead sinks are 321.9 ps and 291.9 ps at the slow corner. Both aims are missed. A lead of 20 ps met the insertion aim (326.8 ps) and came within 1.4 ps of the skew aim, but left 3,256 hold cells against 1,482 with the lead of 30 ps, so the release takes the larger lead (`Clock structure of release 1.1`_).
+The skew of the whole tree includes the 30 ps lead on purpose: the means of the plain and the lead sinks are 318.5 ps and 291.1 ps at the slow corner. The rows for the plain and the lead taps alone take each pin's arrival midway between early and late, in a layout session on the closing build with its extracted wires. Both aims are missed, insertion by 2.8 ps. A lead of 20 ps met the insertion aim (326.8 ps) and came within 1.4 ps of the skew aim, but left 3,256 hold cells against 1,400 with the lead of 30 ps, so the release takes the larger lead (`Clock structure of release 1.1`_).
 
 .. image:: clock.png
-   :alt: Routed clk tree of release 1.1: clock nets in cyan, buffers that drive the tree below marked with a yellow plus, the 502 clock gates and gate copies marked G in red, other cells in grey
+   :alt: Routed clk tree of release 1.1: clock nets in cyan, buffers that drive the tree below marked with a yellow plus, the 853 clock gates and gate copies marked G in red, other cells in grey
 
-The picture shows the routed ``clk`` tree of the closing layout, drawn with ``make doc/clock.png``: 1,206 nets, 703 buffers and inverters (351 of them drive the tree below, the trunk, hub, spines, pads and taps among them) and 502 gates and gate copies, over 8,795 clock pins. The trunk runs along the south strip from the south-west corner to the engine channel, and the spines along the north band and the south strip.
+The picture shows the routed ``clk`` tree of the closing layout, drawn with ``make doc/clock.png``: 1,560 nets, 706 buffers and inverters (358 of them drive the tree below, the trunk, hub, spines, pads and taps among them) and 853 gates and gate copies, over 8,795 clock pins. The trunk runs along the south strip from the south-west corner to the engine channel, and the spines along the north band and the south strip.
 
 .. _Closing sign-off and release 1.0: ../runs/signoff_release.rst
+.. _Closing sign-off and release 1.1: ../runs/signoff_release_1_1.rst
 .. _Clock structure of release 1.1: ../runs/clock_structure.rst
 
 Clock gating
@@ -536,7 +537,7 @@ Release 1.0                31          4,608              52%
 Release 1.1                171         7,835              88%
 =========================  ==========  =================  ========================
 
-With the figures of that check, about 1.35 µW for an ungated enable register (5.2 mW over about 3,850 of them) and 0.27 µW behind a gate, the 3,227 registers moved behind a gate save about 3.5 mW, less the power of the 140 new gates. The power check of the routed layout gives the measured figure (`Clock structure of release 1.1 <../runs/clock_structure.rst>`_).
+With the figures of that check, about 1.35 µW for an ungated enable register (5.2 mW over about 3,850 of them) and 0.27 µW behind a gate, the 3,227 registers moved behind a gate save about 3.5 mW, less the power of the 140 new gates. The power check of the closing layout of release 1.1 gave 15.64 mW for the standard cells, 2.5 mW below release 1.0: 3.50 mW in registers, 5.05 mW in clock buffers, 0.75 mW in the gates and their copies, 0.14 mW in hold cells and 6.20 mW in other logic. The copies that keep the clock pins within the slew limit cost about 0.6 mW of that (`Closing sign-off and release 1.1 <../runs/signoff_release_1_1.rst>`_).
 
 Power grid
 ----------
@@ -546,7 +547,7 @@ The grid uses M1 rails and straps on M6 (horizontal) and M7 (vertical). Via stac
 ======  ==========  ====================================================  ======================
 Layer   Direction   Straps                                                Tracks taken (measured)
 ======  ==========  ====================================================  ======================
-M7      vertical    0.544 µm, 8.1 µm pitch for each net, VSS half a       22.2%
+M7      vertical    0.544 µm, 8.1 µm pitch for each net, VSS half a       22.4%
                     pitch from VDD, offset 3.456 µm, and one more
                     strap of a net where a row of the bank band ends
                     more than 3 µm from that net's straps

@@ -24,24 +24,28 @@ H. As G with the lead registers' gates copied in groups of 24 that drive their r
 
 I. After the closing run, as G with the descriptor's ports taken off the lead, the trees under the taps built without ``BUFx12f`` (for clock power) and the last hold repair on routed wires at a 15 ps margin (for the sign-off hold of +2.6 ps). Insertion 340.8 ps, skew 60.3 ps slow and 38.6 ps fast, hold cells 1,708, and the flow's final setup slack fell from +4.9 to +2.0 ps, still at ``desc_data`` into the allocator: on the plain taps the descriptor's inputs needed hold cells, and those sit on the same paths as their setup. It was not kept, and its power was not measured.
 
-G is the layout of the release. The skew of trials C, F and G contains the lead on purpose, and the choice between F and G is one between the skew and insertion aims and the hold-cell aim: every 10 ps of lead took about 1,800 hold cells away and added about 14 ps of skew.
+J. The closing run on G's flow failed one sign-off check: the clock-pin slew at the typical corner, which sign-off holds to 60 ps, reached 76.4 ps, and 1,006 of the 8,915 clock pins were over. Every one of them sat behind a synthesized ``ICGx2`` that drove its registers directly, 41 of them the page table's frame gates with 24 registers each. By the number of registers on such a gate, the worst slew at the typical corner was 50.3 ps with up to 7, 57.7 ps with 8 to 11 and 76.4 ps with 24, against 38.1 ps for an ``ICGx4`` with 16 to 19. In trial J every gate that drives more than 7 registers directly took the ``ICGx4``. The slew fell to 47.2 ps, insertion to 328.9 ps and skew to 50.5 ps slow and 36.5 ps fast, and sign-off setup rose to +12.2 ps with +11.6 ps of hold. But the faster gates moved their registers' arrivals after routing, the repair on routed wires added 1,122 hold cells at inputs and 380 at scan hops, and the hold cells rose to 2,866; the standard cells drew 15.71 mW.
+
+K. As G, with every gate that drives its registers directly copied for each group of at most 7 registers, keeping the synthesized gate: 853 gated clocks, 682 of them on copies. The slew reached 46.9 ps, insertion 332.8 ps and skew 54.3 ps slow, 222.9 ps and 32.4 ps fast, with 1,400 hold cells. Sign-off setup was +14.5 ps and hold +2.7 ps (``--only slack,electrical``), and the standard cells drew 15.64 mW (``--only power``): the 351 further copies cost 0.25 mW in the gates and 0.38 mW in the buffers that drive them.
+
+K is the layout of the release. Its closing run is in the record "Closing sign-off and release 1.1". The skew of trials C, F, G, J and K contains the lead on purpose, and the choice between F and G is one between the skew and insertion aims and the hold-cell aim: every 10 ps of lead took about 1,800 hold cells away and added about 14 ps of skew.
 
 Results
 -------
 
-=================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure                             Release     A           B           C           F           G
+=================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                             Release     A           B           C           F           G           J           K
                                    1.0
-=================================  ==========  ==========  ==========  ==========  ==========  ==========
-Lead (ps)                          none        none        none        20          20          30
-Insertion, slow (ps)               309.2       317.4       315.5       324.9       326.8       339.0
-Skew, slow (ps)                    56.0        57.2        53.6        51.7        46.4        60.1
-Skew, fast (ps)                    42.3        25.3        38.0        37.3        31.1        44.8
-Hold cells                         3,070       n/a         4,468       1,257       3,256       1,482
-Standard-cell power (mW)           18.1        20.5        14.82       n/a         15.19       n/a
-=================================  ==========  ==========  ==========  ==========  ==========  ==========
+=================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Lead (ps)                          none        none        none        20          20          30          30          30
+Insertion, slow (ps)               309.2       317.4       315.5       324.9       326.8       339.0       328.9       332.8
+Skew, slow (ps)                    56.0        57.2        53.6        51.7        46.4        60.1        50.5        54.3
+Skew, fast (ps)                    42.3        25.3        38.0        37.3        31.1        44.8        36.5        32.4
+Hold cells                         3,070       n/a         4,468       1,257       3,256       1,482       2,866       1,400
+Standard-cell power (mW)           18.1        20.5        14.82       n/a         15.19       15.06       15.71       15.64
+=================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 Not run
 -------
 
-Trials A to H ran no DRC, LVS, antenna or scan shift check, and only the closing run checked the equivalence of the hand-off netlist. Trial A's power was measured with the release 1.0 RTL, and trials C, D, E, G and H ran no power check. The closing run on G's flow gives G's sign-off figures.
+Trials A to H ran no DRC, LVS, antenna or scan shift check, and J and K ran the scan shift simulation (it passed) but no DRC, LVS or antenna check. Only the closing runs checked the equivalence of the hand-off netlist (trial K's hand-off netlist was also proven on its own build, in both steps). Trial A's power was measured with the release 1.0 RTL, and trials C, D, E and H ran no power check. The closing run on G's flow gave G's sign-off figures: setup +9.9 ps, hold +2.6 ps, standard cells 15.06 mW, and the failed clock slew.
