@@ -128,24 +128,24 @@ The table gives each failing case, its severity, the fix and the test or run tha
      - An enable that is already tight, such as the load of a port's request register or an enable from an AXI4 input with 15 ps of setup slack, drives a gate whose clock arrives ahead of its registers' clocks, so setup fails at sign-off.
      - A register group is gated only where 10 ps remain after the gate's clock lead and the ICG's setup time. The tight enables stay ungated or get gates at the leaves, and the plan lists them.
      - worst setup slack of the gate enables in each mode and corner in the closing run record (``make worst-paths``); sign-off slack
-     - fixed: the allocator's slot gates missed by 18.6 ps at global routing even at the leaves and were taken out; worst gate enable at sign-off +24.8 ps (func, slow)
+     - fixed: the allocator's slot gates missed by 18.6 ps at global routing even at the leaves and were taken out; worst gate enable at sign-off +20.6 ps (func, slow, closing run of release 1.1)
    * - DR-20
      - high
      - A gate that synthesis inserts has its test pin tied low. In shift its enable follows the data moving through the chain, so its registers miss shift edges and the chain breaks. The equivalence check and the gate-level simulation hold ``scan_en`` at 0 and cannot see this. Such gates also ignore the ring's ``cg_enable``.
      - Every gate takes ``scan_en`` on its test pin and ``cg_enable`` in its enable. A project check holds the placed and the routed netlists to both rules and is seen to fail on a tied test pin. The scan shift simulation runs after every change to the gating.
      - ``make check-clock-gates`` in CI on the placed netlist with its faulty copies, and on the routed netlist in ``make signoff``; ``make scan-shift``
-     - fixed: every gate and gate copy passes the check; the scan shift simulation passed on the placed netlist once the RTL gates were added, and on the closing layout after the last change to the gating
+     - fixed: every gate and gate copy passes the check (853 on the closing layout, 7,835 registers behind them); the scan shift simulation passed on the placed netlist once the RTL gates were added, and on the closing layout after the last change to the gating
    * - DR-21
      - medium
      - The fishbone's budget of 300 ps before any gate stage, with the western ribs padded, meets neither an insertion aim of 309 ps nor a skew aim of 40 ps once gates sit in the branches, and the clock-tree builder leaves gated branches unbalanced.
      - The plan budgets every level of the tree, the gate stage included, and gated and free branches get the same number of stages. The aims are 45 ps of skew and 330 ps of insertion.
      - own clock-tree check at the slow and fast corners, recorded for every trial
-     - fixed in the structure; the aims are missed with the 30 ps lead taken on purpose (339.0 ps, 60.1 ps), see the clock-structure record
+     - fixed in the structure; the aims are missed with the 30 ps lead taken on purpose (332.8 ps, 54.3 ps in the closing run), see the clock-structure record
    * - DR-22
      - medium
      - Power and static drop were to be judged only in the closing run, which takes about two hours, so there is no time for three attempts. Spine buffers in the bank band can push the drop past 3% where no grid can be added.
      - Power and drop are judged on every routed trial with a sign-off run limited to power and IR. Trunk buffers are placed where the grid is strong, and the closing and release runs are planned with time for both.
      - power and IR figures of every trial in its run record
-     - fixed for the trials that decided the structure (A, B, F) and the closing run; the release run was not made in the session of the closing run
+     - fixed: power and drop were judged on the trials that decided the structure (A, B, F), on the corner-reference trial and in the closing run, and the closing and release runs of release 1.1 were made in one session
 
 The review also noted a fact that needed no finding. The kit's simulation model of the pool macro ORs a write into the old word, and the staging macro ships no model, so the project simulates both macros with models of its own.

@@ -75,22 +75,22 @@ VDD and VSS enter at feed points on the block's M7 straps, where the chip's bump
 Static IR figures
 -----------------
 
-The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from the whole sign-off run on ``ce9dd66``, the closing build of release 1.0 (run record "Closing sign-off and release 1.0").
+The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from the whole sign-off run on ``710181d``, the closing build of release 1.1 (run record "Closing sign-off and release 1.1").
 
 ==========================  =====================================  =====================================
 Item                        VDD                                    VSS
 ==========================  =====================================  =====================================
-Worst static drop           2.89% (20.2 mV), limit 3%              2.15% (15.0 mV), limit 3%
-Where it lies               supply pins of bank 6's SRAM at        a cell at (183.5, 106.9) um, at the
-                            (260.1, 64.1) um, in the east half of  foot of the north band above the
-                            the bank band                          refill buffer
+Worst static drop           2.91% (20.4 mV), limit 3%              2.59% (18.1 mV), limit 3%
+Where it lies               supply pins of bank 6's SRAM at        the clock lead tap above the inner
+                            (260.1, 64.1) um, in the east half of  east bank channel, at (224.3,
+                            the bank band                          128.5) um in the north band
 Feed points                 32, columns at x = 13.7 to 289.1 um    32, columns at x = 9.7 to 293.2 um
 Feed point rows             y = 16.3, 56.3, 96.3 and 136.3 um      the same rows
 ==========================  =====================================  =====================================
 
 The feed points stand on a 40 um grid centred on the core, in eight columns and four rows, and each is moved along its row to the nearest M7 strap of its net, so the columns of VDD lie up to 4 um off the grid and those of VSS under 1 um off. The power grid takes 24.1% of the M6 tracks and 22.4% of the M7 tracks by covered track length, against the specification's limit of 25% (own grid check in the same run).
 
-The load is heavier than the specification's. The analysis takes each SRAM's own Liberty power, about 3.1 mW, and adds the specification's 4 mW for each pool bank and 3 mW for each staging SRAM on top, so it loads a pool bank with about 7.1 mW and a staging SRAM with about 6.1 mW. The whole block drew 86.9 mW on the workload run, 68.8 mW of it in the ten SRAMs. The SRAMs have typical-only views, so these figures are estimates. The drop at the specification's load alone was not run.
+The load is heavier than the specification's. The analysis takes each SRAM's own Liberty power, about 3.1 mW, and adds the specification's 4 mW for each pool bank and 3 mW for each staging SRAM on top, so it loads a pool bank with about 7.1 mW and a staging SRAM with about 6.1 mW. The whole block drew 84.5 mW on the workload run, 68.9 mW of it in the ten SRAMs, and the standard cells 15.6 mW. The SRAMs have typical-only views, so these figures are estimates. The drop at the specification's load alone was not run.
 
 Scan
 ----
@@ -144,7 +144,7 @@ With them go the script that builds the seven-layer stack from the installed kit
 Netlist and abstract checks
 ---------------------------
 
-``make views-equiv`` proves the hand-off netlist equal to the RTL with the job that proves the placed netlist in continuous integration. The reference is the RTL without ``scan_out``, the same port is taken off a copy of the netlist because the layout rewires it, ``scan_en`` is held low, and both clocks are listed. Registers are matched freely, and the SRAM macros are compared at their pins. The clock tree, hold buffers, stitched chains and the router's repairs need nothing more in the job. Only a proof passes, so a difference or a run that ends undecided at its wall budget of 20 minutes fails.
+``make views-equiv`` proves the hand-off netlist equal to the RTL in two steps. The first proves the placed netlist equal to the RTL with the job that continuous integration runs: the reference is the RTL without ``scan_out``, the same port is taken off a copy of the netlist because the layout rewires it, ``scan_en`` is held low, both clocks are listed, registers are matched freely, and the SRAM macros are compared at their pins. The second proves the hand-off netlist equal to the placed one, register by register, with ``scan_out`` taken off both, ``scan_en`` held low, and the layout's copies of a clock gate allowed as copies of one gate. The clock tree, the gate copies, hold buffers, stitched chains and the router's repairs need nothing more. A direct proof of the hand-off netlist against the RTL ended undecided through the copied gates (run record "Hand-off netlist and abstract checks"). Only a proof passes, so a difference or a step that ends undecided at its wall budget of 20 minutes fails.
 
 ``make views-abstract`` reads ``tbm.lef`` beside the routed database in a layout session and fails on any of these:
 
@@ -170,7 +170,7 @@ Abstract            1,853 pins (1,851 signal, ``VDD``, ``VSS``), 1,942          
                     whole outline
 ==================  ==========================================================  ======
 
-Each target failed as it must on a copy changed outside the repository: the netlist with one gate in front of ``px0_req_ready`` changed, and the abstract with the ``clk`` pin moved 48 nm. Both passed again in the whole ``make signoff`` run on commit ce9dd66, the closing build of release 1.0, where the netlist was proven in 37 s and the abstract paired 1,943 rectangles of its 1,853 pins with a largest difference of 0 nm.
+Each target failed as it must on a copy changed outside the repository: the netlist with one gate in front of ``px0_req_ready`` changed, and the abstract with the ``clk`` pin moved 48 nm. Both passed again in the whole ``make signoff`` run on commit 710181d, the closing build of release 1.1, where both steps of the netlist proof ended EQUIVALENT (17 s for the target) and the abstract paired 1,943 rectangles of its 1,853 pins with a largest difference of 0 nm.
 
 Timing models against the netlist
 ---------------------------------
@@ -196,24 +196,24 @@ Pulse width         ``clk``, ``ring_clk``           worst slack
 
 A figure fails when the model is looser than the netlist by more than 5 ps, so that it would pass a path that is slower, or a hold that is shorter, than the netlist allows. The tolerance stays below the 8 ps hold uncertainty that every check keeps, so a model within it cannot hide a violation larger than the margin that the top holds anyway. It lies well above the interpolation error of the tables, which is under 1 ps on every port without a long pin wire. Where the model is tighter by more than 5 ps, the check names the figure and the amount and does not fail, because that costs you margin but hides nothing. Insertion must agree within 5 ps both ways, because you balance your clocks against it. The check also fails when the ports of the model and the netlist differ, when a model arc has no figure on the netlist or the reverse, and on a timing type it does not know.
 
-The block bounds ``rst_n``, ``ring_rst_n`` and the crossings between ``clk`` and ``ring_clk`` with ``set_max_delay -ignore_clock_latency``. A Liberty setup arc counts from the model's clock pin with the block's own insertion already taken out, so under such a bound the model gains that insertion. At the slow corner it was 268 ps looser than the netlist into ``clk`` and 95 ps into ``ring_clk``. When you time the block as a model, you must therefore take the model's insertion of the capturing clock off each bound that ignores clock latency into the block, as ``report_clock_latency -include_internal_latency`` gives it at your clock's slew (312 ps for ``clk`` and 106 ps for ``ring_clk`` at the slow corner behind a ``BUFx4_ASAP7_75t_L``). Keep the full bound from ``rst_n`` to the outputs. The check applies the same rule, and the model is then tighter than the block's own bounds by the amounts below.
+The block bounds ``rst_n``, ``ring_rst_n`` and the crossings between ``clk`` and ``ring_clk`` with ``set_max_delay -ignore_clock_latency``. A Liberty setup arc counts from the model's clock pin with the block's own insertion already taken out, so under such a bound the model gains that insertion. On the release 1.0 build it was 268 ps looser than the netlist into ``clk`` and 95 ps into ``ring_clk`` at the slow corner. When you time the block as a model, you must therefore take the model's insertion of the capturing clock off each bound that ignores clock latency into the block, as ``report_clock_latency -include_internal_latency`` gives it at your clock's slew (336.5 ps for ``clk`` and 142.5 ps for ``ring_clk`` at the slow corner behind a ``BUFx4_ASAP7_75t_L``, on the release 1.1 build). Keep the full bound from ``rst_n`` to the outputs. The check applies the same rule, and the model is then tighter than the block's own bounds by the amounts below.
 
-The figures come from the whole ``make signoff`` run on commit ce9dd66, the closing build of release 1.0 (run record "Closing sign-off and release 1.0"). Each mode compares 4,526 (``func``) or 4,528 (``shift``) figures, and every one lies within the tolerance.
+The figures come from the whole ``make signoff`` run on commit 710181d, the closing build of release 1.1 (run record "Closing sign-off and release 1.1"). Each mode compares 4,526 (``func``) or 4,528 (``shift``) figures, and every one lies within the tolerance.
 
 ==========  ===============================  ==============================  ===================================  ======
 Mode and    Worst looser                     Worst tighter                   Resets and crossings, most tighter   Result
 corner                                                                       (ps)
 ==========  ===============================  ==============================  ===================================  ======
-func slow   0.13 ps, setup of                pulse width ``clk`` 30.3 ps     ``rst_n`` into ``clk`` 53.0,          PASS
-            ``px3_req_wdata[28]``                                            ``ring_rst_n`` into ``clk`` 48.8
-func fast   0.09 ps, setup of                pulse width ``clk`` 43.2 ps     ``rst_n`` into ``clk`` 43.6,          PASS
-            ``px3_req_quad[4]``                                              ``ring_rst_n`` into ``clk`` 38.4
-shift slow  0.31 ps, hold of ``rst_n``       pulse width ``clk`` 30.6 ps     ``ring_rst_n`` into ``clk`` 44.9      PASS
-            into ``clk``
-shift fast  0.23 ps, hold of ``rst_n``       pulse width ``clk`` 43.5 ps     ``ring_rst_n`` into ``clk`` 42.4      PASS
-            into ``clk``
+func slow   2.39 ps, minimum clock to        pulse width ``clk`` 30.3 ps     ``rst_n`` into ``clk`` 103.6,         PASS
+            output of ``scan_out[7]``                                        ``ring_rst_n`` into ``clk`` 51.9
+func fast   2.37 ps, minimum clock to        pulse width ``clk`` 30.1 ps     ``rst_n`` into ``clk`` 59.0,          PASS
+            output of ``ring_so``                                            ``ring_rst_n`` into ``clk`` 26.0
+shift slow  2.39 ps, minimum clock to        pulse width ``clk`` 30.3 ps     ``ring_rst_n`` into ``clk`` 36.8      PASS
+            output of ``scan_out[7]``
+shift fast  2.37 ps, minimum clock to        pulse width ``clk`` 30.2 ps     ``ring_rst_n`` into ``clk`` 25.5      PASS
+            output of ``ring_so``
 ==========  ===============================  ==============================  ===================================  ======
 
-Clock-to-output figures agree within 0.8 ps, insertion within 0.3 ps and the least period exactly. The model's pulse width is tighter because it cannot carry the reconvergence credit that the netlist's timer gives each register. In ``shift`` the resets are timed as data, so only the crossing arcs count there.
+On the ``clk`` ports no figure is more than 0.2 ps looser than the netlist, and some are tighter, by up to 5.4 ps (the hold of ``px1_req_valid`` in ``shift`` at the slow corner, which the check names without failing). The ``ring_clk`` ports are up to 2.4 ps looser, because the model's ``ring_clk`` insertion is 3.1 to 3.3 ps off the netlist's; the least period agrees exactly. In release 1.0 the worst figure was 0.31 ps looser. The model's pulse width is tighter because it cannot carry the reconvergence credit that the netlist's timer gives each register. In ``shift`` the resets are timed as data, so only the crossing arcs count there.
 
 The first run of this check, on the layout of ``f55d6b9``, failed in every mode and corner on the hold of eight descriptor inputs (``desc_data`` bits 23, 25, 27, 31, 33, 35 and 40, and ``desc_valid``), by up to 9.8 ps. Setup repair had replaced their input buffers by buffers near the loads, so that up to 110 µm of wire hung on the pin, and a Liberty pin gives that wire as one lumped capacitance. The flow now holds each input's buffer beside its pin and keeps the pin's net from repair (section Physical), and the hold of every input agrees within 0.03 ps.

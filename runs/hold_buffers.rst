@@ -413,41 +413,41 @@ it stops on a file that it cannot read, which was tried with a missing SPEF.
 Release 1.1
 -----------
 
-Release 1.1 built the clock from a designed structure and hung the registers that capture an input through at most three cells, their gates and the SRAM clock pins on lead taps 30 ps before the others (plan, "Clock tree"; `Clock structure of release 1.1 <clock_structure.rst>`_). The classes of the closing layout (commit ``35a4fd6``, ``make hold-buffers``, fast corner; ``make hold-buffers`` on the closing build of ``2b795db``, whose flow inputs are the same, gave the same classes):
+Release 1.1 built the clock from a designed structure and hung the registers that capture an input through at most three cells, their gates and the SRAM clock pins on lead taps 30 ps before the others (plan, "Clock tree"; `Clock structure of release 1.1 <clock_structure.rst>`_). The classes below come from ``make hold-buffers`` (fast corner) on two layouts: trial G of the clock-structure record (commit ``35a4fd6``, and the same classes on the first closing build of ``2b795db``), and the release layout, trial K, whose direct-driving gates serve at most seven registers each (commit ``710181d``, on the trial's build, which the closing build repeated cell for cell):
 
-============  ===================  ===================  ==================================================
-Class         Release 1.0 (cells)  Release 1.1 (cells)  Cause that moved it
-============  ===================  ===================  ==================================================
-Input port    2,072                584                  the lead taps clock the capturing registers 30 ps
-                                                        early, so an input that changes at the mean
-                                                        arrival no longer needs delay in most paths
-SRAM          475                  626                  616 of the 626 sit at the staging SRAMs' ``wd_in``;
-                                                        see below
-Scan shift    424                  267                  chains reordered by leaf as before, with a
-                                                        smaller spread of the leaves under each tap
-Register      95                   5                    taps balanced to each other in three rounds
-Scan enable   4                    0
-All           3,070                1,482
-============  ===================  ===================  ==================================================
+============  ===================  ===========  ===========  ==================================================
+Class         Release 1.0 (cells)  Trial G      Release 1.1  Cause that moved it
+============  ===================  ===========  ===========  ==================================================
+Input port    2,072                584          587          the lead taps clock the capturing registers 30 ps
+                                                             early, so an input that changes at the mean
+                                                             arrival no longer needs delay in most paths
+SRAM          475                  626          552          547 of the 552 sit at the staging SRAMs'
+                                                             ``wd_in``; see below
+Scan shift    424                  267          259          chains reordered by leaf as before, with a
+                                                             smaller spread of the leaves under each tap
+Register      95                   5            2            taps balanced to each other in three rounds
+Scan enable   4                    0            0
+All           3,070                1,482        1,400
+============  ===================  ===========  ===========  ==================================================
 
-The hold cells took 107 µm² on the closing layout, against about 233 µm² in release 1.0.
+The hold cells took 103 µm² on the release layout (107 µm² in trial G), against about 233 µm² in release 1.0.
 
-The SRAM class did not fall. Its cells sit at the refill buffer's write data (385 cells, from the AXI read unit's ``beat_data``) and the spill buffer's (231, from the mover's holding registers). Both the SRAMs and ``beat_data`` hang on lead taps, so the lead moves launch and capture together, and their clock paths part at the taps' trees, where the common path credit is small against the SRAMs' 50 ps hold. The change proposed in "Where the SRAM class grew" above, hanging each staging SRAM's clock on the net that feeds the gates of its write-data registers, is the next step at this cause. It was not tried on the release 1.1 structure.
+The SRAM class did not fall below release 1.0's. Its cells sit at the refill buffer's write data (325 cells on the release layout and 385 in trial G, from the AXI read unit's ``beat_data``) and the spill buffer's (222 and 231, from the mover's holding registers). Both the SRAMs and ``beat_data`` hang on lead taps, so the lead moves launch and capture together, and their clock paths part at the taps' trees, where the common path credit is small against the SRAMs' 50 ps hold. The change proposed in "Where the SRAM class grew" above, hanging each staging SRAM's clock on the net that feeds the gates of its write-data registers, is the next step at this cause. It was not tried on the release 1.1 structure.
 
 Where the flow and sign-off part on input hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off hold slack of the closing run is +2.6 ps at the fast corner, on the AXI4 response inputs (``m_axi_rresp[0]`` into ``beat_resp[0]``), against the flow's +10.1 ps after its last repair. Two probes on the closing build's routed database separated the cause:
+The sign-off hold slack of the first closing run, on trial G's layout, is +2.6 ps at the fast corner, on the AXI4 response inputs (``m_axi_rresp[0]`` into ``beat_resp[0]``), against the flow's +10.1 ps after its last repair. Two probes on that build's routed database separated the cause:
 
 * With sign-off's own parasitics (its ``SS`` and ``FF`` SPEF files read into the flow's session for each corner), the flow still read +8.2 ps of hold and +5.9 ps of setup, so the extraction is not the cause. Giving the flow's extraction the cut resistances that sign-off sets changed nothing either (+4.9 ps setup, +10.1 ps hold).
 * The port budgets count from the register nearest the mean clock arrival (``at_mean_arrival`` in the constraints). Sign-off times each corner in a session of its own, so at the fast corner it counts from the register nearest the fast corner's mean: ``u_page_table.frame[593]``, whose clock arrives at 204.1 ps in the hold check. The flow loads both corners and takes the register nearest both means, ``gen_bank[0].u_bank.read_data[50]``, which arrives at 211.4 ps at the fast corner. Every input's data therefore starts 7.3 ps later in the flow than in sign-off. Adding the minimum input delays again from the fast corner's own reference register brought the flow's hold on the same database to +3.1 ps, within 0.5 ps of sign-off's.
 
 The flow also reads the constraints when it loads a stage, before the stage has parasitics, so the reference register that it takes there can be another one again.
 
-A trial of this fix ran after the closing run had started: the flow added the fast corner's own reference for the minimum input delays once each stage had parasitics, ahead of the hold repairs after the clock tree, at global routing and on routed wires. From the same commit otherwise, with ``signoff run --only slack,electrical`` and ``--only power`` on their own output folders:
+A trial of this fix ran on trial G's flow after its closing run had started: the flow added the fast corner's own reference for the minimum input delays once each stage had parasitics, ahead of the hold repairs after the clock tree, at global routing and on routed wires. From the same commit otherwise, with ``signoff run --only slack,electrical`` and ``--only power`` on their own output folders:
 
 ==========================================  ==================  ==================
-Figure                                      Closing layout      Trial
+Figure                                      Trial G layout      Trial
 ==========================================  ==================  ==================
 Hold cells                                  1,482               1,581
 Sign-off setup, func SS                     +9.9 ps             +15.7 ps
@@ -456,4 +456,4 @@ Sign-off hold figure, worst of all checks   +2.6 ps             +2.9 ps
 Standard-cell power, workload run           15.06 mW            15.02 mW
 ==========================================  ==================  ==================
 
-The trial met the setup aim and gave the register and port paths 6.7 ps of hold, but it took 99 more hold cells, past the aim of 1,500, and its worst hold figure was the removal check of ``rst_n`` at the reset synchronizer in the ``shift`` mode, +2.9 ps (+10.6 ps on the closing layout). The functional constraints exempt ``rst_n`` from hold, so the flow never repairs that check; the shift mode alone times it. The trial's own final timing report also read -10.0 ps of setup, because it took a reference register at load as well, before the stage had parasitics. It trades the hold-cell aim for the setup aim, was not built through a whole sign-off run, and is not in release 1.1. The next release can take it up with the reset's shift-mode check added to the flow.
+The trial met the setup aim and gave the register and port paths 6.7 ps of hold, but it took 99 more hold cells, past the aim of 1,500, and its worst hold figure was the removal check of ``rst_n`` at the reset synchronizer in the ``shift`` mode, +2.9 ps (+10.6 ps on trial G's layout). The functional constraints exempt ``rst_n`` from hold, so the flow never repairs that check; the shift mode alone times it. The trial's own final timing report also read -10.0 ps of setup, because it took a reference register at load as well, before the stage had parasitics. It trades the hold-cell aim for the setup aim, was not built through a whole sign-off run, and is not in release 1.1. The next release can take it up with the reset's shift-mode check added to the flow. The release layout, trial K, has the same cause and reads +2.7 ps of hold at sign-off, at ``px2_req_wdata[105]`` into port 2's write-data slot.
