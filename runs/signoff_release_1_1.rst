@@ -19,7 +19,7 @@ limits of release 1.0, and changes three things:
 
 The hand-off netlist is now proven equal to the RTL in two steps, because a direct proof
 through the copied gates ended undecided: the placed netlist against the RTL, then the
-hand-off netlist against the placed one with the registers paired (run record "Hand-off views").
+hand-off netlist against the placed one with the registers paired (run record "Hand-off netlist and abstract checks").
 
 Closing run
 -----------
@@ -216,12 +216,36 @@ without windows it failed.
 Release run
 -----------
 
-@@RELEASE@@
+The figures were committed (``a841f66``, with the run records up to ``b51a9c1``), and
+``signoff run signoff/tbm.toml -j 8 --release`` ran on the closing build from a clone at
+``b51a9c1``. Between ``710181d`` and ``b51a9c1`` only the documents, the run records and the
+recorded figures changed, so the build's inputs are the same. The run took 91 minutes on a
+quiet machine, most of them in the constraint audits::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 400 s
+    PASS  slack        45 of 45 items passed, 465 s
+    PASS  mutants      2 of 2 items passed, 1729 s
+    PASS  clocks       16 of 16 items passed, 5449 s
+    PASS  sdc          21 of 21 items passed, 5450 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_pixel_accesses_per_kcycle=4000 bench_read_latency_cycles=5 synth_cells=49650
+    die_area_um2=46048 core_area_um2=44104 cell_area_um2=8623.8 wire_length_um=9.412e+05
+    power_mw=84.488 period_ns=0.938 setup_slack_ns=0.01449 hold_slack_ns=0.002728
+    timed_endpoints=42391 exceptions=16 excepted_endpoints=7850 max_delays_ns=16.938
+    SIGNOFF PASS tbm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow nothing open, and ``signoff/pending`` is empty. The figures equal those of
+the closing run, the record check passed against them, and the default mutant draw again caught
+26 of 30 and 15 of 20.
 
 Not checked
 -----------
 
-The three further DRC draws ran on the closing build only, as did the second mutant draw of
-release 1.0, which was not repeated. The corner-reference trial ran sign-off's slack,
-electrical and power checks only. The staging SRAMs' clock was not moved onto the net of their
-write-data registers' gates, the remaining step for the SRAM hold class.
+The three further DRC draws ran on the closing build only. The second mutant draw ran on the
+release 1.1 RTL on the first closing build (24 of 30 and 18 of 20, verification plan), not in
+the closing run. The corner-reference trial ran sign-off's slack, electrical and power checks
+only, on trial G's flow. The staging SRAMs' clock was not moved onto the net of their
+write-data registers' gates, the remaining step for the SRAM hold class. No top has timed the
+hand-off models or been routed against the abstract.
