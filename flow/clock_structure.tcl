@@ -145,7 +145,11 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
+    # Leave out a spare gate, whose output is open
     set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
     set loads {0 {} 1 {}}
     foreach iterm [$gated getITerms] {
         if {[$iterm isInputSignal]} {

@@ -9,9 +9,18 @@ set_dont_use $dont_use_cells
 # Place globally with timing
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Add the spare cells where the logic lies
+source flow/spares.tcl
+
 # Stitch the scan chains by location and place again from there
+# The spares stay where they were put and are legalized with the rest.
 source flow/stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # Buffer the ports, scan_mode too, which case analysis hides from buffer_ports
 buffer_ports

@@ -98,6 +98,23 @@ set global_route_hold_margin -1
 # LVT ones back, because they give about twice the delay of a BUFx2 for the same area.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Spare cells
+# Every logic cell lies within the reach of a cluster, in Manhattan distance. At the slow corner
+# an x1 driver loads 5 ps/fF and an x2 spare 2.6 ps/fF, and a wire 0.173 fF/um, so a spare joined
+# at the reach adds about 20 ps of wire to its path (plan, "Spare cells").
+set spare_reach 15.0
+set spare_flavour L
+set spare_gate_master ICGx2
+set spare_mix {
+    inv1 INVx1 1  buf2 BUFx2 1  nand2 NAND2x1 1  nor2 NOR2x1 1
+    and2 AND2x2 1  or2 OR2x2 1  aoi21 AOI21x1 1  oai21 OAI21x1 1
+}
+# Every other cluster of a region also holds these
+set spare_mix_full {
+    inv1 INVx1 1  inv3 INVx3 1  buf4 BUFx4 1  nand2 NAND2x1 1
+    ao22 AO22x1 1  xor2 XOR2x1 1  xnor2 XNOR2x1 1  dff SDFHx1 1
+}
+
 # Placement and repair
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_L

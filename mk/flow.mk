@@ -67,7 +67,7 @@ $(HASHES)/scan.sha: $(RESULTS)/tbm_floorplan.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/scan.tcl $(FLOW_SCRIPTS) $(RESULTS)/tbm_floorplan.odb)
 
 $(HASHES)/place.sha: $(RESULTS)/tbm_scan.odb flow-hash-force
-	$(call input_hash,$(PNR_CMD),flow/place.tcl flow/stitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_scan.odb)
+	$(call input_hash,$(PNR_CMD),flow/place.tcl flow/spares.tcl flow/stitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_scan.odb)
 
 $(HASHES)/cts.sha: $(RESULTS)/tbm_place.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/restitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_place.odb)
@@ -188,7 +188,30 @@ check-clock-tree: $(RESULTS)/tbm_final.odb
 	set -o pipefail; CHECK_STAGE=final $(FLOW_ENV) $(PNR_CMD) checks/clock/check_clock_tree.tcl 2>&1 \
 		| grep "check_clock_tree" | tee $(LOGS)/clock_tree.log
 
-layout-checks: check-top-layers check-grid-share check-slvt check-clock-tree scan-shift
+# Spare cells against the plan: share of the cell area, reach, free spares by region and type
+SPARES_DEF ?= $(RESULTS)/tbm_final.def
+CHECK_SPARES = python3 checks/spares/check_spares.py
+SPARES_LEF = --lef $(wildcard $(PLATFORM_DIR)/lef/*.lef)
+SPARES_BAD := $(FLOW_BUILD)/spares_bad
+
+.PHONY: check-spares check-spares-bad
+check-spares: $(SPARES_DEF)
+	$(CHECK_SPARES) --report $(REPORTS)/spares_free.txt $(SPARES_DEF) $(SPARES_LEF)
+
+# A copy without the spares of one channel must fail on that region and on reach
+check-spares-bad: $(SPARES_DEF)
+	@mkdir -p $(SPARES_BAD)
+	@grep -v -e '^ *- spare_channel2_' $(SPARES_DEF) > $(SPARES_BAD)/no_channel2.def
+	@$(CHECK_SPARES) $(SPARES_BAD)/no_channel2.def $(SPARES_LEF) > $(SPARES_BAD)/no_channel2.log; status=$$?; \
+	  grep FAIL $(SPARES_BAD)/no_channel2.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL region channel2 has no free spare$$" $(SPARES_BAD)/no_channel2.log \
+	    && grep -q "FAIL a logic cell lies" $(SPARES_BAD)/no_channel2.log; then \
+	    echo "check-spares-bad: PASS, the copy without channel 2's spares fails"; \
+	  else \
+	    echo "check-spares-bad: FAIL, the copy without channel 2's spares was not caught"; exit 1; \
+	  fi
+
+layout-checks: check-top-layers check-grid-share check-slvt check-clock-tree check-spares scan-shift
 
 # Hold buffers of the routed design by path class, with scan_en free as the flow repairs and in each mode
 # HOLD_RESULTS can point at the results of another build.

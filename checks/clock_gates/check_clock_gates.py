@@ -637,9 +637,15 @@ def main():
         return 1
 
     # Check every gate
-    failures, total_registers = 0, 0
+    # A spare gate, whose output is open, gates nothing and is only counted. Once an ECO connects
+    # its output it is judged like every other gate.
+    failures, total_registers, spares = 0, 0, 0
     for gate in gates:
         roles = design.cell_of(gate).gate_role
+        if gate.startswith("spare_") and design.pin_net(gate, roles["out"]) is None:
+            spares += 1
+            say(f"{gate}: spare, output open")
+            continue
         faults, notes = [], []
         try:
             fault, stages = trace_test_pin(design, gate, roles["test"], args.scan_enable)
@@ -683,8 +689,9 @@ def main():
         else:
             say(f"{gate}: " + ", ".join(notes))
 
-    say(f"{len(gates)} gates, {total_registers} registers behind them, {failures} failures")
-    if failures or not gates:
+    say(f"{len(gates) - spares} gates, {total_registers} registers behind them, {spares} spare gates, "
+        f"{failures} failures")
+    if failures or len(gates) == spares:
         say("FAIL")
         return 1
     say("PASS")

@@ -1,0 +1,411 @@
+# Spare cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reach [ord::microns_to_dbu $spare_reach]
+set row_dbu [ord::microns_to_dbu $row_height]
+
+# Find the regions by the macros and the channel fences
+set banks [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set inst
+}]
+set staging [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    set inst
+}]
+set band_y0 [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] yMin}]]
+set band_y1 [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] yMax}]]
+set west_x [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] xMin}]]
+set staging_x0 [tcl::mathfunc::min {*}[lmap inst $staging {[$inst getBBox] xMin}]]
+set staging_x1 [tcl::mathfunc::max {*}[lmap inst $staging {[$inst getBBox] xMax}]]
+set centre_x0 [tcl::mathfunc::max {*}[lmap inst $banks {
+    set box [$inst getBBox]
+    if {[$box xMax] > $staging_x0} continue
+    $box xMax
+}]]
+set centre_x1 [tcl::mathfunc::min {*}[lmap inst $banks {
+    set box [$inst getBBox]
+    if {[$box xMin] < $staging_x1} continue
+    $box xMin
+}]]
+set fences {}
+foreach region [$block getRegions] {
+    if {![regexp {^channel_(\d+)$} [$region getName] -> pair]} {
+        continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list channel$pair [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$block findGroup [$region getName]]]
+}
+puts [format "flow: spare regions from %d banks, %d staging SRAMs and %d channel fences" \
+    [llength $banks] [llength $staging] [llength $fences]]
+
+# Name the region of a point
+proc spare_region {x y} {
+    global fences band_y0 band_y1 west_x centre_x0 centre_x1
+    foreach fence $fences {
+        lassign $fence name x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $name
+        }
+    }
+    if {$x < $west_x} {
+        return west
+    } elseif {$y < $band_y0} {
+        return south
+    } elseif {$y > $band_y1} {
+        return north
+    } elseif {$x >= $centre_x0 && $x <= $centre_x1} {
+        return centre
+    }
+    return band
+}
+
+# Collect the logic cells and the blocked boxes
+# Macros block their halo too. A cluster takes a box of half its row length on two rows.
+set logic {}
+set blocked {}
+set halo [ord::microns_to_dbu $macro_halo]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend logic [$inst getLocation]
+    }
+}
+
+# Leave out cells that global placement left over a macro or its halo
+# Legalization moves them to the macro's edge, where the clusters beside it reach them.
+set logic [lmap cell $logic {
+    lassign $cell x y
+    set over 0
+    foreach box $blocked {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+            set over 1
+        }
+    }
+    if {$over} continue
+    set cell
+}]
+set cluster_length 0
+foreach {type master count} [concat $spare_mix $spare_mix_full] {
+    set cluster_length [expr {$cluster_length + $count * [[$db findMaster ${master}_ASAP7_75t_$spare_flavour] getWidth]}]
+}
+set core [$block getCoreArea]
+
+# Check that a cluster of some rows at a point sits in the core, clear of macros, and wholly
+# inside or outside a fence
+proc cluster_fits {x y rows} {
+    global blocked fences core cluster_length row_dbu
+    set width [expr {$cluster_length / $rows + [ord::microns_to_dbu 0.5]}]
+    set x0 [expr {$x - $width / 2}]
+    set x1 [expr {$x + $width / 2}]
+    set y1 [expr {$y + $rows * $row_dbu}]
+    if {$x0 < [$core xMin] || $x1 > [$core xMax] || $y < [$core yMin] || $y1 > [$core yMax]} {
+        return 0
+    }
+    foreach box [concat $blocked [lmap fence $fences {lrange $fence 1 4}]] {
+        lassign $box bx0 by0 bx1 by1
+        set inside [expr {$x0 >= $bx0 && $x1 <= $bx1 && $y >= $by0 && $y1 <= $by1}]
+        set apart [expr {$x1 <= $bx0 || $x0 >= $bx1 || $y1 <= $by0 || $y >= $by1}]
+        if {!$apart && ($box in $blocked || !$inside)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Snap a point to a row and move it, within a number of steps, to where a cluster fits
+# A cluster is laid on two rows, or on four in a strip too narrow for two.
+proc cluster_site {x y steps} {
+    global row_dbu core
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_dbu) * $row_dbu}]
+    set step [ord::microns_to_dbu 0.5]
+    foreach rows {2 4} {
+        for {set ring 0} {$ring <= $steps} {incr ring} {
+            foreach {dx dy} [list 0 0 [expr {$ring * $step}] 0 [expr {-$ring * $step}] 0 \
+                    0 [expr {$ring * $row_dbu}] 0 [expr {-$ring * $row_dbu}]] {
+                if {[cluster_fits [expr {$x + $dx}] [expr {$y + $dy}] $rows]} {
+                    return [list [expr {$x + $dx}] [expr {$y + $dy}] $rows]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+# Lay the clusters of a region on a diamond lattice of the reach
+# Points at (i, j) times the reach with i + j even leave no spot more than the reach away, in
+# Manhattan distance, from its nearest point, with one point for every two reach squares. A region
+# narrower than twice the reach gets one line of points instead, at the pitch that covers its
+# width, where that takes fewer points.
+# Lattice points lie on the region's edges too, so that no cell there is left out.
+# A point is moved off a macro's halo by up to 7.5 um, or dropped, and the next step covers the
+# cells that a dropped point would have.
+proc lay_region {x0 y0 x1 y1} {
+    global reach
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    set points {}
+    set line_count 0
+    if {min($width, $height) < 2 * $reach} {
+        set line_count [expr {int(ceil(double(max($width, $height)) / (2 * ($reach - min($width, $height) / 2))))}]
+    }
+    set rows [expr {int(ceil(double($height) / $reach))}]
+    set columns [expr {int(ceil(double($width) / $reach))}]
+    if {$line_count && $line_count <= ($rows + 1) * ($columns + 1) / 2} {
+        for {set k 0} {$k < $line_count} {incr k} {
+            if {$width < $height} {
+                lappend points [list [expr {($x0 + $x1) / 2}] [expr {$y0 + int(($k + 0.5) * $height / $line_count)}]]
+            } else {
+                lappend points [list [expr {$x0 + int(($k + 0.5) * $width / $line_count)}] [expr {($y0 + $y1) / 2}]]
+            }
+        }
+    } else {
+        set row_pitch [expr {$height / $rows}]
+        set column_pitch [expr {$width / $columns}]
+        for {set j 0} {$j <= $rows} {incr j} {
+            for {set i [expr {$j % 2}]} {$i <= $columns} {incr i 2} {
+                lappend points [list [expr {$x0 + $i * $column_pitch}] [expr {$y0 + $j * $row_pitch}]]
+            }
+        }
+    }
+    set sites {}
+    foreach point $points {
+        set site [cluster_site {*}$point 15]
+        if {[llength $site]} {
+            lappend sites $site
+        }
+    }
+    return $sites
+}
+
+# Lay the regions: each channel fence, the west strip, the south strip, the north band and the centre
+set sites {}
+foreach fence $fences {
+    lassign $fence name x0 y0 x1 y1
+    lappend sites {*}[lay_region $x0 $y0 $x1 $y1]
+}
+lappend sites {*}[lay_region [$core xMin] $band_y0 [expr {$west_x - $halo}] $band_y1]
+lappend sites {*}[lay_region [$core xMin] [$core yMin] [$core xMax] [expr {$band_y0 - $halo}]]
+lappend sites {*}[lay_region [$core xMin] [expr {$band_y1 + $halo}] [$core xMax] [$core yMax]]
+lappend sites {*}[lay_region [expr {$centre_x0 + $halo}] $band_y0 [expr {$centre_x1 - $halo}] $band_y1]
+puts "flow: [llength $sites] spare clusters laid by region"
+
+# Find the cells out of reach of every cluster
+proc out_of_reach {cells sites} {
+    global reach
+    set far {}
+    foreach cell $cells {
+        lassign $cell cx cy
+        set covered 0
+        foreach site $sites {
+            if {abs($cx - [lindex $site 0]) + abs($cy - [lindex $site 1]) <= $reach} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend far $cell
+        }
+    }
+    return $far
+}
+
+# Add clusters until every logic cell is within reach
+# Each new cluster goes to the spot near a cell out of reach that covers most such cells.
+set far [out_of_reach $logic $sites]
+set added 0
+while {[llength $far]} {
+    set best_site {}
+    set best_count 0
+    lassign [lindex $far 0] fx fy
+    foreach dx [list 0 [expr {-$reach / 2}] [expr {$reach / 2}]] {
+        foreach dy [list 0 [expr {-$reach / 2}] [expr {$reach / 2}]] {
+            set site [cluster_site [expr {$fx + $dx}] [expr {$fy + $dy}] 10]
+            if {![llength $site] || abs($fx - [lindex $site 0]) + abs($fy - [lindex $site 1]) > $reach} {
+                continue
+            }
+            set count [expr {[llength $far] - [llength [out_of_reach $far [list $site]]]}]
+            if {$count > $best_count} {
+                set best_count $count
+                set best_site $site
+            }
+        }
+    }
+    if {![llength $best_site]} {
+        puts [format "flow: no spare cluster fits within reach of the cell at %.1f %.1f um" \
+            [ord::dbu_to_microns $fx] [ord::dbu_to_microns $fy]]
+        set far [lrange $far 1 end]
+        continue
+    }
+    lappend sites $best_site
+    puts [format "flow: spare cluster added at %.1f %.1f um for %d cells" \
+        [ord::dbu_to_microns [lindex $best_site 0]] [ord::dbu_to_microns [lindex $best_site 1]] $best_count]
+    set far [out_of_reach $far [list $best_site]]
+    incr added
+}
+
+# Measure the largest distance from a logic cell to its nearest cluster
+set worst 0
+foreach cell $logic {
+    lassign $cell cx cy
+    set best [expr {2 ** 40}]
+    foreach site $sites {
+        set best [expr {min($best, abs($cx - [lindex $site 0]) + abs($cy - [lindex $site 1]))}]
+    }
+    set worst [expr {max($worst, $best)}]
+}
+puts [format "flow: %d spare clusters added where cells were out of reach, %d in all, largest distance %.1f um" \
+    $added [llength $sites] [ord::dbu_to_microns $worst]]
+
+# Create each cluster's cells and tie their inputs low
+# Spare flops take the free-running clock and scan_en, and the chains are stitched through them
+# next; in the west strip they take ring_clk, for the ring. A clock gate goes into the cluster
+# nearest to the middle of each region.
+set clock_nets [dict create clk [[$block findBTerm clk] getNet] ring_clk [[$block findBTerm ring_clk] getNet]]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set counts [dict create]
+set regions [dict create]
+foreach site $sites {
+    dict lappend regions [spare_region {*}[lrange $site 0 1]] $site
+}
+set gate_sites {}
+dict for {region region_sites} $regions {
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap site $region_sites {lindex $site 0}]] / [llength $region_sites]}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap site $region_sites {lindex $site 1}]] / [llength $region_sites]}]
+    set nearest [lindex [lsort -integer -index 0 [lmap site $region_sites {
+        list [expr {abs([lindex $site 0] - $mean_x) + abs([lindex $site 1] - $mean_y)}] $site
+    }]] 0 1]
+    lappend gate_sites $nearest
+}
+
+proc spare_name {region type} {
+    global counts
+    dict incr counts "$region $type"
+    return spare_${region}_${type}_[dict get $counts "$region $type"]
+}
+
+proc spare_cell {region type master x y group} {
+    global block db spare_flavour
+    set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_$spare_flavour] [spare_name $region $type]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    if {$group ne ""} {
+        $group addInst $inst
+    }
+    return $inst
+}
+
+set spares {}
+set region_count [dict create]
+foreach site [lsort -integer -index 1 [lsort -integer -index 0 $sites]] {
+    lassign $site x y rows
+    set region [spare_region $x $y]
+    set width [expr {$cluster_length / $rows + [ord::microns_to_dbu 0.5]}]
+    set group ""
+    foreach fence $fences {
+        if {[lindex $fence 0] eq $region} {
+            set group [lindex $fence 5]
+        }
+    }
+    set tie [spare_cell $region tie TIELOx1 [expr {$x - $width / 2}] $y $group]
+    set tie_net [odb::dbNet_create $block [$tie getName]]
+    [$tie findITerm L] connect $tie_net
+    set mix $spare_mix
+    dict incr region_count $region
+    if {[dict get $region_count $region] % 2} {
+        lappend mix {*}$spare_mix_full
+        if {$region eq "west"} {
+            lappend mix dff_ring SDFHx1 1
+        }
+    }
+    if {$site in $gate_sites} {
+        lappend mix icg $spare_gate_master 1
+    }
+    set cursor [expr {$x - $width / 2 + [[$tie getMaster] getWidth]}]
+    set row_y $y
+    foreach {type master count} $mix {
+        for {set copy 0} {$copy < $count} {incr copy} {
+            if {$cursor > $x + $width / 2 && $row_y < $y + ($rows - 1) * $row_dbu} {
+                set cursor [expr {$x - $width / 2}]
+                set row_y [expr {$row_y + $row_dbu}]
+            }
+            set name_type [expr {$type eq "dff_ring" ? "dff" : $type}]
+            set inst [spare_cell $region $name_type $master $cursor $row_y $group]
+            set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
+            foreach iterm [$inst getITerms] {
+                set term [$iterm getMTerm]
+                if {[$iterm isInputSignal] || ([$term getSigType] eq "CLOCK")} {
+                    switch -- [$term getName] {
+                        CLK {
+                            if {$type eq "dff"} {
+                                $iterm connect [dict get $clock_nets clk]
+                            } elseif {$type eq "dff_ring"} {
+                                $iterm connect [dict get $clock_nets ring_clk]
+                            } else {
+                                $iterm connect $tie_net
+                            }
+                        }
+                        SE {
+                            if {[string match dff* $type]} {
+                                set held [$scan_enable isDoNotTouch]
+                                $scan_enable setDoNotTouch 0
+                                $iterm connect $scan_enable
+                                $scan_enable setDoNotTouch $held
+                            } else {
+                                $iterm connect $tie_net
+                            }
+                        }
+                        SI {}
+                        default {$iterm connect $tie_net}
+                    }
+                }
+            }
+            lappend spares $inst
+        }
+    }
+    lappend spares $tie
+}
+
+# Keep repair off the spare gates and the tie nets
+# The flops stay free, because a flop under dont_touch stops the clock tree builder.
+foreach inst $spares {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+foreach net [$block getNets] {
+    if {[regexp {^spare_.*_tie_\d+$} [$net getName]]} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+
+# Report the spares by region and type, and their share of the cell area
+set spare_area 0
+set cell_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
+}
+set table [open $reports_dir/spares.txt w]
+foreach key [lsort [dict keys $counts]] {
+    puts $table "$key [dict get $counts $key]"
+}
+close $table
+dict for {region region_sites} $regions {
+    puts "flow: spare region $region holds [llength $region_sites] clusters"
+}
+puts [format "flow: %d spare cells in %d clusters, %.1f um2, %.2f%% of %.0f um2 of cells" \
+    [llength $spares] [llength $sites] $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
