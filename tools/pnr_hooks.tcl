@@ -7,9 +7,9 @@ proc repair_settings {} {
 
 # Repair timing on extracted wires, routing and extracting again after each round
 proc repair_routed {} {
-    global platform_dir hold_margin signal_layers
+    global platform_dir hold_margin setup_margin signal_layers
     lassign [split $signal_layers -] bottom_layer top_layer
-    repair_routed_timing -hold_margin $hold_margin \
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
