@@ -7,6 +7,7 @@ set_dont_use $dont_use_cells
 
 # Build the trunk, hub, spines and taps, and copy the wide clock gates beside their registers
 source flow/clock_structure.tcl
+source flow/spare_clocks.tcl
 detailed_placement
 
 # Build the leaf buffers behind the wide gates, then the trees under the taps
@@ -37,10 +38,11 @@ source flow/restitch.tcl
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+add_fast_input_reference
 report_clock_skew -digits 1
 
 # Repair setup, then hold at both corners
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells

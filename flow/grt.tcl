@@ -20,7 +20,8 @@ global_route -end_incremental -congestion_report_file $reports_dir/grt_congestio
 
 # Repair setup and hold on the routed estimate
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
+add_fast_input_reference
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $global_route_hold_margin
 set_dont_use $hold_delay_cells

@@ -52,6 +52,35 @@ proc read_constraints {} {
     puts "flow: constraints read from $sdc_file"
 }
 
+# Count the inputs' minimum delays from the fast corner's own mean clock arrival too
+# Sign-off times each corner alone and counts the port budgets from the register nearest that
+# corner's mean arrival. With both corners loaded the flow takes the register nearest both means,
+# which arrived 7.3 ps later at the fast corner, so hold repair saw the inputs 7.3 ps better than
+# sign-off does. The added delay has the earlier reference, which hold then takes.
+proc add_fast_input_reference {} {
+    set found [::clock_arrival::sinks clk]
+    if {![dict exists $found fast]} {
+        error "no clock arrival at the fast corner, so the inputs get no fast reference"
+    }
+    set arrivals [dict get $found fast]
+    set mean [::clock_arrival::mean $arrivals]
+    set best ""
+    set best_off 0
+    dict for {pin time} $arrivals {
+        set off [expr {abs($time - $mean)}]
+        if {$best eq "" || $off < $best_off} {
+            set best $pin
+            set best_off $off
+        }
+    }
+    set inputs [get_ports {px*_req_valid px*_req_write px*_req_attach* px*_req_sample* px*_req_quad* px*_req_wdata*
+        desc_valid desc_data* m_axi_awready m_axi_wready m_axi_bid* m_axi_bresp* m_axi_bvalid m_axi_arready
+        m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid scan_en}]
+    set_input_delay -clock clk -reference_pin $best -min -add_delay 0 $inputs
+    puts [format "flow: minimum input delays also from %s, %.1f ps from the fast corner's mean arrival %.1f ps" \
+        [get_full_name $best] $best_off $mean]
+}
+
 # Set the wire model and the routing layers
 proc set_layer_settings {} {
     global platform_dir signal_layers clock_layers

@@ -89,7 +89,12 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 40
-set hold_margin 10
+# Hold repair aims this far past the hold check. With the inputs also counted from the fast
+# corner's own reference, the flow reads hold as sign-off does, and the base aims at 5 ps.
+set hold_margin 6
+# Setup repair aims this far past the clock. The flow read the descriptor port's paths about
+# 6 ps later than sign-off does, and the base of a metal-only change wants 10 ps at sign-off.
+set setup_margin 6
 # Global routing repairs hold only where it fails and leaves the margin to the repair on
 # extracted wires after detailed routing. A margin just under 0 ends the padding of ends that
 # meet hold, which at 0 or more still took over 2,000 cells that the final wires did not need.

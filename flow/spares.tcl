@@ -264,10 +264,10 @@ puts [format "flow: %d spare clusters added where cells were out of reach, %d in
     $added [llength $sites] [ord::dbu_to_microns $worst]]
 
 # Create each cluster's cells and tie their inputs low
-# Spare flops take the free-running clock and scan_en, and the chains are stitched through them
-# next; in the west strip they take ring_clk, for the ring. A clock gate goes into the cluster
+# Spare flops take the clock and scan_en, and the chains are stitched through them next. The
+# clock tree stage moves their clock onto a gated net nearby. A clock gate goes into the cluster
 # nearest to the middle of each region.
-set clock_nets [dict create clk [[$block findBTerm clk] getNet] ring_clk [[$block findBTerm ring_clk] getNet]]
+set main_clock [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set counts [dict create]
 set regions [dict create]
@@ -314,15 +314,12 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $sites]] {
         }
     }
     set tie [spare_cell $region tie TIELOx1 [expr {$x - $width / 2}] $y $group]
-    set tie_net [odb::dbNet_create $block [$tie getName]]
+    set tie_net [odb::dbNet_create $block [$tie getName]_net]
     [$tie findITerm L] connect $tie_net
     set mix $spare_mix
     dict incr region_count $region
     if {[dict get $region_count $region] % 2} {
         lappend mix {*}$spare_mix_full
-        if {$region eq "west"} {
-            lappend mix dff_ring SDFHx1 1
-        }
     }
     if {$site in $gate_sites} {
         lappend mix icg $spare_gate_master 1
@@ -335,34 +332,25 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $sites]] {
                 set cursor [expr {$x - $width / 2}]
                 set row_y [expr {$row_y + $row_dbu}]
             }
-            set name_type [expr {$type eq "dff_ring" ? "dff" : $type}]
-            set inst [spare_cell $region $name_type $master $cursor $row_y $group]
+            set inst [spare_cell $region $type $master $cursor $row_y $group]
             set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
             foreach iterm [$inst getITerms] {
-                set term [$iterm getMTerm]
-                if {[$iterm isInputSignal] || ([$term getSigType] eq "CLOCK")} {
-                    switch -- [$term getName] {
-                        CLK {
-                            if {$type eq "dff"} {
-                                $iterm connect [dict get $clock_nets clk]
-                            } elseif {$type eq "dff_ring"} {
-                                $iterm connect [dict get $clock_nets ring_clk]
-                            } else {
-                                $iterm connect $tie_net
-                            }
-                        }
-                        SE {
-                            if {[string match dff* $type]} {
-                                set held [$scan_enable isDoNotTouch]
-                                $scan_enable setDoNotTouch 0
-                                $iterm connect $scan_enable
-                                $scan_enable setDoNotTouch $held
-                            } else {
-                                $iterm connect $tie_net
-                            }
-                        }
-                        SI {}
-                        default {$iterm connect $tie_net}
+                if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                    continue
+                }
+                switch -- "$type [[$iterm getMTerm] getName]" {
+                    "dff CLK" {
+                        $iterm connect $main_clock
+                    }
+                    "dff SE" {
+                        set held [$scan_enable isDoNotTouch]
+                        $scan_enable setDoNotTouch 0
+                        $iterm connect $scan_enable
+                        $scan_enable setDoNotTouch $held
+                    }
+                    "dff SI" {}
+                    default {
+                        $iterm connect $tie_net
                     }
                 }
             }
@@ -380,7 +368,7 @@ foreach inst $spares {
     }
 }
 foreach net [$block getNets] {
-    if {[regexp {^spare_.*_tie_\d+$} [$net getName]]} {
+    if {[regexp {^spare_.*_tie_\d+_net$} [$net getName]]} {
         set_dont_touch [get_nets [$net getName]]
     }
 }

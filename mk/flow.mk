@@ -7,7 +7,7 @@ NUM_BANKS ?= 8
 # Take the sources that design.json lists, then any tracked RTL file that it does not list yet
 RTL_LISTED := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES := $(RTL_LISTED) $(filter-out $(RTL_LISTED),$(shell git ls-files 'rtl/*.sv'))
-FLOW_SCRIPTS := flow/setup.tcl flow/lib.tcl
+FLOW_SCRIPTS := flow/setup.tcl flow/lib.tcl tools/pnr_hooks.tcl
 HASHES := $(FLOW_BUILD)/hash
 RESULTS := $(FLOW_BUILD)/results
 REPORTS := $(FLOW_BUILD)/reports
@@ -70,7 +70,7 @@ $(HASHES)/place.sha: $(RESULTS)/tbm_scan.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/place.tcl flow/spares.tcl flow/stitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_scan.odb)
 
 $(HASHES)/cts.sha: $(RESULTS)/tbm_place.odb flow-hash-force
-	$(call input_hash,$(PNR_CMD),flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/restitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_place.odb)
+	$(call input_hash,$(PNR_CMD),flow/cts.tcl flow/clock_structure.tcl flow/spare_clocks.tcl flow/clock_balance.tcl flow/restitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_place.odb)
 
 $(HASHES)/grt.sha: $(RESULTS)/tbm_cts.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/grt.tcl flow/clock_balance.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_cts.odb)
@@ -150,6 +150,7 @@ check-clock-gates-bad: $(CLOCK_GATE_NETLIST)
 	$(call clock_gate_case,se_low,gen_port[0].u_port.u_response_gate.u_icg,--tie SE=0,SE is tied to 1'b0)
 	$(call clock_gate_case,enable_cut,u_engine.u_axi_read.u_beat_gate.u_icg,--connect ENA=m_axi_rvalid,ENA cone does not reach)
 	$(call clock_gate_case,enable_inverted,gen_bank[3].u_bank.u_read_gate.u_icg,--invert ENA,ENA can be 0 while cg_enable is 0)
+	$(call clock_gate_case,spare_used,spare_north_icg_1,--connect GCLK=spare_gate_used,SE is driven by TIELOx1)
 	@echo "check-clock-gates-bad: PASS"
 
 # Scan shift of the routed netlist through every chain
@@ -194,7 +195,7 @@ CHECK_SPARES = python3 checks/spares/check_spares.py
 SPARES_LEF = --lef $(wildcard $(PLATFORM_DIR)/lef/*.lef)
 SPARES_BAD := $(FLOW_BUILD)/spares_bad
 
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-bad check-spares-placed check-spares-bad-placed
 check-spares: $(SPARES_DEF)
 	$(CHECK_SPARES) --report $(REPORTS)/spares_free.txt $(SPARES_DEF) $(SPARES_LEF)
 
@@ -210,6 +211,13 @@ check-spares-bad: $(SPARES_DEF)
 	  else \
 	    echo "check-spares-bad: FAIL, the copy without channel 2's spares was not caught"; exit 1; \
 	  fi
+
+# The same two on the placed design, as continuous integration runs them
+check-spares-placed: $(RESULTS)/tbm_place.odb
+	@$(MAKE) --no-print-directory check-spares SPARES_DEF=$(RESULTS)/tbm_place.def
+
+check-spares-bad-placed: $(RESULTS)/tbm_place.odb
+	@$(MAKE) --no-print-directory check-spares-bad SPARES_DEF=$(RESULTS)/tbm_place.def
 
 layout-checks: check-top-layers check-grid-share check-slvt check-clock-tree check-spares scan-shift
 

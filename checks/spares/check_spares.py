@@ -10,7 +10,7 @@ from pathlib import Path
 REGIONS = ["north", "centre", "south", "channel0", "channel1", "channel2", "channel3", "west"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SPARE = re.compile(r"^spare_([a-z0-9]+)_([a-z0-9]+)_(\d+)$")
-# Pins of a free spare that are not tied: the flop's clock, scan enable and scan path
+# Pins of a free spare flop that are not tied: its clock, scan enable and scan path
 FREE_PINS = {"dff": {"CLK", "SE", "SI", "QN"}}
 
 
@@ -135,13 +135,11 @@ def main():
         other = {pin for pin in connected if pin not in ties and pin not in FREE_PINS.get(kind, set())}
         for net in {connected[pin] for pin in ties}:
             clusters[net].append((x, y, x1, y1))
-        if kind == "dff":
-            if "D" not in ties:
-                used[(region, kind)] += 1
-            else:
-                free[(region, kind)] += 1
-            continue
-        if other:
+        if kind == "dff" and "D" not in ties:
+            used[(region, kind)] += 1
+        elif kind == "dff":
+            free[(region, kind)] += 1
+        elif other:
             used[(region, kind)] += 1
         elif not ties:
             failures.append(f"{name} has no input tied")

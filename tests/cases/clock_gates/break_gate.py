@@ -35,10 +35,18 @@ def main():
     else:
         pin, new_net = args.invert, None
     connection = re.search(rf"\.{pin}\s*\(\s*([^()]*?)\s*\)", pins)
+    extra = ""
+    if not connection and args.connect:
+        # Connect an open pin, such as a spare gate's output, to a new net
+        pins = pins.rstrip() + f",\n    .{pin}({new_net} )"
+        text = text[:match.start(1)] + pins + text[match.end(1):match.end()] + f"\n wire {new_net};\n" \
+            + text[match.end():]
+        Path(args.copy).write_text(text)
+        print(f"break_gate: {args.copy} has {args.instance}/{pin} connected to the new net {new_net}")
+        return 0
     if not connection:
         print(f"break_gate: {args.instance} has no pin {pin}")
         return 1
-    extra = ""
     if new_net is None:
         new_net = "break_gate_inverted"
         extra = (f" wire {new_net};\n"
