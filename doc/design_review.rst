@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, with only the requirements and the plan in hand, by reviewers who had no part in writing it. They worked concrete cases through it and reported faults that they could show. Findings DR-1 to DR-13 come from that review and were fixed in the plan. DR-14 to DR-17 come from a second review of the same plan, again by reading only, as their failing cases show: each is worked through the plan's own rules, with no change to the architecture behind it. Each of those held for the plan as it stood and is fixed in the current specification. DR-18 to DR-22 come from a reading review of the release 1.1 changes (clock gating, a clock structure designed from the floorplan and hold recovery), made against the released design before that work began. The plan for release 1.1 was corrected for each of them, and they stay open until the release 1.1 layout is checked.
+The plan was reviewed before any design work, with only the requirements and the plan in hand, by reviewers who had no part in writing it. They worked concrete cases through it and reported faults that they could show. Findings DR-1 to DR-13 come from that review and were fixed in the plan. DR-14 to DR-17 come from a second review of the same plan, again by reading only, as their failing cases show: each is worked through the plan's own rules, with no change to the architecture behind it. Each of those held for the plan as it stood and is fixed in the current specification. DR-18 to DR-22 come from a reading review of the release 1.1 changes (clock gating, a clock structure designed from the floorplan and hold recovery), made against the released design before that work began. The plan for release 1.1 was corrected for each of them. DR-23 to DR-27 come from a reading review of the release 1.2 work (spare cells in the base layers and the first functional change made in metal only), made against the released design before that work began. The work was planned with a fix for each of them.
 
 The table gives each failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and the message and pipeline models are described in `Spill and refill protocol models <protocol.rst>`_.
 
@@ -147,5 +147,35 @@ The table gives each failing case, its severity, the fix and the test or run tha
      - Power and drop are judged on every routed trial with a sign-off run limited to power and IR. Trunk buffers are placed where the grid is strong, and the closing and release runs are planned with time for both.
      - power and IR figures of every trial in its run record
      - fixed: power and drop were judged on the trials that decided the structure (A, B, F), on the corner-reference trial and in the closing run, and the closing and release runs of release 1.1 were made in one session
+   * - DR-23
+     - high
+     - A rule that "urgent fills win at once" names the engine's urgent choice, which the plan never defines. The RTL's urgency (``fill_urgent`` or a held page) is cleared when the fill issues, and refills reach the pool later from the refill slots, so no state of the base knows that a move is urgent. A literal build needs five new registers and a net to all eight fenced channels, or a 160-to-1 lookup on the grant path.
+     - Every engine write into the pool (zero fill or refill, the fills of a pass begin included) is granted in its first cycle of request, and engine reads keep the rule of ``4 - engine_weight`` cycles. That is one gate at each arbiter on the existing engine write. The specification states the longest wait of a port behind engine writes.
+     - bench checks of the grant cycle of every engine write and of the wait of every engine read with four ports on the fill's banks and a weight change during the fill; the port progress watchdog at the stated bound
+     - open
+   * - DR-24
+     - high
+     - A plain incremental route on the routed base moves neighbouring nets and the clock trunks on M6 and M7, so the M6 and M7 masks, the insertion (332.8 of 350 ps) and the skew change, and a ``[frozen] layers`` list written after the run records whatever happened. Starting from the route stage, before fill, makes ``cells_added`` non-zero and fails ``base_layers``. New pin accesses under the straps can break the V1 corner rule that the router does not know.
+     - The change starts from the base's final, filled database, routes only the changed nets on M2 to M5 with every other net held, and fixes the ``layers`` list before the run with at least M6, V6 and M7. The V1 corner repair runs again on the changed nets, and the windows of the rule-deck draws that hold a changed net are named.
+     - sign-off ``frozen`` (base layers, placement, pins, pin order, outline, layers) in the change's whole run; own clock-tree check on the changed layout
+     - open
+   * - DR-25
+     - high
+     - A change that the base's spares cannot make, left out of the layout with a pending row, makes the RTL and the netlist disagree, so ``equiv`` and ``rtl`` fail and block the release. The hand-off netlist proof went through the base's placed netlist, which has the old function.
+     - A change that cannot be made in metal is reported with its reason, and the release is then made by a full re-implementation of the new RTL, signed off like any release, with the metal-only aim listed as missed. The own netlist proof ends at the new RTL. CI covers the shipped path where it fits.
+     - sign-off ``equiv`` and ``rtl`` on the changed netlist; the own hand-off netlist proof; CI
+     - open
+   * - DR-26
+     - medium
+     - A base run, a run of the change, a clean-clone run, a separate run with ``--record`` and one with ``--release``, each about 95 minutes, do not fit one eight-hour session, and a session cut off in mid-run leaves no verdict.
+     - The clean-clone run carries ``--record``, and the ``--release`` run uses the same build. The base's own run is made once, at its commit, and recorded before the change starts. Long runs are started detached with their logs in ``build/``, and ``runs/`` is written after each.
+     - run records of the base and of the change
+     - open
+   * - DR-27
+     - medium
+     - After ``rst_n`` alone the ring side reloads the programmed limits (say 4) within about 34.7 ns, while a fabric reset with ``rst_n`` would be back at its boot limit of 2, and the bench had no expected value for each reset.
+     - The reason for the new reset value is a power-up limit of the fabric's regulators, which ``rst_n`` does not reset. The expected values after each reset alone and after both are given, and the integration notes state that firmware programs the fabric before the ring.
+     - bench runs of each reset alone and of both, with the captured values and the outstanding bursts checked
+     - open
 
 The review also noted a fact that needed no finding. The kit's simulation model of the pool macro ORs a write into the old word, and the staging macro ships no model, so the project simulates both macros with models of its own.

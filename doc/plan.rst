@@ -578,6 +578,87 @@ Mode       ``scan_en``  ``scan_mode``  Clocks
 ``shift``  1            1              both at 10 ns
 =========  ===========  =============  ===================================
 
+Spare cells
+-----------
+
+The block is reused in four clusters, so a later change to its function must reach silicon through the metal masks alone. The base layers therefore carry clusters of spare cells, spread so that every logic cell has spares of every common kind close by. An ECO maps its changed logic onto the nearest free spares and connects them with new wires on M2 to M5.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A spare joins a path through two new wires: one from the tapped net to the spare's input, driven by the net's own driver, and one from the spare's output to its load. At the slow corner an x1 driver of the design loads at about 5 ps/fF, an x2 spare (``AND2x2``, ``OR2x2``, ``BUFx2``) at about 2.6 ps/fF, and a wire on M2 to M5 carries 0.173 fF/µm. A spare at distance d thus adds about (5 + 2.6) x 0.173 x d ps of wire to the path, and a budget of 20 ps allows d = 15 µm. Every logic cell must therefore lie within 15 µm, in Manhattan distance, of a cluster. The x1 spares (``NAND2x1``, ``NOR2x1``, the AOI and OAI cells, ``XOR2x1``) drive at about 5 ps/fF, so on them the same distance costs about 26 ps, and an ECO on a tight path takes an x2 spare or a nearer cluster.
+
+Clusters lie on a diamond lattice in each region: points at (i, j) times the reach with i + j even leave no spot farther than the reach from a point, with one point for every two reach squares, and the lattice includes the region's edges. A region narrower than twice the reach (each bank channel, the west strip, the south strip) gets one line of clusters instead, at the pitch that covers its width, where that needs fewer. Points that fall on a macro's halo move off it by up to 7.5 µm or are dropped, and where a cell is still out of reach after that, a cluster is added at the spot nearby that covers the most such cells.
+
+=================  ===================================================  ========
+Region             Extent                                               Clusters
+=================  ===================================================  ========
+North band         above the bank band's halos, full width              39
+Centre region      between the inner banks, around the staging SRAMs    18
+South strip        below the bank band's halos, full width              28
+Bank channels      inside each pair's fence, one column                 6 each
+West strip         west of bank 0's halo, one column                    7
+=================  ===================================================  ========
+
+The placement stage lays the clusters after the first global placement, before the scan chains are stitched, with ``flow/spares.tcl``. It finds the regions by query from the pool banks, the staging SRAMs and the channel fences, and a cluster inside a fence joins that fence's group. ``make check-spares`` measures the result on the final layout, from the centre of every logic cell to the box of the nearest cluster: in the base of release 1.2 the largest distance is 13.6 µm.
+
+Mix
+~~~
+
+Every cluster holds the cells that small logic changes use most. Every other cluster of a region also holds the larger and rarer kinds, and one cluster near the middle of each region holds a clock gate of the wrappers' cell. The kit has no multiplexer cell, so ``AO22x1`` serves as one with an inverter on its select. All spares are LVT, the design's first flavour.
+
+===============  ===============  ======================  =================================================
+Kind             Cell             Where                   Use
+===============  ===============  ======================  =================================================
+``inv1``         ``INVx1``        every cluster, and one  polarity, select of an ``ao22`` multiplexer
+                                  more every other
+``buf2``         ``BUFx2``        every cluster           a new load far from its driver, hold delay
+``nand2``        ``NAND2x1``      every cluster, and one  general logic
+                                  more every other
+``nor2``         ``NOR2x1``       every cluster           general logic
+``and2``         ``AND2x2``       every cluster           gating a term, at x2 for the wire
+``or2``          ``OR2x2``        every cluster           adding a term, at x2 for the wire
+``aoi21``        ``AOI21x1``      every cluster           set and reset terms in one stage
+``oai21``        ``OAI21x1``      every cluster           set and reset terms in one stage
+``inv3``         ``INVx3``        every other cluster     a stronger driver
+``buf4``         ``BUFx4``        every other cluster     a long new wire
+``ao22``         ``AO22x1``       every other cluster     two-way multiplexer
+``xor2``         ``XOR2x1``       every other cluster     compare and parity
+``xnor2``        ``XNOR2x1``      every other cluster     compare and parity
+``dff``          ``SDFHx1``       every other cluster     a new state bit, scan flop as in the design
+``icg``          ``ICGx2``        one in each region      a new gated group, the wrappers' gate
+``tie``          ``TIELOx1``      every cluster           holds every spare input of its cluster low
+===============  ===============  ======================  =================================================
+
+The base of release 1.2 holds 1,524 spare cells in 116 clusters, 156.5 µm² or 1.76% of its 8,867.6 µm² of standard cells (``make check-spares``, fill, decap and tap cells left out).
+
+===========  ========  ================================================  =====  ========
+Region       Clusters  Spares by kind                                    Cells  Area µm²
+===========  ========  ================================================  =====  ========
+North band   39        20 of each rarer kind, 59 ``inv1`` and ``nand2``  512    52.3
+Centre       18        9 of each rarer kind, 27 ``inv1`` and ``nand2``   235    24.0
+South strip  28        14 of each rarer kind, 42 ``inv1`` and ``nand2``  365    37.2
+Channel 0    6         3 of each rarer kind, 9 ``inv1`` and ``nand2``    79     8.2
+Channel 1    6         the same as channel 0                             79     8.2
+Channel 2    6         the same as channel 0                             79     8.2
+Channel 3    6         the same as channel 0                             79     8.2
+West strip   7         4 of each rarer kind, 11 ``inv1`` and ``nand2``   96     10.1
+All          116                                                         1,524  156.5
+===========  ========  ================================================  =====  ========
+
+Every cluster holds one of each kind that the mix table places in every cluster and its tie cell. Every other cluster holds one more ``inv1`` and ``nand2`` and one of each rarer kind (``inv3``, ``buf4``, ``ao22``, ``xor2``, ``xnor2`` and ``dff``), and each region holds one ``icg``.
+
+Every spare is named ``spare_<region>_<kind>_<n>``, with ``n`` counted in each region and kind, so that an ECO script finds the free spares of a kind by name and picks the nearest. The spare gates have dont_touch set, so repair never sizes or removes them, their outputs are open, and every input is tied to the cluster's tie cell (net ``spare_<region>_tie_<n>_net``). A spare flop has its data input tied the same way.
+
+Spare flops in the base sit in the scan chains and are clocked. The chains are stitched after the spares are placed, so a used spare flop is already scanned, and the stitch splits the ``clk`` flops, spares included, into seven chains of equal length, so the chains stay balanced. At the clock-tree stage ``flow/spare_clocks.tcl`` moves each spare flop's clock onto the nearest gated net that drives its registers directly and has fewer than seven of them, so no net exceeds the seven loads that hold the clock pins within 60 ps of slew at the typical corner. Behind a gate a spare's clock runs only while the gate is open. In a trial with every spare flop on the free-running tree instead, 29 leaf buffers served spare flops alone, and the clock network drew 0.62 mW more than in release 1.1, against 0.36 mW more in the base. In shift every gate is open, so the spares shift with their chains.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+An ECO synthesizes the new RTL onto the spare kinds, finds the logic that differs from the base and maps each new gate onto the nearest free spare of its kind to the nets it joins. It takes the spare's inputs off the tie net and routes only the changed nets, on M2 to M5, with every other net held, so that no cell moves and no mask above M5 changes. The run record of the ECO and ``make check-spares`` give the spares used and those left in each region.
+
+A spare flop that an ECO uses keeps its place in its chain. Its clock is the gated net it sits on, so where the new logic needs another clock or enable, the ECO moves its clock pin to the net of the registers it works with, within that net's seven loads, or builds the enable into the data path with an ``ao22`` on a free-running clock. A new gated group takes the region's spare clock gate, with its clock from the nearest free-running leaf net, its test pin on ``scan_en`` and its enable ORed with the inverse of ``cg_enable``, as every gate of the design has, and the gate drives at most seven registers.
+
 Flow and sign-off
 -----------------
 
