@@ -600,7 +600,7 @@ Bank channels      inside each pair's fence, one column                 6 each
 West strip         west of bank 0's halo, one column                    7
 =================  ===================================================  ========
 
-The placement stage lays the clusters after the first global placement, before the scan chains are stitched, with ``flow/spares.tcl``. It finds the regions by query from the pool banks, the staging SRAMs and the channel fences, and a cluster inside a fence joins that fence's group. ``make check-spares`` measures the result on the final layout, from the centre of every logic cell to the box of the nearest cluster: in the base of release 1.2 the largest distance is 13.6 µm.
+The placement stage lays the clusters after the first global placement, before the scan chains are stitched, with ``flow/spares.tcl``. It finds the regions by query from the pool banks, the staging SRAMs and the channel fences, and a cluster inside a fence joins that fence's group. ``make check-spares`` measures the result on the final layout, from the centre of every logic cell to the box of the nearest cluster: in the base of release 1.2 the largest distance is 13.5 µm.
 
 Mix
 ~~~
@@ -625,39 +625,39 @@ Kind             Cell             Where                   Use
 ``ao22``         ``AO22x1``       every other cluster     two-way multiplexer
 ``xor2``         ``XOR2x1``       every other cluster     compare and parity
 ``xnor2``        ``XNOR2x1``      every other cluster     compare and parity
-``dff``          ``SDFHx1``       every other cluster     a new state bit, scan flop as in the design
+``dff``          ``SDFHx1``       every fourth cluster    a new state bit, scan flop as in the design
 ``icg``          ``ICGx2``        one in each region      a new gated group, the wrappers' gate
 ``tie``          ``TIELOx1``      every cluster           holds every spare input of its cluster low
 ===============  ===============  ======================  =================================================
 
-The base of release 1.2 holds 1,524 spare cells in 116 clusters, 156.5 µm² or 1.76% of its 8,867.6 µm² of standard cells (``make check-spares``, fill, decap and tap cells left out).
+The base of release 1.2 holds 1,497 spare cells in 116 clusters, 146.7 µm² or 1.63% of its 8,975.3 µm² of standard cells (``make check-spares``, fill, decap and tap cells left out). The common kinds are those that the mix table places in every cluster, the rarer ones those in every other cluster.
 
-===========  ========  ================================================  =====  ========
-Region       Clusters  Spares by kind                                    Cells  Area µm²
-===========  ========  ================================================  =====  ========
-North band   39        20 of each rarer kind, 59 ``inv1`` and ``nand2``  512    52.3
-Centre       18        9 of each rarer kind, 27 ``inv1`` and ``nand2``   235    24.0
-South strip  28        14 of each rarer kind, 42 ``inv1`` and ``nand2``  365    37.2
-Channel 0    6         3 of each rarer kind, 9 ``inv1`` and ``nand2``    79     8.2
-Channel 1    6         the same as channel 0                             79     8.2
-Channel 2    6         the same as channel 0                             79     8.2
-Channel 3    6         the same as channel 0                             79     8.2
-West strip   7         4 of each rarer kind, 11 ``inv1`` and ``nand2``   96     10.1
-All          116                                                         1,524  156.5
-===========  ========  ================================================  =====  ========
+===========  ========  ====================================================================================  =====  ========
+Region       Clusters  Spares by kind                                                                        Cells  Area µm²
+===========  ========  ====================================================================================  =====  ========
+North band   39        39 of each common kind, 59 ``inv1`` and ``nand2``, 20 of each rarer kind, 10 ``dff``  502    48.8
+Centre       18        18, 27, 9, 5                                                                          231    22.6
+South strip  28        28, 42, 14, 7                                                                         358    34.7
+Channel 0    6         6, 9, 3, 2                                                                            78     7.8
+Channel 1    6         6, 9, 3, 2                                                                            78     7.8
+Channel 2    6         6, 9, 3, 2                                                                            78     7.8
+Channel 3    6         6, 9, 3, 2                                                                            78     7.9
+West strip   7         7, 11, 4, 2                                                                           94     9.4
+All          116                                                                                             1,497  146.7
+===========  ========  ====================================================================================  =====  ========
 
-Every cluster holds one of each kind that the mix table places in every cluster and its tie cell. Every other cluster holds one more ``inv1`` and ``nand2`` and one of each rarer kind (``inv3``, ``buf4``, ``ao22``, ``xor2``, ``xnor2`` and ``dff``), and each region holds one ``icg``.
+Every cluster holds one of each common kind and its tie cell. Every other cluster holds one more ``inv1`` and ``nand2`` and one of each rarer kind (``inv3``, ``buf4``, ``ao22``, ``xor2`` and ``xnor2``), every fourth cluster a ``dff``, and each region one ``icg``.
 
 Every spare is named ``spare_<region>_<kind>_<n>``, with ``n`` counted in each region and kind, so that an ECO script finds the free spares of a kind by name and picks the nearest. The spare gates have dont_touch set, so repair never sizes or removes them, their outputs are open, and every input is tied to the cluster's tie cell (net ``spare_<region>_tie_<n>_net``). A spare flop has its data input tied the same way.
 
-Spare flops in the base sit in the scan chains and are clocked. The chains are stitched after the spares are placed, so a used spare flop is already scanned, and the stitch splits the ``clk`` flops, spares included, into seven chains of equal length, so the chains stay balanced. At the clock-tree stage ``flow/spare_clocks.tcl`` moves each spare flop's clock onto the nearest gated net that drives its registers directly and has fewer than seven of them, so no net exceeds the seven loads that hold the clock pins within 60 ps of slew at the typical corner. Behind a gate a spare's clock runs only while the gate is open. In a trial with every spare flop on the free-running tree instead, 29 leaf buffers served spare flops alone, and the clock network drew 0.62 mW more than in release 1.1, against 0.36 mW more in the base. In shift every gate is open, so the spares shift with their chains.
+Spare flops in the base sit in the scan chains and are sinks of the free-running clock tree. The chains are stitched after the spares are placed, so a used spare flop is already scanned, and the stitch splits the ``clk`` flops, spares included, into seven chains of equal length, so the chains stay balanced. The equivalence check of the sign-off command takes a spare flop as a register whose next state must be decided, which its tied data input does on a free-running clock. Where no register is near, though, the tree gives a spare flop a leaf buffer of its own: with a spare flop in every other cluster, 29 leaf buffers served spare flops alone. The spare flops therefore sit in every fourth cluster. Two clocks that would have added no leaf were tried and dropped. Behind the nearest gate of fewer than seven registers, the equivalence check could not decide the next state of four spares, which then depends on that gate's enable. Hung on the nearest free-running leaf after the tree was built, the farthest spare was 83 µm from its leaf, and the spares set the earliest arrival of the tree.
 
 Using the spares
 ~~~~~~~~~~~~~~~~
 
 An ECO synthesizes the new RTL onto the spare kinds, finds the logic that differs from the base and maps each new gate onto the nearest free spare of its kind to the nets it joins. It takes the spare's inputs off the tie net and routes only the changed nets, on M2 to M5, with every other net held, so that no cell moves and no mask above M5 changes. The run record of the ECO and ``make check-spares`` give the spares used and those left in each region.
 
-A spare flop that an ECO uses keeps its place in its chain. Its clock is the gated net it sits on, so where the new logic needs another clock or enable, the ECO moves its clock pin to the net of the registers it works with, within that net's seven loads, or builds the enable into the data path with an ``ao22`` on a free-running clock. A new gated group takes the region's spare clock gate, with its clock from the nearest free-running leaf net, its test pin on ``scan_en`` and its enable ORed with the inverse of ``cg_enable``, as every gate of the design has, and the gate drives at most seven registers.
+A spare flop that an ECO uses keeps its place in its chain and its free-running clock. Where the new logic needs an enable, the ECO builds it into the data path with an ``ao22``, or moves the flop's clock pin to the gated net of the registers that it works with while that net stays within seven loads, which hold its clock pins within 60 ps of slew at the typical corner. A new gated group takes the region's spare clock gate, with its clock from the nearest free-running leaf net, its test pin on ``scan_en`` and its enable ORed with the inverse of ``cg_enable``, as every gate of the design has, and the gate drives at most seven registers.
 
 Flow and sign-off
 -----------------

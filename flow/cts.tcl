@@ -7,7 +7,6 @@ set_dont_use $dont_use_cells
 
 # Build the trunk, hub, spines and taps, and copy the wide clock gates beside their registers
 source flow/clock_structure.tcl
-source flow/spare_clocks.tcl
 detailed_placement
 
 # Build the leaf buffers behind the wide gates, then the trees under the taps

@@ -56,7 +56,9 @@ proc read_constraints {} {
 # Sign-off times each corner alone and counts the port budgets from the register nearest that
 # corner's mean arrival. With both corners loaded the flow takes the register nearest both means,
 # which arrived 7.3 ps later at the fast corner, so hold repair saw the inputs 7.3 ps better than
-# sign-off does. The added delay has the earlier reference, which hold then takes.
+# sign-off does. The added delay has the earlier reference, which hold then takes. The register
+# is chosen on estimated wires at least, since arrivals without wires picked one that arrived
+# 9 ps early once the wires were extracted, and the inputs then took 1,100 hold cells too many.
 proc add_fast_input_reference {} {
     set found [::clock_arrival::sinks clk]
     if {![dict exists $found fast]} {

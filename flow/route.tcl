@@ -14,7 +14,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # Repair timing on the extracted wires where the tools give a step for it
 # Global routes read hold at the fast corner up to 25 ps better than extraction does.
 if {[llength [info procs repair_routed]]} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    estimate_parasitics -placement
     add_fast_input_reference
     repair_routed
 }

@@ -114,11 +114,14 @@ set spare_mix {
     inv1 INVx1 1  buf2 BUFx2 1  nand2 NAND2x1 1  nor2 NOR2x1 1
     and2 AND2x2 1  or2 OR2x2 1  aoi21 AOI21x1 1  oai21 OAI21x1 1
 }
-# Every other cluster of a region also holds these
+# Every other cluster of a region also holds these, and every fourth a scan flop
+# A spare flop is a sink of the free-running tree, and at one in every cluster the flops took
+# 29 leaf buffers of their own and 0.62 mW.
 set spare_mix_full {
     inv1 INVx1 1  inv3 INVx3 1  buf4 BUFx4 1  nand2 NAND2x1 1
-    ao22 AO22x1 1  xor2 XOR2x1 1  xnor2 XNOR2x1 1  dff SDFHx1 1
+    ao22 AO22x1 1  xor2 XOR2x1 1  xnor2 XNOR2x1 1
 }
+set spare_mix_flop {dff SDFHx1 1}
 
 # Placement and repair
 set place_density 0.60

@@ -92,7 +92,7 @@ set logic [lmap cell $logic {
     set cell
 }]
 set cluster_length 0
-foreach {type master count} [concat $spare_mix $spare_mix_full] {
+foreach {type master count} [concat $spare_mix $spare_mix_full $spare_mix_flop] {
     set cluster_length [expr {$cluster_length + $count * [[$db findMaster ${master}_ASAP7_75t_$spare_flavour] getWidth]}]
 }
 set core [$block getCoreArea]
@@ -264,9 +264,8 @@ puts [format "flow: %d spare clusters added where cells were out of reach, %d in
     $added [llength $sites] [ord::dbu_to_microns $worst]]
 
 # Create each cluster's cells and tie their inputs low
-# Spare flops take the clock and scan_en, and the chains are stitched through them next. The
-# clock tree stage moves their clock onto a gated net nearby. A clock gate goes into the cluster
-# nearest to the middle of each region.
+# Spare flops take the clock and scan_en, and the chains are stitched through them next. A clock
+# gate goes into the cluster nearest to the middle of each region.
 set main_clock [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set counts [dict create]
@@ -320,6 +319,9 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $sites]] {
     dict incr region_count $region
     if {[dict get $region_count $region] % 2} {
         lappend mix {*}$spare_mix_full
+    }
+    if {[dict get $region_count $region] % 4 == 1} {
+        lappend mix {*}$spare_mix_flop
     }
     if {$site in $gate_sites} {
         lappend mix icg $spare_gate_master 1

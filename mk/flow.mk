@@ -70,7 +70,7 @@ $(HASHES)/place.sha: $(RESULTS)/tbm_scan.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/place.tcl flow/spares.tcl flow/stitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_scan.odb)
 
 $(HASHES)/cts.sha: $(RESULTS)/tbm_place.odb flow-hash-force
-	$(call input_hash,$(PNR_CMD),flow/cts.tcl flow/clock_structure.tcl flow/spare_clocks.tcl flow/clock_balance.tcl flow/restitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_place.odb)
+	$(call input_hash,$(PNR_CMD),flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/restitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_place.odb)
 
 $(HASHES)/grt.sha: $(RESULTS)/tbm_cts.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/grt.tcl flow/clock_balance.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_cts.odb)
