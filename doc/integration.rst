@@ -42,6 +42,8 @@ The segment is 103 bits long and sits between ``ring_si`` and ``ring_so`` in the
 * An update made while ``rst_n`` is asserted is kept in the ring domain and takes effect after ``rst_n`` is released. You need not repeat it. After ``rst_n`` alone, the values last updated come back in force without any ring traffic, at most three ``ring_clk`` cycles plus five ``clk`` cycles (about 34.7 ns) after release.
 * To read status, update first and capture on the second ``ring_clk`` edge after the update or later, so that the snapshot is stable.
 
+Boot firmware must program the memory fabric before the ring. After power-up the fabric accepts at most two outstanding bursts from each master until its regulators are programmed, and the spill and refill limits reset to 2 to match. Raise the limits on the ring only after the fabric has been programmed. The fabric's regulators are not reset by ``rst_n``, so after ``rst_n`` alone the block goes back to the programmed limits once the ring side has reloaded them, as the interface document describes.
+
 Pass control
 ------------
 

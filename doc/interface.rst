@@ -229,9 +229,9 @@ The segment is 103 bits long. At each rising edge of ``ring_clk`` a shift stage 
 Bits     Field               Kind    Reset     Use
 =======  ==================  ======  ========  ==================================================
 0        ``cg_enable``       cfg     1         clock gates follow their enables
-2:1      ``engine_weight``   cfg     0         engine wins a bank after ``4 - weight`` cycles of waiting
-5:3      ``spill_limit``     cfg     4         outstanding write bursts, 1 to 4 (0 acts as 1)
-8:6      ``refill_limit``    cfg     4         outstanding read bursts, 1 to 4 (0 acts as 1)
+2:1      ``engine_weight``   cfg     0         an engine read wins a bank after ``4 - weight`` cycles of waiting
+5:3      ``spill_limit``     cfg     2         outstanding write bursts, 1 to 4 (0 acts as 1)
+8:6      ``refill_limit``    cfg     2         outstanding read bursts, 1 to 4 (0 acts as 1)
 12:9     ``axi_cache``       cfg     0011      ``awcache`` and ``arcache``
 15:13    ``axi_prot``        cfg     000       ``awprot`` and ``arprot``
 19:16    ``axi_qos``         cfg     0000      ``awqos`` and ``arqos``
@@ -243,6 +243,8 @@ Bits     Field               Kind    Reset     Use
 =======  ==================  ======  ========  ==================================================
 
 A burst counts as issued at its address transfer. The counters saturate and are cleared only by ``rst_n``.
+
+The outstanding limits reset to 2 because the memory fabric accepts at most two outstanding bursts from each master after power-up, until boot firmware has programmed the fabric's regulators. Those regulators are not reset by ``rst_n``, so firmware must program the fabric before the ring, as the integration notes require (section Configuration ring).
 
 =========  =====  ===================================================
 Ring bits  Width  ``error_status`` field
@@ -272,6 +274,19 @@ Ring resets
 
 ``rst_n`` alone returns the configuration in force on ``clk`` to the reset values and clears the status. The ring segment keeps its contents. When the ring side sees ``rst_n`` released, it flips the toggle once more, so the ``clk`` side reloads the update stages. The ring side sees even an ``rst_n`` pulse shorter than one ``ring_clk`` period, because it takes ``rst_n`` through a reset synchronizer. The programmed values are back in force at most three ``ring_clk`` cycles plus five ``clk`` cycles (about 34.7 ns) after ``rst_n`` rises, and an update made while ``rst_n`` was asserted takes effect then. The extra toggle flip also clears ``error_clear`` in the update stage, so the reload clears no error, and a later capture reads bit 20 as 0.
 
+The table gives the outstanding limits (``spill_limit`` and ``refill_limit``) after each reset. Every other configuration field follows the same rule with its own reset value.
+
+======================  ====================================  ==============================================================
+Reset                   Update stages, and a capture of them  Limits in force on ``clk``
+======================  ====================================  ==============================================================
+both                    2                                     2 until the first update
+``ring_rst_n`` alone    2                                     unchanged
+``rst_n`` alone         unchanged                             2 until the ring side's reload, then the values of the update
+                                                              stages
+======================  ====================================  ==============================================================
+
+After ``rst_n`` alone the reload brings back whatever the update stages hold, which is 2 if the ring has been reset and not updated since.
+
 Where requests meet
 -------------------
 
@@ -292,7 +307,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A port and the engine on one page
      - They never meet at the frame. Accesses stall in translate while the page is filling or spilling. An access that left translate before the engine marked the page for eviction is granted first, and its write goes out with the page. An access still in front of translate looks the page up again, and faults if the page has gone.
    * - A port and the engine at one bank
-     - Round robin over the four ports and the engine. The engine wins at once when it has waited ``4 - engine_weight`` cycles. Only latency changes.
+     - Round robin over the four ports and the engine, starting after the last winner, so after an engine grant port 0 comes first. An engine write into the pool (a zero fill or a refill, the fills of a pass begin included) is granted in the first cycle in which it requests the bank. An engine read (a spill or a pass-end store) wins at once when it has waited ``4 - engine_weight`` cycles. Only latency changes, and a port's wait behind engine writes is bounded as given below.
    * - Several ports faulting on one page
      - The page is filled once, and each access proceeds when the page is resident.
    * - Descriptors against an open pass
@@ -307,3 +322,23 @@ The table gives the outcome wherever two requests can meet on one address or res
      - An update during ``rst_n`` takes effect after release. An update during ``ring_rst_n`` is ignored. An update in the wait after ``ring_rst_n`` rises is not allowed.
    * - A transfer against the assertion of a reset
      - From one clock period after the assertion no transfer completes. A request taken earlier is dropped, and its read gets no response.
+
+Waits behind engine writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the engine writes into the pool, a port's request loses arbitration at its bank in at most 18 cycles in a row, the turns of the other three ports included, and is granted at the latest in the 19th cycle in which it requests the bank. Only port 3 can wait that long. The bound follows from the rate at which the engine writes into one bank, given here for eight banks.
+
+The engine writes a page in 16 beats. Beat ``k`` carries quads ``2k`` and ``2k + 1`` of the page, which lie in two adjacent banks, so each bank takes four beats of every page. If beat 0 writes banks ``b`` and ``b + 1``, beat ``k`` writes banks ``b + 2k`` and ``b + 2k + 1`` up to beat 7 and banks ``b + 2k + 2`` and ``b + 2k + 3`` from beat 8 on, modulo 8. The pair of banks that beat ``j`` writes (``j`` from 0 to 3) takes these beats:
+
+====  ==============  ======================================
+Pair  Beats           Cycles between writes in a zero fill
+====  ==============  ======================================
+0     0, 4, 11, 15    4, 7, 4
+1     1, 5, 8, 12     4, 3, 4
+2     2, 6, 9, 13     4, 3, 4
+3     3, 7, 10, 14    4, 3, 4
+====  ==============  ======================================
+
+An engine write never waits, so a zero fill writes one beat in every cycle and a page takes 16 cycles. The next fill's first beat comes at least five cycles after the last beat of a page, because the engine marks the page resident before it starts another job. A refill writes at most one beat every two cycles, because each beat is first read from the refill buffer, so its writes to one bank are at least six cycles apart. One bank therefore never takes engine writes in two cycles in a row. The longest run of writes to one bank that follow each other within four cycles is the four beats ``j`` to ``j + 11`` of one zero fill for pairs 1 to 3, which span 12 cycles.
+
+After every engine grant the round robin starts again at port 0. With ports 0 to 2 requesting the same bank in every cycle, port 3 needs four cycles in a row without an engine write to that bank and is granted in the fourth. It can thus lose the three cycles before the first of those four writes to ports 0 to 2, the 12 cycles from the first write to the last, and the three cycles after the last, 18 cycles in all. Pair 0 takes at most two writes in such a run, and the writes of a refill are at least six cycles apart, so port 3 waits less behind them. Ports 0 to 2 have fewer ports ahead of them and wait less too. Engine reads do not lengthen the run, because a job's first request comes at least five cycles after the previous job's last.

@@ -139,7 +139,7 @@ The engine keeps these rules:
 
 Rule 4 closes two hazards. A write that has left translate is granted and lands in the frame before the engine reads it, so it is never lost, and every such write has set ``dirty`` before the engine looks. An access still in front of translate cannot deadlock with the engine, because the engine does not wait for it.
 
-The engine is the fifth requester at every bank and moves 256 bits a cycle. The two 128-bit halves of a staging entry lie in two different banks, and each half completes on its own bank's grant through a holding register, so the engine never needs two grants in one cycle. The round-robin arbiter bounds its wait at any one bank to four cycles, less when ``engine_weight`` is raised. AXI IDs are slot numbers, so up to four spills and four refills are outstanding, and responses with different IDs may return in any order.
+The engine is the fifth requester at every bank and moves 256 bits a cycle. The two 128-bit halves of a staging entry lie in two different banks, and each half completes on its own bank's grant through a holding register, so the engine never needs two grants in one cycle. An engine write into the pool, a zero fill or a refill, is granted in the first cycle in which it requests a bank, because a port that reaches a filling page stalls for the whole fill. Engine reads, for spills and pass-end stores, take their turn in the round robin, which bounds their wait at any one bank to four cycles, less when ``engine_weight`` is raised. The longest wait of a port behind engine writes is derived in `Interfaces <interface.rst>`_. AXI IDs are slot numbers, so up to four spills and four refills are outstanding, and responses with different IDs may return in any order.
 
 Pass begin and end
 ------------------
@@ -175,7 +175,7 @@ After ``rst_n`` alone the reset values are in force until the ring side reloads 
 Configuration
 -------------
 
-Configuration arrives on a daisy-chained register ring. The segment in this block is a chain of capture-update cells as in IEEE Std 1149.1-2013, clause 9 (the capture-update data-register cell with per-field reset values). Each cell has a shift stage, which has no reset and follows ``ring_shift`` in every cycle, and an update stage on ``ring_clk`` that takes the field's reset value while ``ring_rst_n`` is low. The fields are the AXI ``cache``, ``prot`` and ``qos`` values, the spill and refill limits, the engine's arbitration weight, the clock-gating enable, the error status and its clear, and counters of spills, refills and stall cycles. Their bits and reset values are listed in `Interfaces <interface.rst>`_.
+Configuration arrives on a daisy-chained register ring. The segment in this block is a chain of capture-update cells as in IEEE Std 1149.1-2013, clause 9 (the capture-update data-register cell with per-field reset values). Each cell has a shift stage, which has no reset and follows ``ring_shift`` in every cycle, and an update stage on ``ring_clk`` that takes the field's reset value while ``ring_rst_n`` is low. The fields are the AXI ``cache``, ``prot`` and ``qos`` values, the spill and refill limits, the engine's arbitration weight, the clock-gating enable, the error status and its clear, and counters of spills, refills and stall cycles. Their bits and reset values are listed in `Interfaces <interface.rst>`_. The spill and refill limits reset to 2, because after power-up the memory fabric accepts at most two outstanding bursts from each master until boot firmware has programmed it.
 
 The ``clk`` domain keeps a copy of the update stages and uses only that copy. An update flips a toggle in the ring domain. The main side synchronizes the toggle and, on a change, loads every field at once, applies ``error_clear`` and takes a snapshot of the status fields, which the next capture shifts out. The ring never samples changing data, because the snapshot changes only on an update.
 
