@@ -7,6 +7,7 @@ module tbm_arbiter (
 
   // Ports 0 to 3, then the engine
   input  logic [4:0] request,
+  input  logic engine_write,
   output logic [4:0] grant
 );
 
@@ -33,8 +34,10 @@ module tbm_arbiter (
     end
   end
 
-  // Let the engine win at once after waiting 4 - weight cycles
-  assign engine_urgent = request[ENGINE] && ({1'b0, engine_wait} >= 4'd4 - 4'(cfg_engine_weight));
+  // Let an engine write win at once, and an engine read after waiting 4 - weight cycles
+  // A port that reaches a filling page stalls for the whole fill, so fills
+  // must not queue behind the ports.
+  assign engine_urgent = request[ENGINE] && (engine_write || {1'b0, engine_wait} >= 4'd4 - 4'(cfg_engine_weight));
   assign grant = engine_urgent ? REQUESTERS'(1) << ENGINE : rotating_grant;
 
   always_ff @(posedge clk) begin
@@ -53,8 +56,9 @@ module tbm_arbiter (
     end
   end
 
-  // Check the engine's bound wait
+  // Check the engine's bound wait, and that a write never waits
   assert property (@(posedge clk) disable iff (!rst_n) engine_wait <= 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) (request[ENGINE] && engine_write) |-> grant[ENGINE]);
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
   assert property (@(posedge clk) disable iff (!rst_n) (grant & ~request) == '0);
 

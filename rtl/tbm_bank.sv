@@ -79,6 +79,7 @@ module tbm_bank #(
     .rst_n(rst_n),
     .cfg_engine_weight(cfg_engine_weight),
     .request(request),
+    .engine_write(engine_write),
     .grant(grant)
   );
 

@@ -50,13 +50,15 @@ module tbm_ring (
   localparam int ERROR_CLEAR_BIT = 20;
 
   // Field reset values, bit 0 nearest ring_so
+  // The limits start at 2, the memory fabric's limit of outstanding bursts
+  // from each master until firmware has programmed its regulators.
   localparam logic [CFG_BITS-1:0] CFG_RESET = {
     1'b0,     // error_clear
     4'b0000,  // axi_qos
     3'b000,   // axi_prot
     4'b0011,  // axi_cache
-    3'd4,     // refill_limit
-    3'd4,     // spill_limit
+    3'd2,     // refill_limit
+    3'd2,     // spill_limit
     2'd0,     // engine_weight
     1'b1      // cg_enable
   };
