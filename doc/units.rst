@@ -52,7 +52,7 @@ The stall term is registered because ``stalled`` comes at the end of the transla
 Bank channel
 ------------
 
-The bank's arbiter grants one of five requesters each cycle: ports 0 to 3 and the engine, round robin, starting after the last winner. ``cfg_engine_weight`` (0 to 3) lets the engine win at once when it has waited ``4 - cfg_engine_weight`` cycles or more. The winner's request drives the SRAM pins in the grant cycle (``ce``, ``we``, ``addr``, ``wdata``). A read loads the bank's read register at the edge after the SRAM access, together with its destination (one of six return chains). Every bank has one read register and no other stage on the return side, so every bank-to-port path has the same latency.
+The bank's arbiter grants one of five requesters each cycle: ports 0 to 3 and the engine, round robin, starting after the last winner. An engine write (``engine_write``, a zero fill or a refill) wins at once. ``cfg_engine_weight`` (0 to 3) lets an engine read win at once when it has waited ``4 - cfg_engine_weight`` cycles or more. The winner's request drives the SRAM pins in the grant cycle (``ce``, ``we``, ``addr``, ``wdata``). A read loads the bank's read register at the edge after the SRAM access, together with its destination (one of six return chains). Every bank has one read register and no other stage on the return side, so every bank-to-port path has the same latency.
 
 The return network has six chains of ``valid`` and 128 bits: one per port and the engine's low and high halves. A bank ORs its read register into the chain of its destination. For port ``p`` the chain runs from bank 0 east to bank ``2p + 1`` (``return_west``) and from the last bank west to bank ``2p + 2`` (``return_east``), and the port ORs its two ends into the response register. The engine has one input for each half, so its two chains are joined inside the bank. They split at bank ``NUM_BANKS / 2 - 1``, and that bank receives the east parts on ``engine_join_valid[1:0]`` and ``engine_join_data[255:0]`` (low half in bits 127:0) and ORs them into its own outputs. Every other bank has these inputs tied to zero. The split banks for every bank count are listed in `Bank maps <bank_map.rst>`_.
 
