@@ -39,8 +39,8 @@ package tbm_model_pkg;
     axi_qos: 4'b0000,
     axi_prot: 3'b000,
     axi_cache: 4'b0011,
-    refill_limit: 3'd4,
-    spill_limit: 3'd4,
+    refill_limit: 3'd2,
+    spill_limit: 3'd2,
     engine_weight: 2'd0,
     cg_enable: 1'b1
   };
@@ -156,6 +156,26 @@ package tbm_model_pkg;
     return sample * 8 + int'(quad[7:5]);
   endfunction
 
+  // Bank arbitration
+  // Round robin over ports 0 to 3 and then the engine, from the requester
+  // after the last winner. A port loses at most 18 cycles in a row while the
+  // engine writes into the pool, and is granted in the 19th.
+  localparam int ENGINE = PORTS;
+  localparam int BANK_WAIT_LIMIT = 18;
+
+  // Cycles that an engine request waits at a bank where the given ports
+  // request in every cycle, from the last winner before its first request.
+  // A write never waits; a read waits for its turn, or 4 - weight cycles if
+  // that comes first.
+  function automatic int engine_wait(bit write, int weight, int last_winner, bit [PORTS-1:0] requesting);
+    int turn;
+    if (write) return 0;
+    turn = 0;
+    for (int p = last_winner == ENGINE ? 0 : last_winner + 1; p < PORTS; p++)
+      if (requesting[p]) turn++;
+    return turn < 4 - weight ? turn : 4 - weight;
+  endfunction
+
   // Memory behind the AXI slave, one entry per 32-byte beat
   logic [255:0] memory [logic [34:0]];
 
@@ -211,8 +231,8 @@ package tbm_model_pkg;
     logic [39:0] last_aw_address = 0;
     longint unsigned ar_count = 0;
     longint unsigned b_count = 0;
-    int spill_limit = 4;
-    int refill_limit = 4;
+    int spill_limit = 2;
+    int refill_limit = 2;
     int max_writes_seen = 0;
     int max_reads_seen = 0;
   endclass
