@@ -281,6 +281,7 @@ module tbm_tb;
     bit either;
     logic [127:0] other;
     int page_key;
+    int bank;
   } expected_read_t;
 
   pixel_request_t port_queue [PORTS][$];
@@ -312,6 +313,25 @@ module tbm_tb;
   int refill_measured;
   int refill_wait_max;
 
+  // Bank grants, read from the responses
+  // A read requests its bank from two cycles after it is taken, or from the
+  // cycle after its port's previous grant if that is later, and is granted
+  // three cycles before its response. The log keeps, for every cycle and
+  // bank, the port that won and the ports that waited there.
+  longint unsigned taken_cycle [PORTS];
+  longint unsigned last_grant [PORTS];
+  bit arbitration_log;
+  int logged_winner [longint];
+  bit [PORTS-1:0] logged_waiting [longint];
+  int bank_wait_limit;
+  longint unsigned bank_watch_from;
+  int bank_wait_max;
+
+  // Ports that read one bank without a break
+  int feed_bank [PORTS];
+  int feed_attach;
+  logic [7:0] feed_quads [BANKS][$];
+
   // Read latency record
   bit latency_window;
   int latency_max;
@@ -327,6 +347,7 @@ module tbm_tb;
   int desc_last_code;
   bit desc_done_seen;
   longint unsigned op2_cycle;
+  longint unsigned begin_cycle;
 
   // Watchdogs and reset bookkeeping
   int progress_limit;
@@ -387,6 +408,16 @@ module tbm_tb;
     watchdog_fired = 0;
     ar_at_reset = 0;
     aw_at_reset = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      taken_cycle[p] = 0;
+      last_grant[p] = 0;
+      feed_bank[p] = -1;
+    end
+    arbitration_log = 0;
+    bank_wait_limit = 0;
+    bank_watch_from = 0;
+    bank_wait_max = 0;
+    feed_attach = 0;
     update_stage_value = CONFIG_RESET;
     config_now = CONFIG_RESET;
     config_before = CONFIG_RESET;
@@ -521,6 +552,31 @@ module tbm_tb;
                      entry.page_key % 32, wait_cycles, REFILL_WAIT_LIMIT));
   endfunction
 
+  function automatic longint unsigned bank_request_start(int port, expected_read_t entry);
+    return entry.accepted + 2 > last_grant[port] + 1 ? entry.accepted + 2 : last_grant[port] + 1;
+  endfunction
+
+  function automatic void read_granted(int port, expected_read_t entry);
+    longint unsigned grant;
+    longint unsigned start;
+    int wait_cycles;
+    grant = cycle - 3;
+    start = bank_request_start(port, entry);
+    last_grant[port] = grant;
+    if (entry.bank < 0 || grant < start) return;
+    wait_cycles = int'(grant - start);
+    if (bank_wait_limit > 0 && entry.accepted >= bank_watch_from) begin
+      if (wait_cycles > bank_wait_max) bank_wait_max = wait_cycles;
+      if (wait_cycles > bank_wait_limit)
+        fail($sformatf("port %0d read accepted at cycle %0d lost %0d cycles at bank %0d, above %0d", port, entry.accepted,
+                       wait_cycles, entry.bank, bank_wait_limit));
+    end
+    if (arbitration_log) begin
+      logged_winner[longint'(grant) * BANKS + entry.bank] = port;
+      for (longint unsigned t = start; t <= grant; t++) logged_waiting[longint'(t) * BANKS + entry.bank][port] = 1'b1;
+    end
+  endfunction
+
   // Cycle monitor and drivers
   always @(posedge clk) begin
     cycle++;
@@ -558,10 +614,13 @@ module tbm_tb;
             expected[p].push_back('{data: data, accepted: cycle, illegal: !legal, either: port_current[p].either,
                                     other: port_current[p].other,
                                     page_key: port_current[p].attach * 32 + page_of(port_current[p].sample,
-                                                                                     port_current[p].quad)});
+                                                                                     port_current[p].quad),
+                                    bank: legal ? bank_of(port_current[p].attach, port_current[p].sample,
+                                                          port_current[p].quad) : -1});
             accepted_reads++;
           end
           accepted_total++;
+          taken_cycle[p] = cycle;
           port_presenting[p] = 0;
         end
         if (model.state != PASS_OPEN && req_ready[p])
@@ -582,6 +641,7 @@ module tbm_tb;
             entry = expected[p].pop_front();
             latency = int'(cycle - entry.accepted);
             if (refill_watch) refill_wait_response(p, entry, last_response_cycle[p]);
+            read_granted(p, entry);
             last_rdata[p] = rsp_rdata[p];
             last_response_cycle[p] = cycle;
             if (rsp_rdata[p] !== entry.data && !(entry.either && rsp_rdata[p] === entry.other))
@@ -630,6 +690,7 @@ module tbm_tb;
       if (desc_valid && desc_ready) begin
         desc_last_code = model.descriptor_accept(desc_current);
         if (model.state == PASS_OPEN && desc_current[1:0] == OP_BEGIN && desc_last_code == 0) begin
+          begin_cycle = cycle;
           ports_opened = 0;
           for (int p = 0; p < PORTS; p++) port_since[p] = cycle;
         end
@@ -649,6 +710,10 @@ module tbm_tb;
             stop_on_watchdog($sformatf("port %0d request waits for acceptance since cycle %0d", p, port_since[p]));
           if (expected[p].size() != 0 && cycle > expected[p][0].accepted + longint'(progress_limit))
             stop_on_watchdog($sformatf("port %0d read accepted at cycle %0d has no response", p, expected[p][0].accepted));
+          if (bank_wait_limit > 0 && expected[p].size() != 0 && expected[p][0].accepted >= bank_watch_from &&
+              cycle > bank_request_start(p, expected[p][0]) + longint'(bank_wait_limit) + 3)
+            stop_on_watchdog($sformatf("port %0d read accepted at cycle %0d has waited at bank %0d for more than %0d cycles",
+                                       p, expected[p][0].accepted, expected[p][0].bank, bank_wait_limit));
         end
       end
       if (desc_presenting && cycle > desc_since + longint'(4 * progress_limit))
@@ -659,6 +724,11 @@ module tbm_tb;
     if (cycle > cycle_limit) stop_on_watchdog($sformatf("run exceeds %0d cycles", cycle_limit));
     rst_n_before = rst_n;
     for (int p = 0; p < PORTS; p++) rdata_before[p] = rsp_rdata[p];
+
+    // Keep the fed ports reading their bank
+    for (int p = 0; p < PORTS; p++)
+      if (feed_bank[p] >= 0 && port_queue[p].size() < 3)
+        push_read(p, feed_attach, 0, feed_quads[feed_bank[p]][random.below(feed_quads[feed_bank[p]].size())]);
 
     // Present the next pixel requests; a request not yet taken may be
     // withdrawn and offered again later, behind the next one
@@ -891,6 +961,42 @@ module tbm_tb;
       clear.error_clear = 1;
       ring_update_now(clear);
     end
+  endtask
+
+  // Capture the update stages without updating them first
+  task automatic ring_capture_check(ring_config_t expected_config, string label);
+    logic [RING_BITS-1:0] captured;
+    ring_word_t word;
+    u_ring_master.capture();
+    u_ring_master.shift(ring_word_of(update_stage_value), captured);
+    word = captured;
+    if (word.config_bits !== expected_config)
+      fail($sformatf("ring captured %h %s, expected %h", word.config_bits, label, expected_config));
+    else note($sformatf("ring captured limits %0d and %0d %s", word.config_bits.spill_limit, word.config_bits.refill_limit,
+                        label));
+  endtask
+
+  // Count the outstanding bursts against the limits in force
+  // Eight loaded pages are refilled at op 1 and stored at pass end against
+  // slow responses, which fills both limits.
+  task automatic limit_probe(int spill_expected, int refill_expected, string label);
+    attachment_plan_t plan [$];
+    axi_timing(60, 80, 100, 100);
+    axi_control.max_reads_seen = 0;
+    axi_control.max_writes_seen = 0;
+    plan = '{plan_entry(0, 0, 0, 1, 1)};
+    begin_pass(plan);
+    sweep_attachment(0, 1);
+    wait_ports_idle();
+    end_pass();
+    note($sformatf("%s: at most %0d write and %0d read bursts outstanding", label, axi_control.max_writes_seen,
+                   axi_control.max_reads_seen));
+    if (axi_control.max_writes_seen != spill_expected)
+      fail($sformatf("%s: at most %0d write bursts outstanding, expected %0d", label, axi_control.max_writes_seen,
+                     spill_expected));
+    if (axi_control.max_reads_seen != refill_expected)
+      fail($sformatf("%s: at most %0d read bursts outstanding, expected %0d", label, axi_control.max_reads_seen,
+                     refill_expected));
   endtask
 
   // Clear the error status with one update, then leave error_clear low
@@ -1543,8 +1649,9 @@ module tbm_tb;
       for (int x = 0; x < 16; x++) push_read(owner_of(quad_xy(x, 2 * page)), 3, 0, quad_xy(x, 2 * page));
     wait_ports_idle();
     end_pass();
-    engine_turns(0);
-    engine_turns(3);
+    bank_turns(0, 3, 0);
+    bank_turns(1, 3, 0);
+    bank_turns(1, 0, 3);
     refill_turns();
   endtask
 
@@ -1584,94 +1691,241 @@ module tbm_tb;
     end_pass();
   endtask
 
-  // Record the grants of one bank from the read responses of four ports
-  // A read answers three cycles after its grant, and while all four ports
-  // wait, a cycle without a port grant belongs to the engine.
-  bit turn_watch = 0;
-  int turn_clock;
-  int turn_winner [int];
+  // Engine grants at one bank, read from the ports
+  // While every watched port waits at a bank, a cycle in which none of them
+  // is granted there belongs to the engine. The reference pass puts one port
+  // on the bank, which never delays the engine, and a contended pass repeats
+  // it with every free port on the bank. The fills of op 1 must then take the
+  // bank in the same cycles in both passes, and each spill read must wait as
+  // the round robin and the weight give.
+  localparam int FILL_START = 300;
+  localparam int FILL_WINDOW = 200;
+  localparam int SPILL_FAULTS = 8;
 
-  always @(posedge clk) begin
-    if (turn_watch) begin
-      turn_clock++;
-      for (int p = 0; p < PORTS; p++)
-        if (rsp_valid[p]) begin
-          if (turn_winner.exists(turn_clock - 3)) fail($sformatf("two ports granted at one bank in one cycle"));
-          turn_winner[turn_clock - 3] = p;
-        end
+  int fill_reference [longint];
+  int spill_reference [SPILL_FAULTS][$];
+  int spill_reads;
+  int spill_read_waits;
+  int spill_read_wait_max;
+
+  function automatic bit judged(longint unsigned t, int bank, bit [PORTS-1:0] watched);
+    longint key;
+    key = longint'(t) * BANKS + bank;
+    return logged_waiting.exists(key) && (logged_waiting[key] & watched) == watched;
+  endfunction
+
+  function automatic bit engine_granted(longint unsigned t, int bank);
+    return !logged_winner.exists(longint'(t) * BANKS + bank);
+  endfunction
+
+  function automatic int winner_at(longint unsigned t, int bank);
+    longint key;
+    key = longint'(t) * BANKS + bank;
+    return logged_winner.exists(key) ? logged_winner[key] : ENGINE;
+  endfunction
+
+  function automatic string move_name(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic string winner_name(int winner);
+    if (winner == ENGINE) return "the engine";
+    return $sformatf("port %0d", winner);
+  endfunction
+
+  function automatic void feed_ports(bit [PORTS-1:0] ports, int bank);
+    for (int p = 0; p < PORTS; p++) feed_bank[p] = ports[p] ? bank : -1;
+  endfunction
+
+  // A quad of a page of plane 4 outside the watched bank
+  function automatic logic [7:0] spill_quad(int page, int bank);
+    for (int q = 0; q < 32; q++)
+      if (bank_of(4, 0, {3'(page), 5'(q)}) != bank) return {3'(page), 5'(q)};
+    return '0;
+  endfunction
+
+  // Compare the grants of one fault with the reference, read by read
+  // A read's request comes as late as in the reference plus the waits before
+  // it, since the engine moves one entry after another.
+  task automatic check_spill_waits(int fault, int bank, longint unsigned fault_cycle, int grants [$],
+                                   bit [PORTS-1:0] watched, int weight);
+    int reference [$];
+    int delay;
+    reference = spill_reference[fault];
+    if (grants.size() != 8 || reference.size() != 8) begin
+      fail($sformatf("fault %0d: %0d engine grants at bank %0d, %0d in the reference, expected 8 reads and writes", fault,
+                     grants.size(), bank, reference.size()));
+      return;
     end
-  end
-
-  // Check the bank arbiter against four ports and the engine
-  // Round robin runs over ports 0 to 3 and then the engine, and the engine
-  // wins at once after waiting 4 - weight cycles. With four ports always
-  // waiting, its own turn comes after port 3 within three cycles, so at
-  // weight 0 it never wins out of turn. At weight 3 it must, whenever it
-  // arrives early in the ports' round.
-  task automatic engine_turns(int weight);
-    attachment_plan_t plan [$];
-    logic [7:0] quads [$];
-
-    ring_program(config_of(3, 0, 0, 4, 4, weight, 1));
-    plan = '{plan_entry(0, 0, 0, 0, 0), plan_entry(1, 2, 1, 0, 0), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 0, 0)};
-    begin_pass(plan);
-    wait_cycles(300);
-
-    // Read one bank of attachment 0 from four ports during the zero fills
-    for (int bank = 0; bank < BANKS; bank++) begin
-      int first;
+    delay = 0;
+    foreach (reference[j]) begin
+      longint unsigned request;
       int last;
-      int engine_grants;
-      int out_of_turn;
+      int expected_wait;
+      int measured;
+      request = fault_cycle + longint'(reference[j] + delay);
+      last = judged(request - 1, bank, watched) ? winner_at(request - 1, bank) : -1;
+      measured = grants[j] - reference[j] - delay;
+      if (last < 0) fail($sformatf("fault %0d: no winner known at bank %0d before the request of cycle %0d", fault, bank, request));
+      else begin
+        expected_wait = engine_wait(j >= 4, weight, last, watched);
+        if (measured != expected_wait)
+          fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d after %s, waited %0d cycles, expected %0d",
+                         fault, move_name(j >= 4), j % 4, bank, request, winner_name(last), measured, expected_wait));
+      end
+      if (j < 4) begin
+        spill_reads++;
+        spill_read_waits += measured;
+        if (measured > spill_read_wait_max) spill_read_wait_max = measured;
+      end
+      delay += measured;
+    end
+  endtask
+
+  task automatic bank_turns(bit contended, int fill_weight, int spill_weight);
+    attachment_plan_t plan [$];
+    ring_config_t later;
+    logic [RING_BITS-1:0] unused;
+    bit [PORTS-1:0] fill_ports;
+    bit [PORTS-1:0] spill_ports;
+    longint unsigned anchor;
+    int compared;
+    int engine_grants;
+    int mismatches;
+    int fill_wait_max;
+    longint unsigned refills_before;
+
+    // Fixed memory latency and no reordering, so that both passes see the
+    // same bursts
+    axi_timing(20, 20, 100, 100);
+    axi_control.reorder = 0;
+    axi_control.interleave = 0;
+    ring_program(config_of(3, 0, 0, 4, 4, fill_weight, 1));
+    later = config_of(3, 0, 0, 4, 4, spill_weight, 1);
+    u_ring_master.shift(ring_word_of(later), unused);
+    fill_ports = contended ? 4'b1111 : 4'b0010;
+    spill_ports = contended ? 4'b1110 : 4'b0010;
+
+    // Pool full, plane 1 refilled, plane 4 absent; the ports read page 0 of
+    // plane 0, which fills first
+    plan = '{plan_entry(0, 0, 0, 0, 0), plan_entry(1, 2, 1, 1, 0), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 0, 0),
+             plan_entry(4, 0, 7, 0, 0)};
+    feed_attach = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      quad_list_t quads;
       quads = quads_in_bank(0, 0, bank);
-      turn_winner.delete();
-      turn_clock = 0;
-      turn_watch = 1;
-      for (int k = 0; k < 24; k++)
-        for (int p = 0; p < PORTS; p++) push_read(p, 0, 0, quads[(4 * k + p) % quads.size()]);
-      while (port_queue[0].size() > 2 && port_queue[1].size() > 2 && port_queue[2].size() > 2 && port_queue[3].size() > 2)
-        @(posedge clk);
-      turn_watch = 0;
+      feed_quads[bank] = quads.find(q) with (q[7:5] == 3'd0);
+    end
+    logged_winner.delete();
+    logged_waiting.delete();
+    refills_before = axi_control.ar_count;
+    begin_pass(plan);
+    anchor = begin_cycle;
+
+    // Read each bank in turn during the fills, and change the weight halfway
+    while (cycle < anchor + FILL_START) @(posedge clk);
+    arbitration_log = 1;
+    bank_watch_from = cycle;
+    bank_wait_max = 0;
+    bank_wait_limit = contended ? BANK_WAIT_LIMIT : 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      feed_ports(fill_ports, bank);
+      if (bank == BANKS / 2) fork ring_update_now(later); join_none
+      while (cycle < anchor + FILL_START + longint'((bank + 1) * FILL_WINDOW)) @(posedge clk);
+    end
+    feed_ports('0, 0);
+    wait_ports_idle();
+    bank_wait_limit = 0;
+    fill_wait_max = bank_wait_max;
+
+    // Compare every cycle that both passes judged
+    compared = 0;
+    engine_grants = 0;
+    mismatches = 0;
+    foreach (logged_waiting[key]) begin
+      longint unsigned t;
+      int bank;
+      longint offset_key;
+      t = longint'(key / BANKS);
+      bank = int'(key % BANKS);
+      if (!judged(t, bank, fill_ports)) continue;
+      offset_key = (longint'(t) - longint'(anchor)) * BANKS + bank;
+      if (!contended) fill_reference[offset_key] = engine_granted(t, bank);
+      else if (fill_reference.exists(offset_key)) begin
+        compared++;
+        engine_grants += engine_granted(t, bank);
+        if (engine_granted(t, bank) != fill_reference[offset_key]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("bank %0d, cycle %0d after op 1: engine grant %0d with four ports waiting, %0d with one",
+                           bank, t - anchor, engine_granted(t, bank), fill_reference[offset_key]));
+        end
+      end
+    end
+    if (contended) begin
+      note($sformatf("fills at weight %0d then %0d: %0d cycles compared, %0d engine writes, %0d differ, longest port wait %0d cycles",
+                     fill_weight, spill_weight, compared, engine_grants, mismatches, fill_wait_max));
+      if (mismatches > 4) fail($sformatf("%0d cycles of the fills differ from the reference", mismatches));
+      if (engine_grants < 100) fail($sformatf("only %0d engine writes seen during the fills", engine_grants));
+    end
+
+    // Read every page, which waits for the last fill
+    for (int a = 0; a < 4; a++)
+      for (int page = 0; page < model.pages(a); page++)
+        push_read(page % PORTS, a, page / 8, owned_quad(page % PORTS, page % 8, 0));
+    wait_ports_idle();
+    wait_axi_idle();
+    if (axi_control.ar_count != refills_before + 32)
+      fail($sformatf("%0d refills for 32 loaded pages", axi_control.ar_count - refills_before));
+
+    // The first fault takes a page of plane 3, the later ones the only page
+    // of plane 4, which is dirty; pages 0 to 3 come back by refill
+    push_write(0, 4, 0, spill_quad(0, -1));
+    push_read(0, 4, 0, spill_quad(0, -1));
+    wait_ports_idle();
+    wait_axi_idle();
+    spill_reads = 0;
+    spill_read_waits = 0;
+    spill_read_wait_max = 0;
+    for (int fault = 0; fault < SPILL_FAULTS; fault++) begin
+      int page;
+      logic [7:0] quad;
+      longint unsigned fault_cycle;
+      longint unsigned done_cycle;
+      int grants [$];
+      page = fault < 4 ? fault + 1 : fault - 4;
+      quad = spill_quad(page, fault);
+      feed_ports(spill_ports, fault);
+      wait_cycles(20);
+      push_write(0, 4, 0, quad);
+      while (port_queue[0].size() != 0 || port_presenting[0]) @(posedge clk);
+      fault_cycle = taken_cycle[0];
+      push_read(0, 4, 0, quad);
+      wait_ports_in(4'b0001);
+      wait_axi_idle();
+      done_cycle = cycle;
+      wait_cycles(8);
+      feed_ports('0, 0);
       wait_ports_idle();
 
-      // Judge only cycles with a grant of every port within eight cycles on
-      // either side, where all four kept a request waiting
-      first = 0;
-      last = 0;
-      void'(turn_winner.first(first));
-      void'(turn_winner.last(last));
-      engine_grants = 0;
-      out_of_turn = 0;
-      for (int t = first + 1; t <= last; t++) begin
-        int previous;
-        bit [PORTS-1:0] seen_before;
-        bit [PORTS-1:0] seen_after;
-        seen_before = '0;
-        seen_after = '0;
-        for (int d = 1; d <= 8; d++) begin
-          if (turn_winner.exists(t - 1 - d)) seen_before[turn_winner[t - 1 - d]] = 1;
-          if (turn_winner.exists(t + d)) seen_after[turn_winner[t + d]] = 1;
+      // Engine grants at the bank from the fault to the read-back
+      for (longint unsigned t = fault_cycle; t < done_cycle - 3; t++) begin
+        if (!judged(t, fault, spill_ports)) begin
+          fail($sformatf("fault %0d: watched ports not all waiting at bank %0d in cycle %0d", fault, fault, t));
+          break;
         end
-        if (seen_before != '1 || seen_after != '1) continue;
-        previous = turn_winner.exists(t - 1) ? turn_winner[t - 1] : PORTS;
-        if (!turn_winner.exists(t)) begin
-          engine_grants++;
-          if (previous == PORTS) fail($sformatf("bank %0d granted the engine twice in a row", bank));
-          else if (previous != PORTS - 1) out_of_turn++;
-        end else if (turn_winner[t] != (previous == PORTS ? 0 : (previous + 1) % PORTS))
-          fail($sformatf("bank %0d granted port %0d after %s, out of round-robin order", bank, turn_winner[t],
-                         previous == PORTS ? "the engine" : $sformatf("port %0d", previous)));
+        if (engine_granted(t, fault)) grants.push_back(int'(t - fault_cycle));
       end
-      note($sformatf("engine weight %0d, bank %0d: %0d engine grants among four ports, %0d out of turn", weight, bank,
-                     engine_grants, out_of_turn));
-      if (engine_grants == 0) fail($sformatf("no engine grant seen at bank %0d under four ports", bank));
-      if (weight == 0 && out_of_turn != 0)
-        fail($sformatf("engine won bank %0d out of turn %0d times at weight 0", bank, out_of_turn));
-      if (weight == 3 && out_of_turn == 0)
-        fail($sformatf("engine never won bank %0d out of turn at weight 3", bank));
+      if (!contended) spill_reference[fault] = grants;
+      else check_spill_waits(fault, fault, fault_cycle, grants, spill_ports, spill_weight);
     end
-    wait_axi_idle();
+    arbitration_log = 0;
+    if (contended)
+      note($sformatf("spills at weight %0d: %0d faults with three ports on the bank, %0d reads waited %0d cycles in all, at most %0d",
+                     spill_weight, SPILL_FAULTS, spill_reads, spill_read_waits, spill_read_wait_max));
     end_pass();
+    axi_control.reorder = 1;
   endtask
 
   task automatic test_pass_end();
@@ -2176,6 +2430,8 @@ module tbm_tb;
   endfunction
 
   task automatic reset_in_traffic(attachment_plan_t plan [$], string label);
+    ring_config_t kept;
+
     // Assert rst_n with every port and the descriptor port offering
     for (int p = 0; p < PORTS; p++) random_traffic(p, 1500, 50);
     wait_cycles(400);
@@ -2189,6 +2445,9 @@ module tbm_tb;
     release_main_reset();
     while (desc_queue.size() != 0 || desc_presenting) @(posedge clk);
     note($sformatf("pass after %s taken, %0d ring updates so far", label, u_ring_master.updates));
+    kept = update_stage_value;
+    kept.error_clear = 0;
+    ring_capture_check(kept, $sformatf("after %s", label));
     ring_check_status(0);
     for (int p = 0; p < PORTS; p++) random_traffic(p, 300, 50);
     wait_ports_idle();
@@ -2206,6 +2465,7 @@ module tbm_tb;
     if (u_ring_master.updates % 2 != 1) ring_program(update_stage_value);
     begin_pass(plan);
     reset_in_traffic(plan, "a reset after an odd number of updates");
+    limit_probe(3, 3, "after rst_n alone");
 
     // After an even number of updates
     ring_program(config_of(4'b1110, 3'b001, 4'b1000, 2, 4, 2, 1));
@@ -2243,7 +2503,6 @@ module tbm_tb;
     ring_config_t second;
     ring_config_t third;
     logic [RING_BITS-1:0] unused;
-    ring_word_t captured;
 
     axi_timing(30, 60, 90, 90);
     plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, 1, 1, 0, 1), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 1, 0)};
@@ -2266,7 +2525,7 @@ module tbm_tb;
     ring_update_now(second);
 
     // Shift from the first cycle after release, then update
-    third = config_of(4'b1011, 3'b101, 4'b0001, 3, 2, 2, 1);
+    third = config_of(4'b1011, 3'b101, 4'b0001, 4, 3, 2, 1);
     ring_reset_pulse(4);
     u_ring_master.shift(ring_word_of(third), unused);
     ring_update_now(third);
@@ -2275,15 +2534,11 @@ module tbm_tb;
     // A ring reset leaves the main copy in force; rst_n then reloads the
     // update stage, which holds its reset values
     ring_reset_pulse(3);
-    u_ring_master.idle(3);
-    u_ring_master.capture();
-    u_ring_master.shift(ring_word_of(CONFIG_RESET), unused);
-    captured = unused;
-    if (captured.config_bits !== CONFIG_RESET)
-      fail($sformatf("update stages hold %h after ring_rst_n, expected the reset values %h", captured.config_bits,
-                     CONFIG_RESET));
+    u_ring_master.idle(1);
+    ring_capture_check(CONFIG_RESET, "after ring_rst_n alone");
     wait_ports_idle();
     end_pass();
+    limit_probe(4, 3, "after ring_rst_n alone");
     assert_main_reset(0);
     wait_cycles(10);
     release_main_reset();
@@ -2292,6 +2547,43 @@ module tbm_tb;
     for (int p = 0; p < PORTS; p++) random_traffic(p, 300, 50);
     wait_ports_idle();
     end_pass();
+    limit_probe(2, 2, "after rst_n with the update stages reset");
+    both_resets(plan);
+  endtask
+
+  // Both resets in mid-traffic, rst_n released first
+  // The ring side is still in reset when rst_n rises, so nothing reloads the
+  // copy on clk, and its own reset values stay in force until the first
+  // update.
+  task automatic both_resets(attachment_plan_t plan [$]);
+    ring_program(config_of(4'b0110, 3'b001, 4'b0010, 4, 4, 1, 1));
+    begin_pass(plan);
+    for (int p = 0; p < PORTS; p++) random_traffic(p, 1500, 50);
+    wait_cycles(400);
+    assert_main_reset(1);
+    ring_rst_n = 0;
+    update_stage_value = CONFIG_RESET;
+    note("ring_rst_n asserted");
+    if (!port_presenting[0]) push_read(0, 0, 0, 8'h00);
+    wait_cycles(12);
+
+    // Offer the next pass from the first cycle after release
+    queue_pass(plan);
+    push_write(1, 0, 0, owned_quad(1, 0, 0));
+    release_main_reset();
+    while (desc_queue.size() != 0 || desc_presenting) @(posedge clk);
+    for (int p = 0; p < PORTS; p++) random_traffic(p, 300, 50);
+    wait_ports_idle();
+    end_pass();
+    limit_probe(2, 2, "after both resets, ring_rst_n still asserted");
+
+    // Release the ring and capture from the first cycle after release
+    @(negedge ring_clk);
+    #3.1;
+    ring_rst_n = 1;
+    note("ring_rst_n released");
+    ring_capture_check(CONFIG_RESET, "after both resets");
+    limit_probe(2, 2, "after both resets, before the first update");
   endtask
 
   task automatic test_ring();
@@ -2312,6 +2604,7 @@ module tbm_tb;
     if (word.config_bits !== CONFIG_RESET)
       fail($sformatf("capture after reset shows configuration %h, expected the reset values %h", word.config_bits,
                      CONFIG_RESET));
+    limit_probe(2, 2, "after both resets at power-up");
 
     // Reset values in force: attributes and limits on a loading pass
     axi_timing(20, 40, 100, 100);
