@@ -1257,12 +1257,13 @@ module tbm_tb;
     end
     note($sformatf("%0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
     end_pass();
-    victim_choice(1, 0);
-    victim_choice(2, 12);
-    victim_choice(0, 13);
-    victim_choice(3, 14);
+    victim_choice(1, 0, 31);
+    victim_choice(2, 12, 30);
+    victim_choice(0, 13, 30);
+    victim_choice(3, 14, 30);
     hold_window();
     spill_readback();
+    spill_refill();
   endtask
 
   // Victim choice in the lowest plane
@@ -1273,6 +1274,8 @@ module tbm_tb;
   bit victim_resident [32];
   bit victim_referenced [32];
   int victim_fresh;
+  int victim_far;
+  int victim_last;
 
   function automatic logic [7:0] victim_quad(int page, int index);
     return quad_xy(index % 16, 2 * (page % 8) + (index / 16) % 2);
@@ -1318,7 +1321,7 @@ module tbm_tb;
   function automatic int next_fresh();
     int page;
     page = victim_fresh;
-    victim_fresh = victim_fresh == 9 ? 30 : victim_fresh == 30 ? 10 : victim_fresh + 1;
+    victim_fresh = victim_fresh == 9 ? victim_far : victim_fresh == victim_far ? 10 : victim_fresh + 1;
     return page;
   endfunction
 
@@ -1335,6 +1338,7 @@ module tbm_tb;
   task automatic victim_evicted(int page, bit full_lap);
     if (!victim_resident[page]) fail($sformatf("page %0d of the lowest plane written out while not resident", page));
     victim_resident[page] = 0;
+    victim_last = page;
     if (full_lap) victim_referenced = '{default: 0};
   endtask
 
@@ -1441,7 +1445,9 @@ module tbm_tb;
   endtask
 
   // Run the rounds on one plane, the others taking the first 56 frames
-  task automatic victim_choice(int plane, int keep_start);
+  // One page far from the others (far_page) joins the plane early, so that
+  // the searches pass its referenced bit.
+  task automatic victim_choice(int plane, int keep_start, int far_page);
     attachment_plan_t plan [$];
     int others [$];
 
@@ -1456,13 +1462,15 @@ module tbm_tb;
       victim_referenced[page] = 0;
     end
     victim_fresh = 8;
+    victim_far = far_page;
 
     // Faulting ports two apart in turn, so that one port's queued fault is
     // looked up again after the other's capture
     victim_clear_round(0);
     victim_keep_round(2, 3);
     victim_clear_round(0);
-    victim_held_round(2, 30);
+    victim_behind_round(1);
+    victim_held_round(2, far_page);
     victim_keep_round(1, 6);
     victim_clear_round(3);
     victim_held_round(0, 1);
@@ -1474,6 +1482,19 @@ module tbm_tb;
     victim_held_round(3, 5);
     victim_keep_round(1, 7);
     end_pass();
+  endtask
+
+  // Keep one page unreferenced just behind the last victim, so that the
+  // search passes every other page of the plane, the far page included,
+  // before it
+  task automatic victim_behind_round(int port);
+    int start;
+    start = -1;
+    for (int k = 1; k <= 32 && start < 0; k++)
+      if (victim_resident[(victim_last + 32 - k) % 32] && !victim_referenced[(victim_last + 32 - k) % 32])
+        start = (victim_last + 32 - k) % 32;
+    if (start < 0) fail("no unreferenced page left in the lowest plane");
+    else victim_keep_round(port, start);
   endtask
 
   // Victim search while a page waits in a translate stage
@@ -1603,6 +1624,41 @@ module tbm_tb;
     end
     note($sformatf("16 written pages of plane 1 read back during their write-out, %0d write and %0d read bursts",
                    axi_control.aw_count, axi_control.ar_count));
+    end_pass();
+  endtask
+
+  // Spill a written page of a plane without load and fault it back
+  // Page 18 of plane 3 has no copy in memory until its spill, so only its
+  // in_memory bit makes the second fault refill it instead of zero-filling it.
+  task automatic spill_refill();
+    attachment_plan_t plan [$];
+    logic [7:0] quad;
+    logic [39:0] page_address;
+    longint unsigned writes_before;
+
+    axi_timing(6, 12, 100, 100);
+    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 0, 0), plan_entry(2, 0, 2, 0, 0), plan_entry(4, 0, 3, 1, 0),
+             plan_entry(3, 2, 7, 0, 0)};
+    begin_pass(plan);
+    page_address = base_of(pass_number, 3) + 40'(18 * 512);
+    quad = owned_quad(0, 2, 1);
+
+    // Fault page 18 in with a write, then evict it with a fault on page 19
+    push_write(0, 3, 2, quad);
+    push_read(0, 3, 2, quad);
+    wait_ports_idle();
+    writes_before = axi_control.aw_count;
+    push_read(1, 3, 2, owned_quad(1, 3, 1));
+    wait_ports_idle();
+    wait_axi_idle();
+    if (axi_control.aw_count != writes_before + 1 || axi_control.last_aw_address != page_address)
+      fail($sformatf("fault on page 19 of plane 3 wrote %0d pages, the last at %h, expected page 18 at %h",
+                     axi_control.aw_count - writes_before, axi_control.last_aw_address, page_address));
+
+    // Read it back through a refill
+    push_read(0, 3, 2, quad);
+    wait_ports_idle();
+    note("page 18 of plane 3 written, spilled and refilled");
     end_pass();
   endtask
 
@@ -2035,6 +2091,7 @@ module tbm_tb;
     end_pass();
     fault_sweep();
     for (int plane = 0; plane < ATTACHMENTS; plane++) frame_shuffle(plane);
+    frame_fifteen();
   endtask
 
   task automatic check_one_victim_per_fault(longint unsigned writes_before, longint unsigned reads_before);
@@ -2131,6 +2188,61 @@ module tbm_tb;
     wait_ports_idle();
     note($sformatf("pages 8 to 15 of plane %0d moved into the frames of pages 7 to 0 and read across the ports", plane));
     end_pass();
+  endtask
+
+  // Read bursts of one page address, and the cycle of the last beat of one
+  logic [39:0] burst_watch_address = '1;
+  int burst_watch_reads;
+  longint unsigned burst_watch_done;
+  logic [39:0] burst_address_of_id [4];
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (m_axi_arvalid && m_axi_arready) begin
+        burst_address_of_id[m_axi_arid] = m_axi_araddr;
+        if (m_axi_araddr == burst_watch_address) burst_watch_reads++;
+      end
+      if (m_axi_rvalid && m_axi_rready && m_axi_rlast && burst_address_of_id[m_axi_rid] == burst_watch_address)
+        burst_watch_done = cycle;
+    end
+
+  // Evict the page in frame 15 while no other frame is free
+  // Planes 0 and 1 are loaded and fill the pool, refilled two at a time in
+  // page order, so pages 0 to 15 of plane 0 sit in frames 0 to 15. A fault on
+  // plane 2 between the refills of pages 15 and 16 of plane 0, with pages 0
+  // to 14 referenced and no page of plane 1 resident yet, must take page 15
+  // as its victim and then frame 15, the only free frame.
+  task automatic frame_fifteen();
+    attachment_plan_t plan [$];
+    longint unsigned start;
+
+    ring_program(config_of(3, 0, 0, 4, 2, 0, 1));
+    axi_timing(100, 100, 100, 100);
+    axi_control.reorder = 0;
+    plan = '{plan_entry(0, 2, 0, 1, 0), plan_entry(1, 2, 1, 1, 0), plan_entry(2, 0, 2, 0, 0)};
+    burst_watch_address = base_of(pass_number + 1, 0) + 40'(15 * 512);
+    burst_watch_reads = 0;
+    burst_watch_done = 0;
+    begin_pass(plan);
+
+    // Reference pages 0 to 14, each read waiting for its refill
+    for (int page = 0; page < 15; page++) push_read(page % PORTS, 0, page / 8, owned_quad(page % PORTS, page % 8, 0));
+    wait_ports_idle();
+    start = cycle;
+    while (burst_watch_done == 0 && cycle < start + 2000) @(posedge clk);
+    wait_cycles(70);
+
+    // Fault, then read page 15 again, which must refill it
+    push_read(0, 2, 0, quad_xy(1, 0));
+    wait_ports_idle();
+    push_read(1, 0, 1, owned_quad(1, 7, 1));
+    wait_ports_idle();
+    if (burst_watch_reads != 2)
+      fail($sformatf("page 15 of plane 0 read %0d times from memory, expected at op 1 and after its eviction",
+                     burst_watch_reads));
+    else note("page 15 of plane 0 evicted from frame 15 for a fault with no other frame free");
+    end_pass();
+    axi_control.reorder = 1;
   endtask
 
   task automatic check_and_clear_errors();
