@@ -1257,10 +1257,10 @@ module tbm_tb;
     end
     note($sformatf("%0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
     end_pass();
-    victim_choice(1, 0, 31);
-    victim_choice(2, 12, 30);
-    victim_choice(0, 13, 30);
-    victim_choice(3, 14, 30);
+    victim_choice(1, 0, 1);
+    victim_choice(2, 12, 0);
+    victim_choice(0, 13, 0);
+    victim_choice(3, 14, 0);
     hold_window();
     spill_readback();
     spill_refill();
@@ -1273,8 +1273,7 @@ module tbm_tb;
   int victim_attach;
   bit victim_resident [32];
   bit victim_referenced [32];
-  int victim_fresh;
-  int victim_far;
+  int victim_fresh [$];
   int victim_last;
 
   function automatic logic [7:0] victim_quad(int page, int index);
@@ -1319,10 +1318,7 @@ module tbm_tb;
 
   // Take the next page that has never been resident
   function automatic int next_fresh();
-    int page;
-    page = victim_fresh;
-    victim_fresh = victim_fresh == 9 ? victim_far : victim_fresh == victim_far ? 10 : victim_fresh + 1;
-    return page;
+    return victim_fresh.pop_front();
   endfunction
 
   function automatic int unreferenced_page(int start, int skip);
@@ -1445,9 +1441,10 @@ module tbm_tb;
   endtask
 
   // Run the rounds on one plane, the others taking the first 56 frames
-  // One page far from the others (far_page) joins the plane early, so that
-  // the searches pass its referenced bit.
-  task automatic victim_choice(int plane, int keep_start, int far_page);
+  // Page 30 joins the plane early and waits in a skid buffer in the first
+  // held round. With page_31 set, page 31 joins next, and the following
+  // round passes its referenced bit before the only unreferenced page.
+  task automatic victim_choice(int plane, int keep_start, bit page_31);
     attachment_plan_t plan [$];
     int others [$];
 
@@ -1461,16 +1458,20 @@ module tbm_tb;
       victim_resident[page] = page < 8;
       victim_referenced[page] = 0;
     end
-    victim_fresh = 8;
-    victim_far = far_page;
+    victim_fresh = '{8, 9, 30};
+    if (page_31) victim_fresh.push_back(31);
+    for (int page = 10; page < 30; page++) victim_fresh.push_back(page);
 
     // Faulting ports two apart in turn, so that one port's queued fault is
     // looked up again after the other's capture
     victim_clear_round(0);
     victim_keep_round(2, 3);
     victim_clear_round(0);
-    victim_behind_round(1);
-    victim_held_round(2, far_page);
+    if (page_31) begin
+      victim_clear_round(3);
+      victim_behind_round(1);
+    end
+    victim_held_round(2, 30);
     victim_keep_round(1, 6);
     victim_clear_round(3);
     victim_held_round(0, 1);
@@ -1485,8 +1486,7 @@ module tbm_tb;
   endtask
 
   // Keep one page unreferenced just behind the last victim, so that the
-  // search passes every other page of the plane, the far page included,
-  // before it
+  // search passes every other page of the plane before it
   task automatic victim_behind_round(int port);
     int start;
     start = -1;
@@ -1756,13 +1756,15 @@ module tbm_tb;
   // the round robin and the weight give.
   localparam int FILL_START = 300;
   localparam int FILL_WINDOW = 200;
-  localparam int SPILL_FAULTS = 8;
+  localparam int SPILL_FAULTS = 24;
 
   int fill_reference [longint];
   int spill_reference [SPILL_FAULTS][$];
   int spill_reads;
   int spill_read_waits;
   int spill_read_wait_max;
+  bit [BANKS-1:0] spill_turn_seen;
+  bit [BANKS-1:0] spill_urgent_seen;
 
   function automatic bit judged(longint unsigned t, int bank, bit [PORTS-1:0] watched);
     longint key;
@@ -1825,6 +1827,10 @@ module tbm_tb;
       measured = grants[j] - reference[j] - delay;
       if (last < 0) fail($sformatf("fault %0d: no winner known at bank %0d before the request of cycle %0d", fault, bank, request));
       else begin
+        int turn;
+        turn = engine_wait(0, 0, last, watched);
+        if (j < 4 && turn > 0 && turn <= 4 - weight) spill_turn_seen[bank] = 1;
+        if (j < 4 && turn > 4 - weight) spill_urgent_seen[bank] = 1;
         expected_wait = engine_wait(j >= 4, weight, last, watched);
         if (measured != expected_wait)
           fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d after %s, waited %0d cycles, expected %0d",
@@ -1936,7 +1942,10 @@ module tbm_tb;
       fail($sformatf("%0d refills for 32 loaded pages", axi_control.ar_count - refills_before));
 
     // The first fault takes a page of plane 3, the later ones the only page
-    // of plane 4, which is dirty; pages 0 to 3 come back by refill
+    // of plane 4, which is dirty. Each bank sees three faults with the same
+    // pages, each one cycle later against the ports' round robin, which the
+    // staggered start of the ports fixes; pages come back by refill from the
+    // eighth fault on.
     push_write(0, 4, 0, spill_quad(0, -1));
     push_read(0, 4, 0, spill_quad(0, -1));
     wait_ports_idle();
@@ -1944,16 +1953,23 @@ module tbm_tb;
     spill_reads = 0;
     spill_read_waits = 0;
     spill_read_wait_max = 0;
+    spill_turn_seen = '0;
+    spill_urgent_seen = '0;
     for (int fault = 0; fault < SPILL_FAULTS; fault++) begin
+      int bank;
       int page;
       logic [7:0] quad;
       longint unsigned fault_cycle;
       longint unsigned done_cycle;
       int grants [$];
-      page = fault < 4 ? fault + 1 : fault - 4;
-      quad = spill_quad(page, fault);
-      feed_ports(spill_ports, fault);
-      wait_cycles(20);
+      bank = fault % BANKS;
+      page = (fault + 1) % 8;
+      quad = spill_quad(page, bank);
+      for (int p = 1; p < PORTS; p++) begin
+        if (spill_ports[p]) feed_bank[p] = bank;
+        @(posedge clk);
+      end
+      wait_cycles(20 + fault / BANKS);
       push_write(0, 4, 0, quad);
       while (port_queue[0].size() != 0 || port_presenting[0]) @(posedge clk);
       fault_cycle = taken_cycle[0];
@@ -1967,19 +1983,26 @@ module tbm_tb;
 
       // Engine grants at the bank from the fault to the read-back
       for (longint unsigned t = fault_cycle; t < done_cycle - 3; t++) begin
-        if (!judged(t, fault, spill_ports)) begin
-          fail($sformatf("fault %0d: watched ports not all waiting at bank %0d in cycle %0d", fault, fault, t));
+        if (!judged(t, bank, spill_ports)) begin
+          fail($sformatf("fault %0d: watched ports not all waiting at bank %0d in cycle %0d", fault, bank, t));
           break;
         end
-        if (engine_granted(t, fault)) grants.push_back(int'(t - fault_cycle));
+        if (engine_granted(t, bank)) grants.push_back(int'(t - fault_cycle));
       end
       if (!contended) spill_reference[fault] = grants;
-      else check_spill_waits(fault, fault, fault_cycle, grants, spill_ports, spill_weight);
+      else check_spill_waits(fault, bank, fault_cycle, grants, spill_ports, spill_weight);
     end
     arbitration_log = 0;
-    if (contended)
+
+    // Every bank must have had a read that its turn decided, and at weight 3
+    // one that its urgency decided
+    if (contended) begin
       note($sformatf("spills at weight %0d: %0d faults with three ports on the bank, %0d reads waited %0d cycles in all, at most %0d",
                      spill_weight, SPILL_FAULTS, spill_reads, spill_read_waits, spill_read_wait_max));
+      if (spill_turn_seen != '1) fail($sformatf("banks %b saw no spill read wait for its turn", ~spill_turn_seen));
+      if (spill_weight == 3 && spill_urgent_seen != '1)
+        fail($sformatf("banks %b saw no spill read win by waiting 4 - engine_weight cycles", ~spill_urgent_seen));
+    end
     end_pass();
     axi_control.reorder = 1;
   endtask
@@ -2637,7 +2660,7 @@ module tbm_tb;
     ring_update_now(second);
 
     // Shift from the first cycle after release, then update
-    third = config_of(4'b1011, 3'b101, 4'b0001, 4, 3, 2, 1);
+    third = config_of(4'b1011, 3'b101, 4'b0001, 3, 4, 2, 1);
     ring_reset_pulse(4);
     u_ring_master.shift(ring_word_of(third), unused);
     ring_update_now(third);
@@ -2650,7 +2673,7 @@ module tbm_tb;
     ring_capture_check(CONFIG_RESET, "after ring_rst_n alone");
     wait_ports_idle();
     end_pass();
-    limit_probe(4, 3, "after ring_rst_n alone");
+    limit_probe(3, 4, "after ring_rst_n alone");
     assert_main_reset(0);
     wait_cycles(10);
     release_main_reset();
