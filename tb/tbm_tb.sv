@@ -1344,9 +1344,15 @@ module tbm_tb;
   endtask
 
   // Every page referenced, so one fault clears them all and evicts one
-  task automatic victim_clear_round(int port);
+  // With predict set, the search must come round to the first resident page
+  // after the last victim.
+  task automatic victim_clear_round(int port, bit predict = 0);
     longint unsigned writes_before;
     int fresh;
+    int expected_page;
+    expected_page = -1;
+    for (int k = 1; k <= 32 && predict && expected_page < 0; k++)
+      if (victim_resident[(victim_last + k) % 32]) expected_page = (victim_last + k) % 32;
     victim_touch(-1, -1, '1);
     writes_before = axi_control.aw_count;
     fresh = next_fresh();
@@ -1355,6 +1361,9 @@ module tbm_tb;
     wait_axi_idle();
     if (axi_control.aw_count != writes_before + 1)
       fail($sformatf("%0d pages written out for one fault", axi_control.aw_count - writes_before));
+    else if (expected_page >= 0 && victim_page() != expected_page)
+      fail($sformatf("victim page %0d with every page referenced, but page %0d is the first after the last victim",
+                     victim_page(), expected_page));
     note($sformatf("fault on page %0d with every page referenced evicted page %0d", fresh, victim_page()));
     victim_evicted(victim_page(), 1);
     victim_filled(fresh);
@@ -2058,6 +2067,33 @@ module tbm_tb;
     begin_pass(plan);
     wait_ports_idle();
     end_pass();
+    dirty_sweep();
+  endtask
+
+  // Write every page of every plane from one port alone, loaded and stored
+  // A loaded page keeps its memory copy, so only the dirty bit that the
+  // writing port sets makes pass end store it. Over four rounds each page is
+  // written once from every port.
+  task automatic dirty_sweep();
+    attachment_plan_t plan [$];
+    ring_program(config_of(3, 0, 0, 4, 4, 0, 1));
+    axi_timing(2, 4, 100, 100);
+    for (int round = 0; round < PORTS; round++)
+      for (int group = 0; group < 3; group++) begin
+        if (group == 0) plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, 2, 1, 1, 1)};
+        else if (group == 1) plan = '{plan_entry(2, 2, 0, 1, 1), plan_entry(3, 2, 1, 1, 1)};
+        else plan = '{plan_entry(4, 2, 0, 1, 1)};
+        begin_pass(plan);
+        foreach (plan[k])
+          for (int page = 0; page < 32; page++) begin
+            int port;
+            port = (page + plan[k].attach + round) % PORTS;
+            push_write(port, plan[k].attach, page / 8, owned_quad(port, page % 8, round));
+          end
+        wait_ports_idle();
+        end_pass();
+      end
+    note("every page of every plane written from each port alone and stored");
   endtask
 
   task automatic test_fault_storm();
@@ -2115,6 +2151,37 @@ module tbm_tb;
     fault_sweep();
     for (int plane = 0; plane < ATTACHMENTS; plane++) frame_shuffle(plane);
     frame_fifteen();
+    for (int plane = 0; plane < ATTACHMENTS; plane++) victim_sweep(plane);
+  endtask
+
+  // Pass every page of a plane in the victim search
+  // The lowest plane holds pages 0 to 7 at op 1 and faults in the others in
+  // order. Each clear round leaves every resident page unreferenced, and the
+  // round after it references all but the page just behind the last victim,
+  // so that the search must pass every other resident page to reach it. From
+  // the second clear round on, the round robin fixes its victim too.
+  task automatic victim_sweep(int plane);
+    attachment_plan_t plan [$];
+    int others [$];
+
+    axi_timing(6, 12, 100, 100);
+    for (int a = 0; a < ATTACHMENTS; a++) if (a != plane) others.push_back(a);
+    plan = '{plan_entry(others[0], 2, 0, 0, 0), plan_entry(others[1], 1, 1, 0, 0), plan_entry(others[2], 0, 2, 0, 0),
+             plan_entry(plane, 2, 7, 0, 0)};
+    begin_pass(plan);
+    victim_attach = plane;
+    victim_fresh.delete();
+    for (int page = 0; page < 32; page++) begin
+      victim_resident[page] = page < 8;
+      victim_referenced[page] = 0;
+      if (page >= 8) victim_fresh.push_back(page);
+    end
+    for (int pair = 0; pair < 12; pair++) begin
+      victim_clear_round(pair % PORTS, pair > 0);
+      victim_behind_round((pair + 1) % PORTS);
+    end
+    note($sformatf("victim search passed every page of plane %0d", plane));
+    end_pass();
   endtask
 
   task automatic check_one_victim_per_fault(longint unsigned writes_before, longint unsigned reads_before);
