@@ -44,6 +44,8 @@ Each request that a port takes updates the model at the taking edge, and each re
 
 Unwritten memory returns a value that differs at every address, so a refill from the wrong page or beat cannot match the model.
 
+The model's reset configuration has both outstanding limits at 2. It also holds the arbitration rule of a bank, which the engine checks below apply: round robin over ports 0 to 3 and then the engine, starting after the last winner; an engine write into the pool is granted in the first cycle in which it requests the bank; an engine read wins at its turn, or after ``4 - engine_weight`` cycles of waiting if that comes first.
+
 Checks
 ------
 
@@ -61,21 +63,98 @@ AXI bursts                                len 15, size 5, INCR, 512-byte aligned
 AXI handshake                             valid held with a stable payload until ready, ``bready`` high out of reset
 AXI attributes                            cache, prot and qos equal the configuration in force
 AXI limits and IDs                        outstanding bursts within ``spill_limit`` and ``refill_limit``, no ID reused early
+Limits after resets                       a probe pass reaches exactly the limits in force after each reset (below)
 Page ordering                             one write and one read per page outstanding, a read only after the page's write response
 Ring capture                              configuration fields capture their update stages
+Capture after resets                      without an update, the capture shows 2 after ``ring_rst_n`` and the programmed
+                                          values after ``rst_n`` alone
 Ring counters                             spill and refill counts equal the bursts issued since ``rst_n`` at the snapshot
 Progress watchdogs                        no port waits 4000 cycles for acceptance or for a read response in an open pass
+Bank wait                                 during the fills of ``op`` 1 no port loses more than 18 cycles in a row at its bank
+Engine writes                             every fill write at a watched bank is granted in the same cycle with four ports
+                                          waiting there as with one
+Engine reads                              every spill read at a watched bank waits as long as the arbitration rule gives
 Refill wait                               a waiting read is granted within 656 cycles of its refill's last R beat
 Victim choice                             the only unreferenced page of the lowest plane is the victim, a page that a port
                                           holds is never written out or refilled, and with no eligible page in the lowest
-                                          plane the victim comes from the next one up
+                                          plane the victim comes from the next one up; in the victim sweeps, with every
+                                          page referenced, the victim is the first resident page after the last one
 ========================================  ==================================================================================
 
 The configuration in force is tracked from the ring traffic. After an update, the old values stay acceptable until four ``clk`` cycles after the ``ring_clk`` edge of the update. After ``rst_n`` the reset values and the reloaded update stages are both acceptable for 30 ns plus five ``clk`` cycles, and only the reloaded values after that.
 
 The stall counter is held between a lower bound and the cycles since ``rst_n``, because the bench cannot see the translate stage. In the ring run, the lower bound comes from faults that a single port takes one at a time, and the counter must not change over 1200 requests to resident pages. The error status must read all zero until the first error after ``rst_n``.
 
-The refill-wait bound comes from section Engine and ordering rules of `Lionrock-TBM tile buffer <plan.rst>`_. A complete burst waits for at most three others, and each of the four page moves is 32 bank writes, each granted within five cycles at engine weight 0, which gives 640 cycles. Another 16 cycles cover the refill buffer, the port's lookup and the port's own grant. The bench identifies the page of each burst by its ID and read address, and it takes the grant of a read to be three cycles before its response. A read's wait is counted from the last beat, or from when the port took the read or the port's previous read was granted, if that is later. The check fails as soon as a waiting read passes the bound, before the progress watchdog can end the run.
+The refill-wait bound comes from section Engine and ordering rules of `Lionrock-TBM tile buffer <plan.rst>`_. A complete burst waits for at most three others, and each of the four page moves is 32 bank writes. Release 1.1 granted each within five cycles at engine weight 0, which gives 640 cycles, and the bench keeps that bound although a write now wins its bank at once. Another 16 cycles cover the refill buffer, the port's lookup and the port's own grant. The bench identifies the page of each burst by its ID and read address, and it takes the grant of a read to be three cycles before its response. A read's wait is counted from the last beat, or from when the port took the read or the port's previous read was granted, if that is later. The check fails as soon as a waiting read passes the bound, before the progress watchdog can end the run.
+
+Limits after resets
+-------------------
+
+Both outstanding limits reset to 2. You see the limits in force only at the AXI port, so a probe pass attaches eight loaded pages with ``store`` set: eight refills at ``op`` 1 and eight stores at pass end meet responses of 60 to 80 cycles, and the most bursts outstanding must equal each limit exactly. A capture without an update before it shows the update stages. Except at power-up, each reset comes in mid-traffic with every valid high, and the next access (a pass and a write, or a capture) is offered from the first cycle after the reset ends.
+
+==========================================  ====================  ==============  ========================
+Reset                                       Run                   Capture         Limits (write, read)
+==========================================  ====================  ==============  ========================
+both at power-up, ``ring_rst_n`` first      ``+test=ring``        2, 2            2, 2
+both, ``rst_n`` released first              ``+test=reset_ring``  2, 2            2, 2 while the ring is in
+                                                                                  reset, and after it
+                                                                                  until the first update
+``ring_rst_n`` alone, 3 and 4 programmed    ``+test=reset_ring``  2, 2            3, 4
+``rst_n`` alone after a ring reset          ``+test=reset_ring``  not captured    2, 2
+``rst_n`` alone, 3 and 3 programmed         ``+test=reset_main``  3, 3            3, 3
+==========================================  ====================  ==============  ========================
+
+When ``rst_n`` is released before ``ring_rst_n``, nothing reloads the copy on ``clk``, so the second row alone shows the copy's own reset value. In the other rows the copy takes the update stages at the reload.
+
+The value 2 that ``rst_n`` alone puts in force before the ring side's reload cannot be seen at the ports. The reload comes within 34.7 ns of the release, and the first burst of a new pass comes later, after its descriptors and the allocation. The bench accepts both values in that window.
+
+Engine grants at a bank
+-----------------------
+
+The bench sees a bank's grants only through the read responses. A read requests its bank from two cycles after it is taken, or from the cycle after its port's previous grant if that is later, and it is granted three cycles before its response. In a cycle in which every watched port waits at a bank and none of them is granted there, the engine has the bank. That shows when the engine was granted but not when it first asked, so the engine's grants are compared with a reference pass in which one port reads the bank. One port never delays the engine, because after each of its grants the engine is next in the round robin.
+
+``+test=engine_wait`` ends with three passes of one plan: plane 1 refilled, planes 0, 2 and 3 zero-filled, plane 4 absent, memory latency fixed at 20 cycles and responses in order. The first pass is the reference, and the other two put more ports on the watched bank.
+
+* From 300 cycles after ``op`` 1 the watched ports read page 0 of plane 0 in each bank in turn, 200 cycles a bank, while the rest of the pool fills. A ring update changes ``engine_weight`` at the fifth bank (from 3 to 0 in one pass, from 0 to 3 in the other). Every cycle that both passes judge must show the engine granted in both or in neither. Each contended pass compared 1,440 cycles with 136 engine writes, and none differed.
+* Port 0 then makes 24 faults on plane 4, one at a time, three on each bank, with ports 1 to 3 (port 1 alone in the reference) reading that bank. Each fault spills the only resident page of plane 4, which is dirty, and fills the new page, so the engine reads the bank four times and then writes it four times. The faulting port stalls in translate, so three ports wait at the bank, not four. Each grant must come as late as in the reference, plus the waits before it in the same fault, plus the rule's wait: none for a write, and for a read the number of waiting ports between the last winner and the engine, or ``4 - engine_weight`` if that is less. At weight 0 the 96 reads waited 42 cycles in all and at most 2, and at weight 3, 34 cycles and at most 1.
+
+Only the first read of a fault at a bank can meet the round robin in any position, because each engine grant restarts it at port 1. Ports 1 to 3 therefore start one cycle apart, which fixes the order of their grants, and the three faults of a bank come one cycle later each. The run fails unless every bank had a read that its turn decided and, at weight 3, one that the weight decided.
+
+The bank-wait watchdog runs during the fills of the contended passes. It fails a port whose read loses more than 18 cycles in a row at its bank, the bound in section Waits behind engine writes of `Interfaces <interface.rst>`_. The longest loss seen was 17 cycles.
+
+The comparison assumes that the port traffic does not change the engine's schedule. That holds in these passes, because the ports read only resident pages of plane 0, which are never victims, and the RTL gave no difference. Pass-end stores are not compared, because the ports are closed while they run, and fills after a fault are seen only in the 24 faults above.
+
+Checks shown to fail
+--------------------
+
+Each check of release 1.2 was seen to fail once, with the final bench, on a copy of the RTL outside the repository with one change made by hand and its assertions removed, as the sign-off mutant check leaves them out. The unchanged RTL passes all twelve runs.
+
+=================================================  ======================  ===========================================================
+Change in the copy                                 Run                     Failure
+=================================================  ======================  ===========================================================
+arbiter of release 1.1 (writes wait their turn)    ``+test=engine_wait``   205 and 244 judged fill cycles differ from the reference,
+                                                                           and fill writes after a spill wait 1 or 2 cycles
+limits reset to 4 in both places (ring of          ``+test=ring``,         captures show 4, and up to 4 bursts are outstanding
+release 1.1)                                       ``+test=reset_ring``    against a limit of 2 at power-up
+limits reset to 4 in the copy on ``clk`` only      ``+test=reset_ring``    4 read bursts outstanding after both resets with ``rst_n``
+                                                                           released first
+limits reset to 4 in the update stages only        ``+test=ring``,         captures show 4, and up to 4 bursts are outstanding after
+                                                   ``+test=reset_ring``    the reload at power-up
+every engine request wins at once                  ``+test=engine_wait``   spill reads wait no cycle where the rule gives 1 or 2
+engine urgency held off at bank 5                  ``+test=engine_wait``   98 judged fill cycles of bank 5 differ from the reference
+                                                                           in each contended pass
+round robin restarted at port 0 after every grant  ``+test=engine_wait``   the bank-wait watchdog: port 1 waits more than 18 cycles
+frame 15 never set in the free map                 ``+test=fault_storm``   the fault after the eviction from frame 15 hangs, and the
+                                                                           progress watchdog ends the run
+``referenced`` of page 31 of plane 1 kept for one  ``+test=evict_hold``    victim page 31, while page 2 was the only unreferenced page
+cycle only
+stray-beat count of read ID 1 reset to 2           ``+test=reset_ring``    at most 3 read bursts outstanding after ``ring_rst_n``
+                                                                           alone, where the limit in force is 4
+engine never writes ``in_memory`` of page 18 of    ``+test=evict_hold``    the read-back of page 18 returns zero instead of the word
+plane 3                                                                    written before its spill
+=================================================  ======================  ===========================================================
+
+The dirty and victim sweeps were shown to fail on the mutated netlists of the sign-off draws themselves (section Changed RTL operators in release 1.2): a lost dirty set or an inverted dirty load leaves a stale page in memory at pass end, and a lost search-tree node or a ``referenced`` bit kept for one cycle gives a victim other than the only unreferenced page or the first page after the last victim.
 
 Outcomes left open
 ------------------
@@ -109,26 +188,34 @@ Run                            Content                                          
                                then 14 rounds of faults in the lowest plane, on planes 1, 2, 0 and
                                3, where the only unreferenced page must be the victim, a page
                                waiting in a port's second skid entry must not be, and each fault
-                               evicts one page; then eight faults while port 1 holds a page in its
-                               translate stage (the hold window); then 16 dirty victims read back
-                               while their write responses are held
-``+test=engine_wait``          two ports on bank 2 and two on bank 3 while other ports fault and     DR-2
-                               the engine spills and refills, at engine weights 0 and 3; then four
-                               ports reading each bank in turn during zero fills, with the bank's
-                               round-robin order read from the responses at weights 0 and 3; then
-                               64 loaded pages refilled at ``op`` 1 from a memory of six cycles'
-                               latency while the ports read them in allocation order, with the
-                               refill-wait check on every burst
+                               evicts one page (on plane 1 two more rounds bring page 31 in and
+                               keep the only unreferenced page just behind the last victim); then
+                               eight faults while port 1 holds a page in its translate stage (the
+                               hold window); then 16 dirty victims read back while their write
+                               responses are held; then page 18 of plane 3, without ``load``,
+                               written, spilled and faulted back
+``+test=engine_wait``          two ports on bank 2 and two on bank 3 while other ports fault and     DR-2, DR-23
+                               the engine spills and refills, at engine weights 0 and 3; then the
+                               engine's grants at each bank in turn during the fills of ``op`` 1
+                               and during 24 spill faults, against a reference pass, with a
+                               weight change during the fills (section Engine grants at a bank);
+                               then 64 loaded pages refilled at ``op`` 1 from a memory of six
+                               cycles' latency while the ports read them in allocation order, with
+                               the refill-wait check on every burst
 ``+test=pass_end``             ``op`` 2 right after ``op`` 1 on 48 loaded pages with 150 to 300      DR-3, DR-15,
                                cycles of AXI latency; never-written pages stored as zeros, absent    DR-16
                                ones included; requests offered after ``op`` 2 taken by the next
-                               pass
+                               pass; then twelve passes in which every page of every plane, loaded
+                               and stored, is written from one port alone, each port in turn
 ``+test=fault_storm``          pool full, four ports faulting together on four absent pages of the   DR-4
                                lowest-priority plane for 16 rounds, then on one page for 8 rounds,
                                one page written out for each fault; then all 32 pages of an absent
                                plane faulted one at a time in page order; then, on each plane,
                                pages 8 to 15 moved into the frames of pages 7 to 0 and read across
-                               the ports
+                               the ports; then page 15 of plane 0 evicted from frame 15 by a fault
+                               with no other frame free, and refilled when read again; then, on
+                               each plane, 24 faults that slide the resident pages over all 32,
+                               each with a known victim from the second on
 ``+test=descriptors``          op 2 with no pass, five malformed descriptors, a repeated             DR-7
                                attachment, op 0 and op 1 in an open pass, an attach offered during
                                op 2, a repeated op 1; each error code read through the ring, then
@@ -140,14 +227,20 @@ Run                            Content                                          
 ``+test=axi_errors``           SLVERR and DECERR on refills and on stores, first error kept, stray   DR-13
                                B and R responses after ``rst_n`` in mid-transfer
 ``+test=reset_main``           ``rst_n`` in mid-cycle in mid-traffic with every valid high, after    DR-5, DR-6,
-                               odd and even update counts; a pass offered from the first cycle       DR-17
-                               after release; an update made during ``rst_n``
-``+test=reset_ring``           ``ring_rst_n`` in mid-traffic; a word shifted in during reset and     DR-5, DR-6
-                               updated three ``ring_clk`` cycles after release; shifting from the
-                               first cycle after release; ``rst_n`` later reloads reset values
-``+test=ring``                 status after reset, reset values in force, programmed attributes and  DR-5
-                               limits, counters, the snapshot, ``error_clear``, limits of 0 with
-                               clock gates off, limits of 7 and 5 at pass end
+                               odd and even update counts, each followed by a capture without an     DR-17, DR-27
+                               update; a pass offered from the first cycle after release; a limit
+                               probe after the first reset; an update made during ``rst_n``
+``+test=reset_ring``           ``ring_rst_n`` in mid-traffic; a word shifted in during reset and     DR-5, DR-6,
+                               updated three ``ring_clk`` cycles after release; shifting from the    DR-27
+                               first cycle after release; a capture and a limit probe after
+                               ``ring_rst_n`` alone; ``rst_n`` then reloads reset values, with a
+                               limit probe; both resets in mid-traffic with ``rst_n`` released
+                               first, a capture from the first ``ring_clk`` cycle after release and
+                               limit probes before and after it
+``+test=ring``                 status after reset, a limit probe at the reset values, reset values   DR-5, DR-27
+                               in force, programmed attributes and limits, counters, the snapshot,
+                               ``error_clear``, limits of 0 with clock gates off, limits of 7 and 5
+                               at pass end
 =============================  ====================================================================  ================
 
 Protocol model cases
@@ -180,24 +273,26 @@ The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the re
 Results
 -------
 
-All twelve runs pass on the RTL. The CPU times below come from one sign-off bench check on a shared machine, 35.4 s for the whole list against its limit of 40 s. The last full sign-off run before the hold window measured 31.1 s. The check ran before the frame moves were shortened, which cut ``+test=fault_storm`` from 29,882 to 25,095 cycles.
+All twelve runs pass on the RTL of release 1.2. The CPU times below come from the bench check of the sign-off run that made the final default mutant draw (figure ``rtl_simulation_s``): 24.9 s for the whole list against its limit of 40 s, on a machine shared with other work. The first bench check of this release, before the dirty and victim sweeps, measured 14.2 s, and the sign-off check of release 1.1 measured 35.4 s on a more heavily loaded machine. The bench check of the second draw measured 17.2 s for the same bench, and ``make bench`` measured 16.7 s, against 11.7 s for the bench of release 1.1 on its own RTL on the same machine. The bench thus takes about 40% more CPU time than before, so a machine as loaded as the one that gave 35.4 s could exceed the limit. ``make bench-four-state`` passes all twelve runs.
 
-=============================  ======  =========  =============================================
+=============================  ======  =========  ======================================================================
 Run                            Result  CPU (s)    Traffic
-=============================  ======  =========  =============================================
-``+test=workload``             pass    0.6        14,080 requests, 24 write and 24 read bursts
-``+test=random +seed=1``       pass    6.2        4,800 requests, 577 write and 780 read bursts
-``+test=evict_hold``           pass    3.6        7,227 requests, 195 write and 210 read bursts
-``+test=engine_wait``          pass    1.8        7,056 requests, 28 write and 84 read bursts
-``+test=pass_end``             pass    1.7        8 passes, 129 write and 112 read bursts
-``+test=fault_storm``          pass    2.4        181 write and 64 read bursts
-``+test=descriptors``          pass    3.7        10 error codes read through the ring, 128 pages refilled at ``op`` 1
-``+test=return_order``         pass    0.6        7,116 requests
-``+test=axi_errors``           pass    1.5        6 passes ended, 1 lost to ``rst_n``
-``+test=reset_main``           pass    5.2        3 resets in mid-traffic
-``+test=reset_ring``           pass    5.2        3 ring resets in mid-traffic
-``+test=ring``                 pass    3.0        145 write and 199 read bursts
-=============================  ======  =========  =============================================
+=============================  ======  =========  ======================================================================
+``+test=workload``             pass    0.27       14,080 requests, 24 write and 24 read bursts
+``+test=random +seed=1``       pass    2.94       4,800 requests, 644 write and 937 read bursts
+``+test=evict_hold``           pass    1.33       7,248 requests, 200 write and 219 read bursts
+``+test=engine_wait``          pass    1.45       23,680 requests, 101 write and 227 read bursts
+``+test=pass_end``             pass    4.44       20 passes, 769 write and 736 read bursts
+``+test=fault_storm``          pass    2.26       302 write and 89 read bursts
+``+test=descriptors``          pass    1.65       10 error codes read through the ring, 128 pages refilled at ``op`` 1
+``+test=return_order``         pass    0.41       7,116 requests
+``+test=axi_errors``           pass    1.10       6 passes ended, 1 lost to ``rst_n``
+``+test=reset_main``           pass    3.35       3 resets in mid-traffic, one limit probe
+``+test=reset_ring``           pass    4.40       4 ring resets, 2 main resets, 4 limit probes
+``+test=ring``                 pass    1.35       124 write and 168 read bursts, one limit probe
+=============================  ======  =========  ======================================================================
+
+The same run measured 99.1% of the RTL's lines and 98.6% of its branches.
 
 The CPU times of one run vary by up to a third between repeats on this machine. Against the bench before the hold window, the best of five repeats in ``make bench`` rose from 1.05 to 1.95 s for ``+test=evict_hold`` (24,060 to 42,765 cycles) and from 0.73 to 1.08 s for ``+test=fault_storm`` (16,309 to 25,095 cycles). The other runs are unchanged.
 
@@ -236,8 +331,67 @@ hold flag compared with page 6  fail                 written out at the first fa
                                                      first three
 ==============================  ===================  ===============================================================
 
-Changed RTL operators
-~~~~~~~~~~~~~~~~~~~~~
+Changed RTL operators in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both draws were made on the RTL of release 1.2 with the final bench of this release, one sign-off run each, into its own output folder:
+
+* ``signoff run signoff/tbm.toml --only lock,design,bench,coverage,mutants -j 4``
+* the same with ``--seed 1``
+
+=====================  =====================  =====================
+Draw                   All modules            Control logic
+=====================  =====================  =====================
+default seed           27 of 30 (90%)         18 of 20 (90%)
+``--seed 1``           28 of 30 (93%)         19 of 20 (95%)
+=====================  =====================  =====================
+
+The same draws were made on earlier states of the bench, and every survivor that the bench could catch got a check. Each new check was shown to fail on the draw's own mutated netlist.
+
+* The default draw first caught 25 of the 30 (83%), below the bar, and 17 of the 20. A hold flag of page 30 of plane 1 lost for one skid entry survived, because plane 1's held round had moved to page 31, and so did the read urgency of bank 7 held off, because four spill reads at weight 3 on that bank never met the round robin where the weight decides. Both now fail ``+test=evict_hold`` and ``+test=engine_wait``.
+* The second draw then caught 24 of the 30 (80%) and 18 of the 20, the same eight survivors as on release 1.1. The dirty sweep of ``+test=pass_end`` now fails on the lost dirty set of one port on one page and on the inverted dirty load of another, and the victim sweep of ``+test=fault_storm`` on the lost node of the page search tree and on the ``referenced`` bit of page 17 of planes 0 and 4 kept for one cycle.
+
+In both draws a few more changes were proved to change no output and were drawn again, and in the second draw one change was set aside by the sign-off rule for memories (an address bit of bank 0's pool macro inverted at every access). The changes of the default draw that pass every run of the final bench:
+
+==========================================================  ===========================================================
+Change that passes every run                                Why no run fails
+==========================================================  ===========================================================
+Bit 3 of a refill ID's stray-beat count read as 0 in the    it only lets a refill take an ID that is still receiving
+ID search                                                   the second half of a stray burst, and the interface then
+                                                            counts the later beats as that refill's, so no legal
+                                                            slave behaviour shows the difference
+Reset of one attachment's victim pointer written to         the specification leaves free the page at which the round
+another attachment                                          robin of an attachment starts
+Urgent flag of page 0 of plane 1 never set                  the faulting access waits in its port's translate stage,
+                                                            so the registered hold flag orders that fill first anyway
+Stray-beat count of one refill ID held at 0 (control)       as the first row: the ID is never kept at rest, which only
+                                                            changes the choice among free IDs
+Reset of port 1's two-stage read timer lost (control)       the timer empties itself within two cycles of the reset,
+                                                            and the response valid is gated by the reset, so nothing
+                                                            reaches the port before a pass opens
+==========================================================  ===========================================================
+
+The changes of the second draw that pass every run of the final bench:
+
+==========================================================  ===========================================================
+Change that passes every run                                Why no run fails
+==========================================================  ===========================================================
+First stage of the ring reset synchronizer held at 1        the ring domain leaves reset one ``ring_clk`` edge early,
+                                                            and only an update at that edge could show it, which the
+                                                            interface forbids in the three cycles after the release
+                                                            (applied by hand on release 1.1)
+Second stage of the update-toggle synchronizer reset to 1   the wrong value is gone two ``clk`` edges after ``rst_n``
+                                                            rises, before the main side may load (applied by hand on
+                                                            release 1.1)
+Bit 3 of the second-chance count held at 0 (control)        the count makes a search take the 32nd page after giving
+                                                            31 a second chance in a row, which needs one attachment
+                                                            with all 32 pages resident and referenced; without the cap
+                                                            the search comes round to the first page, and the
+                                                            specification allows either, since it does not state the cap
+==========================================================  ===========================================================
+
+Changed RTL operators up to release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off mutant check draws 30 changes over all modules and 20 more in control logic, and a change counts as caught when some run fails. The bars are 85% of the 30 and 70% of the 20. Two draws have been measured, both on the bench as it stood before the hold window.
 
@@ -301,14 +455,18 @@ Reset of one attachment's victim pointer written to another attachment  the spec
 Urgent flag of page 0 of plane 1 never set                              the hold flag already orders that fill, as the urgency
                                                                         change of the second draw
 Frame 15 not returned to the free map when it is freed                  the free count still counts it, so a fault with no other
-                                                                        frame free would hang, and no run frees frame 15 and then
-                                                                        faults with no other frame free
+                                                                        frame free would hang, and no run freed frame 15 and then
+                                                                        faulted with no other frame free (release 1.2 adds that
+                                                                        case to ``+test=fault_storm``)
 Stray-beat count of one refill ID held at 0 (control)                   as the stray counter change of the first draw
-``referenced`` of page 31 of plane 1 kept for one cycle only (control)  no victim choice of the runs depends on that bit
-Engine never writes ``in_memory`` of page 18 of plane 3 (control)       no run reaches a case that the bit decides (a refill, or a
-                                                                        store of the clean page)
+``referenced`` of page 31 of plane 1 kept for one cycle only (control)  no victim choice of the runs depended on that bit (release
+                                                                        1.2 adds one to ``+test=evict_hold``)
+Engine never writes ``in_memory`` of page 18 of plane 3 (control)       no run reached a case that the bit decides (a refill, or a
+                                                                        store of the clean page); release 1.2 refills that page in
+                                                                        ``+test=evict_hold``
 Stray-beat count of one refill ID reset to 2 (control)                  that ID stays at rest, and the interface leaves the choice
-                                                                        among free IDs open
+                                                                        among free IDs open (the ring-reset probe of release 1.2
+                                                                        fails on it, since it needs all four read IDs)
 Reset of port 1's two-stage read timer lost (control)                   as in the first draw
 ======================================================================  ===========================================================
 
@@ -316,6 +474,14 @@ Not covered
 -----------
 
 The bench races two ports on one quad only in the return-order run, and it checks the stall counter only within bounds. The six-bank and ten-bank maps are covered by the bank map test alone, because the bench keeps ``NUM_BANKS`` at 8. Scan is held off in every run.
+
+The checks of release 1.2 have these limits:
+
+* The bench cannot see when the engine first asks for a bank. The write rule is therefore checked against a reference pass, which assumes that the port traffic does not change the engine's schedule, and a change that delays every engine write by the same amount in both passes would pass.
+* Spill reads meet three waiting ports, not four, because a spill needs a fault and the faulting port stalls. Pass-end stores never meet a port, since the ports are closed while they run.
+* The longest port wait seen behind engine writes is 17 cycles. The bench holds the bound of 18 but does not show that it can be reached.
+* The value 2 that ``rst_n`` alone puts in force before the ring side's reload is not observable at the ports (section Limits after resets).
+* The limit probes require each limit to be reached under saturating traffic. The interface only bounds the outstanding bursts, so this is a stricter reading, which the plan's four slots of each kind support.
 
 Four changed operators of the first draw still pass every run, because they have no effect at the ports:
 
@@ -332,7 +498,7 @@ On the RTL of release 1.1 and the locked bench, the second draw ran once more on
 * the merge of two nodes held at 0 in the engine's page search tree (``found[2*node] | found[2*node+1]``),
 * bit 3 of the second-chance count after a pass reset held at 0 (control).
 
-The page-table, search-tree and second-chance changes were not applied by hand, so whether a run could show them is not established. The bench is locked in this release, and a check for them would have to go into a new bench file.
+The page-table, search-tree and second-chance changes were not applied by hand, so whether a run could show them was not established. The bench was locked in that release. Release 1.2 adds the dirty and victim sweeps, which catch the dirty, search-tree and referenced changes of this list (section Changed RTL operators in release 1.2).
 
 Six changes of the second draw still pass every run. Each was applied by hand to a copy of the RTL, and all twelve runs passed on it.
 
