@@ -118,7 +118,7 @@ The bench sees a bank's grants only through the read responses. A read requests 
 * From 300 cycles after ``op`` 1 the watched ports read page 0 of plane 0 in each bank in turn, 200 cycles a bank, while the rest of the pool fills. A ring update changes ``engine_weight`` at the fifth bank (from 3 to 0 in one pass, from 0 to 3 in the other). Every cycle that both passes judge must show the engine granted in both or in neither. Each contended pass compared 1,440 cycles with 136 engine writes, and none differed.
 * Port 0 then makes 24 faults on plane 4, one at a time, three on each bank, with ports 1 to 3 (port 1 alone in the reference) reading that bank. Each fault spills the only resident page of plane 4, which is dirty, and fills the new page, so the engine reads the bank four times and then writes it four times. The faulting port stalls in translate, so three ports wait at the bank, not four. Each grant must come as late as in the reference, plus the waits before it in the same fault, plus the rule's wait: none for a write, and for a read the number of waiting ports between the last winner and the engine, or ``4 - engine_weight`` if that is less. At weight 0 the 96 reads waited 42 cycles in all and at most 2, and at weight 3, 34 cycles and at most 1.
 
-Only the first read of a fault at a bank can meet the round robin in any position, because each engine grant restarts it at port 1. Ports 1 to 3 therefore start one cycle apart, which fixes the order of their grants, and the three faults of a bank come one cycle later each. The run fails unless every bank had a read that its turn decided and, at weight 3, one that the weight decided.
+Only the first read of a fault at a bank can meet the round robin in any position, because each engine grant restarts it at port 0, which waits in translate, so port 1 comes next. Ports 1 to 3 therefore start one cycle apart, which fixes the order of their grants, and the three faults of a bank come one cycle later each. The run fails unless every bank had a read that its turn decided and, at weight 3, one that the weight decided.
 
 The bank-wait watchdog runs during the fills of the contended passes. It fails a port whose read loses more than 18 cycles in a row at its bank, the bound in section Waits behind engine writes of `Interfaces <interface.rst>`_. The longest loss seen was 17 cycles.
 
