@@ -1791,6 +1791,25 @@ module tbm_tb;
     return logged_winner.exists(key) ? logged_winner[key] : ENGINE;
   endfunction
 
+  // First of the given ports after a winner in the round robin
+  function automatic int next_in_turn(int previous, bit [PORTS-1:0] ports);
+    int start;
+    start = previous == ENGINE ? 0 : previous + 1;
+    for (int k = 0; k < PORTS; k++)
+      if (ports[(start + k) % PORTS]) return (start + k) % PORTS;
+    return -1;
+  endfunction
+
+  // Ports granted in turn while they all wait at the bank
+  function automatic void check_port_turn(longint unsigned t, int bank, bit [PORTS-1:0] watched);
+    int expected_port;
+    if (engine_granted(t, bank) || !judged(t - 1, bank, watched)) return;
+    expected_port = next_in_turn(winner_at(t - 1, bank), watched);
+    if (winner_at(t, bank) != expected_port)
+      fail($sformatf("bank %0d granted port %0d in cycle %0d after %s, expected port %0d", bank, winner_at(t, bank), t,
+                     winner_name(winner_at(t - 1, bank)), expected_port));
+  endfunction
+
   function automatic string move_name(bit write);
     if (write) return "write";
     return "read";
@@ -1922,6 +1941,7 @@ module tbm_tb;
       bank = int'(key % BANKS);
       if (!judged(t, bank, fill_ports)) continue;
       offset_key = (longint'(t) - longint'(anchor)) * BANKS + bank;
+      if (contended) check_port_turn(t, bank, fill_ports);
       if (!contended) fill_reference[offset_key] = engine_granted(t, bank);
       else if (fill_reference.exists(offset_key)) begin
         compared++;
@@ -1997,6 +2017,7 @@ module tbm_tb;
           break;
         end
         if (engine_granted(t, bank)) grants.push_back(int'(t - fault_cycle));
+        else if (contended) check_port_turn(t, bank, spill_ports);
       end
       if (!contended) spill_reference[fault] = grants;
       else check_spill_waits(fault, bank, fault_cycle, grants, spill_ports, spill_weight);
