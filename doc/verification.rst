@@ -74,6 +74,8 @@ Bank wait                                 during the fills of ``op`` 1 no port l
 Engine writes                             every fill write at a watched bank is granted in the same cycle with four ports
                                           waiting there as with one
 Engine reads                              every spill read at a watched bank waits as long as the arbitration rule gives
+Port turns                                while every watched port waits at a bank, each port grant goes to the next
+                                          waiting port after the last winner, port 0 after an engine grant
 Refill wait                               a waiting read is granted within 656 cycles of its refill's last R beat
 Victim choice                             the only unreferenced page of the lowest plane is the victim, a page that a port
                                           holds is never written out or refilled, and with no eligible page in the lowest
@@ -120,6 +122,8 @@ The bench sees a bank's grants only through the read responses. A read requests 
 
 Only the first read of a fault at a bank can meet the round robin in any position, because each engine grant restarts it at port 0, which waits in translate, so port 1 comes next. Ports 1 to 3 therefore start one cycle apart, which fixes the order of their grants, and the three faults of a bank come one cycle later each. The run fails unless every bank had a read that its turn decided and, at weight 3, one that the weight decided.
 
+In every judged cycle of a contended pass, fill or spill, a port grant must go to the next waiting port after the last winner, which holds the ports' own round robin.
+
 The bank-wait watchdog runs during the fills of the contended passes. It fails a port whose read loses more than 18 cycles in a row at its bank, the bound in section Waits behind engine writes of `Interfaces <interface.rst>`_. The longest loss seen was 17 cycles.
 
 The comparison assumes that the port traffic does not change the engine's schedule. That holds in these passes, because the ports read only resident pages of plane 0, which are never victims, and the RTL gave no difference. Pass-end stores are not compared, because the ports are closed while they run, and fills after a fault are seen only in the 24 faults above.
@@ -144,6 +148,7 @@ every engine request wins at once                  ``+test=engine_wait``   spill
 engine urgency held off at bank 5                  ``+test=engine_wait``   98 judged fill cycles of bank 5 differ from the reference
                                                                            in each contended pass
 round robin restarted at port 0 after every grant  ``+test=engine_wait``   the bank-wait watchdog: port 1 waits more than 18 cycles
+round robin searched downward from the winner      ``+test=engine_wait``   ports granted out of round-robin order at every bank
 frame 15 never set in the free map                 ``+test=fault_storm``   the fault after the eviction from frame 15 hangs, and the
                                                                            progress watchdog ends the run
 ``referenced`` of page 31 of plane 1 kept for one  ``+test=evict_hold``    victim page 31, while page 2 was the only unreferenced page
@@ -273,23 +278,23 @@ The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the re
 Results
 -------
 
-All twelve runs pass on the RTL of release 1.2. The CPU times below come from the bench check of the sign-off run that made the final default mutant draw (figure ``rtl_simulation_s``): 24.9 s for the whole list against its limit of 40 s, on a machine shared with other work. The first bench check of this release, before the dirty and victim sweeps, measured 14.2 s, and the sign-off check of release 1.1 measured 35.4 s on a more heavily loaded machine. The bench check of the second draw measured 17.2 s for the same bench, and ``make bench`` measured 16.7 s, against 11.7 s for the bench of release 1.1 on its own RTL on the same machine. The bench thus takes about 40% more CPU time than before, so a machine as loaded as the one that gave 35.4 s could exceed the limit. ``make bench-four-state`` passes all twelve runs.
+All twelve runs pass on the RTL of release 1.2. The CPU times below come from the bench check of the sign-off run that made the final default mutant draw (figure ``rtl_simulation_s``): 16.6 s for the whole list against its limit of 40 s. The other sign-off runs of this release measured from 14.2 s (before the dirty and victim sweeps) to 24.9 s on a machine shared with other work, and ``make bench`` measured 13.2 s and 16.7 s at two times, against 11.7 s for the bench of release 1.1 on its own RTL on the same machine. The bench thus takes up to about 40% more CPU time than before, so a machine as loaded as the one that gave release 1.1's 35.4 s could exceed the limit. ``make bench-four-state`` passes all twelve runs.
 
 =============================  ======  =========  ======================================================================
 Run                            Result  CPU (s)    Traffic
 =============================  ======  =========  ======================================================================
-``+test=workload``             pass    0.27       14,080 requests, 24 write and 24 read bursts
-``+test=random +seed=1``       pass    2.94       4,800 requests, 644 write and 937 read bursts
-``+test=evict_hold``           pass    1.33       7,248 requests, 200 write and 219 read bursts
-``+test=engine_wait``          pass    1.45       23,680 requests, 101 write and 227 read bursts
-``+test=pass_end``             pass    4.44       20 passes, 769 write and 736 read bursts
-``+test=fault_storm``          pass    2.26       302 write and 89 read bursts
-``+test=descriptors``          pass    1.65       10 error codes read through the ring, 128 pages refilled at ``op`` 1
-``+test=return_order``         pass    0.41       7,116 requests
-``+test=axi_errors``           pass    1.10       6 passes ended, 1 lost to ``rst_n``
-``+test=reset_main``           pass    3.35       3 resets in mid-traffic, one limit probe
-``+test=reset_ring``           pass    4.40       4 ring resets, 2 main resets, 4 limit probes
-``+test=ring``                 pass    1.35       124 write and 168 read bursts, one limit probe
+``+test=workload``             pass    0.20       14,080 requests, 24 write and 24 read bursts
+``+test=random +seed=1``       pass    2.50       4,800 requests, 644 write and 937 read bursts
+``+test=evict_hold``           pass    1.24       7,248 requests, 200 write and 219 read bursts
+``+test=engine_wait``          pass    1.24       23,680 requests, 101 write and 227 read bursts
+``+test=pass_end``             pass    2.36       20 passes, 769 write and 736 read bursts
+``+test=fault_storm``          pass    1.30       302 write and 89 read bursts
+``+test=descriptors``          pass    1.16       10 error codes read through the ring, 128 pages refilled at ``op`` 1
+``+test=return_order``         pass    0.22       7,116 requests
+``+test=axi_errors``           pass    0.61       6 passes ended, 1 lost to ``rst_n``
+``+test=reset_main``           pass    1.97       3 resets in mid-traffic, one limit probe
+``+test=reset_ring``           pass    2.49       4 ring resets, 2 main resets, 4 limit probes
+``+test=ring``                 pass    1.27       124 write and 168 read bursts, one limit probe
 =============================  ======  =========  ======================================================================
 
 The same run measured 99.1% of the RTL's lines and 98.6% of its branches.
