@@ -40,6 +40,8 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `signoff_release`_           sign-off       +21.8      0        +12.0  0         0                      8,466            closing run and release 1.0
 `clock_structure`_           final          -0.1       n/a      +10.0  0         n/a  20,907                             designed tree, flow figures of K
 `signoff_release_1_1`_       sign-off       +14.5      0        +2.7   0         0    20,907            8,624            closing run and release 1.1
+`spare_cells_base`_          sign-off       +10.4      0        +8.2   0         0    20,907            8,975            spare trials A to H, base flow
+`signoff_base_1_2`_          sign-off       +10.4      0        +8.2   0         0    20,907            8,975            whole run of the base of 1.2
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -72,6 +74,8 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _signoff_release: signoff_release.rst
 .. _clock_structure: clock_structure.rst
 .. _signoff_release_1_1: signoff_release_1_1.rst
+.. _spare_cells_base: spare_cells_base.rst
+.. _signoff_base_1_2: signoff_base_1_2.rst
 
 Synth area is the area that synthesis reports, with the SRAMs. Cell area is the standard-cell
 area of the layout, without the SRAMs, as the sign-off run or the hold-cell report gives it. A
