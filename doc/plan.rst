@@ -237,7 +237,7 @@ North band     y 106.16 to 151.20      45.04 µm    ports, page table, allocator
 West strip     x 2.16 to 6.16          4.0 µm      west pins on the die edge
 =============  ======================  ==========  ===============================================================
 
-Only the bank channels are fenced, each to its own pair's arbiters, muxes and read registers. The ports, page table, allocator, engine and ring are placed freely, and the placer puts them by their connections. The south strip's height comes from its wiring, because the engine's 277-wire bus to the four channels needs its M4 and M6 tracks.
+Only the bank channels are fenced, each to its own pair's arbiters, muxes and read registers. The ports, page table, allocator, engine and ring are placed freely, and the placer puts them by their connections. The north band is therefore uneven: in the base of release 1.2 its cells cover 38 to 40% of the westmost eighth of its length, 52 to 64% of the next five eighths, where the ports' logic is drawn toward the page table, and 1 to 9% of the eastern quarter. That is no risk for the drop, because the grid is the same over the whole band and the drop follows the current: the sign-off drop check of the base gives 1.4 to 1.8% of VDD over the dense part of the band and 2.3 to 2.6% in its eastern quarter, where the drop of banks 6 and 7 reaches up (worst 2.92% at bank 6), and the worst VSS drop of the block, 1.97%, at a clock lead buffer of the north band at x 225. Nor is it a risk for the spares' reach, because the clusters are laid on a lattice over the whole band, the empty part included, and the largest distance from a logic cell to a cluster is 13.5 µm. The south strip's height comes from its wiring, because the engine's 277-wire bus to the four channels needs its M4 and M6 tracks.
 
 Bank row
 ~~~~~~~~
