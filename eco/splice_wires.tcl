@@ -1,0 +1,49 @@
+# Wiring of the changed nets into the patched design
+
+source flow/setup.tcl
+source flow/lib.tcl
+source eco/eco_lib.tcl
+set eco_dir $::env(ECO_DIR)
+load_libraries
+read_db $eco_dir/tbm_patched.odb
+set block [ord::get_db_block]
+set placed_before [placement_snapshot $block]
+
+# Read the routed wiring of the scratch session
+set wires [dict create]
+set file [open $eco_dir/changed_wires.tcl]
+while {[gets $file line] >= 0} {
+    dict set wires {*}$line
+}
+close $file
+set expected [routed_changed_nets $eco_dir/changed_nets.txt]
+if {[lsort [dict keys $wires]] ne [lsort $expected]} {
+    error "the routed wiring covers other nets than the changed ones"
+}
+
+# Build each changed net's wire and read it back
+dict for {name ops} $wires {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL" || [$net isSpecial]} {
+        error "changed net $name already has wiring in the patched design"
+    }
+    build_wire $net $ops
+    if {[wire_geometry [wire_ops [$net getWire]]] ne [wire_geometry $ops]} {
+        error "wire of $name differs from the routed one after the copy"
+    }
+}
+puts "eco: [dict size $wires] wires copied from the scratch route"
+
+# Check that no cell moved and the antennas hold
+set differences [compare_placement $placed_before [placement_snapshot $block]]
+if {[llength $differences]} {
+    error "the splice changed the placement:\n[join [lrange $differences 0 19] \n]"
+}
+check_antennas -report_file $eco_dir/antennas.rpt
+check_placement -verbose
+
+# Save the ECO design
+write_db $eco_dir/tbm_eco_final.odb
+write_def $eco_dir/tbm_eco_final.def
+write_verilog $eco_dir/tbm_eco_final.v
+puts "eco: saved the ECO design"

@@ -1,0 +1,86 @@
+# Metal-only ECO on the base's final database
+
+ECO_BUILD := $(BUILD)/eco
+ECO_BASE ?= $(RESULTS)
+ECO_PATCH ?= $(ECO_BUILD)/patch.json
+ECO_SCRIPTS := eco/eco_lib.tcl flow/setup.tcl flow/lib.tcl
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD) ECO_DIR=$(ECO_BUILD)
+ECO_RUN = $(call PNR_RUN,4)
+# Layers that the ECO must leave as they are, fixed before the run. The changed nets are
+# routed on M2 to M5, so V5 and everything above it stay.
+ECO_FROZEN_LAYERS ?= V5 M6 V6 M7
+ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff_quick
+ECO_TECH_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)
+
+.PHONY: eco-patch eco-route eco-splice eco-gds eco-compare eco-timing eco-layout eco-signoff-quick eco-check-bad
+
+eco-patch: $(ECO_BUILD)/tbm_patched.odb
+eco-route: $(ECO_BUILD)/changed_wires.tcl
+eco-splice: $(ECO_BUILD)/tbm_eco_final.odb
+eco-gds: $(ECO_BUILD)/tbm_eco_final.gds
+
+# Map the patch onto spares and cut the changed nets free
+$(ECO_BUILD)/tbm_patched.odb: $(ECO_BASE)/tbm_final.odb $(ECO_PATCH) eco/apply_patch.tcl $(ECO_SCRIPTS)
+	@mkdir -p $(ECO_BUILD)
+	set -o pipefail; $(ECO_ENV) ECO_BASE_DB=$(ECO_BASE)/tbm_final.odb ECO_PATCH=$(ECO_PATCH) \
+		$(ECO_RUN) eco/apply_patch.tcl 2>&1 | tee $(ECO_BUILD)/apply.log
+
+# Route the changed nets in a scratch design that holds every other net
+$(ECO_BUILD)/changed_wires.tcl: $(ECO_BUILD)/tbm_patched.odb eco/route_changed.tcl eco/v1_corner.tcl
+	set -o pipefail; $(ECO_ENV) $(ECO_RUN) eco/route_changed.tcl 2>&1 | tee $(ECO_BUILD)/route.log
+
+# Copy the new wiring into the patched design
+$(ECO_BUILD)/tbm_eco_final.odb: $(ECO_BUILD)/changed_wires.tcl eco/splice_wires.tcl
+	set -o pipefail; $(ECO_ENV) $(ECO_RUN) eco/splice_wires.tcl 2>&1 | tee $(ECO_BUILD)/splice.log
+
+$(ECO_BUILD)/tbm_eco_final.gds: $(ECO_BUILD)/tbm_eco_final.odb flow/merge_gds.py
+	set -o pipefail; python3 flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(ECO_BUILD)/tbm_eco_final.def \
+		--out $@ 2>&1 | grep -v "^Warning" | tee $(ECO_BUILD)/gds.log
+
+# Compare every cell, pin and net with the base
+eco-compare: $(ECO_BUILD)/tbm_eco_final.odb
+	python3 eco/compare_layout.py --base $(ECO_BASE)/tbm_final.def --eco $(ECO_BUILD)/tbm_eco_final.def \
+		--changed $(ECO_BUILD)/changed_nets.txt --lef $(ECO_TECH_LEF) --frozen $(ECO_FROZEN_LAYERS) \
+		--out $(ECO_BUILD)/compare.rpt
+
+# Time the changed nets on extracted wires, in the base and in the ECO
+eco-timing: $(ECO_BUILD)/tbm_eco_final.odb
+	@for tag in base eco; do \
+	  database=$(ECO_BUILD)/tbm_eco_final.odb; \
+	  if [ $$tag = base ]; then database=$(ECO_BASE)/tbm_final.odb; fi; \
+	  echo "eco-timing: $$tag from $$database"; \
+	  $(ECO_ENV) ECO_TIMING_DB=$$database ECO_TIMING_TAG=$$tag $(ECO_RUN) eco/timing.tcl \
+	    > $(ECO_BUILD)/timing_$$tag.log 2>&1 || { tail -5 $(ECO_BUILD)/timing_$$tag.log; exit 1; }; \
+	  grep "^eco:" $(ECO_BUILD)/timing_$$tag.log; \
+	done
+
+eco-layout: eco-gds eco-compare eco-timing
+
+# Quick sign-off checks on the ECO layout, with the base's configuration pointed at it
+eco-signoff-quick: $(ECO_BUILD)/tbm_eco_final.gds
+	sed -e 's|^def = .*|def = "$(ECO_BUILD)/tbm_eco_final.def"|' -e 's|^gds = .*|gds = "$(ECO_BUILD)/tbm_eco_final.gds"|' \
+		signoff/tbm.toml > $(ECO_BUILD)/tbm_eco_quick.toml
+	$(SIGNOFF) run $(ECO_BUILD)/tbm_eco_quick.toml --only slack,electrical -j 4 --out $(ECO_SIGNOFF_OUT)
+
+# Each faulty input must stop the step that reads it
+ECO_BAD := $(ECO_BUILD)/bad
+
+eco-check-bad: $(ECO_BUILD)/tbm_eco_final.odb
+	@mkdir -p $(ECO_BAD)
+	@echo "eco-check-bad: a patch that names a net missing from the base"
+	@if $(ECO_ENV) ECO_DIR=$(ECO_BAD) ECO_BASE_DB=$(ECO_BASE)/tbm_final.odb ECO_PATCH=tests/cases/eco/missing_net.json \
+	    $(ECO_RUN) eco/apply_patch.tcl > $(ECO_BAD)/apply.log 2>&1; then \
+	  echo "eco-check-bad: FAIL the missing net was not caught"; exit 1; fi
+	@grep -q "is not in the base and is not named as a new net" $(ECO_BAD)/apply.log
+	@echo "eco-check-bad: a layout with one held net and one cell moved"
+	@python3 tests/cases/eco/move_shapes.py --changed $(ECO_BUILD)/changed_nets.txt \
+		$(ECO_BUILD)/tbm_eco_final.def $(ECO_BAD)/moved.def
+	@if python3 eco/compare_layout.py --base $(ECO_BASE)/tbm_final.def --eco $(ECO_BAD)/moved.def \
+	    --changed $(ECO_BUILD)/changed_nets.txt --lef $(ECO_TECH_LEF) --frozen $(ECO_FROZEN_LAYERS) \
+	    --out $(ECO_BAD)/compare.rpt > $(ECO_BAD)/compare.log 2>&1; then \
+	  echo "eco-check-bad: FAIL the moved net was not caught"; exit 1; fi
+	@grep "compare_layout: FAIL" $(ECO_BAD)/compare.log
+	@grep -q "1 cells added, removed, moved or changed" $(ECO_BAD)/compare.log
+	@grep -q "1 nets outside the changed ones moved" $(ECO_BAD)/compare.log
+	@grep -q "frozen layer M6 changed" $(ECO_BAD)/compare.log
+	@echo "eco-check-bad: PASS"
