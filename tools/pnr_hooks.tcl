@@ -13,3 +13,12 @@ proc repair_routed {} {
         -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# Check a routed layout against the design rules and return the number of violations
+proc check_routing_drc {report} {
+    drt::check_drc -output_file $report
+    set file [open $report]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $count
+}
