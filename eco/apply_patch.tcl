@@ -33,6 +33,8 @@ foreach type [lsort [dict keys $spares]] {
 # Find or create a net of the patch
 # Only names that start with eco_net_ may be new, so that a misspelt base net is caught.
 set changed [dict create]
+set gained [dict create]
+set lost [dict create]
 proc patch_net {name} {
     global block changed
     set net [$block findNet $name]
@@ -50,7 +52,7 @@ proc patch_net {name} {
 
 # Move an instance pin to a net, clearing dont_touch for the edit
 proc move_pin {iterm net} {
-    global changed
+    global changed gained lost
     set inst [$iterm getInst]
     set old [$iterm getNet]
     if {$old ne "NULL" && [$old getName] eq [$net getName]} {
@@ -70,8 +72,10 @@ proc move_pin {iterm net} {
     }
     if {$old ne "NULL"} {
         $iterm disconnect
+        dict incr lost [$old getName]
     }
     $iterm connect $net
+    dict lappend gained [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
     foreach name [array names held_net] {
         [[$inst getBlock] findNet $name] setDoNotTouch $held_net($name)
     }
@@ -232,7 +236,8 @@ if {[llength $differences]} {
 puts "eco: [dict size $placed_before] cells keep their names, masters and places"
 
 # Clear the wiring of the changed nets
-# A net that keeps fewer than two pins needs no route and stays bare.
+# A net that only gains pins keeps its wiring and is extended to the new pins, so that its
+# wires on M6 and M7 stay. A net that keeps fewer than two pins needs no route and stays bare.
 set high_layers {}
 set listing {}
 foreach name [lsort [dict keys $changed]] {
@@ -242,16 +247,25 @@ foreach name [lsort [dict keys $changed]] {
     set layers {}
     if {$wire ne "NULL"} {
         set layers [wire_layers $wire]
-        odb::dbWire_destroy $wire
     }
-    $net clearGuides
-    set route [expr {$terms >= 2 ? "route" : "bare"}]
-    lappend listing [list $name [dict get $changed $name] $route $terms [join $layers ,]]
-    foreach layer $layers {
-        if {$layer ni $eco_layers} {
-            lappend high_layers "$name ($layer)"
+    set new_pins [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+    if {$terms < 2} {
+        set action bare
+    } elseif {$wire ne "NULL" && ![dict exists $lost $name]} {
+        set action extend
+    } else {
+        set action route
+    }
+    if {$wire ne "NULL" && $action ne "extend"} {
+        odb::dbWire_destroy $wire
+        foreach layer $layers {
+            if {$layer ni $eco_layers} {
+                lappend high_layers "$name ($layer)"
+            }
         }
     }
+    $net clearGuides
+    lappend listing [list $name [dict get $changed $name] $action $terms [join $layers ,] [join $new_pins ,]]
 }
 if {[llength $high_layers]} {
     puts "eco: WARNING wiring outside the ECO's layers is cleared on [join $high_layers {, }]"
@@ -259,7 +273,7 @@ if {[llength $high_layers]} {
 
 # Save the patched design, the list of changed nets and the chosen spares
 set listing_file [open $eco_dir/changed_nets.txt w]
-puts $listing_file "# net kind action pins base_layers"
+puts $listing_file "# net kind action pins base_layers new_pins"
 foreach row $listing {
     puts $listing_file [join [lmap field $row {expr {$field eq "" ? "-" : $field}}] " "]
 }
@@ -273,5 +287,6 @@ close $spare_file
 write_db $eco_dir/tbm_patched.odb
 write_def $eco_dir/tbm_patched.def
 write_verilog $eco_dir/tbm_patched.v
-puts "eco: [llength $listing] changed nets, [llength [lsearch -all -index 2 $listing route]] to route"
+puts "eco: [llength $listing] changed nets, [llength [lsearch -all -index 2 $listing route]] to route,\
+ [llength [lsearch -all -index 2 $listing extend]] to extend"
 puts "eco: patch applied"

@@ -94,21 +94,21 @@ proc wire_layers {wire} {
     return $layers
 }
 
-# Read the changed nets that need a route
+# Read the changed nets that need routing, as a dict of name to action and new pins
 proc routed_changed_nets {path} {
-    set names {}
+    set nets [dict create]
     set file [open $path]
     while {[gets $file line] >= 0} {
         if {[string match #* $line]} {
             continue
         }
-        lassign $line name kind action
-        if {$action eq "route"} {
-            lappend names $name
+        lassign [regexp -all -inline {\S+} $line] name kind action terms layers new_pins
+        if {$action in {route extend}} {
+            dict set nets $name [list $action [expr {$new_pins eq "-" ? {} : [split $new_pins ,]}]]
         }
     }
     close $file
-    return $names
+    return $nets
 }
 
 # Return a wire as a list of operations that name layers and vias, so that it can be
@@ -146,51 +146,53 @@ proc wire_ops {wire} {
     return $ops
 }
 
-# Build a net's wire from a list of operations
+# Build a net's wire from lists of operations, each with its own junction numbers
 # The decoder reports the first point of a path that starts at a junction, so that point
 # opens the path at the mapped junction instead of being added again.
-proc build_wire {net ops} {
+proc build_wire {net args} {
     set block [$net getBlock]
     set tech [[$block getDataBase] getTech]
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
-    set ids [dict create]
-    set junction {}
-    foreach op $ops {
-        switch -- [lindex $op 0] {
-            path {
-                $encoder newPath [$tech findLayer [lindex $op 1]] [lindex $op 2]
-            }
-            junction {
-                set junction [list [dict get $ids [lindex $op 1]] [lindex $op 2]]
-            }
-            point {
-                lassign $op - x y id ext
-                if {[llength $junction]} {
-                    $encoder newPath {*}$junction
-                    dict set ids $id [lindex $junction 0]
-                    set junction {}
-                } elseif {$ext ne ""} {
-                    dict set ids $id [$encoder addPoint $x $y $ext 0]
-                } else {
-                    dict set ids $id [$encoder addPoint $x $y]
+    foreach ops $args {
+        set ids [dict create]
+        set junction {}
+        foreach op $ops {
+            switch -- [lindex $op 0] {
+                path {
+                    $encoder newPath [$tech findLayer [lindex $op 1]] [lindex $op 2]
                 }
-            }
-            tech_via {
-                dict set ids [lindex $op 2] [$encoder addTechVia [$tech findVia [lindex $op 1]]]
-            }
-            via {
-                dict set ids [lindex $op 2] [$encoder addVia [$block findVia [lindex $op 1]]]
-            }
-            rect {
-                $encoder addRect {*}[lrange $op 1 4]
-            }
-            iterm {
-                $encoder addITerm [[$block findInst [lindex $op 1]] findITerm [lindex $op 2]]
-            }
-            bterm {
-                $encoder addBTerm [$block findBTerm [lindex $op 1]]
+                junction {
+                    set junction [list [dict get $ids [lindex $op 1]] [lindex $op 2]]
+                }
+                point {
+                    lassign $op - x y id ext
+                    if {[llength $junction]} {
+                        $encoder newPath {*}$junction
+                        dict set ids $id [lindex $junction 0]
+                        set junction {}
+                    } elseif {$ext ne ""} {
+                        dict set ids $id [$encoder addPoint $x $y $ext 0]
+                    } else {
+                        dict set ids $id [$encoder addPoint $x $y]
+                    }
+                }
+                tech_via {
+                    dict set ids [lindex $op 2] [$encoder addTechVia [$tech findVia [lindex $op 1]]]
+                }
+                via {
+                    dict set ids [lindex $op 2] [$encoder addVia [$block findVia [lindex $op 1]]]
+                }
+                rect {
+                    $encoder addRect {*}[lrange $op 1 4]
+                }
+                iterm {
+                    $encoder addITerm [[$block findInst [lindex $op 1]] findITerm [lindex $op 2]]
+                }
+                bterm {
+                    $encoder addBTerm [$block findBTerm [lindex $op 1]]
+                }
             }
         }
     }
@@ -210,27 +212,27 @@ proc wire_geometry {ops} {
     }
 }
 
-# Give a net's wire to the net as special wiring
-proc hold_as_special {net} {
+# Turn a net's wire into special wiring of the same net
+proc wire_to_special {net} {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set swire [odb::dbSWire_create $net ROUTED]
-        set shapes [odb::dbWireShapeItr]
-        set shape [odb::dbShape]
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
-            }
-        }
-        odb::dbWire_destroy $wire
+    if {$wire eq "NULL"} {
+        return
     }
-    $net setSpecial
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    odb::dbWire_destroy $wire
 }

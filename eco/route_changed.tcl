@@ -18,13 +18,14 @@ foreach master $sram_masters {
 }
 read_def $eco_dir/tbm_patched.def
 set block [ord::get_db_block]
+set routing [routed_changed_nets $eco_dir/changed_nets.txt]
 set changed {}
-foreach name [routed_changed_nets $eco_dir/changed_nets.txt] {
+dict for {name entry} $routing {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "changed net $name is not in the patched design"
     }
-    if {[$net getWire] ne "NULL" || [llength [$net getSWires]]} {
+    if {[lindex $entry 0] eq "route" && ([$net getWire] ne "NULL" || [llength [$net getSWires]])} {
         error "changed net $name still has wiring"
     }
     lappend changed $net
@@ -37,10 +38,51 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || $net in $changed} {
         continue
     }
-    hold_as_special $net
+    wire_to_special $net
+    $net setSpecial
     incr held
 }
 puts "eco: $held nets held as special wiring"
+
+# Cut each extended net down to its new pins and the old pin nearest to them
+# The old wiring becomes the net's own special wiring, which the router leaves in place and
+# does not keep its distance from. The other old pins leave the net in this session only, so
+# the router joins the new pins to the old wiring at that one pin.
+set cut_pins {}
+dict for {name entry} $routing {
+    lassign $entry action new_pins
+    if {$action ne "extend"} {
+        continue
+    }
+    set net [$block findNet $name]
+    wire_to_special $net
+    set points [lmap pin $new_pins {pin_centre [$block findITerm $pin]}]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set anchor {}
+    set anchor_distance {}
+    set old_terms [lmap iterm [$net getITerms] {
+        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $new_pins} continue
+        set iterm
+    }]
+    foreach term [concat $old_terms [$net getBTerms]] {
+        lassign [pin_centre $term] x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$anchor eq "" || $distance < $anchor_distance} {
+            set anchor $term
+            set anchor_distance $distance
+        }
+    }
+    foreach term [concat $old_terms [$net getBTerms]] {
+        if {$term ne $anchor} {
+            set box [$term getBBox]
+            lappend cut_pins [list $name [$term getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            $term disconnect
+        }
+    }
+    puts [format "eco: extending %s from %s, %.2f um from its new pins" $name [$anchor getName] \
+        [ord::dbu_to_microns $anchor_distance]]
+}
 
 # Route the changed nets on the ECO's layers
 set eco_range $eco_bottom_layer-$eco_top_layer
@@ -92,10 +134,32 @@ if {[llength $conflicts]} {
 }
 
 # Count the router's violations after its last run
+# A violation between an extended net's old wiring and one of its own old pins, at that pin,
+# comes only from the pins cut off in this session and is counted apart.
 set report [open $drc_report]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
+set violations [regexp -all -inline {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = [^\n]*} [read $report]]
 close $report
-puts "eco: $violations DRC violations in [file tail $drc_report]"
+set apart 0
+foreach violation $violations {
+    regexp {srcs: ([^\n]*)} $violation -> sources
+    regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $violation -> x0 y0 x1 y1
+    lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    foreach pin $cut_pins {
+        lassign $pin net term px0 py0 px1 py1
+        set others 0
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {$source ni [list net:$net iterm:$term]} {
+                incr others
+            }
+        }
+        if {!$others && $x0 <= $px1 && $px0 <= $x1 && $y0 <= $py1 && $py0 <= $y1} {
+            incr apart
+            break
+        }
+    }
+}
+puts "eco: [llength $violations] DRC violations in [file tail $drc_report],\
+ $apart of them between an extended net's old wiring and its own cut-off pins"
 
 # Check that every changed net is routed and stays on the ECO's layers
 set outside {}

@@ -16,19 +16,25 @@ while {[gets $file line] >= 0} {
     dict set wires {*}$line
 }
 close $file
-set expected [routed_changed_nets $eco_dir/changed_nets.txt]
-if {[lsort [dict keys $wires]] ne [lsort $expected]} {
+set routing [routed_changed_nets $eco_dir/changed_nets.txt]
+if {[lsort [dict keys $wires]] ne [lsort [dict keys $routing]]} {
     error "the routed wiring covers other nets than the changed ones"
 }
 
 # Build each changed net's wire and read it back
+# An extended net keeps its old wire, and the new paths follow it in one wire.
 dict for {name ops} $wires {
     set net [$block findNet $name]
+    set old_ops {}
+    if {[lindex [dict get $routing $name] 0] eq "extend"} {
+        set old_ops [wire_ops [$net getWire]]
+        odb::dbWire_destroy [$net getWire]
+    }
     if {[$net getWire] ne "NULL" || [$net isSpecial]} {
         error "changed net $name already has wiring in the patched design"
     }
-    build_wire $net $ops
-    if {[wire_geometry [wire_ops [$net getWire]]] ne [wire_geometry $ops]} {
+    build_wire $net $old_ops $ops
+    if {[wire_geometry [wire_ops [$net getWire]]] ne [concat [wire_geometry $old_ops] [wire_geometry $ops]]} {
         error "wire of $name differs from the routed one after the copy"
     }
 }

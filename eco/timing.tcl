@@ -31,7 +31,7 @@ proc worst_slack {corner delay args} {
 # Tabulate the changed nets at both corners
 set table [open $eco_dir/timing_$tag.txt w]
 puts $table "# net slow_setup slow_hold fast_setup fast_hold (ps)"
-foreach name [routed_changed_nets $eco_dir/changed_nets.txt] {
+foreach name [dict keys [routed_changed_nets $eco_dir/changed_nets.txt]] {
     set net [get_nets -quiet $name]
     if {![llength $net]} {
         puts $table "$name absent"
@@ -49,7 +49,7 @@ foreach name [routed_changed_nets $eco_dir/changed_nets.txt] {
 close $table
 
 # Report the worst changed paths and the whole design
-set nets [get_nets -quiet [routed_changed_nets $eco_dir/changed_nets.txt]]
+set nets [get_nets -quiet [dict keys [routed_changed_nets $eco_dir/changed_nets.txt]]]
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -through $nets -group_path_count 5 -digits 1 \
         > $eco_dir/timing_${tag}_setup_$corner.rpt

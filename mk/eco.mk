@@ -12,7 +12,7 @@ ECO_FROZEN_LAYERS ?= V5 M6 V6 M7
 ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff_quick
 ECO_TECH_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)
 
-.PHONY: eco-patch eco-route eco-splice eco-gds eco-compare eco-timing eco-layout eco-signoff-quick eco-check-bad
+.PHONY: eco-patch eco-route eco-splice eco-gds eco-compare eco-timing eco-drc eco-layout eco-signoff-quick eco-check-bad
 
 eco-patch: $(ECO_BUILD)/tbm_patched.odb
 eco-route: $(ECO_BUILD)/changed_wires.tcl
@@ -54,7 +54,22 @@ eco-timing: $(ECO_BUILD)/tbm_eco_final.odb
 	  grep "^eco:" $(ECO_BUILD)/timing_$$tag.log; \
 	done
 
-eco-layout: eco-gds eco-compare eco-timing
+# Check the design rules of the base and the ECO with the tool set's own check
+eco-drc: $(ECO_BUILD)/tbm_eco_final.odb
+	@for tag in base eco; do \
+	  layout=$(ECO_BUILD)/tbm_eco_final.odb; \
+	  if [ $$tag = base ]; then layout=$(ECO_BASE)/tbm_final.odb; fi; \
+	  FLOW_HOOKS=tools/pnr_hooks.tcl $(ECO_ENV) ECO_DRC_LAYOUT=$$layout ECO_DRC_TAG=$$tag $(ECO_RUN) eco/check_drc.tcl \
+	    > $(ECO_BUILD)/drc_$$tag.log 2>&1 || { tail -5 $(ECO_BUILD)/drc_$$tag.log; exit 1; }; \
+	  grep "^eco:" $(ECO_BUILD)/drc_$$tag.log; \
+	done
+	@base=$$(sed -n 's/^eco: base has \([0-9]*\) DRC.*/\1/p' $(ECO_BUILD)/drc_base.log); \
+	eco=$$(sed -n 's/^eco: eco has \([0-9]*\) DRC.*/\1/p' $(ECO_BUILD)/drc_eco.log); \
+	if [ -z "$$base" ] || [ -z "$$eco" ] || [ $$eco -gt $$base ]; then \
+	  echo "eco-drc: FAIL the ECO has $$eco violations against $$base in the base"; exit 1; fi; \
+	echo "eco-drc: PASS"
+
+eco-layout: eco-gds eco-compare eco-timing eco-drc
 
 # Quick sign-off checks on the ECO layout, with the base's configuration pointed at it
 eco-signoff-quick: $(ECO_BUILD)/tbm_eco_final.gds
@@ -83,4 +98,10 @@ eco-check-bad: $(ECO_BUILD)/tbm_eco_final.odb
 	@grep -q "1 cells added, removed, moved or changed" $(ECO_BAD)/compare.log
 	@grep -q "1 nets outside the changed ones moved" $(ECO_BAD)/compare.log
 	@grep -q "frozen layer M6 changed" $(ECO_BAD)/compare.log
+	@echo "eco-check-bad: the rule check on the same layout"
+	@FLOW_HOOKS=tools/pnr_hooks.tcl $(ECO_ENV) ECO_DIR=$(ECO_BAD) ECO_DRC_LAYOUT=$(ECO_BAD)/moved.def ECO_DRC_TAG=moved \
+		$(ECO_RUN) eco/check_drc.tcl > $(ECO_BAD)/drc.log 2>&1
+	@grep "^eco: moved has" $(ECO_BAD)/drc.log
+	@if grep -q "^eco: moved has 0 DRC" $(ECO_BAD)/drc.log; then \
+	  echo "eco-check-bad: FAIL the rule check found nothing on the moved layout"; exit 1; fi
 	@echo "eco-check-bad: PASS"

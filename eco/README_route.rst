@@ -1,0 +1,85 @@
+Metal-only ECO, physical part
+=============================
+
+The ECO starts from the base's final database, filled as it is streamed to GDS, and changes
+only metal and vias. Every patch gate is mapped onto a free spare cell, the changed nets are
+routed on M2 to M5, and every other net keeps its wiring exactly. No cell is added, removed,
+moved or resized.
+
+Running it
+----------
+
+The patch file comes from the logic part of the ECO. With the base built, run::
+
+    make eco-layout ECO_PATCH=path/to/patch.json
+    make eco-check-bad
+    make eco-signoff-quick ECO_SIGNOFF_OUT=/path/outside/the/build
+
+``ECO_BASE`` names the folder of the base's ``tbm_final.odb`` and ``tbm_final.def``
+(the flow's results by default). Every step writes into ``build/eco``. The router runs on four
+threads through ``PNR_RUN``, and each step prints its progress with the prefix ``eco:``.
+
+============================  ===========================================================
+Target                        Step
+============================  ===========================================================
+``eco-patch``                 ``apply_patch.tcl`` maps the gates and pin moves, checks the
+                              placement and writes ``tbm_patched.odb`` and
+                              ``changed_nets.txt``
+``eco-route``                 ``route_changed.tcl`` routes the changed nets in a scratch
+                              design and writes ``changed_wires.tcl``
+``eco-splice``                ``splice_wires.tcl`` copies that wiring into the patched
+                              design and writes ``tbm_eco_final.odb``, ``.def`` and ``.v``
+``eco-gds``                   streams ``tbm_eco_final.gds`` with the flow's merge
+``eco-compare``               ``compare_layout.py`` compares every cell, pin, net and layer
+                              with the base
+``eco-timing``                ``timing.tcl`` times the changed nets on extracted wires at
+                              both corners, in the base and in the ECO
+``eco-check-bad``             runs the patch step and the comparison on faulty inputs,
+                              which must fail
+============================  ===========================================================
+
+Patch mapping
+-------------
+
+A spare is found by its name, ``spare_<region>_<type>_<n>``. It is free while the inputs that
+the gate uses sit on its cluster's tie net and its outputs drive nothing. The gate takes the
+free spare of its type nearest, in Manhattan distance, to the centroid of the pins it joins.
+Pins of the gate's ``near`` instances stand for a base net, so that a wide net does not pull
+the gate away from its logic. A new net counts the pins moved onto it and the spares already
+chosen for it. Inputs that the gate does not name stay tied.
+
+Every net that gains or loses a pin is a changed net, the tie nets included, and its wiring is
+cleared. A net left with fewer than two pins (the old net of a moved register input, for
+example) stays bare. The step stops before it saves when any instance name, master, place,
+orientation or status differs from the base, fill included. It warns when a cleared net had
+wiring outside M1 to M5, because that changes a layer that the sign-off ``[frozen]`` table
+may list.
+
+Holding the other nets
+----------------------
+
+A plain incremental route on the routed base moves neighbours and the clock trunks on M6 and
+M7. The route step therefore reads the patched DEF into a scratch session, gives every other
+signal net its own shapes as special wiring and marks it special, so that global and detailed
+routing see those shapes as fixed and route only the changed nets. The layers are limited to
+M2 to M5. The V1 corner repair of the flow's routing ECO then runs on the changed nets alone:
+a V1 cut within 30 nm of a rail stack's open cut edge gets a V1 blockage and its net is
+routed again, for at most three rounds, and any cut left fails the step.
+
+Only the changed nets' wiring leaves the scratch session. The splice step rebuilds each wire in
+the patched database, reads it back and stops if it differs from the routed one.
+
+Checks
+------
+
+``compare_layout.py`` reads both DEFs and fails on any of these:
+
+* a cell added, removed, moved or changed, fill included
+* a change to the outline, rows, pins or blockages
+* a net outside the changed ones whose wiring or connections changed
+* a shape added or removed on a layer of ``ECO_FROZEN_LAYERS`` (V5, M6, V6 and M7 by default)
+
+It lists every layer whose shapes changed, split into signal, special and fill shapes, and the
+extent of each changed net's wiring, which names the DRC windows to look at. ``eco-check-bad``
+moves one cell and one held M6 wire and checks that all three failures are reported, and
+feeds the patch step a patch with an unknown net.
