@@ -188,7 +188,7 @@ while {[llength $waiting]} {
         set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
         set best {}
         set best_distance {}
-        set taken [lmap {- inst} [array get chosen] {$inst}]
+        set taken [lmap {- inst} [array get chosen] {set inst}]
         foreach inst [dict get $spares [dict get $gate type]] {
             if {$inst in $taken || ![spare_is_free $inst [dict get $gate pins]]} {
                 continue
