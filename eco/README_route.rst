@@ -34,6 +34,8 @@ Target                        Step
                               with the base
 ``eco-timing``                ``timing.tcl`` times the changed nets on extracted wires at
                               both corners, in the base and in the ECO
+``eco-drc``                   ``check_drc.tcl`` checks the design rules of the base and the
+                              ECO layout, and fails when the ECO has more violations
 ``eco-check-bad``             runs the patch step and the comparison on faulty inputs,
                               which must fail
 ============================  ===========================================================
@@ -48,9 +50,10 @@ Pins of the gate's ``near`` instances stand for a base net, so that a wide net d
 the gate away from its logic. A new net counts the pins moved onto it and the spares already
 chosen for it. Inputs that the gate does not name stay tied.
 
-Every net that gains or loses a pin is a changed net, the tie nets included, and its wiring is
-cleared. A net left with fewer than two pins (the old net of a moved register input, for
-example) stays bare. The step stops before it saves when any instance name, master, place,
+Every net that gains or loses a pin is a changed net, the tie nets included. A net that only
+gains pins keeps its wiring and is extended to the new pins. Any other changed net has its
+wiring cleared and is routed anew, and a net left with fewer than two pins (the old net of a
+moved register input, for example) stays bare. The step stops before it saves when any instance name, master, place,
 orientation or status differs from the base, fill included. It warns when a cleared net had
 wiring outside M1 to M5, because that changes a layer that the sign-off ``[frozen]`` table
 may list.
@@ -66,6 +69,13 @@ M2 to M5. The V1 corner repair of the flow's routing ECO then runs on the change
 a V1 cut within 30 nm of a rail stack's open cut edge gets a V1 blockage and its net is
 routed again, for at most three rounds, and any cut left fails the step.
 
+An extended net keeps its old wiring as its own special wiring in the scratch session, which
+the router neither moves nor keeps its distance from. Its old pins leave the net in that
+session, all but the one nearest to the new pins, so the router joins the new pins to the old
+wiring at that pin. The router reports a short and a minimum-area fault wherever the old wiring
+meets one of the pins cut off this way. Those faults exist only in the scratch session and are
+counted apart, and ``eco-drc`` checks the merged layout.
+
 Only the changed nets' wiring leaves the scratch session. The splice step rebuilds each wire in
 the patched database, reads it back and stops if it differs from the routed one.
 
@@ -80,6 +90,9 @@ Checks
 * a shape added or removed on a layer of ``ECO_FROZEN_LAYERS`` (V5, M6, V6 and M7 by default)
 
 It lists every layer whose shapes changed, split into signal, special and fill shapes, and the
-extent of each changed net's wiring, which names the DRC windows to look at. ``eco-check-bad``
-moves one cell and one held M6 wire and checks that all three failures are reported, and
-feeds the patch step a patch with an unknown net.
+extent of each changed net's new wiring, which names the DRC windows to look at. M1 and V1
+change with every new pin access, because a VIA12 lands on the pin.
+
+``eco-check-bad`` moves one cell and one held M6 wire and checks that the comparison reports
+all three failures and that the rule check finds violations. It also feeds the patch step a
+patch with an unknown net.

@@ -259,7 +259,7 @@ def main():
                     for layer in layers:
                         layer_changes[layer][(kind, sign)] += count
             if name in changed:
-                points = [point for shape in after[1] for point in shape[1][1:3] if isinstance(point, tuple)]
+                points = [point for shape in added for point in shape[1][1:3] if isinstance(point, tuple)]
                 if points:
                     xs = [point[0] for point in points]
                     ys = [point[1] for point in points]
@@ -285,7 +285,7 @@ def main():
             failures.append(f"frozen layer {layer} changed")
     unchanged = [layer for layer in args.frozen if layer not in layer_changes]
     report.append(f"Frozen layers without a change: {' '.join(unchanged) if unchanged else 'none'}")
-    report.append("Extent of each changed net's wiring (um):")
+    report.append("Extent of each changed net's new wiring (um):")
     report += [f"  {line}" for line in windows]
     verdict = "FAIL " + "; ".join(failures) if failures else "PASS"
     report.append(f"compare_layout: {verdict}")

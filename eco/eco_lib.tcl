@@ -182,7 +182,11 @@ proc build_wire {net args} {
                     dict set ids [lindex $op 2] [$encoder addTechVia [$tech findVia [lindex $op 1]]]
                 }
                 via {
-                    dict set ids [lindex $op 2] [$encoder addVia [$block findVia [lindex $op 1]]]
+                    set via [$block findVia [lindex $op 1]]
+                    if {$via eq "NULL"} {
+                        error "via [lindex $op 1] of [$net getName] is not defined in the design"
+                    }
+                    dict set ids [lindex $op 2] [$encoder addVia $via]
                 }
                 rect {
                     $encoder addRect {*}[lrange $op 1 4]
