@@ -12,7 +12,7 @@ ECO_FROZEN_LAYERS ?= V5 M6 V6 M7
 ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff_quick
 ECO_TECH_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)
 
-.PHONY: eco-patch eco-route eco-splice eco-gds eco-compare eco-timing eco-drc eco-layout eco-signoff-quick eco-check-bad
+.PHONY: eco-patch eco-route eco-splice eco-gds eco-compare eco-timing eco-drc eco-clock-tree eco-layout eco-signoff-quick eco-check-bad
 
 eco-patch: $(ECO_BUILD)/tbm_patched.odb
 eco-route: $(ECO_BUILD)/changed_wires.tcl
@@ -69,7 +69,22 @@ eco-drc: $(ECO_BUILD)/tbm_eco_final.odb
 	  echo "eco-drc: FAIL the ECO has $$eco violations against $$base in the base"; exit 1; fi; \
 	echo "eco-drc: PASS"
 
-eco-layout: eco-gds eco-compare eco-timing eco-drc
+# Measure the clock tree of the base and the ECO with the flow's own check
+# The check reads a stage by name from a results folder, so each layout is linked in as final.
+eco-clock-tree: $(ECO_BUILD)/tbm_eco_final.odb
+	@for tag in base eco; do \
+	  layout=$(abspath $(ECO_BUILD))/tbm_eco_final.odb; \
+	  if [ $$tag = base ]; then layout=$(abspath $(ECO_BASE))/tbm_final.odb; fi; \
+	  mkdir -p $(ECO_BUILD)/clock_$$tag; \
+	  ln -sf $$layout $(ECO_BUILD)/clock_$$tag/tbm_final.odb; \
+	  echo "eco-clock-tree: $$tag from $$layout"; \
+	  CHECK_STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_BUILD)/clock_$$tag REPORTS_DIR=$(ECO_BUILD)/clock_$$tag \
+	    $(ECO_RUN) checks/clock/check_clock_tree.tcl > $(ECO_BUILD)/clock_$$tag.log 2>&1; \
+	  status=$$?; grep "^check_clock_tree" $(ECO_BUILD)/clock_$$tag.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+eco-layout: eco-gds eco-compare eco-timing eco-drc eco-clock-tree
 
 # Quick sign-off checks on the ECO layout, with the base's configuration pointed at it
 eco-signoff-quick: $(ECO_BUILD)/tbm_eco_final.gds
