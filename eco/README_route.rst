@@ -36,6 +36,7 @@ Target                        Step
                               both corners, in the base and in the ECO
 ``eco-drc``                   ``check_drc.tcl`` checks the design rules of the base and the
                               ECO layout, and fails when the ECO has more violations
+``eco-clock-tree``            the flow's clock-tree check on the base and on the ECO layout
 ``eco-check-bad``             runs the patch step and the comparison on faulty inputs,
                               which must fail
 ============================  ===========================================================
