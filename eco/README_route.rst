@@ -45,19 +45,35 @@ Patch mapping
 -------------
 
 A spare is found by its name, ``spare_<region>_<type>_<n>``. It is free while the inputs that
-the gate uses sit on its cluster's tie net and its outputs drive nothing. The gate takes the
-free spare of its type nearest, in Manhattan distance, to the centroid of the pins it joins.
-Pins of the gate's ``near`` instances stand for a base net, so that a wide net does not pull
-the gate away from its logic. A new net counts the pins moved onto it and the spares already
-chosen for it. Inputs that the gate does not name stay tied.
+the gate uses sit on its cluster's tie net and its outputs drive nothing. Each gate is placed
+at the centroid of the pins it joins. Pins of the gate's ``near`` instances stand for a base
+net, so that a wide net does not pull the gate away from its logic, and a new net counts the
+pins moved onto it and the spares already chosen for it. Gates and free spares of the same
+type are then paired nearest first, in Manhattan distance, over the whole patch. Inputs that
+a gate does not name stay tied.
 
-Every net that gains or loses a pin is a changed net, the tie nets included. A net that only
-gains pins keeps its wiring and is extended to the new pins. Any other changed net has its
-wiring cleared and is routed anew, and a net left with fewer than two pins (the old net of a
-moved register input, for example) stays bare. The step stops before it saves when any instance name, master, place,
-orientation or status differs from the base, fill included. It warns when a cleared net had
-wiring outside M1 to M5, because that changes a layer that the sign-off ``[frozen]`` table
-may list.
+Note that a cluster holds one spare of most types. A patch that needs more of one type in one
+place than the clusters around it hold gets spares from farther away, and the step prints each
+gate's distance from its centroid so that this shows.
+
+Every net that gains or loses a pin is a changed net, the tie nets included:
+
+=========  ===================================================================================
+Action     Nets
+=========  ===================================================================================
+extend     nets that only gain pins, and nets with wiring above M5 that also gain pins
+trim       nets with wiring above M5 that only lose pins
+route      every other net that loses pins, and every new net
+bare       nets left with fewer than two pins, such as the old net of a moved register input
+=========  ===================================================================================
+
+A net with wiring above M5 keeps it, so that the layers above the ECO's stay as they are. The
+branches that served only its lost pins are cut back, path by path, to the wiring that still
+joins its other pins, and a path that draws above M5, or touches one that does, stays as a
+stub. Other nets that lose pins are routed anew, because their old wire can pass over a lost
+pin and shut the pin's new net out of it. The step stops before it saves when any instance
+name, master, place, orientation or status differs from the base, fill included, and it warns
+when a cleared net had wiring above M5.
 
 Holding the other nets
 ----------------------
@@ -66,19 +82,25 @@ A plain incremental route on the routed base moves neighbours and the clock trun
 M7. The route step therefore reads the patched DEF into a scratch session, gives every other
 signal net its own shapes as special wiring and marks it special, so that global and detailed
 routing see those shapes as fixed and route only the changed nets. The layers are limited to
-M2 to M5. The V1 corner repair of the flow's routing ECO then runs on the changed nets alone:
-a V1 cut within 30 nm of a rail stack's open cut edge gets a V1 blockage and its net is
-routed again, for at most three rounds, and any cut left fails the step.
+M2 to M5.
 
-An extended net keeps its old wiring as its own special wiring in the scratch session, which
-the router neither moves nor keeps its distance from. Its old pins leave the net in that
-session, all but the one nearest to the new pins, so the router joins the new pins to the old
-wiring at that pin. The router reports a short and a minimum-area fault wherever the old wiring
-meets one of the pins cut off this way. Those faults exist only in the scratch session and are
-counted apart, and ``eco-drc`` checks the merged layout.
+An extended net keeps its old wiring as its own special wiring in the scratch session. The
+router does not reach a pin through fixed metal, even the net's own, so the old wire's segment
+on M2 to M5 nearest to the new pins is left out of the special wiring and drawn as a block pin
+of the net. The old pins leave the net in that session, and the router joins the new pins to
+that segment, which the patched design still holds. The router reports a short and a
+minimum-area fault wherever the old wiring meets one of the pins cut off this way. Those faults
+exist only in the scratch session and are counted apart, and ``eco-drc`` checks the merged
+layout.
+
+After the first route, up to three rounds route again every changed net that is in a
+remaining violation or has a V1 cut within 30 nm of a rail stack's open cut edge, the corner
+rule that the flow's routing ECO repairs. Each such cut gets a V1 blockage that stays for the
+later rounds. A cut left after the last round fails the step, and violations left are counted.
 
 Only the changed nets' wiring leaves the scratch session. The splice step rebuilds each wire in
-the patched database, reads it back and stops if it differs from the routed one.
+the patched database, after the old wire of an extended net, reads it back and stops if it
+differs from the routed one.
 
 Checks
 ------

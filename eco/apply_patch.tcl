@@ -72,10 +72,10 @@ proc move_pin {iterm net} {
     }
     if {$old ne "NULL"} {
         $iterm disconnect
-        dict incr lost [$old getName]
+        dict lappend lost [$old getName] $iterm
     }
     $iterm connect $net
-    dict lappend gained [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+    dict lappend gained [$net getName] $iterm
     foreach name [array names held_net] {
         [[$inst getBlock] findNet $name] setDoNotTouch $held_net($name)
     }
@@ -172,12 +172,16 @@ foreach name [lsort -unique $names] {
     }
 }
 
-# Choose the nearest free spare for each gate
+# Choose a free spare for each gate, nearest pairs first
+# Taking the nearest gate and spare of all pairs first, rather than the gates in patch order,
+# keeps a gate from losing its near spare to one listed before it that had others close by.
 # A gate whose nets are all new and joined only by other gates waits for them to be placed.
 array set chosen {}
 set waiting $gates
 while {[llength $waiting]} {
     set still {}
+    set pairs {}
+    set taken [lmap {- inst} [array get chosen] {set inst}]
     foreach gate $waiting {
         set points [gate_points $gate]
         if {![llength $points]} {
@@ -186,29 +190,31 @@ while {[llength $waiting]} {
         }
         set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
         set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-        set best {}
-        set best_distance {}
-        set taken [lmap {- inst} [array get chosen] {set inst}]
         foreach inst [dict get $spares [dict get $gate type]] {
             if {$inst in $taken || ![spare_is_free $inst [dict get $gate pins]]} {
                 continue
             }
             lassign [inst_centre $inst] x y
-            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $inst
-                set best_distance $distance
-            }
+            lappend pairs [list [expr {abs($x - $cx) + abs($y - $cy)}] [dict get $gate name] $inst]
         }
-        if {$best eq ""} {
-            error "no free spare of type [dict get $gate type] is left for gate [dict get $gate name]"
-        }
-        set chosen([dict get $gate name]) $best
-        puts [format "eco: gate %s on %s (%s), %.2f um from its pins' centroid" [dict get $gate name] \
-            [$best getName] [[$best getMaster] getName] [ord::dbu_to_microns $best_distance]]
     }
     if {[llength $still] == [llength $waiting]} {
         error "gates [lmap gate $still {dict get $gate name}] join no base pin, directly or through other gates"
+    }
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance name inst
+        if {[info exists chosen($name)] || $inst in $taken} {
+            continue
+        }
+        set chosen($name) $inst
+        lappend taken $inst
+        puts [format "eco: gate %s on %s (%s), %.2f um from its pins' centroid" $name \
+            [$inst getName] [[$inst getMaster] getName] [ord::dbu_to_microns $distance]]
+    }
+    foreach gate $waiting {
+        if {$gate ni $still && ![info exists chosen([dict get $gate name])]} {
+            error "no free spare of type [dict get $gate type] is left for gate [dict get $gate name]"
+        }
     }
     set waiting $still
 }
@@ -235,9 +241,12 @@ if {[llength $differences]} {
 }
 puts "eco: [dict size $placed_before] cells keep their names, masters and places"
 
-# Clear the wiring of the changed nets
-# A net that only gains pins keeps its wiring and is extended to the new pins, so that its
-# wires on M6 and M7 stay. A net that keeps fewer than two pins needs no route and stays bare.
+# Clear or cut the changed nets' wiring
+# A net that only gains pins keeps its wiring and is extended to the new pins in the route step.
+# A net with wiring above M5 that loses pins keeps it too, so that the layers above the ECO's
+# stay as they are, and loses only the branches that served the lost pins. Every other net that
+# loses pins is cleared and routed anew, because its old wire can pass over a lost pin and shut
+# the pin's new net out of it. A net left with fewer than two pins needs no route and stays bare.
 set high_layers {}
 set listing {}
 foreach name [lsort [dict keys $changed]] {
@@ -248,23 +257,39 @@ foreach name [lsort [dict keys $changed]] {
     if {$wire ne "NULL"} {
         set layers [wire_layers $wire]
     }
-    set new_pins [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+    set high {}
+    foreach layer $layers {
+        if {$layer ni $eco_layers} {
+            lappend high $layer
+        }
+    }
+    set new_terms [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+    set lost_terms [expr {[dict exists $lost $name] ? [dict get $lost $name] : {}}]
+    set action route
     if {$terms < 2} {
         set action bare
-    } elseif {$wire ne "NULL" && ![dict exists $lost $name]} {
+    } elseif {$wire ne "NULL" && ![llength $lost_terms]} {
         set action extend
-    } else {
-        set action route
+    } elseif {[llength $high] && [llength $lost_terms]} {
+        set trimmed [trim_wire $net $lost_terms $new_terms]
+        if {[string match cannot* $trimmed]} {
+            puts "eco: $name is routed anew, because the trim $trimmed"
+        } else {
+            lassign $trimmed ops dropped
+            odb::dbWire_destroy $wire
+            set wire [build_wire $net $ops]
+            set action [expr {[llength $new_terms] ? "extend" : "trim"}]
+            puts "eco: $name loses $dropped of its wire's paths"
+        }
     }
-    if {$wire ne "NULL" && $action ne "extend"} {
+    if {$wire ne "NULL" && $action in {route bare}} {
         odb::dbWire_destroy $wire
-        foreach layer $layers {
-            if {$layer ni $eco_layers} {
-                lappend high_layers "$name ($layer)"
-            }
+        foreach layer $high {
+            lappend high_layers "$name ($layer)"
         }
     }
     $net clearGuides
+    set new_pins [lmap iterm $new_terms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     lappend listing [list $name [dict get $changed $name] $action $terms [join $layers ,] [join $new_pins ,]]
 }
 if {[llength $high_layers]} {
@@ -287,6 +312,7 @@ close $spare_file
 write_db $eco_dir/tbm_patched.odb
 write_def $eco_dir/tbm_patched.def
 write_verilog $eco_dir/tbm_patched.v
-puts "eco: [llength $listing] changed nets, [llength [lsearch -all -index 2 $listing route]] to route,\
- [llength [lsearch -all -index 2 $listing extend]] to extend"
+puts [format "eco: %d changed nets, %d to route, %d to extend, %d trimmed, %d bare" [llength $listing] \
+    [llength [lsearch -all -index 2 $listing route]] [llength [lsearch -all -index 2 $listing extend]] \
+    [llength [lsearch -all -index 2 $listing trim]] [llength [lsearch -all -index 2 $listing bare]]]
 puts "eco: patch applied"

@@ -216,8 +216,8 @@ proc wire_geometry {ops} {
     }
 }
 
-# Turn a net's wire into special wiring of the same net
-proc wire_to_special {net} {
+# Turn a net's wire into special wiring of the same net, leaving out one box if given
+proc wire_to_special {net left_out} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return
@@ -233,10 +233,276 @@ proc wire_to_special {net} {
                 set via [$shape getVia]
             }
             odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                [$shape xMax] [$shape yMax] NONE
+            continue
+        }
+        set box [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {$box ne $left_out} {
+            odb::dbSBox_create $swire [$shape getTechLayer] {*}[lrange $box 1 end] NONE
         }
     }
     odb::dbWire_destroy $wire
+}
+
+# Return the wire segment on some layers nearest to a point, as {layer x0 y0 x1 y1}
+proc nearest_segment {wire x y layers} {
+    set best {}
+    set best_distance {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni $layers} {
+            continue
+        }
+        set dx [expr {max(0, [$shape xMin] - $x, $x - [$shape xMax])}]
+        set dy [expr {max(0, [$shape yMin] - $y, $y - [$shape yMax])}]
+        if {$best eq "" || $dx + $dy < $best_distance} {
+            set best [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            set best_distance [expr {$dx + $dy}]
+        }
+    }
+    return $best
+}
+
+# Split a wire's operations into its paths, each with the boxes it draws as {layer x0 y0 x1 y1}
+# A wire whose paths start at junctions cannot be split so and gives an empty list.
+proc wire_paths {ops tech} {
+    set paths {}
+    foreach op $ops {
+        switch -- [lindex $op 0] {
+            path {
+                if {[info exists current]} {
+                    lappend paths [list $current $boxes]
+                }
+                set current [list $op]
+                set boxes {}
+                set layer [$tech findLayer [lindex $op 1]]
+                set last {}
+                continue
+            }
+            junction - iterm - bterm {
+                return {}
+            }
+            point {
+                lassign $op - x y - ext
+                if {[llength $last]} {
+                    set half [expr {[$layer getWidth] / 2}]
+                    set reach [expr {$ext eq "" ? $half : $ext}]
+                    lassign $last lx ly
+                    lappend boxes [list [$layer getName] [expr {min($x, $lx) - ($x == $lx ? $half : $reach)}] \
+                        [expr {min($y, $ly) - ($y == $ly ? $half : $reach)}] \
+                        [expr {max($x, $lx) + ($x == $lx ? $half : $reach)}] \
+                        [expr {max($y, $ly) + ($y == $ly ? $half : $reach)}]]
+                }
+                set last [list $x $y]
+            }
+            tech_via - via {
+                set via [expr {[lindex $op 0] eq "tech_via" ? [$tech findVia [lindex $op 1]] : "NULL"}]
+                if {$via eq "NULL"} {
+                    return {}
+                }
+                lassign $last x y
+                foreach box [$via getBoxes] {
+                    lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] \
+                        [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+                set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+            rect {
+                lassign $last x y
+                lassign $op - dx0 dy0 dx1 dy1
+                lappend boxes [list [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            }
+        }
+        lappend current $op
+    }
+    if {[info exists current]} {
+        lappend paths [list $current $boxes]
+    }
+    return $paths
+}
+
+proc boxes_touch {first second} {
+    foreach a $first {
+        lassign $a layer ax0 ay0 ax1 ay1
+        foreach b $second {
+            lassign $b other bx0 by0 bx1 by1
+            if {$layer eq $other && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Return a terminal's pin shapes as {layer x0 y0 x1 y1}
+# An instance pin's shapes are placed by the instance's orientation, and any orientation other
+# than the row ones falls back to the pin's bounding box on its first layer.
+proc term_boxes {term} {
+    if {[string match *dbBTerm* $term]} {
+        set box [$term getBBox]
+        set layer [[lindex [[lindex [$term getBPins] 0] getBoxes] 0] getTechLayer]
+        return [list [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    set inst [$term getInst]
+    lassign [$inst getOrigin] ox oy
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach mpin [[$term getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} {
+                continue
+            }
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            switch -- $orient {
+                R0 {lappend boxes [list [$layer getName] [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]]}
+                MX {lappend boxes [list [$layer getName] [expr {$ox + $x0}] [expr {$oy - $y1}] [expr {$ox + $x1}] [expr {$oy - $y0}]]}
+                MY {lappend boxes [list [$layer getName] [expr {$ox - $x1}] [expr {$oy + $y0}] [expr {$ox - $x0}] [expr {$oy + $y1}]]}
+                R180 {lappend boxes [list [$layer getName] [expr {$ox - $x1}] [expr {$oy - $y1}] [expr {$ox - $x0}] [expr {$oy - $y0}]]}
+                default {
+                    set whole [$term getBBox]
+                    return [list [list [$layer getName] [$whole xMin] [$whole yMin] [$whole xMax] [$whole yMax]]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+# Cut the branches of a net's wire that serve only pins it has lost
+# Paths are dropped while they touch at most one other path and no old pin of the net, and the
+# rest must still join every old pin. Returns the kept operations, or an error text that starts with
+# "cannot".
+proc trim_wire {net lost_terms new_terms} {
+    set tech [[[$net getBlock] getDataBase] getTech]
+    set paths [wire_paths [wire_ops [$net getWire]] $tech]
+    if {![llength $paths]} {
+        return "cannot split the wire into paths"
+    }
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        if {$term ni $new_terms} {
+            lappend pins [term_boxes $term]
+        }
+    }
+    set lost_pins [lmap term $lost_terms {term_boxes $term}]
+    set count [llength $paths]
+    set neighbours [lrepeat $count {}]
+    set pinned [lrepeat $count 0]
+    for {set i 0} {$i < $count} {incr i} {
+        set boxes [lindex $paths $i 1]
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            if {[boxes_touch $boxes [lindex $paths $j 1]]} {
+                lset neighbours $i [concat [lindex $neighbours $i] $j]
+                lset neighbours $j [concat [lindex $neighbours $j] $i]
+            }
+        }
+        foreach pin $pins {
+            if {[boxes_touch $boxes $pin]} {
+                lset pinned $i 1
+            }
+        }
+    }
+
+    # Hold every path that draws on a layer outside the ECO's, so that those layers stay whole
+    # and a branch that served only a lost pin keeps its upper part as a stub. The paths that
+    # touch one are held too, because a via's enclosure left alone breaks the minimum area.
+    global eco_layers
+    set high {}
+    for {set i 0} {$i < $count} {incr i} {
+        foreach box [lindex $paths $i 1] {
+            if {[lindex $box 0] ni $eco_layers} {
+                lappend high $i
+                break
+            }
+        }
+    }
+    foreach i $high {
+        lset pinned $i 1
+        foreach j [lindex $neighbours $i] {
+            lset pinned $j 1
+        }
+    }
+
+    # Drop the lone vias onto lost pins, then loose ends until none is left
+    # A via in the middle of a run of wire is dropped with its pin, and the wires on either side
+    # still overlap at their ends.
+    set kept [lrepeat $count 1]
+    for {set i 0} {$i < $count} {incr i} {
+        set ops [lindex $paths $i 0]
+        if {[llength $ops] == 3 && [lindex $ops 2 0] in {tech_via via}} {
+            foreach pin $lost_pins {
+                if {[boxes_touch [lindex $paths $i 1] $pin]} {
+                    lset kept $i 0
+                }
+            }
+        }
+    }
+    set dropped 1
+    while {$dropped} {
+        set dropped 0
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $kept $i] || [lindex $pinned $i]} {
+                continue
+            }
+            set live 0
+            foreach j [lindex $neighbours $i] {
+                incr live [lindex $kept $j]
+            }
+            if {$live <= 1} {
+                lset kept $i 0
+                set dropped 1
+            }
+        }
+    }
+
+    # Check that the kept paths join every pin and leave the lost pins alone
+    set reached {}
+    set queue {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {[lindex $kept $i]} {
+            set queue [list $i]
+            break
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue i]
+        if {$i in $reached} {
+            continue
+        }
+        lappend reached $i
+        foreach j [lindex $neighbours $i] {
+            if {[lindex $kept $j] && $j ni $reached} {
+                lappend queue $j
+            }
+        }
+    }
+    foreach pin $pins {
+        set joined 0
+        foreach i $reached {
+            if {[boxes_touch [lindex $paths $i 1] $pin]} {
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            return "cannot keep a pin joined"
+        }
+    }
+    if {[llength $reached] != [tcl::mathop::+ {*}$kept]} {
+        return "cannot keep the wire in one piece"
+    }
+    foreach pin $lost_pins {
+        foreach i $reached {
+            if {[boxes_touch [lindex $paths $i 1] $pin]} {
+                return "cannot leave a lost pin"
+            }
+        }
+    }
+    set ops {}
+    foreach i $reached {
+        lappend ops {*}[lindex $paths $i 0]
+    }
+    return [list $ops [expr {$count - [llength $reached]}]]
 }

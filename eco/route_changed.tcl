@@ -38,16 +38,18 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || $net in $changed} {
         continue
     }
-    wire_to_special $net
+    wire_to_special $net {}
     $net setSpecial
     incr held
 }
 puts "eco: $held nets held as special wiring"
 
-# Cut each extended net down to its new pins and the old pin nearest to them
-# The old wiring becomes the net's own special wiring, which the router leaves in place and
-# does not keep its distance from. The other old pins leave the net in this session only, so
-# the router joins the new pins to the old wiring at that one pin.
+# Join each extended net's new pins to a pin drawn on its old wiring
+# The old wiring becomes the net's own special wiring, which the router leaves in place, but the
+# router does not reach a pin through fixed metal, even the net's own. The old wire's segment on
+# the ECO's layers nearest to the new pins is therefore left out of the special wiring and drawn
+# as a block pin of the net instead, and the old pins leave the net in this session only. The
+# router then joins the new pins to that segment, which the patched design still holds.
 set cut_pins {}
 dict for {name entry} $routing {
     lassign $entry action new_pins
@@ -55,33 +57,31 @@ dict for {name entry} $routing {
         continue
     }
     set net [$block findNet $name]
-    wire_to_special $net
     set points [lmap pin $new_pins {pin_centre [$block findITerm $pin]}]
     set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
     set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    set anchor {}
-    set anchor_distance {}
-    set old_terms [lmap iterm [$net getITerms] {
-        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $new_pins} continue
-        set iterm
-    }]
-    foreach term [concat $old_terms [$net getBTerms]] {
-        lassign [pin_centre $term] x y
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$anchor eq "" || $distance < $anchor_distance} {
-            set anchor $term
-            set anchor_distance $distance
-        }
+    set anchor [nearest_segment [$net getWire] $cx $cy [lrange $eco_layers 2 end]]
+    if {![llength $anchor]} {
+        error "extended net $name has no wire segment on the ECO's layers"
     }
-    foreach term [concat $old_terms [$net getBTerms]] {
-        if {$term ne $anchor} {
-            set box [$term getBBox]
-            lappend cut_pins [list $name [$term getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            $term disconnect
+    wire_to_special $net $anchor
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set term_name [$term getName]
+        if {$term_name in $new_pins} {
+            continue
         }
+        set box [$term getBBox]
+        lappend cut_pins [list $name $term_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        $term disconnect
     }
-    puts [format "eco: extending %s from %s, %.2f um from its new pins" $name [$anchor getName] \
-        [ord::dbu_to_microns $anchor_distance]]
+    lassign $anchor layer x0 y0 x1 y1
+    set pin [odb::dbBTerm_create $net eco_anchor_$name]
+    $pin setIoType INOUT
+    set pin_shape [odb::dbBPin_create $pin]
+    odb::dbBox_create $pin_shape [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $pin_shape setPlacementStatus FIRM
+    puts [format "eco: extending %s from its %s wire at (%.2f %.2f)" $name $layer \
+        [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
 }
 
 # Route the changed nets on the ECO's layers
@@ -93,21 +93,70 @@ set drc_report $eco_dir/route_drc.rpt
 detailed_route -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
     -output_drc $drc_report -verbose 1
 
-# Repair V1 corners next to the rail stacks on the changed nets
-# Each round reroutes the nets with a V1 blockage over every offending cut, and the blockages of
-# earlier rounds stay so that a net cannot return to a place blocked before.
+# Count the router's violations in a report
+# A violation between an extended net's old wiring and one of its own old pins, at that pin,
+# comes only from the pins cut off in this session and is left out. Returns the changed nets
+# of the others and their count.
+proc real_violations {path} {
+    global cut_pins routing
+    set report [open $path]
+    set violations [regexp -all -inline {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = [^\n]*} [read $report]]
+    close $report
+    set nets {}
+    set count 0
+    foreach violation $violations {
+        regexp {srcs: ([^\n]*)} $violation -> sources
+        set sources [regexp -all -inline {\S+} $sources]
+        regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $violation -> x0 y0 x1 y1
+        lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+        set own 0
+        foreach pin $cut_pins {
+            lassign $pin net term px0 py0 px1 py1
+            set others 0
+            foreach source $sources {
+                if {$source ni [list net:$net iterm:$term]} {
+                    incr others
+                }
+            }
+            if {!$others && $x0 <= $px1 && $px0 <= $x1 && $y0 <= $py1 && $py0 <= $y1} {
+                set own 1
+                break
+            }
+        }
+        if {$own} {
+            continue
+        }
+        incr count
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name] && [dict exists $routing $name] && $name ni $nets} {
+                lappend nets $name
+            }
+        }
+    }
+    return [list $count $nets [llength $violations]]
+}
+
+# Repair the changed nets' violations and V1 corners in rounds
+# A V1 cut of a changed net within 30 nm of a rail stack's open cut edge gets a V1 blockage, and
+# its net is routed again, as is every changed net in a violation that the router left. The
+# blockages of earlier rounds stay, so that a net cannot return to a place blocked before.
 set bins [grid_cut_edges $block]
 set corner_space [ord::microns_to_dbu $v1_corner_spacing]
 set margin [ord::microns_to_dbu 0.03]
 set v1_layer [[ord::get_db_tech] findLayer V1]
 set blockages {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
+    lassign [real_violations $drc_report] violations violating
     set conflicts [corner_conflicts $changed $bins $corner_space]
-    puts "eco: V1 round $round, [llength $conflicts] cuts of changed nets within $v1_corner_spacing um of a rail stack's open cut edge"
-    if {![llength $conflicts]} {
+    puts "eco: round $round, $violations violations of changed nets and [llength $conflicts] V1 cuts\
+ within $v1_corner_spacing um of a rail stack's open cut edge"
+    if {!$violations && ![llength $conflicts]} {
         break
     }
     set nets [dict create]
+    foreach name $violating {
+        dict set nets $name [$block findNet $name]
+    }
     foreach conflict $conflicts {
         lassign $conflict net cut
         lassign $cut x0 y0 x1 y1
@@ -121,7 +170,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         puts "eco: rerouting $name"
     }
     global_route -end_incremental
-    set drc_report $eco_dir/route_drc_v1_$round.rpt
+    set drc_report $eco_dir/route_drc_$round.rpt
     detailed_route -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
         -output_drc $drc_report -verbose 0
 }
@@ -132,34 +181,9 @@ set conflicts [corner_conflicts $changed $bins $corner_space]
 if {[llength $conflicts]} {
     error "[llength $conflicts] V1 cuts of changed nets still meet a rail stack's cut corner"
 }
-
-# Count the router's violations after its last run
-# A violation between an extended net's old wiring and one of its own old pins, at that pin,
-# comes only from the pins cut off in this session and is counted apart.
-set report [open $drc_report]
-set violations [regexp -all -inline {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = [^\n]*} [read $report]]
-close $report
-set apart 0
-foreach violation $violations {
-    regexp {srcs: ([^\n]*)} $violation -> sources
-    regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $violation -> x0 y0 x1 y1
-    lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
-    foreach pin $cut_pins {
-        lassign $pin net term px0 py0 px1 py1
-        set others 0
-        foreach source [regexp -all -inline {\S+} $sources] {
-            if {$source ni [list net:$net iterm:$term]} {
-                incr others
-            }
-        }
-        if {!$others && $x0 <= $px1 && $px0 <= $x1 && $y0 <= $py1 && $py0 <= $y1} {
-            incr apart
-            break
-        }
-    }
-}
-puts "eco: [llength $violations] DRC violations in [file tail $drc_report],\
- $apart of them between an extended net's old wiring and its own cut-off pins"
+lassign [real_violations $drc_report] violations violating all
+puts "eco: $all DRC violations in [file tail $drc_report], [expr {$all - $violations}] of them between an\
+ extended net's old wiring and its own cut-off pins"
 
 # Check that every changed net is routed and stays on the ECO's layers
 set outside {}
