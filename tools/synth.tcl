@@ -3,7 +3,14 @@
 lassign $argv out_dir platform_dir num_banks sdc_file
 set rtl_files [lrange $argv 4 end]
 file mkdir $out_dir
-set_thread_count 8
+
+# Pin eight threads unless told otherwise
+# The netlist is the same at any thread count, so a smaller share of the machine changes only the run time.
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+    set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # Read the slow corner, LVT first, then SLVT, then the macros
 set lib_dir $platform_dir/lib/NLDM
@@ -19,6 +26,15 @@ puts "synth: libraries read"
 # Bar cells without a scan twin, scan cells, latches and clock gates
 # Scan flops and the ICGs are placed by the flow and the RTL, not by synthesis.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*}
+
+# Map onto the listed cells alone when SYNTH_ONLY_CELLS names them
+# A metal-only ECO maps its logic onto spare cells, so every other master is barred. Cells that
+# the RTL instantiates (clock gates, SRAMs) are kept whatever this list holds.
+if {[info exists ::env(SYNTH_ONLY_CELLS)] && [llength $::env(SYNTH_ONLY_CELLS)]} {
+    set_dont_use {*}
+    unset_dont_use $::env(SYNTH_ONLY_CELLS)
+    puts "synth: mapping onto [llength $::env(SYNTH_ONLY_CELLS)] listed cells alone"
+}
 
 # Keep registers as written
 # The layout and the sign-off checks pair registers by name, and synthesis would otherwise join
