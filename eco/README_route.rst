@@ -100,7 +100,8 @@ later rounds. A cut left after the last round fails the step, and violations lef
 
 Only the changed nets' wiring leaves the scratch session. The splice step rebuilds each wire in
 the patched database, after the old wire of an extended net, reads it back and stops if it
-differs from the routed one.
+differs from the routed one. It then stops if any routed, extended or cut-back net leaves one
+of its pins apart from the others, judged by its wire's boxes and the pins' shapes.
 
 Checks
 ------
@@ -118,4 +119,4 @@ change with every new pin access, because a VIA12 lands on the pin.
 
 ``eco-check-bad`` moves one cell and one held M6 wire and checks that the comparison reports
 all three failures and that the rule check finds violations. It also feeds the patch step a
-patch with an unknown net.
+patch with an unknown net, and the splice step a routed wire with half of its paths left out.

@@ -506,3 +506,35 @@ proc trim_wire {net lost_terms new_terms} {
     }
     return [list $ops [expr {$count - [llength $reached]}]]
 }
+
+# Return the pins of a net that its wire does not join to its first pin
+# Paths join where their boxes touch on a layer, and a pin joins the paths that touch its shapes.
+proc open_pins {net} {
+    set tech [[[$net getBlock] getDataBase] getTech]
+    set terms [concat [$net getITerms] [$net getBTerms]]
+    set nodes [lmap path [wire_paths [wire_ops [$net getWire]] $tech] {lindex $path 1}]
+    set names {}
+    foreach term $terms {
+        lappend nodes [term_boxes $term]
+        lappend names [$term getName]
+    }
+    set first [expr {[llength $nodes] - [llength $terms]}]
+    set reached [list $first]
+    set queue [list $first]
+    while {[llength $queue]} {
+        set queue [lassign $queue i]
+        for {set j 0} {$j < [llength $nodes]} {incr j} {
+            if {$j ni $reached && [boxes_touch [lindex $nodes $i] [lindex $nodes $j]]} {
+                lappend reached $j
+                lappend queue $j
+            }
+        }
+    }
+    set open {}
+    for {set k 0} {$k < [llength $terms]} {incr k} {
+        if {[expr {$first + $k}] ni $reached} {
+            lappend open [lindex $names $k]
+        }
+    }
+    return $open
+}

@@ -40,6 +40,26 @@ dict for {name ops} $wires {
 }
 puts "eco: [dict size $wires] wires copied from the scratch route"
 
+# Check that every routed, extended or trimmed net joins all of its pins
+set open_count 0
+set file [open $eco_dir/changed_nets.txt]
+while {[gets $file line] >= 0} {
+    lassign [regexp -all -inline {\S+} $line] name kind action
+    if {$action ni {route extend trim}} {
+        continue
+    }
+    set open [open_pins [$block findNet $name]]
+    if {[llength $open]} {
+        puts "eco: $name leaves [join $open {, }] unjoined"
+        incr open_count
+    }
+}
+close $file
+if {$open_count} {
+    error "$open_count changed nets leave pins unjoined"
+}
+puts "eco: every changed net joins all of its pins"
+
 # Check that no cell moved and the antennas hold
 set differences [compare_placement $placed_before [placement_snapshot $block]]
 if {[llength $differences]} {

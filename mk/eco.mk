@@ -119,4 +119,12 @@ eco-check-bad: $(ECO_BUILD)/tbm_eco_final.odb
 	@grep "^eco: moved has" $(ECO_BAD)/drc.log
 	@if grep -q "^eco: moved has 0 DRC" $(ECO_BAD)/drc.log; then \
 	  echo "eco-check-bad: FAIL the rule check found nothing on the moved layout"; exit 1; fi
+	@echo "eco-check-bad: a routed wire with half of its paths left out"
+	@mkdir -p $(ECO_BAD)/splice
+	@cp $(ECO_BUILD)/changed_nets.txt $(ECO_BUILD)/tbm_patched.odb $(ECO_BAD)/splice/
+	@tclsh tests/cases/eco/cut_wire.tcl $(ECO_BUILD)/changed_wires.tcl $(ECO_BAD)/splice/changed_wires.tcl
+	@if $(ECO_ENV) ECO_DIR=$(ECO_BAD)/splice $(ECO_RUN) eco/splice_wires.tcl > $(ECO_BAD)/splice.log 2>&1; then \
+	  echo "eco-check-bad: FAIL the open net was not caught"; exit 1; fi
+	@grep "unjoined" $(ECO_BAD)/splice.log | head -3
+	@grep -q "changed nets leave pins unjoined" $(ECO_BAD)/splice.log
 	@echo "eco-check-bad: PASS"
