@@ -117,6 +117,12 @@ It lists every layer whose shapes changed, split into signal, special and fill s
 extent of each changed net's new wiring, which names the DRC windows to look at. M1 and V1
 change with every new pin access, because a VIA12 lands on the pin.
 
+``eco-signoff-quick`` runs the sign-off command's ``frozen``, ``slack`` and ``electrical``
+checks on the ECO layout, with the base's ``tbm_final.def`` as the start of the frozen table.
+The frozen check builds a netlist from each DEF and stops when an instance and a net share a
+name, as a spare tie cell and its output net do when both are called
+``spare_<region>_tie_<n>``. The base must then name the tie nets apart from their cells.
+
 ``eco-check-bad`` moves one cell and one held M6 wire and checks that the comparison reports
 all three failures and that the rule check finds violations. It also feeds the patch step a
 patch with an unknown net, and the splice step a routed wire with half of its paths left out.

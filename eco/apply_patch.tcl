@@ -82,6 +82,16 @@ proc move_pin {iterm net} {
     $inst setDoNotTouch $held_inst
 }
 
+# Check that a net is held low by a tie cell
+proc is_tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Check that a spare is free for the pins that a gate uses
 # Its inputs must still sit on a tie net and its outputs must drive nothing.
 proc spare_is_free {inst pins} {
@@ -95,7 +105,7 @@ proc spare_is_free {inst pins} {
             if {$net ne "NULL"} {
                 return 0
             }
-        } elseif {$net ne "NULL" && ![string match spare_*_tie_* [$net getName]]} {
+        } elseif {$net ne "NULL" && ![is_tie_net $net]} {
             return 0
         }
     }

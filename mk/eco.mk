@@ -86,11 +86,15 @@ eco-clock-tree: $(ECO_BUILD)/tbm_eco_final.odb
 
 eco-layout: eco-gds eco-compare eco-timing eco-drc eco-clock-tree
 
-# Quick sign-off checks on the ECO layout, with the base's configuration pointed at it
+# Quick sign-off checks on the ECO layout, with the base's configuration pointed at it and a
+# frozen table against the base
 eco-signoff-quick: $(ECO_BUILD)/tbm_eco_final.gds
 	sed -e 's|^def = .*|def = "$(ECO_BUILD)/tbm_eco_final.def"|' -e 's|^gds = .*|gds = "$(ECO_BUILD)/tbm_eco_final.gds"|' \
 		signoff/tbm.toml > $(ECO_BUILD)/tbm_eco_quick.toml
-	$(SIGNOFF) run $(ECO_BUILD)/tbm_eco_quick.toml --only slack,electrical -j 4 --out $(ECO_SIGNOFF_OUT)
+	layers=$$(printf '"%s", ' $(ECO_FROZEN_LAYERS) | sed 's/, $$//'); \
+	printf '\n[frozen]\nstart = "%s"\nkeep = ["base_layers", "placement", "pins", "pin_order", "outline"]\nlayers = [%s]\nreason = "%s"\n' \
+		"$(ECO_BASE)/tbm_final.def" "$$layers" "metal-only ECO on spare cells, routed on M2 to M5" >> $(ECO_BUILD)/tbm_eco_quick.toml
+	$(SIGNOFF) run $(ECO_BUILD)/tbm_eco_quick.toml --only frozen,slack,electrical -j 4 --out $(ECO_SIGNOFF_OUT)
 
 # Each faulty input must stop the step that reads it
 ECO_BAD := $(ECO_BUILD)/bad
