@@ -11,18 +11,20 @@ Running it
 
 The patch file comes from the logic part of the ECO. With the base built, run::
 
-    make eco-layout ECO_PATCH=path/to/patch.json
+    make eco-layout
     make eco-check-bad
     make eco-signoff-quick ECO_SIGNOFF_OUT=/path/outside/the/build
 
-``ECO_BASE`` names the folder of the base's ``tbm_final.odb`` and ``tbm_final.def``
-(the flow's results by default). Every step writes into ``build/eco``. The router runs on four
-threads through ``PNR_RUN``, and each step prints its progress with the prefix ``eco:``.
+``ECO_BASE`` names the folder of the base's ``tbm_final.odb`` and ``tbm_final.def`` (the
+flow's results by default), and ``ECO_PATCH`` the patch (``build/eco/patch.json`` by default,
+where the logic steps write it). Every step writes into ``build/eco/layout``. The router runs
+on ``ECO_THREADS`` threads (four by default) through ``PNR_RUN``, and each step prints its
+progress with the prefix ``eco:``.
 
 ============================  ===========================================================
 Target                        Step
 ============================  ===========================================================
-``eco-patch``                 ``apply_patch.tcl`` maps the gates and pin moves, checks the
+``eco-spares``                ``apply_patch.tcl`` maps the gates and pin moves, checks the
                               placement and writes ``tbm_patched.odb`` and
                               ``changed_nets.txt``
 ``eco-route``                 ``route_changed.tcl`` routes the changed nets in a scratch
@@ -37,8 +39,8 @@ Target                        Step
 ``eco-drc``                   ``check_drc.tcl`` checks the design rules of the base and the
                               ECO layout, and fails when the ECO has more violations
 ``eco-clock-tree``            the flow's clock-tree check on the base and on the ECO layout
-``eco-check-bad``             runs the patch step and the comparison on faulty inputs,
-                              which must fail
+``eco-check-bad``             runs the patch, comparison, rule check and splice on faulty
+                              inputs, which must fail
 ============================  ===========================================================
 
 Patch mapping

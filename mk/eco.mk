@@ -1,86 +1,89 @@
 # Metal-only ECO on the base's final database
 
-ECO_BUILD := $(BUILD)/eco
-ECO_BASE ?= $(RESULTS)
+# The logic steps share the ECO's folder and patch, and the layout keeps to a folder of its own
+ECO_BUILD ?= $(BUILD)/eco
+ECO_BASE ?= $(BUILD)/flow/results
 ECO_PATCH ?= $(ECO_BUILD)/patch.json
+ECO_THREADS ?= 4
+ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_SCRIPTS := eco/eco_lib.tcl flow/setup.tcl flow/lib.tcl
-ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD) ECO_DIR=$(ECO_BUILD)
-ECO_RUN = $(call PNR_RUN,4)
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_LAYOUT) REPORTS_DIR=$(ECO_LAYOUT) ECO_DIR=$(ECO_LAYOUT)
+ECO_RUN = $(call PNR_RUN,$(ECO_THREADS))
 # Layers that the ECO must leave as they are, fixed before the run. The changed nets are
 # routed on M2 to M5, so V5 and everything above it stay.
 ECO_FROZEN_LAYERS ?= V5 M6 V6 M7
-ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff_quick
+ECO_SIGNOFF_OUT ?= $(ECO_LAYOUT)/signoff_quick
 ECO_TECH_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)
 
-.PHONY: eco-patch eco-route eco-splice eco-gds eco-compare eco-timing eco-drc eco-clock-tree eco-layout eco-signoff-quick eco-check-bad
+.PHONY: eco-spares eco-route eco-splice eco-gds eco-compare eco-timing eco-drc eco-clock-tree eco-layout eco-signoff-quick eco-check-bad
 
-eco-patch: $(ECO_BUILD)/tbm_patched.odb
-eco-route: $(ECO_BUILD)/changed_wires.tcl
-eco-splice: $(ECO_BUILD)/tbm_eco_final.odb
-eco-gds: $(ECO_BUILD)/tbm_eco_final.gds
+eco-spares: $(ECO_LAYOUT)/tbm_patched.odb
+eco-route: $(ECO_LAYOUT)/changed_wires.tcl
+eco-splice: $(ECO_LAYOUT)/tbm_eco_final.odb
+eco-gds: $(ECO_LAYOUT)/tbm_eco_final.gds
 
 # Map the patch onto spares and cut the changed nets free
-$(ECO_BUILD)/tbm_patched.odb: $(ECO_BASE)/tbm_final.odb $(ECO_PATCH) eco/apply_patch.tcl $(ECO_SCRIPTS)
-	@mkdir -p $(ECO_BUILD)
+$(ECO_LAYOUT)/tbm_patched.odb: $(ECO_BASE)/tbm_final.odb $(ECO_PATCH) eco/apply_patch.tcl $(ECO_SCRIPTS)
+	@mkdir -p $(ECO_LAYOUT)
 	set -o pipefail; $(ECO_ENV) ECO_BASE_DB=$(ECO_BASE)/tbm_final.odb ECO_PATCH=$(ECO_PATCH) \
-		$(ECO_RUN) eco/apply_patch.tcl 2>&1 | tee $(ECO_BUILD)/apply.log
+		$(ECO_RUN) eco/apply_patch.tcl 2>&1 | tee $(ECO_LAYOUT)/apply.log
 
 # Route the changed nets in a scratch design that holds every other net
-$(ECO_BUILD)/changed_wires.tcl: $(ECO_BUILD)/tbm_patched.odb eco/route_changed.tcl eco/v1_corner.tcl
-	set -o pipefail; $(ECO_ENV) $(ECO_RUN) eco/route_changed.tcl 2>&1 | tee $(ECO_BUILD)/route.log
+$(ECO_LAYOUT)/changed_wires.tcl: $(ECO_LAYOUT)/tbm_patched.odb eco/route_changed.tcl eco/v1_corner.tcl
+	set -o pipefail; $(ECO_ENV) $(ECO_RUN) eco/route_changed.tcl 2>&1 | tee $(ECO_LAYOUT)/route.log
 
 # Copy the new wiring into the patched design
-$(ECO_BUILD)/tbm_eco_final.odb: $(ECO_BUILD)/changed_wires.tcl eco/splice_wires.tcl
-	set -o pipefail; $(ECO_ENV) $(ECO_RUN) eco/splice_wires.tcl 2>&1 | tee $(ECO_BUILD)/splice.log
+$(ECO_LAYOUT)/tbm_eco_final.odb: $(ECO_LAYOUT)/changed_wires.tcl eco/splice_wires.tcl
+	set -o pipefail; $(ECO_ENV) $(ECO_RUN) eco/splice_wires.tcl 2>&1 | tee $(ECO_LAYOUT)/splice.log
 
-$(ECO_BUILD)/tbm_eco_final.gds: $(ECO_BUILD)/tbm_eco_final.odb flow/merge_gds.py
-	set -o pipefail; python3 flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(ECO_BUILD)/tbm_eco_final.def \
-		--out $@ 2>&1 | grep -v "^Warning" | tee $(ECO_BUILD)/gds.log
+$(ECO_LAYOUT)/tbm_eco_final.gds: $(ECO_LAYOUT)/tbm_eco_final.odb flow/merge_gds.py
+	set -o pipefail; python3 flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(ECO_LAYOUT)/tbm_eco_final.def \
+		--out $@ 2>&1 | grep -v "^Warning" | tee $(ECO_LAYOUT)/gds.log
 
 # Compare every cell, pin and net with the base
-eco-compare: $(ECO_BUILD)/tbm_eco_final.odb
-	python3 eco/compare_layout.py --base $(ECO_BASE)/tbm_final.def --eco $(ECO_BUILD)/tbm_eco_final.def \
-		--changed $(ECO_BUILD)/changed_nets.txt --lef $(ECO_TECH_LEF) --frozen $(ECO_FROZEN_LAYERS) \
-		--out $(ECO_BUILD)/compare.rpt
+eco-compare: $(ECO_LAYOUT)/tbm_eco_final.odb
+	python3 eco/compare_layout.py --base $(ECO_BASE)/tbm_final.def --eco $(ECO_LAYOUT)/tbm_eco_final.def \
+		--changed $(ECO_LAYOUT)/changed_nets.txt --lef $(ECO_TECH_LEF) --frozen $(ECO_FROZEN_LAYERS) \
+		--out $(ECO_LAYOUT)/compare.rpt
 
 # Time the changed nets on extracted wires, in the base and in the ECO
-eco-timing: $(ECO_BUILD)/tbm_eco_final.odb
+eco-timing: $(ECO_LAYOUT)/tbm_eco_final.odb
 	@for tag in base eco; do \
-	  database=$(ECO_BUILD)/tbm_eco_final.odb; \
+	  database=$(ECO_LAYOUT)/tbm_eco_final.odb; \
 	  if [ $$tag = base ]; then database=$(ECO_BASE)/tbm_final.odb; fi; \
 	  echo "eco-timing: $$tag from $$database"; \
 	  $(ECO_ENV) ECO_TIMING_DB=$$database ECO_TIMING_TAG=$$tag $(ECO_RUN) eco/timing.tcl \
-	    > $(ECO_BUILD)/timing_$$tag.log 2>&1 || { tail -5 $(ECO_BUILD)/timing_$$tag.log; exit 1; }; \
-	  grep "^eco:" $(ECO_BUILD)/timing_$$tag.log; \
+	    > $(ECO_LAYOUT)/timing_$$tag.log 2>&1 || { tail -5 $(ECO_LAYOUT)/timing_$$tag.log; exit 1; }; \
+	  grep "^eco:" $(ECO_LAYOUT)/timing_$$tag.log; \
 	done
 
 # Check the design rules of the base and the ECO with the tool set's own check
-eco-drc: $(ECO_BUILD)/tbm_eco_final.odb
+eco-drc: $(ECO_LAYOUT)/tbm_eco_final.odb
 	@for tag in base eco; do \
-	  layout=$(ECO_BUILD)/tbm_eco_final.odb; \
+	  layout=$(ECO_LAYOUT)/tbm_eco_final.odb; \
 	  if [ $$tag = base ]; then layout=$(ECO_BASE)/tbm_final.odb; fi; \
 	  FLOW_HOOKS=tools/pnr_hooks.tcl $(ECO_ENV) ECO_DRC_LAYOUT=$$layout ECO_DRC_TAG=$$tag $(ECO_RUN) eco/check_drc.tcl \
-	    > $(ECO_BUILD)/drc_$$tag.log 2>&1 || { tail -5 $(ECO_BUILD)/drc_$$tag.log; exit 1; }; \
-	  grep "^eco:" $(ECO_BUILD)/drc_$$tag.log; \
+	    > $(ECO_LAYOUT)/drc_$$tag.log 2>&1 || { tail -5 $(ECO_LAYOUT)/drc_$$tag.log; exit 1; }; \
+	  grep "^eco:" $(ECO_LAYOUT)/drc_$$tag.log; \
 	done
-	@base=$$(sed -n 's/^eco: base has \([0-9]*\) DRC.*/\1/p' $(ECO_BUILD)/drc_base.log); \
-	eco=$$(sed -n 's/^eco: eco has \([0-9]*\) DRC.*/\1/p' $(ECO_BUILD)/drc_eco.log); \
+	@base=$$(sed -n 's/^eco: base has \([0-9]*\) DRC.*/\1/p' $(ECO_LAYOUT)/drc_base.log); \
+	eco=$$(sed -n 's/^eco: eco has \([0-9]*\) DRC.*/\1/p' $(ECO_LAYOUT)/drc_eco.log); \
 	if [ -z "$$base" ] || [ -z "$$eco" ] || [ $$eco -gt $$base ]; then \
 	  echo "eco-drc: FAIL the ECO has $$eco violations against $$base in the base"; exit 1; fi; \
 	echo "eco-drc: PASS"
 
 # Measure the clock tree of the base and the ECO with the flow's own check
 # The check reads a stage by name from a results folder, so each layout is linked in as final.
-eco-clock-tree: $(ECO_BUILD)/tbm_eco_final.odb
+eco-clock-tree: $(ECO_LAYOUT)/tbm_eco_final.odb
 	@for tag in base eco; do \
-	  layout=$(abspath $(ECO_BUILD))/tbm_eco_final.odb; \
+	  layout=$(abspath $(ECO_LAYOUT))/tbm_eco_final.odb; \
 	  if [ $$tag = base ]; then layout=$(abspath $(ECO_BASE))/tbm_final.odb; fi; \
-	  mkdir -p $(ECO_BUILD)/clock_$$tag; \
-	  ln -sf $$layout $(ECO_BUILD)/clock_$$tag/tbm_final.odb; \
+	  mkdir -p $(ECO_LAYOUT)/clock_$$tag; \
+	  ln -sf $$layout $(ECO_LAYOUT)/clock_$$tag/tbm_final.odb; \
 	  echo "eco-clock-tree: $$tag from $$layout"; \
-	  CHECK_STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_BUILD)/clock_$$tag REPORTS_DIR=$(ECO_BUILD)/clock_$$tag \
-	    $(ECO_RUN) checks/clock/check_clock_tree.tcl > $(ECO_BUILD)/clock_$$tag.log 2>&1; \
-	  status=$$?; grep "^check_clock_tree" $(ECO_BUILD)/clock_$$tag.log; \
+	  CHECK_STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_LAYOUT)/clock_$$tag REPORTS_DIR=$(ECO_LAYOUT)/clock_$$tag \
+	    $(ECO_RUN) checks/clock/check_clock_tree.tcl > $(ECO_LAYOUT)/clock_$$tag.log 2>&1; \
+	  status=$$?; grep "^check_clock_tree" $(ECO_LAYOUT)/clock_$$tag.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
 
@@ -88,18 +91,18 @@ eco-layout: eco-gds eco-compare eco-timing eco-drc eco-clock-tree
 
 # Quick sign-off checks on the ECO layout, with the base's configuration pointed at it and a
 # frozen table against the base
-eco-signoff-quick: $(ECO_BUILD)/tbm_eco_final.gds
-	sed -e 's|^def = .*|def = "$(ECO_BUILD)/tbm_eco_final.def"|' -e 's|^gds = .*|gds = "$(ECO_BUILD)/tbm_eco_final.gds"|' \
-		signoff/tbm.toml > $(ECO_BUILD)/tbm_eco_quick.toml
+eco-signoff-quick: $(ECO_LAYOUT)/tbm_eco_final.gds
+	sed -e 's|^def = .*|def = "$(ECO_LAYOUT)/tbm_eco_final.def"|' -e 's|^gds = .*|gds = "$(ECO_LAYOUT)/tbm_eco_final.gds"|' \
+		signoff/tbm.toml > $(ECO_LAYOUT)/tbm_eco_quick.toml
 	layers=$$(printf '"%s", ' $(ECO_FROZEN_LAYERS) | sed 's/, $$//'); \
 	printf '\n[frozen]\nstart = "%s"\nkeep = ["base_layers", "placement", "pins", "pin_order", "outline"]\nlayers = [%s]\nreason = "%s"\n' \
-		"$(ECO_BASE)/tbm_final.def" "$$layers" "metal-only ECO on spare cells, routed on M2 to M5" >> $(ECO_BUILD)/tbm_eco_quick.toml
-	$(SIGNOFF) run $(ECO_BUILD)/tbm_eco_quick.toml --only frozen,slack,electrical -j 4 --out $(ECO_SIGNOFF_OUT)
+		"$(ECO_BASE)/tbm_final.def" "$$layers" "metal-only ECO on spare cells, routed on M2 to M5" >> $(ECO_LAYOUT)/tbm_eco_quick.toml
+	$(SIGNOFF) run $(ECO_LAYOUT)/tbm_eco_quick.toml --only frozen,slack,electrical -j 4 --out $(ECO_SIGNOFF_OUT)
 
 # Each faulty input must stop the step that reads it
-ECO_BAD := $(ECO_BUILD)/bad
+ECO_BAD = $(ECO_LAYOUT)/bad
 
-eco-check-bad: $(ECO_BUILD)/tbm_eco_final.odb
+eco-check-bad: $(ECO_LAYOUT)/tbm_eco_final.odb
 	@mkdir -p $(ECO_BAD)
 	@echo "eco-check-bad: a patch that names a net missing from the base"
 	@if $(ECO_ENV) ECO_DIR=$(ECO_BAD) ECO_BASE_DB=$(ECO_BASE)/tbm_final.odb ECO_PATCH=tests/cases/eco/missing_net.json \
@@ -107,10 +110,10 @@ eco-check-bad: $(ECO_BUILD)/tbm_eco_final.odb
 	  echo "eco-check-bad: FAIL the missing net was not caught"; exit 1; fi
 	@grep -q "is not in the base and is not named as a new net" $(ECO_BAD)/apply.log
 	@echo "eco-check-bad: a layout with one held net and one cell moved"
-	@python3 tests/cases/eco/move_shapes.py --changed $(ECO_BUILD)/changed_nets.txt \
-		$(ECO_BUILD)/tbm_eco_final.def $(ECO_BAD)/moved.def
+	@python3 tests/cases/eco/move_shapes.py --changed $(ECO_LAYOUT)/changed_nets.txt \
+		$(ECO_LAYOUT)/tbm_eco_final.def $(ECO_BAD)/moved.def
 	@if python3 eco/compare_layout.py --base $(ECO_BASE)/tbm_final.def --eco $(ECO_BAD)/moved.def \
-	    --changed $(ECO_BUILD)/changed_nets.txt --lef $(ECO_TECH_LEF) --frozen $(ECO_FROZEN_LAYERS) \
+	    --changed $(ECO_LAYOUT)/changed_nets.txt --lef $(ECO_TECH_LEF) --frozen $(ECO_FROZEN_LAYERS) \
 	    --out $(ECO_BAD)/compare.rpt > $(ECO_BAD)/compare.log 2>&1; then \
 	  echo "eco-check-bad: FAIL the moved net was not caught"; exit 1; fi
 	@grep "compare_layout: FAIL" $(ECO_BAD)/compare.log
@@ -125,8 +128,8 @@ eco-check-bad: $(ECO_BUILD)/tbm_eco_final.odb
 	  echo "eco-check-bad: FAIL the rule check found nothing on the moved layout"; exit 1; fi
 	@echo "eco-check-bad: a routed wire with half of its paths left out"
 	@mkdir -p $(ECO_BAD)/splice
-	@cp $(ECO_BUILD)/changed_nets.txt $(ECO_BUILD)/tbm_patched.odb $(ECO_BAD)/splice/
-	@tclsh tests/cases/eco/cut_wire.tcl $(ECO_BUILD)/changed_wires.tcl $(ECO_BAD)/splice/changed_wires.tcl
+	@cp $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/tbm_patched.odb $(ECO_BAD)/splice/
+	@tclsh tests/cases/eco/cut_wire.tcl $(ECO_LAYOUT)/changed_wires.tcl $(ECO_BAD)/splice/changed_wires.tcl
 	@if $(ECO_ENV) ECO_DIR=$(ECO_BAD)/splice $(ECO_RUN) eco/splice_wires.tcl > $(ECO_BAD)/splice.log 2>&1; then \
 	  echo "eco-check-bad: FAIL the open net was not caught"; exit 1; fi
 	@grep "unjoined" $(ECO_BAD)/splice.log | head -3
