@@ -128,3 +128,16 @@ name, as a spare tie cell and its output net do when both are called
 ``eco-check-bad`` moves one cell and one held M6 wire and checks that the comparison reports
 all three failures and that the rule check finds violations. It also feeds the patch step a
 patch with an unknown net, and the splice step a routed wire with half of its paths left out.
+
+Limits
+------
+
+* An extended net's new pins are joined to one segment of its old wire, the one nearest to
+  their centroid. New pins far apart from each other are therefore joined by a new tree of
+  their own rather than each to the old wire nearest to it.
+* The router sees every held net as fixed. A long changed net in a full bank channel can then
+  be left with shorts or end-of-line faults that the repair rounds do not clear, and
+  ``eco-drc`` fails. Spares near the logic keep the nets short, so a patch that asks for more
+  of one type than the nearby clusters hold is the usual cause.
+* A gate that a patch leaves without loads stays in place with its output net bare, because
+  no cell is removed.
