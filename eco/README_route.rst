@@ -21,6 +21,12 @@ where the logic steps write it). Every step writes into ``build/eco/layout``. Th
 on ``ECO_THREADS`` threads (four by default) through ``PNR_RUN``, and each step prints its
 progress with the prefix ``eco:``.
 
+Two small patches of the project's own in ``tests/cases/eco`` exercise the steps on the base
+without the logic part. ``and2_patch.json`` joins two register inputs' nets in an AND gate that
+drives one of the registers, which changes the function and serves the layout steps only.
+``buffer_patch.json`` puts a buffer before one scan input, on a net with wiring on M6, so that
+the net is cut back and extended.
+
 ============================  ===========================================================
 Target                        Step
 ============================  ===========================================================
