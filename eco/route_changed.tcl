@@ -243,6 +243,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     lassign [real_violations $drc_report] violations violating all
     puts "eco: pass $pass of $passes, $all DRC violations in [file tail $drc_report], [expr {$all - $violations}]\
  of them between an extended net's old wiring and its own cut-off pins"
+
     # Fix the new wire of each net that has another group to come
     # A net's last new wire stays open to the later passes, which may route it again, and is
     # taken with the other changed nets at the end.
