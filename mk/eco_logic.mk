@@ -1,0 +1,100 @@
+# Logic of the metal-only ECO: synthesis onto spare types, the patch and its proof
+
+# Names from the flow's make file are read in recipes only, because that file is read after this one
+ECO_BUILD ?= $(BUILD)/eco
+ECO_BASE ?= $(BUILD)/flow/results
+ECO_PATCH ?= $(ECO_BUILD)/patch.json
+ECO_THREADS ?= 4
+
+# Take the changed RTL from a copy with eco/rtl.patch applied, or from rtl/ when there is no patch
+ECO_RTL_PATCH ?= $(wildcard eco/rtl.patch)
+ECO_RTL_DIR ?= $(if $(ECO_RTL_PATCH),$(ECO_BUILD)/rtl,rtl)
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
+ECO_RTL_READY = $(if $(ECO_RTL_PATCH),$(ECO_BUILD)/rtl/applied,)
+
+# Masters of the spare types, with the flops and ties that the RTL needs
+ECO_CELLS = INVx1 INVx3 BUFx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 AO22x1 XOR2x1 XNOR2x1 \
+	DFFHQNx1 DFFASRHQNx1 TIELOx1 TIEHIx1
+ECO_LIBERTY = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+.PHONY: eco-rtl eco-synth eco-find-patch eco-netlist eco-equiv eco-find-patch-bad eco-equiv-bad
+
+eco-rtl: $(ECO_RTL_READY)
+eco-synth: $(ECO_BUILD)/synth/tbm_synth.v
+eco-find-patch: $(ECO_PATCH)
+eco-netlist: $(ECO_BUILD)/tbm_patched.v
+
+$(ECO_BUILD)/rtl/applied: $(wildcard rtl/*.sv) $(ECO_RTL_PATCH)
+	rm -rf $(ECO_BUILD)/rtl && mkdir -p $(ECO_BUILD)/rtl
+	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
+	patch -d $(ECO_BUILD)/rtl -p2 < $(ECO_RTL_PATCH)
+	touch $@
+
+# Synthesize the changed RTL onto the spare types alone
+$(ECO_BUILD)/synth/tbm_synth.v: $(BUILD)/platform/asap7.built $(ECO_RTL_READY) $(wildcard $(ECO_RTL_DIR)/*.sv) \
+		tools/synth.tcl constraints/func.sdc
+	@mkdir -p $(ECO_BUILD)/synth
+	set -o pipefail; SYNTH_THREADS=$(ECO_THREADS) SYNTH_ONLY_CELLS="$(addsuffix _ASAP7_75t_L,$(ECO_CELLS))" \
+		$(SYNTH_CMD) $(ECO_BUILD)/synth $(PLATFORM_DIR) $(NUM_BANKS) constraints/func.sdc $(ECO_RTL_FILES) \
+		2>&1 | tee $(ECO_BUILD)/synth.log
+
+# Find the patch between the base's routed netlist and the ECO netlist
+$(ECO_PATCH): $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/synth/tbm_synth.v eco/find_patch.py eco/netlist.py
+	set -o pipefail; python3 eco/find_patch.py --base $(ECO_BASE)/tbm_final.v --base-def $(ECO_BASE)/tbm_final.def \
+		--eco $(ECO_BUILD)/synth/tbm_synth.v --liberty $(ECO_LIBERTY) --out $@ \
+		--report $(ECO_BUILD)/find_patch.json 2>&1 | tee $(ECO_BUILD)/find_patch.log
+
+# Apply the patch to the base's routed netlist
+$(ECO_BUILD)/tbm_patched.v: $(ECO_BASE)/tbm_final.v $(ECO_PATCH) eco/apply_patch.py
+	python3 eco/apply_patch.py $(ECO_BASE)/tbm_final.v $(ECO_PATCH) $@ > $(ECO_BUILD)/apply_patch.log
+	tail -1 $(ECO_BUILD)/apply_patch.log
+
+# Prove the patched netlist equal to the changed RTL in two steps
+# The ECO netlist is proven against the RTL, then the patched netlist against the ECO netlist
+# register by register, with the base's register names, because the routed netlist's copies of
+# the clock gates leave a proof straight against the RTL without an answer.
+eco-equiv eco-equiv-bad eco-equiv-wrong: EQUIV_THREADS = $(ECO_THREADS)
+eco-equiv: $(ECO_BUILD)/tbm_patched.v $(ECO_BUILD)/synth/tbm_synth.v
+	python3 eco/pair_names.py $(ECO_BUILD)/synth/tbm_synth.v $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/tbm_eco_named.v \
+		| tail -1
+	$(call EQUIV_PROVE,$(ECO_BUILD)/synth/tbm_synth.v,eco/equiv_synth,eco-equiv,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/stages)
+	$(call EQUIV_MATCH,$(ECO_BUILD)/tbm_eco_named.v,$(ECO_BUILD)/tbm_patched.v,eco/equiv,eco-equiv,$(ECO_BUILD)/synth/tbm_ref.v.boxes)
+	@echo "eco-equiv: PASS"
+
+# Show that the patch finder and the proof fail where they must
+# The finder must find no failing point between the base and itself, and must fail when it may
+# not patch. The proof must refuse a patch that leaves its first moved pin on the old net.
+eco-find-patch-bad: $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/synth/tbm_synth.v
+	@mkdir -p $(ECO_BUILD)/bad
+	python3 eco/find_patch.py --base $(ECO_BASE)/tbm_final.v --eco $(ECO_BASE)/tbm_final.v --liberty $(ECO_LIBERTY) \
+		--out $(ECO_BUILD)/bad/same.json > $(ECO_BUILD)/bad/same.log 2>&1 || { tail -3 $(ECO_BUILD)/bad/same.log; exit 1; }
+	grep "failing points before the patch: 0$$" $(ECO_BUILD)/bad/same.log
+	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); sys.exit(bool(patch["gates"] or patch["connect"]))' \
+		$(ECO_BUILD)/bad/same.json
+	@echo "eco-find-patch-bad: the base against itself gives an empty patch"
+	if python3 eco/find_patch.py --base $(ECO_BASE)/tbm_final.v --eco $(ECO_BUILD)/synth/tbm_synth.v \
+		--liberty $(ECO_LIBERTY) --max-rounds 0 --out $(ECO_BUILD)/bad/none.json > $(ECO_BUILD)/bad/none.log 2>&1; then \
+		echo "eco-find-patch-bad: FAIL, the finder passed without a patch"; exit 1; fi
+	grep -E "failing points after the patch: [1-9]" $(ECO_BUILD)/bad/none.log
+	@echo "eco-find-patch-bad: PASS"
+
+$(ECO_BUILD)/bad/patch_wrong.json: $(ECO_PATCH)
+	@mkdir -p $(ECO_BUILD)/bad
+	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); dropped = patch["connect"].pop(0); \
+		print("eco-equiv-bad: left", dropped["inst"], dropped["pin"], "on its old net"); \
+		json.dump(patch, open(sys.argv[2], "w"), indent=1)' $< $@
+
+$(ECO_BUILD)/bad/tbm_patched_wrong.v: $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/bad/patch_wrong.json eco/apply_patch.py
+	python3 eco/apply_patch.py $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/bad/patch_wrong.json $@ > $(ECO_BUILD)/bad/apply_wrong.log
+
+eco-equiv-bad: $(ECO_BUILD)/bad/tbm_patched_wrong.v
+	@test -s $(ECO_BUILD)/tbm_eco_named.v || { echo "eco-equiv-bad: run eco-equiv first"; exit 1; }
+	@if $(MAKE) --no-print-directory eco-equiv-wrong; then echo "eco-equiv-bad: FAIL, the wrong patch was proven"; exit 1; fi
+	@grep -q "(exit 1)" $(BUILD)/eco/equiv_wrong/run.log || { echo "eco-equiv-bad: FAIL, the check ended without a verdict"; exit 1; }
+	@echo "eco-equiv-bad: PASS, the proof refused the wrong patch"
+
+.PHONY: eco-equiv-wrong
+eco-equiv-wrong:
+	$(call EQUIV_MATCH,$(ECO_BUILD)/tbm_eco_named.v,$(ECO_BUILD)/bad/tbm_patched_wrong.v,eco/equiv_wrong,eco-equiv-bad,$(ECO_BUILD)/synth/tbm_ref.v.boxes)
