@@ -120,6 +120,13 @@ class PatchFinder:
         self.words = max(2, args.patterns // 64)
         self.train = self.words // 2
         self.held = {name: 0 for name in args.hold}
+        self.spares = {}
+        for instance in self.base_netlist.instances:
+            spare = re.fullmatch(r"spare_[a-z0-9]+_([a-z0-9]+)_\d+", instance.name)
+            if spare:
+                self.spares[spare.group(1)] = self.spares.get(spare.group(1), 0) + 1
+        if self.spares:
+            say(f"spares in the base: {dict(sorted(self.spares.items()))}")
         self.gates = []
         self.connects = []
         self.rounds = []
@@ -479,7 +486,8 @@ class PatchFinder:
             on_critical = net in critical
             # Count half a gate for the moved pins, so that a free patch of one point does not win
             # over a gate that fixes a whole group
-            key = ((plan["cost"] + 0.5) / len(covered), on_critical, -len(covered), -self.count(care), level)
+            key = ((plan["cost"] + 0.5) / len(covered), self.scarcity(plan), on_critical, -len(covered),
+                   -self.count(care), level)
             if self.args.verbose:
                 say(f"    candidate {name} level {level}: {len(covered)} covered, {len(local)} local and "
                     f"{len(points) - len(local)} shared points, care {self.count(care)}, {plan['kind']} "
@@ -510,6 +518,24 @@ class PatchFinder:
             if found is not None:
                 best = {"cost": len(found), "kind": "search", "gates": found, "pool": pool}
         return best
+
+    @staticmethod
+    def plan_types(plan):
+        if plan["kind"] == "existing":
+            return []
+        if plan["kind"] == "eco":
+            return [SPARE_TYPES[instance.master] for instance in plan["gates"].values()] + \
+                (["inv1"] if plan["inverted"] else [])
+        return [form[0] for form, _ in plan["gates"]]
+
+    def scarcity(self, plan):
+        """Weight of the spare types that a plan takes, higher for types with fewer spares.
+
+        Between points that need as many gates, the one whose types the base holds most of
+        wins, so that its gates find spares close by."""
+        if not self.spares:
+            return 0.0
+        return sum(1.0 / self.spares.get(kind, 1) for kind in self.plan_types(plan))
 
     @staticmethod
     def plan_values(base, eco, plan):
@@ -704,6 +730,9 @@ class PatchFinder:
             counts[gate["type"]] = counts.get(gate["type"], 0) + 1
         say(f"patch: {len(self.gates)} gates {dict(sorted(counts.items()))}, {len(self.connects)} moved pins, "
             f"{len(self.rounds)} rectification points")
+        short = {kind: count for kind, count in counts.items() if self.spares and count > self.spares.get(kind, 0)}
+        if short:
+            say(f"the base has too few spares of these types: {short}")
         for entry in self.rounds:
             say(f"  point {entry['point']}: {entry['covers']} points, gates {entry['gates']}, "
                 f"{entry['moved_pins']} pins")

@@ -5,6 +5,7 @@ ECO_BUILD ?= $(BUILD)/eco
 ECO_BASE ?= $(BUILD)/flow/results
 ECO_PATCH ?= $(ECO_BUILD)/patch.json
 ECO_THREADS ?= 4
+ECO_JOBS = $(patsubst $(BUILD)/%,%,$(ECO_BUILD))
 
 # Take the changed RTL from a copy with eco/rtl.patch applied, or from rtl/ when there is no patch
 ECO_RTL_PATCH ?= $(wildcard eco/rtl.patch)
@@ -53,27 +54,33 @@ $(ECO_BUILD)/tbm_patched.v: $(ECO_BASE)/tbm_final.v $(ECO_PATCH) eco/apply_patch
 
 # Prove the patched netlist equal to the changed RTL in two steps
 # The ECO netlist is proven against the RTL, then the patched netlist against the ECO netlist
-# register by register, with the base's register names, because the routed netlist's copies of
-# the clock gates leave a proof straight against the RTL without an answer.
+# register by register, because the routed netlist's copies of the clock gates leave a proof
+# straight against the RTL without an answer. For the second step the ECO netlist takes the
+# base's register names, and the spare flops and clock gates, which have no partner, are taken
+# out of a copy of the patched netlist.
 eco-equiv eco-equiv-bad eco-equiv-wrong: EQUIV_THREADS = $(ECO_THREADS)
 eco-equiv: $(ECO_BUILD)/tbm_patched.v $(ECO_BUILD)/synth/tbm_synth.v
 	python3 eco/pair_names.py $(ECO_BUILD)/synth/tbm_synth.v $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/tbm_eco_named.v \
 		| tail -1
-	$(call EQUIV_PROVE,$(ECO_BUILD)/synth/tbm_synth.v,eco/equiv_synth,eco-equiv,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/stages)
-	$(call EQUIV_MATCH,$(ECO_BUILD)/tbm_eco_named.v,$(ECO_BUILD)/tbm_patched.v,eco/equiv,eco-equiv,$(ECO_BUILD)/synth/tbm_ref.v.boxes)
+	python3 eco/drop_spares.py $(ECO_BUILD)/tbm_patched.v $(ECO_BUILD)/tbm_patched_proof.v
+	$(call EQUIV_PROVE,$(ECO_BUILD)/synth/tbm_synth.v,$(ECO_JOBS)/equiv_synth,eco-equiv,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/stages)
+	$(call EQUIV_MATCH,$(ECO_BUILD)/tbm_eco_named.v,$(ECO_BUILD)/tbm_patched_proof.v,$(ECO_JOBS)/equiv,eco-equiv,$(ECO_BUILD)/synth/tbm_ref.v.boxes)
 	@echo "eco-equiv: PASS"
 
 # Show that the patch finder and the proof fail where they must
-# The finder must find no failing point between the base and itself, and must fail when it may
-# not patch. The proof must refuse a patch that leaves its first moved pin on the old net.
-eco-find-patch-bad: $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/synth/tbm_synth.v
+# The finder must find no failing point between the patched netlist and the ECO netlist, and
+# must fail when it may not patch. The proof must refuse a patch that leaves its first moved pin
+# on the old net and name the point that differs, which tells a refusal from a run that could
+# not start.
+eco-find-patch-bad: $(ECO_BUILD)/tbm_patched.v $(ECO_BUILD)/synth/tbm_synth.v
 	@mkdir -p $(ECO_BUILD)/bad
-	python3 eco/find_patch.py --base $(ECO_BASE)/tbm_final.v --eco $(ECO_BASE)/tbm_final.v --liberty $(ECO_LIBERTY) \
-		--out $(ECO_BUILD)/bad/same.json > $(ECO_BUILD)/bad/same.log 2>&1 || { tail -3 $(ECO_BUILD)/bad/same.log; exit 1; }
-	grep "failing points before the patch: 0$$" $(ECO_BUILD)/bad/same.log
+	python3 eco/find_patch.py --base $(ECO_BUILD)/tbm_patched.v --eco $(ECO_BUILD)/synth/tbm_synth.v \
+		--liberty $(ECO_LIBERTY) --out $(ECO_BUILD)/bad/patched.json > $(ECO_BUILD)/bad/patched.log 2>&1 \
+		|| { tail -3 $(ECO_BUILD)/bad/patched.log; exit 1; }
+	grep "failing points before the patch: 0$$" $(ECO_BUILD)/bad/patched.log
 	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); sys.exit(bool(patch["gates"] or patch["connect"]))' \
-		$(ECO_BUILD)/bad/same.json
-	@echo "eco-find-patch-bad: the base against itself gives an empty patch"
+		$(ECO_BUILD)/bad/patched.json
+	@echo "eco-find-patch-bad: the patched netlist needs no further patch"
 	if python3 eco/find_patch.py --base $(ECO_BASE)/tbm_final.v --eco $(ECO_BUILD)/synth/tbm_synth.v \
 		--liberty $(ECO_LIBERTY) --max-rounds 0 --out $(ECO_BUILD)/bad/none.json > $(ECO_BUILD)/bad/none.log 2>&1; then \
 		echo "eco-find-patch-bad: FAIL, the finder passed without a patch"; exit 1; fi
@@ -87,14 +94,16 @@ $(ECO_BUILD)/bad/patch_wrong.json: $(ECO_PATCH)
 		json.dump(patch, open(sys.argv[2], "w"), indent=1)' $< $@
 
 $(ECO_BUILD)/bad/tbm_patched_wrong.v: $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/bad/patch_wrong.json eco/apply_patch.py
-	python3 eco/apply_patch.py $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/bad/patch_wrong.json $@ > $(ECO_BUILD)/bad/apply_wrong.log
+	python3 eco/apply_patch.py $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/bad/patch_wrong.json $@.full > $(ECO_BUILD)/bad/apply_wrong.log
+	python3 eco/drop_spares.py $@.full $@
 
 eco-equiv-bad: $(ECO_BUILD)/bad/tbm_patched_wrong.v
 	@test -s $(ECO_BUILD)/tbm_eco_named.v || { echo "eco-equiv-bad: run eco-equiv first"; exit 1; }
 	@if $(MAKE) --no-print-directory eco-equiv-wrong; then echo "eco-equiv-bad: FAIL, the wrong patch was proven"; exit 1; fi
-	@grep -q "(exit 1)" $(BUILD)/eco/equiv_wrong/run.log || { echo "eco-equiv-bad: FAIL, the check ended without a verdict"; exit 1; }
+	@grep -q "points that differ" $(BUILD)/$(ECO_JOBS)/equiv_wrong/run.log || { echo "eco-equiv-bad: FAIL, the check found no difference"; exit 1; }
+	@grep "points that differ" $(BUILD)/$(ECO_JOBS)/equiv_wrong/run.log | sed 's/.*diagnosis: /eco-equiv-bad: /' | cut -c1-160
 	@echo "eco-equiv-bad: PASS, the proof refused the wrong patch"
 
 .PHONY: eco-equiv-wrong
 eco-equiv-wrong:
-	$(call EQUIV_MATCH,$(ECO_BUILD)/tbm_eco_named.v,$(ECO_BUILD)/bad/tbm_patched_wrong.v,eco/equiv_wrong,eco-equiv-bad,$(ECO_BUILD)/synth/tbm_ref.v.boxes)
+	$(call EQUIV_MATCH,$(ECO_BUILD)/tbm_eco_named.v,$(ECO_BUILD)/bad/tbm_patched_wrong.v,$(ECO_JOBS)/equiv_wrong,eco-equiv-bad,$(ECO_BUILD)/synth/tbm_ref.v.boxes)

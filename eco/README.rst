@@ -1,0 +1,165 @@
+ECO logic
+=========
+
+A functional change to the signed-off base is made in metal only. You synthesize the changed
+RTL onto the masters of the spare types, find the logic that differs from the base's routed
+netlist, write it as a patch of typed gates and moved pins, and prove the base netlist with the
+patch applied equal to the changed RTL. The layout part of the ECO (mapping the patch onto spare
+instances, routing the changed nets and the V1 corner repair) takes the patch file from here
+and is described in ``README_route.rst``.
+
+Running the steps
+-----------------
+
+Each step is a make target, and each one makes the steps before it. ``ECO_BASE`` names the
+folder of the base's final results (``build/flow/results`` by default). The changed RTL is
+taken from a copy of ``rtl/`` with ``eco/rtl.patch`` applied when that file exists, from
+``rtl/`` otherwise, or from the folder that you give as ``ECO_RTL_DIR``. ``ECO_BUILD`` must lie
+inside the build folder.
+
+=======================  ==========================================  =========================
+Target                   Result in ``build/eco/``                    Time on the 1.2 base
+=======================  ==========================================  =========================
+``eco-synth``            ``synth/tbm_synth.v``, the ECO netlist      14 s
+``eco-find-patch``       ``patch.json``, with ``find_patch.log``     8 min
+                         and the summary ``find_patch.json``
+``eco-netlist``          ``tbm_patched.v``                           10 s
+``eco-equiv``            proofs in ``equiv_synth/`` and ``equiv/``   22 s
+``eco-find-patch-bad``   logs in ``bad/``                            26 s
+``eco-equiv-bad``        proof in ``equiv_wrong/``                   2 min
+=======================  ==========================================  =========================
+
+For example, to find and prove the patch on another build of the base::
+
+   make eco-equiv ECO_BASE=/path/to/build/flow/results
+
+The steps run on four threads (``ECO_THREADS``), and the finder on one. The tool behind each
+step is listed in ``tools/README.rst``.
+
+ECO synthesis
+-------------
+
+The ECO netlist comes from the same synthesis script and settings as the base, with registers
+kept under their names, but mapping may use only the LVT masters of the spare types
+(``INVx1``, ``INVx3``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1``, ``XNOR2x1``), the flops and the ties. The clock
+gates and SRAMs that the RTL instantiates are kept. Every gate that a patch takes from this
+netlist therefore has a spare type.
+
+Finding the patch
+-----------------
+
+``find_patch.py`` reads both netlists and the Liberty functions of their cells, and simulates
+them bit-parallel on 16,384 random patterns. The cut points get the same values in both
+netlists by name: input ports, the stored bit of every register and the SRAM outputs.
+``scan_en`` is held at 0, and clock pins and scan inputs are not logic. The compare points are
+register inputs (``D`` and the asynchronous controls), clock-gate enables, SRAM input pins and
+the output ports except ``scan_out``. Registers pair by name without the suffix that records
+the flop type and reset value, because a changed reset value changes that suffix. A layout copy
+of a clock gate (``u_icg_copyN``) must take the enable of the gate that it copies.
+
+The failing points are fixed one rectification point at a time. The finder starts from the
+failing point with the smallest cone, because a point behind several changes passes only once
+all of them are made. Each net within ten levels before that point is forced to 0 and to 1,
+and the compare points behind it give the value that each pattern needs. Points that the net
+alone can fix must then pass on every pattern, and points that other changes also reach
+constrain the net only where they agree. The needed function is built, cheapest first, from:
+
+1. an existing base net with that function,
+2. one or two spare gates over nearby base nets and the nets that the ECO netlist uses for the
+   same function,
+3. the gates of the ECO netlist between a net with that function and nets that the base
+   already has, each taken from the base net nearest the point.
+
+The search and the matching see only the first half of the patterns, and a patch that fails on
+the second half is dropped, so a function that only a few patterns happened to need is not
+taken. The point with the fewest gates per fixed compare point wins. Ties go to the point
+whose spare types the base holds most of, then to one off the grant path into the pool SRAMs,
+then to the widest needed function. After each round the patched base is simulated again.
+When no point fails, the patch is checked on a fresh set of patterns. The finder exits 1
+while a point fails.
+
+A moved pin keeps its instance, and scan inputs, scan enables and clock pins are never moved.
+New nets are named ``eco_net_N`` and gates ``eco_N``. The ``near`` list of a gate names the
+base instances that drive its inputs or take its output.
+
+Proof
+-----
+
+``apply_patch.py`` adds the gates as new instances of their masters and moves the pins in a
+copy of the base netlist. ``eco-equiv`` then proves this netlist equal to the changed RTL in
+two steps. The ECO netlist is proven against the RTL first. The patched netlist is then proven
+against the ECO netlist register by register, with the layout's clock-gate copies taken as
+copies, because those copies leave a proof straight against the RTL without an answer.
+``pair_names.py`` first gives the registers of the ECO netlist the base's names, and
+``drop_spares.py`` takes the unused spare flops and clock gates out of a copy of the patched
+netlist and closes the scan chains over them, because they have no partner in the ECO netlist.
+This is a netlist-level proof, and the proof on the layout is made by the sign-off run.
+
+Failing checks
+--------------
+
+``eco-find-patch-bad`` runs the finder on the patched netlist against the ECO netlist, which
+must find no failing point and write an empty patch, and on the base with no round allowed,
+which must exit 1 with failing points. ``eco-equiv-bad`` leaves the first moved pin of the
+patch on its old net, and the proof must fail and name the point that differs. A check that
+cannot run fails either target.
+
+Patch for release 1.2
+---------------------
+
+The change request (limits reset to 2, engine writes win their bank at once) gives 1,880
+failing compare points on the release 1.2 base:
+
+=====================================================  ======
+Failing compare points                                 Count
+=====================================================  ======
+Pool SRAM inputs (``addr_in``, ``wd_in``, ``we_in``)    1,096
+Engine registers (mover beats, bank words, AXI)           547
+Port registers (request, issue and response state)        125
+Bank registers (``sram_destination``, arbiter state)       96
+Engine clock-gate enables                                   8
+Ring registers (``update_stage`` and ``cfg_copy``)          8
+=====================================================  ======
+
+Sixteen rectification points fix them all, with one gate each:
+
+=================================================  =============================  =====
+Rectification point                                Gates                          Pins
+=================================================  =============================  =====
+``D`` logic of ``update_stage[4,5,7,8]``           ``and2`` x2, ``or2``,          4
+                                                   ``nand2``
+``D`` logic of ``cfg_copy[4,5,7,8]``               ``ao22`` x2, ``or2``,          4
+                                                   ``xnor2``
+Output of ``engine_wait[2]``, banks 1 to 6         ``and2`` x6                    22
+Wait comparison of bank 0                          ``aoi21``                      5
+Wait comparison term of bank 7                     ``nand2``                      1
+=================================================  =============================  =====
+
+In banks 1 to 6 the register output is masked by the engine's write, so that a write looks
+like a wait that has run out.
+
+That is 16 gates (``and2`` 8, ``ao22`` 2, ``aoi21`` 1, ``nand2`` 2, ``or2`` 2, ``xnor2`` 1) and
+36 moved pins. No point fails afterwards, on the patterns of the search or on a fresh set.
+The 1.2 base holds at least 59 spares of each logic type, far more than the patch needs. The
+arbiters of all eight banks sit near the middle of the block, about 14 um to 27 um from the
+nearest free ``and2``. All eight arbiter gates lie between the arbiter registers and the pool
+SRAM pins. Six of them follow a register output, at the start of the grant path, and all take
+the engine's write from one inverter (``_052310_``).
+
+The release 1.1 routed netlist, which has no spares, gave the same 1,880 failing points and a
+patch of 16 gates and 27 moved pins in 6 minutes. It uses ``ao22`` in six banks, where the
+1.2 base prefers the more plentiful ``and2``. Both patched netlists were proven equal to the changed RTL.
+
+Known weaknesses
+----------------
+
+* The finder works from random patterns. A point with a narrow needed function (the arbiter
+  points are needed on about 400 of 16,384 patterns) rests on the held-out half and on the
+  proof, which are both required to pass.
+* Four ``cfg_copy`` registers of the layout keep names whose suffix records the old reset
+  value, because no instance is renamed in a metal-only ECO. Any check that pairs registers by
+  their full name must be given the base's names, as ``eco-equiv`` does.
+* The finder simulates one net at a time, so a change that needs two points fixed together
+  within one cone would be found only as two separate points, or not at all.
+* The timing of the patched paths is not checked here.
