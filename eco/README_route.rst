@@ -92,20 +92,19 @@ signal net its own shapes as special wiring and marks it special, so that global
 routing see those shapes as fixed and route only the changed nets. The layers are limited to
 M2 to M5.
 
-An extended net keeps its old wiring as its own special wiring in the scratch session, and its
-old pins leave the net in that session only. Each new pin is joined to the segment of the old
-wire on M2 to M5 nearest to it. The router does not reach a pin through fixed metal, even the
-net's own, so that segment leaves the special wiring and is drawn as a block pin of the net,
-and the patched design still holds it. New pins that share a segment are joined in one pass,
-and a net with several segments takes one pass for each, its earlier new wires joining its
-special wiring between passes. The router reports a short and a minimum-area fault wherever the
-held wiring meets one of the pins cut off this way. Those faults exist only in the scratch
-session and are counted apart, and ``eco-drc`` checks the merged layout.
+An extended net keeps its old wiring as its own special wiring in the scratch session. The
+router does not reach a pin through fixed metal, even the net's own, so the old wire's segment
+on M2 to M5 nearest to the new pins is left out of the special wiring and drawn as a block pin
+of the net. The old pins leave the net in that session, and the router joins the new pins to
+that segment, which the patched design still holds. The router reports a short and a
+minimum-area fault wherever the old wiring meets one of the pins cut off this way. Those faults
+exist only in the scratch session and are counted apart, and ``eco-drc`` checks the merged
+layout.
 
-After each pass, up to three rounds route again every changed net that is in a remaining
-violation or has a V1 cut within 30 nm of a rail stack's open cut edge, the corner rule that
-the flow's routing ECO repairs. Each such cut gets a V1 blockage that stays for the later
-rounds. A cut left after the last round fails the step, and violations left are counted.
+After the first route, up to three rounds route again every changed net that is in a
+remaining violation or has a V1 cut within 30 nm of a rail stack's open cut edge, the corner
+rule that the flow's routing ECO repairs. Each such cut gets a V1 blockage that stays for the
+later rounds. A cut left after the last round fails the step, and violations left are counted.
 
 Only the changed nets' wiring leaves the scratch session. The splice step rebuilds each wire in
 the patched database, after the old wire of an extended net, reads it back and stops if it
@@ -139,8 +138,9 @@ patch with an unknown net, and the splice step a routed wire with half of its pa
 Limits
 ------
 
-* A new pin is joined to the nearest segment of its net's old wire on M2 to M5, even where a
-  point on M6 or M7 or on another new wire would be nearer.
+* An extended net's new pins are joined to one segment of its old wire, the one nearest to
+  their centroid. New pins far apart from each other are therefore joined by a new tree of
+  their own rather than each to the old wire nearest to it.
 * The router sees every held net as fixed. A long changed net in a full bank channel can then
   be left with shorts or end-of-line faults that the repair rounds do not clear, and
   ``eco-drc`` fails. Spares near the logic keep the nets short, so a patch that asks for more
