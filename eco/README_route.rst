@@ -45,6 +45,9 @@ Target                        Step
 ``eco-drc``                   ``check_drc.tcl`` checks the design rules of the base and the
                               ECO layout, and fails when the ECO has more violations
 ``eco-clock-tree``            the flow's clock-tree check on the base and on the ECO layout
+``eco-parasitics``            ``extract.tcl`` extracts the ECO layout from its DEF, as the
+                              sign-off command does, and ``check_parasitics.py`` checks
+                              that every pin of a changed net is joined in the parasitics
 ``eco-check-bad``             runs the patch, comparison, rule check and splice on faulty
                               inputs, which must fail
 ============================  ===========================================================
@@ -108,7 +111,15 @@ later rounds. A cut left after the last round fails the step, and violations lef
 
 Only the changed nets' wiring leaves the scratch session. The splice step rebuilds each wire in
 the patched database, after the old wire of an extended net, reads it back and stops if it
-differs from the routed one. It then stops if any routed, extended or cut-back net leaves one
+differs from the routed one.
+
+An extended net needs care in that copy. The extractor that reads the layout from DEF joins a
+path only at a point that a path written before it already has, and it leaves a net open where
+two paths repeat each other. The new paths that repeat the old segment, which the router draws
+over its pin, are therefore dropped, the old segments are cut where a new path meets them, and
+the new paths are written outward from the old wire. Without this, the new pins of four of the
+22 extended nets of the first real patch were open in the sign-off parasitics, and sign-off read
+a setup slack about 120 ps better than the layout has. It then stops if any routed, extended or cut-back net leaves one
 of its pins apart from the others, judged by its wire's boxes and the pins' shapes.
 
 Checks

@@ -538,3 +538,185 @@ proc open_pins {net} {
     }
     return $open
 }
+
+# Split the straight segments of a wire at the points where another wire meets them
+# An extractor that reads the layout from DEF joins two paths only where they share a point, so
+# a new wire that lands in the middle of an old segment would be left out of the net's
+# parasitics. Each segment is cut at every such point, which leaves its shapes as they were.
+proc split_segments {ops other_ops tech} {
+    set points {}
+    set layer {}
+    set last {}
+    foreach op $other_ops {
+        switch -- [lindex $op 0] {
+            path {
+                set layer [lindex $op 1]
+            }
+            point {
+                set last [lrange $op 1 2]
+                lappend points [list $layer {*}$last]
+            }
+            tech_via {
+                set via [$tech findVia [lindex $op 1]]
+                set bottom [[$via getBottomLayer] getName]
+                set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+                lappend points [list $layer {*}$last]
+            }
+        }
+    }
+    set result {}
+    set index 0
+    set count [llength $ops]
+    set id 1000000000
+    while {$index < $count} {
+        set op [lindex $ops $index]
+        set next [lrange $ops [expr {$index + 1}] [expr {$index + 2}]]
+        set after [lindex $ops [expr {$index + 3}] 0]
+        if {[lindex $op 0] ne "path" || [llength $next] != 2 || [lindex $next 0 0] ne "point" ||
+                [lindex $next 1 0] ne "point" || $after ni {path {}}} {
+            lappend result $op
+            incr index
+            continue
+        }
+        lassign [lindex $next 0] - x0 y0
+        lassign [lindex $next 1] - x1 y1
+        set cuts {}
+        foreach point $points {
+            lassign $point layer x y
+            if {$layer ne [lindex $op 1] || [list $x $y] in [list [list $x0 $y0] [list $x1 $y1]]} {
+                continue
+            }
+            if {($x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1)) ||
+                    ($y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1))} {
+                lappend cuts [list $x $y [expr {abs($x - $x0) + abs($y - $y0)}]]
+            }
+        }
+        if {![llength $cuts]} {
+            lappend result $op {*}$next
+            incr index 3
+            continue
+        }
+        set start [lindex $next 0]
+        foreach cut [lsort -unique -integer -index 2 $cuts] {
+            lassign $cut x y
+            lappend result $op $start [list point $x $y [incr id]]
+            set start [list point $x $y [incr id]]
+        }
+        lappend result $op $start [lindex $next 1]
+        incr index 3
+    }
+    return $result
+}
+
+# Order a new wire's paths so that each one starts where the wiring before it already reaches
+# An extractor that reads the layout from DEF joins a path only to the points written before
+# it, so new paths that join the old wire are written outward from it. A segment is turned
+# around, and a via entered from its other layer, where that gives it a known start. Paths that
+# reach nothing known keep their order at the end.
+proc order_paths {old_ops new_ops tech} {
+    set known [dict create]
+    set result $old_ops
+    foreach path [wire_paths $old_ops $tech] {
+        foreach {key -} [path_points [lindex $path 0] $tech] {
+            dict set known $key 1
+        }
+    }
+    set waiting [lmap path [wire_paths $new_ops $tech] {lindex $path 0}]
+    set progress 1
+    while {$progress && [llength $waiting]} {
+        set progress 0
+        set still {}
+        foreach ops $waiting {
+            set start {}
+            foreach {key entry} [path_points $ops $tech] {
+                if {[dict exists $known $key]} {
+                    set start $entry
+                    break
+                }
+            }
+            if {$start eq ""} {
+                lappend still $ops
+                continue
+            }
+            set ops [start_path $ops $start $tech]
+            lappend result {*}$ops
+            foreach {key -} [path_points $ops $tech] {
+                dict set known $key 1
+            }
+            set progress 1
+        }
+        set waiting $still
+    }
+    foreach ops $waiting {
+        lappend result {*}$ops
+    }
+    return $result
+}
+
+# Return the points of a simple path as pairs of "layer x y" and {layer x y}
+proc path_points {ops tech} {
+    set layer [lindex $ops 0 1]
+    set points {}
+    foreach op [lrange $ops 1 end] {
+        switch -- [lindex $op 0] {
+            point {
+                set last [lrange $op 1 2]
+                lappend points "$layer $last" [list $layer {*}$last]
+            }
+            tech_via {
+                set via [$tech findVia [lindex $op 1]]
+                foreach side [list [$via getBottomLayer] [$via getTopLayer]] {
+                    lappend points "[$side getName] $last" [list [$side getName] {*}$last]
+                }
+            }
+        }
+    }
+    return $points
+}
+
+# Rewrite a simple path to start at one of its points
+proc start_path {ops start tech} {
+    lassign $start layer x y
+    lassign $ops head first second
+    if {[llength $ops] == 3 && [lindex $second 0] eq "point" && [lrange $first 1 2] ne [list $x $y]} {
+        return [list $head $second $first]
+    }
+    if {[llength $ops] == 3 && [lindex $second 0] eq "tech_via" && $layer ne [lindex $head 1]} {
+        return [list [lreplace $head 1 1 $layer] $first $second]
+    }
+    return $ops
+}
+
+# Drop the paths of a new wire that lie wholly within the old wire
+# The router draws over the segment that served as its pin, and the extractor that reads the
+# layout from DEF leaves a net open where two of its paths repeat each other.
+proc drop_covered {old_ops new_ops tech} {
+    set old_boxes {}
+    foreach path [wire_paths $old_ops $tech] {
+        lappend old_boxes {*}[lindex $path 1]
+    }
+    set kept {}
+    foreach path [wire_paths $new_ops $tech] {
+        lassign $path ops boxes
+        set covered [expr {[llength $boxes] > 0}]
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            set inside 0
+            foreach old $old_boxes {
+                lassign $old other ox0 oy0 ox1 oy1
+                if {$layer eq $other && $x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                set covered 0
+                break
+            }
+        }
+        if {!$covered} {
+            lappend kept {*}$ops
+        }
+    }
+    return $kept
+}

@@ -27,14 +27,21 @@ dict for {name ops} $wires {
     set net [$block findNet $name]
     set old_ops {}
     if {[lindex [dict get $routing $name] 0] eq "extend"} {
-        set old_ops [wire_ops [$net getWire]]
+        set old_ops [split_segments [wire_ops [$net getWire]] $ops [ord::get_db_tech]]
         odb::dbWire_destroy [$net getWire]
     }
     if {[$net getWire] ne "NULL" || [$net isSpecial]} {
         error "changed net $name already has wiring in the patched design"
     }
-    build_wire $net $old_ops $ops
-    if {[wire_geometry [wire_ops [$net getWire]]] ne [concat [wire_geometry $old_ops] [wire_geometry $ops]]} {
+    if {[llength $old_ops]} {
+        set ops [drop_covered $old_ops $ops [ord::get_db_tech]]
+    }
+    set ordered [order_paths $old_ops $ops [ord::get_db_tech]]
+    if {[llength $ordered] != [llength $old_ops] + [llength $ops]} {
+        error "wire of $name lost operations when its paths were ordered"
+    }
+    build_wire $net $ordered
+    if {[wire_geometry [wire_ops [$net getWire]]] ne [wire_geometry $ordered]} {
         error "wire of $name differs from the routed one after the copy"
     }
 }

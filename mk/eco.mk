@@ -15,7 +15,7 @@ ECO_FROZEN_LAYERS ?= V5 M6 V6 M7
 ECO_SIGNOFF_OUT ?= $(ECO_LAYOUT)/signoff_quick
 ECO_TECH_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)
 
-.PHONY: eco-spares eco-route eco-splice eco-gds eco-compare eco-timing eco-drc eco-clock-tree eco-layout eco-signoff-quick eco-check-bad
+.PHONY: eco-spares eco-route eco-splice eco-gds eco-compare eco-timing eco-drc eco-clock-tree eco-parasitics eco-layout eco-signoff-quick eco-check-bad
 
 eco-spares: $(ECO_LAYOUT)/tbm_patched.odb
 eco-route: $(ECO_LAYOUT)/changed_wires.tcl
@@ -87,7 +87,17 @@ eco-clock-tree: $(ECO_LAYOUT)/tbm_eco_final.odb
 	  test $$status -eq 0 || exit 1; \
 	done
 
-eco-layout: eco-gds eco-compare eco-timing eco-drc eco-clock-tree
+# Extract the ECO layout from its DEF, as the sign-off command does, and check that every pin
+# of a changed net is joined in the parasitics
+$(ECO_LAYOUT)/tbm_eco_final.spef: $(ECO_LAYOUT)/tbm_eco_final.odb eco/extract.tcl
+	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) ECO_EXTRACT_DEF=$(ECO_LAYOUT)/tbm_eco_final.def ECO_EXTRACT_SPEF=$@ \
+		openroad -no_init -threads $(ECO_THREADS) -exit eco/extract.tcl > $(ECO_LAYOUT)/extract.log 2>&1 \
+		|| { tail -5 $(ECO_LAYOUT)/extract.log; exit 1; }
+
+eco-parasitics: $(ECO_LAYOUT)/tbm_eco_final.spef
+	python3 eco/check_parasitics.py --changed $(ECO_LAYOUT)/changed_nets.txt $<
+
+eco-layout: eco-gds eco-compare eco-timing eco-drc eco-clock-tree eco-parasitics
 
 # Quick sign-off checks on the ECO layout, with the base's configuration pointed at it and a
 # frozen table against the base
@@ -102,7 +112,7 @@ eco-signoff-quick: $(ECO_LAYOUT)/tbm_eco_final.gds
 # Each faulty input must stop the step that reads it
 ECO_BAD = $(ECO_LAYOUT)/bad
 
-eco-check-bad: $(ECO_LAYOUT)/tbm_eco_final.odb
+eco-check-bad: $(ECO_LAYOUT)/tbm_eco_final.spef
 	@mkdir -p $(ECO_BAD)
 	@echo "eco-check-bad: a patch that names a net missing from the base"
 	@if $(ECO_ENV) ECO_DIR=$(ECO_BAD) ECO_BASE_DB=$(ECO_BASE)/tbm_final.odb ECO_PATCH=tests/cases/eco/missing_net.json \
@@ -134,4 +144,11 @@ eco-check-bad: $(ECO_LAYOUT)/tbm_eco_final.odb
 	  echo "eco-check-bad: FAIL the open net was not caught"; exit 1; fi
 	@grep "unjoined" $(ECO_BAD)/splice.log | head -3
 	@grep -q "changed nets leave pins unjoined" $(ECO_BAD)/splice.log
+	@echo "eco-check-bad: parasitics with one resistor of a changed net left out"
+	@net=$$(awk '!/^#/ && $$3 == "extend" {print $$1; exit}' $(ECO_LAYOUT)/changed_nets.txt | tr -d '\\'); \
+	python3 tests/cases/eco/cut_resistor.py --net $$net $(ECO_LAYOUT)/tbm_eco_final.spef $(ECO_BAD)/cut.spef
+	@if python3 eco/check_parasitics.py --changed $(ECO_LAYOUT)/changed_nets.txt $(ECO_BAD)/cut.spef \
+	    > $(ECO_BAD)/parasitics.log 2>&1; then \
+	  echo "eco-check-bad: FAIL the open parasitics were not caught"; exit 1; fi
+	@grep "FAIL" $(ECO_BAD)/parasitics.log | head -2
 	@echo "eco-check-bad: PASS"
