@@ -25,6 +25,7 @@ Target                   Result in ``build/eco/``                    Time on the
                          and the summary ``find_patch.json``
 ``eco-netlist``          ``tbm_patched.v``                           10 s
 ``eco-equiv``            proofs in ``equiv_synth/`` and ``equiv/``   22 s
+``eco-equiv-layout``     proof in ``equiv_layout/``                  10 s
 ``eco-find-patch-bad``   logs in ``bad/``                            26 s
 ``eco-equiv-bad``        proof in ``equiv_wrong/``                   2 min
 =======================  ==========================================  =========================
@@ -96,6 +97,10 @@ copies, because those copies leave a proof straight against the RTL without an a
 netlist and closes the scan chains over them, because they have no partner in the ECO netlist.
 This is a netlist-level proof, and the proof on the layout is made by the sign-off run.
 
+``eco-equiv-layout`` proves a netlist written by the layout part (``ECO_LAYOUT_NETLIST``, by
+default ``layout/tbm_eco_final.v``) against the ECO netlist in the same way, so that the
+mapping onto spare instances is checked as well.
+
 Failing checks
 --------------
 
@@ -149,7 +154,10 @@ the engine's write from one inverter (``_052310_``).
 
 The release 1.1 routed netlist, which has no spares, gave the same 1,880 failing points and a
 patch of 16 gates and 27 moved pins in 6 minutes. It uses ``ao22`` in six banks, where the
-1.2 base prefers the more plentiful ``and2``. Both patched netlists were proven equal to the changed RTL.
+1.2 base prefers the more plentiful ``and2``. Both patched netlists were proven equal to the
+changed RTL. The netlist that the layout part wrote after mapping the 1.2 patch onto spares
+(``layout/tbm_patched.v``, gates 3.8 um to 34.7 um from their pins) passed
+``eco-equiv-layout`` too.
 
 Known weaknesses
 ----------------

@@ -67,6 +67,19 @@ eco-equiv: $(ECO_BUILD)/tbm_patched.v $(ECO_BUILD)/synth/tbm_synth.v
 	$(call EQUIV_MATCH,$(ECO_BUILD)/tbm_eco_named.v,$(ECO_BUILD)/tbm_patched_proof.v,$(ECO_JOBS)/equiv,eco-equiv,$(ECO_BUILD)/synth/tbm_ref.v.boxes)
 	@echo "eco-equiv: PASS"
 
+# Prove a netlist of the ECO layout, with the patch mapped onto spares, the same way
+ECO_LAYOUT_NETLIST ?= $(ECO_BUILD)/layout/tbm_eco_final.v
+
+.PHONY: eco-equiv-layout
+eco-equiv-layout: EQUIV_THREADS = $(ECO_THREADS)
+eco-equiv-layout: $(ECO_BUILD)/synth/tbm_synth.v
+	@test -s $(ECO_LAYOUT_NETLIST) || { echo "eco-equiv-layout: $(ECO_LAYOUT_NETLIST) is missing or empty"; exit 1; }
+	python3 eco/pair_names.py $(ECO_BUILD)/synth/tbm_synth.v $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/tbm_eco_named.v \
+		| tail -1
+	python3 eco/drop_spares.py $(ECO_LAYOUT_NETLIST) $(ECO_BUILD)/tbm_layout_proof.v
+	$(call EQUIV_MATCH,$(ECO_BUILD)/tbm_eco_named.v,$(ECO_BUILD)/tbm_layout_proof.v,$(ECO_JOBS)/equiv_layout,eco-equiv-layout,$(ECO_BUILD)/synth/tbm_ref.v.boxes)
+	@echo "eco-equiv-layout: PASS"
+
 # Show that the patch finder and the proof fail where they must
 # The finder must find no failing point between the patched netlist and the ECO netlist, and
 # must fail when it may not patch. The proof must refuse a patch that leaves its first moved pin
