@@ -76,6 +76,7 @@ The search and the matching see only the first half of the patterns, and a patch
 the second half is dropped, so a function that only a few patterns happened to need is not
 taken. The point with the fewest gates per fixed compare point wins. Ties go to the point
 whose spare types the base holds most of, then to one off the grant path into the pool SRAMs,
+then to the one with the fewest logic levels after the registers (the earliest to arrive), and
 then to the widest needed function. After each round the patched base is simulated again.
 When no point fails, the patch is checked on a fresh set of patterns. The finder exits 1
 while a point fails.
@@ -136,28 +137,25 @@ Rectification point                                Gates                        
                                                    ``nand2``
 ``D`` logic of ``cfg_copy[4,5,7,8]``               ``ao22`` x2, ``or2``,          4
                                                    ``xnor2``
-Output of ``engine_wait[2]``, banks 1 to 6         ``and2`` x6                    22
-Wait comparison of bank 0                          ``aoi21``                      5
-Wait comparison term of bank 7                     ``nand2``                      1
+Output of ``engine_wait[2]``, banks 0 to 6         ``and2`` x7                    29
+Inverted ``engine_wait[2]`` of bank 7              ``nand2``                      1
 =================================================  =============================  =====
 
-In banks 1 to 6 the register output is masked by the engine's write, so that a write looks
-like a wait that has run out.
+In each bank the register output (``QN``, or its inverse in bank 7) is masked by the engine's
+write, so that a write looks like a wait that has run out.
 
-That is 16 gates (``and2`` 8, ``ao22`` 2, ``aoi21`` 1, ``nand2`` 2, ``or2`` 2, ``xnor2`` 1) and
-36 moved pins. No point fails afterwards, on the patterns of the search or on a fresh set.
+That is 16 gates (``and2`` 9, ``ao22`` 2, ``nand2`` 2, ``or2`` 2, ``xnor2`` 1) and 38 moved
+pins. No point fails afterwards, on the patterns of the search or on a fresh set.
 The 1.2 base holds at least 59 spares of each logic type, far more than the patch needs. The
-arbiters of all eight banks sit near the middle of the block, about 14 um to 27 um from the
-nearest free ``and2``. All eight arbiter gates lie between the arbiter registers and the pool
-SRAM pins. Six of them follow a register output, at the start of the grant path, and all take
-the engine's write from one inverter (``_052310_``).
+arbiters of all eight banks sit near the middle of the block. All eight arbiter gates lie
+between the arbiter registers and the pool SRAM pins, but at the start of that path, right
+after the wait register, and all take the engine's write from one inverter (``_052310_``).
 
 The release 1.1 routed netlist, which has no spares, gave the same 1,880 failing points and a
-patch of 16 gates and 27 moved pins in 6 minutes. It uses ``ao22`` in six banks, where the
-1.2 base prefers the more plentiful ``and2``. Both patched netlists were proven equal to the
-changed RTL. The netlist that the layout part wrote after mapping the 1.2 patch onto spares
-(``layout/tbm_patched.v``, gates 3.8 um to 34.7 um from their pins) passed
-``eco-equiv-layout`` too.
+patch of 16 gates (``and2`` 9, ``ao22`` 3, ``aoi21`` 1, ``or2`` 2, ``xnor2`` 1) and 36 moved
+pins in 8 minutes. Both patched netlists were proven equal to the changed RTL. The netlist that the layout part wrote after mapping the 1.2 patch onto spares
+(``layout/tbm_patched.v``) passed ``eco-equiv-layout`` too. Its spares lie 3.8 um to 34.7 um
+from the centroids of their pins, and the arbiter gates 8.1 um to 26.6 um.
 
 Known weaknesses
 ----------------

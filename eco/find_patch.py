@@ -422,6 +422,7 @@ class PatchFinder:
         A point behind several changes passes only once each of them is patched, so the search
         starts where the fewest cells can differ."""
         failing_set = set(failing)
+        depth = self.logic_depth(base)
         point = min(failing, key=lambda name: (self.cone_size(base, base.points[name]), name))
         say(f"  starting from {point}")
         best = None
@@ -487,7 +488,7 @@ class PatchFinder:
             # Count half a gate for the moved pins, so that a free patch of one point does not win
             # over a gate that fixes a whole group
             key = ((plan["cost"] + 0.5) / len(covered), self.scarcity(plan), on_critical, -len(covered),
-                   -self.count(care), level)
+                   depth.get(net, 0), -self.count(care), level)
             if self.args.verbose:
                 say(f"    candidate {name} level {level}: {len(covered)} covered, {len(local)} local and "
                     f"{len(points) - len(local)} shared points, care {self.count(care)}, {plan['kind']} "
@@ -643,6 +644,20 @@ class PatchFinder:
             added.append(self.add_gate(form[0], pins, near))
             middle = gate_output
         return added
+
+    @staticmethod
+    def logic_depth(design):
+        """Logic levels from the cut points to each net, a stand-in for its arrival time."""
+        sim = design.sim
+        depth = {}
+        for instance in sim.order:
+            cell = sim.cell(instance)
+            level = 1 + max((depth.get(sim.net_index[instance.pins[pin]], 0) for pin in cell.inputs
+                             if pin in instance.pins), default=0)
+            for pin in cell.outputs:
+                if pin in instance.pins:
+                    depth[sim.net_index[instance.pins[pin]]] = level
+        return depth
 
     # Critical path
 
