@@ -81,7 +81,10 @@ bare       nets left with fewer than two pins, such as the old net of a moved re
 A net with wiring above M5 keeps it, so that the layers above the ECO's stay as they are. The
 branches that served only its lost pins are cut back, path by path, to the wiring that still
 joins its other pins, and a path that draws above M5, or touches one that does, stays as a
-stub. Other nets that lose pins are routed anew, because their old wire can pass over a lost
+stub. A lone via that keeps wiring on only one of its metal layers goes as well, because its
+other enclosure alone breaks the minimum area. On the release 1.2 base the ring net
+``_020705_`` kept such a VIA34 under its M4 stub, and the ECO layout failed ``eco-drc`` with one
+M3 minimum-area violation until the step dropped it. Other nets that lose pins are routed anew, because their old wire can pass over a lost
 pin and shut the pin's new net out of it. The step stops before it saves when any instance
 name, master, place, orientation or status differs from the base, fill included, and it warns
 when a cleared net had wiring above M5.

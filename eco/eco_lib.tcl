@@ -374,6 +374,33 @@ proc term_boxes {term} {
 # Paths are dropped while they touch at most one other path and no old pin of the net, and the
 # rest must still join every old pin. Returns the kept operations, or an error text that starts with
 # "cannot".
+# Return whether a path, if it is a lone via, meets kept wiring on both of its metal layers
+# A via whose lower branch went with a lost pin can still touch two kept shapes on its upper
+# layer, and its lower enclosure alone breaks the minimum area.
+proc via_joined {paths kept neighbours i} {
+    lassign [lindex $paths $i] ops boxes
+    if {[llength $ops] != 3 || [lindex $ops 2 0] ni {tech_via via}} {
+        return 1
+    }
+    foreach layer [lsort -unique [lmap box $boxes {lindex $box 0}]] {
+        if {![string match M* $layer]} {
+            continue
+        }
+        set side [lmap box $boxes {expr {[lindex $box 0] eq $layer ? $box : [continue]}}]
+        set joined 0
+        foreach j $neighbours {
+            if {[lindex $kept $j] && [boxes_touch $side [lindex $paths $j 1]]} {
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc trim_wire {net lost_terms new_terms} {
     set tech [[[$net getBlock] getDataBase] getTech]
     set paths [wire_paths [wire_ops [$net getWire]] $tech]
@@ -450,7 +477,7 @@ proc trim_wire {net lost_terms new_terms} {
             foreach j [lindex $neighbours $i] {
                 incr live [lindex $kept $j]
             }
-            if {$live <= 1} {
+            if {$live <= 1 || ![via_joined $paths $kept [lindex $neighbours $i] $i]} {
                 lset kept $i 0
                 set dropped 1
             }
