@@ -64,32 +64,52 @@ failing point with the smallest cone, because a point behind several changes pas
 all of them are made. Each net within ten levels before that point is forced to 0 and to 1,
 and the compare points behind it give the value that each pattern needs. Points that the net
 alone can fix must then pass on every pattern, and points that other changes also reach
-constrain the net only where they agree. The needed function is built, cheapest first, from:
+constrain the net only where they agree. The needed function is built from:
 
 1. an existing base net with that function,
 2. one or two spare gates over nearby base nets and the nets that the ECO netlist uses for the
-   same function,
+   same function, or their complements,
 3. the gates of the ECO netlist between a net with that function and nets that the base
-   already has, each taken from the base net nearest the point.
+   already has, where a base net with the complement function can stand in behind an inverter.
+
+Each way is priced in gates and wire. The finder reads the base DEF and puts every gate on the
+nearest free spare of its type to the moved pins. Its wire is the way from that spare to the
+moved pins and to the nearest instance on every base net that it taps, and 15 um of wire costs
+as much as one gate. A net that carries the same function as another, or its complement, is
+tapped where its nearest instance is closest, so that a gate does not reach across the block
+for a copy that the layout already has beside it. An ``and2`` can also take an ``ao22`` spare,
+a ``nand2`` an ``aoi21`` and an ``inv1`` an ``inv3``, with the unused inputs left on the
+cluster's tie-low net. The spares that earlier rounds took are not offered again.
 
 The search and the matching see only the first half of the patterns, and a patch that fails on
 the second half is dropped, so a function that only a few patterns happened to need is not
-taken. The point with the fewest gates per fixed compare point wins. Ties go to the point
-whose spare types the base holds most of, then to one off the grant path into the pool SRAMs,
-then to the one with the fewest logic levels after the registers (the earliest to arrive), and
-then to the widest needed function. After each round the patched base is simulated again.
-When no point fails, the patch is checked on a fresh set of patterns. The finder exits 1
-while a point fails.
+taken. The cost per fixed compare point ranks the points. Between points within 0.05 gates per
+fixed point of each other, the one whose latest input passes the fewest logic levels to the
+registers wins, because the inputs that a change adds (here the engine's write) are often late.
+On the grant path into the pool SRAMs the search also tries an inverter before one gate, so that
+the early input (a wait register) takes the inverter and the late one passes one gate. Further
+ties go to the point whose spare types the base holds most of, then to one off the grant path,
+then to the one with the fewest logic levels after the registers, and then to the widest needed
+function. After each round the patched base is simulated again.
+
+When no point fails, every base net that four or more patch gates tap (``--split-taps``) gets
+spare drivers of its own, each for at most five of those gates (``--tap-group``) taken from west
+to east, because the new pins and their wire would otherwise load a driver on the grant path.
+Where the tapped net comes from an inverter, a spare ``inv3`` on the same input drives the
+gates, which adds no level, and a spare ``buf4`` on the net otherwise. The
+patch is then checked on a fresh set of patterns. The finder exits 1 while a point fails.
 
 A moved pin keeps its instance, and scan inputs, scan enables and clock pins are never moved.
 New nets are named ``eco_net_N`` and gates ``eco_N``. The ``near`` list of a gate names the
-base instances that drive its inputs or take its output.
+base instances on its input nets nearest to the moved pins and the instances that take its
+output.
 
 Proof
 -----
 
-``apply_patch.py`` adds the gates as new instances of their masters and moves the pins in a
-copy of the base netlist. ``eco-equiv`` then proves this netlist equal to the changed RTL in
+``apply_patch.py`` adds the gates as new instances of their masters, with the inputs that a
+gate leaves unnamed tied low as the spare's tie cell holds them, and moves the pins in a copy of
+the base netlist. ``eco-equiv`` then proves this netlist equal to the changed RTL in
 two steps. The ECO netlist is proven against the RTL first. The patched netlist is then proven
 against the ECO netlist register by register, with the layout's clock-gate copies taken as
 copies, because those copies leave a proof straight against the RTL without an answer.

@@ -6,7 +6,7 @@ import json
 import re
 import sys
 
-from find_patch import SPARE_MASTERS
+from find_patch import INPUT_PINS, SPARE_MASTERS
 
 
 def say(message):
@@ -92,7 +92,9 @@ def main():
     text = text[:header_end] + wires + text[header_end:]
     lines = []
     for gate in patch["gates"]:
-        pins = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in gate["pins"].items())
+        # Tie the inputs that a gate leaves unnamed low, as the spare's tie cell holds them
+        tied = [f".{pin}(1'b0)" for pin in INPUT_PINS[gate["type"]] if pin not in gate["pins"]]
+        pins = ", ".join([f".{pin}({verilog_name(net)})" for pin, net in gate["pins"].items()] + tied)
         lines.append(f"  {SPARE_MASTERS[gate['type']]} {gate['name']} ({pins});")
     position = text.rindex("endmodule")
     text = text[:position] + "\n".join(lines) + "\n" + text[position:]
