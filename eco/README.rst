@@ -148,34 +148,77 @@ Engine clock-gate enables                                   8
 Ring registers (``update_stage`` and ``cfg_copy``)          8
 =====================================================  ======
 
-Sixteen rectification points fix them all, with one gate each:
+Seventeen rectification points fix them all:
 
-=================================================  =============================  =====
-Rectification point                                Gates                          Pins
-=================================================  =============================  =====
-``D`` logic of ``update_stage[4,5,7,8]``           ``and2`` x2, ``or2``,          4
-                                                   ``nand2``
-``D`` logic of ``cfg_copy[4,5,7,8]``               ``ao22`` x2, ``or2``,          4
-                                                   ``xnor2``
-Output of ``engine_wait[2]``, banks 0 to 6         ``and2`` x7                    29
-Inverted ``engine_wait[2]`` of bank 7              ``nand2``                      1
-=================================================  =============================  =====
+=================================================  ===============================  =====
+Rectification point                                Gates                            Pins
+=================================================  ===============================  =====
+``D`` logic of ``update_stage[4,5,7,8]``           ``xor2``, ``xnor2``, ``and2``,   4
+                                                   ``or2``
+``D`` logic of ``cfg_copy[4,5,7,8]``               ``ao22``, ``and2``, ``xnor2``,   4
+                                                   ``or2``
+Output of ``engine_wait[2]``, banks 0, 3 and 4     ``inv3`` or ``inv1`` and         18
+                                                   ``nor2`` each
+Output of ``engine_wait[2]``, banks 1, 5 and 6     ``inv1`` and ``aoi21`` each      9
+Inverted ``engine_wait[2]`` of bank 7              ``or2``                          1
+Bank 2 (wait output and a grant term)              ``inv3`` and ``nor2``, ``ao22``  3
+=================================================  ===============================  =====
 
-In each bank the register output (``QN``, or its inverse in bank 7) is masked by the engine's
-write, so that a write looks like a wait that has run out.
+In each bank the wait register's output is masked by the engine's write, so that a write looks
+like a wait that has run out. The write is taken in its complement from the net of the engine's
+``OR2`` (``_052308_``, net ``_012344_``), which drives the inverter ``_052310_`` that the old
+patch tapped, so the write passes one gate less. The register side, which arrives about 110 ps
+earlier, takes the inverter. The ten bank gates that read the write get two spare ``buf4``
+drivers on ``_012344_``, five gates each.
 
-That is 16 gates (``and2`` 9, ``ao22`` 2, ``nand2`` 2, ``or2`` 2, ``xnor2`` 1) and 38 moved
-pins. No point fails afterwards, on the patterns of the search or on a fresh set.
-The 1.2 base holds at least 59 spares of each logic type, far more than the patch needs. The
-arbiters of all eight banks sit near the middle of the block. All eight arbiter gates lie
-between the arbiter registers and the pool SRAM pins, but at the start of that path, right
-after the wait register, and all take the engine's write from one inverter (``_052310_``).
+That is 26 gates (``and2`` 2, ``ao22`` 2, ``aoi21`` 3, ``buf4`` 2, ``inv1`` 4, ``inv3`` 3,
+``nor2`` 4, ``or2`` 3, ``xnor2`` 2, ``xor2`` 1) and 39 moved pins. No point fails afterwards,
+on the patterns of the search or on a fresh set. The finder took 8.4 minutes. The patched
+netlist and the netlist of the ECO layout both passed their proofs.
 
-The release 1.1 routed netlist, which has no spares, gave the same 1,880 failing points and a
-patch of 16 gates (``and2`` 9, ``ao22`` 3, ``aoi21`` 1, ``or2`` 2, ``xnor2`` 1) and 36 moved
-pins in 8 minutes. Both patched netlists were proven equal to the changed RTL. The netlist that the layout part wrote after mapping the 1.2 patch onto spares
-(``layout/tbm_patched.v``) passed ``eco-equiv-layout`` too. Its spares lie 3.8 um to 34.7 um
-from the centroids of their pins, and the arbiter gates 8.1 um to 26.6 um.
+The arbiters of all eight banks sit near the middle of the block, between x = 150 um and
+x = 164 um, and the clusters there hold one or two spares of each type, so the bank gates are
+placed on spares 6 um to 28 um from their moved pins. Every tap of a base net lies within
+14 um of its spare.
+
+Timing of the release 1.2 patch
+-------------------------------
+
+The quick sign-off run (frozen, slack and electrical) on the ECO layout gives:
+
+===========================  ============================  ======================
+Check                        Result                        Base
+===========================  ============================  ======================
+Setup, func SS               -82.6 ps, 5 endpoints         +10.4 ps
+Hold, worst (func FF)        +8.2 ps                       +8.2 ps
+Electrical                   13 of 13 pass
+Frozen                       9 of 9 pass (0 cells added,
+                             moved or resized)
+===========================  ============================  ======================
+
+All five failing endpoints are ``wd_in`` pins of the bank 1 SRAM, from
+``u_engine.u_mover.kind[0]`` through ``_052308_``, the spare ``buf4`` and the bank's ``aoi21``.
+The write leaves ``_052308_`` at 538 ps and must reach the bank gate's output by 596 ps, which
+leaves 58 ps for a driver and a gate. The spare ``buf4`` takes 99 ps, because it must reach five
+gates spread over 30 um, and the spare ``aoi21`` takes 42 ps. A spare gate that taps
+``_012344_`` directly loads the ``OR2`` instead, and the layout's own timing of that trial gave
+the same slack (-112.1 against -112.6 ps). The nearest spares cannot be moved closer, and none of
+the spare types has more drive than ``buf4`` and ``inv3``, so this miss cannot be mended with
+spares. Hold is met and the fast corner has 209 ps of setup slack.
+
+The layout's own timing (``eco-timing``) reads the slow corner about 30 ps worse than sign-off:
+
+=====================================================  =====================  ============
+Patch                                                  ``eco-timing`` setup   Sign-off
+=====================================================  =====================  ============
+Base                                                   +6.6 ps                +10.4 ps
+Gates by count, one ``and2`` per bank on ``_012346_``                         -137.4 ps (a)
+Gates by wire, taps on ``_012346_``                    -127.2 ps
+Fewest levels, one ``buf4`` for ten gates              -111.7 ps
+Fewest levels, two ``buf4`` for five gates each        -112.6 ps              -82.6 ps
+=====================================================  =====================  ============
+
+(a) On the previous build of the base.
 
 Known weaknesses
 ----------------
@@ -188,4 +231,6 @@ Known weaknesses
   their full name must be given the base's names, as ``eco-equiv`` does.
 * The finder simulates one net at a time, so a change that needs two points fixed together
   within one cone would be found only as two separate points, or not at all.
-* The timing of the patched paths is not checked here.
+* The finder judges timing by wire and logic levels only. The layout places gates on spares by
+  its own nearest-first pairing, so a tap driver can end up serving gates other than the five
+  that the finder grouped.
