@@ -26,8 +26,8 @@ Target                   Result in ``build/eco/``                    Time on the
 ``eco-netlist``          ``tbm_patched.v``                           10 s
 ``eco-equiv``            proofs in ``equiv_synth/`` and ``equiv/``   22 s
 ``eco-equiv-layout``     proof in ``equiv_layout/``                  10 s
-``eco-find-patch-bad``   logs in ``bad/``                            26 s
-``eco-equiv-bad``        proof in ``equiv_wrong/``                   2 min
+``eco-find-patch-bad``   logs in ``bad/``                            38 s
+``eco-equiv-bad``        proof in ``equiv_wrong/``                   3 min
 =======================  ==========================================  =========================
 
 For example, to find and prove the patch on another build of the base::

@@ -58,4 +58,7 @@ The gate's output must be ready by 596 ps, 58 ps after the ``OR2``. The ``buf4``
 bank 1 also serves four other gates over 30 um, and tapping the ``OR2`` directly only moves
 the load onto it. The spare types hold nothing stronger than ``buf4`` and ``inv3``, and the
 nearest spares to the arbiters are 6 um to 28 um away, so the miss is not mended with spares.
-The whole sign-off run, DRC and LVS of the ECO layout were not run.
+The patched netlist and the netlist of the ECO layout passed their proofs, and the checks on
+faulty inputs (``eco-find-patch-bad``, ``eco-equiv-bad`` and ``eco-check-bad``) passed, each
+refusing its bad input. The whole sign-off run, with DRC and LVS of the ECO layout, was not
+run.
