@@ -152,30 +152,30 @@ The table gives each failing case, its severity, the fix and the test or run tha
      - A rule that "urgent fills win at once" names the engine's urgent choice, which the plan never defines. The RTL's urgency (``fill_urgent`` or a held page) is cleared when the fill issues, and refills reach the pool later from the refill slots, so no state of the base knows that a move is urgent. A literal build needs five new registers and a net to all eight fenced channels, or a 160-to-1 lookup on the grant path.
      - Every engine write into the pool (zero fill or refill, the fills of a pass begin included) is granted in its first cycle of request, and engine reads keep the rule of ``4 - engine_weight`` cycles. That is one gate at each arbiter on the existing engine write. The specification states the longest wait of a port behind engine writes.
      - bench checks of the grant cycle of every engine write and of the wait of every engine read with four ports on the fill's banks and a weight change during the fill; the port progress watchdog at the stated bound
-     - open
+     - fixed in the specification, the RTL (one gate at each arbiter) and the bench; every engine write of the checked passes was granted in its first cycle, and the longest loss of a port seen by the watchdog was 17 cycles against the bound of 18
    * - DR-24
      - high
      - A plain incremental route on the routed base moves neighbouring nets and the clock trunks on M6 and M7, so the M6 and M7 masks, the insertion (332.8 of 350 ps) and the skew change, and a ``[frozen] layers`` list written after the run records whatever happened. Starting from the route stage, before fill, makes ``cells_added`` non-zero and fails ``base_layers``. New pin accesses under the straps can break the V1 corner rule that the router does not know.
      - The change starts from the base's final, filled database, routes only the changed nets on M2 to M5 with every other net held, and fixes the ``layers`` list before the run with at least M6, V6 and M7. The V1 corner repair runs again on the changed nets, and the windows of the rule-deck draws that hold a changed net are named.
      - sign-off ``frozen`` (base layers, placement, pins, pin order, outline, layers) in the change's whole run; own clock-tree check on the changed layout
-     - open
+     - the ECO stage routes only the changed nets on M2 to M5 in a scratch design that holds every other net, reruns the V1 corner repair on them and compares every net with the base; its quick sign-off run passed ``frozen`` with V5, M6, V6 and M7 fixed and the clock tree unchanged (run record "Timing of the release 1.2 metal-only patch"); the ECO's whole run is open
    * - DR-25
      - high
      - A change that the base's spares cannot make, left out of the layout with a pending row, makes the RTL and the netlist disagree, so ``equiv`` and ``rtl`` fail and block the release. The hand-off netlist proof went through the base's placed netlist, which has the old function.
      - A change that cannot be made in metal is reported with its reason, and the release is then made by a full re-implementation of the new RTL, signed off like any release, with the metal-only aim listed as missed. The own netlist proof ends at the new RTL. CI covers the shipped path where it fits.
      - sign-off ``equiv`` and ``rtl`` on the changed netlist; the own hand-off netlist proof; CI
-     - open
+     - the arbiter change misses setup by 82.6 ps on the base's spares (run record "Timing of the release 1.2 metal-only patch"), so release 1.2 is made by a full re-implementation of the new RTL; the ECO netlist is proven equal to the new RTL by the project's own proof
    * - DR-26
      - medium
      - A base run, a run of the change, a clean-clone run, a separate run with ``--record`` and one with ``--release``, each about 95 minutes, do not fit one eight-hour session, and a session cut off in mid-run leaves no verdict.
      - The clean-clone run carries ``--record``, and the ``--release`` run uses the same build. The base's own run is made once, at its commit, and recorded before the change starts. Long runs are started detached with their logs in ``build/``, and ``runs/`` is written after each.
      - run records of the base and of the change
-     - open
+     - the base's whole run was made once, at ``008ac00``, and recorded before the ECO work went on (run record "Sign-off of the base of release 1.2")
    * - DR-27
      - medium
      - After ``rst_n`` alone the ring side reloads the programmed limits (say 4) within about 34.7 ns, while a fabric reset with ``rst_n`` would be back at its boot limit of 2, and the bench had no expected value for each reset.
      - The reason for the new reset value is a power-up limit of the fabric's regulators, which ``rst_n`` does not reset. The expected values after each reset alone and after both are given, and the integration notes state that firmware programs the fabric before the ring.
      - bench runs of each reset alone and of both, with the captured values and the outstanding bursts checked
-     - open
+     - fixed: the integration notes state the order, and the bench checks the limits in force and the captured values after each reset alone and after both, in mid-traffic
 
 The review also noted a fact that needed no finding. The kit's simulation model of the pool macro ORs a write into the old word, and the staging macro ships no model, so the project simulates both macros with models of its own.
