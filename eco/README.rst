@@ -96,8 +96,18 @@ When no point fails, every base net that four or more patch gates tap (``--split
 spare drivers of its own, each for at most five of those gates (``--tap-group``) taken from west
 to east, because the new pins and their wire would otherwise load a driver on the grant path.
 Where the tapped net comes from an inverter, a spare ``inv3`` on the same input drives the
-gates, which adds no level, and a spare ``buf4`` on the net otherwise. The
-patch is then checked on a fresh set of patterns. The finder exits 1 while a point fails.
+gates, which adds no level, and a spare ``buf4`` on the net otherwise.
+
+The drivers' source is chosen by timing. Before the search, ``eco/arrivals.tcl`` extracts the
+base and writes the latest arrival of every cell output at the slow corner
+(``base_arrivals.txt``, given as ``--arrivals``). The tap drivers then read whichever of these
+arrives first: the tapped net, a base net with the same function (behind ``buf4`` drivers) or
+the complement (behind ``inv3`` drivers), or a spare copy of the net's driver gate on that
+gate's own inputs, which is charged 35 ps (``--stage-delay``) over its latest input. The copy
+is placed at the nearest free spare to the base driver. It adds a gate, but the base driver
+keeps its old load and the drivers see a sharp edge, which is what a decoded net that feeds
+many SRAM pins lacks. The patch is then checked on a fresh set of patterns. The finder exits 1
+while a point fails.
 
 A moved pin keeps its instance, and scan inputs, scan enables and clock pins are never moved.
 New nets are named ``eco_net_N`` and gates ``eco_N``. The ``near`` list of a gate names the

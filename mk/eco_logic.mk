@@ -41,11 +41,19 @@ $(ECO_BUILD)/synth/tbm_synth.v: $(BUILD)/platform/asap7.built $(ECO_RTL_READY) $
 		$(SYNTH_CMD) $(ECO_BUILD)/synth $(PLATFORM_DIR) $(NUM_BANKS) constraints/func.sdc $(ECO_RTL_FILES) \
 		2>&1 | tee $(ECO_BUILD)/synth.log
 
+# Time the base at the slow corner, so that the patch's tap drivers can read the earliest source
+$(ECO_BUILD)/base_arrivals.txt: $(ECO_BASE)/tbm_final.odb eco/arrivals.tcl
+	@mkdir -p $(ECO_BUILD)
+	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD) \
+		ECO_BASE_DB=$(ECO_BASE)/tbm_final.odb ECO_ARRIVALS=$@ $(ECO_RUN) eco/arrivals.tcl 2>&1 \
+		| tee $(ECO_BUILD)/arrivals.log | grep "^eco:"
+
 # Find the patch between the base's routed netlist and the ECO netlist
-$(ECO_PATCH): $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/synth/tbm_synth.v eco/find_patch.py eco/netlist.py
+$(ECO_PATCH): $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/synth/tbm_synth.v $(ECO_BUILD)/base_arrivals.txt \
+		eco/find_patch.py eco/netlist.py
 	set -o pipefail; python3 eco/find_patch.py --base $(ECO_BASE)/tbm_final.v --base-def $(ECO_BASE)/tbm_final.def \
-		--eco $(ECO_BUILD)/synth/tbm_synth.v --liberty $(ECO_LIBERTY) --out $@ \
-		--report $(ECO_BUILD)/find_patch.json 2>&1 | tee $(ECO_BUILD)/find_patch.log
+		--eco $(ECO_BUILD)/synth/tbm_synth.v --liberty $(ECO_LIBERTY) --arrivals $(ECO_BUILD)/base_arrivals.txt \
+		--out $@ --report $(ECO_BUILD)/find_patch.json 2>&1 | tee $(ECO_BUILD)/find_patch.log
 
 # Apply the patch to the base's routed netlist
 $(ECO_BUILD)/tbm_patched.v: $(ECO_BASE)/tbm_final.v $(ECO_PATCH) eco/apply_patch.py
