@@ -21,7 +21,7 @@ inside the build folder.
 Target                   Result in ``build/eco/``                    Time on the 1.2 base
 =======================  ==========================================  =========================
 ``eco-synth``            ``synth/tbm_synth.v``, the ECO netlist      14 s
-``eco-find-patch``       ``patch.json``, with ``find_patch.log``     8 min
+``eco-find-patch``       ``patch.json``, with ``find_patch.log``     9 min
                          and the summary ``find_patch.json``
 ``eco-netlist``          ``tbm_patched.v``                           10 s
 ``eco-equiv``            proofs in ``equiv_synth/`` and ``equiv/``   22 s
@@ -179,11 +179,13 @@ like a wait that has run out. The write is taken in its complement from the net 
 ``OR2`` (``_052308_``, net ``_012344_``), which drives the inverter ``_052310_`` that the old
 patch tapped, so the write passes one gate less. The register side, which arrives about 110 ps
 earlier, takes the inverter. The ten bank gates that read the write get two spare ``buf4``
-drivers on ``_012344_``, five gates each.
+drivers, five gates each. The drivers do not load the ``OR2`` (525.5 ps in the base). They
+read a spare ``or2`` copy of it on its own inputs (``_012314_`` at 453.4 ps and ``_007286_`` at
+434.0 ps), and no other base net carries the write or its complement.
 
-That is 26 gates (``and2`` 2, ``ao22`` 2, ``aoi21`` 3, ``buf4`` 2, ``inv1`` 4, ``inv3`` 3,
-``nor2`` 4, ``or2`` 3, ``xnor2`` 2, ``xor2`` 1) and 39 moved pins. No point fails afterwards,
-on the patterns of the search or on a fresh set. The finder took 8.4 minutes. The patched
+That is 27 gates (``and2`` 2, ``ao22`` 2, ``aoi21`` 3, ``buf4`` 2, ``inv1`` 4, ``inv3`` 3,
+``nor2`` 4, ``or2`` 4, ``xnor2`` 2, ``xor2`` 1) and 39 moved pins. No point fails afterwards,
+on the patterns of the search or on a fresh set. The finder took 9.3 minutes. The patched
 netlist and the netlist of the ECO layout both passed their proofs.
 
 The arbiters of all eight banks sit near the middle of the block, between x = 150 um and
@@ -199,22 +201,25 @@ The quick sign-off run (frozen, slack and electrical) on the ECO layout gives:
 ===========================  ============================  ======================
 Check                        Result                        Base
 ===========================  ============================  ======================
-Setup, func SS               -82.6 ps, 5 endpoints         +10.4 ps
+Setup, func SS               -45.5 ps, 74 endpoints,       +10.4 ps
+                             -0.757 ns in all
+Setup, func FF               +209.8 ps
 Hold, worst (func FF)        +8.2 ps                       +8.2 ps
 Electrical                   13 of 13 pass
 Frozen                       9 of 9 pass (0 cells added,
                              moved or resized)
 ===========================  ============================  ======================
 
-All five failing endpoints are ``wd_in`` pins of the bank 1 SRAM, from
-``u_engine.u_mover.kind[0]`` through ``_052308_``, the spare ``buf4`` and the bank's ``aoi21``.
-The write leaves ``_052308_`` at 538 ps and must reach the bank gate's output by 596 ps, which
-leaves 58 ps for a driver and a gate. The spare ``buf4`` takes 99 ps, because it must reach five
-gates spread over 30 um, and the spare ``aoi21`` takes 42 ps. A spare gate that taps
-``_012344_`` directly loads the ``OR2`` instead, and the layout's own timing of that trial gave
-the same slack (-112.1 against -112.6 ps). The nearest spares cannot be moved closer, and none of
-the spare types has more drive than ``buf4`` and ``inv3``, so this miss cannot be mended with
-spares. Hold is met and the fast corner has 209 ps of setup slack.
+Every failing endpoint starts at ``u_engine.u_mover.kind[0]``. The worst are ``wd_in`` pins of
+the bank 1 SRAM, through ``_052277_``, the ``or2`` copy, a spare ``buf4`` and the bank's
+``aoi21``. The bank gate's output must be ready by 596 ps and is ready at 641 ps. The copy sits
+on the nearest free ``or2``, 12.8 um west of the ``OR2`` that it copies, because the mover's
+own cluster has none, so its net runs about 75 um to the two ``buf4`` spares and takes 63 ps.
+Each ``buf4`` takes 70 ps for five gates, and the ``INVx1`` before the copy now takes 44 ps.
+None of the spare types is stronger than ``buf4`` and ``inv3``, and the nearest free ``inv3``
+lies 21 um from the ``kind`` registers, so this miss cannot be mended with the spares of this
+base. The run record "Timing of the release 1.2 metal-only patch" gives the spares that the
+next base would need.
 
 The layout's own timing (``eco-timing``) reads the slow corner about 30 ps worse than sign-off:
 
@@ -226,6 +231,8 @@ Gates by count, one ``and2`` per bank on ``_012346_``                         -1
 Gates by wire, taps on ``_012346_``                    -127.2 ps
 Fewest levels, one ``buf4`` for ten gates              -111.7 ps
 Fewest levels, two ``buf4`` for five gates each        -112.6 ps              -82.6 ps
+Same, ``buf4`` drivers on an ``or2`` copy of the       -72.4 ps               -45.5 ps
+write's decode
 =====================================================  =====================  ============
 
 (a) On the previous build of the base.
@@ -241,6 +248,7 @@ Known weaknesses
   their full name must be given the base's names, as ``eco-equiv`` does.
 * The finder simulates one net at a time, so a change that needs two points fixed together
   within one cone would be found only as two separate points, or not at all.
-* The finder judges timing by wire and logic levels only. The layout places gates on spares by
-  its own nearest-first pairing, so a tap driver can end up serving gates other than the five
+* The finder judges timing by wire and logic levels, and by base arrivals only where it chooses
+  the source of the tap drivers. The layout places gates on spares by its own nearest-first
+  pairing, so a tap driver can end up serving gates other than the five
   that the finder grouped.

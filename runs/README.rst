@@ -42,7 +42,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `signoff_release_1_1`_       sign-off       +14.5      0        +2.7   0         0    20,907            8,624            closing run and release 1.1
 `spare_cells_base`_          sign-off       +10.4      0        +8.2   0         0    20,907            8,975            spare trials A to H, base flow
 `signoff_base_1_2`_          sign-off       +10.4      0        +8.2   0         0    20,907            8,975            whole run of the base of 1.2
-`eco_timing_1_2`_            ECO sign-off   -82.6      n/a      +8.2   n/a       0                                       write to bank 1 SRAM, not mended
+`eco_timing_1_2`_            ECO sign-off   -45.5      -757     +8.2   n/a       0                                       write from a copied decode, short
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
