@@ -164,7 +164,7 @@ The table gives each failing case, its severity, the fix and the test or run tha
      - A change that the base's spares cannot make, left out of the layout with a pending row, makes the RTL and the netlist disagree, so ``equiv`` and ``rtl`` fail and block the release. The hand-off netlist proof went through the base's placed netlist, which has the old function.
      - A change that cannot be made in metal is reported with its reason, and the release is then made by a full re-implementation of the new RTL, signed off like any release, with the metal-only aim listed as missed. The own netlist proof ends at the new RTL. CI covers the shipped path where it fits.
      - sign-off ``equiv`` and ``rtl`` on the changed netlist; the own hand-off netlist proof; CI
-     - the arbiter change misses setup by 82.6 ps on the base's spares (run record "Timing of the release 1.2 metal-only patch"), so release 1.2 is made by a full re-implementation of the new RTL; the ECO netlist is proven equal to the new RTL by the project's own proof
+     - the arbiter change misses setup by 45.5 ps at best on the base's spares (run record "Timing of the release 1.2 metal-only patch"), so release 1.2 is made by a full re-implementation of the new RTL; the ECO netlist is proven equal to the new RTL by the project's own proof
    * - DR-26
      - medium
      - A base run, a run of the change, a clean-clone run, a separate run with ``--record`` and one with ``--release``, each about 95 minutes, do not fit one eight-hour session, and a session cut off in mid-run leaves no verdict.
