@@ -43,6 +43,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `spare_cells_base`_          sign-off       +10.4      0        +8.2   0         0    20,907            8,975            spare trials A to H, base flow
 `signoff_base_1_2`_          sign-off       +10.4      0        +8.2   0         0    20,907            8,975            whole run of the base of 1.2
 `eco_timing_1_2`_            ECO sign-off   -45.5      -757     +8.2   n/a       0                                       write from a copied decode, short
+`signoff_release_1_2`_       sign-off       +18.4      0        +1.0   0         0    20,879            8,820            re-implementation, closing run
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -77,6 +78,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _signoff_release_1_1: signoff_release_1_1.rst
 .. _spare_cells_base: spare_cells_base.rst
 .. _signoff_base_1_2: signoff_base_1_2.rst
+.. _signoff_release_1_2: signoff_release_1_2.rst
 .. _eco_timing_1_2: eco_timing_1_2.rst
 
 Synth area is the area that synthesis reports, with the SRAMs. Cell area is the standard-cell

@@ -1,16 +1,16 @@
 name,figure,value
 tbm,bench_pixel_accesses_per_kcycle,4000
 tbm,bench_read_latency_cycles,5
-tbm,cell_area_um2,8975.26
+tbm,cell_area_um2,8819.53
 tbm,core_area_um2,44104.5
 tbm,die_area_um2,46047.7
-tbm,excepted_endpoints,7856
+tbm,excepted_endpoints,7774
 tbm,exceptions,16
-tbm,hold_slack_ns,0.008166
+tbm,hold_slack_ns,0.000961
 tbm,max_delays_ns,16.938
 tbm,period_ns,0.938
-tbm,power_mw,85.5597
-tbm,setup_slack_ns,0.010402
-tbm,synth_cells,49650
-tbm,timed_endpoints,42455
-tbm,wire_length_um,928835
+tbm,power_mw,84.9725
+tbm,setup_slack_ns,0.01841
+tbm,synth_cells,49510
+tbm,timed_endpoints,42394
+tbm,wire_length_um,948013
