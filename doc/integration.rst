@@ -77,14 +77,14 @@ VDD and VSS enter at feed points on the block's M7 straps, where the chip's bump
 Static IR figures
 -----------------
 
-The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from the whole sign-off run on ``710181d``, the closing build of release 1.1 (run record "Closing sign-off and release 1.1").
+The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from the whole sign-off run on ``5dad84d``, the closing build of release 1.2 (run record "Closing sign-off of release 1.2").
 
 ==========================  =====================================  =====================================
 Item                        VDD                                    VSS
 ==========================  =====================================  =====================================
-Worst static drop           2.91% (20.4 mV), limit 3%              2.59% (18.1 mV), limit 3%
+Worst static drop           2.93% (20.5 mV), limit 3%              2.11% (14.7 mV), limit 3%
 Where it lies               supply pins of bank 6's SRAM at        the clock lead tap above the inner
-                            (260.1, 64.1) um, in the east half of  east bank channel, at (224.3,
+                            (260.1, 64.1) um, in the east half of  east bank channel, at (224.0,
                             the bank band                          128.5) um in the north band
 Feed points                 32, columns at x = 13.7 to 289.1 um    32, columns at x = 9.7 to 293.2 um
 Feed point rows             y = 16.3, 56.3, 96.3 and 136.3 um      the same rows
@@ -92,12 +92,34 @@ Feed point rows             y = 16.3, 56.3, 96.3 and 136.3 um      the same rows
 
 The feed points stand on a 40 um grid centred on the core, in eight columns and four rows, and each is moved along its row to the nearest M7 strap of its net, so the columns of VDD lie up to 4 um off the grid and those of VSS under 1 um off. The power grid takes 24.1% of the M6 tracks and 22.4% of the M7 tracks by covered track length, against the specification's limit of 25% (own grid check in the same run).
 
-The load is heavier than the specification's. The analysis takes each SRAM's own Liberty power, about 3.1 mW, and adds the specification's 4 mW for each pool bank and 3 mW for each staging SRAM on top, so it loads a pool bank with about 7.1 mW and a staging SRAM with about 6.1 mW. The whole block drew 84.5 mW on the workload run, 68.9 mW of it in the ten SRAMs, and the standard cells 15.6 mW. The SRAMs have typical-only views, so these figures are estimates. The drop at the specification's load alone was not run.
+The load is heavier than the specification's. The analysis takes each SRAM's own Liberty power, about 3.1 mW, and adds the specification's 4 mW for each pool bank and 3 mW for each staging SRAM on top, so it loads a pool bank with about 7.1 mW and a staging SRAM with about 6.1 mW. The whole block drew 85.0 mW on the workload run, 68.8 mW of it in the ten SRAMs, and the standard cells 16.2 mW. The SRAMs have typical-only views, so these figures are estimates. The drop at the specification's load alone was not run.
 
 Scan
 ----
 
 In functional operation tie ``scan_en`` and ``scan_mode`` low. In scan shift both are high and both clocks run at 10 ns. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``, so the tester must clock ``ring_clk`` for chain 7.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two rules of the interface document: the spill and refill limits reset to 2, so that firmware must program the fabric before the ring (section Configuration ring above), and every engine write into the pool wins its bank at once, so that a pixel port can wait up to 18 cycles for a bank behind engine writes.
+
+The change was planned as a metal-only ECO on the base of release 1.2 (commit ``008ac00``, signed off on its own). The best patch on the base's spare cells missed setup by 45.5 ps at the slow corner, on the engine's write, which the arbiters now need early in the cycle and which the base carries late (run record "Timing of the release 1.2 metal-only patch"). Release 1.2 is therefore a new layout of the new RTL, made by the same flow and floorplan, and every mask differs from release 1.1's. Its outline, pins, pin order, supply grid and feed points are those of release 1.1, so the block drops into the same place at the top.
+
+The base layers of release 1.2 hold spare cells again, all free, for the next change that must be made in metal only. Each cluster ties its spares' inputs to a ``TIELOx1`` of its own, and the spares are named ``spare_<region>_<kind>_<n>`` (plan, section Spare cells).
+
+===========  ========  ======================================================================
+Region       Clusters  Free spares
+===========  ========  ======================================================================
+North band   39        39 of each common kind, 59 ``inv1`` and ``nand2``, 20 of each rarer
+                       kind, 10 ``dff``, 1 ``icg``
+Centre       17        17, 26, 9, 5, 1
+South strip  28        28, 42, 14, 7, 1
+Channel 0    6         6, 9, 3, 2, 1 (the same in channels 1, 2 and 3)
+West strip   7         7, 11, 4, 2, 1
+===========  ========  ======================================================================
+
+The common kinds are ``and2``, ``or2``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``inv1`` and ``buf2``, the rarer ones ``inv3``, ``buf4``, ``ao22``, ``xor2`` and ``xnor2``.
 
 Hand-off views
 --------------
