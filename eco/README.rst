@@ -12,7 +12,7 @@ Running the steps
 -----------------
 
 Each step is a make target, and each one makes the steps before it. ``ECO_BASE`` names the
-folder of the base's final results (``build/flow/results`` by default). The changed RTL is
+folder of the base's final results: ``build/base/build/flow/results``, where ``make base`` builds the base of release 1.2 from its own commit, which you run first. The changed RTL is
 taken from a copy of ``rtl/`` with ``eco/rtl.patch`` applied when that file exists, from
 ``rtl/`` otherwise, or from the folder that you give as ``ECO_RTL_DIR``. ``ECO_BUILD`` must lie
 inside the build folder.

@@ -15,8 +15,8 @@ The patch file comes from the logic part of the ECO. With the base built, run::
     make eco-check-bad
     make eco-signoff-quick ECO_SIGNOFF_OUT=/path/outside/the/build
 
-``ECO_BASE`` names the folder of the base's ``tbm_final.odb`` and ``tbm_final.def`` (the
-flow's results by default), and ``ECO_PATCH`` the patch (``build/eco/patch.json`` by default,
+``ECO_BASE`` names the folder of the base's ``tbm_final.odb`` and ``tbm_final.def`` (those
+that ``make base`` builds from the base's own commit), and ``ECO_PATCH`` the patch (``build/eco/patch.json`` by default,
 where the logic steps write it). Every step writes into ``build/eco/layout``. The router runs
 on ``ECO_THREADS`` threads (four by default) through ``PNR_RUN``, and each step prints its
 progress with the prefix ``eco:``.
