@@ -659,6 +659,18 @@ An ECO synthesizes the new RTL onto the spare kinds, finds the logic that differ
 
 A spare flop that an ECO uses keeps its place in its chain and its free-running clock. Where the new logic needs an enable, the ECO builds it into the data path with an ``ao22``, or moves the flop's clock pin to the gated net of the registers that it works with while that net stays within seven loads, which hold its clock pins within 60 ps of slew at the typical corner. A new gated group takes the region's spare clock gate, with its clock from the nearest free-running leaf net, its test pin on ``scan_en`` and its enable ORed with the inverse of ``cg_enable``, as every gate of the design has, and the gate drives at most seven registers.
 
+What the next base adds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first change made on these spares, the engine's writes winning a bank at once, missed setup by 45.5 ps at best (run record "Timing of the release 1.2 metal-only patch"), and release 1.2 was made by a new layout instead. The new rule needs the engine's write early at all eight arbiters, and the base decodes it once, late, in the engine for the SRAMs' write enables. A fresh decode on spares had to start at the mover's ``kind`` registers, where the nearest free ``or2`` stood 12.8 µm away on the side away from the banks and the nearest ``inv3`` 21 µm away, and the copy then crossed the bank band through ``buf4`` spares, the strongest kind in the mix. The reach of 15 µm above is derived for a path that can give 20 ps to the spare's wires; a path that the change makes critical has nothing to give, and the mix has no driver for a new net that fans out over the bank band.
+
+Release 1.2's layout keeps the base's plan unchanged, because it was made with the base's flow so that its figures compare with the base's. The next base that must carry a metal-only change adds, within the same 2% of cell area (1.65% used in release 1.2):
+
+* a cluster of ``or2``, ``nor2`` and ``inv3`` within about 5 µm of the engine registers whose decoded state reaches the bank channels (in release 1.2 the mover's ``kind`` registers, at x 131 to 137 µm and y 92 µm), on the side toward the banks;
+* a ``buf4`` at the top of each bank channel beside its two arbiters, so that a new net across the bank band ends on a driver close to its loads, with no ``buf4`` serving more than three arbiters.
+
+From the patch's own path these are worth about 40 ps of the 45.5 ps (20 ps on the copy's wire, 14 ps on the inverter ahead of it, and a lighter load on each ``buf4``), which still leaves that change about 5 ps short of the base's margin. No layout has been built with them, so the figure is an estimate that no run has checked.
+
 Flow and sign-off
 -----------------
 
