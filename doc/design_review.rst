@@ -170,7 +170,7 @@ The table gives each failing case, its severity, the fix and the test or run tha
      - A base run, a run of the change, a clean-clone run, a separate run with ``--record`` and one with ``--release``, each about 95 minutes, do not fit one eight-hour session, and a session cut off in mid-run leaves no verdict.
      - The clean-clone run carries ``--record``, and the ``--release`` run uses the same build. The base's own run is made once, at its commit, and recorded before the change starts. Long runs are started detached with their logs in ``build/``, and ``runs/`` is written after each.
      - run records of the base and of the change
-     - the base's whole run was made once, at ``008ac00``, and recorded before the ECO work went on (run record "Sign-off of the base of release 1.2")
+     - the base's whole run was made once, at ``008ac00``, and recorded before the ECO work went on (run record "Sign-off of the base of release 1.2"); the clean-clone run of release 1.2 carried ``--record`` (``5dad84d``) and the ``--release`` run passed on the same build (run record "Closing sign-off and release 1.2")
    * - DR-27
      - medium
      - After ``rst_n`` alone the ring side reloads the programmed limits (say 4) within about 34.7 ns, while a fabric reset with ``rst_n`` would be back at its boot limit of 2, and the bench had no expected value for each reset.

@@ -77,7 +77,7 @@ VDD and VSS enter at feed points on the block's M7 straps, where the chip's bump
 Static IR figures
 -----------------
 
-The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from the whole sign-off run on ``5dad84d``, the closing build of release 1.2 (run record "Closing sign-off of release 1.2").
+The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from the whole sign-off run on ``5dad84d``, the closing build of release 1.2 (run record "Closing sign-off and release 1.2").
 
 ==========================  =====================================  =====================================
 Item                        VDD                                    VSS
@@ -105,6 +105,8 @@ Release 1.2
 Release 1.2 changes two rules of the interface document: the spill and refill limits reset to 2, so that firmware must program the fabric before the ring (section Configuration ring above), and every engine write into the pool wins its bank at once, so that a pixel port can wait up to 18 cycles for a bank behind engine writes.
 
 The change was planned as a metal-only ECO on the base of release 1.2 (commit ``008ac00``, signed off on its own). The best patch on the base's spare cells missed setup by 45.5 ps at the slow corner, on the engine's write, which the arbiters now need early in the cycle and which the base carries late (run record "Timing of the release 1.2 metal-only patch"). Release 1.2 is therefore a new layout of the new RTL, made by the same flow and floorplan, and every mask differs from release 1.1's. Its outline, pins, pin order, supply grid and feed points are those of release 1.1, so the block drops into the same place at the top.
+
+Release 1.2 is signed off at ``5dad84d`` and its release run passed with the release bars on the same build (run record "Closing sign-off and release 1.2"). Build its views with ``make views`` from the release commit; the run record gives their SHA-256 sums, which a rebuild reproduces for every view but the GDS, whose time stamps differ. Its worst hold in the block is +1.0 ps, at ``scan_in[1]`` at the fast corner, and the worst on a pixel input +2.9 ps: both are met against the limits' input budgets, so the top must deliver no input earlier than those budgets allow, and the scan inputs have the least room.
 
 The base layers of release 1.2 hold spare cells again, all free, for the next change that must be made in metal only. Each cluster ties its spares' inputs to a ``TIELOx1`` of its own, and the spares are named ``spare_<region>_<kind>_<n>`` (plan, section Spare cells).
 

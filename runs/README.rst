@@ -43,7 +43,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `spare_cells_base`_          sign-off       +10.4      0        +8.2   0         0    20,907            8,975            spare trials A to H, base flow
 `signoff_base_1_2`_          sign-off       +10.4      0        +8.2   0         0    20,907            8,975            whole run of the base of 1.2
 `eco_timing_1_2`_            ECO sign-off   -45.5      -757     +8.2   n/a       0                                       write from a copied decode, short
-`signoff_release_1_2`_       sign-off       +18.4      0        +1.0   0         0    20,879            8,820            re-implementation, closing run
+`signoff_release_1_2`_       sign-off       +18.4      0        +1.0   0         0    20,879            8,820            new layout, closing run and release
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
