@@ -307,6 +307,28 @@ After the checks of the second mutant draw were added, the four-state simulator 
 
 On the RTL with the clock gates of release 1.1, all twelve runs pass in both simulators, with the same two figures. The sign-off bench check took 32.6 s of CPU for the whole list.
 
+Lines that the bench does not reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coverage check of the release run of release 1.2 (run record "Closing sign-off and release 1.2") passes its bar, and lists seven lines or branches of the RTL that no run of the bench reaches:
+
+==========================================  ============================================================
+Line                                        Why no run reaches it
+==========================================  ============================================================
+``tbm_allocator.sv`` 175, ``default``       the state register holds only the named states after reset
+``tbm_engine_mover.sv`` 250, ``default``    the same for the mover's state
+``tbm_engine_mover.sv`` 274, 291, 305       the mover's hold of a prefetched refill entry. It loads only
+                                            when a prefetch read is granted in a cycle in which the
+                                            beat's write is not, and since release 1.2 every engine
+                                            write wins its bank in its first cycle of request
+``tbm_engine_mover.sv`` 375                 the wait count for a write grant at its ceiling of 7, which
+                                            the mover's assertion bounds at 5
+``tbm_reset_sync.sv`` 25, ``scan_mode``     the bench runs the functional mode only; the scan shift
+                                            simulation drives scan mode, on the netlist
+==========================================  ============================================================
+
+The three lines of the prefetch hold were reached before release 1.2: the coverage check of the base's run, on release 1.1's RTL and bench, lists only the other four lines. That they can no longer be reached follows from the arbiters' rule and this coverage, and has not been proved: no formal check of ``prefetch_valid`` staying low was run. The hold register (256 bits behind its own clock gate, which then stays closed) is left in the RTL, so that the mover keeps working if the rule is changed back; it costs area and leakage but no switching power.
+
 Refill wait
 ~~~~~~~~~~~
 
