@@ -327,7 +327,7 @@ Line                                        Why no run reaches it
                                             simulation drives scan mode, on the netlist
 ==========================================  ============================================================
 
-The three lines of the prefetch hold were reached before release 1.2: the coverage check of the base's run, on release 1.1's RTL and bench, lists only the other four lines. That they can no longer be reached follows from the arbiters' rule and this coverage, and has not been proved: no formal check of ``prefetch_valid`` staying low was run. The hold register (256 bits behind its own clock gate, which then stays closed) is left in the RTL, so that the mover keeps working if the rule is changed back; it costs area and leakage but no switching power.
+The three lines of the prefetch hold were reached before release 1.2: the coverage check of the base's run, on release 1.1's RTL and bench, lists only the other four lines. That the hold can no longer load is proved by ``make prefetch-proof``, which continuous integration runs. Its harness (``checks/prefetch_proof/``) holds the mover and the eight bank arbiters, wired as the engine, the top and each bank wire them, with every other input free at every cycle (job starts, the ports' requests at each bank, the engine weight, clock gating on or off, refill grants and returns) and ``scan_en`` low. The clock gates are the simulator's model of the kit's gate cell. From the first clock edge with ``rst_n`` low on, the prover (SymbiYosys with ABC's PDR, unbounded) shows that ``prefetch_arriving`` and ``prefetch_valid`` stay low. The RTL's own concurrent assertions are taken out of the run-time copies, because the formal front end cannot read them; the bench checks them. ``make prefetch-proof-bad`` runs the same proof with an arbiter copy in which an engine write waits like a read, the rule of release 1.1, and passes only if the prover finds a counterexample (it does, at step 11); with the prover missing from the path the proof fails. The wiring between the mover and the arbiters in ``tbm_engine``, ``tbm`` and ``tbm_bank`` is direct, and was read, not proved. The hold register (256 bits behind its own clock gate, which then stays closed) is left in the RTL, so that the mover keeps working if the rule is changed back; it costs area and leakage but no switching power.
 
 Refill wait
 ~~~~~~~~~~~

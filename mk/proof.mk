@@ -1,0 +1,13 @@
+# Property proofs of the RTL
+
+PREFETCH_PROOF_DIR := $(BUILD)/prefetch_proof
+
+.PHONY: prefetch-proof prefetch-proof-bad
+
+# The mover's prefetch hold never loads, since every engine write wins its bank at once
+prefetch-proof:
+	bash checks/prefetch_proof/run_proof.sh $(PREFETCH_PROOF_DIR)/new_rule new-rule
+
+# The same proof fails with an arbiter that makes an engine write wait like a read
+prefetch-proof-bad:
+	bash checks/prefetch_proof/run_proof.sh $(PREFETCH_PROOF_DIR)/old_rule old-rule
