@@ -307,7 +307,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A port and the engine on one page
      - They never meet at the frame. Accesses stall in translate while the page is filling or spilling. An access that left translate before the engine marked the page for eviction is granted first, and its write goes out with the page. An access still in front of translate looks the page up again, and faults if the page has gone.
    * - A port and the engine at one bank
-     - Round robin over the four ports and the engine, starting after the last winner, so after an engine grant port 0 comes first. An engine write into the pool (a zero fill or a refill, the fills of a pass begin included) is granted in the first cycle in which it requests the bank. An engine read (a spill or a pass-end store) wins at once when it has waited ``4 - engine_weight`` cycles. Only latency changes, and a port's wait behind engine writes is bounded as given below.
+     - Round robin over the four ports and the engine, starting after the last winner. An engine write into the pool (a zero fill or a refill, the fills of a pass begin included) is granted in the first cycle in which it requests the bank. An engine read (a spill or a pass-end store) wins at once when it has waited ``4 - engine_weight`` cycles. Such an urgent grant leaves the round-robin position where it was, so the next grant of the round robin goes to the requester after the last winner. A grant that the round robin makes, to a port or to the engine in its turn after port 3, moves the position to the winner. When the engine's request is urgent in the cycle of its own turn, the grant counts as its turn and the position moves to the engine, so port 0 comes next. Only latency changes, and a port's wait behind the engine is bounded as given below.
    * - Several ports faulting on one page
      - The page is filled once, and each access proceeds when the page is resident.
    * - Descriptors against an open pass
@@ -323,10 +323,20 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A transfer against the assertion of a reset
      - From one clock period after the assertion no transfer completes. A request taken earlier is dropped, and its read gets no response.
 
-Waits behind engine writes
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Waits behind the engine
+~~~~~~~~~~~~~~~~~~~~~~~
 
-While the engine writes into the pool, a port's request loses arbitration at its bank in at most 18 cycles in a row, the turns of the other three ports included, and is granted at the latest in the 19th cycle in which it requests the bank. Only port 3 can wait that long. The bound follows from the rate at which the engine writes into one bank, given here for eight banks.
+While the engine moves a page, a port's request loses arbitration at its bank in at most 5 cycles in a row, the turns of the other three ports included, and is granted at the latest in the 6th cycle in which it requests the bank. The bound is the same for every port. It follows from the rate at which the engine requests one bank, given here for eight banks.
+
+=====================================  ==================  ==================================
+Engine traffic at the bank             Longest loss run    Longest wait, cycles of requesting
+=====================================  ==================  ==================================
+Zero fill                              5                   6
+Refill                                 4                   5
+Spill or store read, weight 0 or 1     4                   5
+Spill or store read, weight 2 or 3     5                   6
+No engine request                      3                   4
+=====================================  ==================  ==================================
 
 The engine writes a page in 16 beats. Beat ``k`` carries quads ``2k`` and ``2k + 1`` of the page, which lie in two adjacent banks, so each bank takes four beats of every page. If beat 0 writes banks ``b`` and ``b + 1``, beat ``k`` writes banks ``b + 2k`` and ``b + 2k + 1`` up to beat 7 and banks ``b + 2k + 2`` and ``b + 2k + 3`` from beat 8 on, modulo 8. The pair of banks that beat ``j`` writes (``j`` from 0 to 3) takes these beats:
 
@@ -339,6 +349,10 @@ Pair  Beats           Cycles between writes in a zero fill
 3     3, 7, 10, 14    4, 3, 4
 ====  ==============  ======================================
 
-An engine write never waits, so a zero fill writes one beat in every cycle and a page takes 16 cycles. The next fill's first beat comes at least five cycles after the last beat of a page, because the engine marks the page resident before it starts another job. A refill writes at most one beat every two cycles, because each beat is first read from the refill buffer, so its writes to one bank are at least six cycles apart. One bank therefore never takes engine writes in two cycles in a row. The longest run of writes to one bank that follow each other within four cycles is the four beats ``j`` to ``j + 11`` of one zero fill for pairs 1 to 3, which span 12 cycles.
+An engine write never waits, so a zero fill writes one beat in every cycle and a page takes 16 cycles. The next fill's first beat comes at least five cycles after the last beat of a page, because the engine marks the page resident before it starts another job. A refill writes at most one beat every two cycles, because each beat is first read from the refill buffer, so its writes to one bank are at least six cycles apart. One bank therefore never takes engine writes in two cycles in a row.
 
-After every engine grant the round robin starts again at port 0. With ports 0 to 2 requesting the same bank in every cycle, port 3 needs four cycles in a row without an engine write to that bank and is granted in the fourth. It can thus lose the three cycles before the first of those four writes to ports 0 to 2, the 12 cycles from the first write to the last, and the three cycles after the last, 18 cycles in all. Pair 0 takes at most two writes in such a run, and the writes of a refill are at least six cycles apart, so port 3 waits less behind them. Ports 0 to 2 have fewer ports ahead of them and wait less too. Engine reads do not lengthen the run, because a job's first request comes at least five cycles after the previous job's last.
+A port that has just been granted waits for the other three ports, each once, in the order of the round robin, and for the engine's grants between them. A grant that the engine wins by urgency keeps the position, so it costs the waiting port its own cycle and moves no port ahead of it. Two engine grants at one bank are at least three cycles apart, because the bank's next beat comes at least three beats later and each beat takes at least one cycle. Three such grants span at least seven cycles, which leave four cycles to the ports, and the fourth of those is the waiting port's own. So only two fit among the three port turns. The longest run is therefore 3 port grants and 2 engine grants, 5 cycles. A zero fill reaches it at a bank of pairs 1 to 3, between the two writes that are 3 cycles apart: the port is granted, then another port, the first write, two more ports, the second write, and the port again in the 6th cycle. A refill's writes to one bank are at least six cycles apart, so at most one falls in the run, which then ends after 4 cycles.
+
+An engine read waits for its turn or for its urgency, whichever comes first. At weight 0 or 1 its turn after port 3 comes no later than its urgency once it has lost three cycles to the ports in a row, so the engine takes at most one grant among the three port turns and a port loses at most 4 cycles. At weight 2 or 3 the read is urgent after losing 2 cycles or 1, so it can take one urgent grant early in the run and its turn after port 3 later, 5 cycles in all. At weight 3 port 0 reaches it: port 0 is granted while the read waits, the read wins by urgency in the next cycle, ports 1 to 3 follow, the read of the bank's next beat comes three cycles after the last grant and takes its turn after port 3, and port 0 is granted again in the 6th cycle. A change of ``engine_weight`` while a read waits applies from the next arbitration and leaves the bound at 5. Engine jobs do not lengthen a run, because a job's first request comes at least five cycles after the previous job's last.
+
+Release 1.2 restarted the round robin at port 0 after every engine grant, and port 3 could then lose up to 18 cycles in a row behind a zero fill.

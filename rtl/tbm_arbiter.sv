@@ -18,6 +18,7 @@ module tbm_arbiter (
   logic [2:0] engine_wait;
   logic engine_urgent;
   logic [REQUESTERS-1:0] rotating_grant;
+  logic position_kept;
 
   // Search round robin from the requester after the last winner
   always_comb begin
@@ -40,12 +41,16 @@ module tbm_arbiter (
   assign engine_urgent = request[ENGINE] && (engine_write || {1'b0, engine_wait} >= 4'd4 - 4'(cfg_engine_weight));
   assign grant = engine_urgent ? REQUESTERS'(1) << ENGINE : rotating_grant;
 
+  // Keep the round-robin position through an engine grant made out of turn
+  // An urgent grant that falls on the engine's own turn counts as its turn.
+  assign position_kept = engine_urgent && !rotating_grant[ENGINE];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_winner <= REQUESTERS'(1) << ENGINE;
       engine_wait <= '0;
     end else begin
-      if (|request) begin
+      if (|request && !position_kept) begin
         last_winner <= grant;
       end
       if (request[ENGINE] && !grant[ENGINE]) begin
