@@ -307,7 +307,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A port and the engine on one page
      - They never meet at the frame. Accesses stall in translate while the page is filling or spilling. An access that left translate before the engine marked the page for eviction is granted first, and its write goes out with the page. An access still in front of translate looks the page up again, and faults if the page has gone.
    * - A port and the engine at one bank
-     - Round robin over the four ports and the engine, starting after the last winner. An engine write into the pool (a zero fill or a refill, the fills of a pass begin included) is granted in the first cycle in which it requests the bank. An engine read (a spill or a pass-end store) wins at once when it has waited ``4 - engine_weight`` cycles. Such an urgent grant leaves the round-robin position where it was, so the next grant of the round robin goes to the requester after the last winner. A grant that the round robin makes, to a port or to the engine in its turn after port 3, moves the position to the winner. When the engine's request is urgent in the cycle of its own turn, the grant counts as its turn and the position moves to the engine, so port 0 comes next. Only latency changes, and a port's wait behind the engine is bounded as given below.
+     - Round robin over the four ports and the engine, starting after the last winner. An engine write into the pool (a zero fill or a refill, the fills of a pass begin included) is granted in the first cycle in which it requests the bank. An engine read (a spill or a pass-end store) wins at once when it has waited ``4 - engine_weight`` cycles. Such an urgent grant leaves the round-robin position where it was, so the next grant of the round robin goes to the requester after the last winner. A grant that the round robin makes, to a port or to the engine in its turn after port 3, moves the position to the winner. When the engine's request is urgent in the cycle of its own turn, the urgency applies and the position stays where it was. The engine's next request at that bank comes at least three cycles later, so the port after the last winner is granted first, as it would be after the engine's turn. Only latency changes, and a port's wait behind the engine is bounded as given below.
    * - Several ports faulting on one page
      - The page is filled once, and each access proceeds when the page is resident.
    * - Descriptors against an open pass
@@ -353,6 +353,6 @@ An engine write never waits, so a zero fill writes one beat in every cycle and a
 
 A port that has just been granted waits for the other three ports, each once, in the order of the round robin, and for the engine's grants between them. A grant that the engine wins by urgency keeps the position, so it costs the waiting port its own cycle and moves no port ahead of it. Two engine grants at one bank are at least three cycles apart, because the bank's next beat comes at least three beats later and each beat takes at least one cycle. Three such grants span at least seven cycles, which leave four cycles to the ports, and the fourth of those is the waiting port's own. So only two fit among the three port turns. The longest run is therefore 3 port grants and 2 engine grants, 5 cycles. A zero fill reaches it at a bank of pairs 1 to 3, between the two writes that are 3 cycles apart: the port is granted, then another port, the first write, two more ports, the second write, and the port again in the 6th cycle. A refill's writes to one bank are at least six cycles apart, so at most one falls in the run, which then ends after 4 cycles.
 
-An engine read waits for its turn or for its urgency, whichever comes first. At weight 0 or 1 its turn after port 3 comes no later than its urgency once it has lost three cycles to the ports in a row, so the engine takes at most one grant among the three port turns and a port loses at most 4 cycles. At weight 2 or 3 the read is urgent after losing 2 cycles or 1, so it can take one urgent grant early in the run and its turn after port 3 later, 5 cycles in all. At weight 3 port 0 reaches it: port 0 is granted while the read waits, the read wins by urgency in the next cycle, ports 1 to 3 follow, the read of the bank's next beat comes three cycles after the last grant and takes its turn after port 3, and port 0 is granted again in the 6th cycle. A change of ``engine_weight`` while a read waits applies from the next arbitration and leaves the bound at 5. Engine jobs do not lengthen a run, because a job's first request comes at least five cycles after the previous job's last.
+An engine read waits for its turn or for its urgency, whichever comes first. At weight 0 or 1 its turn after port 3 comes no later than its urgency once it has lost three cycles to the ports in a row, so the engine takes at most one grant among the three port turns and a port loses at most 4 cycles. At weight 2 or 3 the read is urgent after losing 2 cycles or 1, so it can take one urgent grant early in the run and a second grant, by urgency or in its turn after port 3, later, 5 cycles in all. At weight 3 port 0 reaches it: port 0 is granted while the read waits, the read wins by urgency in the next cycle, ports 1 to 3 follow, the read of the bank's next beat comes three cycles after the last grant and wins after port 3, and port 0 is granted again in the 6th cycle. A change of ``engine_weight`` while a read waits applies from the next arbitration and leaves the bound at 5. Engine jobs do not lengthen a run, because a job's first request comes at least five cycles after the previous job's last.
 
 Release 1.2 restarted the round robin at port 0 after every engine grant, and port 3 could then lose up to 18 cycles in a row behind a zero fill.

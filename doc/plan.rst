@@ -139,7 +139,7 @@ The engine keeps these rules:
 
 Rule 4 closes two hazards. A write that has left translate is granted and lands in the frame before the engine reads it, so it is never lost, and every such write has set ``dirty`` before the engine looks. An access still in front of translate cannot deadlock with the engine, because the engine does not wait for it.
 
-The engine is the fifth requester at every bank and moves 256 bits a cycle. The two 128-bit halves of a staging entry lie in two different banks, and each half completes on its own bank's grant through a holding register, so the engine never needs two grants in one cycle. An engine write into the pool, a zero fill or a refill, is granted in the first cycle in which it requests a bank, because a port that reaches a filling page stalls for the whole fill. Engine reads, for spills and pass-end stores, take their turn in the round robin, which bounds their wait at any one bank to four cycles, less when ``engine_weight`` is raised. A grant that the engine wins by urgency, out of its turn, leaves the round-robin position where it was, and a grant of the round robin moves the position to the winner. Every port then waits at most 5 cycles in a row behind the engine, as derived in `Interfaces <interface.rst>`_. AXI IDs are slot numbers, so up to four spills and four refills are outstanding, and responses with different IDs may return in any order.
+The engine is the fifth requester at every bank and moves 256 bits a cycle. The two 128-bit halves of a staging entry lie in two different banks, and each half completes on its own bank's grant through a holding register, so the engine never needs two grants in one cycle. An engine write into the pool, a zero fill or a refill, is granted in the first cycle in which it requests a bank, because a port that reaches a filling page stalls for the whole fill. Engine reads, for spills and pass-end stores, take their turn in the round robin, which bounds their wait at any one bank to four cycles, less when ``engine_weight`` is raised. A grant that the engine wins by urgency leaves the round-robin position where it was, and a grant of the round robin moves the position to the winner. Every port then waits at most 5 cycles in a row behind the engine, as derived in `Interfaces <interface.rst>`_. AXI IDs are slot numbers, so up to four spills and four refills are outstanding, and responses with different IDs may return in any order.
 
 Pass begin and end
 ------------------

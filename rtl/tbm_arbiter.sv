@@ -41,9 +41,10 @@ module tbm_arbiter (
   assign engine_urgent = request[ENGINE] && (engine_write || {1'b0, engine_wait} >= 4'd4 - 4'(cfg_engine_weight));
   assign grant = engine_urgent ? REQUESTERS'(1) << ENGINE : rotating_grant;
 
-  // Keep the round-robin position through an engine grant made out of turn
-  // An urgent grant that falls on the engine's own turn counts as its turn.
-  assign position_kept = engine_urgent && !rotating_grant[ENGINE];
+  // Keep the round-robin position through every urgent engine grant
+  // An urgent grant on the engine's own turn keeps it too. The engine's next request at this
+  // bank comes at least three cycles later, so the port after the last winner is served next.
+  assign position_kept = engine_urgent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
