@@ -3,7 +3,8 @@
 # Names from the flow's make file are read in recipes only, because that file is read after this one
 ECO_BUILD ?= $(BUILD)/eco
 ECO_BASE ?= $(BUILD)/flow/results
-ECO_PATCH ?= $(ECO_BUILD)/patch.json
+ECO_FOUND_PATCH ?= $(ECO_BUILD)/patch.json
+ECO_PATCH ?= $(ECO_FOUND_PATCH)
 ECO_THREADS ?= 4
 ECO_JOBS = $(patsubst $(BUILD)/%,%,$(ECO_BUILD))
 
@@ -24,7 +25,7 @@ ECO_LIBERTY = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nl
 
 eco-rtl: $(ECO_RTL_READY)
 eco-synth: $(ECO_BUILD)/synth/tbm_synth.v
-eco-find-patch: $(ECO_PATCH)
+eco-find-patch: $(ECO_FOUND_PATCH)
 eco-netlist: $(ECO_BUILD)/tbm_patched.v
 
 $(ECO_BUILD)/rtl/applied: $(wildcard rtl/*.sv) $(ECO_RTL_PATCH)
@@ -49,7 +50,7 @@ $(ECO_BUILD)/base_arrivals.txt: $(ECO_BASE)/tbm_final.odb eco/arrivals.tcl
 		| tee $(ECO_BUILD)/arrivals.log | grep "^eco:"
 
 # Find the patch between the base's routed netlist and the ECO netlist
-$(ECO_PATCH): $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/synth/tbm_synth.v $(ECO_BUILD)/base_arrivals.txt \
+$(ECO_FOUND_PATCH): $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/synth/tbm_synth.v $(ECO_BUILD)/base_arrivals.txt \
 		eco/find_patch.py eco/netlist.py
 	set -o pipefail; python3 eco/find_patch.py --base $(ECO_BASE)/tbm_final.v --base-def $(ECO_BASE)/tbm_final.def \
 		--eco $(ECO_BUILD)/synth/tbm_synth.v --liberty $(ECO_LIBERTY) --arrivals $(ECO_BUILD)/base_arrivals.txt \
@@ -71,9 +72,15 @@ eco-equiv: $(ECO_BUILD)/tbm_patched.v $(ECO_BUILD)/synth/tbm_synth.v
 	python3 eco/pair_names.py $(ECO_BUILD)/synth/tbm_synth.v $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/tbm_eco_named.v \
 		| tail -1
 	python3 eco/drop_spares.py $(ECO_BUILD)/tbm_patched.v $(ECO_BUILD)/tbm_patched_proof.v
-	$(call EQUIV_PROVE,$(ECO_BUILD)/synth/tbm_synth.v,$(ECO_JOBS)/equiv_synth,eco-equiv,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/stages)
+	@$(MAKE) --no-print-directory eco-equiv-synth
 	$(call EQUIV_MATCH,$(ECO_BUILD)/tbm_eco_named.v,$(ECO_BUILD)/tbm_patched_proof.v,$(ECO_JOBS)/equiv,eco-equiv,$(ECO_BUILD)/synth/tbm_ref.v.boxes)
 	@echo "eco-equiv: PASS"
+
+# Prove the ECO netlist against the changed RTL
+.PHONY: eco-equiv-synth
+eco-equiv-synth: EQUIV_THREADS = $(ECO_THREADS)
+eco-equiv-synth: $(ECO_BUILD)/synth/tbm_synth.v
+	$(call EQUIV_PROVE,$(ECO_BUILD)/synth/tbm_synth.v,$(ECO_JOBS)/equiv_synth,eco-equiv,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/stages)
 
 # Prove a netlist of the ECO layout, with the patch mapped onto spares, the same way
 ECO_LAYOUT_NETLIST ?= $(ECO_BUILD)/layout/tbm_eco_final.v
@@ -128,3 +135,64 @@ eco-equiv-bad: $(ECO_BUILD)/bad/tbm_patched_wrong.v
 .PHONY: eco-equiv-wrong
 eco-equiv-wrong:
 	$(call EQUIV_MATCH,$(ECO_BUILD)/tbm_eco_named.v,$(ECO_BUILD)/bad/tbm_patched_wrong.v,$(ECO_JOBS)/equiv_wrong,eco-equiv-bad,$(ECO_BUILD)/synth/tbm_ref.v.boxes)
+
+# Release 1.2's hand-off netlist with the patch applied, kept in the repository so that
+# continuous integration can prove the ECO's logic without the base's layout
+ECO_KEPT_NETLIST := eco/release_1_3_netlist.v.gz
+ECO_KEPT_SUM := eco/release_1_3_netlist.sha256
+
+.PHONY: eco-kept-netlist eco-kept-netlist-update eco-equiv-kept
+
+# Apply the patch to the base's hand-off netlist and compare it with the kept copy
+$(ECO_BUILD)/kept/tbm_patched.v: $(BASE_VIEWS)/tbm.v $(ECO_PATCH) eco/apply_patch.py
+	@mkdir -p $(ECO_BUILD)/kept
+	python3 eco/apply_patch.py $(BASE_VIEWS)/tbm.v $(ECO_PATCH) $@ > $(ECO_BUILD)/kept/apply_patch.log
+	tail -1 $(ECO_BUILD)/kept/apply_patch.log
+
+eco-kept-netlist: $(ECO_BUILD)/kept/tbm_patched.v
+	@sed 's|-$$|$<|' $(ECO_KEPT_SUM) | grep -v '^#' | sha256sum --check --strict - || { \
+	  echo "eco-kept-netlist: FAIL $(ECO_KEPT_NETLIST) is not the patched hand-off netlist of this build; run make eco-kept-netlist-update"; exit 1; }
+	@echo "eco-kept-netlist: PASS the kept netlist is the patched hand-off netlist"
+
+# Write the kept copy and its sum
+eco-kept-netlist-update: $(ECO_BUILD)/kept/tbm_patched.v
+	gzip -n -9 -c $< > $(ECO_KEPT_NETLIST)
+	{ echo "# SHA-256 of the uncompressed $(notdir $(ECO_KEPT_NETLIST)), written by make eco-kept-netlist-update"; \
+	  sha256sum < $< ; } > $(ECO_KEPT_SUM)
+
+# Prove the kept netlist against the changed RTL, as continuous integration runs it
+eco-equiv-kept: EQUIV_THREADS = $(ECO_THREADS)
+eco-equiv-kept: $(ECO_BUILD)/synth/tbm_synth.v
+	@mkdir -p $(ECO_BUILD)/kept
+	gzip -d -c $(ECO_KEPT_NETLIST) > $(ECO_BUILD)/kept/tbm_kept.v
+	@sed 's|-$$|$(ECO_BUILD)/kept/tbm_kept.v|' $(ECO_KEPT_SUM) | grep -v '^#' | sha256sum --check --strict - || { \
+	  echo "eco-equiv-kept: FAIL $(ECO_KEPT_NETLIST) does not match its sum"; exit 1; }
+	python3 eco/pair_names.py $(ECO_BUILD)/synth/tbm_synth.v $(ECO_BUILD)/kept/tbm_kept.v $(ECO_BUILD)/kept/tbm_eco_named.v | tail -1
+	python3 eco/drop_spares.py $(ECO_BUILD)/kept/tbm_kept.v $(ECO_BUILD)/kept/tbm_kept_proof.v
+	@$(MAKE) --no-print-directory eco-equiv-synth
+	$(call EQUIV_MATCH,$(ECO_BUILD)/kept/tbm_eco_named.v,$(ECO_BUILD)/kept/tbm_kept_proof.v,$(ECO_JOBS)/equiv_kept,eco-equiv-kept,$(ECO_BUILD)/synth/tbm_ref.v.boxes)
+	@echo "eco-equiv-kept: PASS"
+
+# Patch of release 1.3, built at the position registers of the eight arbiters
+# eco/patch_release_1_3.json is this patch as generated from release 1.2's base.
+.PHONY: eco-position-patch eco-position-patch-check
+eco-position-patch: $(ECO_BUILD)/position_patch.json
+
+$(ECO_BUILD)/position_patch.json: $(ECO_BASE)/tbm_final.v $(ECO_BUILD)/base_arrivals.txt eco/position_patch.py eco/netlist.py
+	@mkdir -p $(ECO_BUILD)
+	set -o pipefail; python3 eco/position_patch.py --base $(ECO_BASE)/tbm_final.v --liberty $(ECO_LIBERTY) \
+		--arrivals $(ECO_BUILD)/base_arrivals.txt --out $@ 2>&1 | tee $(ECO_BUILD)/position_patch.log
+
+# The kept patch must be the one that the generator writes on this base
+eco-position-patch-check: $(ECO_BUILD)/position_patch.json
+	@cmp -s $< $(ECO_PATCH) || { echo "eco-position-patch-check: FAIL $(ECO_PATCH) differs from $<"; exit 1; }
+	@echo "eco-position-patch-check: PASS $(ECO_PATCH) is the generated patch"
+
+# Slack at the slow corner of every base net that the patch taps, before the ECO
+.PHONY: eco-tap-slack
+eco-tap-slack: $(ECO_BUILD)/tap_slack.txt
+
+$(ECO_BUILD)/tap_slack.txt: $(ECO_BUILD)/base_arrivals.txt $(ECO_PATCH) eco/tap_slack.tcl
+	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD) \
+		ECO_BASE_DB=$(ECO_BASE)/tbm_final.odb ECO_BASE_SPEF=$(ECO_BUILD)/base_arrivals.txt.spef ECO_PATCH=$(ECO_PATCH) \
+		ECO_TAP_TABLE=$@ $(ECO_RUN) eco/tap_slack.tcl 2>&1 | tee $(ECO_BUILD)/tap_slack.log | grep "^eco:"
