@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/tbm.toml
 CI_FUNCTION_STEPS ?= signoff-function bank-map-test reset-x-check prefetch-proof prefetch-proof-bad arbiter-wait-proof arbiter-wait-proof-bad
-CI_FLOW_STEPS ?= platform synth floorplan scan place check-clock-gates check-clock-gates-bad check-spares-placed check-spares-bad-placed floorplan-check early-signoff equiv
+CI_FLOW_STEPS ?= platform synth floorplan scan place check-clock-gates check-clock-gates-bad check-spares-placed check-spares-bad-placed floorplan-check early-signoff equiv eco-equiv-kept
 
 .PHONY: ci signoff-function lock
 

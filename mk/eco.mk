@@ -3,7 +3,8 @@
 # The logic steps share the ECO's folder and patch, and the layout keeps to a folder of its own
 ECO_BUILD ?= $(BUILD)/eco
 ECO_BASE ?= $(BUILD)/flow/results
-ECO_PATCH ?= $(ECO_BUILD)/patch.json
+ECO_FOUND_PATCH ?= $(ECO_BUILD)/patch.json
+ECO_PATCH ?= eco/patch_release_1_3.json
 ECO_THREADS ?= 4
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_SCRIPTS := eco/eco_lib.tcl flow/setup.tcl flow/lib.tcl
@@ -15,6 +16,12 @@ ECO_FROZEN_LAYERS ?= V5 M6 V6 M7
 ECO_SIGNOFF_OUT ?= $(ECO_LAYOUT)/signoff_quick
 ECO_TECH_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)
 
+# Release 1.3 is the ECO'd layout of release 1.2, so its results stand in for the flow's final
+# results in the sign-off run, the hand-off views and the layout checks
+FINAL_FROM_ECO := 1
+FINAL_RESULTS := $(ECO_BUILD)/layout/results
+SCAN_CHAINS ?= $(ECO_BASE)/../reports/scan_chains.txt
+
 .PHONY: eco-spares eco-route eco-splice eco-gds eco-compare eco-timing eco-drc eco-clock-tree eco-parasitics eco-layout eco-signoff-quick eco-check-bad
 
 eco-spares: $(ECO_LAYOUT)/tbm_patched.odb
@@ -25,6 +32,7 @@ eco-gds: $(ECO_LAYOUT)/tbm_eco_final.gds
 # Map the patch onto spares and cut the changed nets free
 $(ECO_LAYOUT)/tbm_patched.odb: $(ECO_BASE)/tbm_final.odb $(ECO_PATCH) eco/apply_patch.tcl $(ECO_SCRIPTS)
 	@mkdir -p $(ECO_LAYOUT)
+	$(if $(filter $(BASE_RESULTS),$(ECO_BASE)),@$(MAKE) --no-print-directory base-check)
 	set -o pipefail; $(ECO_ENV) ECO_BASE_DB=$(ECO_BASE)/tbm_final.odb ECO_PATCH=$(ECO_PATCH) \
 		$(ECO_RUN) eco/apply_patch.tcl 2>&1 | tee $(ECO_LAYOUT)/apply.log
 
@@ -99,14 +107,11 @@ eco-parasitics: $(ECO_LAYOUT)/tbm_eco_final.spef
 
 eco-layout: eco-gds eco-compare eco-timing eco-drc eco-clock-tree eco-parasitics
 
-# Quick sign-off checks on the ECO layout, with the base's configuration pointed at it and a
+# Quick sign-off checks on the ECO layout, with the project's configuration pointed at it and its
 # frozen table against the base
 eco-signoff-quick: $(ECO_LAYOUT)/tbm_eco_final.gds
 	sed -e 's|^def = .*|def = "$(ECO_LAYOUT)/tbm_eco_final.def"|' -e 's|^gds = .*|gds = "$(ECO_LAYOUT)/tbm_eco_final.gds"|' \
-		signoff/tbm.toml > $(ECO_LAYOUT)/tbm_eco_quick.toml
-	layers=$$(printf '"%s", ' $(ECO_FROZEN_LAYERS) | sed 's/, $$//'); \
-	printf '\n[frozen]\nstart = "%s"\nkeep = ["base_layers", "placement", "pins", "pin_order", "outline"]\nlayers = [%s]\nreason = "%s"\n' \
-		"$(ECO_BASE)/tbm_final.def" "$$layers" "metal-only ECO on spare cells, routed on M2 to M5" >> $(ECO_LAYOUT)/tbm_eco_quick.toml
+		-e 's|^start = .*|start = "$(ECO_BASE)/tbm_final.def"|' signoff/tbm.toml > $(ECO_LAYOUT)/tbm_eco_quick.toml
 	$(SIGNOFF) run $(ECO_LAYOUT)/tbm_eco_quick.toml --only frozen,slack,electrical -j 4 --out $(ECO_SIGNOFF_OUT)
 
 # Each faulty input must stop the step that reads it
@@ -152,3 +157,34 @@ eco-check-bad: $(ECO_LAYOUT)/tbm_eco_final.spef
 	  echo "eco-check-bad: FAIL the open parasitics were not caught"; exit 1; fi
 	@grep "FAIL" $(ECO_BAD)/parasitics.log | head -2
 	@echo "eco-check-bad: PASS"
+
+# Results of the ECO'd layout under the flow's names
+$(FINAL_RESULTS)/tbm_final.odb: $(ECO_LAYOUT)/tbm_eco_final.gds $(ECO_LAYOUT)/tbm_eco_final.spef
+	@mkdir -p $(FINAL_RESULTS)
+	for suffix in def v gds spef odb; do ln -sfn ../tbm_eco_final.$$suffix $(FINAL_RESULTS)/tbm_final.$$suffix; done
+	@echo "eco: results of the ECO'd layout in $(FINAL_RESULTS)"
+
+$(FINAL_RESULTS)/tbm_final.def $(FINAL_RESULTS)/tbm_final.v $(FINAL_RESULTS)/tbm_final.gds $(FINAL_RESULTS)/tbm_final.spef: \
+		$(FINAL_RESULTS)/tbm_final.odb
+
+$(ECO_LAYOUT)/final.png: $(FINAL_RESULTS)/tbm_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_RESULTS)/tbm_final.def \
+		PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl
+
+# Release layout: the base, the ECO with its checks, and the layout checks of the result
+.PHONY: release-layout
+release-layout: $(FINAL_RESULTS)/tbm_final.odb $(ECO_LAYOUT)/final.png
+	@bash checks/run_steps.sh eco-compare eco-drc eco-clock-tree eco-parasitics eco-equiv-layout-final eco-timing eco-tap-cost layout-checks
+
+.PHONY: eco-equiv-layout-final
+eco-equiv-layout-final: $(FINAL_RESULTS)/tbm_final.odb
+	@$(MAKE) --no-print-directory eco-equiv-synth
+	@$(MAKE) --no-print-directory eco-equiv-layout ECO_LAYOUT_NETLIST=$(FINAL_RESULTS)/tbm_final.v
+
+# Each tapped base net's slack before the ECO against the estimated and the measured cost of its tap
+.PHONY: eco-tap-cost
+eco-tap-cost: $(ECO_BUILD)/tap_slack.txt $(ECO_LAYOUT)/tbm_eco_final.odb
+	@test -s $(ECO_LAYOUT)/timing_eco.txt || { echo "eco-tap-cost: run make eco-timing first"; exit 1; }
+	python3 eco/tap_cost.py --patch $(ECO_PATCH) --taps $(ECO_BUILD)/tap_slack.txt --spares $(ECO_LAYOUT)/spares_used.txt \
+		--def $(ECO_BASE)/tbm_final.def --base-timing $(ECO_LAYOUT)/timing_base.txt --eco-timing $(ECO_LAYOUT)/timing_eco.txt \
+		--out $(ECO_LAYOUT)/tap_cost.txt

@@ -10,6 +10,7 @@ RTL_FILES := $(RTL_LISTED) $(filter-out $(RTL_LISTED),$(shell git ls-files 'rtl/
 FLOW_SCRIPTS := flow/setup.tcl flow/lib.tcl tools/pnr_hooks.tcl
 HASHES := $(FLOW_BUILD)/hash
 RESULTS := $(FLOW_BUILD)/results
+FINAL_RESULTS ?= $(RESULTS)
 REPORTS := $(FLOW_BUILD)/reports
 LOGS := $(FLOW_BUILD)/logs
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
@@ -127,8 +128,8 @@ CLOCK_GATE_BAD := $(FLOW_BUILD)/clock_gates
 check-clock-gates: $(CLOCK_GATE_NETLIST)
 	$(CHECK_CLOCK_GATES) $(CLOCK_GATE_NETLIST) $(CLOCK_GATE_LIBERTY)
 
-check-clock-gates-routed: $(RESULTS)/tbm_final.odb
-	@$(MAKE) --no-print-directory check-clock-gates CLOCK_GATE_NETLIST=$(RESULTS)/tbm_final.v
+check-clock-gates-routed: $(FINAL_RESULTS)/tbm_final.odb
+	@$(MAKE) --no-print-directory check-clock-gates CLOCK_GATE_NETLIST=$(FINAL_RESULTS)/tbm_final.v
 
 # Each faulty copy must fail on its own gate and on nothing else
 # $(1) case, $(2) gate, $(3) change, $(4) start of the expected failure
@@ -156,11 +157,12 @@ check-clock-gates-bad: $(CLOCK_GATE_NETLIST)
 # Scan shift of the routed netlist through every chain
 # The kit's cell models are written for the RVT cells, so a copy is renamed for each flavour used.
 SCAN_DIR := $(FLOW_BUILD)/scan_shift
-SCAN_NETLIST ?= $(RESULTS)/tbm_final.v
+SCAN_NETLIST ?= $(FINAL_RESULTS)/tbm_final.v
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 .PHONY: scan-shift
-scan-shift: $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt checks/scan_shift/scan_shift_tb.sv
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) checks/scan_shift/scan_shift_tb.sv
 	@mkdir -p $(SCAN_DIR)
 	@echo "scan-shift: renaming the cell models for the L and SL flavours"
 	@for flavour in L SL; do \
@@ -169,28 +171,28 @@ scan-shift: $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt checks/scan_shift/scan_sh
 	@echo "scan-shift: shifting through the chains of $(SCAN_NETLIST)"
 	cd $(SCAN_DIR) && $(SCAN_SIM) $(CURDIR)/checks/scan_shift/scan_shift_tb.sv $(abspath $(SCAN_NETLIST)) \
 	  cells_L.v cells_SL.v $(CURDIR)/sim/fakeram_256x128.sv $(CURDIR)/sim/fakeram7_64x256.sv \
-	  $$(awk '{print "+length" $$2 "=" $$6}' $(abspath $(REPORTS))/scan_chains.txt) > run.log 2>&1; \
+	  $$(awk '{print "+length" $$2 "=" $$6}' $(abspath $(SCAN_CHAINS))) > run.log 2>&1; \
 	  status=$$?; grep "scan_shift:" run.log | tail -20; \
 	  test $$status -eq 0 && grep -q "^scan_shift: PASS" run.log
 
 # Layout checks of the routed design
 .PHONY: layout-checks check-top-layers check-grid-share check-slvt check-clock-tree power-feeds
 
-check-top-layers: $(RESULTS)/tbm_final.gds
+check-top-layers: $(FINAL_RESULTS)/tbm_final.gds
 	python3 checks/gds_layers/check_top_layers.py --kit-lyt $(PLATFORM_KIT)/KLayout/asap7.lyt $<
 
-check-grid-share: $(RESULTS)/tbm_final.odb
-	python3 checks/grid_share/check_grid_share.py --lef $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(RESULTS)/tbm_final.def
+check-grid-share: $(FINAL_RESULTS)/tbm_final.odb
+	python3 checks/grid_share/check_grid_share.py --lef $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(FINAL_RESULTS)/tbm_final.def
 
-check-slvt: $(RESULTS)/tbm_final.odb
-	python3 checks/vt_share/check_slvt.py $(RESULTS)/tbm_final.def
+check-slvt: $(FINAL_RESULTS)/tbm_final.odb
+	python3 checks/vt_share/check_slvt.py $(FINAL_RESULTS)/tbm_final.def
 
-check-clock-tree: $(RESULTS)/tbm_final.odb
-	set -o pipefail; CHECK_STAGE=final $(FLOW_ENV) $(PNR_CMD) checks/clock/check_clock_tree.tcl 2>&1 \
+check-clock-tree: $(FINAL_RESULTS)/tbm_final.odb
+	set -o pipefail; CHECK_STAGE=final $(FLOW_ENV) RESULTS_DIR=$(FINAL_RESULTS) $(PNR_CMD) checks/clock/check_clock_tree.tcl 2>&1 \
 		| grep "check_clock_tree" | tee $(LOGS)/clock_tree.log
 
 # Spare cells against the plan: share of the cell area, reach, free spares by region and type
-SPARES_DEF ?= $(RESULTS)/tbm_final.def
+SPARES_DEF ?= $(FINAL_RESULTS)/tbm_final.def
 CHECK_SPARES = python3 checks/spares/check_spares.py
 SPARES_LEF = --lef $(wildcard $(PLATFORM_DIR)/lef/*.lef)
 SPARES_BAD := $(FLOW_BUILD)/spares_bad
@@ -243,7 +245,8 @@ power-feeds: $(RESULTS)/tbm_floorplan.odb flow/power_feeds.py
 	python3 flow/power_feeds.py --out signoff/power.toml $(RESULTS)/tbm_floorplan.def
 
 # Whole layout to GDS and its own checks
-layout: $(RESULTS)/tbm_final.gds $(REPORTS)/final.png layout-checks
+layout: $(RESULTS)/tbm_final.gds $(REPORTS)/final.png
+	@$(MAKE) --no-print-directory layout-checks FINAL_RESULTS=$(RESULTS) SCAN_CHAINS=$(REPORTS)/scan_chains.txt
 
 # Early sign-off on the placed DEF, which must stop at PARTIAL
 .PHONY: early-signoff ci-flow signoff-run
@@ -258,7 +261,7 @@ ci-flow:
 
 # Whole sign-off run on the routed design, with --record or --release given in SIGNOFF_ARGS
 SIGNOFF_ARGS ?=
-signoff-run: layout
+signoff-run: release-layout synth
 	$(SIGNOFF) run signoff/tbm.toml -j 8 $(SIGNOFF_ARGS)
 
 # Worst paths of a sign-off run by interface, with the fixed paths, as tables for a run record

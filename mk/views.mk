@@ -5,12 +5,12 @@ VIEWS_RUN := $(BUILD)/views_run
 VIEW_THREADS ?= 4
 VIEW_FILES := $(addprefix $(VIEWS)/,tbm.gds tbm.v tbm.lef tbm_slow.lib tbm_fast.lib tbm_shift_slow.lib tbm_shift_fast.lib \
 	tbm.spef tbm.sdc tbm_shift.sdc)
-VIEW_INPUTS := $(RESULTS)/tbm_final.odb $(RESULTS)/tbm_final.spef
+VIEW_INPUTS := $(FINAL_RESULTS)/tbm_final.odb $(FINAL_RESULTS)/tbm_final.spef
 
 # Layout session writing one view, with its log
 VIEW_SESSION = set -o pipefail; VIEW=$(1) VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEWS_RUN)/func_timing.sdc \
 	VIEW_SHIFT_SDC=$(VIEWS_RUN)/shift_timing.sdc \
-	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(VIEWS_RUN) \
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FINAL_RESULTS) REPORTS_DIR=$(VIEWS_RUN) \
 	$(call PNR_RUN,$(VIEW_THREADS)) flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/$(1).log
 
 # Stop on a view that is missing or empty
@@ -24,7 +24,7 @@ views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) views in $(VIEWS)"
 
 # Rerun the sessions on new content of the routed database, its parasitics or the scripts
-$(VIEWS_RUN)/views.sha: $(RESULTS)/tbm_final.odb flow-hash-force
+$(VIEWS_RUN)/views.sha: $(FINAL_RESULTS)/tbm_final.odb flow-hash-force
 	@for input in $(VIEW_INPUTS); do \
 	  test -s $$input || { echo "views: $$input is missing or empty"; exit 1; }; \
 	done
@@ -76,11 +76,11 @@ $(VIEWS)/tbm_shift.sdc: $(VIEWS_RUN)/views.sha
 # The kit's extraction rules hold a single model, so the flow's one SPEF serves both corners.
 $(VIEWS)/tbm.spef: $(VIEWS_RUN)/views.sha
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/tbm_final.spef $@
+	cp $(FINAL_RESULTS)/tbm_final.spef $@
 	$(call view_written,$@)
 
 # Streamed layout
-$(VIEWS)/tbm.gds: $(RESULTS)/tbm_final.gds
+$(VIEWS)/tbm.gds: $(FINAL_RESULTS)/tbm_final.gds
 	@test -s $< || { echo "views: $< is missing or empty"; exit 1; }
 	@mkdir -p $(VIEWS)
 	cp $< $@
@@ -93,7 +93,7 @@ VIEW_CHECK_FILES := $(addprefix checks/views_timing/,model_timing.tcl func_bound
 
 # Layout session of the model check: step, mode and corner
 VIEW_CHECK_SESSION = CHECK_STEP=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) VIEWS_DIR=$(VIEWS) \
-	CHECK_DIR=$(VIEWS_CHECK) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(VIEWS_CHECK) \
+	CHECK_DIR=$(VIEWS_CHECK) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FINAL_RESULTS) REPORTS_DIR=$(VIEWS_CHECK) \
 	$(call PNR_RUN,$(VIEW_THREADS)) checks/views_timing/model_timing.tcl > $(VIEWS_CHECK)/$(2)_$(3)_$(1).log 2>&1
 
 .PHONY: views-check
