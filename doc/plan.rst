@@ -671,6 +671,25 @@ Release 1.2's layout keeps the base's plan unchanged, because it was made with t
 
 From the patch's own path these are worth about 40 ps of the 45.5 ps (20 ps on the copy's wire, 14 ps on the inverter ahead of it, and a lighter load on each ``buf4``), which still leaves that change about 5 ps short of the base's margin. No layout has been built with them, so the figure is an estimate that no run has checked.
 
+The change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps each arbiter's round-robin position through an urgent engine grant, and it is made in metal on release 1.2's routed layout. In the base the position register of each arbiter loads through an enable built from the arbiter's request term ("any requester asks") and the reset: a hold term ``NOR2(request term, reset)`` and a load term ``AND2(not reset, request term)``, each shared by bits 0 to 3, and a separate gate for bit 4. The patch gives those two enables a new request term, the old one with the urgent grants taken out, so that an urgent grant holds bits 0 to 3. Bit 4, which the old rule set on every engine grant, is ANDed with ``NAND2(hold term, not bit 4)``, which keeps it at its old value while the hold term is on. That is three gates an arbiter and three moved pins, 24 gates and 26 pins in all, since bank 3's synthesis merged another term into the hold of bit 1, whose two pins take the register itself. ``eco/position_patch.py`` finds every net of the patch by its function on random register states and writes ``eco/patch_release_1_3.json``.
+
+The first form of the rule, with an urgent grant on the engine's own turn counted as its turn, needed the engine's turn decoded from the five position bits and four port requests at each arbiter, twelve gates an arbiter. The eight arbiters' registers lie within 25 by 15 µm at x 150 to 172 µm, y 92 to 109 µm, where 105 spares lie within 40 µm, so 96 gates reached spares up to 107 µm away and the slowest position register missed setup by 1,068 ps. The turn and the urgency fall in one cycle only when the engine is next in the rotation anyway, and the engine does not request the same bank in the next two cycles, so holding the position there changes no bound (`Interfaces <interface.rst>`_, section "Waits behind the engine", and the arbiter wait proof). The rule was therefore written with the urgency applying.
+
+The patch taps three nets of the grant path in each arbiter: the urgency term (at the arbiter's ``AO21``, ``OA21``, ``NOR2`` or inverter that computes it), the register output of position bit 4, and the request term. Their worst setup slack at the slow corner in release 1.2's layout, from the layout tool's timing on extracted wires, and the cost of each tap estimated from the spare's distance (an x1 driver loads at about 5 ps/fF, a wire at 0.173 fF/µm, a spare input at 0.6 fF), are:
+
+=========================  ===================  =====================  ===========================
+Tapped net                 Slack before, ps     Estimated cost, ps     Spare distance, µm
+=========================  ===================  =====================  ===========================
+urgency term               103.2 to 151.7       5.4 to 47.0            2.8 to 50.8
+position bit 4             135.6 to 219.6       5.3 to 27.1            2.6 to 27.9
+request term               439.5 to 565.5       4.6 to 40.4            1.8 to 48.7
+=========================  ===================  =====================  ===========================
+
+Every tapped net's slack is at least 56 ps larger than its tap's estimated cost, so every tap takes the term from the net itself and no spare buffer isolates it. The hold and load terms and bit 4's old next state are not on the grant path (worst slack 278 ps and more). The per-net table is made by ``make eco-tap-slack eco-tap-cost``, and the run record of release 1.3 gives it with the slacks measured after the ECO.
+
 Flow and sign-off
 -----------------
 
