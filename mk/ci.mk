@@ -27,8 +27,9 @@ lock:
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function
 
-# Rebuild the layout from a clean checkout, run the whole sign-off and the
-# project's own checks
+# Rebuild the base and the ECO from a clean checkout, run the whole sign-off and the
+# project's own checks, with the ECO's checks on faulty inputs
 .PHONY: signoff
 signoff:
-	@bash checks/run_steps.sh signoff-run check-clock-gates-routed bank-map-test reset-x-check views-check views-equiv views-abstract
+	@bash checks/run_steps.sh signoff-run check-clock-gates-routed bank-map-test reset-x-check views-check views-equiv views-abstract \
+		eco-position-patch-check eco-kept-netlist base-check-bad eco-check-bad eco-equiv-bad
