@@ -103,13 +103,13 @@ $(REPORTS)/place.png: $(RESULTS)/tbm_place.odb flow/picture.tcl
 		PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl
 
 # Small picture of the routed block for the documents, cells coloured by unit
-doc/layout.png: $(RESULTS)/tbm_final.odb flow/picture_units.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/tbm_final.def \
+doc/layout.png: $(FINAL_RESULTS)/tbm_final.odb flow/picture_units.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_RESULTS)/tbm_final.def \
 		PICTURE_RESOLUTION=0.5 PICTURE_FILE=$@ openroad -no_init -exit flow/picture_units.tcl
 
 # Clock tree of the routed block with its buffers and gates
-doc/clock.png: $(RESULTS)/tbm_final.odb flow/picture_clock.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/tbm_final.def \
+doc/clock.png: $(FINAL_RESULTS)/tbm_final.odb flow/picture_clock.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_RESULTS)/tbm_final.def \
 		PICTURE_RESOLUTION=0.45 PICTURE_FILE=$@ openroad -no_init -exit flow/picture_clock.tcl
 
 # Placed design against the floorplan and scan targets
