@@ -157,23 +157,65 @@ package tbm_model_pkg;
   endfunction
 
   // Bank arbitration
-  // Round robin over ports 0 to 3 and then the engine, from the requester
-  // after the last winner. A port loses at most 18 cycles in a row while the
-  // engine writes into the pool, and is granted in the 19th.
+  // Round robin over ports 0 to 3 and then the engine, from the position of
+  // the last round-robin winner. An engine write, or a read that has waited
+  // 4 - weight cycles, wins at once, and such an urgent grant keeps the
+  // position, also when it falls on the engine's own turn.
   localparam int ENGINE = PORTS;
-  localparam int BANK_WAIT_LIMIT = 18;
+
+  // Longest loss run of a port at its bank, in cycles, with the engine at
+  // the bank and with no engine request
+  localparam int BANK_WAIT_LIMIT = 5;
+  localparam int ZERO_FILL_LOSS_LIMIT = 5;
+  localparam int REFILL_LOSS_LIMIT = 4;
+  localparam int IDLE_LOSS_LIMIT = 3;
+
+  function automatic int read_loss_limit(int weight);
+    return weight < 2 ? 4 : 5;
+  endfunction
+
+  // Winner of the rotation alone, or -1 with no request
+  function automatic int rotation_winner(int position, bit [PORTS-1:0] ports, bit engine);
+    for (int step = 1; step <= PORTS + 1; step++) begin
+      int requester;
+      requester = (position + step) % (PORTS + 1);
+      if (requester == ENGINE ? engine : ports[requester]) return requester;
+    end
+    return -1;
+  endfunction
+
+  // Position after a cycle in which the given requester won
+  function automatic int position_after(int position, int winner, bit urgent);
+    if (winner != ENGINE) return winner;
+    return urgent ? position : ENGINE;
+  endfunction
+
+  // Requesting ports that the rotation serves before the engine
+  function automatic int engine_turn(int position, bit [PORTS-1:0] requesting);
+    int turn;
+    turn = 0;
+    for (int p = position == ENGINE ? 0 : position + 1; p < PORTS; p++)
+      if (requesting[p]) turn++;
+    return turn;
+  endfunction
 
   // Cycles that an engine request waits at a bank where the given ports
-  // request in every cycle, from the last winner before its first request.
-  // A write never waits; a read waits for its turn, or 4 - weight cycles if
+  // request in every cycle, from the position before its first request. A
+  // write never waits; a read waits for its turn, or 4 - weight cycles if
   // that comes first.
-  function automatic int engine_wait(bit write, int weight, int last_winner, bit [PORTS-1:0] requesting);
+  function automatic int engine_wait(bit write, int weight, int position, bit [PORTS-1:0] requesting);
     int turn;
     if (write) return 0;
-    turn = 0;
-    for (int p = last_winner == ENGINE ? 0 : last_winner + 1; p < PORTS; p++)
-      if (requesting[p]) turn++;
+    turn = engine_turn(position, requesting);
     return turn < 4 - weight ? turn : 4 - weight;
+  endfunction
+
+  // Wait of a read whose weight changes while it waits, with the new weight
+  // in force from the given cycle after its first request
+  function automatic int read_wait_across(int turn, int weight_before, int weight_after, int change);
+    for (int waited = 0; waited < 4; waited++)
+      if (waited >= turn || waited >= 4 - (waited >= change ? weight_after : weight_before)) return waited;
+    return 4;
   endfunction
 
   // Memory behind the AXI slave, one entry per 32-byte beat

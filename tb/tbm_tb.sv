@@ -322,10 +322,15 @@ module tbm_tb;
   longint unsigned last_grant [PORTS];
   bit arbitration_log;
   int logged_winner [longint];
+  int logged_loss [longint];
+  bit logged_urgent [longint];
   bit [PORTS-1:0] logged_waiting [longint];
   int bank_wait_limit;
   longint unsigned bank_watch_from;
   int bank_wait_max;
+  int port_loss_max [PORTS];
+  bit [PORTS-1:0] bank_watch_ports;
+  bit [1:0] weight_change_seen;
 
   // Ports that read one bank without a break
   int feed_bank [PORTS];
@@ -417,6 +422,8 @@ module tbm_tb;
     bank_wait_limit = 0;
     bank_watch_from = 0;
     bank_wait_max = 0;
+    port_loss_max = '{default: 0};
+    bank_watch_ports = '1;
     feed_attach = 0;
     update_stage_value = CONFIG_RESET;
     config_now = CONFIG_RESET;
@@ -565,14 +572,16 @@ module tbm_tb;
     last_grant[port] = grant;
     if (entry.bank < 0 || grant < start) return;
     wait_cycles = int'(grant - start);
-    if (bank_wait_limit > 0 && entry.accepted >= bank_watch_from) begin
+    if (bank_wait_limit > 0 && bank_watch_ports[port] && entry.accepted >= bank_watch_from) begin
       if (wait_cycles > bank_wait_max) bank_wait_max = wait_cycles;
+      if (wait_cycles > port_loss_max[port]) port_loss_max[port] = wait_cycles;
       if (wait_cycles > bank_wait_limit)
         fail($sformatf("port %0d read accepted at cycle %0d lost %0d cycles at bank %0d, above %0d", port, entry.accepted,
                        wait_cycles, entry.bank, bank_wait_limit));
     end
     if (arbitration_log) begin
       logged_winner[longint'(grant) * BANKS + entry.bank] = port;
+      logged_loss[longint'(grant) * BANKS + entry.bank] = wait_cycles;
       for (longint unsigned t = start; t <= grant; t++) logged_waiting[longint'(t) * BANKS + entry.bank][port] = 1'b1;
     end
   endfunction
@@ -710,7 +719,7 @@ module tbm_tb;
             stop_on_watchdog($sformatf("port %0d request waits for acceptance since cycle %0d", p, port_since[p]));
           if (expected[p].size() != 0 && cycle > expected[p][0].accepted + longint'(progress_limit))
             stop_on_watchdog($sformatf("port %0d read accepted at cycle %0d has no response", p, expected[p][0].accepted));
-          if (bank_wait_limit > 0 && expected[p].size() != 0 && expected[p][0].accepted >= bank_watch_from &&
+          if (bank_wait_limit > 0 && bank_watch_ports[p] && expected[p].size() != 0 && expected[p][0].accepted >= bank_watch_from &&
               cycle > bank_request_start(p, expected[p][0]) + longint'(bank_wait_limit) + 3)
             stop_on_watchdog($sformatf("port %0d read accepted at cycle %0d has waited at bank %0d for more than %0d cycles",
                                        p, expected[p][0].accepted, expected[p][0].bank, bank_wait_limit));
@@ -811,6 +820,24 @@ module tbm_tb;
     aw_at_reset = axi_control.aw_count;
     expect_config(update_stage_value, int'((30.0 + 5.0 * period_ns) / period_ns) + 1);
     note("rst_n released");
+  endtask
+
+  // Offer an access from every port, so that each is presented in the first
+  // cycle after the reset ends
+  int offers_checked;
+
+  function automatic void offer_every_port();
+    for (int p = 0; p < PORTS; p++)
+      if (!port_presenting[p] && port_queue[p].size() == 0) push_read(p, 0, 0, owned_quad(p, 0, 0));
+  endfunction
+
+  task automatic offers_after_release(string label);
+    @(posedge clk);
+    if (req_valid !== '1) fail($sformatf("ports %b offer no access in the first cycle after %s", ~req_valid, label));
+    else begin
+      offers_checked++;
+      note($sformatf("every port offers an access in the first cycle after %s", label));
+    end
   endtask
 
   task automatic wait_cycles(int count);
@@ -1717,7 +1744,12 @@ module tbm_tb;
     bank_turns(0, 3, 0);
     bank_turns(1, 3, 0);
     bank_turns(1, 0, 3);
+    for (int up = 0; up < 2; up++)
+      if (!weight_change_seen[up])
+        fail($sformatf("no spill read met a weight change from %0d to %0d", up ? 0 : 3, up ? 3 : 0));
     refill_turns();
+    fill_losses(0);
+    fill_losses(1);
   endtask
 
   // Refill 64 loaded pages at op 1 from a fast memory while the ports wait
@@ -1766,14 +1798,25 @@ module tbm_tb;
   localparam int FILL_START = 300;
   localparam int FILL_WINDOW = 200;
   localparam int SPILL_FAULTS = 24;
+  localparam int WEIGHT_FAULTS = 2;
+
+  // The load of an update falls on one of the four clk edges after its ring
+  // edge, and the new weight holds from the arbitration after the load.
+  localparam int LANDING_FIRST = 2;
+  localparam int LANDINGS = 4;
 
   int fill_reference [longint];
-  int spill_reference [SPILL_FAULTS][$];
+  int spill_reference [SPILL_FAULTS + WEIGHT_FAULTS][$];
   int spill_reads;
   int spill_read_waits;
   int spill_read_wait_max;
   bit [BANKS-1:0] spill_turn_seen;
   bit [BANKS-1:0] spill_urgent_seen;
+  bit [BANKS-1:0] urgent_turn_seen;
+  int urgent_turns;
+  int port_turns;
+  int kept_turns;
+  int spill_loss_max [PORTS];
 
   function automatic bit judged(longint unsigned t, int bank, bit [PORTS-1:0] watched);
     longint key;
@@ -1791,23 +1834,55 @@ module tbm_tb;
     return logged_winner.exists(key) ? logged_winner[key] : ENGINE;
   endfunction
 
-  // First of the given ports after a winner in the round robin
-  function automatic int next_in_turn(int previous, bit [PORTS-1:0] ports);
+  // Round-robin position for the arbitration of cycle t, or -1 where the log
+  // cannot tell. A port grant sets it, and an engine grant moves it to the
+  // engine only in the engine's turn and without urgency. An engine grant out
+  // of turn was urgent. Where the bench cannot tell whether a grant in the
+  // engine's turn was urgent, it counts as urgent: while the same ports wait,
+  // the next port is the same either way.
+  function automatic int position_at(longint unsigned t, int bank, bit [PORTS-1:0] watched);
+    longint unsigned last;
+    int position;
+    last = t - 1;
+    while (!logged_winner.exists(longint'(last) * BANKS + bank)) begin
+      if (last == 0 || !judged(last, bank, watched) || t - last > 4) return -1;
+      last--;
+    end
+    position = logged_winner[longint'(last) * BANKS + bank];
+    for (longint unsigned u = last + 1; u < t; u++) begin
+      longint key;
+      bit urgent;
+      key = longint'(u) * BANKS + bank;
+      urgent = rotation_winner(position, watched, 1) != ENGINE || !logged_urgent.exists(key) || logged_urgent[key];
+      position = position_after(position, ENGINE, urgent);
+    end
+    return position;
+  endfunction
+
+  // First of the given ports after a position in the round robin
+  function automatic int next_in_turn(int position, bit [PORTS-1:0] ports);
     int start;
-    start = previous == ENGINE ? 0 : previous + 1;
+    start = position == ENGINE ? 0 : position + 1;
     for (int k = 0; k < PORTS; k++)
       if (ports[(start + k) % PORTS]) return (start + k) % PORTS;
     return -1;
   endfunction
 
   // Ports granted in turn while they all wait at the bank
+  // A grant right after an engine grant that kept the position is counted
+  // where a restart at port 0 would have picked another port.
   function automatic void check_port_turn(longint unsigned t, int bank, bit [PORTS-1:0] watched);
+    int position;
     int expected_port;
-    if (engine_granted(t, bank) || !judged(t - 1, bank, watched)) return;
-    expected_port = next_in_turn(winner_at(t - 1, bank), watched);
+    if (engine_granted(t, bank)) return;
+    position = position_at(t, bank, watched);
+    if (position < 0) return;
+    expected_port = next_in_turn(position, watched);
+    port_turns++;
+    if (engine_granted(t - 1, bank) && expected_port != next_in_turn(ENGINE, watched)) kept_turns++;
     if (winner_at(t, bank) != expected_port)
-      fail($sformatf("bank %0d granted port %0d in cycle %0d after %s, expected port %0d", bank, winner_at(t, bank), t,
-                     winner_name(winner_at(t - 1, bank)), expected_port));
+      fail($sformatf("bank %0d granted port %0d in cycle %0d with the round robin at %s, expected port %0d", bank,
+                     winner_at(t, bank), t, winner_name(position), expected_port));
   endfunction
 
   function automatic string move_name(bit write);
@@ -1833,11 +1908,18 @@ module tbm_tb;
 
   // Compare the grants of one fault with the reference, read by read
   // A read's request comes as late as in the reference plus the waits before
-  // it, since the engine moves one entry after another.
+  // it, since the engine moves one entry after another. Where the weight
+  // changes during the fault, each read must fit one landing of the update,
+  // the same for every read.
   task automatic check_spill_waits(int fault, int bank, longint unsigned fault_cycle, int grants [$],
-                                   bit [PORTS-1:0] watched, int weight);
+                                   bit [PORTS-1:0] watched, int weight_before, int weight_after,
+                                   longint unsigned update_cycle);
     int reference [$];
     int delay;
+    bit [LANDINGS-1:0] landings;
+    int met;
+    string requests;
+    string waited;
     reference = spill_reference[fault];
     if (grants.size() != 8 || reference.size() != 8) begin
       fail($sformatf("fault %0d: %0d engine grants at bank %0d, %0d in the reference, expected 8 reads and writes", fault,
@@ -1845,24 +1927,75 @@ module tbm_tb;
       return;
     end
     delay = 0;
+    landings = '1;
+    met = 0;
+    requests = "";
+    waited = "";
     foreach (reference[j]) begin
       longint unsigned request;
-      int last;
+      int position;
       int expected_wait;
       int measured;
       request = fault_cycle + longint'(reference[j] + delay);
-      last = judged(request - 1, bank, watched) ? winner_at(request - 1, bank) : -1;
+      position = position_at(request, bank, watched);
       measured = grants[j] - reference[j] - delay;
-      if (last < 0) fail($sformatf("fault %0d: no winner known at bank %0d before the request of cycle %0d", fault, bank, request));
+      if (position < 0) fail($sformatf("fault %0d: no round-robin position known at bank %0d in cycle %0d", fault, bank, request));
       else begin
         int turn;
-        turn = engine_wait(0, 0, last, watched);
-        if (j < 4 && turn > 0 && turn <= 4 - weight) spill_turn_seen[bank] = 1;
-        if (j < 4 && turn > 4 - weight) spill_urgent_seen[bank] = 1;
-        expected_wait = engine_wait(j >= 4, weight, last, watched);
-        if (measured != expected_wait)
-          fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d after %s, waited %0d cycles, expected %0d",
-                         fault, move_name(j >= 4), j % 4, bank, request, winner_name(last), measured, expected_wait));
+        bit [LANDINGS-1:0] fits;
+        turn = engine_turn(position, watched);
+        if (fault < SPILL_FAULTS && j < 4 && turn > 0 && turn <= 4 - weight_before) spill_turn_seen[bank] = 1;
+        if (fault < SPILL_FAULTS && j < 4 && turn > 4 - weight_before) spill_urgent_seen[bank] = 1;
+
+        // Weight in force for the whole wait, or one landing of the update
+        // A read meets the change when the landings give it different waits.
+        expected_wait = engine_wait(j >= 4, weight_before, position, watched);
+        fits = '0;
+        if (j >= 4 || weight_before == weight_after) fits = measured == expected_wait ? '1 : '0;
+        else begin
+          bit differs;
+          differs = 0;
+          for (int k = 0; k < LANDINGS; k++) begin
+            int landed;
+            landed = read_wait_across(turn, weight_before, weight_after,
+                                      int'(longint'(update_cycle) + LANDING_FIRST + k - longint'(request)));
+            fits[k] = measured == landed;
+            if (landed != read_wait_across(turn, weight_before, weight_after,
+                                           int'(longint'(update_cycle) + LANDING_FIRST - longint'(request))))
+              differs = 1;
+          end
+          if (differs) met++;
+          requests = {requests, $sformatf(" %0d", longint'(request) - longint'(update_cycle))};
+          waited = {waited, $sformatf(" %0d", measured)};
+        end
+        if (fits == '0 && weight_before == weight_after)
+          fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, expected %0d",
+                         fault, move_name(j >= 4), j % 4, bank, request, winner_name(position), measured, expected_wait));
+        else if (fits == '0)
+          fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, which no landing of the weight change from %0d to %0d after cycle %0d gives",
+                         fault, move_name(j >= 4), j % 4, bank, request, winner_name(position), measured, weight_before,
+                         weight_after, update_cycle));
+        landings &= fits;
+        if (j >= 4 || measured < turn || weight_before == weight_after)
+          logged_urgent[longint'(fault_cycle + longint'(grants[j])) * BANKS + bank] =
+            j >= 4 || measured < turn || measured >= 4 - weight_before;
+
+        // The port after an urgent read is the one after the last round-robin winner
+        if (j < 4 && measured < turn) begin
+          longint unsigned next;
+          int kept;
+          int expected_port;
+          next = fault_cycle + longint'(grants[j]) + 1;
+          kept = position_at(next, bank, watched);
+          expected_port = next_in_turn(kept, watched);
+          if (!engine_granted(next, bank) && kept >= 0) begin
+            urgent_turns++;
+            if (expected_port != next_in_turn(ENGINE, watched)) urgent_turn_seen[bank] = 1;
+            if (winner_at(next, bank) != expected_port)
+              fail($sformatf("fault %0d: bank %0d granted port %0d after an urgent engine read with the round robin at %s, expected port %0d",
+                             fault, bank, winner_at(next, bank), winner_name(kept), expected_port));
+          end
+        end
       end
       if (j < 4) begin
         spill_reads++;
@@ -1871,6 +2004,49 @@ module tbm_tb;
       end
       delay += measured;
     end
+    if (weight_before != weight_after) begin
+      note($sformatf("fault %0d: weight %0d to %0d at bank %0d, reads requested%s cycles after the update edge waited%s, %0d met the change, landings %b fit",
+                     fault, weight_before, weight_after, bank, requests, waited, met, landings));
+      if (landings == '0)
+        fail($sformatf("fault %0d: no single landing of the weight change fits every read at bank %0d", fault, bank));
+      if (met > 0) weight_change_seen[weight_after > weight_before] = 1;
+    end
+  endtask
+
+  // A port's loss run behind engine reads alone, within the bound of the
+  // weight in force
+  task automatic check_spill_losses(int fault, int bank, longint unsigned fault_cycle, longint unsigned done_cycle,
+                                    int grants [$], int weight);
+    for (longint unsigned t = fault_cycle; t < done_cycle - 3; t++) begin
+      longint key;
+      int port;
+      int loss;
+      bit writes;
+      key = longint'(t) * BANKS + bank;
+      if (!logged_winner.exists(key)) continue;
+      port = logged_winner[key];
+      loss = logged_loss[key];
+      writes = 0;
+      foreach (grants[j])
+        if (j >= 4 && fault_cycle + longint'(grants[j]) + longint'(loss) >= t && fault_cycle + longint'(grants[j]) < t)
+          writes = 1;
+      if (writes) continue;
+      if (loss > spill_loss_max[port]) spill_loss_max[port] = loss;
+      if (loss > read_loss_limit(weight))
+        fail($sformatf("fault %0d: port %0d lost %0d cycles in a row at bank %0d behind engine reads at weight %0d, above %0d",
+                       fault, port, loss, bank, weight, read_loss_limit(weight)));
+    end
+  endtask
+
+  // Cycles from the push of a fault to its taking
+  localparam int FAULT_TAKE_DELAY = 2;
+
+  bit spill_updated;
+
+  task automatic spill_update_at(int periods, ring_config_t next);
+    repeat (periods - 1) @(posedge ring_clk);
+    ring_update_now(next);
+    spill_updated = 1;
   endtask
 
   task automatic bank_turns(bit contended, int fill_weight, int spill_weight);
@@ -1885,6 +2061,7 @@ module tbm_tb;
     int mismatches;
     int fill_wait_max;
     longint unsigned refills_before;
+    int weight;
 
     // Fixed memory latency and no reordering, so that both passes see the
     // same bursts
@@ -1901,15 +2078,14 @@ module tbm_tb;
     // plane 0, which fills first
     plan = '{plan_entry(0, 0, 0, 0, 0), plan_entry(1, 2, 1, 1, 0), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 0, 0),
              plan_entry(4, 0, 7, 0, 0)};
-    feed_attach = 0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      quad_list_t quads;
-      quads = quads_in_bank(0, 0, bank);
-      feed_quads[bank] = quads.find(q) with (q[7:5] == 3'd0);
-    end
+    feed_plane_zero();
     logged_winner.delete();
+    logged_loss.delete();
+    logged_urgent.delete();
     logged_waiting.delete();
     refills_before = axi_control.ar_count;
+    port_turns = 0;
+    kept_turns = 0;
     begin_pass(plan);
     anchor = begin_cycle;
 
@@ -1917,6 +2093,7 @@ module tbm_tb;
     while (cycle < anchor + FILL_START) @(posedge clk);
     arbitration_log = 1;
     bank_watch_from = cycle;
+    bank_watch_ports = fill_ports;
     bank_wait_max = 0;
     bank_wait_limit = contended ? BANK_WAIT_LIMIT : 0;
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -1957,6 +2134,8 @@ module tbm_tb;
     if (contended) begin
       note($sformatf("fills at weight %0d then %0d: %0d cycles compared, %0d engine writes, %0d differ, longest port wait %0d cycles",
                      fill_weight, spill_weight, compared, engine_grants, mismatches, fill_wait_max));
+      note($sformatf("fills at weight %0d then %0d: %0d port grants in turn, %0d after an engine grant that kept the round robin",
+                     fill_weight, spill_weight, port_turns, kept_turns));
       if (mismatches > 4) fail($sformatf("%0d cycles of the fills differ from the reference", mismatches));
       if (engine_grants < 100) fail($sformatf("only %0d engine writes seen during the fills", engine_grants));
     end
@@ -1974,7 +2153,8 @@ module tbm_tb;
     // of plane 4, which is dirty. Each bank sees three faults with the same
     // pages, each one cycle later against the ports' round robin, which the
     // staggered start of the ports fixes; pages come back by refill from the
-    // eighth fault on.
+    // eighth fault on. The last faults change the weight and back again while
+    // a read can wait, with the update edge placed against the reference.
     push_write(0, 4, 0, spill_quad(0, -1));
     push_read(0, 4, 0, spill_quad(0, -1));
     wait_ports_idle();
@@ -1984,21 +2164,62 @@ module tbm_tb;
     spill_read_wait_max = 0;
     spill_turn_seen = '0;
     spill_urgent_seen = '0;
-    for (int fault = 0; fault < SPILL_FAULTS; fault++) begin
+    urgent_turn_seen = '0;
+    urgent_turns = 0;
+    spill_loss_max = '{default: 0};
+    port_turns = 0;
+    kept_turns = 0;
+    bank_watch_from = cycle;
+    bank_watch_ports = spill_ports;
+    bank_wait_limit = contended ? BANK_WAIT_LIMIT : 0;
+    weight = spill_weight;
+    for (int fault = 0; fault < SPILL_FAULTS + WEIGHT_FAULTS; fault++) begin
       int bank;
       int page;
+      int weight_after;
       logic [7:0] quad;
       longint unsigned fault_cycle;
       longint unsigned done_cycle;
+      longint unsigned update_cycle;
       int grants [$];
       bank = fault % BANKS;
       page = (fault + 1) % 8;
       quad = spill_quad(page, bank);
+      weight_after = fault < SPILL_FAULTS ? weight : 3 - weight;
+      if (contended && weight_after != weight) u_ring_master.shift(ring_word_of(config_of(3, 0, 0, 4, 4, weight_after, 1)), unused);
       for (int p = 1; p < PORTS; p++) begin
         if (spill_ports[p]) feed_bank[p] = bank;
         @(posedge clk);
       end
       wait_cycles(20 + fault / BANKS);
+
+      // Place the update edge three cycles before the first read requests
+      // the bank, in a cycle right after port 1's grant. The read then has
+      // two ports ahead of it, and a load on the third of the four possible
+      // edges brings the new weight in the cycle after the request. With the
+      // engine away from the bank, the three ports are granted in turn, one a
+      // cycle, and each ring period moves the edge against that turn.
+      spill_updated = 0;
+      update_cycle = 0;
+      if (contended && weight_after != weight) begin
+        int periods;
+        int lead;
+        longint unsigned edge_cycle;
+        longint unsigned seen;
+        int seen_port;
+        lead = spill_reference[fault][0] + FAULT_TAKE_DELAY;
+        @(posedge ring_clk);
+        seen = cycle - 3;
+        while (!logged_winner.exists(longint'(seen) * BANKS + bank)) seen--;
+        seen_port = logged_winner[longint'(seen) * BANKS + bank];
+        periods = 1;
+        do begin
+          periods++;
+          edge_cycle = longint'($floor(($realtime + real'(periods) * 10.0 - period_ns / 2.0) / period_ns)) + 1;
+        end while (edge_cycle < cycle + longint'(lead) + 2 || (seen_port - 1 + int'(edge_cycle + 2 - seen)) % 3 != 0);
+        fork spill_update_at(periods, config_of(3, 0, 0, 4, 4, weight_after, 1)); join_none
+        while (cycle + longint'(lead) < edge_cycle + 3) @(posedge clk);
+      end
       push_write(0, 4, 0, quad);
       while (port_queue[0].size() != 0 || port_presenting[0]) @(posedge clk);
       fault_cycle = taken_cycle[0];
@@ -2009,6 +2230,10 @@ module tbm_tb;
       wait_cycles(8);
       feed_ports('0, 0);
       wait_ports_idle();
+      if (contended && weight_after != weight) begin
+        wait (spill_updated);
+        update_cycle = u_ring_master.update_cycle;
+      end
 
       // Engine grants at the bank from the fault to the read-back
       for (longint unsigned t = fault_cycle; t < done_cycle - 3; t++) begin
@@ -2020,21 +2245,164 @@ module tbm_tb;
         else if (contended) check_port_turn(t, bank, spill_ports);
       end
       if (!contended) spill_reference[fault] = grants;
-      else check_spill_waits(fault, bank, fault_cycle, grants, spill_ports, spill_weight);
+      else begin
+        check_spill_waits(fault, bank, fault_cycle, grants, spill_ports, weight, weight_after, update_cycle);
+        check_spill_losses(fault, bank, fault_cycle, done_cycle, grants, weight > weight_after ? weight : weight_after);
+      end
+      weight = weight_after;
     end
     arbitration_log = 0;
+    bank_wait_limit = 0;
 
     // Every bank must have had a read that its turn decided, and at weight 3
-    // one that its urgency decided
+    // one that its urgency decided, followed by a port that a restart at
+    // port 0 would not have picked
     if (contended) begin
       note($sformatf("spills at weight %0d: %0d faults with three ports on the bank, %0d reads waited %0d cycles in all, at most %0d",
-                     spill_weight, SPILL_FAULTS, spill_reads, spill_read_waits, spill_read_wait_max));
+                     spill_weight, SPILL_FAULTS + WEIGHT_FAULTS, spill_reads, spill_read_waits, spill_read_wait_max));
+      note($sformatf("spills at weight %0d: %0d port grants in turn, %0d after an engine grant that kept the round robin, %0d right after an urgent read",
+                     spill_weight, port_turns, kept_turns, urgent_turns));
+      note($sformatf("spills at weight %0d: longest loss behind reads alone, ports 1 to 3: %0d %0d %0d cycles (bound %0d)",
+                     spill_weight, spill_loss_max[1], spill_loss_max[2], spill_loss_max[3], read_loss_limit(spill_weight)));
       if (spill_turn_seen != '1) fail($sformatf("banks %b saw no spill read wait for its turn", ~spill_turn_seen));
       if (spill_weight == 3 && spill_urgent_seen != '1)
         fail($sformatf("banks %b saw no spill read win by waiting 4 - engine_weight cycles", ~spill_urgent_seen));
+      if (spill_weight == 3 && urgent_turn_seen != '1)
+        fail($sformatf("banks %b saw no port after an urgent read that a restart at port 0 would not pick", ~urgent_turn_seen));
     end
     end_pass();
     axi_control.reorder = 1;
+  endtask
+
+  // Feed quads of page 0 of plane 0, which fills first
+  function automatic void feed_plane_zero();
+    feed_attach = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      quad_list_t quads;
+      quads = quads_in_bank(0, 0, bank);
+      feed_quads[bank] = quads.find(q) with (q[7:5] == 3'd0);
+    end
+  endfunction
+
+  // Loss runs of four ports behind the fills of op 1
+  // All four ports read one bank and then the other bank of its pair, once
+  // with every page zero-filled and once with every page refilled. A zero
+  // fill writes a bank of pairs 1 to 3 twice three cycles apart, and the port
+  // granted two cycles before the first of them must lose exactly five.
+  localparam int LOSS_BANKS [2] = '{2, 3};
+
+  task automatic fill_losses(bit refill);
+    attachment_plan_t plan [$];
+    longint unsigned anchor;
+    longint unsigned watch_start;
+    int window;
+    int writes [2];
+    int gap_min [2];
+    int bound_runs [2];
+    string kind;
+
+    kind = refill ? "refill" : "zero fill";
+    window = refill ? 800 : 500;
+    axi_timing(20, 20, 100, 100);
+    plan = '{plan_entry(0, 0, 0, refill, 0), plan_entry(1, 2, 1, refill, 0), plan_entry(2, 1, 2, refill, 0),
+             plan_entry(3, 0, 3, refill, 0)};
+    feed_plane_zero();
+    logged_winner.delete();
+    logged_loss.delete();
+    logged_urgent.delete();
+    logged_waiting.delete();
+    port_turns = 0;
+    kept_turns = 0;
+    begin_pass(plan);
+    anchor = begin_cycle;
+
+    // Four ports on each bank in turn, held to the bound of the fill
+    while (cycle < anchor + FILL_START) @(posedge clk);
+    watch_start = cycle;
+    arbitration_log = 1;
+    bank_watch_from = cycle;
+    bank_watch_ports = '1;
+    port_loss_max = '{default: 0};
+    bank_wait_limit = refill ? REFILL_LOSS_LIMIT : ZERO_FILL_LOSS_LIMIT;
+    foreach (LOSS_BANKS[k]) begin
+      feed_ports('1, LOSS_BANKS[k]);
+      while (cycle < watch_start + longint'((k + 1) * window)) @(posedge clk);
+    end
+    feed_ports('0, 0);
+    wait_ports_idle();
+    bank_wait_limit = 0;
+    arbitration_log = 0;
+
+    // Engine writes, their spacing and the runs that reach the bound
+    foreach (LOSS_BANKS[k]) begin
+      int bank;
+      longint unsigned last_write;
+      bank = LOSS_BANKS[k];
+      writes[k] = 0;
+      gap_min[k] = 1000;
+      bound_runs[k] = 0;
+      last_write = 0;
+      for (longint unsigned t = watch_start + 2; t < watch_start + longint'((k + 1) * window); t++) begin
+        if (!judged(t, bank, '1)) begin
+          last_write = 0;
+          continue;
+        end
+        check_port_turn(t, bank, '1);
+        if (!engine_granted(t, bank)) continue;
+        writes[k]++;
+        if (last_write != 0 && int'(t - last_write) < gap_min[k]) gap_min[k] = int'(t - last_write);
+        last_write = t;
+        if (!refill && engine_granted(t + 3, bank)) begin
+          bit seen;
+          int first;
+          seen = 1;
+          for (longint unsigned u = t - 2; u <= t + 4; u++) seen &= judged(u, bank, '1);
+          if (!seen) continue;
+          first = winner_at(t - 2, bank);
+          if (winner_at(t + 4, bank) != first || logged_loss[longint'(t + 4) * BANKS + bank] != ZERO_FILL_LOSS_LIMIT)
+            fail($sformatf("bank %0d, writes in cycles %0d and %0d: port %0d granted in cycle %0d, then port %0d with a loss of %0d, expected port %0d with a loss of %0d",
+                           bank, t, t + 3, first, t - 2, winner_at(t + 4, bank), logged_loss[longint'(t + 4) * BANKS + bank],
+                           first, ZERO_FILL_LOSS_LIMIT));
+          else bound_runs[k]++;
+        end
+      end
+    end
+    note($sformatf("%s: longest loss per port %0d %0d %0d %0d cycles (bound %0d)", kind, port_loss_max[0], port_loss_max[1],
+                   port_loss_max[2], port_loss_max[3], refill ? REFILL_LOSS_LIMIT : ZERO_FILL_LOSS_LIMIT));
+    note($sformatf("%s: banks %0d and %0d took %0d and %0d engine writes at least %0d and %0d cycles apart", kind,
+                   LOSS_BANKS[0], LOSS_BANKS[1], writes[0], writes[1], gap_min[0], gap_min[1]));
+    if (!refill)
+      note($sformatf("zero fill: %0d and %0d runs between writes three cycles apart lost %0d cycles", bound_runs[0],
+                     bound_runs[1], ZERO_FILL_LOSS_LIMIT));
+    note($sformatf("%s: %0d port grants in turn, %0d after an engine grant that kept the round robin", kind, port_turns,
+                   kept_turns));
+    foreach (LOSS_BANKS[k]) begin
+      if (writes[k] < 40) fail($sformatf("%s: only %0d engine writes seen at bank %0d", kind, writes[k], LOSS_BANKS[k]));
+      if (gap_min[k] < (refill ? 6 : 3))
+        fail($sformatf("%s: engine writes %0d cycles apart at bank %0d", kind, gap_min[k], LOSS_BANKS[k]));
+      if (!refill && bound_runs[k] == 0)
+        fail($sformatf("zero fill: no run of %0d lost cycles at bank %0d", ZERO_FILL_LOSS_LIMIT, LOSS_BANKS[k]));
+    end
+
+    // Read every page, which waits for the last fill, then the ports alone
+    for (int a = 0; a < 4; a++)
+      for (int page = 0; page < model.pages(a); page++)
+        push_read(page % PORTS, a, page / 8, owned_quad(page % PORTS, page % 8, 0));
+    wait_ports_idle();
+    wait_axi_idle();
+    if (!refill) begin
+      bank_watch_from = cycle;
+      port_loss_max = '{default: 0};
+      bank_wait_limit = IDLE_LOSS_LIMIT;
+      feed_ports('1, LOSS_BANKS[0]);
+      wait_cycles(100);
+      feed_ports('0, 0);
+      wait_ports_idle();
+      bank_wait_limit = 0;
+      note($sformatf("no engine request: longest loss per port %0d %0d %0d %0d cycles (bound %0d)", port_loss_max[0],
+                     port_loss_max[1], port_loss_max[2], port_loss_max[3], IDLE_LOSS_LIMIT));
+    end
+    end_pass();
   endtask
 
   task automatic test_pass_end();
@@ -2659,13 +3027,14 @@ module tbm_tb;
     for (int p = 0; p < PORTS; p++) random_traffic(p, 1500, 50);
     wait_cycles(400);
     assert_main_reset(1);
-    if (!port_presenting[0]) push_read(0, 0, 0, 8'h00);
+    offer_every_port();
     wait_cycles(12);
 
     // Offer the next pass from the first cycle after release
     queue_pass(plan);
     push_write(1, 0, 0, owned_quad(1, 0, 0));
     release_main_reset();
+    fork offers_after_release(label); join_none
     while (desc_queue.size() != 0 || desc_presenting) @(posedge clk);
     note($sformatf("pass after %s taken, %0d ring updates so far", label, u_ring_master.updates));
     kept = update_stage_value;
@@ -2702,11 +3071,15 @@ module tbm_tb;
     wait_cycles(200);
     assert_main_reset(0);
     ring_program(config_of(4'b0110, 3'b100, 4'b0101, 4, 2, 3, 0));
+    offer_every_port();
+    wait_cycles(2);
     release_main_reset();
+    fork offers_after_release("a reset with an update during it"); join_none
     begin_pass(plan);
     for (int p = 0; p < PORTS; p++) random_traffic(p, 300, 50);
     wait_ports_idle();
     end_pass();
+    if (offers_checked != 3) fail($sformatf("%0d of 3 releases of rst_n had an access offered by every port", offers_checked));
   endtask
 
   task automatic ring_reset_pulse(int cycles);
@@ -2716,9 +3089,11 @@ module tbm_tb;
     update_stage_value = CONFIG_RESET;
     note("ring_rst_n asserted");
     repeat (cycles) @(posedge ring_clk);
+    if (model.state == PASS_OPEN) offer_every_port();
     #3.1;
     ring_rst_n = 1;
     note("ring_rst_n released");
+    if (model.state == PASS_OPEN) fork offers_after_release("ring_rst_n alone"); join_none
   endtask
 
   task automatic test_reset_ring();
@@ -2763,8 +3138,10 @@ module tbm_tb;
     end_pass();
     limit_probe(3, 4, "after ring_rst_n alone");
     assert_main_reset(0);
+    offer_every_port();
     wait_cycles(10);
     release_main_reset();
+    fork offers_after_release("rst_n alone after a ring reset"); join_none
     wait_cycles(250);
     begin_pass(plan);
     for (int p = 0; p < PORTS; p++) random_traffic(p, 300, 50);
@@ -2772,6 +3149,7 @@ module tbm_tb;
     end_pass();
     limit_probe(2, 2, "after rst_n with the update stages reset");
     both_resets(plan);
+    if (offers_checked != 6) fail($sformatf("%0d of 6 reset releases had an access offered by every port", offers_checked));
   endtask
 
   // Both resets in mid-traffic, rst_n released first
@@ -2787,13 +3165,14 @@ module tbm_tb;
     ring_rst_n = 0;
     update_stage_value = CONFIG_RESET;
     note("ring_rst_n asserted");
-    if (!port_presenting[0]) push_read(0, 0, 0, 8'h00);
+    offer_every_port();
     wait_cycles(12);
 
     // Offer the next pass from the first cycle after release
     queue_pass(plan);
     push_write(1, 0, 0, owned_quad(1, 0, 0));
     release_main_reset();
+    fork offers_after_release("both resets"); join_none
     while (desc_queue.size() != 0 || desc_presenting) @(posedge clk);
     for (int p = 0; p < PORTS; p++) random_traffic(p, 300, 50);
     wait_ports_idle();
@@ -2801,10 +3180,12 @@ module tbm_tb;
     limit_probe(2, 2, "after both resets, ring_rst_n still asserted");
 
     // Release the ring and capture from the first cycle after release
+    offer_every_port();
     @(negedge ring_clk);
     #3.1;
     ring_rst_n = 1;
     note("ring_rst_n released");
+    fork offers_after_release("ring_rst_n after both resets"); join_none
     ring_capture_check(CONFIG_RESET, "after both resets");
     limit_probe(2, 2, "after both resets, before the first update");
   endtask
