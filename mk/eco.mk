@@ -30,7 +30,7 @@ eco-splice: $(ECO_LAYOUT)/tbm_eco_final.odb
 eco-gds: $(ECO_LAYOUT)/tbm_eco_final.gds
 
 # Map the patch onto spares and cut the changed nets free
-$(ECO_LAYOUT)/tbm_patched.odb: $(ECO_BASE)/tbm_final.odb $(ECO_PATCH) eco/apply_patch.tcl $(ECO_SCRIPTS)
+$(ECO_LAYOUT)/tbm_patched.odb: $(BUILD)/platform/asap7.built $(ECO_BASE)/tbm_final.odb $(ECO_PATCH) eco/apply_patch.tcl $(ECO_SCRIPTS)
 	@mkdir -p $(ECO_LAYOUT)
 	$(if $(filter $(BASE_RESULTS),$(ECO_BASE)),@$(MAKE) --no-print-directory base-check)
 	set -o pipefail; $(ECO_ENV) ECO_BASE_DB=$(ECO_BASE)/tbm_final.odb ECO_PATCH=$(ECO_PATCH) \

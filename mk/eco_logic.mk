@@ -43,7 +43,7 @@ $(ECO_BUILD)/synth/tbm_synth.v: $(BUILD)/platform/asap7.built $(ECO_RTL_READY) $
 		2>&1 | tee $(ECO_BUILD)/synth.log
 
 # Time the base at the slow corner, so that the patch's tap drivers can read the earliest source
-$(ECO_BUILD)/base_arrivals.txt: $(ECO_BASE)/tbm_final.odb eco/arrivals.tcl
+$(ECO_BUILD)/base_arrivals.txt: $(BUILD)/platform/asap7.built $(ECO_BASE)/tbm_final.odb eco/arrivals.tcl
 	@mkdir -p $(ECO_BUILD)
 	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD) \
 		ECO_BASE_DB=$(ECO_BASE)/tbm_final.odb ECO_ARRIVALS=$@ $(ECO_RUN) eco/arrivals.tcl 2>&1 \
