@@ -44,7 +44,7 @@ Each request that a port takes updates the model at the taking edge, and each re
 
 Unwritten memory returns a value that differs at every address, so a refill from the wrong page or beat cannot match the model.
 
-The model's reset configuration has both outstanding limits at 2. It also holds the arbitration rule of a bank, which the engine checks below apply: round robin over ports 0 to 3 and then the engine, starting after the last winner; an engine write into the pool is granted in the first cycle in which it requests the bank; an engine read wins at its turn, or after ``4 - engine_weight`` cycles of waiting if that comes first.
+The model's reset configuration has both outstanding limits at 2. It also holds the arbitration rule of a bank, which the engine checks below apply. The round robin serves ports 0 to 3 and then the engine, starting after its position, which is the last requester that the round robin granted. An engine write into the pool is granted in the first cycle in which it requests the bank, and an engine read wins at its turn, or after ``4 - engine_weight`` cycles of waiting if that comes first. A grant won by urgency leaves the position where it was, also when it falls on the engine's own turn. The model keeps the loss bounds of section Waits behind the engine of `Interfaces <interface.rst>`_ as constants, one for each kind of engine traffic at the bank, and ``BANK_WAIT_LIMIT`` of 5 cycles for mixed traffic. Release 1.2's bench held 18 cycles there.
 
 Checks
 ------
@@ -70,12 +70,21 @@ Capture after resets                      without an update, the capture shows 2
                                           values after ``rst_n`` alone
 Ring counters                             spill and refill counts equal the bursts issued since ``rst_n`` at the snapshot
 Progress watchdogs                        no port waits 4000 cycles for acceptance or for a read response in an open pass
-Bank wait                                 during the fills of ``op`` 1 no port loses more than 18 cycles in a row at its bank
+Bank wait                                 no watched port loses more than 5 cycles in a row at its bank, nor more than the
+                                          bound of the engine traffic there where only one kind meets it
 Engine writes                             every fill write at a watched bank is granted in the same cycle with four ports
                                           waiting there as with one
 Engine reads                              every spill read at a watched bank waits as long as the arbitration rule gives
 Port turns                                while every watched port waits at a bank, each port grant goes to the next
-                                          waiting port after the last winner, port 0 after an engine grant
+                                          waiting port after the round-robin position, which an urgent engine grant keeps
+Bound reached                             in a zero fill, the port granted two cycles before two writes three cycles apart
+                                          is granted again one cycle after the second, after exactly 5 lost cycles
+Engine write spacing                      writes at a watched bank at least 3 cycles apart in a zero fill, 6 in a refill
+Port after an urgent read                 the port after the last round-robin winner, also where a restart at port 0 would
+                                          pick another
+Weight change                             a spill read that waits while ``engine_weight`` changes waits as one of the four
+                                          possible loads of the update gives, the same load for every read of the fault
+Offers after resets                       every port presents an access in the first cycle after each reset ends
 Refill wait                               a waiting read is granted within 656 cycles of its refill's last R beat
 Victim choice                             the only unreferenced page of the lowest plane is the victim, a page that a port
                                           holds is never written out or refilled, and with no eligible page in the lowest
@@ -113,20 +122,56 @@ The value 2 that ``rst_n`` alone puts in force before the ring side's reload can
 Engine grants at a bank
 -----------------------
 
-The bench sees a bank's grants only through the read responses. A read requests its bank from two cycles after it is taken, or from the cycle after its port's previous grant if that is later, and it is granted three cycles before its response. In a cycle in which every watched port waits at a bank and none of them is granted there, the engine has the bank. That shows when the engine was granted but not when it first asked, so the engine's grants are compared with a reference pass in which one port reads the bank. One port never delays the engine, because after each of its grants the engine is next in the round robin.
+The bench sees a bank's grants only through the read responses. A read requests its bank from two cycles after it is taken, or from the cycle after its port's previous grant if that is later, and it is granted three cycles before its response. In a cycle in which every watched port waits at a bank and none of them is granted there, the engine has the bank. That shows when the engine was granted but not when it first asked, so the engine's grants are compared with a reference pass in which one port reads the bank. One port never delays the engine, because after each of its grants the engine is next in the round robin. The arbiters' own request and grant signals are not read, because the sign-off bench check forbids references into ``dut``.
 
-``+test=engine_wait`` ends with three passes of one plan: plane 1 refilled, planes 0, 2 and 3 zero-filled, plane 4 absent, memory latency fixed at 20 cycles and responses in order. The first pass is the reference, and the other two put more ports on the watched bank.
+``+test=engine_wait`` then runs three passes of one plan: plane 1 refilled, planes 0, 2 and 3 zero-filled, plane 4 absent, memory latency fixed at 20 cycles and responses in order. The first pass is the reference, and the other two put more ports on the watched bank.
 
 * From 300 cycles after ``op`` 1 the watched ports read page 0 of plane 0 in each bank in turn, 200 cycles a bank, while the rest of the pool fills. A ring update changes ``engine_weight`` at the fifth bank (from 3 to 0 in one pass, from 0 to 3 in the other). Every cycle that both passes judge must show the engine granted in both or in neither. Each contended pass compared 1,440 cycles with 136 engine writes, and none differed.
-* Port 0 then makes 24 faults on plane 4, one at a time, three on each bank, with ports 1 to 3 (port 1 alone in the reference) reading that bank. Each fault spills the only resident page of plane 4, which is dirty, and fills the new page, so the engine reads the bank four times and then writes it four times. The faulting port stalls in translate, so three ports wait at the bank, not four. Each grant must come as late as in the reference, plus the waits before it in the same fault, plus the rule's wait: none for a write, and for a read the number of waiting ports between the last winner and the engine, or ``4 - engine_weight`` if that is less. At weight 0 the 96 reads waited 42 cycles in all and at most 2, and at weight 3, 34 cycles and at most 1.
+* Port 0 then makes 24 faults on plane 4, one at a time, three on each bank, with ports 1 to 3 (port 1 alone in the reference) reading that bank, and two more that change the weight (section Urgent reads and weight changes). Each fault spills the only resident page of plane 4, which is dirty, and fills the new page, so the engine reads the bank four times and then writes it four times. The faulting port stalls in translate, so three ports wait at the bank, not four. Each grant must come as late as in the reference, plus the waits before it in the same fault, plus the rule's wait: none for a write, and for a read the number of waiting ports between the round-robin position and the engine, or ``4 - engine_weight`` if that is less. The 104 reads of the 26 faults waited 47 cycles in all at either spill weight, and at most 2.
 
-Only the first read of a fault at a bank can meet the round robin in any position, because each engine grant restarts it at port 0, which waits in translate, so port 1 comes next. Ports 1 to 3 therefore start one cycle apart, which fixes the order of their grants, and the three faults of a bank come one cycle later each. The run fails unless every bank had a read that its turn decided and, at weight 3, one that the weight decided.
+The bench takes the round-robin position at each cycle from its log: the last port granted at the bank, with the engine's grants since then applied by the rule. An engine grant out of the engine's turn was urgent and keeps the position. Where the bench cannot tell whether a grant in the engine's own turn was urgent, it counts it as urgent. While the same ports wait, the next port is the same either way, because the engine's next request at the bank comes at least three cycles later. Ports 1 to 3 start one cycle apart, which fixes the order of their grants, and the three faults of a bank come one cycle later each. The run fails unless every bank had a read that its turn decided and, at weight 3, one that the weight decided.
 
-In every judged cycle of a contended pass, fill or spill, a port grant must go to the next waiting port after the last winner, which holds the ports' own round robin.
+In every judged cycle of a contended pass, fill or spill, a port grant must go to the next waiting port after the round-robin position, which holds the ports' own round robin. In the fills of each contended pass 1,447 port grants were checked, 114 of them right after an engine write that kept the position where a restart at port 0 would have picked another port.
 
-The bank-wait watchdog runs during the fills of the contended passes. It fails a port whose read loses more than 18 cycles in a row at its bank, the bound in section Waits behind engine writes of `Interfaces <interface.rst>`_. The longest loss seen was 17 cycles.
+The bank-wait watchdog runs on the watched ports during the fills and the spill faults of the contended passes. It fails a port whose read loses more than 5 cycles in a row at its bank, the bound in section Waits behind the engine of `Interfaces <interface.rst>`_. In the spill faults, a loss run that only engine reads fall in is also held to the bound of the weight, 4 cycles at weight 0 and 5 at weight 3. The longest loss seen was 5 cycles in the fills and 3 behind spill reads, where three ports wait.
 
-The comparison assumes that the port traffic does not change the engine's schedule. That holds in these passes, because the ports read only resident pages of plane 0, which are never victims, and the RTL gave no difference. Pass-end stores are not compared, because the ports are closed while they run, and fills after a fault are seen only in the 24 faults above.
+The comparison assumes that the port traffic does not change the engine's schedule. That holds in these passes, because the ports read only resident pages of plane 0, which are never victims, and the RTL gave no difference. Pass-end stores are not compared, because the ports are closed while they run, and fills after a fault are seen only in the faults above.
+
+Urgent reads and weight changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule of release 1.3 differs from release 1.2's only where the engine wins by urgency. Every engine write does, at every weight, so a weight change during a fill changes no grant, which the comparison of the fills with the reference shows. A read wins before its turn only when ``4 - engine_weight`` is less than the number of waiting ports ahead of it. At weight 0 a read's turn comes no later than its urgency, so the spill faults at weight 0 are a regression case only, in which both rules give the same read grants. At weight 3 the bench takes every read that won by urgency and requires the next port grant to go to the port after the last round-robin winner. The spill faults at weight 3 gave 9 such grants, and every bank had one where a restart at port 0 would have picked port 1 instead.
+
+The spill faults of each contended pass end with two that change the weight while a read can wait, from the pass's spill weight to the other and back. The new word is shifted in before the fault, and the update edge is placed three cycles before the first read of the fault requests the bank, in the cycle after port 1's grant, so that the read has two ports ahead of it. The specification loads the new configuration on one of the four ``clk`` edges after the update edge, and the new weight applies from the next arbitration. The bench cannot see that edge, so each read must wait as one of the four loads gives, and one load must fit every read of the fault. A read meets the change when the four loads give it different waits, and the run fails unless each direction had such a read.
+
+====================  ============  =================================  ==========  ================
+Spill weight of pass  Change        Reads requested after the edge     Waits       Loads that fit
+====================  ============  =================================  ==========  ================
+0                     0 to 3        3, 8, 12 and 17 cycles             1, 1, 1, 0  edges 1 to 3
+0                     3 to 0        3, 9, 16 and 20 cycles             2, 0, 0, 0  edges 1 to 3
+3                     3 to 0        3, 9, 12 and 17 cycles             2, 0, 1, 0  edges 1 to 3
+3                     0 to 3        3, 8, 16 and 20 cycles             1, 1, 0, 0  edges 1 to 3
+====================  ============  =================================  ==========  ================
+
+The first read of each of these faults met the change. A load on the first or second edge puts the new weight in force from that read's request, and a load on the third brings it in the next cycle, while the read waits. The first read after a change to weight 3 lost one cycle and won by urgency, one cycle before its turn, and after a change to weight 0 it waited for its turn, one cycle longer than weight 3 gives. A load on the fourth edge would have left the old weight for both cycles and fits no fault. Each of these faults is held to the bound of 5 cycles, since weight 3 is in force for part of it.
+
+Loss runs behind the fills
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=engine_wait`` ends with two passes that fill the whole pool at ``op`` 1, the first with every page zero-filled and the second with every page refilled from a memory of 20 cycles' latency. From 300 cycles after ``op`` 1 all four ports read page 0 of plane 0 in bank 2, and then in bank 3, the other bank of its pair for the pages of planes 0 and 2. Each bank is read for 500 cycles in the zero fill and 800 in the refill. The bank-wait watchdog holds every port to the bound of the traffic, 5 cycles behind the zero fill and 4 behind the refill. After the zero fill the ports read bank 2 for 100 more cycles with no engine request, held to 3 cycles. The bench also checks the spacing of the engine writes at each watched bank, on which the bounds rest.
+
+In the zero fill the bench takes every pair of writes three cycles apart at a watched bank, with all four ports waiting from two cycles before the first write to one cycle after the second. The port granted two cycles before the first write must be granted again one cycle after the second, after exactly 5 lost cycles. This is the case of section Waits behind the engine that reaches the bound, and the run fails unless each bank had it. Bank 2 had 20 such runs and bank 3 had 16.
+
+============================  ======================  ===============  ==========================  =====
+Engine traffic at the bank    Engine grants seen      Closest grants   Longest loss, ports 0 to 3  Bound
+============================  ======================  ===============  ==========================  =====
+zero fill                     99 and 94 writes        3 cycles         5, 5, 5, 5                  5
+refill                        60 and 59 writes        6 cycles         4, 4, 4, 4                  4
+no engine request             none                    none             3, 3, 3, 3                  3
+spill reads at weight 0       104 reads               not measured     port 0 faults, 3, 3, 3      4
+spill reads at weight 3       104 reads               not measured     port 0 faults, 3, 3, 3      5
+mixed fills at ``op`` 1       136 writes a pass       not measured     5 for some port             5
+============================  ======================  ===============  ==========================  =====
 
 Checks shown to fail
 --------------------
@@ -160,6 +205,51 @@ plane 3                                                                    writt
 =================================================  ======================  ===========================================================
 
 The dirty and victim sweeps were shown to fail on the mutated netlists of the sign-off draws themselves (section Changed RTL operators in release 1.2): a lost dirty set or an inverted dirty load leaves a stale page in memory at pass end, and a lost search-tree node or a ``referenced`` bit kept for one cycle gives a victim other than the only unreferenced page or the first page after the last victim.
+
+Checks of release 1.3 on release 1.2's arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new check was run on a copy of the project outside the repository, with ``rtl/tbm_arbiter.sv`` taken from ``d2128b1``, the arbiter of release 1.2, and its assertions left in, since they hold for that rule too. With the bench unchanged, ``make bench`` passes eleven runs and fails ``+test=engine_wait`` at the first contended fill, where the watchdog ends the run. The later checks were then seen on copies of the bench in which the watchdog of each earlier pass was raised to release 1.2's 18 cycles. The table gives the first failure line of each check, without its cycle prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Check
+     - Watchdog raised in
+     - Failure in ``+test=engine_wait``
+   * - Bank wait, fills of the contended passes
+     - none
+     - port 3 read accepted at cycle 19627 has waited at bank 0 for more than 5 cycles
+   * - Port turns, fills
+     - contended passes
+     - bank 0 granted port 0 in cycle 19615 with the round robin at port 0, expected port 1
+   * - Port turns, spill faults
+     - contended passes
+     - bank 0 granted port 1 in cycle 21846 with the round robin at port 1, expected port 2
+   * - Port after an urgent read at weight 3
+     - contended passes
+     - fault 1: bank 1 granted port 1 after an urgent engine read with the round robin at port 2, expected port 3
+   * - Weight change from 0 to 3
+     - contended passes
+     - fault 24: bank 0 granted port 1 after an urgent engine read with the round robin at port 2, expected port 3
+   * - Bank wait, zero fill
+     - contended passes
+     - port 3 read accepted at cycle 46981 lost 6 cycles at bank 2, above 5
+   * - Bound reached, zero fill
+     - contended passes, zero fill
+     - bank 2, writes in cycles 47018 and 47021: port 1 granted in cycle 47016, then port 0 with a loss of 2, expected port 1 with a loss of 5
+   * - Bank wait, refill
+     - contended passes, zero fill
+     - port 1 read accepted at cycle 48654 lost 5 cycles at bank 2, above 4
+
+With every watchdog raised, release 1.2's arbiter gave longest losses of 3, 5, 6 and 17 cycles to ports 0 to 3 behind the zero fill and 3, 5, 5 and 7 behind the refill, and none of the 36 runs between writes three cycles apart reached exactly 5. Some checks cannot fail on that arbiter, because both rules agree where they look:
+
+* the comparison of the fill grants with the reference and the engine write spacing, since writes win at once under both rules,
+* the waits of the spill reads, whose position at the request comes from a port grant,
+* a change from weight 3 to 0, because the read then waits for its turn, and a grant in the engine's turn moves the position to the engine under both rules,
+* the bound behind spill reads alone, which three ports do not reach (at most 3 cycles at weight 0, and 5 in a fault with a weight change, within its bound),
+* the bound of 3 with no engine request, and the offers after resets, which do not involve the engine.
 
 Outcomes left open
 ------------------
@@ -203,10 +293,13 @@ Run                            Content                                          
                                the engine spills and refills, at engine weights 0 and 3; then the
                                engine's grants at each bank in turn during the fills of ``op`` 1
                                and during 24 spill faults, against a reference pass, with a
-                               weight change during the fills (section Engine grants at a bank);
-                               then 64 loaded pages refilled at ``op`` 1 from a memory of six
-                               cycles' latency while the ports read them in allocation order, with
-                               the refill-wait check on every burst
+                               weight change during the fills and two spill faults that change it
+                               while a read waits (section Engine grants at a bank); then 64
+                               loaded pages refilled at ``op`` 1 from a memory of six cycles'
+                               latency while the ports read them in allocation order, with the
+                               refill-wait check on every burst; then four ports on bank 2 and on
+                               bank 3 while the whole pool is zero-filled, and again while it is
+                               refilled (section Loss runs behind the fills)
 ``+test=pass_end``             ``op`` 2 right after ``op`` 1 on 48 loaded pages with 150 to 300      DR-3, DR-15,
                                cycles of AXI latency; never-written pages stored as zeros, absent    DR-16
                                ones included; requests offered after ``op`` 2 taken by the next
@@ -233,15 +326,17 @@ Run                            Content                                          
                                B and R responses after ``rst_n`` in mid-transfer
 ``+test=reset_main``           ``rst_n`` in mid-cycle in mid-traffic with every valid high, after    DR-5, DR-6,
                                odd and even update counts, each followed by a capture without an     DR-17, DR-27
-                               update; a pass offered from the first cycle after release; a limit
-                               probe after the first reset; an update made during ``rst_n``
+                               update; a pass and an access from every port offered from the
+                               first cycle after release; a limit probe after the first reset; an
+                               update made during ``rst_n``
 ``+test=reset_ring``           ``ring_rst_n`` in mid-traffic; a word shifted in during reset and     DR-5, DR-6,
                                updated three ``ring_clk`` cycles after release; shifting from the    DR-27
                                first cycle after release; a capture and a limit probe after
                                ``ring_rst_n`` alone; ``rst_n`` then reloads reset values, with a
                                limit probe; both resets in mid-traffic with ``rst_n`` released
                                first, a capture from the first ``ring_clk`` cycle after release and
-                               limit probes before and after it
+                               limit probes before and after it; an access from every port offered
+                               from the first cycle after each release
 ``+test=ring``                 status after reset, a limit probe at the reset values, reset values   DR-5, DR-27
                                in force, programmed attributes and limits, counters, the snapshot,
                                ``error_clear``, limits of 0 with clock gates off, limits of 7 and 5
@@ -278,23 +373,25 @@ The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the re
 Results
 -------
 
-All twelve runs pass on the RTL of release 1.2. The CPU times below come from the bench check of the sign-off run that made the final default mutant draw (figure ``rtl_simulation_s``): 16.6 s for the whole list against its limit of 40 s. The other sign-off runs of this release measured from 14.2 s (before the dirty and victim sweeps) to 24.9 s on a machine shared with other work, and ``make bench`` measured 13.2 s and 16.7 s at two times, against 11.7 s for the bench of release 1.1 on its own RTL on the same machine. The bench thus takes up to about 40% more CPU time than before, so a machine as loaded as the one that gave release 1.1's 35.4 s could exceed the limit. ``make bench-four-state`` passes all twelve runs.
+All twelve runs pass on the RTL of release 1.3. The CPU times below come from the bench check of the sign-off run that made the default mutant draw (figure ``rtl_simulation_s``): 18.6 s for the whole list against its limit of 40 s. The checks of release 1.3 lengthen ``+test=engine_wait`` from 40,829 to 51,857 cycles, and the rest of the list is unchanged in length. The whole bench check of that run took 86 s with the build, and the run of the second draw measured 16.9 s. ``make bench-four-state`` passes all twelve runs of release 1.3.
+
+In release 1.2 the same figure was 16.6 s. The other sign-off runs of this release measured from 14.2 s (before the dirty and victim sweeps) to 24.9 s on a machine shared with other work, and ``make bench`` measured 13.2 s and 16.7 s at two times, against 11.7 s for the bench of release 1.1 on its own RTL on the same machine. The bench thus takes up to about 40% more CPU time than before, so a machine as loaded as the one that gave release 1.1's 35.4 s could exceed the limit. ``make bench-four-state`` passes all twelve runs.
 
 =============================  ======  =========  ======================================================================
 Run                            Result  CPU (s)    Traffic
 =============================  ======  =========  ======================================================================
-``+test=workload``             pass    0.20       14,080 requests, 24 write and 24 read bursts
-``+test=random +seed=1``       pass    2.50       4,800 requests, 644 write and 937 read bursts
+``+test=workload``             pass    0.25       14,080 requests, 24 write and 24 read bursts
+``+test=random +seed=1``       pass    3.22       4,800 requests, 719 write and 991 read bursts
 ``+test=evict_hold``           pass    1.24       7,248 requests, 200 write and 219 read bursts
-``+test=engine_wait``          pass    1.24       23,680 requests, 101 write and 227 read bursts
-``+test=pass_end``             pass    2.36       20 passes, 769 write and 736 read bursts
-``+test=fault_storm``          pass    1.30       302 write and 89 read bursts
-``+test=descriptors``          pass    1.16       10 error codes read through the ring, 128 pages refilled at ``op`` 1
-``+test=return_order``         pass    0.22       7,116 requests
-``+test=axi_errors``           pass    0.61       6 passes ended, 1 lost to ``rst_n``
-``+test=reset_main``           pass    1.97       3 resets in mid-traffic, one limit probe
-``+test=reset_ring``           pass    2.49       4 ring resets, 2 main resets, 4 limit probes
-``+test=ring``                 pass    1.27       124 write and 168 read bursts, one limit probe
+``+test=engine_wait``          pass    1.76       27,564 requests, 107 write and 297 read bursts
+``+test=pass_end``             pass    2.46       20 passes, 769 write and 736 read bursts
+``+test=fault_storm``          pass    1.34       302 write and 89 read bursts
+``+test=descriptors``          pass    1.06       10 error codes read through the ring, 128 pages refilled at ``op`` 1
+``+test=return_order``         pass    0.32       7,116 requests
+``+test=axi_errors``           pass    0.92       6 passes ended, 1 lost to ``rst_n``
+``+test=reset_main``           pass    2.07       3 resets in mid-traffic, one limit probe
+``+test=reset_ring``           pass    2.56       4 ring resets, 2 main resets, 4 limit probes
+``+test=ring``                 pass    1.38       145 write and 187 read bursts, one limit probe
 =============================  ======  =========  ======================================================================
 
 The same run measured 99.1% of the RTL's lines and 98.6% of its branches.
@@ -329,6 +426,8 @@ Line                                        Why no run reaches it
 
 The three lines of the prefetch hold were reached before release 1.2: the coverage check of the base's run, on release 1.1's RTL and bench, lists only the other four lines. That the hold can no longer load is proved by ``make prefetch-proof``, which continuous integration runs. Its harness (``checks/prefetch_proof/``) holds the mover and the eight bank arbiters, wired as the engine, the top and each bank wire them, with every other input free at every cycle (job starts, the ports' requests at each bank, the engine weight, clock gating on or off, refill grants and returns) and ``scan_en`` low. The clock gates are the simulator's model of the kit's gate cell. From the first clock edge with ``rst_n`` low on, the prover (SymbiYosys with ABC's PDR, unbounded) shows that ``prefetch_arriving`` and ``prefetch_valid`` stay low. The RTL's own concurrent assertions are taken out of the run-time copies, because the formal front end cannot read them; the bench checks them. ``make prefetch-proof-bad`` runs the same proof with an arbiter copy in which an engine write waits like a read, the rule of release 1.1, and passes only if the prover finds a counterexample (it does, at step 11); with the prover missing from the path the proof fails. The wiring between the mover and the arbiters in ``tbm_engine``, ``tbm`` and ``tbm_bank`` is direct, and was read, not proved. The hold register (256 bits behind its own clock gate, which then stays closed) is left in the RTL, so that the mover keeps working if the rule is changed back; it costs area and leakage but no switching power.
 
+The wait of a port behind the engine at its bank is proved by ``make arbiter-wait-proof``, which continuous integration also runs. Its harness (``checks/arbiter_wait_proof/``) holds one bank arbiter with free requests, ``engine_write``, ``engine_weight`` and ``rst_n``, constrained only by what section Waits behind the engine of `Interfaces <interface.rst>`_ states about the engine's requests at one bank. A read is held until it is granted, the engine does not request the bank in the two cycles after one of its grants there, a refill's writes are at least six cycles apart, and a port that loses keeps requesting. The weight may change in any cycle. A zero fill is taken as writes at least three cycles apart, which includes the spacing of the beat table. For each row of that section's table, and for reads and writes mixed at any spacing that these rules allow, the prover (SymbiYosys with ABC's PDR, unbounded) shows from the first clock edge with ``rst_n`` low on that no port loses more cycles in a row than the row gives. The row of reads at weight 0 or 1 lets the weight change between those two values. A cover run of each row then finds every port reaching its figure, so the figures are exact and the assumptions leave something to prove. ``make arbiter-wait-proof-bad`` runs the zero-fill row with an arbiter copy in which every engine grant moves the position to the engine, the rule of release 1.2, and passes only if the prover finds a counterexample. It does, at step 8. Port 2 is granted, ports 3, 0 and 1 follow, a write then puts the position on the engine, and ports 0 and 1 win again, so port 2 loses 6 cycles in a row. The two targets take 7 s and 1 s. The proof covers the arbiter alone, and that the engine keeps to the assumed request rates rests on the derivation in that section.
+
 Refill wait
 ~~~~~~~~~~~
 
@@ -357,6 +456,41 @@ as written                      pass                 never written out or refill
 hold flag compared with page 6  fail                 written out at the first fault, refilled after each of the
                                                      first three
 ==============================  ===================  ===============================================================
+
+Changed RTL operators in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both draws were made on the RTL of release 1.3 with the bench of this release, one sign-off run each, into its own output folder:
+
+* ``make signoff-function``, which runs ``signoff run signoff/tbm.toml --only lock,design,bench,coverage,mutants -j 6``
+* ``signoff run signoff/tbm.toml --only lock,design,bench,coverage,mutants --seed 1 -j 6``
+
+=====================  =====================  =====================
+Draw                   All modules            Control logic
+=====================  =====================  =====================
+default seed           27 of 30 (90%)         19 of 20 (95%)
+``--seed 1``           28 of 30 (93%)         19 of 20 (95%)
+=====================  =====================  =====================
+
+Both runs passed lock, design, bench and coverage as well, with 99.1% of the lines and 98.6% of the branches, and the bench check measured 18.6 s and 16.9 s of CPU. In the default draw three changes over all modules were proved to change no output and were drawn again. In the second draw three over all modules and two in control logic were proved so, and six were set aside by the sign-off rule for memories. The default draw changed three operators of the arbiters: the read urgency of bank 7 held off, which ``+test=engine_wait`` fails, and a grant bit of bank 0 held at 1 and ``|request`` held at 1 in the load of bank 1's position, which ``+test=workload`` fails. The second draw's change in the arbiter, bit 3 of ``4 - cfg_engine_weight`` held at 0, was proved to change no output. Every change that passes every run also passed on release 1.2 and stands in the tables of that release below, with its reason:
+
+==========================================================  ===========================================================
+Change that passes every run                                Row of release 1.2
+==========================================================  ===========================================================
+Bit 3 of a refill ID's stray-beat count read as 0 in the    the same change, default draw
+ID search
+Address bit 1 of the victim pointer's reset write           reset of one attachment's victim pointer written to another
+inverted                                                    attachment, default draw
+Urgent flag of page 0 of plane 1 never set                  the same change, default draw
+Reset value of bit 0 of a refill ID's stray-beat count      stray-beat count of one refill ID held at 0, default draw
+held at 0 (control)
+First stage of the ring reset synchronizer held at 1        the same change, second draw
+(second draw)
+Reset value of the update-toggle synchronizer's second      second stage of the update-toggle synchronizer reset to 1,
+stage inverted (second draw)                                second draw
+Bit 3 of the second-chance count after a pass reset held    bit 3 of the second-chance count held at 0, second draw
+at 0 (second draw, control)
+==========================================================  ===========================================================
 
 Changed RTL operators in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,9 +640,17 @@ The checks of release 1.2 have these limits:
 
 * The bench cannot see when the engine first asks for a bank. The write rule is therefore checked against a reference pass, which assumes that the port traffic does not change the engine's schedule, and a change that delays every engine write by the same amount in both passes would pass.
 * Spill reads meet three waiting ports, not four, because a spill needs a fault and the faulting port stalls. Pass-end stores never meet a port, since the ports are closed while they run.
-* The longest port wait seen behind engine writes is 17 cycles. The bench holds the bound of 18 but does not show that it can be reached.
 * The value 2 that ``rst_n`` alone puts in force before the ring side's reload is not observable at the ports (section Limits after resets).
 * The limit probes require each limit to be reached under saturating traffic. The interface only bounds the outstanding bursts, so this is a stricter reading, which the plan's four slots of each kind support.
+
+The checks of release 1.3 have these limits:
+
+* Spill reads meet three waiting ports, so the bench sees at most 3 lost cycles behind them and does not build the case at weight 3 that reaches 5. That case needs port 0 granted while the read waits, and port 0 is the faulting port, stalled in translate until the fill after the spill. The bound behind spill reads alone therefore fails on no arbiter that the bench has met, release 1.2's included.
+* The bench cannot see on which of the four allowed edges an update loads, so a weight change is checked against all four. The loads on the first three edges fit every fault, and the bench cannot show whether the new weight reached the first read in its request cycle or in the next.
+* Whether an urgent grant in the engine's own turn keeps the position or moves it to the engine cannot be seen while the same ports wait, because the engine's next request at the bank comes at least three cycles later. The bench counts such a grant as urgent, and it cannot tell the two forms of the rule apart.
+* The spill faults at weight 0 give the same read grants under the rules of releases 1.2 and 1.3, so they are a regression case only.
+* Weights 1 and 2 are not run at a spill, and no weight change lands while a pass-end store waits.
+* The fill-loss passes watch banks 2 and 3 alone. The other banks are watched with four ports only in the mixed fills of the contended passes, with the bound of 5 cycles.
 
 Four changed operators of the first draw still pass every run, because they have no effect at the ports:
 
