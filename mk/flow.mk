@@ -188,6 +188,7 @@ check-slvt: $(FINAL_RESULTS)/tbm_final.odb
 	python3 checks/vt_share/check_slvt.py $(FINAL_RESULTS)/tbm_final.def
 
 check-clock-tree: $(FINAL_RESULTS)/tbm_final.odb
+	@mkdir -p $(LOGS) $(REPORTS)
 	set -o pipefail; CHECK_STAGE=final $(FLOW_ENV) RESULTS_DIR=$(FINAL_RESULTS) $(PNR_CMD) checks/clock/check_clock_tree.tcl 2>&1 \
 		| grep "check_clock_tree" | tee $(LOGS)/clock_tree.log
 
@@ -199,6 +200,7 @@ SPARES_BAD := $(FLOW_BUILD)/spares_bad
 
 .PHONY: check-spares check-spares-bad check-spares-placed check-spares-bad-placed
 check-spares: $(SPARES_DEF)
+	@mkdir -p $(REPORTS)
 	$(CHECK_SPARES) --report $(REPORTS)/spares_free.txt $(SPARES_DEF) $(SPARES_LEF)
 
 # A copy without the spares of one channel must fail on that region and on reach
