@@ -123,6 +123,28 @@ West strip   7         7, 11, 4, 2, 1
 
 The common kinds are ``and2``, ``or2``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``inv1`` and ``buf2``, the rarer ones ``inv3``, ``buf4``, ``ao22``, ``xor2`` and ``xnor2``.
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the interface document: a grant that the engine wins by urgency leaves the bank arbiter's round-robin position where it was. Every port then waits at most 5 cycles in a row for a bank behind the engine, where port 3 could wait 18 in release 1.2 (interface document, section "Waits behind the engine"). No port, pin or timing budget changes.
+
+Release 1.3 is a metal-only ECO on the routed layout of release 1.2, which ``make base`` rebuilds from commit ``d2128b1``. The change takes 24 of release 1.2's spare gates and moves 26 pins of its logic, and no cell is added, removed, moved or resized. Its masks are those of release 1.2 except M1 to M5 and V1 to V4, which carry the 81 changed nets. V5, M6, V6 and M7, the base layers and the pins are unchanged, which the sign-off ``frozen`` check holds.
+
+Spares used by release 1.3 and those left, by region:
+
+===========  ==========================  ============================================================
+Region       Used                        Free
+===========  ==========================  ============================================================
+North band   5 ``and2``, 3 ``nand2``,    34 ``and2``, 56 ``nand2``, 18 ``xor2``, 39 of each other
+             2 ``xor2``                  common kind, 59 ``inv1``, 20 of each other rarer kind,
+                                         10 ``dff``, 1 ``icg``
+Centre       9 ``and2``, 5 ``nand2``     8 ``and2``, 21 ``nand2``, 17 of each other common kind,
+                                         26 ``inv1``, 9 of each rarer kind, 5 ``dff``, 1 ``icg``
+Others       none                        as in release 1.2 (table above)
+===========  ==========================  ============================================================
+
+The spares near the arbiters are the scarcest: the eight arbiters' registers lie within 25 by 15 µm around x 161 µm, y 100 µm, and 14 of the 24 gates took centre and north-band spares there. A later change at the arbiters finds fewer ``and2`` and ``nand2`` spares close by.
+
 Hand-off views
 --------------
 

@@ -12,7 +12,7 @@ Running the steps
 -----------------
 
 Each step is a make target, and each one makes the steps before it. ``ECO_BASE`` names the
-folder of the base's final results: ``build/base/build/flow/results``, where ``make base`` builds the base of release 1.2 from its own commit, which you run first. The changed RTL is
+folder of the base's final results: ``build/base/build/flow/results``, where ``make base`` builds release 1.2 from its own commit as the base of release 1.3, which you run first. The changed RTL is
 taken from a copy of ``rtl/`` with ``eco/rtl.patch`` applied when that file exists, from
 ``rtl/`` otherwise, or from the folder that you give as ``ECO_RTL_DIR``. ``ECO_BUILD`` must lie
 inside the build folder.
@@ -140,6 +140,39 @@ must find no failing point and write an empty patch, and on the base with no rou
 which must exit 1 with failing points. ``eco-equiv-bad`` leaves the first moved pin of the
 patch on its old net, and the proof must fail and name the point that differs. A check that
 cannot run fails either target.
+
+Patch for release 1.3
+---------------------
+
+The finder's own search for the release 1.3 change fixed the 40 failing position-register inputs
+one at a time and ended at 118 gates, too many for the spares around the arbiters. The patch of
+release 1.3 is instead built at chosen points by ``eco/position_patch.py`` (``make
+eco-position-patch``), which simulates the base on random register states as the finder does and
+finds each net by its function:
+
+* the request term of each arbiter ("any requester asks"), its urgency term in either polarity,
+  and the position register's hold and load enables of bits 0 to 3, which take the request term
+  on one pin each;
+* the output of position bit 4 and its next-state net.
+
+For each arbiter it writes a new request term, the old one with the urgent grants taken out
+(``and2`` with the urgency's complement, or ``xor2`` with the urgency where only its true form
+exists), moves both enables' request pins onto it, and ANDs bit 4's next state with
+``NAND2(hold enable, not bit 4)``. Where synthesis merged another term into a bit's hold (bit 1 of
+bank 3), that pin takes the register's output. The patch is 24 gates and 26 moved pins, kept as
+``eco/patch_release_1_3.json``; ``make eco-position-patch-check`` compares it with a new run of the
+generator, and the finder on the patched base must find no failing point.
+
+``eco/release_1_3_netlist.v.gz`` is release 1.2's hand-off netlist with this patch applied,
+written by ``make eco-kept-netlist-update`` with the SHA-256 of its content in
+``eco/release_1_3_netlist.sha256``. ``make eco-kept-netlist`` checks it against a rebuild, and
+``make eco-equiv-kept``, which continuous integration runs, proves it against the changed RTL in
+the two steps above without the base's layout.
+
+Before the layout, ``make eco-tap-slack`` times the base and lists the worst setup slack of every
+base net that the patch taps, at any endpoint and at the pool SRAM pins. After it, ``make
+eco-tap-cost`` sets each of those against the tap's estimated cost and the slack measured on the
+ECO layout.
 
 Patch for release 1.2
 ---------------------
