@@ -6,11 +6,11 @@ tbm,core_area_um2,44104.5
 tbm,die_area_um2,46047.7
 tbm,excepted_endpoints,7774
 tbm,exceptions,16
-tbm,hold_slack_ns,0.000961
+tbm,hold_slack_ns,0.001092
 tbm,max_delays_ns,16.938
 tbm,period_ns,0.938
-tbm,power_mw,84.9725
-tbm,setup_slack_ns,0.01841
-tbm,synth_cells,49510
+tbm,power_mw,84.9939
+tbm,setup_slack_ns,0.018961
+tbm,synth_cells,49819
 tbm,timed_endpoints,42394
-tbm,wire_length_um,948013
+tbm,wire_length_um,949356
