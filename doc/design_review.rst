@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, with only the requirements and the plan in hand, by reviewers who had no part in writing it. They worked concrete cases through it and reported faults that they could show. Findings DR-1 to DR-13 come from that review and were fixed in the plan. DR-14 to DR-17 come from a second review of the same plan, again by reading only, as their failing cases show: each is worked through the plan's own rules, with no change to the architecture behind it. Each of those held for the plan as it stood and is fixed in the current specification. DR-18 to DR-22 come from a reading review of the release 1.1 changes (clock gating, a clock structure designed from the floorplan and hold recovery), made against the released design before that work began. The plan for release 1.1 was corrected for each of them. DR-23 to DR-27 come from a reading review of the release 1.2 work (spare cells in the base layers and the first functional change made in metal only), made against the released design before that work began. The work was planned with a fix for each of them.
+The plan was reviewed before any design work, with only the requirements and the plan in hand, by reviewers who had no part in writing it. They worked concrete cases through it and reported faults that they could show. Findings DR-1 to DR-13 come from that review and were fixed in the plan. DR-14 to DR-17 come from a second review of the same plan, again by reading only, as their failing cases show: each is worked through the plan's own rules, with no change to the architecture behind it. Each of those held for the plan as it stood and is fixed in the current specification. DR-18 to DR-22 come from a reading review of the release 1.1 changes (clock gating, a clock structure designed from the floorplan and hold recovery), made against the released design before that work began. The plan for release 1.1 was corrected for each of them. DR-23 to DR-27 come from a reading review of the release 1.2 work (spare cells in the base layers and the first functional change made in metal only), made against the released design before that work began. The work was planned with a fix for each of them. DR-28 to DR-32 come from a reading review of the release 1.3 work order (the round robin kept through urgent engine grants, made as a metal-only ECO on release 1.2's layout), with the same rule.
 
 The table gives each failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and the message and pipeline models are described in `Spill and refill protocol models <protocol.rst>`_.
 
@@ -158,7 +158,7 @@ The table gives each failing case, its severity, the fix and the test or run tha
      - A plain incremental route on the routed base moves neighbouring nets and the clock trunks on M6 and M7, so the M6 and M7 masks, the insertion (332.8 of 350 ps) and the skew change, and a ``[frozen] layers`` list written after the run records whatever happened. Starting from the route stage, before fill, makes ``cells_added`` non-zero and fails ``base_layers``. New pin accesses under the straps can break the V1 corner rule that the router does not know.
      - The change starts from the base's final, filled database, routes only the changed nets on M2 to M5 with every other net held, and fixes the ``layers`` list before the run with at least M6, V6 and M7. The V1 corner repair runs again on the changed nets, and the windows of the rule-deck draws that hold a changed net are named.
      - sign-off ``frozen`` (base layers, placement, pins, pin order, outline, layers) in the change's whole run; own clock-tree check on the changed layout
-     - the ECO stage routes only the changed nets on M2 to M5 in a scratch design that holds every other net, reruns the V1 corner repair on them and compares every net with the base; its quick sign-off run passed ``frozen`` with V5, M6, V6 and M7 fixed and the clock tree unchanged (run record "Timing of the release 1.2 metal-only patch"); the ECO's whole run is open
+     - the ECO stage routes only the changed nets on M2 to M5 in a scratch design that holds every other net, reruns the V1 corner repair on them and compares every net with the base; its quick sign-off run passed ``frozen`` with V5, M6, V6 and M7 fixed and the clock tree unchanged (run record "Timing of the release 1.2 metal-only patch"); release 1.3 is the first release made this way, and its whole run includes ``frozen`` (run record "Closing sign-off and release 1.3")
    * - DR-25
      - high
      - A change that the base's spares cannot make, left out of the layout with a pending row, makes the RTL and the netlist disagree, so ``equiv`` and ``rtl`` fail and block the release. The hand-off netlist proof went through the base's placed netlist, which has the old function.
@@ -177,5 +177,35 @@ The table gives each failing case, its severity, the fix and the test or run tha
      - The reason for the new reset value is a power-up limit of the fabric's regulators, which ``rst_n`` does not reset. The expected values after each reset alone and after both are given, and the integration notes state that firmware programs the fabric before the ring.
      - bench runs of each reset alone and of both, with the captured values and the outstanding bursts checked
      - fixed: the integration notes state the order, and the bench checks the limits in force and the captured values after each reset alone and after both, in mid-traffic
+   * - DR-28
+     - high
+     - The rebuilt base was to be checked against DEF and netlist sums that release 1.2's record does not hold. The record lists only the ten hand-off views, the GDS sum changes with its time stamps, and the ECO reads the flow's final netlist, which is not the hand-off ``tbm.v``. Every attempt stops at its first step, or the sums are taken from the same rebuild and check nothing.
+     - ``make base`` also runs the base commit's ``make views``, and the nine views that a rebuild reproduces are compared with the sums of release 1.2's record before the ECO starts. A mismatch stops the stage and is diagnosed before any ECO. The record of release 1.3 adds the sums of the base's final DEF and netlist.
+     - the base check in the ECO stage (``make base-check``), and ``make base-check-bad``, which must stop on a view with one byte changed
+     - fixed: ``make base`` builds ``d2128b1`` with its views, and the nine view sums of release 1.2's record matched in every rebuild of this work (run record "Metal-only ECO of release 1.3"); ``make base-check-bad`` stops on a LEF with one byte changed; the record of release 1.3 gives the sums of the base's final DEF and netlist
+   * - DR-29
+     - high
+     - A record run and a release run on the same build, at up to 188 minutes each, with two base builds, the ECO stage, quick runs and draws, need about 430 minutes on a slow machine, more than a six-hour session, and a release run cannot resume on a build that the next session lacks.
+     - The draws run beside the whole run, and the clean checkout's build is kept under ``/var/cache`` so that the release run can be the next session's first step. A rebuild counts as the same build only when its base DEF, ECO DEF and nine view sums equal the record run's.
+     - run records of the record and release runs
+     - fixed: the record run (83 minutes of sign-off on 8 threads) and the release run (77 minutes) ran in one session on one build under ``/var/cache``, with the 19 seeded draws beside them (run record "Closing sign-off and release 1.3")
+   * - DR-30
+     - medium
+     - Engine writes are urgent at every weight, so a weight change during a fill changes no grant, and at weight 0 a spill read's turn in the rotation comes no later than its urgency. The arbiters of release 1.2 and 1.3 grant alike in both bench cases, which would pass on any position logic.
+     - Check the port granted after an urgent read at weight 3, and a weight change (0 to 3, 3 to 0) while a spill read waits. The spill at weight 0 is a regression case only.
+     - bench runs of the new rule for reads and writes, each seen to fail on release 1.2's arbiter; the arbiter wait proof
+     - fixed in the bench: the port after an urgent read at weight 3 and the weight changes 0 to 3 and 3 to 0 while a spill read waits are checked, and each check that can tell the two rules apart fails on release 1.2's arbiter (verification plan); the 3-to-0 change cannot tell them apart, which the plan says; ``make arbiter-wait-proof`` proves every bound and fails on release 1.2's rule
+   * - DR-31
+     - medium
+     - The new position input needs the urgency term, which drives the grant select on the critical path (+18.4 ps). A spare gate 14 to 28 µm away adds about 12 to 24 ps there, while the slack asked for, at the position register, stays comfortable. Release 1.2's first patch read -137.4 ps the same way.
+     - The plan states every tapped net, its slack in release 1.2's layout and each tap's estimated cost. Where the slack is smaller, the term comes from a source off the grant path, or a spare buffer isolates the tap.
+     - slack of the tapped nets before and after the ECO in the run record; sign-off slack
+     - fixed: every tapped net kept at least 49.8 ps in the layout tool's timing after the ECO, against 103.2 ps and more before, so no tap needed a buffer (plan, section "The change of release 1.3", and run record "Metal-only ECO of release 1.3"); the first form of the rule, which needed 96 gates, missed by 1,068 ps and was dropped
+   * - DR-32
+     - low
+     - Two DRC draws cover about 30% of the windows, and the ECO's new shapes lie in a few windows around the arbiters, so the release can pass with none of them checked by the deck, on a project that has met deck-only faults before (V1 corners, M5 pad widths).
+     - Seeded draws until every window with a changed net is drawn, at most 20, with any still unchecked listed in the README.
+     - DRC draws on the ECO's GDS and ``checks/drc_windows/changed_windows.py``, which places every drawn window and lists the windows that hold changed nets
+     - open in part: 20 draws (the default and seeds 1 to 19) checked 60 of the 62 windows that hold a changed net; two windows, each with one changed net, were never drawn and are listed in the README (run record "Closing sign-off and release 1.3")
 
 The review also noted a fact that needed no finding. The kit's simulation model of the pool macro ORs a write into the old word, and the staging macro ships no model, so the project simulates both macros with models of its own.

@@ -143,6 +143,8 @@ Centre       9 ``and2``, 5 ``nand2``     8 ``and2``, 21 ``nand2``, 17 of each ot
 Others       none                        as in release 1.2 (table above)
 ===========  ==========================  ============================================================
 
+The hand-off views of release 1.3 are made by ``make views`` from the ECO's layout. Their SHA-256 sums, and those of the base's final DEF and netlist that a later ECO reads, are in the run record "Closing sign-off and release 1.3". ``tbm.lef`` is byte for byte release 1.2's.
+
 The spares near the arbiters are the scarcest: the eight arbiters' registers lie within 25 by 15 µm around x 161 µm, y 100 µm, and 14 of the 24 gates took centre and north-band spares there. A later change at the arbiters finds fewer ``and2`` and ``nand2`` spares close by.
 
 Hand-off views
