@@ -91,10 +91,6 @@ module tbm_engine_mover #(
   logic [255:0] beat_data;
   logic prefetch;
   logic prefetch_granted;
-  logic prefetch_arriving;
-  logic prefetch_valid;
-  logic prefetch_clk;
-  logic [255:0] prefetch_data;
   logic continue_issue;
 
   logic hold_low_valid;
@@ -133,14 +129,14 @@ module tbm_engine_mover #(
   assign bank_wdata_low = beat_data[127:0];
   assign bank_wdata_high = beat_data[255:128];
 
-  // Fetch a refill beat in the prepare state, and the next one while a beat waits for its grants
-  assign prefetch = (state == MOVE_ISSUE) & (kind == KIND_REFILL) & (beat != 4'd15) & ~prefetch_valid & ~prefetch_arriving;
+  // Fetch a refill beat in the prepare state, and the next one while a beat is issued
+  assign prefetch = (state == MOVE_ISSUE) & (kind == KIND_REFILL) & (beat != 4'd15);
   assign refill_read = ((state == MOVE_PREPARE) & (kind == KIND_REFILL)) | prefetch;
   assign refill_address = {job_slot, address_beat};
   assign prefetch_granted = prefetch & refill_grant;
 
-  // Go straight on to the next beat when its data is at hand
-  assign continue_issue = (kind != KIND_REFILL) | prefetch_valid | prefetch_arriving;
+  // Go straight on to the next beat unless its data must come from the refill buffer
+  assign continue_issue = kind != KIND_REFILL;
 
   // Take a job
   logic job_start;
@@ -256,9 +252,8 @@ module tbm_engine_mover #(
 
   assign idle = (state == MOVE_IDLE) & ~fill_done;
 
-  // Load the write data of a beat: zeros, the refill entry read in the previous cycle, or the prefetched one
-  assign data_load = (state == MOVE_CAPTURE) | ((state == MOVE_PREPARE) & (kind == KIND_ZERO))
-                   | (beat_granted & (kind == KIND_REFILL) & (prefetch_valid | prefetch_arriving));
+  // Load the write data of a beat: zeros, or the refill entry read in the previous cycle
+  assign data_load = (state == MOVE_CAPTURE) | ((state == MOVE_PREPARE) & (kind == KIND_ZERO));
 
   tbm_clock_gate u_data_gate (
     .clk(clk),
@@ -271,39 +266,9 @@ module tbm_engine_mover #(
     if (data_load) begin
       if (kind != KIND_REFILL) begin
         beat_data <= '0;
-      end else if (prefetch_valid) begin
-        beat_data <= prefetch_data;
       end else begin
         beat_data <= refill_data;
       end
-    end
-  end
-
-  // Keep a prefetched entry until its beat starts
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefetch_arriving <= 1'b0;
-      prefetch_valid <= 1'b0;
-    end else begin
-      prefetch_arriving <= prefetch_granted & ~beat_granted;
-      if (beat_granted) begin
-        prefetch_valid <= 1'b0;
-      end else if (prefetch_arriving) begin
-        prefetch_valid <= 1'b1;
-      end
-    end
-  end
-
-  tbm_clock_gate u_prefetch_gate (
-    .clk(clk),
-    .enable((prefetch_arriving & ~beat_granted) | ~cfg_cg_enable),
-    .test_enable(scan_en),
-    .gated_clk(prefetch_clk)
-  );
-
-  always_ff @(posedge prefetch_clk) begin
-    if (prefetch_arriving && !beat_granted) begin
-      prefetch_data <= refill_data;
     end
   end
 
