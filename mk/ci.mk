@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/tbm.toml
 CI_FUNCTION_STEPS ?= signoff-function bank-map-test reset-x-check prefetch-proof prefetch-proof-bad arbiter-wait-proof arbiter-wait-proof-bad
-CI_FLOW_STEPS ?= platform synth floorplan scan place check-clock-gates check-clock-gates-bad check-spares-placed check-spares-bad-placed floorplan-check early-signoff equiv eco-equiv-kept
+CI_FLOW_STEPS ?= platform synth floorplan scan place check-clock-gates check-clock-gates-bad check-spares-placed check-spares-bad-placed floorplan-check early-signoff equiv
 
 .PHONY: ci signoff-function lock
 
@@ -27,9 +27,7 @@ lock:
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function
 
-# Rebuild the base and the ECO from a clean checkout, run the whole sign-off and the
-# project's own checks, with the ECO's checks on faulty inputs
+# Rebuild the layout from a clean checkout, run the whole sign-off and the project's own checks
 .PHONY: signoff
 signoff:
-	@bash checks/run_steps.sh signoff-run check-clock-gates-routed bank-map-test reset-x-check views-check views-equiv views-abstract \
-		eco-position-patch-check eco-kept-netlist base-check-bad eco-check-bad eco-equiv-bad
+	@bash checks/run_steps.sh signoff-run check-clock-gates-routed bank-map-test reset-x-check views-check views-equiv views-abstract

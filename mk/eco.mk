@@ -16,11 +16,8 @@ ECO_FROZEN_LAYERS ?= V5 M6 V6 M7
 ECO_SIGNOFF_OUT ?= $(ECO_LAYOUT)/signoff_quick
 ECO_TECH_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)
 
-# Release 1.3 is the ECO'd layout of release 1.2, so its results stand in for the flow's final
-# results in the sign-off run, the hand-off views and the layout checks
-FINAL_FROM_ECO := 1
-FINAL_RESULTS := $(ECO_BUILD)/layout/results
-SCAN_CHAINS ?= $(ECO_BASE)/../reports/scan_chains.txt
+# Results of the ECO'd layout under the flow's names, for a sign-off configuration of the ECO
+ECO_RESULTS := $(ECO_BUILD)/layout/results
 
 .PHONY: eco-spares eco-route eco-splice eco-gds eco-compare eco-timing eco-drc eco-clock-tree eco-parasitics eco-layout eco-signoff-quick eco-check-bad
 
@@ -159,27 +156,17 @@ eco-check-bad: $(ECO_LAYOUT)/tbm_eco_final.spef
 	@echo "eco-check-bad: PASS"
 
 # Results of the ECO'd layout under the flow's names
-$(FINAL_RESULTS)/tbm_final.odb: $(ECO_LAYOUT)/tbm_eco_final.gds $(ECO_LAYOUT)/tbm_eco_final.spef
-	@mkdir -p $(FINAL_RESULTS)
-	for suffix in def v gds spef odb; do ln -sfn ../tbm_eco_final.$$suffix $(FINAL_RESULTS)/tbm_final.$$suffix; done
-	@echo "eco: results of the ECO'd layout in $(FINAL_RESULTS)"
+$(ECO_RESULTS)/tbm_final.odb: $(ECO_LAYOUT)/tbm_eco_final.gds $(ECO_LAYOUT)/tbm_eco_final.spef
+	@mkdir -p $(ECO_RESULTS)
+	for suffix in def v gds spef odb; do ln -sfn ../tbm_eco_final.$$suffix $(ECO_RESULTS)/tbm_final.$$suffix; done
+	@echo "eco: results of the ECO'd layout in $(ECO_RESULTS)"
 
-$(FINAL_RESULTS)/tbm_final.def $(FINAL_RESULTS)/tbm_final.v $(FINAL_RESULTS)/tbm_final.gds $(FINAL_RESULTS)/tbm_final.spef: \
-		$(FINAL_RESULTS)/tbm_final.odb
+$(ECO_RESULTS)/tbm_final.def $(ECO_RESULTS)/tbm_final.v $(ECO_RESULTS)/tbm_final.gds $(ECO_RESULTS)/tbm_final.spef: \
+		$(ECO_RESULTS)/tbm_final.odb
 
-$(ECO_LAYOUT)/final.png: $(FINAL_RESULTS)/tbm_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_RESULTS)/tbm_final.def \
+$(ECO_LAYOUT)/final.png: $(ECO_RESULTS)/tbm_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/tbm_final.def \
 		PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl
-
-# Release layout: the base, the ECO with its checks, and the layout checks of the result
-.PHONY: release-layout
-release-layout: $(FINAL_RESULTS)/tbm_final.odb $(ECO_LAYOUT)/final.png
-	@bash checks/run_steps.sh eco-compare eco-drc eco-clock-tree eco-parasitics eco-equiv-layout-final eco-timing eco-tap-cost layout-checks
-
-.PHONY: eco-equiv-layout-final
-eco-equiv-layout-final: $(FINAL_RESULTS)/tbm_final.odb
-	@$(MAKE) --no-print-directory eco-equiv-synth
-	@$(MAKE) --no-print-directory eco-equiv-layout ECO_LAYOUT_NETLIST=$(FINAL_RESULTS)/tbm_final.v
 
 # Each tapped base net's slack before the ECO against the estimated and the measured cost of its tap
 .PHONY: eco-tap-cost

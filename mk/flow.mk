@@ -263,7 +263,7 @@ ci-flow:
 
 # Whole sign-off run on the routed design, with --record or --release given in SIGNOFF_ARGS
 SIGNOFF_ARGS ?=
-signoff-run: release-layout synth
+signoff-run: layout synth
 	$(SIGNOFF) run signoff/tbm.toml -j 8 $(SIGNOFF_ARGS)
 
 # Worst paths of a sign-off run by interface, with the fixed paths, as tables for a run record

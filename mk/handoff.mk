@@ -13,17 +13,9 @@ HANDOFF_THREADS ?= 4
 # the wide clock gates, hold buffers and the router's repairs, and a proof straight against the
 # RTL found no relation for the registers behind the copies. Both steps hold scan_en at 0 and
 # take scan_out off.
-ifeq ($(FINAL_FROM_ECO),1)
-# The ECO'd layout's netlist is proven through the ECO netlist instead, which is proven against the RTL
-views-equiv: $(HANDOFF_NETLIST)
-	@$(MAKE) --no-print-directory eco-equiv-synth
-	@$(MAKE) --no-print-directory eco-equiv-layout ECO_LAYOUT_NETLIST=$(HANDOFF_NETLIST)
-	@echo "views-equiv: PASS"
-else
 views-equiv: $(HANDOFF_NETLIST) $(RESULTS)/tbm_place.odb $(FLOW_BUILD)/synth/tbm_synth.v
 	$(call EQUIV_PROVE,$(RESULTS)/tbm_place.v,handoff/equiv_placed,views-equiv)
 	$(call EQUIV_MATCH,$(RESULTS)/tbm_place.v,$(HANDOFF_NETLIST),handoff/equiv,views-equiv)
-endif
 
 # Compare the abstract with the routed database
 views-abstract: $(HANDOFF_ABSTRACT) $(FINAL_RESULTS)/tbm_final.odb checks/abstract/check_abstract.tcl

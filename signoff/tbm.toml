@@ -6,15 +6,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/tbm_synth.v"
-def = "build/eco/layout/results/tbm_final.def"
-gds = "build/eco/layout/results/tbm_final.gds"
-
-# Release 1.3 is a metal-only ECO on release 1.2's routed layout
-[frozen]
-start = "build/base/build/flow/results/tbm_final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7"]
-reason = "the change is mapped onto free spare cells and its nets are routed on M2 to M5, so every cell and every layer from V5 up stays as in release 1.2"
+def = "build/flow/results/tbm_final.def"
+gds = "build/flow/results/tbm_final.gds"
 
 [[mode]]
 name = "func"
