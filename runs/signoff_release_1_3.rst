@@ -104,3 +104,23 @@ Release run
 The release bars allow nothing open, and ``signoff/pending`` is empty. The figures equal those of the closing run and the record check passed against them. ``frozen`` passed in both runs: release 1.2's final database as the start, base layers, placement, pins, pin order and outline kept, and V5, M6, V6 and M7 unchanged.
 
 CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone at ``3679de8``: ``20 passed, 0 failed``.
+
+Further rule-deck draws
+-----------------------
+
+Two windows with a changed net, column 24 row 10 and column 25 row 10, were left undrawn by the 20 draws above. Release 1.3's layout was rebuilt from ``c0a2acc`` for more draws, in a clean clone of its own under ``/var/cache`` (base and ECO stage only, ``make build/eco/layout/results/tbm_final.odb``, about 7 minutes on 8 threads), with no other layout or sign-off run on the machine. Before any draw, its files were compared with the sums recorded above, and all three matched; the nine view sums of the base matched release 1.2's record as well (``base-check: PASS``)::
+
+    afa9443886f3e5de9287f5d785df6a104a151dd2488f6868a0f92f55a99e5858  build/base/build/flow/results/tbm_final.def
+    15ee9dab6bbd40e66b6bc46fb72d28cfc46ff7bfe316efc3698c7b9636559a68  build/base/build/flow/results/tbm_final.v
+    b4727d958a6fd9eb9cc1197ef7d6415787d5d25e42c70f3f747136e02723ffd6  build/eco/layout/tbm_eco_final.def
+
+The deck cuts all 100 windows of a draw in its first half minute and only then checks them, so the draws were started with ``signoff run signoff/tbm.toml --only drc --seed N -j 2``, each with its own ``--out``, and ``checks/drc_windows/changed_windows.py`` read the windows that each had cut. A draw that held neither of the two windows was stopped there, before the deck checked any window, and is not counted as a check. Seeds 20 to 39 were started, four at a time from seed 24 on, beside placement trials at most:
+
+=========  ======================  ======================  ======================================
+Seeds      Column 24, row 10       Column 25, row 10       Draw
+=========  ======================  ======================  ======================================
+20 to 38   not cut                 not cut                 stopped after the cut
+39         cut                     not cut                 ran to the end: PASS, 3 of 3 items
+=========  ======================  ======================  ======================================
+
+Seed 39 passed in 1,005 s with no marker beyond the stock rules, so column 24 row 10 is now checked by the deck. Column 25 row 10 (x 243 to 253 µm, y 95 to 105 µm, mostly over pool bank 5, one changed net) was cut by none of the 40 seeds, the default draw included, and stays unchecked by the deck; the ECO stage's own DRC of the changed nets passed on it. The 20 cuts held 329 distinct windows of the 496, so the draws do not spread evenly over the die, and the windows over the pool banks are among those that come up least.
