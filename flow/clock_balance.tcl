@@ -101,3 +101,60 @@ proc balance_taps {stage share} {
     }
     global_connect
 }
+
+# Return the instance that drives a net, or nothing
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Pad the SRAM clock pins that sit one level above their tap's registers
+# The tree builder gives an SRAM clock pin a leaf buffer of its own, and where a tap's registers
+# need two levels below it, that pin arrives a whole level early. With the mover's prefetch hold
+# gone, the refill buffer's pin came 42 ps ahead of its lead tap's mean and set the skew. Pad
+# cells ahead of such a leaf bring the pin to its tap's mean.
+proc balance_macro_leaves {stage share} {
+    global clock_pad_delay
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set pin [$inst findITerm clk]
+        if {$pin eq "NULL" || [set leaf_net [$pin getNet]] eq "NULL"} {
+            continue
+        }
+        set leaf [net_driver $leaf_net]
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]] || [llength [$leaf_net getITerms]] != 2} {
+            continue
+        }
+        set tap_net [[$leaf findITerm A] getNet]
+        while {![regexp {^clock_(tap|lead)_[a-z]+_[0-9]+_out$} [$tap_net getName]]} {
+            set driver [net_driver $tap_net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                set tap_net ""
+                break
+            }
+            set tap_net [[$driver findITerm A] getNet]
+        }
+        if {$tap_net eq ""} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins [$inst getName]/clk]]
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "clock balance: no arrival at [$inst getName]/clk"
+        }
+        set arrival [expr {($early + $late) / 2}]
+        set mean [lindex [tap_arrivals $tap_net] 0]
+        set deficit [expr {$mean - $arrival}]
+        set pads [expr {max(0, int($deficit / $clock_pad_delay + $share))}]
+        puts [format "clock balance: %s, %-27s on %s, %.1f ps against the tap's %.1f ps, %d pads" \
+            $stage [$inst getName] [$tap_net getName] $arrival $mean $pads]
+        add_clock_pads $leaf $pads
+    }
+    global_connect
+}

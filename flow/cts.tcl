@@ -27,6 +27,7 @@ source flow/clock_balance.tcl
 foreach round {1 2} {
     estimate_parasitics -placement
     balance_taps "tree round $round" $clock_pad_share
+    balance_macro_leaves "tree round $round" $clock_pad_share
     detailed_placement
 }
 

@@ -14,6 +14,7 @@ global_route -congestion_iterations $route_iterations -congestion_report_file $r
 estimate_parasitics -global_routing
 source flow/clock_balance.tcl
 balance_taps "global route" $clock_pad_share
+balance_macro_leaves "global route" $clock_pad_share
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion.rpt
