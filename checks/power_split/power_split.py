@@ -383,6 +383,32 @@ def tree_part(inst, role, parent, root, main_clock):
     return "ring clock tree" if root[inst] != main_clock else "buffers above the taps"
 
 
+def tap_trees(role, parent):
+    """Return each tap's pads, tap and the buffers, registers, gates and SRAM pins below it."""
+    children = defaultdict(list)
+    for inst, upstream in parent.items():
+        children[upstream].append(inst)
+    taps = {}
+    for tap in role:
+        if not (LEAD_TAP.match(tap) or PLAIN_TAP.match(tap)):
+            continue
+        found = {"cells": [tap], "register": 0, "gate": 0, "macro": 0, "other": 0}
+        node = parent[tap]
+        while node is not None and node.startswith(tap + "_pad"):
+            found["cells"].append(node)
+            node = parent[node]
+        stack = [tap]
+        while stack:
+            for child in children.get(stack.pop(), []):
+                if role[child] == "buffer":
+                    found["cells"].append(child)
+                    stack.append(child)
+                else:
+                    found[role[child]] += 1
+        taps[tap] = found
+    return taps
+
+
 def gated(inst, role, parent):
     node = parent.get(inst)
     while node is not None:
@@ -589,7 +615,7 @@ def main():
     if unknown:
         fail(f"classes outside the report: {', '.join(unknown)}")
 
-    report(args, design, table, classes, detail, unit, anchor_of, role, sinks, spare_sinks)
+    report(args, design, table, classes, detail, unit, anchor_of, role, sinks, spare_sinks, tap_trees(role, parent))
 
 
 def add(sums, key, row, area):
@@ -610,7 +636,7 @@ def zero_row():
     return {kind: 0.0 for kind in KINDS}
 
 
-def report(args, design, table, classes, detail, unit, anchor_of, role, sinks, spare_sinks):
+def report(args, design, table, classes, detail, unit, anchor_of, role, sinks, spare_sinks, taps):
     lines = []
     out = lines.append
     area_of = {}
@@ -743,6 +769,24 @@ def report(args, design, table, classes, detail, unit, anchor_of, role, sinks, s
         out(row_text(key, free_buses[key]))
     out("")
 
+    # Each tap with its pads and the tree below it
+    out("Taps with their pads and trees: clock pins below, buffers, power")
+    out(f"{'Tap':<28} {'Registers':>9} {'Gates':>6} {'SRAMs':>6} {'Buffers':>8} {'Tot mW':>8}")
+    for kind, pattern in (("lead", LEAD_TAP), ("plain", PLAIN_TAP)):
+        total = {"register": 0, "gate": 0, "macro": 0, "cells": 0, "power": 0.0}
+        for tap in sorted(name for name in taps if pattern.match(name)):
+            found = taps[tap]
+            power = sum(table[cell]["total"] for cell in found["cells"])
+            out(f"{tap:<28} {found['register']:>9} {found['gate']:>6} {found['macro']:>6} "
+                f"{len(found['cells']):>8} {power:>8.3f}")
+            for key in ("register", "gate", "macro"):
+                total[key] += found[key]
+            total["cells"] += len(found["cells"])
+            total["power"] += power
+        out(f"{'all ' + kind + ' taps':<28} {total['register']:>9} {total['gate']:>6} {total['macro']:>6} "
+            f"{total['cells']:>8} {total['power']:>8.3f}")
+    out("")
+
     # Spare flops and their leaf buffers
     spare_leaf = [inst for inst in detail if detail[inst] == "spare flops' leaf buffers"]
     out(f"spare flops' leaf buffers: {len(spare_leaf)}, driving {sum(spare_sinks[inst] for inst in spare_leaf)} "
@@ -790,14 +834,24 @@ def report(args, design, table, classes, detail, unit, anchor_of, role, sinks, s
         earlier = read_classes(args.compare)
         out(f"Against {args.compare}")
         out(f"{'Class':<44} {'Before mW':>10} {'After mW':>10} {'Change':>9} {'Before um2':>11} {'After um2':>10}")
-        for kind in CLASS_ORDER + ["standard cells"]:
-            now = by_class.get(kind) if kind != "standard cells" else {"area": cells_area, **cells_total}
-            then = earlier.get(kind)
+        rows = []
+        for kind in CLASS_ORDER:
+            rows.append((kind, "-", kind))
+            order = CLOCK_ORDER if kind == "clock network" else sorted(
+                {sub for outer, sub in list(by_detail) + list(earlier) if outer == kind and sub != "-"})
+            rows += [(kind, sub, "  " + sub) for sub in order]
+        rows.append(("standard cells", "-", "standard cells"))
+        for kind, sub, label in rows:
+            if kind == "standard cells":
+                now = {"area": cells_area, **cells_total}
+            else:
+                now = by_class.get(kind) if sub == "-" else by_detail.get((kind, sub))
+            then = earlier.get((kind, sub))
             if now is None and then is None:
                 continue
             now = now or {"total": 0.0, "area": 0.0}
             then = then or {"total": 0.0, "area": 0.0}
-            out(f"{kind:<44} {then['total']:>10.3f} {now['total']:>10.3f} {now['total'] - then['total']:>+9.3f} "
+            out(f"{label:<44} {then['total']:>10.3f} {now['total']:>10.3f} {now['total'] - then['total']:>+9.3f} "
                 f"{then['area']:>11.1f} {now['area']:>10.1f}")
         out("")
 
@@ -863,6 +917,7 @@ def read_access(path):
 
 
 def read_classes(path):
+    """Return {(class, detail): figures} of a table that an earlier run wrote."""
     earlier = {}
     lines = Path(path).read_text().splitlines()
     if not lines or not lines[0].startswith("class\tdetail"):
@@ -871,10 +926,10 @@ def read_classes(path):
         fields = line.split("\t")
         if len(fields) != 8:
             fail(f"unparsed line in {path}: {line}")
-        if fields[1] == "-":
-            earlier[fields[0]] = {"total": float(fields[7]), "area": float(fields[3])}
-    earlier["standard cells"] = {"total": sum(e["total"] for e in earlier.values()),
-                                 "area": sum(e["area"] for e in earlier.values())}
+        earlier[(fields[0], fields[1])] = {"total": float(fields[7]), "area": float(fields[3])}
+    classes = [entry for (kind, sub), entry in earlier.items() if sub == "-"]
+    earlier[("standard cells", "-")] = {"total": sum(entry["total"] for entry in classes),
+                                        "area": sum(entry["area"] for entry in classes)}
     return earlier
 
 
