@@ -5,7 +5,7 @@ ARBITER_WAIT_PROOF_DIR := $(BUILD)/arbiter_wait_proof
 BANK_PROOF_DIR := $(BUILD)/bank_proof
 
 .PHONY: prefetch-proof prefetch-proof-bad arbiter-wait-proof arbiter-wait-proof-bad
-.PHONY: bank-proof-copy bank-proof-copy-bad
+.PHONY: bank-proof bank-proof-bad bank-proof-copy bank-proof-copy-bad
 
 # The mover's prefetch hold never loads, since every engine write wins its bank at once
 prefetch-proof:
@@ -22,6 +22,14 @@ arbiter-wait-proof:
 # The same proof fails with an arbiter that moves the position on an urgent grant
 arbiter-wait-proof-bad:
 	bash checks/arbiter_wait_proof/run_proof.sh $(ARBITER_WAIT_PROOF_DIR)/old_rule old-rule
+
+# The bank's write-data mask changes no SRAM pin that is read, against release 1.3's bank
+bank-proof:
+	bash checks/bank_proof/run_proof.sh $(BANK_PROOF_DIR)/current current
+
+# The same proof fails with each port's write data masked by its inverted write flag
+bank-proof-bad:
+	bash checks/bank_proof/run_proof.sh $(BANK_PROOF_DIR)/wrong_mask wrong-mask
 
 # Regenerate release 1.3's bank, which needs the release commit in the checkout
 bank-proof-copy:
