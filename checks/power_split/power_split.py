@@ -19,7 +19,7 @@ GATE_COPY = re.compile(r"_copy\d+$")
 FLOW_BUFFERS = [
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("repair buffers", re.compile(r"^(rebuffer|load_slew|split|wire|max_cap|max_length|fanout|gain)\d+$")),
-    ("scan and reset buffers", re.compile(r"^(reset_delay\d+|scan_enable_(leaf|branch)_\d+|scan_mode_buffer\d+)$")),
+    ("scan and reset buffers", re.compile(r"^(reset_delay\d+|scan_enable_root|scan_enable_(leaf|branch)_\d+|scan_mode_buffer\d+)$")),
 ]
 
 # Clock structure by name, as flow/clock_structure.tcl and flow/clock_balance.tcl build it
