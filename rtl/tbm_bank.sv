@@ -61,20 +61,17 @@ module tbm_bank #(
   logic [127:0] read_data;
 
   // Gather the five requesters
-  // A read passes zeros to the SRAM data pins, which the macro ignores then, so that the data
-  // pins and their buffers switch only for writes. The write flag comes from the request
-  // registers and masks the data ahead of the grant mux, off the grant path.
   for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_request
     assign request[port] = port_valid[port];
     assign request_write[port] = port_write[port];
     assign request_word[port] = port_word[8*port +: 8];
-    assign request_wdata[port] = {128{port_write[port]}} & port_wdata[128*port +: 128];
+    assign request_wdata[port] = port_wdata[128*port +: 128];
   end
 
   assign request[NUM_PORTS] = engine_valid;
   assign request_write[NUM_PORTS] = engine_write;
   assign request_word[NUM_PORTS] = engine_half ? engine_word_high : engine_word_low;
-  assign request_wdata[NUM_PORTS] = {128{engine_write}} & (engine_half ? engine_wdata_high : engine_wdata_low);
+  assign request_wdata[NUM_PORTS] = engine_half ? engine_wdata_high : engine_wdata_low;
 
   // Arbitrate
   tbm_arbiter u_arbiter (
