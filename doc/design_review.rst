@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, with only the requirements and the plan in hand, by reviewers who had no part in writing it. They worked concrete cases through it and reported faults that they could show. Findings DR-1 to DR-13 come from that review and were fixed in the plan. DR-14 to DR-17 come from a second review of the same plan, again by reading only, as their failing cases show: each is worked through the plan's own rules, with no change to the architecture behind it. Each of those held for the plan as it stood and is fixed in the current specification. DR-18 to DR-22 come from a reading review of the release 1.1 changes (clock gating, a clock structure designed from the floorplan and hold recovery), made against the released design before that work began. The plan for release 1.1 was corrected for each of them. DR-23 to DR-27 come from a reading review of the release 1.2 work (spare cells in the base layers and the first functional change made in metal only), made against the released design before that work began. The work was planned with a fix for each of them. DR-28 to DR-32 come from a reading review of the release 1.3 work order (the round robin kept through urgent engine grants, made as a metal-only ECO on release 1.2's layout), with the same rule.
+The plan was reviewed before any design work, with only the requirements and the plan in hand, by reviewers who had no part in writing it. They worked concrete cases through it and reported faults that they could show. Findings DR-1 to DR-13 come from that review and were fixed in the plan. DR-14 to DR-17 come from a second review of the same plan, again by reading only, as their failing cases show: each is worked through the plan's own rules, with no change to the architecture behind it. Each of those held for the plan as it stood and is fixed in the current specification. DR-18 to DR-22 come from a reading review of the release 1.1 changes (clock gating, a clock structure designed from the floorplan and hold recovery), made against the released design before that work began. The plan for release 1.1 was corrected for each of them. DR-23 to DR-27 come from a reading review of the release 1.2 work (spare cells in the base layers and the first functional change made in metal only), made against the released design before that work began. The work was planned with a fix for each of them. DR-28 to DR-32 come from a reading review of the release 1.3 work order (the round robin kept through urgent engine grants, made as a metal-only ECO on release 1.2's layout), with the same rule. DR-33 to DR-37 come from a reading review of the release 1.4 work order (power and area recovered on a new layout, with the mover's prefetch hold removed and the spares that the next metal-only change needs), with the same rule.
 
 The table gives each failing case, its severity, the fix and the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and the message and pipeline models are described in `Spill and refill protocol models <protocol.rst>`_.
 
@@ -207,5 +207,35 @@ The table gives each failing case, its severity, the fix and the test or run tha
      - Seeded draws until every window with a changed net is drawn, at most 20, with any still unchecked listed in the README.
      - DRC draws on the ECO's GDS and ``checks/drc_windows/changed_windows.py``, which places every drawn window and lists the windows that hold changed nets
      - open in part: 20 draws (the default and seeds 1 to 19) checked 60 of the 62 windows that hold a changed net; two windows, each with one changed net, were never drawn and are listed in the README (run record "Closing sign-off and release 1.3")
+   * - DR-33
+     - high
+     - The removal list of the prefetch hold took out the request term that the hold adds to ``refill_read``. That term is the mover's read-ahead, live in every issue cycle of a refill and granted whenever no R beat writes the refill buffer. Without it, and without the step from issue to capture on ``prefetch_granted``, every refill beat takes three cycles instead of two, which moves ``refill_read``, ``bank_valid``, ``fill_done`` and the restart of stalled pixel accesses. The locked bench's bound of one beat every two cycles could still pass.
+     - Only the 256 data registers, the two flags, the hold's clock gate, the prefetched input of the beat data multiplexer and the flag terms in ``prefetch``, ``continue_issue`` and ``data_load`` go. The read-ahead request and the step from issue to capture stay.
+     - ``make mover-proof``: release 1.3's and release 1.4's movers with their eight arbiters each, outputs equal in every cycle, unbounded, with failing copies under release 1.1's arbiter rule and without the read-ahead term, in CI
+     - MOVER_STATUS
+   * - DR-34
+     - high
+     - Logic-power RTL changes, such as multiplexer selects held while idle, were to be judged only by the locked bench, whose default mutant draw leaves 3 of 30 alive, so a select gated a cycle late in a case that no run drives would be released. A changed RTL also redraws the mutants, and the locked bench cannot be mended if the default draw misses its bar.
+     - Each such change is proven: the changed unit of release 1.3 against release 1.4's, inputs free, outputs equal wherever they are read, unbounded, with a failing copy, in CI. If the default mutant draw misses a bar, the release waits and each survivor is listed with the bench case that would catch it.
+     - a per-change proof with its failing copy in CI; the default mutant draw on release 1.4's RTL
+     - BANK_STATUS
+   * - DR-35
+     - medium
+     - The split put the registers' clock pins under the clock network, while release 1.1's split (5.05 mW buffers, 0.75 mW gates, 3.50 mW registers) counts them under the registers, and the power check reports an instance whole, so the new clock figure would rise whatever the levers did. The 6.63 mW came from the base of release 1.2, not from the layout that release 1.3 carries, and power judged at placement has no sign-off basis.
+     - Registers' clock pins count under the registers. Release 1.3's measured clock network is the starting point, and the 6.63 mW is named as the base's. Each lever's power is measured on a routed trial with ``--only power,ir``.
+     - ``make power-split`` on release 1.3 and on each routed trial (run records "Power and cell area of release 1.3" and "Power and area of release 1.4")
+     - fixed: the split reproduces release 1.1's classes on its rebuilt layout (3.50 mW registers, 5.05 mW clock buffers, 0.75 mW gates) and gives release 1.3 16.18 mW with 6.30 mW in the clock network; every lever was measured on a routed trial
+   * - DR-36
+     - medium
+     - The rebuild of release 1.3 for more rule-deck draws was checked only by the nine base view sums, not against release 1.3's base and ECO DEF sums, so a differing rebuild could draw other windows and the seeds named would not hold for the released GDS. Run beside this job's flat layouts, it risked memory (15 cores, 47 GB, no swap) and disk, which ended release 1.3's first closing run.
+     - The rebuilt base DEF and ECO DEF are compared with release 1.3's recorded sums before any draw, with a stop on a mismatch. The rebuild runs while no layout or whole run of this job runs, and the draws run beside placement trials only.
+     - the sum comparison at the head of the further draws in the run record "Closing sign-off and release 1.3"
+     - fixed: the rebuild ran alone, its base DEF, netlist and ECO DEF matched the recorded sums before any draw, and seeds 20 to 39 ran beside placement only; seed 39 drew column 24 row 10 and passed, and column 25 row 10 stays undrawn
+   * - DR-37
+     - medium
+     - Release 1.3's ECO checks stayed in CI and ``make signoff``. CI proves the kept release 1.3 netlist, which holds the 256 hold registers, against a fresh synthesis of ``rtl/``, so it fails from the commit that removes the hold, and ``make signoff`` would rebuild release 1.2 and the ECO as well.
+     - Release 1.3's ECO steps leave CI and ``make signoff`` and stay runnable from ``c0a2acc``. ``make signoff`` builds release 1.4 from ``rtl/``. After the release, ``make base`` points at release 1.4's commit and its record's view sums.
+     - CI on the commit that removes the hold; the step list of ``make signoff``
+     - fixed in part: CI and ``make signoff`` no longer run release 1.3's ECO steps, and ``make signoff`` lays out ``rtl/``; ``make base`` still points at release 1.2 until release 1.4 is released
 
 The review also noted a fact that needed no finding. The kit's simulation model of the pool macro ORs a write into the old word, and the staging macro ships no model, so the project simulates both macros with models of its own.
