@@ -1,20 +1,23 @@
 # Property proofs of the RTL
 
-PREFETCH_PROOF_DIR := $(BUILD)/prefetch_proof
 MOVER_PROOF_DIR := $(BUILD)/mover_proof
 MOVER_1_3 := checks/mover_proof/tbm_engine_mover_1_3.sv
 ARBITER_WAIT_PROOF_DIR := $(BUILD)/arbiter_wait_proof
 
-.PHONY: prefetch-proof prefetch-proof-bad arbiter-wait-proof arbiter-wait-proof-bad
-.PHONY: mover-1-3 mover-1-3-update mover-1-3-bad
+.PHONY: mover-proof mover-proof-bad-arbiter mover-proof-bad-readahead mover-1-3 mover-1-3-update mover-1-3-bad
+.PHONY: arbiter-wait-proof arbiter-wait-proof-bad
 
-# The mover's prefetch hold never loads, since every engine write wins its bank at once
-prefetch-proof:
-	bash checks/prefetch_proof/run_proof.sh $(PREFETCH_PROOF_DIR)/new_rule new-rule
+# Release 1.4's mover has the outputs of release 1.3's, each with its eight arbiters
+mover-proof:
+	bash checks/mover_proof/run_proof.sh $(MOVER_PROOF_DIR)/equal equal
 
-# The same proof fails with an arbiter that makes an engine write wait like a read
-prefetch-proof-bad:
-	bash checks/prefetch_proof/run_proof.sh $(PREFETCH_PROOF_DIR)/old_rule old-rule
+# The same proof fails with arbiters that make an engine write wait like a read
+mover-proof-bad-arbiter:
+	bash checks/mover_proof/run_proof.sh $(MOVER_PROOF_DIR)/bad_arbiter bad-arbiter
+
+# The same proof fails without the read-ahead request in refill_read
+mover-proof-bad-readahead:
+	bash checks/mover_proof/run_proof.sh $(MOVER_PROOF_DIR)/bad_readahead bad-readahead
 
 # The kept copy of release 1.3's mover against the history
 mover-1-3:
