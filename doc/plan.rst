@@ -141,6 +141,28 @@ Rule 4 closes two hazards. A write that has left translate is granted and lands 
 
 The engine is the fifth requester at every bank and moves 256 bits a cycle. The two 128-bit halves of a staging entry lie in two different banks, and each half completes on its own bank's grant through a holding register, so the engine never needs two grants in one cycle. An engine write into the pool, a zero fill or a refill, is granted in the first cycle in which it requests a bank, because a port that reaches a filling page stalls for the whole fill. Engine reads, for spills and pass-end stores, take their turn in the round robin, which bounds their wait at any one bank to four cycles, less when ``engine_weight`` is raised. A grant that the engine wins by urgency leaves the round-robin position where it was, and a grant of the round robin moves the position to the winner. Every port then waits at most 5 cycles in a row behind the engine, as derived in `Interfaces <interface.rst>`_. AXI IDs are slot numbers, so up to four spills and four refills are outstanding, and responses with different IDs may return in any order.
 
+Refill beats
+~~~~~~~~~~~~
+
+The mover writes a refill into its frame one staging entry (a beat) at a time. In the prepare state it reads the beat's entry from the refill buffer (``refill_read``), in the capture state it loads the entry into its 256-bit beat data register, and in the issue state it requests the two banks of the beat's halves. Both requests are engine writes, so both banks grant them in that cycle. In the same issue cycle the mover reads the next beat's entry ahead (``prefetch``, a term of ``refill_read``). When the refill buffer grants that read (``prefetch_granted``), the next beat goes straight to the capture state. The buffer refuses the read in a cycle in which an R beat from memory writes it, and the next beat then starts again in the prepare state. A refill beat therefore takes two cycles, or three after a refused read-ahead.
+
+Release 1.3 kept a prefetch hold in the mover, which took an entry read ahead while the beat before it still waited for a bank. Release 1.4 removes it, and no output of the engine changes, for this reason. A refill beat is a write at both of its banks (``bank_write`` is high for every kind of job but a copy), and the arbiter grants an engine write in its first cycle of request, so ``beat_granted`` is high in every issue cycle of a refill. ``prefetch_granted`` can only be high in an issue cycle of a refill, so ``prefetch_granted & ~beat_granted`` is 0 in every cycle. The hold's first flag loads that term, so each removed part of release 1.3 is constant:
+
+===============================================================================  ===================  ==============  ===========================================================
+Removed from release 1.3                                                         Where                Value           Reason
+===============================================================================  ===================  ==============  ===========================================================
+``prefetch_arriving``                                                            register             0               reset to 0, then loads ``prefetch_granted & ~beat_granted``
+``prefetch_valid``                                                               register             0               reset to 0, and set only after ``prefetch_arriving``
+``prefetch_data``, 256 bits                                                      register             never loaded    loads on ``prefetch_arriving & ~beat_granted``
+``u_prefetch_gate``                                                              clock gate           closed          same enable, ORed with ``~cfg_cg_enable``
+``~prefetch_valid & ~prefetch_arriving``                                         ``prefetch``         1               both flags are 0
+``prefetch_valid | prefetch_arriving``                                           ``continue_issue``   0               both flags are 0
+``beat_granted & (kind == KIND_REFILL) & (prefetch_valid | prefetch_arriving)``  ``data_load``        0               both flags are 0
+``prefetch_data``                                                                ``beat_data`` input  never selected  its select is ``prefetch_valid``
+===============================================================================  ===================  ==============  ===========================================================
+
+With these values each remaining equation of release 1.3 is release 1.4's, so ``refill_read``, the state register and the beat data register take the same values in both. The read-ahead request and the step from issue to capture on ``prefetch_granted`` are not part of the hold and stay. Without them every refill beat would take three cycles, which would move ``refill_read``, ``bank_valid``, ``fill_done`` and the restart of stalled pixel accesses. The argument rests on the arbiter's write rule alone. Under release 1.1's rule, in which an engine write waits like a read, the hold loads and the two releases differ. The mover proof (`Verification plan <verification.rst>`_, section Mover of release 1.4 against release 1.3) shows both.
+
 Pass begin and end
 ------------------
 
@@ -464,7 +486,7 @@ Unit          Registers                                    Bits   Gates  Enable
 Port (4)      write-data slots                             1,536  12     slot free, port ready and ``req_valid``
 Port (4)      response data                                512    4      a return or an illegal read reaches the response register
 Bank (8)      read register                                1,024  8      the SRAM access of the cycle before has a destination
-Mover         beat data, prefetched entry                  512    2      beat data loaded, prefetched entry arriving
+Mover         beat data                                    256    1      beat data loaded
 Mover         holding registers of both halves             256    2      data on the engine's return chain
 AXI read      beat data                                    256    1      ``m_axi_rvalid``
 AXI write     W FIFO head and tail                         512    2      FIFO entry loaded
