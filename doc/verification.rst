@@ -424,9 +424,60 @@ Line                                        Why no run reaches it
                                             simulation drives scan mode, on the netlist
 ==========================================  ============================================================
 
-The three lines of the prefetch hold were reached before release 1.2: the coverage check of the base's run, on release 1.1's RTL and bench, lists only the other four lines. That the hold can no longer load is proved by ``make prefetch-proof``, which continuous integration runs. Its harness (``checks/prefetch_proof/``) holds the mover and the eight bank arbiters, wired as the engine, the top and each bank wire them, with every other input free at every cycle (job starts, the ports' requests at each bank, the engine weight, clock gating on or off, refill grants and returns) and ``scan_en`` low. The clock gates are the simulator's model of the kit's gate cell. From the first clock edge with ``rst_n`` low on, the prover (SymbiYosys with ABC's PDR, unbounded) shows that ``prefetch_arriving`` and ``prefetch_valid`` stay low. The RTL's own concurrent assertions are taken out of the run-time copies, because the formal front end cannot read them; the bench checks them. ``make prefetch-proof-bad`` runs the same proof with an arbiter copy in which an engine write waits like a read, the rule of release 1.1, and passes only if the prover finds a counterexample (it does, at step 11); with the prover missing from the path the proof fails. The wiring between the mover and the arbiters in ``tbm_engine``, ``tbm`` and ``tbm_bank`` is direct, and was read, not proved. The hold register (256 bits behind its own clock gate, which then stays closed) is left in the RTL, so that the mover keeps working if the rule is changed back; it costs area and leakage but no switching power.
+The three lines of the prefetch hold were reached before release 1.2: the coverage check of the base's run, on release 1.1's RTL and bench, lists only the other four lines. Release 1.4 removes the hold, and the mover proof below shows that the removal changes no output of the mover.
 
 The wait of a port behind the engine at its bank is proved by ``make arbiter-wait-proof``, which continuous integration also runs. Its harness (``checks/arbiter_wait_proof/``) holds one bank arbiter with free requests, ``engine_write``, ``engine_weight`` and ``rst_n``, constrained only by what section Waits behind the engine of `Interfaces <interface.rst>`_ states about the engine's requests at one bank. A read is held until it is granted, the engine does not request the bank in the two cycles after one of its grants there, a refill's writes are at least six cycles apart, and a port that loses keeps requesting. The weight may change in any cycle. A zero fill is taken as writes at least three cycles apart, which includes the spacing of the beat table. For each row of that section's table, and for reads and writes mixed at any spacing that these rules allow, the prover (SymbiYosys with ABC's PDR, unbounded) shows from the first clock edge with ``rst_n`` low on that no port loses more cycles in a row than the row gives. The row of reads at weight 0 or 1 lets the weight change between those two values. A cover run of each row then finds every port reaching its figure, so the figures are exact and the assumptions leave something to prove. ``make arbiter-wait-proof-bad`` runs the zero-fill row with an arbiter copy in which every engine grant moves the position to the engine, the rule of release 1.2, and passes only if the prover finds a counterexample. It does, at step 8. Port 2 is granted, ports 3, 0 and 1 follow, a write then puts the position on the engine, and ports 0 and 1 win again, so port 2 loses 6 cycles in a row. The two targets take 7 s and 1 s. The proof covers the arbiter alone, and that the engine keeps to the assumed request rates rests on the derivation in that section.
+
+Mover of release 1.4 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mover-proof`` proves that the mover of release 1.4, without the prefetch hold, drives the same outputs as the mover of release 1.3. Its harness (``checks/mover_proof/``) holds both movers, each with its own eight bank arbiters, wired as ``tbm_engine``, ``tbm`` and ``tbm_bank`` wire them: ``bank_valid[b]`` is the engine request of arbiter ``b``, ``bank_write`` is the ``engine_write`` of every arbiter, and each arbiter's engine grant returns as ``bank_grant[b]``. Every other input is free in every cycle and shared by the two copies: ``rst_n``, job starts, the four ports' requests at each bank, the engine weight, clock gating on or off, refill grants and data, and both return chains. ``scan_en`` is held low. The clock gates are the simulator's model of the kit's gate cell, so the prover (SymbiYosys with ABC's PDR, unbounded) runs with one step for each clock phase. The RTL's concurrent assertions are taken out of the run-time copies, as in the other proofs.
+
+From the first clock edge with ``rst_n`` low on, the proof holds these outputs equal:
+
+==========================================  ==================================================================
+Compared                                    Outputs
+==========================================  ==================================================================
+in every cycle                              ``bank_valid``, ``bank_half``, ``bank_write``, ``bank_word_low``,
+                                            ``bank_word_high``, ``idle``, ``fill_done``, ``copy_done``,
+                                            ``copy_slot``, ``refill_read``, ``refill_address``,
+                                            ``spill_write``, ``spill_address``
+in every cycle with a bank write requested  ``bank_wdata_low``, ``bank_wdata_high``
+in every cycle with ``spill_write`` high    ``spill_data``
+==========================================  ==================================================================
+
+The data outputs come from the beat data and holding registers, which have no reset. Compared in every cycle, ``spill_data`` differed at step 1, since the holding registers start from free values in each copy. Started equal, the beat data still differed after the first reset edge, because the states before that edge are free too, and one copy loaded its beat data at that edge while the other did not. The bank and the spill buffer take these outputs only in the cycles of the table. The proof also starts only the three kinds of job that page control issues (zero fill, refill and copy). With the fourth value of ``start_kind`` free, the prover found a job that issues bank writes without loading its beat data and writes data from before the reset (step 5).
+
+Release 1.3's mover is kept as a generated copy (``checks/mover_proof/tbm_engine_mover_1_3.sv``), made from commit ``c0a2acc`` by ``make mover-1-3-update`` with the module renamed, so that the proof runs in a clone without that history. ``make mover-1-3`` fails when the kept copy differs from a fresh one, and it needs ``c0a2acc`` in the clone's history. ``make mover-1-3-bad`` shows it refusing a copy with one character changed.
+
+Two failing copies pass only when the prover finds a counterexample to an equality, and fail on a crash, a time-out, an unknown result or an edit that did not apply:
+
+==============================  ================================================  ====  ===================================================
+Target                          Copy                                              Step  Counterexample
+==============================  ================================================  ====  ===================================================
+``mover-proof-bad-arbiter``     the arbiters of both movers with release 1.1's    9     a refill beat's write loses a bank to a port in
+                                rule, in which an engine write waits like a                its first issue cycle while its read-ahead is
+                                read                                                       granted, so release 1.3's hold loads, and in the
+                                                                                           next cycle ``refill_read`` differs
+``mover-proof-bad-readahead``   release 1.4's mover without ``prefetch`` in       7     ``refill_read`` differs in the first issue cycle of
+                                ``refill_read``                                            the first refill beat
+==============================  ================================================  ====  ===================================================
+
+A step is one clock phase, and the reset edge is step 1, so step 7 follows the fourth clock edge and step 9 the fifth. In both the refill starts at the second edge.
+
+==============================  ==========================  ==============
+Target                          Result                      Wall time
+==============================  ==========================  ==============
+``mover-proof``                 PASS                        1,071 s
+``mover-proof-bad-arbiter``     FAIL as required, step 9    50 s
+``mover-proof-bad-readahead``   FAIL as required, step 7    5 s
+``mover-1-3``                   PASS                        under 1 s
+``mover-1-3-bad``               refused as required         1 s
+==============================  ==========================  ==============
+
+Most of the proof's time goes into the 256-bit data. PDR works on single bits, so it must learn for each bit of the beat data and holding registers that the two copies agree in the cycles in which the data is read, and the gate model doubles each register into its value and its sampled input. The model has 3,082 registers and 2,119 inputs at full width, against 602 and 383 with the data cut to 8 bits. The cut models were built only to time the prover, and the committed proof runs at full width. With ABC's PDR run directly on the same models without the time slices of SymbiYosys, which make its runs differ from one to the next, the proof took 38 s at 8 bits, 218 s at 64 bits and 799 s at 256 bits. With the data outputs left out at full width, SymbiYosys took 106 s. Its time slices spread the wall time of the full proof from 406 s to 1,494 s over three runs of one model, so the time-out of ``make mover-proof`` is 3,600 s (``MOVER_PROOF_TIMEOUT_S``).
+
+The proof covers the two movers with their arbiters and nothing else. The wiring between the mover and the arbiters in ``tbm_engine``, ``tbm`` and ``tbm_bank`` was read, not proved. The free refill grant covers more than the block can do, since ``tbm_engine`` grants a read of the refill buffer only while the mover asks and no R beat writes it. Both copies use today's ``tbm_pkg``, ``tbm_clock_gate`` and ``tbm_arbiter``, which are unchanged since release 1.3, so a later change to them reaches both copies alike. Scan shift is not covered, and neither is the fourth kind of job.
 
 Refill wait
 ~~~~~~~~~~~
