@@ -13,9 +13,17 @@ global_placement -timing_driven -routability_driven -density $place_density
 source flow/spares.tcl
 
 # Stitch the scan chains by location and place again from there
-# The spares stay where they were put and are legalized with the rest.
+# The spares stay where they were put and are legalized with the rest. The arbiters' and the
+# decode's registers are held as well, because the second placement moved the mover's kind
+# registers 8 um off the decode cluster laid beside them.
 source flow/stitch.tcl
+foreach inst $served_registers {
+    $inst setPlacementStatus FIRM
+}
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+foreach inst $served_registers {
+    $inst setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setPlacementStatus PLACED

@@ -122,6 +122,21 @@ set spare_mix_full {
     ao22 AO22x1 1  xor2 XOR2x1 1  xnor2 XNOR2x1 1
 }
 set spare_mix_flop {dff SDFHx1 1}
+# The mover's kind registers alone decode bank_write, which every arbiter reads. A cluster beside
+# them, on the arbiters' side, starts a new copy of that decode.
+set spare_decode_registers u_engine.u_mover.kind
+set spare_decode_mix {or2 OR2x2 2 nor2 NOR2x1 2 inv3 INVx3 2}
+set spare_decode_distance 5.0
+# A buffer beside the two arbiters of each bank pair ends a new net to the arbiters
+set spare_pair_mix {buf4 BUFx4 1}
+set spare_pair_distance 8.0
+# Spares within this Manhattan distance of the arbiters' registers' mean position, by kind, ties
+# left out. The counts are those of release 1.2's layout, before release 1.3 used 24 of them.
+set spare_arbiter_radius 40.0
+set spare_arbiter_minimum {
+    inv1 14  nand2 14  and2 9  buf2 9  nor2 9  aoi21 8  oai21 8  or2 8
+    xor2 6  xnor2 6  ao22 5  buf4 5  inv3 5  dff 2
+}
 
 # Placement and repair
 set place_density 0.60
