@@ -192,29 +192,46 @@ check-clock-tree: $(FINAL_RESULTS)/tbm_final.odb
 	set -o pipefail; CHECK_STAGE=final $(FLOW_ENV) RESULTS_DIR=$(FINAL_RESULTS) $(PNR_CMD) checks/clock/check_clock_tree.tcl 2>&1 \
 		| grep "check_clock_tree" | tee $(LOGS)/clock_tree.log
 
-# Spare cells against the plan: share of the cell area, reach, free spares by region and type
+# Spare cells against the plan: share of the cell area, reach, free spares by region and type,
+# the decode cluster, the pair buffers and the spares near the arbiters
 SPARES_DEF ?= $(FINAL_RESULTS)/tbm_final.def
-CHECK_SPARES = python3 checks/spares/check_spares.py
+CHECK_SPARES = python3 checks/spares/check_spares.py --settings flow/setup.tcl
 SPARES_LEF = --lef $(wildcard $(PLATFORM_DIR)/lef/*.lef)
 SPARES_BAD := $(FLOW_BUILD)/spares_bad
+MOVE_CELLS = python3 tests/cases/spares/move_cells.py
 
 .PHONY: check-spares check-spares-bad check-spares-placed check-spares-bad-placed
 check-spares: $(SPARES_DEF)
 	@mkdir -p $(REPORTS)
 	$(CHECK_SPARES) --report $(REPORTS)/spares_free.txt $(SPARES_DEF) $(SPARES_LEF)
 
-# A copy without the spares of one channel must fail on that region and on reach
+# Each faulty copy must fail with the messages given
+# $(1) case, $(2) command that writes the copy, $(3) and $(4) starts of the expected failures, the second optional
+define spares_case
+	@echo "check-spares-bad: $(1)"
+	@$(2) > $(SPARES_BAD)/$(1).def
+	@$(CHECK_SPARES) $(SPARES_BAD)/$(1).def $(SPARES_LEF) > $(SPARES_BAD)/$(1).log; status=$$?; \
+	  grep FAIL $(SPARES_BAD)/$(1).log; \
+	  if [ $$status -eq 1 ] && grep -qF "FAIL $(3)" $(SPARES_BAD)/$(1).log \
+	    $(if $(4),&& grep -qF "FAIL $(4)" $(SPARES_BAD)/$(1).log); then \
+	    echo "check-spares-bad: $(1) fails as it must"; \
+	  else \
+	    echo "check-spares-bad: FAIL $(1) was not caught"; exit 1; \
+	  fi
+endef
+
+# Copies without channel 2's spares, without the decode cluster, with the decode cluster moved
+# 40 um away or reflected through its registers, with pair 0's buffer alone, and without the
+# centre region's spares
 check-spares-bad: $(SPARES_DEF)
 	@mkdir -p $(SPARES_BAD)
-	@grep -v -e '^ *- spare_channel2_' $(SPARES_DEF) > $(SPARES_BAD)/no_channel2.def
-	@$(CHECK_SPARES) $(SPARES_BAD)/no_channel2.def $(SPARES_LEF) > $(SPARES_BAD)/no_channel2.log; status=$$?; \
-	  grep FAIL $(SPARES_BAD)/no_channel2.log; \
-	  if [ $$status -eq 1 ] && grep -q "FAIL region channel2 has no free spare$$" $(SPARES_BAD)/no_channel2.log \
-	    && grep -q "FAIL a logic cell lies" $(SPARES_BAD)/no_channel2.log; then \
-	    echo "check-spares-bad: PASS, the copy without channel 2's spares fails"; \
-	  else \
-	    echo "check-spares-bad: FAIL, the copy without channel 2's spares was not caught"; exit 1; \
-	  fi
+	$(call spares_case,no_channel2,grep -v -e '^ *- spare_channel2_' $(SPARES_DEF),region channel2 has no free spare,a logic cell lies)
+	$(call spares_case,no_decode,grep -v -e '^ *- spare_decode_' $(SPARES_DEF),decode cluster has no free or2,decode cluster has no free inv3)
+	$(call spares_case,decode_far,$(MOVE_CELLS) --prefix spare_decode_ --dx 20 --dy 20 $(SPARES_DEF),decode cluster is)
+	$(call spares_case,decode_mirrored,$(MOVE_CELLS) --prefix spare_decode_ --mirror u_engine.u_mover.kind $(SPARES_DEF),decode cluster lies on the side away)
+	$(call spares_case,pair0_alone,grep -v -e '^ *- spare_pair[123]_' $(SPARES_DEF),pair 3 has no free buf4,spare_pair0_buf4_1 is the nearest buffer of 8 arbiters)
+	$(call spares_case,no_centre,grep -v -e '^ *- spare_centre_' $(SPARES_DEF),region centre has no free spare,only)
+	@echo "check-spares-bad: PASS"
 
 # The same two on the placed design, as continuous integration runs them
 check-spares-placed: $(RESULTS)/tbm_place.odb
