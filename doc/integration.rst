@@ -147,6 +147,26 @@ The hand-off views of release 1.3 are made by ``make views`` from the ECO's layo
 
 The spares near the arbiters are the scarcest: the eight arbiters' registers lie within 25 by 15 µm around x 161 µm, y 100 µm, and 14 of the 24 gates took centre and north-band spares there. A later change at the arbiters finds fewer ``and2`` and ``nand2`` spares close by.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout, so its base layers hold a fresh set of spare cells, all free, for the next change that must be made in metal only. Besides the lattice of release 1.2 they hold a decode cluster beside the mover's ``kind`` registers and a ``buf4`` beside the two arbiters of each bank pair, and the arbiters' neighbourhood keeps at least release 1.2's count of every kind (plan, section Spare cells). The counts below are those of the routed trial in the run record "Spare cells of release 1.4". The release's own layout gives its figures through ``make check-spares``.
+
+===========  ========  ======================================================================
+Region       Clusters  Free spares
+===========  ========  ======================================================================
+North band   39        39 of each common kind, 59 ``inv1`` and ``nand2``, 20 of each rarer
+                       kind, 10 ``dff``, 1 ``icg``
+Centre       18        18, 28, 10, 5, 1
+South strip  28        28, 42, 14, 7, 1
+Channel 0    6         6, 9, 3, 2, 1 (the same in channels 1, 2 and 3)
+West strip   7         7, 11, 4, 2, 1
+Decode       1         2 ``or2``, 2 ``nor2``, 2 ``inv3``
+Pair 0 to 3  1 each    1 ``buf4`` each
+===========  ========  ======================================================================
+
+The spares take 148.6 µm², 1.71% of the standard-cell area, and every logic cell lies within 13.5 µm of a cluster. Within 40 µm of the arbiters lie 155 free spares, against 108 in release 1.2's layout before release 1.3 used 24 of them.
+
 Hand-off views
 --------------
 

@@ -598,9 +598,13 @@ Centre region      between the inner banks, around the staging SRAMs    18
 South strip        below the bank band's halos, full width              28
 Bank channels      inside each pair's fence, one column                 6 each
 West strip         west of bank 0's halo, one column                    7
+Decode             beside the mover's ``kind`` registers                1
+Pair 0 to 3        beside the two arbiters of each bank pair            1 each
 =================  ===================================================  ========
 
-The placement stage lays the clusters after the first global placement, before the scan chains are stitched, with ``flow/spares.tcl``. It finds the regions by query from the pool banks, the staging SRAMs and the channel fences, and a cluster inside a fence joins that fence's group. ``make check-spares`` measures the result on the final layout, from the centre of every logic cell to the box of the nearest cluster: in the base of release 1.2 the largest distance is 13.5 µm.
+The counts are those of the routed trial in `Spare cells of release 1.4 <../runs/spare_cells_1_4.rst>`_. The last two rows and one of the centre region's clusters serve the arbiters, as described in `What release 1.4 adds`_.
+
+The placement stage lays the clusters after the first global placement, before the scan chains are stitched, with ``flow/spares.tcl``. It finds the regions by query from the pool banks, the staging SRAMs and the channel fences, and a cluster inside a fence joins that fence's group. It finds the arbiters' registers and the ``kind`` registers by name, and holds them in place through the second global placement, so that the spares laid beside them stay there. ``make check-spares`` measures the result on the final layout, from the centre of every logic cell to the box of the nearest cluster: in the routed trial of release 1.4 the largest distance is 13.5 µm.
 
 Mix
 ~~~
@@ -615,13 +619,19 @@ Kind             Cell             Where                   Use
 ``buf2``         ``BUFx2``        every cluster           a new load far from its driver, hold delay
 ``nand2``        ``NAND2x1``      every cluster, and one  general logic
                                   more every other
-``nor2``         ``NOR2x1``       every cluster           general logic
+``nor2``         ``NOR2x1``       every cluster, two in   general logic
+                                  the decode cluster
 ``and2``         ``AND2x2``       every cluster           gating a term, at x2 for the wire
-``or2``          ``OR2x2``        every cluster           adding a term, at x2 for the wire
+``or2``          ``OR2x2``        every cluster, two in   adding a term, at x2 for the wire
+                                  the decode cluster
 ``aoi21``        ``AOI21x1``      every cluster           set and reset terms in one stage
 ``oai21``        ``OAI21x1``      every cluster           set and reset terms in one stage
-``inv3``         ``INVx3``        every other cluster     a stronger driver
-``buf4``         ``BUFx4``        every other cluster     a long new wire
+``inv3``         ``INVx3``        every other cluster,    a stronger driver
+                                  two in the decode
+                                  cluster
+``buf4``         ``BUFx4``        every other cluster,    a long new wire
+                                  one beside each pair's
+                                  arbiters
 ``ao22``         ``AO22x1``       every other cluster     two-way multiplexer
 ``xor2``         ``XOR2x1``       every other cluster     compare and parity
 ``xnor2``        ``XNOR2x1``      every other cluster     compare and parity
@@ -630,27 +640,31 @@ Kind             Cell             Where                   Use
 ``tie``          ``TIELOx1``      every cluster           holds every spare input of its cluster low
 ===============  ===============  ======================  =================================================
 
-The base of release 1.2 holds 1,497 spare cells in 116 clusters, 146.7 µm² or 1.63% of its 8,975.3 µm² of standard cells (``make check-spares``, fill, decap and tap cells left out). The common kinds are those that the mix table places in every cluster, the rarer ones those in every other cluster.
+The routed trial of release 1.4 holds 1,519 spare cells in 121 clusters, 148.6 µm² or 1.71% of its 8,676.3 µm² of standard cells (``make check-spares``, fill, decap and tap cells left out). The common kinds are those that the mix table places in every cluster, the rarer ones those in every other cluster.
 
 ===========  ========  ====================================================================================  =====  ========
 Region       Clusters  Spares by kind                                                                        Cells  Area µm²
 ===========  ========  ====================================================================================  =====  ========
-North band   39        39 of each common kind, 59 ``inv1`` and ``nand2``, 20 of each rarer kind, 10 ``dff``  502    48.8
-Centre       18        18, 27, 9, 5                                                                          231    22.6
+North band   39        39 of each common kind, 59 ``inv1`` and ``nand2``, 20 of each rarer kind, 10 ``dff``  502    48.7
+Centre       18        18, 28, 10, 5                                                                         238    23.4
 South strip  28        28, 42, 14, 7                                                                         358    34.7
 Channel 0    6         6, 9, 3, 2                                                                            78     7.8
 Channel 1    6         6, 9, 3, 2                                                                            78     7.8
 Channel 2    6         6, 9, 3, 2                                                                            78     7.8
 Channel 3    6         6, 9, 3, 2                                                                            78     7.9
 West strip   7         7, 11, 4, 2                                                                           94     9.4
-All          116                                                                                             1,497  146.7
+Decode       1         2 ``or2``, 2 ``nor2``, 2 ``inv3``                                                     7      0.5
+Pair 0 to 3  1 each    1 ``buf4`` each                                                                       8      0.6
+All          121                                                                                             1,519  148.6
 ===========  ========  ====================================================================================  =====  ========
 
-Every cluster holds one of each common kind and its tie cell. Every other cluster holds one more ``inv1`` and ``nand2`` and one of each rarer kind (``inv3``, ``buf4``, ``ao22``, ``xor2`` and ``xnor2``), every fourth cluster a ``dff``, and each region one ``icg``.
+Every lattice cluster holds one of each common kind and its tie cell. Every other one holds one more ``inv1`` and ``nand2`` and one of each rarer kind (``inv3``, ``buf4``, ``ao22``, ``xor2`` and ``xnor2``), every fourth one a ``dff``, and each region one ``icg``. A cluster added near the arbiters holds the common and rarer kinds, and a ``dff`` only where the flops there fall short. Each decode and pair cluster has a tie cell of its own.
 
 Every spare is named ``spare_<region>_<kind>_<n>``, with ``n`` counted in each region and kind, so that an ECO script finds the free spares of a kind by name and picks the nearest. The spare gates have dont_touch set, so repair never sizes or removes them, their outputs are open, and every input is tied to the cluster's tie cell (net ``spare_<region>_tie_<n>_net``). A spare flop has its data input tied the same way.
 
 Spare flops in the base sit in the scan chains and are sinks of the free-running clock tree. The chains are stitched after the spares are placed, so a used spare flop is already scanned, and the stitch splits the ``clk`` flops, spares included, into seven chains of equal length, so the chains stay balanced. The equivalence check of the sign-off command takes a spare flop as a register whose next state must be decided, which its tied data input does on a free-running clock. Where no register is near, though, the tree gives a spare flop a leaf buffer of its own: with a spare flop in every other cluster, 29 leaf buffers served spare flops alone. The spare flops therefore sit in every fourth cluster. Two clocks that would have added no leaf were tried and dropped. Behind the nearest gate of fewer than seven registers, the equivalence check could not decide the next state of four spares, which then depends on that gate's enable. Hung on the nearest free-running leaf after the tree was built, the farthest spare was 83 µm from its leaf, and the spares set the earliest arrival of the tree.
+
+The cost was measured in release 1.2's base, whose clock network drew 6.63 mW against release 1.1's 5.81 mW without spares. With the spare flops behind gates it drew 6.16 mW, but that clocking failed the equivalence check, and the rest of the rise follows from the placement that the spares change (run record "Spare cells in the base of release 1.2"). Release 1.4 keeps the clocking of release 1.2, 32 spare flops as sinks of the free-running tree, since no cheaper clocking has passed a measurement. In its routed trial 18 leaf buffers drive spare flops and nothing else, against 15 in the same RTL's layout without the added spares and 18 in release 1.2's layout. ``make check-spares`` reports that count. The clock power of release 1.4 with its spares was not measured.
 
 Using the spares
 ~~~~~~~~~~~~~~~~
@@ -659,17 +673,34 @@ An ECO synthesizes the new RTL onto the spare kinds, finds the logic that differ
 
 A spare flop that an ECO uses keeps its place in its chain and its free-running clock. Where the new logic needs an enable, the ECO builds it into the data path with an ``ao22``, or moves the flop's clock pin to the gated net of the registers that it works with while that net stays within seven loads, which hold its clock pins within 60 ps of slew at the typical corner. A new gated group takes the region's spare clock gate, with its clock from the nearest free-running leaf net, its test pin on ``scan_en`` and its enable ORed with the inverse of ``cg_enable``, as every gate of the design has, and the gate drives at most seven registers.
 
-What the next base adds
-~~~~~~~~~~~~~~~~~~~~~~~
+What release 1.4 adds
+~~~~~~~~~~~~~~~~~~~~~
 
-The first change made on these spares, the engine's writes winning a bank at once, missed setup by 45.5 ps at best (run record "Timing of the release 1.2 metal-only patch"), and release 1.2 was made by a new layout instead. The new rule needs the engine's write early at all eight arbiters, and the base decodes it once, late, in the engine for the SRAMs' write enables. A fresh decode on spares had to start at the mover's ``kind`` registers, where the nearest free ``or2`` stood 12.8 µm away on the side away from the banks and the nearest ``inv3`` 21 µm away, and the copy then crossed the bank band through ``buf4`` spares, the strongest kind in the mix. The reach of 15 µm above is derived for a path that can give 20 ps to the spare's wires; a path that the change makes critical has nothing to give, and the mix has no driver for a new net that fans out over the bank band.
+The first change made on release 1.2's base spares, the engine's writes winning a bank at once, missed setup by 45.5 ps at best (run record "Timing of the release 1.2 metal-only patch"), and release 1.2 was made by a new layout instead. That rule needs the engine's write early at all eight arbiters. A fresh decode on spares had to start at the mover's ``kind`` registers, where the nearest free ``or2`` stood 12.8 µm away on the side away from the arbiters and the nearest ``inv3`` 21 µm away, and the copy then reached the arbiters through ``buf4`` spares that each served several of them. The reach of 15 µm above is derived for a path that can give 20 ps to the spare's wires. A path that the change makes critical has nothing to give. Release 1.4 therefore adds three kinds of spares to the lattice, within the same 2% of cell area.
 
-Release 1.2's layout keeps the base's plan unchanged, because it was made with the base's flow so that its figures compare with the base's. The next base that must carry a metal-only change adds, within the same 2% of cell area (1.65% used in release 1.2):
+The decode cluster holds two each of ``or2``, ``nor2`` and ``inv3``. It is laid beside the registers whose decode reaches every arbiter. ``bank_write`` is decoded from the mover's ``kind`` alone, so these are the two ``kind`` registers. Every such register must lie within 5 µm of the cluster, measured from the register's centre to the cluster's box, and the cluster's centre must lie on the arbiters' side of the registers' mean position. In the routed trial the farther register is 0.7 µm away.
 
-* a cluster of ``or2``, ``nor2`` and ``inv3`` within about 5 µm of the engine registers whose decoded state reaches the bank channels (in release 1.2 the mover's ``kind`` registers, at x 131 to 137 µm and y 92 µm), on the side toward the banks;
-* a ``buf4`` at the top of each bank channel beside its two arbiters, so that a new net across the bank band ends on a driver close to its loads, with no ``buf4`` serving more than three arbiters.
+The arbiters are not placed in their pairs' channels. The channel fences keep only the read gates there, and the placer puts the arbiters by their connections: in the trial the 64 registers of the eight arbiters lie in the centre region at the top of the bank band, banks 0 to 3 at x 143 to 152 µm and banks 4 to 7 at x 159 to 167 µm, y 90 to 99 µm. A ``buf4`` at the top of a channel would stand 55 to 125 µm from its loads, so each pair's ``buf4`` is laid at the mean position of its own two arbiters' registers instead. It must lie within 8 µm of each of them, and no ``buf4`` may be the nearest one of more than three arbiters. In the trial every pair buffer is within 3.3 µm of its two arbiters.
 
-From the patch's own path these are worth about 40 ps of the 45.5 ps (20 ps on the copy's wire, 14 ps on the inverter ahead of it, and a lighter load on each ``buf4``), which still leaves that change about 5 ps short of the base's margin. No layout has been built with them, so the figure is an estimate that no run has checked.
+Release 1.3 used 24 of the spares around the arbiters, so release 1.4 keeps at least as many there as release 1.2 had before. The arbiters' neighbourhood is the area within 40 µm, in Manhattan distance, of the mean position of the eight arbiters' registers, and a spare counts when its centre lies there, tie cells left out. Counted so, release 1.2's layout has 108 spares there (the release 1.3 record gives 105, counted about the rounded point x 161 µm, y 100 µm). The flow adds full clusters near the arbiters until every kind reaches release 1.2's count 2 µm inside the radius, because the arbiters' registers still move a little after placement.
+
+======================  ===========  ========================
+Kind                    Release 1.2  Release 1.4, routed trial
+======================  ===========  ========================
+``inv1``, ``nand2``     14 each      19, 18
+``and2``, ``buf2``      9 each       12 each
+``nor2``                9            14
+``or2``                 8            14
+``aoi21``, ``oai21``    8 each       12 each
+``xor2``, ``xnor2``     6 each       7 each
+``ao22``                5            6
+``buf4``, ``inv3``      5 each       10, 9
+``dff``                 2            2
+``icg``                 0            1
+All                     108          155
+======================  ===========  ========================
+
+``make check-spares`` holds the layout to each of these rules, and its faulty copies (``make check-spares-bad``) show each rule failing. From the release 1.2 patch's own path, the decode cluster and the pair buffers are worth about 40 ps of the 45.5 ps (20 ps on the copy's wire, 14 ps on the inverter ahead of it, and a lighter load on each ``buf4``). No ECO has been laid on them, so the figure is still an estimate.
 
 The change of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
