@@ -222,15 +222,17 @@ endef
 
 # Copies without channel 2's spares, without the decode cluster, with the decode cluster moved
 # 40 um away or reflected through its registers, with pair 0's buffer alone, and without the
-# centre region's spares
+# centre region's spares. Without channel 2's spares the routed layout still meets the reach,
+# because the south strip's clusters reach the few cells there, so the reach is broken in the
+# centre region instead.
 check-spares-bad: $(SPARES_DEF)
 	@mkdir -p $(SPARES_BAD)
-	$(call spares_case,no_channel2,grep -v -e '^ *- spare_channel2_' $(SPARES_DEF),region channel2 has no free spare,a logic cell lies)
+	$(call spares_case,no_channel2,grep -v -e '^ *- spare_channel2_' $(SPARES_DEF),region channel2 has no free spare)
 	$(call spares_case,no_decode,grep -v -e '^ *- spare_decode_' $(SPARES_DEF),decode cluster has no free or2,decode cluster has no free inv3)
 	$(call spares_case,decode_far,$(MOVE_CELLS) --prefix spare_decode_ --dx 20 --dy 20 $(SPARES_DEF),decode cluster is)
 	$(call spares_case,decode_mirrored,$(MOVE_CELLS) --prefix spare_decode_ --mirror u_engine.u_mover.kind $(SPARES_DEF),decode cluster lies on the side away)
 	$(call spares_case,pair0_alone,grep -v -e '^ *- spare_pair[123]_' $(SPARES_DEF),pair 3 has no free buf4,spare_pair0_buf4_1 is the nearest buffer of 8 arbiters)
-	$(call spares_case,no_centre,grep -v -e '^ *- spare_centre_' $(SPARES_DEF),region centre has no free spare,only)
+	$(call spares_case,no_centre,grep -v -e '^ *- spare_centre_' $(SPARES_DEF),a logic cell lies,only)
 	@echo "check-spares-bad: PASS"
 
 # The same two on the placed design, as continuous integration runs them

@@ -116,7 +116,7 @@ Commands
     make place FLOW_THREADS=4
     make check-spares-placed check-spares-bad-placed FLOW_THREADS=4
     make gds FLOW_THREADS=4
-    make check-spares SPARES_DEF=build/flow/results/tbm_final.def FLOW_THREADS=4
+    make check-spares check-spares-bad SPARES_DEF=build/flow/results/tbm_final.def FLOW_THREADS=4
     signoff run <copy of signoff/tbm.toml> --only slack,electrical -j 4 --out <folder>
 
 The sign-off copy reads ``build/flow/results/tbm_final.def`` and ``.gds`` and has no
@@ -124,6 +124,11 @@ The sign-off copy reads ``build/flow/results/tbm_final.def`` and ``.gds`` and ha
 release 1.3's ECO layout, so a plain ``make check-spares`` rebuilds release 1.2 and the ECO
 first. Given ``FINAL_RESULTS=build/flow/results`` instead, the ECO's last step replaces the
 flow's final results by links to its own.
+
+The faulty copies of ``check-spares-bad`` fail as they must on both the placed and the routed
+trial. On the routed layout the copy without channel 2's spares still met the reach (14.7 µm,
+and 14.4 µm on the reference), because the south strip's clusters reach the few cells in the
+channel, so the reach failure is now expected of the copy without the centre region's spares.
 
 Not checked
 -----------
