@@ -127,6 +127,7 @@ set spare_mix_flop {dff SDFHx1 1}
 set spare_decode_registers u_engine.u_mover.kind
 set spare_decode_mix {or2 OR2x2 2 nor2 NOR2x1 2 inv3 INVx3 2}
 set spare_decode_distance 5.0
+set spare_decode_side 1.5
 # A buffer beside the two arbiters of each bank pair ends a new net to the arbiters
 set spare_pair_mix {buf4 BUFx4 1}
 set spare_pair_distance 8.0

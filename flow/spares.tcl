@@ -462,14 +462,17 @@ set toward [list [expr {[lindex $arbiter_centre 0] - [lindex $decode_centre 0]}]
     [expr {[lindex $arbiter_centre 1] - [lindex $decode_centre 1]}]]
 
 # Take a site on the arbiters' side whose cluster keeps half a micron off every register centre
-# A cluster laid over a register would push it aside at legalization.
+# A cluster laid over a register would push it aside at legalization. The cluster's centre must
+# also lie a margin ahead of the registers toward the arbiters, because later legalization moves
+# the registers by up to a micron, and a cluster level with them ended on the far side.
 proc decode_site_ok {site length} {
-    global decode_centre decode_registers toward
+    global decode_centre decode_registers toward spare_decode_side
     set box [cluster_box $site $length]
     lassign $box x0 y0 x1 y1
     set dx [expr {($x0 + $x1) / 2 - [lindex $decode_centre 0]}]
     set dy [expr {($y0 + $y1) / 2 - [lindex $decode_centre 1]}]
-    if {$dx * [lindex $toward 0] + $dy * [lindex $toward 1] <= 0} {
+    set ahead [expr {($dx * [lindex $toward 0] + $dy * [lindex $toward 1]) / hypot([lindex $toward 0], [lindex $toward 1])}]
+    if {$ahead < [ord::microns_to_dbu $spare_decode_side]} {
         return 0
     }
     foreach point $decode_registers {
