@@ -11,8 +11,10 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl
 # Layout session running one script with the hooks, on the number of threads given
 PNR_RUN = FLOW_HOOKS=tools/pnr_hooks.tcl $(LAYPNR) -threads $(1) -no_splash -exit
 
-# Layout session of the flow's stages, eight threads pinned
-PNR_CMD = $(call PNR_RUN,8)
+# Layout session of the flow's stages, on a pinned thread count
+# The count is part of every stage's input hash, because a stage repeats exactly only at one count.
+PNR_THREADS ?= 8
+PNR_CMD = $(call PNR_RUN,$(PNR_THREADS))
 
 # Equivalence check on a job file
 EQUIV_CMD = $(EQCHECK) --config
