@@ -3,7 +3,7 @@
 source flow/setup.tcl
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage route {slow fast}
+load_stage recover {slow fast}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

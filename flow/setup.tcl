@@ -130,6 +130,21 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*}
 set grant_back_starts {gen_port*u_port.request_pending* gen_port*u_port.request_select* gen_bank*u_arbiter.last_winner*}
 set grant_back_pins {gen_port*u_port*request*/D}
 
+# Power recovery after routing
+# A cell changes flavour or size only where every path through it keeps this much setup slack
+# on extracted wires. Sign-off read the register path that the recovery left nearest the margin
+# 6.6 ps better than the flow (18.8 against 12.2 ps), so 12 ps leaves sign-off more than the
+# 10 ps that the base of a metal-only change wants.
+set recover_setup_margin 12
+# Resizing needs more, because the nets of a resized cell are routed again. At 12 ps the new
+# wires took the worst path from 6.8 to 1.4 ps, and at 30 ps it held while the resizing saved
+# nearly as much leakage (run record "Power recovery after routing").
+set recover_size_margin 30
+# A failing copy of the stage takes another margin from the environment
+if {[info exists ::env(RECOVER_SETUP_MARGIN)]} {
+    set recover_setup_margin $::env(RECOVER_SETUP_MARGIN)
+}
+
 # Routing
 set route_adjustment 0.25
 set route_iterations 100

@@ -16,7 +16,7 @@ LOGS := $(FLOW_BUILD)/logs
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
 	SYNTH_NETLIST_FILES=$(FLOW_BUILD)/synth/tbm_synth.v
 
-.PHONY: platform synth floorplan scan place cts grt route eco final gds layout floorplan-check flow-hash-force
+.PHONY: platform synth floorplan scan place cts grt route recover eco final gds layout floorplan-check flow-hash-force
 
 # Rewrite a stage's input hash only when the content of its inputs or settings changes,
 # so that make reruns a stage on new content and never on a new date alone
@@ -57,6 +57,7 @@ place: $(RESULTS)/tbm_place.odb $(REPORTS)/place.png
 cts: $(RESULTS)/tbm_cts.odb
 grt: $(RESULTS)/tbm_grt.odb
 route: $(RESULTS)/tbm_route.odb
+recover: $(RESULTS)/tbm_recover.odb
 eco: $(RESULTS)/tbm_eco.odb
 final: $(RESULTS)/tbm_final.odb
 gds: $(RESULTS)/tbm_final.gds
@@ -79,8 +80,11 @@ $(HASHES)/grt.sha: $(RESULTS)/tbm_cts.odb flow-hash-force
 $(HASHES)/route.sha: $(RESULTS)/tbm_grt.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/route.tcl $(FLOW_SCRIPTS) $(RESULTS)/tbm_grt.odb)
 
-$(HASHES)/eco.sha: $(RESULTS)/tbm_route.odb flow-hash-force
-	$(call input_hash,$(PNR_CMD),flow/eco.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_route.odb)
+$(HASHES)/recover.sha: $(RESULTS)/tbm_route.odb flow-hash-force
+	$(call input_hash,$(PNR_CMD),flow/recover.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_route.odb)
+
+$(HASHES)/eco.sha: $(RESULTS)/tbm_recover.odb flow-hash-force
+	$(call input_hash,$(PNR_CMD),flow/eco.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_recover.odb)
 
 $(HASHES)/final.sha: $(RESULTS)/tbm_eco.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/final.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_eco.odb)
