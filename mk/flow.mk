@@ -93,6 +93,25 @@ $(RESULTS)/tbm_%.odb: $(HASHES)/%.sha
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(PNR_CMD) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log
 
+# A copy of the power recovery that may spend every path's setup slack must stop at its check
+RECOVER_BAD := $(FLOW_BUILD)/recover_bad
+
+.PHONY: recover-bad
+recover-bad: $(RESULTS)/tbm_route.odb
+	@mkdir -p $(RECOVER_BAD)/results $(RECOVER_BAD)/reports
+	@ln -sfn $(abspath $(RESULTS)/tbm_route.odb) $(RECOVER_BAD)/results/tbm_route.odb
+	@cp $(REPORTS)/route_drc.rpt $(RECOVER_BAD)/reports/
+	@echo "recover-bad: power recovery with a setup margin of -300 ps"
+	@$(FLOW_ENV) RESULTS_DIR=$(RECOVER_BAD)/results REPORTS_DIR=$(RECOVER_BAD)/reports RECOVER_SETUP_MARGIN=-300 \
+	  $(PNR_CMD) flow/recover.tcl > $(RECOVER_BAD)/recover.log 2>&1; \
+	  status=$$?; grep -E "^flow: (before|after)|slack fell" $(RECOVER_BAD)/recover.log; \
+	  if [ $$status -ne 0 ] && grep -q "flavour swap: worst setup slack fell" $(RECOVER_BAD)/recover.log \
+	    && [ ! -e $(RECOVER_BAD)/results/tbm_recover.odb ]; then \
+	    echo "recover-bad: PASS, the stage stops on its own timing check"; \
+	  else \
+	    echo "recover-bad: FAIL, the stage did not stop on the lost setup slack"; exit 1; \
+	  fi
+
 # Stream the routed design with the cells' layouts
 $(RESULTS)/tbm_final.gds: $(RESULTS)/tbm_final.odb flow/merge_gds.py
 	set -o pipefail; python3 flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(RESULTS)/tbm_final.def --out $@ \
