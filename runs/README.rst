@@ -46,6 +46,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `signoff_release_1_2`_       sign-off       +18.4      0        +1.0   0         0    20,879            8,820            new layout, closing run and release
 `eco_release_1_3`_           ECO sign-off   +19.0      0        +1.1   n/a       0                      8,820            metal-only patch, three attempts
 `signoff_release_1_3`_       sign-off       +19.0      0        +1.1   n/a       0                      8,820            ECO closing run and release 1.3
+`vt_recovery`_               sign-off       +18.8      0        +9.1   n/a       0                      8,621            SLVT 15.3% to 4.1%, leakage -39%
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -84,6 +85,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _eco_timing_1_2: eco_timing_1_2.rst
 .. _eco_release_1_3: eco_release_1_3.rst
 .. _signoff_release_1_3: signoff_release_1_3.rst
+.. _vt_recovery: vt_recovery.rst
 
 Synth area is the area that synthesis reports, with the SRAMs. Cell area is the standard-cell
 area of the layout, without the SRAMs, as the sign-off run or the hold-cell report gives it. A
