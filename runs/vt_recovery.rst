@@ -66,9 +66,9 @@ Trials
 ------
 
 Both trials started from the same routed database, built in one build folder on four threads
-(``PNR_THREADS=4``). The reference layout of the same RTL was built on another thread count,
-so the comparison uses a layout of its own. The route DEF of the build with the stage was
-bit for bit the one without it.
+(``PNR_THREADS=4``). Its route DEF is bit for bit that of the reference layout of the same RTL
+on the main flow, the route DEF of the build with the stage is the same again, and the stage
+run on a copy of the reference's route database gave the same recovered DEF.
 
 In trial A both passes used a 12 ps margin. The passes kept the worst setup slack at 6.8 ps on
 the old wires, but the 8,173 rerouted nets then took it to 1.4 ps, on a path through
