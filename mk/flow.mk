@@ -16,7 +16,7 @@ LOGS := $(FLOW_BUILD)/logs
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
 	SYNTH_NETLIST_FILES=$(FLOW_BUILD)/synth/tbm_synth.v
 
-.PHONY: platform synth floorplan scan place cts grt route eco final gds layout floorplan-check flow-hash-force
+.PHONY: platform synth floorplan scan place cts grt route recover eco final gds layout floorplan-check flow-hash-force
 
 # Rewrite a stage's input hash only when the content of its inputs or settings changes,
 # so that make reruns a stage on new content and never on a new date alone
@@ -57,6 +57,7 @@ place: $(RESULTS)/tbm_place.odb $(REPORTS)/place.png
 cts: $(RESULTS)/tbm_cts.odb
 grt: $(RESULTS)/tbm_grt.odb
 route: $(RESULTS)/tbm_route.odb
+recover: $(RESULTS)/tbm_recover.odb
 eco: $(RESULTS)/tbm_eco.odb
 final: $(RESULTS)/tbm_final.odb
 gds: $(RESULTS)/tbm_final.gds
@@ -79,8 +80,11 @@ $(HASHES)/grt.sha: $(RESULTS)/tbm_cts.odb flow-hash-force
 $(HASHES)/route.sha: $(RESULTS)/tbm_grt.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/route.tcl $(FLOW_SCRIPTS) $(RESULTS)/tbm_grt.odb)
 
-$(HASHES)/eco.sha: $(RESULTS)/tbm_route.odb flow-hash-force
-	$(call input_hash,$(PNR_CMD),flow/eco.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_route.odb)
+$(HASHES)/recover.sha: $(RESULTS)/tbm_route.odb flow-hash-force
+	$(call input_hash,$(PNR_CMD),flow/recover.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_route.odb)
+
+$(HASHES)/eco.sha: $(RESULTS)/tbm_recover.odb flow-hash-force
+	$(call input_hash,$(PNR_CMD),flow/eco.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_recover.odb)
 
 $(HASHES)/final.sha: $(RESULTS)/tbm_eco.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/final.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_eco.odb)
@@ -88,6 +92,25 @@ $(HASHES)/final.sha: $(RESULTS)/tbm_eco.odb flow-hash-force
 $(RESULTS)/tbm_%.odb: $(HASHES)/%.sha
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(PNR_CMD) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log
+
+# A copy of the power recovery that may spend every path's setup slack must stop at its check
+RECOVER_BAD := $(FLOW_BUILD)/recover_bad
+
+.PHONY: recover-bad
+recover-bad: $(RESULTS)/tbm_route.odb
+	@mkdir -p $(RECOVER_BAD)/results $(RECOVER_BAD)/reports
+	@ln -sfn $(abspath $(RESULTS)/tbm_route.odb) $(RECOVER_BAD)/results/tbm_route.odb
+	@cp $(REPORTS)/route_drc.rpt $(RECOVER_BAD)/reports/
+	@echo "recover-bad: power recovery with a setup margin of -300 ps"
+	@$(FLOW_ENV) RESULTS_DIR=$(RECOVER_BAD)/results REPORTS_DIR=$(RECOVER_BAD)/reports RECOVER_SETUP_MARGIN=-300 \
+	  $(PNR_CMD) flow/recover.tcl > $(RECOVER_BAD)/recover.log 2>&1; \
+	  status=$$?; grep -E "^flow: (before|after)|slack fell" $(RECOVER_BAD)/recover.log; \
+	  if [ $$status -ne 0 ] && grep -q "flavour swap: worst setup slack fell" $(RECOVER_BAD)/recover.log \
+	    && [ ! -e $(RECOVER_BAD)/results/tbm_recover.odb ]; then \
+	    echo "recover-bad: PASS, the stage stops on its own timing check"; \
+	  else \
+	    echo "recover-bad: FAIL, the stage did not stop on the lost setup slack"; exit 1; \
+	  fi
 
 # Stream the routed design with the cells' layouts
 $(RESULTS)/tbm_final.gds: $(RESULTS)/tbm_final.odb flow/merge_gds.py

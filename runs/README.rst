@@ -48,6 +48,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `signoff_release_1_3`_       sign-off       +19.0      0        +1.1   n/a       0                      8,820            ECO closing run and release 1.3
 `power_area_1_3`_            sign-off       n/a        n/a      n/a    n/a       n/a                    8,820            16.18 mW of cells split by class
 `spare_cells_1_4`_           final          +27.2      0        +8.6             0    20,820            8,676            decode and pair spares, 155 by arbiters
+`vt_recovery`_               sign-off       +18.8      0        +9.1   n/a       0                      8,621            SLVT 15.3% to 4.1%, leakage -39%
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -88,6 +89,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _signoff_release_1_3: signoff_release_1_3.rst
 .. _power_area_1_3: power_area_1_3.rst
 .. _spare_cells_1_4: spare_cells_1_4.rst
+.. _vt_recovery: vt_recovery.rst
 
 Synth area is the area that synthesis reports, with the SRAMs. Cell area is the standard-cell
 area of the layout, without the SRAMs, as the sign-off run or the hold-cell report gives it. A
