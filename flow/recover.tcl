@@ -338,9 +338,6 @@ foreach lib_cell [get_lib_cells */*] {
 # A smaller cell is narrower and keeps its origin, so it stays legal, but its pins move, and
 # the nets of every resized cell are routed again below.
 set size_moved {}
-# Resize against a slew limit below the library's. Routing the resized cells' nets again
-# lengthens some of them, and with the full limit 21 nets broke it on the new wires.
-set_max_transition $recover_size_max_slew [current_design]
 set ordered [by_slack $movable $recover_size_margin]
 set tried 0
 foreach entry $ordered {
@@ -376,7 +373,6 @@ foreach entry $ordered {
         dict incr refused "smaller size, $reason"
     }
 }
-set_max_transition $library_max_slew [current_design]
 set after_size [measure "after resizing, on the old wires"]
 check_pass "resizing" $after_vt $after_size
 

@@ -156,10 +156,6 @@ set recover_setup_margin 12
 # wires took the worst path from 6.8 to 1.4 ps, and at 30 ps it held while the resizing saved
 # nearly as much leakage (run record "Power recovery after routing").
 set recover_size_margin 30
-# The cells' own slew limit is 320 ps at the slow corner. Resizing keeps 15% of it in hand for
-# the nets that are routed again after it.
-set library_max_slew 320
-set recover_size_max_slew 272
 # A failing copy of the stage takes another margin from the environment
 if {[info exists ::env(RECOVER_SETUP_MARGIN)]} {
     set recover_setup_margin $::env(RECOVER_SETUP_MARGIN)
