@@ -338,7 +338,7 @@ foreach lib_cell [get_lib_cells */*] {
 # A smaller cell is narrower and keeps its origin, so it stays legal, but its pins move, and
 # the nets of every resized cell are routed again below.
 set size_moved {}
-set ordered [by_slack $movable $recover_size_margin]
+set ordered [expr {$recover_resize ? [by_slack $movable $recover_size_margin] : {}}]
 set tried 0
 foreach entry $ordered {
     if {[incr tried] % 5000 == 0} {

@@ -156,6 +156,10 @@ set recover_setup_margin 12
 # wires took the worst path from 6.8 to 1.4 ps, and at 30 ps it held while the resizing saved
 # nearly as much leakage (run record "Power recovery after routing").
 set recover_size_margin 30
+# Resizing is off. The nets of the resized cells are routed again, and in the integration trial
+# of release 1.4 that left 21 nets above the slew limit, which the stage refuses; it takes none
+# of those moves back yet.
+set recover_resize 0
 # A failing copy of the stage takes another margin from the environment
 if {[info exists ::env(RECOVER_SETUP_MARGIN)]} {
     set recover_setup_margin $::env(RECOVER_SETUP_MARGIN)
