@@ -11,8 +11,10 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl
 # Layout session running one script with the hooks, on the number of threads given
 PNR_RUN = FLOW_HOOKS=tools/pnr_hooks.tcl $(LAYPNR) -threads $(1) -no_splash -exit
 
-# Layout session of the flow's stages, eight threads pinned
-PNR_CMD = $(call PNR_RUN,8)
+# Layout session of the flow's stages
+# The count is part of each stage's input hash, so a build on another count reruns its stages.
+FLOW_THREADS ?= 8
+PNR_CMD = $(call PNR_RUN,$(FLOW_THREADS))
 
 # Equivalence check on a job file
 EQUIV_CMD = $(EQCHECK) --config
