@@ -242,6 +242,34 @@ hold-buffers:
 	done
 	@cat $(HOLD_DIR)/hold_buffers.rpt
 
+# Need of the buffers added after the clock tree and at global routing: each buffer's end is timed
+# again without that stage's buffers and counted as missing hold, missing the margin or meeting it
+NEED_DIR := $(FLOW_BUILD)/hold_need
+
+.PHONY: hold-need hold-need-bad
+hold-need:
+	@mkdir -p $(NEED_DIR)
+	@for pair in cts:place grt:cts; do \
+	  stage=$${pair%:*}; before=$${pair#*:}; \
+	  echo "hold-need: buffers added at $$stage in $(HOLD_RESULTS)"; \
+	  NEED_STAGE=$$stage NEED_DATABASE=$(HOLD_RESULTS)/tbm_$$stage.odb NEED_BEFORE=$(HOLD_RESULTS)/tbm_$$before.v \
+	    NEED_OUT=$(NEED_DIR) $(FLOW_ENV) $(call PNR_RUN,4) checks/hold_buffers/hold_need.tcl > $(NEED_DIR)/$$stage.log 2>&1 \
+	    || { tail -5 $(NEED_DIR)/$$stage.log; exit 1; }; \
+	  cat $(NEED_DIR)/hold_need_$$stage.rpt; \
+	done
+
+# The stage's own netlist as the one before leaves no buffer to count, and the count must stop
+hold-need-bad:
+	@mkdir -p $(NEED_DIR)
+	@if NEED_STAGE=cts NEED_DATABASE=$(HOLD_RESULTS)/tbm_cts.odb NEED_BEFORE=$(HOLD_RESULTS)/tbm_cts.v \
+	    NEED_OUT=$(NEED_DIR)/bad $(FLOW_ENV) $(call PNR_RUN,4) checks/hold_buffers/hold_need.tcl > $(NEED_DIR)/bad.log 2>&1; then \
+	  echo "hold-need-bad: FAIL the count passed with no buffer to count"; exit 1; \
+	elif grep -q "holds no buffer added at cts" $(NEED_DIR)/bad.log; then \
+	  echo "hold-need-bad: PASS the count stops when the stage added no buffer"; \
+	else \
+	  tail -5 $(NEED_DIR)/bad.log; echo "hold-need-bad: FAIL the count stopped for another reason"; exit 1; \
+	fi
+
 # Feed points for the static drop, from the grid of the floorplan
 power-feeds: $(RESULTS)/tbm_floorplan.odb flow/power_feeds.py
 	python3 flow/power_feeds.py --out signoff/power.toml $(RESULTS)/tbm_floorplan.def
