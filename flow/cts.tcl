@@ -41,9 +41,16 @@ add_fast_input_reference
 report_clock_skew -digits 1
 
 # Repair setup, then hold at both corners
+# Hold goes through the tool set's step where it has one, so that only ends that miss the margin
+# get cells. The plain repair also pads ends that meet the margin, by an amount that it decides
+# for each build, and that padding moved the hold cells between 1,048 and 3,264 on one flow.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+if {[llength [info procs repair_hold]]} {
+    repair_hold $hold_margin
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
