@@ -65,9 +65,9 @@ proc add_clock_buffer {name master x y input_net} {
 }
 
 # Mark the registers that capture an input port through at most a few cells
-# These registers and the SRAM clock pins hang on lead taps, which reach them earlier than the
-# other registers. An input's data can change at the mean clock arrival (a minimum input delay
-# of 0), and an SRAM input needs 50 ps of hold, so a clock that comes early there takes the
+# These registers and the pool SRAMs' clock pins hang on lead taps, which reach them earlier
+# than the other registers. An input's data can change at the mean clock arrival (a minimum input
+# delay of 0), and an SRAM input needs 50 ps of hold, so a clock that comes early there takes the
 # place of hold cells. Their setup paths are short, or start at registers of the same clock.
 proc captures_input {iterm depth ports} {
     set front [list [$iterm getNet]]
@@ -267,11 +267,14 @@ foreach {band place} $places {
     incr index
 }
 
-# Hang every sink on its nearest tap of its kind
+# Hang every sink but the staging SRAMs on its nearest tap of its kind
 array set tap_loads {}
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     set inst [$iterm getInst]
+    if {$inst in $staging} {
+        continue
+    }
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set lead [expr {[$inst getName] in $lead_gates}]
     } else {
@@ -293,6 +296,71 @@ foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $best
     incr tap_loads([$best getName])
+}
+
+# Return the tap net that clocks most of the registers writing an SRAM, through their gates
+proc write_data_tap {sram} {
+    set votes {}
+    foreach iterm [$sram getITerms] {
+        if {![string match wd_in* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set register NULL
+        while {$net ne "NULL"} {
+            set driver NULL
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver $candidate
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isSequential]} {
+                set register $inst
+                break
+            }
+            set input [$inst findITerm A]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+        if {$register eq "NULL"} {
+            continue
+        }
+        set clock [[$register findITerm CLK] getNet]
+        foreach candidate [$clock getITerms] {
+            if {[$candidate isOutputSignal] && [[$candidate getMTerm] getName] eq "GCLK"} {
+                set clock [[[$candidate getInst] findITerm CLK] getNet]
+            }
+        }
+        dict incr votes [$clock getName]
+    }
+    set best ""
+    dict for {name count} $votes {
+        if {$best eq "" || $count > [dict get $votes $best]} {
+            set best $name
+        }
+    }
+    return $best
+}
+
+# Hang each staging SRAM's clock on the tap that clocks most of its write-data registers
+# Its wd_in pins need 50 ps of hold. On the nearest lead tap the refill buffer's clock came 21 ps
+# after its registers' in one build, and the two SRAMs took 1,240 hold cells. In another it came
+# 8 ps before them, and as the earliest sink it set 88.8 ps of skew, over the 80 ps limit. On
+# their tap the SRAM shares its clock with the registers down to the tap.
+set tap_names [lmap tap $taps {[lindex $tap 0] getName}]
+foreach sram $staging {
+    set name [write_data_tap $sram]
+    if {$name ni $tap_names} {
+        error "clock structure: no tap clocks the registers that write [$sram getName]"
+    }
+    set iterm [$sram findITerm clk]
+    $iterm disconnect
+    $iterm connect [$block findNet $name]
+    incr tap_loads($name)
+    puts "clock structure: [$sram getName] hangs on $name with its write-data registers"
 }
 
 # Remove the taps that no sink is near
