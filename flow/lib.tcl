@@ -77,7 +77,8 @@ proc add_fast_input_reference {} {
     }
     set inputs [get_ports {px*_req_valid px*_req_write px*_req_attach* px*_req_sample* px*_req_quad* px*_req_wdata*
         desc_valid desc_data* m_axi_awready m_axi_wready m_axi_bid* m_axi_bresp* m_axi_bvalid m_axi_arready
-        m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid scan_en}]
+        m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid scan_en
+        scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
     set_input_delay -clock clk -reference_pin $best -min -add_delay 0 $inputs
     puts [format "flow: minimum input delays also from %s, %.1f ps from the fast corner's mean arrival %.1f ps" \
         [get_full_name $best] $best_off $mean]

@@ -89,8 +89,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 40
-# Hold repair aims this far past the hold check. With the inputs also counted from the fast
-# corner's own reference, the flow reads hold as sign-off does, and the base aims at 5 ps.
+# Hold repair aims this far past the hold check, after the clock tree and on extracted wires.
+# Sign-off's extraction reads some paths between two taps up to 7 ps worse than the flow's.
 set hold_margin 6
 # Setup repair aims this far past the clock. The flow read the descriptor port's paths about
 # 6 ps later than sign-off does, and the base of a metal-only change wants 10 ps at sign-off.
