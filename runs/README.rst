@@ -46,6 +46,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `signoff_release_1_2`_       sign-off       +18.4      0        +1.0   0         0    20,879            8,820            new layout, closing run and release
 `eco_release_1_3`_           ECO sign-off   +19.0      0        +1.1   n/a       0                      8,820            metal-only patch, three attempts
 `signoff_release_1_3`_       sign-off       +19.0      0        +1.1   n/a       0                      8,820            ECO closing run and release 1.3
+`hold_cells_spread`_         sign-off       +28.1      0        +2.6   0         0                      8,592            hold cells 2,556 to 773
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -84,6 +85,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _eco_timing_1_2: eco_timing_1_2.rst
 .. _eco_release_1_3: eco_release_1_3.rst
 .. _signoff_release_1_3: signoff_release_1_3.rst
+.. _hold_cells_spread: hold_cells_spread.rst
 
 Synth area is the area that synthesis reports, with the SRAMs. Cell area is the standard-cell
 area of the layout, without the SRAMs, as the sign-off run or the hold-cell report gives it. A
