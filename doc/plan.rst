@@ -561,6 +561,55 @@ Release 1.1                171         7,835              88%
 
 With the figures of that check, about 1.35 µW for an ungated enable register (5.2 mW over about 3,850 of them) and 0.27 µW behind a gate, the 3,227 registers moved behind a gate save about 3.5 mW, less the power of the 140 new gates. The power check of the closing layout of release 1.1 gave 15.64 mW for the standard cells, 2.5 mW below release 1.0: 3.50 mW in registers, 5.05 mW in clock buffers, 0.75 mW in the gates and their copies, 0.14 mW in hold cells and 6.20 mW in other logic. The copies that keep the clock pins within the slew limit cost about 0.6 mW of that (`Closing sign-off and release 1.1 <../runs/signoff_release_1_1.rst>`_).
 
+Power and area
+--------------
+
+The standard-cell power of a release is the sign-off power check's instance table without the ten SRAMs, on the activity of the bench's workload run at the typical corner, and the cell area is that of every cell but the tap and fill cells. ``make power-split`` splits both by class from a sign-off run's table and the routed DEF (`Power and cell area of release 1.3 <../runs/power_area_1_3.rst>`_). The SRAMs' own Liberty power, about 3.1 mW each, does not depend on their accesses, so only the standard cells can be recovered.
+
+=========================================  ==============  ==============  ==============
+Class                                      Release 1.1     Release 1.3     Release 1.4
+                                                                           trial 5
+=========================================  ==============  ==============  ==============
+Registers, clock pins included             3.50 mW         3.49 mW         3.46 mW
+Clock buffers                              5.05 mW         5.57 mW         5.32 mW
+Clock gates and copies                     0.75 mW         0.73 mW         0.64 mW
+Hold cells                                 0.07 mW         0.06 mW         0.13 mW
+Other logic, repair and port buffers       6.27 mW         6.27 mW         6.06 mW
+Spare cells                                                0.06 mW         0.04 mW
+Standard cells                             15.64 mW        16.18 mW        15.66 mW
+Cell area, spares included                 8,623.8 µm²     8,819.5 µm²     8,818.6 µm²
+=========================================  ==============  ==============  ==============
+
+Release 1.3 differs from release 1.1 mainly in the clock network (+0.50 mW). Its taps drive 53 more buffers for 12 fewer clock pins, 22 of them leaf buffers that serve spare flops alone, and a ninth lead tap. The spare cells add 0.06 mW, most of it the 32 spare flops, which take every clock edge. The logic is within 0.01 mW of release 1.1's. Trial 5 is the integration trial of release 1.4 at ``5e1b7c6``, before the hold cell fix, timed with ``--only slack,electrical,power``. The release's own figures come from its record run.
+
+Levers
+~~~~~~
+
+Each lever was estimated from the split of release 1.3 before it was laid out, and measured on a routed trial after. A trial's clock network moved by up to 0.9 mW between two placements of nearly the same netlist (trials A and B below), so a lever smaller than that is judged by its own class, not by the total.
+
+=========================  ==================================================  ========================  ==========================================
+Lever                      Change                                              Estimate                  Measured
+=========================  ==================================================  ========================  ==========================================
+Prefetch hold              the mover's 256 data registers, two flags, gate     0.02 mW, 130 µm²          reference layout 15.83 mW and 8,768.5 µm²
+                           and multiplexer input removed (section Refill                                 against 16.18 mW and 8,819.5 µm²
+                           beats)
+Write data on reads        the bank's SRAM write data masked by the            0.7 to 0.9 mW             none: the workload's SRAM data pins flip
+                           requester's write flag                                                        120,726 times at bank 0 with and without
+                                                                                                         it; taken out again
+Hold cells                 repair only the ends that miss the margin, staging  the 0.05 mW of the        2,205 cells in trial 5 against 2,556 in
+                           SRAM clocks beside their write-data registers,     cells beyond 1,048        the reference (run record "Spread of the
+                           port references chosen on extracted wires                                     hold cells")
+Threshold flavour          SLVT to LVT by setup slack after routing            0.1 mW of leakage         SLVT 17.2% to 3.5%, cell leakage 0.235 to
+                                                                                                         0.140 mW (trial 5)
+Size                       cells to a smaller size after routing               about 150 µm²             148 µm² in its own trial, but the
+                                                                                                         rerouted nets broke the slew limit in
+                                                                                                         the integration trial; turned off
+Clock network              SRAM clock pins on their own leaf padded to their   none (skew)               skew 88.8 to 57.3 ps at the slow corner
+                           tap's mean
+=========================  ==================================================  ========================  ==========================================
+
+The split also points to levers that release 1.4 does not take: gating the 1,080 registers still on the free clock (1.45 mW, two never-changing buses of 315 registers among them, about 0.25 mW), fewer gate copies (0.60 mW), the spare flops' own leaf buffers (0.10 mW), lead taps with 12 pins or fewer (0.17 mW) and smaller taps where they drive few pins (0.05 to 0.1 mW). Each changes the clock structure or the RTL and needs its own proof or tree trial.
+
 Power grid
 ----------
 
