@@ -212,13 +212,13 @@ The table gives each failing case, its severity, the fix and the test or run tha
      - The removal list of the prefetch hold took out the request term that the hold adds to ``refill_read``. That term is the mover's read-ahead, live in every issue cycle of a refill and granted whenever no R beat writes the refill buffer. Without it, and without the step from issue to capture on ``prefetch_granted``, every refill beat takes three cycles instead of two, which moves ``refill_read``, ``bank_valid``, ``fill_done`` and the restart of stalled pixel accesses. The locked bench's bound of one beat every two cycles could still pass.
      - Only the 256 data registers, the two flags, the hold's clock gate, the prefetched input of the beat data multiplexer and the flag terms in ``prefetch``, ``continue_issue`` and ``data_load`` go. The read-ahead request and the step from issue to capture stay.
      - ``make mover-proof``: release 1.3's and release 1.4's movers with their eight arbiters each, outputs equal in every cycle, unbounded, with failing copies under release 1.1's arbiter rule and without the read-ahead term, in CI
-     - MOVER_STATUS
+     - fixed: only the hold, its flags, gate, multiplexer input and flag terms were removed; ``make mover-proof`` proves the two movers equal (unbounded, data compared where it is read, kind 3 left out), and its copies under release 1.1's arbiter rule and without the read-ahead fail at steps 9 and 7; CI runs all three
    * - DR-34
      - high
      - Logic-power RTL changes, such as multiplexer selects held while idle, were to be judged only by the locked bench, whose default mutant draw leaves 3 of 30 alive, so a select gated a cycle late in a case that no run drives would be released. A changed RTL also redraws the mutants, and the locked bench cannot be mended if the default draw misses its bar.
      - Each such change is proven: the changed unit of release 1.3 against release 1.4's, inputs free, outputs equal wherever they are read, unbounded, with a failing copy, in CI. If the default mutant draw misses a bar, the release waits and each survivor is listed with the bench case that would catch it.
      - a per-change proof with its failing copy in CI; the default mutant draw on release 1.4's RTL
-     - BANK_STATUS
+     - fixed: the one logic-power change tried, the bank's write data masked on reads, had its proof and failing copy, and was taken out again because the workload's SRAM data pins flipped exactly as often with it (run record "Integration trials of release 1.4"); no logic-power change is in release 1.4, and the default mutant draw on its RTL passed its bars (27 of 30, 18 of 20)
    * - DR-35
      - medium
      - The split put the registers' clock pins under the clock network, while release 1.1's split (5.05 mW buffers, 0.75 mW gates, 3.50 mW registers) counts them under the registers, and the power check reports an instance whole, so the new clock figure would rise whatever the levers did. The 6.63 mW came from the base of release 1.2, not from the layout that release 1.3 carries, and power judged at placement has no sign-off basis.

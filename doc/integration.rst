@@ -150,6 +150,8 @@ The spares near the arbiters are the scarcest: the eight arbiters' registers lie
 Release 1.4
 -----------
 
+Release 1.4 is a new layout of the RTL without the mover's prefetch hold, made to lower the block's power and area. Its function, ports and timing budgets are release 1.3's, cycle for cycle. Its pins, outline, floorplan and supply grid are unchanged, and every mask is new, so the GPU top takes all its views again: GDS, LEF, the four timing models, netlist, SPEF and SDC. On the integration trial of its flow (run record "Integration trials of release 1.4"), the block draws 84.61 mW on the workload run, 0.38 mW less than release 1.3, with 15.73 mW in the standard cells, and its static drop is 2.93% at the worst rail, as before. These are trial figures. The release's own figures and view sums come from its record run, which has not been made yet.
+
 Release 1.4 is a new layout, so its base layers hold a fresh set of spare cells, all free, for the next change that must be made in metal only. Besides the lattice of release 1.2 they hold a decode cluster beside the mover's ``kind`` registers and a ``buf4`` beside the two arbiters of each bank pair, and the arbiters' neighbourhood keeps at least release 1.2's count of every kind (plan, section Spare cells). The counts below are those of the routed trial in the run record "Spare cells of release 1.4". The release's own layout gives its figures through ``make check-spares``.
 
 ===========  ========  ======================================================================

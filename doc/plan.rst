@@ -445,6 +445,8 @@ Two kinds of sinks hang on the lead taps, which are balanced to 30 ps before the
 
 An input's data may change at the mean clock arrival, because the minimum input delay is 0, and an SRAM input needs 50 ps of hold. A clock that comes early at these registers and pins takes the place of hold cells there. Their setup paths are short or start at other registers: an input into a capturing register passes at most three cells, and the grant reaches the SRAM pins with about 100 ps to spare. The lead is kept within the 30 ps that the sign-off check allows registers on port paths around the mean arrival. A gate whose enable is decoded from the descriptor stays on the plain taps, since the lead would come off its enable's setup.
 
+Two rules keep the SRAM clock pins inside the skew. The tree builder gives an SRAM clock pin a leaf buffer of its own, and where its tap's registers need two levels, that pin came a whole level early: in release 1.4's first layout the refill buffer's pin led its tap's mean by 42 ps and the skew read 88.8 ps. Each such leaf therefore gets pad cells up to its tap's mean, in the same rounds as the taps. Each staging SRAM hangs on the tap that clocks most of the registers that write it, found by walking back from ``wd_in``, so that the SRAM and those registers share the clock down to that tap and the hold cells at its 256 data pins do not follow the tree from build to build (run record "Spread of the hold cells").
+
 Results
 ~~~~~~~
 
@@ -568,19 +570,19 @@ The standard-cell power of a release is the sign-off power check's instance tabl
 
 =========================================  ==============  ==============  ==============
 Class                                      Release 1.1     Release 1.3     Release 1.4
-                                                                           trial 5
+                                                                           trial 6
 =========================================  ==============  ==============  ==============
-Registers, clock pins included             3.50 mW         3.49 mW         3.46 mW
-Clock buffers                              5.05 mW         5.57 mW         5.32 mW
+Registers, clock pins included             3.50 mW         3.49 mW         3.47 mW
+Clock buffers                              5.05 mW         5.57 mW         5.39 mW
 Clock gates and copies                     0.75 mW         0.73 mW         0.64 mW
-Hold cells                                 0.07 mW         0.06 mW         0.13 mW
-Other logic, repair and port buffers       6.27 mW         6.27 mW         6.06 mW
+Hold cells                                 0.07 mW         0.06 mW         0.06 mW
+Other logic, repair and port buffers       6.27 mW         6.27 mW         6.13 mW
 Spare cells                                                0.06 mW         0.04 mW
-Standard cells                             15.64 mW        16.18 mW        15.66 mW
-Cell area, spares included                 8,623.8 µm²     8,819.5 µm²     8,818.6 µm²
+Standard cells                             15.64 mW        16.18 mW        15.73 mW
+Cell area, spares included                 8,623.8 µm²     8,819.5 µm²     8,751.2 µm²
 =========================================  ==============  ==============  ==============
 
-Release 1.3 differs from release 1.1 mainly in the clock network (+0.50 mW). Its taps drive 53 more buffers for 12 fewer clock pins, 22 of them leaf buffers that serve spare flops alone, and a ninth lead tap. The spare cells add 0.06 mW, most of it the 32 spare flops, which take every clock edge. The logic is within 0.01 mW of release 1.1's. Trial 5 is the integration trial of release 1.4 at ``5e1b7c6``, before the hold cell fix, timed with ``--only slack,electrical,power``. The release's own figures come from its record run.
+Release 1.3 differs from release 1.1 mainly in the clock network (+0.50 mW). Its taps drive 53 more buffers for 12 fewer clock pins, 22 of them leaf buffers that serve spare flops alone, and a ninth lead tap. The spare cells add 0.06 mW, most of it the 32 spare flops, which take every clock edge. The logic is within 0.01 mW of release 1.1's. Trial 6 is the integration trial of release 1.4 on the flow of ``92af4bf``, timed with ``--only slack,electrical,power,ir`` (run record "Integration trials of release 1.4"). The release's own figures come from its record run.
 
 Levers
 ~~~~~~
@@ -596,11 +598,11 @@ Prefetch hold              the mover's 256 data registers, two flags, gate     0
 Write data on reads        the bank's SRAM write data masked by the            0.7 to 0.9 mW             none: the workload's SRAM data pins flip
                            requester's write flag                                                        120,726 times at bank 0 with and without
                                                                                                          it; taken out again
-Hold cells                 repair only the ends that miss the margin, staging  the 0.05 mW of the        2,205 cells in trial 5 against 2,556 in
+Hold cells                 repair only the ends that miss the margin, staging  the 0.05 mW of the        1,103 cells in trial 6 against 2,556 in
                            SRAM clocks beside their write-data registers,     cells beyond 1,048        the reference (run record "Spread of the
                            port references chosen on extracted wires                                     hold cells")
-Threshold flavour          SLVT to LVT by setup slack after routing            0.1 mW of leakage         SLVT 17.2% to 3.5%, cell leakage 0.235 to
-                                                                                                         0.140 mW (trial 5)
+Threshold flavour          SLVT to LVT by setup slack after routing            0.1 mW of leakage         SLVT 17.3% to 3.7%, cell leakage 0.235 to
+                                                                                                         0.142 mW (trial 6)
 Size                       cells to a smaller size after routing               about 150 µm²             148 µm² in its own trial, but the
                                                                                                          rerouted nets broke the slew limit in
                                                                                                          the integration trial; turned off
