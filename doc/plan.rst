@@ -599,7 +599,7 @@ Write data on reads        the bank's SRAM write data masked by the            0
                            requester's write flag                                                        120,726 times at bank 0 with and without
                                                                                                          it; taken out again
 Hold cells                 repair only the ends that miss the margin, staging  the 0.05 mW of the        1,103 cells in trial 6 against 2,556 in
-                           SRAM clocks beside their write-data registers,     cells beyond 1,048        the reference (run record "Spread of the
+                           SRAM clocks beside their write-data registers,      cells beyond 1,048        the reference (run record "Spread of the
                            port references chosen on extracted wires                                     hold cells")
 Threshold flavour          SLVT to LVT by setup slack after routing            0.1 mW of leakage         SLVT 17.3% to 3.7%, cell leakage 0.235 to
                                                                                                          0.142 mW (trial 6)

@@ -3,22 +3,22 @@ Integration trials of release 1.4
 
 Release 1.4 is a new layout of the RTL without the mover's prefetch hold, with the levers that the power split of release 1.3 points to (run record "Power and cell area of release 1.3"). This record covers the routed trials that put the levers together on the project's flow, each built with ``make layout`` on 8 threads in a build folder of its own. Each was timed with ``signoff run signoff/tbm.toml --only slack,electrical,power`` (trial 6 also ``ir``, ``drc`` and ``lvs``), each run with its own ``--out``, and split with ``make power-split``. The levers' own trials, on 4 threads, are in the run records "Spare cells of release 1.4", "Power recovery after routing" and "Spread of the hold cells".
 
-=====  ========  ================================================  =======  ======  ======  ==========  ===========  =====
-Trial  Flow at   Change against the trial before                   Setup    Hold    Skew    Cells, mW   Cell area    Hold
-                                                                   ps       ps      ps                  µm²          cells
-=====  ========  ================================================  =======  ======  ======  ==========  ===========  =====
-Ref    918d365   prefetch hold removed, release 1.3's flow         +33.5    +7.3    88.8    15.83       8,768.5      2,556
-A      73a7695   SRAM clock pins padded to their tap's mean        +30.1    +8.0    57.3    15.83       8,803.7      2,729
-B      cad468a   bank's SRAM write data masked on reads            +16.3    +8.4    57.4    16.63       8,760.8      2,597
-3      65a8e56   spares; power recovery (flavour and size)         stopped in the recovery: 21 nets above the slew limit after the rerouting
-4      c4baebb   resizing against a tighter design slew limit      stopped in the recovery: the limit also capped 27 pins whose own limit is larger
-5      5e1b7c6   resizing off                                      +16.1    +10.6   57.3    15.66       8,818.6      2,205
-6      92af4bf   hold repair at failing ends only, staging SRAM    +13.6   +3.0   57.0    15.73        8,751.2      1,103
+=====  ========  ================================================  ========  =======  =======  ========  =============  ======
+Trial  Flow at   Change against the trial before                   Setup ps  Hold ps  Skew ps  Cells mW  Cell area µm²  Hold
+                                                                                                                        cells
+=====  ========  ================================================  ========  =======  =======  ========  =============  ======
+Ref    918d365   prefetch hold removed, release 1.3's flow         +33.5     +7.3     88.8     15.83     8,768.5        2,556
+A      73a7695   SRAM clock pins padded to their tap's mean        +30.1     +8.0     57.3     15.83     8,803.7        2,729
+B      cad468a   bank's SRAM write data masked on reads            +16.3     +8.4     57.4     16.63     8,760.8        2,597
+3      65a8e56   spares; power recovery with flavour and size      stopped
+4      c4baebb   resizing against a tighter design slew limit      stopped
+5      5e1b7c6   resizing off                                      +16.1     +10.6    57.3     15.66     8,818.6        2,205
+6      92af4bf   hold repair at failing ends only, staging SRAM    +13.6     +3.0     57.0     15.73     8,751.2        1,103
                  clocks on their write-data taps, scan inputs'
                  fast reference
-=====  ========  ================================================  =======  ======  ======  ==========  ===========  =====
+=====  ========  ================================================  ========  =======  =======  ========  =============  ======
 
-Skew is the flow's own clock-tree check at the slow corner (limit 80 ps), and the hold cells are the ``hold`` cells of the final DEF. The reference failed the skew limit: the refill buffer's clock pin, on a leaf buffer of its own, came 42 ps ahead of its lead tap's mean, where its tap's registers had two levels of tree. Padding such a leaf to its tap's mean (``balance_macro_leaves`` in ``flow/clock_balance.tcl``) took the skew to 57.3 ps.
+Trials 3 and 4 stopped in the recovery stage and have no figures. Skew is the flow's own clock-tree check at the slow corner (limit 80 ps), and the hold cells are the ``hold`` cells of the final DEF. The reference failed the skew limit: the refill buffer's clock pin, on a leaf buffer of its own, came 42 ps ahead of its lead tap's mean, where its tap's registers had two levels of tree. Padding such a leaf to its tap's mean (``balance_macro_leaves`` in ``flow/clock_balance.tcl``) took the skew to 57.3 ps.
 
 Trial B masked each requester's write data with its write flag ahead of the bank's grant mux, because 41.9% of the SRAM data pins' changes came outside a write. The SRAM access monitor (``make power-access``) then counted exactly the same data pin changes with and without the mask, 120,726 at bank 0, so the mask saves nothing on the workload: the zeros of a read replace data that the workload's reads did not change. The trial drew 0.8 mW more than trial A, almost all of it in the clock trees under the taps (314 buffers against 263), which another placement of nearly the same netlist gave. The mask and its proof were taken out again. Note that the clock network moves by this much between placements, so a lever of a few tenths of a milliwatt cannot be judged by the total of one trial.
 
@@ -41,5 +41,7 @@ SLVT share                              16.0%                   3.7%
 ======================================  ======================  ======================
 
 The 0.45 mW below release 1.3 come from the clock buffers (0.18 mW), the gates that the prefetch hold and the synthesis no longer need (0.09 mW), the logic (0.14 mW) and the leakage of the flavour swap (0.09 mW). The spare flops' own leaf buffers (17 of them, 0.11 mW) and the 32 spare flops (0.04 mW) stay. The rule deck's default draw (100 of 496 windows) and ``lvs`` passed on its GDS (``--only drc,lvs``).
+
+The mutants were drawn on the RTL of release 1.4 (which trial 6 lays out) with ``signoff run --only mutants``: the default draw killed 27 of 30 and 18 of 20 (survivors 2, 21, 26, 93 and 109), and ``--seed 1`` 28 of 30 and 19 of 20 (survivors 7, 12 and 110), so both meet the bars.
 
 Not run on any trial: the whole sign-off run (``clocks``, ``equiv``, ``rtl``, ``mutants`` and the rest together), the views and their checks.
