@@ -735,7 +735,7 @@ Every lattice cluster holds one of each common kind and its tie cell. Every othe
 
 Every spare is named ``spare_<region>_<kind>_<n>``, with ``n`` counted in each region and kind, so that an ECO script finds the free spares of a kind by name and picks the nearest. The spare gates have dont_touch set, so repair never sizes or removes them, their outputs are open, and every input is tied to the cluster's tie cell (net ``spare_<region>_tie_<n>_net``). A spare flop has its data input tied the same way.
 
-Spare flops in the base sit in the scan chains and are sinks of the free-running clock tree. The chains are stitched after the spares are placed, so a used spare flop is already scanned, and the stitch splits the ``clk`` flops, spares included, into seven chains of equal length, so the chains stay balanced. The equivalence check of the sign-off command takes a spare flop as a register whose next state must be decided, which its tied data input does on a free-running clock. Where no register is near, though, the tree gives a spare flop a leaf buffer of its own: with a spare flop in every other cluster, 29 leaf buffers served spare flops alone. The spare flops therefore sit in every fourth cluster. Two clocks that would have added no leaf were tried and dropped. Behind the nearest gate of fewer than seven registers, the equivalence check could not decide the next state of four spares, which then depends on that gate's enable. Hung on the nearest free-running leaf after the tree was built, the farthest spare was 83 µm from its leaf, and the spares set the earliest arrival of the tree.
+Spare flops in the base sit in the scan chains and are sinks of the free-running clock tree. The chains are stitched after the spares are placed, so a used spare flop is already scanned, and the stitch splits the ``clk`` flops, spares included, into seven chains of equal length, so the chains stay balanced. The equivalence check of the sign-off command takes a spare flop as a register whose next state must be decided, which its tied data input does on a free-running clock. Where no register is near, though, the tree gives a spare flop a leaf buffer of its own: with a spare flop in every other cluster, 29 leaf buffers served spare flops alone. The spare flops therefore sit in every fourth cluster. Two clocks that would have added no leaf were tried and dropped. Behind the nearest gate of fewer than seven registers, the equivalence check could not decide the next state of four spares, which then depends on that gate's enable. Hung on the nearest free-running leaf after the tree was built, the farthest spare was 83 µm from its leaf, and the spares set the earliest arrival of the tree. Release 1.4 keeps this clocking. In its integration trial the 32 spare flops draw 0.04 mW and the 17 leaf buffers that serve them alone 0.11 mW, 1.0% of the standard cells' power (run record "Integration trials of release 1.4").
 
 The cost was measured in release 1.2's base, whose clock network drew 6.63 mW against release 1.1's 5.81 mW without spares. With the spare flops behind gates it drew 6.16 mW, but that clocking failed the equivalence check, and the rest of the rise follows from the placement that the spares change (run record "Spare cells in the base of release 1.2"). Release 1.4 keeps the clocking of release 1.2, 32 spare flops as sinks of the free-running tree, since no cheaper clocking has passed a measurement. In its routed trial 18 leaf buffers drive spare flops and nothing else, against 15 in the same RTL's layout without the added spares and 18 in release 1.2's layout. ``make check-spares`` reports that count. The clock power of release 1.4 with its spares was not measured.
 
