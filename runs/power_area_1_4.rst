@@ -40,7 +40,7 @@ Leakage                                 0.235 mW                0.142 mW
 SLVT share                              16.0%                   3.7%
 ======================================  ======================  ======================
 
-The 0.45 mW below release 1.3 come from the clock buffers (0.18 mW), the gates that the prefetch hold and the synthesis no longer need (0.09 mW), the logic (0.14 mW) and the leakage of the flavour swap (0.09 mW). The spare flops' own leaf buffers (17 of them, 0.11 mW) and the 32 spare flops (0.04 mW) stay. The rule deck's default draw (100 of 496 windows) and ``lvs`` passed on its GDS (``--only drc,lvs``).
+The 0.45 mW below release 1.3 come from the clock buffers (0.18 mW), the gates that the prefetch hold and the synthesis no longer need (0.09 mW), the logic (0.14 mW) and the leakage of the flavour swap (0.09 mW). The spare flops' own leaf buffers (17 of them, 0.11 mW) and the 32 spare flops (0.04 mW) stay. The rule deck's default draw (100 of 496 windows) and ``lvs`` passed on its GDS (``--only drc,lvs``), and so did the ``--seed 1`` draw (``--only drc --seed 1``, 3 of 3 items).
 
 The mutants were drawn on the RTL of release 1.4 (which trial 6 lays out) with ``signoff run --only mutants``: the default draw killed 27 of 30 and 18 of 20 (survivors 2, 21, 26, 93 and 109), and ``--seed 1`` 28 of 30 and 19 of 20 (survivors 7, 12 and 110), so both meet the bars.
 
