@@ -23,14 +23,14 @@ Figures by ``checks/clock/check_clock_tree.tcl`` on the tree database (estimated
 all 5,217 register and SRAM clock pins of ``clk``, each pin taken midway between its early and
 late arrival:
 
-=====================================  ==========  ==========  ==========  ============
-Tree                                   Slow ins.   Slow skew   Fast skew   Hold buffers
-=====================================  ==========  ==========  ==========  ============
-SRAMs hung on the nearest leaf         304.6 ps    70.3 ps     92.0 ps     not read
-Every SRAM on a leaf buffer of its own 268.6 ps    80.5 ps     43.0 ps     not read
-Far SRAMs on leaf buffers of their own 283.2 ps    91.9 ps     55.5 ps     3,442
-SRAMs as sinks of the tree builder     258.6 ps    26.9 ps     25.2 ps     2,907
-=====================================  ==========  ==========  ==========  ============
+======================================  ==========  ==========  ==========  ============
+Tree                                    Slow ins.   Slow skew   Fast skew   Hold buffers
+======================================  ==========  ==========  ==========  ============
+SRAMs hung on the nearest leaf          304.6 ps    70.3 ps     92.0 ps     not read
+Every SRAM on a leaf buffer of its own  268.6 ps    80.5 ps     43.0 ps     not read
+Far SRAMs on leaf buffers of their own  283.2 ps    91.9 ps     55.5 ps     3,442
+SRAMs as sinks of the tree builder      258.6 ps    26.9 ps     25.2 ps     2,907
+======================================  ==========  ==========  ==========  ============
 
 The flow keeps the last. On the routed and extracted design it gives 243.6 ps of insertion and
 32.0 ps of skew at the slow corner, and 162.3 ps and 22.4 ps at the fast corner. The ring clock

@@ -14,14 +14,14 @@ Cause
 The drop is not spread over the block. Six of the eight pool banks sit at 0.688 to 0.691 V
 (1.3% to 1.7% of drop), and only banks 2 and 6 fall to 0.645 and 0.649 V:
 
-=====================  ==========  =================================  ============
-SRAM                   VDD (V)     Feed strap over the SRAM           Drop
-=====================  ==========  =================================  ============
+=====================  ===========  =================================  ============
+SRAM                   VDD (V)      Feed strap over the SRAM           Drop
+=====================  ===========  =================================  ============
 bank 0, 1, 3, 4, 5, 7  0.688-0.691  yes                                1.3-1.7%
-bank 2 (59.6-76.3 um)  0.645       no, nearest at 53.46 um             7.8%
-bank 6 (252.8-269.5)   0.649       no, nearest at 247.86 um            7.3%
+bank 2 (59.6-76.3 um)  0.645        no, nearest at 53.46 um             7.8%
+bank 6 (252.8-269.5)   0.649        no, nearest at 247.86 um            7.3%
 staging SRAMs          0.686-0.687  yes                                1.9%
-=====================  ==========  =================================  ============
+=====================  ===========  =================================  ============
 
 Every SRAM is tied to two M7 straps of each net by 218 to 220 stacks from its M4 supply pins,
 so the connection is the same for all of them. The difference is where the feed points fall.
