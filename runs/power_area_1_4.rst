@@ -44,4 +44,6 @@ The 0.45 mW below release 1.3 come from the clock buffers (0.18 mW), the gates t
 
 The mutants were drawn on the RTL of release 1.4 (which trial 6 lays out) with ``signoff run --only mutants``: the default draw killed 27 of 30 and 18 of 20 (survivors 2, 21, 26, 93 and 109), and ``--seed 1`` 28 of 30 and 19 of 20 (survivors 7, 12 and 110), so both meet the bars.
 
-Not run on any trial: the whole sign-off run (``clocks``, ``equiv``, ``rtl``, ``mutants`` and the rest together), the views and their checks.
+On trial 6 the project's own steps of ``make signoff`` after the sign-off run also passed: ``make views``, ``views-check``, ``views-equiv``, ``views-abstract`` and ``check-clock-gates-routed``.
+
+Not run on any trial: the whole sign-off run (``clocks``, ``equiv``, ``rtl`` and the rest together, with the record), which the record run of the release makes.
