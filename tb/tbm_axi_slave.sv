@@ -42,6 +42,8 @@ module tbm_axi_slave
     longint unsigned due;
     longint unsigned order;
     bit stray;
+    bit held;
+    int beats;
   } response_t;
 
   tbm_random random;
@@ -208,6 +210,7 @@ module tbm_axi_slave
       if (m_axi_bvalid && m_axi_bready) begin
         if (b_current.stray) model.stray_response();
         else begin
+          if (b_current.held) axi_control.b_held = 0;
           model.write_response(b_current.address, b_current.resp);
           write_busy[b_current.id] = 0;
           axi_control.last_b_cycle = cycle;
@@ -221,14 +224,17 @@ module tbm_axi_slave
       if (m_axi_rvalid && m_axi_rready) begin
         response_t head;
         head = read_responses[r_id][0];
-        if (head.stray) model.stray_response();
-        else if (read_beat[r_id] == 0) model.read_response(head.address, head.resp);
+        if (head.stray) begin
+          model.stray_response();
+          axi_control.stray_beats_sent++;
+        end else if (read_beat[r_id] == 0) model.read_response(head.address, head.resp);
         r_showing = 0;
         read_beat[r_id]++;
-        if (read_beat[r_id] == 16) begin
+        if (read_beat[r_id] == head.beats) begin
           void'(read_responses[r_id].pop_front());
           read_beat[r_id] = 0;
           if (!head.stray) begin
+            if (head.held) axi_control.r_held = 0;
             model.read_done(head.address);
             read_busy[r_id] = 0;
             axi_control.reads_outstanding--;
@@ -256,22 +262,32 @@ module tbm_axi_slave
         write_beats.push_back(m_axi_wdata);
       end
 
-      // Store each complete burst, then queue its response
+      // Store each complete burst, then queue its response; one response
+      // is held when asked, while the other IDs go on
       while (write_requests.size() > 0 && write_beats.size() >= 16) begin
         request_t request;
+        response_t response;
         logic [255:0] beats [16];
         request = write_requests.pop_front();
         for (int beat = 0; beat < 16; beat++) beats[beat] = write_beats.pop_front();
         model.write_data(request.address, beats);
         for (int beat = 0; beat < 16; beat++) memory[35'((request.address >> 5) + 40'(beat))] = beats[beat];
-        write_responses[request.id].push_back('{id: request.id, address: request.address,
-                                                resp: response_code(1, request.address),
-                                                due: due_time(write_responses[request.id], 1), order: next_order, stray: 0});
+        response = '{id: request.id, address: request.address, resp: response_code(1, request.address),
+                     due: due_time(write_responses[request.id], 1), order: next_order, stray: 0, held: 0, beats: 1};
+        if (axi_control.b_hold_next > 0) begin
+          response.due = cycle + longint'(axi_control.b_hold_next);
+          response.held = 1;
+          axi_control.b_hold_next = 0;
+          axi_control.b_held = 1;
+          note($sformatf("AXI slave holds the write response of %h", request.address));
+        end
+        write_responses[request.id].push_back(response);
         next_order++;
       end
 
       // Take read addresses
       if (m_axi_arvalid && m_axi_arready) begin
+        response_t response;
         if (read_busy[m_axi_arid]) fail($sformatf("read ID %0d reused before its last beat", m_axi_arid));
         read_busy[m_axi_arid] = 1;
         model.read_address(m_axi_araddr);
@@ -280,24 +296,32 @@ module tbm_axi_slave
         if (axi_control.reads_outstanding > axi_control.max_reads_seen) axi_control.max_reads_seen = axi_control.reads_outstanding;
         if (axi_control.reads_outstanding > ar_limit)
           fail($sformatf("%0d read bursts outstanding, above the refill limit of %0d", axi_control.reads_outstanding, ar_limit));
-        read_responses[m_axi_arid].push_back('{id: m_axi_arid, address: m_axi_araddr,
-                                               resp: response_code(0, m_axi_araddr),
-                                               due: due_time(read_responses[m_axi_arid], 0), order: next_order, stray: 0});
+        response = '{id: m_axi_arid, address: m_axi_araddr, resp: response_code(0, m_axi_araddr),
+                     due: due_time(read_responses[m_axi_arid], 0), order: next_order, stray: 0, held: 0, beats: 16};
+        if (axi_control.r_hold_next > 0) begin
+          response.due = cycle + longint'(axi_control.r_hold_next);
+          response.held = 1;
+          axi_control.r_hold_next = 0;
+          axi_control.r_held = 1;
+          note($sformatf("AXI slave holds the read data of %h", m_axi_araddr));
+        end
+        read_responses[m_axi_arid].push_back(response);
         next_order++;
       end
 
       // Queue stray responses on IDs with nothing outstanding
       if (axi_control.stray_b_count > 0 && !write_busy[axi_control.stray_b_id] && write_responses[axi_control.stray_b_id].size() == 0) begin
         write_responses[axi_control.stray_b_id].push_back('{id: axi_control.stray_b_id, address: '0, resp: axi_control.stray_b_resp,
-                                                            due: cycle, order: 0, stray: 1});
+                                                            due: cycle, order: 0, stray: 1, held: 0, beats: 1});
         axi_control.stray_b_count--;
         note($sformatf("AXI slave sends a stray write response with ID %0d", axi_control.stray_b_id));
       end
       if (axi_control.stray_r_count > 0 && !read_busy[axi_control.stray_r_id] && read_responses[axi_control.stray_r_id].size() == 0) begin
         read_responses[axi_control.stray_r_id].push_back('{id: axi_control.stray_r_id, address: '0, resp: axi_control.stray_r_resp,
-                                                           due: cycle, order: 0, stray: 1});
+                                                           due: cycle, order: 0, stray: 1, held: 0,
+                                                           beats: axi_control.stray_r_beats});
         axi_control.stray_r_count--;
-        note($sformatf("AXI slave sends a stray read burst with ID %0d", axi_control.stray_r_id));
+        note($sformatf("AXI slave sends %0d stray read beats with ID %0d", axi_control.stray_r_beats, axi_control.stray_r_id));
       end
 
       // Choose the next write response
@@ -334,7 +358,7 @@ module tbm_axi_slave
         head = read_responses[r_id][0];
         rid_q <= 2'(r_id);
         rresp_q <= head.resp;
-        rlast_q <= read_beat[r_id] == 15;
+        rlast_q <= read_beat[r_id] == head.beats - 1;
         rdata_q <= head.stray ? {random.word(), random.word()}
                               : memory_read(35'((head.address >> 5) + 40'(read_beat[r_id])));
       end
