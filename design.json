@@ -67,10 +67,10 @@
       "+test=fault_storm",
       "+test=descriptors",
       "+test=return_order",
-      "+test=axi_errors",
+      "+test=axi_errors +then=stray_beats",
       "+test=reset_main",
-      "+test=reset_ring",
-      "+test=ring"
+      "+test=reset_ring +then=ring_reset_load",
+      "+test=ring +then=limit_lowered"
     ]
   },
   "spec": "doc/plan.rst",

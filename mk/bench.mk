@@ -9,8 +9,11 @@ BENCH_PERIOD_NS := 0.938
 BENCH_TIMEOUT_S := 300
 
 # One word per run, plusargs joined by commas
+# The sign-off list takes twelve entries at most, so there the last three
+# runs follow other tests through +then (design.json).
 BENCH_RUNS := test=workload test=random,seed=1 test=evict_hold test=engine_wait test=pass_end test=fault_storm \
-	test=descriptors test=return_order test=axi_errors test=reset_main test=reset_ring test=ring
+	test=descriptors test=return_order test=axi_errors test=reset_main test=reset_ring test=ring \
+	test=limit_lowered test=stray_beats test=ring_reset_load
 BENCH_FOUR_STATE_RUNS := $(BENCH_RUNS)
 
 .PHONY: bench bench-build bench-four-state

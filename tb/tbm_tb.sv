@@ -362,6 +362,21 @@ module tbm_tb;
   longint unsigned ar_at_reset;
   longint unsigned aw_at_reset;
 
+  // Bursts outstanding at the port, and the limit in force when each
+  // address was first presented
+  int writes_open;
+  int reads_open;
+  bit [3:0] write_id_open;
+  bit [3:0] read_id_open;
+  int read_beats [4];
+  bit aw_waiting;
+  bit ar_waiting;
+  int aw_limit;
+  int ar_limit;
+  longint unsigned aw_presented;
+  longint unsigned ar_presented;
+  bit [3:0] read_ids_seen;
+
   function automatic void bench_start();
     rst_n = 0;
     ring_rst_n = 0;
@@ -413,6 +428,18 @@ module tbm_tb;
     watchdog_fired = 0;
     ar_at_reset = 0;
     aw_at_reset = 0;
+    writes_open = 0;
+    reads_open = 0;
+    write_id_open = '0;
+    read_id_open = '0;
+    read_beats = '{default: 0};
+    aw_waiting = 0;
+    ar_waiting = 0;
+    aw_limit = 2;
+    ar_limit = 2;
+    aw_presented = 0;
+    ar_presented = 0;
+    read_ids_seen = '0;
     for (int p = 0; p < PORTS; p++) begin
       taken_cycle[p] = 0;
       last_grant[p] = 0;
@@ -586,6 +613,73 @@ module tbm_tb;
     end
   endfunction
 
+  // The limit that binds an address first presented at this edge
+  // An address registered at the latest load edge, four clk edges after the
+  // ring edge, is first seen one edge later, so the old value binds up to
+  // and including settle_until.
+  function automatic int limit_in_force(bit read);
+    int limit_now;
+    int limit_before;
+    limit_now = limit_of(read ? config_now.refill_limit : config_now.spill_limit);
+    limit_before = limit_of(read ? config_before.refill_limit : config_before.spill_limit);
+    if (cycle <= settle_until && limit_before > limit_now) return limit_before;
+    return limit_now;
+  endfunction
+
+  // Count the bursts that have their address transferred and no response,
+  // responses first at a shared edge; beats and responses on an ID with
+  // nothing outstanding are stray and ignored
+  function automatic void limit_watch();
+    if (!rst_n) begin
+      writes_open = 0;
+      reads_open = 0;
+      write_id_open = '0;
+      read_id_open = '0;
+      read_beats = '{default: 0};
+      aw_waiting = 0;
+      ar_waiting = 0;
+      return;
+    end
+    if (m_axi_bvalid && m_axi_bready && write_id_open[m_axi_bid]) begin
+      write_id_open[m_axi_bid] = 0;
+      writes_open--;
+    end
+    if (m_axi_rvalid && m_axi_rready && read_id_open[m_axi_rid]) begin
+      read_beats[m_axi_rid]++;
+      if (read_beats[m_axi_rid] == 16) begin
+        read_id_open[m_axi_rid] = 0;
+        read_beats[m_axi_rid] = 0;
+        reads_open--;
+      end
+    end
+    if (m_axi_awvalid && !aw_waiting) begin
+      aw_limit = limit_in_force(0);
+      aw_presented = cycle;
+    end
+    if (m_axi_arvalid && !ar_waiting) begin
+      ar_limit = limit_in_force(1);
+      ar_presented = cycle;
+    end
+    if (m_axi_awvalid && m_axi_awready) begin
+      write_id_open[m_axi_awid] = 1;
+      writes_open++;
+      if (checks_on && writes_open > aw_limit)
+        fail($sformatf("write burst to %h taken with %0d outstanding, above the spill limit of %0d in force when it was presented at cycle %0d",
+                       m_axi_awaddr, writes_open, aw_limit, aw_presented));
+    end
+    if (m_axi_arvalid && m_axi_arready) begin
+      read_id_open[m_axi_arid] = 1;
+      read_beats[m_axi_arid] = 0;
+      read_ids_seen[m_axi_arid] = 1;
+      reads_open++;
+      if (checks_on && reads_open > ar_limit)
+        fail($sformatf("read burst from %h taken with %0d outstanding, above the refill limit of %0d in force when it was presented at cycle %0d",
+                       m_axi_araddr, reads_open, ar_limit, ar_presented));
+    end
+    aw_waiting = m_axi_awvalid && !m_axi_awready;
+    ar_waiting = m_axi_arvalid && !m_axi_arready;
+  endfunction
+
   // Cycle monitor and drivers
   always @(posedge clk) begin
     cycle++;
@@ -594,6 +688,7 @@ module tbm_tb;
       axi_control.spill_limit = limit_of(config_now.spill_limit);
       axi_control.refill_limit = limit_of(config_now.refill_limit);
     end
+    limit_watch();
 
     // Nothing is taken or answered while rst_n is asserted, and the error
     // output clears at the first edge
@@ -3280,6 +3375,246 @@ module tbm_tb;
     ring_check_status(0);
   endtask
 
+  // Return the slave and the ports to plain settings, so that a case can
+  // also follow another test in one run
+  task automatic case_start();
+    wait_ports_idle();
+    if (model.state == PASS_OPEN) end_pass();
+    wait_axi_idle();
+    axi_timing(4, 12, 100, 100);
+    axi_control.reorder = 1;
+    axi_control.interleave = 0;
+    axi_control.exokay_percent = 0;
+    axi_control.write_delay = 0;
+    gap_percent = 0;
+    withdraw_percent = 0;
+    progress_limit = 4000;
+  endtask
+
+  // Lower one outstanding limit while bursts queue behind a held response
+  // The new word waits in the shift stages and is updated once a given
+  // number of addresses has gone out. The held burst is still outstanding
+  // after the load, so limit_watch holds every later address to the new
+  // limit.
+  task automatic lowered_limit_round(bit read, int next_limit, int trigger, bit written);
+    ring_config_t before_config;
+    ring_config_t next_config;
+    logic [RING_BITS-1:0] unused;
+    attachment_plan_t plan [$];
+    longint unsigned bursts_before;
+    longint unsigned bursts_at_load;
+    string label;
+
+    label = $sformatf("%s limit 4 to %0d after %0d bursts", read ? "refill" : "spill", next_limit, trigger);
+    before_config = config_of(4'b0011, 3'b001, 4'b0010, 4, 4, 0, 1);
+    next_config = config_of(4'b1100, 3'b110, 4'b1101, read ? 4 : next_limit, read ? next_limit : 4, 0, 1);
+    ring_program(before_config);
+    u_ring_master.shift(ring_word_of(next_config), unused);
+
+    // Refills at op 1, or stores right after op 2
+    axi_timing(2, 6, 100, 100);
+    plan = '{plan_entry(0, 2, 0, read, !read)};
+    bursts_before = axi_control.ar_count;
+    if (read) axi_control.r_hold_next = 300;
+    begin_pass(plan);
+    if (written) begin
+      sweep_attachment(0, 1);
+      wait_ports_idle();
+    end
+    if (!read) begin
+      bursts_before = axi_control.aw_count;
+      axi_control.b_hold_next = 300;
+      send_descriptor(descriptor(OP_END, 0, 0, 0, 0, 0, '0), 0);
+    end
+
+    // Update once the first bursts are out, and look past the load window
+    while ((read ? axi_control.ar_count : axi_control.aw_count) < bursts_before + longint'(trigger)) @(posedge clk);
+    ring_update_now(next_config);
+    while (cycle <= settle_until + 1) @(posedge clk);
+    bursts_at_load = read ? axi_control.ar_count : axi_control.aw_count;
+    if (read ? !axi_control.r_held && axi_control.r_hold_next == 0 : !axi_control.b_held && axi_control.b_hold_next == 0)
+      fail($sformatf("%s: the held response came before the load, so the case shows nothing", label));
+    if (bursts_at_load >= bursts_before + 32) fail($sformatf("%s: every burst went out before the load", label));
+    note($sformatf("%s: %0d of 32 bursts out at the load, %0d writes and %0d reads outstanding", label,
+                   bursts_at_load - bursts_before, writes_open, reads_open));
+
+    // Every burst still goes out
+    if (read) begin
+      wait_refills(bursts_before + 32, 8000);
+      end_pass();
+    end else begin
+      while (model.state != PASS_IDLE) @(posedge clk);
+    end
+    if ((read ? axi_control.ar_count : axi_control.aw_count) != bursts_before + 32)
+      fail($sformatf("%s: %0d bursts, expected 32", label, (read ? axi_control.ar_count : axi_control.aw_count) - bursts_before));
+  endtask
+
+  task automatic test_limit_lowered();
+    int limits [4] = '{1, 0, 2, 3};
+    case_start();
+    for (int round = 0; round < 8; round++) lowered_limit_round(0, limits[round % 4], 1 + 2 * (round / 4), round % 2);
+    lowered_limit_round(1, 1, 2, 0);
+    lowered_limit_round(1, 2, 3, 0);
+  endtask
+
+  // Send stray read beats on one ID and wait until the last one is taken
+  task automatic stray_read_beats(int id, int beats, logic [1:0] resp);
+    longint unsigned sent;
+    sent = axi_control.stray_beats_sent;
+    axi_control.stray_r_id = 2'(id);
+    axi_control.stray_r_resp = resp;
+    axi_control.stray_r_beats = beats;
+    axi_control.stray_r_count = 1;
+    while (axi_control.stray_beats_sent < sent + longint'(beats)) @(posedge clk);
+    axi_control.stray_r_beats = 16;
+  endtask
+
+  // Refill 32 loaded pages at op 1 against slow responses; with a limit of
+  // 4 this takes every read ID
+  task automatic read_ids_reused(string label);
+    attachment_plan_t plan [$];
+    longint unsigned reads_before;
+    reads_before = axi_control.ar_count;
+    read_ids_seen = '0;
+    axi_control.max_reads_seen = 0;
+    plan = '{plan_entry(0, 2, 0, 1, 0)};
+    begin_pass(plan);
+    wait_refills(reads_before + 32, 3000);
+    if (read_ids_seen != 4'b1111 || axi_control.max_reads_seen != 4)
+      fail($sformatf("after %s, read IDs %b issued and at most %0d bursts outstanding, expected all four", label,
+                     read_ids_seen, axi_control.max_reads_seen));
+    else note($sformatf("after %s, every read ID issued again", label));
+
+    // Read each page once the refills are in
+    if (axi_control.ar_count >= reads_before + 32) begin
+      for (int page = 0; page < 32; page++) push_read(page % 4, 0, page / 8, owned_quad(page % 4, page % 8, 0));
+      wait_ports_idle();
+    end
+    end_pass();
+  endtask
+
+  task automatic test_stray_beats();
+    int lengths [4] = '{16, 5, 20, 2};
+    logic [1:0] codes [4] = '{2'b01, RESP_SLVERR, RESP_DECERR, RESP_OKAY};
+
+    case_start();
+    ring_program(config_of(4'b0111, 3'b000, 4'b0000, 4, 4, 0, 1));
+    axi_timing(150, 150, 100, 100);
+    check_and_clear_errors();
+
+    // One beat on each ID with no read outstanding, each setting the flag
+    for (int id = 0; id < 4; id++) begin
+      stray_read_beats(id, 1, RESP_OKAY);
+      check_and_clear_errors();
+    end
+    read_ids_reused("one stray beat on each ID");
+
+    // Bursts whole, cut short and overlong, with every response code, and
+    // one more beat after each; a real read error then keeps its fields
+    // against a stray error beat
+    for (int id = 0; id < 4; id++) begin
+      stray_read_beats(id, lengths[id], codes[id]);
+      check_and_clear_errors();
+      stray_read_beats(id, 1, RESP_OKAY);
+      check_and_clear_errors();
+    end
+    axi_control.read_error_resp = RESP_SLVERR;
+    axi_control.read_error_skip = 5;
+    read_ids_reused("stray bursts of 16, 5, 20 and 2 beats");
+    stray_read_beats(3, 1, RESP_DECERR);
+    check_and_clear_errors();
+  endtask
+
+  // Set the descriptor and stray-response flags, so that desc_error shows
+  // whether an error_clear was applied
+  task automatic error_flags_set();
+    send_descriptor(descriptor(OP_END, 0, 0, 0, 0, 0, '0), 4);
+    axi_control.stray_b_id = 0;
+    axi_control.stray_b_resp = RESP_OKAY;
+    axi_control.stray_b_count = 1;
+    while (axi_control.stray_b_count != 0) @(posedge clk);
+    wait_cycles(50);
+    if (desc_error !== 1'b1) fail("desc_error low with two error flags set");
+  endtask
+
+  // Assert ring_rst_n at steps of a third of a clk period from the update
+  // edge of a word that differs from the one in force in every field. Only
+  // one word may be in force afterwards, whole: its attributes on every
+  // burst, its limits in the probe, and desc_error cleared only with it.
+  task automatic test_ring_reset_load();
+    ring_config_t old_config;
+    ring_config_t new_config;
+    ring_config_t loaded;
+    logic [RING_BITS-1:0] unused;
+    bit old_in_force;
+    int kept;
+    int taken;
+
+    case_start();
+    old_config = config_of(4'b1001, 3'b010, 4'b0110, 3, 4, 1, 1);
+    new_config = config_of(4'b0110, 3'b101, 4'b1001, 4, 3, 2, 0);
+    new_config.error_clear = 1;
+    old_in_force = 0;
+    kept = 0;
+    taken = 0;
+    for (int step = 0; step < 22; step++) begin
+      real offset_ns;
+      string label;
+      offset_ns = period_ns * step / 3.0;
+      label = $sformatf("ring_rst_n %0.3f ns after the update edge", offset_ns);
+
+      // Old word in force with errors flagged, new word in the shift stages
+      if (!old_in_force) begin
+        ring_program(old_config);
+        error_flags_set();
+        u_ring_master.shift(ring_word_of(new_config), unused);
+        old_in_force = 1;
+      end
+
+      // Update, and assert the ring reset at the offset
+      // Either word may load, so the checks accept both until the outcome is
+      // read. desc_error may fall at the load, which the model learns only
+      // then, so the error check of every cycle waits as well.
+      expect_config(new_config, 1000000);
+      model.error_change_cycle = cycle + 60;
+      fork
+        u_ring_master.update();
+        begin
+          @(negedge ring_clk);
+          @(posedge ring_clk);
+          #(offset_ns);
+          ring_rst_n = 0;
+        end
+      join
+      update_stage_value = CONFIG_RESET;
+
+      // Read the outcome from desc_error once the load window has passed,
+      // before the error check of every cycle would see the change
+      wait_cycles(12);
+      if (desc_error === 1'b0) begin
+        loaded = new_config;
+        model.clear_errors();
+        old_in_force = 0;
+        taken++;
+      end else begin
+        loaded = old_config;
+        kept++;
+        if (offset_ns > 4.0 * period_ns) fail($sformatf("%s, after the latest load edge, but the update was lost", label));
+      end
+      note($sformatf("%s: the %s word is in force", label, old_in_force ? "old" : "new"));
+
+      // Release, wait as the ring master must, then hold the bursts to it
+      repeat (3) @(posedge ring_clk);
+      #3.1;
+      ring_rst_n = 1;
+      u_ring_master.idle(3);
+      loaded.error_clear = 0;
+      expect_config(loaded, 0);
+      limit_probe(limit_of(loaded.spill_limit), limit_of(loaded.refill_limit), label);
+    end
+    note($sformatf("%0d offsets kept the old word and %0d loaded the new one", kept, taken));
+  endtask
+
   // Clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.938;
@@ -3295,11 +3630,21 @@ module tbm_tb;
   end
 
   // Main sequence
+  // A run can name a second test with +then, which starts where the first
+  // one ends.
   bit bench_ready = 0;
+  string then_name;
+  bit first_done = 0;
+
+  task automatic test_done();
+    if (then_name == "") finish_run();
+    else first_done = 1;
+  endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("then=%s", then_name)) then_name = "";
     random = new(seed);
     model = new();
     axi_control = new();
@@ -3307,8 +3652,12 @@ module tbm_tb;
     $display("[cycle 0] run %s seed %0d clock period %0.3f ns", test_name, seed, period_ns);
     power_on_reset();
     bench_ready = 1;
-    if (!(test_name inside {"workload", "random", "evict_hold", "engine_wait", "pass_end", "fault_storm", "descriptors", "return_order", "axi_errors", "reset_main", "reset_ring", "ring", "hold_window"})) begin
+    if (!(test_name inside {"workload", "random", "evict_hold", "engine_wait", "pass_end", "fault_storm", "descriptors", "return_order", "axi_errors", "reset_main", "reset_ring", "ring", "hold_window", "limit_lowered", "stray_beats", "ring_reset_load"})) begin
       fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    if (!(then_name inside {"", "limit_lowered", "stray_beats", "ring_reset_load"}) || then_name == test_name) begin
+      fail($sformatf("unknown second test %s", then_name));
       finish_run();
     end
   end
@@ -3318,7 +3667,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "workload") begin
       test_workload();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3326,7 +3675,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "random") begin
       test_random();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3334,7 +3683,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "evict_hold") begin
       test_evict_hold();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3342,7 +3691,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "hold_window") begin
       hold_window();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3350,7 +3699,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "engine_wait") begin
       test_engine_wait();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3358,7 +3707,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "pass_end") begin
       test_pass_end();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3366,7 +3715,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "fault_storm") begin
       test_fault_storm();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3374,7 +3723,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "descriptors") begin
       test_descriptors();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3382,7 +3731,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "return_order") begin
       test_return_order();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3390,7 +3739,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "axi_errors") begin
       test_axi_errors();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3398,7 +3747,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "reset_main") begin
       test_reset_main();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3406,7 +3755,7 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "reset_ring") begin
       test_reset_ring();
-      finish_run();
+      test_done();
     end
   end
 
@@ -3414,6 +3763,42 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "ring") begin
       test_ring();
+      test_done();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "limit_lowered") begin
+      test_limit_lowered();
+      test_done();
+    end else if (then_name == "limit_lowered") begin
+      wait (first_done);
+      test_limit_lowered();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "stray_beats") begin
+      test_stray_beats();
+      test_done();
+    end else if (then_name == "stray_beats") begin
+      wait (first_done);
+      test_stray_beats();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "ring_reset_load") begin
+      test_ring_reset_load();
+      test_done();
+    end else if (then_name == "ring_reset_load") begin
+      wait (first_done);
+      test_ring_reset_load();
       finish_run();
     end
   end
