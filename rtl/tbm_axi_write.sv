@@ -87,6 +87,7 @@ module tbm_axi_write (
 
   logic [2:0] limit;
   logic [2:0] active_count;
+  logic [2:0] outstanding_count;
   logic free_found;
   logic [1:0] free_slot;
 
@@ -139,12 +140,14 @@ module tbm_axi_write (
 
   always_comb begin
     active_count = '0;
+    outstanding_count = '0;
     free_found = 1'b0;
     free_slot = '0;
     queued_found = 1'b0;
     queued_slot = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       active_count = active_count + 3'(slot_state[slot] != SLOT_IDLE);
+      outstanding_count = outstanding_count + 3'(slot_state[slot] == SLOT_DATA || slot_state[slot] == SLOT_RESPONSE);
       if (slot_state[slot] == SLOT_IDLE) begin
         free_found = 1'b1;
         free_slot = 2'(slot);
@@ -166,7 +169,9 @@ module tbm_axi_write (
   logic aw_fields_clk;
 
   assign aw_taken = aw_valid & m_axi_awready;
-  assign aw_start = ~aw_valid & queued_found;
+  // Check the limit in force again where the address goes out
+  // A slot taken for its copy under a higher limit must wait here after an update lowers it.
+  assign aw_start = ~aw_valid & queued_found & (outstanding_count < limit);
   assign aw_load = ~rst_n | aw_start;
 
   always_ff @(posedge clk) begin
