@@ -758,18 +758,22 @@ module tbm_engine_pages #(
                             | (fault_take & (free_first == FRAME_BITS'(frame)));
   end
 
-  for (genvar group = 0; group < NUM_FRAMES / 32; group++) begin : gen_free_group
+  // The last group holds the frames left over at six and ten banks
+  for (genvar group = 0; group < (NUM_FRAMES + 31) / 32; group++) begin : gen_free_group
+    localparam int FIRST = 32 * group;
+    localparam int SIZE = (NUM_FRAMES - FIRST < 32) ? NUM_FRAMES - FIRST : 32;
+
     logic free_clk;
 
     tbm_clock_gate u_free_gate (
       .clk(clk),
-      .enable(pass_reset | (|free_load[32*group +: 32]) | ~cfg_cg_enable),
+      .enable(pass_reset | (|free_load[FIRST +: SIZE]) | ~cfg_cg_enable),
       .test_enable(scan_en),
       .gated_clk(free_clk)
     );
 
     always_ff @(posedge free_clk) begin
-      for (int frame = 32 * group; frame < 32 * (group + 1); frame++) begin
+      for (int frame = FIRST; frame < FIRST + SIZE; frame++) begin
         if (pass_reset) begin
           free_map[frame] <= 1'b0;
         end else if (free_load[frame]) begin
