@@ -68,10 +68,8 @@ module tbm_axi_read (
   logic [SLOTS-1:0][2:0] slot_attach;
   logic [SLOTS-1:0][4:0] slot_page;
   logic [SLOTS-1:0][3:0] slot_beat;
-  logic [SLOTS-1:0][3:0] stray_beats;
   logic [SLOTS-1:0] slot_take;
   logic [SLOTS-1:0] beat_count;
-  logic [SLOTS-1:0] stray_count;
 
   logic [2:0] limit;
   logic [2:0] active_count;
@@ -114,12 +112,11 @@ module tbm_axi_read (
   end
 
   // Pick the next idle ID in turn, so that a freed ID rests before reuse
-  // An ID that is still receiving a stray burst is skipped, so its later beats stay stray.
   always_comb begin
     free_found = 1'b0;
     free_slot = next_slot;
     for (int step = SLOTS - 1; step >= 0; step--) begin
-      if (slot_state[2'(next_slot + 2'(step))] == SLOT_IDLE && stray_beats[2'(next_slot + 2'(step))] == 4'd0) begin
+      if (slot_state[2'(next_slot + 2'(step))] == SLOT_IDLE) begin
         free_found = 1'b1;
         free_slot = 2'(next_slot + 2'(step));
       end
@@ -243,7 +240,6 @@ module tbm_axi_read (
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
     assign slot_take[slot] = request_take & (free_slot == 2'(slot));
     assign beat_count[slot] = beat_expected & (beat_id == 2'(slot));
-    assign stray_count[slot] = beat_valid & ~beat_expected & (beat_id == 2'(slot));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -273,20 +269,13 @@ module tbm_axi_read (
       end
     end
 
-    // Count the beats of a stray burst, which also has 16
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         slot_beat[slot] <= '0;
-        stray_beats[slot] <= '0;
-      end else begin
-        if (slot_take[slot]) begin
-          slot_beat[slot] <= '0;
-        end else if (beat_count[slot]) begin
-          slot_beat[slot] <= slot_beat[slot] + 4'd1;
-        end
-        if (stray_count[slot]) begin
-          stray_beats[slot] <= stray_beats[slot] + 4'd1;
-        end
+      end else if (slot_take[slot]) begin
+        slot_beat[slot] <= '0;
+      end else if (beat_count[slot]) begin
+        slot_beat[slot] <= slot_beat[slot] + 4'd1;
       end
     end
   end
@@ -300,7 +289,7 @@ module tbm_axi_read (
 
   tbm_clock_gate u_counter_gate (
     .clk(clk),
-    .enable(~rst_n | (|slot_take) | (|beat_count) | (|stray_count) | ~cfg_cg_enable),
+    .enable(~rst_n | (|slot_take) | (|beat_count) | ~cfg_cg_enable),
     .test_enable(scan_en),
     .gated_clk(counter_clk)
   );
