@@ -516,7 +516,7 @@ AXI write     slot zero, evict, attachment, page           40     4      reset, 
 AXI write     write address, ID, cache, prot, qos          44     2      reset, or an address presented
 AXI read      read address, ID, cache, prot, qos, next ID  46     2      reset, or a refill request taken
 AXI read      slot attachment and page                     32     1      reset, or a refill request taken
-AXI read      beat and stray-beat counters                 32     1      reset, refill request taken, beat registered
+AXI read      beat counters                                16     1      reset, refill request taken, beat registered
 Ring          configuration copy                           20     1      reset or load
 Ring          status snapshot                              82     3      reset or load
 Status        spill, refill and stall counters             64     3      reset or counting step

@@ -90,13 +90,13 @@ The segment is a chain of capture-update cells on ``ring_clk``, with ``ring_si``
 
 An update flips a toggle in the ring domain. The main side synchronizes it (``u_toggle_sync``) and, on a change, loads every configuration field from the update stage, takes the status snapshot and applies ``error_clear``. While either reset is asserted, and for the synchronizer delay after it, the main side follows the toggle without loading. The ring side also flips the toggle once after it sees the main reset released, so that the main copy returns to the update stage's values after ``rst_n`` and an update made during ``rst_n`` is not lost. That extra flip clears the update stage's ``error_clear`` bit, unless an update comes in the same cycle, so the reload does not clear the error status again.
 
-Each domain sees the other's reset through a reset synchronizer, because a plain two-stage synchronizer would miss an ``rst_n`` pulse shorter than one ``ring_clk`` period.
+The ring side sees the main reset through a reset synchronizer, because a plain two-stage synchronizer would miss an ``rst_n`` pulse shorter than one ``ring_clk`` period. The main side takes the synchronized ring reset through a plain two-stage synchronizer, since ``ring_rst_n`` is held for at least three ``ring_clk`` cycles, so that the load of the main copy is qualified only by ``clk`` registers and an update is loaded whole or not at all. The ring reset clears the toggle one ``ring_clk`` edge after the update stages, by which time the main side has seen the reset and ignores the flip.
 
-==============================  ============  ==============  =================================================
-Instance                        Clock         Cleared by      Output
-==============================  ============  ==============  =================================================
-``u_ring.u_main_release_sync``  ``ring_clk``  ``rst_n``       main reset released, starts the extra toggle flip
-``u_ring.u_ring_release_sync``  ``clk``       ``ring_rst_n``  ring reset released, holds off the main-side load
-==============================  ============  ==============  =================================================
+==============================  ============  ======================================  =================================================
+Instance                        Clock         Input                                   Output
+==============================  ============  ======================================  =================================================
+``u_ring.u_main_release_sync``  ``ring_clk``  ``rst_n``, as an asynchronous clear     main reset released, starts the extra toggle flip
+``u_ring.u_ring_reset_sync``    ``clk``       ``ring_rst_n`` after ``u_ring_reset``   ring reset seen in ``clk``, holds off the load
+==============================  ============  ======================================  =================================================
 
 The fields, their bits and reset values, the layout of ``error_status`` and the descriptor error codes are listed in `Interfaces <interface.rst>`_.

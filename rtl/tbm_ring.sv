@@ -70,6 +70,7 @@ module tbm_ring (
   logic [RING_BITS-1:0] capture_value;
   logic [STATUS_BITS-1:0] snapshot;
   logic update_toggle;
+  logic toggle_reset_n;
   logic main_released;
   logic main_released_last;
   logic main_release_edge;
@@ -105,7 +106,7 @@ module tbm_ring (
 
   assign main_release_edge = main_released & ~main_released_last;
 
-  // Update stage and toggle
+  // Update stage
   // A main reset release flips the toggle once more, so that the main copy
   // reloads the programmed values. That reload must not repeat an error
   // clear, so error_clear is dropped unless the master updates in the same
@@ -113,7 +114,6 @@ module tbm_ring (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       update_stage <= CFG_RESET;
-      update_toggle <= 1'b0;
       main_released_last <= 1'b1;
     end else begin
       main_released_last <= main_released;
@@ -122,9 +122,22 @@ module tbm_ring (
       end else if (main_release_edge) begin
         update_stage[ERROR_CLEAR_BIT] <= 1'b0;
       end
-      if (ring_update || main_release_edge) begin
-        update_toggle <= ~update_toggle;
-      end
+    end
+  end
+
+  // Update toggle
+  // The ring reset clears the toggle one ring_clk edge late. The clk side
+  // has then seen the reset through its synchronizer and ignores the flip,
+  // which could otherwise arrive as early as an update and look like one.
+  always_ff @(posedge ring_clk) begin
+    toggle_reset_n <= ring_rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n && !toggle_reset_n) begin
+      update_toggle <= 1'b0;
+    end else if (ring_rst_n && (ring_update || main_release_edge)) begin
+      update_toggle <= ~update_toggle;
     end
   end
 
@@ -150,13 +163,14 @@ module tbm_ring (
     .q(toggle_sync)
   );
 
-  // The ring reset indication asserts at once, before the toggle that the
-  // ring reset clears can reach toggle_sync.
-  tbm_reset_sync u_ring_release_sync (
+  // Take the ring reset through two flops, so that the load below is
+  // qualified only by registers of clk. It arrives before the late toggle
+  // flip of the ring reset can reach toggle_sync.
+  tbm_sync u_ring_reset_sync (
     .clk(clk),
-    .arst_n(ring_rst_n),
-    .scan_mode(scan_mode),
-    .rst_n(ring_released)
+    .rst_n(rst_n),
+    .d(ring_rst_n),
+    .q(ring_released)
   );
 
   // Follow the toggle without loading during and after either reset

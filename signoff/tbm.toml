@@ -69,23 +69,40 @@ reason = "the main reset is synchronized into clk, and its release is also seen 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.stage1", "u_ring_reset.stage2", "u_ring.u_ring_release_sync.stage1", "u_ring.u_ring_release_sync.stage2"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2", "u_ring.u_ring_reset_sync.stage1"]
 modes = ["func"]
-reason = "the ring reset is synchronized into ring_clk, and its release is also seen in clk"
+reason = "the ring reset is synchronized into ring_clk, and the synchronized ring reset is taken into clk through two flops"
+
+# Each synchronized reset enters the other domain only at a synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_main_reset.stage2"]
+to = ["u_ring.u_main_release_sync.stage1", "u_ring.u_main_release_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized main reset clears the ring side's synchronizer of the main reset release at once, so that even a short rst_n pulse is seen in ring_clk"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_main_reset.stage2", "u_ring_reset.stage2"]
+from = ["u_ring_reset.stage2"]
+to = ["u_ring.u_ring_reset_sync.stage1"]
 modes = ["func"]
-reason = "synchronized resets, asserted at once and released on their own clock"
+reason = "the synchronized ring reset is taken into clk through two flops, which hold off the load of the main copy"
 
-# Assertion through the synchronizers' clears into every register's
-# synchronous reset
+# Assertion through the synchronizers' clears into the synchronous resets
+# of their own domain
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
+from = ["ring_rst_n"]
+to = ["u_ring.update_stage", "u_ring.update_toggle", "u_ring.toggle_reset_n", "u_ring.main_released_last"]
 modes = ["func"]
-reason = "a reset asserts at once through its synchronizer's asynchronous clear into the synchronous resets of its own domain, and releases only through the synchronizer"
+reason = "the ring reset asserts at once through u_ring_reset's asynchronous clear into the synchronous resets of the ring_clk registers, and releases only through that synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_page_table.*", "u_allocator.*", "u_engine.*", "gen_port*", "gen_bank*", "u_ring.cfg_copy", "u_ring.u_copy_gate.*", "u_ring.snapshot", "u_ring.gen_snapshot*", "u_ring.toggle_seen", "u_ring.settle", "u_ring.u_toggle_sync.*", "u_ring.u_ring_reset_sync.*", "u_ring.u_status.*"]
+modes = ["func"]
+reason = "the main reset asserts at once through u_main_reset's asynchronous clear into the synchronous resets of the clk registers, and releases only through that synchronizer"
 
 # Scan mode hands both resets to the tester
 [[crossing]]
