@@ -100,6 +100,27 @@ proc corner_conflicts {bins} {
     return $found
 }
 
+# Return the x of the grid cut edge nearest to a point
+proc nearest_edge {bins x y} {
+    set best_x $x
+    set best_distance -1
+    for {set bx [expr {$x / 1000 - 1}]} {$bx <= $x / 1000 + 1} {incr bx} {
+        for {set by [expr {$y / 1000 - 1}]} {$by <= $y / 1000 + 1} {incr by} {
+            if {![dict exists $bins [list $bx $by]]} {
+                continue
+            }
+            foreach edge [dict get $bins [list $bx $by]] {
+                set distance [expr {abs([lindex $edge 0] - $x)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best_distance $distance
+                    set best_x [lindex $edge 0]
+                }
+            }
+        }
+    }
+    return $best_x
+}
+
 # Reroute each net with such a via, with a V1 blockage over the via's place
 # The blockages of earlier rounds stay until the last round, because a net rerouted with only
 # the new ones in place can return to a place that an earlier round blocked.
@@ -133,7 +154,69 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
+
+# Move the cells whose pin is entered only beside a stack's cut edge
+# A few pins beside a rail stack have no other access point, so the blockages above cannot
+# move their vias. Such a cell moves two sites away from the stack with every other cell
+# locked, and its nets are routed again.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+lassign [split $signal_layers -] bottom_layer top_layer
 set conflicts [corner_conflicts $bins]
+for {set round 1} {[llength $conflicts] && $round <= $eco_rounds} {incr round} {
+    set moved [dict create]
+    foreach conflict $conflicts {
+        lassign $conflict net cut
+        lassign $cut x0 y0 x1 y1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set box [$iterm getBBox]
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+                continue
+            }
+            if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            set edge_x [nearest_edge $bins $x0 $y0]
+            set step [expr {($x0 < $edge_x ? -2 : 2) * $site_width}]
+            dict set moved [$inst getName] [list $inst $step]
+        }
+    }
+    if {![dict size $moved]} {
+        break
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    dict for {name entry} $moved {
+        lassign $entry inst step
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $step}] $y
+        puts "flow: moving $name by [expr {$step / double($site_width)}] sites, away from a rail stack"
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    dict for {name entry} $moved {
+        foreach iterm [[lindex $entry 0] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports_dir/eco_move_drc_$round.rpt -verbose 0
+    set conflicts [corner_conflicts $bins]
+    puts "flow: after moving [dict size $moved] cells, [llength $conflicts] signal V1 cuts beside a rail stack's cut edge"
+}
 if {[llength $conflicts]} {
     error "[llength $conflicts] signal V1 cuts still meet a rail stack's cut corner after $eco_rounds rounds"
 }
