@@ -29,7 +29,7 @@ Signal          Direction  Width  Description
 ``scan_out``    out        8      chain outputs
 ==============  =========  =====  ==================================================================
 
-Hold ``rst_n`` low for at least four ``clk`` cycles and ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the clock running, because the registers behind the synchronizers reset at clock edges. Every ready and valid output falls in the cycle in which its domain's reset is asserted and stays low until the reset has been released through the synchronizer. ``desc_done``, ``desc_error`` and the registered data outputs clear at the first ``clk`` edge in reset.
+Hold ``rst_n`` low for at least four ``clk`` cycles and ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the clock running, because the registers behind the synchronizers reset at clock edges. Every ready and valid output falls in the cycle in which its domain's reset is asserted and stays low until the reset has been released through the synchronizer. ``desc_done``, ``desc_error``, ``m_axi_wlast`` and the AXI address, ID, cache, protection and QoS outputs clear at the first ``clk`` edge in reset. ``pxN_rsp_rdata`` and ``m_axi_wdata`` have no reset and keep their last value, which means nothing while their valid is low.
 
 Pixel ports
 -----------
@@ -105,6 +105,8 @@ Signal           Direction  Width  Description
 ``desc_error``   out        1      high while any error flag of ``error_status`` is set
 ===============  =========  =====  ==================================================================
 
+An error flag and ``desc_error`` are set one ``clk`` edge after the edge that takes a bad descriptor or moves an illegal access out of translate, and two edges after the edge that takes an error or stray response.
+
 The handshake follows the same rules as a pixel request, with the data sampled only at the taking edge.
 
 =======  =================  ==============================================================
@@ -128,7 +130,7 @@ You send up to four ``op`` 0 descriptors and then ``op`` 1, one per attachment o
 * from the edge that takes ``op`` 1 until the ports open, while the allocator assigns pages,
 * from the edge that takes ``op`` 2 up to and including the cycle in which ``desc_done`` is high.
 
-At all other times ``desc_ready`` is high, and one descriptor is taken a cycle.
+The ports open within P + 2A cycles of the edge that takes ``op`` 1, for a pass of P pages in A attachments. At all other times ``desc_ready`` is high, and one descriptor is taken a cycle.
 
 A descriptor that breaks the rules is taken, dropped without any other effect and recorded with a code. A malformed descriptor gets code 1 whatever else applies, and an attach sent while a pass is open gets code 3 even when its attachment already has a slot. The code of the first error is kept until it is cleared.
 
@@ -141,7 +143,7 @@ Code  Cause
 4     ``op`` 2 with no pass open
 ====  ================================================================================
 
-A dropped ``op`` 1 does not begin the pass. Its slots stay as they were, so you can send a corrected ``op`` 1.
+A dropped ``op`` 1 does not begin the pass. Its slots stay as they were, so you can send a corrected ``op`` 1. A slot is cleared only at ``desc_done`` or by ``rst_n``, so only ``rst_n`` undoes a wrong ``op`` 0.
 
 AXI4 master
 -----------
@@ -192,7 +194,7 @@ The port has no ``wstrb``, ``lock``, ``region`` or user signals. Every byte of a
 Transfers and ordering
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The master keeps the AXI4 handshake rules. A valid stays high with its payload unchanged until the transfer. The W beats of a burst follow its AW, never before it, and bursts send their beats in the order of their AW transfers.
+The master keeps the AXI4 handshake rules. A valid stays high with its payload unchanged until the transfer. The W beats of a burst follow its AW, never before it, and bursts send their beats in the order of their AW transfers. The first W beat of a burst comes at a later edge than its AW transfer.
 
 * At most ``spill_limit`` write bursts and ``refill_limit`` read bursts are outstanding (each 1 to 4). An ID is reused only after its response.
 * At most one write to a page address is outstanding. A read of a page address is issued only after the write response of every earlier write to it.
@@ -230,8 +232,8 @@ Bits     Field               Kind    Reset     Use
 =======  ==================  ======  ========  ==================================================
 0        ``cg_enable``       cfg     1         clock gates follow their enables
 2:1      ``engine_weight``   cfg     0         an engine read wins a bank after ``4 - weight`` cycles of waiting
-5:3      ``spill_limit``     cfg     2         outstanding write bursts, 1 to 4 (0 acts as 1)
-8:6      ``refill_limit``    cfg     2         outstanding read bursts, 1 to 4 (0 acts as 1)
+5:3      ``spill_limit``     cfg     2         outstanding write bursts, 1 to 4 (0 acts as 1, 5 to 7 as 4)
+8:6      ``refill_limit``    cfg     2         outstanding read bursts, 1 to 4 (0 acts as 1, 5 to 7 as 4)
 12:9     ``axi_cache``       cfg     0011      ``awcache`` and ``arcache``
 15:13    ``axi_prot``        cfg     000       ``awprot`` and ``arprot``
 19:16    ``axi_qos``         cfg     0000      ``awqos`` and ``arqos``
@@ -263,14 +265,14 @@ Ring bits  Width  ``error_status`` field
 Updates and status
 ~~~~~~~~~~~~~~~~~~
 
-An update flips a toggle in the ring domain. The ``clk`` side synchronizes it and, within four ``clk`` cycles of the ``ring_clk`` edge that performed the update, loads every configuration field at one edge, applies ``error_clear`` and takes a snapshot of the status fields. The configuration in force on ``clk`` is this copy, not the update stages themselves.
+An update flips a toggle in the ring domain. The ``clk`` side synchronizes it and, within four ``clk`` cycles of the ``ring_clk`` edge that performed the update, loads every configuration field at one edge, applies ``error_clear`` and takes a snapshot of the status fields. The snapshot holds the status from before the clear, so a clearing update reads out the errors that it clears. The configuration in force on ``clk`` is this copy, not the update stages themselves.
 
 To read status, you update first and capture afterwards. The capture edge must come no sooner than the second ``ring_clk`` edge after the update edge, so that the snapshot is stable. The ordinary sequence of a ring controller (update, then capture on the next scan) leaves that gap.
 
 Ring resets
 ~~~~~~~~~~~
 
-``ring_rst_n`` alone returns the update stages to their reset values. The configuration in force on ``clk`` and all traffic are unchanged. An update while ``ring_rst_n`` is asserted is ignored, and the ring master must wait after ``ring_rst_n`` rises before its first update, as the integration notes require.
+``ring_rst_n`` alone returns the update stages to their reset values. The configuration in force on ``clk`` and all traffic are unchanged. An update while ``ring_rst_n`` is asserted is ignored, and the ring master must wait after ``ring_rst_n`` rises before its first update, as the integration notes require. An update that ``ring_rst_n`` follows before the ``clk`` side has loaded it is either loaded whole or lost. Repeat it after the wait.
 
 ``rst_n`` alone returns the configuration in force on ``clk`` to the reset values and clears the status. The ring segment keeps its contents. When the ring side sees ``rst_n`` released, it flips the toggle once more, so the ``clk`` side reloads the update stages. The ring side sees even an ``rst_n`` pulse shorter than one ``ring_clk`` period, because it takes ``rst_n`` through a reset synchronizer. The programmed values are back in force at most three ``ring_clk`` cycles plus five ``clk`` cycles (about 34.7 ns) after ``rst_n`` rises, and an update made while ``rst_n`` was asserted takes effect then. The extra toggle flip also clears ``error_clear`` in the update stage, so the reload clears no error, and a later capture reads bit 20 as 0.
 
@@ -307,7 +309,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A port and the engine on one page
      - They never meet at the frame. Accesses stall in translate while the page is filling or spilling. An access that left translate before the engine marked the page for eviction is granted first, and its write goes out with the page. An access still in front of translate looks the page up again, and faults if the page has gone.
    * - A port and the engine at one bank
-     - Round robin over the four ports and the engine, starting after the last winner. An engine write into the pool (a zero fill or a refill, the fills of a pass begin included) is granted in the first cycle in which it requests the bank. An engine read (a spill or a pass-end store) wins at once when it has waited ``4 - engine_weight`` cycles. Such an urgent grant leaves the round-robin position where it was, so the next grant of the round robin goes to the requester after the last winner. A grant that the round robin makes, to a port or to the engine in its turn after port 3, moves the position to the winner. When the engine's request is urgent in the cycle of its own turn, the urgency applies and the position stays where it was. The engine's next request at that bank comes at least three cycles later, so the port after the last winner is granted first, as it would be after the engine's turn. Only latency changes, and a port's wait behind the engine is bounded as given below.
+     - Round robin over the four ports and the engine, starting after the last winner. An engine write into the pool (a zero fill or a refill, the fills of a pass begin included) is granted in the first cycle in which it requests the bank. An engine read (a spill or a pass-end store) wins at once when it has waited ``4 - engine_weight`` cycles. Such an urgent grant leaves the round-robin position where it was, so the next grant of the round robin goes to the requester after the last winner. A grant that the round robin makes, to a port or to the engine in its turn after port 3, moves the position to the winner. When the engine's request is urgent in the cycle of its own turn, the urgency applies and the position stays where it was. At eight banks the engine's next request at that bank comes at least three cycles later, so the port after the last winner is granted first, as it would be after the engine's turn. Only latency changes, and a port's wait behind the engine is bounded as given below.
    * - Several ports faulting on one page
      - The page is filled once, and each access proceeds when the page is resident.
    * - Descriptors against an open pass
@@ -326,19 +328,20 @@ The table gives the outcome wherever two requests can meet on one address or res
 Waits behind the engine
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-While the engine moves a page, a port's request loses arbitration at its bank in at most 5 cycles in a row, the turns of the other three ports included, and is granted at the latest in the 6th cycle in which it requests the bank. The bound is the same for every port. It follows from the rate at which the engine requests one bank, given here for eight banks.
+While the engine moves a page, a port's request loses arbitration at its bank in at most 5 cycles in a row at eight or ten banks and in at most 6 at six banks, the turns of the other three ports included. It is therefore granted at the latest in the 6th or the 7th cycle in which it requests the bank. The bound is the same for every port. It follows from the rate at which the engine requests one bank, derived below for eight banks and then for six and ten. The table gives the longest loss run, and the longest wait, in cycles of requesting, is one cycle more.
 
-=====================================  ==================  ==================================
-Engine traffic at the bank             Longest loss run    Longest wait, cycles of requesting
-=====================================  ==================  ==================================
-Zero fill                              5                   6
-Refill                                 4                   5
-Spill or store read, weight 0 or 1     4                   5
-Spill or store read, weight 2 or 3     5                   6
-No engine request                      3                   4
-=====================================  ==================  ==================================
+=====================================  =======  =======  ========
+Engine traffic at the bank             6 banks  8 banks  10 banks
+=====================================  =======  =======  ========
+Zero fill                              6        5        5
+Refill                                 5        4        5
+Spill or store read, weight 0 or 1     5        4        5
+Spill or store read, weight 2          5        5        5
+Spill or store read, weight 3          6        5        5
+No engine request                      3        3        3
+=====================================  =======  =======  ========
 
-The engine writes a page in 16 beats. Beat ``k`` carries quads ``2k`` and ``2k + 1`` of the page, which lie in two adjacent banks, so each bank takes four beats of every page. If beat 0 writes banks ``b`` and ``b + 1``, beat ``k`` writes banks ``b + 2k`` and ``b + 2k + 1`` up to beat 7 and banks ``b + 2k + 2`` and ``b + 2k + 3`` from beat 8 on, modulo 8. The pair of banks that beat ``j`` writes (``j`` from 0 to 3) takes these beats:
+The engine writes a page in 16 beats. Beat ``k`` carries quads ``2k`` and ``2k + 1`` of the page, which lie in two adjacent banks, so at eight banks each bank takes four beats of every page. If beat 0 writes banks ``b`` and ``b + 1``, beat ``k`` writes banks ``b + 2k`` and ``b + 2k + 1`` up to beat 7 and banks ``b + 2k + 2`` and ``b + 2k + 3`` from beat 8 on, modulo 8. The pair of banks that beat ``j`` writes (``j`` from 0 to 3) takes these beats:
 
 ====  ==============  ======================================
 Pair  Beats           Cycles between writes in a zero fill
@@ -354,5 +357,23 @@ An engine write never waits, so a zero fill writes one beat in every cycle and a
 A port that has just been granted waits for the other three ports, each once, in the order of the round robin, and for the engine's grants between them. A grant that the engine wins by urgency keeps the position, so it costs the waiting port its own cycle and moves no port ahead of it. Two engine grants at one bank are at least three cycles apart, because the bank's next beat comes at least three beats later and each beat takes at least one cycle. Three such grants span at least seven cycles, which leave four cycles to the ports, and the fourth of those is the waiting port's own. So only two fit among the three port turns. The longest run is therefore 3 port grants and 2 engine grants, 5 cycles. A zero fill reaches it at a bank of pairs 1 to 3, between the two writes that are 3 cycles apart: the port is granted, then another port, the first write, two more ports, the second write, and the port again in the 6th cycle. A refill's writes to one bank are at least six cycles apart, so at most one falls in the run, which then ends after 4 cycles.
 
 An engine read waits for its turn or for its urgency, whichever comes first. At weight 0 or 1 its turn after port 3 comes no later than its urgency once it has lost three cycles to the ports in a row, so the engine takes at most one grant among the three port turns and a port loses at most 4 cycles. At weight 2 or 3 the read is urgent after losing 2 cycles or 1, so it can take one urgent grant early in the run and a second grant, by urgency or in its turn after port 3, later, 5 cycles in all. At weight 3 port 0 reaches it: port 0 is granted while the read waits, the read wins by urgency in the next cycle, ports 1 to 3 follow, the read of the bank's next beat comes three cycles after the last grant and wins after port 3, and port 0 is granted again in the 6th cycle. A change of ``engine_weight`` while a read waits applies from the next arbitration and leaves the bound at 5. Engine jobs do not lengthen a run, because a job's first request comes at least five cycles after the previous job's last.
+
+At six and ten banks beat ``k`` writes banks ``b + 2k`` and ``b + 2k + 1`` up to beat 7, as at eight banks, and from beat 9 on banks ``b + 2k + 4`` and ``b + 2k + 5`` modulo 6, or ``b + 2k + 8`` and ``b + 2k + 9`` modulo 10. Beat 8 carries the two remainder quads, which lie in banks ``2 (f mod n/2)`` and ``2 (f mod n/2) + 1`` for frame ``f`` of ``n`` banks (`Bank maps <bank_map.rst>`_). The pair of banks that beat ``j`` writes takes these beats, and beat 8 joins one or two of the pairs:
+
+====  ==================  ==========
+Pair  Six banks           Ten banks
+====  ==================  ==========
+0     0, 3, 6, 10, 13     0, 5, 11
+1     1, 4, 7, 11, 14     1, 6, 12
+2     2, 5, 9, 12, 15     2, 7, 13
+3                         3, 9, 14
+4                         4, 10, 15
+====  ==================  ==========
+
+One bank can therefore take beats 7 and 8, or beats 8 and 9, and the engine can request it in two cycles in a row. Any two gaps in a row between the beats of one bank still add up to at least four beats at six banks and at least six at ten banks. Jobs do not lengthen a run, for the reason given above.
+
+At ten banks three engine grants at one bank therefore span at least seven cycles, as at eight banks, so only two fit among the three port turns and every kind of traffic is bounded at 5. A zero fill reaches it with the writes of beats 7 and 8 in consecutive cycles, and a refill with the same writes two cycles apart. A read reaches it at every weight: the read of beat 7 turns urgent in the cycle of its own turn after port 3, which keeps the position there, and the read of beat 8 at the same bank wins that turn in the next cycle.
+
+At six banks three grants fit within five cycles (beats 4, 7 and 8, or 6, 8 and 10), while four span at least eight cycles and so do not fit in a run of seven. A zero fill therefore reaches 6: the port is granted, then another port, the write of beat 4, two more ports, the writes of beats 7 and 8, and the port again in the 7th cycle. A refill writes one beat every two cycles at most, so three of its writes span at least nine cycles, and it reaches 5 with the writes of beats 7 and 8 among the port turns. A read wins at most one grant in its turn during a run, because after that grant the round robin reaches the waiting port before the engine. Its other grants are urgent, so each comes at least ``4 - engine_weight`` cycles after its request. At weight 0 to 2 the second or the third of three grants then comes at least two cycles after its request, so the three span at least seven cycles, and a read reaches 5 as at ten banks. At weight 3 it reaches 6: port 0 is granted, the read of beat 6 wins by urgency, ports 1 and 2 follow, the read of beat 8 wins by urgency, port 3 follows, the read of beat 10 wins its turn after port 3, and port 0 is granted again in the 7th cycle.
 
 Release 1.2 restarted the round robin at port 0 after every engine grant, and port 3 could then lose up to 18 cycles in a row behind a zero fill.
