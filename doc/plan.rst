@@ -68,7 +68,7 @@ Pool bank                  ``fakeram_256x128``  8      16.72 x 84.0  256 words o
 Spill and refill buffers   ``fakeram7_64x256``  2      33.25 x 46.8  64 entries of 256 bits, four slots of 16 beats
 =========================  ===================  =====  ============  ================================================
 
-You can build the block with ``NUM_BANKS`` from 6 to 10. The pool then has ``8 * NUM_BANKS`` frames, 4 KB a bank. The block is built with eight banks, and everything below is drawn for eight.
+You can build the block with ``NUM_BANKS`` of 6, 8 or 10. The pool then has ``8 * NUM_BANKS`` frames, 4 KB a bank. The block is built with eight banks, and everything below is drawn for eight.
 
 =====  ======================  ======
 Banks  Engine                  Cells
@@ -109,24 +109,25 @@ Page states
 
 Each page of an attachment has a state, a frame and three bits.
 
-===================  ==================================================================
+===================  ==========================================================================================
 State or bit         Meaning
-===================  ==================================================================
+===================  ==========================================================================================
 ``PAGE_ABSENT``      no frame
 ``PAGE_FILLING``     frame given, the engine is writing it (zero fill or refill)
 ``PAGE_RESIDENT``    frame holds the page, pixel accesses proceed
 ``PAGE_SPILLING``    frame held, the engine is deciding on or copying out the page
 ``dirty``            the frame was written since the page was filled
 ``in_memory``        memory at ``(base + p) * 512`` holds the page as of its last fill or spill
-``referenced``       a pixel access left translate since the engine last cleared the bit
-===================  ==================================================================
+``referenced``       a pixel access left translate since the engine last cleared the bit. The pass-begin
+                     assignment, a fault's fill and a second chance clear it.
+===================  ==========================================================================================
 
 A pixel access leaves translate only for a ``PAGE_RESIDENT`` page. It stalls in translate on ``PAGE_FILLING`` and ``PAGE_SPILLING``, and on ``PAGE_ABSENT`` it stalls and raises a fault. A write sets ``dirty`` from the port's request register, one edge after it leaves translate, while it is still held there. The page table has a set port for each pixel port, so four writes to four pages in one cycle set four bits.
 
 Engine and ordering rules
 -------------------------
 
-The engine queues faults and serves them in order. For each it takes a frame, from the free list while frames remain and otherwise from a victim, writes ``PAGE_FILLING`` and fills the frame, by a refill from memory when ``in_memory`` is set and by a zero fill otherwise. The page becomes ``PAGE_RESIDENT`` when the last word is written. Complete refill bursts wait in their refill-buffer slots and are written into their frames round robin over the four slots, starting after the slot last written, so a complete burst waits for at most three others.
+The engine queues faults and serves them in order. For each it takes a frame, from the free list while frames remain and otherwise from a victim, writes ``PAGE_FILLING`` and fills the frame, by a refill from memory when ``in_memory`` is set and by a zero fill otherwise. The page becomes ``PAGE_RESIDENT`` when the last word is written. Complete refill bursts wait in their refill-buffer slots and are written into their frames round robin over the four slots, starting after the slot last written, so a complete burst waits for at most three others. Complete refill bursts are written before zero fills. Within each kind, pages that a port waits on go first, so a read of a zero-filled page can wait for every refill of the pass begin.
 
 The engine keeps these rules:
 
@@ -166,7 +167,7 @@ With these values each remaining equation of release 1.3 is release 1.4's, so ``
 Pass begin and end
 ------------------
 
-The allocator keeps one slot per attachment number and collects attach descriptors (``op`` 0) until ``op`` 1, which attaches one more and begins the pass. It then walks the attachments in priority order, ties broken by attachment number, and assigns every page of the pass. Frames are handed out from frame 0 upward while they last. Pages that get a frame start in ``PAGE_FILLING`` and are zero-filled, or refilled when the attachment's ``load`` bit is set. The rest stay ``PAGE_ABSENT`` and count as spilled. Each page's ``in_memory`` bit starts equal to ``load``. The pixel ports open in the cycle after the last assignment.
+The allocator keeps one slot per attachment number and collects attach descriptors (``op`` 0) until ``op`` 1, which attaches one more and begins the pass. It then walks the attachments in priority order and assigns every page of the pass. Ties go to the lower attachment number, and each attachment's pages are assigned from page 0 up. Frames are handed out from frame 0 upward while they last. Pages that get a frame start in ``PAGE_FILLING`` and are zero-filled, or refilled when the attachment's ``load`` bit is set. The rest stay ``PAGE_ABSENT`` and count as spilled. Each page's ``in_memory`` bit starts equal to ``load``. The pixel ports open in the cycle after the last assignment.
 
 ``op`` 2 closes the ports at the edge that accepts it. Requests taken at or before that edge belong to the closing pass, and ``pxN_req_ready`` is low from the next cycle until the next pass opens. The end of the pass then runs in this order:
 
@@ -181,13 +182,13 @@ Step 4 makes the memory image independent of pool pressure, because pages that n
 Resets
 ------
 
-Each clock domain has its own reset, asserted asynchronously and released through a reset synchronizer. ASAP7 scan flops have no asynchronous reset, so every register takes a synchronous reset from its domain's synchronizer output. That output asserts at once, and every ready and valid output is ANDed with it, so these outputs fall in the cycle in which the reset is asserted. ``desc_done`` and ``desc_error`` are plain registers and clear at the first edge in reset. No port accepts a transfer while the logic behind it is in reset.
+Each clock domain has its own reset, asserted asynchronously and released through a reset synchronizer. ASAP7 scan flops have no asynchronous reset, so every control register takes a synchronous reset from its domain's synchronizer output. That output asserts at once, and every ready and valid output is ANDed with it, so these outputs fall in the cycle in which the reset is asserted. The data registers, which are read only together with a valid, have no reset. ``desc_done`` and ``desc_error`` are plain registers and clear at the first edge in reset. No port accepts a transfer while the logic behind it is in reset.
 
 ====================  ===========================================================  ==========================================================
 Reset                 What is reset                                                What continues
 ====================  ===========================================================  ==========================================================
-``rst_n`` alone       every ``clk`` register, all pages dropped, pass idle,         the ring segment and its update stages keep their contents
-                      configuration copy back to reset values
+``rst_n`` alone       every ``clk`` control register, all pages dropped,           the ring segment and its update stages keep their contents
+                      pass idle, configuration copy back to reset values
 ``ring_rst_n`` alone  the update stages of the ring segment                        all traffic, and the configuration copy in force on ``clk``
 both                  everything                                                   nothing
 ====================  ===========================================================  ==========================================================
