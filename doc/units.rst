@@ -1,7 +1,7 @@
 Unit interfaces
 ===============
 
-The units of ``tbm`` exchange the signals below, each valid in the cycle given. The port lists are in the RTL, one module per file under ``rtl/``. All units run on ``clk`` except the ring segment. Every ``clk`` register takes a synchronous reset from the output of the main reset synchronizer (``rst_n`` inside a unit), because ASAP7 scan flops have no asynchronous reset. That output asserts asynchronously, so a ready or valid output that is ANDed with it falls in the cycle in which ``rst_n`` is asserted at the pin.
+The units of ``tbm`` exchange the signals below, each valid in the cycle given. The port lists are in the RTL, one module per file under ``rtl/``. All units run on ``clk`` except the ring segment. Every ``clk`` control register takes a synchronous reset from the output of the main reset synchronizer (``rst_n`` inside a unit), because ASAP7 scan flops have no asynchronous reset. That output asserts asynchronously, so a ready or valid output that is ANDed with it falls in the cycle in which ``rst_n`` is asserted at the pin. The data registers, which are read only together with a valid, have no reset.
 
 Registers that load on an enable are clocked through ``tbm_clock_gate`` with ``enable = load | ~cfg_cg_enable`` and ``test_enable = scan_en``, where ``load`` is the OR of the load conditions of the registers behind the gate, reset and clear terms included. Each register keeps its own load enable, so a gate held open changes no function. This covers the wide data registers (request write data, read registers, response data, holding registers) and, in groups of 8 to 32 bits, the page table, the skid entries, the engine's page control and job registers, the allocator's page walk, the AXI units' slot fields and address registers, and the ring's main copy, snapshot and counters. The groups, and the registers that stay on the free clock with their reasons, are listed in section Clock gating of `Lionrock-TBM tile buffer <plan.rst>`_.
 
