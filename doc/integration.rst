@@ -38,7 +38,7 @@ Configuration ring
 The segment is 103 bits long and sits between ``ring_si`` and ``ring_so`` in the ring's daisy chain. ``ring_capture``, ``ring_shift`` and ``ring_update`` are shared by all segments of the ring. The ring master must keep these rules:
 
 * Allow three ``ring_clk`` cycles after ``ring_rst_n`` rises before the first update. The update stages leave reset through a two-stage synchronizer, and an earlier update could be lost or land in only some fields. Shifting needs no wait, because the shift stages have no reset.
-* An update made while ``ring_rst_n`` is asserted is ignored. Repeat it after the wait above.
+* An update made while ``ring_rst_n`` is asserted is ignored. An update that ``ring_rst_n`` follows before the ``clk`` side has loaded it is either loaded whole or lost. Repeat either after the wait above.
 * An update made while ``rst_n`` is asserted is kept in the ring domain and takes effect after ``rst_n`` is released. You need not repeat it. After ``rst_n`` alone, the values last updated come back in force without any ring traffic, at most three ``ring_clk`` cycles plus five ``clk`` cycles (about 34.7 ns) after release.
 * To read status, update first and capture on the second ``ring_clk`` edge after the update or later, so that the snapshot is stable.
 
