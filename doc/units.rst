@@ -1,7 +1,7 @@
 Unit interfaces
 ===============
 
-The units of ``tbm`` exchange the signals below, each valid in the cycle given. The port lists are in the RTL, one module per file under ``rtl/``. All units run on ``clk`` except the ring segment. Every ``clk`` register takes a synchronous reset from the output of the main reset synchronizer (``rst_n`` inside a unit), because ASAP7 scan flops have no asynchronous reset. That output asserts asynchronously, so a ready or valid output that is ANDed with it falls in the cycle in which ``rst_n`` is asserted at the pin.
+The units of ``tbm`` exchange the signals below, each valid in the cycle given. The port lists are in the RTL, one module per file under ``rtl/``. All units run on ``clk`` except the ring segment. Every ``clk`` control register takes a synchronous reset from the output of the main reset synchronizer (``rst_n`` inside a unit), because ASAP7 scan flops have no asynchronous reset. That output asserts asynchronously, so a ready or valid output that is ANDed with it falls in the cycle in which ``rst_n`` is asserted at the pin. The data registers, which are read only together with a valid, have no reset.
 
 Registers that load on an enable are clocked through ``tbm_clock_gate`` with ``enable = load | ~cfg_cg_enable`` and ``test_enable = scan_en``, where ``load`` is the OR of the load conditions of the registers behind the gate, reset and clear terms included. Each register keeps its own load enable, so a gate held open changes no function. This covers the wide data registers (request write data, read registers, response data, holding registers) and, in groups of 8 to 32 bits, the page table, the skid entries, the engine's page control and job registers, the allocator's page walk, the AXI units' slot fields and address registers, and the ring's main copy, snapshot and counters. The groups, and the registers that stay on the free clock with their reasons, are listed in section Clock gating of `Lionrock-TBM tile buffer <plan.rst>`_.
 
@@ -90,13 +90,13 @@ The segment is a chain of capture-update cells on ``ring_clk``, with ``ring_si``
 
 An update flips a toggle in the ring domain. The main side synchronizes it (``u_toggle_sync``) and, on a change, loads every configuration field from the update stage, takes the status snapshot and applies ``error_clear``. While either reset is asserted, and for the synchronizer delay after it, the main side follows the toggle without loading. The ring side also flips the toggle once after it sees the main reset released, so that the main copy returns to the update stage's values after ``rst_n`` and an update made during ``rst_n`` is not lost. That extra flip clears the update stage's ``error_clear`` bit, unless an update comes in the same cycle, so the reload does not clear the error status again.
 
-Each domain sees the other's reset through a reset synchronizer, because a plain two-stage synchronizer would miss an ``rst_n`` pulse shorter than one ``ring_clk`` period.
+The ring side sees the main reset through a reset synchronizer, because a plain two-stage synchronizer would miss an ``rst_n`` pulse shorter than one ``ring_clk`` period. The main side takes the synchronized ring reset through a plain two-stage synchronizer, since ``ring_rst_n`` is held for at least three ``ring_clk`` cycles, so that the load of the main copy is qualified only by ``clk`` registers and an update is loaded whole or not at all. The ring reset clears the toggle one ``ring_clk`` edge after the update stages, by which time the main side has seen the reset and ignores the flip.
 
-==============================  ============  ==============  =================================================
-Instance                        Clock         Cleared by      Output
-==============================  ============  ==============  =================================================
-``u_ring.u_main_release_sync``  ``ring_clk``  ``rst_n``       main reset released, starts the extra toggle flip
-``u_ring.u_ring_release_sync``  ``clk``       ``ring_rst_n``  ring reset released, holds off the main-side load
-==============================  ============  ==============  =================================================
+==============================  ============  ======================================  =================================================
+Instance                        Clock         Input                                   Output
+==============================  ============  ======================================  =================================================
+``u_ring.u_main_release_sync``  ``ring_clk``  ``rst_n``, as an asynchronous clear     main reset released, starts the extra toggle flip
+``u_ring.u_ring_reset_sync``    ``clk``       ``ring_rst_n`` after ``u_ring_reset``   ring reset seen in ``clk``, holds off the load
+==============================  ============  ======================================  =================================================
 
 The fields, their bits and reset values, the layout of ``error_status`` and the descriptor error codes are listed in `Interfaces <interface.rst>`_.
