@@ -6,11 +6,13 @@ The top-level testbench ``tbm_tb`` places the tile buffer once, as ``dut``, with
 Running the bench
 -----------------
 
-You run every entry of the sign-off list with ``make bench``. It builds the bench once under ``build/bench/``, runs each entry from the project's root with ``+period_ns=0.938`` added last, prints the result and CPU time of each run with its figures, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-four-state`` runs the same entries in the four-state simulator, where an unknown ready, valid or error output after reset also fails a run. The simulator command lines are in ``tools/sim.mk``.
+You run the bench with ``make bench``. It builds the bench once under ``build/bench/``, runs each entry of ``BENCH_RUNS`` in ``mk/bench.mk`` from the project's root with ``+period_ns=0.938`` added last, prints the result and CPU time of each run with its figures, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-four-state`` runs the same entries in the four-state simulator, where an unknown ready, valid or error output after reset also fails a run. The simulator command lines are in ``tools/sim.mk``.
 
 To repeat one run by hand, you start the built program with the run's plusargs, for example ``build/bench/obj/bench +test=random +seed=1 +period_ns=0.938``. The ``clk`` period comes from ``+period_ns``. ``ring_clk`` runs at 10 ns with a 3.71 ns offset, so its edges drift against ``clk``.
 
 The hold-window case at the end of ``+test=evict_hold`` also runs alone with ``+test=hold_window``. It has no entry of its own in the sign-off list, because the sign-off command takes twelve runs at most.
+
+For the same reason the last three of the fifteen runs of ``make bench`` follow another test in the sign-off list. A run given ``+then=NAME`` starts test ``NAME`` where its own test ends, without a reset between them, so the sign-off entry ``+test=ring +then=limit_lowered`` holds both tests. ``+test=axi_errors`` is followed by ``stray_beats`` and ``+test=reset_ring`` by ``ring_reset_load``. Each of the three cases first waits for the ports and the AXI port to go idle and returns the slave to plain settings.
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a ``BENCH ERROR`` line with the ``clk`` cycle, and the run then ends with ``BENCH FAIL``. A watchdog ends every run after 400,000 cycles, and the progress watchdogs below end it earlier when something hangs.
 
@@ -24,7 +26,7 @@ File                       Content
 ``tb/tbm_axi_slave.sv``    AXI4 memory slave model with reordering, back-pressure, error and stray responses
 ``tb/tbm_axi_checker.sv``  protocol checks on the AXI4 master
 ``tb/tbm_ring_master.sv``  ring master that shifts, captures and updates the segment
-``tb/tbm_tb.sv``           top module ``tbm_tb``: clocks, resets, port drivers, checks and the twelve runs
+``tb/tbm_tb.sv``           top module ``tbm_tb``: clocks, resets, port drivers, checks and the fifteen tests
 =========================  ==================================================================================
 
 The models of the pool macro, the staging macro and the clock-gate cell come from ``sim/``.
@@ -63,6 +65,13 @@ AXI bursts                                len 15, size 5, INCR, 512-byte aligned
 AXI handshake                             valid held with a stable payload until ready, ``bready`` high out of reset
 AXI attributes                            cache, prot and qos equal the configuration in force
 AXI limits and IDs                        outstanding bursts within ``spill_limit`` and ``refill_limit``, no ID reused early
+Limit at presentation                     each address is taken with no more bursts outstanding (address transferred, no
+                                          response) than the limit in force at the edge where it was first presented
+Stray read beats                          every stray R beat sets the stray-response flag and leaves the AXI error fields,
+                                          and after it every read ID is issued again
+Ring reset at a load                      after ``ring_rst_n`` at any offset from an update edge, one configuration is in
+                                          force, whole: its attributes on every burst, its limits, and ``desc_error``
+                                          cleared only with the word that set ``error_clear``
 Limits after resets                       a probe pass reaches exactly the limits in force after each reset (below)
 Page ordering                             one write and one read per page outstanding, a read only after the page's write response
 Ring capture                              configuration fields capture their update stages
@@ -93,6 +102,8 @@ Victim choice                             the only unreferenced page of the lowe
 ========================================  ==================================================================================
 
 The configuration in force is tracked from the ring traffic. After an update, the old values stay acceptable until four ``clk`` cycles after the ``ring_clk`` edge of the update. After ``rst_n`` the reset values and the reloaded update stages are both acceptable for 30 ns plus five ``clk`` cycles, and only the reloaded values after that.
+
+The limit that binds an address is the one in force at the edge where the address is first presented, because an address already presented keeps its fields. An address registered at the latest load edge, the fourth ``clk`` edge after the ``ring_clk`` edge of the update, is first seen one edge later. The higher of the old and new limits therefore binds an address first presented up to the fifth ``clk`` edge after the update edge, and the new limit binds every later one. Responses are counted ahead of an address taken at the same edge, and a B response or R beat on an ID with nothing outstanding is left out of the count.
 
 The stall counter is held between a lower bound and the cycles since ``rst_n``, because the bench cannot see the translate stage. In the ring run, the lower bound comes from faults that a single port takes one at a time, and the counter must not change over 1200 requests to resident pages. The error status must read all zero until the first error after ``rst_n``.
 
@@ -173,6 +184,47 @@ spill reads at weight 3       104 reads               not measured     port 0 fa
 mixed fills at ``op`` 1       136 writes a pass       not measured     5 for some port             5
 ============================  ======================  ===============  ==========================  =====
 
+Lowered limits, stray beats and ring resets
+-------------------------------------------
+
+Three runs check rules of `Interfaces <interface.rst>`_ that the bench of release 1.4 did not reach. Each was written to fail on the RTL of release 1.4 where that RTL breaks the rule, and each is given here with the rule that it holds.
+
+A lowered limit
+~~~~~~~~~~~~~~~
+
+At most ``spill_limit`` write bursts and ``refill_limit`` read bursts are outstanding, and a lower limit delays further bursts and cancels none (section Where requests meet). ``+test=limit_lowered`` programs both limits to 4 and shifts in a new word with the lower limit and new attributes (cache 1100, prot 110, qos 1101), without updating it. A pass of one 32-page attachment with ``store`` set is then ended, at once or after every quad has been written, so that the stores go out as zero bursts or as copies. The slave holds the first write response for 300 cycles and answers every other burst within 2 to 6 cycles, with ``awready`` and ``wready`` high. The update is made once the first or the third store has its address taken.
+
+The run checks that the held burst is still outstanding after the load window and that stores remain to be sent, so with a new limit of 1 every later address must wait for the held response. The limit check of every run (section Checks) then holds each address presented after the load to the new limit, and all 32 stores must go out before ``desc_done``. Eight rounds lower the spill limit to 1, 0, 2 and 3 after the first and after the third store. Two more rounds lower the refill limit to 1 and 2 during the 32 refills at ``op`` 1, with the first read held. The read side presents its address as it takes a slot, so these two rounds are a regression case.
+
+Stray read beats
+~~~~~~~~~~~~~~~~
+
+An R beat whose ID has no transfer outstanding is accepted and ignored, and it sets the stray-response flag and leaves the AXI error fields as they are (section Responses). ``+test=stray_beats`` programs a refill limit of 4 and sends stray beats only while no read can be issued, because the interface counts a beat on an ID with a transfer outstanding as part of that transfer. Each stray run is followed by a ring read, which must show the stray flag and the AXI fields unchanged, and by a clear, so the next run starts from a clear flag.
+
+The first round sends one OKAY beat on each of the four IDs. The second sends runs of 16, 5, 20 and 2 beats on IDs 0 to 3 with EXOKAY, SLVERR, DECERR and OKAY, and then one more beat on each ID. After each round a pass of 32 loaded pages is refilled at ``op`` 1 against 150 cycles' latency. Within 3000 cycles all 32 bursts must be issued, with every read ID used and four bursts outstanding, and the ports then read every page. The second pass also takes a SLVERR read response, and a stray DECERR beat after it must leave that error's fields as they are.
+
+A ring reset at the load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All configuration fields change at one ``clk`` edge, ``ring_rst_n`` alone leaves the configuration in force unchanged, and an update that ``ring_rst_n`` follows before the ``clk`` side has loaded it is loaded whole or lost (sections Where requests meet and Ring resets). ``+test=ring_reset_load`` uses two words that differ in every bit of every field:
+
+=================  =================  =================
+Field              Old word           New word
+=================  =================  =================
+``cg_enable``      1                  0
+``engine_weight``  1                  2
+``spill_limit``    3                  4
+``refill_limit``   4                  3
+``axi_cache``      1001               0110
+``axi_prot``       010                101
+``axi_qos``        0110               1001
+``error_clear``    0                  1
+=================  =================  =================
+
+With the old word in force, the descriptor and stray-response flags set and the new word in the shift stages, the run updates and asserts ``ring_rst_n`` at an offset from the update edge. The offsets run from 0 to 7 ``clk`` periods in steps of a third of a period, 22 in all, and the ``ring_clk`` edges drift against ``clk``, so the offsets meet the load edge at different phases. ``ring_rst_n`` is held for three ``ring_clk`` cycles, and the run waits three more before the next update, as the integration notes require. ``desc_error`` read 12 cycles after the load window gives the outcome, since only the new word clears the flags. A limit probe (section Limits after resets) must then show that word's cache, prot and qos on every burst and reach exactly its two limits. An offset of more than four ``clk`` periods comes after the latest load edge, so there the new word must be in force.
+
+A two-state simulation cannot show a register that goes metastable or takes a runt clock pulse at the load, so this run is a regression check. The clock-domain crossing check of sign-off is the failing test for that fault.
+
 Checks shown to fail
 --------------------
 
@@ -199,7 +251,7 @@ frame 15 never set in the free map                 ``+test=fault_storm``   the f
 ``referenced`` of page 31 of plane 1 kept for one  ``+test=evict_hold``    victim page 31, while page 2 was the only unreferenced page
 cycle only
 stray-beat count of read ID 1 reset to 2           ``+test=reset_ring``    at most 3 read bursts outstanding after ``ring_rst_n``
-                                                                           alone, where the limit in force is 4
+(a counter removed after release 1.4)                                      alone, where the limit in force is 4
 engine never writes ``in_memory`` of page 18 of    ``+test=evict_hold``    the read-back of page 18 returns zero instead of the word
 plane 3                                                                    written before its spill
 =================================================  ======================  ===========================================================
@@ -266,7 +318,7 @@ Where the specification allows more than one outcome, the bench accepts every on
 Runs
 ----
 
-Each run is one plusargs entry of the sign-off list. Further cases from the protocol models can be added to the run that covers the same finding.
+Each run is one entry of ``BENCH_RUNS``. The first twelve are the entries of the sign-off list, where the last three runs follow another test (section Running the bench). Further cases from the protocol models can be added to the run that covers the same finding.
 
 =============================  ====================================================================  ================
 Run                            Content                                                               Findings
@@ -341,6 +393,23 @@ Run                            Content                                          
                                in force, programmed attributes and limits, counters, the snapshot,
                                ``error_clear``, limits of 0 with clock gates off, limits of 7 and 5
                                at pass end
+``+test=limit_lowered``        spill limit lowered from 4 to 1, 0, 2 and 3 by an update made after
+                               the first or third of 32 pass-end stores, with the first write
+                               response held 300 cycles, on zero pages and on written pages; then
+                               the refill limit lowered from 4 to 1 and to 2 during 32 refills at
+                               ``op`` 1 with the first read held; the sign-off list runs it after
+                               ``+test=ring``
+``+test=stray_beats``          one stray R beat on each read ID at rest, then stray runs of 16, 5,
+                               20 and 2 beats with EXOKAY, SLVERR, DECERR and OKAY and one more
+                               beat on each ID, each followed by a ring read of the stray flag and
+                               a clear; after each round 32 loaded pages refilled at ``op`` 1
+                               against 150 cycles' latency must use all four IDs, the second round
+                               with a read error that a stray DECERR beat must leave as it is;
+                               after ``+test=axi_errors`` in the sign-off list
+``+test=ring_reset_load``      ``ring_rst_n`` asserted 0 to 7 ``clk`` periods after the update edge
+                               of a word that differs from the one in force in every field, in
+                               steps of a third of a period, 22 offsets; a limit probe after each;
+                               after ``+test=reset_ring`` in the sign-off list
 =============================  ====================================================================  ================
 
 Protocol model cases
@@ -403,6 +472,42 @@ The workload gives ``FIGURE pixel_accesses_per_kcycle 4000`` and ``FIGURE read_l
 After the checks of the second mutant draw were added, the four-state simulator was run again on ``+test=evict_hold`` and ``+test=fault_storm`` only, and both passed. The other ten runs last passed there with the bench before the hold window.
 
 On the RTL with the clock gates of release 1.1, all twelve runs pass in both simulators, with the same two figures. The sign-off bench check took 32.6 s of CPU for the whole list.
+
+Runs of the mends after release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three runs of section Lowered limits, stray beats and ring resets were run with the final bench on the RTL of release 1.4 (commit ``e3a0b38``) and on the RTL with the three mends (merge ``08a299a``). The twelve earlier runs pass on both.
+
+=========================  ==================================================  ===========================================  =======
+Run                        RTL of release 1.4                                  RTL with the mends                           CPU (s)
+=========================  ==================================================  ===========================================  =======
+``+test=limit_lowered``    fail in three of the eight spill rounds, where an   pass                                         0.97
+                           address presented after the load is taken with 4,
+                           2 and 4 bursts outstanding against new limits of
+                           1, 1 (field 0) and 3; the refill rounds pass
+``+test=stray_beats``      fail, no read burst in 3000 cycles after one        pass, every ID issued after each round       0.83
+                           stray beat on each ID, nor after the second round
+``+test=ring_reset_load``  pass, 8 offsets kept the old word and 14 loaded     pass, the offset of 0 kept the old word and  1.90
+                           the new one                                         the other 21 loaded the new one
+=========================  ==================================================  ===========================================  =======
+
+The first failure of ``+test=limit_lowered`` on release 1.4 came 15 ``clk`` edges after the update edge, and the slave's own limit check failed at the same edge:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 2476: write burst to 1000040000 taken with 4 outstanding, above the spill limit of 1 in force when it was presented at cycle 2476
+   BENCH ERROR cycle 2476: 4 write bursts outstanding, above the spill limit of 1
+
+``+test=stray_beats`` on release 1.4:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 15810: 0 read bursts after 3000 cycles, expected 32
+   BENCH ERROR cycle 15810: after one stray beat on each ID, read IDs 0000 issued and at most 0 bursts outstanding, expected all four
+
+``+test=ring_reset_load`` passes on both, as a two-state simulation of either RTL loads the whole word or none of it. With the mends the ring reset reaches the load through two ``clk`` registers, so a reset asserted a third of a period after the update edge no longer stops the load, and the run sees the old word kept only at the offset of 0.
+
+``make bench`` passes all fifteen runs on the merged RTL in 19.1 s. The three sign-off entries that hold two tests took 2.07 s (``+test=ring +then=limit_lowered``), 1.38 s (``+test=axi_errors +then=stray_beats``) and 3.97 s (``+test=reset_ring +then=ring_reset_load``) of CPU, and the twelve entries of the sign-off list took 18.4 s together, against 14.9 s for the same twelve tests without the three cases on this machine.
 
 Lines that the bench does not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,7 +626,7 @@ Default                27 of 30 (90%)         18 of 20 (90%)
 Bar                    85%                    70%
 =====================  =====================  =====================
 
-The survivors of the default draw are 2 (``stray_beats`` lookup in ``tbm_axi_read``), 21 (an address bit of the victim pointer's write in ``tbm_engine_pages``), 26 (``fill_clear`` of entry 32 in the urgency), 93 (a reset value of ``stray_beats``) and 109 (port 1's ``reads_in_flight`` reset), and those of ``--seed 1`` are 7 (``u_ring_reset.stage1`` stuck at 1), 12 (the reset value of the ring toggle synchronizer's second stage) and 110 (a bit of ``chances`` at a pass reset). Both draws meet the bars, so no survivor holds the release. They were not analysed further in this release.
+The survivors of the default draw are 2 (``stray_beats`` lookup in ``tbm_axi_read``), 21 (an address bit of the victim pointer's write in ``tbm_engine_pages``), 26 (``fill_clear`` of entry 32 in the urgency), 93 (a reset value of ``stray_beats``) and 109 (port 1's ``reads_in_flight`` reset), and those of ``--seed 1`` are 7 (``u_ring_reset.stage1`` stuck at 1), 12 (the reset value of the ring toggle synchronizer's second stage) and 110 (a bit of ``chances`` at a pass reset). Both draws meet the bars, so no survivor holds the release. They were not analysed further in this release. Survivors 2 and 93 lie in the stray-beat counter, which kept a read ID at rest after a single stray beat and is removed after release 1.4.
 
 Changed RTL operators in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -586,13 +691,17 @@ Change that passes every run                                Why no run fails
 Bit 3 of a refill ID's stray-beat count read as 0 in the    it only lets a refill take an ID that is still receiving
 ID search                                                   the second half of a stray burst, and the interface then
                                                             counts the later beats as that refill's, so no legal
-                                                            slave behaviour shows the difference
+                                                            slave behaviour shows the difference. The counter itself
+                                                            kept an ID at rest for good after one stray beat, which
+                                                            ``+test=stray_beats`` shows, and it is removed after
+                                                            release 1.4
 Reset of one attachment's victim pointer written to         the specification leaves free the page at which the round
 another attachment                                          robin of an attachment starts
 Urgent flag of page 0 of plane 1 never set                  the faulting access waits in its port's translate stage,
                                                             so the registered hold flag orders that fill first anyway
 Stray-beat count of one refill ID held at 0 (control)       as the first row: the ID is never kept at rest, which only
-                                                            changes the choice among free IDs
+                                                            changes the choice among free IDs and is the behaviour
+                                                            after release 1.4
 Reset of port 1's two-stage read timer lost (control)       the timer empties itself within two cycles of the reset,
                                                             and the response valid is gated by the reset, so nothing
                                                             reaches the port before a pass opens
@@ -675,8 +784,10 @@ The clock gates of release 1.1 rewrote the load conditions of about 3,400 regist
 ======================================================================  ===========================================================
 Change that passes every run                                            Why no run fails
 ======================================================================  ===========================================================
-Stray-beat count of a refill ID read with bit 3 at 0 in the ID search   it only keeps an ID at rest, as the stray counter change of
-                                                                        the first draw
+Stray-beat count of a refill ID read with bit 3 at 0 in the ID search   it only changes how long an ID rests, as the stray counter
+                                                                        change of the first draw. No run then sent a stray beat that
+                                                                        the counter kept, and ``+test=stray_beats`` now fails on
+                                                                        the counter itself, which is removed after release 1.4
 Reset of one attachment's victim pointer written to another attachment  the specification leaves free the page at which the round
                                                                         robin of an attachment starts
 Urgent flag of page 0 of plane 1 never set                              the hold flag already orders that fill, as the urgency
@@ -693,7 +804,9 @@ Engine never writes ``in_memory`` of page 18 of plane 3 (control)       no run r
                                                                         ``+test=evict_hold``
 Stray-beat count of one refill ID reset to 2 (control)                  that ID stays at rest, and the interface leaves the choice
                                                                         among free IDs open (the ring-reset probe of release 1.2
-                                                                        fails on it, since it needs all four read IDs)
+                                                                        fails on it, since it needs all four read IDs). An ID kept
+                                                                        at rest by stray beats breaks the rule on stray responses,
+                                                                        which ``+test=stray_beats`` now checks
 Reset of port 1's two-stage read timer lost (control)                   as in the first draw
 ======================================================================  ===========================================================
 
@@ -723,7 +836,7 @@ Four changed operators of the first draw still pass every run, because they have
 * The clock gate of a port's write-data slot held open. The slot only loads more often, and it is read only with its own request, so no output changes. Only a reference into ``dut`` could show it, which the sign-off check forbids.
 * The victim pointer of attachment 4 not reset. The specification leaves free the page at which the round robin of an attachment starts.
 * The reset of port 1's two-stage read timer lost. The timer empties itself within two cycles of any reset, before a port can open.
-* The counter that keeps the rest of a stray read burst stray held at 0. It only keeps the ID at rest, and the interface treats a beat whose ID has a transfer outstanding as part of that transfer, so no legal slave behaviour shows the difference.
+* The counter that keeps the rest of a stray read burst stray held at 0. This is the behaviour after release 1.4, which removes the counter because it kept a read ID at rest for good after a single stray beat (section Lowered limits, stray beats and ring resets).
 
 On the RTL of release 1.1 and the locked bench, the second draw ran once more on the closing build (``signoff run signoff/tbm.toml --only mutants --seed 1`` into its own output folder). It caught 24 of the 30 (80%), below the bar, and 18 of the 20 (90%). Its draw changed with the RTL's rewritten load conditions, as the default draw did. Eight changes passed every run:
 
