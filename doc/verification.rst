@@ -507,6 +507,13 @@ The first failure of ``+test=limit_lowered`` on release 1.4 came 15 ``clk`` edge
 
 ``+test=ring_reset_load`` passes on both, as a two-state simulation of either RTL loads the whole word or none of it. With the mends the ring reset reaches the load through two ``clk`` registers, so a reset asserted a third of a period after the update edge no longer stops the load, and the run sees the old word kept only at the offset of 0.
 
+Because it passes on both, the run was also seen to fail on a copy of the merged RTL outside the repository, in which the qos bits of the configuration copy keep their old value when ``ring_rst_n`` is low at the load edge. From the offset of a third of a period the other fields loaded and qos stayed at 0110, and the probe's bursts failed the attribute check (``BENCH FAIL (128 errors)``):
+
+.. code-block:: text
+
+   BENCH ERROR cycle 3571: read burst qos, prot and cache 356, expected 4d6 from the ring
+   BENCH ERROR cycle 4083: write burst qos, prot and cache 356, expected 4d6 from the ring
+
 ``make bench`` passes all fifteen runs on the merged RTL in 19.1 s. The three sign-off entries that hold two tests took 2.07 s (``+test=ring +then=limit_lowered``), 1.38 s (``+test=axi_errors +then=stray_beats``) and 3.97 s (``+test=reset_ring +then=ring_reset_load``) of CPU, and the twelve entries of the sign-off list took 18.4 s together, against 14.9 s for the same twelve tests without the three cases on this machine.
 
 Lines that the bench does not reach
