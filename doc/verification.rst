@@ -514,7 +514,7 @@ Because it passes on both, the run was also seen to fail on a copy of the merged
    BENCH ERROR cycle 3571: read burst qos, prot and cache 356, expected 4d6 from the ring
    BENCH ERROR cycle 4083: write burst qos, prot and cache 356, expected 4d6 from the ring
 
-``make bench`` passes all fifteen runs on the merged RTL in 19.1 s. The three sign-off entries that hold two tests took 2.07 s (``+test=ring +then=limit_lowered``), 1.38 s (``+test=axi_errors +then=stray_beats``) and 3.97 s (``+test=reset_ring +then=ring_reset_load``) of CPU, and the twelve entries of the sign-off list took 18.4 s together, against 14.9 s for the same twelve tests without the three cases on this machine.
+``make bench`` passes all fifteen runs on the merged RTL in 19.1 s, and ``make bench-four-state`` passes all fifteen as well. The three sign-off entries that hold two tests took 2.07 s (``+test=ring +then=limit_lowered``), 1.38 s (``+test=axi_errors +then=stray_beats``) and 3.97 s (``+test=reset_ring +then=ring_reset_load``) of CPU, and the twelve entries of the sign-off list took 18.4 s together, against 14.9 s for the same twelve tests without the three cases on this machine.
 
 Lines that the bench does not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
