@@ -136,9 +136,30 @@ doc/clock.png: $(FINAL_RESULTS)/tbm_final.odb flow/picture_clock.tcl
 		PICTURE_RESOLUTION=0.45 PICTURE_FILE=$@ openroad -no_init -exit flow/picture_clock.tcl
 
 # Placed design against the floorplan and scan targets
+CHECK_FLOORPLAN = python3 checks/floorplan/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow/setup.tcl \
+	--floorplan $(RESULTS)/tbm_floorplan.def --chains $(REPORTS)/scan_chains.txt
+
 floorplan-check: $(RESULTS)/tbm_place.odb
-	python3 checks/floorplan/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow/setup.tcl \
-		--floorplan $(RESULTS)/tbm_floorplan.def --placed $(RESULTS)/tbm_place.def --chains $(REPORTS)/scan_chains.txt
+	$(CHECK_FLOORPLAN) --placed $(RESULTS)/tbm_place.def
+
+# Bad copy for both grid share checks: the M6 straps over bank 0 (x 8.16 to 24.88 um) moved up
+# by 1 um. They cover the same length as before, on tracks that no other strap takes.
+GRID_BAD := $(FLOW_BUILD)/grid_bad
+MOVE_STRAPS = python3 tests/cases/grid/move_straps.py
+
+.PHONY: floorplan-check-bad check-grid-share-bad
+floorplan-check-bad: $(RESULTS)/tbm_place.odb
+	@mkdir -p $(GRID_BAD)
+	@echo "floorplan-check-bad: M6 straps over bank 0 moved up by 1 um"
+	@$(MOVE_STRAPS) --layer M6 --x0 8 --x1 25 --dy 1.0 $(RESULTS)/tbm_place.def > $(GRID_BAD)/tbm_place.def
+	@$(CHECK_FLOORPLAN) --placed $(GRID_BAD)/tbm_place.def > $(GRID_BAD)/floorplan.log; \
+	  status=$$?; grep -E "M6 tracks|PASS|FAIL$$" $(GRID_BAD)/floorplan.log | tail -2; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL grid takes .* M6 tracks" $(GRID_BAD)/floorplan.log \
+	    && [ $$(grep "^check_floorplan: FAIL [a-z]" $(GRID_BAD)/floorplan.log | sort -u | wc -l) -eq 1 ]; then \
+	    echo "floorplan-check-bad: PASS, the M6 track share fails and nothing else"; \
+	  else \
+	    echo "floorplan-check-bad: FAIL, the moved straps were not caught alone"; exit 1; \
+	  fi
 
 # Clock gates of a netlist, the placed one unless CLOCK_GATE_NETLIST names another
 CLOCK_GATE_NETLIST ?= $(RESULTS)/tbm_place.v
@@ -204,8 +225,23 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) checks/scan_shift/scan_shift_tb.sv
 check-top-layers: $(FINAL_RESULTS)/tbm_final.gds
 	python3 checks/gds_layers/check_top_layers.py --kit-lyt $(PLATFORM_KIT)/KLayout/asap7.lyt $<
 
+CHECK_GRID_SHARE = python3 checks/grid_share/check_grid_share.py --lef $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)
+
 check-grid-share: $(FINAL_RESULTS)/tbm_final.odb
-	python3 checks/grid_share/check_grid_share.py --lef $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(FINAL_RESULTS)/tbm_final.def
+	$(CHECK_GRID_SHARE) $(FINAL_RESULTS)/tbm_final.def
+
+check-grid-share-bad: $(FINAL_RESULTS)/tbm_final.odb
+	@mkdir -p $(GRID_BAD)
+	@echo "check-grid-share-bad: M6 straps over bank 0 moved up by 1 um"
+	@$(MOVE_STRAPS) --layer M6 --x0 8 --x1 25 --dy 1.0 $(FINAL_RESULTS)/tbm_final.def > $(GRID_BAD)/tbm_final.def
+	@$(CHECK_GRID_SHARE) $(GRID_BAD)/tbm_final.def > $(GRID_BAD)/grid_share.log; \
+	  status=$$?; cat $(GRID_BAD)/grid_share.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL M6 track share" $(GRID_BAD)/grid_share.log \
+	    && ! grep -q "FAIL M7" $(GRID_BAD)/grid_share.log; then \
+	    echo "check-grid-share-bad: PASS, the M6 track share fails"; \
+	  else \
+	    echo "check-grid-share-bad: FAIL, the moved straps were not caught"; exit 1; \
+	  fi
 
 check-slvt: $(FINAL_RESULTS)/tbm_final.odb
 	python3 checks/vt_share/check_slvt.py $(FINAL_RESULTS)/tbm_final.def

@@ -194,9 +194,10 @@ def check(args):
     tech_layers = set(re.findall(r"^LAYER\s+(\S+)", tech_lef.read_text(), re.M))
     expect(not tech_layers & {"M8", "M9", "V8", "V9"}, "platform has no M8, M9, V8 or V9")
 
-    # Grid share of the M6 and M7 track length
-    # A strap over an SRAM blocks its tracks there only, so each track counts the length that
-    # straps within a wire's reach cover, over the track's length across the core.
+    # Grid share of the M6 and M7 tracks
+    # A track that a strap covers anywhere along the core is taken, because over the SRAMs only
+    # M6 is free for a horizontal wire, and a wire that crosses the bank row needs the track over
+    # every bank. The covered share of the track length is printed beside it.
     spacing = 0.072
     wire = 0.032
     for layer, pitch, offset, low, high, axis in (("M6", 0.064, 0.016, core[1], core[3], 1),
@@ -210,10 +211,13 @@ def check(args):
                 spans.append((centre, strap[1], max(start, along_low), min(end, along_high)))
         first = int((low - offset) / pitch) + 1
         tracks = [offset + index * pitch for index in range(first, int((high - offset) / pitch) + 1)]
+        taken = 0
         blocked = 0.0
         for track in tracks:
             covered = sorted((start, end) for centre, width, start, end in spans
                              if end > start and abs(track - centre) < width / 2 + spacing + wire / 2)
+            if covered:
+                taken += 1
             reach = None
             for start, end in covered:
                 if reach is None or start > reach:
@@ -222,8 +226,10 @@ def check(args):
                 elif end > reach:
                     blocked += end - reach
                     reach = end
-        share = blocked / (len(tracks) * (along_high - along_low))
-        expect(share <= 0.25, f"grid takes {100 * share:.1f}% of the {layer} track length")
+        share = taken / len(tracks)
+        length_share = blocked / (len(tracks) * (along_high - along_low))
+        expect(share <= 0.25, f"grid takes {taken} of {len(tracks)} {layer} tracks ({100 * share:.1f}%), "
+                              f"covering {100 * length_share:.1f}% of their length")
 
     # Placement and scan
     unplaced = [component["name"] for component in placed["components"] if component["status"] == "UNPLACED"]

@@ -72,6 +72,9 @@ def main():
             stripes[layer].append((x0, int(width) / scale, min(y0, y1), max(y0, y1)))
 
     # Tracks from the DEF, in the core
+    # A track is taken if a stripe lies within a wire's reach of it anywhere along the core,
+    # because a wire that crosses the bank row needs the track over every bank. The share of
+    # the track length that stripes cover is given beside it.
     faults = 0
     for layer, axis in (("M6", "Y"), ("M7", "X")):
         wire, table = layer_rules(lef, layer)
@@ -84,7 +87,7 @@ def main():
         along_low, along_high = (core[0], core[2]) if axis == "Y" else (core[1], core[3])
         tracks = [(start + index * step) / scale for index in range(count)]
         tracks = [track for track in tracks if low <= track <= high]
-        total = len(tracks) * (along_high - along_low)
+        taken = 0
         blocked = 0.0
         for track in tracks:
             spans = []
@@ -92,12 +95,16 @@ def main():
                 reach = width / 2 + spacing_for(table, max(width, wire)) + wire / 2
                 if abs(track - centre) < reach:
                     spans.append((max(begin, along_low), min(end, along_high)))
-            blocked += merged_length([span for span in spans if span[1] > span[0]])
-        share = 100.0 * blocked / total
-        print(f"check_grid_share: {layer} {len(stripes[layer])} supply stripes, {len(tracks)} tracks, "
-              f"{share:.1f}% of the track length taken, limit {args.limit:.0f}%")
+            spans = [span for span in spans if span[1] > span[0]]
+            if spans:
+                taken += 1
+            blocked += merged_length(spans)
+        share = 100.0 * taken / len(tracks)
+        length_share = 100.0 * blocked / (len(tracks) * (along_high - along_low))
+        print(f"check_grid_share: {layer} {len(stripes[layer])} supply stripes, {taken} of {len(tracks)} tracks taken "
+              f"({share:.1f}%, limit {args.limit:.0f}%), {length_share:.1f}% of the track length covered")
         if share > args.limit:
-            print(f"check_grid_share: FAIL {layer}")
+            print(f"check_grid_share: FAIL {layer} track share {share:.1f}% is over {args.limit:.0f}%")
             faults += 1
     print("check_grid_share: FAIL" if faults else "check_grid_share: PASS")
     return 1 if faults else 0
