@@ -216,14 +216,30 @@ set bank_y0 [ord::dbu_to_microns [[[lindex $banks 0] getBBox] yMin]]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Line the M7 straps up with the feed lattices
+# Each net's straps repeat at a pitch that divides the feed pitch, from a column of its feed
+# lattice, so that a strap of the net lies under every one of its feed sites.
+if {abs($feed_pitch / $m7_pitch - round($feed_pitch / $m7_pitch)) > 1e-6} {
+    error "M7 pitch $m7_pitch um does not divide the feed pitch $feed_pitch um"
+}
+set feed_vdd_x [lindex $feed_origin_vdd 0]
+set feed_vss_x [lindex $feed_origin_vss 0]
+set m7_offset [expr {fmod($feed_vdd_x, $m7_pitch)}]
+set m7_vss_shift [expr {fmod($feed_vss_x - $feed_vdd_x + $m7_pitch, $m7_pitch)}]
+if {$m7_vss_shift < $m7_strap_width + 0.4 || $m7_pitch - $m7_vss_shift < $m7_strap_width + 0.4} {
+    error [format "VSS straps %.3f um east of the VDD straps leave no room between them" $m7_vss_shift]
+}
+puts [format "flow: M7 straps every %.3f um, VDD from %.3f um, VSS %.3f um east of each" \
+    $m7_pitch [expr {$core_x0 + $m7_offset}] $m7_vss_shift]
+
 # Keep the row ends out from under the M7 straps
 # A rail that ends inside an M7 strap gets a clipped stack, whose M5 pad can come out an even
 # multiple of the minimum width, which the rule deck forbids (M5.W.3). Such a row is shortened
 # to the strap's far edge, and its end cap moves with it.
 set strap_half [ord::microns_to_dbu [expr {$m7_strap_width / 2}]]
 set strap_centres {}
-for {set x [expr {$core_x0 + $m7_offset}]} {$x < $core_x1} {set x [expr {$x + $m7_pitch / 2}]} {
-    lappend strap_centres [ord::microns_to_dbu $x]
+for {set x [expr {$core_x0 + $m7_offset}]} {$x < $core_x1} {set x [expr {$x + $m7_pitch}]} {
+    lappend strap_centres [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$x + $m7_vss_shift}]]
 }
 set shortened 0
 foreach row [$block getRows] {
@@ -320,7 +336,7 @@ if {[[lindex [$block getRows] 0] getOrient] ne "R0"} {
 set m6_vdd_offset [expr {$m6_offset_rows * $row_height}]
 set m6_pitch [expr {$m6_pitch_rows * $row_height}]
 set m6_spacing [expr {$m6_pitch / 2 - $m6_strap_width}]
-set m7_spacing [expr {$m7_pitch / 2 - $m7_strap_width}]
+set m7_spacing [expr {$m7_vss_shift - $m7_strap_width}]
 
 # Stack the rails up to the M7 straps
 # Every via array of the grid is spread to a 78 nm cut pitch, because the rule deck wants 45 nm
@@ -346,8 +362,8 @@ add_pdn_connect -grid lateral -layers {M6 M7} -cut_pitch [list $strap_cut_pitch 
 # Stacks from the M4 pins straight up to M7 would stand at every pin under each M7 strap and
 # block the other net's M6 straps, which left a bank between two fed M7 straps with no sideways
 # path and 7.8% of drop. The pins rise through M5 instead. Over each SRAM, M6 straps of the core's
-# width lie in line with the core's, so that they join across the halos, and wider ones lie half
-# way between them. Each kind keeps one width, since M6 shapes must stay rectangles.
+# width lie in line with the core's, so that they join across the halos, and a second set lies
+# half way between them. Each kind keeps one width, since M6 shapes must stay rectangles.
 set upright_masters fakeram_256x128
 if {$arrangement eq "upright"} {
     set upright_masters $sram_masters
@@ -382,7 +398,6 @@ if {$arrangement eq "turned" && [llength $staging]} {
 # Add an M7 strap of a net where a row of the bank band ends far from that net's straps
 # Rows in the bank channels are about 10 um long, and the regular pitch leaves up to 8 um of rail
 # past the last strap of one net. A clock buffer at such an end dropped more than 3% on the rail.
-set m7_half [expr {$m7_pitch / 2}]
 set strap_clearance [expr {$m7_strap_width + 0.4}]
 set band_rows [dict create]
 foreach row [$block getRows] {
@@ -395,7 +410,7 @@ foreach row [$block getRows] {
 set strap_x [dict create VDD {} VSS {}]
 for {set x [expr {$core_x0 + $m7_offset}]} {$x < $core_x1} {set x [expr {$x + $m7_pitch}]} {
     dict lappend strap_x VDD $x
-    dict lappend strap_x VSS [expr {$x + $m7_half}]
+    dict lappend strap_x VSS [expr {$x + $m7_vss_shift}]
 }
 set added 0
 foreach span [dict keys $band_rows] {

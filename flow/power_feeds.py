@@ -7,65 +7,96 @@ import sys
 from pathlib import Path
 
 
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--pitch", type=float, default=40.0, help="feed point pitch in um, both ways")
+    parser.add_argument("--settings", required=True, help="flow settings with the feed lattice")
     parser.add_argument("--out", required=True)
     parser.add_argument("def_file")
     args = parser.parse_args()
-    if not Path(args.def_file).is_file():
-        print(f"power_feeds: FAIL {args.def_file} is missing")
-        return 1
+    for path in (args.settings, args.def_file):
+        if not Path(path).is_file():
+            print(f"power_feeds: FAIL {path} is missing")
+            return 1
+    settings = read_settings(args.settings)
+    pitch = float(settings["feed_pitch"])
+    origins = {net: [float(value) for value in settings[f"feed_origin_{net.lower()}"].split()] for net in ("VDD", "VSS")}
+    row_height = float(settings["row_height"])
+
+    # Core from the rows
     text = Path(args.def_file).read_text()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)
-    core_x0 = min(int(x) for x, y, count, step in rows) / scale
-    core_y0 = min(int(y) for x, y, count, step in rows) / scale
-    core_x1 = max(int(x) + (int(count) - 1) * int(step) for x, y, count, step in rows) / scale
-    core_y1 = max(int(y) for x, y, count, step in rows) / scale
+    rows = [(int(x), int(y), int(count), int(step))
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
+    if not rows:
+        print(f"power_feeds: FAIL {args.def_file} has no rows")
+        return 1
+    core_x0 = min(x for x, y, count, step in rows) / scale
+    core_y0 = min(y for x, y, count, step in rows) / scale
+    core_x1 = max(x + count * step for x, y, count, step in rows) / scale
+    core_y1 = max(y for x, y, count, step in rows) / scale + row_height
+    print(f"power_feeds: core ({core_x0:.3f}, {core_y0:.3f}) to ({core_x1:.3f}, {core_y1:.3f}) um")
 
-    # Collect the vertical M7 straps of each supply net
+    # Collect the vertical M7 straps of each supply net: centre, half width, extent
     special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
-    straps = {}
+    straps = {"VDD": [], "VSS": []}
     for block in re.split(r"\n\s*- ", special)[1:]:
         net = block.split()[0]
-        if net not in ("VDD", "VSS"):
+        if net not in straps:
             continue
-        for x0, y0, x1, y1 in re.findall(r"M7 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", block):
+        for width, x0, y0, x1, y1 in re.findall(r"M7 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", block):
             if x1 in ("*", x0):
-                straps.setdefault(net, set()).add((int(x0) / scale, int(y0) / scale, int(y1) / scale))
-    if set(straps) != {"VDD", "VSS"}:
-        print("power_feeds: FAIL the DEF lacks M7 straps of VDD or VSS")
+                straps[net].append((int(x0) / scale, int(width) / scale / 2, int(y0) / scale, int(y1) / scale))
+    for net in straps:
+        print(f"power_feeds: {net} has {len(straps[net])} M7 straps")
+        if not straps[net]:
+            print(f"power_feeds: FAIL the DEF has no M7 strap of {net}")
+            return 1
+
+    # Lay each net's lattice over the core and find the strap under every site
+    points = {}
+    faults = 0
+    for net, (origin_x, origin_y) in origins.items():
+        columns = int((core_x1 - core_x0 - origin_x) // pitch) + 1
+        lines = int((core_y1 - core_y0 - origin_y) // pitch) + 1
+        sites = [(round(core_x0 + origin_x + column * pitch, 3), round(core_y0 + origin_y + line * pitch, 3))
+                 for column in range(columns) for line in range(lines)]
+        print(f"power_feeds: {net} lattice of {columns} x {lines} sites at a {pitch:g} um pitch from "
+              f"({sites[0][0]:.3f}, {sites[0][1]:.3f}) um")
+        for x, y in sites:
+            under = [strap for strap in straps[net] if abs(x - strap[0]) <= strap[1] and strap[2] <= y <= strap[3]]
+            if not under:
+                nearest = min(straps[net], key=lambda strap: abs(x - strap[0]))
+                print(f"power_feeds: FAIL {net} site ({x:.3f}, {y:.3f}) lies on no M7 strap of {net}, "
+                      f"the nearest is at x = {nearest[0]:.3f} um, {abs(x - nearest[0]):.3f} um away")
+                faults += 1
+        points[net] = sites
+    if faults:
+        print(f"power_feeds: FAIL {faults} sites are off the straps of their net, {args.out} not written")
         return 1
 
-    # Put a point on the nearest strap of each net at every grid crossing, the grid centred on the core
-    columns = int((core_x1 - core_x0) // args.pitch) + 1
-    lines = int((core_y1 - core_y0) // args.pitch) + 1
-    first_x = (core_x0 + core_x1 - (columns - 1) * args.pitch) / 2
-    first_y = (core_y0 + core_y1 - (lines - 1) * args.pitch) / 2
-    points = {}
-    for net in ("VDD", "VSS"):
-        found = set()
-        for column in range(columns):
-            for line in range(lines):
-                x = first_x + column * args.pitch
-                y = first_y + line * args.pitch
-                reaching = [strap for strap in straps[net] if strap[1] <= y <= strap[2]]
-                if reaching:
-                    strap = min(reaching, key=lambda strap: (abs(strap[0] - x), strap[0]))
-                    found.add((round(strap[0], 3), round(y, 3)))
-        points[net] = sorted(found)
-        print(f"power_feeds: {net} {len(found)} points on {len(straps[net])} M7 straps")
-
     # Write the sign-off table
-    out = [f"# Supply feed points on the M7 straps at a {args.pitch:g} um pitch, where the bumps land",
-           f"# Written by flow/power_feeds.py from {Path(args.def_file).name}", "", "[power]"]
+    name = Path(args.def_file).name
+    out = [f"# Generated by flow/power_feeds.py from {name} (make power-feeds), do not edit",
+           f"# Feed points of each rail on its own {pitch:g} um lattice, where the chip's bumps land,",
+           "# each on an M7 strap of its net"]
+    for net, (origin_x, origin_y) in origins.items():
+        out.append(f"# {net} from ({core_x0 + origin_x:.3f}, {core_y0 + origin_y:.3f}) um")
+    out += ["", "[power]"]
     for net in ("VDD", "VSS"):
         out.append(f"sources.{net} = [")
         out += [f'  ["M7", {x:.3f}, {y:.3f}],' for x, y in points[net]]
         out.append("]")
     Path(args.out).write_text("\n".join(out) + "\n")
-    print(f"power_feeds: wrote {args.out}")
+    print(f"power_feeds: {len(points['VDD'])} VDD and {len(points['VSS'])} VSS sites on their straps, wrote {args.out}")
     return 0
 
 

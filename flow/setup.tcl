@@ -49,8 +49,16 @@ set m6_strap_width 0.288
 set m6_pitch_rows 22
 set m6_offset_rows 9
 set m7_strap_width 0.544
-set m7_pitch 8.1
-set m7_offset 3.456
+set m7_pitch 8.0
+# Feed points, a lattice for each net at the feed pitch, origin from the core's lower left corner
+# in um. The VSS rows lie 20 um from the VDD rows, so that the bumps of the two nets alternate by
+# rows. The columns of both nets lie over six pool banks and both staging SRAMs, and banks 2 and
+# 5 lie 4.5 to 7.4 um from a fed column over their neighbour. Within that, the x origins keep
+# the row ends at the halos clear of the straps, except in the engine channel. The M7 straps
+# start from these columns, and their pitch must divide the feed pitch.
+set feed_pitch 40.0
+set feed_origin_vdd {11.44 24.0}
+set feed_origin_vss {12.94 4.0}
 set rail_reach 3.0
 set strap_cut_pitch 0.078
 set strap_cut_rows 0.234
@@ -59,7 +67,10 @@ set staging_m6_spacing 2.412
 set sram_m5_width 0.12
 set sram_m5_pitch 4.0
 set sram_m5_offset 1.0
-set sram_m6_width 0.576
+# The M6 straps half way between the core's over the SRAMs take tracks of their own across the
+# whole bank row. At 0.576 um they took the grid to 29.9% of the M6 tracks, and at the core's
+# 0.288 um to 24.4%.
+set sram_m6_width 0.288
 
 # Clock structure
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL

@@ -147,7 +147,7 @@ floorplan-check: $(RESULTS)/tbm_place.odb
 GRID_BAD := $(FLOW_BUILD)/grid_bad
 MOVE_STRAPS = python3 tests/cases/grid/move_straps.py
 
-.PHONY: floorplan-check-bad check-grid-share-bad
+.PHONY: floorplan-check-bad check-grid-share-bad power-feeds-bad
 floorplan-check-bad: $(RESULTS)/tbm_place.odb
 	@mkdir -p $(GRID_BAD)
 	@echo "floorplan-check-bad: M6 straps over bank 0 moved up by 1 um"
@@ -349,8 +349,27 @@ hold-need-bad:
 	fi
 
 # Feed points for the static drop, from the grid of the floorplan
+POWER_FEEDS = python3 flow/power_feeds.py --settings flow/setup.tcl
+
 power-feeds: $(RESULTS)/tbm_floorplan.odb flow/power_feeds.py
-	python3 flow/power_feeds.py --out signoff/power.toml $(RESULTS)/tbm_floorplan.def
+	$(POWER_FEEDS) --out signoff/power.toml $(RESULTS)/tbm_floorplan.def
+
+# M7 straps stretched about the core's west edge to an 8.1 um pitch, which does not divide
+# the feed pitch, must stop the feed points with nothing written
+power-feeds-bad: $(RESULTS)/tbm_floorplan.odb flow/power_feeds.py
+	@mkdir -p $(GRID_BAD)
+	@echo "power-feeds-bad: M7 straps stretched from an 8.0 to an 8.1 um pitch"
+	@$(MOVE_STRAPS) --layer M7 --stretch 1.0125 --origin 2.16 $(RESULTS)/tbm_floorplan.def > $(GRID_BAD)/tbm_floorplan.def
+	@rm -f $(GRID_BAD)/power.toml
+	@$(POWER_FEEDS) --out $(GRID_BAD)/power.toml $(GRID_BAD)/tbm_floorplan.def > $(GRID_BAD)/power_feeds.log; \
+	  status=$$?; grep -c "lies on no M7 strap" $(GRID_BAD)/power_feeds.log | sed 's/^/power-feeds-bad: sites off their straps: /'; \
+	  tail -1 $(GRID_BAD)/power_feeds.log; \
+	  if [ $$status -ne 0 ] && grep -q "sites are off the straps of their net" $(GRID_BAD)/power_feeds.log \
+	    && [ ! -e $(GRID_BAD)/power.toml ]; then \
+	    echo "power-feeds-bad: PASS, the feed points stop on the sites off their straps"; \
+	  else \
+	    echo "power-feeds-bad: FAIL, the stretched straps were not caught"; exit 1; \
+	  fi
 
 # Whole layout to GDS and its own checks
 layout: $(RESULTS)/tbm_final.gds $(REPORTS)/final.png
