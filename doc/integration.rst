@@ -72,27 +72,28 @@ The block is a 2:1 rectangle with pixel ports on the north edge (port 0 westmost
 
 The stack has no M8 or M9, and the block holds no shape on them or their vias. Its abstract blocks M1 to M7 over the whole outline, so route around the block.
 
-VDD and VSS enter at feed points on the block's M7 straps, where the chip's bumps land. The feed points lie on a 40 µm grid centred on the core, each moved to the nearest M7 strap of its net, 32 for each net. The flow writes their positions into the sign-off configuration from the floorplan, and they are final once the outline is fixed at RTL freeze. Place the block so that the bumps fall on these points. The block's static IR budget of 3% per rail is measured from these points and is the whole of the allowance below the bumps, because no chip-level grid lies between a bump and the block.
+VDD and VSS enter at feed points on the block's M7 straps, where the chip's bumps land. Each rail has 32 points on a lattice of exactly 40 µm, eight columns by four rows, and an M7 strap of its own net lies under every point. Measured from the lower left corner of the block's outline, the VDD lattice starts at (13.600, 26.160) µm and the VSS lattice at (15.100, 6.160) µm. The VSS lattice is therefore offset from the VDD lattice by 1.5 µm in x and 20 µm in y, so the rows of VDD and VSS bumps alternate every 20 µm. The flow lays out the M7 straps from these lattices, writes the points into the sign-off configuration from the floorplan, and stops if any point misses a strap of its net. Place the block so that its bumps fall on these points. Release 1.4 moves them from the points of releases 1.0 to 1.3, so the block's bump map changes with it. The block's static IR budget of 3% per rail is measured from these points and is the whole of the allowance below the bumps, because no chip-level grid lies between a bump and the block.
 
 Static IR figures
 -----------------
 
-The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from the whole sign-off run on ``5dad84d``, the closing build of release 1.2 (run record "Closing sign-off and release 1.2").
+The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from ``signoff run --only power,ir`` on the routed layout of release 1.4's flow with these feed points (run record "Feed points on a 40 um lattice and the grid counted by tracks"). They are not from a whole sign-off run.
 
 ==========================  =====================================  =====================================
 Item                        VDD                                    VSS
 ==========================  =====================================  =====================================
-Worst static drop           2.93% (20.5 mV), limit 3%              2.11% (14.7 mV), limit 3%
-Where it lies               supply pins of bank 6's SRAM at        the clock lead tap above the inner
-                            (260.1, 64.1) um, in the east half of  east bank channel, at (224.0,
-                            the bank band                          128.5) um in the north band
-Feed points                 32, columns at x = 13.7 to 289.1 um    32, columns at x = 9.7 to 293.2 um
-Feed point rows             y = 16.3, 56.3, 96.3 and 136.3 um      the same rows
+Worst static drop           2.48% (17.3 mV), limit 3%              2.20% (15.4 mV), limit 3%
+Where it lies               a clock tap in the engine channel      a clock lead tap in the south strip,
+                            between the staging SRAMs, at          at (83.6, 12.4) µm
+                            (153.1, 47.3) µm
+Worst SRAM                  bank 5, 12.5 mV                        banks 2 and 5, 12.1 mV
+Feed point columns          x = 13.6 to 293.6 µm, every 40 µm      x = 15.1 to 295.1 µm, every 40 µm
+Feed point rows             y = 26.16 to 146.16 µm, every 40 µm    y = 6.16 to 126.16 µm, every 40 µm
 ==========================  =====================================  =====================================
 
-The feed points stand on a 40 um grid centred on the core, in eight columns and four rows, and each is moved along its row to the nearest M7 strap of its net, so the columns of VDD lie up to 4 um off the grid and those of VSS under 1 um off. The power grid takes 24.1% of the M6 tracks and 22.4% of the M7 tracks by covered track length, against the specification's limit of 25% (own grid check in the same run).
+The power grid takes 24.4% of the M6 tracks and 20.5% of the M7 tracks, against the specification's limit of 25%. A track counts as taken when a strap of either net covers it anywhere along the block, because a return wire that crosses the bank row needs its M6 track over every bank. By covered length the shares are 20.9% and 20.5% (own grid check on the same layout). Over the bank row, 898 of the 1,312 M6 tracks are free of straps.
 
-The load is heavier than the specification's. The analysis takes each SRAM's own Liberty power, about 3.1 mW, and adds the specification's 4 mW for each pool bank and 3 mW for each staging SRAM on top, so it loads a pool bank with about 7.1 mW and a staging SRAM with about 6.1 mW. The whole block drew 85.0 mW on the workload run, 68.8 mW of it in the ten SRAMs, and the standard cells 16.2 mW. The SRAMs have typical-only views, so these figures are estimates. The drop at the specification's load alone was not run.
+The load is heavier than the specification's. The analysis takes each SRAM's own Liberty power, about 3.1 mW, and adds the specification's 4 mW for each pool bank and 3 mW for each staging SRAM on top, so it loads a pool bank with about 7.1 mW and a staging SRAM with about 6.1 mW. The whole block drew 84.2 mW on the workload run, 68.9 mW of it in the ten SRAMs, and the standard cells 15.4 mW. The SRAMs have typical-only views, so these figures are estimates. The drop at the specification's load alone was not run.
 
 Scan
 ----
