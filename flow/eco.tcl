@@ -157,13 +157,16 @@ foreach blockage $blockages {
 
 # Move the cells whose pin is entered only beside a stack's cut edge
 # A few pins beside a rail stack have no other access point, so the blockages above cannot
-# move their vias. Such a cell moves two sites away from the stack with every other cell
-# locked, and its nets are routed again.
+# move their vias. Such a cell is mirrored in place first, which moves its pins, and then
+# moves away from the stack, two sites more in each later round, while only the cells within
+# 3 um of it may move to make room. The nets of every cell that moved
+# are routed again.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set window [ord::microns_to_dbu 3.0]
 lassign [split $signal_layers -] bottom_layer top_layer
 set conflicts [corner_conflicts $bins]
 for {set round 1} {[llength $conflicts] && $round <= $eco_rounds} {incr round} {
-    set moved [dict create]
+    set targets [dict create]
     foreach conflict $conflicts {
         lassign $conflict net cut
         lassign $cut x0 y0 x1 y1
@@ -173,38 +176,76 @@ for {set round 1} {[llength $conflicts] && $round <= $eco_rounds} {incr round} {
             if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
                 continue
             }
-            if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+            if {[$inst getPlacementStatus] ne "PLACED"} {
                 continue
             }
-            set edge_x [nearest_edge $bins $x0 $y0]
-            set step [expr {($x0 < $edge_x ? -2 : 2) * $site_width}]
-            dict set moved [$inst getName] [list $inst $step]
+            set away [expr {$x0 < [nearest_edge $bins $x0 $y0] ? -1 : 1}]
+            dict set targets [$inst getName] [list $inst $away]
         }
     }
-    if {![dict size $moved]} {
+    if {![dict size $targets]} {
         break
     }
+
+    # Lock every cell but the targets' neighbours
+    set free {}
+    dict for {name entry} $targets {
+        set target_box [[lindex $entry 0] getBBox]
+        lappend free [list [expr {[$target_box xMin] - $window}] [expr {[$target_box yMin] - $window}] \
+            [expr {[$target_box xMax] + $window}] [expr {[$target_box yMax] + $window}]]
+    }
     set locked {}
+    set places [dict create]
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        dict set places [$inst getName] [$inst getLocation]
+        set box [$inst getBBox]
+        set near 0
+        foreach area $free {
+            lassign $area ax0 ay0 ax1 ay1
+            if {[$box xMax] >= $ax0 && [$box xMin] <= $ax1 && [$box yMax] >= $ay0 && [$box yMin] <= $ay1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
+
+    # Mirror the targets in the first round and shift them after it, then legalize
     global_route -start_incremental
-    dict for {name entry} $moved {
-        lassign $entry inst step
-        lassign [$inst getLocation] x y
-        $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x + $step}] $y
-        puts "flow: moving $name by [expr {$step / double($site_width)}] sites, away from a rail stack"
+    dict for {name entry} $targets {
+        lassign $entry inst away
+        if {$round == 1} {
+            set mirrored [dict create R0 MY MY R0 MX R180 R180 MX]
+            $inst setOrient [dict get $mirrored [$inst getOrient]]
+        } else {
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + 2 * ($round - 1) * $away * $site_width}] $y
+        }
     }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    dict for {name entry} $moved {
-        foreach iterm [[lindex $entry 0] getITerms] {
+
+    # Route the nets of every cell that moved again
+    set moved 0
+    dict for {name place} $places {
+        set inst [$block findInst $name]
+        if {[$inst getLocation] eq $place && ![dict exists $targets $name]} {
+            continue
+        }
+        incr moved
+        lassign $place x y
+        lassign [$inst getLocation] new_x new_y
+        puts [format "flow: moved %s by %.3f um in x and %.3f um in y, orientation %s" $name \
+            [ord::dbu_to_microns [expr {$new_x - $x}]] [ord::dbu_to_microns [expr {$new_y - $y}]] [$inst getOrient]]
+        foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
@@ -215,7 +256,7 @@ for {set round 1} {[llength $conflicts] && $round <= $eco_rounds} {incr round} {
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $reports_dir/eco_move_drc_$round.rpt -verbose 0
     set conflicts [corner_conflicts $bins]
-    puts "flow: after moving [dict size $moved] cells, [llength $conflicts] signal V1 cuts beside a rail stack's cut edge"
+    puts "flow: after moving $moved cells, [llength $conflicts] signal V1 cuts beside a rail stack's cut edge"
 }
 if {[llength $conflicts]} {
     error "[llength $conflicts] signal V1 cuts still meet a rail stack's cut corner after $eco_rounds rounds"
