@@ -56,7 +56,9 @@ proc grid_edges {} {
 
 # Find the signal vias whose V1 cut lies closer than the deck allows to an uncapped grid cut edge
 # The technology LEF gives the router no such rule for V1, and the rule deck wants 30 nm
-# between cuts without an M2 end cap, so a pin access beside a rail stack can break it.
+# between cuts without an M2 end cap, so a pin access beside a rail stack can break it. A cut
+# counts when it reaches past the edge, also when it overlaps the edge's x and lies just above
+# or below the row, where the deck measures corner to corner.
 proc corner_conflicts {bins} {
     global block corner_space
     set found {}
@@ -82,9 +84,10 @@ proc corner_conflicts {bins} {
                         }
                         foreach edge [dict get $bins [list $bx $by]] {
                             lassign $edge ex ey0 ey1 side
-                            set dx [expr {$side < 0 ? $ex - $sx1 : $sx0 - $ex}]
+                            set beyond [expr {$side < 0 ? $sx0 < $ex : $sx1 > $ex}]
+                            set dx [expr {max(0, $side < 0 ? $ex - $sx1 : $sx0 - $ex)}]
                             set dy [expr {max(0, $sy0 - $ey1, $ey0 - $sy1)}]
-                            if {$dx >= 0 && $dx * $dx + $dy * $dy < $corner_space * $corner_space} {
+                            if {$beyond && $dx * $dx + $dy * $dy < $corner_space * $corner_space} {
                                 set hit 1
                                 break
                             }
