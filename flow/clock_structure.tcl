@@ -248,6 +248,7 @@ set south_spine [add_clock_buffer clock_south $clock_trunk_buffer $centre_x $sou
 set centre_feed [add_clock_buffer clock_centre $clock_trunk_buffer $centre_x [expr {$middle_y + [dbu 2.0]}] $hub]
 
 # Place a tap and a lead tap above and below each channel and in the centre
+# Apart from the spine buffer, so that no rail segment feeds all three
 set places {}
 foreach x [concat $channels [list $centre_x]] {
     lappend places north [list $x $north_y $north_spine] south [list $x $south_y $south_spine]
@@ -262,7 +263,11 @@ foreach {band place} $places {
     lassign $place x y feed
     foreach lead {0 1} {
         set name [expr {$lead ? "clock_lead" : "clock_tap"}]_${band}_$index
-        lappend taps [list [add_clock_buffer $name $clock_tap_buffer $x $y $feed] $x $y $lead]
+        set tap_x $x
+        if {$band ne "centre"} {
+            set tap_x [expr {$x + ($lead ? 1 : -1) * [dbu $clock_tap_split]}]
+        }
+        lappend taps [list [add_clock_buffer $name $clock_tap_buffer $tap_x $y $feed] $tap_x $y $lead]
     }
     incr index
 }

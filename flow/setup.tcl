@@ -75,6 +75,10 @@ set sram_m6_width 0.288
 # Clock structure
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+# A tap and its lead tap in the north and south bands stand this far west and east of their
+# place, in um. At one place with the spine buffer, the three shared their rails and the centre's
+# south cluster dropped 3.26% of VDD at the 40 um feed lattice.
+set clock_tap_split 4.0
 set clock_upper_layers M6-M7
 set clock_gate_group 96
 set clock_gate_span 50
