@@ -4,7 +4,13 @@ package tbm_model_pkg;
 
   localparam int ATTACHMENTS = 5;
   localparam int PORTS = 4;
+
+  // Bank count of the build, 6, 8 or 10
+`ifdef TBM_NUM_BANKS
+  localparam int BANKS = `TBM_NUM_BANKS;
+`else
   localparam int BANKS = 8;
+`endif
   localparam int FRAMES = 8 * BANKS;
   localparam int QUADS = 1024;
   localparam int RING_BITS = 103;
@@ -147,10 +153,30 @@ package tbm_model_pkg;
     endfunction
   endclass
 
-  // Bank map at eight banks
-  function automatic int bank_of(int attach, int sample, logic [7:0] quad);
-    return (int'(quad[3:0]) + 2 * int'(quad[7:4]) + 2 * sample + attach) % BANKS;
+  // Bank map
+  // At six and ten banks quads 0 and 1 of a page's odd row sit in banks that
+  // follow the frame, which the bench cannot see, so their bank is -1 and no
+  // bank check counts them.
+  function automatic bit remainder_quad(logic [7:0] quad);
+    return BANKS != 8 && quad[4] && quad[3:1] == 3'd0;
   endfunction
+
+  function automatic int bank_of(int attach, int sample, logic [7:0] quad);
+    int x;
+    int y;
+    x = int'(quad[3:0]);
+    y = int'(quad[7:4]);
+    if (remainder_quad(quad)) return -1;
+    case (BANKS)
+      6: return (x + 2 * int'(quad[4]) + int'(quad[5]) + sample + attach) % 6;
+      10: return (x + 4 * y + 2 * sample + attach) % 10;
+      default: return (x + 2 * y + 2 * sample + attach) % 8;
+    endcase
+  endfunction
+
+  // Figures that the specification gives for eight banks alone are printed
+  // at other bank counts but not judged
+  localparam bit EIGHT_BANK_FIGURES = BANKS == 8;
 
   function automatic int page_of(int sample, logic [7:0] quad);
     return sample * 8 + int'(quad[7:5]);

@@ -79,7 +79,13 @@ module tbm_tb;
   logic m_axi_rvalid;
   logic m_axi_rready;
 
+  // Build at another bank count only when the build names one, because the
+  // sign-off list runs the block at its own parameters
+`ifdef TBM_NUM_BANKS
+  tbm #(.NUM_BANKS(BANKS)) dut (
+`else
   tbm dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -432,7 +438,32 @@ module tbm_tb;
     attributes_settling = 0;
   endfunction
 
+  // Checks of figures that hold for eight banks alone
+  // At other bank counts each check is counted and its misses printed, and
+  // the run goes on.
+  int unjudged_checks [string];
+  int unjudged_misses [string];
+
+  function automatic void figure_check(bit met, string figure, string message);
+    if (EIGHT_BANK_FIGURES) begin
+      if (!met) fail(message);
+      return;
+    end
+    if (!unjudged_checks.exists(figure)) begin
+      unjudged_checks[figure] = 0;
+      unjudged_misses[figure] = 0;
+    end
+    unjudged_checks[figure]++;
+    if (!met) begin
+      unjudged_misses[figure]++;
+      if (unjudged_misses[figure] <= 3) note($sformatf("not judged at %0d banks: %s", BANKS, message));
+    end
+  endfunction
+
   function automatic void finish_run();
+    foreach (unjudged_checks[figure])
+      $display("NOT JUDGED %s: given for eight banks only, %0d of %0d checks at %0d banks beyond it", figure,
+               unjudged_misses[figure], unjudged_checks[figure], BANKS);
     $display("[cycle %0d] %0d requests accepted, %0d reads answered, %0d passes ended, %0d write and %0d read bursts",
              cycle, accepted_total, responses_total, model.passes_done, axi_control.aw_count, axi_control.ar_count);
     if (error_count == 0) $display("BENCH PASS");
@@ -575,9 +606,9 @@ module tbm_tb;
     if (bank_wait_limit > 0 && bank_watch_ports[port] && entry.accepted >= bank_watch_from) begin
       if (wait_cycles > bank_wait_max) bank_wait_max = wait_cycles;
       if (wait_cycles > port_loss_max[port]) port_loss_max[port] = wait_cycles;
-      if (wait_cycles > bank_wait_limit)
-        fail($sformatf("port %0d read accepted at cycle %0d lost %0d cycles at bank %0d, above %0d", port, entry.accepted,
-                       wait_cycles, entry.bank, bank_wait_limit));
+      figure_check(wait_cycles <= bank_wait_limit, "bank wait bound",
+                   $sformatf("port %0d read accepted at cycle %0d lost %0d cycles at bank %0d, above %0d", port,
+                             entry.accepted, wait_cycles, entry.bank, bank_wait_limit));
     end
     if (arbitration_log) begin
       logged_winner[longint'(grant) * BANKS + entry.bank] = port;
@@ -719,7 +750,8 @@ module tbm_tb;
             stop_on_watchdog($sformatf("port %0d request waits for acceptance since cycle %0d", p, port_since[p]));
           if (expected[p].size() != 0 && cycle > expected[p][0].accepted + longint'(progress_limit))
             stop_on_watchdog($sformatf("port %0d read accepted at cycle %0d has no response", p, expected[p][0].accepted));
-          if (bank_wait_limit > 0 && bank_watch_ports[p] && expected[p].size() != 0 && expected[p][0].accepted >= bank_watch_from &&
+          if (EIGHT_BANK_FIGURES && bank_wait_limit > 0 && bank_watch_ports[p] && expected[p].size() != 0 &&
+              expected[p][0].accepted >= bank_watch_from &&
               cycle > bank_request_start(p, expected[p][0]) + longint'(bank_wait_limit) + 3)
             stop_on_watchdog($sformatf("port %0d read accepted at cycle %0d has waited at bank %0d for more than %0d cycles",
                                        p, expected[p][0].accepted, expected[p][0].bank, bank_wait_limit));
@@ -1126,11 +1158,14 @@ module tbm_tb;
   endfunction
 
   // Sustained conflict-free traffic in 2x2 groups
+  // At six and ten banks the groups that hold a page's remainder quads can
+  // meet in a bank, so they are left out.
   function automatic void workload_round(int attachments [$], int write_percent);
     foreach (attachments[k])
       for (int sample = 0; sample < (1 << model.slot[attachments[k]].log2_samples); sample++)
         for (int group = 0; group < 64; group++)
           for (int p = 0; p < PORTS; p++) begin
+            if (remainder_quad(quad_xy(2 * (group % 8), 2 * (group / 8) + 1))) continue;
             logic [7:0] quad;
             quad = quad_xy(2 * (group % 8) + p % 2, 2 * (group / 8) + p / 2);
             if (random.chance(write_percent)) push_write(p, attachments[k], sample, quad);
@@ -1174,7 +1209,7 @@ module tbm_tb;
 
     $display("FIGURE pixel_accesses_per_kcycle %0d", rate);
     $display("FIGURE read_latency_cycles %0d", latency_max);
-    if (rate < 3980) fail($sformatf("%0d accesses per 1000 cycles, below 3980", rate));
+    figure_check(rate >= 3980, "pixel access rate", $sformatf("%0d accesses per 1000 cycles, below 3980", rate));
     if (latency_max > 7) fail($sformatf("uncontended read latency %0d cycles, above 7", latency_max));
 
     // Store at pass end
@@ -1718,10 +1753,10 @@ module tbm_tb;
       ring_program(config_of(3, 0, 0, 4, 4, weight, 1));
       for (int k = 0; k < 600; k++) begin
         // Two ports on bank 2 and two on bank 3, on quads of their own
-        push_request(0, k % 2, 0, 0, bank2_quads[(2 * k) % 32], random.word());
-        push_request(1, k % 2, 0, 0, bank2_quads[(2 * k + 1) % 32], random.word());
-        push_request(2, k % 2, 0, 0, bank3_quads[(2 * k) % 32], random.word());
-        push_request(3, k % 2, 0, 0, bank3_quads[(2 * k + 1) % 32], random.word());
+        push_request(0, k % 2, 0, 0, bank2_quads[(2 * k) % bank2_quads.size()], random.word());
+        push_request(1, k % 2, 0, 0, bank2_quads[(2 * k + 1) % bank2_quads.size()], random.word());
+        push_request(2, k % 2, 0, 0, bank3_quads[(2 * k) % bank3_quads.size()], random.word());
+        push_request(3, k % 2, 0, 0, bank3_quads[(2 * k + 1) % bank3_quads.size()], random.word());
 
         // Now and then one port faults on the absent plane
         if (k % 100 == 50) begin
@@ -1922,10 +1957,12 @@ module tbm_tb;
     string waited;
     reference = spill_reference[fault];
     if (grants.size() != 8 || reference.size() != 8) begin
-      fail($sformatf("fault %0d: %0d engine grants at bank %0d, %0d in the reference, expected 8 reads and writes", fault,
-                     grants.size(), bank, reference.size()));
+      figure_check(0, "four beats of a page at a bank",
+                   $sformatf("fault %0d: %0d engine grants at bank %0d, %0d in the reference, expected 8 reads and writes",
+                             fault, grants.size(), bank, reference.size()));
       return;
     end
+    figure_check(1, "four beats of a page at a bank", "");
     delay = 0;
     landings = '1;
     met = 0;
@@ -2032,9 +2069,9 @@ module tbm_tb;
           writes = 1;
       if (writes) continue;
       if (loss > spill_loss_max[port]) spill_loss_max[port] = loss;
-      if (loss > read_loss_limit(weight))
-        fail($sformatf("fault %0d: port %0d lost %0d cycles in a row at bank %0d behind engine reads at weight %0d, above %0d",
-                       fault, port, loss, bank, weight, read_loss_limit(weight)));
+      figure_check(loss <= read_loss_limit(weight), "bank wait bound",
+                   $sformatf("fault %0d: port %0d lost %0d cycles in a row at bank %0d behind engine reads at weight %0d, above %0d",
+                             fault, port, loss, bank, weight, read_loss_limit(weight)));
     end
   endtask
 
@@ -2359,11 +2396,13 @@ module tbm_tb;
           for (longint unsigned u = t - 2; u <= t + 4; u++) seen &= judged(u, bank, '1);
           if (!seen) continue;
           first = winner_at(t - 2, bank);
-          if (winner_at(t + 4, bank) != first || logged_loss[longint'(t + 4) * BANKS + bank] != ZERO_FILL_LOSS_LIMIT)
-            fail($sformatf("bank %0d, writes in cycles %0d and %0d: port %0d granted in cycle %0d, then port %0d with a loss of %0d, expected port %0d with a loss of %0d",
+          figure_check(winner_at(t + 4, bank) == first && logged_loss[longint'(t + 4) * BANKS + bank] == ZERO_FILL_LOSS_LIMIT,
+                       "bank wait bound reached",
+                       $sformatf("bank %0d, writes in cycles %0d and %0d: port %0d granted in cycle %0d, then port %0d with a loss of %0d, expected port %0d with a loss of %0d",
                            bank, t, t + 3, first, t - 2, winner_at(t + 4, bank), logged_loss[longint'(t + 4) * BANKS + bank],
                            first, ZERO_FILL_LOSS_LIMIT));
-          else bound_runs[k]++;
+          if (winner_at(t + 4, bank) == first && logged_loss[longint'(t + 4) * BANKS + bank] == ZERO_FILL_LOSS_LIMIT)
+            bound_runs[k]++;
         end
       end
     end
@@ -2378,10 +2417,11 @@ module tbm_tb;
                    kept_turns));
     foreach (LOSS_BANKS[k]) begin
       if (writes[k] < 40) fail($sformatf("%s: only %0d engine writes seen at bank %0d", kind, writes[k], LOSS_BANKS[k]));
-      if (gap_min[k] < (refill ? 6 : 3))
-        fail($sformatf("%s: engine writes %0d cycles apart at bank %0d", kind, gap_min[k], LOSS_BANKS[k]));
-      if (!refill && bound_runs[k] == 0)
-        fail($sformatf("zero fill: no run of %0d lost cycles at bank %0d", ZERO_FILL_LOSS_LIMIT, LOSS_BANKS[k]));
+      figure_check(gap_min[k] >= (refill ? 6 : 3), "engine write spacing",
+                   $sformatf("%s: engine writes %0d cycles apart at bank %0d", kind, gap_min[k], LOSS_BANKS[k]));
+      if (!refill)
+        figure_check(bound_runs[k] != 0, "bank wait bound reached",
+                     $sformatf("zero fill: no run of %0d lost cycles at bank %0d", ZERO_FILL_LOSS_LIMIT, LOSS_BANKS[k]));
     end
 
     // Read every page, which waits for the last fill, then the ports alone
@@ -2803,22 +2843,107 @@ module tbm_tb;
                  plan_entry(4, 0, 5, 1, 0)};
       refills_before = axi_control.ar_count;
       begin_pass(plan);
-      wait_refills(refills_before + 64, 20000);
+      wait_refills(refills_before + FRAMES, 20000);
       wait_cycles(100);
-      if (axi_control.ar_count != refills_before + 64)
-        fail($sformatf("%0d refills at op 1 for 64 frames", axi_control.ar_count - refills_before));
+      if (axi_control.ar_count != refills_before + FRAMES)
+        fail($sformatf("%0d refills at op 1 for %0d frames", axi_control.ar_count - refills_before, FRAMES));
       model.check_begin_fills();
       note($sformatf("%0d pages refilled at op 1", axi_control.ar_count - refills_before));
       end_pass();
     end
   endtask
 
+  // Every frame of the pool
+  // Attachments of 32, 16 and 8 pages at falling priority cover every frame
+  // and eight pages more. Attachment 0 is zero-filled and takes frames 0 to
+  // 31, and the loaded attachments after it take the rest, so the last frames
+  // are refilled at op 1.
+  task automatic test_full_pool();
+    attachment_plan_t plan [$];
+    int pages_left;
+    longint unsigned refills_before;
+
+    progress_limit = 3000;
+    axi_timing(6, 20, 100, 100);
+    pages_left = FRAMES + 8;
+    for (int a = 0; pages_left > 0; a++) begin
+      int log2_samples;
+      log2_samples = pages_left >= 32 ? 2 : pages_left >= 16 ? 1 : 0;
+      plan.push_back(plan_entry(a, log2_samples, a, a != 0, 1));
+      pages_left -= 8 << log2_samples;
+    end
+    refills_before = axi_control.ar_count;
+    begin_pass(plan);
+    note($sformatf("full pool: %0d pages on %0d frames", FRAMES + 8, FRAMES));
+
+    // Check the refills of op 1 before any pixel request
+    wait_refills(refills_before + FRAMES - 32, 20000);
+    wait_cycles(100);
+    if (axi_control.ar_count != refills_before + FRAMES - 32)
+      fail($sformatf("%0d refills at op 1 for the %0d loaded pages with a frame", axi_control.ar_count - refills_before,
+                     FRAMES - 32));
+    model.check_begin_fills();
+
+    // Read every page as op 1 left it, in allocation order
+    foreach (plan[k]) sweep_attachment(plan[k].attach, 0);
+    wait_ports_idle();
+    note($sformatf("full pool: every page read, %0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
+
+    // Write every page, then read every page back
+    foreach (plan[k]) sweep_attachment(plan[k].attach, 1);
+    wait_ports_idle();
+    foreach (plan[k]) sweep_attachment(plan[k].attach, 0);
+    wait_ports_idle();
+    note($sformatf("full pool: every page written and read back, %0d write and %0d read bursts", axi_control.aw_count,
+                   axi_control.ar_count));
+    end_pass();
+  endtask
+
+  // Five attachments on a full pool
+  // The plan holds 16 pages more than the pool has frames, at mixed levels
+  // with loads and stores. Every page is written and read back in the other
+  // order, then random traffic runs on all pages and every page is read once
+  // more, so that faults keep evicting dirty pages from every frame.
+  task automatic test_pool_pressure();
+    attachment_plan_t plan [$];
+    int sizes [5];
+
+    progress_limit = 3000;
+    axi_timing(4, 30, 80, 80);
+    axi_control.reorder = 1;
+    axi_control.interleave = 1;
+    case (BANKS)
+      6: sizes = '{1, 1, 1, 0, 0};
+      10: sizes = '{2, 2, 1, 0, 0};
+      default: sizes = '{2, 1, 1, 0, 0};
+    endcase
+    plan = '{plan_entry(0, sizes[0], 2, 1, 1), plan_entry(1, sizes[1], 0, 0, 1), plan_entry(2, sizes[2], 4, 1, 0),
+             plan_entry(3, sizes[3], 1, 0, 0), plan_entry(4, sizes[4], 3, 1, 1)};
+    begin_pass(plan);
+    note($sformatf("pool pressure: %0d pages on %0d frames", FRAMES + 16, FRAMES));
+
+    // Write every page, then read it back from the last attachment down
+    for (int a = 0; a < ATTACHMENTS; a++) sweep_attachment(a, 1);
+    wait_ports_idle();
+    for (int a = ATTACHMENTS - 1; a >= 0; a--) sweep_attachment(a, 0);
+    wait_ports_idle();
+    note($sformatf("pool pressure: sweeps done, %0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
+
+    // Random traffic on all pages, then every page once more
+    for (int p = 0; p < PORTS; p++) random_traffic(p, 500, 50);
+    wait_ports_idle();
+    for (int a = 0; a < ATTACHMENTS; a++) sweep_attachment(a, 0);
+    wait_ports_idle();
+    note($sformatf("pool pressure: traffic done, %0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
+    end_pass();
+  endtask
+
   // Far and near banks in turn, a different bank for every port in a cycle
   function automatic int far_near_bank(int step, int port);
     case (step % 4)
-      0: return 7 - port;
+      0: return BANKS - 1 - port;
       1: return port;
-      2: return 6 - port;
+      2: return BANKS - 2 - port;
       default: return port + 1;
     endcase
   endfunction
@@ -2848,7 +2973,7 @@ module tbm_tb;
     latency_max = 0;
     for (int k = 0; k < 400; k++)
       for (int p = 0; p < PORTS; p++) begin
-        push_read(p, 0, k % 4, bank_quads[far_near_bank(k, p)][k % 4][random.below(32)]);
+        push_read(p, 0, k % 4, bank_quads[far_near_bank(k, p)][k % 4][random.below(bank_quads[far_near_bank(k, p)][k % 4].size())]);
       end
     wait_ports_idle();
     latency_window = 0;
@@ -2870,7 +2995,7 @@ module tbm_tb;
           5: push_read(p, 5 + p % 3, 0, owned_quad(p, k % 8, 1));
           6: push_write(p, 1, 2 + p % 2, owned_quad(p, k % 8, 2));
           7: push_read(p, 1, 2 + p % 2, owned_quad(p, (k - 1) % 8, 2));
-          default: push_read(p, 0, k % 4, bank_quads[bank][k % 4][random.below(32)]);
+          default: push_read(p, 0, k % 4, bank_quads[bank][k % 4][random.below(bank_quads[bank][k % 4].size())]);
         endcase
       end
     wait_ports_idle();
@@ -3307,7 +3432,7 @@ module tbm_tb;
     $display("[cycle 0] run %s seed %0d clock period %0.3f ns", test_name, seed, period_ns);
     power_on_reset();
     bench_ready = 1;
-    if (!(test_name inside {"workload", "random", "evict_hold", "engine_wait", "pass_end", "fault_storm", "descriptors", "return_order", "axi_errors", "reset_main", "reset_ring", "ring", "hold_window"})) begin
+    if (!(test_name inside {"workload", "random", "evict_hold", "engine_wait", "pass_end", "fault_storm", "descriptors", "return_order", "axi_errors", "reset_main", "reset_ring", "ring", "hold_window", "full_pool", "pool_pressure"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3414,6 +3539,22 @@ module tbm_tb;
     wait (bench_ready);
     if (test_name == "ring") begin
       test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "full_pool") begin
+      test_full_pool();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "pool_pressure") begin
+      test_pool_pressure();
       finish_run();
     end
   end
