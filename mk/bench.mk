@@ -10,10 +10,16 @@ BENCH_TIMEOUT_S := 300
 
 # One word per run, plusargs joined by commas
 BENCH_RUNS := test=workload test=random,seed=1 test=evict_hold test=engine_wait test=pass_end test=fault_storm \
-	test=descriptors test=return_order test=axi_errors test=reset_main test=reset_ring test=ring
+	test=descriptors test=return_order test=axi_errors test=reset_main test=reset_ring test=ring test=full_pool \
+	test=pool_pressure
 BENCH_FOUR_STATE_RUNS := $(BENCH_RUNS)
 
-.PHONY: bench bench-build bench-four-state
+# Bank counts built besides the block's own eight, and the runs made at each
+BENCH_BANK_COUNTS := 6 10
+BENCH_BANKS_RUNS ?= $(BENCH_RUNS)
+BENCH_POOL_RUNS := test=full_pool test=pool_pressure
+
+.PHONY: bench bench-build bench-four-state bench-banks bench-banks-pool
 
 bench-build: $(BENCH_DIR)/obj/bench
 
@@ -64,3 +70,38 @@ bench-four-state: $(BENCH_SOURCES)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Bench at other bank counts, each built in its own folder
+$(BUILD)/bench_banks_%/obj/bench: $(BENCH_SOURCES)
+	@mkdir -p $(BUILD)/bench_banks_$*
+	@echo "bench-banks: building at $* banks"
+	@$(BENCH_VERILATE) +define+TBM_NUM_BANKS=$* --top-module tbm_tb --Mdir $(BUILD)/bench_banks_$*/obj -o bench \
+		$(BENCH_SOURCES) > $(BUILD)/bench_banks_$*/build.log 2>&1 \
+		|| { grep -m 20 '%Error' $(BUILD)/bench_banks_$*/build.log; echo "bench-banks: build at $* banks failed"; exit 1; }
+
+# Run every entry at every count; NOT JUDGED lines name the eight-bank figures
+# that a run printed without judging them
+bench-banks: $(foreach banks,$(BENCH_BANK_COUNTS),$(BUILD)/bench_banks_$(banks)/obj/bench)
+	@passed=0; failed=0; \
+	for banks in $(BENCH_BANK_COUNTS); do \
+		for run in $(BENCH_BANKS_RUNS); do \
+			log=$(BUILD)/bench_banks_$$banks/run.$$run.log; \
+			timeout $(BENCH_TIMEOUT_S) $(BUILD)/bench_banks_$$banks/obj/bench +$${run//,/ +} +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+			code=$$?; \
+			last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
+			seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+			if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+				passed=$$((passed + 1)); echo "bench-banks: $$banks banks $$run PASS in $${seconds:-?} s"; \
+			else \
+				failed=$$((failed + 1)); echo "bench-banks: $$banks banks $$run FAIL in $${seconds:-?} s, see $$log"; \
+				grep -m 3 -e 'BENCH ERROR' -e '%Error' $$log | sed 's/^/  /'; \
+			fi; \
+			grep -e '^NOT JUDGED ' -e '^FIGURE ' $$log | sed 's/^/  /'; \
+		done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The full-pool and pool-pressure runs alone at every count
+bench-banks-pool:
+	@$(MAKE) --no-print-directory bench-banks BENCH_BANKS_RUNS="$(BENCH_POOL_RUNS)"

@@ -1097,6 +1097,14 @@ module tbm_tb;
     return '{attach: attach, log2_samples: log2_samples, priority_level: priority_level, load: load, store: store};
   endfunction
 
+  // Pick a size for the build's bank count, so that a plan fills the pool
+  // as far as it does at eight banks
+  function automatic int by_banks(int six, int eight, int ten);
+    if (BANKS == 6) return six;
+    if (BANKS == 10) return ten;
+    return eight;
+  endfunction
+
   // Every port writes (or reads) its own quads of an attachment
   function automatic void sweep_attachment(int attach, bit write);
     for (int i = 0; i < 256 * (1 << model.slot[attach].log2_samples); i++) begin
@@ -1164,8 +1172,7 @@ module tbm_tb;
     foreach (attachments[k])
       for (int sample = 0; sample < (1 << model.slot[attachments[k]].log2_samples); sample++)
         for (int group = 0; group < 64; group++)
-          for (int p = 0; p < PORTS; p++) begin
-            if (remainder_quad(quad_xy(2 * (group % 8), 2 * (group / 8) + 1))) continue;
+          for (int p = 0; p < PORTS && !remainder_quad(quad_xy(2 * (group % 8), 2 * (group / 8) + 1)); p++) begin
             logic [7:0] quad;
             quad = quad_xy(2 * (group % 8) + p % 2, 2 * (group / 8) + p / 2);
             if (random.chance(write_percent)) push_write(p, attachments[k], sample, quad);
@@ -1253,7 +1260,8 @@ module tbm_tb;
     // Fill the pool with two planes; plane 2 is lowest and starts absent
     progress_limit = 3000;
     axi_timing(6, 20, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 2, 1, 0, 1), plan_entry(2, 0, 7, 1, 1)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(1, 2, 1, 0, 1), plan_entry(2, 0, 7, 1, 1)};
+    if (BANKS == 10) plan.push_front(plan_entry(3, 1, 0, 0, 0));
     begin_pass(plan);
     sweep_attachment(1, 1);
     wait_ports_idle();
@@ -1511,7 +1519,7 @@ module tbm_tb;
     victim_filled(held);
   endtask
 
-  // Run the rounds on one plane, the others taking the first 56 frames
+  // Run the rounds on one plane, the others taking all frames but eight
   // Page 30 joins the plane early and waits in a skid buffer in the first
   // held round. With page_31 set, page 31 joins next, and the following
   // round passes its referenced bit before the only unreferenced page.
@@ -1521,8 +1529,8 @@ module tbm_tb;
 
     axi_timing(6, 12, 100, 100);
     for (int a = 0; a < 4; a++) if (a != plane) others.push_back(a);
-    plan = '{plan_entry(others[0], 2, 0, 0, 0), plan_entry(others[1], 1, 1, 0, 0), plan_entry(others[2], 0, 2, 0, 0),
-             plan_entry(plane, 2, 7, 0, 0)};
+    plan = '{plan_entry(others[0], by_banks(1, 2, 2), 0, 0, 0), plan_entry(others[1], by_banks(1, 1, 2), 1, 0, 0),
+             plan_entry(others[2], 0, 2, 0, 0), plan_entry(plane, 2, 7, 0, 0)};
     begin_pass(plan);
     victim_attach = plane;
     for (int page = 0; page < 32; page++) begin
@@ -1603,8 +1611,8 @@ module tbm_tb;
 
     // Fill the pool, with pages 0 to 7 of plane 3 and none of plane 4
     axi_timing(6, 12, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 0, 0), plan_entry(2, 0, 2, 0, 0), plan_entry(3, 1, 6, 0, 0),
-             plan_entry(4, 0, 7, 0, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(1, by_banks(1, 1, 2), 1, 0, 0), plan_entry(2, 0, 2, 0, 0),
+             plan_entry(3, 1, 6, 0, 0), plan_entry(4, 0, 7, 0, 0)};
     begin_pass(plan);
     wait_cycles(1500);
     hot_quads = quads_in_bank(0, 0, 2);
@@ -1655,8 +1663,8 @@ module tbm_tb;
     attachment_plan_t plan [$];
 
     axi_timing(2, 4, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(2, 1, 1, 0, 0), plan_entry(3, 0, 2, 0, 0), plan_entry(4, 0, 3, 1, 0),
-             plan_entry(1, 1, 7, 1, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(2, by_banks(1, 1, 2), 1, 0, 0), plan_entry(3, 0, 2, 0, 0),
+             plan_entry(4, 0, 3, 1, 0), plan_entry(1, 1, 7, 1, 0)};
     begin_pass(plan);
     for (int page = 0; page < 16; page++) begin
       int second;
@@ -1708,8 +1716,8 @@ module tbm_tb;
     longint unsigned writes_before;
 
     axi_timing(6, 12, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 0, 0), plan_entry(2, 0, 2, 0, 0), plan_entry(4, 0, 3, 1, 0),
-             plan_entry(3, 2, 7, 0, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(1, by_banks(1, 1, 2), 1, 0, 0), plan_entry(2, 0, 2, 0, 0),
+             plan_entry(4, 0, 3, 1, 0), plan_entry(3, 2, 7, 0, 0)};
     begin_pass(plan);
     page_address = base_of(pass_number, 3) + 40'(18 * 512);
     quad = owned_quad(0, 2, 1);
@@ -1740,7 +1748,8 @@ module tbm_tb;
 
     progress_limit = 2500;
     axi_timing(6, 20, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 0, 0), plan_entry(2, 1, 2, 0, 1), plan_entry(3, 0, 3, 1, 1)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(1, by_banks(1, 1, 2), 1, 0, 0), plan_entry(2, 1, 2, 0, 1),
+             plan_entry(3, 0, 3, 1, 1)};
     begin_pass(plan);
 
     // Dirty the lowest resident plane so that victims need a spill
@@ -1787,7 +1796,7 @@ module tbm_tb;
     fill_losses(1);
   endtask
 
-  // Refill 64 loaded pages at op 1 from a fast memory while the ports wait
+  // Refill a loaded page into every frame at op 1 from a fast memory while the ports wait
   // on them in allocation order, and bound each complete burst's wait
   task automatic refill_turns();
     attachment_plan_t plan [$];
@@ -1795,7 +1804,8 @@ module tbm_tb;
 
     ring_program(config_of(3, 0, 0, 4, 4, 0, 1));
     axi_timing(6, 6, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 1, 0), plan_entry(1, 1, 1, 1, 0), plan_entry(2, 0, 2, 1, 0), plan_entry(3, 0, 3, 1, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 1, 0), plan_entry(1, by_banks(1, 1, 2), 1, 1, 0), plan_entry(2, 0, 2, 1, 0),
+             plan_entry(3, 0, 3, 1, 0)};
     refill_slot_key = '{default: -1};
     refill_complete.delete();
     refill_late.delete();
@@ -1817,7 +1827,7 @@ module tbm_tb;
     refill_watch = 0;
     note($sformatf("%0d refill bursts, %0d waits measured, longest %0d cycles (limit %0d)", refill_bursts,
                    refill_measured, refill_wait_max, REFILL_WAIT_LIMIT));
-    if (refill_bursts != 64) fail($sformatf("%0d refill bursts for 64 loaded pages", refill_bursts));
+    if (refill_bursts != FRAMES) fail($sformatf("%0d refill bursts for %0d loaded pages", refill_bursts, FRAMES));
     if (refill_measured != refill_bursts)
       fail($sformatf("%0d of %0d refill waits measured", refill_measured, refill_bursts));
     end_pass();
@@ -2113,8 +2123,8 @@ module tbm_tb;
 
     // Pool full, plane 1 refilled, plane 4 absent; the ports read page 0 of
     // plane 0, which fills first
-    plan = '{plan_entry(0, 0, 0, 0, 0), plan_entry(1, 2, 1, 1, 0), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 0, 0),
-             plan_entry(4, 0, 7, 0, 0)};
+    plan = '{plan_entry(0, 0, 0, 0, 0), plan_entry(1, by_banks(1, 2, 2), 1, 1, 0), plan_entry(2, by_banks(1, 1, 2), 2, 0, 0),
+             plan_entry(3, 0, 3, 0, 0), plan_entry(4, 0, 7, 0, 0)};
     feed_plane_zero();
     logged_winner.delete();
     logged_loss.delete();
@@ -2183,8 +2193,8 @@ module tbm_tb;
         push_read(page % PORTS, a, page / 8, owned_quad(page % PORTS, page % 8, 0));
     wait_ports_idle();
     wait_axi_idle();
-    if (axi_control.ar_count != refills_before + 32)
-      fail($sformatf("%0d refills for 32 loaded pages", axi_control.ar_count - refills_before));
+    if (axi_control.ar_count != refills_before + longint'(model.pages(1)))
+      fail($sformatf("%0d refills for %0d loaded pages", axi_control.ar_count - refills_before, model.pages(1)));
 
     // The first fault takes a page of plane 3, the later ones the only page
     // of plane 4, which is dirty. Each bank sees three faults with the same
@@ -2341,8 +2351,8 @@ module tbm_tb;
     kind = refill ? "refill" : "zero fill";
     window = refill ? 800 : 500;
     axi_timing(20, 20, 100, 100);
-    plan = '{plan_entry(0, 0, 0, refill, 0), plan_entry(1, 2, 1, refill, 0), plan_entry(2, 1, 2, refill, 0),
-             plan_entry(3, 0, 3, refill, 0)};
+    plan = '{plan_entry(0, 0, 0, refill, 0), plan_entry(1, by_banks(1, 2, 2), 1, refill, 0),
+             plan_entry(2, by_banks(1, 1, 2), 2, refill, 0), plan_entry(3, 0, 3, refill, 0)};
     feed_plane_zero();
     logged_winner.delete();
     logged_loss.delete();
@@ -2531,7 +2541,9 @@ module tbm_tb;
     // Pool full of higher planes, planes 3 and 4 lowest and absent
     progress_limit = 3000;
     axi_timing(10, 40, 80, 80);
-    plan = '{plan_entry(0, 2, 0, 0, 1), plan_entry(1, 2, 1, 0, 0), plan_entry(3, 0, 6, 0, 0), plan_entry(4, 0, 7, 1, 1)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 1), plan_entry(1, 2, 1, 0, 0), plan_entry(3, 0, 6, 0, 0),
+             plan_entry(4, 0, 7, 1, 1)};
+    if (BANKS == 10) plan.push_front(plan_entry(2, 1, 0, 0, 0));
     begin_pass(plan);
     sweep_attachment(1, 1);
     wait_ports_idle();
@@ -2581,6 +2593,10 @@ module tbm_tb;
     for (int plane = 0; plane < ATTACHMENTS; plane++) frame_shuffle(plane);
     frame_fifteen();
     for (int plane = 0; plane < ATTACHMENTS; plane++) victim_sweep(plane);
+
+    // Repeat the pool-pressure run here, because the sign-off list has no
+    // room for an entry of its own
+    test_pool_pressure();
   endtask
 
   // Pass every page of a plane in the victim search
@@ -2595,8 +2611,8 @@ module tbm_tb;
 
     axi_timing(6, 12, 100, 100);
     for (int a = 0; a < ATTACHMENTS; a++) if (a != plane) others.push_back(a);
-    plan = '{plan_entry(others[0], 2, 0, 0, 0), plan_entry(others[1], 1, 1, 0, 0), plan_entry(others[2], 0, 2, 0, 0),
-             plan_entry(plane, 2, 7, 0, 0)};
+    plan = '{plan_entry(others[0], by_banks(1, 2, 2), 0, 0, 0), plan_entry(others[1], by_banks(1, 1, 2), 1, 0, 0),
+             plan_entry(others[2], 0, 2, 0, 0), plan_entry(plane, 2, 7, 0, 0)};
     begin_pass(plan);
     victim_attach = plane;
     victim_fresh.delete();
@@ -2629,7 +2645,8 @@ module tbm_tb;
     longint unsigned writes_before;
 
     axi_timing(6, 12, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(2, 2, 1, 0, 0), plan_entry(1, 2, 7, 0, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(2, 2, 1, 0, 0), plan_entry(1, 2, 7, 0, 0)};
+    if (BANKS == 10) plan.push_front(plan_entry(3, 1, 0, 0, 0));
     begin_pass(plan);
     wait_cycles(1500);
     writes_before = axi_control.aw_count;
@@ -2660,8 +2677,8 @@ module tbm_tb;
 
     axi_timing(6, 12, 100, 100);
     for (int a = 0; a < ATTACHMENTS; a++) if (a != plane) others.push_back(a);
-    plan = '{plan_entry(others[0], 2, 0, 0, 0), plan_entry(others[1], 1, 1, 0, 0), plan_entry(others[2], 0, 2, 0, 0),
-             plan_entry(plane, 2, 7, 0, 0)};
+    plan = '{plan_entry(others[0], by_banks(1, 2, 2), 0, 0, 0), plan_entry(others[1], by_banks(1, 1, 2), 1, 0, 0),
+             plan_entry(others[2], 0, 2, 0, 0), plan_entry(plane, 2, 7, 0, 0)};
     begin_pass(plan);
     victim_attach = plane;
     for (int page = 0; page < 32; page++) begin
@@ -2738,7 +2755,8 @@ module tbm_tb;
     ring_program(config_of(3, 0, 0, 4, 2, 0, 1));
     axi_timing(100, 100, 100, 100);
     axi_control.reorder = 0;
-    plan = '{plan_entry(0, 2, 0, 1, 0), plan_entry(1, 2, 1, 1, 0), plan_entry(2, 0, 2, 0, 0)};
+    plan = '{plan_entry(0, 2, 0, 1, 0), plan_entry(1, by_banks(1, 2, 2), 1, 1, 0), plan_entry(2, 0, 2, 0, 0)};
+    if (BANKS == 10) plan.push_front(plan_entry(3, 1, 1, 1, 0));
     burst_watch_address = base_of(pass_number + 1, 0) + 40'(15 * 512);
     burst_watch_reads = 0;
     burst_watch_done = 0;
@@ -2851,6 +2869,10 @@ module tbm_tb;
       note($sformatf("%0d pages refilled at op 1", axi_control.ar_count - refills_before));
       end_pass();
     end
+
+    // Repeat the full-pool run here, because the sign-off list has no room
+    // for an entry of its own
+    test_full_pool();
   endtask
 
   // Every frame of the pool
@@ -3228,7 +3250,8 @@ module tbm_tb;
     logic [RING_BITS-1:0] unused;
 
     axi_timing(30, 60, 90, 90);
-    plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, 1, 1, 0, 1), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 1, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 1, 1), plan_entry(1, by_banks(1, 1, 2), 1, 0, 1), plan_entry(2, 1, 2, 0, 0),
+             plan_entry(3, 0, 3, 1, 0)};
     ring_program(config_of(4'b1001, 3'b011, 4'b0111, 2, 3, 1, 1));
     begin_pass(plan);
     for (int p = 0; p < PORTS; p++) random_traffic(p, 1200, 50);
@@ -3337,7 +3360,8 @@ module tbm_tb;
 
     // Reset values in force: attributes and limits on a loading pass
     axi_timing(20, 40, 100, 100);
-    plan = '{plan_entry(0, 1, 0, 1, 0), plan_entry(1, 2, 1, 0, 0), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 1, 0)};
+    plan = '{plan_entry(0, by_banks(0, 1, 1), 0, 1, 0), plan_entry(1, 2, 1, 0, 0), plan_entry(2, by_banks(0, 1, 2), 2, 0, 0),
+             plan_entry(3, 0, 3, 1, 0)};
     begin_pass(plan);
     sweep_attachment(2, 1);
     sweep_attachment(0, 0);
