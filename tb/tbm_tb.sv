@@ -1614,7 +1614,9 @@ module tbm_tb;
     plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(1, by_banks(1, 1, 2), 1, 0, 0), plan_entry(2, 0, 2, 0, 0),
              plan_entry(3, 1, 6, 0, 0), plan_entry(4, 0, 7, 0, 0)};
     begin_pass(plan);
-    wait_cycles(1500);
+
+    // Let the zero fills of op 1 finish, about 21 cycles a frame
+    wait_cycles(by_banks(1500, 1500, 2000));
     hot_quads = quads_in_bank(0, 0, 2);
     held_quads = quads_in_bank(4, 0, 5);
     held_quads = held_quads.find(q) with (q[7:5] == 3'd7);
@@ -1947,7 +1949,7 @@ module tbm_tb;
   // A quad of a page of plane 4 outside the watched bank
   function automatic logic [7:0] spill_quad(int page, int bank);
     for (int q = 0; q < 32; q++)
-      if (bank_of(4, 0, {3'(page), 5'(q)}) != bank) return {3'(page), 5'(q)};
+      if (bank_of(4, 0, {3'(page), 5'(q)}) >= 0 && bank_of(4, 0, {3'(page), 5'(q)}) != bank) return {3'(page), 5'(q)};
     return '0;
   endfunction
 
@@ -1960,19 +1962,23 @@ module tbm_tb;
                                    bit [PORTS-1:0] watched, int weight_before, int weight_after,
                                    longint unsigned update_cycle);
     int reference [$];
+    int moves;
+    int reads;
     int delay;
     bit [LANDINGS-1:0] landings;
     int met;
     string requests;
     string waited;
     reference = spill_reference[fault];
-    if (grants.size() != 8 || reference.size() != 8) begin
-      figure_check(0, "four beats of a page at a bank",
-                   $sformatf("fault %0d: %0d engine grants at bank %0d, %0d in the reference, expected 8 reads and writes",
-                             fault, grants.size(), bank, reference.size()));
+    // Eight banks take four beats of every page at each bank. At six and ten
+    // the count follows the frame, which the reference pass shares.
+    moves = EIGHT_BANK_FIGURES ? 8 : reference.size();
+    if (grants.size() != moves || reference.size() != moves || moves == 0 || moves % 2 != 0) begin
+      fail($sformatf("fault %0d: %0d engine grants at bank %0d, %0d in the reference, expected %0d reads and writes",
+                     fault, grants.size(), bank, reference.size(), moves));
       return;
     end
-    figure_check(1, "four beats of a page at a bank", "");
+    reads = moves / 2;
     delay = 0;
     landings = '1;
     met = 0;
@@ -1991,14 +1997,14 @@ module tbm_tb;
         int turn;
         bit [LANDINGS-1:0] fits;
         turn = engine_turn(position, watched);
-        if (fault < SPILL_FAULTS && j < 4 && turn > 0 && turn <= 4 - weight_before) spill_turn_seen[bank] = 1;
-        if (fault < SPILL_FAULTS && j < 4 && turn > 4 - weight_before) spill_urgent_seen[bank] = 1;
+        if (fault < SPILL_FAULTS && j < reads && turn > 0 && turn <= 4 - weight_before) spill_turn_seen[bank] = 1;
+        if (fault < SPILL_FAULTS && j < reads && turn > 4 - weight_before) spill_urgent_seen[bank] = 1;
 
         // Weight in force for the whole wait, or one landing of the update
         // A read meets the change when the landings give it different waits.
-        expected_wait = engine_wait(j >= 4, weight_before, position, watched);
+        expected_wait = engine_wait(j >= reads, weight_before, position, watched);
         fits = '0;
-        if (j >= 4 || weight_before == weight_after) fits = measured == expected_wait ? '1 : '0;
+        if (j >= reads || weight_before == weight_after) fits = measured == expected_wait ? '1 : '0;
         else begin
           bit differs;
           differs = 0;
@@ -2017,18 +2023,18 @@ module tbm_tb;
         end
         if (fits == '0 && weight_before == weight_after)
           fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, expected %0d",
-                         fault, move_name(j >= 4), j % 4, bank, request, winner_name(position), measured, expected_wait));
+                         fault, move_name(j >= reads), j % reads, bank, request, winner_name(position), measured, expected_wait));
         else if (fits == '0)
           fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, which no landing of the weight change from %0d to %0d after cycle %0d gives",
-                         fault, move_name(j >= 4), j % 4, bank, request, winner_name(position), measured, weight_before,
+                         fault, move_name(j >= reads), j % reads, bank, request, winner_name(position), measured, weight_before,
                          weight_after, update_cycle));
         landings &= fits;
-        if (j >= 4 || measured < turn || weight_before == weight_after)
+        if (j >= reads || measured < turn || weight_before == weight_after)
           logged_urgent[longint'(fault_cycle + longint'(grants[j])) * BANKS + bank] =
-            j >= 4 || measured < turn || measured >= 4 - weight_before;
+            j >= reads || measured < turn || measured >= 4 - weight_before;
 
         // The port after an urgent read is the one after the last round-robin winner
-        if (j < 4 && measured < turn) begin
+        if (j < reads && measured < turn) begin
           longint unsigned next;
           int kept;
           int expected_port;
@@ -2044,7 +2050,7 @@ module tbm_tb;
           end
         end
       end
-      if (j < 4) begin
+      if (j < reads) begin
         spill_reads++;
         spill_read_waits += measured;
         if (measured > spill_read_wait_max) spill_read_wait_max = measured;
@@ -2075,7 +2081,8 @@ module tbm_tb;
       loss = logged_loss[key];
       writes = 0;
       foreach (grants[j])
-        if (j >= 4 && fault_cycle + longint'(grants[j]) + longint'(loss) >= t && fault_cycle + longint'(grants[j]) < t)
+        if (j >= grants.size() / 2 && fault_cycle + longint'(grants[j]) + longint'(loss) >= t &&
+            fault_cycle + longint'(grants[j]) < t)
           writes = 1;
       if (writes) continue;
       if (loss > spill_loss_max[port]) spill_loss_max[port] = loss;
