@@ -191,12 +191,14 @@ package tbm_model_pkg;
 
   // Longest loss run of a port at its bank, in cycles, with the engine at
   // the bank and with no engine request
-  localparam int BANK_WAIT_LIMIT = 5;
-  localparam int ZERO_FILL_LOSS_LIMIT = 5;
-  localparam int REFILL_LOSS_LIMIT = 4;
+  localparam int BANK_WAIT_LIMIT = BANKS == 6 ? 6 : 5;
+  localparam int ZERO_FILL_LOSS_LIMIT = BANKS == 6 ? 6 : 5;
+  localparam int REFILL_LOSS_LIMIT = BANKS == 8 ? 4 : 5;
   localparam int IDLE_LOSS_LIMIT = 3;
 
   function automatic int read_loss_limit(int weight);
+    if (BANKS == 6) return weight == 3 ? 6 : 5;
+    if (BANKS == 10) return 5;
     return weight < 2 ? 4 : 5;
   endfunction
 

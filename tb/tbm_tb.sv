@@ -444,6 +444,11 @@ module tbm_tb;
   int unjudged_checks [string];
   int unjudged_misses [string];
 
+  // The request cycle of a spill read is taken from the reference pass plus
+  // the waits before it, which holds while the engine's requests at one bank
+  // are at least three cycles apart, as at eight banks
+  localparam string SPILL_INFERENCE = "spill read waits against the reference pass";
+
   function automatic void figure_check(bit met, string figure, string message);
     if (EIGHT_BANK_FIGURES) begin
       if (!met) fail(message);
@@ -606,9 +611,9 @@ module tbm_tb;
     if (bank_wait_limit > 0 && bank_watch_ports[port] && entry.accepted >= bank_watch_from) begin
       if (wait_cycles > bank_wait_max) bank_wait_max = wait_cycles;
       if (wait_cycles > port_loss_max[port]) port_loss_max[port] = wait_cycles;
-      figure_check(wait_cycles <= bank_wait_limit, "bank wait bound",
-                   $sformatf("port %0d read accepted at cycle %0d lost %0d cycles at bank %0d, above %0d", port,
-                             entry.accepted, wait_cycles, entry.bank, bank_wait_limit));
+      if (wait_cycles > bank_wait_limit)
+        fail($sformatf("port %0d read accepted at cycle %0d lost %0d cycles at bank %0d, above %0d", port, entry.accepted,
+                       wait_cycles, entry.bank, bank_wait_limit));
     end
     if (arbitration_log) begin
       logged_winner[longint'(grant) * BANKS + entry.bank] = port;
@@ -750,8 +755,8 @@ module tbm_tb;
             stop_on_watchdog($sformatf("port %0d request waits for acceptance since cycle %0d", p, port_since[p]));
           if (expected[p].size() != 0 && cycle > expected[p][0].accepted + longint'(progress_limit))
             stop_on_watchdog($sformatf("port %0d read accepted at cycle %0d has no response", p, expected[p][0].accepted));
-          if (EIGHT_BANK_FIGURES && bank_wait_limit > 0 && bank_watch_ports[p] && expected[p].size() != 0 &&
-              expected[p][0].accepted >= bank_watch_from &&
+          if (bank_wait_limit > 0 && bank_watch_ports[p] && expected[p].size() != 0 &&
+              expected[p][0].accepted >= bank_watch_from && expected[p][0].bank >= 0 &&
               cycle > bank_request_start(p, expected[p][0]) + longint'(bank_wait_limit) + 3)
             stop_on_watchdog($sformatf("port %0d read accepted at cycle %0d has waited at bank %0d for more than %0d cycles",
                                        p, expected[p][0].accepted, expected[p][0].bank, bank_wait_limit));
@@ -1791,8 +1796,8 @@ module tbm_tb;
     bank_turns(1, 3, 0);
     bank_turns(1, 0, 3);
     for (int up = 0; up < 2; up++)
-      if (!weight_change_seen[up])
-        fail($sformatf("no spill read met a weight change from %0d to %0d", up ? 0 : 3, up ? 3 : 0));
+      figure_check(weight_change_seen[up], SPILL_INFERENCE,
+                   $sformatf("no spill read met a weight change from %0d to %0d", up ? 0 : 3, up ? 3 : 0));
     refill_turns();
     fill_losses(0);
     fill_losses(1);
@@ -2022,10 +2027,10 @@ module tbm_tb;
           waited = {waited, $sformatf(" %0d", measured)};
         end
         if (fits == '0 && weight_before == weight_after)
-          fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, expected %0d",
+          figure_check(0, SPILL_INFERENCE, $sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, expected %0d",
                          fault, move_name(j >= reads), j % reads, bank, request, winner_name(position), measured, expected_wait));
         else if (fits == '0)
-          fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, which no landing of the weight change from %0d to %0d after cycle %0d gives",
+          figure_check(0, SPILL_INFERENCE, $sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, which no landing of the weight change from %0d to %0d after cycle %0d gives",
                          fault, move_name(j >= reads), j % reads, bank, request, winner_name(position), measured, weight_before,
                          weight_after, update_cycle));
         landings &= fits;
@@ -2044,9 +2049,9 @@ module tbm_tb;
           if (!engine_granted(next, bank) && kept >= 0) begin
             urgent_turns++;
             if (expected_port != next_in_turn(ENGINE, watched)) urgent_turn_seen[bank] = 1;
-            if (winner_at(next, bank) != expected_port)
-              fail($sformatf("fault %0d: bank %0d granted port %0d after an urgent engine read with the round robin at %s, expected port %0d",
-                             fault, bank, winner_at(next, bank), winner_name(kept), expected_port));
+            figure_check(winner_at(next, bank) == expected_port, SPILL_INFERENCE,
+                         $sformatf("fault %0d: bank %0d granted port %0d after an urgent engine read with the round robin at %s, expected port %0d",
+                                   fault, bank, winner_at(next, bank), winner_name(kept), expected_port));
           end
         end
       end
@@ -2060,8 +2065,8 @@ module tbm_tb;
     if (weight_before != weight_after) begin
       note($sformatf("fault %0d: weight %0d to %0d at bank %0d, reads requested%s cycles after the update edge waited%s, %0d met the change, landings %b fit",
                      fault, weight_before, weight_after, bank, requests, waited, met, landings));
-      if (landings == '0)
-        fail($sformatf("fault %0d: no single landing of the weight change fits every read at bank %0d", fault, bank));
+      figure_check(landings != '0, SPILL_INFERENCE,
+                   $sformatf("fault %0d: no single landing of the weight change fits every read at bank %0d", fault, bank));
       if (met > 0) weight_change_seen[weight_after > weight_before] = 1;
     end
   endtask
@@ -2086,9 +2091,9 @@ module tbm_tb;
           writes = 1;
       if (writes) continue;
       if (loss > spill_loss_max[port]) spill_loss_max[port] = loss;
-      figure_check(loss <= read_loss_limit(weight), "bank wait bound",
-                   $sformatf("fault %0d: port %0d lost %0d cycles in a row at bank %0d behind engine reads at weight %0d, above %0d",
-                             fault, port, loss, bank, weight, read_loss_limit(weight)));
+      if (loss > read_loss_limit(weight))
+        fail($sformatf("fault %0d: port %0d lost %0d cycles in a row at bank %0d behind engine reads at weight %0d, above %0d",
+                       fault, port, loss, bank, weight, read_loss_limit(weight)));
     end
   endtask
 
@@ -2318,11 +2323,15 @@ module tbm_tb;
                      spill_weight, port_turns, kept_turns, urgent_turns));
       note($sformatf("spills at weight %0d: longest loss behind reads alone, ports 1 to 3: %0d %0d %0d cycles (bound %0d)",
                      spill_weight, spill_loss_max[1], spill_loss_max[2], spill_loss_max[3], read_loss_limit(spill_weight)));
-      if (spill_turn_seen != '1) fail($sformatf("banks %b saw no spill read wait for its turn", ~spill_turn_seen));
-      if (spill_weight == 3 && spill_urgent_seen != '1)
-        fail($sformatf("banks %b saw no spill read win by waiting 4 - engine_weight cycles", ~spill_urgent_seen));
-      if (spill_weight == 3 && urgent_turn_seen != '1)
-        fail($sformatf("banks %b saw no port after an urgent read that a restart at port 0 would not pick", ~urgent_turn_seen));
+      figure_check(spill_turn_seen == '1, SPILL_INFERENCE,
+                   $sformatf("banks %b saw no spill read wait for its turn", ~spill_turn_seen));
+      if (spill_weight == 3)
+        figure_check(spill_urgent_seen == '1, SPILL_INFERENCE,
+                     $sformatf("banks %b saw no spill read win by waiting 4 - engine_weight cycles", ~spill_urgent_seen));
+      if (spill_weight == 3)
+        figure_check(urgent_turn_seen == '1, SPILL_INFERENCE,
+                     $sformatf("banks %b saw no port after an urgent read that a restart at port 0 would not pick",
+                               ~urgent_turn_seen));
     end
     end_pass();
     axi_control.reorder = 1;
@@ -2356,7 +2365,9 @@ module tbm_tb;
     string kind;
 
     kind = refill ? "refill" : "zero fill";
-    window = refill ? 800 : 500;
+    // At six banks the 48 zero fills end about 1,000 cycles after op 1, so
+    // each bank gets a shorter window there
+    window = refill ? 800 : by_banks(300, 500, 500);
     axi_timing(20, 20, 100, 100);
     plan = '{plan_entry(0, 0, 0, refill, 0), plan_entry(1, by_banks(1, 2, 2), 1, refill, 0),
              plan_entry(2, by_banks(1, 1, 2), 2, refill, 0), plan_entry(3, 0, 3, refill, 0)};
@@ -2414,7 +2425,7 @@ module tbm_tb;
           if (!seen) continue;
           first = winner_at(t - 2, bank);
           figure_check(winner_at(t + 4, bank) == first && logged_loss[longint'(t + 4) * BANKS + bank] == ZERO_FILL_LOSS_LIMIT,
-                       "bank wait bound reached",
+                       "loss of exactly the bound between writes three cycles apart",
                        $sformatf("bank %0d, writes in cycles %0d and %0d: port %0d granted in cycle %0d, then port %0d with a loss of %0d, expected port %0d with a loss of %0d",
                            bank, t, t + 3, first, t - 2, winner_at(t + 4, bank), logged_loss[longint'(t + 4) * BANKS + bank],
                            first, ZERO_FILL_LOSS_LIMIT));
@@ -2437,7 +2448,7 @@ module tbm_tb;
       figure_check(gap_min[k] >= (refill ? 6 : 3), "engine write spacing",
                    $sformatf("%s: engine writes %0d cycles apart at bank %0d", kind, gap_min[k], LOSS_BANKS[k]));
       if (!refill)
-        figure_check(bound_runs[k] != 0, "bank wait bound reached",
+        figure_check(bound_runs[k] != 0, "loss of exactly the bound between writes three cycles apart",
                      $sformatf("zero fill: no run of %0d lost cycles at bank %0d", ZERO_FILL_LOSS_LIMIT, LOSS_BANKS[k]));
     end
 
