@@ -1,16 +1,16 @@
 Verification plan
 =================
 
-The top-level testbench ``tbm_tb`` places the tile buffer once, as ``dut``, with ``NUM_BANKS`` at its default of 8. It drives the four pixel ports, the descriptor port and the configuration ring, and it answers the AXI4 master with a memory slave model. Every response, burst and register field that the block produces is checked against a transaction-level reference model written from `Interfaces <interface.rst>`_ and `Lionrock-TBM tile buffer <plan.rst>`_. The bench uses no hierarchical reference into ``dut``, no DPI and no file output, and it holds the scan inputs at 0.
+The top-level testbench ``tbm_tb`` places the tile buffer once, as ``dut``, with ``NUM_BANKS`` at its default of 8. It also builds at 6 and 10 banks (section Bank counts). It drives the four pixel ports, the descriptor port and the configuration ring, and it answers the AXI4 master with a memory slave model. Every response, burst and register field that the block produces is checked against a transaction-level reference model written from `Interfaces <interface.rst>`_ and `Lionrock-TBM tile buffer <plan.rst>`_. The bench uses no hierarchical reference into ``dut``, no DPI and no file output, and it holds the scan inputs at 0.
 
 Running the bench
 -----------------
 
-You run every entry of the sign-off list with ``make bench``. It builds the bench once under ``build/bench/``, runs each entry from the project's root with ``+period_ns=0.938`` added last, prints the result and CPU time of each run with its figures, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-four-state`` runs the same entries in the four-state simulator, where an unknown ready, valid or error output after reset also fails a run. The simulator command lines are in ``tools/sim.mk``.
+You run every entry of the sign-off list and the two pool runs with ``make bench``. It builds the bench once under ``build/bench/``, runs each entry from the project's root with ``+period_ns=0.938`` added last, prints the result and CPU time of each run with its figures, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-four-state`` runs the same entries in the four-state simulator, where an unknown ready, valid or error output after reset also fails a run. The simulator command lines are in ``tools/sim.mk``.
 
 To repeat one run by hand, you start the built program with the run's plusargs, for example ``build/bench/obj/bench +test=random +seed=1 +period_ns=0.938``. The ``clk`` period comes from ``+period_ns``. ``ring_clk`` runs at 10 ns with a 3.71 ns offset, so its edges drift against ``clk``.
 
-The hold-window case at the end of ``+test=evict_hold`` also runs alone with ``+test=hold_window``. It has no entry of its own in the sign-off list, because the sign-off command takes twelve runs at most.
+The hold-window case at the end of ``+test=evict_hold`` also runs alone with ``+test=hold_window``. It has no entry of its own in the sign-off list, because the sign-off command takes twelve runs at most. For the same reason ``+test=descriptors`` ends with the full-pool case and ``+test=fault_storm`` with the pool-pressure case. Both also run alone, as ``+test=full_pool`` and ``+test=pool_pressure``, and ``make bench`` runs them that way after the twelve entries of the sign-off list.
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a ``BENCH ERROR`` line with the ``clk`` cycle, and the run then ends with ``BENCH FAIL``. A watchdog ends every run after 400,000 cycles, and the progress watchdogs below end it earlier when something hangs.
 
@@ -24,7 +24,7 @@ File                       Content
 ``tb/tbm_axi_slave.sv``    AXI4 memory slave model with reordering, back-pressure, error and stray responses
 ``tb/tbm_axi_checker.sv``  protocol checks on the AXI4 master
 ``tb/tbm_ring_master.sv``  ring master that shifts, captures and updates the segment
-``tb/tbm_tb.sv``           top module ``tbm_tb``: clocks, resets, port drivers, checks and the twelve runs
+``tb/tbm_tb.sv``           top module ``tbm_tb``: clocks, resets, port drivers, checks and the runs
 =========================  ==================================================================================
 
 The models of the pool macro, the staging macro and the clock-gate cell come from ``sim/``.
@@ -32,7 +32,7 @@ The models of the pool macro, the staging macro and the clock-gate cell come fro
 Reference model
 ---------------
 
-The model follows the descriptors into slots and, at ``op`` 1, allocates frames in priority order with ties by attachment number, 64 frames at eight banks. It keeps the contents of every quad of the open pass and every value that each quad has held. A loaded attachment starts from memory as it stood when ``op`` 1 was taken, and any other attachment starts at zero.
+The model follows the descriptors into slots and, at ``op`` 1, allocates frames in priority order with ties by attachment number, ``8 * NUM_BANKS`` frames (48, 64 or 80). It keeps the contents of every quad of the open pass and every value that each quad has held. A loaded attachment starts from memory as it stood when ``op`` 1 was taken, and any other attachment starts at zero.
 
 Each request that a port takes updates the model at the taking edge, and each read pushes its expected word onto the port's queue. Requests taken at or before the edge that takes ``op`` 2 belong to the closing pass. The model then checks the following.
 
@@ -44,7 +44,7 @@ Each request that a port takes updates the model at the taking edge, and each re
 
 Unwritten memory returns a value that differs at every address, so a refill from the wrong page or beat cannot match the model.
 
-The model's reset configuration has both outstanding limits at 2. It also holds the arbitration rule of a bank, which the engine checks below apply. The round robin serves ports 0 to 3 and then the engine, starting after its position, which is the last requester that the round robin granted. An engine write into the pool is granted in the first cycle in which it requests the bank, and an engine read wins at its turn, or after ``4 - engine_weight`` cycles of waiting if that comes first. A grant won by urgency leaves the position where it was, also when it falls on the engine's own turn. The model keeps the loss bounds of section Waits behind the engine of `Interfaces <interface.rst>`_ as constants, one for each kind of engine traffic at the bank, and ``BANK_WAIT_LIMIT`` of 5 cycles for mixed traffic. Release 1.2's bench held 18 cycles there.
+The model's reset configuration has both outstanding limits at 2. It also holds the arbitration rule of a bank, which the engine checks below apply. The round robin serves ports 0 to 3 and then the engine, starting after its position, which is the last requester that the round robin granted. An engine write into the pool is granted in the first cycle in which it requests the bank, and an engine read wins at its turn, or after ``4 - engine_weight`` cycles of waiting if that comes first. A grant won by urgency leaves the position where it was, also when it falls on the engine's own turn. The model keeps the loss bounds of section Waits behind the engine of `Interfaces <interface.rst>`_ as constants for the build's bank count, one for each kind of engine traffic at the bank, and ``BANK_WAIT_LIMIT`` for mixed traffic (5 cycles, or 6 at six banks). Release 1.2's bench held 18 cycles there.
 
 Checks
 ------
@@ -70,8 +70,8 @@ Capture after resets                      without an update, the capture shows 2
                                           values after ``rst_n`` alone
 Ring counters                             spill and refill counts equal the bursts issued since ``rst_n`` at the snapshot
 Progress watchdogs                        no port waits 4000 cycles for acceptance or for a read response in an open pass
-Bank wait                                 no watched port loses more than 5 cycles in a row at its bank, nor more than the
-                                          bound of the engine traffic there where only one kind meets it
+Bank wait                                 no watched port loses more than 5 cycles in a row at its bank (6 at six banks),
+                                          nor more than the bound of the engine traffic there where only one kind meets it
 Engine writes                             every fill write at a watched bank is granted in the same cycle with four ports
                                           waiting there as with one
 Engine reads                              every spill read at a watched bank waits as long as the arbitration rule gives
@@ -341,6 +341,20 @@ Run                            Content                                          
                                in force, programmed attributes and limits, counters, the snapshot,
                                ``error_clear``, limits of 0 with clock gates off, limits of 7 and 5
                                at pass end
+``+test=full_pool``            one pass of ``8 * NUM_BANKS + 8`` pages (56, 72 or 88) in            free-frame map
+                               attachments of 32, 16 and 8 pages, attachment 0 zero-filled and the   at six and ten
+                               others loaded, so that the last frames are refilled at ``op`` 1;      banks
+                               exactly the loaded pages with a frame refilled before any pixel
+                               request; every page read as ``op`` 1 left it, then written and read
+                               back, with faults and evictions for the eight pages over; every
+                               attachment stored at pass end; also at the end of
+                               ``+test=descriptors``
+``+test=pool_pressure``        five attachments of 16 pages more than the pool has frames (64, 80    free-frame map
+                               or 96 pages), at mixed levels with loads and stores; every page       at six and ten
+                               written and read back from the last attachment down, 500 random       banks
+                               requests a port around hot pages, every page read once more, with
+                               reordered and interleaved AXI responses and back-pressure; also at
+                               the end of ``+test=fault_storm``
 =============================  ====================================================================  ================
 
 Protocol model cases
@@ -368,7 +382,57 @@ Fills left pending at pass end             as the fifth case                    
 Figures
 -------
 
-The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the requests taken in 2400 steady cycles and scales them to 1000 cycles, and the run fails below 3980. ``read_latency_cycles`` is the largest read latency in that window, from the taking edge to the edge at which ``pxN_rsp_valid`` is sampled. The run fails above seven cycles, and the return-order run requires every uncontended read, legal or not, to take the same number of cycles.
+The workload run prints two figures. ``pixel_accesses_per_kcycle`` counts the requests taken in 2400 steady cycles and scales them to 1000 cycles, and the run fails below 3980. That target is the block's, built at eight banks, so at six and ten banks the rate is printed but not judged (section Bank counts). ``read_latency_cycles`` is the largest read latency in that window, from the taking edge to the edge at which ``pxN_rsp_valid`` is sampled. The run fails above seven cycles, and the return-order run requires every uncontended read, legal or not, to take the same number of cycles.
+
+Bank counts
+-----------
+
+You build the bench at another bank count by defining ``TBM_NUM_BANKS`` (6 or 10) for the simulator. The model then takes its bank count and ``8 * NUM_BANKS`` frames from it, and the bench sets ``NUM_BANKS`` of ``dut`` to it. Without the define the bench places ``dut`` with the block's own parameters, as the sign-off command requires.
+
+``make bench-banks`` builds the bench at 6 and at 10 banks, each under its own folder (``build/bench_banks_6/`` and ``build/bench_banks_10/``), and runs every entry of ``make bench`` at both. It prints one PASS or FAIL line for each run and bank count, with the run's figures and NOT JUDGED lines below it, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-banks-pool`` runs ``+test=full_pool`` and ``+test=pool_pressure`` alone at both counts. ``BENCH_BUILD_THREADS`` sets the threads of each build (4 unless told otherwise).
+
+The model places quads with the maps of six and ten banks in `Bank maps <bank_map.rst>`_. The two remainder quads of each page lie in banks that follow the frame, which the bench cannot see. Their reads are checked for data and order, but they take no part in the bank checks (bank wait, engine grants and port turns). The workload leaves out the 2x2 groups that hold remainder quads, because two of its ports can meet in one bank there.
+
+The runs keep the pool as full as it is at eight banks. A plan that fills the pool takes its attachment sizes from the bank count: one attachment has 16 pages fewer at six banks, and one has 16 more at ten banks, or a 16-page attachment is added at the top level where none can grow. The same pages then start absent and the same victims are chosen at every count. Checks that count frames or refills follow the count.
+
+Every check is judged at every count, the loss bounds of section Waits behind the engine of `Interfaces <interface.rst>`_ for the build's count included, except the four below. Each rests on a figure that the specification gives for eight banks only. At six and ten banks the run counts these checks and their misses, prints the first three misses of each as notes, and ends with a line ``NOT JUDGED name: given for eight banks only, M of N checks at B banks beyond it`` for each.
+
+=====================================================  ========================  ================================================
+Check, as the run names it                             Run                       Why it is not judged at six and ten banks
+=====================================================  ========================  ================================================
+pixel access rate                                      ``+test=workload``        the rate of 3980 accesses per 1000 cycles is the
+                                                                                 block's target at eight banks, and the workload
+                                                                                 leaves out the remainder groups at other counts
+engine write spacing                                   ``+test=engine_wait``     writes at least 3 cycles apart in a zero fill
+                                                                                 and 6 in a refill follow from the eight-bank beat
+                                                                                 table; at six and ten banks one bank can take
+                                                                                 writes in consecutive cycles
+loss of exactly the bound between writes three         ``+test=engine_wait``     the zero-fill case that reaches the bound is the
+cycles apart                                                                     eight-bank one; other beats reach it at six and
+                                                                                 ten banks
+spill read waits against the reference pass            ``+test=engine_wait``     the bench infers each spill read's request from
+                                                                                 the reference pass plus the waits before it,
+                                                                                 which holds while the engine's requests at one
+                                                                                 bank are at least three cycles apart, as the
+                                                                                 interface states for eight banks; the port turns
+                                                                                 after urgent reads and the weight-change landings
+                                                                                 rest on the same inference
+=====================================================  ========================  ================================================
+
+The longest losses that ``+test=engine_wait`` measured at the watched banks, against the bound of each count, were these:
+
+===============================  ==================  ==================
+Engine traffic at the bank       Six banks           Ten banks
+===============================  ==================  ==================
+zero fill                        6, bound 6          5, bound 5
+refill                           5, bound 5          5, bound 5
+spill reads at weight 0          3, bound 5          3, bound 5
+spill reads at weight 3          4, bound 6          4, bound 5
+no engine request                3, bound 3          3, bound 3
+mixed fills at ``op`` 1          6, bound 6          5, bound 5
+===============================  ==================  ==================
+
+Spill reads meet three waiting ports, as at eight banks, so they stay below their bounds.
 
 Results
 -------
@@ -700,7 +764,7 @@ Reset of port 1's two-stage read timer lost (control)                   as in th
 Not covered
 -----------
 
-The bench races two ports on one quad only in the return-order run, and it checks the stall counter only within bounds. The six-bank and ten-bank maps are covered by the bank map test alone, because the bench keeps ``NUM_BANKS`` at 8. Scan is held off in every run.
+The bench races two ports on one quad only in the return-order run, and it checks the stall counter only within bounds. The sign-off list, coverage and mutants run at eight banks alone, and the builds at six and ten banks are checked by ``make bench-banks`` outside the sign-off command. The bench never sees the bank of a remainder quad. Scan is held off in every run.
 
 The checks of release 1.2 have these limits:
 

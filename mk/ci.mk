@@ -2,7 +2,7 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/tbm.toml
-CI_FUNCTION_STEPS ?= signoff-function bank-map-test reset-x-check mover-proof-bad-arbiter mover-proof-bad-readahead arbiter-wait-proof arbiter-wait-proof-bad
+CI_FUNCTION_STEPS ?= signoff-function bank-map-test bench-banks-pool reset-x-check mover-proof-bad-arbiter mover-proof-bad-readahead arbiter-wait-proof arbiter-wait-proof-bad
 CI_PROOF_STEPS ?= mover-proof
 CI_FLOW_STEPS ?= platform synth floorplan scan place check-clock-gates check-clock-gates-bad check-spares-placed check-spares-bad-placed floorplan-check early-signoff equiv
 
