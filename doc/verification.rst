@@ -266,7 +266,7 @@ Where the specification allows more than one outcome, the bench accepts every on
 Runs
 ----
 
-Each run is one plusargs entry of the sign-off list. Further cases from the protocol models can be added to the run that covers the same finding.
+Each run is one plusargs entry of the sign-off list, except the two pool runs, which end two of its entries. Further cases from the protocol models can be added to the run that covers the same finding.
 
 =============================  ====================================================================  ================
 Run                            Content                                                               Findings
@@ -341,17 +341,17 @@ Run                            Content                                          
                                in force, programmed attributes and limits, counters, the snapshot,
                                ``error_clear``, limits of 0 with clock gates off, limits of 7 and 5
                                at pass end
-``+test=full_pool``            one pass of ``8 * NUM_BANKS + 8`` pages (56, 72 or 88) in            free-frame map
-                               attachments of 32, 16 and 8 pages, attachment 0 zero-filled and the   at six and ten
-                               others loaded, so that the last frames are refilled at ``op`` 1;      banks
+``+test=full_pool``            one pass of ``8 * NUM_BANKS + 8`` pages (56, 72 or 88) in             free map at six
+                               attachments of 32, 16 and 8 pages, attachment 0 zero-filled and the   and ten banks
+                               others loaded, so that the last frames are refilled at ``op`` 1;
                                exactly the loaded pages with a frame refilled before any pixel
                                request; every page read as ``op`` 1 left it, then written and read
                                back, with faults and evictions for the eight pages over; every
                                attachment stored at pass end; also at the end of
                                ``+test=descriptors``
-``+test=pool_pressure``        five attachments of 16 pages more than the pool has frames (64, 80    free-frame map
-                               or 96 pages), at mixed levels with loads and stores; every page       at six and ten
-                               written and read back from the last attachment down, 500 random       banks
+``+test=pool_pressure``        five attachments of 16 pages more than the pool has frames (64, 80    free map at six
+                               or 96 pages), at mixed levels with loads and stores; every page       and ten banks
+                               written and read back from the last attachment down, 500 random
                                requests a port around hot pages, every page read once more, with
                                reordered and interleaved AXI responses and back-pressure; also at
                                the end of ``+test=fault_storm``
@@ -434,8 +434,43 @@ mixed fills at ``op`` 1          6, bound 6          5, bound 5
 
 Spill reads meet three waiting ports, as at eight banks, so they stay below their bounds.
 
+Free-frame map at six and ten banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to ``e3a0b38`` the engine generated the clock-gated groups of its free map for ``NUM_FRAMES / 32`` groups, which left the free bits of frames 32 to 47 (six banks) or 64 to 79 (ten banks) without a driver or a reset. In this simulator those bits start at 0, so a frame released from them never became free again while the free count said it was, and the engine stopped serving faults. Every failing run below ended on a progress watchdog, for example:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 4740: port 1 read accepted at cycle 1739 has no response
+   BENCH ERROR cycle 5682: port 1 request waits for acceptance since cycle 2681
+
+The first line is ``+test=full_pool`` at six banks, the second ``+test=pool_pressure`` at ten. The mend generates the rounded-up group count with the last group sized to the frames left. The runs on ``e3a0b38`` used this bench built on that commit's RTL, and the runs after the mend used the RTL of ``4fc8c06``, which also holds the mends of the spill limit, the stray read beats and the ring reset's crossing.
+
+=========================  ===============  ===============  ===============  ===============
+Run                        6, ``e3a0b38``   6, mended        10, ``e3a0b38``  10, mended
+=========================  ===============  ===============  ===============  ===============
+``+test=workload``         pass             pass             pass             pass
+``+test=random +seed=1``   hang             pass             hang             pass
+``+test=evict_hold``       hang             pass             hang             pass
+``+test=engine_wait``      hang             pass             hang             pass
+``+test=pass_end``         hang             pass             pass             pass
+``+test=fault_storm``      hang             pass             hang             pass
+``+test=descriptors``      hang             pass             hang             pass
+``+test=return_order``     hang             pass             pass             pass
+``+test=axi_errors``       pass             pass             pass             pass
+``+test=reset_main``       hang             pass             pass             pass
+``+test=reset_ring``       hang             pass             hang             pass
+``+test=ring``             hang             pass             hang             pass
+``+test=full_pool``        hang             pass             hang             pass
+``+test=pool_pressure``    hang             pass             hang             pass
+=========================  ===============  ===============  ===============  ===============
+
+At ten banks on ``e3a0b38``, ``+test=reset_ring`` also saw a write burst with the attributes of the reset configuration after a ring reset (``qos, prot and cache 662, expected 0db from the ring``), which the mend of the ring reset's crossing removes. At eight banks all fourteen runs pass on both commits.
+
 Results
 -------
+
+On the RTL of ``4fc8c06`` at eight banks, ``make bench`` passes all fourteen entries. The twelve entries of the sign-off list took 18.6 s of CPU together, with ``+test=descriptors`` at 1.39 s and ``+test=fault_storm`` at 2.04 s including the pool cases at their ends. ``+test=full_pool`` alone took 0.23 s (9,716 cycles, 72 write and 60 read bursts) and ``+test=pool_pressure`` 0.71 s (29,351 cycles, 240 write and 332 read bursts).
 
 All twelve runs pass on the RTL of release 1.3. The CPU times below come from the bench check of the sign-off run that made the default mutant draw (figure ``rtl_simulation_s``): 18.6 s for the whole list against its limit of 40 s. The checks of release 1.3 lengthen ``+test=engine_wait`` from 40,829 to 51,857 cycles, and the rest of the list is unchanged in length. The whole bench check of that run took 86 s with the build, and the run of the second draw measured 16.9 s. ``make bench-four-state`` passes all twelve runs of release 1.3.
 
