@@ -1236,11 +1236,11 @@ module tbm_tb;
     axi_control.exokay_percent = 10;
     gap_percent = 10;
     withdraw_percent = 5;
-    plans[0] = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 1, 0), plan_entry(2, 1, 2, 0, 1), plan_entry(3, 0, 3, 1, 1),
-                 plan_entry(4, 0, 4, 0, 0)};
+    plans[0] = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, by_banks(1, 1, 2), 1, 1, 0), plan_entry(2, 1, 2, 0, 1),
+                 plan_entry(3, 0, 3, 1, 1), plan_entry(4, 0, 4, 0, 0)};
     plans[1] = '{plan_entry(0, 1, 3, 1, 1), plan_entry(1, 2, 0, 0, 0), plan_entry(2, 0, 5, 1, 0), plan_entry(3, 1, 1, 0, 1),
                  plan_entry(4, 1, 2, 0, 0)};
-    plans[2] = '{plan_entry(0, 2, 2, 0, 1), plan_entry(1, 2, 2, 1, 0), plan_entry(4, 1, 2, 1, 1)};
+    plans[2] = '{plan_entry(0, 2, 2, 0, 1), plan_entry(1, 2, 2, 1, 0), plan_entry(4, by_banks(1, 1, 2), 2, 1, 1)};
     for (int pass = 0; pass < 3; pass++) begin
       // Vary the ring settings between passes
       if (pass > 0)
@@ -3215,7 +3215,8 @@ module tbm_tb;
     attachment_plan_t plan [$];
 
     axi_timing(40, 80, 90, 90);
-    plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, 1, 1, 0, 1), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 1, 0)};
+    plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, by_banks(1, 1, 2), 1, 0, 1), plan_entry(2, 1, 2, 0, 0),
+             plan_entry(3, 0, 3, 1, 0)};
 
     // After an odd number of updates
     ring_program(config_of(4'b0101, 3'b010, 4'b0011, 3, 3, 1, 1));
