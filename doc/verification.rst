@@ -391,7 +391,7 @@ You build the bench at another bank count by defining ``TBM_NUM_BANKS`` (6 or 10
 
 ``make bench-banks`` builds the bench at 6 and at 10 banks, each under its own folder (``build/bench_banks_6/`` and ``build/bench_banks_10/``), and runs every entry of ``make bench`` at both. It prints one PASS or FAIL line for each run and bank count, with the run's figures and NOT JUDGED lines below it, and ends with ``N passed, N failed``. It exits non-zero when any run fails. ``make bench-banks-pool`` runs ``+test=full_pool`` and ``+test=pool_pressure`` alone at both counts. ``BENCH_BUILD_THREADS`` sets the threads of each build (4 unless told otherwise).
 
-On one thread (``BENCH_BUILD_THREADS=1``) ``make bench-banks`` took 20 minutes, nearly all of it in the two builds of about 10 minutes each, and the 28 runs took 45 s of CPU. CI therefore runs ``make bench-banks-pool`` in its function checks, which still builds the bench at both counts.
+On one thread (``BENCH_BUILD_THREADS=1``) ``make bench-banks`` took 20 minutes, nearly all of it in the two builds of about 10 minutes each, and the 28 runs took 35 s of CPU. CI therefore runs ``make bench-banks-pool`` in its function checks, which still builds the bench at both counts.
 
 The model places quads with the maps of six and ten banks in `Bank maps <bank_map.rst>`_. The two remainder quads of each page lie in banks that follow the frame, which the bench cannot see. Their reads are checked for data and order, but they take no part in the bank checks (bank wait, engine grants and port turns). The workload leaves out the 2x2 groups that hold remainder quads, because two of its ports can meet in one bank there.
 
@@ -460,7 +460,7 @@ Run                        6, ``e3a0b38``   6, mended        10, ``e3a0b38``  10
 ``+test=descriptors``      hang             pass             hang             pass
 ``+test=return_order``     hang             pass             pass             pass
 ``+test=axi_errors``       pass             pass             pass             pass
-``+test=reset_main``       hang             pass             pass             pass
+``+test=reset_main``       hang             pass             hang             pass
 ``+test=reset_ring``       hang             pass             hang             pass
 ``+test=ring``             hang             pass             hang             pass
 ``+test=full_pool``        hang             pass             hang             pass
