@@ -2969,7 +2969,7 @@ module tbm_tb;
     wait_ports_idle();
     note($sformatf("pool pressure: sweeps done, %0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
 
-    // Random traffic on all pages, then every page once more
+    // Run random traffic on all pages, then read every page once more
     for (int p = 0; p < PORTS; p++) random_traffic(p, 500, 50);
     wait_ports_idle();
     for (int a = 0; a < ATTACHMENTS; a++) sweep_attachment(a, 0);
