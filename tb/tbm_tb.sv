@@ -79,7 +79,13 @@ module tbm_tb;
   logic m_axi_rvalid;
   logic m_axi_rready;
 
+  // Build at another bank count only when the build names one, because the
+  // sign-off list runs the block at its own parameters
+`ifdef TBM_NUM_BANKS
+  tbm #(.NUM_BANKS(BANKS)) dut (
+`else
   tbm dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -459,7 +465,37 @@ module tbm_tb;
     attributes_settling = 0;
   endfunction
 
+  // Checks of figures that hold for eight banks alone
+  // At other bank counts each check is counted and its misses printed, and
+  // the run goes on.
+  int unjudged_checks [string];
+  int unjudged_misses [string];
+
+  // The request cycle of a spill read is taken from the reference pass plus
+  // the waits before it, which holds while the engine's requests at one bank
+  // are at least three cycles apart, as at eight banks
+  localparam string SPILL_INFERENCE = "spill read waits against the reference pass";
+
+  function automatic void figure_check(bit met, string figure, string message);
+    if (EIGHT_BANK_FIGURES) begin
+      if (!met) fail(message);
+      return;
+    end
+    if (!unjudged_checks.exists(figure)) begin
+      unjudged_checks[figure] = 0;
+      unjudged_misses[figure] = 0;
+    end
+    unjudged_checks[figure]++;
+    if (!met) begin
+      unjudged_misses[figure]++;
+      if (unjudged_misses[figure] <= 3) note($sformatf("not judged at %0d banks: %s", BANKS, message));
+    end
+  endfunction
+
   function automatic void finish_run();
+    foreach (unjudged_checks[figure])
+      $display("NOT JUDGED %s: given for eight banks only, %0d of %0d checks at %0d banks beyond it", figure,
+               unjudged_misses[figure], unjudged_checks[figure], BANKS);
     $display("[cycle %0d] %0d requests accepted, %0d reads answered, %0d passes ended, %0d write and %0d read bursts",
              cycle, accepted_total, responses_total, model.passes_done, axi_control.aw_count, axi_control.ar_count);
     if (error_count == 0) $display("BENCH PASS");
@@ -814,7 +850,8 @@ module tbm_tb;
             stop_on_watchdog($sformatf("port %0d request waits for acceptance since cycle %0d", p, port_since[p]));
           if (expected[p].size() != 0 && cycle > expected[p][0].accepted + longint'(progress_limit))
             stop_on_watchdog($sformatf("port %0d read accepted at cycle %0d has no response", p, expected[p][0].accepted));
-          if (bank_wait_limit > 0 && bank_watch_ports[p] && expected[p].size() != 0 && expected[p][0].accepted >= bank_watch_from &&
+          if (bank_wait_limit > 0 && bank_watch_ports[p] && expected[p].size() != 0 &&
+              expected[p][0].accepted >= bank_watch_from && expected[p][0].bank >= 0 &&
               cycle > bank_request_start(p, expected[p][0]) + longint'(bank_wait_limit) + 3)
             stop_on_watchdog($sformatf("port %0d read accepted at cycle %0d has waited at bank %0d for more than %0d cycles",
                                        p, expected[p][0].accepted, expected[p][0].bank, bank_wait_limit));
@@ -1160,6 +1197,14 @@ module tbm_tb;
     return '{attach: attach, log2_samples: log2_samples, priority_level: priority_level, load: load, store: store};
   endfunction
 
+  // Pick a size for the build's bank count, so that a plan fills the pool
+  // as far as it does at eight banks
+  function automatic int by_banks(int six, int eight, int ten);
+    if (BANKS == 6) return six;
+    if (BANKS == 10) return ten;
+    return eight;
+  endfunction
+
   // Every port writes (or reads) its own quads of an attachment
   function automatic void sweep_attachment(int attach, bit write);
     for (int i = 0; i < 256 * (1 << model.slot[attach].log2_samples); i++) begin
@@ -1221,11 +1266,13 @@ module tbm_tb;
   endfunction
 
   // Sustained conflict-free traffic in 2x2 groups
+  // At six and ten banks the groups that hold a page's remainder quads can
+  // meet in a bank, so they are left out.
   function automatic void workload_round(int attachments [$], int write_percent);
     foreach (attachments[k])
       for (int sample = 0; sample < (1 << model.slot[attachments[k]].log2_samples); sample++)
         for (int group = 0; group < 64; group++)
-          for (int p = 0; p < PORTS; p++) begin
+          for (int p = 0; p < PORTS && !remainder_quad(quad_xy(2 * (group % 8), 2 * (group / 8) + 1)); p++) begin
             logic [7:0] quad;
             quad = quad_xy(2 * (group % 8) + p % 2, 2 * (group / 8) + p / 2);
             if (random.chance(write_percent)) push_write(p, attachments[k], sample, quad);
@@ -1269,7 +1316,7 @@ module tbm_tb;
 
     $display("FIGURE pixel_accesses_per_kcycle %0d", rate);
     $display("FIGURE read_latency_cycles %0d", latency_max);
-    if (rate < 3980) fail($sformatf("%0d accesses per 1000 cycles, below 3980", rate));
+    figure_check(rate >= 3980, "pixel access rate", $sformatf("%0d accesses per 1000 cycles, below 3980", rate));
     if (latency_max > 7) fail($sformatf("uncontended read latency %0d cycles, above 7", latency_max));
 
     // Store at pass end
@@ -1284,11 +1331,11 @@ module tbm_tb;
     axi_control.exokay_percent = 10;
     gap_percent = 10;
     withdraw_percent = 5;
-    plans[0] = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 1, 0), plan_entry(2, 1, 2, 0, 1), plan_entry(3, 0, 3, 1, 1),
-                 plan_entry(4, 0, 4, 0, 0)};
+    plans[0] = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, by_banks(1, 1, 2), 1, 1, 0), plan_entry(2, 1, 2, 0, 1),
+                 plan_entry(3, 0, 3, 1, 1), plan_entry(4, 0, 4, 0, 0)};
     plans[1] = '{plan_entry(0, 1, 3, 1, 1), plan_entry(1, 2, 0, 0, 0), plan_entry(2, 0, 5, 1, 0), plan_entry(3, 1, 1, 0, 1),
                  plan_entry(4, 1, 2, 0, 0)};
-    plans[2] = '{plan_entry(0, 2, 2, 0, 1), plan_entry(1, 2, 2, 1, 0), plan_entry(4, 1, 2, 1, 1)};
+    plans[2] = '{plan_entry(0, 2, 2, 0, 1), plan_entry(1, 2, 2, 1, 0), plan_entry(4, by_banks(1, 1, 2), 2, 1, 1)};
     for (int pass = 0; pass < 3; pass++) begin
       // Vary the ring settings between passes
       if (pass > 0)
@@ -1313,7 +1360,8 @@ module tbm_tb;
     // Fill the pool with two planes; plane 2 is lowest and starts absent
     progress_limit = 3000;
     axi_timing(6, 20, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 2, 1, 0, 1), plan_entry(2, 0, 7, 1, 1)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(1, 2, 1, 0, 1), plan_entry(2, 0, 7, 1, 1)};
+    if (BANKS == 10) plan.push_front(plan_entry(3, 1, 0, 0, 0));
     begin_pass(plan);
     sweep_attachment(1, 1);
     wait_ports_idle();
@@ -1571,7 +1619,7 @@ module tbm_tb;
     victim_filled(held);
   endtask
 
-  // Run the rounds on one plane, the others taking the first 56 frames
+  // Run the rounds on one plane, the others taking all frames but eight
   // Page 30 joins the plane early and waits in a skid buffer in the first
   // held round. With page_31 set, page 31 joins next, and the following
   // round passes its referenced bit before the only unreferenced page.
@@ -1581,8 +1629,8 @@ module tbm_tb;
 
     axi_timing(6, 12, 100, 100);
     for (int a = 0; a < 4; a++) if (a != plane) others.push_back(a);
-    plan = '{plan_entry(others[0], 2, 0, 0, 0), plan_entry(others[1], 1, 1, 0, 0), plan_entry(others[2], 0, 2, 0, 0),
-             plan_entry(plane, 2, 7, 0, 0)};
+    plan = '{plan_entry(others[0], by_banks(1, 2, 2), 0, 0, 0), plan_entry(others[1], by_banks(1, 1, 2), 1, 0, 0),
+             plan_entry(others[2], 0, 2, 0, 0), plan_entry(plane, 2, 7, 0, 0)};
     begin_pass(plan);
     victim_attach = plane;
     for (int page = 0; page < 32; page++) begin
@@ -1663,10 +1711,12 @@ module tbm_tb;
 
     // Fill the pool, with pages 0 to 7 of plane 3 and none of plane 4
     axi_timing(6, 12, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 0, 0), plan_entry(2, 0, 2, 0, 0), plan_entry(3, 1, 6, 0, 0),
-             plan_entry(4, 0, 7, 0, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(1, by_banks(1, 1, 2), 1, 0, 0), plan_entry(2, 0, 2, 0, 0),
+             plan_entry(3, 1, 6, 0, 0), plan_entry(4, 0, 7, 0, 0)};
     begin_pass(plan);
-    wait_cycles(1500);
+
+    // Let the zero fills of op 1 finish, about 21 cycles a frame
+    wait_cycles(by_banks(1500, 1500, 2000));
     hot_quads = quads_in_bank(0, 0, 2);
     held_quads = quads_in_bank(4, 0, 5);
     held_quads = held_quads.find(q) with (q[7:5] == 3'd7);
@@ -1715,8 +1765,8 @@ module tbm_tb;
     attachment_plan_t plan [$];
 
     axi_timing(2, 4, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(2, 1, 1, 0, 0), plan_entry(3, 0, 2, 0, 0), plan_entry(4, 0, 3, 1, 0),
-             plan_entry(1, 1, 7, 1, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(2, by_banks(1, 1, 2), 1, 0, 0), plan_entry(3, 0, 2, 0, 0),
+             plan_entry(4, 0, 3, 1, 0), plan_entry(1, 1, 7, 1, 0)};
     begin_pass(plan);
     for (int page = 0; page < 16; page++) begin
       int second;
@@ -1768,8 +1818,8 @@ module tbm_tb;
     longint unsigned writes_before;
 
     axi_timing(6, 12, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 0, 0), plan_entry(2, 0, 2, 0, 0), plan_entry(4, 0, 3, 1, 0),
-             plan_entry(3, 2, 7, 0, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(1, by_banks(1, 1, 2), 1, 0, 0), plan_entry(2, 0, 2, 0, 0),
+             plan_entry(4, 0, 3, 1, 0), plan_entry(3, 2, 7, 0, 0)};
     begin_pass(plan);
     page_address = base_of(pass_number, 3) + 40'(18 * 512);
     quad = owned_quad(0, 2, 1);
@@ -1800,7 +1850,8 @@ module tbm_tb;
 
     progress_limit = 2500;
     axi_timing(6, 20, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(1, 1, 1, 0, 0), plan_entry(2, 1, 2, 0, 1), plan_entry(3, 0, 3, 1, 1)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(1, by_banks(1, 1, 2), 1, 0, 0), plan_entry(2, 1, 2, 0, 1),
+             plan_entry(3, 0, 3, 1, 1)};
     begin_pass(plan);
 
     // Dirty the lowest resident plane so that victims need a spill
@@ -1813,10 +1864,10 @@ module tbm_tb;
       ring_program(config_of(3, 0, 0, 4, 4, weight, 1));
       for (int k = 0; k < 600; k++) begin
         // Two ports on bank 2 and two on bank 3, on quads of their own
-        push_request(0, k % 2, 0, 0, bank2_quads[(2 * k) % 32], random.word());
-        push_request(1, k % 2, 0, 0, bank2_quads[(2 * k + 1) % 32], random.word());
-        push_request(2, k % 2, 0, 0, bank3_quads[(2 * k) % 32], random.word());
-        push_request(3, k % 2, 0, 0, bank3_quads[(2 * k + 1) % 32], random.word());
+        push_request(0, k % 2, 0, 0, bank2_quads[(2 * k) % bank2_quads.size()], random.word());
+        push_request(1, k % 2, 0, 0, bank2_quads[(2 * k + 1) % bank2_quads.size()], random.word());
+        push_request(2, k % 2, 0, 0, bank3_quads[(2 * k) % bank3_quads.size()], random.word());
+        push_request(3, k % 2, 0, 0, bank3_quads[(2 * k + 1) % bank3_quads.size()], random.word());
 
         // Now and then one port faults on the absent plane
         if (k % 100 == 50) begin
@@ -1840,14 +1891,14 @@ module tbm_tb;
     bank_turns(1, 3, 0);
     bank_turns(1, 0, 3);
     for (int up = 0; up < 2; up++)
-      if (!weight_change_seen[up])
-        fail($sformatf("no spill read met a weight change from %0d to %0d", up ? 0 : 3, up ? 3 : 0));
+      figure_check(weight_change_seen[up], SPILL_INFERENCE,
+                   $sformatf("no spill read met a weight change from %0d to %0d", up ? 0 : 3, up ? 3 : 0));
     refill_turns();
     fill_losses(0);
     fill_losses(1);
   endtask
 
-  // Refill 64 loaded pages at op 1 from a fast memory while the ports wait
+  // Refill a loaded page into every frame at op 1 from a fast memory while the ports wait
   // on them in allocation order, and bound each complete burst's wait
   task automatic refill_turns();
     attachment_plan_t plan [$];
@@ -1855,7 +1906,8 @@ module tbm_tb;
 
     ring_program(config_of(3, 0, 0, 4, 4, 0, 1));
     axi_timing(6, 6, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 1, 0), plan_entry(1, 1, 1, 1, 0), plan_entry(2, 0, 2, 1, 0), plan_entry(3, 0, 3, 1, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 1, 0), plan_entry(1, by_banks(1, 1, 2), 1, 1, 0), plan_entry(2, 0, 2, 1, 0),
+             plan_entry(3, 0, 3, 1, 0)};
     refill_slot_key = '{default: -1};
     refill_complete.delete();
     refill_late.delete();
@@ -1877,7 +1929,7 @@ module tbm_tb;
     refill_watch = 0;
     note($sformatf("%0d refill bursts, %0d waits measured, longest %0d cycles (limit %0d)", refill_bursts,
                    refill_measured, refill_wait_max, REFILL_WAIT_LIMIT));
-    if (refill_bursts != 64) fail($sformatf("%0d refill bursts for 64 loaded pages", refill_bursts));
+    if (refill_bursts != FRAMES) fail($sformatf("%0d refill bursts for %0d loaded pages", refill_bursts, FRAMES));
     if (refill_measured != refill_bursts)
       fail($sformatf("%0d of %0d refill waits measured", refill_measured, refill_bursts));
     end_pass();
@@ -1997,7 +2049,7 @@ module tbm_tb;
   // A quad of a page of plane 4 outside the watched bank
   function automatic logic [7:0] spill_quad(int page, int bank);
     for (int q = 0; q < 32; q++)
-      if (bank_of(4, 0, {3'(page), 5'(q)}) != bank) return {3'(page), 5'(q)};
+      if (bank_of(4, 0, {3'(page), 5'(q)}) >= 0 && bank_of(4, 0, {3'(page), 5'(q)}) != bank) return {3'(page), 5'(q)};
     return '0;
   endfunction
 
@@ -2010,17 +2062,23 @@ module tbm_tb;
                                    bit [PORTS-1:0] watched, int weight_before, int weight_after,
                                    longint unsigned update_cycle);
     int reference [$];
+    int moves;
+    int reads;
     int delay;
     bit [LANDINGS-1:0] landings;
     int met;
     string requests;
     string waited;
     reference = spill_reference[fault];
-    if (grants.size() != 8 || reference.size() != 8) begin
-      fail($sformatf("fault %0d: %0d engine grants at bank %0d, %0d in the reference, expected 8 reads and writes", fault,
-                     grants.size(), bank, reference.size()));
+    // Eight banks take four beats of every page at each bank. At six and ten
+    // the count follows the frame, which the reference pass shares.
+    moves = EIGHT_BANK_FIGURES ? 8 : reference.size();
+    if (grants.size() != moves || reference.size() != moves || moves == 0 || moves % 2 != 0) begin
+      fail($sformatf("fault %0d: %0d engine grants at bank %0d, %0d in the reference, expected %0d reads and writes",
+                     fault, grants.size(), bank, reference.size(), moves));
       return;
     end
+    reads = moves / 2;
     delay = 0;
     landings = '1;
     met = 0;
@@ -2039,14 +2097,14 @@ module tbm_tb;
         int turn;
         bit [LANDINGS-1:0] fits;
         turn = engine_turn(position, watched);
-        if (fault < SPILL_FAULTS && j < 4 && turn > 0 && turn <= 4 - weight_before) spill_turn_seen[bank] = 1;
-        if (fault < SPILL_FAULTS && j < 4 && turn > 4 - weight_before) spill_urgent_seen[bank] = 1;
+        if (fault < SPILL_FAULTS && j < reads && turn > 0 && turn <= 4 - weight_before) spill_turn_seen[bank] = 1;
+        if (fault < SPILL_FAULTS && j < reads && turn > 4 - weight_before) spill_urgent_seen[bank] = 1;
 
         // Weight in force for the whole wait, or one landing of the update
         // A read meets the change when the landings give it different waits.
-        expected_wait = engine_wait(j >= 4, weight_before, position, watched);
+        expected_wait = engine_wait(j >= reads, weight_before, position, watched);
         fits = '0;
-        if (j >= 4 || weight_before == weight_after) fits = measured == expected_wait ? '1 : '0;
+        if (j >= reads || weight_before == weight_after) fits = measured == expected_wait ? '1 : '0;
         else begin
           bit differs;
           differs = 0;
@@ -2064,19 +2122,19 @@ module tbm_tb;
           waited = {waited, $sformatf(" %0d", measured)};
         end
         if (fits == '0 && weight_before == weight_after)
-          fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, expected %0d",
-                         fault, move_name(j >= 4), j % 4, bank, request, winner_name(position), measured, expected_wait));
+          figure_check(0, SPILL_INFERENCE, $sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, expected %0d",
+                         fault, move_name(j >= reads), j % reads, bank, request, winner_name(position), measured, expected_wait));
         else if (fits == '0)
-          fail($sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, which no landing of the weight change from %0d to %0d after cycle %0d gives",
-                         fault, move_name(j >= 4), j % 4, bank, request, winner_name(position), measured, weight_before,
+          figure_check(0, SPILL_INFERENCE, $sformatf("fault %0d: engine %s %0d at bank %0d, requested in cycle %0d with the round robin at %s, waited %0d cycles, which no landing of the weight change from %0d to %0d after cycle %0d gives",
+                         fault, move_name(j >= reads), j % reads, bank, request, winner_name(position), measured, weight_before,
                          weight_after, update_cycle));
         landings &= fits;
-        if (j >= 4 || measured < turn || weight_before == weight_after)
+        if (j >= reads || measured < turn || weight_before == weight_after)
           logged_urgent[longint'(fault_cycle + longint'(grants[j])) * BANKS + bank] =
-            j >= 4 || measured < turn || measured >= 4 - weight_before;
+            j >= reads || measured < turn || measured >= 4 - weight_before;
 
         // The port after an urgent read is the one after the last round-robin winner
-        if (j < 4 && measured < turn) begin
+        if (j < reads && measured < turn) begin
           longint unsigned next;
           int kept;
           int expected_port;
@@ -2086,13 +2144,13 @@ module tbm_tb;
           if (!engine_granted(next, bank) && kept >= 0) begin
             urgent_turns++;
             if (expected_port != next_in_turn(ENGINE, watched)) urgent_turn_seen[bank] = 1;
-            if (winner_at(next, bank) != expected_port)
-              fail($sformatf("fault %0d: bank %0d granted port %0d after an urgent engine read with the round robin at %s, expected port %0d",
-                             fault, bank, winner_at(next, bank), winner_name(kept), expected_port));
+            figure_check(winner_at(next, bank) == expected_port, SPILL_INFERENCE,
+                         $sformatf("fault %0d: bank %0d granted port %0d after an urgent engine read with the round robin at %s, expected port %0d",
+                                   fault, bank, winner_at(next, bank), winner_name(kept), expected_port));
           end
         end
       end
-      if (j < 4) begin
+      if (j < reads) begin
         spill_reads++;
         spill_read_waits += measured;
         if (measured > spill_read_wait_max) spill_read_wait_max = measured;
@@ -2102,8 +2160,8 @@ module tbm_tb;
     if (weight_before != weight_after) begin
       note($sformatf("fault %0d: weight %0d to %0d at bank %0d, reads requested%s cycles after the update edge waited%s, %0d met the change, landings %b fit",
                      fault, weight_before, weight_after, bank, requests, waited, met, landings));
-      if (landings == '0)
-        fail($sformatf("fault %0d: no single landing of the weight change fits every read at bank %0d", fault, bank));
+      figure_check(landings != '0, SPILL_INFERENCE,
+                   $sformatf("fault %0d: no single landing of the weight change fits every read at bank %0d", fault, bank));
       if (met > 0) weight_change_seen[weight_after > weight_before] = 1;
     end
   endtask
@@ -2123,7 +2181,8 @@ module tbm_tb;
       loss = logged_loss[key];
       writes = 0;
       foreach (grants[j])
-        if (j >= 4 && fault_cycle + longint'(grants[j]) + longint'(loss) >= t && fault_cycle + longint'(grants[j]) < t)
+        if (j >= grants.size() / 2 && fault_cycle + longint'(grants[j]) + longint'(loss) >= t &&
+            fault_cycle + longint'(grants[j]) < t)
           writes = 1;
       if (writes) continue;
       if (loss > spill_loss_max[port]) spill_loss_max[port] = loss;
@@ -2171,8 +2230,8 @@ module tbm_tb;
 
     // Pool full, plane 1 refilled, plane 4 absent; the ports read page 0 of
     // plane 0, which fills first
-    plan = '{plan_entry(0, 0, 0, 0, 0), plan_entry(1, 2, 1, 1, 0), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 0, 0),
-             plan_entry(4, 0, 7, 0, 0)};
+    plan = '{plan_entry(0, 0, 0, 0, 0), plan_entry(1, by_banks(1, 2, 2), 1, 1, 0), plan_entry(2, by_banks(1, 1, 2), 2, 0, 0),
+             plan_entry(3, 0, 3, 0, 0), plan_entry(4, 0, 7, 0, 0)};
     feed_plane_zero();
     logged_winner.delete();
     logged_loss.delete();
@@ -2241,8 +2300,8 @@ module tbm_tb;
         push_read(page % PORTS, a, page / 8, owned_quad(page % PORTS, page % 8, 0));
     wait_ports_idle();
     wait_axi_idle();
-    if (axi_control.ar_count != refills_before + 32)
-      fail($sformatf("%0d refills for 32 loaded pages", axi_control.ar_count - refills_before));
+    if (axi_control.ar_count != refills_before + longint'(model.pages(1)))
+      fail($sformatf("%0d refills for %0d loaded pages", axi_control.ar_count - refills_before, model.pages(1)));
 
     // The first fault takes a page of plane 3, the later ones the only page
     // of plane 4, which is dirty. Each bank sees three faults with the same
@@ -2359,11 +2418,15 @@ module tbm_tb;
                      spill_weight, port_turns, kept_turns, urgent_turns));
       note($sformatf("spills at weight %0d: longest loss behind reads alone, ports 1 to 3: %0d %0d %0d cycles (bound %0d)",
                      spill_weight, spill_loss_max[1], spill_loss_max[2], spill_loss_max[3], read_loss_limit(spill_weight)));
-      if (spill_turn_seen != '1) fail($sformatf("banks %b saw no spill read wait for its turn", ~spill_turn_seen));
-      if (spill_weight == 3 && spill_urgent_seen != '1)
-        fail($sformatf("banks %b saw no spill read win by waiting 4 - engine_weight cycles", ~spill_urgent_seen));
-      if (spill_weight == 3 && urgent_turn_seen != '1)
-        fail($sformatf("banks %b saw no port after an urgent read that a restart at port 0 would not pick", ~urgent_turn_seen));
+      figure_check(spill_turn_seen == '1, SPILL_INFERENCE,
+                   $sformatf("banks %b saw no spill read wait for its turn", ~spill_turn_seen));
+      if (spill_weight == 3)
+        figure_check(spill_urgent_seen == '1, SPILL_INFERENCE,
+                     $sformatf("banks %b saw no spill read win by waiting 4 - engine_weight cycles", ~spill_urgent_seen));
+      if (spill_weight == 3)
+        figure_check(urgent_turn_seen == '1, SPILL_INFERENCE,
+                     $sformatf("banks %b saw no port after an urgent read that a restart at port 0 would not pick",
+                               ~urgent_turn_seen));
     end
     end_pass();
     axi_control.reorder = 1;
@@ -2397,10 +2460,12 @@ module tbm_tb;
     string kind;
 
     kind = refill ? "refill" : "zero fill";
-    window = refill ? 800 : 500;
+    // At six banks the 48 zero fills end about 1,000 cycles after op 1, so
+    // each bank gets a shorter window there
+    window = refill ? 800 : by_banks(300, 500, 500);
     axi_timing(20, 20, 100, 100);
-    plan = '{plan_entry(0, 0, 0, refill, 0), plan_entry(1, 2, 1, refill, 0), plan_entry(2, 1, 2, refill, 0),
-             plan_entry(3, 0, 3, refill, 0)};
+    plan = '{plan_entry(0, 0, 0, refill, 0), plan_entry(1, by_banks(1, 2, 2), 1, refill, 0),
+             plan_entry(2, by_banks(1, 1, 2), 2, refill, 0), plan_entry(3, 0, 3, refill, 0)};
     feed_plane_zero();
     logged_winner.delete();
     logged_loss.delete();
@@ -2454,11 +2519,13 @@ module tbm_tb;
           for (longint unsigned u = t - 2; u <= t + 4; u++) seen &= judged(u, bank, '1);
           if (!seen) continue;
           first = winner_at(t - 2, bank);
-          if (winner_at(t + 4, bank) != first || logged_loss[longint'(t + 4) * BANKS + bank] != ZERO_FILL_LOSS_LIMIT)
-            fail($sformatf("bank %0d, writes in cycles %0d and %0d: port %0d granted in cycle %0d, then port %0d with a loss of %0d, expected port %0d with a loss of %0d",
+          figure_check(winner_at(t + 4, bank) == first && logged_loss[longint'(t + 4) * BANKS + bank] == ZERO_FILL_LOSS_LIMIT,
+                       "loss of exactly the bound between writes three cycles apart",
+                       $sformatf("bank %0d, writes in cycles %0d and %0d: port %0d granted in cycle %0d, then port %0d with a loss of %0d, expected port %0d with a loss of %0d",
                            bank, t, t + 3, first, t - 2, winner_at(t + 4, bank), logged_loss[longint'(t + 4) * BANKS + bank],
                            first, ZERO_FILL_LOSS_LIMIT));
-          else bound_runs[k]++;
+          if (winner_at(t + 4, bank) == first && logged_loss[longint'(t + 4) * BANKS + bank] == ZERO_FILL_LOSS_LIMIT)
+            bound_runs[k]++;
         end
       end
     end
@@ -2473,10 +2540,11 @@ module tbm_tb;
                    kept_turns));
     foreach (LOSS_BANKS[k]) begin
       if (writes[k] < 40) fail($sformatf("%s: only %0d engine writes seen at bank %0d", kind, writes[k], LOSS_BANKS[k]));
-      if (gap_min[k] < (refill ? 6 : 3))
-        fail($sformatf("%s: engine writes %0d cycles apart at bank %0d", kind, gap_min[k], LOSS_BANKS[k]));
-      if (!refill && bound_runs[k] == 0)
-        fail($sformatf("zero fill: no run of %0d lost cycles at bank %0d", ZERO_FILL_LOSS_LIMIT, LOSS_BANKS[k]));
+      figure_check(gap_min[k] >= (refill ? 6 : 3), "engine write spacing",
+                   $sformatf("%s: engine writes %0d cycles apart at bank %0d", kind, gap_min[k], LOSS_BANKS[k]));
+      if (!refill)
+        figure_check(bound_runs[k] != 0, "loss of exactly the bound between writes three cycles apart",
+                     $sformatf("zero fill: no run of %0d lost cycles at bank %0d", ZERO_FILL_LOSS_LIMIT, LOSS_BANKS[k]));
     end
 
     // Read every page, which waits for the last fill, then the ports alone
@@ -2586,7 +2654,9 @@ module tbm_tb;
     // Pool full of higher planes, planes 3 and 4 lowest and absent
     progress_limit = 3000;
     axi_timing(10, 40, 80, 80);
-    plan = '{plan_entry(0, 2, 0, 0, 1), plan_entry(1, 2, 1, 0, 0), plan_entry(3, 0, 6, 0, 0), plan_entry(4, 0, 7, 1, 1)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 1), plan_entry(1, 2, 1, 0, 0), plan_entry(3, 0, 6, 0, 0),
+             plan_entry(4, 0, 7, 1, 1)};
+    if (BANKS == 10) plan.push_front(plan_entry(2, 1, 0, 0, 0));
     begin_pass(plan);
     sweep_attachment(1, 1);
     wait_ports_idle();
@@ -2636,6 +2706,10 @@ module tbm_tb;
     for (int plane = 0; plane < ATTACHMENTS; plane++) frame_shuffle(plane);
     frame_fifteen();
     for (int plane = 0; plane < ATTACHMENTS; plane++) victim_sweep(plane);
+
+    // Repeat the pool-pressure run here, because the sign-off list has no
+    // room for an entry of its own
+    test_pool_pressure();
   endtask
 
   // Pass every page of a plane in the victim search
@@ -2650,8 +2724,8 @@ module tbm_tb;
 
     axi_timing(6, 12, 100, 100);
     for (int a = 0; a < ATTACHMENTS; a++) if (a != plane) others.push_back(a);
-    plan = '{plan_entry(others[0], 2, 0, 0, 0), plan_entry(others[1], 1, 1, 0, 0), plan_entry(others[2], 0, 2, 0, 0),
-             plan_entry(plane, 2, 7, 0, 0)};
+    plan = '{plan_entry(others[0], by_banks(1, 2, 2), 0, 0, 0), plan_entry(others[1], by_banks(1, 1, 2), 1, 0, 0),
+             plan_entry(others[2], 0, 2, 0, 0), plan_entry(plane, 2, 7, 0, 0)};
     begin_pass(plan);
     victim_attach = plane;
     victim_fresh.delete();
@@ -2684,7 +2758,8 @@ module tbm_tb;
     longint unsigned writes_before;
 
     axi_timing(6, 12, 100, 100);
-    plan = '{plan_entry(0, 2, 0, 0, 0), plan_entry(2, 2, 1, 0, 0), plan_entry(1, 2, 7, 0, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 0, 0), plan_entry(2, 2, 1, 0, 0), plan_entry(1, 2, 7, 0, 0)};
+    if (BANKS == 10) plan.push_front(plan_entry(3, 1, 0, 0, 0));
     begin_pass(plan);
     wait_cycles(1500);
     writes_before = axi_control.aw_count;
@@ -2715,8 +2790,8 @@ module tbm_tb;
 
     axi_timing(6, 12, 100, 100);
     for (int a = 0; a < ATTACHMENTS; a++) if (a != plane) others.push_back(a);
-    plan = '{plan_entry(others[0], 2, 0, 0, 0), plan_entry(others[1], 1, 1, 0, 0), plan_entry(others[2], 0, 2, 0, 0),
-             plan_entry(plane, 2, 7, 0, 0)};
+    plan = '{plan_entry(others[0], by_banks(1, 2, 2), 0, 0, 0), plan_entry(others[1], by_banks(1, 1, 2), 1, 0, 0),
+             plan_entry(others[2], 0, 2, 0, 0), plan_entry(plane, 2, 7, 0, 0)};
     begin_pass(plan);
     victim_attach = plane;
     for (int page = 0; page < 32; page++) begin
@@ -2793,7 +2868,8 @@ module tbm_tb;
     ring_program(config_of(3, 0, 0, 4, 2, 0, 1));
     axi_timing(100, 100, 100, 100);
     axi_control.reorder = 0;
-    plan = '{plan_entry(0, 2, 0, 1, 0), plan_entry(1, 2, 1, 1, 0), plan_entry(2, 0, 2, 0, 0)};
+    plan = '{plan_entry(0, 2, 0, 1, 0), plan_entry(1, by_banks(1, 2, 2), 1, 1, 0), plan_entry(2, 0, 2, 0, 0)};
+    if (BANKS == 10) plan.push_front(plan_entry(3, 1, 1, 1, 0));
     burst_watch_address = base_of(pass_number + 1, 0) + 40'(15 * 512);
     burst_watch_reads = 0;
     burst_watch_done = 0;
@@ -2898,22 +2974,111 @@ module tbm_tb;
                  plan_entry(4, 0, 5, 1, 0)};
       refills_before = axi_control.ar_count;
       begin_pass(plan);
-      wait_refills(refills_before + 64, 20000);
+      wait_refills(refills_before + FRAMES, 20000);
       wait_cycles(100);
-      if (axi_control.ar_count != refills_before + 64)
-        fail($sformatf("%0d refills at op 1 for 64 frames", axi_control.ar_count - refills_before));
+      if (axi_control.ar_count != refills_before + FRAMES)
+        fail($sformatf("%0d refills at op 1 for %0d frames", axi_control.ar_count - refills_before, FRAMES));
       model.check_begin_fills();
       note($sformatf("%0d pages refilled at op 1", axi_control.ar_count - refills_before));
       end_pass();
     end
+
+    // Repeat the full-pool run here, because the sign-off list has no room
+    // for an entry of its own
+    test_full_pool();
+  endtask
+
+  // Every frame of the pool
+  // Attachments of 32, 16 and 8 pages at falling priority cover every frame
+  // and eight pages more. Attachment 0 is zero-filled and takes frames 0 to
+  // 31, and the loaded attachments after it take the rest, so the last frames
+  // are refilled at op 1.
+  task automatic test_full_pool();
+    attachment_plan_t plan [$];
+    int pages_left;
+    longint unsigned refills_before;
+
+    progress_limit = 3000;
+    axi_timing(6, 20, 100, 100);
+    pages_left = FRAMES + 8;
+    for (int a = 0; pages_left > 0; a++) begin
+      int log2_samples;
+      log2_samples = pages_left >= 32 ? 2 : pages_left >= 16 ? 1 : 0;
+      plan.push_back(plan_entry(a, log2_samples, a, a != 0, 1));
+      pages_left -= 8 << log2_samples;
+    end
+    refills_before = axi_control.ar_count;
+    begin_pass(plan);
+    note($sformatf("full pool: %0d pages on %0d frames", FRAMES + 8, FRAMES));
+
+    // Check the refills of op 1 before any pixel request
+    wait_refills(refills_before + FRAMES - 32, 20000);
+    wait_cycles(100);
+    if (axi_control.ar_count != refills_before + FRAMES - 32)
+      fail($sformatf("%0d refills at op 1 for the %0d loaded pages with a frame", axi_control.ar_count - refills_before,
+                     FRAMES - 32));
+    model.check_begin_fills();
+
+    // Read every page as op 1 left it, in allocation order
+    foreach (plan[k]) sweep_attachment(plan[k].attach, 0);
+    wait_ports_idle();
+    note($sformatf("full pool: every page read, %0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
+
+    // Write every page, then read every page back
+    foreach (plan[k]) sweep_attachment(plan[k].attach, 1);
+    wait_ports_idle();
+    foreach (plan[k]) sweep_attachment(plan[k].attach, 0);
+    wait_ports_idle();
+    note($sformatf("full pool: every page written and read back, %0d write and %0d read bursts", axi_control.aw_count,
+                   axi_control.ar_count));
+    end_pass();
+  endtask
+
+  // Five attachments on a full pool
+  // The plan holds 16 pages more than the pool has frames, at mixed levels
+  // with loads and stores. Every page is written and read back in the other
+  // order, then random traffic runs on all pages and every page is read once
+  // more, so that faults keep evicting dirty pages from every frame.
+  task automatic test_pool_pressure();
+    attachment_plan_t plan [$];
+    int sizes [5];
+
+    progress_limit = 3000;
+    axi_timing(4, 30, 80, 80);
+    axi_control.reorder = 1;
+    axi_control.interleave = 1;
+    case (BANKS)
+      6: sizes = '{1, 1, 1, 0, 0};
+      10: sizes = '{2, 2, 1, 0, 0};
+      default: sizes = '{2, 1, 1, 0, 0};
+    endcase
+    plan = '{plan_entry(0, sizes[0], 2, 1, 1), plan_entry(1, sizes[1], 0, 0, 1), plan_entry(2, sizes[2], 4, 1, 0),
+             plan_entry(3, sizes[3], 1, 0, 0), plan_entry(4, sizes[4], 3, 1, 1)};
+    begin_pass(plan);
+    note($sformatf("pool pressure: %0d pages on %0d frames", FRAMES + 16, FRAMES));
+
+    // Write every page, then read it back from the last attachment down
+    for (int a = 0; a < ATTACHMENTS; a++) sweep_attachment(a, 1);
+    wait_ports_idle();
+    for (int a = ATTACHMENTS - 1; a >= 0; a--) sweep_attachment(a, 0);
+    wait_ports_idle();
+    note($sformatf("pool pressure: sweeps done, %0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
+
+    // Run random traffic on all pages, then read every page once more
+    for (int p = 0; p < PORTS; p++) random_traffic(p, 500, 50);
+    wait_ports_idle();
+    for (int a = 0; a < ATTACHMENTS; a++) sweep_attachment(a, 0);
+    wait_ports_idle();
+    note($sformatf("pool pressure: traffic done, %0d write and %0d read bursts", axi_control.aw_count, axi_control.ar_count));
+    end_pass();
   endtask
 
   // Far and near banks in turn, a different bank for every port in a cycle
   function automatic int far_near_bank(int step, int port);
     case (step % 4)
-      0: return 7 - port;
+      0: return BANKS - 1 - port;
       1: return port;
-      2: return 6 - port;
+      2: return BANKS - 2 - port;
       default: return port + 1;
     endcase
   endfunction
@@ -2943,7 +3108,7 @@ module tbm_tb;
     latency_max = 0;
     for (int k = 0; k < 400; k++)
       for (int p = 0; p < PORTS; p++) begin
-        push_read(p, 0, k % 4, bank_quads[far_near_bank(k, p)][k % 4][random.below(32)]);
+        push_read(p, 0, k % 4, bank_quads[far_near_bank(k, p)][k % 4][random.below(bank_quads[far_near_bank(k, p)][k % 4].size())]);
       end
     wait_ports_idle();
     latency_window = 0;
@@ -2965,7 +3130,7 @@ module tbm_tb;
           5: push_read(p, 5 + p % 3, 0, owned_quad(p, k % 8, 1));
           6: push_write(p, 1, 2 + p % 2, owned_quad(p, k % 8, 2));
           7: push_read(p, 1, 2 + p % 2, owned_quad(p, (k - 1) % 8, 2));
-          default: push_read(p, 0, k % 4, bank_quads[bank][k % 4][random.below(32)]);
+          default: push_read(p, 0, k % 4, bank_quads[bank][k % 4][random.below(bank_quads[bank][k % 4].size())]);
         endcase
       end
     wait_ports_idle();
@@ -3145,7 +3310,8 @@ module tbm_tb;
     attachment_plan_t plan [$];
 
     axi_timing(40, 80, 90, 90);
-    plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, 1, 1, 0, 1), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 1, 0)};
+    plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, by_banks(1, 1, 2), 1, 0, 1), plan_entry(2, 1, 2, 0, 0),
+             plan_entry(3, 0, 3, 1, 0)};
 
     // After an odd number of updates
     ring_program(config_of(4'b0101, 3'b010, 4'b0011, 3, 3, 1, 1));
@@ -3198,7 +3364,8 @@ module tbm_tb;
     logic [RING_BITS-1:0] unused;
 
     axi_timing(30, 60, 90, 90);
-    plan = '{plan_entry(0, 2, 0, 1, 1), plan_entry(1, 1, 1, 0, 1), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 1, 0)};
+    plan = '{plan_entry(0, by_banks(1, 2, 2), 0, 1, 1), plan_entry(1, by_banks(1, 1, 2), 1, 0, 1), plan_entry(2, 1, 2, 0, 0),
+             plan_entry(3, 0, 3, 1, 0)};
     ring_program(config_of(4'b1001, 3'b011, 4'b0111, 2, 3, 1, 1));
     begin_pass(plan);
     for (int p = 0; p < PORTS; p++) random_traffic(p, 1200, 50);
@@ -3307,7 +3474,8 @@ module tbm_tb;
 
     // Reset values in force: attributes and limits on a loading pass
     axi_timing(20, 40, 100, 100);
-    plan = '{plan_entry(0, 1, 0, 1, 0), plan_entry(1, 2, 1, 0, 0), plan_entry(2, 1, 2, 0, 0), plan_entry(3, 0, 3, 1, 0)};
+    plan = '{plan_entry(0, by_banks(0, 1, 1), 0, 1, 0), plan_entry(1, 2, 1, 0, 0), plan_entry(2, by_banks(0, 1, 2), 2, 0, 0),
+             plan_entry(3, 0, 3, 1, 0)};
     begin_pass(plan);
     sweep_attachment(2, 1);
     sweep_attachment(0, 0);
@@ -3652,7 +3820,7 @@ module tbm_tb;
     $display("[cycle 0] run %s seed %0d clock period %0.3f ns", test_name, seed, period_ns);
     power_on_reset();
     bench_ready = 1;
-    if (!(test_name inside {"workload", "random", "evict_hold", "engine_wait", "pass_end", "fault_storm", "descriptors", "return_order", "axi_errors", "reset_main", "reset_ring", "ring", "hold_window", "limit_lowered", "stray_beats", "ring_reset_load"})) begin
+    if (!(test_name inside {"workload", "random", "evict_hold", "engine_wait", "pass_end", "fault_storm", "descriptors", "return_order", "axi_errors", "reset_main", "reset_ring", "ring", "hold_window", "limit_lowered", "stray_beats", "ring_reset_load", "full_pool", "pool_pressure"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3799,6 +3967,22 @@ module tbm_tb;
     end else if (then_name == "ring_reset_load") begin
       wait (first_done);
       test_ring_reset_load();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "full_pool") begin
+      test_full_pool();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "pool_pressure") begin
+      test_pool_pressure();
       finish_run();
     end
   end
