@@ -26,6 +26,23 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $global_route_hold_margin
 set_dont_use $hold_delay_cells
+
+# Move the cells whose own V1 lies beside a rail stack's cut edge
+# The scan flops carry a V1 cut in a pin, and the rule deck wants 30 nm between it and the
+# corner of a stack's outer cut, which the placer does not see.
+source flow/v1_corners.tcl
+set bins [grid_edges]
+global_route -start_incremental
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set hits [cell_conflicts $bins]
+    puts "flow: round $round, [llength $hits] V1 shapes of cells beside a rail stack's cut edge"
+    if {![llength $hits]} {
+        break
+    }
+    set moved [move_off_stacks [cell_targets $bins $hits] $round]
+    puts "flow: moved [llength $moved] cells off the stacks"
+}
+global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion.rpt
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -75,7 +75,7 @@ $(HASHES)/cts.sha: $(RESULTS)/tbm_place.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/restitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_place.odb)
 
 $(HASHES)/grt.sha: $(RESULTS)/tbm_cts.odb flow-hash-force
-	$(call input_hash,$(PNR_CMD),flow/grt.tcl flow/clock_balance.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_cts.odb)
+	$(call input_hash,$(PNR_CMD),flow/grt.tcl flow/clock_balance.tcl flow/v1_corners.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_cts.odb)
 
 $(HASHES)/route.sha: $(RESULTS)/tbm_grt.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/route.tcl $(FLOW_SCRIPTS) $(RESULTS)/tbm_grt.odb)
@@ -84,7 +84,7 @@ $(HASHES)/recover.sha: $(RESULTS)/tbm_route.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/recover.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_route.odb)
 
 $(HASHES)/eco.sha: $(RESULTS)/tbm_recover.odb flow-hash-force
-	$(call input_hash,$(PNR_CMD),flow/eco.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_recover.odb)
+	$(call input_hash,$(PNR_CMD),flow/eco.tcl flow/v1_corners.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_recover.odb)
 
 $(HASHES)/final.sha: $(RESULTS)/tbm_eco.odb flow-hash-force
 	$(call input_hash,$(PNR_CMD),flow/final.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(RESULTS)/tbm_eco.odb)
