@@ -232,15 +232,30 @@ if {$m7_vss_shift < $m7_strap_width + 0.4 || $m7_pitch - $m7_vss_shift < $m7_str
 puts [format "flow: M7 straps every %.3f um, VDD from %.3f um, VSS %.3f um east of each" \
     $m7_pitch [expr {$core_x0 + $m7_offset}] $m7_vss_shift]
 
+# Put every VSS strap centre on a site boundary
+# The scan flop's own V1 beside its VSS rail came within 30 nm, corner to corner, of a rail
+# stack's outer V1 cut where a VSS strap centre lay 10 to 26 nm past a boundary, which the rule
+# deck forbids (V1.S.3). The 8.1 um pitch of 150 sites kept every centre on one. Half a site
+# off the lattice, every VSS feed site still lies on its strap.
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+proc site_snap {x} {
+    global core_x0 site_width
+    return [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+}
+set strap_x [dict create VDD {} VSS {}]
+for {set x [expr {$core_x0 + $m7_offset}]} {$x + $m7_strap_width / 2 < $core_x1} {set x [expr {$x + $m7_pitch}]} {
+    dict lappend strap_x VDD $x
+    if {$x + $m7_vss_shift + $m7_strap_width / 2 < $core_x1} {
+        dict lappend strap_x VSS [site_snap [expr {$x + $m7_vss_shift}]]
+    }
+}
+
 # Keep the row ends out from under the M7 straps
 # A rail that ends inside an M7 strap gets a clipped stack, whose M5 pad can come out an even
 # multiple of the minimum width, which the rule deck forbids (M5.W.3). Such a row is shortened
 # to the strap's far edge, and its end cap moves with it.
 set strap_half [ord::microns_to_dbu [expr {$m7_strap_width / 2}]]
-set strap_centres {}
-for {set x [expr {$core_x0 + $m7_offset}]} {$x < $core_x1} {set x [expr {$x + $m7_pitch}]} {
-    lappend strap_centres [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$x + $m7_vss_shift}]]
-}
+set strap_centres [lsort -integer [lmap x [concat [dict get $strap_x VDD] [dict get $strap_x VSS]] {ord::microns_to_dbu $x}]]
 set shortened 0
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -336,15 +351,18 @@ if {[[lindex [$block getRows] 0] getOrient] ne "R0"} {
 set m6_vdd_offset [expr {$m6_offset_rows * $row_height}]
 set m6_pitch [expr {$m6_pitch_rows * $row_height}]
 set m6_spacing [expr {$m6_pitch / 2 - $m6_strap_width}]
-set m7_spacing [expr {$m7_vss_shift - $m7_strap_width}]
 
 # Stack the rails up to the M7 straps
 # Every via array of the grid is spread to a 78 nm cut pitch, because the rule deck wants 45 nm
 # between V6 cuts where the technology LEF allows 34.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing -pitch $m7_pitch \
-    -offset $m7_offset -starts_with POWER
+foreach net {VDD VSS} {
+    foreach x [dict get $strap_x $net] {
+        add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -nets $net \
+            -offset [expr {$x - $core_x0}] -pitch $core_width -number_of_straps 1
+    }
+}
 add_pdn_connect -grid core -layers {M1 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_pitch]
 
 # Cross-connect the M7 straps with M6 straps
@@ -354,8 +372,12 @@ add_pdn_connect -grid core -layers {M1 M7} -cut_pitch [list $strap_cut_pitch $st
 define_pdn_grid -name lateral -voltage_domains CORE
 add_pdn_stripe -grid lateral -layer M6 -width $m6_strap_width -spacing $m6_spacing -pitch $m6_pitch \
     -offset $m6_vdd_offset -starts_with POWER
-add_pdn_stripe -grid lateral -layer M7 -width $m7_strap_width -spacing $m7_spacing -pitch $m7_pitch \
-    -offset $m7_offset -starts_with POWER
+foreach net {VDD VSS} {
+    foreach x [dict get $strap_x $net] {
+        add_pdn_stripe -grid lateral -layer M7 -width $m7_strap_width -nets $net \
+            -offset [expr {$x - $core_x0}] -pitch $core_width -number_of_straps 1
+    }
+}
 add_pdn_connect -grid lateral -layers {M6 M7} -cut_pitch [list $strap_cut_pitch $strap_cut_rows]
 
 # Tie the upright SRAMs' M4 supply pins to M5 straps, and run M6 straps across them
@@ -407,11 +429,6 @@ foreach row [$block getRows] {
         dict set band_rows [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]] 1
     }
 }
-set strap_x [dict create VDD {} VSS {}]
-for {set x [expr {$core_x0 + $m7_offset}]} {$x < $core_x1} {set x [expr {$x + $m7_pitch}]} {
-    dict lappend strap_x VDD $x
-    dict lappend strap_x VSS [expr {$x + $m7_vss_shift}]
-}
 set added 0
 foreach span [dict keys $band_rows] {
     lassign $span row_x0 row_x1
@@ -433,6 +450,9 @@ foreach span [dict keys $band_rows] {
             set x ""
             foreach shift {0 0.3 -0.3 0.6 -0.6 0.9 -0.9 1.2 -1.2 1.5 -1.5} {
                 set candidate [expr {$wanted + $shift}]
+                if {$net eq "VSS"} {
+                    set candidate [site_snap $candidate]
+                }
                 set clear 1
                 foreach other [concat [dict get $strap_x VDD] [dict get $strap_x VSS]] {
                     if {abs($candidate - $other) < $strap_clearance} {
