@@ -51,6 +51,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `vt_recovery`_               sign-off       +18.8      0        +9.1   n/a       0                      8,621            SLVT 15.3% to 4.1%, leakage -39%
 `hold_cells_spread`_         sign-off       +28.1      0        +2.6   0         0                      8,592            hold cells 2,556 to 773
 `power_area_1_4`_            sign-off       +13.6      0        +3.0   0         0    20,820            8,751            integration trials 1.4, 15.73 mW of cells
+`grid_feeds_tracks`_         sign-off       +17.7      0        +2.8   0 (a)     0    20,820            8,696            40 um feeds, M6 tracks 29.9 to 24.4%
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -94,6 +95,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _vt_recovery: vt_recovery.rst
 .. _hold_cells_spread: hold_cells_spread.rst
 .. _power_area_1_4: power_area_1_4.rst
+.. _grid_feeds_tracks: grid_feeds_tracks.rst
 
 Synth area is the area that synthesis reports, with the SRAMs. Cell area is the standard-cell
 area of the layout, without the SRAMs, as the sign-off run or the hold-cell report gives it. A
