@@ -620,9 +620,10 @@ The grid uses M1 rails and straps on M6 (horizontal) and M7 (vertical). Via stac
 ======  ==========  ====================================================  ======================
 Layer   Direction   Straps                                                Tracks taken (measured)
 ======  ==========  ====================================================  ======================
-M7      vertical    0.544 µm, 8.0 µm pitch for each net, VDD on the       20.5%
-                    columns of its feed lattice, VSS 1.5 µm east of
-                    each VDD strap, and one more strap of a net where
+M7      vertical    0.544 µm, 8.0 µm pitch for each net, VDD on the       20.7%
+                    columns of its feed lattice, VSS about 1.5 µm
+                    east of each VDD strap with its centre on a cell
+                    site boundary, and one more strap of a net where
                     a row of the bank band ends more than 3 µm from
                     that net's straps
 M6      horizontal  0.288 µm, each centred on a rail of its own net,      24.4%
@@ -634,9 +635,9 @@ M5      vertical    over the SRAMs only, 0.12 µm, 4 µm pitch, tied to     not 
 M1      horizontal  cell rails, 18 nm wide                                not counted
 ======  ==========  ====================================================  ======================
 
-The track shares are those of the release 1.4 layout with this grid, against the 25% limit. A track counts as taken when a strap of either net covers it anywhere along the block, because over the SRAMs only M6 is free for a horizontal return wire and a wire that crosses the bank row needs its track over every bank. By covered length the shares are 20.9% (M6) and 20.5% (M7). The straps half way between the core's over the SRAMs have the core's width, because at 0.576 µm their own tracks took the M6 share to 29.9%. Each M6 strap keeps one width from end to end, because M6 shapes must be rectangles. The M6 straps form a grid of their own with their own M6 to M7 cuts, because in the rail grid the stacks under an M6 strap could not reach the rail of either net (`Power grid with M6 straps under M7 <../runs/grid_m6_stacks.rst>`_). The rows in the 2 µm gaps between the staging SRAMs' halos and their neighbouring banks are removed, since no strap of one net crossed them. A row that would end under an M7 strap is shortened to the strap's far edge, because a rail stack clipped by the row's end gave an M5 pad of a width that the rule deck forbids (`Second and third DRC draws <../runs/drc_second_draws.rst>`_). M8 and M9 do not exist in this stack, and no shape of any kind is placed on them or their vias.
+The track shares are those of the release 1.4 layout with this grid, against the 25% limit. A track counts as taken when a strap of either net covers it anywhere along the block, because over the SRAMs only M6 is free for a horizontal return wire and a wire that crosses the bank row needs its track over every bank. By covered length the shares are 20.9% (M6) and 20.7% (M7). The straps half way between the core's over the SRAMs have the core's width, because at 0.576 µm their own tracks took the M6 share to 29.9%. Each M6 strap keeps one width from end to end, because M6 shapes must be rectangles. The M6 straps form a grid of their own with their own M6 to M7 cuts, because in the rail grid the stacks under an M6 strap could not reach the rail of either net (`Power grid with M6 straps under M7 <../runs/grid_m6_stacks.rst>`_). The rows in the 2 µm gaps between the staging SRAMs' halos and their neighbouring banks are removed, since no strap of one net crossed them. A row that would end under an M7 strap is shortened to the strap's far edge, because a rail stack clipped by the row's end gave an M5 pad of a width that the rule deck forbids (`Second and third DRC draws <../runs/drc_second_draws.rst>`_). M8 and M9 do not exist in this stack, and no shape of any kind is placed on them or their vias.
 
-Supply enters at feed points on the M7 straps, where the chip's bumps land. Each net has 32 points on a lattice of exactly 40 µm, eight columns by four rows, VDD from (13.6, 26.16) µm and VSS from (15.1, 6.16) µm, so that the rows of the two nets alternate every 20 µm. The M7 straps of each net are laid out from its lattice at a pitch that divides 40 µm, so that a strap of the net lies under every point, and the flow writes the points into the sign-off configuration. The columns of both nets lie over six pool banks and both staging SRAMs. No 40 µm column spacing reaches all eight banks, because the banks of a pair are 30.7 µm apart and the pairs 51.4 µm, so banks 2 and 5 draw on columns 4.5 to 7.4 µm away over their neighbours. A column between two banks, over neither SRAM, is worse. In the earlier grid the VDD column fell in the gap between banks 5 and 6, and both banks dropped 2.93%, where a bank beside a column over its neighbour drops about 1.8%.
+Supply enters at feed points on the M7 straps, where the chip's bumps land. Each net has 32 points on a lattice of exactly 40 µm, eight columns by four rows, VDD from (13.6, 26.16) µm and VSS from (15.1, 6.16) µm, so that the rows of the two nets alternate every 20 µm. The M7 straps of each net are laid out from its lattice at a pitch that divides 40 µm, so that a strap of the net lies under every point, and the flow writes the points into the sign-off configuration. Each VSS strap centre is moved by up to 27 nm onto a cell site boundary, because elsewhere the scan flop's own V1 beside its VSS rail can come within 30 nm of the rail stack's outer V1 cut, which the rule deck forbids (V1.S.3). The columns of both nets lie over six pool banks and both staging SRAMs. No 40 µm column spacing reaches all eight banks, because the banks of a pair are 30.7 µm apart and the pairs 51.4 µm, so banks 2 and 5 draw on columns 4.5 to 7.4 µm away over their neighbours. A column between two banks, over neither SRAM, is worse. In the earlier grid the VDD column fell in the gap between banks 5 and 6, and both banks dropped 2.93%, where a bank beside a column over its neighbour drops about 1.8%.
 
 The static drop limit is 3% of 0.7 V, 21 mV on each of VDD and VSS. The bumps land directly on the block's M7, so the block takes the whole 3%. The requirements set 4 mW per pool bank and 3 mW per staging SRAM. The sign-off analysis adds these figures to each SRAM's own Liberty power of about 3.1 mW, so it counts the ten SRAMs at about 69 mW where the requirements give 38 mW, and the logic at about 49 mW on the workload run, 87 mW in all. Its results on the layout are in `Runs <../runs/README.rst>`_ (`Supply grid across the bank band <../runs/grid_bank_band.rst>`_, `Feed points on a 40 um lattice and the grid counted by tracks <../runs/grid_feeds_tracks.rst>`_).
 
