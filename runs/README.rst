@@ -52,6 +52,8 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `hold_cells_spread`_         sign-off       +28.1      0        +2.6   0         0                      8,592            hold cells 2,556 to 773
 `power_area_1_4`_            sign-off       +13.6      0        +3.0   0         0    20,820            8,751            integration trials 1.4, 15.73 mW of cells
 `grid_feeds_tracks`_         sign-off       +17.7      0        +2.8   0 (a)     0    20,820            8,696            40 um feeds, M6 tracks 29.9 to 24.4%
+`interface_mends`_           placement      n/a        n/a      n/a    n/a       n/a                                     four mends, each test fails before
+`signoff_mended`_            sign-off       +5.6       0        -2.4   0         0    20,755            8,624.9          whole run, fails removal by 2.4 ps
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -96,6 +98,8 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _hold_cells_spread: hold_cells_spread.rst
 .. _power_area_1_4: power_area_1_4.rst
 .. _grid_feeds_tracks: grid_feeds_tracks.rst
+.. _interface_mends: interface_mends.rst
+.. _signoff_mended: signoff_mended.rst
 
 Synth area is the area that synthesis reports, with the SRAMs. Cell area is the standard-cell
 area of the layout, without the SRAMs, as the sign-off run or the hold-cell report gives it. A
