@@ -66,15 +66,14 @@ foreach port [get_ports -filter "direction == input"] {
 }
 puts "flow: $held input buffers held beside their pins"
 
-# Delay each reset into its synchronizer by three buffers
+# Delay each reset into its synchronizer by four buffers
 # In shift mode the reset is timed as data from the mean clock arrival, and the synchronizers sit
-# on a leaf later than the mean, which missed removal by 5 ps at the fast corner. Functional
-# mode has no hold check on the resets, so repair cannot see this. The third buffer keeps the
-# removal margin once hold repair counts the inputs from the fast corner's reference, which took
-# the check from +10.6 to +2.9 ps in the shift mode at the fast corner with two.
+# on a leaf up to 45 ps later than the mean. Functional mode has no hold check on the resets, so
+# repair cannot see this. Each buffer adds about 9 ps at the fast corner, and three left the
+# removal check of the shift mode at the fast corner 2.4 ps short.
 foreach inst [get_cells -filter "ref_name =~ DFFASRHQN*" *] {
     set pin [get_pins -of_objects $inst -filter "name == RESETN"]
-    foreach stage {1 2 3} {
+    foreach stage {1 2 3 4} {
         set_dont_touch [insert_buffer -buffer_cell $port_buffer -load_pins $pin -buffer_name reset_delay -net_name reset_delay]
     }
 }
