@@ -77,14 +77,15 @@ VDD and VSS enter at feed points on the block's M7 straps, where the chip's bump
 Static IR figures
 -----------------
 
-The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from ``signoff run --only power,ir`` on the routed layout of release 1.4's flow with these feed points (run record "Feed points on a 40 um lattice and the grid counted by tracks"). They are not from a whole sign-off run.
+The sign-off command's static analysis fed each rail at its 32 feed points as ideal supplies and loaded the grid with the power of the workload run at the typical corner. The figures below come from the whole sign-off run of ``11fab70`` (run record "Reset delay and closing sign-off of the mended design").
 
 ==========================  =====================================  =====================================
 Item                        VDD                                    VSS
 ==========================  =====================================  =====================================
-Worst static drop           2.73% (19.1 mV), limit 3%              2.55% (17.9 mV), limit 3%
-Where it lies               the clock buffer ``clock_north`` in    a clock lead tap in the south strip,
-                            the north band, at (152.9, 128.8) µm   at (83.6, 12.4) µm
+Worst static drop           2.72% (19.0 mV), limit 3%              2.09% (14.6 mV), limit 3%
+Where it lies               the centre's clock tap                 an input buffer of a pixel port at
+                            ``clock_tap_centre_11``, at            the north edge, at (146.9, 149.6) µm
+                            (153.5, 81.3) µm
 Worst SRAM                  bank 5, 12.5 mV                        banks 2 and 5, 12.1 mV
 Feed point columns          x = 13.6 to 293.6 µm, every 40 µm      x = 15.1 to 295.1 µm, every 40 µm
 Feed point rows             y = 26.16 to 146.16 µm, every 40 µm    y = 6.16 to 126.16 µm, every 40 µm
@@ -92,7 +93,7 @@ Feed point rows             y = 26.16 to 146.16 µm, every 40 µm    y = 6.16 to
 
 The power grid takes 24.4% of the M6 tracks and 20.7% of the M7 tracks, against the specification's limit of 25%. A track counts as taken when a strap of either net covers it anywhere along the block, because a return wire that crosses the bank row needs its M6 track over every bank. By covered length the shares are 20.9% and 20.7% (own grid check on the same layout). Over the bank row, 898 of the 1,312 M6 tracks are free of straps.
 
-The load is heavier than the specification's. The analysis takes each SRAM's own Liberty power, about 3.1 mW, and adds the specification's 4 mW for each pool bank and 3 mW for each staging SRAM on top, so it loads a pool bank with about 7.1 mW and a staging SRAM with about 6.1 mW. The whole block drew 84.5 mW on the workload run, 68.8 mW of it in the ten SRAMs, and the standard cells 15.6 mW. The SRAMs have typical-only views, so these figures are estimates. The drop at the specification's load alone was not run.
+The load is heavier than the specification's. The analysis takes each SRAM's own Liberty power, about 3.1 mW, and adds the specification's 4 mW for each pool bank and 3 mW for each staging SRAM on top, so it loads a pool bank with about 7.1 mW and a staging SRAM with about 6.1 mW. The whole block drew 84.70 mW on the workload run, 68.92 mW of it in the ten SRAMs, and the standard cells 15.78 mW. The SRAMs have typical-only views, so these figures are estimates. The drop at the specification's load alone was not run.
 
 Scan
 ----

@@ -54,6 +54,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 `grid_feeds_tracks`_         sign-off       +17.7      0        +2.8   0 (a)     0    20,820            8,696            40 um feeds, M6 tracks 29.9 to 24.4%
 `interface_mends`_           placement      n/a        n/a      n/a    n/a       n/a                                     four mends, each test fails before
 `signoff_mended`_            sign-off       +5.6       0        -2.4   0         0    20,755            8,624.9          whole run, fails removal by 2.4 ps
+`signoff_reset_delay`_       sign-off       +10.3      0        +4.1   0         0    20,755            8,591.6          fourth reset delay buffer, SIGNOFF PASS
 ===========================  =============  =========  =======  =====  ========  ===  ================  ===============  ====================================
 
 .. _platform_stack: platform_stack.rst
@@ -100,6 +101,7 @@ Record                       Stage reached  WNS        TNS      Hold   Overflow 
 .. _grid_feeds_tracks: grid_feeds_tracks.rst
 .. _interface_mends: interface_mends.rst
 .. _signoff_mended: signoff_mended.rst
+.. _signoff_reset_delay: signoff_reset_delay.rst
 
 Synth area is the area that synthesis reports, with the SRAMs. Cell area is the standard-cell
 area of the layout, without the SRAMs, as the sign-off run or the hold-cell report gives it. A

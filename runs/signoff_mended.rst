@@ -24,7 +24,7 @@ Three trials of the merged flow stopped or failed before this run, each on a pla
 The removal miss
 ----------------
 
-The reset synchronizer's asynchronous clear is timed in the shift mode against the input delay of ``rst_n``, whose minimum counts from the fast corner's reference clock pin (196.9 ps). The synchronizer's own clock comes from a south tap at 241.9 ps, and the three reset delay buffers that the placement stage puts on ``rst_n`` bring its release to 263.0 ps, against 265.4 ps required. A fourth buffer, or the synchronizer on a lead tap, would cover the 2.4 ps. Neither was tried in this session, and the next layout must run the whole sign-off again.
+The reset synchronizer's asynchronous clear is timed in the shift mode against the input delay of ``rst_n``, whose minimum counts from the fast corner's reference clock pin (196.9 ps). The synchronizer's own clock comes from a south tap at 241.9 ps, and the three reset delay buffers that the placement stage puts on ``rst_n`` bring its release to 263.0 ps, against 265.4 ps required. A fourth buffer, or the synchronizer on a lead tap, would cover the 2.4 ps. The fourth buffer was taken, and its whole run is in the run record "Reset delay and closing sign-off of the mended design".
 
 Figures
 -------
