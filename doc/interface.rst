@@ -29,7 +29,7 @@ Signal          Direction  Width  Description
 ``scan_out``    out        8      chain outputs
 ==============  =========  =====  ==================================================================
 
-Hold ``rst_n`` low for at least four ``clk`` cycles and ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the clock running, because the registers behind the synchronizers reset at clock edges. Every ready and valid output falls in the cycle in which its domain's reset is asserted and stays low until the reset has been released through the synchronizer. ``desc_done``, ``desc_error``, ``m_axi_wlast`` and the AXI address, ID, cache, protection and QoS outputs clear at the first ``clk`` edge in reset. ``pxN_rsp_rdata`` and ``m_axi_wdata`` have no reset and keep their last value, which means nothing while their valid is low.
+Hold ``rst_n`` low for at least four ``clk`` cycles and ``ring_rst_n`` low for at least three ``ring_clk`` cycles, with the clock running, because the registers behind the synchronizers reset at clock edges. Every ready and valid output falls in the cycle in which its domain's reset is asserted and stays low until the reset has been released through the synchronizer. ``desc_done``, ``desc_error``, ``m_axi_wlast`` and the AXI address, ID, cache, protection and QoS outputs clear at the first ``clk`` edge in reset. ``pxN_rsp_rdata`` and ``m_axi_wdata`` have no reset, and their value means nothing while their valid is low.
 
 Pixel ports
 -----------
