@@ -61,6 +61,8 @@ Descriptor port                           ``desc_ready`` low from ``op`` 2 to ``
 Pass end                                  ``desc_done`` for one cycle, with no AXI transfer outstanding, memory as above
 Reset                                     readies, valids, ``desc_done`` and responses low at every edge while ``rst_n`` is asserted
 Error output                              ``desc_error`` follows the model's flags within 40 cycles, and clears in reset
+AXI outputs in reset                      at every edge in reset after the first, every AXI address, ID, cache, prot and
+                                          qos output and ``wlast`` is 0; a failure names each output that is not
 AXI bursts                                len 15, size 5, INCR, 512-byte aligned, ``wlast`` on beat 16, W never ahead of AW
 AXI handshake                             valid held with a stable payload until ready, ``bready`` high out of reset
 AXI attributes                            cache, prot and qos equal the configuration in force
@@ -302,6 +304,16 @@ With every watchdog raised, release 1.2's arbiter gave longest losses of 3, 5, 6
 * a change from weight 3 to 0, because the read then waits for its turn, and a grant in the engine's turn moves the position to the engine under both rules,
 * the bound behind spill reads alone, which three ports do not reach (at most 3 cycles at weight 0, and 5 in a fault with a weight change, within its bound),
 * the bound of 3 with no engine request, and the offers after resets, which do not involve the engine.
+
+AXI outputs in reset
+~~~~~~~~~~~~~~~~~~~~
+
+The interface clears the AXI address, ID, cache, prot and qos outputs and ``wlast`` at the first ``clk`` edge in reset (section Clocks, resets and test), and the check AXI outputs in reset holds them to 0 at every later edge in reset, in every run. It was run on two copies of the project outside the repository, each with the bench of this commit and the RTL changed by hand:
+
+* The write address register reset to all ones (``aw_page_address <= '1`` in ``tbm_axi_write``): ``make bench`` fails all seventeen runs, the first line being ``AXI outputs not cleared at edge 4 in reset: awaddr fffffffe00``. In ``+test=reset_main`` the check fails 1,193 times, in the power-up reset and in each of the three later resets.
+* The registers behind the other ten outputs reset to all ones (ID, cache, prot and qos of both channels, the read address, and the W buffer's last flags behind ``wlast``): ``+test=workload`` and ``+test=reset_main`` fail, and the first line names all ten: ``awid 3 awcache f awprot 7 awqos f wlast 1 arid 3 araddr fffffffe00 arcache f arprot 7 arqos f``.
+
+The unchanged RTL passes all seventeen runs in the two-state and in the four-state simulator.
 
 Outcomes left open
 ------------------

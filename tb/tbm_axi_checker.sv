@@ -49,6 +49,7 @@ module tbm_axi_checker
   bit was_running;
   int w_beat;
   int edges_since_release;
+  int edges_in_reset;
 
   assign aw_payload = {m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awcache, m_axi_awprot, m_axi_awqos};
   assign ar_payload = {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arcache, m_axi_arprot, m_axi_arqos};
@@ -61,7 +62,26 @@ module tbm_axi_checker
     was_running = 0;
     w_beat = 0;
     edges_since_release = 0;
+    edges_in_reset = 0;
   end
+
+  // Name the address, ID, attribute and wlast outputs that are not zero
+  function automatic string not_cleared();
+    string names;
+    names = "";
+    if (m_axi_awid !== '0) names = {names, $sformatf(" awid %h", m_axi_awid)};
+    if (m_axi_awaddr !== '0) names = {names, $sformatf(" awaddr %h", m_axi_awaddr)};
+    if (m_axi_awcache !== '0) names = {names, $sformatf(" awcache %h", m_axi_awcache)};
+    if (m_axi_awprot !== '0) names = {names, $sformatf(" awprot %h", m_axi_awprot)};
+    if (m_axi_awqos !== '0) names = {names, $sformatf(" awqos %h", m_axi_awqos)};
+    if (m_axi_wlast !== 1'b0) names = {names, $sformatf(" wlast %b", m_axi_wlast)};
+    if (m_axi_arid !== '0) names = {names, $sformatf(" arid %h", m_axi_arid)};
+    if (m_axi_araddr !== '0) names = {names, $sformatf(" araddr %h", m_axi_araddr)};
+    if (m_axi_arcache !== '0) names = {names, $sformatf(" arcache %h", m_axi_arcache)};
+    if (m_axi_arprot !== '0) names = {names, $sformatf(" arprot %h", m_axi_arprot)};
+    if (m_axi_arqos !== '0) names = {names, $sformatf(" arqos %h", m_axi_arqos)};
+    return names;
+  endfunction
 
   function automatic void check_request(string channel, logic [39:0] address, logic [7:0] len, logic [2:0] size,
                                         logic [1:0] burst, logic [10:0] attributes);
@@ -78,6 +98,10 @@ module tbm_axi_checker
       if (!rst_n && (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_arvalid !== 1'b0 ||
                      m_axi_bready !== 1'b0 || m_axi_rready !== 1'b0))
         fail("an AXI valid or ready is not low while rst_n is asserted");
+
+      // The address, ID, attribute and wlast outputs clear at the first edge in reset
+      if (!rst_n && edges_in_reset > 0 && not_cleared() != "")
+        fail($sformatf("AXI outputs not cleared at edge %0d in reset:%s", edges_in_reset + 1, not_cleared()));
 
       if (rst_n) begin
         if ($isunknown({m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready}))
@@ -107,6 +131,7 @@ module tbm_axi_checker
     // Remember what waits
     if (!rst_n) w_beat = 0;
     edges_since_release = rst_n ? edges_since_release + 1 : 0;
+    edges_in_reset = rst_n ? 0 : edges_in_reset + 1;
     was_running = rst_n;
     aw_waiting = rst_n && m_axi_awvalid && !m_axi_awready;
     ar_waiting = rst_n && m_axi_arvalid && !m_axi_arready;
