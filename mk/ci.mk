@@ -10,7 +10,7 @@ CI_FLOW_STEPS ?= platform synth floorplan scan place check-clock-gates check-clo
 
 # Run the function checks and the mover proof beside the flow, which takes eight threads, and
 # count all three
-# The mover proof takes 7 to 25 minutes on one thread, so it has a lane of its own.
+# The mover proof takes 7 to 46 minutes on one thread, so it has a lane of its own.
 ci:
 	@mkdir -p $(BUILD)
 	@bash checks/run_steps.sh $(CI_FUNCTION_STEPS) > $(BUILD)/ci_function.log 2>&1 & \
